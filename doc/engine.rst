@@ -139,16 +139,18 @@ the ROM module and a C table from the same description.
    * - ``ctrl_op``
      - 4
      - 0 none, 1 ``AR_SET``, 2 ``AR_ADD``, 3 ``AR_COPY_ADD``, 4 ``LIMIT_SET``, 5 ``LOOP``, 6 ``PIVOT_CHECK``,
-       7 ``FEATURE_PIVOT_CHECK``, 8 ``NAN_CHECK``, 9 ``ITER_BEGIN``, 10 ``ITER_END``, 11 ``END``
+       7 ``FEATURE_PIVOT_CHECK``, 8 ``NAN_CHECK``, 9 ``ITER_BEGIN``, 10 ``ITER_END``, 11 ``END``,
+       12 ``AR_ADD_REG``
    * - ``ctrl_ar``
      - 3
      - Address register written or tested
    * - ``ctrl_src``
      - 3
-     - Second address register (``AR_COPY_ADD``, ``LIMIT_SET``, ``LOOP`` count source)
+     - Second address register (``AR_COPY_ADD``, ``AR_ADD_REG``, ``LIMIT_SET``, ``LOOP`` count source)
    * - ``ctrl_value``
      - 13
-     - Signed constant of ``AR_SET``, ``AR_ADD``, ``AR_COPY_ADD`` and ``LOOP``; phase number of ``NAN_CHECK``
+     - Signed constant of ``AR_SET``, ``AR_ADD``, ``AR_COPY_ADD``, ``AR_ADD_REG`` and ``LOOP``; phase number
+       of ``NAN_CHECK``
    * - ``loop_count_mode``
      - 2
      - ``LOOP`` count: 0 ``ctrl_value``, 1 ``ar[ctrl_src]``, 2 the ``ITERATIONS`` register
@@ -184,7 +186,8 @@ into its ``rf`` from ``mem_rf``. ``STORE_ONE`` writes that lane's ``rf`` word to
 The lane predicate is ``mask[l][ar[pred_ar] mod 16]``.
 
 ``AR_SET``: ``ar[ctrl_ar] = ctrl_value``. ``AR_ADD``: ``ar[ctrl_ar] += ctrl_value``. ``AR_COPY_ADD``:
-``ar[ctrl_ar] = ar[ctrl_src] + ctrl_value``. ``LIMIT_SET``: ``limit = ar[ctrl_src]`` clipped to
+``ar[ctrl_ar] = ar[ctrl_src] + ctrl_value``. ``AR_ADD_REG``: ``ar[ctrl_ar] += ar[ctrl_src] + ctrl_value``,
+which walks the packed triangle, whose column starts grow by a step that itself shrinks. ``LIMIT_SET``: ``limit = ar[ctrl_src]`` clipped to
 ``LANES``. Address arithmetic is modulo 2^13. All take effect for the next instruction.
 
 ``LOOP``: pushes a loop whose body starts at the next instruction and ends at the first instruction
@@ -193,9 +196,12 @@ flagged ``loop_end`` at this depth. A count of zero skips the body. Branching ba
 ``PIVOT_CHECK`` and ``FEATURE_PIVOT_CHECK``: the run fails with result code 1 or 2 when ``bc``, read at
 issue, is not greater than zero or is a NaN. The column or track reported is ``ar[ctrl_ar]``.
 ``NAN_CHECK``: the run fails with code 3 when any ``sticky`` bit is set, and the phase reported is
-``ctrl_value``; the sticky bits are then cleared.
+``ctrl_value``; the sticky bits are then cleared. A sticky bit is set when its FMA result lands, so a
+``NAN_CHECK`` must issue after the last FMA of its phase has landed, and the model rejects one that issues
+while an FMA is in flight.
 
-``ITER_BEGIN`` and ``ITER_END`` frame an iteration for the cycle counters. ``END`` ends the run. A
+``ITER_BEGIN`` and ``ITER_END`` frame an iteration for the cycle counters. The iteration's count is the
+issue cycle of ``ITER_END`` minus that of ``ITER_BEGIN``. ``END`` ends the run. A
 failing check ends the run at once and no later instruction is issued.
 
 Timing
@@ -205,6 +211,15 @@ An instruction issues in cycle t. The table gives the first issue cycle at which
 its result. The RTL pads its pipelines so that every result lands exactly at that cycle, and the model
 rejects a program that reads a value before it lands or that lands two writes on one ``rf`` entry in one
 cycle.
+
+For an ``rf`` entry the model takes every read made while a write to that entry is in flight (issued in an
+earlier cycle, not yet landed) as a read before the write lands, so a register cannot be read for its old
+value during the 6 or 8 cycles that its next write takes. ``bc`` is read as a stream instead, because a
+broadcast value is often replaced every few cycles. A reader sees the latest write that has landed by its
+view cycle, which is the issue cycle for ``RCP``, ``RSQRT`` and the checks and two cycles earlier for an
+FMA (the broadcast tree). The model rejects the read when another write to ``bc`` was issued between the
+landing of that value and the view cycle and has not landed by then, and it rejects two writes that land
+on ``bc`` in one cycle.
 
 .. list-table::
    :header-rows: 1

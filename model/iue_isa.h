@@ -1,0 +1,84 @@
+/* Engine instruction set */
+#ifndef IUE_ISA_H
+#define IUE_ISA_H
+
+#include <stdint.h>
+#include "iue_model.h"
+
+#define IUE_LANES_MIN 4
+#define IUE_LANES_MAX 10
+#define IUE_RF_SIZE 16
+#define IUE_AR_COUNT 8
+#define IUE_LOOP_DEPTH 4
+
+/* Latencies fixed by the pipeline */
+#define IUE_FMA_LATENCY 4
+#define IUE_RCP_LATENCY 6
+#define IUE_SEEN_FMA_RESULT 6
+#define IUE_SEEN_LOAD 8
+#define IUE_CENTER_BC_LANE 4
+#define IUE_CENTER_BC_IMM 1
+#define IUE_CENTER_LOAD_BC 8
+#define IUE_CENTER_RCP (1 + IUE_RCP_LATENCY)
+#define IUE_BC_TREE 2
+
+/* Hessian map */
+#define IUE_WORKING_BASE 0
+#define IUE_TRIANGLE_WORDS 1224
+#define IUE_SCRATCH_BASE 1224
+#define IUE_PRIOR_BASE 1536
+#define IUE_FREE_BASE 2760
+#define IUE_HESS_WORDS 3072
+
+enum { IUE_OPERAND_BC = 16, IUE_OPERAND_IMM = 17, IUE_OPERAND_ZERO = 18, IUE_OPERAND_ONE = 19 };
+enum { IUE_LANES_ALL = 0, IUE_LANES_PRED = 1, IUE_LANES_LIMIT = 2, IUE_LANES_BOTH = 3 };
+enum { IUE_MEM_NONE, IUE_LOAD_LANES, IUE_STORE_LANES, IUE_LOAD_ONE, IUE_STORE_ONE, IUE_LOAD_ALL, IUE_LOAD_BC };
+enum { IUE_SEL_HESS, IUE_SEL_TRACK, IUE_SEL_BEAR, IUE_SEL_POSE, IUE_SEL_GRAD };
+enum { IUE_XFER_NONE, IUE_BC_LANE, IUE_BC_IMM, IUE_RCP, IUE_RSQRT, IUE_MASK_LOAD };
+enum {
+    IUE_CTRL_NONE, IUE_AR_SET, IUE_AR_ADD, IUE_AR_COPY_ADD, IUE_LIMIT_SET, IUE_LOOP, IUE_PIVOT_CHECK,
+    IUE_FEATURE_PIVOT_CHECK, IUE_NAN_CHECK, IUE_ITER_BEGIN, IUE_ITER_END, IUE_END, IUE_AR_ADD_REG
+};
+enum { IUE_COUNT_VALUE, IUE_COUNT_AR, IUE_COUNT_ITERATIONS };
+
+/* Result codes */
+enum { IUE_OK = 0, IUE_FAIL_PIVOT = 1, IUE_FAIL_FEATURE_PIVOT = 2, IUE_FAIL_NAN = 3, IUE_FAIL_ABORT = 4 };
+
+typedef struct {
+    unsigned fma_en, fma_dst, fma_a, fma_b, fma_c, fma_neg_product, fma_neg_addend, lane_mode;
+    unsigned mem_op, mem_sel, mem_ar, mem_offset, mem_rf, mem_lane_ar, mem_entry;
+    unsigned xfer_op, xfer_lane_ar, xfer_rf;
+    unsigned ctrl_op, ctrl_ar, ctrl_src, ctrl_value, loop_count_mode, loop_end;
+    unsigned pred_ar;
+    uint32_t imm;
+} iue_instr_t;
+
+#define IUE_WORD_BITS 126
+
+/* ROM word, bits 63:0 in low and 125:64 in high */
+typedef struct {
+    uint64_t low;
+    uint64_t high;
+} iue_word_t;
+
+iue_word_t iue_encode(const iue_instr_t *instr);
+void iue_decode(iue_word_t word, iue_instr_t *instr);
+
+typedef struct {
+    iue_instr_t *code;
+    int length;
+    int capacity;
+} iue_program_t;
+
+/* Generator entry: builds the microprogram for a lane count, returns 0 on success */
+int iue_generate(int lanes, iue_program_t *program);
+void iue_program_free(iue_program_t *program);
+
+/* Simulator on a given program; prints the reason and aborts on a rejected program */
+int iue_execute(const iue_program_t *program, iue_mem_t *mem, int lanes, int iterations, iue_result_t *result);
+
+/* Memory map helpers shared by generator and test */
+int iue_column_start(int column);
+int iue_column_words(int column);
+
+#endif

@@ -1,0 +1,39 @@
+# Engine model and microprogram ROM
+
+MODEL_DIR := build/model
+MODEL_CC ?= gcc
+MODEL_CFLAGS ?= -O2 -std=c99 -Wall -Wextra
+MODEL_CORE := model/iue_isa.c model/iue_gen.c model/iue_fp.c
+MODEL_HEADERS := $(wildcard model/*.h)
+MODEL_MAIN := model/main.c model/iue_scene.c model/iue_packet.c model/iue_reference.c
+
+.PHONY: model model-selftest rom
+
+model: $(MODEL_DIR)/iue_model $(MODEL_DIR)/iue_selftest
+
+$(MODEL_DIR)/iue_model: $(MODEL_CORE) $(MODEL_MAIN) $(MODEL_HEADERS)
+	@mkdir -p $(MODEL_DIR)
+	$(MODEL_CC) $(MODEL_CFLAGS) -Imodel -o $@ $(MODEL_CORE) $(MODEL_MAIN) -lm
+
+$(MODEL_DIR)/iue_selftest: model/iue_selftest.c $(MODEL_CORE) $(MODEL_HEADERS)
+	@mkdir -p $(MODEL_DIR)
+	$(MODEL_CC) $(MODEL_CFLAGS) -Imodel -o $@ model/iue_selftest.c $(MODEL_CORE) -lm
+
+$(MODEL_DIR)/iue_rom: model/iue_rom.c $(MODEL_CORE) $(MODEL_HEADERS)
+	@mkdir -p $(MODEL_DIR)
+	$(MODEL_CC) $(MODEL_CFLAGS) -Imodel -o $@ model/iue_rom.c $(MODEL_CORE) -lm
+
+# Run the self-test: rejected programs, and equal results at 4, 8 and 10 lanes
+model-selftest: $(MODEL_DIR)/iue_selftest
+	$(MODEL_DIR)/iue_selftest
+
+# Regenerate the ROM and fail when the committed one was out of date
+rom: $(MODEL_DIR)/iue_rom
+	$(MODEL_DIR)/iue_rom $(MODEL_DIR)/iue_ucode_rom.sv
+	@if cmp -s $(MODEL_DIR)/iue_ucode_rom.sv rtl/iue_ucode_rom.sv; then \
+	  echo "rom: rtl/iue_ucode_rom.sv is up to date"; \
+	else \
+	  cp $(MODEL_DIR)/iue_ucode_rom.sv rtl/iue_ucode_rom.sv; \
+	  echo "rom: rtl/iue_ucode_rom.sv was out of date and has been rewritten"; \
+	  exit 1; \
+	fi
