@@ -131,8 +131,9 @@ Input packets
 -------------
 
 An input packet is a header beat followed by its payload beats. The header holds the packet type in bits
-7:0 of value 0 and the payload length in beats in bits 31:16 of value 0. Values 1 to 3 of the header are
-ignored. ``s_axis_tlast`` must be asserted on the last payload beat and on no other beat.
+7:0 of value 0 and the payload length in beats in bits 31:16 of value 0. Bits 15:8 of value 0 and values
+1 to 3 of the header are ignored. ``s_axis_tlast`` must be asserted on the last payload beat and on no
+other beat.
 
 .. list-table::
    :header-rows: 1
@@ -168,8 +169,11 @@ clear in the track's mask, and its bearing is ignored.
 
 A packet is malformed when its type is unknown, when its length differs from the table, or when
 ``s_axis_tlast`` comes early or late. A malformed packet sets the stream error bit in ``STATUS``, clears the
-loaded bit of its type, and is dropped up to and including its ``s_axis_tlast`` beat. Memory words
-already written by the packet stay written.
+loaded bit of its type, and is dropped up to and including its ``s_axis_tlast`` beat. Payload beats within
+the length of the table are written as they arrive, up to and including an early ``s_axis_tlast`` beat,
+and those words stay written. Beats past that length are never written. The header of a known type
+clears the loaded bit of that type, and a well-formed last beat sets it again. The stream error bit is
+cleared when a run starts and by a core reset.
 
 Track layout
 ~~~~~~~~~~~~
@@ -258,15 +262,19 @@ Streams and runs
 The window is complete when a well-formed packet of each of the five input types has arrived since the
 last run started or since the last core reset. You can write ``START`` at any time while the engine is
 idle. The run then waits until the window is complete, so a start that overtakes the last input beats is
-safe. From the cycle a run starts until the status beat of its output packet is accepted,
-``s_axis_tready`` is low, so a following window cannot overwrite the prior or the poses in use.
+safe. A run starts only between input packets: when a further packet is open once the window is
+complete, the run waits for its ``s_axis_tlast``. From the cycle a run starts until the status beat of its
+output packet is accepted, ``s_axis_tready`` is low, so a following window cannot overwrite the prior or
+the poses in use. A packet that is held there continues where it stopped.
 
 Control registers
 -----------------
 
 The registers are 32 bits wide at word addresses. A write to an unlisted address and a read of one get
 DECERR. A write to a read-only register gets SLVERR and changes nothing. ``wstrb`` must be 0xF, and
-any other value gets SLVERR.
+any other value gets SLVERR. Where several of these apply, DECERR takes precedence over SLVERR. Bits 1:0
+of the address are ignored, so 0x00B reads ``ITERATIONS``. Register bits that the table does not list are
+ignored on writes and read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -328,10 +336,21 @@ any other value gets SLVERR.
      - Iterations completed in the last run
 
 A ``START`` written while a run is in progress or while the core is in reset gets SLVERR and is dropped.
-``STATUS`` done is cleared by the next ``START``. A read and a write that reach one register in the same
-``lite_clk`` cycle are both answered, and the read returns the value before the write. Writes are taken in
-the order their address and data handshakes complete, and the AXI4-Lite slave has one outstanding write
-and one outstanding read.
+Otherwise the write response waits until the core has taken the start, so ``STATUS`` shows busy when
+OKAY arrives, and a core reset before the take turns the response into SLVERR. A write of 0 to
+``CONTROL`` gets OKAY and does nothing. ``ITERATIONS`` takes only the whole 32-bit values 1 to 4.
+``STATUS`` done is cleared by the next ``START``. The result code and the column, track or phase in
+``STATUS`` hold the last run's values until the next run ends.
+
+``IRQ_STATUS`` bit 0 is set at the end of every run, when ``STATUS`` done rises, and bit 1 is set at the
+same time when the result code is not 0. A bit that is set and cleared in the same ``lite_clk`` cycle
+stays set. ``irq`` follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` within three ``clk`` cycles.
+``CYCLES_RUN`` counts from the cycle the run starts (window complete and the engine started) to the
+cycle its status beat is accepted, and saturates at 0xFFFFFFFF.
+
+A read and a write that reach one register in the same ``lite_clk`` cycle are both answered, and the read
+returns the value before the write. Writes are taken in the order their address and data handshakes
+complete, and the AXI4-Lite slave has one outstanding write and one outstanding read.
 
 Resets
 ------
@@ -355,8 +374,9 @@ so it acts a fixed number of cycles after its pin.
    * - ``lite_rst_n`` alone
      - 2 ``lite_clk`` cycles
      - 4 ``lite_clk`` cycles
-     - Returns the registers and ``irq`` to their reset values and holds the AXI4-Lite ready and valid
-       outputs low; a run in progress completes with the iteration count it latched at its start
+     - Returns ``ITERATIONS``, ``IRQ_ENABLE``, ``IRQ_STATUS`` and ``irq`` to their reset values, drops a
+       write or read in progress and holds the AXI4-Lite ready and valid outputs low; a run in progress
+       completes with the iteration count it latched at its start
    * - both
      - as above
      - 8 ``clk`` cycles
@@ -369,5 +389,10 @@ a core reset with the output flag set, the output side first sends one status be
 and ``m_axis_tlast``, which closes the open packet. The receiver can tell it from a complete packet by
 the result code.
 
+After a core reset with the output flag set, the closing beat is sent as soon as the reset ends. Its
+value 0 is 0x5EA10004 and values 1 to 3 are 0.
+
 During a core reset the control registers see the core in reset (``STATUS`` bit 2). A ``START`` written
-then gets SLVERR. After the reset, ``STATUS`` shows the core idle with done clear.
+then gets SLVERR. After the reset, ``STATUS`` shows the core idle with done clear. ``STATUS`` and the
+``CYCLES_LAST``, ``CYCLES_MAX``, ``CYCLES_RUN`` and ``ITER_DONE`` registers show the state of the core,
+so a core reset clears them and a control reset alone leaves them as they are.
