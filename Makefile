@@ -1,0 +1,113 @@
+# Burgdorf-IUE build
+
+NUM_THREADS ?= 8
+SYNTH_THREADS ?= 4
+BUILD := build/flow
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+export NUM_THREADS
+export FLOW_BUILD := $(CURDIR)/$(BUILD)
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place cts route finish eco views check-floorplan check-floorplan-bad early equivalence layout-png FORCE
+.DELETE_ON_ERROR:
+
+all: route
+
+# Sources
+RTL_PACKAGES := rtl/iue_pkg.sv rtl/iue_engine_pkg.sv
+RTL_SOURCES := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
+SDC_FILES := constraints/iue_func.sdc constraints/iue_shift.sdc
+FLOW_COMMON := flow/setup.tcl constraints/iue_func.sdc
+
+# Content stamps
+# A stamp is rewritten only when the sha256 of its inputs changes, so a stage reruns on new content and never on a new date.
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs changed: $@"; fi
+endef
+
+$(BUILD)/stamps/synth: $(RTL_SOURCES) tools/synth.tcl constraints/iue_func.sdc FORCE
+	$(call stamp)
+$(BUILD)/stamps/floorplan: $(BUILD)/synth/iue.v $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl FORCE
+	$(call stamp)
+$(BUILD)/stamps/place: $(BUILD)/2_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan.tcl FORCE
+	$(call stamp)
+$(BUILD)/stamps/cts: $(BUILD)/3_place.odb $(FLOW_COMMON) flow/cts.tcl FORCE
+	$(call stamp)
+$(BUILD)/stamps/route: $(BUILD)/4_cts.odb $(FLOW_COMMON) flow/route.tcl FORCE
+	$(call stamp)
+$(BUILD)/stamps/finish: $(BUILD)/5_route.odb $(FLOW_COMMON) flow/finish.tcl flow/merge_gds.py FORCE
+	$(call stamp)
+$(BUILD)/stamps/eco: $(BUILD)/final/iue.odb $(FLOW_COMMON) flow/eco.tcl FORCE
+	$(call stamp)
+$(BUILD)/stamps/views: $(BUILD)/final/iue.odb $(FLOW_COMMON) flow/views.tcl $(SDC_FILES) FORCE
+	$(call stamp)
+
+# Synthesis
+synth: $(BUILD)/synth/iue.v
+$(BUILD)/synth/files.f: $(BUILD)/stamps/synth
+	@mkdir -p $(dir $@)
+	@printf "%s\n" $(RTL_SOURCES) > $@
+$(BUILD)/synth/iue.v: $(BUILD)/stamps/synth $(BUILD)/synth/files.f
+	@echo "Synthesis of $(words $(RTL_SOURCES)) RTL files with $(SYNTH_THREADS) threads"
+	rm -rf $(BUILD)/synth/stages
+	$(SYNTH_RUN) $(BUILD)/synth $(BUILD)/synth/files.f constraints/iue_func.sdc $(SYNTH_THREADS) > $(BUILD)/synth/log.txt 2>&1
+	@grep -h "^cells\|^area\|^registers" $(BUILD)/synth/results.txt
+
+# Physical stages
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+finish: $(BUILD)/final/iue.gds
+eco: $(BUILD)/7_eco.odb
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/stamps/floorplan
+	$(PNR_RUN) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1
+$(BUILD)/3_place.odb: $(BUILD)/stamps/place
+	$(PNR_RUN) flow/place.tcl > $(BUILD)/place.log 2>&1
+$(BUILD)/4_cts.odb: $(BUILD)/stamps/cts
+	$(PNR_RUN) flow/cts.tcl > $(BUILD)/cts.log 2>&1
+$(BUILD)/5_route.odb: $(BUILD)/stamps/route
+	$(PNR_RUN) flow/route.tcl > $(BUILD)/route.log 2>&1
+$(BUILD)/final/iue.gds: $(BUILD)/stamps/finish
+	@mkdir -p $(BUILD)/final
+	$(PNR_RUN) flow/finish.tcl > $(BUILD)/finish.log 2>&1
+	klayout -zz -r flow/merge_gds.py -rd def_file=$(BUILD)/final/iue.def -rd gds_file=$@ > $(BUILD)/merge_gds.log 2>&1
+$(BUILD)/final/iue.odb $(BUILD)/final/iue.v $(BUILD)/final/iue.def: $(BUILD)/final/iue.gds
+$(BUILD)/7_eco.odb: $(BUILD)/stamps/eco
+	$(PNR_RUN) flow/eco.tcl > $(BUILD)/eco.log 2>&1
+
+# Hand-off views
+views: $(BUILD)/views/done
+$(BUILD)/views/done: $(BUILD)/stamps/views
+	@mkdir -p $(BUILD)/views
+	VIEW_CORNER=ss $(PNR_RUN) flow/views.tcl > $(BUILD)/views/ss.log 2>&1
+	VIEW_CORNER=ff $(PNR_RUN) flow/views.tcl > $(BUILD)/views/ff.log 2>&1
+	cp $(BUILD)/final/iue.v $(BUILD)/final/iue_ss.spef $(BUILD)/final/iue_ff.spef $(SDC_FILES) $(BUILD)/views/
+	@ls $(BUILD)/views
+	@touch $@
+
+# Checks
+check-floorplan: $(BUILD)/3_place.odb
+	python3 scripts/check_floorplan.py --floorplan $(BUILD)/2_floorplan.def --placed $(BUILD)/3_place.def \
+	    $(if $(wildcard $(BUILD)/5_route.def),--routed $(BUILD)/5_route.def)
+
+# The floorplan check must fail on its bad case
+check-floorplan-bad:
+	! python3 scripts/check_floorplan.py --floorplan tests/cases/floorplan_bad/bad.def \
+	    --placed tests/cases/floorplan_bad/bad.def --routed tests/cases/floorplan_bad/bad.def
+
+early: $(BUILD)/3_place.odb
+	signoff run signoff/iue.toml --early $(BUILD)/3_place.def --out build/signoff/iue.early
+
+equivalence: $(BUILD)/equivalence/pass
+
+layout-png: $(BUILD)/layout.png
+$(BUILD)/layout.png: $(BUILD)/3_place.odb flow/picture.py
+	PICTURE_DEF=$(BUILD)/3_place.def PICTURE_PNG=$@ klayout -zz -r flow/picture.py
+
+FORCE:
