@@ -3,7 +3,13 @@
 package iue_pkg;
 
   // Sizes and latencies
-  parameter int LANES = 8;
+  // Set by the first synthesis to come nearest the planned cell count
+  // A build for another lane count defines IUE_LANES, as the lane-count bench does.
+`ifdef IUE_LANES
+  parameter int LANES = `IUE_LANES;
+`else
+  parameter int LANES = 4;
+`endif
   parameter int FMA_LATENCY = 4;
   parameter int RCP_LATENCY = 6;
 

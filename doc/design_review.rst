@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading the requirements and the plan alone and working
+concrete cases through it. A second review of the plan added cases 2.1 to 2.5. Each row gives the failing
+case, its severity, the fix now in the specification, and the test or run that covers it. The status
+column says whether that test or run exists and passes in the repository at the commit that the README
+names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - With one 12:1 select from a fixed word position, a lane cannot reach L(2,0) for the update of
+       a(2,1), because column starts rotate through the four word positions. Single-entry writes need
+       16 port accesses a cycle against 12.
+     - Serious
+     - A lane owns whole words: any Hessian word loads into a word register of its register file and
+       is written back whole. Columns are padded to word boundaries. The lanes of one access use
+       consecutive word indices, which lie in different banks. Other operands reach a lane through
+       the broadcast.
+     - The model's simulator rejects any access that puts two lanes in one bank and any read of a
+       value that has not landed (``iue_model cycles`` and the model self-test, at 4, 8 and 10 lanes).
+   * - R2
+     - The cycle table left out the reduced gradient, the prior gradient, part of recovery and the
+       solves' dependent chains, which took the estimate to 181,600 to 183,100 cycles.
+     - Serious
+     - The gradient rides the factor as a 97th row, the back solve uses the pivot reciprocals, and
+       the model counts the cycles of the real schedule.
+     - The model's cycle count for iteration 2 of a full window at 4, 8 and 10 lanes (run record
+       ``runs/model_cycles.rst``), then ``FIGURE iteration_cycles`` from the bench run ``workload``
+       against the goal ``iteration_lane_cycles``.
+   * - R3
+     - Relinearization of track t+1 and the Schur step of track t wrote the same Hessian word, and
+       which came first depended on ``LANES``.
+     - Serious
+     - One sequencer issues every access, relinearization writes only scratch words, and every
+       Hessian entry is updated in one fixed order that does not depend on ``LANES``.
+     - An RTL assertion that no SRAM word is read while a write to it is pending, and the bench
+       ``workload`` run built at 8 lanes and at 4 lanes against the same expected beats.
+   * - R4
+     - At 295.3 x 184.5 um the twelve banks with channels and the six macros under the keep-out did
+       not fit.
+     - Serious
+     - Five face-to-face pairs on the north edge, three east columns with 8 um channels, the gradient
+       bank at the centre, computed by the floorplan script from the macro sizes at the synthesized
+       outline.
+     - The floorplan check in CI (macros legal, keep-out clear, pin sides, orientation, utilization
+       and aspect) on the placed design.
+   * - R5
+     - A synchronous reset cannot reach registers behind a clock gate that was shut when the reset
+       arrived, so ``m_axis_tvalid`` can come up 1.
+     - Serious
+     - Every clock gate is forced open while its domain's reset leaf is asserted, and port registers
+       stay on the ungated clock.
+     - The four-state simulation from all-X (``make xcheck``) and the bench run ``reset_min`` from a
+       random start.
+   * - R6
+     - A start written while the core's reset leaf is asserted stays pending and starts a run on
+       stale memories after the reset.
+     - Serious
+     - The core sends a registered in-reset level, held at least two ``clk`` cycles, that clears
+       pending requests, and a start written during it gets SLVERR.
+     - The bench run ``core_reset``: the reset edge at each ``clk`` offset from -4 to +4 around a
+       start write, and a start in mid-reset.
+   * - R7
+     - A core reset in mid-packet leaves the output packet open and makes the input side parse a
+       data beat as a header.
+     - Moderate
+     - A packet-open flag per stream. After a core reset the input side drops beats to the next
+       ``tlast`` and the output side closes the packet with a status beat.
+     - The bench run ``stream_reset``: core resets at beats 0, 1, k and N-1 of an input and of an
+       output packet.
+   * - R8
+     - About 3,000 cycles of fixed latency did not scale with lanes, so 10 lanes missed 144,000.
+     - Moderate
+     - The schedule overlaps phases so the fixed part stays small, and the model counts it.
+     - The model's cycle count at 10 lanes against 144,000.
+   * - R9
+     - A scan register on ``scan_en`` at its pin loads its chain's previous bit in the first shift
+       cycle and turns shifts into captures.
+     - Moderate
+     - ``scan_en`` is a buffered net from its pin, held at 0 by case analysis in ``func``.
+     - The scan shift simulation through all 16 chains on the stitched netlist.
+   * - 2.1
+     - The front end and the sequencer access one single-ported bank in the same cycle.
+     - Serious
+     - The front end is not a second issuer. Its memory operations are slots of the one
+       micro-instruction stream, each memory operation reaches its macro a fixed number of cycles
+       after issue, and one instruction has one memory slot.
+     - The model's simulator rejects two accesses to one bank in one cycle, and an RTL assertion
+       holds at most one access per macro per cycle.
+   * - 2.2
+     - Start and input packets have no common order, so a run can start on stale bearings, and a
+       window sent during a run overwrites the prior and poses in use.
+     - Serious
+     - A start waits for a complete window, and ``s_axis_tready`` is low from the start of a run to
+       its status beat.
+     - The bench run ``backpressure``, which writes START before the last input beats.
+   * - 2.3
+     - A control reset alone clears the packet-open flags while a packet is still open, so a later
+       core reset does not close it.
+     - Serious
+     - Only both resets together clear the flags. Otherwise only accepted beats change them.
+     - The bench run ``stream_reset``, with a control reset alone between two core resets.
+   * - 2.4
+     - Per-track Jacobian products overrun both the cycle limit and the 26 scratch rows.
+     - Serious
+     - The pose blocks and pose gradients are accumulated across all tracks and added once per
+       iteration, and only feature products stay in per-track scratch, as the algorithm page gives.
+     - The model's simulator bounds every access to its region, and its cycle count.
+   * - 2.5
+     - A status beat that closes a packet cut at beat N-1 looks like the packet's last data beat.
+     - Moderate
+     - Every output packet ends with a status beat of one fixed format, so the ``tlast`` beat never
+       carries result data.
+     - The bench run ``stream_reset`` with the core reset at beat N-1 of an output packet.
+   * - R10
+     - The macro plan of R4 places 18 of the 19 macros. Its east columns hold three bearing banks,
+       but the block has four.
+     - Moderate
+     - All four bearing banks stand in the east columns, and the pose bank moves to the centre,
+       facing the gradient bank across a shared channel.
+     - The floorplan check in CI, which finds every macro placed, legal and outside the keep-out.
+   * - R11
+     - The model's Schur update alone takes 381,955 cycles at 8 lanes against 180,000 for a whole
+       iteration. A lane group never spans two columns, because the column's value of U reaches the
+       lanes only through the one broadcast register, so 25% of lane slots idle, and a 16-entry
+       register file stalls on reloads.
+     - Serious
+     - None yet. A per-lane column operand loaded with the Hessian word, or a schedule that gives
+       each lane whole columns, is the next step. The throughput goal stays open.
+     - The model's cycle count (``runs/model_cycles.rst``) and the goal ``iteration_lane_cycles``.
+
+Cases that held
+---------------
+
+The memory word counts, the 412 signal pins and the edge lengths, the port budgets with 28 ps of
+uncertainty, the single-cycle paths between ``clk`` and ``lite_clk`` and the level handshake, the
+pivot loop of the factor, the wire delay of the crossbar across 300 um, the 218 ps SRAM access into a
+register at the macro, the 51 mW of macro power, and the cell count at 10 lanes under the 110,000-cell
+ceiling were worked in the first review and held.

@@ -1,0 +1,47 @@
+include = "signoff/iue.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/iue.v"
+def = "build/flow/final/iue.def"
+gds = "build/flow/final/iue.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/iue_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/iue_shift.sdc"]
+
+# Macros
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after global placement"
+
+# Lane-count independence
+[[extra_bench]]
+top = "iue_tb"
+files = ["tb/iue_tb.sv"]
+defines = ["IUE_LANES=8"]
+plusargs = ["+test=workload"]
