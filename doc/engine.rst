@@ -33,8 +33,8 @@ State
    * - ``bc``
      - FP32
      - Broadcast source register at the centre of the lane row, feeding a registered tree to every lane
-   * - ``ar[0:7]``
-     - 8 x 13 bits
+   * - ``ar[0:15]``
+     - 16 x 13 bits
      - Address registers, also used as loop counts, lane numbers and clone numbers
    * - ``limit``
      - 4 bits
@@ -72,7 +72,7 @@ Memories
    * - Gradient and step
      - 4
      - 1 x FP32
-     - Row 0 to 255: gradient 0 to 95, step 96 to 191, scratch 192 to 255
+     - Prior error and then pivot reciprocals in rows 0 to 95, prior gradient and then step in rows 96 to 191, scratch in rows 192 to 255
 
 Hessian word index 0 to 1223 holds the working triangle (rows 0 to 101 of every bank), 1224 to 1535 the
 scratch rows 102 to 127, 1536 to 2759 the prior triangle (rows 128 to 229), and 2760 to 3071 the free
@@ -82,8 +82,8 @@ which use indices ``ar + l``, never meet in a bank.
 Instruction
 -----------
 
-Each ROM word holds the fields below, packed from bit 0 upwards in the order given. The generator writes
-the ROM module and a C table from the same description.
+Each ROM word holds the fields below, packed from bit 0 upwards in the order given, 132 bits in all. The
+ROM address is 15 bits wide. The generator writes the ROM module and a C table from the same description.
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +113,7 @@ the ROM module and a C table from the same description.
      - 3
      - Memory code from the table above
    * - ``mem_ar``
-     - 3
+     - 4
      - Address register that gives the address (word index, row or observation index)
    * - ``mem_offset``
      - 13
@@ -122,7 +122,7 @@ the ROM module and a C table from the same description.
      - 4
      - First ``rf`` entry, aligned to the word size (4, 2 or 1 values)
    * - ``mem_lane_ar``
-     - 3
+     - 4
      - Address register that gives the lane for ``LOAD_ONE`` and ``STORE_ONE``
    * - ``mem_entry``
      - 2
@@ -131,7 +131,7 @@ the ROM module and a C table from the same description.
      - 3
      - 0 none, 1 ``BC_LANE``, 2 ``BC_IMM``, 3 ``RCP``, 4 ``RSQRT``, 5 ``MASK_LOAD``
    * - ``xfer_lane_ar``
-     - 3
+     - 4
      - Address register that gives the lane for ``BC_LANE``
    * - ``xfer_rf``
      - 4
@@ -142,10 +142,10 @@ the ROM module and a C table from the same description.
        7 ``FEATURE_PIVOT_CHECK``, 8 ``NAN_CHECK``, 9 ``ITER_BEGIN``, 10 ``ITER_END``, 11 ``END``,
        12 ``AR_ADD_REG``
    * - ``ctrl_ar``
-     - 3
+     - 4
      - Address register written or tested
    * - ``ctrl_src``
-     - 3
+     - 4
      - Second address register (``AR_COPY_ADD``, ``AR_ADD_REG``, ``LIMIT_SET``, ``LOOP`` count source)
    * - ``ctrl_value``
      - 13
@@ -158,7 +158,7 @@ the ROM module and a C table from the same description.
      - 1
      - This instruction is the last of the innermost active loop's body
    * - ``pred_ar``
-     - 3
+     - 4
      - Address register whose low four bits select the clone bit of ``mask[l]`` that is the lane predicate
    * - ``imm``
      - 32
@@ -214,7 +214,9 @@ cycle.
 
 For an ``rf`` entry the model takes every read made while a write to that entry is in flight (issued in an
 earlier cycle, not yet landed) as a read before the write lands, so a register cannot be read for its old
-value during the 6 or 8 cycles that its next write takes. ``bc`` is read as a stream instead, because a
+value during the 6 or 8 cycles that its next write takes. An FMA or a load registers its write before
+the memory and transfer operations of the same instruction read, so a ``STORE_LANES``, ``STORE_ONE``,
+``BC_LANE`` or ``MASK_LOAD`` must not read an entry that an FMA or a load of the same instruction writes. ``bc`` is read as a stream instead, because a
 broadcast value is often replaced every few cycles. A reader sees the latest write that has landed by its
 view cycle, which is the issue cycle for ``RCP``, ``RSQRT`` and the checks and two cycles earlier for an
 FMA (the broadcast tree). The model rejects the read when another write to ``bc`` was issued between the

@@ -6,7 +6,7 @@
 #include "iue_isa.h"
 
 /* Scheduler resources */
-enum { RES_RF = 0, RES_BC = 16, RES_AR = 17, RES_LIMIT = 25, RES_MASK = 26, RES_MEM = 27, RES_COUNT = 27 + 32 };
+enum { RES_RF = 0, RES_BC = 16, RES_AR = 17, RES_LIMIT = 33, RES_MASK = 34, RES_COUNT = 35 };
 
 #define MAX_REFS 8
 
@@ -22,6 +22,7 @@ typedef struct {
     int reads_bc, writes_bc;
     int mem_region, mem_store;
     int fma_wait;      /* waits for every FMA in flight */
+    int drain;         /* waits for every write in flight */
     int cycle;
 } op_t;
 
@@ -268,6 +269,59 @@ static void limit_set(int src)
     ctrl(IUE_LIMIT_SET, 0, src, 0);
 }
 
+static op_t *xfer(int kind, int lane_ar, int rf, uint32_t imm)
+{
+    op_t *o = new_op(2);
+
+    o->in.xfer_op = (unsigned)kind;
+    o->in.xfer_lane_ar = (unsigned)lane_ar;
+    o->in.xfer_rf = (unsigned)rf;
+    o->in.imm = imm;
+    switch (kind) {
+    case IUE_BC_LANE:
+        add_read(o, RES_AR + lane_ar);
+        add_read(o, RES_RF + rf);
+        o->writes_bc = 1;
+        o->bc_write_latency = IUE_CENTER_BC_LANE;
+        break;
+    case IUE_BC_IMM:
+        o->writes_bc = 1;
+        o->bc_write_latency = IUE_CENTER_BC_IMM;
+        break;
+    case IUE_RCP:
+    case IUE_RSQRT:
+        o->reads_bc = 1;
+        o->bc_read_view = 0;
+        o->writes_bc = 1;
+        o->bc_write_latency = IUE_CENTER_RCP;
+        break;
+    case IUE_MASK_LOAD:
+        add_read(o, RES_RF + rf);
+        add_write(o, RES_MASK);
+        o->write_latency = 1;
+        break;
+    }
+    return o;
+}
+
+/* Every later op issues after every earlier one */
+static void fence(void)
+{
+    op_t *o = new_op(3);
+
+    o->barrier = 1;
+}
+
+/* Like a fence, and also after every write in flight has landed, as a loop that may run zero times needs */
+static void drain(void)
+{
+    op_t *o = new_op(3);
+
+    o->barrier = 1;
+    o->drain = 1;
+    o->fma_wait = 1;
+}
+
 /* Loops: the body is built into its own sequence */
 
 typedef struct {
@@ -429,9 +483,13 @@ static int earliest(sched_t *s, const op_t *o)
     for (i = 0; i < o->write_count; i++) {
         int r = o->writes[i];
 
-        /* Reads of the old value come first, and writes land in program order */
+        /* Reads of the old value come first, and writes land in program order. The model registers an
+           FMA or load write before the memory and transfer reads of the same cycle, so an rf write waits
+           one cycle past the last read. */
         if (s->last_read[r] > c)
             c = s->last_read[r];
+        if (r < RES_RF + IUE_RF_SIZE && s->last_read[r] + 1 > c)
+            c = s->last_read[r] + 1;
         if (s->last_write_land[r] - o->write_latency + 1 > c)
             c = s->last_write_land[r] - o->write_latency + 1;
     }
@@ -447,6 +505,13 @@ static int earliest(sched_t *s, const op_t *o)
         c = s->last_cycle + 1;
     if (o->fma_wait && s->fma_last_land > c)
         c = s->fma_last_land;
+    if (o->drain) {
+        for (i = 0; i < RES_COUNT; i++)
+            if (s->last_write_land[i] > c)
+                c = s->last_write_land[i];
+        if (s->bc_current_land > c)
+            c = s->bc_current_land;
+    }
     if (c < 0)
         c = 0;
     return c;
@@ -809,6 +874,9 @@ enum { AR_ZERO, AR_COLUMN, AR_DELTA, AR_COPY, AR_LIMIT, AR_SPARE5, AR_SPARE6, AR
 
 static int lanes;
 
+/* Components of U in the Schur update: 3 for a track, 4 for a panel of the factor */
+static int schur_rank = 3;
+
 static int copy_stride(void)
 {
     return UROW_CLASS + lanes;
@@ -841,30 +909,45 @@ static void clear_scratch(void)
     }
 }
 
+/* One group of the aligned copy: components first to first+count-1 of rows s+4j, j = ar + 0 .. lanes-1 */
+static void copy_group(int s, int first, int count, int ar)
+{
+    int r, m;
+
+    for (r = 0; r < 4; r++) {
+        int row_class = (s + r) % 4;
+        int row_offset = (s + r) / 4;
+
+        load_lanes(ar, UROW_BASE + row_class * UROW_CLASS + row_offset, 12, REGION_UROW);
+        for (m = 0; m < count; m++)
+            copy_value(4 * m + r, 12 + first + m);
+    }
+    for (m = 0; m < count; m++)
+        store_lanes(ar, COPY_BASE + (first + m) * copy_stride(), 4 * m, REGION_COPY);
+}
+
 /* Copy class s of the row table into the aligned copy: word j of component m holds rows s+4j to s+4j+3 */
 static void build_copy(int s)
 {
-    int j0, r, m;
+    int full = UROW_CLASS / lanes;
+    int rest = UROW_CLASS % lanes;
+    int first;
 
-    for (j0 = 0; j0 < UROW_CLASS; j0 += lanes) {
-        int active = UROW_CLASS - j0 < lanes ? UROW_CLASS - j0 : lanes;
+    for (first = 0; first < schur_rank; first += 3) {
+        int count = schur_rank - first < 3 ? schur_rank - first : 3;
 
-        if (active < lanes) {
-            ar_set(AR_LIMIT, active);
+        ar_set(AR_COLUMN, 0);
+        loop_begin(IUE_COUNT_VALUE, 0, full);
+        copy_group(s, first, count, AR_COLUMN);
+        ar_add(AR_COLUMN, lanes);
+        loop_finish();
+        if (rest) {
+            ar_set(AR_LIMIT, rest);
             limit_set(AR_LIMIT);
             lane_mode_default = IUE_LANES_LIMIT;
+            copy_group(s, first, count, AR_COLUMN);
+            lane_mode_default = IUE_LANES_ALL;
         }
-        for (r = 0; r < 4; r++) {
-            int row_class = (s + r) % 4;
-            int row_offset = (s + r) / 4;
-
-            load_lanes(AR_ZERO, UROW_BASE + row_class * UROW_CLASS + row_offset + j0, 12, REGION_UROW);
-            for (m = 0; m < 3; m++)
-                copy_value(4 * m + r, 12 + m);
-        }
-        for (m = 0; m < 3; m++)
-            store_lanes(AR_ZERO, COPY_BASE + m * copy_stride() + j0, 4 * m, REGION_COPY);
-        lane_mode_default = IUE_LANES_ALL;
     }
 }
 
@@ -885,7 +968,7 @@ static void schur_pair(const job_t *a, const job_t *b)
 
     for (k = 0; k < count; k++)
         load_lanes(jobs[k]->column_ar, jobs[k]->group * lanes, 8 * k, -1);
-    for (m = 0; m < 3; m++)
+    for (m = 0; m < schur_rank; m++)
         for (k = 0; k < count; k++) {
             const job_t *j = jobs[k];
             int offset = j->copy_offset + m * copy_stride();
@@ -939,6 +1022,7 @@ static void schur_class(int s)
     int i = first;
     int start = iue_column_start(s + 4 * first);
     int delta = iue_column_start(s + 4 * first + 4) - start;
+    int top = s == 0 ? 25 : 24;
 
     build_copy(s);
     if (s == 0) {
@@ -952,11 +1036,11 @@ static void schur_class(int s)
     ar_set(AR_DELTA, delta);
     ar_set(AR_COPY, COPY_BASE + first);
     while (i < 24) {
-        int words = 24 - i;
+        int words = top - i;
         int groups = ceil_div(words, lanes);
         int count = 0;
 
-        while (i + count < 24 && ceil_div(24 - i - count, lanes) == groups)
+        while (i + count < 24 && ceil_div(top - i - count, lanes) == groups)
             count++;
         int pairs = count / 2;
 
@@ -994,6 +1078,1568 @@ static void schur_track(void)
         schur_class(s);
 }
 
+/* Scalar kernels */
+
+/*
+ * Lane 0 alone runs the irregular work: a kernel is recorded as operations on values, then each value
+ * gets a register when it is needed and spills to a gradient scratch row when registers run out.
+ */
+
+#define VALUES_MAX 4096
+#define OPS_MAX 4096
+#define SPILL_BASE 224
+#define AR_ONE 8
+#define SPILL_SLOTS 32
+
+enum { V_BC = -1, V_IMM = -2, V_ZERO = -3, V_ONE = -4, V_NONE = -5 };
+enum { KO_FMA, KO_LOAD, KO_STORE, KO_BC_LANE, KO_XFER, KO_CTRL, KO_MASK_LOAD };
+
+typedef struct {
+    int reg;
+    int slot;
+    int last_use;
+    int unsafe;     /* defined by a predicated FMA into a new register */
+    int raw;        /* must reach memory bit for bit, never through an FMA */
+    int home;       /* gradient row it was loaded from and can be reloaded from, or -1 */
+    int home_region;
+} kernel_value_t;
+
+typedef struct {
+    int kind;
+    int dst;
+    int src[3];
+    int neg_product, neg_addend;
+    uint32_t imm;
+    int pred;
+    int target;     /* value whose register the result takes, or -1 */
+    int sel, ar, offset, size, region;
+    int vals[4];
+    int ctrl_kind, ctrl_ar, ctrl_src, ctrl_value;
+    int xfer;
+} kernel_op_t;
+
+static kernel_value_t values[VALUES_MAX];
+static kernel_op_t ops[OPS_MAX];
+static int value_count, op_count;
+static int k_pred_ar;
+static int reg_value[IUE_RF_SIZE];
+static int reg_touched[IUE_RF_SIZE];
+static int touch_count;
+static int slot_used[SPILL_SLOTS];
+
+enum {
+    REGION_SPILL = 4, REGION_TRACK, REGION_POSE, REGION_BEAR, REGION_CLONE, REGION_BLOCK, REGION_SCALAR,
+    REGION_E, REGION_G, REGION_PRIOR, REGION_STEP
+};
+
+static void k_fail(const char *what)
+{
+    fprintf(stderr, "iue_gen: %s\n", what);
+    abort();
+}
+
+static int k_value(void)
+{
+    kernel_value_t *v;
+
+    if (value_count >= VALUES_MAX)
+        k_fail("kernel has too many values");
+    v = &values[value_count];
+    v->reg = -1;
+    v->slot = -1;
+    v->last_use = -1;
+    v->unsafe = 0;
+    v->raw = 0;
+    v->home = -1;
+    return value_count++;
+}
+
+static kernel_op_t *k_op(int kind)
+{
+    kernel_op_t *o;
+
+    if (op_count >= OPS_MAX)
+        k_fail("kernel has too many operations");
+    o = &ops[op_count++];
+    memset(o, 0, sizeof(*o));
+    o->kind = kind;
+    o->dst = -1;
+    o->target = -1;
+    o->src[0] = o->src[1] = o->src[2] = V_NONE;
+    o->vals[0] = o->vals[1] = o->vals[2] = o->vals[3] = V_NONE;
+    return o;
+}
+
+static void k_begin(int pred_ar)
+{
+    value_count = 0;
+    op_count = 0;
+    k_pred_ar = pred_ar;
+}
+
+/* General FMA: pred selects the clone predicate, target names the value whose register is reused */
+static int k_fma_op(int pred, int target, int a, int b, int c, int neg_product, int neg_addend, uint32_t imm)
+{
+    kernel_op_t *o = k_op(KO_FMA);
+    int i, unsafe = 0;
+
+    o->src[0] = a;
+    o->src[1] = b;
+    o->src[2] = c;
+    o->neg_product = neg_product;
+    o->neg_addend = neg_addend;
+    o->imm = imm;
+    o->pred = pred;
+    o->target = target;
+    for (i = 0; i < 3; i++)
+        if (o->src[i] >= 0 && values[o->src[i]].unsafe) {
+            if (!pred)
+                k_fail("an unpredicated FMA reads a predicated value");
+            unsafe = 1;
+        }
+    o->dst = k_value();
+    if (pred && target < 0)
+        values[o->dst].unsafe = 1;
+    else if (target >= 0)
+        values[o->dst].unsafe = values[target].unsafe || (unsafe && !pred);
+    return o->dst;
+}
+
+static int k_fma(int a, int b, int c)
+{
+    return k_fma_op(0, -1, a, b, c, 0, 0, 0);
+}
+
+/* c - a*b */
+static int k_fnma(int a, int b, int c)
+{
+    return k_fma_op(0, -1, a, b, c, 1, 0, 0);
+}
+
+static int k_mul(int a, int b)
+{
+    return k_fma_op(0, -1, a, b, V_ZERO, 0, 0, 0);
+}
+
+static int k_add(int a, int b)
+{
+    return k_fma_op(0, -1, a, V_ONE, b, 0, 0, 0);
+}
+
+/* a - b */
+static int k_sub(int a, int b)
+{
+    return k_fma_op(0, -1, b, V_ONE, a, 1, 0, 0);
+}
+
+static int k_scale(int a, float factor)
+{
+    uint32_t bits;
+
+    memcpy(&bits, &factor, 4);
+    return k_fma_op(0, -1, a, V_IMM, V_ZERO, 0, 0, bits);
+}
+
+static int k_const(float value)
+{
+    uint32_t bits;
+
+    memcpy(&bits, &value, 4);
+    return k_fma_op(0, -1, V_IMM, V_ONE, V_ZERO, 0, 0, bits);
+}
+
+/* Predicated versions for the work of one observation */
+static int pred_fma(int a, int b, int c, int neg_product)
+{
+    return k_fma_op(1, -1, a, b, c, neg_product, 0, 0);
+}
+
+static int pred_mul(int a, int b, int neg_product)
+{
+    return k_fma_op(1, -1, a, b, V_ZERO, neg_product, 0, 0);
+}
+
+/* acc + a*b (or acc - a*b) in the register of acc, so a lane without the observation keeps acc */
+static int pred_acc(int acc, int a, int b, int neg_product)
+{
+    return k_fma_op(1, acc, a, b, acc, neg_product, 0, 0);
+}
+
+static int k_load(int sel, int ar, int offset, int size, int region)
+{
+    kernel_op_t *o = k_op(KO_LOAD);
+    int i;
+
+    o->sel = sel;
+    o->ar = ar;
+    o->offset = offset;
+    o->size = size;
+    o->region = region;
+    o->dst = k_value();
+    for (i = 1; i < size; i++)
+        k_value();
+    if (sel == IUE_SEL_GRAD && ar == AR_ZERO) {
+        values[o->dst].home = offset;
+        values[o->dst].home_region = region;
+    }
+    return o->dst;
+}
+
+static void k_store(int sel, int ar, int offset, int size, int region, const int *vals)
+{
+    kernel_op_t *o = k_op(KO_STORE);
+    int i;
+
+    o->sel = sel;
+    o->ar = ar;
+    o->offset = offset;
+    o->size = size;
+    o->region = region;
+    for (i = 0; i < size; i++) {
+        o->vals[i] = vals[i];
+        if (vals[i] >= 0 && values[vals[i]].unsafe)
+            k_fail("a predicated value is stored");
+    }
+}
+
+static int k_load1(int sel, int ar, int offset, int region)
+{
+    return k_load(sel, ar, offset, 1, region);
+}
+
+static void k_store1(int sel, int ar, int offset, int region, int value)
+{
+    k_store(sel, ar, offset, 1, region, &value);
+}
+
+static void k_store4(int sel, int ar, int offset, int region, int v0, int v1, int v2, int v3)
+{
+    int vals[4] = { v0, v1, v2, v3 };
+
+    k_store(sel, ar, offset, 4, region, vals);
+}
+
+static void k_store2(int sel, int ar, int offset, int region, int v0, int v1)
+{
+    int vals[2] = { v0, v1 };
+
+    k_store(sel, ar, offset, 2, region, vals);
+}
+
+static void k_ctrl(int kind, int ar, int src, int value)
+{
+    kernel_op_t *o = k_op(KO_CTRL);
+
+    o->ctrl_kind = kind;
+    o->ctrl_ar = ar;
+    o->ctrl_src = src;
+    o->ctrl_value = value;
+}
+
+static void k_bc_lane(int v)
+{
+    kernel_op_t *o = k_op(KO_BC_LANE);
+
+    o->src[0] = v;
+}
+
+static void k_xfer(int kind)
+{
+    kernel_op_t *o = k_op(KO_XFER);
+
+    o->xfer = kind;
+}
+
+static void k_mask_load(int v)
+{
+    kernel_op_t *o = k_op(KO_MASK_LOAD);
+
+    o->src[0] = v;
+}
+
+/* bc to a register: the copy is an FMA bc*1+0 */
+static int k_from_bc(int pred)
+{
+    return k_fma_op(pred, -1, V_BC, V_ONE, V_ZERO, 0, 0, 0);
+}
+
+/* 1/x or 1/sqrt(x) through the unit at the centre */
+static int k_reciprocal(int x, int kind, int pred)
+{
+    k_bc_lane(x);
+    k_xfer(kind);
+    return k_from_bc(pred);
+}
+
+/* Pivot through the unit, checked before the root is taken */
+static int k_pivot(int d, int check, int check_ar)
+{
+    k_bc_lane(d);
+    k_ctrl(check, check_ar, 0, 0);
+    k_xfer(IUE_RSQRT);
+    return k_from_bc(0);
+}
+
+/* Allocation */
+
+static int op_reads(const kernel_op_t *o, int v)
+{
+    int i;
+
+    for (i = 0; i < 3; i++)
+        if (o->src[i] == v)
+            return 1;
+    if (o->kind == KO_FMA && o->target == v)
+        return 1;
+    if (o->kind == KO_STORE)
+        for (i = 0; i < o->size; i++)
+            if (o->vals[i] == v)
+                return 1;
+    return 0;
+}
+
+static int next_use(int v, int after)
+{
+    int i;
+
+    for (i = after + 1; i <= values[v].last_use; i++)
+        if (op_reads(&ops[i], v))
+            return i;
+    return 1 << 30;
+}
+
+static void set_lanes(int pred)
+{
+    lane_mode_default = pred ? IUE_LANES_BOTH : IUE_LANES_LIMIT;
+    pred_ar_default = k_pred_ar;
+}
+
+static int spill_slot(void)
+{
+    int i;
+
+    for (i = 0; i < SPILL_SLOTS; i++)
+        if (!slot_used[i]) {
+            slot_used[i] = 1;
+            return i;
+        }
+    k_fail("kernel needs more spill rows");
+    return 0;
+}
+
+static void release(int v)
+{
+    if (values[v].reg >= 0 && reg_value[values[v].reg] == v) {
+        reg_value[values[v].reg] = -1;
+        reg_touched[values[v].reg] = ++touch_count;
+    }
+    values[v].reg = -1;
+    if (values[v].slot >= 0)
+        slot_used[values[v].slot] = 0;
+    values[v].slot = -1;
+}
+
+static void evict(int r, int position)
+{
+    int v = reg_value[r];
+
+    if (v < 0)
+        return;
+    reg_value[r] = -1;
+    values[v].reg = -1;
+    if (next_use(v, position) >= (1 << 30)) {
+        release(v);
+        return;
+    }
+    if (values[v].home >= 0)
+        return;
+    if (values[v].slot < 0) {
+        values[v].slot = spill_slot();
+        mem_op(IUE_STORE_ONE, IUE_SEL_GRAD, AR_ZERO, SPILL_BASE + values[v].slot, r, REGION_SPILL);
+    }
+}
+
+/* A free register, evicting the value needed latest */
+static int free_reg(int position, unsigned locked)
+{
+    int r, best = -1, best_use = -1;
+
+    /* Take the free register left longest ago, so that a new value does not wait for recent readers */
+    for (r = 0; r < IUE_RF_SIZE; r++)
+        if (!(locked >> r & 1) && reg_value[r] < 0 && (best < 0 || reg_touched[r] < reg_touched[best]))
+            best = r;
+    if (best >= 0)
+        return best;
+    for (r = 0; r < IUE_RF_SIZE; r++) {
+        int use;
+
+        if (locked >> r & 1)
+            continue;
+        use = next_use(reg_value[r], position);
+        if (use > best_use) {
+            best_use = use;
+            best = r;
+        }
+    }
+    if (best < 0)
+        k_fail("no register to evict");
+    evict(best, position);
+    return best;
+}
+
+/* Brings v into a register; a spilled value is reloaded into want when want >= 0 */
+static int ensure(int v, int position, unsigned locked, int want)
+{
+    int r;
+
+    if (values[v].reg >= 0)
+        return values[v].reg;
+    if (values[v].slot < 0 && values[v].home < 0)
+        k_fail("a value is read before it is defined");
+    r = want >= 0 ? want : free_reg(position, locked);
+    if (values[v].home >= 0)
+        mem_op(IUE_LOAD_ONE, IUE_SEL_GRAD, AR_ZERO, values[v].home, r, values[v].home_region);
+    else
+        mem_op(IUE_LOAD_ONE, IUE_SEL_GRAD, AR_ZERO, SPILL_BASE + values[v].slot, r, REGION_SPILL);
+    values[v].reg = r;
+    reg_value[r] = v;
+    return r;
+}
+
+static int operand_code(int v, int position, unsigned *locked)
+{
+    int r;
+
+    switch (v) {
+    case V_BC: return BC;
+    case V_IMM: return IMM;
+    case V_ZERO: return ZERO;
+    case V_ONE: return ONE;
+    default:
+        r = ensure(v, position - 1, *locked, -1);
+        *locked |= 1u << r;
+        return r;
+    }
+}
+
+/* Registers of the operands already in place, which loading the others must not evict */
+static unsigned operands_in_place(const kernel_op_t *o)
+{
+    unsigned locked = 0;
+    int i;
+
+    for (i = 0; i < 3; i++)
+        if (o->src[i] >= 0 && values[o->src[i]].reg >= 0)
+            locked |= 1u << values[o->src[i]].reg;
+    if (o->kind == KO_FMA && o->target >= 0 && values[o->target].reg >= 0)
+        locked |= 1u << values[o->target].reg;
+    return locked;
+}
+
+static void free_dead(const kernel_op_t *o, int position)
+{
+    int i;
+
+    for (i = 0; i < 3; i++)
+        if (o->src[i] >= 0 && values[o->src[i]].last_use == position)
+            release(o->src[i]);
+    if (o->kind == KO_STORE)
+        for (i = 0; i < o->size; i++)
+            if (o->vals[i] >= 0 && values[o->vals[i]].last_use == position)
+                release(o->vals[i]);
+}
+
+static void bind(int v, int r)
+{
+    if (values[v].last_use < 0)
+        return;
+    values[v].reg = r;
+    reg_value[r] = v;
+}
+
+static void emit_fma(const kernel_op_t *o, int i)
+{
+    unsigned locked = operands_in_place(o);
+    int a = operand_code(o->src[0], i, &locked);
+    int b = operand_code(o->src[1], i, &locked);
+    int c = operand_code(o->src[2], i, &locked);
+    int d = -1;
+
+    if (o->target >= 0) {
+        if (values[o->target].last_use != i)
+            k_fail("an accumulator is read after its update");
+        d = values[o->target].reg;
+        if (d < 0)
+            d = ensure(o->target, i - 1, locked, -1);
+    }
+    free_dead(o, i);
+    if (o->target >= 0)
+        release(o->target);
+    else
+        d = free_reg(i, 0);
+    set_lanes(o->pred);
+    fma_full(d, a, b, c, o->neg_product, o->neg_addend, o->imm);
+    lane_mode_default = IUE_LANES_ALL;
+    bind(o->dst, d);
+}
+
+/* The aligned group that needs the fewest moves and evictions */
+static int pick_group(const kernel_op_t *o, int size, int position, unsigned locked)
+{
+    int base, best = -1, best_cost = 1 << 30;
+
+    for (base = 0; base < IUE_RF_SIZE; base += size) {
+        int cost = 0, r;
+
+        for (r = 0; r < size; r++) {
+            int holder = reg_value[base + r];
+            int wanted = o && o->kind == KO_STORE ? o->vals[r] : V_NONE;
+
+            if (locked >> (base + r) & 1)
+                cost += 1000;
+            if (wanted >= 0 && holder == wanted)
+                cost -= 10;
+            else if (wanted >= 0 && values[wanted].raw)
+                cost += values[wanted].reg >= 0 ? 1000 : 0;
+            else if (holder >= 0)
+                cost += next_use(holder, position) < (1 << 30) ? 3 : 1;
+        }
+        if (cost < best_cost) {
+            best_cost = cost;
+            best = base;
+        }
+    }
+    if (best_cost >= 1000)
+        k_fail("no register group for a word");
+    return best;
+}
+
+static void emit_load(const kernel_op_t *o, int i)
+{
+    int base = pick_group(NULL, o->size, i, 0);
+    int r;
+
+    for (r = 0; r < o->size; r++)
+        evict(base + r, i);
+    mem_op(IUE_LOAD_ONE, o->sel, o->ar, o->offset, base, o->region);
+    for (r = 0; r < o->size; r++)
+        bind(o->dst + r, base + r);
+}
+
+static void emit_store(const kernel_op_t *o, int i)
+{
+    int base = pick_group(o, o->size, i, 0);
+    int r;
+
+    /* Move each value into its place, spilling what sits there */
+    for (r = 0; r < o->size; r++) {
+        int t = base + r;
+        int v = o->vals[r];
+
+        if (v < 0 || reg_value[t] == v)
+            continue;
+        evict(t, i - 1);
+        if (values[v].reg >= 0) {
+            if (values[v].raw)
+                k_fail("a raw value would pass through an FMA");
+            lane_mode_default = IUE_LANES_LIMIT;
+            copy_value(t, values[v].reg);
+            lane_mode_default = IUE_LANES_ALL;
+        } else {
+            ensure(v, i - 1, 0, t);
+        }
+    }
+    mem_op(IUE_STORE_ONE, o->sel, o->ar, o->offset, base, o->region);
+    free_dead(o, i);
+}
+
+static void emit_ctrl(const kernel_op_t *o)
+{
+    ctrl(o->ctrl_kind, o->ctrl_ar, o->ctrl_src, o->ctrl_value);
+}
+
+static void k_end(void)
+{
+    int i, j, r;
+
+    for (i = 0; i < op_count; i++) {
+        const kernel_op_t *o = &ops[i];
+
+        for (j = 0; j < 3; j++)
+            if (o->src[j] >= 0)
+                values[o->src[j]].last_use = i;
+        if (o->kind == KO_STORE)
+            for (j = 0; j < o->size; j++)
+                if (o->vals[j] >= 0)
+                    values[o->vals[j]].last_use = i;
+        if (o->target >= 0 && o->kind == KO_FMA)
+            values[o->target].last_use = i;
+    }
+    /* A value reloads from its own row only when the kernel never writes gradient memory there */
+    for (i = 0; i < op_count; i++) {
+        const kernel_op_t *o = &ops[i];
+
+        if (o->kind != KO_STORE || o->sel != IUE_SEL_GRAD)
+            continue;
+        for (j = 0; j < value_count; j++)
+            if (values[j].home >= 0 && (o->ar != AR_ZERO || o->offset == values[j].home))
+                values[j].home = -1;
+    }
+    for (r = 0; r < IUE_RF_SIZE; r++) {
+        reg_value[r] = -1;
+        reg_touched[r] = 0;
+    }
+    touch_count = 0;
+    memset(slot_used, 0, sizeof(slot_used));
+
+    /* Lane 0 alone */
+    limit_set(AR_ONE);
+    for (i = 0; i < op_count; i++) {
+        const kernel_op_t *o = &ops[i];
+
+        switch (o->kind) {
+        case KO_FMA:
+            emit_fma(o, i);
+            break;
+        case KO_LOAD:
+            emit_load(o, i);
+            break;
+        case KO_STORE:
+            emit_store(o, i);
+            break;
+        case KO_BC_LANE: {
+            unsigned locked = operands_in_place(o);
+            int rf = operand_code(o->src[0], i, &locked);
+
+            xfer(IUE_BC_LANE, AR_ZERO, rf, 0);
+            free_dead(o, i);
+            break;
+        }
+        case KO_MASK_LOAD: {
+            unsigned locked = operands_in_place(o);
+            int rf = operand_code(o->src[0], i, &locked);
+
+            xfer(IUE_MASK_LOAD, 0, rf, 0);
+            free_dead(o, i);
+            break;
+        }
+        case KO_XFER:
+            xfer(o->xfer, 0, 0, o->imm);
+            break;
+        case KO_CTRL:
+            emit_ctrl(o);
+            break;
+        }
+    }
+}
+
+/* Hessian scratch words */
+#define BLOCK_BASE 1238
+#define CLONE_BASE 1350
+
+/* Gradient memory rows */
+#define E_BASE 0
+#define S_BASE 0
+#define G_BASE 96
+#define STEP_BASE 96
+#define ROW_POINT 193
+#define ROW_JACOBIAN 196
+#define ROW_HFF 205
+#define ROW_GF 211
+#define ROW_ACTIVE 214
+#define ROW_FACTOR 215
+#define ROW_SUM 221
+#define ROW_PANEL 193
+
+/* Address registers of the phases without a Schur update */
+enum { AR_A = 1, AR_B = 2, AR_C = 3, AR_D = 4, AR_E = 5, AR_F = 6, AR_Q0 = 1, AR_UQ = 5, AR_COUNT = 15 };
+
+/* Address registers kept across the Schur update */
+enum { AR_TRACK = 9, AR_OBS = 10, AR_J = 9, AR_CS = 10, AR_WD = 11, AR_QN = 12, AR_UP = 13 };
+
+/* Address registers of the clone loop */
+enum { AR_TROW = 7, AR_CLONE = 11, AR_BLOCK = 12, AR_UROW = 13, AR_DXK = 14 };
+
+static uint32_t bits_of(float value)
+{
+    uint32_t bits;
+
+    memcpy(&bits, &value, 4);
+    return bits;
+}
+
+static int k_zero(void)
+{
+    return k_fma_op(0, -1, V_ZERO, V_ONE, V_ZERO, 0, 0, 0);
+}
+
+/* 1 - 2 s */
+static int one_minus_twice(int s)
+{
+    return k_fma_op(0, -1, V_IMM, s, V_ONE, 0, 0, bits_of(-2.0f));
+}
+
+/* Camera-to-world rotation of a unit quaternion, row-major */
+static void rotation(int w, int x, int y, int z, int *R)
+{
+    int xx = k_mul(x, x);
+    int yy = k_mul(y, y);
+    int zz = k_mul(z, z);
+
+    R[0] = one_minus_twice(k_add(yy, zz));
+    R[4] = one_minus_twice(k_add(xx, zz));
+    R[8] = one_minus_twice(k_add(xx, yy));
+    R[1] = k_scale(k_fnma(w, z, k_mul(x, y)), 2.0f);
+    R[3] = k_scale(k_fma(w, z, k_mul(x, y)), 2.0f);
+    R[2] = k_scale(k_fma(w, y, k_mul(x, z)), 2.0f);
+    R[6] = k_scale(k_fnma(w, y, k_mul(x, z)), 2.0f);
+    R[5] = k_scale(k_fnma(w, x, k_mul(y, z)), 2.0f);
+    R[7] = k_scale(k_fma(w, x, k_mul(y, z)), 2.0f);
+}
+
+static void raw(int v)
+{
+    values[v].raw = 1;
+}
+
+/* Phase 1: clone table, prior error, cleared pose blocks */
+static void clone_table(void)
+{
+    int R[9], e[6], i;
+
+    ar_set(AR_A, 0);
+    ar_set(AR_B, 0);
+    ar_set(AR_C, 0);
+    ar_set(AR_D, 0);
+    loop_begin(IUE_COUNT_VALUE, 0, 16);
+    k_begin(AR_ZERO);
+    {
+        int q01 = k_load(IUE_SEL_POSE, AR_A, 0, 2, REGION_POSE);
+        int q23 = k_load(IUE_SEL_POSE, AR_A, 1, 2, REGION_POSE);
+        int p01 = k_load(IUE_SEL_POSE, AR_A, 2, 2, REGION_POSE);
+        int p2 = k_load(IUE_SEL_POSE, AR_A, 3, 2, REGION_POSE);
+        int a01 = k_load(IUE_SEL_POSE, AR_A, 64, 2, REGION_POSE);
+        int a23 = k_load(IUE_SEL_POSE, AR_A, 65, 2, REGION_POSE);
+        int b01 = k_load(IUE_SEL_POSE, AR_A, 66, 2, REGION_POSE);
+        int b2 = k_load(IUE_SEL_POSE, AR_A, 67, 2, REGION_POSE);
+        int q[4] = { q01, q01 + 1, q23, q23 + 1 };
+        int a[4] = { a01, a01 + 1, a23, a23 + 1 };
+        int p[3] = { p01, p01 + 1, p2 };
+        int pp[3] = { b01, b01 + 1, b2 };
+        int zero;
+
+        rotation(q[0], q[1], q[2], q[3], R);
+        for (i = 0; i < 3; i++)
+            k_store4(IUE_SEL_HESS, AR_B, CLONE_BASE + i, REGION_CLONE, R[3 * i], R[3 * i + 1], R[3 * i + 2], p[i]);
+
+        /* 2 vec(prior^-1 (x) q) */
+        e[0] = k_fma(a[3], q[2], k_fnma(a[2], q[3], k_fnma(a[1], q[0], k_mul(a[0], q[1]))));
+        e[1] = k_fnma(a[3], q[1], k_fnma(a[2], q[0], k_fma(a[1], q[3], k_mul(a[0], q[2]))));
+        e[2] = k_fnma(a[3], q[0], k_fma(a[2], q[1], k_fnma(a[1], q[2], k_mul(a[0], q[3]))));
+        for (i = 0; i < 3; i++) {
+            e[i] = k_scale(e[i], 2.0f);
+            e[3 + i] = k_sub(p[i], pp[i]);
+        }
+        for (i = 0; i < 6; i++)
+            k_store1(IUE_SEL_GRAD, AR_C, E_BASE + i, REGION_E, e[i]);
+
+        zero = k_zero();
+        for (i = 0; i < 7; i++)
+            k_store4(IUE_SEL_HESS, AR_D, BLOCK_BASE + i, REGION_BLOCK, zero, zero, zero, zero);
+        k_ctrl(IUE_AR_ADD, AR_A, 0, 4);
+        k_ctrl(IUE_AR_ADD, AR_B, 0, 3);
+        k_ctrl(IUE_AR_ADD, AR_C, 0, 6);
+        k_ctrl(IUE_AR_ADD, AR_D, 0, 7);
+    }
+    k_end();
+    loop_finish();
+    ctrl(IUE_NAN_CHECK, 0, 0, 1);
+}
+
+/* Phase 2: working triangle from the prior, gradient row -Lambda e */
+static void prior(void)
+{
+    int groups = IUE_TRIANGLE_WORDS / lanes;
+    int rest = IUE_TRIANGLE_WORDS % lanes;
+    int v, r, i;
+
+    /* Copy the prior triangle */
+    ar_set(AR_A, 0);
+    loop_begin(IUE_COUNT_VALUE, 0, groups);
+    load_lanes(AR_A, IUE_PRIOR_BASE, 0, REGION_PRIOR);
+    store_lanes(AR_A, 0, 0, REGION_WORK);
+    ar_add(AR_A, lanes);
+    loop_finish();
+    if (rest) {
+        ar_set(AR_LIMIT, rest);
+        limit_set(AR_LIMIT);
+        lane_mode_default = IUE_LANES_LIMIT;
+        load_lanes(AR_A, IUE_PRIOR_BASE, 0, REGION_PRIOR);
+        store_lanes(AR_A, 0, 0, REGION_WORK);
+        lane_mode_default = IUE_LANES_ALL;
+    }
+    fence();
+
+    /* Clear the sums */
+    k_begin(AR_ZERO);
+    {
+        int zero = k_zero();
+
+        for (i = 0; i < 96; i++)
+            k_store1(IUE_SEL_GRAD, AR_ZERO, G_BASE + i, REGION_G, zero);
+    }
+    k_end();
+
+    /* Columns in order, four a loop body: c = 4m + v */
+    ar_set(AR_C, 0);
+    ar_set(AR_CS, 0);
+    ar_set(AR_WD, 25);
+    ar_set(AR_QN, 23);
+    loop_begin(IUE_COUNT_VALUE, 0, 24);
+    for (v = 0; v < 4; v++) {
+        /* Diagonal */
+        k_begin(AR_ZERO);
+        {
+            int word = k_load(IUE_SEL_HESS, AR_CS, IUE_PRIOR_BASE, 4, REGION_PRIOR);
+            int ec = k_load1(IUE_SEL_GRAD, AR_C, E_BASE, REGION_E);
+            int gc = k_load1(IUE_SEL_GRAD, AR_C, G_BASE, REGION_G);
+
+            k_store1(IUE_SEL_GRAD, AR_C, G_BASE, REGION_G, k_fma(word, ec, gc));
+            k_ctrl(IUE_AR_COPY_ADD, AR_E, AR_CS, 0);
+            k_ctrl(IUE_AR_COPY_ADD, AR_F, AR_C, 0);
+            k_ctrl(IUE_AR_COPY_ADD, AR_COUNT, AR_QN, 0);
+        }
+        k_end();
+        drain();
+
+        /* Rows c+1+4q+r: values 1 to 3 of word q and value 0 of word q+1 */
+        loop_begin(IUE_COUNT_AR, AR_COUNT, 0);
+        k_begin(AR_ZERO);
+        {
+            int w0 = k_load(IUE_SEL_HESS, AR_E, IUE_PRIOR_BASE, 4, REGION_PRIOR);
+            int w1 = k_load(IUE_SEL_HESS, AR_E, IUE_PRIOR_BASE + 1, 4, REGION_PRIOR);
+            int ec = k_load1(IUE_SEL_GRAD, AR_C, E_BASE, REGION_E);
+            int gc = k_load1(IUE_SEL_GRAD, AR_C, G_BASE, REGION_G);
+
+            for (r = 0; r < 4; r++) {
+                int lambda = r < 3 ? w0 + 1 + r : w1;
+                int ei = k_load1(IUE_SEL_GRAD, AR_F, E_BASE + 1 + r, REGION_E);
+                int gi = k_load1(IUE_SEL_GRAD, AR_F, G_BASE + 1 + r, REGION_G);
+
+                k_store1(IUE_SEL_GRAD, AR_F, G_BASE + 1 + r, REGION_G, k_fma(lambda, ec, gi));
+                gc = k_fma(lambda, ei, gc);
+            }
+            k_store1(IUE_SEL_GRAD, AR_C, G_BASE, REGION_G, gc);
+            k_ctrl(IUE_AR_ADD, AR_E, 0, 1);
+            k_ctrl(IUE_AR_ADD, AR_F, 0, 4);
+        }
+        k_end();
+        loop_finish();
+
+        /* Last rows, then -G_c into the gradient row */
+        k_begin(AR_ZERO);
+        {
+            int w0 = k_load(IUE_SEL_HESS, AR_E, IUE_PRIOR_BASE, 4, REGION_PRIOR);
+            int ec = k_load1(IUE_SEL_GRAD, AR_C, E_BASE, REGION_E);
+            int gc = k_load1(IUE_SEL_GRAD, AR_C, G_BASE, REGION_G);
+            int position = (4 - v) % 4;
+            int word, out[4];
+
+            for (r = 0; r < 3 - v; r++) {
+                int ei = k_load1(IUE_SEL_GRAD, AR_F, E_BASE + 1 + r, REGION_E);
+                int gi = k_load1(IUE_SEL_GRAD, AR_F, G_BASE + 1 + r, REGION_G);
+
+                k_store1(IUE_SEL_GRAD, AR_F, G_BASE + 1 + r, REGION_G, k_fma(w0 + 1 + r, ec, gi));
+                gc = k_fma(w0 + 1 + r, ei, gc);
+            }
+            k_ctrl(IUE_AR_COPY_ADD, AR_E, AR_CS, v > 0 ? 0 : 1);
+            k_ctrl(IUE_AR_ADD_REG, AR_E, AR_QN, 0);
+            word = k_load(IUE_SEL_HESS, AR_E, 0, 4, REGION_WORK);
+            for (r = 0; r < 4; r++) {
+                out[r] = word + r;
+                raw(word + r);
+            }
+            out[position] = k_fma_op(0, word + position, gc, V_ONE, V_ZERO, 1, 0, 0);
+            k_store4(IUE_SEL_HESS, AR_E, 0, REGION_WORK, out[0], out[1], out[2], out[3]);
+
+            k_ctrl(IUE_AR_ADD, AR_C, 0, 1);
+            k_ctrl(IUE_AR_ADD_REG, AR_CS, AR_WD, v > 0 ? -1 : 0);
+        }
+        k_end();
+    }
+    ar_add(AR_WD, -1);
+    ar_add(AR_QN, -1);
+    loop_finish();
+    ctrl(IUE_NAN_CHECK, 0, 0, 2);
+}
+
+typedef struct {
+    int v;
+    int negative;
+} signed_t;
+
+/* Track setup: world point and inverse-depth Jacobian of the feature, cleared sums, clone mask */
+static void track_setup(void)
+{
+    int R[9], i;
+
+    k_begin(AR_ZERO);
+    {
+        int pa = k_load(IUE_SEL_TRACK, AR_TROW, 0, 4, REGION_TRACK);
+        int qa = k_load(IUE_SEL_TRACK, AR_TROW, 1, 4, REGION_TRACK);
+        int feature = k_load(IUE_SEL_TRACK, AR_TROW, 2, 4, REGION_TRACK);
+        int inverse, zero;
+
+        k_mask_load(feature + 3);
+        inverse = k_reciprocal(feature + 2, IUE_RCP, 0);
+        rotation(qa, qa + 1, qa + 2, qa + 3, R);
+        for (i = 0; i < 3; i++) {
+            int ray = k_fma(R[3 * i], feature, k_fma(R[3 * i + 1], feature + 1, R[3 * i + 2]));
+            int scaled = k_mul(ray, inverse);
+
+            k_store1(IUE_SEL_GRAD, AR_ZERO, ROW_POINT + i, REGION_SCALAR, k_add(scaled, pa + i));
+            k_store1(IUE_SEL_GRAD, AR_ZERO, ROW_JACOBIAN + 3 * i, REGION_SCALAR, k_mul(R[3 * i], inverse));
+            k_store1(IUE_SEL_GRAD, AR_ZERO, ROW_JACOBIAN + 3 * i + 1, REGION_SCALAR, k_mul(R[3 * i + 1], inverse));
+            k_store1(IUE_SEL_GRAD, AR_ZERO, ROW_JACOBIAN + 3 * i + 2, REGION_SCALAR,
+                     k_fma_op(0, -1, scaled, inverse, V_ZERO, 1, 0, 0));
+        }
+        zero = k_zero();
+        for (i = 0; i < 10; i++)
+            k_store1(IUE_SEL_GRAD, AR_ZERO, ROW_HFF + i, REGION_SCALAR, zero);
+        k_ctrl(IUE_AR_SET, AR_CLONE, 0, 0);
+        k_ctrl(IUE_AR_SET, AR_BLOCK, 0, 0);
+        k_ctrl(IUE_AR_SET, AR_UROW, 0, 0);
+        k_ctrl(IUE_AR_SET, AR_DXK, 0, 0);
+    }
+    k_end();
+}
+
+/*
+ * One observation of the track by clone k = AR_OBS mod 16, predicated on the clone bit. The first pass
+ * adds to the feature sums and pose block and writes the clone's rows of H_cf; recovery adds
+ * Jf^T (r - Jc dx) instead.
+ */
+static void observation(int recovery, int parity)
+{
+    signed_t jc[2][6];
+    int R[9], f[3], D[9], jw[2][3], jf[2][3], res[2];
+    int i, j, m, n;
+
+    k_begin(AR_OBS);
+    {
+        int w0 = k_load(IUE_SEL_HESS, AR_CLONE, CLONE_BASE, 4, REGION_CLONE);
+        int w1 = k_load(IUE_SEL_HESS, AR_CLONE, CLONE_BASE + 1, 4, REGION_CLONE);
+        int w2 = k_load(IUE_SEL_HESS, AR_CLONE, CLONE_BASE + 2, 4, REGION_CLONE);
+        int words[3] = { w0, w1, w2 };
+        int z, d[3], c[3], iz, hx, hy, a, b, cc, sum, active;
+
+        /* Camera-frame point and bearing */
+        for (i = 0; i < 3; i++) {
+            for (j = 0; j < 3; j++)
+                R[3 * i + j] = words[i] + j;
+            f[i] = k_load1(IUE_SEL_GRAD, AR_ZERO, ROW_POINT + i, REGION_SCALAR);
+            d[i] = k_fma_op(1, -1, words[i] + 3, V_ONE, f[i], 1, 0, 0);
+        }
+        for (j = 0; j < 3; j++)
+            c[j] = pred_fma(R[6 + j], d[2], pred_fma(R[3 + j], d[1], pred_mul(R[j], d[0], 0), 0), 0);
+        iz = k_reciprocal(c[2], IUE_RCP, 1);
+        hx = pred_mul(c[0], iz, 0);
+        hy = pred_mul(c[1], iz, 0);
+        z = k_load(IUE_SEL_BEAR, AR_OBS, 0, 2, REGION_BEAR);
+        res[0] = k_fma_op(1, -1, hx, V_ONE, z, 1, 0, 0);
+        res[1] = k_fma_op(1, -1, hy, V_ONE, z + 1, 1, 0, 0);
+
+        /* Jacobians */
+        a = pred_mul(hx, hy, 0);
+        b = k_fma_op(1, -1, hx, hx, V_ONE, 0, 0, 0);
+        cc = k_fma_op(1, -1, hy, hy, V_ONE, 0, 0, 0);
+        for (j = 0; j < 3; j++) {
+            jw[0][j] = pred_mul(pred_fma(hx, R[3 * j + 2], R[3 * j], 1), iz, 0);
+            jw[1][j] = pred_mul(pred_fma(hy, R[3 * j + 2], R[3 * j + 1], 1), iz, 0);
+        }
+        for (i = 0; i < 9; i++)
+            D[i] = k_load1(IUE_SEL_GRAD, AR_ZERO, ROW_JACOBIAN + i, REGION_SCALAR);
+        for (i = 0; i < 2; i++)
+            for (j = 0; j < 3; j++)
+                jf[i][j] = pred_fma(jw[i][2], D[6 + j], pred_fma(jw[i][1], D[3 + j], pred_mul(jw[i][0], D[j], 0), 0), 0);
+        jc[0][0] = (signed_t){ a, 0 };
+        jc[0][1] = (signed_t){ b, 1 };
+        jc[0][2] = (signed_t){ hy, 0 };
+        jc[1][0] = (signed_t){ cc, 0 };
+        jc[1][1] = (signed_t){ a, 1 };
+        jc[1][2] = (signed_t){ hx, 1 };
+        for (i = 0; i < 2; i++)
+            for (j = 0; j < 3; j++)
+                jc[i][3 + j] = (signed_t){ jw[i][j], 1 };
+
+        /* Residual after the clone step */
+        if (recovery) {
+            int dx[6];
+
+            for (j = 0; j < 6; j++)
+                dx[j] = k_load1(IUE_SEL_GRAD, AR_DXK, STEP_BASE + j, REGION_STEP);
+            for (i = 0; i < 2; i++)
+                for (j = 0; j < 6; j++)
+                    res[i] = pred_fma(jc[i][j].v, dx[j], res[i], !jc[i][j].negative);
+        }
+
+        /* Feature sums */
+        n = 0;
+        for (j = 0; j < 3; j++)
+            for (i = j; i < 3; i++) {
+                sum = k_load1(IUE_SEL_GRAD, AR_ZERO, ROW_HFF + n, REGION_SCALAR);
+                sum = pred_acc(sum, jf[0][i], jf[0][j], 0);
+                sum = pred_acc(sum, jf[1][i], jf[1][j], 0);
+                k_store1(IUE_SEL_GRAD, AR_ZERO, ROW_HFF + n, REGION_SCALAR, sum);
+                n++;
+            }
+        for (i = 0; i < 3; i++) {
+            sum = k_load1(IUE_SEL_GRAD, AR_ZERO, ROW_GF + i, REGION_SCALAR);
+            sum = pred_acc(sum, jf[0][i], res[0], 0);
+            sum = pred_acc(sum, jf[1][i], res[1], 0);
+            k_store1(IUE_SEL_GRAD, AR_ZERO, ROW_GF + i, REGION_SCALAR, sum);
+        }
+        active = k_load1(IUE_SEL_GRAD, AR_ZERO, ROW_ACTIVE, REGION_SCALAR);
+        active = k_fma_op(1, active, V_ONE, V_ONE, V_ZERO, 0, 0, 0);
+        k_store1(IUE_SEL_GRAD, AR_ZERO, ROW_ACTIVE, REGION_SCALAR, active);
+
+        if (!recovery) {
+            int products[28][2][2];
+            int block[7], out[4], row = 6 * parity;
+
+            /* Pose block in the order of the triangle columns, then the pose gradient */
+            n = 0;
+            for (j = 0; j < 6; j++)
+                for (i = j; i < 6; i++) {
+                    for (m = 0; m < 2; m++) {
+                        products[n][m][0] = i;
+                        products[n][m][1] = j;
+                    }
+                    n++;
+                }
+            for (j = 0; j < 6; j++) {
+                products[n][0][0] = j;
+                products[n][0][1] = -1;
+                n++;
+            }
+            for (m = 0; m < 7; m++) {
+                block[m] = k_load(IUE_SEL_HESS, AR_BLOCK, BLOCK_BASE + m, 4, REGION_BLOCK);
+                for (j = 0; j < 4; j++) {
+                    int index = 4 * m + j;
+
+                    out[j] = block[m] + j;
+                    if (index >= 27)
+                        continue;
+                    i = products[index][0][0];
+                    if (products[index][0][1] >= 0) {
+                        int k = products[index][0][1];
+
+                        out[j] = pred_acc(out[j], jc[0][i].v, jc[0][k].v, jc[0][i].negative ^ jc[0][k].negative);
+                        out[j] = pred_acc(out[j], jc[1][i].v, jc[1][k].v, jc[1][i].negative ^ jc[1][k].negative);
+                    } else {
+                        out[j] = pred_acc(out[j], jc[0][i].v, res[0], jc[0][i].negative);
+                        out[j] = pred_acc(out[j], jc[1][i].v, res[1], jc[1][i].negative);
+                    }
+                }
+                k_store4(IUE_SEL_HESS, AR_BLOCK, BLOCK_BASE + m, REGION_BLOCK, out[0], out[1], out[2], out[3]);
+            }
+
+            /* Rows of H_cf, zero when the clone does not observe the track */
+            for (i = 0; i < 6; i++) {
+                int h[3];
+
+                for (j = 0; j < 3; j++) {
+                    h[j] = k_zero();
+                    h[j] = pred_acc(h[j], jc[0][i].v, jf[0][j], jc[0][i].negative);
+                    h[j] = pred_acc(h[j], jc[1][i].v, jf[1][j], jc[1][i].negative);
+                }
+                k_store4(IUE_SEL_HESS, AR_UROW, UROW_BASE + UROW_CLASS * ((row + i) % 4) + (row + i) / 4,
+                         REGION_UROW, h[0], h[1], h[2], V_NONE);
+            }
+            k_ctrl(IUE_AR_ADD, AR_BLOCK, 0, 7);
+            if (parity)
+                k_ctrl(IUE_AR_ADD, AR_UROW, 0, 3);
+        } else {
+            k_ctrl(IUE_AR_ADD, AR_DXK, 0, 6);
+        }
+        k_ctrl(IUE_AR_ADD, AR_CLONE, 0, 3);
+        k_ctrl(IUE_AR_ADD, AR_OBS, 0, 1);
+    }
+    k_end();
+}
+
+/* L_f of the feature sums; an unobserved track gets the identity so that its checks pass */
+static void feature_factor(int *s, int *l, int *g)
+{
+    int h[6], active, inactive, i;
+
+    for (i = 0; i < 6; i++)
+        h[i] = k_load1(IUE_SEL_GRAD, AR_ZERO, ROW_HFF + i, REGION_SCALAR);
+    for (i = 0; i < 3; i++)
+        g[i] = k_load1(IUE_SEL_GRAD, AR_ZERO, ROW_GF + i, REGION_SCALAR);
+    active = k_load1(IUE_SEL_GRAD, AR_ZERO, ROW_ACTIVE, REGION_SCALAR);
+    inactive = k_fma_op(0, -1, active, V_ONE, V_ONE, 1, 0, 0);
+
+    /* h: 00 10 20 11 21 22 */
+    s[0] = k_pivot(k_add(h[0], inactive), IUE_FEATURE_PIVOT_CHECK, AR_TRACK);
+    l[0] = k_mul(h[1], s[0]);
+    l[1] = k_mul(h[2], s[0]);
+    s[1] = k_pivot(k_fnma(l[0], l[0], k_add(h[3], inactive)), IUE_FEATURE_PIVOT_CHECK, AR_TRACK);
+    l[2] = k_mul(k_fnma(l[1], l[0], h[4]), s[1]);
+    s[2] = k_pivot(k_fnma(l[2], l[2], k_fnma(l[1], l[1], k_add(h[5], inactive))), IUE_FEATURE_PIVOT_CHECK,
+                   AR_TRACK);
+}
+
+/* v = L_f^-1 g */
+static void forward3(const int *s, const int *l, const int *g, int *v)
+{
+    v[0] = k_mul(g[0], s[0]);
+    v[1] = k_mul(k_fnma(l[0], v[0], g[1]), s[1]);
+    v[2] = k_mul(k_fnma(l[2], v[1], k_fnma(l[1], v[0], g[2])), s[2]);
+}
+
+/* U = H_cf L_f^-T and v = L_f^-1 g_f on every row of the row table, a row a lane */
+static void transform_group(void)
+{
+    load_lanes(AR_COLUMN, UROW_BASE, 0, REGION_UROW);
+    fma_full(4, 0, 8, ZERO, 0, 0, 0);
+    fnma(5, 11, 4, 1);
+    fma_full(5, 5, 9, ZERO, 0, 0, 0);
+    fnma(6, 12, 4, 2);
+    fnma(6, 13, 5, 6);
+    fma_full(6, 6, 10, ZERO, 0, 0, 0);
+    store_lanes(AR_COLUMN, UROW_BASE, 4, REGION_UROW);
+}
+
+static void transform_rows(void)
+{
+    int rows = 4 * UROW_CLASS;
+    int i;
+
+    for (i = 0; i < 6; i++)
+        mem_op(IUE_LOAD_ALL, IUE_SEL_GRAD, AR_ZERO, ROW_FACTOR + i, 8 + i, REGION_SCALAR);
+    set_imm(7, 0);
+    ar_set(AR_COLUMN, 0);
+    loop_begin(IUE_COUNT_VALUE, 0, rows / lanes);
+    transform_group();
+    ar_add(AR_COLUMN, lanes);
+    loop_finish();
+    if (rows % lanes) {
+        ar_set(AR_LIMIT, rows % lanes);
+        limit_set(AR_LIMIT);
+        lane_mode_default = IUE_LANES_LIMIT;
+        transform_group();
+        lane_mode_default = IUE_LANES_ALL;
+    }
+}
+
+static void clone_loop(int recovery)
+{
+    drain();
+    loop_begin(IUE_COUNT_VALUE, 0, 8);
+    observation(recovery, 0);
+    observation(recovery, 1);
+    loop_finish();
+}
+
+/* Phases 3 and 4: per track, relinearization and feature elimination, then the Schur update */
+static void tracks(void)
+{
+    int s[3], l[3], g[3], i;
+
+    ar_set(AR_TRACK, 0);
+    ar_set(AR_TROW, 0);
+    ar_set(AR_OBS, 0);
+    loop_begin(IUE_COUNT_VALUE, 0, 64);
+    track_setup();
+    clone_loop(0);
+
+    k_begin(AR_ZERO);
+    feature_factor(s, l, g);
+    for (i = 0; i < 3; i++) {
+        k_store1(IUE_SEL_GRAD, AR_ZERO, ROW_FACTOR + i, REGION_SCALAR, s[i]);
+        k_store1(IUE_SEL_GRAD, AR_ZERO, ROW_FACTOR + 3 + i, REGION_SCALAR, l[i]);
+    }
+    k_store4(IUE_SEL_HESS, AR_ZERO, UROW_BASE + 24, REGION_UROW, g[0], g[1], g[2], V_NONE);
+    k_end();
+    fence();
+    transform_rows();
+    ctrl(IUE_NAN_CHECK, 0, 0, 3);
+
+    schur_rank = 3;
+    schur_track();
+    fence();
+    ctrl(IUE_NAN_CHECK, 0, 0, 4);
+    ar_add(AR_TRACK, 1);
+    ar_add(AR_TROW, 4);
+    loop_finish();
+}
+
+/* Phase 5: pose blocks and pose gradient into the working triangle, twelve columns (two clones) a loop body */
+static const int block_column_start[6] = { 0, 6, 11, 15, 18, 20 };
+
+static void pose_blocks(void)
+{
+    int pass, j;
+
+    for (pass = 0; pass < 2; pass++) {
+        /* AR_C: column start, AR_D: gradient word, AR_WD: words of the column, AR_B: block of the clone pair */
+        ar_set(AR_C, 0);
+        ar_set(AR_D, 24);
+        ar_set(AR_WD, 25);
+        ar_set(AR_B, 0);
+        loop_begin(IUE_COUNT_VALUE, 0, 8);
+        k_begin(AR_ZERO);
+        for (j = 0; j < 12; j++) {
+            int i = j % 6;
+            int block = BLOCK_BASE + 7 * (j / 6);
+            int out[4], word, r;
+
+            if (pass == 0) {
+                int n = 6 - i;
+
+                for (word = 0; word * 4 < n; word++) {
+                    int w = k_load(IUE_SEL_HESS, AR_C, word, 4, REGION_WORK);
+
+                    for (r = 0; r < 4; r++) {
+                        int index = block_column_start[i] + 4 * word + r;
+                        int p;
+
+                        out[r] = w + r;
+                        if (4 * word + r >= n) {
+                            raw(w + r);
+                            continue;
+                        }
+                        p = k_load(IUE_SEL_HESS, AR_B, block + index / 4, 4, REGION_BLOCK) + index % 4;
+                        out[r] = k_fma_op(0, w + r, p, V_ONE, w + r, 0, 0, 0);
+                    }
+                    k_store4(IUE_SEL_HESS, AR_C, word, REGION_WORK, out[0], out[1], out[2], out[3]);
+                }
+            } else {
+                int position = (4 - j % 4) % 4;
+                int w = k_load(IUE_SEL_HESS, AR_D, 0, 4, REGION_WORK);
+                int p = k_load(IUE_SEL_HESS, AR_B, block + (21 + i) / 4, 4, REGION_BLOCK) + (21 + i) % 4;
+
+                for (r = 0; r < 4; r++) {
+                    out[r] = w + r;
+                    raw(w + r);
+                }
+                out[position] = k_fma_op(0, w + position, p, V_ONE, w + position, 0, 0, 0);
+                k_store4(IUE_SEL_HESS, AR_D, 0, REGION_WORK, out[0], out[1], out[2], out[3]);
+            }
+            k_ctrl(IUE_AR_ADD_REG, AR_D, AR_WD, j % 4 == 0 ? -1 : 0);
+            k_ctrl(IUE_AR_ADD_REG, AR_C, AR_WD, 0);
+            if (j % 4 == 0)
+                k_ctrl(IUE_AR_ADD, AR_WD, 0, -1);
+        }
+        k_ctrl(IUE_AR_ADD, AR_B, 0, 14);
+        k_end();
+        loop_finish();
+        fence();
+    }
+    ctrl(IUE_NAN_CHECK, 0, 0, 5);
+}
+
+/*
+ * Phase 6: Cholesky factor in panels of four columns j0 = 4p. The panel is factored by lane 0, its
+ * columns go into the row table as the four components of U, and the Schur update applies the rank-4
+ * update to the trailing triangle.
+ */
+
+/* Rows of a panel: row r of the group sits in column c at word (r < c ? 0 : 1), value (r - c) mod 4 */
+static void panel_rows(int rows, int tail)
+{
+    int coefficient[10], s[4], L[4][4], w[4][2], value[4][4], out[4];
+    int r, c, k, i;
+
+    k_begin(AR_ZERO);
+    for (i = 0; i < 10; i++)
+        coefficient[i] = k_load1(IUE_SEL_GRAD, AR_ZERO, ROW_PANEL + i, REGION_SCALAR);
+    for (c = 0; c < 4; c++)
+        s[c] = coefficient[c];
+    L[1][0] = coefficient[4];
+    L[2][0] = coefficient[5];
+    L[3][0] = coefficient[6];
+    L[2][1] = coefficient[7];
+    L[3][1] = coefficient[8];
+    L[3][2] = coefficient[9];
+
+    for (c = 0; c < 4; c++) {
+        w[c][0] = c > 0 ? k_load(IUE_SEL_HESS, AR_Q0 + c, 0, 4, REGION_WORK) : -1;
+        w[c][1] = rows > c ? k_load(IUE_SEL_HESS, AR_Q0 + c, 1, 4, REGION_WORK) : -1;
+        for (i = 0; i < 2; i++)
+            if (w[c][i] >= 0)
+                for (k = 0; k < 4; k++)
+                    raw(w[c][i] + k);
+        for (r = 0; r < rows; r++) {
+            int a = r < c ? w[c][0] + 4 + r - c : w[c][1] + r - c;
+
+            for (k = 0; k < c; k++)
+                a = k_fma_op(0, a, value[r][k], L[c][k], a, 1, 0, 0);
+            value[r][c] = k_fma_op(0, a, a, s[c], V_ZERO, 0, 0, 0);
+        }
+        for (i = 0; i < 2; i++) {
+            if (w[c][i] < 0)
+                continue;
+            for (k = 0; k < 4; k++) {
+                int row = i == 0 ? k + c - 4 : k + c;
+
+                out[k] = row >= 0 && row < rows ? value[row][c] : w[c][i] + k;
+            }
+            k_store4(IUE_SEL_HESS, AR_Q0 + c, i, REGION_WORK, out[0], out[1], out[2], out[3]);
+        }
+    }
+    for (r = 0; r < rows; r++)
+        k_store4(IUE_SEL_HESS, AR_UQ, UROW_BASE + UROW_CLASS * r, REGION_UROW, value[r][0], value[r][1],
+                 value[r][2], value[r][3]);
+    if (!tail)
+        for (c = 0; c < 5; c++)
+            k_ctrl(IUE_AR_ADD, AR_Q0 + c, 0, 1);
+    k_end();
+}
+
+static void panel_head(void)
+{
+    int w[4], s[4], L[4][4], out[4][4], d, zero;
+    int c, k, r;
+
+    k_begin(AR_ZERO);
+
+    /* Column j0+c word 0 holds rows j0+c to j0+c+3 */
+    for (c = 0; c < 4; c++) {
+        w[c] = k_load(IUE_SEL_HESS, AR_Q0 + c, 0, 4, REGION_WORK);
+        for (r = 0; r < 4; r++) {
+            raw(w[c] + r);
+            out[c][r] = w[c] + r;
+        }
+    }
+    for (c = 0; c < 4; c++) {
+        d = w[c];
+        for (k = 0; k < c; k++)
+            d = k_fma_op(0, d, L[c][k], L[c][k], d, 1, 0, 0);
+        k_ctrl(IUE_AR_COPY_ADD, AR_COUNT, AR_J, c);
+        s[c] = k_pivot(d, IUE_PIVOT_CHECK, AR_COUNT);
+        out[c][0] = k_fma_op(0, d, d, s[c], V_ZERO, 0, 0, 0);
+        for (r = c + 1; r < 4; r++) {
+            int a = w[c] + r - c;
+
+            for (k = 0; k < c; k++)
+                a = k_fma_op(0, a, L[r][k], L[c][k], a, 1, 0, 0);
+            L[r][c] = k_fma_op(0, a, a, s[c], V_ZERO, 0, 0, 0);
+            out[c][r - c] = L[r][c];
+        }
+    }
+    for (c = 0; c < 4; c++)
+        k_store4(IUE_SEL_HESS, AR_Q0 + c, 0, REGION_WORK, out[c][0], out[c][1], out[c][2], out[c][3]);
+
+    /* Pivot reciprocals for the back solve and the coefficients for the panel rows */
+    for (c = 0; c < 4; c++) {
+        k_store1(IUE_SEL_GRAD, AR_J, S_BASE + c, REGION_SCALAR, s[c]);
+        k_store1(IUE_SEL_GRAD, AR_ZERO, ROW_PANEL + c, REGION_SCALAR, s[c]);
+    }
+    k_store1(IUE_SEL_GRAD, AR_ZERO, ROW_PANEL + 4, REGION_SCALAR, L[1][0]);
+    k_store1(IUE_SEL_GRAD, AR_ZERO, ROW_PANEL + 5, REGION_SCALAR, L[2][0]);
+    k_store1(IUE_SEL_GRAD, AR_ZERO, ROW_PANEL + 6, REGION_SCALAR, L[3][0]);
+    k_store1(IUE_SEL_GRAD, AR_ZERO, ROW_PANEL + 7, REGION_SCALAR, L[2][1]);
+    k_store1(IUE_SEL_GRAD, AR_ZERO, ROW_PANEL + 8, REGION_SCALAR, L[3][1]);
+    k_store1(IUE_SEL_GRAD, AR_ZERO, ROW_PANEL + 9, REGION_SCALAR, L[3][2]);
+
+    /* Rows j0 to j0+3 of U are zero from this panel on */
+    zero = k_zero();
+    for (c = 0; c < 4; c++)
+        k_store4(IUE_SEL_HESS, AR_UP, UROW_BASE + UROW_CLASS * c, REGION_UROW, zero, zero, zero, zero);
+    k_ctrl(IUE_AR_COPY_ADD, AR_UQ, AR_UP, 1);
+    k_ctrl(IUE_AR_COPY_ADD, AR_COUNT, AR_QN, 0);
+    k_end();
+}
+
+static void factor(void)
+{
+    int c;
+
+    ar_set(AR_J, 0);
+    ar_set(AR_CS, 0);
+    ar_set(AR_WD, 25);
+    ar_set(AR_QN, 23);
+    ar_set(AR_UP, 0);
+    loop_begin(IUE_COUNT_VALUE, 0, 24);
+
+    /* Column starts of the panel: words(4p) = 25 - p, words(4p+1 .. 4p+4) = 24 - p */
+    ar_copy_add(AR_Q0, AR_CS, 0);
+    for (c = 1; c < 4; c++) {
+        ar_copy_add(AR_Q0 + c, AR_Q0 + c - 1, 0);
+        ctrl(IUE_AR_ADD_REG, AR_Q0 + c, AR_WD, c == 1 ? 0 : -1);
+    }
+    panel_head();
+    drain();
+    loop_begin(IUE_COUNT_AR, AR_COUNT, 0);
+    panel_rows(4, 0);
+    loop_finish();
+    panel_rows(1, 1);
+    fence();
+
+    schur_rank = 4;
+    schur_track();
+    fence();
+
+    ar_add(AR_J, 4);
+    ctrl(IUE_AR_ADD_REG, AR_CS, AR_WD, 0);
+    for (c = 1; c < 4; c++)
+        ctrl(IUE_AR_ADD_REG, AR_CS, AR_WD, -1);
+    ar_add(AR_WD, -1);
+    ar_add(AR_QN, -1);
+    ar_add(AR_UP, 1);
+    loop_finish();
+    ctrl(IUE_NAN_CHECK, 0, 0, 6);
+}
+
+/*
+ * Phase 7: back solve, j = 95 down to 0, as dx_j = -(sum_{i>j} L_ij x_i) s_j over the rows of column j,
+ * where x_i is the step and row 96 meets x_96 = -1 in gradient row 192, so that the chain ends with -y_j.
+ */
+enum { AR_NWN = 11, AR_QA = 12, AR_WQ = 1, AR_DQ = 2 };
+
+static void back_solve(void)
+{
+    int v, r;
+
+    k_begin(AR_ZERO);
+    k_store1(IUE_SEL_GRAD, AR_ZERO, STEP_BASE + 96, REGION_STEP, k_const(-1.0f));
+    k_end();
+
+    ar_set(AR_J, 95);
+    ar_set(AR_CS, iue_column_start(95));
+    ar_set(AR_NWN, -1);
+    ar_set(AR_QA, 0);
+    loop_begin(IUE_COUNT_VALUE, 0, 24);
+    for (v = 3; v >= 0; v--) {
+        /* Rows j+1+4q+r: values 1 to 3 of word q, value 0 of word q+1 */
+        k_begin(AR_ZERO);
+        k_store1(IUE_SEL_GRAD, AR_ZERO, ROW_SUM, REGION_SCALAR, k_zero());
+        k_ctrl(IUE_AR_COPY_ADD, AR_WQ, AR_CS, 0);
+        k_ctrl(IUE_AR_COPY_ADD, AR_DQ, AR_J, 0);
+        k_ctrl(IUE_AR_COPY_ADD, AR_COUNT, AR_QA, v == 0 ? 1 : 0);
+        k_end();
+        drain();
+
+        loop_begin(IUE_COUNT_AR, AR_COUNT, 0);
+        k_begin(AR_ZERO);
+        {
+            int w0 = k_load(IUE_SEL_HESS, AR_WQ, 0, 4, REGION_WORK);
+            int w1 = k_load(IUE_SEL_HESS, AR_WQ, 1, 4, REGION_WORK);
+            int acc = k_load1(IUE_SEL_GRAD, AR_ZERO, ROW_SUM, REGION_SCALAR);
+
+            for (r = 0; r < 4; r++)
+                acc = k_fma(r < 3 ? w0 + 1 + r : w1, k_load1(IUE_SEL_GRAD, AR_DQ, STEP_BASE + 1 + r, REGION_STEP), acc);
+            k_store1(IUE_SEL_GRAD, AR_ZERO, ROW_SUM, REGION_SCALAR, acc);
+            k_ctrl(IUE_AR_ADD, AR_WQ, 0, 1);
+            k_ctrl(IUE_AR_ADD, AR_DQ, 0, 4);
+        }
+        k_end();
+        loop_finish();
+
+        k_begin(AR_ZERO);
+        {
+            int w0 = k_load(IUE_SEL_HESS, AR_WQ, 0, 4, REGION_WORK);
+            int acc = k_load1(IUE_SEL_GRAD, AR_ZERO, ROW_SUM, REGION_SCALAR);
+            int s = k_load1(IUE_SEL_GRAD, AR_J, S_BASE, REGION_SCALAR);
+
+            for (r = 0; r < (4 - v) % 4; r++)
+                acc = k_fma(w0 + 1 + r, k_load1(IUE_SEL_GRAD, AR_DQ, STEP_BASE + 1 + r, REGION_STEP), acc);
+            k_store1(IUE_SEL_GRAD, AR_J, STEP_BASE, REGION_STEP, k_fma_op(0, -1, acc, s, V_ZERO, 1, 0, 0));
+
+            /* start_{j-1} = start_j - words(j-1), words(j-1) = 24 - n for v = 3, 2 and 25 - n for v = 1, 0 */
+            k_ctrl(IUE_AR_ADD, AR_J, 0, -1);
+            k_ctrl(IUE_AR_ADD_REG, AR_CS, AR_NWN, v >= 2 ? 0 : -1);
+        }
+        k_end();
+    }
+    ar_add(AR_NWN, -1);
+    ar_add(AR_QA, 1);
+    loop_finish();
+    ctrl(IUE_NAN_CHECK, 0, 0, 7);
+}
+
+/* Phase 8: feature recovery through a second pass, then the clone update */
+static void recovery(void)
+{
+    int s[3], l[3], g[3], y[3], x[3], i;
+
+    ar_set(AR_TRACK, 0);
+    ar_set(AR_TROW, 0);
+    ar_set(AR_OBS, 0);
+    loop_begin(IUE_COUNT_VALUE, 0, 64);
+    track_setup();
+    clone_loop(1);
+
+    /* dF = L_f^-T L_f^-1 (g_f - H_cf^T dx), applied only to an observed track */
+    k_begin(AR_ZERO);
+    {
+        int feature, active, selected, out[4];
+
+        feature_factor(s, l, g);
+        forward3(s, l, g, y);
+        x[2] = k_mul(y[2], s[2]);
+        x[1] = k_mul(k_fnma(l[2], x[2], y[1]), s[1]);
+        x[0] = k_mul(k_fnma(l[1], x[2], k_fnma(l[0], x[1], y[0])), s[0]);
+        active = k_load1(IUE_SEL_GRAD, AR_ZERO, ROW_ACTIVE, REGION_SCALAR);
+
+        /* 1.0 with all clone bits set, so that mask bit 0 is the track's activity */
+        selected = k_fma_op(0, -1, active, V_IMM, V_ZERO, 0, 0, 0x3F80FFFFu);
+        k_mask_load(selected);
+        feature = k_load(IUE_SEL_TRACK, AR_TROW, 2, 4, REGION_TRACK);
+        for (i = 0; i < 4; i++) {
+            raw(feature + i);
+            out[i] = feature + i;
+        }
+        for (i = 0; i < 3; i++)
+            out[i] = k_fma_op(1, feature + i, x[i], V_ONE, feature + i, 0, 0, 0);
+        k_store4(IUE_SEL_TRACK, AR_TROW, 2, REGION_TRACK, out[0], out[1], out[2], out[3]);
+    }
+    k_end();
+    fence();
+    ar_add(AR_TRACK, 1);
+    ar_add(AR_TROW, 4);
+    loop_finish();
+
+    /* q <- normalize(q (x) [1, dtheta/2]), p <- p + dp */
+    ar_set(AR_A, 0);
+    ar_set(AR_DXK, 0);
+    loop_begin(IUE_COUNT_VALUE, 0, 16);
+    k_begin(AR_ZERO);
+    {
+        int q01 = k_load(IUE_SEL_POSE, AR_A, 0, 2, REGION_POSE);
+        int q23 = k_load(IUE_SEL_POSE, AR_A, 1, 2, REGION_POSE);
+        int p01 = k_load(IUE_SEL_POSE, AR_A, 2, 2, REGION_POSE);
+        int p2 = k_load(IUE_SEL_POSE, AR_A, 3, 2, REGION_POSE);
+        int q[4] = { q01, q01 + 1, q23, q23 + 1 };
+        int h[3], dp[3], n[4], norm, root;
+
+        for (i = 0; i < 3; i++) {
+            h[i] = k_scale(k_load1(IUE_SEL_GRAD, AR_DXK, STEP_BASE + i, REGION_STEP), 0.5f);
+            dp[i] = k_load1(IUE_SEL_GRAD, AR_DXK, STEP_BASE + 3 + i, REGION_STEP);
+        }
+        n[0] = k_fnma(q[3], h[2], k_fnma(q[2], h[1], k_fnma(q[1], h[0], q[0])));
+        n[1] = k_fnma(q[3], h[1], k_fma(q[2], h[2], k_fma(q[0], h[0], q[1])));
+        n[2] = k_fma(q[3], h[0], k_fnma(q[1], h[2], k_fma(q[0], h[1], q[2])));
+        n[3] = k_fnma(q[2], h[0], k_fma(q[1], h[1], k_fma(q[0], h[2], q[3])));
+        norm = k_fma(n[3], n[3], k_fma(n[2], n[2], k_fma(n[1], n[1], k_mul(n[0], n[0]))));
+        root = k_reciprocal(norm, IUE_RSQRT, 0);
+        for (i = 0; i < 4; i++)
+            n[i] = k_mul(n[i], root);
+        raw(p2 + 1);
+        k_store2(IUE_SEL_POSE, AR_A, 0, REGION_POSE, n[0], n[1]);
+        k_store2(IUE_SEL_POSE, AR_A, 1, REGION_POSE, n[2], n[3]);
+        k_store2(IUE_SEL_POSE, AR_A, 2, REGION_POSE, k_add(p01, dp[0]), k_add(p01 + 1, dp[1]));
+        k_store2(IUE_SEL_POSE, AR_A, 3, REGION_POSE, k_fma_op(0, p2, dp[2], V_ONE, p2, 0, 0, 0), p2 + 1);
+        k_ctrl(IUE_AR_ADD, AR_A, 0, 4);
+        k_ctrl(IUE_AR_ADD, AR_DXK, 0, 6);
+    }
+    k_end();
+    loop_finish();
+    ctrl(IUE_NAN_CHECK, 0, 0, 8);
+}
+
 static void build_program(void)
 {
     seq_t top = { NULL, NULL };
@@ -1005,13 +2651,17 @@ static void build_program(void)
     loop_level = 0;
     lane_mode_default = IUE_LANES_ALL;
 
+    ar_set(AR_ONE, 1);
     clear_scratch();
     loop_begin(IUE_COUNT_ITERATIONS, 0, 0);
     ctrl(IUE_ITER_BEGIN, 0, 0, 0);
-    loop_begin(IUE_COUNT_VALUE, 0, 64);
-    schur_track();
-    loop_finish();
-    ctrl(IUE_NAN_CHECK, 0, 0, 2);
+    clone_table();
+    prior();
+    tracks();
+    pose_blocks();
+    factor();
+    back_solve();
+    recovery();
     ctrl(IUE_ITER_END, 0, 0, 0);
     loop_finish();
     ctrl(IUE_END, 0, 0, 0);

@@ -22,9 +22,9 @@ enum {
 
 static const int field_bits[F_COUNT] = {
     1, 4, 5, 5, 5, 1, 1, 2,
-    3, 3, 3, 13, 4, 3, 2,
-    3, 3, 4,
-    4, 3, 3, 13, 2, 1, 3, 32
+    3, 3, 4, 13, 4, 4, 2,
+    3, 4, 4,
+    4, 4, 4, 13, 2, 1, 4, 32
 };
 
 static unsigned *field_ref(iue_instr_t *in, int f)
@@ -71,8 +71,10 @@ static void put_bits(iue_word_t *w, int position, int bits, uint64_t value)
 
         if (p < 64)
             w->low |= bit << p;
-        else
+        else if (p < 128)
             w->high |= bit << (p - 64);
+        else
+            w->top |= bit << (p - 128);
     }
 }
 
@@ -83,7 +85,7 @@ static uint64_t get_bits(iue_word_t w, int position, int bits)
 
     for (i = 0; i < bits; i++) {
         int p = position + i;
-        uint64_t bit = p < 64 ? (w.low >> p) & 1 : (w.high >> (p - 64)) & 1;
+        uint64_t bit = p < 64 ? (w.low >> p) & 1 : p < 128 ? (w.high >> (p - 64)) & 1 : (w.top >> (p - 128)) & 1;
 
         value |= bit << i;
     }
@@ -93,7 +95,7 @@ static uint64_t get_bits(iue_word_t w, int position, int bits)
 iue_word_t iue_encode(const iue_instr_t *instr)
 {
     iue_instr_t copy = *instr;
-    iue_word_t w = { 0, 0 };
+    iue_word_t w = { 0, 0, 0 };
     int position = 0;
     int f;
 

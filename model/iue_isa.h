@@ -8,7 +8,7 @@
 #define IUE_LANES_MIN 4
 #define IUE_LANES_MAX 10
 #define IUE_RF_SIZE 16
-#define IUE_AR_COUNT 8
+#define IUE_AR_COUNT 16
 #define IUE_LOOP_DEPTH 4
 
 /* Latencies fixed by the pipeline */
@@ -53,12 +53,13 @@ typedef struct {
     uint32_t imm;
 } iue_instr_t;
 
-#define IUE_WORD_BITS 126
+#define IUE_WORD_BITS 132
 
-/* ROM word, bits 63:0 in low and 125:64 in high */
+/* ROM word, bits 63:0 in low, 127:64 in high and 131:128 in top */
 typedef struct {
     uint64_t low;
     uint64_t high;
+    uint64_t top;
 } iue_word_t;
 
 iue_word_t iue_encode(const iue_instr_t *instr);

@@ -3,7 +3,7 @@
 #include <stdlib.h>
 #include "iue_isa.h"
 
-#define ADDRESS_BITS 13
+#define ADDRESS_BITS 15
 
 int main(int argc, char **argv)
 {
@@ -43,8 +43,8 @@ int main(int argc, char **argv)
         for (pc = 0; pc < program.length; pc++) {
             iue_word_t w = iue_encode(&program.code[pc]);
 
-            fprintf(out, "          %d'd%d: word = %d'h%016llx%016llx;\n", ADDRESS_BITS, pc, IUE_WORD_BITS,
-                    (unsigned long long)w.high, (unsigned long long)w.low);
+            fprintf(out, "          %d'd%d: word = %d'h%llx%016llx%016llx;\n", ADDRESS_BITS, pc, IUE_WORD_BITS,
+                    (unsigned long long)w.top, (unsigned long long)w.high, (unsigned long long)w.low);
         }
         fprintf(out, "          default: word = '0;\n        endcase\n      end\n");
         iue_program_free(&program);

@@ -5,34 +5,8 @@
 #include <sys/wait.h>
 #include <unistd.h>
 #include "iue_isa.h"
-
-static uint32_t state = 12345;
-
-static uint32_t next_random(void)
-{
-    state = state * 1103515245u + 12345u;
-    return state >> 8;
-}
-
-/* Uniform value in (-1, 1) as FP32 bits */
-static uint32_t random_value(void)
-{
-    float f = ((float)(next_random() & 0xFFFFF) / 524288.0f) - 1.0f;
-    uint32_t bits;
-
-    memcpy(&bits, &f, 4);
-    return bits;
-}
-
-static void fill(iue_mem_t *mem)
-{
-    int w, r;
-
-    memset(mem, 0, sizeof(*mem));
-    for (w = 0; w < 3072; w++)
-        for (r = 0; r < 4; r++)
-            mem->hess[w][r] = random_value();
-}
+#include "iue_packet.h"
+#include "iue_scene.h"
 
 /* Runs a hand-written program in a child and reports whether the model rejected it */
 static int rejected(const char *name, const iue_instr_t *code, int length)
@@ -122,32 +96,88 @@ static int check_rejections(void)
     return failures;
 }
 
+/* Loads one window of the synthetic scene through the input stream */
+static void load_window(iue_mem_t *mem, uint64_t seed, iue_scene_kind_t kind)
+{
+    static iue_scene_t scene;
+    static const int order[5] = {
+        IUE_PACKET_POSES, IUE_PACKET_PRIOR_MEAN, IUE_PACKET_PRIOR_INFO, IUE_PACKET_TRACKS, IUE_PACKET_BEARINGS
+    };
+    iue_stream_t input;
+    iue_stream_in_t unit;
+    int i;
+
+    memset(mem, 0, sizeof(*mem));
+    iue_scene_make(&scene, seed, kind);
+    iue_stream_init(&input);
+    iue_packet_window(&input, &scene, order);
+    iue_stream_in_reset(&unit);
+    for (i = 0; i < input.count; i++)
+        iue_stream_in_beat(&unit, mem, &input.beat[i]);
+    iue_stream_free(&input);
+}
+
+/* Values of the output state that differ: factor with gradient row, clone poses, track table */
+static int count_differences(const iue_mem_t *a, const iue_mem_t *b)
+{
+    int differ = 0;
+    int w, r;
+
+    for (w = 0; w < IUE_TRIANGLE_WORDS; w++)
+        for (r = 0; r < 4; r++)
+            differ += a->hess[w][r] != b->hess[w][r];
+    for (w = 0; w < 128; w++)
+        for (r = 0; r < 2; r++)
+            differ += a->pose[w][r] != b->pose[w][r];
+    for (w = 0; w < 256; w++)
+        for (r = 0; r < 4; r++)
+            differ += a->track[w][r] != b->track[w][r];
+    return differ;
+}
+
 int main(void)
 {
-    static iue_mem_t image, result[3];
+    static iue_mem_t image, result[3], altered;
     static const int counts[3] = { 4, 8, 10 };
+    static const struct {
+        const char *name;
+        uint64_t seed;
+        iue_scene_kind_t kind;
+    } windows[2] = { { "full", 1, IUE_SCENE_FULL }, { "partial", 3, IUE_SCENE_PARTIAL } };
     iue_result_t status[3];
-    int i, w, r, differ = 0;
     int failures = check_rejections();
+    int i, k, differ;
 
-    fill(&image);
     for (i = 0; i < 3; i++) {
         iue_program_t program;
 
         iue_generate(counts[i], &program);
         printf("selftest: %d lanes, program of %d words\n", counts[i], program.length);
         iue_program_free(&program);
-        result[i] = image;
-        iue_run(&result[i], counts[i], 2, &status[i]);
-        printf("selftest: %d lanes, code %d, iteration 2 %u cycles (target %u), run %u cycles\n", counts[i],
-               status[i].code, status[i].cycles_iter[1], 1440000u / (unsigned)counts[i], status[i].cycles_run);
     }
-    for (w = 0; w < IUE_TRIANGLE_WORDS; w++)
-        for (r = 0; r < 4; r++)
-            for (i = 1; i < 3; i++)
-                if (result[i].hess[w][r] != result[0].hess[w][r])
-                    differ++;
-    printf("selftest: %d triangle values differ between lane counts\n", differ);
-    printf("selftest: %s\n", differ || failures ? "FAIL" : "PASS");
-    return differ || failures ? 1 : 0;
+    for (k = 0; k < 2; k++) {
+        load_window(&image, windows[k].seed, windows[k].kind);
+        for (i = 0; i < 3; i++) {
+            result[i] = image;
+            iue_run(&result[i], counts[i], 2, &status[i]);
+            printf("selftest: %s window, %d lanes, code %d, iteration 2 %u cycles (target %u), run %u cycles\n",
+                   windows[k].name, counts[i], status[i].code, status[i].cycles_iter[1],
+                   1440000u / (unsigned)counts[i], status[i].cycles_run);
+            if (status[i].code != IUE_OK || status[i].iterations_done != 2)
+                failures++;
+        }
+        differ = count_differences(&result[0], &result[1]) + count_differences(&result[0], &result[2]);
+        printf("selftest: %s window, %d output values differ between lane counts\n", windows[k].name, differ);
+        failures += differ != 0;
+    }
+
+    /* The comparison must see a single flipped bit */
+    altered = result[0];
+    altered.track[4 * 17 + 2][1] ^= 1;
+    differ = count_differences(&result[0], &altered);
+    printf("selftest: a flipped bit gives %d difference\n", differ);
+    failures += differ != 1;
+
+    printf("selftest: %s\n", failures ? "FAIL" : "PASS");
+    return failures ? 1 : 0;
 }

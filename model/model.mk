@@ -2,7 +2,7 @@
 
 MODEL_DIR := build/model
 MODEL_CC ?= gcc
-MODEL_CFLAGS ?= -O2 -std=c99 -Wall -Wextra
+MODEL_CFLAGS ?= -O2 -std=c99 -Wall -Wextra -ffp-contract=off
 MODEL_CORE := model/iue_isa.c model/iue_gen.c model/iue_fp.c
 MODEL_HEADERS := $(wildcard model/*.h)
 MODEL_MAIN := model/main.c model/iue_scene.c model/iue_packet.c model/iue_reference.c
@@ -15,15 +15,17 @@ $(MODEL_DIR)/iue_model: $(MODEL_CORE) $(MODEL_MAIN) $(MODEL_HEADERS)
 	@mkdir -p $(MODEL_DIR)
 	$(MODEL_CC) $(MODEL_CFLAGS) -Imodel -o $@ $(MODEL_CORE) $(MODEL_MAIN) -lm
 
-$(MODEL_DIR)/iue_selftest: model/iue_selftest.c $(MODEL_CORE) $(MODEL_HEADERS)
+MODEL_WINDOW := model/iue_scene.c model/iue_packet.c
+
+$(MODEL_DIR)/iue_selftest: model/iue_selftest.c $(MODEL_CORE) $(MODEL_WINDOW) $(MODEL_HEADERS)
 	@mkdir -p $(MODEL_DIR)
-	$(MODEL_CC) $(MODEL_CFLAGS) -Imodel -o $@ model/iue_selftest.c $(MODEL_CORE) -lm
+	$(MODEL_CC) $(MODEL_CFLAGS) -Imodel -o $@ model/iue_selftest.c $(MODEL_CORE) $(MODEL_WINDOW) -lm
 
 $(MODEL_DIR)/iue_rom: model/iue_rom.c $(MODEL_CORE) $(MODEL_HEADERS)
 	@mkdir -p $(MODEL_DIR)
 	$(MODEL_CC) $(MODEL_CFLAGS) -Imodel -o $@ model/iue_rom.c $(MODEL_CORE) -lm
 
-# Run the self-test: rejected programs, and equal results at 4, 8 and 10 lanes
+# Run the self-test: rejected programs, and equal results of two windows at 4, 8 and 10 lanes
 model-selftest: $(MODEL_DIR)/iue_selftest
 	$(MODEL_DIR)/iue_selftest
 

@@ -1,87 +1,196 @@
-Model cycle counts of the Schur update
-======================================
+Model cycle counts of the complete microprogram
+===============================================
 
-The model counted the cycles of the generated microprogram at 4, 8 and 10 lanes, for the second iteration
-of a run (``build/model/iue_selftest``). Only the Schur update is generated, so these counts cover that
-phase alone. Even so, the count exceeds the whole-iteration target of 1,440,000 / ``LANES`` at every lane
-count.
+The generator now writes every phase of the iteration, and the model runs it at 4 to 10 lanes. These
+runs decided three changes to the generator and the instruction set. The results agree with the
+double-precision reference, but an iteration takes 7 to 15 times the cycle target, which stays open.
 
 Runs
 ----
 
-The program applies the rank-3 update of 64 tracks to the working triangle with random inputs. The outputs
-at 4, 8 and 10 lanes were equal bit for bit in every run.
+The runs used the self-test (``make -f model/model.mk model-selftest``), the case generator with its
+reference comparison (``iue_model cases DIR``) and the cycle report (``iue_model cycles``). The self-test
+runs two iterations of a full and a partial window at 4, 8 and 10 lanes and requires equal factors, poses
+and track tables::
+
+    selftest: full window, 8 lanes, code 0, iteration 2 2031736 cycles (target 180000), run 4063525 cycles
+    selftest: full window, 0 output values differ between lane counts
+    selftest: partial window, 0 output values differ between lane counts
+    selftest: a flipped bit gives 1 difference
+    selftest: PASS
+
+Schur update missed the gradient row of class 0
+-----------------------------------------------
+
+The first complete program converged to the reference's minimum, but much more slowly. After one
+iteration of the first workload window the clones differed from the reference by 6.4e-2, against a limit
+of 1e-4. A comparison of the working triangle after phase 4 with the double-precision sums found every
+Hessian entry right and the gradient entries of columns 4, 8 to 92 unchanged by the tracks::
+
+    worst 1.204e+01 at (96,88): engine -4.294755e-02 ref -2.371275e-03
+
+The column loop gave every class 24 - i words, but column 4i of class 0 has 25 - i, and its last word
+holds row 96. The Schur update had been checked only for equal results between lane counts, which this
+fault does not break. The word count of class 0 is now 25 - i.
 
 .. list-table::
    :header-rows: 1
 
-   * - Schedule of the column loops
+   * - Workload window 1, 8 lanes
+     - Before
+     - After
+   * - Clone difference, iteration 1
+     - 6.43e-02
+     - 6.56e-08
+   * - Feature difference, iteration 1
+     - 2.01e-02
+     - 1.70e-07
+   * - Factor below the diagonal, iteration 2
+     - 1.03e-01
+     - 1.11e-05
+
+Write and read in one instruction
+---------------------------------
+
+The first program was rejected by the model::
+
+    iue model: program rejected at cycle 112, pc 112: STORE_ONE reads rf[0][14] before its write lands
+
+The scheduler let an rf write issue in the cycle of the last read of the old value, and here a spill
+store read the entry that an FMA of the same instruction wrote. The model registers the FMA write before
+the store reads, so it counts the read as one in flight. The scheduler now issues an rf write one cycle
+after the last read of the entry, and the engine section states the rule.
+
+ROM address
+-----------
+
+The program at 4 lanes takes 17,422 words, beyond the 13-bit ROM address. Loops over the groups of the
+aligned copy and of the row transform took it down from 21,126 words, and the address is now 15 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Program
+     - 4 lanes
+     - 5 lanes
+     - 6 lanes
+     - 7 lanes
+     - 8 lanes
+     - 9 lanes
+     - 10 lanes
+   * - Schur update alone
+     - 6,061
+     - 5,620
+     - 3,326
+     - 4,109
+     - 2,258
+     - 2,467
+     - 2,078
+   * - Complete iteration
+     - 17,422
+     - 16,503
+     - 12,040
+     - 14,591
+     - 9,994
+     - 10,710
+     - 9,929
+
+Agreement with the reference
+----------------------------
+
+Every case of ``iue_model cases`` passes, and so did 24 further windows (seeds 20 to 31, full and partial,
+two iterations) run through the same comparison by a harness that was not kept. The table gives the largest relative difference of a clone and
+of an active feature over all iterations of each case. The failing windows fail the same way in the
+engine and the reference: column 41 with code 1, track 23 with code 2, and code 3 from phase 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Iterations
+     - Clone
+     - Feature
+   * - workload (two windows)
+     - 2
+     - 7.59e-08
+     - 2.90e-07
+   * - partial
+     - 2
+     - 6.35e-08
+     - 4.77e-07
+   * - iter4
+     - 4
+     - 7.43e-08
+     - 2.24e-07
+   * - malformed_type
+     - 1
+     - 5.34e-08
+     - 3.64e-07
+   * - malformed_length
+     - 1
+     - 7.16e-08
+     - 1.62e-07
+   * - early_tlast
+     - 1
+     - 8.29e-08
+     - 2.76e-07
+   * - late_tlast
+     - 1
+     - 7.28e-08
+     - 2.17e-07
+
+Cycle count
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration 2, full window
      - 4 lanes
      - 8 lanes
      - 10 lanes
-   * - One column a loop body, jobs alternating between two register sets
-     - 825,091
-     - 510,723
-     - 449,091
-   * - Up to six groups a loop body
-     - 819,459
-     - 502,659
-     - 441,795
-   * - Two columns a loop body, two jobs interleaved by component
+   * - Schur update alone, before the fix of class 0
      - 644,611
      - 381,955
      - 332,483
-   * - Target for the whole iteration
+   * - Complete iteration, lowest free register
+     - 2,660,445
+     - 2,209,372
+     - 2,121,296
+   * - Complete iteration, free register left longest ago
+     - 2,625,345
+     - 2,174,272
+     - 2,086,196
+   * - Complete iteration, inputs loaded at their use and reloaded from their rows
+     - 2,482,809
+     - 2,031,736
+     - 1,943,660
+   * - Target
      - 360,000
      - 180,000
      - 144,000
 
-The self-test prints the last row::
+Lane 0 first took the lowest free register for a new value, which made each value wait for the readers
+of the one before it. Taking the free register left longest ago saved 35,000 cycles at every lane count.
+The observation then loaded all of its inputs first, and the allocator spilled most of them at once.
+Loading each input next to its first use, and reloading an evicted input from its own gradient row
+instead of a spill row, saved another 143,000 cycles.
 
-    selftest: 8 lanes, code 0, iteration 2 381955 cycles (target 180000), run 763963 cycles
-    selftest: 0 triangle values differ between lane counts
+At 8 lanes the two relinearization passes take 1,236,844 cycles (61%), the Schur update of the tracks
+394,560, the factor 258,835 and the prior 79,340. The relinearization runs in lane 0 alone, about 740
+cycles for an observation in the first pass and 470 in recovery. The loop body of two observations at 8
+lanes holds 378 FMAs and 226 memory operations in 1,385 cycles, 825 of them without an FMA or memory
+operation, because the 16 registers are reused so closely that most operations wait for the last reader
+of their register. The count does not fall with the lane count.
 
-Cause
------
-
-Two limits add up. The first is the mapping of lanes to words. ``LOAD_LANES`` gives the lanes consecutive
-words, and ``bc`` carries one value of U for the whole column, so a group can never span two columns.
-Each column of W words takes ceil(W / ``LANES``) groups, and a word always costs four FMA slots, padding
-included. At 8 lanes the 1,224 words of the triangle take 1,560 word slots, and only 74.6% of the lane
-slots do useful work (85.1% at 4 lanes, 68.5% at 10 lanes). With every FMA slot filled, the Schur update
-alone would take 149,760 cycles at 8 lanes, which is 83% of the budget for the whole iteration.
-
-The second limit is the issue rate, which is 42% to 44% of cycles. The model rejects any read of an ``rf``
-entry while a write to it is in flight, so a register is unusable for the 8 cycles of its reload. A word
-of U feeds only four FMAs, and the four word registers cannot hold enough jobs to cover the load latency.
-Interleaving two jobs by component raised the rate from about 30% to 42%.
-
-ROM size
---------
-
-The programs take 6,061, 5,620, 3,326, 4,109, 2,258, 2,467 and 2,078 words at 4 to 10 lanes, against an
-aim of about 1,500. The four column classes are unrolled, and every run of columns with equal group count
-has its own loop body of two columns.
-
-What would close the gap
-------------------------
-
-None of these changes has been tried.
-
-- A read of an ``rf`` entry that returns the old value while a load is in flight, which the pipeline
-  gives anyway, would let one register hold a word of U until its next word lands. The issue rate could
-  then approach the modulo schedule of one job every 12 cycles. This is a change of the model's rejection
-  rule, not of the hardware.
-- A per-lane column value loaded with the word, instead of ``bc``, would let a group span columns and
-  remove most of the 25% idle lane slots at 8 lanes, but it needs three more ``rf`` entries per lane.
-- The classes are unrolled because the copy into the aligned layout reads the row table at addresses that
-  move by class in steps no address register gives. A row table laid out for a class loop would bring the
-  ROM near 1,500 words at 8 and 10 lanes, but the relinearization, factor and solve phases still have to fit
-  beside it.
+The schedule was written to be plainly free of hazards, not fast. The larger steps towards the target
+are observations spread over the lanes (the tracks of a group in the first pass),
+fewer spills in the observation kernel, and a trailing update of the factor that skips the columns
+already factored, which the full-triangle Schur update now visits with zero rows of U.
 
 Unchecked
 ---------
 
-Phases other than the Schur update are not generated, so the count of a full iteration, the per-phase
-FMA counts of the other phases and the comparison with the double-precision reference are all missing.
-The Schur inputs were random values in the row table of U, not values computed from a scene.
+The RTL has not run the new program in these runs, although its package already takes 132-bit words,
+15-bit addresses and 16 address registers. The cycle target is missed at every lane
+count.
