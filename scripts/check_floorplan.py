@@ -11,6 +11,7 @@ UTILIZATION = 62.0
 ASPECT = 1.6
 SCAN_CHAINS = 16
 TOP_SIGNAL_LAYER = 7
+MACRO_GRID = (0.432, 2.16)
 PHYSICAL_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 ORIENT_NAMES = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
@@ -183,6 +184,29 @@ def check_macros(design):
     report("macro orientation", not wrong and len(macros) == 19, "%d macros%s" % (len(macros), (": " + "; ".join(wrong[:5])) if wrong else ""))
 
 
+def check_macro_places(design):
+    macros = sorted((name, box) for name, (master, box, _) in design.components.items() if master.startswith("fakeram"))
+    row_height = 0.27
+    core = (min(float(r[0]) for r in design.rows) / design.units, min(float(r[1]) for r in design.rows) / design.units,
+            max(float(r[0]) + int(r[2]) * int(r[3]) for r in design.rows) / design.units,
+            max(float(r[1]) for r in design.rows) / design.units + row_height)
+    wrong = []
+    for index, (name, box) in enumerate(macros):
+        if box is None:
+            wrong.append("%s unplaced" % name)
+            continue
+        if box[0] < core[0] - 1e-6 or box[1] < core[1] - 1e-6 or box[2] > core[2] + 1e-6 or box[3] > core[3] + 1e-6:
+            wrong.append("%s outside the core" % name)
+        off_grid = [value for value, grid in ((box[0], MACRO_GRID[0]), (box[1], MACRO_GRID[1]))
+                    if abs(value / grid - round(value / grid)) > 1e-6]
+        if off_grid:
+            wrong.append("%s off the %g x %g um grid" % (name, MACRO_GRID[0], MACRO_GRID[1]))
+        for other, other_box in macros[index + 1:]:
+            if other_box and overlaps(box, other_box):
+                wrong.append("%s overlaps %s" % (name, other))
+    report("macro places", not wrong and len(macros) == 19, "%d macros inside the core, on the grid, apart%s" % (len(macros), (": " + "; ".join(wrong[:5])) if wrong else ""))
+
+
 def check_layers(design):
     high = sorted({layer for _, (layer, _) in design.routes if layer == "Pad" or int(layer[1:]) > TOP_SIGNAL_LAYER})
     report("signal layers", not high, "signal wires on %s" % (", ".join(high) if high else "M1 to M%d only" % TOP_SIGNAL_LAYER))
@@ -267,6 +291,7 @@ def main():
     check_keepout(placed, "placed")
     check_pins(placed)
     check_macros(placed)
+    check_macro_places(placed)
     check_chains(placed)
     if arguments.routed:
         routed = Def(arguments.routed, sizes)
