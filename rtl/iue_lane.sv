@@ -1,0 +1,248 @@
+// FMA lane
+
+module iue_lane
+  import iue_pkg::*;
+  import iue_engine_pkg::*;
+#(
+  parameter int INDEX = 0
+) (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+
+  input  lane_control_t control,
+  input  fp32_t         bc,
+  input  logic [127:0]  load_word,
+
+  output logic          memory_enable,
+  output logic [127:0]  store_word,
+  output fp32_t         xfer_value,
+  output logic          nan_report
+);
+
+  localparam logic [3:0] LANE = 4'(INDEX);
+  localparam int LOAD_STAGES = 7;
+  localparam int IDLE_CYCLES = 8;
+
+  typedef struct packed {
+    logic       valid;
+    logic [3:0] rf;
+    logic [1:0] size;
+  } load_stage_t;
+
+  logic          gated_clk;
+  logic [3:0]    idle_count;
+
+  fp32_t         rf [16];
+  logic [15:0]   mask;
+  logic          sticky;
+
+  logic          predicate;
+  logic          below_limit;
+  logic          enabled;
+  fp32_t         xfer_read;
+  logic [127:0]  word_read;
+
+  logic          operand_valid;
+  logic [3:0]    operand_tag;
+  fp32_t         operand_a;
+  fp32_t         operand_b;
+  fp32_t         operand_c;
+  logic          operand_neg_product;
+  logic          operand_neg_addend;
+
+  logic          result_valid;
+  logic [3:0]    result_tag;
+  fp32_t         result;
+  logic          result_special;
+
+  load_stage_t   load_pipe [LOAD_STAGES];
+  load_stage_t   load_issue;
+  load_stage_t   load_land;
+  logic [15:0]   load_entries;
+
+  logic [1:0]    store_word_index [2];
+
+  // Keep the clock running while an operation of this lane is in flight
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle_count <= 4'(IDLE_CYCLES);
+    end else if (control.active) begin
+      idle_count <= 4'(IDLE_CYCLES);
+    end else if (idle_count != 4'd0) begin
+      idle_count <= idle_count - 4'd1;
+    end
+  end
+
+  // Open the gate during reset so that every reset register sees the reset
+  iue_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (!rst_n || control.active || idle_count != 4'd0),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // Select the enabled lanes
+  assign predicate = mask[control.predicate_index];
+  assign below_limit = LANE < control.limit;
+
+  always_comb begin
+    case (control.lane_mode)
+      LANES_PREDICATE: enabled = predicate;
+      LANES_LIMIT: enabled = below_limit;
+      LANES_BOTH: enabled = predicate && below_limit;
+      default: enabled = 1'b1;
+    endcase
+  end
+
+  // Read operands
+  function automatic fp32_t select_operand(input logic [4:0] code);
+    if (!code[4]) begin
+      return rf[code[3:0]];
+    end
+    case (code)
+      OPERAND_BC: return bc;
+      OPERAND_IMM: return control.imm;
+      OPERAND_ONE: return 32'h3f80_0000;
+      default: return 32'h0000_0000;
+    endcase
+  endfunction
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+    end else begin
+      operand_valid <= control.fma_en && enabled;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    operand_tag <= control.fma_dst;
+    operand_a <= select_operand(control.fma_a);
+    operand_b <= select_operand(control.fma_b);
+    operand_c <= select_operand(control.fma_c);
+    operand_neg_product <= control.fma_neg_product;
+    operand_neg_addend <= control.fma_neg_addend;
+  end
+
+  iue_fma #(
+    .TAG_WIDTH (4)
+  ) u_fma (
+    .clk            (gated_clk),
+    .rst_n          (rst_n),
+    .in_valid       (operand_valid),
+    .in_tag         (operand_tag),
+    .in_a           (operand_a),
+    .in_b           (operand_b),
+    .in_c           (operand_c),
+    .in_neg_product (operand_neg_product),
+    .in_neg_addend  (operand_neg_addend),
+    .out_valid      (result_valid),
+    .out_tag        (result_tag),
+    .out_result     (result)
+  );
+
+  assign result_special = result[30:23] == FP32_EXP_MAX;
+
+  // Track loads to their landing cycle
+  assign load_issue.valid = control.load_all
+                         || (control.load_lanes && enabled)
+                         || (control.load_one && control.mem_lane == LANE);
+  assign load_issue.rf = control.mem_rf;
+  assign load_issue.size = control.mem_size;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage < LOAD_STAGES; stage++) begin
+        load_pipe[stage] <= '0;
+      end
+    end else begin
+      load_pipe[0] <= load_issue;
+      for (int stage = 1; stage < LOAD_STAGES; stage++) begin
+        load_pipe[stage] <= load_pipe[stage-1];
+      end
+    end
+  end
+
+  // Narrow words arrive replicated, so entry e always takes value e mod 4
+  assign load_land = load_pipe[LOAD_STAGES-1];
+
+  always_comb begin
+    load_entries = '0;
+    if (load_land.valid) begin
+      case (load_land.size)
+        SIZE_FOUR: load_entries[{load_land.rf[3:2], 2'b00} +: 4] = 4'b1111;
+        SIZE_TWO: load_entries[{load_land.rf[3:1], 1'b0} +: 2] = 2'b11;
+        default: load_entries[load_land.rf] = 1'b1;
+      endcase
+    end
+  end
+
+  // Write the register file
+  always_ff @(posedge gated_clk) begin
+    for (int entry = 0; entry < 16; entry++) begin
+      if (result_valid && result_tag == 4'(entry)) begin
+        rf[entry] <= result;
+      end else if (load_entries[entry]) begin
+        rf[entry] <= load_word[32*(entry%4) +: 32];
+      end
+    end
+  end
+
+  // Read a whole word for stores two cycles after the lane issue
+  // No write can land on the stored entries in those cycles, because the schedule never stores an entry with a write in
+  // flight and later writes land six cycles after their issue at the earliest.
+  always_ff @(posedge gated_clk) begin
+    store_word_index[0] <= control.mem_rf[3:2];
+    store_word_index[1] <= store_word_index[0];
+  end
+
+  assign word_read = {rf[{store_word_index[1], 2'd3}],
+                      rf[{store_word_index[1], 2'd2}],
+                      rf[{store_word_index[1], 2'd1}],
+                      rf[{store_word_index[1], 2'd0}]};
+
+  always_ff @(posedge gated_clk) begin
+    store_word <= word_read;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      memory_enable <= 1'b0;
+    end else begin
+      memory_enable <= enabled;
+    end
+  end
+
+  // Send one entry to the broadcast register
+  assign xfer_read = rf[control.xfer_rf];
+
+  always_ff @(posedge gated_clk) begin
+    if (control.bc_lane && control.xfer_lane == LANE) begin
+      xfer_value <= xfer_read;
+    end else begin
+      xfer_value <= '0;
+    end
+  end
+
+  // Load the clone mask
+  always_ff @(posedge gated_clk) begin
+    if (control.clear) begin
+      mask <= '0;
+    end else if (control.mask_load) begin
+      mask <= xfer_read[15:0];
+    end
+  end
+
+  // Collect NaN and infinity results until the next check
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n || control.clear) begin
+      sticky <= 1'b0;
+      nan_report <= 1'b0;
+    end else begin
+      sticky <= (sticky && !control.nan_check) || (result_valid && result_special);
+      nan_report <= control.nan_check && sticky;
+    end
+  end
+
+endmodule
