@@ -14,6 +14,10 @@ PNR_RUN = $(PNR_TOOL) -exit -no_splash -threads $(NUM_THREADS)
 # Simulation
 SIM_RUN = $(SIM_TOOL) sim
 
+# Four-state simulation of a bench top, and a two-state one from a random start of seed $(1)
+SIM_FOURSTATE = $(SIM_TOOL) sim --timescale 1ns/1ps --threads 1 --top
+SIM_RANDOM_START = $(SIM_TOOL) sim --timescale 1ns/1ps --threads 1 --two-state=random:$(1) --two-state-module iue --top
+
 # Tool versions for the records
 tool-versions:
 	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQ_TOOL); do $$tool --version; done
