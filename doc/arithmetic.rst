@@ -150,13 +150,18 @@ lies below a quarter of the addend's last place, where any nonzero value rounds 
      - Add or subtract in one compound adder, take the magnitude and the sign
    * - Normalize
      - ``norm_*``
-     - Count leading zeros, shift, form the round and sticky bits
+     - Count leading zeros, shift by the count rounded down to a multiple of 8
    * - Round
      - ``out_result``
-     - Round to nearest even, saturate or flush, select the special result
+     - Shift by the rest of the count (0 to 7 places), form the round and sticky bits and the exponent, round
+       to nearest even, saturate or flush, select the special result
 
 A negative difference is taken as the complement of the sum without carry-in, so the adder needs no second
 carry chain for the negation.
+
+The normalize stage registers the whole coarsely shifted window (``norm_window``) and the leading zero count
+(``norm_shift``) rather than a finished significand. The last three shift levels, the 51-bit sticky OR and the
+exponent subtraction are done in the round stage, to balance the two stages.
 
 Reciprocal and reciprocal square root
 -------------------------------------
@@ -393,20 +398,20 @@ At the real clock, synthesis trades the spare time for smaller cells, which fill
      - Share of budget
    * - FMA
      - Multiply
-     - 646
-     - 74%
+     - 636
+     - 72%
    * - FMA
      - Add
-     - 609
-     - 68%
+     - 565
+     - 64%
    * - FMA
      - Normalize
-     - 674
-     - 75%
+     - 546
+     - 61%
    * - FMA
      - Round
-     - 518
-     - 59%
+     - 629
+     - 72%
    * - Reciprocal
      - Lookup
      - 727
@@ -432,10 +437,11 @@ At the real clock, synthesis trades the spare time for smaller cells, which fill
      - 762
      - 85%
 
-These figures rest on wire estimates before placement. The FMA has about 4,200 cells (425 registers) and the
-reciprocal unit about 5,400 cells (443 registers) at the real clock. Split into three stages, the same FMA logic would
-take about 800 ps a stage against the 880 ps available, which leaves too little for placement and wiring, so
-four stages are used.
+These figures rest on wire estimates before placement. A figure that is not on the critical path of its build
+can move by several percent when synthesis takes the gates in another order. The FMA has about 4,100 cells
+(481 registers) and the reciprocal unit about 5,400 cells (443 registers) at the real clock. Split into three
+stages, the same FMA logic would take about 800 ps a stage against the 880 ps available, which leaves too little
+for placement and wiring, so four stages are used.
 
 Verification
 ------------

@@ -23,6 +23,7 @@ module iue_fma
   // at shift 0 sits in bits 74:51. Bit 75 takes the carry of an addition.
   localparam int WINDOW = 76;
   localparam int ALIGN_MAX = 75;
+  localparam int LATE_SHIFT_BITS = 3;
 
   // Count leading zeros of a 128-bit word by a binary tree
   function automatic logic [7:0] count_leading_zeros(input logic [127:0] value);
@@ -225,39 +226,49 @@ module iue_fma
     end
   end
 
-  // Shift the leading one to the top of the window
+  // Shift by the upper bits of the leading zero count only. The low LATE_SHIFT_BITS bits of the shift, the sticky
+  // OR and the exponent are finished in the round stage, which would otherwise be far shorter than this one.
   logic [7:0]        leading_zeros;
   logic              sum_zero;
-  logic [WINDOW-1:0] normalized;
-  logic [10:0]       exp_unrounded;
+  logic [WINDOW-1:0] shifted;
 
   assign leading_zeros = count_leading_zeros({add_magnitude, 52'd0});
   assign sum_zero = leading_zeros[7];
-  assign normalized = add_magnitude << leading_zeros[6:0];
-  assign exp_unrounded = {2'b0, add_exp} - 11'd99 - {4'd0, leading_zeros[6:0]};
+  assign shifted = add_magnitude << {leading_zeros[6:LATE_SHIFT_BITS], LATE_SHIFT_BITS'(0)};
 
   // Normalize stage registers
-  logic [23:0] norm_mantissa;
-  logic        norm_round;
-  logic        norm_sticky;
-  logic [10:0] norm_exp;
-  logic        norm_sign;
-  logic        norm_zero;
-  logic        norm_special;
-  fp32_t       norm_special_result;
+  logic [WINDOW-1:0] norm_window;
+  logic [6:0]        norm_shift;
+  logic [8:0]        norm_exp;
+  logic              norm_sign;
+  logic              norm_zero;
+  logic              norm_special;
+  fp32_t             norm_special_result;
 
   always_ff @(posedge clk) begin
     if (add_valid) begin
-      norm_mantissa <= normalized[75:52];
-      norm_round <= normalized[51];
-      norm_sticky <= |normalized[50:0];
-      norm_exp <= exp_unrounded;
+      norm_window <= shifted;
+      norm_shift <= leading_zeros[6:0];
+      norm_exp <= add_exp;
       norm_sign <= add_sign;
       norm_zero <= sum_zero;
       norm_special <= add_special;
       norm_special_result <= add_special_result;
     end
   end
+
+  // Finish the shift, form the round and sticky bits and the exponent
+  logic [WINDOW-1:0] normalized;
+  logic [10:0]       exp_unrounded;
+  logic [23:0]       mantissa;
+  logic              round_bit;
+  logic              sticky;
+
+  assign normalized = norm_window << norm_shift[LATE_SHIFT_BITS-1:0];
+  assign mantissa = normalized[75:52];
+  assign round_bit = normalized[51];
+  assign sticky = |normalized[50:0];
+  assign exp_unrounded = {2'b0, norm_exp} - 11'd99 - {4'd0, norm_shift};
 
   // Round to nearest even, then saturate or flush on the rounded exponent
   logic        round_up;
@@ -268,10 +279,10 @@ module iue_fma
   logic        underflow;
   fp32_t       result;
 
-  assign round_up = norm_round & (norm_sticky | norm_mantissa[0]);
-  assign rounded = {1'b0, norm_mantissa} + 25'(round_up);
+  assign round_up = round_bit & (sticky | mantissa[0]);
+  assign rounded = {1'b0, mantissa} + 25'(round_up);
   assign fraction = rounded[22:0];
-  assign exp_rounded = norm_exp + 11'(rounded[24]);
+  assign exp_rounded = exp_unrounded + 11'(rounded[24]);
   assign overflow = !exp_rounded[10] && exp_rounded[9:0] >= 10'd255;
   assign underflow = exp_rounded[10] || exp_rounded == 11'd0;
 
