@@ -15,8 +15,9 @@ Phases
 ------
 
 One iteration is framed by ``ITER_BEGIN`` and ``ITER_END`` and runs the phases below in order. Phases 3
-and 4 alternate, one track after the other. Each phase ends with ``NAN_CHECK``, whose phase number is the
-one in the table, so a run that fails with result code 3 reports it.
+and 4 run the tracks in groups of G tracks, where G is 4 below 8 lanes and 8 from 8 lanes on. Each phase
+ends with ``NAN_CHECK``, whose phase number is the one in the table, so a run that fails with result code
+3 reports it.
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +32,9 @@ one in the table, so a run that fails with result code 3 reports it.
      - Working triangle from the prior triangle, gradient row -Lambda e
      - Hessian words (copy), lane 0 (gradient)
    * - 3 Relinearization
-     - Observations of one track, feature sums, L_f, rows of U and v
-     - lane 0, rows of U
+     - First pass over a group: feature sums, L_f and v. Then for each track of the group: pose blocks and
+       rows of U
+     - a track a lane (first pass), a clone a lane (rows of U)
    * - 4 Schur update
      - Rank-3 update of the working triangle with U of one track
      - Hessian words
@@ -47,14 +49,31 @@ one in the table, so a run that fails with result code 3 reports it.
      - lane 0
    * - 8 Recovery and update
      - Second relinearization pass, feature corrections, clone update
-     - lane 0
+     - a track a lane (recovery), lane 0 (clone update)
 
-Work that is not a sweep over Hessian words runs in lane 0 alone. The generator records each piece of it
-as a kernel, a sequence of operations on values, and then gives each value a register of lane 0, spilling
-to gradient scratch rows 224 to 255 when the 16 entries run out. A value loaded from a gradient row that
-the kernel does not write is reloaded from that row instead of being spilled. Lane 0 is selected with ``LIMIT_SET`` to 1 and ``LOAD_ONE`` and
-``STORE_ONE`` through ``ar[0]``. The scheduler then places every instruction as early as its operands
-allow.
+Work that is not a sweep over Hessian words runs as kernels. The generator records each piece of it as a
+sequence of operations on values, and then gives each value a register, spilling it to gradient rows when
+the 16 entries run out. A value loaded from a gradient row that the kernel does not write is reloaded
+from that row instead of being spilled. The scheduler then places every instruction as early as its
+operands allow.
+
+A lane-0 kernel runs in lane 0 alone, selected with ``LIMIT_SET`` to 1, and spills to gradient rows 224 to
+255. A wide kernel runs the same instructions in lanes 0 to G - 1, each lane on its own track or clone.
+The kernel reaches its data in three ways:
+
+* a word that every lane needs (a clone, a step, the point and factor of the track whose rows of U are
+  built) comes with ``LOAD_ALL``,
+* a word of the lane's own track comes with ``LOAD_LANES`` from per-lane Hessian words, or with one
+  ``LOAD_ONE`` or ``STORE_ONE`` per lane through the address registers that hold the lane numbers,
+* a spilled value goes to one gradient row per lane, with one ``STORE_ONE`` per lane.
+
+A value of a word that the kernel does not write is reloaded with its whole word instead of being
+spilled. Because a spill takes one ``STORE_ONE`` a lane, a wide kernel that must free a register
+weighs the next use of a value it can reload twice as far away as that of one it would have to spill.
+Lanes G and above stay idle, so G, and with it every result, is the same at 4 to 7 lanes and at 8 to 10
+lanes. The reciprocal unit serves one lane at a time. A result is copied from ``bc`` into the
+lanes below l + 1 for l = G - 1 down to 0, each step with its own ``LIMIT_SET``, so that lane l keeps its
+own result.
 
 Order of operations
 -------------------
@@ -66,6 +85,9 @@ working triangle the order is as follows:
 2. the update of each track in track order 0 to 63 (three FMAs, below),
 3. the pose block of its clone, summed separately over the tracks in track order,
 4. the update of each earlier panel of the factor (four FMAs) and then the updates inside its own panel.
+
+A panel updates only the columns after its own, because the entries of the other columns meet zero rows
+of U and would keep their values.
 
 The gradient row (row 96) starts with -(Lambda e), whose sum runs over the columns of the prior triangle
 in order 0 to 95, with the diagonal term of column j first among the terms of column j. Rows 97 to 99 are
@@ -80,25 +102,37 @@ The update of track t on entry (i, k), where row 96 is the gradient row, is thre
 Here U is the 97 x 3 matrix H_cf L_f^-T of the track, and its row 96 is v = L_f^-1 g_f, so the same three
 FMAs give the reduced gradient.
 
+The feature sums H_ff and g_f of a track are summed over its clones in order 0 to 15, and each pose block
+over the tracks in order 0 to 63. The three feature pivots of a group are checked track by track, each
+track with its pivots in order, after the whole group is factored. A run that fails with result code 2
+therefore reports the first failing track, as the reference does.
+
 Relinearization
 ---------------
 
-Phase 3 loads the anchor and the inverse-depth parameters of the track, computes the world point
-f = p_a + R_a (alpha, beta, 1) / rho and the 3 x 3 Jacobian D of f, and then runs the 16 clones in order.
-For each clone every FMA is predicated on the clone bit of the track mask. The Jacobians use the closed
-form of Jh [c]x, so the rotation part of Jc is::
+Every observation is computed as follows, with every FMA predicated on the clone bit of the track mask.
+The world point is f = p_a + R_a (alpha, beta, 1) / rho, with the 3 x 3 Jacobian D of f. The Jacobians
+use the closed form of Jh [c]x, so the rotation part of Jc is::
 
     [ h_x h_y    -(1 + h_x^2)   h_y  ]
     [ 1 + h_y^2  -h_x h_y       -h_x ]
 
-The position part is -Jh R_k^T and the feature part is Jh R_k^T D. The reciprocal 1/c_z goes through
-``BC_LANE``, ``RCP`` and a copy into lane 0.
+The position part is -Jh R_k^T and the feature part is Jh R_k^T D.
 
-The sums H_ff, g_f and the pose blocks are updated in place, so that an FMA skipped by the predicate
-leaves them unchanged. The rows of H_cf start at zero and are then updated in place, so an unobserved
-clone gives zero rows. The rows go into the row table of U (values 0 to 2 of each word) and g_f into its
-row 96. After the clones, lane 0 factors H_ff with three ``FEATURE_PIVOT_CHECK``, and the lanes then turn
-every row of the table into a row of U by the forward substitution with L_f, one row a lane.
+Phase 3 takes the tracks in groups of G. The first pass runs a track a lane. Each lane loads its track
+row, computes f and D, and then runs the 16 clones in order, adding to the feature sums H_ff and g_f of
+its own track. The sums are updated in place, so that an FMA skipped by the predicate leaves them
+unchanged. After the clones each lane factors H_ff and computes v = L_f^-1 g_f, and the group's pivots
+are checked.
+
+Then each track of the group in order gets its pose blocks and rows of U, a clone a lane, in 16 / G
+rounds. Every lane starts by turning the track mask into its own clone's observation flag (all clone
+bits or none) and loads that flag as its mask. It computes the observation again, adds Jc^T Jc and
+Jc^T r to the pose block of its clone, and forms the six rows of H_cf, which start at zero so that an
+unobserved clone gives zero rows. The forward substitution with L_f turns each row into a row of U, which
+goes straight into the row table with one ``STORE_ONE`` per lane. Row 96 receives v, and the Schur
+update of the track follows. The pose blocks are summed in track order because the tracks of a group
+take their turns in order.
 
 A track with a zero mask has H_ff = 0. To avoid a failing check, the generator adds 1 - a to each
 diagonal entry, where a is an activity flag set to 1.0 by any observing clone. The factor is then the
@@ -106,9 +140,9 @@ identity and U and v are zero. In phase 8 the same flag, multiplied by the FP32 
 ``0x3F80FFFF``, is loaded as the lane mask, so the feature update of an inactive track is skipped and its
 track row is written back bit for bit.
 
-Recovery repeats phase 3 without the pose blocks and rows of H_cf, and with the residual r - Jc dx_k in
-place of r. The feature correction is then dF = L_f^-T L_f^-1 (g_f - H_cf^T dx), and the factor L_f is
-recomputed from the same operations, so its values are identical.
+Recovery repeats the first pass, a track a lane, with the residual r - Jc dx_k in place of r. The feature
+correction is then dF = L_f^-T L_f^-1 (g_f - H_cf^T dx), and the factor L_f is recomputed from the same
+operations, so its values are identical.
 
 Factor and back solve
 ---------------------
@@ -118,8 +152,12 @@ Phase 6 factors four columns j0 = 4p at a time. Lane 0 factors the 4 x 4 diagona
 in word q or q + 1 of each panel column at a position that does not depend on p, so one loop body serves
 every panel. The diagonal entry receives d s_j, the square root of the pivot, and s_j goes to gradient row
 j. The four columns are written into the row table as four components of U, rows above the panel are
-cleared, and the Schur update with rank 4 applies the trailing update to the whole triangle. Entries of
-columns up to j0 + 3 meet zero rows of U and keep their values.
+cleared, and the Schur update with rank 4 applies the trailing update.
+
+The panels run in two loops, panels 0 to 11 and panels 12 to 23. The Schur update of the first loop
+starts at column 4 and that of the second at column 52, so the second loop skips the columns that the
+first has finished. In these updates the groups of a column run in a loop, not one after the other, which
+keeps the program within the ROM.
 
 Phase 7 computes dx_j for j = 95 down to 0 as one dependent chain over the rows of column j, rows j + 1 to
 96. Gradient row 192 holds -1.0 for row 96, so the chain ends with the term -y_j, and
@@ -162,11 +200,20 @@ Memory use
      - Zero, read by lanes past the end of the last columns
    * - Pose blocks
      - 1238 to 1349
-     - Clone k in 7 words from 1238 + 7k: the 21 entries of the block by columns, then the 6 gradient
-       entries
+     - Word m of clone k at 1238 + 16 m + k, m = 0 to 6: the 21 entries of the block by columns, then the
+       6 gradient entries
    * - Clone table
      - 1350 to 1397
-     - Clone k in 3 words from 1350 + 3k: row i of R_k and position p_i in word i
+     - Word i of clone k at 1350 + 16 i + k: row i of R_k and position p_i
+   * - Feature sums of a group
+     - 1398 to 1398 + 3G - 1
+     - Word j of lane l at 1398 + G j + l: H_ff, g_f and the activity flag
+   * - Feature point of a group
+     - 1428 to 1428 + 3G - 1
+     - Word j of lane l at 1428 + G j + l: f, then D by rows
+   * - Feature factor of a group
+     - 1452 to 1452 + 3G - 1
+     - Word j of lane l at 1452 + G j + l: (s_0, s_1, s_2, l_0), (l_1, l_2, 0, 0) and (v, 0)
    * - Row table of U
      - 2760 to 2859
      - Row r in word 2760 + 25 (r mod 4) + r div 4, components in values 0 to 3
@@ -178,7 +225,8 @@ Memory use
      - Prior information, never written
 
 The pose blocks are kept in the scratch rows because the row table and the aligned copy for the rank-4
-update leave too few words in the free rows.
+update leave too few words in the free rows. The clone table and the pose blocks are stored by clone, so
+that one ``LOAD_LANES`` gives lane l the word of clone k + l.
 
 .. list-table::
    :header-rows: 1
@@ -186,21 +234,26 @@ update leave too few words in the free rows.
    * - Gradient rows
      - Contents
    * - 0 to 95
-     - Prior error e (phases 1 and 2), then the pivot reciprocals s_j (phases 6 and 7)
+     - Prior error e (phases 1 and 2), spill rows of wide kernels (phase 3), the pivot reciprocals s_j
+       (phases 6 and 7), spill rows of wide kernels (phase 8)
    * - 96 to 191
      - Sums of Lambda e (phase 2), then the step dx (phases 7 and 8)
    * - 192
-     - -1.0 for the back solve
-   * - 193 to 223
-     - World point, D, feature sums and factor of one track, or the factor of one panel
+     - -1.0 for the back solve, written at the start of phase 7
+   * - 192 to 255
+     - Spill rows of wide kernels (phases 3 and 8). Slot s of lane l is row G s + l of rows 0 to 95, and
+       the later slots follow in the same way in rows 192 to 255.
+   * - 193 to 202
+     - Factor of one panel (phase 6)
    * - 224 to 255
-     - Spill rows of lane 0
+     - Spill rows of lane-0 kernels
 
 Cycles and ROM size
 -------------------
 
 The counts are for the second iteration of the first workload window (``iue_model cycles``), measured by
-the model. The phase figures come from the same window with the program cut after each phase.
+the model. The phase figures come from the same window with the program cut after each phase, and phase 3
+is measured without the Schur updates that follow each track.
 
 .. list-table::
    :header-rows: 1
@@ -210,17 +263,17 @@ the model. The phase figures come from the same window with the program cut afte
      - 8 lanes
      - 10 lanes
    * - 1 Clone table
-     - 2,887
-     - 2,887
-     - 2,887
+     - 2,886
+     - 2,886
+     - 2,886
    * - 2 Prior
      - 80,717
      - 79,340
      - 79,072
    * - 3 Relinearization
-     - 789,188
-     - 759,364
-     - 751,748
+     - 333,812
+     - 219,724
+     - 219,988
    * - 4 Schur update
      - 670,528
      - 394,560
@@ -230,25 +283,25 @@ the model. The phase figures come from the same window with the program cut afte
      - 5,261
      - 5,261
    * - 6 Factor (panels and rank-4 update)
-     - 402,739
-     - 258,835
-     - 230,611
+     - 313,112
+     - 208,136
+     - 184,160
    * - 7 Back solve
      - 54,009
      - 54,009
      - 54,009
    * - 8 Recovery and update
-     - 477,480
-     - 477,480
-     - 477,480
+     - 122,399
+     - 84,631
+     - 85,343
    * - Iteration
-     - 2,482,809
-     - 2,031,736
-     - 1,943,660
+     - 1,582,724
+     - 1,048,547
+     - 973,311
    * - Target
      - 360,000
      - 180,000
      - 144,000
 
-The programs take 17,422, 16,503, 12,040, 14,591, 9,994, 10,710 and 9,929 words at 4 to 10 lanes. The
+The programs take 18,948, 18,969, 14,734, 16,565, 14,358, 15,205 and 13,932 words at 4 to 10 lanes. The
 run record of the model's cycle counts explains the gap to the target.

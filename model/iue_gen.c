@@ -94,6 +94,7 @@ static op_t *new_op(int slot)
 
 static int lane_mode_default = IUE_LANES_ALL;
 static int pred_ar_default = 0;
+static int mem_lane_default = 0;
 
 static void operand_ref(op_t *o, int code)
 {
@@ -162,6 +163,10 @@ static op_t *mem_op(int kind, int sel, int ar, int offset, int rf, int region)
     o->in.mem_rf = (unsigned)(kind == IUE_LOAD_BC ? 0 : rf);
     o->mem_region = region;
     add_read(o, RES_AR + ar);
+    if ((kind == IUE_LOAD_ONE || kind == IUE_STORE_ONE) && mem_lane_default) {
+        o->in.mem_lane_ar = (unsigned)mem_lane_default;
+        add_read(o, RES_AR + mem_lane_default);
+    }
     if (kind == IUE_LOAD_LANES || kind == IUE_STORE_LANES) {
         o->in.lane_mode = (unsigned)lane_mode_default;
         o->in.pred_ar = (unsigned)pred_ar_default;
@@ -953,6 +958,7 @@ static void build_copy(int s)
 
 typedef struct {
     int column_ar;
+    int copy_ar, bc_ar;
     int copy_offset;
     int limit_ar;
     int group;
@@ -973,8 +979,8 @@ static void schur_pair(const job_t *a, const job_t *b)
             const job_t *j = jobs[k];
             int offset = j->copy_offset + m * copy_stride();
 
-            load_lanes(AR_COPY, offset + j->group * lanes, 8 * k + 4, REGION_COPY);
-            load_bc(IUE_SEL_HESS, AR_COPY, offset, 0, REGION_COPY);
+            load_lanes(j->copy_ar, offset + j->group * lanes, 8 * k + 4, REGION_COPY);
+            load_bc(IUE_SEL_HESS, j->bc_ar, offset, 0, REGION_COPY);
             for (r = 0; r < 4; r++)
                 fnma(8 * k + r, 8 * k + 4 + r, BC, 8 * k + r);
         }
@@ -990,22 +996,55 @@ static void schur_pair(const job_t *a, const job_t *b)
     }
 }
 
+/* The factor runs the groups of a column in a loop, which keeps its several Schur updates within the ROM */
+static int schur_group_loop;
+
+static void schur_jobs(job_t *list, int columns, int group, int last, int copy_ar, int bc_ar)
+{
+    int c;
+
+    for (c = 0; c < columns; c++) {
+        job_t *j = &list[c];
+
+        j->column_ar = c ? AR_SPARE5 : AR_COLUMN;
+        j->copy_ar = copy_ar;
+        j->bc_ar = bc_ar;
+        j->copy_offset = c;
+        j->limit_ar = c ? AR_SPARE6 : AR_LIMIT;
+        j->group = group;
+        j->last = last;
+    }
+}
+
 /* Columns whose addresses sit in the given registers, each with the same number of groups */
 static void schur_columns(int columns, int groups)
 {
     job_t list[64];
-    int n = 0, c, g, k;
+    int n = 0, g, k;
 
-    for (g = 0; g < groups; g++)
-        for (c = 0; c < columns; c++) {
-            job_t *j = &list[n++];
-
-            j->column_ar = c ? AR_SPARE5 : AR_COLUMN;
-            j->copy_offset = c;
-            j->limit_ar = c ? AR_SPARE6 : AR_LIMIT;
-            j->group = g;
-            j->last = g == groups - 1;
-        }
+    if (schur_group_loop && groups > 1) {
+        /* Step the column and copy addresses a group at a time, and take U of the column from a fixed copy */
+        ar_copy_add(AR_SPARE7, AR_COPY, 0);
+        loop_begin(IUE_COUNT_VALUE, 0, groups - 1);
+        schur_jobs(list, columns, 0, 0, AR_COPY, AR_SPARE7);
+        schur_pair(&list[0], columns > 1 ? &list[1] : NULL);
+        ar_add(AR_COLUMN, lanes);
+        if (columns > 1)
+            ar_add(AR_SPARE5, lanes);
+        ar_add(AR_COPY, lanes);
+        loop_finish();
+        schur_jobs(list, columns, 0, 1, AR_COPY, AR_SPARE7);
+        schur_pair(&list[0], columns > 1 ? &list[1] : NULL);
+        ar_add(AR_COLUMN, -(groups - 1) * lanes);
+        if (columns > 1)
+            ar_add(AR_SPARE5, -(groups - 1) * lanes);
+        ar_add(AR_COPY, -(groups - 1) * lanes);
+        return;
+    }
+    for (g = 0; g < groups; g++) {
+        schur_jobs(&list[n], columns, g, g == groups - 1, AR_COPY, AR_COPY);
+        n += columns;
+    }
     for (k = 0; k < n; k += 2)
         schur_pair(&list[k], k + 1 < n ? &list[k + 1] : NULL);
 }
@@ -1015,17 +1054,21 @@ static void schur_column(int groups)
     schur_columns(1, groups);
 }
 
-/* Columns s, s+4, s+8, ... of one class, from first_index on */
+/* Columns s + 4 i of one class for i from schur_first on; the factor skips the columns it has finished */
+static int schur_first;
+
 static void schur_class(int s)
 {
-    int first = s == 0 ? 1 : 0;
+    int first = s == 0 && schur_first == 0 ? 1 : schur_first;
     int i = first;
     int start = iue_column_start(s + 4 * first);
     int delta = iue_column_start(s + 4 * first + 4) - start;
     int top = s == 0 ? 25 : 24;
 
+    if (first >= 24)
+        return;
     build_copy(s);
-    if (s == 0) {
+    if (s == 0 && schur_first == 0) {
         /* Column 0 is the only column with 25 words */
         ar_set(AR_COLUMN, 0);
         ar_set(AR_COPY, COPY_BASE);
@@ -1101,6 +1144,8 @@ typedef struct {
     int unsafe;     /* defined by a predicated FMA into a new register */
     int raw;        /* must reach memory bit for bit, never through an FMA */
     int home;       /* gradient row it was loaded from and can be reloaded from, or -1 */
+    int home_step;  /* row distance between the lanes of a wide kernel */
+    int word_op;    /* wide kernel: load that brings the value back with its whole word, or -1 */
     int home_region;
 } kernel_value_t;
 
@@ -1116,7 +1161,21 @@ typedef struct {
     int vals[4];
     int ctrl_kind, ctrl_ar, ctrl_src, ctrl_value;
     int xfer;
+    int access, step;
+    int lane_offset[IUE_LANES_MAX];
+    int lane;
+    int limit_to;   /* runs in lanes below this count, 0 for the kernel's own lanes */
 } kernel_op_t;
+
+/*
+ * A wide kernel runs the same operations in lanes 0 to wide - 1, each on its own track. Shared words
+ * arrive by LOAD_ALL, words of the lane's own track by LOAD_LANES or by one LOAD_ONE per lane at a
+ * fixed row distance.
+ */
+enum { ACCESS_ONE, ACCESS_ALL, ACCESS_LANES, ACCESS_EACH, ACCESS_TABLE };
+
+static int wide;
+static int k_access = ACCESS_ONE, k_step;
 
 static kernel_value_t values[VALUES_MAX];
 static kernel_op_t ops[OPS_MAX];
@@ -1129,8 +1188,35 @@ static int slot_used[SPILL_SLOTS];
 
 enum {
     REGION_SPILL = 4, REGION_TRACK, REGION_POSE, REGION_BEAR, REGION_CLONE, REGION_BLOCK, REGION_SCALAR,
-    REGION_E, REGION_G, REGION_PRIOR, REGION_STEP
+    REGION_E, REGION_G, REGION_PRIOR, REGION_STEP, REGION_SUM, REGION_POINT, REGION_FACTOR
 };
+
+/* Wide kernels: spill rows from 192, and Hessian words of each lane's sums, point and factor */
+#define WIDE_SPILL_ROW 192
+#define WIDE_SUM_BASE 1398
+#define WIDE_POINT_BASE 1428
+#define WIDE_FACTOR_BASE 1452
+#define AR_CHECK 15
+
+/* Address register that holds n, for lane numbers and lane limits */
+static int lane_ar(int n)
+{
+    if (n == 0)
+        return 0;
+    if (n == 1)
+        return 8;
+    if (n <= 7)
+        return n - 1;
+    return 13;
+}
+
+static void set_lane_registers(void)
+{
+    int n;
+
+    for (n = 2; n <= 8; n++)
+        ctrl(IUE_AR_SET, lane_ar(n), 0, n);
+}
 
 static void k_fail(const char *what)
 {
@@ -1151,6 +1237,8 @@ static int k_value(void)
     v->unsafe = 0;
     v->raw = 0;
     v->home = -1;
+    v->home_step = 0;
+    v->word_op = -1;
     return value_count++;
 }
 
@@ -1167,6 +1255,8 @@ static kernel_op_t *k_op(int kind)
     o->target = -1;
     o->src[0] = o->src[1] = o->src[2] = V_NONE;
     o->vals[0] = o->vals[1] = o->vals[2] = o->vals[3] = V_NONE;
+    o->access = k_access;
+    o->step = k_step;
     return o;
 }
 
@@ -1278,8 +1368,12 @@ static int k_load(int sel, int ar, int offset, int size, int region)
     o->dst = k_value();
     for (i = 1; i < size; i++)
         k_value();
-    if (sel == IUE_SEL_GRAD && ar == AR_ZERO) {
+    if (wide && (k_access == ACCESS_ALL || k_access == ACCESS_LANES) && size == 4)
+        for (i = 0; i < size; i++)
+            values[o->dst + i].word_op = op_count - 1;
+    if (sel == IUE_SEL_GRAD && ar == AR_ZERO && (k_access == ACCESS_ONE || k_access == ACCESS_EACH)) {
         values[o->dst].home = offset;
+        values[o->dst].home_step = k_step;
         values[o->dst].home_region = region;
     }
     return o->dst;
@@ -1326,6 +1420,28 @@ static void k_store2(int sel, int ar, int offset, int region, int v0, int v1)
     k_store(sel, ar, offset, 2, region, vals);
 }
 
+/* Loads and stores with a given access */
+static int k_load_as(int access, int step, int sel, int ar, int offset, int size, int region)
+{
+    int v;
+
+    k_access = access;
+    k_step = step;
+    v = k_load(sel, ar, offset, size, region);
+    k_access = ACCESS_ONE;
+    k_step = 0;
+    return v;
+}
+
+static void k_store_as(int access, int step, int sel, int ar, int offset, int size, int region, const int *vals)
+{
+    k_access = access;
+    k_step = step;
+    k_store(sel, ar, offset, size, region, vals);
+    k_access = ACCESS_ONE;
+    k_step = 0;
+}
+
 static void k_ctrl(int kind, int ar, int src, int value)
 {
     kernel_op_t *o = k_op(KO_CTRL);
@@ -1336,11 +1452,17 @@ static void k_ctrl(int kind, int ar, int src, int value)
     o->ctrl_value = value;
 }
 
-static void k_bc_lane(int v)
+static void k_bc_lane_of(int v, int lane)
 {
     kernel_op_t *o = k_op(KO_BC_LANE);
 
     o->src[0] = v;
+    o->lane = lane;
+}
+
+static void k_bc_lane(int v)
+{
+    k_bc_lane_of(v, 0);
 }
 
 static void k_xfer(int kind)
@@ -1363,9 +1485,28 @@ static int k_from_bc(int pred)
     return k_fma_op(pred, -1, V_BC, V_ONE, V_ZERO, 0, 0, 0);
 }
 
+/*
+ * Results of the unit for every lane of a wide kernel. The copies run from the last lane down, each in
+ * the lanes below its own number plus one, so that lane l keeps its own result.
+ */
+static int k_spread(int x, int kind, int pred)
+{
+    int lane, v = -1;
+
+    for (lane = wide - 1; lane >= 0; lane--) {
+        k_bc_lane_of(x, lane);
+        k_xfer(kind);
+        v = k_fma_op(pred, v, V_BC, V_ONE, V_ZERO, 0, 0, 0);
+        ops[op_count - 1].limit_to = lane + 1;
+    }
+    return v;
+}
+
 /* 1/x or 1/sqrt(x) through the unit at the centre */
 static int k_reciprocal(int x, int kind, int pred)
 {
+    if (wide)
+        return k_spread(x, kind, pred);
     k_bc_lane(x);
     k_xfer(kind);
     return k_from_bc(pred);
@@ -1374,6 +1515,9 @@ static int k_reciprocal(int x, int kind, int pred)
 /* Pivot through the unit, checked before the root is taken */
 static int k_pivot(int d, int check, int check_ar)
 {
+    /* A wide kernel checks its pivots later, track by track */
+    if (wide)
+        return k_spread(d, IUE_RSQRT, 0);
     k_bc_lane(d);
     k_ctrl(check, check_ar, 0, 0);
     k_xfer(IUE_RSQRT);
@@ -1410,15 +1554,51 @@ static int next_use(int v, int after)
 
 static void set_lanes(int pred)
 {
-    lane_mode_default = pred ? IUE_LANES_BOTH : IUE_LANES_LIMIT;
+    if (wide && wide == lanes)
+        lane_mode_default = pred ? IUE_LANES_PRED : IUE_LANES_ALL;
+    else
+        lane_mode_default = pred ? IUE_LANES_BOTH : IUE_LANES_LIMIT;
     pred_ar_default = k_pred_ar;
+}
+
+/* One gradient row of every lane of the kernel, from row for lane 0 at step rows apart */
+static void lane_rows(int kind, int row, int step, int rf, int region)
+{
+    int lane;
+
+    if (!wide) {
+        mem_op(kind, IUE_SEL_GRAD, AR_ZERO, row, rf, region);
+        return;
+    }
+    for (lane = 0; lane < wide; lane++) {
+        mem_lane_default = lane_ar(lane);
+        mem_op(kind, IUE_SEL_GRAD, AR_ZERO, row + lane * step, rf, region);
+    }
+    mem_lane_default = 0;
+}
+
+/* Spill rows of a wide kernel: gradient rows 0 to 95, then 192 to 255 */
+static int spill_row(int slot)
+{
+    int low = 96 / wide;
+
+    if (!wide)
+        return SPILL_BASE + slot;
+    return slot < low ? slot * wide : WIDE_SPILL_ROW + (slot - low) * wide;
+}
+
+static int spill_slots(void)
+{
+    int slots = wide ? 96 / wide + (256 - WIDE_SPILL_ROW) / wide : SPILL_SLOTS;
+
+    return slots < SPILL_SLOTS ? slots : SPILL_SLOTS;
 }
 
 static int spill_slot(void)
 {
     int i;
 
-    for (i = 0; i < SPILL_SLOTS; i++)
+    for (i = 0; i < spill_slots(); i++)
         if (!slot_used[i]) {
             slot_used[i] = 1;
             return i;
@@ -1451,11 +1631,11 @@ static void evict(int r, int position)
         release(v);
         return;
     }
-    if (values[v].home >= 0)
+    if (values[v].home >= 0 || values[v].word_op >= 0)
         return;
     if (values[v].slot < 0) {
         values[v].slot = spill_slot();
-        mem_op(IUE_STORE_ONE, IUE_SEL_GRAD, AR_ZERO, SPILL_BASE + values[v].slot, r, REGION_SPILL);
+        lane_rows(IUE_STORE_ONE, spill_row(values[v].slot), 1, r, REGION_SPILL);
     }
 }
 
@@ -1476,6 +1656,11 @@ static int free_reg(int position, unsigned locked)
         if (locked >> r & 1)
             continue;
         use = next_use(reg_value[r], position);
+
+        /* A wide kernel spills a value one lane at a time, so it would rather evict one it can reload */
+        if (wide && use < (1 << 30) && (values[reg_value[r]].home >= 0 || values[reg_value[r]].word_op >= 0 ||
+                                        values[reg_value[r]].slot >= 0))
+            use = position + (use - position) * 2;
         if (use > best_use) {
             best_use = use;
             best = r;
@@ -1487,6 +1672,29 @@ static int free_reg(int position, unsigned locked)
     return best;
 }
 
+static int pick_group(const kernel_op_t *o, int size, int position, unsigned locked);
+static void bind(int v, int r);
+static void word_access(const kernel_op_t *o, int store, int base);
+
+/* Loads the word of v again, with every value of it that is still needed */
+static int reload_word(int v, int position, unsigned locked)
+{
+    const kernel_op_t *o = &ops[values[v].word_op];
+    int base = pick_group(NULL, o->size, position, locked);
+    int q;
+
+    for (q = 0; q < o->size; q++)
+        evict(base + q, position);
+    word_access(o, 0, base);
+    for (q = 0; q < o->size; q++) {
+        int u = o->dst + q;
+
+        if (values[u].reg < 0 && (u == v || next_use(u, position) < (1 << 30)))
+            bind(u, base + q);
+    }
+    return values[v].reg;
+}
+
 /* Brings v into a register; a spilled value is reloaded into want when want >= 0 */
 static int ensure(int v, int position, unsigned locked, int want)
 {
@@ -1494,13 +1702,18 @@ static int ensure(int v, int position, unsigned locked, int want)
 
     if (values[v].reg >= 0)
         return values[v].reg;
+    if (values[v].word_op >= 0) {
+        if (want >= 0)
+            k_fail("a value of a word is wanted in a given register");
+        return reload_word(v, position, locked);
+    }
     if (values[v].slot < 0 && values[v].home < 0)
         k_fail("a value is read before it is defined");
     r = want >= 0 ? want : free_reg(position, locked);
     if (values[v].home >= 0)
-        mem_op(IUE_LOAD_ONE, IUE_SEL_GRAD, AR_ZERO, values[v].home, r, values[v].home_region);
+        lane_rows(IUE_LOAD_ONE, values[v].home, values[v].home_step, r, values[v].home_region);
     else
-        mem_op(IUE_LOAD_ONE, IUE_SEL_GRAD, AR_ZERO, SPILL_BASE + values[v].slot, r, REGION_SPILL);
+        lane_rows(IUE_LOAD_ONE, spill_row(values[v].slot), 1, r, REGION_SPILL);
     values[v].reg = r;
     reg_value[r] = v;
     return r;
@@ -1578,8 +1791,14 @@ static void emit_fma(const kernel_op_t *o, int i)
     else
         d = free_reg(i, 0);
     set_lanes(o->pred);
+    if (o->limit_to) {
+        limit_set(lane_ar(o->limit_to));
+        lane_mode_default = o->pred ? IUE_LANES_BOTH : IUE_LANES_LIMIT;
+    }
     fma_full(d, a, b, c, o->neg_product, o->neg_addend, o->imm);
     lane_mode_default = IUE_LANES_ALL;
+    if (o->limit_to == 1)
+        limit_set(lane_ar(wide));
     bind(o->dst, d);
 }
 
@@ -1614,6 +1833,38 @@ static int pick_group(const kernel_op_t *o, int size, int position, unsigned loc
     return best;
 }
 
+/* A word of the kernel in memory, by the access of its op */
+static void word_access(const kernel_op_t *o, int store, int base)
+{
+    int lane;
+
+    switch (o->access) {
+    case ACCESS_ALL:
+        if (store)
+            k_fail("a store to every lane");
+        mem_op(IUE_LOAD_ALL, o->sel, o->ar, o->offset, base, o->region);
+        break;
+    case ACCESS_LANES:
+        set_lanes(0);
+        mem_op(store ? IUE_STORE_LANES : IUE_LOAD_LANES, IUE_SEL_HESS, o->ar, o->offset, base, o->region);
+        lane_mode_default = IUE_LANES_ALL;
+        break;
+    case ACCESS_EACH:
+    case ACCESS_TABLE:
+        for (lane = 0; lane < wide; lane++) {
+            int offset = o->access == ACCESS_EACH ? o->offset + lane * o->step : o->lane_offset[lane];
+
+            mem_lane_default = lane_ar(lane);
+            mem_op(store ? IUE_STORE_ONE : IUE_LOAD_ONE, o->sel, o->ar, offset, base, o->region);
+        }
+        mem_lane_default = 0;
+        break;
+    default:
+        mem_op(store ? IUE_STORE_ONE : IUE_LOAD_ONE, o->sel, o->ar, o->offset, base, o->region);
+        break;
+    }
+}
+
 static void emit_load(const kernel_op_t *o, int i)
 {
     int base = pick_group(NULL, o->size, i, 0);
@@ -1621,7 +1872,7 @@ static void emit_load(const kernel_op_t *o, int i)
 
     for (r = 0; r < o->size; r++)
         evict(base + r, i);
-    mem_op(IUE_LOAD_ONE, o->sel, o->ar, o->offset, base, o->region);
+    word_access(o, 0, base);
     for (r = 0; r < o->size; r++)
         bind(o->dst + r, base + r);
 }
@@ -1642,14 +1893,17 @@ static void emit_store(const kernel_op_t *o, int i)
         if (values[v].reg >= 0) {
             if (values[v].raw)
                 k_fail("a raw value would pass through an FMA");
-            lane_mode_default = IUE_LANES_LIMIT;
+            if (wide)
+                set_lanes(0);
+            else
+                lane_mode_default = IUE_LANES_LIMIT;
             copy_value(t, values[v].reg);
             lane_mode_default = IUE_LANES_ALL;
         } else {
             ensure(v, i - 1, 0, t);
         }
     }
-    mem_op(IUE_STORE_ONE, o->sel, o->ar, o->offset, base, o->region);
+    word_access(o, 1, base);
     free_dead(o, i);
 }
 
@@ -1679,7 +1933,12 @@ static void k_end(void)
     for (i = 0; i < op_count; i++) {
         const kernel_op_t *o = &ops[i];
 
-        if (o->kind != KO_STORE || o->sel != IUE_SEL_GRAD)
+        if (o->kind != KO_STORE)
+            continue;
+        for (j = 0; j < value_count; j++)
+            if (values[j].word_op >= 0 && ops[values[j].word_op].region == o->region)
+                values[j].word_op = -1;
+        if (o->sel != IUE_SEL_GRAD)
             continue;
         for (j = 0; j < value_count; j++)
             if (values[j].home >= 0 && (o->ar != AR_ZERO || o->offset == values[j].home))
@@ -1692,8 +1951,8 @@ static void k_end(void)
     touch_count = 0;
     memset(slot_used, 0, sizeof(slot_used));
 
-    /* Lane 0 alone */
-    limit_set(AR_ONE);
+    /* Lane 0 alone, or the lanes of a wide kernel */
+    limit_set(wide ? lane_ar(wide) : AR_ONE);
     for (i = 0; i < op_count; i++) {
         const kernel_op_t *o = &ops[i];
 
@@ -1711,7 +1970,7 @@ static void k_end(void)
             unsigned locked = operands_in_place(o);
             int rf = operand_code(o->src[0], i, &locked);
 
-            xfer(IUE_BC_LANE, AR_ZERO, rf, 0);
+            xfer(IUE_BC_LANE, lane_ar(o->lane), rf, 0);
             free_dead(o, i);
             break;
         }
@@ -1742,12 +2001,6 @@ static void k_end(void)
 #define S_BASE 0
 #define G_BASE 96
 #define STEP_BASE 96
-#define ROW_POINT 193
-#define ROW_JACOBIAN 196
-#define ROW_HFF 205
-#define ROW_GF 211
-#define ROW_ACTIVE 214
-#define ROW_FACTOR 215
 #define ROW_SUM 221
 #define ROW_PANEL 193
 
@@ -1758,7 +2011,7 @@ enum { AR_A = 1, AR_B = 2, AR_C = 3, AR_D = 4, AR_E = 5, AR_F = 6, AR_Q0 = 1, AR
 enum { AR_TRACK = 9, AR_OBS = 10, AR_J = 9, AR_CS = 10, AR_WD = 11, AR_QN = 12, AR_UP = 13 };
 
 /* Address registers of the clone loop */
-enum { AR_TROW = 7, AR_CLONE = 11, AR_BLOCK = 12, AR_UROW = 13, AR_DXK = 14 };
+enum { AR_TROW = 7, AR_CLONE = 11, AR_PRED = 12, AR_UROWS = 14, AR_DXK = 14, AR_MEMBER = 15 };
 
 static uint32_t bits_of(float value)
 {
@@ -1810,7 +2063,6 @@ static void clone_table(void)
     ar_set(AR_A, 0);
     ar_set(AR_B, 0);
     ar_set(AR_C, 0);
-    ar_set(AR_D, 0);
     loop_begin(IUE_COUNT_VALUE, 0, 16);
     k_begin(AR_ZERO);
     {
@@ -1830,7 +2082,8 @@ static void clone_table(void)
 
         rotation(q[0], q[1], q[2], q[3], R);
         for (i = 0; i < 3; i++)
-            k_store4(IUE_SEL_HESS, AR_B, CLONE_BASE + i, REGION_CLONE, R[3 * i], R[3 * i + 1], R[3 * i + 2], p[i]);
+            k_store4(IUE_SEL_HESS, AR_B, CLONE_BASE + 16 * i, REGION_CLONE, R[3 * i], R[3 * i + 1], R[3 * i + 2],
+                     p[i]);
 
         /* 2 vec(prior^-1 (x) q) */
         e[0] = k_fma(a[3], q[2], k_fnma(a[2], q[3], k_fnma(a[1], q[0], k_mul(a[0], q[1]))));
@@ -1845,11 +2098,10 @@ static void clone_table(void)
 
         zero = k_zero();
         for (i = 0; i < 7; i++)
-            k_store4(IUE_SEL_HESS, AR_D, BLOCK_BASE + i, REGION_BLOCK, zero, zero, zero, zero);
+            k_store4(IUE_SEL_HESS, AR_B, BLOCK_BASE + 16 * i, REGION_BLOCK, zero, zero, zero, zero);
         k_ctrl(IUE_AR_ADD, AR_A, 0, 4);
-        k_ctrl(IUE_AR_ADD, AR_B, 0, 3);
+        k_ctrl(IUE_AR_ADD, AR_B, 0, 1);
         k_ctrl(IUE_AR_ADD, AR_C, 0, 6);
-        k_ctrl(IUE_AR_ADD, AR_D, 0, 7);
     }
     k_end();
     loop_finish();
@@ -1978,216 +2230,31 @@ typedef struct {
     int negative;
 } signed_t;
 
-/* Track setup: world point and inverse-depth Jacobian of the feature, cleared sums, clone mask */
-static void track_setup(void)
-{
-    int R[9], i;
-
-    k_begin(AR_ZERO);
-    {
-        int pa = k_load(IUE_SEL_TRACK, AR_TROW, 0, 4, REGION_TRACK);
-        int qa = k_load(IUE_SEL_TRACK, AR_TROW, 1, 4, REGION_TRACK);
-        int feature = k_load(IUE_SEL_TRACK, AR_TROW, 2, 4, REGION_TRACK);
-        int inverse, zero;
-
-        k_mask_load(feature + 3);
-        inverse = k_reciprocal(feature + 2, IUE_RCP, 0);
-        rotation(qa, qa + 1, qa + 2, qa + 3, R);
-        for (i = 0; i < 3; i++) {
-            int ray = k_fma(R[3 * i], feature, k_fma(R[3 * i + 1], feature + 1, R[3 * i + 2]));
-            int scaled = k_mul(ray, inverse);
-
-            k_store1(IUE_SEL_GRAD, AR_ZERO, ROW_POINT + i, REGION_SCALAR, k_add(scaled, pa + i));
-            k_store1(IUE_SEL_GRAD, AR_ZERO, ROW_JACOBIAN + 3 * i, REGION_SCALAR, k_mul(R[3 * i], inverse));
-            k_store1(IUE_SEL_GRAD, AR_ZERO, ROW_JACOBIAN + 3 * i + 1, REGION_SCALAR, k_mul(R[3 * i + 1], inverse));
-            k_store1(IUE_SEL_GRAD, AR_ZERO, ROW_JACOBIAN + 3 * i + 2, REGION_SCALAR,
-                     k_fma_op(0, -1, scaled, inverse, V_ZERO, 1, 0, 0));
-        }
-        zero = k_zero();
-        for (i = 0; i < 10; i++)
-            k_store1(IUE_SEL_GRAD, AR_ZERO, ROW_HFF + i, REGION_SCALAR, zero);
-        k_ctrl(IUE_AR_SET, AR_CLONE, 0, 0);
-        k_ctrl(IUE_AR_SET, AR_BLOCK, 0, 0);
-        k_ctrl(IUE_AR_SET, AR_UROW, 0, 0);
-        k_ctrl(IUE_AR_SET, AR_DXK, 0, 0);
-    }
-    k_end();
-}
-
-/*
- * One observation of the track by clone k = AR_OBS mod 16, predicated on the clone bit. The first pass
- * adds to the feature sums and pose block and writes the clone's rows of H_cf; recovery adds
- * Jf^T (r - Jc dx) instead.
- */
-static void observation(int recovery, int parity)
-{
-    signed_t jc[2][6];
-    int R[9], f[3], D[9], jw[2][3], jf[2][3], res[2];
-    int i, j, m, n;
-
-    k_begin(AR_OBS);
-    {
-        int w0 = k_load(IUE_SEL_HESS, AR_CLONE, CLONE_BASE, 4, REGION_CLONE);
-        int w1 = k_load(IUE_SEL_HESS, AR_CLONE, CLONE_BASE + 1, 4, REGION_CLONE);
-        int w2 = k_load(IUE_SEL_HESS, AR_CLONE, CLONE_BASE + 2, 4, REGION_CLONE);
-        int words[3] = { w0, w1, w2 };
-        int z, d[3], c[3], iz, hx, hy, a, b, cc, sum, active;
-
-        /* Camera-frame point and bearing */
-        for (i = 0; i < 3; i++) {
-            for (j = 0; j < 3; j++)
-                R[3 * i + j] = words[i] + j;
-            f[i] = k_load1(IUE_SEL_GRAD, AR_ZERO, ROW_POINT + i, REGION_SCALAR);
-            d[i] = k_fma_op(1, -1, words[i] + 3, V_ONE, f[i], 1, 0, 0);
-        }
-        for (j = 0; j < 3; j++)
-            c[j] = pred_fma(R[6 + j], d[2], pred_fma(R[3 + j], d[1], pred_mul(R[j], d[0], 0), 0), 0);
-        iz = k_reciprocal(c[2], IUE_RCP, 1);
-        hx = pred_mul(c[0], iz, 0);
-        hy = pred_mul(c[1], iz, 0);
-        z = k_load(IUE_SEL_BEAR, AR_OBS, 0, 2, REGION_BEAR);
-        res[0] = k_fma_op(1, -1, hx, V_ONE, z, 1, 0, 0);
-        res[1] = k_fma_op(1, -1, hy, V_ONE, z + 1, 1, 0, 0);
-
-        /* Jacobians */
-        a = pred_mul(hx, hy, 0);
-        b = k_fma_op(1, -1, hx, hx, V_ONE, 0, 0, 0);
-        cc = k_fma_op(1, -1, hy, hy, V_ONE, 0, 0, 0);
-        for (j = 0; j < 3; j++) {
-            jw[0][j] = pred_mul(pred_fma(hx, R[3 * j + 2], R[3 * j], 1), iz, 0);
-            jw[1][j] = pred_mul(pred_fma(hy, R[3 * j + 2], R[3 * j + 1], 1), iz, 0);
-        }
-        for (i = 0; i < 9; i++)
-            D[i] = k_load1(IUE_SEL_GRAD, AR_ZERO, ROW_JACOBIAN + i, REGION_SCALAR);
-        for (i = 0; i < 2; i++)
-            for (j = 0; j < 3; j++)
-                jf[i][j] = pred_fma(jw[i][2], D[6 + j], pred_fma(jw[i][1], D[3 + j], pred_mul(jw[i][0], D[j], 0), 0), 0);
-        jc[0][0] = (signed_t){ a, 0 };
-        jc[0][1] = (signed_t){ b, 1 };
-        jc[0][2] = (signed_t){ hy, 0 };
-        jc[1][0] = (signed_t){ cc, 0 };
-        jc[1][1] = (signed_t){ a, 1 };
-        jc[1][2] = (signed_t){ hx, 1 };
-        for (i = 0; i < 2; i++)
-            for (j = 0; j < 3; j++)
-                jc[i][3 + j] = (signed_t){ jw[i][j], 1 };
-
-        /* Residual after the clone step */
-        if (recovery) {
-            int dx[6];
-
-            for (j = 0; j < 6; j++)
-                dx[j] = k_load1(IUE_SEL_GRAD, AR_DXK, STEP_BASE + j, REGION_STEP);
-            for (i = 0; i < 2; i++)
-                for (j = 0; j < 6; j++)
-                    res[i] = pred_fma(jc[i][j].v, dx[j], res[i], !jc[i][j].negative);
-        }
-
-        /* Feature sums */
-        n = 0;
-        for (j = 0; j < 3; j++)
-            for (i = j; i < 3; i++) {
-                sum = k_load1(IUE_SEL_GRAD, AR_ZERO, ROW_HFF + n, REGION_SCALAR);
-                sum = pred_acc(sum, jf[0][i], jf[0][j], 0);
-                sum = pred_acc(sum, jf[1][i], jf[1][j], 0);
-                k_store1(IUE_SEL_GRAD, AR_ZERO, ROW_HFF + n, REGION_SCALAR, sum);
-                n++;
-            }
-        for (i = 0; i < 3; i++) {
-            sum = k_load1(IUE_SEL_GRAD, AR_ZERO, ROW_GF + i, REGION_SCALAR);
-            sum = pred_acc(sum, jf[0][i], res[0], 0);
-            sum = pred_acc(sum, jf[1][i], res[1], 0);
-            k_store1(IUE_SEL_GRAD, AR_ZERO, ROW_GF + i, REGION_SCALAR, sum);
-        }
-        active = k_load1(IUE_SEL_GRAD, AR_ZERO, ROW_ACTIVE, REGION_SCALAR);
-        active = k_fma_op(1, active, V_ONE, V_ONE, V_ZERO, 0, 0, 0);
-        k_store1(IUE_SEL_GRAD, AR_ZERO, ROW_ACTIVE, REGION_SCALAR, active);
-
-        if (!recovery) {
-            int products[28][2][2];
-            int block[7], out[4], row = 6 * parity;
-
-            /* Pose block in the order of the triangle columns, then the pose gradient */
-            n = 0;
-            for (j = 0; j < 6; j++)
-                for (i = j; i < 6; i++) {
-                    for (m = 0; m < 2; m++) {
-                        products[n][m][0] = i;
-                        products[n][m][1] = j;
-                    }
-                    n++;
-                }
-            for (j = 0; j < 6; j++) {
-                products[n][0][0] = j;
-                products[n][0][1] = -1;
-                n++;
-            }
-            for (m = 0; m < 7; m++) {
-                block[m] = k_load(IUE_SEL_HESS, AR_BLOCK, BLOCK_BASE + m, 4, REGION_BLOCK);
-                for (j = 0; j < 4; j++) {
-                    int index = 4 * m + j;
-
-                    out[j] = block[m] + j;
-                    if (index >= 27)
-                        continue;
-                    i = products[index][0][0];
-                    if (products[index][0][1] >= 0) {
-                        int k = products[index][0][1];
-
-                        out[j] = pred_acc(out[j], jc[0][i].v, jc[0][k].v, jc[0][i].negative ^ jc[0][k].negative);
-                        out[j] = pred_acc(out[j], jc[1][i].v, jc[1][k].v, jc[1][i].negative ^ jc[1][k].negative);
-                    } else {
-                        out[j] = pred_acc(out[j], jc[0][i].v, res[0], jc[0][i].negative);
-                        out[j] = pred_acc(out[j], jc[1][i].v, res[1], jc[1][i].negative);
-                    }
-                }
-                k_store4(IUE_SEL_HESS, AR_BLOCK, BLOCK_BASE + m, REGION_BLOCK, out[0], out[1], out[2], out[3]);
-            }
-
-            /* Rows of H_cf, zero when the clone does not observe the track */
-            for (i = 0; i < 6; i++) {
-                int h[3];
-
-                for (j = 0; j < 3; j++) {
-                    h[j] = k_zero();
-                    h[j] = pred_acc(h[j], jc[0][i].v, jf[0][j], jc[0][i].negative);
-                    h[j] = pred_acc(h[j], jc[1][i].v, jf[1][j], jc[1][i].negative);
-                }
-                k_store4(IUE_SEL_HESS, AR_UROW, UROW_BASE + UROW_CLASS * ((row + i) % 4) + (row + i) / 4,
-                         REGION_UROW, h[0], h[1], h[2], V_NONE);
-            }
-            k_ctrl(IUE_AR_ADD, AR_BLOCK, 0, 7);
-            if (parity)
-                k_ctrl(IUE_AR_ADD, AR_UROW, 0, 3);
-        } else {
-            k_ctrl(IUE_AR_ADD, AR_DXK, 0, 6);
-        }
-        k_ctrl(IUE_AR_ADD, AR_CLONE, 0, 3);
-        k_ctrl(IUE_AR_ADD, AR_OBS, 0, 1);
-    }
-    k_end();
-}
-
 /* L_f of the feature sums; an unobserved track gets the identity so that its checks pass */
-static void feature_factor(int *s, int *l, int *g)
+static void factor_of_sums(const int *h, int active, int *s, int *l)
 {
-    int h[6], active, inactive, i;
-
-    for (i = 0; i < 6; i++)
-        h[i] = k_load1(IUE_SEL_GRAD, AR_ZERO, ROW_HFF + i, REGION_SCALAR);
-    for (i = 0; i < 3; i++)
-        g[i] = k_load1(IUE_SEL_GRAD, AR_ZERO, ROW_GF + i, REGION_SCALAR);
-    active = k_load1(IUE_SEL_GRAD, AR_ZERO, ROW_ACTIVE, REGION_SCALAR);
-    inactive = k_fma_op(0, -1, active, V_ONE, V_ONE, 1, 0, 0);
+    int inactive = k_fma_op(0, -1, active, V_ONE, V_ONE, 1, 0, 0);
+    int d[3], lane, i;
 
     /* h: 00 10 20 11 21 22 */
-    s[0] = k_pivot(k_add(h[0], inactive), IUE_FEATURE_PIVOT_CHECK, AR_TRACK);
+    d[0] = k_add(h[0], inactive);
+    s[0] = k_pivot(d[0], IUE_FEATURE_PIVOT_CHECK, AR_TRACK);
     l[0] = k_mul(h[1], s[0]);
     l[1] = k_mul(h[2], s[0]);
-    s[1] = k_pivot(k_fnma(l[0], l[0], k_add(h[3], inactive)), IUE_FEATURE_PIVOT_CHECK, AR_TRACK);
+    d[1] = k_fnma(l[0], l[0], k_add(h[3], inactive));
+    s[1] = k_pivot(d[1], IUE_FEATURE_PIVOT_CHECK, AR_TRACK);
     l[2] = k_mul(k_fnma(l[1], l[0], h[4]), s[1]);
-    s[2] = k_pivot(k_fnma(l[2], l[2], k_fnma(l[1], l[1], k_add(h[5], inactive))), IUE_FEATURE_PIVOT_CHECK,
-                   AR_TRACK);
+    d[2] = k_fnma(l[2], l[2], k_fnma(l[1], l[1], k_add(h[5], inactive)));
+    s[2] = k_pivot(d[2], IUE_FEATURE_PIVOT_CHECK, AR_TRACK);
+
+    /* Pivots of a wide kernel in track order, so that the run fails at the first failing track */
+    for (lane = 0; wide && lane < wide; lane++) {
+        k_ctrl(IUE_AR_COPY_ADD, AR_CHECK, AR_TRACK, lane);
+        for (i = 0; i < 3; i++) {
+            k_bc_lane_of(d[i], lane);
+            k_ctrl(IUE_FEATURE_PIVOT_CHECK, AR_CHECK, 0, 0);
+        }
+    }
 }
 
 /* v = L_f^-1 g */
@@ -2196,83 +2263,6 @@ static void forward3(const int *s, const int *l, const int *g, int *v)
     v[0] = k_mul(g[0], s[0]);
     v[1] = k_mul(k_fnma(l[0], v[0], g[1]), s[1]);
     v[2] = k_mul(k_fnma(l[2], v[1], k_fnma(l[1], v[0], g[2])), s[2]);
-}
-
-/* U = H_cf L_f^-T and v = L_f^-1 g_f on every row of the row table, a row a lane */
-static void transform_group(void)
-{
-    load_lanes(AR_COLUMN, UROW_BASE, 0, REGION_UROW);
-    fma_full(4, 0, 8, ZERO, 0, 0, 0);
-    fnma(5, 11, 4, 1);
-    fma_full(5, 5, 9, ZERO, 0, 0, 0);
-    fnma(6, 12, 4, 2);
-    fnma(6, 13, 5, 6);
-    fma_full(6, 6, 10, ZERO, 0, 0, 0);
-    store_lanes(AR_COLUMN, UROW_BASE, 4, REGION_UROW);
-}
-
-static void transform_rows(void)
-{
-    int rows = 4 * UROW_CLASS;
-    int i;
-
-    for (i = 0; i < 6; i++)
-        mem_op(IUE_LOAD_ALL, IUE_SEL_GRAD, AR_ZERO, ROW_FACTOR + i, 8 + i, REGION_SCALAR);
-    set_imm(7, 0);
-    ar_set(AR_COLUMN, 0);
-    loop_begin(IUE_COUNT_VALUE, 0, rows / lanes);
-    transform_group();
-    ar_add(AR_COLUMN, lanes);
-    loop_finish();
-    if (rows % lanes) {
-        ar_set(AR_LIMIT, rows % lanes);
-        limit_set(AR_LIMIT);
-        lane_mode_default = IUE_LANES_LIMIT;
-        transform_group();
-        lane_mode_default = IUE_LANES_ALL;
-    }
-}
-
-static void clone_loop(int recovery)
-{
-    drain();
-    loop_begin(IUE_COUNT_VALUE, 0, 8);
-    observation(recovery, 0);
-    observation(recovery, 1);
-    loop_finish();
-}
-
-/* Phases 3 and 4: per track, relinearization and feature elimination, then the Schur update */
-static void tracks(void)
-{
-    int s[3], l[3], g[3], i;
-
-    ar_set(AR_TRACK, 0);
-    ar_set(AR_TROW, 0);
-    ar_set(AR_OBS, 0);
-    loop_begin(IUE_COUNT_VALUE, 0, 64);
-    track_setup();
-    clone_loop(0);
-
-    k_begin(AR_ZERO);
-    feature_factor(s, l, g);
-    for (i = 0; i < 3; i++) {
-        k_store1(IUE_SEL_GRAD, AR_ZERO, ROW_FACTOR + i, REGION_SCALAR, s[i]);
-        k_store1(IUE_SEL_GRAD, AR_ZERO, ROW_FACTOR + 3 + i, REGION_SCALAR, l[i]);
-    }
-    k_store4(IUE_SEL_HESS, AR_ZERO, UROW_BASE + 24, REGION_UROW, g[0], g[1], g[2], V_NONE);
-    k_end();
-    fence();
-    transform_rows();
-    ctrl(IUE_NAN_CHECK, 0, 0, 3);
-
-    schur_rank = 3;
-    schur_track();
-    fence();
-    ctrl(IUE_NAN_CHECK, 0, 0, 4);
-    ar_add(AR_TRACK, 1);
-    ar_add(AR_TROW, 4);
-    loop_finish();
 }
 
 /* Phase 5: pose blocks and pose gradient into the working triangle, twelve columns (two clones) a loop body */
@@ -2292,7 +2282,7 @@ static void pose_blocks(void)
         k_begin(AR_ZERO);
         for (j = 0; j < 12; j++) {
             int i = j % 6;
-            int block = BLOCK_BASE + 7 * (j / 6);
+            int block = BLOCK_BASE + j / 6;
             int out[4], word, r;
 
             if (pass == 0) {
@@ -2310,7 +2300,7 @@ static void pose_blocks(void)
                             raw(w + r);
                             continue;
                         }
-                        p = k_load(IUE_SEL_HESS, AR_B, block + index / 4, 4, REGION_BLOCK) + index % 4;
+                        p = k_load(IUE_SEL_HESS, AR_B, block + 16 * (index / 4), 4, REGION_BLOCK) + index % 4;
                         out[r] = k_fma_op(0, w + r, p, V_ONE, w + r, 0, 0, 0);
                     }
                     k_store4(IUE_SEL_HESS, AR_C, word, REGION_WORK, out[0], out[1], out[2], out[3]);
@@ -2318,7 +2308,7 @@ static void pose_blocks(void)
             } else {
                 int position = (4 - j % 4) % 4;
                 int w = k_load(IUE_SEL_HESS, AR_D, 0, 4, REGION_WORK);
-                int p = k_load(IUE_SEL_HESS, AR_B, block + (21 + i) / 4, 4, REGION_BLOCK) + (21 + i) % 4;
+                int p = k_load(IUE_SEL_HESS, AR_B, block + 16 * ((21 + i) / 4), 4, REGION_BLOCK) + (21 + i) % 4;
 
                 for (r = 0; r < 4; r++) {
                     out[r] = w + r;
@@ -2332,7 +2322,7 @@ static void pose_blocks(void)
             if (j % 4 == 0)
                 k_ctrl(IUE_AR_ADD, AR_WD, 0, -1);
         }
-        k_ctrl(IUE_AR_ADD, AR_B, 0, 14);
+        k_ctrl(IUE_AR_ADD, AR_B, 0, 2);
         k_end();
         loop_finish();
         fence();
@@ -2453,43 +2443,52 @@ static void panel_head(void)
     k_end();
 }
 
+/* Panels of each factor loop: a loop's Schur update starts after the columns of its first panel */
+static const int factor_loop_start[] = { 0, 12, 24 };
+
 static void factor(void)
 {
-    int c;
+    int c, loop;
 
     ar_set(AR_J, 0);
     ar_set(AR_CS, 0);
     ar_set(AR_WD, 25);
     ar_set(AR_QN, 23);
     ar_set(AR_UP, 0);
-    loop_begin(IUE_COUNT_VALUE, 0, 24);
+    for (loop = 0; factor_loop_start[loop] < 24; loop++) {
+        loop_begin(IUE_COUNT_VALUE, 0, factor_loop_start[loop + 1] - factor_loop_start[loop]);
 
-    /* Column starts of the panel: words(4p) = 25 - p, words(4p+1 .. 4p+4) = 24 - p */
-    ar_copy_add(AR_Q0, AR_CS, 0);
-    for (c = 1; c < 4; c++) {
-        ar_copy_add(AR_Q0 + c, AR_Q0 + c - 1, 0);
-        ctrl(IUE_AR_ADD_REG, AR_Q0 + c, AR_WD, c == 1 ? 0 : -1);
+        /* Column starts of the panel: words(4p) = 25 - p, words(4p+1 .. 4p+4) = 24 - p */
+        ar_copy_add(AR_Q0, AR_CS, 0);
+        for (c = 1; c < 4; c++) {
+            ar_copy_add(AR_Q0 + c, AR_Q0 + c - 1, 0);
+            ctrl(IUE_AR_ADD_REG, AR_Q0 + c, AR_WD, c == 1 ? 0 : -1);
+        }
+        panel_head();
+        drain();
+        loop_begin(IUE_COUNT_AR, AR_COUNT, 0);
+        panel_rows(4, 0);
+        loop_finish();
+        panel_rows(1, 1);
+        fence();
+
+        schur_rank = 4;
+        schur_first = factor_loop_start[loop] + 1;
+        schur_group_loop = 1;
+        schur_track();
+        schur_group_loop = 0;
+        schur_first = 0;
+        fence();
+
+        ar_add(AR_J, 4);
+        ctrl(IUE_AR_ADD_REG, AR_CS, AR_WD, 0);
+        for (c = 1; c < 4; c++)
+            ctrl(IUE_AR_ADD_REG, AR_CS, AR_WD, -1);
+        ar_add(AR_WD, -1);
+        ar_add(AR_QN, -1);
+        ar_add(AR_UP, 1);
+        loop_finish();
     }
-    panel_head();
-    drain();
-    loop_begin(IUE_COUNT_AR, AR_COUNT, 0);
-    panel_rows(4, 0);
-    loop_finish();
-    panel_rows(1, 1);
-    fence();
-
-    schur_rank = 4;
-    schur_track();
-    fence();
-
-    ar_add(AR_J, 4);
-    ctrl(IUE_AR_ADD_REG, AR_CS, AR_WD, 0);
-    for (c = 1; c < 4; c++)
-        ctrl(IUE_AR_ADD_REG, AR_CS, AR_WD, -1);
-    ar_add(AR_WD, -1);
-    ar_add(AR_QN, -1);
-    ar_add(AR_UP, 1);
-    loop_finish();
     ctrl(IUE_NAN_CHECK, 0, 0, 6);
 }
 
@@ -2560,47 +2559,470 @@ static void back_solve(void)
     ctrl(IUE_NAN_CHECK, 0, 0, 7);
 }
 
-/* Phase 8: feature recovery through a second pass, then the clone update */
-static void recovery(void)
+/*
+ * A track a lane: lane l takes track AR_TRACK + l. The world point and D, the sums H_ff, g_f and the
+ * activity flag, and the factor of each lane stay in three Hessian words a lane each.
+ */
+/* World point and D of a lane: f in values 0 to 2 of word 0, then D by rows in values 3 to 11 */
+static int wide_point_word(int j)
 {
-    int s[3], l[3], g[3], y[3], x[3], i;
+    return k_load_as(ACCESS_LANES, 0, IUE_SEL_HESS, AR_ZERO, WIDE_POINT_BASE + j * wide, 4, REGION_POINT);
+}
 
-    ar_set(AR_TRACK, 0);
-    ar_set(AR_TROW, 0);
-    ar_set(AR_OBS, 0);
-    loop_begin(IUE_COUNT_VALUE, 0, 64);
-    track_setup();
-    clone_loop(1);
+static void wide_store_point_word(int j, const int *vals)
+{
+    k_store_as(ACCESS_LANES, 0, IUE_SEL_HESS, AR_ZERO, WIDE_POINT_BASE + j * wide, 4, REGION_POINT, vals);
+}
 
-    /* dF = L_f^-T L_f^-1 (g_f - H_cf^T dx), applied only to an observed track */
+static int wide_sum_word(int j)
+{
+    return k_load_as(ACCESS_LANES, 0, IUE_SEL_HESS, AR_ZERO, WIDE_SUM_BASE + j * wide, 4, REGION_SUM);
+}
+
+static void wide_store_sum_word(int j, const int *vals)
+{
+    k_store_as(ACCESS_LANES, 0, IUE_SEL_HESS, AR_ZERO, WIDE_SUM_BASE + j * wide, 4, REGION_SUM, vals);
+}
+
+static int wide_track_word(int word)
+{
+    return k_load_as(ACCESS_EACH, 4, IUE_SEL_TRACK, AR_TROW, word, 4, REGION_TRACK);
+}
+
+static void wide_setup(void)
+{
+    int R[9], i;
+
+    k_begin(AR_ZERO);
+    {
+        int pa = wide_track_word(0);
+        int qa = wide_track_word(1);
+        int feature = wide_track_word(2);
+        int inverse, zero, zeros[4], point[12];
+
+        k_mask_load(feature + 3);
+        inverse = k_reciprocal(feature + 2, IUE_RCP, 0);
+        rotation(qa, qa + 1, qa + 2, qa + 3, R);
+        for (i = 0; i < 3; i++) {
+            int ray = k_fma(R[3 * i], feature, k_fma(R[3 * i + 1], feature + 1, R[3 * i + 2]));
+            int scaled = k_mul(ray, inverse);
+
+            point[i] = k_add(scaled, pa + i);
+            point[3 + 3 * i] = k_mul(R[3 * i], inverse);
+            point[3 + 3 * i + 1] = k_mul(R[3 * i + 1], inverse);
+            point[3 + 3 * i + 2] = k_fma_op(0, -1, scaled, inverse, V_ZERO, 1, 0, 0);
+        }
+        for (i = 0; i < 3; i++)
+            wide_store_point_word(i, &point[4 * i]);
+        zero = k_zero();
+        for (i = 0; i < 4; i++)
+            zeros[i] = zero;
+        for (i = 0; i < 3; i++)
+            wide_store_sum_word(i, zeros);
+        k_ctrl(IUE_AR_SET, AR_CLONE, 0, 0);
+        k_ctrl(IUE_AR_SET, AR_DXK, 0, 0);
+    }
+    k_end();
+}
+
+/*
+ * One observation by clone k = AR_OBS mod 16 in every lane: the feature sums, and in recovery with the
+ * residual r - Jc dx_k
+ */
+static void wide_observation(int recovery)
+{
+    signed_t jc[2][6];
+    int R[9], f[3], D[9], jw[2][3], jf[2][3], res[2], dx[6], word[3], sum[12], point[3];
+    int i, j, n;
+
+    k_begin(AR_OBS);
+    {
+        int w0 = k_load_as(ACCESS_ALL, 0, IUE_SEL_HESS, AR_CLONE, CLONE_BASE, 4, REGION_CLONE);
+        int w1 = k_load_as(ACCESS_ALL, 0, IUE_SEL_HESS, AR_CLONE, CLONE_BASE + 16, 4, REGION_CLONE);
+        int w2 = k_load_as(ACCESS_ALL, 0, IUE_SEL_HESS, AR_CLONE, CLONE_BASE + 32, 4, REGION_CLONE);
+        int words[3] = { w0, w1, w2 };
+        int z, d[3], c[3], iz, hx, hy, a, b, cc;
+
+        /* Camera-frame point and bearing */
+        point[0] = wide_point_word(0);
+        for (i = 0; i < 3; i++) {
+            for (j = 0; j < 3; j++)
+                R[3 * i + j] = words[i] + j;
+            f[i] = point[0] + i;
+            d[i] = k_fma_op(1, -1, words[i] + 3, V_ONE, f[i], 1, 0, 0);
+        }
+        for (j = 0; j < 3; j++)
+            c[j] = pred_fma(R[6 + j], d[2], pred_fma(R[3 + j], d[1], pred_mul(R[j], d[0], 0), 0), 0);
+        iz = k_reciprocal(c[2], IUE_RCP, 1);
+        hx = pred_mul(c[0], iz, 0);
+        hy = pred_mul(c[1], iz, 0);
+        z = k_load_as(ACCESS_EACH, 16, IUE_SEL_BEAR, AR_OBS, 0, 2, REGION_BEAR);
+        res[0] = k_fma_op(1, -1, hx, V_ONE, z, 1, 0, 0);
+        res[1] = k_fma_op(1, -1, hy, V_ONE, z + 1, 1, 0, 0);
+
+        /* Jacobians */
+        a = pred_mul(hx, hy, 0);
+        b = k_fma_op(1, -1, hx, hx, V_ONE, 0, 0, 0);
+        cc = k_fma_op(1, -1, hy, hy, V_ONE, 0, 0, 0);
+        for (j = 0; j < 3; j++) {
+            jw[0][j] = pred_mul(pred_fma(hx, R[3 * j + 2], R[3 * j], 1), iz, 0);
+            jw[1][j] = pred_mul(pred_fma(hy, R[3 * j + 2], R[3 * j + 1], 1), iz, 0);
+        }
+        point[1] = wide_point_word(1);
+        point[2] = wide_point_word(2);
+        for (i = 0; i < 9; i++)
+            D[i] = point[(3 + i) / 4] + (3 + i) % 4;
+        for (i = 0; i < 2; i++)
+            for (j = 0; j < 3; j++)
+                jf[i][j] = pred_fma(jw[i][2], D[6 + j], pred_fma(jw[i][1], D[3 + j], pred_mul(jw[i][0], D[j], 0), 0), 0);
+        jc[0][0] = (signed_t){ a, 0 };
+        jc[0][1] = (signed_t){ b, 1 };
+        jc[0][2] = (signed_t){ hy, 0 };
+        jc[1][0] = (signed_t){ cc, 0 };
+        jc[1][1] = (signed_t){ a, 1 };
+        jc[1][2] = (signed_t){ hx, 1 };
+        for (i = 0; i < 2; i++)
+            for (j = 0; j < 3; j++)
+                jc[i][3 + j] = (signed_t){ jw[i][j], 1 };
+
+        /* Residual after the clone step */
+        if (recovery) {
+            for (j = 0; j < 6; j++)
+                dx[j] = k_load_as(ACCESS_ALL, 0, IUE_SEL_GRAD, AR_DXK, STEP_BASE + j, 1, REGION_STEP);
+            for (i = 0; i < 2; i++)
+                for (j = 0; j < 6; j++)
+                    res[i] = pred_fma(jc[i][j].v, dx[j], res[i], !jc[i][j].negative);
+        }
+
+        /* Feature sums: H_ff in entries 0 to 5, g_f in 6 to 8, the activity flag in 9 */
+        for (i = 0; i < 3; i++) {
+            word[i] = wide_sum_word(i);
+            for (j = 0; j < 4; j++) {
+                sum[4 * i + j] = word[i] + j;
+                raw(word[i] + j);
+            }
+        }
+        n = 0;
+        for (j = 0; j < 3; j++)
+            for (i = j; i < 3; i++) {
+                sum[n] = pred_acc(sum[n], jf[0][i], jf[0][j], 0);
+                sum[n] = pred_acc(sum[n], jf[1][i], jf[1][j], 0);
+                n++;
+            }
+        for (i = 0; i < 3; i++) {
+            sum[6 + i] = pred_acc(sum[6 + i], jf[0][i], res[0], 0);
+            sum[6 + i] = pred_acc(sum[6 + i], jf[1][i], res[1], 0);
+        }
+        sum[9] = k_fma_op(1, sum[9], V_ONE, V_ONE, V_ZERO, 0, 0, 0);
+        for (i = 0; i < 3; i++)
+            wide_store_sum_word(i, &sum[4 * i]);
+        if (recovery)
+            k_ctrl(IUE_AR_ADD, AR_DXK, 0, 6);
+        k_ctrl(IUE_AR_ADD, AR_CLONE, 0, 1);
+        k_ctrl(IUE_AR_ADD, AR_OBS, 0, 1);
+    }
+    k_end();
+}
+
+/* dF = L_f^-T L_f^-1 (g_f - H_cf^T dx) in every lane, applied only to an observed track */
+static void wide_feature_update(void)
+{
+    int s[3], l[3], g[3], y[3], x[3], h[6], word[3], i;
+
     k_begin(AR_ZERO);
     {
         int feature, active, selected, out[4];
 
-        feature_factor(s, l, g);
+        for (i = 0; i < 3; i++)
+            word[i] = wide_sum_word(i);
+        for (i = 0; i < 6; i++)
+            h[i] = word[i / 4] + i % 4;
+        for (i = 0; i < 3; i++)
+            g[i] = word[(6 + i) / 4] + (6 + i) % 4;
+        active = word[2] + 1;
+        factor_of_sums(h, active, s, l);
         forward3(s, l, g, y);
         x[2] = k_mul(y[2], s[2]);
         x[1] = k_mul(k_fnma(l[2], x[2], y[1]), s[1]);
         x[0] = k_mul(k_fnma(l[1], x[2], k_fnma(l[0], x[1], y[0])), s[0]);
-        active = k_load1(IUE_SEL_GRAD, AR_ZERO, ROW_ACTIVE, REGION_SCALAR);
 
         /* 1.0 with all clone bits set, so that mask bit 0 is the track's activity */
         selected = k_fma_op(0, -1, active, V_IMM, V_ZERO, 0, 0, 0x3F80FFFFu);
         k_mask_load(selected);
-        feature = k_load(IUE_SEL_TRACK, AR_TROW, 2, 4, REGION_TRACK);
+        feature = wide_track_word(2);
         for (i = 0; i < 4; i++) {
             raw(feature + i);
             out[i] = feature + i;
         }
         for (i = 0; i < 3; i++)
             out[i] = k_fma_op(1, feature + i, x[i], V_ONE, feature + i, 0, 0, 0);
-        k_store4(IUE_SEL_TRACK, AR_TROW, 2, REGION_TRACK, out[0], out[1], out[2], out[3]);
+        k_store_as(ACCESS_EACH, 4, IUE_SEL_TRACK, AR_TROW, 2, 4, REGION_TRACK, out);
     }
     k_end();
-    fence();
-    ar_add(AR_TRACK, 1);
-    ar_add(AR_TROW, 4);
+}
+
+/* L_f and v of every lane: (s0, s1, s2, l0), (l1, l2, 0, 0) and (v0, v1, v2, 0) */
+static void wide_factor_words(void)
+{
+    int s[3], l[3], g[3], v[3], h[6], word[3], i;
+
+    k_begin(AR_ZERO);
+    {
+        int active, zero, out[12];
+
+        for (i = 0; i < 3; i++)
+            word[i] = wide_sum_word(i);
+        for (i = 0; i < 6; i++)
+            h[i] = word[i / 4] + i % 4;
+        for (i = 0; i < 3; i++)
+            g[i] = word[(6 + i) / 4] + (6 + i) % 4;
+        active = word[2] + 1;
+        factor_of_sums(h, active, s, l);
+        forward3(s, l, g, v);
+        zero = k_zero();
+        for (i = 0; i < 3; i++) {
+            out[i] = s[i];
+            out[8 + i] = v[i];
+        }
+        out[3] = l[0];
+        out[4] = l[1];
+        out[5] = l[2];
+        out[6] = zero;
+        out[7] = zero;
+        out[11] = zero;
+        for (i = 0; i < 3; i++)
+            k_store_as(ACCESS_LANES, 0, IUE_SEL_HESS, AR_ZERO, WIDE_FACTOR_BASE + i * wide, 4, REGION_FACTOR,
+                       &out[4 * i]);
+    }
+    k_end();
+}
+
+/*
+ * Clones AR_CLONE to AR_CLONE + wide - 1 of track AR_MEMBER of the group, a clone a lane: the pose
+ * blocks, and the clone's rows of U = H_cf L_f^-T into the row table. The tracks run in order, so every
+ * pose block sums them in track order.
+ */
+static void wide_clone_rows(void)
+{
+    signed_t jc[2][6];
+    int R[9], f[3], D[9], jw[2][3], jf[2][3], res[2], point[3], factor[2], s[3], l[3];
+    int i, j, m, n;
+
+    k_begin(AR_PRED);
+    {
+        int track, flag = -1, zero, z, d[3], c[3], iz, hx, hy, a, b, cc, words[3];
+        int products[28][2];
+
+        /* Observation flag of each lane's clone: all clone bits when the track has it, else none */
+        track = k_load_as(ACCESS_ALL, 0, IUE_SEL_TRACK, AR_TROW, 2, 4, REGION_TRACK);
+        k_mask_load(track + 3);
+        for (i = wide - 1; i >= 0; i--) {
+            k_ctrl(IUE_AR_COPY_ADD, AR_PRED, AR_CLONE, i);
+            flag = k_fma_op(0, flag, V_ZERO, V_ONE, V_ZERO, 0, 0, 0);
+            ops[op_count - 1].limit_to = i + 1;
+            flag = k_fma_op(1, flag, V_IMM, V_ONE, V_ZERO, 0, 0, 0x3F80FFFFu);
+            ops[op_count - 1].limit_to = i + 1;
+        }
+        k_mask_load(flag);
+
+        /* Camera-frame point and bearing */
+        for (i = 0; i < 3; i++) {
+            words[i] = k_load_as(ACCESS_LANES, 0, IUE_SEL_HESS, AR_CLONE, CLONE_BASE + 16 * i, 4, REGION_CLONE);
+            point[i] = k_load_as(ACCESS_ALL, 0, IUE_SEL_HESS, AR_MEMBER, WIDE_POINT_BASE + i * wide, 4, REGION_POINT);
+        }
+        for (i = 0; i < 3; i++) {
+            for (j = 0; j < 3; j++)
+                R[3 * i + j] = words[i] + j;
+            f[i] = point[0] + i;
+            d[i] = k_fma_op(1, -1, words[i] + 3, V_ONE, f[i], 1, 0, 0);
+        }
+        for (j = 0; j < 3; j++)
+            c[j] = pred_fma(R[6 + j], d[2], pred_fma(R[3 + j], d[1], pred_mul(R[j], d[0], 0), 0), 0);
+        iz = k_reciprocal(c[2], IUE_RCP, 1);
+        hx = pred_mul(c[0], iz, 0);
+        hy = pred_mul(c[1], iz, 0);
+        z = k_load_as(ACCESS_EACH, 1, IUE_SEL_BEAR, AR_OBS, 0, 2, REGION_BEAR);
+        res[0] = k_fma_op(1, -1, hx, V_ONE, z, 1, 0, 0);
+        res[1] = k_fma_op(1, -1, hy, V_ONE, z + 1, 1, 0, 0);
+
+        /* Jacobians */
+        a = pred_mul(hx, hy, 0);
+        b = k_fma_op(1, -1, hx, hx, V_ONE, 0, 0, 0);
+        cc = k_fma_op(1, -1, hy, hy, V_ONE, 0, 0, 0);
+        for (j = 0; j < 3; j++) {
+            jw[0][j] = pred_mul(pred_fma(hx, R[3 * j + 2], R[3 * j], 1), iz, 0);
+            jw[1][j] = pred_mul(pred_fma(hy, R[3 * j + 2], R[3 * j + 1], 1), iz, 0);
+        }
+        for (i = 0; i < 9; i++)
+            D[i] = point[(3 + i) / 4] + (3 + i) % 4;
+        for (i = 0; i < 2; i++)
+            for (j = 0; j < 3; j++)
+                jf[i][j] = pred_fma(jw[i][2], D[6 + j], pred_fma(jw[i][1], D[3 + j], pred_mul(jw[i][0], D[j], 0), 0), 0);
+        jc[0][0] = (signed_t){ a, 0 };
+        jc[0][1] = (signed_t){ b, 1 };
+        jc[0][2] = (signed_t){ hy, 0 };
+        jc[1][0] = (signed_t){ cc, 0 };
+        jc[1][1] = (signed_t){ a, 1 };
+        jc[1][2] = (signed_t){ hx, 1 };
+        for (i = 0; i < 2; i++)
+            for (j = 0; j < 3; j++)
+                jc[i][3 + j] = (signed_t){ jw[i][j], 1 };
+
+        /* Pose block in the order of the triangle columns, then the pose gradient */
+        n = 0;
+        for (j = 0; j < 6; j++)
+            for (i = j; i < 6; i++) {
+                products[n][0] = i;
+                products[n][1] = j;
+                n++;
+            }
+        for (j = 0; j < 6; j++) {
+            products[n][0] = j;
+            products[n][1] = -1;
+            n++;
+        }
+        for (m = 0; m < 7; m++) {
+            int block = k_load_as(ACCESS_LANES, 0, IUE_SEL_HESS, AR_CLONE, BLOCK_BASE + 16 * m, 4, REGION_BLOCK);
+            int out[4];
+
+            for (j = 0; j < 4; j++) {
+                int index = 4 * m + j;
+
+                out[j] = block + j;
+                if (index >= 27) {
+                    raw(block + j);
+                    continue;
+                }
+                i = products[index][0];
+                if (products[index][1] >= 0) {
+                    int k = products[index][1];
+
+                    out[j] = pred_acc(out[j], jc[0][i].v, jc[0][k].v, jc[0][i].negative ^ jc[0][k].negative);
+                    out[j] = pred_acc(out[j], jc[1][i].v, jc[1][k].v, jc[1][i].negative ^ jc[1][k].negative);
+                } else {
+                    out[j] = pred_acc(out[j], jc[0][i].v, res[0], jc[0][i].negative);
+                    out[j] = pred_acc(out[j], jc[1][i].v, res[1], jc[1][i].negative);
+                }
+            }
+            k_store_as(ACCESS_LANES, 0, IUE_SEL_HESS, AR_CLONE, BLOCK_BASE + 16 * m, 4, REGION_BLOCK, out);
+        }
+
+        /* Rows of H_cf, zero when the clone does not observe the track, and then of U */
+        for (i = 0; i < 2; i++)
+            factor[i] = k_load_as(ACCESS_ALL, 0, IUE_SEL_HESS, AR_MEMBER, WIDE_FACTOR_BASE + i * wide, 4,
+                                  REGION_FACTOR);
+        for (i = 0; i < 3; i++)
+            s[i] = factor[0] + i;
+        l[0] = factor[0] + 3;
+        l[1] = factor[1];
+        l[2] = factor[1] + 1;
+        zero = k_zero();
+        for (i = 0; i < 6; i++) {
+            int h[3], u[4], lane;
+            kernel_op_t *o;
+
+            for (j = 0; j < 3; j++) {
+                h[j] = k_zero();
+                h[j] = pred_acc(h[j], jc[0][i].v, jf[0][j], jc[0][i].negative);
+                h[j] = pred_acc(h[j], jc[1][i].v, jf[1][j], jc[1][i].negative);
+            }
+            u[0] = k_mul(h[0], s[0]);
+            u[1] = k_mul(k_fnma(l[0], u[0], h[1]), s[1]);
+            u[2] = k_mul(k_fnma(l[2], u[1], k_fnma(l[1], u[0], h[2])), s[2]);
+            u[3] = zero;
+
+            /* Row 6 (k0 + lane) + i lies in word 25 (row mod 4) + row div 4, and k0 is a multiple of 4 */
+            k_store_as(ACCESS_TABLE, 0, IUE_SEL_HESS, AR_UROWS, 0, 4, REGION_UROW, u);
+            o = &ops[op_count - 1];
+            for (lane = 0; lane < wide; lane++) {
+                int row = 6 * lane + i;
+
+                o->lane_offset[lane] = UROW_BASE + UROW_CLASS * (row % 4) + row / 4;
+            }
+        }
+        k_ctrl(IUE_AR_ADD, AR_CLONE, 0, wide);
+        k_ctrl(IUE_AR_ADD, AR_UROWS, 0, 6 * wide / 4);
+        k_ctrl(IUE_AR_ADD, AR_OBS, 0, wide);
+    }
+    k_end();
+}
+
+/*
+ * Phases 3 and 4, a group of 4 or 8 tracks at a time. The first pass runs a track a lane for the feature
+ * sums and L_f. Then each track in order gets its rows of U, a clone a lane, and its Schur update.
+ */
+static void tracks(void)
+{
+    wide = lanes >= 8 ? 8 : 4;
+    ar_set(AR_TRACK, 0);
+    ar_set(AR_TROW, 0);
+    ar_set(AR_OBS, 0);
+    loop_begin(IUE_COUNT_VALUE, 0, 64 / wide);
+    set_lane_registers();
+    wide_setup();
+    drain();
+    loop_begin(IUE_COUNT_VALUE, 0, 8);
+    wide_observation(0);
+    wide_observation(0);
     loop_finish();
+    wide_factor_words();
+    fence();
+
+    /* Tracks of the group in order */
+    ar_add(AR_OBS, -16);
+    ar_set(AR_MEMBER, 0);
+    loop_begin(IUE_COUNT_VALUE, 0, wide);
+    set_lane_registers();
+    ar_set(AR_CLONE, 0);
+    ar_set(AR_UROWS, 0);
+    drain();
+    loop_begin(IUE_COUNT_VALUE, 0, 16 / wide);
+    wide_clone_rows();
+    loop_finish();
+
+    /* Row 96 of U is v */
+    mem_op(IUE_LOAD_ONE, IUE_SEL_HESS, AR_MEMBER, WIDE_FACTOR_BASE + 2 * wide, 0, REGION_FACTOR);
+    mem_op(IUE_STORE_ONE, IUE_SEL_HESS, AR_ZERO, UROW_BASE + 24, 0, REGION_UROW);
+    fence();
+    ctrl(IUE_NAN_CHECK, 0, 0, 3);
+
+    schur_rank = 3;
+    schur_track();
+    fence();
+    ctrl(IUE_NAN_CHECK, 0, 0, 4);
+    ar_add(AR_TROW, 4);
+    ar_add(AR_MEMBER, 1);
+    loop_finish();
+    ar_add(AR_TRACK, wide);
+    loop_finish();
+    wide = 0;
+}
+
+/* Phase 8: feature recovery through a second pass, then the clone update */
+static void recovery(void)
+{
+    int i;
+
+    /* Four or eight tracks at a time, so that every lane count runs the same groups */
+    wide = lanes >= 8 ? 8 : 4;
+    set_lane_registers();
+    ar_set(AR_TRACK, 0);
+    ar_set(AR_TROW, 0);
+    ar_set(AR_OBS, 0);
+    loop_begin(IUE_COUNT_VALUE, 0, 64 / wide);
+    wide_setup();
+    drain();
+    loop_begin(IUE_COUNT_VALUE, 0, 8);
+    wide_observation(1);
+    wide_observation(1);
+    loop_finish();
+    wide_feature_update();
+    fence();
+    ar_add(AR_TRACK, wide);
+    ar_add(AR_TROW, 4 * wide);
+    ar_add(AR_OBS, 16 * (wide - 1));
+    loop_finish();
+    wide = 0;
 
     /* q <- normalize(q (x) [1, dtheta/2]), p <- p + dp */
     ar_set(AR_A, 0);

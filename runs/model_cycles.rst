@@ -2,8 +2,10 @@ Model cycle counts of the complete microprogram
 ===============================================
 
 The generator now writes every phase of the iteration, and the model runs it at 4 to 10 lanes. These
-runs decided three changes to the generator and the instruction set. The results agree with the
-double-precision reference, but an iteration takes 7 to 15 times the cycle target, which stays open.
+runs decided three changes to the generator and the instruction set, and then four changes to the
+schedule that spread the relinearization over the lanes and shorten the factor. The results agree with
+the double-precision reference, but an iteration still takes 4.4 to 6.8 times the cycle target, which
+stays open.
 
 Runs
 ----
@@ -188,9 +190,154 @@ are observations spread over the lanes (the tracks of a group in the first pass)
 fewer spills in the observation kernel, and a trailing update of the factor that skips the columns
 already factored, which the full-triangle Schur update now visits with zero rows of U.
 
+Schedule over the lanes
+-----------------------
+
+At 4 lanes the two relinearization passes took 1,266,668 of the 2,482,809 cycles of an iteration, all in
+lane 0. The tracks are independent up to the pose blocks, so the generator now runs them in wide kernels,
+which execute the same instructions in lanes 0 to G - 1 on G tracks or clones at once. G is 4 below 8
+lanes and 8 from 8 lanes on, so every result is computed by the same lane program at every lane count.
+Four steps landed, each with the ROM, the loop skip table and the cases regenerated and the self-test and
+``check`` passing. The outputs of every case are equal bit for bit to those of the program before them,
+and only the cycle counts in the status words of the cases changed::
+
+    selftest: full window, 4 lanes, code 0, iteration 2 1582724 cycles (target 360000), run 3165542 cycles
+    selftest: full window, 0 output values differ between lane counts
+    check: 0 of 10 cases differ from tests/cases
+
+Recovery, phase 8, now runs a track a lane. The world point and D of each lane go to Hessian words of
+its own, the feature sums stay in three words a lane, and each spill takes one gradient row a lane. The
+reciprocal unit serves one lane at a time, and each result is copied down from the last lane with a
+falling lane limit, so that lane l keeps its own.
+
+The first relinearization pass, phase 3, runs in two parts. A track a lane first computes the feature
+sums, L_f and v of a group. Then each track of the group in order gets its pose blocks and rows of U, a
+clone a lane, and its Schur update. Each lane turns the track mask into the observation flag of its own
+clone with the same falling lane limit. The pose blocks therefore keep their track order, and the clone
+table and pose blocks are now stored by clone, so that one ``LOAD_LANES`` gives each lane its clone's
+word. The feature pivots of a group are checked track by track after the group is factored, so a failing
+window still reports the first failing track (23 in ``feature_pivot_fail``).
+
+The factor, phase 6, updated the whole triangle after every panel. Its panels now run in two loops, and
+the second loop starts its Schur update at column 52, past every column that the first loop has
+finished. The update of each column runs its groups in a loop, which keeps the program within the ROM.
+
+A wide kernel spills a value with one ``STORE_ONE`` and reloads it with one ``LOAD_ONE`` a lane. When it
+must free a register, it now weighs the next use of a value that it can reload (from its own row, its
+word or an earlier spill) twice as far away as that of a value it would have to spill. Factors of 4 and
+more made the iteration longer, and 2 gave the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration 2, full window
+     - 4 lanes
+     - 8 lanes
+     - 10 lanes
+   * - Before
+     - 2,482,809
+     - 2,031,736
+     - 1,943,660
+   * - Recovery a track a lane
+     - 2,128,432
+     - 1,640,783
+     - 1,553,123
+   * - Relinearization a track a lane, then a clone a lane
+     - 1,676,319
+     - 1,107,502
+     - 1,027,570
+   * - Factor update of the trailing columns
+     - 1,586,692
+     - 1,056,803
+     - 981,119
+   * - Wide kernels evict a value they can reload first
+     - 1,582,724
+     - 1,048,547
+     - 973,311
+   * - Target
+     - 360,000
+     - 180,000
+     - 144,000
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase, before and after
+     - 4 lanes
+     - 8 lanes
+     - 10 lanes
+   * - 3 Relinearization
+     - 789,188 to 333,812
+     - 759,364 to 219,724
+     - 751,748 to 219,988
+   * - 6 Factor
+     - 402,739 to 313,112
+     - 258,835 to 208,136
+     - 230,611 to 184,160
+   * - 8 Recovery and update
+     - 477,480 to 122,399
+     - 477,480 to 84,631
+     - 477,480 to 85,343
+
+.. list-table::
+   :header-rows: 1
+
+   * - Program words
+     - 4 lanes
+     - 5 lanes
+     - 6 lanes
+     - 7 lanes
+     - 8 lanes
+     - 9 lanes
+     - 10 lanes
+   * - Before
+     - 17,422
+     - 16,503
+     - 12,040
+     - 14,591
+     - 9,994
+     - 10,710
+     - 9,929
+   * - After the four steps
+     - 18,948
+     - 18,969
+     - 14,734
+     - 16,565
+     - 14,358
+     - 15,205
+     - 13,932
+
+Four factor loops (Schur updates from columns 4, 28, 52 and 76) gave 1,555,337 cycles at 4 lanes, but
+22,234 words, and were not kept. Three further attempts made the iteration longer and were backed out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt, 4 lanes
+     - Iteration 2
+   * - Schur pairs of columns k and k + 4 that share one load of U
+     - 1,587,076
+   * - Wide kernels spilling a register group to one Hessian word a lane
+     - 1,845,284 (and out of spill words at 8 lanes)
+   * - Jacobians of a clone kept in Hessian words and read back
+     - 1,628,932
+
+The shared loads of U changed nothing because the Schur update is limited by ``bc``. Each value of
+U[k][m] arrives by ``LOAD_BC`` and serves four FMAs, and no write to ``bc`` may issue while another value
+is being read. A loop body of six pairs therefore takes 309 cycles for 144 FMAs. The wide kernels are
+limited by their register allocation instead. At 4 lanes a round of rows of U takes 978 cycles for 215
+FMAs and 349 memory operations, most of them spills and reloads of one lane at a time.
+
+The Schur update of the tracks (670,528 cycles at 4 lanes, 42%) is now the largest phase, followed by
+the relinearization (21%) and the factor (20%). The next steps are a Schur update that feeds U[k][m]
+from registers instead of ``bc``, fewer spills in the wide kernels, and a trailing factor update whose
+column range follows the panel at run time.
+
 Unchecked
 ---------
 
 The RTL has not run the new program in these runs, although its package already takes 132-bit words,
-15-bit addresses and 16 address registers. The cycle target is missed at every lane
-count.
+15-bit addresses and 16 address registers. The wide kernels use ``LOAD_ONE``, ``STORE_ONE`` and
+``BC_LANE`` with lanes other than 0, ``LOAD_ALL`` from the Hessian and track memories, per-lane
+``MASK_LOAD`` and many ``LIMIT_SET`` sources, which the earlier program did not. The cycle target is
+missed at every lane count.
