@@ -120,6 +120,8 @@ come from registers and your side can also register them.
 
 The payload of ``POSES``, ``PRIOR_MEAN`` and ``BEARINGS`` goes to 64-bit memories, so each beat takes
 two write cycles. A full window therefore takes about 2,640 ``clk`` cycles (2.5 us) on the input stream.
+After the last beat of the packet that completes the window, ``s_axis_tready`` is low for at least one
+cycle, so that a waiting ``START`` can hold the stream before the next header is taken.
 
 While a run is in progress, ``s_axis_tready`` stays low until the status beat of the output packet has
 been accepted. You can start streaming the next window as soon as you like, and it is held until then.

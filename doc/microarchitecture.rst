@@ -227,7 +227,8 @@ Two assertions in ``iue_xbar`` and ``iue_frontend`` guard the sharing. One fails
 and a stream request reach one macro in the same cycle. The other fails when a word is read while a
 write to it from the other issuer is pending, that is from the cycle its bank is known until it reaches
 the wrapper. Within the engine every operation takes the same path, so a later read always sees an
-earlier write.
+earlier write. Both are checked only once the module's reset leaf has been high for three cycles,
+because before the first reset the leaf and the request registers can hold any value.
 
 Clock gating and resets
 -----------------------

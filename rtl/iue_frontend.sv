@@ -233,10 +233,14 @@ module iue_frontend
                          || (engine_request.port.write && engine_request.port.enable == stream_request.enable
                              && engine_request.port.row == stream_request.row));
 
-  single_port : assert property (@(posedge clk) disable iff (!rst_n) !port_collision)
+  // Check once the reset leaf has been high for three edges. Its history is unknown before the first
+  // edges, where a random start state can look like a released reset.
+  single_port : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      $past(rst_n, 3) === 1'b1 |-> !port_collision)
     else $error("engine and stream requests at one front-end memory");
 
-  read_while_write_pending : assert property (@(posedge clk) disable iff (!rst_n) !(engine_read_hit || stream_read_hit))
+  read_while_write_pending : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      $past(rst_n, 3) === 1'b1 |-> !(engine_read_hit || stream_read_hit))
     else $error("front-end memory word read while a write to it is pending");
 
 endmodule

@@ -51,8 +51,9 @@ module iue_run_control (
   assign take = start_request && !start_acknowledge && !busy && !core_in_reset;
   assign launch = waiting && window_complete && input_stopped;
 
-  // Hold the input stream from a complete window to the end of the output packet
-  assign input_hold = run_active || (waiting && window_complete);
+  // Hold the input stream from a complete window to the end of the output packet. A start taken in the
+  // cycle that completes the window holds it too, so that no header slips in before the launch.
+  assign input_hold = run_active || ((waiting || take) && window_complete);
 
   // Step through take, window, engine and output
   always_ff @(posedge clk) begin

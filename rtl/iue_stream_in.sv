@@ -70,6 +70,10 @@ module iue_stream_in (
   logic [63:0]  second_data;
   logic         throttle;
 
+  logic [4:0]   loaded_next;
+  logic         completing;
+  logic         final_offered;
+
   // Register the port every cycle
   always_ff @(posedge clk) begin
     beat_data <= s_axis_tdata;
@@ -152,21 +156,36 @@ module iue_stream_in (
   assign final_beat = beat_count == packet_expected - 11'd1;
   assign write_address = packet_double ? packet_base + {beat_count, 1'b0} : packet_base + {1'b0, beat_count};
 
-  // Parse packets and keep the loaded bits
+  // Update the loaded bits
+  always_comb begin
+    loaded_next = loaded;
+    if (run_start) begin
+      loaded_next = 5'd0;
+    end else if (beat_valid && state == PARSE_HEADER && header_known) begin
+      loaded_next[header_type[2:0] - 3'd1] = 1'b0;
+    end else if (beat_valid && state == PARSE_PAYLOAD && beat_last && final_beat) begin
+      loaded_next[packet_type - 3'd1] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      loaded <= 5'd0;
+    end else begin
+      loaded <= loaded_next;
+    end
+  end
+
+  // Parse packets
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       state <= packet_open_next ? PARSE_DROP : PARSE_HEADER;
-      loaded <= 5'd0;
       stream_error <= 1'b0;
     end else if (run_start) begin
-      loaded <= 5'd0;
       stream_error <= 1'b0;
     end else if (beat_valid) begin
       case (state)
         PARSE_HEADER: begin
-          if (header_known) begin
-            loaded[header_type[2:0] - 3'd1] <= 1'b0;
-          end
           if (header_known && header_length == {5'd0, header_expected} && !beat_last) begin
             state <= PARSE_PAYLOAD;
           end else begin
@@ -177,9 +196,7 @@ module iue_stream_in (
         PARSE_PAYLOAD: begin
           if (beat_last) begin
             state <= PARSE_HEADER;
-            if (final_beat) begin
-              loaded[packet_type - 3'd1] <= 1'b1;
-            end else begin
+            if (!final_beat) begin
               stream_error <= 1'b1;
             end
           end else if (final_beat) begin
@@ -237,24 +254,31 @@ module iue_stream_in (
   // other cycle from the header of such a packet on.
   assign throttle = (state == PARSE_PAYLOAD && packet_double) || (beat_valid && state == PARSE_HEADER && header_double);
 
+  // Ready is offered for a single cycle when the beat at the port can be the last beat of the window.
+  // The beat is then decoded in the cycle after, and a waiting run can drop ready before the next
+  // packet's header is taken.
+  assign completing = &(loaded | (5'd1 << (packet_type - 3'd1)));
+  assign final_offered = state == PARSE_PAYLOAD && completing
+                      && (beat_valid ? !beat_last && beat_count == packet_expected - 11'd2 : final_beat);
+
   // Drive ready, stopping between packets while a run holds the stream
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       s_axis_tready <= 1'b0;
       input_stopped <= 1'b0;
     end else begin
-      s_axis_tready <= !(input_hold && !packet_open_next) && !(throttle && s_axis_tready);
+      s_axis_tready <= !(input_hold && !packet_open_next) && !((throttle || final_offered) && s_axis_tready);
       input_stopped <= input_hold && !s_axis_tready && !beat_valid && !second_pending && !mem_write_valid && !packet_open;
     end
   end
 
-  assign window_complete = &loaded;
+  // Tell the run control one cycle ahead of the loaded bits
+  assign window_complete = &loaded_next;
 
-  // Check that the write port never carries two writes in one cycle
-  always_ff @(posedge clk) begin
-    if (reset_n) begin
-      assert (!(second_pending && beat_valid && state == PARSE_PAYLOAD));
-    end
-  end
+  // Check that the write port never carries two writes in one cycle, once the reset leaf has been high
+  // for three edges
+  single_write : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+      $past(reset_n, 3) === 1'b1 |-> !(second_pending && beat_valid && state == PARSE_PAYLOAD))
+    else $error("two memory writes in one cycle");
 
 endmodule

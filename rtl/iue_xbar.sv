@@ -405,10 +405,14 @@ module iue_xbar
     end
   end
 
-  single_port : assert property (@(posedge clk) disable iff (!rst_n) bank_collision == '0)
+  // Check once the reset leaf has been high for three edges. Its history is unknown before the first
+  // edges, where a random start state can look like a released reset.
+  single_port : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      $past(rst_n, 3) === 1'b1 |-> bank_collision == '0)
     else $error("engine and stream requests at one Hessian bank");
 
-  read_while_write_pending : assert property (@(posedge clk) disable iff (!rst_n) (engine_read_hit | stream_read_hit) == '0)
+  read_while_write_pending : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      $past(rst_n, 3) === 1'b1 |-> (engine_read_hit | stream_read_hit) == '0)
     else $error("Hessian word read while a write to it is pending");
 
 endmodule

@@ -868,6 +868,56 @@ module tb_io;
     check_window_memory(3);
   endtask
 
+  // Window and a further packet back to back after an early START
+  int beats_at_start = 0;
+
+  always @(posedge clk) begin
+    if (checks_enabled && engine_start) begin
+      beats_at_start = beats_accepted;
+    end
+  end
+
+  task automatic back_to_back(input int last_type, input int next_type, input int salt);
+    int first;
+    int starts;
+    int beats_before;
+    int order [$];
+    first = received.size();
+    starts = engine_starts;
+    beats_before = beats_accepted;
+    start_run();
+    order = {TYPE_TRACKS, TYPE_POSES, TYPE_BEARINGS, TYPE_PRIOR_INFO, TYPE_PRIOR_MEAN};
+    order = order.find(item) with (item != last_type);
+    order.push_back(last_type);
+    foreach (order[position]) begin
+      send_packet(order[position], salt);
+    end
+    fork
+      send_packet(next_type, salt + 1);
+      wait_for_done();
+    join
+    $display("[%0t] window ending with type %0d, then type %0d: %0d beats taken before the engine start", $time,
+             last_type, next_type, beats_at_start - beats_before);
+    check(engine_starts == starts + 1, "engine did not start once");
+    check(beats_at_start - beats_before == 2061, $sformatf("%0d input beats taken before the engine start, expected 2061",
+                                                           beats_at_start - beats_before));
+    check(beats_during_run == 0, $sformatf("%0d input beats accepted during the run", beats_during_run));
+    check_output_packet(first, salt, 4'd0, 8'd0, 3'd1);
+    check_memory(next_type, salt + 1, "packet held behind the run was not written afterwards");
+
+    // Clear the held packet's loaded bit before the next window
+    core_reset(8);
+    wait_idle_after_reset();
+  endtask
+
+  task automatic test_back_to_back();
+    fill_factor();
+    expected_cycles_max = 32'd55;
+    back_to_back(TYPE_BEARINGS, TYPE_TRACKS, 4);
+    back_to_back(TYPE_TRACKS, TYPE_POSES, 6);
+    back_to_back(TYPE_PRIOR_INFO, TYPE_TRACKS, 8);
+  endtask
+
   task automatic test_output_backpressure();
     int first;
     fill_factor();
@@ -1234,6 +1284,7 @@ module tb_io;
       "run": test_run(2, 4'd0, 8'd0);
       "failure": test_run(3, 4'd1, 8'd37);
       "start_first": test_start_first();
+      "back_to_back": test_back_to_back();
       "output_backpressure": test_output_backpressure();
       "malformed": test_malformed();
       "reset_input": test_reset_input();
