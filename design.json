@@ -66,13 +66,13 @@
     "plusargs": [
       "+test=workload",
       "+test=registers",
-      "+test=backpressure",
+      "+test=backpressure +seed=3",
       "+test=malformed",
       "+test=iterations",
       "+test=failures",
       "+test=core_reset",
       "+test=lite_reset",
-      "+test=reset_min",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=stream_reset"
     ]
   },

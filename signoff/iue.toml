@@ -42,6 +42,6 @@ reason = "the scan chains are stitched by location after global placement"
 # Lane-count independence
 [[extra_bench]]
 top = "iue_tb"
-files = ["tb/iue_tb.sv"]
+files = ["tb/iue_input_monitor.sv", "tb/iue_output_monitor.sv", "tb/iue_tb.sv"]
 defines = ["IUE_LANES=8"]
 plusargs = ["+test=workload"]
