@@ -25,13 +25,16 @@ tool-versions:
 # Equivalence of the routed netlist with the RTL
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real build folder with the inputs one level down.
 EQ_DIR = $(realpath $(BUILD))/equivalence
+# The SRAM macros are compared at their pins, as black boxes of the reference
+EQ_MACROS = fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_256x32
 EQ_LIBS = $(foreach vt,L R SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
             OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib,\
-            $(KIT_LIB)/asap7sc7p5t_$(group)))
+            $(KIT_LIB)/asap7sc7p5t_$(group))) $(foreach macro,$(EQ_MACROS),$(KIT_LIB)/$(macro).lib)
 $(BUILD)/equivalence/pass: $(BUILD)/final/iue.v $(BUILD)/synth/files.f tools/eqcheck.yaml
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	echo "Equivalence: reference from the RTL without scan_out"
-	$(SYNTH_TOOL) ref --top iue $(foreach lib,$(EQ_LIBS),--lib $(lib)) --remove-port scan_out \
+	$(SYNTH_TOOL) ref --top iue $(foreach lib,$(EQ_LIBS),--lib $(lib)) $(foreach macro,$(EQ_MACROS),--blackbox $(macro)) \
+	    --remove-port scan_out \
 	    --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $$(cat $(BUILD)/synth/files.f)
 	echo "Equivalence: routed netlist without scan_out"
 	perl -0pe 's/,\s*scan_out\s*\)/)/; s/\bscan_out,\s*//; s/^(\s*)output \[15:0\] scan_out;/$$1wire [15:0] scan_out;/m' \
