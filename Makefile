@@ -9,8 +9,27 @@ export NUM_THREADS
 export FLOW_BUILD := $(CURDIR)/$(BUILD)
 
 include tools/tools.mk
+include model/model.mk
+include model/cases.mk
+include tests/unit/unit.mk
+include tests/io/io.mk
+include tests/engine/engine.mk
+include tb/bench.mk
+include scripts/checks.mk
+-include tests/xcheck/xcheck.mk
 
-.PHONY: all synth floorplan place cts route finish eco views check-floorplan check-floorplan-bad early equivalence layout-png FORCE
+# Integration checks, as CI runs them
+.PHONY: ci signoff
+ci:
+	bash scripts/ci.sh
+
+# Whole sign-off from a clean build, then the project's own target checks
+signoff: finish views
+	signoff run signoff/iue.toml --out build/signoff/iue
+	$(MAKE) --no-print-directory checks xcheck
+
+.PHONY: all synth floorplan place cts route finish eco views check-route check-floorplan check-floorplan-bad early equivalence \
+    layout-png flow-ci FORCE
 .DELETE_ON_ERROR:
 
 all: route
@@ -20,6 +39,10 @@ RTL_PACKAGES := rtl/iue_pkg.sv rtl/iue_engine_pkg.sv
 RTL_SOURCES := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
 SDC_FILES := constraints/iue_func.sdc constraints/iue_shift.sdc
 FLOW_COMMON := flow/setup.tcl constraints/iue_func.sdc
+
+# Finishing starts from the ECO round while the flow has one
+FINISH_FROM := $(if $(wildcard flow/eco.tcl),7_eco,5_route)
+export FINISH_FROM
 
 # Content stamps
 # A stamp is rewritten only when the sha256 of its inputs changes, so a stage reruns on new content and never on a new date.
@@ -39,9 +62,9 @@ $(BUILD)/stamps/cts: $(BUILD)/3_place.odb $(FLOW_COMMON) flow/cts.tcl FORCE
 	$(call stamp)
 $(BUILD)/stamps/route: $(BUILD)/4_cts.odb $(FLOW_COMMON) flow/route.tcl FORCE
 	$(call stamp)
-$(BUILD)/stamps/finish: $(BUILD)/5_route.odb $(FLOW_COMMON) flow/finish.tcl flow/merge_gds.py FORCE
+$(BUILD)/stamps/eco: $(BUILD)/5_route.odb $(FLOW_COMMON) flow/eco.tcl FORCE
 	$(call stamp)
-$(BUILD)/stamps/eco: $(BUILD)/final/iue.odb $(FLOW_COMMON) flow/eco.tcl FORCE
+$(BUILD)/stamps/finish: $(BUILD)/$(FINISH_FROM).odb $(FLOW_COMMON) flow/finish.tcl flow/merge_gds.py FORCE
 	$(call stamp)
 $(BUILD)/stamps/views: $(BUILD)/final/iue.odb $(FLOW_COMMON) flow/views.tcl $(SDC_FILES) FORCE
 	$(call stamp)
@@ -92,6 +115,11 @@ $(BUILD)/views/done: $(BUILD)/stamps/views
 	@touch $@
 
 # Checks
+# Legal placement, routed nets, supplies, router markers and slack of the finished block
+check-route: $(BUILD)/final/iue.gds
+	$(PNR_RUN) flow/check_route.tcl > $(BUILD)/check_route.log 2>&1; status=$$?; \
+	    grep -E "^(PASS|FAIL|PENDING)" $(BUILD)/check_route.log; exit $$status
+
 check-floorplan: $(BUILD)/3_place.odb
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/2_floorplan.def --placed $(BUILD)/3_place.def \
 	    $(if $(wildcard $(BUILD)/5_route.def),--routed $(BUILD)/5_route.def)
@@ -102,12 +130,25 @@ check-floorplan-bad:
 	    --placed tests/cases/floorplan_bad/bad.def --routed tests/cases/floorplan_bad/bad.def
 
 early: $(BUILD)/3_place.odb
-	signoff run signoff/iue.toml --early $(BUILD)/3_place.def --out build/signoff/iue.early
+	signoff run -j $(NUM_THREADS) signoff/iue.toml --early $(BUILD)/3_place.def --out build/signoff/iue.early
 
 equivalence: $(BUILD)/equivalence/pass
 
-layout-png: $(BUILD)/layout.png
-$(BUILD)/layout.png: $(BUILD)/3_place.odb flow/picture.py
-	PICTURE_DEF=$(BUILD)/3_place.def PICTURE_PNG=$@ klayout -zz -r flow/picture.py
+# Flow run of CI
+# Each step runs only when the one before it passed, and the elapsed time is printed at every step.
+FLOW_CI_STEPS := synth route finish check-route check-floorplan check-floorplan-bad early
+flow-ci:
+	@start=$$(date +%s); for step in $(FLOW_CI_STEPS); do \
+	    echo "flow-ci: $$step at $$(( $$(date +%s) - start )) s"; \
+	    $(MAKE) --no-print-directory $$step || { echo "flow-ci: $$step failed"; exit 1; }; \
+	done; echo "flow-ci: passed in $$(( $$(date +%s) - start )) s"
+
+# Layout picture of the finished block
+# The picture is drawn headless, so Qt needs its offscreen platform.
+layout-png: runs/layout.png
+runs/layout.png: $(BUILD)/final/iue.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=900 \
+	    openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+	@tail -1 $(BUILD)/picture.log
 
 FORCE:

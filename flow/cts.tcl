@@ -19,31 +19,52 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
-# Hang each SRAM on the leaf of its own pin registers
-# The leaf is the one whose driver lies nearest the macro's clock pin, among the nets that clock the wrapper's registers.
+# Find the clock net of the register behind a data net
+# Buffers and inverters between the register and the macro pin are passed through.
+proc register_clock_net {net} {
+    for {set depth 0} {$depth < 6 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set clock [$driver findITerm CLK]
+        if {$clock ne "NULL"} { return [$clock getNet] }
+        set inputs [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $inputs] != 1} { return "" }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return ""
+}
+
+# Find the net above a leaf
+proc register_clock_net_above {leaf} {
+    foreach iterm [$leaf getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inputs [lmap input [[$iterm getInst] getITerms] { expr {[$input isInputSignal] ? $input : [continue]} }]
+        if {[llength $inputs] == 1 && [[lindex $inputs 0] getNet] ne "NULL"} { return [[lindex $inputs 0] getNet] }
+    }
+    return $leaf
+}
+
+# Hang each SRAM on the branch of its own input registers
+# The macro joins the net that drives the leaf clocking most of the registers on its address, data and control pins.
+# It is clocked one buffer ahead of them, since its 50 ps of hold at every pin otherwise took several hold buffers an input in the pin channels.
 foreach pin $macro_clock_pins {
     set inst [$pin getInst]
-    set prefix [string range [$inst getName] 0 end-[string length u_macro]]
-    lassign [$pin getAvgXY] found px py
-    set best ""
-    set best_distance 1e30
-    foreach other [$block getInsts] {
-        if {[string first $prefix [$other getName]] != 0 || $other eq $inst} continue
-        set clock [$other findITerm CLK]
-        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
-        set net [$clock getNet]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            lassign [$iterm getAvgXY] found dx dy
-            set distance [expr {abs($dx - $px) + abs($dy - $py)}]
-            if {$distance < $best_distance} {
-                set best_distance $distance
-                set best $net
-            }
-        }
+    set votes [dict create]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set leaf [register_clock_net [$iterm getNet]]
+        if {$leaf ne ""} { dict incr votes $leaf }
     }
-    if {$best eq ""} { error "cts: no register clock net found for [$inst getName]" }
-    $pin connect $best
+    if {[dict size $votes] == 0} { error "cts: no input register found for [$inst getName]" }
+    set ranked [lsort -stride 2 -index 1 -integer -decreasing $votes]
+    set leaf [lindex $ranked 0]
+    set branch [register_clock_net_above $leaf]
+    $pin connect $branch
+    puts [format "Macro clock: %s on %s above %s (%d of %d input registers, %d leaves)" [$inst getName] [$branch getName] \
+        [$leaf getName] [lindex $ranked 1] [tcl::mathop::+ {*}[dict values $votes]] [dict size $votes]]
 }
 
 # Re-read the constraints against the built tree

@@ -113,10 +113,13 @@ if {min($bottom_track, $bottom_bearing) < $core_y1} {
     error "macro plan: an east column reaches below the core"
 }
 
-# Gradient and pose banks at the centre of the free area under the north row
+# Gradient and pose banks at the south centre
 # The fourth bearing bank takes the pose bank's place in the east column, and the pose bank faces the gradient bank.
+# The pair stands low in the core because M4 is blocked over a macro: east-west wires of the lane rows could cross it only on M6, which overflowed when the pair stood halfway up.
+# A margin of 10.8 um under it is left for the wires of the south pins.
 set centre_x [expr {($core_x1 + $columns_x1) / 2.0}]
-set y [expr {($core_y1 + $core_y2 - $bank_height) / 2.0 - $gradient_height / 2.0}]
+set south_margin 10.8
+set y [snap_up [expr {$core_y1 + $south_margin}] $grid_y]
 put_macro [lindex $gradients 0] [expr {$centre_x + $column_channel / 2.0}] $y R0
 put_macro [lindex $poses 0] [expr {$centre_x - $column_channel / 2.0 - $pose_width}] [expr {$y + ($gradient_height - $pose_height) / 2.0}] MY
 

@@ -16,10 +16,11 @@ set middle [expr {($core_x1 + $core_x2) / 2.0}]
 set row_bottom [expr {$core_y2 - $bank_height - 2.0}]
 
 # Streams on the south edge, output west and input east of the clock
+# The input pins stop at the east columns, because the band under the columns is too low for the wires of a 128-bit bus and overflowed.
 set_io_pin_constraint -pin_names [ports_matching {m_axis_*}] \
     -region [format "bottom:%.2f-%.2f" [expr {$core_x1 + 2.0}] [expr {$middle - 6.0}]]
 set_io_pin_constraint -pin_names [ports_matching {s_axis_*}] \
-    -region [format "bottom:%.2f-%.2f" [expr {$middle + 6.0}] [expr {$core_x2 - 2.0}]]
+    -region [format "bottom:%.2f-%.2f" [expr {$middle + 6.0}] [expr {$columns_x1 - 2.0}]]
 set_io_pin_constraint -pin_names {clk rst_n} \
     -region [format "bottom:%.2f-%.2f" [expr {$middle - 2.0}] [expr {$middle + 2.0}]]
 

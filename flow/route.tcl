@@ -18,23 +18,26 @@ detailed_placement
 global_route -start_incremental
 global_route -end_incremental
 
-# Antennas
+# Fix antennas
 repair_antennas
 check_antennas
 
-# Detailed route
+# Route the wires
 detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 0
 
-# Hold repair on extracted wires
-# Extraction shows hold misses of up to 24 ps at the macro data pins that the global-route estimate did not, so one repair round follows.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Repair hold on extracted wires
+time_routed_wires 5_route_first
+report_checks -path_delay min -corner ff -group_path_count 5 -format end > $build/route_first_hold.txt
 global_route -start_incremental
 repair_timing -hold -hold_margin 3
 repair_timing -setup -setup_margin 0
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 0
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
+# Save before extraction, then time the final wires
 save_stage 5_route
+time_routed_wires 5_route
+report_checks -path_delay max -corner ss -group_path_count 5 -format end > $build/route_paths.txt
+report_checks -path_delay min -corner ff -group_path_count 5 -format end >> $build/route_paths.txt
 report_stage route

@@ -67,6 +67,16 @@ proc save_stage {name} {
     write_def $::build/$name.def
 }
 
+# Time the routed wires
+# Extraction reaches the timer only through a SPEF, so the file is written and read back for each corner.
+proc time_routed_wires {name} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $::build/$name.spef
+    foreach corner $::corners {
+        read_spef -corner $corner $::build/$name.spef
+    }
+}
+
 # Append a line of figures to the stage summary
 proc report_stage {name} {
     set setup_ss [sta::worst_slack -max -corner ss]

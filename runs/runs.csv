@@ -7,3 +7,35 @@ first_layout,route,39.0,0.0,8.9,4075,0,21514.5
 route_adjustment,route,10.2,0.0,7.7,185,0,21757.4
 route_hold_round,route,4.6,0.0,6.2,185,0,21793.5
 route_hold_round,finish,54.5,0.0,-23.8,,,21793.5
+lanes4_first,floorplan,-9.7,-22.2,-16.0,,,11638.1
+lanes4_first,place,11.2,0.0,-10.5,,,13637.8
+lanes4_first,cts,27.8,0.0,5.9,,,14535.8
+lanes4_first,route,29.1,0.0,6.8,77,0,14685.0
+lanes4_south_pair,floorplan,13.0,0.0,-16.0,,,11642.0
+lanes4_south_pair,place,7.9,0.0,-10.5,,,13547.2
+lanes4_south_pair,cts,24.8,0.0,5.4,,,14384.4
+lanes4_south_pair,route,31.0,0.0,5.7,3,0,14517.5
+lanes4_south_pair,eco,31.0,0.0,5.7,,0,14518.0
+lanes4_south_pair,finish,30.8,0.0,5.7,,,14518.0
+lanes4_full_reroute,route,29.1,0.0,5.8,16,0,14517.5
+lanes4_full_reroute,finish,28.9,0.0,5.8,,,14518.5
+lanes4_halo,floorplan,-12.6,-22.3,-16.0,,,11696.7
+lanes4_halo,place,12.2,0.0,-9.4,,,13651.7
+lanes4_halo,cts,7.4,0.0,5.1,,,14582.6
+lanes4_halo,route,32.0,0.0,6.2,55,0,14753.8
+lanes4_macro_branch,floorplan,6.2,0.0,-16.0,,,11954.0
+lanes4_macro_branch,place,13.3,0.0,-10.4,,,13954.1
+lanes4_macro_branch,cts,14.4,0.0,5.0,,,14666.0
+lanes4_macro_branch,route,19.1,0.0,6.9,86,0,14781.9
+lanes4_macro_branch,finish,19.1,0.0,6.9,,,14782.7
+flow_ci,floorplan,8.4,0.0,-16.0,,,11956.5
+flow_ci,place,17.7,0.0,-8.9,,,13970.6
+flow_ci,cts,8.5,0.0,5.1,,,14668.6
+flow_ci,route,14.5,0.0,5.8,86,0,14753.1
+flow_ci,finish,14.3,0.0,5.8,,,14753.7
+signoff_first,floorplan,13.9,0.0,-16.0,,,12008.3
+signoff_first,place,-7.1,-23.2,-11.5,,,13994.2
+signoff_first,cts,12.7,0.0,5.3,,,14816.4
+signoff_first,route,13.4,0.0,5.7,27,0,14901.4
+signoff_first,eco,13.4,0.0,5.7,,0,14902.3
+signoff_first,finish,13.3,0.0,5.7,,,14902.3

@@ -45,3 +45,9 @@ top = "iue_tb"
 files = ["tb/iue_input_monitor.sv", "tb/iue_output_monitor.sv", "tb/iue_tb.sv"]
 defines = ["IUE_LANES=8"]
 plusargs = ["+test=workload"]
+
+# Ports that the specification ignores
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot"]
+reason = "the registers are word-wide, so address bits 1:0 are ignored, and the protection bits are ignored, as the interface specification says"
