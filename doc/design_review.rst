@@ -112,9 +112,11 @@ names.
    * - 2.4
      - Per-track Jacobian products overrun both the cycle limit and the 26 scratch rows.
      - Serious
-     - The pose blocks and pose gradients are accumulated across all tracks and added once per
-       iteration, and only feature products stay in per-track scratch, as the algorithm page gives.
-     - The model's simulator bounds every access to its region, and its cycle count.
+     - The pose blocks and pose gradients of all tracks are summed in track order into one set of
+       scratch words (1238 to 1349) and added once per iteration. Only feature products are held
+       per track. The cycle part stays open with the throughput goal (R11).
+     - The model's simulator bounds every access to its region, the cases agree with the
+       double-precision reference, and the model's cycle count.
    * - 2.5
      - A status beat that closes a packet cut at beat N-1 looks like the packet's last data beat.
      - Moderate

@@ -12,7 +12,3 @@ cases: $(IUE_MODEL)
 # Fail when the committed cases differ from a fresh run
 check-cases: $(IUE_MODEL)
 	$(IUE_MODEL) check $(CASES_DIR)
-
-# Build the model with the flags of model.mk
-$(IUE_MODEL):
-	$(MAKE) -f model/model.mk model
