@@ -71,7 +71,9 @@ Passed and unchecked
 --------------------
 
 After 3,156 s these checks had passed: lock, placement, size, grid, design, crossings, equiv, lvs,
-coverage, bench, parasitics, slack, corners, rtl, power, constrained and sdc. frozen, rebuilt and
-antenna had nothing to judge. The run was still going when this record was written, and mutants,
-gatesim, macros, routing, ir, drc, exceptions, levels, goals, faults and record had not reported,
-so the verdict is not yet known. It will stand in ``build/signoff/full/report.json``.
+coverage, bench, parasitics, slack, corners, rtl, power, exceptions, constrained and sdc. frozen,
+rebuilt and antenna had nothing to judge. The run was then stopped with the session that started
+it, before mutants, gatesim, macros, routing, ir, drc, levels, goals, faults and record had
+reported, so it gave no verdict. Gate simulation had been running for 40 minutes on the workload,
+whose two windows of two iterations take about ten million cycles, and mutants had built their two
+benches. Those checks are unchecked, not passed.

@@ -17,9 +17,10 @@ with its figure, are in `signoff/pending`, and the largest is throughput: the mi
 ## Targets and results
 
 Layout and sign-off figures come from the run `signoff_first` (`runs/signoff_first.rst`,
-`runs/route_4lanes.rst`), whose netlist was synthesized from the RTL of commit c837a25, before the
-input-stream fix of commit f77a907. Bench and model figures come from the commit that carries this
-table. The SRAM views are typical only, so every figure on an SRAM path is an estimate.
+`runs/route_4lanes.rst`). A clean clone of the commit that carries this table rebuilt the same
+synthesized netlist and the same routed DEF, byte for byte, so the figures hold for it. Bench and
+model figures come from that commit too. The SRAM views are typical only, so every figure on an
+SRAM path is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -57,7 +58,7 @@ Open (each listed in `signoff/pending` with its figure):
   write-data register 72 ps from the port registers' mean (limit 47), and the checks that had not
   reported when the run was stopped (gate simulation, mutants, IR drop, DRC, routing, macros).
   The unread AXI4-Lite address and protection bits are now listed with their reason.
-- Own checks: register fanout 25 (limit 24), the FMA normalize stage at 65.8% to 69.1% (floor 70%), `lite_clk` insertion 74.6 ps after `clk` (limit 30 ps),
+- Own checks: register fanout 25 (limit 24), the FMA normalize stage at 65.8% to 69.1% (floor 70%), `lite_clk` insertion 88.5 ps after `clk` at SS (limit 30 ps),
   and the equivalence check of the routed netlist, which gave no verdict in its budget.
 - Global routing leaves 27 overflowed edges before detailed routing, which then routes clean.
 - Mutants are not in CI yet, because every mutant repeats bench runs of 93 s.
