@@ -15,6 +15,9 @@ global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -p
 scan_stitch_chains
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1 -incremental
 
+# Buffer the ports beside their pins
+buffer_ports
+
 # Electrical repair and a buffer tree for scan_en
 estimate_parasitics -placement
 repair_design

@@ -39,3 +39,4 @@ signoff_first,cts,12.7,0.0,5.3,,,14816.4
 signoff_first,route,13.4,0.0,5.7,27,0,14901.4
 signoff_first,eco,13.4,0.0,5.7,,0,14902.3
 signoff_first,finish,13.3,0.0,5.7,,,14902.3
+flow_final,finish,20.7,0.0,6.3,65,0,14944.4

@@ -1,0 +1,54 @@
+Port buffers and the fanout limit
+=================================
+
+Run ``signoff_first`` failed the electrical check on 60 ports that reached logic with no buffer,
+and the project's fanout check found four registers with 25 loads, one of them the scan link into
+the next flop. The constraints set no fanout limit, so repair never looked at those nets.
+
+The functional constraints now set a fanout limit of 24, and placement buffers every port before
+the electrical repair. Run ``flow_final`` is ``make flow-ci`` in a clean clone of the commit that
+adds this record.
+
+.. code-block:: text
+
+   [INFO RSZ-0027] Inserted 211 BUFx3_ASAP7_75t_SL input buffers.
+   [INFO RSZ-0028] Inserted 189 BUFx3_ASAP7_75t_SL output buffers.
+   register_fanout_max 24 limit 24 PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``signoff_first``
+     - ``flow_final``
+   * - Synthesized cells
+     - 89,973
+     - 92,943
+   * - Routed cells
+     - 112,437
+     - 113,044
+   * - Die
+     - 298.134 x 186.300 um
+     - 298.782 x 186.840 um
+   * - Setup WNS at SS (router, extracted)
+     - +13.3 ps
+     - +20.7 ps
+   * - Hold WNS at FF (router, extracted)
+     - +5.7 ps
+     - +6.3 ps
+   * - Overflow before detailed routing
+     - 27 edges
+     - 65 edges
+   * - Router DRC markers
+     - 0
+     - 0
+   * - Largest register fanout
+     - 25
+     - 24
+   * - SLVT share
+     - 10.0%
+     - 10.7%
+
+The port buffers have not been through a sign-off run yet, so the electrical item stays listed
+until one passes. Overflow rose from 27 to 65 edges with the 400 port buffers beside the south and
+west pins, and detailed routing still ends without a marker.

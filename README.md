@@ -16,22 +16,22 @@ with its figure, are in `signoff/pending`, and the largest is throughput: the mi
 
 ## Targets and results
 
-Layout and sign-off figures come from the run `signoff_first` (`runs/signoff_first.rst`,
-`runs/route_4lanes.rst`). A clean clone of the commit that carries this table rebuilt the same
-synthesized netlist and the same routed DEF, byte for byte, so the figures hold for it. Bench and
-model figures come from that commit too. The SRAM views are typical only, so every figure on an
-SRAM path is an estimate.
+Layout figures come from the run `flow_final` (`runs/port_buffers_fanout.rst`), which is `make flow-ci`
+in a clean clone of the commit that carries this table. Sign-off figures come from the run
+`signoff_first` (`runs/signoff_first.rst`), on the layout of the commit before it, which had no port
+buffers and no fanout limit. Bench and model figures come from the commit that carries this table.
+The SRAM views are typical only, so every figure on an SRAM path is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 0.9375 ns at SS, 0.63 V, 100 C | +16.8 ps setup WNS, sign-off, both modes | `runs/signoff_first.rst` |
-| Hold at SS and FF | 0 ps or better | +8.1 ps at FF, sign-off | `runs/signoff_first.rst` |
+| Core clock | 0.9375 ns at SS, 0.63 V, 100 C | +20.7 ps setup WNS (`flow_final`, router, extracted); +16.8 ps and slack passing in both modes at every corner in sign-off (`signoff_first`) | `runs/port_buffers_fanout.rst`, `runs/signoff_first.rst` |
+| Hold at SS and FF | 0 ps or better | +6.3 ps at FF (`flow_final`); +8.1 ps in sign-off (`signoff_first`) | `runs/port_buffers_fanout.rst`, `runs/signoff_first.rst` |
 | Full-window iteration | at most 1,440,000 / LANES cycles (360,000 at 4 lanes) | 1,582,724 cycles at 4 lanes (miss) | bench `workload`, `runs/model_cycles.rst` |
 | Lane count | 4 to 10 | 4, nearest the planned 80,000 cells | `runs/first_synthesis.rst` |
-| Cells | about 80,000 | 89,973 synthesized, 112,437 placed and routed | `runs/route_4lanes.rst` |
-| Utilization and aspect | 62% at the floorplan, 1.6:1 | 62.0%, 298.134 x 186.300 um (1.600:1) | floorplan check |
-| SLVT share | at most 32% | 10.0% | `make check-vt` |
-| Register fanout | at most 24 | 25 (miss, four registers) | `make check-fanout` |
+| Cells | about 80,000 | 92,943 synthesized, 113,044 placed and routed | `runs/port_buffers_fanout.rst` |
+| Utilization and aspect | 62% at the floorplan, 1.6:1 | 62.00%, 298.782 x 186.840 um (1.599:1) | floorplan check, `flow_final` |
+| SLVT share | at most 32% | 10.7% | `make check-vt` |
+| Register fanout | at most 24 | 24 | `make check-fanout` |
 | FMA stage balance | 70% to 100% of the setup budget | 65.8% to 94.0% (miss: the normalize stage of every lane at 65.8% to 69.1%) | `make check-stage-balance` |
 | FMA latency | at most 8 cycles | 4 | `make check-stage-balance` |
 | Pivot path | at most 24 cycles | 12 | `make check-pivot` |
@@ -54,13 +54,14 @@ Open (each listed in `signoff/pending` with its figure):
 - Throughput. The schedule of the microprogram takes 1,582,724 cycles per full-window iteration at
   4 lanes against 360,000. `runs/model_cycles.rst` gives the profile and what was tried.
 - The bench runs take about 93 s together against 40 s, because of the schedule above.
-- Sign-off items of run `signoff_first`: 60 ports without a buffer, the clock of one Hessian bank's
+- Sign-off items of run `signoff_first`: 60 ports without a buffer (the flow now buffers them, not
+  yet re-run through sign-off), the clock of one Hessian bank's
   write-data register 72 ps from the port registers' mean (limit 47), and the checks that had not
   reported when the run was stopped (gate simulation, mutants, IR drop, DRC, routing, macros).
   The unread AXI4-Lite address and protection bits are now listed with their reason.
-- Own checks: register fanout 25 (limit 24), the FMA normalize stage at 65.8% to 69.1% (floor 70%), `lite_clk` insertion 88.5 ps after `clk` at SS (limit 30 ps),
+- Own checks: the FMA normalize stage at 65.8% to 69.1% (floor 70%), `lite_clk` insertion 88.5 ps after `clk` at SS (limit 30 ps),
   and the equivalence check of the routed netlist, which gave no verdict in its budget.
-- Global routing leaves 27 overflowed edges before detailed routing, which then routes clean.
+- Global routing leaves 65 overflowed edges before detailed routing, which then routes clean.
 - Mutants are not in CI yet, because every mutant repeats bench runs of 93 s.
 - RTL freeze has not been declared.
 
