@@ -52,3 +52,13 @@ adds this record.
 The port buffers have not been through a sign-off run yet, so the electrical item stays listed
 until one passes. Overflow rose from 27 to 65 edges with the 400 port buffers beside the south and
 west pins, and detailed routing still ends without a marker.
+
+The own checks on the same layout: the FMA stages now lie at 73.7% to 92.2% of the setup budget in
+every lane (65.8% to 94.0% on the earlier layout, whose normalize stage was under the floor), and
+``lite_clk`` still arrives 90.7 ps after the mean of ``clk`` at SS and 54.2 ps at FF, against 30 ps.
+
+.. code-block:: text
+
+   stage_share_pct min 73.7 max 92.2 limits 70 to 100 (wires extracted) PASS
+   lite_clk_offset_ps SS 90.7 limit 30 FAIL
+   lite_clk_offset_ps FF 54.2 limit 30 FAIL

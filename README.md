@@ -31,8 +31,8 @@ The SRAM views are typical only, so every figure on an SRAM path is an estimate.
 | Cells | about 80,000 | 92,943 synthesized, 113,044 placed and routed | `runs/port_buffers_fanout.rst` |
 | Utilization and aspect | 62% at the floorplan, 1.6:1 | 62.00%, 298.782 x 186.840 um (1.599:1) | floorplan check, `flow_final` |
 | SLVT share | at most 32% | 10.7% | `make check-vt` |
-| Register fanout | at most 24 | 24 | `make check-fanout` |
-| FMA stage balance | 70% to 100% of the setup budget | 65.8% to 94.0% (miss: the normalize stage of every lane at 65.8% to 69.1%) | `make check-stage-balance` |
+| Register fanout | at most 24 | 24 | `make check-fanout`, `flow_final` |
+| FMA stage balance | 70% to 100% of the setup budget | 73.7% to 92.2% in every stage of every lane | `make check-stage-balance`, `flow_final` |
 | FMA latency | at most 8 cycles | 4 | `make check-stage-balance` |
 | Pivot path | at most 24 cycles | 12 | `make check-pivot` |
 | Bit-exact results | every output beat | 10 of 10 bench runs, and equal at 4 and 8 lanes | `signoff run --only bench` |
@@ -59,7 +59,7 @@ Open (each listed in `signoff/pending` with its figure):
   write-data register 72 ps from the port registers' mean (limit 47), and the checks that had not
   reported when the run was stopped (gate simulation, mutants, IR drop, DRC, routing, macros).
   The unread AXI4-Lite address and protection bits are now listed with their reason.
-- Own checks: the FMA normalize stage at 65.8% to 69.1% (floor 70%), `lite_clk` insertion 88.5 ps after `clk` at SS (limit 30 ps),
+- Own checks: `lite_clk` insertion 90.7 ps after `clk` at SS (limit 30 ps),
   and the equivalence check of the routed netlist, which gave no verdict in its budget.
 - Global routing leaves 65 overflowed edges before detailed routing, which then routes clean.
 - Mutants are not in CI yet, because every mutant repeats bench runs of 93 s.
