@@ -77,3 +77,11 @@ it, before mutants, gatesim, macros, routing, ir, drc, levels, goals, faults and
 reported, so it gave no verdict. Gate simulation had been running for 40 minutes on the workload,
 whose two windows of two iterations take about ten million cycles, and mutants had built their two
 benches. Those checks are unchecked, not passed.
+
+A second run of the layout checks alone (``--only ir,drc,routing,macros,goals``) on the same layout
+gave these lines before the session ended. IR drop, DRC and goals had not reported then.
+
+.. code-block:: text
+
+   PASS  macros       19 of 19 items passed, 353 s
+   PASS  routing      6 of 6 items passed, 622 s
