@@ -79,9 +79,11 @@ whose two windows of two iterations take about ten million cycles, and mutants h
 benches. Those checks are unchecked, not passed.
 
 A second run of the layout checks alone (``--only ir,drc,routing,macros,goals``) on the same layout
-gave these lines before the session ended. IR drop, DRC and goals had not reported then.
+gave these lines before the session ended. IR drop and goals had not reported then.
 
 .. code-block:: text
 
    PASS  macros       19 of 19 items passed, 353 s
    PASS  routing      6 of 6 items passed, 622 s
+   PASS  drc          3 of 3 items passed, 1040 s
+           note: the deck ran on 114 of the die's 570 windows; --seed draws others

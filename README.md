@@ -57,7 +57,8 @@ Open (each listed in `signoff/pending` with its figure):
 - Sign-off items of run `signoff_first`: 60 ports without a buffer (the flow now buffers them, not
   yet re-run through sign-off), the clock of one Hessian bank's
   write-data register 72 ps from the port registers' mean (limit 47), and the checks that had not
-  reported when the run was stopped (gate simulation, mutants, IR drop, DRC, routing, macros).
+  reported when the run was stopped (gate simulation, mutants, IR drop). A second run passed macros,
+  routing and DRC on that layout.
   The unread AXI4-Lite address and protection bits are now listed with their reason.
 - Own checks: `lite_clk` insertion 90.7 ps after `clk` at SS (limit 30 ps),
   and the equivalence check of the routed netlist, which gave no verdict in its budget.
