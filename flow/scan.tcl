@@ -65,12 +65,33 @@ proc scan_stitch_chains {} {
             set by_x {apply {{a b} { expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]} }}}
             set outward [lsort -command $by_x [lrange $band 0 [expr {$half - 1}]]]
             set inward [lsort -decreasing -command $by_x [lrange $band $half end]]
-            dict set chains [expr {$first + $chain}] [concat $outward $inward]
+            dict set chains [expr {$first + $chain}] [scan_ordinary_ends [concat $outward $inward]]
         }
     }
     dict for {chain flops} $chains {
         scan_connect_chain $chain $flops
     }
+}
+
+# Move ordinary flops to both ends of a chain
+# The first and last flops are on port paths, and a register beside an SRAM sits on a branch that also drives the
+# macro's clock pin, which put it 72 ps after the mean arrival of the port registers. Each chain therefore starts and
+# ends on the flop nearest its end that is not an SRAM wrapper's register.
+proc scan_sram_register {inst} {
+    regexp {^u_(hbank\\?\[[0-9]+\\?\]\.u_sram|bearing_[0-9]+|track|pose|gradient)\.} [$inst getName]
+}
+
+proc scan_ordinary_ends {flops} {
+    set head [lsearch -exact [lmap flop $flops { scan_sram_register $flop }] 0]
+    if {$head > 0} {
+        set flops [linsert [lreplace $flops $head $head] 0 [lindex $flops $head]]
+    }
+    set marks [lmap flop $flops { scan_sram_register $flop }]
+    set tail [expr {[llength $marks] - 1 - [lsearch -exact [lreverse $marks] 0]}]
+    if {$tail >= 0 && $tail < [llength $flops] - 1 && $tail > 0} {
+        set flops [concat [lreplace $flops $tail $tail] [list [lindex $flops $tail]]]
+    }
+    return $flops
 }
 
 # Wire one chain between its ports

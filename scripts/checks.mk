@@ -4,17 +4,18 @@ CHECKS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 CHECKS_ROOT := $(abspath $(CHECKS_DIR)/..)
 CHECKS_BUILD ?= $(CHECKS_ROOT)/build/checks
 CHECK_FLOW ?= $(CHECKS_ROOT)/build/flow
-CHECK_DEF ?= $(CHECK_FLOW)/5_route.def
+# The checks read the finished block with its extracted wires, since the ECO round balances lite_clk on them
+CHECK_DEF ?= $(CHECK_FLOW)/final/iue.def
 CHECK_VT_DESIGN ?= $(CHECK_DEF)
 CHECK_SDC ?= $(CHECKS_ROOT)/constraints/iue_func.sdc
-CHECK_SPEF ?=
-CHECK_SPEF_ss ?=
-CHECK_SPEF_ff ?=
+CHECK_SPEF ?= $(CHECK_FLOW)/final/iue_ss.spef
+CHECK_SPEF_ss ?= $(CHECK_FLOW)/final/iue_ss.spef
+CHECK_SPEF_ff ?= $(CHECK_FLOW)/final/iue_ff.spef
 CHECK_JOBS ?= 4
 CHECK_TIMEOUT ?= 3600
 CHECK_OPENROAD ?= openroad -exit -no_init -no_splash
 CHECK_PYTHON ?= /usr/bin/python3
-SCAN_DEF ?= $(CHECK_DEF)
+SCAN_DEF ?= $(CHECK_FLOW)/5_route.def
 
 include $(CHECKS_ROOT)/tests/scan/scan.mk
 
