@@ -167,13 +167,16 @@ module iue_lane
   // Narrow words arrive replicated, so entry e always takes value e mod 4
   assign load_land = load_pipe[LOAD_STAGES-1];
 
+  // Build the entry masks by shifts
+  // A write to a part-select at a variable offset is read back by synthesis as a select that starts below bit 0,
+  // which the simulator evaluates to the lowest four entries at every offset.
   always_comb begin
     load_entries = '0;
     if (load_land.valid) begin
       case (load_land.size)
-        SIZE_FOUR: load_entries[{load_land.rf[3:2], 2'b00} +: 4] = 4'b1111;
-        SIZE_TWO: load_entries[{load_land.rf[3:1], 1'b0} +: 2] = 2'b11;
-        default: load_entries[load_land.rf] = 1'b1;
+        SIZE_FOUR: load_entries = 16'h000f << {load_land.rf[3:2], 2'b00};
+        SIZE_TWO: load_entries = 16'h0003 << {load_land.rf[3:1], 1'b0};
+        default: load_entries = 16'h0001 << load_land.rf;
       endcase
     end
   end
