@@ -55,7 +55,10 @@ Work that is not a sweep over Hessian words runs as kernels. The generator recor
 sequence of operations on values, and then gives each value a register, spilling it to gradient rows when
 the 16 entries run out. A value loaded from a gradient row that the kernel does not write is reloaded
 from that row instead of being spilled. The scheduler then places every instruction as early as its
-operands allow.
+operands allow. A write to an ``rf`` entry may issue before the last read of the old value, provided it
+lands after that read, and two memory operations keep their order only when one of them is a store and
+their words can meet. Words are told apart by address register and offset range, and any write to the
+address register in between makes the generator assume that they meet.
 
 A lane-0 kernel runs in lane 0 alone, selected with ``LIMIT_SET`` to 1, and spills to gradient rows 224 to
 255. A wide kernel runs the same instructions in lanes 0 to G - 1, each lane on its own track or clone.
@@ -90,7 +93,9 @@ A panel updates only the columns after its own, because the entries of the other
 of U and would keep their values.
 
 The gradient row (row 96) starts with -(Lambda e), whose sum runs over the columns of the prior triangle
-in order 0 to 95, with the diagonal term of column j first among the terms of column j. Rows 97 to 99 are
+in order 0 to 95, with the diagonal term of column j first among the terms of column j. Lane 0 forms the
+sums of two columns c and c + 1 at a time, with the rows of column c + 1 one loop body behind those of
+column c, so that every sum still takes its terms in column order. Rows 97 to 99 are
 padding, zero in the prior, and stay zero.
 
 The update of track t on entry (i, k), where row 96 is the gradient row, is three dependent FMAs::
@@ -154,10 +159,10 @@ every panel. The diagonal entry receives d s_j, the square root of the pivot, an
 j. The four columns are written into the row table as four components of U, rows above the panel are
 cleared, and the Schur update with rank 4 applies the trailing update.
 
-The panels run in two loops, panels 0 to 11 and panels 12 to 23. The Schur update of the first loop
-starts at column 4 and that of the second at column 52, so the second loop skips the columns that the
-first has finished. In these updates the groups of a column run in a loop, not one after the other, which
-keeps the program within the ROM.
+The panels run in three loops, panels 0 to 7, 8 to 15 and 16 to 23. The Schur update of each loop starts
+after the columns of its first panel (columns 4, 36 and 68), so a later loop skips the columns that the
+earlier ones have finished. In these updates the groups of a column run in a loop, not one after the
+other, which keeps the program within the ROM, and each loop body holds a group of four columns.
 
 Phase 7 computes dx_j for j = 95 down to 0 as one dependent chain over the rows of column j, rows j + 1 to
 96. Gradient row 192 holds -1.0 for row 96, so the chain ends with the term -y_j, and
@@ -178,8 +183,10 @@ rows s + 4j to s + 4j + 3.
 
 The columns are visited by class: column 0, then columns 4, 8 to 92, then classes 1, 2 and 3. Column k
 of class 0 has 25 - k/4 words, and column k of class s > 0 has 24 - (k - s)/4 words.
-Columns with the same number of groups share one loop, and two columns are interleaved by component in
-each loop body. The last group of a column stores through the ``limit`` register. Lanes past the end of a
+Columns with the same number of groups share one loop, and two columns are interleaved by component.
+For the tracks, a loop body holds two such pairs and the copy of each class runs without a loop, so
+that the loads of one part overlap the FMAs of the part before. A loop that would run once is written
+out as straight code, so that it overlaps the code around it. The last group of a column stores through the ``limit`` register. Lanes past the end of a
 column still run their FMAs on the next column's words and on zero padding, so they never see anything
 but finite values, and their results are not stored.
 
@@ -252,8 +259,8 @@ Cycles and ROM size
 -------------------
 
 The counts are for the second iteration of the first workload window (``iue_model cycles``), measured by
-the model. The phase figures come from the same window with the program cut after each phase, and phase 3
-is measured without the Schur updates that follow each track.
+the model. A phase figure is the number of cycles up to the issue of the ``NAN_CHECK`` that ends the
+phase, and the figures of phases 3 and 4 add up the tracks, as the two phases alternate track by track.
 
 .. list-table::
    :header-rows: 1
@@ -263,45 +270,45 @@ is measured without the Schur updates that follow each track.
      - 8 lanes
      - 10 lanes
    * - 1 Clone table
-     - 2,886
-     - 2,886
-     - 2,886
+     - 1,734
+     - 1,734
+     - 1,734
    * - 2 Prior
-     - 80,717
-     - 79,340
-     - 79,072
+     - 38,972
+     - 37,901
+     - 37,693
    * - 3 Relinearization
-     - 333,812
-     - 219,724
-     - 219,988
+     - 237,169
+     - 171,849
+     - 172,617
    * - 4 Schur update
-     - 670,528
-     - 394,560
-     - 342,592
+     - 339,840
+     - 217,024
+     - 194,304
    * - 5 Pose blocks
-     - 5,261
-     - 5,261
-     - 5,261
+     - 2,960
+     - 2,960
+     - 2,960
    * - 6 Factor (panels and rank-4 update)
-     - 313,112
-     - 208,136
-     - 184,160
+     - 160,197
+     - 109,765
+     - 100,885
    * - 7 Back solve
-     - 54,009
-     - 54,009
-     - 54,009
+     - 41,240
+     - 41,240
+     - 41,240
    * - 8 Recovery and update
-     - 122,399
-     - 84,631
-     - 85,343
+     - 88,320
+     - 66,368
+     - 66,872
    * - Iteration
-     - 1,582,724
-     - 1,048,547
-     - 973,311
+     - 910,433
+     - 648,842
+     - 618,306
    * - Target
      - 360,000
      - 180,000
      - 144,000
 
-The programs take 18,948, 18,969, 14,734, 16,565, 14,358, 15,205 and 13,932 words at 4 to 10 lanes. The
+The programs take 18,749, 17,755, 16,873, 16,643, 13,879, 14,545 and 14,136 words at 4 to 10 lanes. The
 run record of the model's cycle counts explains the gap to the target.

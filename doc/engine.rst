@@ -207,21 +207,16 @@ failing check ends the run at once and no later instruction is issued.
 Timing
 ------
 
-An instruction issues in cycle t. The table gives the first issue cycle at which a later instruction sees
-its result. The RTL pads its pipelines so that every result lands exactly at that cycle, and the model
-rejects a program that reads a value before it lands or that lands two writes on one ``rf`` entry in one
-cycle.
+An instruction issues in cycle t, the cycle in which it stands in the sequencer's instruction register.
+The first table gives the cycle at which each write lands, as the first issue cycle at which a later
+instruction sees the result. The RTL pads its pipelines so that every result lands exactly at that cycle,
+and ``rf``, ``bc`` and ``mask`` change only when a write lands.
 
-For an ``rf`` entry the model takes every read made while a write to that entry is in flight (issued in an
-earlier cycle, not yet landed) as a read before the write lands, so a register cannot be read for its old
-value during the 6 or 8 cycles that its next write takes. An FMA or a load registers its write before
-the memory and transfer operations of the same instruction read, so a ``STORE_LANES``, ``STORE_ONE``,
-``BC_LANE`` or ``MASK_LOAD`` must not read an entry that an FMA or a load of the same instruction writes. ``bc`` is read as a stream instead, because a
-broadcast value is often replaced every few cycles. A reader sees the latest write that has landed by its
-view cycle, which is the issue cycle for ``RCP``, ``RSQRT`` and the checks and two cycles earlier for an
-FMA (the broadcast tree). The model rejects the read when another write to ``bc`` was issued between the
-landing of that value and the view cycle and has not landed by then, and it rejects two writes that land
-on ``bc`` in one cycle.
+A reader sees the latest write that has landed by its read cycle, which the second table gives. A write
+that lands in the read cycle itself is seen, and a write still in flight is not. You can therefore read an
+entry for its old value while its next write is in flight, and a store or transfer may read an entry that
+an FMA or a load of the same instruction writes. The model rejects a program that lands two writes on one
+``rf`` entry or on ``bc`` in one cycle, because the RTL would keep only one of them.
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +249,43 @@ on ``bc`` in one cycle.
      - a load issued at t + 1 reads the stored word
      -
 
+.. list-table::
+   :header-rows: 1
+
+   * - Reader, issued at t
+     - Reads
+     - Read cycle
+     - Where the RTL reads
+   * - ``FMA`` operand 0 to 15
+     - ``rf``
+     - t
+     - Operand registers, loaded at the end of t + 1
+   * - ``BC_LANE``, ``MASK_LOAD``
+     - ``rf``
+     - t
+     - Lane transfer register or ``mask``, loaded at the end of t + 1
+   * - ``STORE_LANES``, ``STORE_ONE``
+     - ``rf`` word
+     - t + 2
+     - Word read in t + 3, after two stages of the entry number
+   * - ``FMA`` operand 16
+     - ``bc`` through the broadcast tree
+     - t, seeing ``bc`` as it stood at t - 2
+     - Third broadcast stage in t + 1
+   * - ``RCP``, ``RSQRT``, ``PIVOT_CHECK``, ``FEATURE_PIVOT_CHECK``
+     - ``bc``
+     - t
+     - Reciprocal unit input and pivot test in t
+   * - Lane predicate
+     - ``mask``
+     - t
+     - Lane enable in t + 1
+
+Each read cycle is given in the issue cycles of the first table: an ``rf`` write that lands at L is
+seen by an FMA issued at L or later and by a store issued at L - 2 or later, and a ``bc`` write that
+reaches the centre at L (last column) is seen by an FMA issued at L + 2 or later.
+
 Every memory operation reaches its macro the same number of cycles after issue, so two operations
 issued in different cycles never meet at a macro. FMA latency is ``FMA_LATENCY`` = 4 cycles from the
-operand register to the result register. The operand register is loaded at the end of the issue cycle,
-and the result is written into ``rf`` one cycle after it reaches the result register.
+operand register to the result register. The operand register is loaded at the end of cycle t + 1, and
+the result is written into ``rf`` one cycle after it reaches the result register, at the end of t + 6.

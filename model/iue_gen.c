@@ -327,6 +327,22 @@ static void drain(void)
     o->fma_wait = 1;
 }
 
+/* A loop of a fixed count, or straight code for a count of one, which then overlaps its neighbours */
+static void loop_begin(int mode, int src, int value);
+static void loop_finish(void);
+
+static void counted_begin(int count)
+{
+    if (count != 1)
+        loop_begin(IUE_COUNT_VALUE, 0, count);
+}
+
+static void counted_finish(int count)
+{
+    if (count != 1)
+        loop_finish();
+}
+
 /* Loops: the body is built into its own sequence */
 
 typedef struct {
@@ -379,6 +395,16 @@ typedef struct {
     int bc_land;       /* land of the visible bc value, relative */
 } carry_t;
 
+/* Recent accesses of a memory region, whose word ranges tell which of them must stay in order */
+#define MEM_RECENT 48
+
+typedef struct {
+    int cycle;
+    int store;
+    int sel, ar, version;
+    int first, last;
+} mem_access_t;
+
 typedef struct {
     int last_write_issue[RES_COUNT];
     int last_write_land[RES_COUNT];
@@ -386,9 +412,12 @@ typedef struct {
     int has_write[RES_COUNT];
     int mem_last_store[32];
     int mem_last_load[32];
+    mem_access_t mem_recent[32][MEM_RECENT];
+    int mem_recent_count[32];
+    int ar_version[IUE_AR_COUNT];
     /* bc */
     int bc_write_issue[512], bc_write_land[512], bc_write_count;
-    int bc_read_view[2048], bc_read_value_land[2048], bc_read_count;
+    int bc_read_view[2048], bc_read_count;
     int bc_current_land;
     int fma_last_land;
     int barrier_floor;
@@ -455,23 +484,47 @@ static int bc_write_ok(sched_t *s, int c, int latency)
 
         if (land <= view)
             return 0;
-        if (c >= s->bc_read_value_land[i] && c <= view)
-            return 0;
     }
     return 1;
 }
 
 static int bc_read_ok(sched_t *s, int view)
 {
-    int i;
+    return view >= s->bc_current_land;
+}
 
-    if (view < s->bc_current_land)
+static int lanes;
+
+/* Words that a memory operation reaches, relative to its address register as the op sees it */
+static mem_access_t mem_access(const sched_t *s, const op_t *o, int c)
+{
+    mem_access_t a;
+    int wide_access = o->in.mem_op == IUE_LOAD_LANES || o->in.mem_op == IUE_STORE_LANES;
+
+    a.cycle = c;
+    a.store = o->mem_store;
+    a.sel = (int)o->in.mem_sel;
+    a.ar = (int)o->in.mem_ar;
+    a.version = s->ar_version[o->in.mem_ar];
+    a.first = (int)o->in.mem_offset;
+    a.last = a.first + (wide_access ? lanes - 1 : 0);
+    return a;
+}
+
+/* Accesses through different address register values may meet anywhere */
+static int mem_overlap(const mem_access_t *p, const mem_access_t *a)
+{
+    if (p->sel != a->sel)
         return 0;
-    for (i = 0; i < s->bc_write_count; i++)
-        if (s->bc_write_issue[i] >= s->bc_current_land && s->bc_write_issue[i] <= view &&
-            s->bc_write_land[i] > view)
-            return 0;
-    return 1;
+    if (p->ar != a->ar || p->version != a->version)
+        return 1;
+    return p->first <= a->last && a->first <= p->last;
+}
+
+/* A store reads its rf entries two cycles after issue, every other reader at issue */
+static int read_delay(const op_t *o, int r)
+{
+    return o->mem_store && r < RES_RF + IUE_RF_SIZE ? IUE_STORE_READ : 0;
 }
 
 static int earliest(sched_t *s, const op_t *o)
@@ -482,27 +535,36 @@ static int earliest(sched_t *s, const op_t *o)
     for (i = 0; i < o->read_count; i++) {
         int r = o->reads[i];
 
-        if (s->last_write_land[r] > c)
-            c = s->last_write_land[r];
+        if (s->last_write_land[r] - read_delay(o, r) > c)
+            c = s->last_write_land[r] - read_delay(o, r);
     }
     for (i = 0; i < o->write_count; i++) {
         int r = o->writes[i];
 
-        /* Reads of the old value come first, and writes land in program order. The model registers an
-           FMA or load write before the memory and transfer reads of the same cycle, so an rf write waits
-           one cycle past the last read. */
-        if (s->last_read[r] > c)
+        /* An rf write lands after the last read of the old value and may issue before it. Other writes
+           follow their readers. Writes land in program order. */
+        if (r < RES_RF + IUE_RF_SIZE) {
+            if (s->last_read[r] - o->write_latency + 1 > c)
+                c = s->last_read[r] - o->write_latency + 1;
+        } else if (s->last_read[r] > c) {
             c = s->last_read[r];
-        if (r < RES_RF + IUE_RF_SIZE && s->last_read[r] + 1 > c)
-            c = s->last_read[r] + 1;
+        }
         if (s->last_write_land[r] - o->write_latency + 1 > c)
             c = s->last_write_land[r] - o->write_latency + 1;
     }
     if (o->mem_region >= 0) {
+        mem_access_t a = mem_access(s, o, 0);
+
         if (s->mem_last_store[o->mem_region] + 1 > c)
             c = s->mem_last_store[o->mem_region] + 1;
         if (o->mem_store && s->mem_last_load[o->mem_region] + 1 > c)
             c = s->mem_last_load[o->mem_region] + 1;
+        for (i = 0; i < s->mem_recent_count[o->mem_region]; i++) {
+            const mem_access_t *p = &s->mem_recent[o->mem_region][i];
+
+            if ((p->store || o->mem_store) && p->cycle + 1 > c && mem_overlap(p, &a))
+                c = p->cycle + 1;
+        }
     }
     if (o->reads_bc && s->bc_current_land - o->bc_read_view > c)
         c = s->bc_current_land - o->bc_read_view;
@@ -540,8 +602,8 @@ static void place(sched_t *s, op_t *o, int c)
     o->cycle = c;
     s->used[c][o->slot] = 1;
     for (i = 0; i < o->read_count; i++)
-        if (c > s->last_read[o->reads[i]])
-            s->last_read[o->reads[i]] = c;
+        if (c + read_delay(o, o->reads[i]) > s->last_read[o->reads[i]])
+            s->last_read[o->reads[i]] = c + read_delay(o, o->reads[i]);
     for (i = 0; i < o->write_count; i++) {
         int r = o->writes[i];
 
@@ -550,24 +612,34 @@ static void place(sched_t *s, op_t *o, int c)
         s->last_read[r] = -1000;
     }
     if (o->mem_region >= 0) {
-        if (o->mem_store)
-            s->mem_last_store[o->mem_region] = c;
-        else if (c > s->mem_last_load[o->mem_region])
-            s->mem_last_load[o->mem_region] = c;
+        int region = o->mem_region;
+
+        /* The oldest access leaves the list into the floor that every later access keeps to */
+        if (s->mem_recent_count[region] == MEM_RECENT) {
+            const mem_access_t *p = &s->mem_recent[region][0];
+
+            if (p->store && p->cycle > s->mem_last_store[region])
+                s->mem_last_store[region] = p->cycle;
+            if (!p->store && p->cycle > s->mem_last_load[region])
+                s->mem_last_load[region] = p->cycle;
+            memmove(&s->mem_recent[region][0], &s->mem_recent[region][1], sizeof(mem_access_t) * (MEM_RECENT - 1));
+            s->mem_recent_count[region]--;
+        }
+        s->mem_recent[region][s->mem_recent_count[region]++] = mem_access(s, o, c);
     }
+    for (i = 0; i < o->write_count; i++)
+        if (o->writes[i] >= RES_AR && o->writes[i] < RES_AR + IUE_AR_COUNT)
+            s->ar_version[o->writes[i] - RES_AR]++;
     if (o->reads_bc) {
         if (s->bc_read_count >= 2048) {
             int j, k = 0;
 
             for (j = 0; j < s->bc_read_count; j++)
-                if (s->bc_read_view[j] > c - 64) {
-                    s->bc_read_view[k] = s->bc_read_view[j];
-                    s->bc_read_value_land[k++] = s->bc_read_value_land[j];
-                }
+                if (s->bc_read_view[j] > c - 64)
+                    s->bc_read_view[k++] = s->bc_read_view[j];
             s->bc_read_count = k;
         }
-        s->bc_read_view[s->bc_read_count] = c + o->bc_read_view;
-        s->bc_read_value_land[s->bc_read_count++] = s->bc_current_land;
+        s->bc_read_view[s->bc_read_count++] = c + o->bc_read_view;
     }
     if (o->writes_bc) {
         if (s->bc_write_count >= 512) {
@@ -877,7 +949,7 @@ enum { REGION_WORK, REGION_COPY, REGION_UROW, REGION_GRAD };
 /* Address registers */
 enum { AR_ZERO, AR_COLUMN, AR_DELTA, AR_COPY, AR_LIMIT, AR_SPARE5, AR_SPARE6, AR_SPARE7 };
 
-static int lanes;
+
 
 /* Components of U in the Schur update: 3 for a track, 4 for a panel of the factor */
 static int schur_rank = 3;
@@ -914,8 +986,11 @@ static void clear_scratch(void)
     }
 }
 
+/* Loops that the Schur update unrolls, the copy only for the tracks */
+static int schur_unroll, schur_unroll_copy;
+
 /* One group of the aligned copy: components first to first+count-1 of rows s+4j, j = ar + 0 .. lanes-1 */
-static void copy_group(int s, int first, int count, int ar)
+static void copy_group(int s, int first, int count, int ar, int offset)
 {
     int r, m;
 
@@ -923,12 +998,12 @@ static void copy_group(int s, int first, int count, int ar)
         int row_class = (s + r) % 4;
         int row_offset = (s + r) / 4;
 
-        load_lanes(ar, UROW_BASE + row_class * UROW_CLASS + row_offset, 12, REGION_UROW);
+        load_lanes(ar, UROW_BASE + row_class * UROW_CLASS + row_offset + offset, 12, REGION_UROW);
         for (m = 0; m < count; m++)
             copy_value(4 * m + r, 12 + first + m);
     }
     for (m = 0; m < count; m++)
-        store_lanes(ar, COPY_BASE + (first + m) * copy_stride(), 4 * m, REGION_COPY);
+        store_lanes(ar, COPY_BASE + (first + m) * copy_stride() + offset, 4 * m, REGION_COPY);
 }
 
 /* Copy class s of the row table into the aligned copy: word j of component m holds rows s+4j to s+4j+3 */
@@ -936,21 +1011,28 @@ static void build_copy(int s)
 {
     int full = UROW_CLASS / lanes;
     int rest = UROW_CLASS % lanes;
-    int first;
+    int first, g;
 
     for (first = 0; first < schur_rank; first += 3) {
         int count = schur_rank - first < 3 ? schur_rank - first : 3;
 
         ar_set(AR_COLUMN, 0);
-        loop_begin(IUE_COUNT_VALUE, 0, full);
-        copy_group(s, first, count, AR_COLUMN);
-        ar_add(AR_COLUMN, lanes);
-        loop_finish();
+        if (schur_unroll_copy) {
+            /* Unrolled, so that the loads of a group overlap the copies of the one before */
+            for (g = 0; g < full; g++)
+                copy_group(s, first, count, AR_COLUMN, g * lanes);
+            ar_set(AR_COLUMN, full * lanes);
+        } else {
+            loop_begin(IUE_COUNT_VALUE, 0, full);
+            copy_group(s, first, count, AR_COLUMN, 0);
+            ar_add(AR_COLUMN, lanes);
+            loop_finish();
+        }
         if (rest) {
             ar_set(AR_LIMIT, rest);
             limit_set(AR_LIMIT);
             lane_mode_default = IUE_LANES_LIMIT;
-            copy_group(s, first, count, AR_COLUMN);
+            copy_group(s, first, count, AR_COLUMN, 0);
             lane_mode_default = IUE_LANES_ALL;
         }
     }
@@ -960,7 +1042,7 @@ typedef struct {
     int column_ar;
     int copy_ar, bc_ar;
     int copy_offset;
-    int limit_ar;
+    int limit_step;
     int group;
     int last;
 } job_t;
@@ -988,7 +1070,13 @@ static void schur_pair(const job_t *a, const job_t *b)
         const job_t *j = jobs[k];
 
         if (j->last) {
-            limit_set(j->limit_ar);
+            /* Column k of a loop body has k words fewer than the first */
+            if (j->limit_step) {
+                ar_copy_add(AR_SPARE6, AR_LIMIT, -j->limit_step);
+                limit_set(AR_SPARE6);
+            } else {
+                limit_set(AR_LIMIT);
+            }
             lane_mode_default = IUE_LANES_LIMIT;
         }
         store_lanes(j->column_ar, j->group * lanes, 8 * k, -1);
@@ -999,6 +1087,9 @@ static void schur_pair(const job_t *a, const job_t *b)
 /* The factor runs the groups of a column in a loop, which keeps its several Schur updates within the ROM */
 static int schur_group_loop;
 
+/* Address registers of the columns of one loop body, in column order */
+static int schur_column_ar[4] = { AR_COLUMN, AR_SPARE5, -1, -1 };
+
 static void schur_jobs(job_t *list, int columns, int group, int last, int copy_ar, int bc_ar)
 {
     int c;
@@ -1006,11 +1097,11 @@ static void schur_jobs(job_t *list, int columns, int group, int last, int copy_a
     for (c = 0; c < columns; c++) {
         job_t *j = &list[c];
 
-        j->column_ar = c ? AR_SPARE5 : AR_COLUMN;
+        j->column_ar = schur_column_ar[c];
         j->copy_ar = copy_ar;
         j->bc_ar = bc_ar;
         j->copy_offset = c;
-        j->limit_ar = c ? AR_SPARE6 : AR_LIMIT;
+        j->limit_step = c;
         j->group = group;
         j->last = last;
     }
@@ -1025,19 +1116,19 @@ static void schur_columns(int columns, int groups)
     if (schur_group_loop && groups > 1) {
         /* Step the column and copy addresses a group at a time, and take U of the column from a fixed copy */
         ar_copy_add(AR_SPARE7, AR_COPY, 0);
-        loop_begin(IUE_COUNT_VALUE, 0, groups - 1);
+        counted_begin(groups - 1);
         schur_jobs(list, columns, 0, 0, AR_COPY, AR_SPARE7);
-        schur_pair(&list[0], columns > 1 ? &list[1] : NULL);
-        ar_add(AR_COLUMN, lanes);
-        if (columns > 1)
-            ar_add(AR_SPARE5, lanes);
+        for (k = 0; k < columns; k += 2)
+            schur_pair(&list[k], k + 1 < columns ? &list[k + 1] : NULL);
+        for (k = 0; k < columns; k++)
+            ar_add(schur_column_ar[k], lanes);
         ar_add(AR_COPY, lanes);
-        loop_finish();
+        counted_finish(groups - 1);
         schur_jobs(list, columns, 0, 1, AR_COPY, AR_SPARE7);
-        schur_pair(&list[0], columns > 1 ? &list[1] : NULL);
-        ar_add(AR_COLUMN, -(groups - 1) * lanes);
-        if (columns > 1)
-            ar_add(AR_SPARE5, -(groups - 1) * lanes);
+        for (k = 0; k < columns; k += 2)
+            schur_pair(&list[k], k + 1 < columns ? &list[k + 1] : NULL);
+        for (k = 0; k < columns; k++)
+            ar_add(schur_column_ar[k], -(groups - 1) * lanes);
         ar_add(AR_COPY, -(groups - 1) * lanes);
         return;
     }
@@ -1088,11 +1179,28 @@ static void schur_class(int s)
         int pairs = count / 2;
 
         ar_set(AR_LIMIT, words - (groups - 1) * lanes);
-        if (pairs) {
-            loop_begin(IUE_COUNT_VALUE, 0, pairs);
+        if (schur_unroll && pairs >= 2) {
+            /* Two pairs a loop body halve the loads and stores left waiting at its ends */
+            counted_begin(pairs / 2);
             ar_copy_add(AR_SPARE5, AR_COLUMN, 0);
             ctrl(IUE_AR_ADD_REG, AR_SPARE5, AR_DELTA, 0);
-            ar_copy_add(AR_SPARE6, AR_LIMIT, -1);
+            ar_copy_add(schur_column_ar[2], AR_SPARE5, -4);
+            ctrl(IUE_AR_ADD_REG, schur_column_ar[2], AR_DELTA, 0);
+            ar_copy_add(schur_column_ar[3], schur_column_ar[2], -8);
+            ctrl(IUE_AR_ADD_REG, schur_column_ar[3], AR_DELTA, 0);
+            schur_columns(4, groups);
+            ar_copy_add(AR_COLUMN, schur_column_ar[3], -12);
+            ctrl(IUE_AR_ADD_REG, AR_COLUMN, AR_DELTA, 0);
+            ar_add(AR_DELTA, -16);
+            ar_add(AR_COPY, 4);
+            ar_add(AR_LIMIT, -4);
+            counted_finish(pairs / 2);
+            pairs %= 2;
+        }
+        if (pairs) {
+            counted_begin(pairs);
+            ar_copy_add(AR_SPARE5, AR_COLUMN, 0);
+            ctrl(IUE_AR_ADD_REG, AR_SPARE5, AR_DELTA, 0);
             schur_columns(2, groups);
             ctrl(IUE_AR_ADD_REG, AR_COLUMN, AR_DELTA, 0);
             ar_add(AR_DELTA, -4);
@@ -1100,7 +1208,7 @@ static void schur_class(int s)
             ar_add(AR_DELTA, -4);
             ar_add(AR_COPY, 2);
             ar_add(AR_LIMIT, -2);
-            loop_finish();
+            counted_finish(pairs);
         }
         if (count % 2) {
             schur_column(groups);
@@ -2108,12 +2216,126 @@ static void clone_table(void)
     ctrl(IUE_NAN_CHECK, 0, 0, 1);
 }
 
+/* Start and word pointer of the second column of a pair in the prior */
+enum { AR_CS2 = 2, AR_E2 = 13 };
+
+/* g_c of column AR_C + d, from the word at start_ar; the row loop then walks word_ar and row_ar */
+static void prior_diagonal(int d, int start_ar, int word_ar, int row_ar)
+{
+    k_begin(AR_ZERO);
+    {
+        int word = k_load(IUE_SEL_HESS, start_ar, IUE_PRIOR_BASE, 4, REGION_PRIOR);
+        int ec = k_load1(IUE_SEL_GRAD, AR_C, E_BASE + d, REGION_E);
+        int gc = k_load1(IUE_SEL_GRAD, AR_C, G_BASE + d, REGION_G);
+
+        k_store1(IUE_SEL_GRAD, AR_C, G_BASE + d, REGION_G, k_fma(word, ec, gc));
+        k_ctrl(IUE_AR_COPY_ADD, word_ar, start_ar, 0);
+        if (row_ar >= 0)
+            k_ctrl(IUE_AR_COPY_ADD, row_ar, AR_C, d - 3);
+    }
+    k_end();
+}
+
+/*
+ * Rows c+1+4q+r of column AR_C + d: values 1 to 3 of word q and value 0 of word q+1. The row pointer
+ * sits three rows before the first row of the leading column, so that the trailing one needs no other.
+ */
+static void prior_rows(int d, int word_ar, int row_ar, int shift, int step)
+{
+    int w0 = k_load(IUE_SEL_HESS, word_ar, IUE_PRIOR_BASE, 4, REGION_PRIOR);
+    int w1 = k_load(IUE_SEL_HESS, word_ar, IUE_PRIOR_BASE + 1, 4, REGION_PRIOR);
+    int ec = k_load1(IUE_SEL_GRAD, AR_C, E_BASE + d, REGION_E);
+    int gc = k_load1(IUE_SEL_GRAD, AR_C, G_BASE + d, REGION_G);
+    int r;
+
+    for (r = 0; r < 4; r++) {
+        int lambda = r < 3 ? w0 + 1 + r : w1;
+        int ei = k_load1(IUE_SEL_GRAD, row_ar, E_BASE + shift + 1 + r, REGION_E);
+        int gi = k_load1(IUE_SEL_GRAD, row_ar, G_BASE + shift + 1 + r, REGION_G);
+
+        k_store1(IUE_SEL_GRAD, row_ar, G_BASE + shift + 1 + r, REGION_G, k_fma(lambda, ec, gi));
+        gc = k_fma(lambda, ei, gc);
+    }
+    k_store1(IUE_SEL_GRAD, AR_C, G_BASE + d, REGION_G, gc);
+    k_ctrl(IUE_AR_ADD, word_ar, 0, 1);
+    if (step)
+        k_ctrl(IUE_AR_ADD, row_ar, 0, 4);
+}
+
+/* Last rows of column AR_C, then -G_c into the gradient row, and on to the next column */
+static void prior_last_rows(int v, int word_ar, int row_ar, int shift)
+{
+    int r;
+
+    k_begin(AR_ZERO);
+    {
+        int w0 = k_load(IUE_SEL_HESS, word_ar, IUE_PRIOR_BASE, 4, REGION_PRIOR);
+        int ec = k_load1(IUE_SEL_GRAD, AR_C, E_BASE, REGION_E);
+        int gc = k_load1(IUE_SEL_GRAD, AR_C, G_BASE, REGION_G);
+        int position = (4 - v) % 4;
+        int word, out[4];
+
+        for (r = 0; r < 3 - v; r++) {
+            int ei = k_load1(IUE_SEL_GRAD, row_ar, E_BASE + shift + 1 + r, REGION_E);
+            int gi = k_load1(IUE_SEL_GRAD, row_ar, G_BASE + shift + 1 + r, REGION_G);
+
+            k_store1(IUE_SEL_GRAD, row_ar, G_BASE + shift + 1 + r, REGION_G, k_fma(w0 + 1 + r, ec, gi));
+            gc = k_fma(w0 + 1 + r, ei, gc);
+        }
+        k_ctrl(IUE_AR_COPY_ADD, AR_E, AR_CS, v > 0 ? 0 : 1);
+        k_ctrl(IUE_AR_ADD_REG, AR_E, AR_QN, 0);
+        word = k_load(IUE_SEL_HESS, AR_E, 0, 4, REGION_WORK);
+        for (r = 0; r < 4; r++) {
+            out[r] = word + r;
+            raw(word + r);
+        }
+        out[position] = k_fma_op(0, word + position, gc, V_ONE, V_ZERO, 1, 0, 0);
+        k_store4(IUE_SEL_HESS, AR_E, 0, REGION_WORK, out[0], out[1], out[2], out[3]);
+
+        k_ctrl(IUE_AR_ADD, AR_C, 0, 1);
+        k_ctrl(IUE_AR_ADD_REG, AR_CS, AR_WD, v > 0 ? -1 : 0);
+    }
+    k_end();
+}
+
+/*
+ * Columns c = 4m + v and c + 1, v even, with q from 0 to QN - 1 full bodies each. Column c + 1 runs one
+ * body behind column c, so that every g_i still takes its terms in column order, and g_{c+1} has the term
+ * of column c before its diagonal.
+ */
+static void prior_pair(int v)
+{
+    prior_diagonal(0, AR_CS, AR_E, AR_F);
+    k_begin(AR_ZERO);
+    prior_rows(0, AR_E, AR_F, 3, 1);
+    k_ctrl(IUE_AR_COPY_ADD, AR_CS2, AR_CS, 0);
+    k_ctrl(IUE_AR_ADD_REG, AR_CS2, AR_WD, v > 0 ? -1 : 0);
+    k_ctrl(IUE_AR_COPY_ADD, AR_COUNT, AR_QN, -1);
+    k_end();
+    prior_diagonal(1, AR_CS2, AR_E2, -1);
+    drain();
+
+    /* Rows of column c + 1 lie three below those of column c, one body on */
+    loop_begin(IUE_COUNT_AR, AR_COUNT, 0);
+    k_begin(AR_ZERO);
+    prior_rows(0, AR_E, AR_F, 3, 0);
+    prior_rows(1, AR_E2, AR_F, 0, 0);
+    k_ctrl(IUE_AR_ADD, AR_F, 0, 4);
+    k_end();
+    loop_finish();
+    prior_last_rows(v, AR_E, AR_F, 3);
+    k_begin(AR_ZERO);
+    prior_rows(0, AR_E2, AR_F, 0, 0);
+    k_end();
+    prior_last_rows(v + 1, AR_E2, AR_F, 4);
+}
+
 /* Phase 2: working triangle from the prior, gradient row -Lambda e */
 static void prior(void)
 {
     int groups = IUE_TRIANGLE_WORDS / lanes;
     int rest = IUE_TRIANGLE_WORDS % lanes;
-    int v, r, i;
+    int v, i;
 
     /* Copy the prior triangle */
     ar_set(AR_A, 0);
@@ -2142,86 +2364,23 @@ static void prior(void)
     }
     k_end();
 
-    /* Columns in order, four a loop body: c = 4m + v */
+    /* Columns in order, four an outer loop body: c = 4m + v, in pairs of columns but for the last four */
     ar_set(AR_C, 0);
     ar_set(AR_CS, 0);
     ar_set(AR_WD, 25);
     ar_set(AR_QN, 23);
-    loop_begin(IUE_COUNT_VALUE, 0, 24);
-    for (v = 0; v < 4; v++) {
-        /* Diagonal */
-        k_begin(AR_ZERO);
-        {
-            int word = k_load(IUE_SEL_HESS, AR_CS, IUE_PRIOR_BASE, 4, REGION_PRIOR);
-            int ec = k_load1(IUE_SEL_GRAD, AR_C, E_BASE, REGION_E);
-            int gc = k_load1(IUE_SEL_GRAD, AR_C, G_BASE, REGION_G);
-
-            k_store1(IUE_SEL_GRAD, AR_C, G_BASE, REGION_G, k_fma(word, ec, gc));
-            k_ctrl(IUE_AR_COPY_ADD, AR_E, AR_CS, 0);
-            k_ctrl(IUE_AR_COPY_ADD, AR_F, AR_C, 0);
-            k_ctrl(IUE_AR_COPY_ADD, AR_COUNT, AR_QN, 0);
-        }
-        k_end();
-        drain();
-
-        /* Rows c+1+4q+r: values 1 to 3 of word q and value 0 of word q+1 */
-        loop_begin(IUE_COUNT_AR, AR_COUNT, 0);
-        k_begin(AR_ZERO);
-        {
-            int w0 = k_load(IUE_SEL_HESS, AR_E, IUE_PRIOR_BASE, 4, REGION_PRIOR);
-            int w1 = k_load(IUE_SEL_HESS, AR_E, IUE_PRIOR_BASE + 1, 4, REGION_PRIOR);
-            int ec = k_load1(IUE_SEL_GRAD, AR_C, E_BASE, REGION_E);
-            int gc = k_load1(IUE_SEL_GRAD, AR_C, G_BASE, REGION_G);
-
-            for (r = 0; r < 4; r++) {
-                int lambda = r < 3 ? w0 + 1 + r : w1;
-                int ei = k_load1(IUE_SEL_GRAD, AR_F, E_BASE + 1 + r, REGION_E);
-                int gi = k_load1(IUE_SEL_GRAD, AR_F, G_BASE + 1 + r, REGION_G);
-
-                k_store1(IUE_SEL_GRAD, AR_F, G_BASE + 1 + r, REGION_G, k_fma(lambda, ec, gi));
-                gc = k_fma(lambda, ei, gc);
-            }
-            k_store1(IUE_SEL_GRAD, AR_C, G_BASE, REGION_G, gc);
-            k_ctrl(IUE_AR_ADD, AR_E, 0, 1);
-            k_ctrl(IUE_AR_ADD, AR_F, 0, 4);
-        }
-        k_end();
-        loop_finish();
-
-        /* Last rows, then -G_c into the gradient row */
-        k_begin(AR_ZERO);
-        {
-            int w0 = k_load(IUE_SEL_HESS, AR_E, IUE_PRIOR_BASE, 4, REGION_PRIOR);
-            int ec = k_load1(IUE_SEL_GRAD, AR_C, E_BASE, REGION_E);
-            int gc = k_load1(IUE_SEL_GRAD, AR_C, G_BASE, REGION_G);
-            int position = (4 - v) % 4;
-            int word, out[4];
-
-            for (r = 0; r < 3 - v; r++) {
-                int ei = k_load1(IUE_SEL_GRAD, AR_F, E_BASE + 1 + r, REGION_E);
-                int gi = k_load1(IUE_SEL_GRAD, AR_F, G_BASE + 1 + r, REGION_G);
-
-                k_store1(IUE_SEL_GRAD, AR_F, G_BASE + 1 + r, REGION_G, k_fma(w0 + 1 + r, ec, gi));
-                gc = k_fma(w0 + 1 + r, ei, gc);
-            }
-            k_ctrl(IUE_AR_COPY_ADD, AR_E, AR_CS, v > 0 ? 0 : 1);
-            k_ctrl(IUE_AR_ADD_REG, AR_E, AR_QN, 0);
-            word = k_load(IUE_SEL_HESS, AR_E, 0, 4, REGION_WORK);
-            for (r = 0; r < 4; r++) {
-                out[r] = word + r;
-                raw(word + r);
-            }
-            out[position] = k_fma_op(0, word + position, gc, V_ONE, V_ZERO, 1, 0, 0);
-            k_store4(IUE_SEL_HESS, AR_E, 0, REGION_WORK, out[0], out[1], out[2], out[3]);
-
-            k_ctrl(IUE_AR_ADD, AR_C, 0, 1);
-            k_ctrl(IUE_AR_ADD_REG, AR_CS, AR_WD, v > 0 ? -1 : 0);
-        }
-        k_end();
-    }
+    loop_begin(IUE_COUNT_VALUE, 0, 23);
+    for (v = 0; v < 4; v += 2)
+        prior_pair(v);
     ar_add(AR_WD, -1);
     ar_add(AR_QN, -1);
     loop_finish();
+
+    /* The last four columns have no full bodies */
+    for (v = 0; v < 4; v++) {
+        prior_diagonal(0, AR_CS, AR_E, AR_F);
+        prior_last_rows(v, AR_E, AR_F, 3);
+    }
     ctrl(IUE_NAN_CHECK, 0, 0, 2);
 }
 
@@ -2444,7 +2603,7 @@ static void panel_head(void)
 }
 
 /* Panels of each factor loop: a loop's Schur update starts after the columns of its first panel */
-static const int factor_loop_start[] = { 0, 12, 24 };
+static const int factor_loop_start[] = { 0, 8, 16, 24 };
 
 static void factor(void)
 {
@@ -2475,7 +2634,11 @@ static void factor(void)
         schur_rank = 4;
         schur_first = factor_loop_start[loop] + 1;
         schur_group_loop = 1;
+        schur_unroll = 1;
+        schur_column_ar[2] = AR_UROWS;
+        schur_column_ar[3] = AR_COUNT;
         schur_track();
+        schur_unroll = 0;
         schur_group_loop = 0;
         schur_first = 0;
         fence();
@@ -2987,7 +3150,13 @@ static void tracks(void)
     ctrl(IUE_NAN_CHECK, 0, 0, 3);
 
     schur_rank = 3;
+    schur_unroll = 1;
+    schur_unroll_copy = 1;
+    schur_column_ar[2] = AR_CLONE;
+    schur_column_ar[3] = AR_PRED;
     schur_track();
+    schur_unroll = 0;
+    schur_unroll_copy = 0;
     fence();
     ctrl(IUE_NAN_CHECK, 0, 0, 4);
     ar_add(AR_TROW, 4);

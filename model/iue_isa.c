@@ -181,7 +181,6 @@ typedef struct {
 
     uint32_t rf[IUE_LANES_MAX][IUE_RF_SIZE];
     uint32_t pending_land[IUE_LANES_MAX][IUE_RF_SIZE];  /* bit (land mod RING) per pending write */
-    int pending_count[IUE_LANES_MAX][IUE_RF_SIZE];
     landing_t ring[RING][IUE_LANES_MAX * IUE_RF_SIZE * 2];
     int ring_count[RING];
     int fma_in_flight[RING];
@@ -239,10 +238,23 @@ static int lane_enabled(sim_t *s, const iue_instr_t *in, int lane)
     }
 }
 
-static uint32_t read_rf(sim_t *s, int lane, int entry, const char *what)
+/* A reader sees the latest write landed by its read cycle, which is the issue cycle or, for a store, two later */
+static uint32_t read_rf(sim_t *s, int lane, int entry, int delay)
 {
-    if (s->pending_count[lane][entry] > 0)
-        reject(s, "%s reads rf[%d][%d] before its write lands", what, lane, entry);
+    int d, i;
+
+    for (d = delay; d > 0; d--) {
+        int slot = (int)((s->cycle + d) % RING);
+
+        if (!(s->pending_land[lane][entry] & (1u << slot)))
+            continue;
+        for (i = 0; i < s->ring_count[slot]; i++) {
+            landing_t *l = &s->ring[slot][i];
+
+            if (l->lane == lane && l->entry == entry)
+                return l->value;
+        }
+    }
     return s->rf[lane][entry];
 }
 
@@ -256,7 +268,6 @@ static void write_rf(sim_t *s, int lane, int entry, uint32_t value, int delay, i
     if (s->pending_land[lane][entry] & bit)
         reject(s, "two writes land on rf[%d][%d] in cycle %ld", lane, entry, land);
     s->pending_land[lane][entry] |= bit;
-    s->pending_count[lane][entry]++;
     l = &s->ring[slot][s->ring_count[slot]++];
     l->lane = lane;
     l->entry = entry;
@@ -279,7 +290,6 @@ static void land_rf(sim_t *s)
 
         s->rf[l->lane][l->entry] = v;
         s->pending_land[l->lane][l->entry] &= ~(1u << slot);
-        s->pending_count[l->lane][l->entry]--;
         if (l->is_fma && (v & 0x7F800000u) == 0x7F800000u)
             s->sticky[l->lane] = 1;
     }
@@ -319,7 +329,6 @@ static uint32_t read_bc(sim_t *s, int lane_side, const char *what)
 {
     long view = lane_side ? s->cycle - IUE_BC_TREE : s->cycle;
     int h;
-    int i;
 
     if (view < 0)
         reject(s, "%s reads bc before any write", what);
@@ -327,13 +336,6 @@ static uint32_t read_bc(sim_t *s, int lane_side, const char *what)
     if (!s->bc_center_valid[h])
         reject(s, "%s reads bc before any write", what);
 
-    /* A write issued after the visible value landed and still in flight at the view is the one the reader wanted */
-    for (i = 0; i < s->bc_write_count; i++) {
-        bc_write_t *w = &s->bc_writes[i];
-
-        if (w->issue >= s->bc_center_land[h] && w->issue <= view && w->land > view)
-            reject(s, "%s reads bc before its write lands", what);
-    }
     return s->bc_center_value[h];
 }
 
@@ -392,7 +394,7 @@ static uint32_t *word_pointer(sim_t *s, int sel, uint32_t address)
 static uint32_t operand(sim_t *s, const iue_instr_t *in, unsigned code, int lane)
 {
     if (code < 16)
-        return read_rf(s, lane, (int)code, "FMA");
+        return read_rf(s, lane, (int)code, 0);
     switch (code) {
     case IUE_OPERAND_BC: return read_bc(s, 1, "FMA");
     case IUE_OPERAND_IMM: return in->imm;
@@ -430,7 +432,7 @@ static void do_memory(sim_t *s, const iue_instr_t *in)
                 if (in->mem_op == IUE_LOAD_LANES)
                     write_rf(s, lane, (int)in->mem_rf + r, p[r], IUE_SEEN_LOAD, 0);
                 else
-                    p[r] = read_rf(s, lane, (int)in->mem_rf + r, "STORE_LANES");
+                    p[r] = read_rf(s, lane, (int)in->mem_rf + r, IUE_STORE_READ);
             }
         }
         return;
@@ -456,7 +458,7 @@ static void do_memory(sim_t *s, const iue_instr_t *in)
             if (target >= (uint32_t)s->lanes)
                 reject(s, "STORE_ONE from lane %u", target);
             for (r = 0; r < size; r++)
-                p[r] = read_rf(s, (int)target, (int)in->mem_rf + r, "STORE_ONE");
+                p[r] = read_rf(s, (int)target, (int)in->mem_rf + r, IUE_STORE_READ);
             break;
         case IUE_LOAD_ALL:
             for (lane = 0; lane < s->lanes; lane++)
@@ -484,7 +486,7 @@ static void do_transfer(sim_t *s, const iue_instr_t *in)
 
         if (source >= (uint32_t)s->lanes)
             reject(s, "BC_LANE from lane %u", source);
-        write_bc(s, read_rf(s, (int)source, (int)in->xfer_rf, "BC_LANE"), IUE_CENTER_BC_LANE);
+        write_bc(s, read_rf(s, (int)source, (int)in->xfer_rf, 0), IUE_CENTER_BC_LANE);
         break;
     }
     case IUE_BC_IMM:
@@ -498,7 +500,7 @@ static void do_transfer(sim_t *s, const iue_instr_t *in)
         break;
     case IUE_MASK_LOAD:
         for (lane = 0; lane < s->lanes; lane++)
-            s->mask_next[lane] = (uint16_t)(read_rf(s, lane, (int)in->xfer_rf, "MASK_LOAD") & 0xFFFF);
+            s->mask_next[lane] = (uint16_t)(read_rf(s, lane, (int)in->xfer_rf, 0) & 0xFFFF);
         s->mask_load_pending = 1;
         break;
     default:

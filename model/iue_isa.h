@@ -21,6 +21,7 @@
 #define IUE_CENTER_LOAD_BC 8
 #define IUE_CENTER_RCP (1 + IUE_RCP_LATENCY)
 #define IUE_BC_TREE 2
+#define IUE_STORE_READ 2
 
 /* Hessian map */
 #define IUE_WORKING_BASE 0

@@ -40,16 +40,14 @@ static int check_rejections(void)
     code[0].ctrl_op = IUE_END;
     failures += rejected("END alone", code, 1);
 
-    /* Read an FMA result three cycles after issue */
+    /* Read bc before any write */
     memset(code, 0, sizeof(code));
-    code[0].fma_en = 1;
-    code[0].fma_a = IUE_OPERAND_ONE;
-    code[0].fma_b = IUE_OPERAND_ONE;
-    code[0].fma_c = IUE_OPERAND_ZERO;
-    code[3] = code[0];
-    code[3].fma_a = 0;
+    code[3].fma_en = 1;
+    code[3].fma_a = IUE_OPERAND_BC;
+    code[3].fma_b = IUE_OPERAND_ONE;
+    code[3].fma_c = IUE_OPERAND_ZERO;
     code[4].ctrl_op = IUE_END;
-    failures += !rejected("read before the write lands", code, 5);
+    failures += !rejected("bc read before any write", code, 5);
 
     /* Land a load and an FMA on one entry in the same cycle */
     memset(code, 0, sizeof(code));
@@ -69,30 +67,75 @@ static int check_rejections(void)
     code[9].ctrl_op = IUE_END;
     failures += !rejected("address outside a memory", code, 10);
 
-    /* Read bc one cycle before a LOAD_BC reaches the lanes */
-    memset(code, 0, sizeof(code));
-    code[0].xfer_op = IUE_BC_IMM;
-    code[1].mem_op = IUE_LOAD_BC;
-    code[10].fma_en = 1;
-    code[10].fma_a = IUE_OPERAND_BC;
-    code[10].fma_b = IUE_OPERAND_ONE;
-    code[10].fma_c = IUE_OPERAND_ZERO;
-    code[11].ctrl_op = IUE_END;
-    failures += !rejected("bc read before it lands", code, 12);
-    code[10].fma_en = 0;
-    code[11].fma_en = 1;
-    code[11].fma_a = IUE_OPERAND_BC;
-    code[11].fma_b = IUE_OPERAND_ONE;
-    code[11].fma_c = IUE_OPERAND_ZERO;
-    code[12].ctrl_op = IUE_END;
-    failures += rejected("bc read when it lands", code, 13);
-
     /* Open a loop that never closes */
     memset(code, 0, sizeof(code));
     code[0].ctrl_op = IUE_LOOP;
     code[0].ctrl_value = 2;
     code[1].ctrl_op = IUE_END;
     failures += !rejected("unbalanced loop", code, 2);
+    return failures;
+}
+
+static void fma_copy(iue_instr_t *in, int dst, int source)
+{
+    in->fma_en = 1;
+    in->fma_dst = (unsigned)dst;
+    in->fma_a = (unsigned)source;
+    in->fma_b = IUE_OPERAND_ONE;
+    in->fma_c = IUE_OPERAND_ZERO;
+}
+
+static void store_word(iue_instr_t *in, int word)
+{
+    in->mem_op = IUE_STORE_LANES;
+    in->mem_offset = (unsigned)word;
+}
+
+static int expect(const char *name, uint32_t value, uint32_t wanted)
+{
+    printf("selftest: %-34s %08x, expected %08x\n", name, value, wanted);
+    return value != wanted;
+}
+
+/* Readers around a landing: a reader sees the latest write landed by its read cycle */
+static int check_read_cycles(void)
+{
+    static iue_mem_t mem;
+    iue_instr_t code[24];
+    iue_program_t program = { code, 24, 24 };
+    iue_result_t status;
+    int failures = 0;
+
+    /* rf: an FMA lands at 6, a store reads two cycles after its issue */
+    memset(code, 0, sizeof(code));
+    memset(&mem, 0, sizeof(mem));
+    fma_copy(&code[0], 0, IUE_OPERAND_ONE);
+    store_word(&code[3], 100);
+    store_word(&code[4], 110);
+    fma_copy(&code[5], 1, 0);
+    fma_copy(&code[6], 2, 0);
+    store_word(&code[12], 120);
+    code[13].ctrl_op = IUE_END;
+    iue_execute(&program, &mem, 4, 1, &status);
+    failures += expect("store 3 cycles after the FMA", mem.hess[100][0], 0);
+    failures += expect("store 4 cycles after the FMA", mem.hess[110][0], 0x3F800000u);
+    failures += expect("FMA 5 cycles after the FMA", mem.hess[120][1], 0);
+    failures += expect("FMA 6 cycles after the FMA", mem.hess[120][2], 0x3F800000u);
+
+    /* bc: an immediate, then a LOAD_BC that reaches the lanes at 11 */
+    memset(code, 0, sizeof(code));
+    memset(&mem, 0, sizeof(mem));
+    mem.hess[0][0] = 0x40400000u;
+    code[0].xfer_op = IUE_BC_IMM;
+    code[0].imm = 0x40000000u;
+    code[1].mem_op = IUE_LOAD_BC;
+    fma_copy(&code[10], 0, IUE_OPERAND_BC);
+    fma_copy(&code[11], 1, IUE_OPERAND_BC);
+    store_word(&code[17], 100);
+    code[18].ctrl_op = IUE_END;
+    iue_execute(&program, &mem, 4, 1, &status);
+    failures += expect("bc one cycle before LOAD_BC lands", mem.hess[100][0], 0x40000000u);
+    failures += expect("bc when LOAD_BC lands", mem.hess[100][1], 0x40400000u);
     return failures;
 }
 
@@ -145,7 +188,7 @@ int main(void)
         iue_scene_kind_t kind;
     } windows[2] = { { "full", 1, IUE_SCENE_FULL }, { "partial", 3, IUE_SCENE_PARTIAL } };
     iue_result_t status[3];
-    int failures = check_rejections();
+    int failures = check_rejections() + check_read_cycles();
     int i, k, differ;
 
     for (i = 0; i < 3; i++) {

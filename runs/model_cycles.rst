@@ -2,10 +2,11 @@ Model cycle counts of the complete microprogram
 ===============================================
 
 The generator now writes every phase of the iteration, and the model runs it at 4 to 10 lanes. These
-runs decided three changes to the generator and the instruction set, and then four changes to the
-schedule that spread the relinearization over the lanes and shorten the factor. The results agree with
-the double-precision reference, but an iteration still takes 4.4 to 6.8 times the cycle target, which
-stays open.
+runs decided three changes to the generator and the instruction set, then four changes to the schedule
+that spread the relinearization over the lanes and shorten the factor, and then the read rules of the
+RTL taken into the model with four further schedule changes. The results agree with the
+double-precision reference, but an iteration still takes 2.5 to 4.3 times the cycle target, which stays
+open.
 
 Runs
 ----
@@ -333,11 +334,151 @@ the relinearization (21%) and the factor (20%). The next steps are a Schur updat
 from registers instead of ``bc``, fewer spills in the wide kernels, and a trailing factor update whose
 column range follows the panel at run time.
 
+Reads while a write is in flight
+--------------------------------
+
+The model used to reject every read of an ``rf`` entry while a write to it was in flight, and every read of
+``bc`` while another write to ``bc`` was in flight. The RTL has no such limit. Every write lands through a
+fixed pipeline in the cycle of the Timing table of the engine section, and each reader takes the register
+in a fixed cycle: FMA operands, ``BC_LANE`` and ``MASK_LOAD`` read ``rf`` one cycle after issue (the lanes'
+control register comes first), stores read it three cycles after issue, the lanes see ``bc`` through three
+broadcast stages, and the reciprocal unit and the pivot checks take ``bc`` in the issue cycle. The model
+now gives each reader the latest write landed by its read cycle, which the engine section lists, and
+still rejects two writes that land on one entry or on ``bc`` in one cycle. The self-test checks the read
+cycles with hand-written programs, and it fails when the store read is moved to the issue cycle::
+
+    selftest: store 3 cycles after the FMA       00000000, expected 00000000
+    selftest: store 4 cycles after the FMA       3f800000, expected 3f800000
+    selftest: FMA 5 cycles after the FMA         00000000, expected 00000000
+    selftest: bc one cycle before LOAD_BC lands  40000000, expected 40000000
+
+The scheduler then lets an ``rf`` write issue before the last read of the old value, as long as it lands
+after that read, and a ``LOAD_BC`` issue while the value before it is still being read. The first program
+on these rules ran through the engine tests and the testbench with every output beat and the status
+word equal to the model's. Counted over two iterations of the full window at 4 lanes, the final program
+reads ``rf`` for an old value 3,285,826 times in FMAs, 352 times in ``BC_LANE`` and 2,048 times in
+``MASK_LOAD``, stores see a write that lands after their issue 529,322 times, and FMAs read ``bc`` with a
+newer value in flight 2,592,064 times.
+
+Four schedule changes followed, each with the ROM, the skip table and the cases regenerated, the
+self-test, ``check``, the engine tests and the testbench passing. The outputs of every case are equal bit
+for bit to those before, and only the cycle counts in the status words changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration 2, full window
+     - 4 lanes
+     - 8 lanes
+     - 10 lanes
+     - Words at 4 lanes
+   * - Before
+     - 1,582,724
+     - 1,048,547
+     - 973,311
+     - 18,948
+   * - Reads see the last landed write
+     - 1,053,719
+     - 746,896
+     - 706,528
+     - 12,624
+   * - Schur loop bodies of four columns, the copy of U without a loop
+     - 1,008,495
+     - 714,372
+     - 681,384
+     - 17,087
+   * - Memory order by word instead of by area
+     - 957,320
+     - 671,005
+     - 638,001
+     - 16,787
+   * - Three factor loops, prior sums two columns at a time
+     - 933,361
+     - 653,874
+     - 623,554
+     - 19,564
+   * - Loops that run once written out
+     - 910,433
+     - 648,842
+     - 618,306
+     - 18,749
+   * - Target
+     - 360,000
+     - 180,000
+     - 144,000
+     -
+
+The Schur update of a track now takes 4 columns in a loop body instead of 2 and copies U without a loop,
+so the loads of one part overlap the FMAs of the part before. The factor's rank-4 update runs its group
+loop over four columns. The scheduler kept two memory operations of one area in order even when their
+words could not meet, which held every load of a pose block behind the store of the block before, and
+now compares the words by address register and offset. The factor runs in three loops with Schur
+updates from columns 4, 36 and 68, and the prior sums of columns c and c + 1 run together, column c + 1
+one loop body behind, so that every sum keeps its order. Loops with a count of one are now straight code.
+
+The phase figures below are the cycles up to each phase's ``NAN_CHECK``, with phases 3 and 4 added up
+over the tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase, before and after
+     - 4 lanes
+     - 8 lanes
+     - 10 lanes
+   * - 2 Prior
+     - 80,717 to 38,972
+     - 79,340 to 37,901
+     - 79,072 to 37,693
+   * - 3 Relinearization
+     - 333,681 to 237,169
+     - 219,593 to 171,849
+     - 219,857 to 172,617
+   * - 4 Schur update
+     - 670,656 to 339,840
+     - 394,688 to 217,024
+     - 342,720 to 194,304
+   * - 6 Factor
+     - 313,112 to 160,197
+     - 208,136 to 109,765
+     - 184,160 to 100,885
+   * - 7 Back solve
+     - 54,009 to 41,240
+     - 54,009 to 41,240
+     - 54,009 to 41,240
+   * - 8 Recovery and update
+     - 122,399 to 88,320
+     - 84,631 to 66,368
+     - 85,343 to 66,872
+
+The program words at 4 to 10 lanes are 18,749, 17,755, 16,873, 16,643, 13,879, 14,545 and 14,136. The
+testbench run reports the final program's iteration at 4 lanes::
+
+    PASS  bench        14 of 14 items passed, 71 s
+    figures: bench_lanes=4 bench_iteration_cycles=9.1043e+05
+
+Two attempts made the iteration longer and were backed out. Both put register groups of a wide kernel
+into Hessian words, so that a spill or a reload takes one lane operation instead of one a lane, but a
+reload then overwrites four registers, and the kernels spill more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt, 4 lanes
+     - Iteration 2
+   * - Wide kernels spill a register group with one ``STORE_LANES`` (957,320 before)
+     - 1,061,608
+   * - Jacobians of the observation parked in Hessian words and read back (938,973 before)
+     - 1,046,621
+
+The Schur update now runs its 284,160 FMAs at 4 lanes in 339,840 cycles. The relinearization and recovery
+are held by one-lane spills: the recovery loop body at 4 lanes holds 168 FMAs and 340 memory operations,
+296 of them ``STORE_ONE`` and ``LOAD_ONE`` of spilled values, in 631 cycles. The lane-0 parts (prior,
+panel rows and back solve, about 110,000 cycles at 4 lanes) are held by dependent chains.
+
 Unchecked
 ---------
 
-The RTL has not run the new program in these runs, although its package already takes 132-bit words,
-15-bit addresses and 16 address registers. The wide kernels use ``LOAD_ONE``, ``STORE_ONE`` and
-``BC_LANE`` with lanes other than 0, ``LOAD_ALL`` from the Hessian and track memories, per-lane
-``MASK_LOAD`` and many ``LIMIT_SET`` sources, which the earlier program did not. The cycle target is
-missed at every lane count.
+The engine tests ran the programs at 4 and 8 lanes, and the full and partial windows at 10 lanes, and
+the testbench ran them at 4 lanes. The gate-level simulations have not run the new programs. The cycle
+target is missed at every lane count.
