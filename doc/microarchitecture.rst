@@ -96,9 +96,9 @@ lane value in cycle s+1 and a centre value in cycle s.
      - Word read from ``rf`` into the store register (t+3), wrapper registers (t+4), macro write (t+5)
      - a load issued at t+1 reaches the macro one cycle later
 
-Stores read the register file two cycles after the lane issue. This is safe because the model rejects
-a program that stores an entry with a write in flight, and a write issued after the store lands six
-cycles after its own issue at the earliest. The late read saves one 128-bit register a lane.
+Stores read the register file two cycles after the lane issue, and the model takes t+2 as the read
+cycle of a store, so a store sees every write that has landed by then and none that is still in flight.
+The late read saves one 128-bit register a lane.
 
 Every memory operation reaches its wrapper in cycle t+4, so two operations never meet at a macro. The
 lanes of a lane access use word indices ``ar + offset + l``, which the bank split turns into bank

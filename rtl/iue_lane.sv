@@ -193,8 +193,7 @@ module iue_lane
   end
 
   // Read a whole word for stores two cycles after the lane issue
-  // No write can land on the stored entries in those cycles, because the schedule never stores an entry with a write in
-  // flight and later writes land six cycles after their issue at the earliest.
+  // The instruction set takes this cycle as the store's read cycle, so the schedule counts writes landing up to it.
   always_ff @(posedge gated_clk) begin
     store_word_index[0] <= control.mem_rf[3:2];
     store_word_index[1] <= store_word_index[0];
