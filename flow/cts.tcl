@@ -15,9 +15,10 @@ foreach inst [$block getInsts] {
 }
 
 # Build the trees
+# Clusters of 22 leave room for the SRAM clock pins under the fanout limit of 24.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_size 24 -sink_clustering_max_diameter 40
+    -sink_clustering_size 22 -sink_clustering_max_diameter 40
 
 # Find the clock net of the register behind a data net
 # Buffers and inverters between the register and the macro pin are passed through.
@@ -62,6 +63,10 @@ foreach pin $macro_clock_pins {
     set ranked [lsort -stride 2 -index 1 -integer -decreasing $votes]
     set leaf [lindex $ranked 0]
     set branch [register_clock_net_above $leaf]
+    set loads [llength [lmap iterm [$branch getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]
+    if {$loads >= 24} {
+        set branch $leaf
+    }
     $pin connect $branch
     puts [format "Macro clock: %s on %s above %s (%d of %d input registers, %d leaves)" [$inst getName] [$branch getName] \
         [$leaf getName] [lindex $ranked 1] [tcl::mathop::+ {*}[dict values $votes]] [dict size $votes]]
