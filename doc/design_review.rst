@@ -136,9 +136,29 @@ names.
        lanes only through the one broadcast register, so 25% of lane slots idle, and a 16-entry
        register file stalls on reloads.
      - Serious
-     - None yet. A per-lane column operand loaded with the Hessian word, or a schedule that gives
-       each lane whole columns, is the next step. The throughput goal stays open.
-     - The model's cycle count (``runs/model_cycles.rst``) and the goal ``iteration_lane_cycles``.
+     - Partly fixed. The instruction set now lets a reader see the value landed by its own read cycle
+       while a newer write is in flight, so the broadcast register is reloaded under its readers. The
+       Schur update at 4 lanes runs 284,160 FMAs in 339,840 cycles, and the iteration takes 910,433
+       cycles against 360,000. A lane-parallel single-entry load and store would cut the spills of the
+       relinearization and recovery kernels; it is not built. The throughput goal stays open.
+     - The model's cycle count (``runs/model_cycles.rst``), the bench's ``FIGURE iteration_cycles``
+       and the goal ``iteration_lane_cycles``.
+   * - R12
+     - The mutants check reads the RTL through synthesis and simulates what it writes back. The lane's
+       load-entry mask, written as a part-select at a variable offset, came back as a select that starts
+       below bit 0, which the simulator reads as entries 0 to 3 at every offset. With no mutant on, the
+       workload run failed.
+     - Serious
+     - The masks are built by shifts, which read alike in both paths and have the same function (all
+       128 input combinations compared).
+     - The sign-off command's mutants check, whose no-mutant runs now pass.
+   * - R13
+     - The static drop at SS reached 3.8% on VDD and 4.0% on VSS near the pose and gradient banks,
+       against 3% per rail, with M7 straps at 21.6 um and the M8 and M9 mesh at 24 um.
+     - Moderate
+     - M5 straps are 0.216 um wide, M7 straps stand at 5.4 um and the mesh at 12 um. M6, which carries
+       most of the signal overflow, is unchanged.
+     - The sign-off command's ir check.
 
 Cases that held
 ---------------
