@@ -334,22 +334,52 @@ module iue_tb;
       run_start_cycle = clk_count;
     end
 
-  // Check the control port and irq while the control reset acts
+  // Check the control port and irq
   logic [LITE_RESET_DELAY:0] lite_history = '1;
-  int axil_reset_errors = 0;
+  int axil_port_errors = 0;
+  logic read_outstanding = 0;
+  logic write_address_outstanding = 0;
+  logic write_data_outstanding = 0;
+
+  function automatic void port_error(string message);
+    axil_port_errors++;
+    if (axil_port_errors <= 10)
+      $display("ERROR: [%0d] %s", clk_count, message);
+  endfunction
 
   always @(posedge lite_clk) begin
     if (monitors_armed && !lite_history[LITE_RESET_DELAY]) begin
-      if (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid) begin
-        axil_reset_errors++;
-        if (axil_reset_errors <= 10)
-          $display("ERROR: [%0d] AXI4-Lite ready or valid high while the control reset acts", clk_count);
+      if (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid)
+        port_error("AXI4-Lite ready or valid high while the control reset acts");
+      if (irq)
+        port_error("irq high while the control reset acts");
+    end
+
+    // Track one outstanding read and one outstanding write. A control reset drops them, so tracking
+    // restarts once its pin has been high for longer than the reset takes to act.
+    if (!monitors_armed || !lite_rst_n || lite_history != '1) begin
+      read_outstanding = 0;
+      write_address_outstanding = 0;
+      write_data_outstanding = 0;
+    end else begin
+      if (s_axil_arvalid && s_axil_arready && read_outstanding && !(s_axil_rvalid && s_axil_rready))
+        port_error("read address taken while the last read response is outstanding");
+      if (s_axil_awvalid && s_axil_awready && write_address_outstanding && !(s_axil_bvalid && s_axil_bready))
+        port_error("write address taken while the last write response is outstanding");
+      if (s_axil_wvalid && s_axil_wready && write_data_outstanding && !(s_axil_bvalid && s_axil_bready))
+        port_error("write data taken while the last write response is outstanding");
+      if (s_axil_rvalid && s_axil_rready)
+        read_outstanding = 0;
+      if (s_axil_bvalid && s_axil_bready) begin
+        write_address_outstanding = 0;
+        write_data_outstanding = 0;
       end
-      if (irq) begin
-        axil_reset_errors++;
-        if (axil_reset_errors <= 10)
-          $display("ERROR: [%0d] irq high while the control reset acts", clk_count);
-      end
+      if (s_axil_arvalid && s_axil_arready)
+        read_outstanding = 1;
+      if (s_axil_awvalid && s_axil_awready)
+        write_address_outstanding = 1;
+      if (s_axil_wvalid && s_axil_wready)
+        write_data_outstanding = 1;
     end
     lite_history = {lite_history[LITE_RESET_DELAY-1:0], lite_rst_n};
   end
@@ -1084,8 +1114,8 @@ module iue_tb;
     expect_read(ADDRESS_ITERATIONS, 1, OKAY);
 
     note("responses held until taken");
-    slow_write(ADDRESS_IRQ_ENABLE, 2, 6);
-    slow_read(ADDRESS_IRQ_ENABLE, 2, 6);
+    slow_write(ADDRESS_IRQ_ENABLE, 2, 6, ADDRESS_ITERATIONS, 3);
+    slow_read(ADDRESS_IRQ_ENABLE, 2, 6, ADDRESS_ITERATIONS, 3);
     expect_write(ADDRESS_IRQ_ENABLE, 0, OKAY);
 
     note("START while waiting for the window");
@@ -1098,7 +1128,7 @@ module iue_tb;
     settle_after_reset();
     wait_clk(16);
     expect_idle_status("core reset while waiting");
-    expect_read(ADDRESS_ITERATIONS, 1, OKAY);
+    expect_read(ADDRESS_ITERATIONS, 3, OKAY);
     check(sink_beats.size() == 0, "output beats without a window");
   endtask
 
@@ -1216,21 +1246,13 @@ module iue_tb;
     check(response == OKAY, $sformatf("split write got %s", response_name(response)));
   endtask
 
-  task automatic slow_write(input logic [11:0] address, input logic [31:0] data, input int hold);
+  task automatic wait_write_response();
     bit address_done;
     bit data_done;
     int waited;
-
     address_done = 0;
     data_done = 0;
     waited = 0;
-    lite_step();
-    s_axil_awaddr = address;
-    s_axil_awvalid = 1;
-    s_axil_wdata = data;
-    s_axil_wstrb = 4'hF;
-    s_axil_wvalid = 1;
-    s_axil_bready = 0;
     while (!s_axil_bvalid) begin
       address_done |= s_axil_awvalid && s_axil_awready;
       data_done |= s_axil_wvalid && s_axil_wready;
@@ -1243,6 +1265,25 @@ module iue_tb;
     end
     s_axil_awvalid = 0;
     s_axil_wvalid = 0;
+  endtask
+
+  // Hold a write response while the next write waits at the address and data channels, which the slave must
+  // not take before the response, then take both responses
+  task automatic slow_write(input logic [11:0] address, input logic [31:0] data, input int hold,
+                            input logic [11:0] next_address, input logic [31:0] next_data);
+    lite_step();
+    s_axil_awaddr = address;
+    s_axil_awvalid = 1;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'hF;
+    s_axil_wvalid = 1;
+    s_axil_bready = 0;
+    wait_write_response();
+
+    s_axil_awaddr = next_address;
+    s_axil_awvalid = 1;
+    s_axil_wdata = next_data;
+    s_axil_wvalid = 1;
     repeat (hold) begin
       lite_step();
       check(s_axil_bvalid && s_axil_bresp == OKAY, "write response dropped or changed before bready");
@@ -1250,18 +1291,20 @@ module iue_tb;
     s_axil_bready = 1;
     lite_step();
     s_axil_bready = 0;
+
+    wait_write_response();
+    check(s_axil_bresp == OKAY, $sformatf("write waiting behind a held response got %s",
+                                          response_name(s_axil_bresp)));
+    s_axil_bready = 1;
+    lite_step();
+    s_axil_bready = 0;
   endtask
 
-  task automatic slow_read(input logic [11:0] address, input logic [31:0] expected, input int hold);
+  task automatic wait_read_response();
     bit address_done;
     int waited;
-
     address_done = 0;
     waited = 0;
-    lite_step();
-    s_axil_araddr = address;
-    s_axil_arvalid = 1;
-    s_axil_rready = 0;
     while (!s_axil_rvalid) begin
       address_done |= s_axil_arvalid && s_axil_arready;
       lite_step();
@@ -1271,11 +1314,32 @@ module iue_tb;
         fail("no read response");
     end
     s_axil_arvalid = 0;
+  endtask
+
+  // Hold a read response while the next read waits at the address channel, which the slave must not take
+  // before the response, then take both responses
+  task automatic slow_read(input logic [11:0] address, input logic [31:0] expected, input int hold,
+                           input logic [11:0] next_address, input logic [31:0] next_expected);
+    lite_step();
+    s_axil_araddr = address;
+    s_axil_arvalid = 1;
+    s_axil_rready = 0;
+    wait_read_response();
+
+    s_axil_araddr = next_address;
+    s_axil_arvalid = 1;
     repeat (hold) begin
       lite_step();
       check(s_axil_rvalid && s_axil_rdata == expected && s_axil_rresp == OKAY,
             $sformatf("held read response 0x%08x dropped or changed before rready", s_axil_rdata));
     end
+    s_axil_rready = 1;
+    lite_step();
+    s_axil_rready = 0;
+
+    wait_read_response();
+    check(s_axil_rdata == next_expected && s_axil_rresp == OKAY,
+          $sformatf("read waiting behind a held response gave 0x%08x, expected 0x%08x", s_axil_rdata, next_expected));
     s_axil_rready = 1;
     lite_step();
     s_axil_rready = 0;
@@ -1972,10 +2036,10 @@ module iue_tb;
     endcase
 
     wait_clk(100);
-    error_count += input_errors + output_errors + axil_reset_errors;
+    error_count += input_errors + output_errors + axil_port_errors;
     $display("[%0d] %s: %0d errors (bench %0d, input monitor %0d, output monitor %0d, control port %0d)", clk_count,
-             test_name, error_count, error_count - input_errors - output_errors - axil_reset_errors, input_errors,
-             output_errors, axil_reset_errors);
+             test_name, error_count, error_count - input_errors - output_errors - axil_port_errors, input_errors,
+             output_errors, axil_port_errors);
     if (error_count == 0)
       $display("BENCH PASS");
     else
