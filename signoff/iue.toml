@@ -1,6 +1,10 @@
 include = "signoff/iue.limits.toml"
 design = "design.json"
 
+# The workload takes about 3.6 million cycles, and its activity run on the final netlist did not end within the
+# default time-out of 40 minutes.
+patience = 3
+
 [files]
 synth = "build/flow/synth/iue.v"
 def = "build/flow/final/iue.def"
