@@ -68,6 +68,16 @@ foreach pin $macro_clock_pins {
         set branch $leaf
     }
     $pin connect $branch
+
+    # Upsize a leaf driver that takes a macro
+    # The macro's clock pin on a leaf of 22 registers gave 63 ps of slew at TT, against 60.
+    if {$branch eq $leaf} {
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isOutputSignal] && [regexp {^BUFx(4|8)_} [[[$iterm getInst] getMaster] getName]]} {
+                [$iterm getInst] swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+            }
+        }
+    }
     puts [format "Macro clock: %s on %s above %s (%d of %d input registers, %d leaves)" [$inst getName] [$branch getName] \
         [$leaf getName] [lindex $ranked 1] [tcl::mathop::+ {*}[dict values $votes]] [dict size $votes]]
 }
