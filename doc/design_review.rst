@@ -159,6 +159,17 @@ names.
      - M5 straps are 0.216 um wide, M7 straps stand at 5.4 um and the mesh at 12 um. M6, which carries
        most of the signal overflow, is unchanged.
      - The sign-off command's ir check.
+   * - R14
+     - Four mutants survive the bench. Three hold a lane's clock gate open (the idle count of lanes 0
+       and 1, the active flag of lane 2), and one drops the core reset of the crossbar's stream select
+       pipeline. A fifth, which held ARREADY high, survived the first bench.
+     - Minor
+     - The bench now fails a request taken while the previous AXI4-Lite response is held, which
+       catches the fifth. The others change no port within the specification: an open gate only adds
+       edges to registers that hold or are reloaded before use, and the pipeline's inputs and its
+       reader are reset, so it is clear after two cycles of a reset that must last eight.
+     - The sign-off command's mutants check (29 of 30 and 17 of 20 caught) and the bench run
+       ``registers``.
 
 Cases that held
 ---------------

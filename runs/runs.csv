@@ -40,3 +40,9 @@ signoff_first,route,13.4,0.0,5.7,27,0,14901.4
 signoff_first,eco,13.4,0.0,5.7,,0,14902.3
 signoff_first,finish,13.3,0.0,5.7,,,14902.3
 flow_final,finish,20.7,0.0,6.3,65,0,14944.4
+signoff_second,floorplan,-20.8,-35.0,-16.0,,,14261.7
+signoff_second,place,6.3,0.0,-5.6,,,16435.3
+signoff_second,cts,27.8,0.0,5.2,,,17139.0
+signoff_second,route,15.4,0.0,7.2,143,0,17216.8
+signoff_second,eco,15.4,0.0,7.2,,0,17217.4
+signoff_second,finish,15.0,0.0,7.2,,,17217.4

@@ -11,32 +11,40 @@ AXI4-Lite control.
 ![Routed layout](runs/layout.png)
 
 **The block is not signed off.** The sign-off command has not given SIGNOFF PASS. The open items, each
-with its figure, are in `signoff/pending`, and the largest is throughput: the microprogram takes about
-4.4 times the cycles that the specification allows.
+with its figure, are in `signoff/pending`. The largest is throughput: the microprogram takes about 2.5
+times the cycles that the specification allows.
+
+The block is flat, so the sign-off command's timing is the flat timing of the whole macro.
+
+## RTL freeze
+
+The RTL is frozen at commit `d3b45a4`: `LANES` = 4, 114,423 cells at synthesis, and an outline of
+307.962 x 192.240 um (59,203 um2 of die). From this commit on, an RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Targets and results
 
-Layout figures come from the run `flow_final` (`runs/port_buffers_fanout.rst`), which is `make flow-ci`
-in a clean clone of the commit that carries this table. Sign-off figures come from the run
-`signoff_first` (`runs/signoff_first.rst`), on the layout of the commit before it, which had no port
-buffers and no fanout limit. Bench and model figures come from the commit that carries this table.
-The SRAM views are typical only, so every figure on an SRAM path is an estimate.
+Layout and sign-off figures come from the run `signoff_second` (`runs/signoff_second.rst`) on the
+layout of commit `ca6f554`, whose RTL is the frozen RTL. Bench and model figures come from the same
+commit. The SRAM views are typical only, so every figure on an SRAM path is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 0.9375 ns at SS, 0.63 V, 100 C | +20.7 ps setup WNS (`flow_final`, router, extracted); +16.8 ps and slack passing in both modes at every corner in sign-off (`signoff_first`) | `runs/port_buffers_fanout.rst`, `runs/signoff_first.rst` |
-| Hold at SS and FF | 0 ps or better | +6.3 ps at FF (`flow_final`); +8.1 ps in sign-off (`signoff_first`) | `runs/port_buffers_fanout.rst`, `runs/signoff_first.rst` |
-| Full-window iteration | at most 1,440,000 / LANES cycles (360,000 at 4 lanes) | 1,582,724 cycles at 4 lanes (miss) | bench `workload`, `runs/model_cycles.rst` |
-| Lane count | 4 to 10 | 4, nearest the planned 80,000 cells | `runs/first_synthesis.rst` |
-| Cells | about 80,000 | 92,943 synthesized, 113,044 placed and routed | `runs/port_buffers_fanout.rst` |
-| Utilization and aspect | 62% at the floorplan, 1.6:1 | 62.00%, 298.782 x 186.840 um (1.599:1) | floorplan check, `flow_final` |
-| SLVT share | at most 32% | 10.7% | `make check-vt` |
-| Register fanout | at most 24 | 24 | `make check-fanout`, `flow_final` |
-| FMA stage balance | 70% to 100% of the setup budget | 73.7% to 92.2% in every stage of every lane | `make check-stage-balance`, `flow_final` |
+| Core clock | 0.9375 ns at SS, 0.63 V, 100 C | +22.1 ps setup WNS in sign-off, slack passing in both modes at every corner | `signoff_second` |
+| Hold at SS and FF | 0 ps or better | +7.6 ps in sign-off | `signoff_second` |
+| Full-window iteration | at most 1,440,000 / LANES cycles (360,000 at 4 lanes) | 910,433 cycles at 4 lanes (miss) | bench `workload`, `runs/model_cycles.rst` |
+| Lane count | 4 to 10 | 4 | `runs/first_synthesis.rst` |
+| Cells | about 80,000 | 114,423 synthesized, 138,092 placed and routed (the larger microprogram ROM added about 21,500) | `signoff_second` |
+| Utilization and aspect | 62% at the floorplan, 1.6:1 | 62.0%, 307.962 x 192.240 um (1.602:1) | floorplan check |
+| SLVT share | at most 32% | 11.4% | `make check-vt` |
+| Register fanout | at most 24 | 24 | `make check-fanout` |
+| FMA stage balance | 70% to 100% of the setup budget | 81.6% to 98.3% in every stage of every lane | `make check-stage-balance` |
 | FMA latency | at most 8 cycles | 4 | `make check-stage-balance` |
-| Pivot path | at most 24 cycles | 12 | `make check-pivot` |
-| Bit-exact results | every output beat | 10 of 10 bench runs, and equal at 4 and 8 lanes | `signoff run --only bench` |
-| Static IR drop | 3% per rail | not reported yet (the run was still going) | full sign-off run |
+| Pivot path | at most 24 cycles | 12 from the SRAM read to the root at every lane | `make check-pivot` |
+| Clock insertion, lite_clk against clk | within 30 ps | -2.3 ps at SS, -2.0 ps at FF | `make check-clocks` |
+| Bit-exact results | every output beat | 10 of 10 bench runs on the RTL, and on both netlists from four starts each | `signoff_second` bench and gatesim |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 17 of 20 | `signoff run --only mutants` at commit `18fee12` |
+| Static IR drop | 3% per rail | not judged in `signoff_second` (the activity run timed out) | `runs/signoff_second.rst` |
 
 ## What is closed and what is open
 
@@ -44,32 +52,35 @@ Closed at this commit:
 
 - The specification (`doc/`), the design review table (`doc/design_review.rst`), the reference model
   and the test cases it writes (`tests/cases/`).
-- The full RTL at four lanes, with all 19 SRAMs, scan ports, clock gates and both reset trees.
-- The testbench passes all ten runs on the RTL, bit for bit against the model, and the lane-count
-  run gives the same output at 4 and 8 lanes.
-- The layout at full size through detailed routing and GDS, with 16 scan chains.
+- The full RTL at four lanes, with all 19 SRAMs, scan ports, clock gates and both reset trees, and
+  RTL freeze.
+- The testbench passes all ten runs on the RTL and on both netlists, bit for bit against the model,
+  and the lane-count run gives the same output at 4 and 8 lanes. Mutants run in CI.
+- The layout at full size through detailed routing and GDS, with 16 scan chains and the hand-off
+  views (`make views`).
+- Sign-off run `signoff_second`: 24 checks pass, among them slack, electrical, port skew, DRC, LVS,
+  gate simulation, mutants and coverage (100% of lines, 99.9% of branches).
 
-Open (each listed in `signoff/pending` with its figure):
+Open:
 
-- Throughput. The schedule of the microprogram takes 1,582,724 cycles per full-window iteration at
-  4 lanes against 360,000. `runs/model_cycles.rst` gives the profile and what was tried.
-- The bench runs take about 93 s together against 40 s, because of the schedule above.
-- Sign-off items of run `signoff_first`: 60 ports without a buffer (the flow now buffers them, not
-  yet re-run through sign-off), the clock of one Hessian bank's
-  write-data register 72 ps from the port registers' mean (limit 47), and the checks that had not
-  reported when the run was stopped (gate simulation, mutants, IR drop). A second run passed macros,
-  routing and DRC on that layout.
-  The unread AXI4-Lite address and protection bits are now listed with their reason.
-- Own checks: `lite_clk` insertion 90.7 ps after `clk` at SS (limit 30 ps),
-  and the equivalence check of the routed netlist, which gave no verdict in its budget.
-- Global routing leaves 65 overflowed edges before detailed routing, which then routes clean.
-- Mutants are not in CI yet, because every mutant repeats bench runs of 93 s.
-- RTL freeze has not been declared.
+- Throughput (listed in `signoff/pending`). The microprogram takes 910,433 cycles per full-window
+  iteration at 4 lanes against 360,000. `runs/model_cycles.rst` gives the profile and what was tried.
+- The bench runs take about 55 s together against the 40 s that the sign-off command advises.
+- `signoff_second` failed two checks that later commits address, not yet confirmed by a whole run:
+  clock slew of 63.0 ps against 60 ps at TT on two pins of one leaf, and power and IR drop, whose
+  activity run gave no verdict in 40 minutes.
+- The equivalence check of the routed netlist gave no verdict in its budget (listed in
+  `signoff/pending`). The sign-off command's own equiv and rtl checks pass.
+- Global routing leaves 143 overflowed edges, most on M6, before detailed routing, which then
+  routes clean.
+- Four mutants survive that no port shows within the specification: three change only when a
+  lane's clock gate closes, and one drops a reset that the pipeline's reader covers with its own
+  (`doc/design_review.rst`, R14).
 
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model checks, the unit tests of the
-arithmetic, the control and the engine, the testbench through the sign-off command, the flow at full size
+arithmetic, the control and the engine, the testbench and the mutants check through the sign-off command, the flow at full size
 through routing with the floorplan check, the early sign-off run and the equivalence check, and the
 project's own target checks. It ends with a line `N passed, N failed`. A failing step whose key
 `signoff/pending` lists is counted as a listed miss.
