@@ -44,7 +44,7 @@ commit. The SRAM views are typical only, so every figure on an SRAM path is an e
 | Clock insertion, lite_clk against clk | within 30 ps | -2.3 ps at SS, -2.0 ps at FF | `make check-clocks` |
 | Bit-exact results | every output beat | 10 of 10 bench runs on the RTL, and on both netlists from four starts each | `signoff_second` bench and gatesim |
 | Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 17 of 20 | `signoff run --only mutants` at commit `18fee12` |
-| Static IR drop | 3% per rail | not judged in `signoff_second` (the activity run timed out) | `runs/signoff_second.rst` |
+| Static IR drop | 3% per rail | 1.36% on VDD, 1.55% on VSS at SS, 146.9 mW on the workload | `power_second` on the `signoff_second` layout, `runs/power_ir.rst` |
 
 ## What is closed and what is open
 
@@ -66,9 +66,10 @@ Open:
 - Throughput (listed in `signoff/pending`). The microprogram takes 910,433 cycles per full-window
   iteration at 4 lanes against 360,000. `runs/model_cycles.rst` gives the profile and what was tried.
 - The bench runs take about 55 s together against the 40 s that the sign-off command advises.
-- `signoff_second` failed two checks that later commits address, not yet confirmed by a whole run:
-  clock slew of 63.0 ps against 60 ps at TT on two pins of one leaf, and power and IR drop, whose
-  activity run gave no verdict in 40 minutes.
+- `signoff_second` failed two checks that later commits address. Power and IR drop, whose activity
+  run gave no verdict in 40 minutes, pass with longer time-outs in run `power_second` on the same
+  layout. The clock slew of 63.0 ps against 60 ps at TT on two pins of one leaf is fixed in the tree
+  step, which has not been through a whole sign-off run yet.
 - The equivalence check of the routed netlist gave no verdict in its budget (listed in
   `signoff/pending`). The sign-off command's own equiv and rtl checks pass.
 - Global routing leaves 143 overflowed edges, most on M6, before detailed routing, which then
