@@ -48,8 +48,8 @@ step arithmetic make unit
 step control-streams make io-tests
 step engine make engine-tests
 
-# Testbench and mutants on the RTL, through the sign-off command
-step signoff-function signoff run signoff/iue.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+# Testbench, coverage and mutants on the RTL, through the sign-off command
+step signoff-function signoff run signoff/iue.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 # Layout at full size, its floorplan check, early sign-off and equivalence
 step flow make flow-ci

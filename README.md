@@ -81,7 +81,7 @@ Open:
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model checks, the unit tests of the
-arithmetic, the control and the engine, the testbench and the mutants check through the sign-off command, the flow at full size
+arithmetic, the control and the engine, the testbench, coverage and the mutants check through the sign-off command, the flow at full size
 through routing with the floorplan check, the early sign-off run and the equivalence check, and the
 project's own target checks. It ends with a line `N passed, N failed`. A failing step whose key
 `signoff/pending` lists is counted as a listed miss.
