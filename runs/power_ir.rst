@@ -45,3 +45,6 @@ activity run of the workload on the final netlist took about 40 minutes::
 Of the 146.9 mW at SS, the SRAMs take 108.2 mW from their Liberty views and the locked figures
 (3 mW for each 256 x 128 bank, 2 mW for each other macro), the clock 7.3 mW and leakage 3.9 mW. The SRAM views are typical only, so both figures are estimates, and the
 activity comes from a run without cell delays, which leaves glitch power out.
+
+The whole run ``signoff_third`` on the next layout, which differs only in the clock tree's leaf
+buffers, gave 1.4716% on VDD and 1.4213% on VSS (9.27 and 8.95 mV), and 146.9 mW.

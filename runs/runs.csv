@@ -46,3 +46,7 @@ signoff_second,cts,27.8,0.0,5.2,,,17139.0
 signoff_second,route,15.4,0.0,7.2,143,0,17216.8
 signoff_second,eco,15.4,0.0,7.2,,0,17217.4
 signoff_second,finish,15.0,0.0,7.2,,,17217.4
+signoff_third,cts,12.7,0.0,5.2,,,17132.7
+signoff_third,route,13.9,0.0,6.9,141,0,17206.1
+signoff_third,eco,13.9,0.0,8.1,,0,17206.8
+signoff_third,finish,13.7,0.0,8.1,,,17206.8

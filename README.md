@@ -10,9 +10,9 @@ AXI4-Lite control.
 
 ![Routed layout](runs/layout.png)
 
-**The block is not signed off.** The sign-off command has not given SIGNOFF PASS. The open items, each
-with its figure, are in `signoff/pending`. The largest is throughput: the microprogram takes about 2.5
-times the cycles that the specification allows.
+**The block is not signed off.** The last whole sign-off run, `signoff_third`, gave SIGNOFF OPEN:
+27 checks pass, and the one that fails, the throughput goal, is listed in `signoff/pending`. The
+microprogram takes about 2.5 times the cycles that the specification allows.
 
 The block is flat, so the sign-off command's timing is the flat timing of the whole macro.
 
@@ -24,17 +24,17 @@ report, a review or a failing test.
 
 ## Targets and results
 
-Layout and sign-off figures come from the run `signoff_second` (`runs/signoff_second.rst`) on the
-layout of commit `ca6f554`, whose RTL is the frozen RTL. Bench and model figures come from the same
+Layout and sign-off figures come from the run `signoff_third` (`runs/signoff_third.rst`) on the
+layout of commit `0b55857`, whose RTL is the frozen RTL. Bench and model figures come from the same
 commit. The SRAM views are typical only, so every figure on an SRAM path is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 0.9375 ns at SS, 0.63 V, 100 C | +22.1 ps setup WNS in sign-off, slack passing in both modes at every corner | `signoff_second` |
-| Hold at SS and FF | 0 ps or better | +7.6 ps in sign-off | `signoff_second` |
+| Core clock | 0.9375 ns at SS, 0.63 V, 100 C | +23.4 ps setup WNS in sign-off, slack passing in both modes at every corner | `signoff_third` |
+| Hold at SS and FF | 0 ps or better | +7.9 ps in sign-off | `signoff_third` |
 | Full-window iteration | at most 1,440,000 / LANES cycles (360,000 at 4 lanes) | 910,433 cycles at 4 lanes (miss) | bench `workload`, `runs/model_cycles.rst` |
 | Lane count | 4 to 10 | 4 | `runs/first_synthesis.rst` |
-| Cells | about 80,000 | 114,423 synthesized, 138,092 placed and routed (the larger microprogram ROM added about 21,500) | `signoff_second` |
+| Cells | about 80,000 | 114,423 synthesized, 138,048 placed and routed (the larger microprogram ROM added about 21,500) | `signoff_third` |
 | Utilization and aspect | 62% at the floorplan, 1.6:1 | 62.0%, 307.962 x 192.240 um (1.602:1) | floorplan check |
 | SLVT share | at most 32% | 11.4% | `make check-vt` |
 | Register fanout | at most 24 | 24 | `make check-fanout` |
@@ -42,9 +42,9 @@ commit. The SRAM views are typical only, so every figure on an SRAM path is an e
 | FMA latency | at most 8 cycles | 4 | `make check-stage-balance` |
 | Pivot path | at most 24 cycles | 12 from the SRAM read to the root at every lane | `make check-pivot` |
 | Clock insertion, lite_clk against clk | within 30 ps | -2.3 ps at SS, -2.0 ps at FF | `make check-clocks` |
-| Bit-exact results | every output beat | 10 of 10 bench runs on the RTL, and on both netlists from four starts each | `signoff_second` bench and gatesim |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 17 of 20 | `signoff run --only mutants` at commit `18fee12` |
-| Static IR drop | 3% per rail | 1.36% on VDD, 1.55% on VSS at SS, 146.9 mW on the workload | `power_second` on the `signoff_second` layout, `runs/power_ir.rst` |
+| Bit-exact results | every output beat | 10 of 10 bench runs on the RTL, and on both netlists from four starts each | `signoff_third` bench and gatesim |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 17 of 20 | `signoff_third` |
+| Static IR drop | 3% per rail | 1.47% on VDD, 1.42% on VSS at SS, 146.9 mW on the workload | `signoff_third`, `runs/power_ir.rst` |
 
 ## What is closed and what is open
 
@@ -58,18 +58,14 @@ Closed at this commit:
   and the lane-count run gives the same output at 4 and 8 lanes. Mutants run in CI.
 - The layout at full size through detailed routing and GDS, with 16 scan chains and the hand-off
   views (`make views`).
-- Sign-off run `signoff_second`: 24 checks pass, among them slack, electrical, port skew, DRC, LVS,
-  gate simulation, mutants and coverage (100% of lines, 99.9% of branches).
+- Sign-off run `signoff_third`: 27 checks pass, among them slack, clocks, electrical, IR drop, DRC,
+  LVS, gate simulation, mutants and coverage (100% of lines, 99.9% of branches).
 
 Open:
 
 - Throughput (listed in `signoff/pending`). The microprogram takes 910,433 cycles per full-window
   iteration at 4 lanes against 360,000. `runs/model_cycles.rst` gives the profile and what was tried.
 - The bench runs take about 55 s together against the 40 s that the sign-off command advises.
-- `signoff_second` failed two checks that later commits address. Power and IR drop, whose activity
-  run gave no verdict in 40 minutes, pass with longer time-outs in run `power_second` on the same
-  layout. The clock slew of 63.0 ps against 60 ps at TT on two pins of one leaf is fixed in the tree
-  step, which has not been through a whole sign-off run yet.
 - The equivalence check of the routed netlist gave no verdict in its budget (listed in
   `signoff/pending`). The sign-off command's own equiv and rtl checks pass.
 - Global routing leaves 143 overflowed edges, most on M6, before detailed routing, which then
