@@ -7,6 +7,9 @@ cells = 160000
 [limits]
 ir_drop_pct = 3
 
+[timing]
+max_fanout = 24
+
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"
@@ -86,3 +89,8 @@ load_ff = 5.0
 figure = "iteration_lane_cycles"
 value = "bench_iteration_cycles * bench_lanes"
 max = 1440000
+
+# Outline fixed at RTL freeze: 307.962 x 192.240 um, 62% starting utilization at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 59203
