@@ -22,23 +22,16 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the outline for 62% utilization at 1.6:1
-# The die keeps a margin of four rows round the core, and the aspect ratio is that of the die.
-set utilization 0.62
-set aspect 1.6
+# Take the outline frozen at RTL freeze
+# The die was sized once for 62% utilization at 1.6:1 with a margin of four rows round the core. It stays fixed, so utilization rises as cells are added.
 set margin 1.08
-set row_height 0.27
-set site_width 0.054
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set b [expr {-2.0 * $margin * (1.0 + $aspect)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set core_height [expr {round(($die_height - 2 * $margin) / $row_height) * $row_height}]
-set core_width [expr {round($core_target / $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "Outline: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um" \
-    $cell_area $macro_area $die_width $die_height $core_width $core_height]
+set die_width 307.962
+set die_height 192.240
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "Outline: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
+    $cell_area $macro_area $die_width $die_height $core_width $core_height [expr {100.0 * $utilization}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

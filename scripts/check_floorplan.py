@@ -9,6 +9,7 @@ import sys
 KEEPOUT_UM = 40.0
 UTILIZATION = 62.0
 ASPECT = 1.6
+OUTLINE_UM = (307.962, 192.240)
 SCAN_CHAINS = 16
 TOP_SIGNAL_LAYER = 7
 MACRO_GRID = (0.432, 2.16)
@@ -116,8 +117,10 @@ def check_floorplan(design):
     cells = sum(design.sizes.get(master, (0.0, 0.0))[0] * design.sizes.get(master, (0.0, 0.0))[1]
                 for master, _, _ in design.components.values() if not PHYSICAL_CELLS.match(master))
     utilization = 100.0 * cells / design.core_area()
-    report("utilization", abs(utilization - UTILIZATION) <= 1.0, "%.2f%% of the core at the floorplan (%.0f +- 1)" % (utilization, UTILIZATION))
+    report("utilization", UTILIZATION - 1.0 <= utilization < 100.0, "%.2f%% of the core at the floorplan (at least %.0f - 1 in the frozen outline)" % (utilization, UTILIZATION))
     width, height = design.die[2] - design.die[0], design.die[3] - design.die[1]
+    frozen = abs(width - OUTLINE_UM[0]) < 0.0005 and abs(height - OUTLINE_UM[1]) < 0.0005
+    report("outline", frozen, "%.3f x %.3f um, %.0f um2 (frozen %.3f x %.3f um)" % (width, height, width * height, OUTLINE_UM[0], OUTLINE_UM[1]))
     report("aspect", abs(width / height / ASPECT - 1.0) <= 0.02, "%.3f x %.3f um, %.4f:1 (%.1f:1 +- 2%%)" % (width, height, width / height, ASPECT))
 
 
@@ -255,10 +258,10 @@ def check_chains(design):
 def check_settings(root):
     with open(os.path.join(root, "flow/floorplan.tcl")) as handle:
         text = handle.read()
-    utilization = float(re.search(r"set utilization (\S+)", text).group(1))
-    aspect = float(re.search(r"set aspect (\S+)", text).group(1))
-    report("setting utilization", abs(utilization * 100 - UTILIZATION) < 1e-6, "floorplan.tcl sizes for %g" % utilization)
-    report("setting aspect", abs(aspect - ASPECT) < 1e-6, "floorplan.tcl shapes %g:1" % aspect)
+    width = re.search(r"set die_width (\S+)", text)
+    height = re.search(r"set die_height (\S+)", text)
+    outline = (float(width.group(1)), float(height.group(1))) if width and height else None
+    report("setting outline", outline == OUTLINE_UM, "floorplan.tcl sets the die to %s" % ("%g x %g um" % outline if outline else "no fixed figures"))
     with open(os.path.join(root, "flow/setup.tcl")) as handle:
         layers = re.findall(r"set_routing_layers -signal M(\d)-M(\d)", handle.read())
     report("setting layers", bool(layers) and all(int(high) <= TOP_SIGNAL_LAYER for _, high in layers), "signal layers up to M%s" % ",".join(high for _, high in layers))
