@@ -173,15 +173,18 @@ Floorplan
 
 The outline is a 1.6:1 rectangle sized for 62% starting utilization, counting standard cells and
 macros over the core. The macros take 21,779 um2 (13 x 1,404.5, 4 x 702.2, 361.2 and 351.1). The
-floorplan script computes the core from the synthesized cell area, so the outline follows the RTL
-until RTL freeze.
+outline was fixed at RTL freeze at 307.962 x 192.240 um (59,203 um2), and the floorplan script takes
+it as fixed figures. Utilization therefore rises above 62% when cells are added, and the floorplan
+check reports it.
 
 The macro plan is computed from the macro sizes at that outline. Ten Hessian banks stand along the
-north edge as five face-to-face pairs, each pair sharing one pin channel. East of the row stand three
+north edge as five face-to-face pairs, each pair sharing one pin channel, and the pair channels share
+the whole width of the row. East of the row stand three
 columns, each with its pin channel on its west side: the last two Hessian banks at full height, west of
 the 40 x 40 um keep-out for the SoC's process and voltage monitor, then the track table with one
-bearing bank, then two bearing banks with the pose bank, both below the keep-out. The gradient bank
-stands at the centre. The lanes form a row under the Hessian row, with the crossbar between them. The
+bearing bank, then the other three bearing banks, both below the keep-out. The pose and gradient banks
+face each other at the south, just west of the east columns, because their read data joins that of the
+track table and the bearing banks in one select there. The lanes form a row under the Hessian row, with the crossbar between them. The
 sequencer and the reciprocal unit sit at the centre below the lanes, so the broadcast reaches both ends
 of the lane row in two registered hops. The input stream sits at the south-east near its pins, the
 output stream at the south-west, and the control registers at the west beside their pins.

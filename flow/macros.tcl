@@ -60,14 +60,13 @@ proc put_macro {inst x y {orient R0}} {
 # Channel widths
 # Each column channel holds the pin registers of one macro, each pair channel those of two.
 set column_channel 8.0
-set pair_channel 10.0
 set column_pitch [snap_up [expr {$column_channel + $bank_width}] $grid_x]
 set columns_x1 [expr {floor(($core_x2 - 3 * $column_pitch) / $grid_x) * $grid_x}]
 
 # Fit the north row west of the east columns
-# Pair channels shrink to 6 um where the outline is narrower than the plan, before the row is refused.
+# The pair channels share the whole room of the row. Room left over east of the row drew pin registers of the last pair across its east bank, and their wires overflowed M6 over it.
 set row_room [expr {$columns_x1 - $core_x1}]
-set pair_channel [expr {min($pair_channel, ($row_room - 10 * $bank_width) / 5.0)}]
+set pair_channel [expr {($row_room - 10 * $bank_width) / 5.0}]
 if {$pair_channel < 6.0} {
     error [format "macro plan: the north row needs %.1f um and has %.1f um" [expr {10 * $bank_width + 30.0}] $row_room]
 }
@@ -113,15 +112,15 @@ if {min($bottom_track, $bottom_bearing) < $core_y1} {
     error "macro plan: an east column reaches below the core"
 }
 
-# Gradient and pose banks at the south centre
-# The fourth bearing bank takes the pose bank's place in the east column, and the pose bank faces the gradient bank.
-# The pair stands low in the core because M4 is blocked over a macro: east-west wires of the lane rows could cross it only on M6, which overflowed when the pair stood halfway up.
-# A margin of 10.8 um under it is left for the wires of the south pins.
-set centre_x [expr {($core_x1 + $columns_x1) / 2.0}]
+# Gradient and pose banks at the south, west of the east columns
+# Their read data joins that of the track table and the bearing banks in one select beside the east columns. From the south centre the 96 wires crossed the lane rows for 145 um and overflowed M4 and M6 there.
+# The pose bank faces the gradient bank, and a channel twice the column channel is left between the gradient bank and the column channel of the east columns.
+# The pair stands low in the core because M4 is blocked over a macro, so that east-west wires of the lane rows pass above it. A margin of 10.8 um under it is left for the wires of the south pins.
 set south_margin 10.8
 set y [snap_up [expr {$core_y1 + $south_margin}] $grid_y]
-put_macro [lindex $gradients 0] [expr {$centre_x + $column_channel / 2.0}] $y R0
-put_macro [lindex $poses 0] [expr {$centre_x - $column_channel / 2.0 - $pose_width}] [expr {$y + ($gradient_height - $pose_height) / 2.0}] MY
+set gradient_x [expr {$columns_x1 - 2 * $column_channel - $gradient_width}]
+put_macro [lindex $gradients 0] $gradient_x $y R0
+put_macro [lindex $poses 0] [expr {$gradient_x - $column_channel - $pose_width}] [expr {$y + ($gradient_height - $pose_height) / 2.0}] MY
 
 set pair_channel [expr {$half_pitch - $bank_width}]
 puts [format "Macro plan: pair channel %.2f um, column channel %.2f um, columns from x %.2f um" $pair_channel $column_channel $columns_x1]

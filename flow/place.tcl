@@ -9,11 +9,12 @@ scan_replace_flops
 global_connect
 
 # First global placement
-global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+# The density is the least that the padded cells allow, since the placer raises any lower figure to it.
+global_placement -timing_driven -routability_driven -density 0.58 -pad_left 1 -pad_right 1
 
 # Chains by location, then a second pass with the new nets
 scan_stitch_chains
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1 -incremental
+global_placement -timing_driven -routability_driven -density uniform -pad_left 1 -pad_right 1 -incremental
 
 # Buffer the ports beside their pins
 buffer_ports

@@ -15,8 +15,10 @@ repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 3
 detailed_placement
-global_route -start_incremental
-global_route -end_incremental
+
+# Route again from scratch with the repaired cells
+# The incremental router takes three passes and left overflow where repair had added cells, so detailed routing would have started from an overflowed route.
+global_route -congestion_iterations 100 -congestion_report_file $build/route_congestion.rpt -verbose
 
 # Fix antennas
 repair_antennas

@@ -50,3 +50,7 @@ signoff_third,cts,12.7,0.0,5.2,,,17132.7
 signoff_third,route,13.9,0.0,6.9,141,0,17206.1
 signoff_third,eco,13.9,0.0,8.1,,0,17206.8
 signoff_third,finish,13.7,0.0,8.1,,,17206.8
+congestion_pairs,route,20.6,0.0,6.9,8,,17187.7
+congestion_final,route,14.1,0.0,7.5,2,0,16841.4
+congestion_final,eco,14.1,0.0,7.5,,0,16842.6
+congestion_final,finish,13.6,0.0,7.5,,,16842.6
