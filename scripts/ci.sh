@@ -1,15 +1,14 @@
 #!/bin/bash
 # Integration checks
 # Each step runs to its end. A step that fails while signoff/pending lists its key is reported as a
-# listed miss and does not fail the run; any other failure does.
+# listed miss and does not fail the run; any other failure does. Three groups of steps that share no
+# outputs run side by side: the model and unit tests, the function checks of the sign-off command, and
+# the layout with the checks that read it.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 mkdir -p build/ci
-passed=0
-failed=0
-listed=0
-summary=()
+rm -f build/ci/*.verdict
 
 # Tell whether signoff/pending lists a key of the project's own
 is_listed() {
@@ -22,52 +21,80 @@ step() {
     shift
     local log="build/ci/$key.log"
     local start=$SECONDS
+    local verdict
     echo "=== $key: $*"
     if "$@" > "$log" 2>&1; then
         verdict="PASS"
-        passed=$((passed + 1))
     elif is_listed "$key"; then
-        verdict="FAIL (listed in signoff/pending)"
-        listed=$((listed + 1))
+        verdict="LISTED"
     else
         verdict="FAIL"
-        failed=$((failed + 1))
-        tail -n 30 "$log"
+        tail -n 30 "$log" | sed "s/^/$key: /"
     fi
-    local line
-    line=$(printf "%-22s %-34s %5d s" "$key" "$verdict" $((SECONDS - start)))
-    echo "$line"
-    summary+=("$line")
+    echo "$verdict $((SECONDS - start))" > "build/ci/$key.verdict"
+    echo "=== $key: $verdict after $((SECONDS - start)) s"
 }
 
-# Model, test cases and ROM
-step model make model model-selftest check-cases rom
+# Group 1: model, test cases, ROM, units and the short simulations
+model_and_units() {
+    step model make model model-selftest check-cases rom
+    step arithmetic make unit
+    step control-streams make io-tests
+    step engine make engine-tests
+    step pivot-path make check-pivot CHECK_JOBS=2
+    step four-state make xcheck
+}
 
-# Units
-step arithmetic make unit
-step control-streams make io-tests
-step engine make engine-tests
+# Group 2: testbench, coverage and mutants on the RTL, through the sign-off command
+function_checks() {
+    step signoff-function signoff run -j 6 signoff/iue.toml --only lock,design,bench,coverage,mutants \
+        --out build/signoff/ci-function
+}
 
-# Testbench, coverage and mutants on the RTL, through the sign-off command
-step signoff-function signoff run signoff/iue.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+# Group 3: layout at full size, its floorplan check, early sign-off, then what reads the layout
+layout_checks() {
+    step flow make flow-ci NUM_THREADS=6
+    if [ "$(cut -d' ' -f1 build/ci/flow.verdict)" != "PASS" ]; then
+        echo "=== the layout failed, so the steps that read it fail too"
+    fi
+    step equivalence make equivalence
+    step vt-share make check-vt
+    step register-fanout make check-fanout
+    step stage-balance make check-stage-balance
+    step clock-tree make check-clocks
+    step scan-shift make scan-sim
+}
 
-# Layout at full size, its floorplan check, early sign-off and equivalence
-step flow make flow-ci
-step equivalence make equivalence
+model_and_units > build/ci/group-units.out 2>&1 &
+units=$!
+function_checks > build/ci/group-function.out 2>&1 &
+function=$!
+layout_checks > build/ci/group-layout.out 2>&1 &
+layout=$!
 
-# Targets that the sign-off command does not measure
-step vt-share make check-vt
-step register-fanout make check-fanout
-step stage-balance make check-stage-balance
-step clock-tree make check-clocks
-step pivot-path make check-pivot
-step scan-shift make scan-sim
-step four-state make xcheck
+# Wait for every group and show its progress lines
+wait $units $function $layout
+cat build/ci/group-units.out build/ci/group-function.out build/ci/group-layout.out
 
 echo
 echo "=== Summary"
-for line in "${summary[@]}"; do
-    echo "$line"
+passed=0
+failed=0
+listed=0
+for key in model arithmetic control-streams engine pivot-path four-state signoff-function flow equivalence \
+    vt-share register-fanout stage-balance clock-tree scan-shift; do
+    if [ -f "build/ci/$key.verdict" ]; then
+        read -r verdict seconds < "build/ci/$key.verdict"
+    else
+        verdict="FAIL"
+        seconds=0
+    fi
+    case "$verdict" in
+        PASS) passed=$((passed + 1)) ;;
+        LISTED) listed=$((listed + 1)); verdict="FAIL (listed in signoff/pending)" ;;
+        *) failed=$((failed + 1)); verdict="FAIL" ;;
+    esac
+    printf "%-22s %-34s %5d s\n" "$key" "$verdict" "$seconds"
 done
 echo "$listed listed misses"
 echo "$passed passed, $failed failed"
