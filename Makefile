@@ -29,7 +29,7 @@ signoff: finish views
 	$(MAKE) --no-print-directory checks xcheck
 
 .PHONY: all synth floorplan place cts route finish eco views check-route check-floorplan check-floorplan-bad early equivalence \
-    layout-png flow-ci FORCE
+    layout-png flow-ci unit-cells FORCE
 .DELETE_ON_ERROR:
 
 all: route
@@ -142,6 +142,10 @@ flow-ci:
 	    echo "flow-ci: $$step at $$(( $$(date +%s) - start )) s"; \
 	    $(MAKE) --no-print-directory $$step || { echo "flow-ci: $$step failed"; exit 1; }; \
 	done; echo "flow-ci: passed in $$(( $$(date +%s) - start )) s"
+
+# Cells of each unit in the synthesized netlist
+unit-cells: $(BUILD)/synth/iue.v
+	python3 scripts/unit_cells.py $<
 
 # Layout picture of the finished block
 # The picture is drawn headless, so Qt needs its offscreen platform.
