@@ -18,6 +18,18 @@ include tb/bench.mk
 include scripts/checks.mk
 -include tests/xcheck/xcheck.mk
 
+# Lane FMAs by phase of the full window, then the same report with each fault, which must fail
+.PHONY: model-count
+model-count: $(MODEL_DIR)/iue_model
+	$(MODEL_DIR)/iue_model count
+	@for fault in tail lanes; do \
+	    echo "model-count: fault $$fault"; \
+	    if IUE_COUNT_FAULT=$$fault $(MODEL_DIR)/iue_model count > $(MODEL_DIR)/count_$$fault.txt; then \
+	        echo "model-count: FAIL: the report passed its self-checks with fault $$fault"; exit 1; \
+	    fi; \
+	    grep -m 1 "FAIL: the phases" $(MODEL_DIR)/count_$$fault.txt; \
+	done; echo "model-count: both faults fail the self-checks"
+
 # Integration checks, as CI runs them
 .PHONY: ci signoff
 ci:

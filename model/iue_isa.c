@@ -159,11 +159,50 @@ void iue_program_free(iue_program_t *program)
 #define BC_WRITES 64
 
 typedef struct {
-    int lane;
-    int entry;
+    unsigned char lane;
+    unsigned char entry;
+    unsigned char is_fma;
+    unsigned char iteration;
     uint32_t value;
-    int is_fma;
+    uint64_t origin;
 } landing_t;
+
+/*
+ * Origin of a value in a profiled run: the trace record of the FMA that wrote it; for a load the origin
+ * that the last store gave the value, or else its memory, address and bits; for constants and bc the bits
+ */
+#define ORIGIN_FMA (1ull << 62)
+#define ORIGIN_LOAD (2ull << 62)
+#define ORIGIN_TAG (3ull << 62)
+
+/* Trace of every lane FMA, for the accounting of a profiled run */
+typedef struct {
+    uint64_t origin[3];
+    int segment;
+    unsigned char signs;
+    unsigned char copied;   /* operand that a plain copy passes on, or 3 */
+    unsigned char move;
+    unsigned char live;
+} fma_record_t;
+
+/* Cycles from one phase end to the next */
+typedef struct {
+    int iteration;
+    int phase;
+    long start;
+    long end;
+    iue_phase_count_t count;
+} segment_t;
+
+typedef struct {
+    fma_record_t *record;
+    int records, record_capacity;
+    segment_t *segment;
+    int segments, segment_capacity;
+    uint64_t *stored[IUE_SEL_GRAD + 1];     /* origin of each value that a store wrote, by memory */
+} trace_t;
+
+static const int memory_values[IUE_SEL_GRAD + 1] = { 3072 * 4, 256 * 4, 1024 * 2, 128 * 2, 256 };
 
 typedef struct {
     long issue;
@@ -180,6 +219,8 @@ typedef struct {
     int pc;
 
     uint32_t rf[IUE_LANES_MAX][IUE_RF_SIZE];
+    uint64_t rf_origin[IUE_LANES_MAX][IUE_RF_SIZE];
+    uint64_t read_origin;
     uint32_t pending_land[IUE_LANES_MAX][IUE_RF_SIZE];  /* bit (land mod RING) per pending write */
     landing_t ring[RING][IUE_LANES_MAX * IUE_RF_SIZE * 2];
     int ring_count[RING];
@@ -211,6 +252,8 @@ typedef struct {
     long iter_begin;
     int in_iteration;
     iue_result_t *result;
+    iue_profile_t *profile;
+    trace_t *trace;
 } sim_t;
 
 static void reject(sim_t *s, const char *format, ...)
@@ -251,14 +294,24 @@ static uint32_t read_rf(sim_t *s, int lane, int entry, int delay)
         for (i = 0; i < s->ring_count[slot]; i++) {
             landing_t *l = &s->ring[slot][i];
 
-            if (l->lane == lane && l->entry == entry)
+            if (l->lane == lane && l->entry == entry) {
+                s->read_origin = l->origin;
                 return l->value;
+            }
         }
     }
+    s->read_origin = s->rf_origin[lane][entry];
     return s->rf[lane][entry];
 }
 
-static void write_rf(sim_t *s, int lane, int entry, uint32_t value, int delay, int is_fma)
+/* Marks the FMA whose result the last read saw as one whose value leaves the lane */
+static void mark_live(sim_t *s)
+{
+    if (s->trace && (s->read_origin & ORIGIN_TAG) == ORIGIN_FMA)
+        s->trace->record[s->read_origin & 0xFFFFFFFFu].live = 1;
+}
+
+static void write_rf(sim_t *s, int lane, int entry, uint32_t value, int delay, int is_fma, uint64_t origin)
 {
     long land = s->cycle + delay;
     int slot = (int)(land % RING);
@@ -269,10 +322,12 @@ static void write_rf(sim_t *s, int lane, int entry, uint32_t value, int delay, i
         reject(s, "two writes land on rf[%d][%d] in cycle %ld", lane, entry, land);
     s->pending_land[lane][entry] |= bit;
     l = &s->ring[slot][s->ring_count[slot]++];
-    l->lane = lane;
-    l->entry = entry;
+    l->lane = (unsigned char)lane;
+    l->entry = (unsigned char)entry;
     l->value = value;
-    l->is_fma = is_fma;
+    l->is_fma = (unsigned char)is_fma;
+    l->origin = origin;
+    l->iteration = (unsigned char)(s->in_iteration ? s->result->iterations_done + 1 : 0);
     if (is_fma) {
         s->fma_in_flight[slot]++;
         s->fma_pending++;
@@ -289,9 +344,15 @@ static void land_rf(sim_t *s)
         uint32_t v = l->value;
 
         s->rf[l->lane][l->entry] = v;
+        s->rf_origin[l->lane][l->entry] = l->origin;
         s->pending_land[l->lane][l->entry] &= ~(1u << slot);
         if (l->is_fma && (v & 0x7F800000u) == 0x7F800000u)
             s->sticky[l->lane] = 1;
+        if (l->is_fma && s->profile) {
+            s->profile->run_landed++;
+            if (l->iteration == s->profile->iteration)
+                s->profile->landed++;
+        }
     }
     s->fma_pending -= s->fma_in_flight[slot];
     s->fma_in_flight[slot] = 0;
@@ -362,6 +423,25 @@ static int word_size(int sel)
     }
 }
 
+/* A store keeps the origin of each value, so that a spilled or copied value comes back as itself */
+static void note_store(sim_t *s, int sel, uint32_t address, int value)
+{
+    if (s->trace)
+        s->trace->stored[sel][address * (uint32_t)word_size(sel) + (uint32_t)value] = s->read_origin;
+}
+
+static uint64_t load_origin(sim_t *s, int sel, uint32_t address, int value, uint32_t bits)
+{
+    uint64_t stored;
+
+    if (!s->trace)
+        return 0;
+    stored = s->trace->stored[sel][address * (uint32_t)word_size(sel) + (uint32_t)value];
+    if (stored)
+        return stored;
+    return ORIGIN_LOAD | (uint64_t)sel << 50 | (uint64_t)address << 36 | (uint64_t)value << 32 | bits;
+}
+
 static uint32_t *word_pointer(sim_t *s, int sel, uint32_t address)
 {
     switch (sel) {
@@ -393,16 +473,19 @@ static uint32_t *word_pointer(sim_t *s, int sel, uint32_t address)
 
 static uint32_t operand(sim_t *s, const iue_instr_t *in, unsigned code, int lane)
 {
+    uint32_t value = 0;
+
     if (code < 16)
         return read_rf(s, lane, (int)code, 0);
     switch (code) {
-    case IUE_OPERAND_BC: return read_bc(s, 1, "FMA");
-    case IUE_OPERAND_IMM: return in->imm;
-    case IUE_OPERAND_ZERO: return 0;
-    case IUE_OPERAND_ONE: return 0x3F800000u;
+    case IUE_OPERAND_BC: value = read_bc(s, 1, "FMA"); break;
+    case IUE_OPERAND_IMM: value = in->imm; break;
+    case IUE_OPERAND_ZERO: value = 0; break;
+    case IUE_OPERAND_ONE: value = 0x3F800000u; break;
     default: reject(s, "FMA operand code %u does not exist", code);
     }
-    return 0;
+    s->read_origin = value;
+    return value;
 }
 
 static void do_memory(sim_t *s, const iue_instr_t *in)
@@ -429,10 +512,13 @@ static void do_memory(sim_t *s, const iue_instr_t *in)
             if (banks[word % 12]++)
                 reject(s, "two lanes of one access in Hessian bank %u", word % 12);
             for (r = 0; r < 4; r++) {
-                if (in->mem_op == IUE_LOAD_LANES)
-                    write_rf(s, lane, (int)in->mem_rf + r, p[r], IUE_SEEN_LOAD, 0);
-                else
+                if (in->mem_op == IUE_LOAD_LANES) {
+                    write_rf(s, lane, (int)in->mem_rf + r, p[r], IUE_SEEN_LOAD, 0,
+                             load_origin(s, IUE_SEL_HESS, word, r, p[r]));
+                } else {
                     p[r] = read_rf(s, lane, (int)in->mem_rf + r, IUE_STORE_READ);
+                    note_store(s, IUE_SEL_HESS, word, r);
+                }
             }
         }
         return;
@@ -452,23 +538,31 @@ static void do_memory(sim_t *s, const iue_instr_t *in)
             if (target >= (uint32_t)s->lanes)
                 reject(s, "LOAD_ONE to lane %u", target);
             for (r = 0; r < size; r++)
-                write_rf(s, (int)target, (int)in->mem_rf + r, p[r], IUE_SEEN_LOAD, 0);
+                write_rf(s, (int)target, (int)in->mem_rf + r, p[r], IUE_SEEN_LOAD, 0,
+                         load_origin(s, (int)in->mem_sel, address, r, p[r]));
             break;
         case IUE_STORE_ONE:
             if (target >= (uint32_t)s->lanes)
                 reject(s, "STORE_ONE from lane %u", target);
-            for (r = 0; r < size; r++)
+            for (r = 0; r < size; r++) {
                 p[r] = read_rf(s, (int)target, (int)in->mem_rf + r, IUE_STORE_READ);
+                note_store(s, (int)in->mem_sel, address, r);
+            }
             break;
         case IUE_LOAD_ALL:
             for (lane = 0; lane < s->lanes; lane++)
                 for (r = 0; r < size; r++)
-                    write_rf(s, lane, (int)in->mem_rf + r, p[r], IUE_SEEN_LOAD, 0);
+                    write_rf(s, lane, (int)in->mem_rf + r, p[r], IUE_SEEN_LOAD, 0,
+                             load_origin(s, (int)in->mem_sel, address, r, p[r]));
             break;
         case IUE_LOAD_BC:
             if ((int)in->mem_entry >= size)
                 reject(s, "LOAD_BC entry %u outside a word of %d", in->mem_entry, size);
             write_bc(s, p[in->mem_entry], IUE_CENTER_LOAD_BC);
+            if (s->trace) {
+                s->read_origin = load_origin(s, (int)in->mem_sel, address, (int)in->mem_entry, p[in->mem_entry]);
+                mark_live(s);
+            }
             break;
         }
     }
@@ -487,6 +581,7 @@ static void do_transfer(sim_t *s, const iue_instr_t *in)
         if (source >= (uint32_t)s->lanes)
             reject(s, "BC_LANE from lane %u", source);
         write_bc(s, read_rf(s, (int)source, (int)in->xfer_rf, 0), IUE_CENTER_BC_LANE);
+        mark_live(s);
         break;
     }
     case IUE_BC_IMM:
@@ -499,8 +594,12 @@ static void do_transfer(sim_t *s, const iue_instr_t *in)
         write_bc(s, iue_rsqrt(read_bc(s, 0, "RSQRT")), IUE_CENTER_RCP);
         break;
     case IUE_MASK_LOAD:
-        for (lane = 0; lane < s->lanes; lane++)
+        /* Lanes from the limit up idle in the wide kernels, so their masks count as unused */
+        for (lane = 0; lane < s->lanes; lane++) {
             s->mask_next[lane] = (uint16_t)(read_rf(s, lane, (int)in->xfer_rf, 0) & 0xFFFF);
+            if (lane < s->limit)
+                mark_live(s);
+        }
         s->mask_load_pending = 1;
         break;
     default:
@@ -652,10 +751,259 @@ static void match_loops(sim_t *s)
     }
 }
 
+/* Accounting of a profiled run */
+
+static void *grow(void *items, int *capacity, int count, size_t size)
+{
+    if (count < *capacity)
+        return items;
+    *capacity = *capacity ? 2 * *capacity : 1 << 16;
+    items = realloc(items, (size_t)*capacity * size);
+    if (!items) {
+        fprintf(stderr, "iue model: out of memory for the FMA trace\n");
+        abort();
+    }
+    return items;
+}
+
+static void open_segment(sim_t *s, int iteration)
+{
+    trace_t *t = s->trace;
+    segment_t *g;
+
+    t->segment = grow(t->segment, &t->segment_capacity, t->segments, sizeof(segment_t));
+    g = &t->segment[t->segments++];
+    memset(g, 0, sizeof(*g));
+    g->iteration = iteration;
+    g->start = s->cycle;
+}
+
+static void close_segment(sim_t *s, int phase)
+{
+    segment_t *g = &s->trace->segment[s->trace->segments - 1];
+
+    g->phase = phase;
+    g->end = s->cycle;
+}
+
+/* A phase ends where its NAN_CHECK issues, so that cycle and its word belong to the next phase */
+static void phase_boundary(sim_t *s, const iue_instr_t *in)
+{
+    int iteration = s->trace->segment[s->trace->segments - 1].iteration;
+
+    switch (in->ctrl_op) {
+    case IUE_ITER_BEGIN:
+        close_segment(s, 0);
+        open_segment(s, s->result->iterations_done + 1);
+        break;
+    case IUE_NAN_CHECK:
+        close_segment(s, in->ctrl_value >= 1 && in->ctrl_value <= IUE_PHASES ? (int)in->ctrl_value : 0);
+        open_segment(s, iteration);
+        break;
+    case IUE_ITER_END:
+        close_segment(s, IUE_PHASE_TAIL);
+        open_segment(s, 0);
+        break;
+    }
+}
+
+static int new_record(sim_t *s, const iue_instr_t *in, const uint64_t *origins)
+{
+    trace_t *t = s->trace;
+    fma_record_t *r;
+    int i;
+
+    t->record = grow(t->record, &t->record_capacity, t->records, sizeof(fma_record_t));
+    r = &t->record[t->records];
+    for (i = 0; i < 3; i++)
+        r->origin[i] = origins[i];
+    r->segment = t->segments - 1;
+    r->signs = (unsigned char)(in->fma_neg_product | in->fma_neg_addend << 1);
+    r->move = in->fma_c == IUE_OPERAND_ZERO && (in->fma_a == IUE_OPERAND_ONE || in->fma_b == IUE_OPERAND_ONE);
+    r->copied = r->move && !in->fma_neg_product ? (in->fma_b == IUE_OPERAND_ONE ? 0 : 1) : 3;
+    r->live = 0;
+    return t->records++;
+}
+
+/* Cycle of one issued word: an FMA in some lane, or what else the word issues */
+static void count_word(sim_t *s, const iue_instr_t *in, int enabled)
+{
+    iue_phase_count_t *c = &s->trace->segment[s->trace->segments - 1].count;
+
+    if (in->fma_en && enabled) {
+        c->fma_words++;
+        c->lane_fmas += s->profile->fault == IUE_FAULT_LANES ? s->lanes : enabled;
+        c->idle_lanes += s->lanes - enabled;
+    } else if (in->mem_op == IUE_LOAD_ONE || in->mem_op == IUE_STORE_ONE) {
+        c->bare[IUE_BARE_ONE_LANE]++;
+    } else if (in->mem_op != IUE_MEM_NONE) {
+        c->bare[IUE_BARE_MEMORY]++;
+    } else if (in->xfer_op != IUE_XFER_NONE || in->ctrl_op != IUE_CTRL_NONE) {
+        c->bare[IUE_BARE_CONTROL]++;
+    } else {
+        c->bare[IUE_BARE_EMPTY]++;
+    }
+}
+
+/* Operand k of record i as a value number: an FMA operand takes the number of the FMA that wrote it */
+static uint64_t operand_number(const trace_t *t, const uint64_t *number, int i, int k)
+{
+    uint64_t origin = t->record[i].origin[k];
+
+    return (origin & ORIGIN_TAG) == ORIGIN_FMA ? number[origin & 0xFFFFFFFFu] : origin;
+}
+
+static uint32_t record_hash(const trace_t *t, const uint64_t *number, int i)
+{
+    uint64_t h = 1469598103934665603ull ^ t->record[i].signs;
+    int k;
+
+    for (k = 0; k < 3; k++) {
+        h ^= operand_number(t, number, i, k);
+        h *= 1099511628211ull;
+        h ^= h >> 29;
+    }
+    return (uint32_t)(h ^ h >> 32);
+}
+
+static int same_operation(const trace_t *t, const uint64_t *number, int i, int j)
+{
+    int k;
+
+    if (t->record[i].signs != t->record[j].signs)
+        return 0;
+    for (k = 0; k < 3; k++)
+        if (operand_number(t, number, i, k) != operand_number(t, number, j, k))
+            return 0;
+    return 1;
+}
+
+/*
+ * Results count as used when they reach the output of the run (factor, poses and features) or bc or the
+ * mask. Rows 97 to 99 of the last word of a column are padding and are left out.
+ */
+static void mark_outputs(sim_t *s)
+{
+    uint64_t **stored = s->trace->stored;
+    int column, j, value, t, row;
+
+    for (column = 0; column < 96; column++)
+        for (j = 0; j < iue_column_words(column); j++)
+            for (value = 0; value < 4; value++)
+                if (column + 4 * j + value <= 96) {
+                    s->read_origin = stored[IUE_SEL_HESS][4 * (iue_column_start(column) + j) + value];
+                    mark_live(s);
+                }
+    for (row = 0; row < 64; row++)
+        for (value = 0; value < 2; value++) {
+            s->read_origin = stored[IUE_SEL_POSE][2 * row + value];
+            mark_live(s);
+        }
+    for (t = 0; t < 64; t++)
+        for (value = 0; value < 4; value++) {
+            s->read_origin = stored[IUE_SEL_TRACK][4 * (4 * t + 2) + value];
+            mark_live(s);
+        }
+}
+
+static void account(sim_t *s)
+{
+    trace_t *t = s->trace;
+    iue_profile_t *p = s->profile;
+    uint64_t *number = malloc(sizeof(uint64_t) * (size_t)(t->records + 1));
+    unsigned char *counted = calloc((size_t)t->records + 1, 1);
+    int *table;
+    uint32_t size = 1;
+    int i, k;
+
+    /* Carry liveness back from the outputs along the operands, which always come from earlier FMAs */
+    mark_outputs(s);
+    for (i = t->records - 1; i >= 0; i--)
+        if (t->record[i].live)
+            for (k = 0; k < 3; k++)
+                if ((t->record[i].origin[k] & ORIGIN_TAG) == ORIGIN_FMA)
+                    t->record[t->record[i].origin[k] & 0xFFFFFFFFu].live = 1;
+
+    /*
+     * Number the values of the iteration: a plain copy takes the number of what it copies, and an FMA the
+     * number of the first FMA with the same signs and operand numbers
+     */
+    while (size < 2u * (uint32_t)t->records + 2)
+        size *= 2;
+    table = malloc(sizeof(int) * size);
+    if (!number || !counted || !table) {
+        fprintf(stderr, "iue model: out of memory for the FMA accounting\n");
+        abort();
+    }
+    memset(table, 0xFF, sizeof(int) * size);
+    for (i = 0; i < t->records; i++) {
+        fma_record_t *r = &t->record[i];
+        segment_t *g = &t->segment[r->segment];
+        uint32_t first;
+        uint32_t h;
+
+        number[i] = ORIGIN_FMA | (uint32_t)i;
+        if (g->iteration >= 1 && g->iteration <= 4)
+            p->iteration_lane_fmas[g->iteration - 1]++;
+        if (g->iteration != p->iteration)
+            continue;
+        if (r->copied < 3) {
+            number[i] = operand_number(t, number, i, r->copied);
+        } else {
+            for (h = record_hash(t, number, i) & (size - 1); table[h] >= 0; h = (h + 1) & (size - 1))
+                if (same_operation(t, number, i, table[h]))
+                    break;
+            if (table[h] < 0)
+                table[h] = i;
+            else
+                number[i] = number[table[h]];
+        }
+
+        /* Count a value as repeated only after an earlier FMA of it was counted as used */
+        first = (uint32_t)(number[i] & 0xFFFFFFFFu);
+        if (!r->live)
+            g->count.unused++;
+        else if (r->move)
+            g->count.moves++;
+        else if (counted[first])
+            g->count.repeats++;
+        else
+            counted[first] = 1;
+    }
+    free(table);
+    free(number);
+    free(counted);
+
+    /* Sum the segments of the iteration by phase */
+    for (i = 0; i < t->segments; i++) {
+        segment_t *g = &t->segment[i];
+        iue_phase_count_t *c = &p->phase[g->phase];
+
+        if (g->iteration != p->iteration || g->phase < 1 || g->phase > IUE_PHASE_TAIL)
+            continue;
+        c->cycles += g->end - g->start;
+        c->fma_words += g->count.fma_words;
+        c->lane_fmas += g->count.lane_fmas;
+        c->idle_lanes += g->count.idle_lanes;
+        for (k = 0; k < IUE_BARE_KINDS; k++)
+            c->bare[k] += g->count.bare[k];
+        c->unused += g->count.unused;
+        c->moves += g->count.moves;
+        c->repeats += g->count.repeats;
+    }
+}
+
 int iue_execute(const iue_program_t *program, iue_mem_t *mem, int lanes, int iterations, iue_result_t *result)
+{
+    return iue_execute_profiled(program, mem, lanes, iterations, result, NULL);
+}
+
+int iue_execute_profiled(const iue_program_t *program, iue_mem_t *mem, int lanes, int iterations,
+                         iue_result_t *result, iue_profile_t *profile)
 {
     sim_t *s = calloc(1, sizeof(sim_t));
     int finished = 0;
+    int lane, i;
 
     if (lanes < IUE_LANES_MIN || lanes > IUE_LANES_MAX) {
         fprintf(stderr, "iue model: %d lanes outside 4 to 10\n", lanes);
@@ -669,6 +1017,19 @@ int iue_execute(const iue_program_t *program, iue_mem_t *mem, int lanes, int ite
     s->result = result;
     s->limit = lanes;
     s->bc_land = -1000;
+    if (profile) {
+        int iteration = profile->iteration;
+        int fault = profile->fault;
+
+        memset(profile, 0, sizeof(*profile));
+        profile->iteration = iteration;
+        profile->fault = fault;
+        s->profile = profile;
+        s->trace = calloc(1, sizeof(trace_t));
+        for (i = 0; i <= IUE_SEL_GRAD; i++)
+            s->trace->stored[i] = calloc((size_t)memory_values[i], sizeof(uint64_t));
+        open_segment(s, 0);
+    }
     match_loops(s);
 
     while (!finished) {
@@ -676,7 +1037,7 @@ int iue_execute(const iue_program_t *program, iue_mem_t *mem, int lanes, int ite
         uint32_t ar_next[IUE_AR_COUNT];
         int limit_next = s->limit;
         int jump = -1;
-        int lane;
+        int enabled = 0;
 
         if (s->pc < 0 || s->pc >= program->length)
             reject(s, "program counter outside the program");
@@ -688,22 +1049,35 @@ int iue_execute(const iue_program_t *program, iue_mem_t *mem, int lanes, int ite
             s->mask_load_pending = 0;
         }
         memcpy(ar_next, s->ar, sizeof(ar_next));
+        if (s->trace)
+            phase_boundary(s, in);
 
         /* Issue the FMA in every enabled lane */
         if (in->fma_en) {
             if (in->fma_dst >= IUE_RF_SIZE)
                 reject(s, "FMA destination %u", in->fma_dst);
             for (lane = 0; lane < lanes; lane++) {
-                uint32_t a, b, c;
+                uint32_t operands[3];
+                uint64_t origins[3], origin = 0;
 
                 if (!lane_enabled(s, in, lane))
                     continue;
-                a = operand(s, in, in->fma_a, lane);
-                b = operand(s, in, in->fma_b, lane);
-                c = operand(s, in, in->fma_c, lane);
-                write_rf(s, lane, (int)in->fma_dst, iue_fma(a, b, c, (int)in->fma_neg_product,
-                         (int)in->fma_neg_addend), IUE_SEEN_FMA_RESULT, 1);
+                enabled++;
+                operands[0] = operand(s, in, in->fma_a, lane);
+                origins[0] = s->read_origin;
+                operands[1] = operand(s, in, in->fma_b, lane);
+                origins[1] = s->read_origin;
+                operands[2] = operand(s, in, in->fma_c, lane);
+                origins[2] = s->read_origin;
+                if (s->trace)
+                    origin = ORIGIN_FMA | (uint32_t)new_record(s, in, origins);
+                write_rf(s, lane, (int)in->fma_dst, iue_fma(operands[0], operands[1], operands[2],
+                         (int)in->fma_neg_product, (int)in->fma_neg_addend), IUE_SEEN_FMA_RESULT, 1, origin);
             }
+        }
+        if (s->trace) {
+            count_word(s, in, enabled);
+            s->profile->run_lane_fmas += enabled;
         }
 
         do_memory(s, in);
@@ -732,12 +1106,26 @@ int iue_execute(const iue_program_t *program, iue_mem_t *mem, int lanes, int ite
         s->cycle++;
     }
     result->cycles_run = (uint32_t)s->cycle;
+    if (s->trace) {
+        close_segment(s, 0);
+        account(s);
+        for (i = 0; i <= IUE_SEL_GRAD; i++)
+            free(s->trace->stored[i]);
+        free(s->trace->record);
+        free(s->trace->segment);
+        free(s->trace);
+    }
     free(s->loop_match);
     free(s);
     return result->code;
 }
 
 int iue_run(iue_mem_t *mem, int lanes, int iterations, iue_result_t *result)
+{
+    return iue_run_profiled(mem, lanes, iterations, result, NULL);
+}
+
+int iue_run_profiled(iue_mem_t *mem, int lanes, int iterations, iue_result_t *result, iue_profile_t *profile)
 {
     static iue_program_t programs[IUE_LANES_MAX + 1];
     iue_program_t *p;
@@ -755,5 +1143,5 @@ int iue_run(iue_mem_t *mem, int lanes, int iterations, iue_result_t *result)
         fprintf(stderr, "iue model: no program for %d lanes\n", lanes);
         abort();
     }
-    return iue_execute(p, mem, lanes, iterations, result);
+    return iue_execute_profiled(p, mem, lanes, iterations, result, profile);
 }

@@ -79,6 +79,38 @@ void iue_program_free(iue_program_t *program);
 /* Simulator on a given program; prints the reason and aborts on a rejected program */
 int iue_execute(const iue_program_t *program, iue_mem_t *mem, int lanes, int iterations, iue_result_t *result);
 
+/* Lane FMA accounting of one iteration, by phase */
+#define IUE_PHASES 8
+#define IUE_PHASE_TAIL (IUE_PHASES + 1)
+
+enum { IUE_BARE_MEMORY, IUE_BARE_ONE_LANE, IUE_BARE_CONTROL, IUE_BARE_EMPTY, IUE_BARE_KINDS };
+enum { IUE_FAULT_NONE, IUE_FAULT_LANES, IUE_FAULT_TAIL };
+
+typedef struct {
+    long cycles;        /* from the issue cycles of the phase ends */
+    long fma_words;     /* FMAs issued in at least one lane */
+    long lane_fmas;
+    long idle_lanes;    /* disabled lanes of those FMAs */
+    long bare[IUE_BARE_KINDS];  /* cycles without an enabled FMA, by what else they issue */
+    long unused;        /* results that never reach the output, bc or the mask of a working lane */
+    long moves;         /* copies and constants */
+    long repeats;       /* same signs and operand origins as an earlier used FMA of the iteration */
+} iue_phase_count_t;
+
+typedef struct {
+    int iteration;      /* iteration to split, from 1 */
+    int fault;          /* test hook, IUE_FAULT_LANES counts every lane of an FMA word as enabled */
+    iue_phase_count_t phase[IUE_PHASE_TAIL + 1];  /* 1 to 8, then the NAN_CHECK of phase 8 up to ITER_END */
+    long landed;        /* lane FMAs of the iteration counted where their results land */
+    long run_lane_fmas;
+    long run_landed;
+    long iteration_lane_fmas[4];
+} iue_profile_t;
+
+int iue_execute_profiled(const iue_program_t *program, iue_mem_t *mem, int lanes, int iterations,
+                         iue_result_t *result, iue_profile_t *profile);
+int iue_run_profiled(iue_mem_t *mem, int lanes, int iterations, iue_result_t *result, iue_profile_t *profile);
+
 /* Memory map helpers shared by generator and test */
 int iue_column_start(int column);
 int iue_column_words(int column);

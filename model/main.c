@@ -8,6 +8,7 @@
 #include <sys/stat.h>
 #include <unistd.h>
 
+#include "iue_count.h"
 #include "iue_model.h"
 #include "iue_packet.h"
 #include "iue_reference.h"
@@ -602,23 +603,39 @@ static int check_all(const char *directory)
     return differences != 0 || generated;
 }
 
-static int report_cycles(void)
+/* The first workload window, as the input stream loads it */
+static iue_mem_t *first_window(void)
 {
-    static const int lane_counts[3] = { 4, 8, 10 };
     iue_stream_t input;
     iue_stream_in_t unit;
     iue_mem_t *window = calloc(1, sizeof *window);
-    iue_mem_t *mem = malloc(sizeof *mem);
-    int missed = 0;
     int i;
 
-    /* load the first workload window */
     iue_stream_init(&input);
     write_window(&input, 1, IUE_SCENE_FULL, type_order);
     iue_stream_in_reset(&unit);
     for (i = 0; i < input.count; i++)
         iue_stream_in_beat(&unit, window, &input.beat[i]);
     iue_stream_free(&input);
+    return window;
+}
+
+static int report_count(void)
+{
+    iue_mem_t *window = first_window();
+    int failed = iue_count_report(window);
+
+    free(window);
+    return failed;
+}
+
+static int report_cycles(void)
+{
+    static const int lane_counts[3] = { 4, 8, 10 };
+    iue_mem_t *window = first_window();
+    iue_mem_t *mem = malloc(sizeof *mem);
+    int missed = 0;
+    int i;
 
     printf("full window, iteration 2\n");
     printf("%-6s %-10s %-10s %-8s\n", "LANES", "cycles", "target", "margin");
@@ -645,7 +662,7 @@ static int report_cycles(void)
 
 static int usage(void)
 {
-    fprintf(stderr, "usage: iue_model cases DIR | check DIR | cycles\n");
+    fprintf(stderr, "usage: iue_model cases DIR | check DIR | cycles | count\n");
     return 2;
 }
 
@@ -658,5 +675,7 @@ int main(int argc, char **argv)
         return check_all(argv[2]);
     if (argc == 2 && !strcmp(argv[1], "cycles"))
         return report_cycles();
+    if (argc == 2 && !strcmp(argv[1], "count"))
+        return report_count();
     return usage();
 }

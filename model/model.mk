@@ -5,7 +5,7 @@ MODEL_CC ?= gcc
 MODEL_CFLAGS ?= -O2 -std=c99 -Wall -Wextra -ffp-contract=off
 MODEL_CORE := model/iue_isa.c model/iue_gen.c model/iue_fp.c
 MODEL_HEADERS := $(wildcard model/*.h)
-MODEL_MAIN := model/main.c model/iue_scene.c model/iue_packet.c model/iue_reference.c
+MODEL_MAIN := model/main.c model/iue_count.c model/iue_scene.c model/iue_packet.c model/iue_reference.c
 
 .PHONY: model model-selftest rom
 

@@ -476,6 +476,529 @@ are held by one-lane spills: the recovery loop body at 4 lanes holds 168 FMAs an
 296 of them ``STORE_ONE`` and ``LOAD_ONE`` of spilled values, in 631 cycles. The lane-0 parts (prior,
 panel rows and back solve, about 110,000 cycles at 4 lanes) are held by dependent chains.
 
+Lane FMAs by phase
+------------------
+
+The lane FMA report runs two iterations of the first workload window at 4, 8 and 10 lanes and accounts for
+every lane-cycle of iteration 2. You run it with ``iue_model count``, or with ``make model-count``, which
+also checks that its self-checks fail on the two faults described below. A phase is cut at the issue cycle
+of its ``NAN_CHECK``, as in the phase figures above, and phases 3 and 4 are added up over the tracks.
+The ``NAN_CHECK`` of phase 8 and the cycle up to ``ITER_END`` form a last row of one cycle, so the rows add
+up to the iteration exactly (910,433 cycles at 4 lanes).
+
+The needed lane FMAs are derived from the formulas of the algorithm and of the double-precision reference,
+for the window that runs. The full window has 64 observed tracks with 16 observations each. Every term of
+every entry counts once. A product with its addend is one FMA, a sum of n products takes n FMAs, a lone
+addition or scaling takes one, and divisions and roots go through the reciprocal unit. Padding rows,
+copies, constants and values computed a second time are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Needed lane FMAs
+     - Full window
+   * - 1 Clone table
+     - 42 a clone: the rotation 24 (3 squares, 3 cross products and 2 an entry) and the prior error 3 x 5 + 3
+     - 672
+   * - 2 Prior
+     - 96 x 96 terms of -(Lambda e)
+     - 9,216
+   * - 3 Relinearization
+     - 58 a track: anchor rotation 24, ray 6, ray / rho 3, f 3, D 9, L_f 7 and v 6. 193 an observation:
+       f - p_k 3, c 9, h 2, r 2, rotation part 3, position part 12, Jf 18, H_ff and g_f 18, pose block and
+       gradient 21 x 2 + 6 x 2, H_cf 18 x 2 and its rows of U 6 x 6
+     - 201,344
+   * - 4 Schur update
+     - (97 x 98 / 2 - 1) x 3 a track, because the 97 rows of the triangle have 96 columns
+     - 912,384
+   * - 5 Pose blocks
+     - 27 a clone
+     - 432
+   * - 6 Factor
+     - For each column j from 0 to 95, 97 - j for the diagonal and the scaled rows, and 97 - k for each later
+       column k
+     - 156,752
+   * - 7 Back solve
+     - 96 - j for column j, with y_j as the first addend
+     - 4,656
+   * - 8 Recovery and update
+     - 18 an observation (H_cf^T dx, starting from g_f), 15 a track (two solves with L_f and the feature
+       update) and 26 a clone (half angle 3, product 12, norm 4, scaling 4, position 3)
+     - 19,808
+   * - Iteration
+     -
+     - 1,305,264
+
+The simulator counts every issued word in the phase of its cycle. A word whose FMA is enabled in at least
+one lane is an FMA word. Its enabled lanes are executed lane FMAs and its disabled lanes are idle lanes. A
+cycle without an enabled FMA takes ``LANES`` lane-cycles and is classified by what else the word issues.
+After the run every executed lane FMA of the iteration is classified, in the order of the table below, and
+the FMAs beyond the need are the executed ones minus the needed ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Lane-cycles counted
+   * - Unused
+     - FMAs whose result never reaches the output of the run (factor without its padding rows, poses and
+       features), ``bc`` or the mask of a lane below ``limit``, directly or through other FMAs, registers and
+       memory
+   * - Copies
+     - Copies (x 1 + 0 of either sign) and constants
+   * - Repeated
+     - FMAs with the same signs and operands as an earlier used FMA of the iteration. An operand is known by
+       the FMA that computed it, through spills and copies, or by the memory word it was loaded from
+   * - Extra terms
+     - The rest of the FMAs beyond the need
+   * - Idle lanes
+     - Disabled lanes of FMA words
+   * - Memory only
+     - Words with ``LOAD_LANES``, ``STORE_LANES``, ``LOAD_ALL`` or ``LOAD_BC`` and no enabled FMA
+   * - One-lane memory
+     - Words with ``LOAD_ONE`` or ``STORE_ONE`` and no enabled FMA, which carry the spills and reloads and
+       the per-lane words of the wide kernels
+   * - Transfer or control
+     - Words with only a transfer or control operation
+   * - Nothing
+     - Empty words, which wait for a dependent result or for the last reader of a register
+
+The tables give iteration 2 of the full window. All figures are lane FMAs or lane-cycles, and a phase's
+lane-cycles are its needed FMAs, its FMAs beyond the need, its idle lanes and its cycles without an FMA
+times ``LANES``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase, 4 lanes
+     - Needed
+     - Executed
+     - FMA words
+     - Cycles
+     - Lane-cycles
+     - Occupancy
+   * - 1 Clone table
+     - 672
+     - 1,184
+     - 1,184
+     - 1,734
+     - 6,936
+     - 17.1%
+   * - 2 Prior
+     - 9,216
+     - 9,313
+     - 9,313
+     - 38,972
+     - 155,888
+     - 6.0%
+   * - 3 Relinearization
+     - 201,344
+     - 294,464
+     - 75,248
+     - 237,169
+     - 948,676
+     - 31.0%
+   * - 4 Schur update
+     - 912,384
+     - 1,127,424
+     - 284,160
+     - 339,840
+     - 1,359,360
+     - 82.9%
+   * - 5 Pose blocks
+     - 432
+     - 432
+     - 432
+     - 2,960
+     - 11,840
+     - 3.6%
+   * - 6 Factor
+     - 156,752
+     - 311,684
+     - 90,116
+     - 160,197
+     - 640,788
+     - 48.6%
+   * - 7 Back solve
+     - 4,656
+     - 4,849
+     - 4,849
+     - 41,240
+     - 164,960
+     - 2.9%
+   * - 8 Recovery and update
+     - 19,808
+     - 91,680
+     - 23,760
+     - 88,320
+     - 353,280
+     - 26.0%
+   * - Iteration end
+     - 0
+     - 0
+     - 0
+     - 1
+     - 4
+     - 0.0%
+   * - Iteration
+     - 1,305,264
+     - 1,841,030
+     - 489,062
+     - 910,433
+     - 3,641,732
+     - 50.6%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gap, 4 lanes
+     - Unused
+     - Copies
+     - Repeated
+     - Extra terms
+     - Idle lanes
+     - Memory only
+     - One-lane memory
+     - Transfer or control
+     - Nothing
+   * - 1 Clone table
+     - 16
+     - 448
+     - 48
+     - 0
+     - 3,552
+     - 0
+     - 1,024
+     - 20
+     - 1,156
+   * - 2 Prior
+     - 0
+     - 97
+     - 0
+     - 0
+     - 27,939
+     - 2,448
+     - 63,856
+     - 788
+     - 51,544
+   * - 3 Relinearization
+     - 14,016
+     - 31,552
+     - 47,359
+     - 193
+     - 6,528
+     - 47,232
+     - 274,176
+     - 27,396
+     - 298,880
+   * - 4 Schur update
+     - 141,696
+     - 73,344
+     - 0
+     - 0
+     - 9,216
+     - 134,144
+     - 0
+     - 16,384
+     - 72,192
+   * - 5 Pose blocks
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1,296
+     - 0
+     - 3,264
+     - 408
+     - 6,440
+   * - 6 Factor
+     - 59,943
+     - 25,773
+     - 0
+     - 69,216
+     - 48,780
+     - 81,568
+     - 53,088
+     - 18,660
+     - 127,008
+   * - 7 Back solve
+     - 0
+     - 97
+     - 0
+     - 96
+     - 14,547
+     - 0
+     - 38,596
+     - 788
+     - 106,180
+   * - 8 Recovery and update
+     - 3,008
+     - 2,560
+     - 66,303
+     - 1
+     - 3,360
+     - 13,312
+     - 109,760
+     - 11,580
+     - 123,588
+   * - Iteration end
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 4
+     - 0
+   * - Iteration
+     - 218,679
+     - 133,871
+     - 113,710
+     - 69,506
+     - 115,218
+     - 278,704
+     - 543,764
+     - 76,028
+     - 786,988
+
+At 8 and 10 lanes the needed FMAs, the copies, the repeated FMAs and the extra terms are those of 4 lanes,
+because every result is computed by the same lane program. The unused FMAs of the Schur update and the
+factor grow with the lanes past the end of a column, and at 10 lanes lanes 8 and 9 idle in the wide
+kernels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase, 8 lanes
+     - Executed
+     - FMA words
+     - Lane-cycles
+     - Occupancy
+     - Unused
+     - Idle lanes
+     - Without an FMA
+   * - 1 Clone table
+     - 1,184
+     - 1,184
+     - 13,872
+     - 8.5%
+     - 16
+     - 8,288
+     - 4,400
+   * - 2 Prior
+     - 9,313
+     - 9,313
+     - 303,208
+     - 3.1%
+     - 0
+     - 65,191
+     - 228,704
+   * - 3 Relinearization
+     - 303,168
+     - 39,800
+     - 1,374,792
+     - 22.1%
+     - 22,720
+     - 15,232
+     - 1,056,392
+   * - 4 Schur update
+     - 1,274,880
+     - 162,048
+     - 1,736,192
+     - 73.4%
+     - 289,152
+     - 21,504
+     - 439,808
+   * - 5 Pose blocks
+     - 432
+     - 432
+     - 23,680
+     - 1.8%
+     - 0
+     - 3,024
+     - 20,224
+   * - 6 Factor
+     - 359,300
+     - 59,140
+     - 878,120
+     - 40.9%
+     - 107,559
+     - 113,820
+     - 405,000
+   * - 7 Back solve
+     - 4,849
+     - 4,849
+     - 329,920
+     - 1.5%
+     - 0
+     - 33,943
+     - 291,128
+   * - 8 Recovery and update
+     - 94,240
+     - 12,760
+     - 530,944
+     - 17.7%
+     - 5,568
+     - 7,840
+     - 428,864
+   * - Iteration end
+     - 0
+     - 0
+     - 8
+     - 0.0%
+     - 0
+     - 0
+     - 8
+   * - Iteration
+     - 2,047,366
+     - 289,526
+     - 5,190,736
+     - 39.4%
+     - 425,015
+     - 268,842
+     - 2,874,528
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase, 10 lanes
+     - Executed
+     - FMA words
+     - Lane-cycles
+     - Occupancy
+     - Unused
+     - Idle lanes
+     - Without an FMA
+   * - 1 Clone table
+     - 1,184
+     - 1,184
+     - 17,340
+     - 6.8%
+     - 16
+     - 10,656
+     - 5,500
+   * - 2 Prior
+     - 9,313
+     - 9,313
+     - 376,930
+     - 2.5%
+     - 0
+     - 83,817
+     - 283,800
+   * - 3 Relinearization
+     - 303,168
+     - 39,800
+     - 1,726,170
+     - 17.6%
+     - 22,720
+     - 94,832
+     - 1,328,170
+   * - 4 Schur update
+     - 1,382,400
+     - 139,776
+     - 1,943,040
+     - 71.1%
+     - 396,672
+     - 15,360
+     - 545,280
+   * - 5 Pose blocks
+     - 432
+     - 432
+     - 29,600
+     - 1.5%
+     - 0
+     - 3,888
+     - 25,280
+   * - 6 Factor
+     - 394,884
+     - 53,508
+     - 1,008,850
+     - 39.1%
+     - 143,143
+     - 140,196
+     - 473,770
+   * - 7 Back solve
+     - 4,849
+     - 4,849
+     - 412,400
+     - 1.2%
+     - 0
+     - 43,641
+     - 363,910
+   * - 8 Recovery and update
+     - 94,240
+     - 12,760
+     - 668,720
+     - 14.1%
+     - 5,568
+     - 33,360
+     - 541,120
+   * - Iteration end
+     - 0
+     - 0
+     - 10
+     - 0.0%
+     - 0
+     - 0
+     - 10
+   * - Iteration
+     - 2,190,470
+     - 261,622
+     - 6,183,060
+     - 35.4%
+     - 568,119
+     - 425,750
+     - 3,566,840
+
+At 4 lanes an iteration may take 1,440,000 lane-cycles and takes 3,641,732. The algorithm needs 1,305,264
+of them. The program executes 535,766 lane FMAs beyond that need, leaves 115,218 lanes idle in its FMA
+words and issues no FMA in 421,371 cycles (1,685,484 lane-cycles). Empty words and one-lane memory
+operations take most of those cycles.
+
+The Schur update alone takes 1,359,360 lane-cycles, 94% of the budget, although it runs at 82.9%
+occupancy. The simulator finds its 912,384 needed FMAs used and computed once, and its 215,040 FMAs beyond
+the need are lanes past the end of a column and padding rows (unused) and the copies of U into the aligned
+copy. The relinearization and the recovery take 1,301,956 lane-cycles for 221,152 needed FMAs. One-lane
+spills, reloads and per-lane words take 383,936 of these lane-cycles and empty words 422,468. Their 113,662
+repeated FMAs compute the observation, the world point and L_f again, 46 an observation when the rows of U
+are formed and 61 an observation in the recovery. The factor takes 640,788 lane-cycles for 156,752 needed
+FMAs. Its 69,216 extra terms are the products with zero rows of U over the columns that the first panel of
+each of the three factor loops has finished, 4 (97 - k) for each such column k of each later panel. The
+other extra terms are the activity flag added to the three feature pivots of a track and its complement
+(193), the row 96 terms of the back solve, which meet -1.0 (96), and the mask value of the feature update
+(1). The lane-0 parts (clone table, prior, pose blocks and back solve) need 14,976 FMAs but take 84,906
+cycles, and 81% of these cycles issue no FMA because each waits on a dependent chain in one lane.
+
+At full occupancy the needed FMAs set the floor of the cycle count, 1,305,264 / ``LANES``. That is 326,316
+cycles at 4 lanes, 163,158 at 8 and 130,527 at 10, 90.6% of the target at every lane count. The target
+therefore leaves 9.4% of its lane-cycles for everything that is not a needed FMA. The FMAs that the program
+executes today would take 460,258 cycles at 4 lanes even at full occupancy, so the target needs fewer FMAs
+beyond the need as well as far fewer cycles without an FMA.
+
+The counter reproduces the earlier count over the whole run, 3,682,076 enabled lane FMAs in 1,820,958
+cycles at 4 lanes and 4,094,764 in 1,297,735 cycles at 8 lanes. Of these, 16 at 4 lanes and 32 at 8 lanes
+clear the scratch words before the first ``ITER_BEGIN``.
+
+The report checks itself and exits with 1 when a check fails. The issued words of each phase must equal
+its cycles between the phase ends, its lane FMAs, idle lanes and cycles without an FMA must fill its
+lane-cycles, the rows must add up to the cycle count of the iteration, and the executed lane FMAs must
+equal the results of the iteration counted where they land in ``rf``. ``make model-count`` runs the report
+again with each of two faults in ``IUE_COUNT_FAULT`` and fails unless both fail. With ``tail`` the report
+drops the row after the last ``NAN_CHECK``, as an attribution that stops at that check would, and with
+``lanes`` it counts every lane of an FMA word as enabled. Both failed at every lane count, at 4 lanes
+with::
+
+    count: FAIL: the phases add up to 910432 cycles, the iteration takes 910433
+    count: FAIL: the phases hold 1956248 lane FMAs, 1841030 results of the iteration landed
+
+The needed FMAs come from the formulas and not from the simulator. They equal the used FMAs that are
+computed once in the clone table, prior, Schur update and pose blocks, and differ elsewhere only by the
+extra terms listed above, at every lane count. Only the full window was counted. The repeat test knows an
+operand by where it came from, and it does not find a value computed again from other words that hold the
+same bits. Every value read by ``BC_LANE`` or ``LOAD_BC`` counts as used.
+
 Unchecked
 ---------
 
