@@ -246,9 +246,11 @@ control clones, the FMA and load valid pipelines and the sticky bits. Data regis
 Size and timing
 ---------------
 
-The figures below come from synthesis at the slow corner with the layout estimate of the synthesis tool,
-with the microprogram of 10,386 to 17,879 words. They are estimates until the flow's netlist and timing
-replace them.
+The plan estimated about 47,000 cells at 4 lanes (80,000 at 8). Synthesis of the frozen RTL at 4 lanes
+gives 114,423 cells and 14,379 registers. The table counts the synthesized netlist by unit with
+``make unit-cells``, which gives every cell to the unit of the nearest register or macro that it feeds
+and counts the cells that feed only the instruction register as the ROM. The logic in front of the
+SRAM wrappers' pin registers is the crossbar's store and address select and counts with the crossbar.
 
 .. list-table::
    :header-rows: 1
@@ -256,21 +258,41 @@ replace them.
    * - Unit
      - Cells
      - Registers
-   * - One lane (``iue_lane`` with ``iue_fma``)
-     - 8,362 (FMA 3,925)
-     - 1,261
-   * - Crossbar at ``LANES`` = 8 (``iue_xbar`` with ``iue_rcp``)
-     - 24,188 (reciprocal unit 5,610)
-     - 2,547
-   * - Sequencer at ``LANES`` = 8 with its ROM of 10,451 words
-     - 11,442
-     - 1,093
-   * - Top ``iue`` at ``LANES`` = 4
-     - 86,314
-     - 14,159
-   * - Top ``iue`` at ``LANES`` = 8
-     - 127,087
-     - 20,155
+   * - Microprogram ROM and skip table, 18,749 words of 132 bits
+     - 35,389
+     - 0
+   * - Lanes 0 to 3 (``iue_lane`` with ``iue_fma``), 9,010 to 9,523 each
+     - 37,326
+     - 5,264
+   * - Crossbar with the reciprocal unit (``iue_xbar``, ``iue_rcp``)
+     - 24,327
+     - 1,791
+   * - SRAM wrappers, pin registers of the 19 macros
+     - 6,445
+     - 4,240
+   * - Output stream (``iue_stream_out``)
+     - 4,198
+     - 1,297
+   * - Sequencer without its ROM (``iue_seq``)
+     - 4,122
+     - 911
+   * - Control registers and run control (``iue_csr``, ``iue_run_control``)
+     - 996
+     - 238
+   * - Input stream and front end (``iue_stream_in``, ``iue_frontend``)
+     - 857
+     - 389
+   * - Rest of the engine, reset trees and port drivers
+     - 763
+     - 249
+   * - Total
+     - 114,423
+     - 14,379
+
+The ROM and the crossbar make up most of the difference from the plan. The ROM grew with the program
+from 10,451 to 18,749 words, and the crossbar selects 128-bit words between 13 sources and every lane
+in both directions. Layout adds the scan flops' larger cells, the clock tree and repair buffers, and
+the routed block holds 133,651 cells.
 
 The crossbar grows with ``LANES``: its store side selects one of ``LANES`` lanes for each of the 12 banks,
 and its load side one of 13 sources for each lane, both 128 bits wide.
