@@ -171,6 +171,79 @@ names.
      - The sign-off command's mutants check (29 of 30 and 17 of 20 caught) and the bench run
        ``registers``.
 
+Review of the changed engine plan
+---------------------------------
+
+After RTL freeze the engine plan was changed on the model to reach the throughput goal: a 32-entry lane
+register file with 6-bit operand codes and a 138-bit ROM word, a back solve in column groups and a new
+register allocation (Model cycle counts of the complete microprogram, Three changes to the
+microarchitecture). The changed engine description was reviewed against the requirements in the same
+way as the first plan, before any RTL was written for it. The change was not taken into the RTL, so
+the fixes below stand as conditions on any later attempt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - C1
+     - A trial synthesis of one lane with 32 entries gives 3,194 more cells a lane, so the block
+       comes to about 129,000 to 130,000 synthesized cells, beyond the 110,000 at which the sign-off
+       command is said to fit this machine. Scaled from the 36 GB that a 90,000-cell ASAP7 block took
+       here, a whole run would need 52 to 54 GB, above the machine's 48 GiB, and ``LANES`` is already
+       at its least accepted value of 4.
+     - Serious
+     - Not taken into the RTL. A later attempt must synthesize the changed RTL and complete one whole
+       sign-off run alone on this machine first.
+     - Run ``signoff_third`` (114,423 cells, 73 minutes, run alone after a parallel run ran out of
+       memory).
+   * - C2
+     - The combination reaches 721,574 cycles at 4 lanes, and a change after freeze needs a quarter
+       less than 910,433, that is at most 682,825 cycles. It misses by 38,749 cycles.
+     - Serious
+     - Not taken into the RTL. The RTL stays frozen, and the throughput goal stays listed in
+       ``signoff/pending``.
+     - The model's cycle report (``iue_model cycles``) and the count (``make model-count``).
+   * - C3
+     - Entries 16 to 31 are undefined at run start, after a core reset in mid-run and after scan
+       shift, but the model starts every run with ``rf`` at zero and accepts a read of an entry that
+       the run has not written. An FMA reading ``rf[0][20]`` left by an earlier run, stored to gradient
+       row 192, gives +0.0 in the model and 2.0 in the RTL. The changed allocation does read such
+       entries.
+     - Serious
+     - For the changed plan: state that ``rf`` is undefined at run start, have the model track a
+       written flag for every entry and reject a read of an unwritten one, and run the engine tests
+       from a random start state. Not built, because the plan was not taken.
+     - Not run. On the frozen RTL, the bench run ``reset_min`` starts from random register values and
+       the gate-level runs from four random starts, and all give the model's output bit for bit.
+   * - C4
+     - The random programs of the engine tests write the operand codes 16 to 19 as literals and draw
+       entries modulo 16, so under the new numbering they would never use ``bc``, the immediate or the
+       constants, and never touch entries 16 to 31, and would still pass.
+     - Minor
+     - For the changed plan: take the codes from the instruction set's constants, draw entries 0 to
+       31, fill all word registers, and add a run in which the model must reject a code from 36 to 63.
+       Not built, because the plan was not taken.
+     - Not run.
+   * - C5
+     - The record of the 32-entry file quoted 143 overflowed global-route edges, a figure of an older
+       layout.
+     - Minor
+     - The record now quotes the 2 edges of the current layout.
+     - ``runs/congestion.rst``.
+
+The review also worked these cases, which held: every landing and read cycle of the Timing tables
+with the new entries, writes and stores of entries 16 to 31 with 5-bit tags, word register 7 with
+narrow memories, ``BC_LANE`` and ``MASK_LOAD`` on the new entries, the rejection of codes 36 to 63,
+the operand select of a placed and repaired 32-entry lane (about 50 ps of slack left, from 130.9 ps
+today), the row of U as a chain of seven FMAs (42 cycles), the ROM of 2,613,858 bits, and a
+utilization of about 66% in the frozen outline. The sequencer's paths through the larger ROM and the
+8-lane build were not checked.
+
 Cases that held
 ---------------
 
