@@ -66,7 +66,8 @@ $(BUILD)/stamps/eco: $(BUILD)/5_route.odb $(FLOW_COMMON) flow/eco.tcl FORCE
 	$(call stamp)
 $(BUILD)/stamps/finish: $(BUILD)/$(FINISH_FROM).odb $(FLOW_COMMON) flow/finish.tcl flow/merge_gds.py FORCE
 	$(call stamp)
-$(BUILD)/stamps/views: $(BUILD)/final/iue.odb $(FLOW_COMMON) flow/views.tcl $(SDC_FILES) FORCE
+$(BUILD)/stamps/views: $(BUILD)/final/iue.odb $(BUILD)/final/iue.gds $(FLOW_COMMON) flow/views.tcl $(SDC_FILES) \
+    scripts/check_views.py FORCE
 	$(call stamp)
 
 # Synthesis
@@ -105,14 +106,52 @@ $(BUILD)/7_eco.odb: $(BUILD)/stamps/eco
 	$(PNR_RUN) flow/eco.tcl > $(BUILD)/eco.log 2>&1
 
 # Hand-off views
-views: $(BUILD)/views/done
-$(BUILD)/views/done: $(BUILD)/stamps/views
-	@mkdir -p $(BUILD)/views
-	VIEW_CORNER=ss $(PNR_RUN) flow/views.tcl > $(BUILD)/views/ss.log 2>&1
-	VIEW_CORNER=ff $(PNR_RUN) flow/views.tcl > $(BUILD)/views/ff.log 2>&1
-	cp $(BUILD)/final/iue.v $(BUILD)/final/iue_ss.spef $(BUILD)/final/iue_ff.spef $(SDC_FILES) $(BUILD)/views/
-	@ls $(BUILD)/views
+# The abstract that the router writes closes every layer over the keep-out, so the views check must refuse it
+# before it passes the edited one.
+VIEWS := $(BUILD)/views
+VIEWS_RAW := $(BUILD)/views_raw
+views: $(VIEWS)/done
+$(VIEWS)/done: $(BUILD)/stamps/views
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS) $(VIEWS_RAW)
+	@echo "views: SS timing model and abstract"
+	VIEW_CORNER=ss $(PNR_RUN) flow/views.tcl > $(VIEWS_RAW)/ss.log 2>&1
+	@echo "views: FF timing model"
+	VIEW_CORNER=ff $(PNR_RUN) flow/views.tcl > $(VIEWS_RAW)/ff.log 2>&1
+	cp $(BUILD)/final/iue.gds $(BUILD)/final/iue.v $(BUILD)/final/iue_ss.spef $(BUILD)/final/iue_ff.spef $(SDC_FILES) $(VIEWS)/
+	@echo "views: the closed abstract must fail"
+	! python3 scripts/check_views.py --views $(VIEWS) --def $(BUILD)/final/iue.def --lef $(VIEWS_RAW)/iue_closed.lef \
+	    > $(VIEWS_RAW)/check_closed.log
+	@grep "OBS M1" $(VIEWS_RAW)/check_closed.log
+	python3 scripts/check_views.py --views $(VIEWS) --def $(BUILD)/final/iue.def > $(VIEWS_RAW)/check.log; \
+	    status=$$?; cat $(VIEWS_RAW)/check.log; exit $$status
+	@ls $(VIEWS)
 	@touch $@
+
+# Read the views back as the SoC will
+# KLayout compares LEF and GDS, the router places and routes a small top around the abstract, and the timer
+# compares the Liberty view under a top with the flat netlist and its SPEF at each corner.
+VIEWS_READ := $(BUILD)/views_read
+VIEWS_READ_ENV = VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_READ=$(abspath $(VIEWS_READ))
+.PHONY: views-read
+views-read: $(VIEWS)/done
+	@mkdir -p $(VIEWS_READ)
+	@status=0; \
+	echo "views-read: LEF and GDS in KLayout"; \
+	klayout -zz -r scripts/read_views_klayout.py -rd views=$(VIEWS) > $(VIEWS_READ)/klayout.log 2>&1 || status=1; \
+	grep "^read_views\|^PASS\|^FAIL" $(VIEWS_READ)/klayout.log | tail -1; \
+	echo "views-read: LEF in the router"; \
+	$(VIEWS_READ_ENV) $(PNR_RUN) scripts/read_views_layout.tcl > $(VIEWS_READ)/layout.log 2>&1 || status=1; \
+	tail -1 $(VIEWS_READ)/layout.log; \
+	for corner in ss ff; do \
+	  for mode in model flat; do \
+	    echo "views-read: $$mode timing at $$corner"; \
+	    $(VIEWS_READ_ENV) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner sta -no_init -no_splash -exit \
+	      scripts/read_views_timing.tcl > $(VIEWS_READ)/timing_$${mode}_$$corner.log 2>&1 || status=1; \
+	    tail -1 $(VIEWS_READ)/timing_$${mode}_$$corner.log; \
+	  done; \
+	  tclsh scripts/compare_views_timing.tcl $(VIEWS_READ) $$corner || status=1; \
+	done; \
+	exit $$status
 
 # Checks
 # Legal placement, routed nets, supplies, router markers and slack of the finished block
