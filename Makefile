@@ -153,6 +153,32 @@ views-read: $(VIEWS)/done
 	done; \
 	exit $$status
 
+# Hand-off reports of the finished block
+# Each report is the output of a project check on build/flow/final. The drop comes from a sign-off run's ir folder
+# when HANDOFF_IR_DIR names one (build/signoff/iue/ir after make signoff), else from the project's record.
+HANDOFF := build/handoff
+HANDOFF_IR_DIR ?=
+HANDOFF_CHECKS := check-fanout check-stage-balance check-vt check-pivot check-clocks
+.PHONY: handoff-reports
+handoff-reports:
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs; passed=0; failed=0; \
+	for check in $(HANDOFF_CHECKS); do \
+	  echo "handoff-reports: $$check"; \
+	  { $(MAKE) --no-print-directory $$check CHECKS_BUILD=$(abspath $(HANDOFF))/logs \
+	      CHECK_FANOUT_LIST=$(abspath $(HANDOFF))/fanout_all.txt 2>&1; echo $$? > $(HANDOFF)/logs/$$check.status; } \
+	    | tee $(HANDOFF)/$${check#check-}.txt | grep -E "^[a-z_]+(_max|_pct|_cycles|_ps) |^(clk|lite_clk) +(SS|FF) |: running$$"; \
+	  if [ "$$(cat $(HANDOFF)/logs/$$check.status)" = 0 ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "handoff-reports: $$check FAILED"; fi; \
+	done; \
+	echo "handoff-reports: ir"; \
+	if python3 scripts/report_ir.py $(if $(HANDOFF_IR_DIR),--ir-dir $(HANDOFF_IR_DIR)) --out $(HANDOFF)/ir.txt; then \
+	  passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "handoff-reports: ir FAILED"; fi; \
+	grep -h "^register_fanout_max\|^stage_share_pct\|^fma_latency\|^slvt_share_pct\|^pivot_path\|^lite_clk_offset\|^ir_drop_pct\|^source\|^clk \|^lite_clk " \
+	  $(HANDOFF)/*.txt > $(HANDOFF)/summary.txt; \
+	echo "handoff-reports: summary in $(HANDOFF)/summary.txt"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 # Checks
 # Legal placement, routed nets, supplies, router markers and slack of the finished block
 check-route: $(BUILD)/final/iue.gds

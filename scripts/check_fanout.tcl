@@ -68,6 +68,20 @@ foreach row [lrange $rows 0 9] {
     puts [format "%-4d %6d  %-24s %s" $rank $loads $master $pin]
 }
 
+# Write the full list when asked
+if {[info exists ::env(CHECK_FANOUT_LIST)] && $::env(CHECK_FANOUT_LIST) ne ""} {
+    set handle [open $::env(CHECK_FANOUT_LIST) w]
+    puts $handle [format "%-6s %6s  %-24s %-60s %s" rank loads master pin net]
+    set rank 0
+    foreach row $rows {
+        lassign $row loads pin master net
+        incr rank
+        puts $handle [format "%-6d %6d  %-24s %-60s %s" $rank $loads $master $pin $net]
+    }
+    close $handle
+    puts "$name: full list of [llength $rows] register outputs in $::env(CHECK_FANOUT_LIST)"
+}
+
 # Judge the largest
 set worst [lindex $rows 0 0]
 set passed [expr {$worst <= $limit}]
