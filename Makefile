@@ -209,11 +209,10 @@ flow-ci:
 	done; echo "flow-ci: passed in $$(( $$(date +%s) - start )) s"
 
 # Layout picture of the finished block
-# The picture is drawn headless, so Qt needs its offscreen platform.
+# KLayout draws the groups of the DEF on layers of its own, so each group gets a colour that reads at README size.
 layout-png: runs/layout.png
-runs/layout.png: $(BUILD)/final/iue.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=900 \
-	    openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+runs/layout.png: $(BUILD)/final/iue.def flow/picture.py
+	klayout -zz -r flow/picture.py -rd def_file=$< -rd picture_png=$@ -rd picture_width=1100 > $(BUILD)/picture.log 2>&1
 	@tail -1 $(BUILD)/picture.log
 
 FORCE:
