@@ -7,6 +7,90 @@ control registers, and collect the results on the output stream. The ports, pack
 specified in the Interface specification, and the numbers below that it also gives are repeated only for
 convenience.
 
+The block is an ASAP7 macro of 307.962 x 192.240 um. It uses M1 to M7 for signals and M8 and M9 for its
+supply mesh, whose straps are its supply pins. A 40 x 40 um keep-out at its north-east corner is left for
+your process and voltage monitor.
+
+Figures marked ``handoff_views`` come from reading the hand-off views of the final layout back at a small
+top. They will be refreshed when the layout is closed, as will the sign-off figures of ``signoff_third``.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/flow/views`` and checks them against the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``iue.gds``
+     - Layout with the standard cells merged. The SRAM cells are empty (see SRAM models below).
+   * - ``iue.lef``
+     - Abstract: signal pins on their edges, supply straps on M8 and M9, obstructions on every layer
+   * - ``iue_ss.lib``, ``iue_ff.lib``
+     - Timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), functional mode
+   * - ``iue.v``
+     - Final netlist, without taps, fillers and decaps
+   * - ``iue_ss.spef``, ``iue_ff.spef``
+     - Extracted parasitics. The kit has one set of extraction rules, so both files are the same.
+   * - ``iue_func.sdc``, ``iue_shift.sdc``
+     - Block constraints of the functional and the scan shift mode
+
+Each timing model was written in a session with its corner alone loaded, from the functional constraints
+without their driving cell, so your own drivers are timed at your top. Its delay arcs carry no on-chip
+variation. Apply your derate to the instance as to any cell. Read that way under a top, both models
+matched the flat netlist with its SPEF within 0.73 ps at SS and 0.37 ps at FF on every port group
+(``handoff_views``).
+
+Both SDC files source the sign-off command's helper for ``at_mean_arrival``, which times the ports from the
+block's mean clock arrival. Outside this flow, time the ports from the Liberty models instead.
+
+Placement and pins
+------------------
+
+Place the block unrotated (R0) with its origin on a grid of 0.432 x 2.16 um. That grid is common to the
+sites, the rows and the M4 and M5 tracks, so the pins stay on your tracks. Every signal pin is a 0.024 x
+0.084 um shape at the die edge. Positions count from the block's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position
+   * - ``m_axis_*`` (131 pins)
+     - south
+     - M5
+     - x 64.668 to 116.124 um
+   * - ``clk``, ``rst_n``
+     - south
+     - M5
+     - x 152.028 and 154.140 um
+   * - ``s_axis_*`` (131 pins)
+     - south
+     - M5
+     - x 167.580 to 192.540 um
+   * - ``scan_in[15:0]``
+     - west
+     - M4
+     - y 3.228 to 6.108 um
+   * - ``s_axil_*`` (112 pins)
+     - west
+     - M4
+     - y 6.300 to 104.988 um
+   * - ``lite_clk``, ``irq``, ``lite_rst_n``, ``scan_en``
+     - west
+     - M4
+     - y 21.084, 27.612, 35.868 and 46.044 um
+   * - ``scan_out[15:0]``
+     - west
+     - M4
+     - y 63.132 to 66.204 um
+
+The single pins and ``scan_out`` on the west edge lie between the AXI4-Lite pins.
+
 Clocks
 ------
 
@@ -34,6 +118,83 @@ other side acknowledges them, so either phase relation of a ``clk`` edge to the 
 safe. A ``lite_clk`` from a separate PLL, or one that drifts against ``clk``, is not supported.
 
 Both clocks must run while either reset is asserted, because the resets are synchronous.
+
+Clock arrival
+~~~~~~~~~~~~~
+
+The port budgets below count from the block's mean clock arrival at its registers, not from the clock pin.
+Clock the registers of your side that face the block so that their clock arrives within the window below
+after the edge at the block's ``clk`` pin. The window holds every port budget at that corner with your
+side using its budget in full. Inside the block, ``lite_clk`` reaches its flip-flops within 3 ps of ``clk``,
+so the phase that you deliver at the two pins is the phase at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean arrival, ``clk``
+     - Mean arrival, ``lite_clk``
+     - ``lite_clk`` offset at the flip-flops
+     - Latency window of your port registers
+   * - SS
+     - 276.4 ps
+     - 276.4 ps
+     - -2.7 ps
+     - 230.1 to 382.0 ps
+   * - FF
+     - 161.7 ps
+     - 160.7 ps
+     - -2.2 ps
+     - 145.5 to 205.6 ps
+
+All figures are from ``handoff_views``. At FF the window is 60 ps wide. The narrowest limits are the hold of
+the AXI4-Lite inputs at the early end and the hold of the stream outputs at the late end. A top that clocks
+its port registers with no latency misses input hold by up to 230 ps at SS, and the stream outputs miss
+setup by 95 ps.
+
+Port budgets
+------------
+
+Every input and output delay counts from the mean clock arrival above, with a minimum delay of 0 ps. The
+stream, AXI4-Lite and interrupt budgets are those of the specification, and the resets and scan ports take
+40% of their clock's period. In the constraints every input is driven by a BUFx2_ASAP7_75t_R and every
+output drives 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - Streams (``s_axis_*``, ``m_axis_*``)
+     - ``clk``
+     - 420 ps
+     - 420 ps
+   * - AXI4-Lite (``s_axil_*``)
+     - ``lite_clk``
+     - 750 ps
+     - 750 ps
+   * - ``irq``
+     - ``clk``
+     -
+     - 470 ps
+   * - ``rst_n``
+     - ``clk``
+     - 375 ps
+     -
+   * - ``lite_rst_n``
+     - ``lite_clk``
+     - 750 ps
+     -
+   * - ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - 375 ps
+     - 375 ps
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``lite_clk``
+     - 750 ps
+     - 750 ps
 
 Resets
 ------
@@ -145,3 +306,96 @@ Every run consumes the window, so you must send all five packets again before th
 only some of them have changed. Check ``STATUS`` after loading. Bits 20:16 show which packet types have
 arrived since the last run, and bit 24 shows that a malformed packet was dropped. A run that is waiting
 for a packet that never comes shows busy and waiting, and a core reset ends it.
+
+Supply pins and static drop
+---------------------------
+
+The supply pins are the straps of the block's mesh. Connect your grid to the M9 straps. Sign-off fed each
+rail over its M9 straps alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Layer
+     - Straps
+     - First strap
+     - Extent
+   * - ``VDD``
+     - M9
+     - 25 vertical, 1.6 um wide, 12 um pitch
+     - x 6.88 um
+     - y 1.071 to 191.169 um
+   * - ``VDD``
+     - M8
+     - 16 horizontal, 1.6 um wide, 12 um pitch
+     - y 6.88 um
+     - x 1.08 to 306.882 um
+   * - ``VSS``
+     - M9
+     - 26 vertical, 1.6 um wide, 12 um pitch
+     - x 4.28 um
+     - y 1.071 to 191.169 um
+   * - ``VSS``
+     - M8
+     - 16 horizontal, 1.6 um wide, 12 um pitch
+     - y 4.28 um
+     - x 1.08 to 306.882 um
+
+The block's own static drop at SS is 1.47% on ``VDD`` and 1.42% on ``VSS`` (9.27 and 8.95 mV of 0.63 V),
+with ideal supplies on the M9 straps and 146.9 mW on the workload (``signoff_third``). The drop of your grid
+up to the straps adds to it, so your grid can take at most 1.53% on ``VDD`` and 1.58% on ``VSS`` to stay
+within 3% per rail. These figures will be refreshed from the final sign-off run, and ``make
+handoff-reports`` writes them from that run's report.
+
+Routing over the block
+----------------------
+
+Route nothing over the block. The abstract obstructs M1 to M9 over the whole outline, except M1 to M4 in
+the keep-out. In the read-back top, a net between cells west and east of the block was routed around it.
+
+Keep-out for the monitor
+------------------------
+
+The keep-out spans x 267.962 to 307.962 um and y 152.240 to 192.240 um of the block and touches its north
+and east edges. It holds no cells, rails or taps of the block and no shapes on M1 to M4 or V1 to V4. The
+block's signal wires on M5 to M7 and its mesh on M5 to M9 cross it.
+
+The abstract's outline is the whole rectangle, and the kit's technology LEF has no OVERLAP layer to cut
+the keep-out from it. Your placer therefore sees the keep-out as taken. Place the monitor there by hand
+as a fixed instance (a macro with ``place_macro -allow_overlap``, or fixed cells on legal sites), and keep
+all its shapes and pins on M1 to M4. ``check_placement`` then reports each monitor instance as
+overlapping the block. Accept that report only for instances that lie wholly in the keep-out.
+
+Bring the monitor's supplies and signals on M1 to M4 across the north or east edge of the block. You
+cannot drop vias from the block's M8 and M9 straps to the monitor, because M5 to M7 belong to the block
+there. In the read-back top, two cells were placed in the keep-out, fed from the north edge and read out
+at the east edge, and routed on M1 to M3 inside it with no violation (``handoff_views``).
+
+Scan and shift mode
+-------------------
+
+Every flip-flop is a scan flip-flop in one of 16 chains. Chain 15 holds the ``lite_clk`` registers and
+chains 0 to 14 the ``clk`` registers. ``scan_en`` reaches the scan flip-flops through a buffer tree from
+its pin and is never registered. Drive it from your test controller and hold it at 0 in functional use.
+
+In shift mode the tester drives both clock pins in phase at 200 MHz (5 ns) with ``scan_en`` at 1. The shift
+constraints give every port 2,000 ps of input and output delay. The Liberty models cover the functional
+mode only, so time shift mode at your top from the netlist, the SPEF and the shift constraints.
+
+SRAM models
+-----------
+
+The 19 SRAM macros (``fakeram_256x128``, ``fakeram_256x64``, ``fakeram7_128x64`` and ``fakeram7_256x32``)
+have typical Liberty views only, which serve both corners under a 10% derate, so every figure on an SRAM
+path is an estimate. Their power was taken as 3 mW for each 256 x 128 bank and 2 mW for each other macro,
+which is an estimate too. The kit has no layout of them, so their cells in the GDS are empty, and a DRC or
+LVS run at your top treats them as black boxes. Every port is registered next to its pin, so no arc of the
+timing models passes through an SRAM.
+
+Throughput
+----------
+
+The block is not signed off for throughput. A full-window iteration takes 910,433 cycles at 4 lanes
+(853.5 us at 1.0667 GHz), against the specification's 360,000 (the bench run ``workload`` of
+``signoff_third``). The microprogram sets this figure, and it may change before the layout is closed.
