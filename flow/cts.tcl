@@ -48,6 +48,55 @@ proc register_clock_net_above {leaf} {
     return $leaf
 }
 
+# Find the clock nets of the registers next to the ports
+# Buffers and inverters between a port and its register are passed through.
+proc port_register_clock_nets {} {
+    set nets {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] ne "SIGNAL"} continue
+        set frontier [list [$bterm getNet]]
+        for {set depth 0} {$depth < 4 && [llength $frontier] > 0} {incr depth} {
+            set next {}
+            foreach net $frontier {
+                if {$net eq "NULL"} continue
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    set clock [$inst findITerm CLK]
+                    if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+                        dict set nets [[$clock getNet] getName] 1
+                        continue
+                    }
+                    set outputs [lmap other [$inst getITerms] { expr {[$other isOutputSignal] ? $other : [continue]} }]
+                    set inputs [lmap other [$inst getITerms] { expr {[$other isInputSignal] ? $other : [continue]} }]
+                    if {[llength $outputs] != 1 || [llength $inputs] != 1} continue
+                    if {[$bterm getIoType] eq "OUTPUT"} {
+                        lappend next [[lindex $inputs 0] getNet]
+                    } else {
+                        lappend next [[lindex $outputs 0] getNet]
+                    }
+                }
+            }
+            set frontier $next
+        }
+    }
+    dict keys $nets
+}
+
+# Tell whether a branch drives a leaf that clocks a port register
+proc branch_has_port_leaf {branch port_nets} {
+    foreach iterm [$branch getITerms] {
+        if {![$iterm isInputSignal]} continue
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getName] in $port_nets} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+set port_nets [port_register_clock_nets]
+puts "Port registers on [llength $port_nets] clock nets"
+
 # Hang each SRAM on the branch of its own input registers
 # The macro joins the net that drives the leaf clocking most of the registers on its address, data and control pins.
 # It is clocked one buffer ahead of them, since its 50 ps of hold at every pin otherwise took several hold buffers an input in the pin channels.
@@ -64,7 +113,10 @@ foreach pin $macro_clock_pins {
     set leaf [lindex $ranked 0]
     set branch [register_clock_net_above $leaf]
     set loads [llength [lmap iterm [$branch getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]
-    if {$loads >= 24} {
+    # Take the leaf where the branch is full, or where it clocks a port register
+    # A macro clock pin on the branch delays every leaf below it, and a scan chain end there arrived 59 ps after the
+    # mean of the port registers, against 47 ps of allowed port skew.
+    if {$loads >= 24 || [branch_has_port_leaf $branch $port_nets]} {
         set branch $leaf
     }
     $pin connect $branch
