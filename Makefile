@@ -35,10 +35,19 @@ model-count: $(MODEL_DIR)/iue_model
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off from a clean build, then the project's own target checks
+# Whole sign-off from a clean build, then the project's own checks
+# Every step runs to its end, and the target fails if any of them failed. SIGNOFF_ARGS passes options such as --record.
+SIGNOFF_ARGS ?=
+SIGNOFF_OWN := check-route check-floorplan check-floorplan-bad checks xcheck equivalence views-read handoff-reports
 signoff: finish views
-	signoff run signoff/iue.toml --out build/signoff/iue
-	$(MAKE) --no-print-directory checks xcheck
+	@status=0; \
+	echo "signoff: the sign-off command"; \
+	signoff run $(SIGNOFF_ARGS) signoff/iue.toml --out build/signoff/iue || status=1; \
+	for step in $(SIGNOFF_OWN); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step HANDOFF_IR_DIR=build/signoff/iue/ir || { status=1; echo "signoff: $$step FAILED"; }; \
+	done; \
+	exit $$status
 
 .PHONY: all synth floorplan place cts route finish eco views check-route check-floorplan check-floorplan-bad early equivalence \
     layout-png flow-ci unit-cells FORCE
