@@ -233,10 +233,16 @@ because before the first reset the leaf and the request registers can hold any v
 Clock gating and resets
 -----------------------
 
-Each lane has one clock gate (``iue_clock_gate``) in front of all its registers. It opens while the
-lane reset is asserted, in the cycle a lane instruction arrives and for 8 cycles after it, which covers
-the deepest lane path (a load writes ``rf`` 7 cycles after the lane issue). The counter runs on the
-ungated clock. ``scan_en`` drives the test enable of every gate.
+Each lane has one clock gate (``iue_clock_gate``) in front of all its registers. The gate is open in
+the cycle a lane instruction arrives and in the 8 cycles after it, which covers the deepest lane path
+(a load writes ``rf`` 7 cycles after the lane issue). The idle counter runs on the ungated clock.
+
+A lane's clock must stop 8 cycles after its last lane instruction. The last edge that reaches the
+lane's registers is the one that ends the eighth cycle after the cycle in which that instruction
+arrived, and no edge follows until the next lane instruction or lane reset. The gate must never be
+closed while an instruction is in the lane. It is also open while the lane reset is asserted, and the
+last cycle of the reset counts as the arrival of an instruction. ``scan_en`` drives the test enable of
+every gate and opens it regardless of this rule.
 
 The core reset tree has one leaf for the sequencer, the crossbar, the front end, each lane, the run
 control, each stream and the interrupt register. Only control and valid registers are reset: the

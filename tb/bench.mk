@@ -20,7 +20,7 @@ BENCH_ARGS_backpressure := +test=backpressure +seed=3
 BENCH_ARGS_reset_min := +test=reset_min +verilator+rand+reset+2 +verilator+seed+7
 bench_args = $(or $(BENCH_ARGS_$(1)),+test=$(1))
 
-.PHONY: bench bench-fourstate bench-build bench-random-start bench-lanes
+.PHONY: bench bench-fourstate bench-build bench-random-start bench-lanes bench-gates
 
 BENCH_VERILATOR = verilator --binary --timing -j 2 --build-jobs 2 --top-module $(BENCH_TOP) --timescale 1ns/1ps \
     -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-INITIALDLY -Wno-ZERODLY -Wno-LATCH
@@ -134,5 +134,36 @@ bench-lanes: $(foreach lanes,$(BENCH_LANE_COUNTS),$(BENCH_BUILD)/obj-lanes$(lane
 	else \
 	    passed=$$((passed + 1)); echo "PASS output digests equal:$$digests"; \
 	fi; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# White-box runs that count the edges behind every lane clock gate once the engine is idle
+# The probe binds into the gate cells, so it stays out of the design's own bench and these runs define IUE_GATE_PROBE.
+BENCH_GATE_RUNS := registers reset_min
+BENCH_GATE_FILES := $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_CELLS) tb/iue_gate_probe.sv $(BENCH_SOURCES)
+
+$(BENCH_BUILD)/obj-gates/$(BENCH_TOP): $(BENCH_GATE_FILES) tb/bench.mk
+	@mkdir -p $(dir $@)
+	@echo "Bench: building $(BENCH_TOP) with the clock gate probe"
+	$(BENCH_VERILATOR) +define+IUE_GATE_PROBE --Mdir $(dir $@) -o $(BENCH_TOP) $(BENCH_GATE_FILES) > $(dir $@)verilator.log 2>&1 \
+	    || { tail -n 30 $(dir $@)verilator.log; exit 1; }
+
+bench-gates: $(BENCH_BUILD)/obj-gates/$(BENCH_TOP)
+	@mkdir -p $(BENCH_BUILD)/logs-gates
+	@passed=0; failed=0; \
+	$(foreach run,$(BENCH_GATE_RUNS),\
+	    echo "Bench with the clock gate probe: $(run)"; \
+	    log=$(BENCH_BUILD)/logs-gates/$(run).log; \
+	    $(BENCH_BUILD)/obj-gates/$(BENCH_TOP) $(call bench_args,$(run)) $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD_NS) \
+	        > $$log 2>&1; \
+	    status=$$?; \
+	    grep 'lane clocks' $$log; \
+	    if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] \
+	            && grep -q 'lane clocks checked' $$log; then \
+	        passed=$$((passed + 1)); echo "PASS $(run) with the clock gate probe"; \
+	    else \
+	        failed=$$((failed + 1)); echo "FAIL $(run) with the clock gate probe, see $$log"; \
+	        grep -m 5 '^ERROR' $$log; \
+	    fi;) \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -985,6 +985,41 @@ module iue_tb;
     reset_end = reset_edge + CORE_RESET_MIN;
   endtask
 
+  // Lane clocks once the engine is idle
+  // The probe binds into the clock gate cells, which the design's own bench may not do, so only runs built with
+  // IUE_GATE_PROBE place it. The gate-level runs of sign-off use the design's own bench and never see the probe.
+  // They could not switch it off themselves, because no define or plusarg tells them from RTL runs and the
+  // netlist has its cells turned into expressions.
+`ifdef IUE_GATE_PROBE
+  localparam int LANE_CLOCK_SETTLE = 16;
+  localparam int LANE_CLOCK_QUIET = 64;
+
+  task automatic check_lane_clocks();
+    logic [31:0] status;
+    int unsigned edges_before[$];
+    int gates;
+
+    gates = iue_gate_probe_pkg::gate_edges.size();
+    if (gates != lanes) begin
+      error($sformatf("%0d clock gate cells probed, %0d lanes", gates, lanes));
+      return;
+    end
+
+    wait_idle(status);
+    wait_clk(LANE_CLOCK_SETTLE);
+    edges_before = iue_gate_probe_pkg::gate_edges;
+    wait_clk(LANE_CLOCK_QUIET);
+    for (int gate = 0; gate < gates; gate++) begin
+      check(edges_before[gate] > 0, $sformatf("%s passed no clock edge in the whole run",
+                                              iue_gate_probe_pkg::gate_names[gate]));
+      check(iue_gate_probe_pkg::gate_edges[gate] == edges_before[gate],
+            $sformatf("%s passed %0d clock edges in %0d idle cycles", iue_gate_probe_pkg::gate_names[gate],
+                      iue_gate_probe_pkg::gate_edges[gate] - edges_before[gate], LANE_CLOCK_QUIET));
+    end
+    note($sformatf("lane clocks checked on %0d gates over %0d idle cycles", gates, LANE_CLOCK_QUIET));
+  endtask
+`endif
+
   // Tests
   task automatic test_workload();
     load_case("workload");
@@ -2034,6 +2069,9 @@ module iue_tb;
       "stream_reset": test_stream_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+`ifdef IUE_GATE_PROBE
+    check_lane_clocks();
+`endif
 
     wait_clk(100);
     error_count += input_errors + output_errors + axil_port_errors;
