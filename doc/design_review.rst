@@ -164,12 +164,20 @@ names.
        and 1, the active flag of lane 2), and one drops the core reset of the crossbar's stream select
        pipeline. A fifth, which held ARREADY high, survived the first bench.
      - Minor
-     - The bench now fails a request taken while the previous AXI4-Lite response is held, which
-       catches the fifth. The others change no port within the specification: an open gate only adds
-       edges to registers that hold or are reloaded before use, and the pipeline's inputs and its
-       reader are reset, so it is clear after two cycles of a reset that must last eight.
-     - The sign-off command's mutants check (29 of 30 and 17 of 20 caught) and the bench run
-       ``registers``.
+     - The bench fails a request taken while the previous AXI4-Lite response is held, which catches the
+       fifth. An open gate changes no port, because it only adds edges to registers that hold or are
+       reloaded before use. The microarchitecture (Clock gating and resets) now states when a lane's
+       clock must stop, and a white-box build of the bench (``IUE_GATE_PROBE``) counts the edges behind
+       every gate cell once the engine is idle. The design's own bench may not reach inside the design,
+       and the gate-level runs use that bench, so the probe never runs on a netlist. The crossbar mutant
+       changes no port either. The pipeline's inputs share its reset leaf and its readers' valid bits
+       are reset in the same cycle, so it is clear after four cycles of a reset that must last eight.
+       The mutants check's own proof of it ran with the memory it needed (13.1 GB in its largest
+       process) and gave no verdict within its time limit.
+     - ``make bench-gates`` (runs ``registers`` and ``reset_min`` with the probe) fails on each gate
+       mutant and passes on the RTL. The mutants check with these runs as an extra bench caught 29 of
+       30 and 20 of 20, and the design's own bench 29 of 30 and 17 of 20. The bench run ``registers``
+       covers the fifth.
 
 Cases that held
 ---------------
