@@ -50,6 +50,14 @@ files = ["tb/iue_input_monitor.sv", "tb/iue_output_monitor.sv", "tb/iue_tb.sv"]
 defines = ["IUE_LANES=8"]
 plusargs = ["+test=workload"]
 
+# Lane clock gates, probed in a bench build of its own
+# The design's bench may not reach inside the design, so the probe of the gate cells runs only in this build.
+[[extra_bench]]
+top = "iue_tb"
+files = ["tb/iue_gate_probe.sv", "tb/iue_input_monitor.sv", "tb/iue_output_monitor.sv", "tb/iue_tb.sv"]
+defines = ["IUE_GATE_PROBE"]
+plusargs = ["+test=registers", "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7"]
+
 # Ports that the specification ignores
 [[allow]]
 what = "unread_input"
