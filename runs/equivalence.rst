@@ -1,0 +1,33 @@
+Equivalence of the routed netlist
+=================================
+
+The project's equivalence step gave no verdict in 3,600 s while it compared the routed netlist with
+the RTL in one proof. Its method is now two proofs that chain, with a third run that must fail:
+
+1. the synthesized netlist against the routed one, gate against gate, from the reset;
+2. the same job on a routed netlist whose ``s_axil_rdata[0]`` port buffer is an inverter, which
+   must end not equivalent;
+3. the RTL against the synthesized netlist, from the reset, with the synthesis steps and a register
+   map of array elements as hints, in 900 s.
+
+The runs that found where the old proof stalled, the tool's own terms and its messages are in
+``tools/equivalence.rst``. In short: the old job named no reset; two copied broadcast registers of
+the crossbar stayed without a partner and left every SRAM input open; and the proof stalls where
+synthesis lowers word-level arithmetic (the FMA lanes' multipliers and adders, the reciprocal unit)
+to full adders. Every gate-level step after that proves in seconds.
+
+Results on the final layout
+---------------------------
+
+Added by the run that records them.
+
+Open
+----
+
+- The RTL proof gives no verdict, so the chain is not closed, and ``signoff/pending`` lists
+  ``equivalence``. The sign-off command's own ``equiv`` and ``rtl`` checks pass on the same netlist.
+- The gate-against-gate proof found the inverted port buffer in 18 s, but gave no answer in 600 s
+  for one AND2 gate of the datapath made an OR2. Its bad case shows that the job fails on a fault at
+  a port, not that it finds every deep fault in its time.
+- Both proofs hold ``scan_en`` at 0 and leave ``scan_out`` out; the shift simulation checks the scan
+  path. Glitches on clocks and resets are not looked for.
