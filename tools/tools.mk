@@ -37,6 +37,8 @@ EQ_LIBS = $(foreach vt,L R SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz I
             OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib,\
             $(KIT_LIB)/asap7sc7p5t_$(group))) $(foreach macro,$(EQ_MACROS),$(KIT_LIB)/$(macro).lib)
 EQ_NO_SCAN_OUT = perl -0pe 's/,\s*scan_out\s*\)/)/; s/\bscan_out,\s*//; s/^(\s*)output \[15:0\] scan_out;/$$1wire [15:0] scan_out;/m'
+# The bad netlist: the port buffer of s_axil_rdata[0] becomes an inverter
+EQ_BAD_EDIT = s/\bBUF(x\d+\w*?)_ASAP7_75t_(\w+)(\s+\S+\s*\(\.A\(\S+\),\s*\.Y\(s_axil_rdata\[0\]\)\))/INVx2_ASAP7_75t_$$2$$3/
 # Run one job and record it; $(1) is its name, $(2) the exit status that passes it. Every job runs, and the rule
 # fails at the end if any of them did not give its status.
 EQ_JOB = cd $(EQ_DIR) && start=$$(date +%s) && { $(EQ_TOOL) --config $(1).yaml > $(1).out 2>&1; status=$$?; } ; \
@@ -53,8 +55,7 @@ $(BUILD)/equivalence/pass: $(BUILD)/final/iue.v $(BUILD)/synth/iue.v $(BUILD)/sy
 	echo "Equivalence: synthesized and routed netlists without scan_out, and the bad routed netlist"
 	$(EQ_NO_SCAN_OUT) $(BUILD)/synth/iue.v > $(EQ_DIR)/in/synth.v
 	$(EQ_NO_SCAN_OUT) $(BUILD)/final/iue.v > $(EQ_DIR)/in/net.v
-	perl -0pe 's/\bBUF(x\d+\w*?)_ASAP7_75t_(\w+)(\s+\S+\s*\(\.A\(\S+\),\s*\.Y\(s_axil_rdata\[0\]\)\))/INVx2_ASAP7_75t_$$2$$3/ \
-	    or die "no port buffer on s_axil_rdata[0]\n"' $(EQ_DIR)/in/net.v > $(EQ_DIR)/in/bad.v
+	perl -0pe '$(EQ_BAD_EDIT) or die "no port buffer on s_axil_rdata[0]\n"' $(EQ_DIR)/in/net.v > $(EQ_DIR)/in/bad.v
 	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
 	python3 tools/eq_hints.py $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/stages/ladder.txt $(EQ_DIR)/in/map.lec
 	libs="liberty_files: [$$(echo $(EQ_LIBS) | sed 's/ /, /g')]"; \
