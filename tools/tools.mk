@@ -25,7 +25,8 @@ tool-versions:
 # Equivalence of the routed netlist with the RTL, in two proofs that chain
 # 1. the synthesized netlist against the routed one, gate against gate;
 # 2. the RTL against the synthesized netlist, with the synthesis stages and a register map of array elements as hints.
-# Both start from the reset, hold scan_en at 0 and leave scan_out off. A third run gives the routed netlist with
+# Both start from the reset, hold scan_en at 0 and leave scan_out off. The target equivalence-layout runs the first
+# proof and the bad netlist alone. A third run gives the routed netlist with
 # its s_axil_rdata[0] port buffer made an inverter, and must end not equivalent (exit 1). Only exit 0 passes a
 # proof; the times and verdicts go into summary.txt.
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real build folder with
@@ -45,7 +46,7 @@ EQ_JOB = cd $(EQ_DIR) && start=$$(date +%s) && { $(EQ_TOOL) --config $(1).yaml >
     if [ $$status -eq $(2) ]; then result=PASS; else result=FAIL; fi; \
     echo "$(1): $$result, exit $$status (passes at $(2)) after $$(( $$(date +%s) - start )) s: \
     $$(grep -o 'Verdict: .*' $(1).out | head -1 | cut -c1-200)" | tee -a summary.txt
-$(BUILD)/equivalence/pass: $(BUILD)/final/iue.v $(BUILD)/synth/iue.v $(BUILD)/synth/files.f tools/eqcheck_rtl.yaml \
+$(BUILD)/equivalence/inputs: $(BUILD)/final/iue.v $(BUILD)/synth/iue.v $(BUILD)/synth/files.f tools/eqcheck_rtl.yaml \
     tools/eqcheck_layout.yaml tools/eq_hints.py
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	echo "Equivalence: reference from the RTL without scan_out"
@@ -61,8 +62,16 @@ $(BUILD)/equivalence/pass: $(BUILD)/final/iue.v $(BUILD)/synth/iue.v $(BUILD)/sy
 	libs="liberty_files: [$$(echo $(EQ_LIBS) | sed 's/ /, /g')]"; \
 	for job in rtl layout; do cp tools/eqcheck_$$job.yaml $(EQ_DIR)/$$job.yaml; echo "$$libs" >> $(EQ_DIR)/$$job.yaml; done; \
 	sed -e 's#in/net.v#in/bad.v#; s/layout\.json/bad.json/; s/layout\.log/bad.log/' $(EQ_DIR)/layout.yaml > $(EQ_DIR)/bad.yaml
+	touch $@
+# The gate-against-gate proof and its bad netlist
+$(BUILD)/equivalence/layout-pass: $(BUILD)/equivalence/inputs
+	rm -f $(EQ_DIR)/summary.txt
 	$(call EQ_JOB,layout,0)
 	$(call EQ_JOB,bad,1)
+	! grep -q ": FAIL" $(EQ_DIR)/summary.txt
+	touch $@
+# The RTL proof, after the other two
+$(BUILD)/equivalence/pass: $(BUILD)/equivalence/layout-pass
 	$(call EQ_JOB,rtl,0)
 	! grep -q ": FAIL" $(EQ_DIR)/summary.txt
 	touch $@
