@@ -49,7 +49,7 @@ signoff: finish views
 	done; \
 	exit $$status
 
-.PHONY: all synth floorplan place cts route finish eco views check-route check-floorplan check-floorplan-bad early equivalence \
+.PHONY: all synth floorplan place cts route finish eco views check-route check-floorplan check-floorplan-bad early equivalence equivalence-layout \
     layout-png flow-ci unit-cells FORCE
 .DELETE_ON_ERROR:
 
@@ -219,6 +219,7 @@ early: $(BUILD)/3_place.odb
 	signoff run -j $(NUM_THREADS) signoff/iue.toml --early $(BUILD)/3_place.def --out build/signoff/iue.early
 
 equivalence: $(BUILD)/equivalence/pass
+equivalence-layout: $(BUILD)/equivalence/layout-pass
 
 # Flow run of CI
 # Each step runs only when the one before it passed, and the elapsed time is printed at every step.
