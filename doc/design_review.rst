@@ -173,10 +173,13 @@ names.
        changes no port either. The pipeline's inputs share its reset leaf and its readers' valid bits
        are reset in the same cycle, so it is clear after four cycles of a reset that must last eight.
        The mutants check's own proof of it ran with the memory it needed (13.1 GB in its largest
-       process) and gave no verdict within its time limit.
+       process) and gave no verdict within its time limit. In the whole sign-off run
+       ``signoff_final`` it ran again, reached 192 frames within its 71 s CPU limit and gave no
+       verdict, so the mutant stays a listed survivor.
      - ``make bench-gates`` (runs ``registers`` and ``reset_min`` with the probe) fails on each gate
        mutant and passes on the RTL. The mutants check with these runs as an extra bench caught 29 of
-       30 and 20 of 20, and the design's own bench 29 of 30 and 17 of 20. The bench run ``registers``
+       30 and 20 of 20, and the design's own bench 29 of 30 and 17 of 20 (run ``signoff_final``: 96.7%
+       and 100%, and 96.7% and 85.0% by the design's own bench, against 85% and 70%). The bench run ``registers``
        covers the fifth.
 
 Review of the changed engine plan

@@ -11,8 +11,9 @@ The block is an ASAP7 macro of 307.962 x 192.240 um. It uses M1 to M7 for signal
 supply mesh, whose straps are its supply pins. A 40 x 40 um keep-out at its north-east corner is left for
 your process and voltage monitor.
 
-Figures marked ``handoff_views`` come from reading the hand-off views of the final layout back at a small
-top. They will be refreshed when the layout is closed, as will the sign-off figures of ``signoff_third``.
+Figures marked ``handoff_views`` come from reading the hand-off views of the release 1.0 layout back at a
+small top, and figures marked ``signoff_final`` from the whole sign-off run of that layout. Both ran in
+one clean checkout of commit ``3c85680`` with ``make signoff``.
 
 Hand-off views
 --------------
@@ -40,7 +41,7 @@ Hand-off views
 Each timing model was written in a session with its corner alone loaded, from the functional constraints
 without their driving cell, so your own drivers are timed at your top. Its delay arcs carry no on-chip
 variation. Apply your derate to the instance as to any cell. Read that way under a top, both models
-matched the flat netlist with its SPEF within 0.73 ps at SS and 0.37 ps at FF on every port group
+matched the flat netlist with its SPEF within 1.07 ps at SS and 0.41 ps at FF on every port group
 (``handoff_views``).
 
 Both SDC files source the sign-off command's helper for ``at_mean_arrival``, which times the ports from the
@@ -137,20 +138,20 @@ so the phase that you deliver at the two pins is the phase at the registers.
      - ``lite_clk`` offset at the flip-flops
      - Latency window of your port registers
    * - SS
-     - 276.4 ps
-     - 276.4 ps
-     - -2.7 ps
-     - 230.1 to 382.0 ps
+     - 278.8 ps
+     - 278.5 ps
+     - -0.2 ps
+     - 231.1 to 351.4 ps
    * - FF
-     - 161.7 ps
-     - 160.7 ps
-     - -2.2 ps
-     - 145.5 to 205.6 ps
+     - 161.3 ps
+     - 161.9 ps
+     - 0.6 ps
+     - 145.9 to 201.6 ps
 
-All figures are from ``handoff_views``. At FF the window is 60 ps wide. The narrowest limits are the hold of
-the AXI4-Lite inputs at the early end and the hold of the stream outputs at the late end. A top that clocks
-its port registers with no latency misses input hold by up to 230 ps at SS, and the stream outputs miss
-setup by 95 ps.
+All figures are from ``handoff_views`` (the offset from ``make handoff-reports``). At FF the window is 56 ps
+wide. The narrowest limits are the hold of the AXI4-Lite inputs at the early end and the hold of the stream
+outputs at the late end. A top that clocks its port registers with no latency misses input hold by up to
+232 ps at SS, and the stream outputs miss setup by 102 ps.
 
 Port budgets
 ------------
@@ -342,11 +343,10 @@ rail over its M9 straps alone.
      - y 4.28 um
      - x 1.08 to 306.882 um
 
-The block's own static drop at SS is 1.47% on ``VDD`` and 1.42% on ``VSS`` (9.27 and 8.95 mV of 0.63 V),
-with ideal supplies on the M9 straps and 146.9 mW on the workload (``signoff_third``). The drop of your grid
-up to the straps adds to it, so your grid can take at most 1.53% on ``VDD`` and 1.58% on ``VSS`` to stay
-within 3% per rail. These figures will be refreshed from the final sign-off run, and ``make
-handoff-reports`` writes them from that run's report.
+The block's own static drop at SS is 1.37% on ``VDD`` and 1.33% on ``VSS`` (8.63 and 8.39 mV of 0.63 V),
+with ideal supplies on the M9 straps and 145.7 mW on the workload (``signoff_final``). The drop of your grid
+up to the straps adds to it, so your grid can take at most 1.63% on ``VDD`` and 1.67% on ``VSS`` to stay
+within 3% per rail. ``make handoff-reports`` writes these figures from the sign-off run's report.
 
 Routing over the block
 ----------------------
@@ -398,4 +398,6 @@ Throughput
 
 The block is not signed off for throughput. A full-window iteration takes 910,433 cycles at 4 lanes
 (853.5 us at 1.0667 GHz), against the specification's 360,000 (the bench run ``workload`` of
-``signoff_third``). The microprogram sets this figure, and it may change before the layout is closed.
+``signoff_final``). The microprogram sets this figure. Three changes to the microarchitecture were tried
+on the model, and the best of them, 721,574 cycles, was not taken into release 1.0, because it fell short
+of the quarter that an RTL change after freeze needs.

@@ -1,10 +1,12 @@
 Hand-off views read back
 ========================
 
-The run ``handoff_views`` wrote the hand-off views from a snapshot of the final layout (138,048 placed
-cells, the layout that ``signoff_third`` judged) and read each of them once as an integrator would. It ran
-``make views``, ``make views-read`` and ``make handoff-reports`` with four threads on that snapshot. Every
-figure here will change when the layout is closed and these targets are run on it again.
+The run ``handoff_views`` wrote the hand-off views from the release 1.0 layout (commit ``3c85680``,
+133,501 placed cells, the layout that ``signoff_final`` judged) and read each of them once as an
+integrator would. ``make signoff`` ran ``make views``, ``make views-read`` and ``make handoff-reports``
+in the same clean checkout, the last on the ir folder of the sign-off run. An earlier run of these
+targets on a snapshot of the layout of ``signoff_third`` gave the first figures; the ones below replace
+them.
 
 Abstract
 --------
@@ -61,15 +63,17 @@ shapes on M5 to M9 and V5 to V8 only. The four SRAM masters are empty cells, bec
 layout of them.
 
 In the router, a top of 351.216 x 235.440 um placed the block at (21.6, 21.6) um from the abstract,
-two monitor cells in the keep-out and four buffers outside it, and routed six nets on M2 to M7:
+two monitor cells in the keep-out and buffers outside it, and routed its nets:
 
 .. code-block:: text
 
    net          segments layers             keep-out_layers over_block  verdict
    block_clk           9 M1,M2,M3,M4,M5     -                       0  PASS
+   block_irq           7 M1,M2,M3,M4        -                       0  PASS
    monitor_in         13 M1,M2,M3,M4,M5     M1,M2,M3                0  PASS
+   monitor_mid         7 M1,M2,M3           M1,M2,M3                0  PASS
    monitor_out         7 M1,M2,M3,M4        M1,M2                   0  PASS
-   across_mid         34 M1,M2,M3,M4,M5,M6  -                       0  PASS
+   across_mid         27 M1,M2,M3,M4,M5,M6  -                       0  PASS
    placement legal, routing violations 0
 
 ``check_placement`` reports both monitor cells as overlapping the block (DPL-0005), because the abstract's
@@ -79,44 +83,64 @@ overlaps itself and allows them only for cells wholly inside the keep-out.
 In OpenSTA, each Liberty model was read under a top that instantiates ``iue`` with the same ports, and
 the block's netlist with its SPEF was timed alone, both under one top constraint file that times the
 ports from the clock at the pins. The worst setup and hold slack of each port group agreed within
-0.73 ps at SS and 0.37 ps at FF. One path of the model at SS:
+1.07 ps at SS and 0.41 ps at FF:
 
 .. code-block:: text
 
-   Startpoint: u_iue (rising edge-triggered flip-flop clocked by clk)
-   Endpoint: m_axis_tdata[77] (output port clocked by clk)
-      6.26   54.14  580.12  585.06 ^ u_iue/m_axis_tdata[77] (iue)
-                            -95.56   slack (VIOLATED)
+   group              model_ps    flat_ps  diff_ps  verdict
+   stream_in max        350.34     351.41    -1.07  PASS
+   stream_in min       -207.72    -207.76     0.04  PASS
+   stream_out max      -101.58    -101.09    -0.49  PASS
+   stream_out min       373.41     373.35     0.06  PASS
+   lite_in max         1073.72    1074.11    -0.39  PASS
+   lite_in min         -231.73    -231.09    -0.64  PASS
+   soc_port_latency_ps SS from 231.1 to 351.4
+   views_timing_diff_ps SS 1.07 limit 2.0 PASS
+   soc_port_latency_ps FF from 145.9 to 201.6
+   views_timing_diff_ps FF 0.41 limit 2.0 PASS
+
+The worst model path at SS ends at a stream output:
+
+.. code-block:: text
+
+                        -591.08   data arrival time
+                        -101.58   slack (VIOLATED)
 
 The slack is negative because the top gives its port registers no clock latency, while the block counts
-its budgets from its mean clock arrival (276.4 ps at SS). The comparison derives the latency window that
-holds every budget: 230.1 to 382.0 ps at SS and 145.5 to 205.6 ps at FF. The integration notes give it.
+its budgets from its mean clock arrival (278.8 ps at SS). The comparison derives the latency window that
+holds every budget: 231.1 to 351.4 ps at SS and 145.9 to 201.6 ps at FF. The integration notes give it.
 
 The models' delay arcs carry no derate. With the top's 5% derate kept off the instance, the output
 arcs came out 20 to 29 ps optimistic against flat timing, so the derate now applies to the instance.
 
-The SPEF against the netlist left 18 drivers unannotated, all of them outputs of full adders that drive
-no load (``_119084_/CON``, say). No net with a load lacks parasitics.
+The SPEF against the netlist left 19 drivers unannotated at each corner, all of them outputs of full adders
+and one adder's sum that drive no load (``_119084_/CON``, ``_212261_/SN``). No net with a load lacks
+parasitics, and no driver is partly annotated.
 
 Hand-off reports
 ----------------
 
-``make handoff-reports`` wrote its reports into ``build/handoff``. The drop came from the project's record,
-since no sign-off ir folder was given. Run on the ir folder that ``signoff_third`` left, the script gave
-the same 1.472% and 1.421%.
+``make handoff-reports`` wrote its reports into ``build/handoff``, with the drop read from the ir folder of
+``signoff_final``.
 
 .. code-block:: text
 
+   clk           SS      14261     260.4     278.8     339.3      78.8
+   clk SRAM      SS         19     243.9     271.2     298.8      54.9
+   lite_clk      SS        118     277.0     278.5     280.8       3.8
+   lite_clk_offset_ps SS -0.2 limit 30 PASS
+   clk           FF      14261     152.0     161.3     194.3      42.3
+   clk SRAM      FF         19     142.9     162.0     184.8      41.8
+   lite_clk      FF        118     160.4     161.9     164.0       3.7
+   lite_clk_offset_ps FF 0.6 limit 30 PASS
    register_fanout_max 24 limit 24 PASS
-   stage_share_pct min 79.5 max 98.4 limits 70 to 100 (wires read from SPEF) PASS
-   fma_latency_cycles 4 (every lane: 4, RTL FMA_LATENCY 4) limit 8 PASS
-   slvt_share_pct 11.5 limit 32 PASS
+   source: sign-off ir folder /work/release/build/signoff/iue/ir
+   ir_drop_pct VDD 1.370 limit 3 PASS
+   ir_drop_pct VSS 1.331 limit 3 PASS
    pivot_path_cycles 12 limit 24 PASS
-   lite_clk_offset_ps SS -2.7 limit 30 PASS
-   lite_clk_offset_ps FF -2.2 limit 30 PASS
-   ir_drop_pct VDD 1.472 limit 3 PASS
-   ir_drop_pct VSS 1.421 limit 3 PASS
-   6 passed, 0 failed
+   stage_share_pct min 76.1 max 98.2 limits 70 to 100 (wires read from SPEF) PASS
+   fma_latency_cycles 4 (every lane: 4, RTL FMA_LATENCY 4) limit 8 PASS
+   slvt_share_pct 9.5 limit 32 PASS
 
 The full fanout list holds 16,395 register outputs.
 
@@ -132,7 +156,7 @@ figures.
 Not checked
 -----------
 
-- DRC and LVS of the GDS at a top. Only the sign-off checks of ``signoff_third`` judged the layout.
+- DRC and LVS of the GDS at a top. Only the sign-off checks of ``signoff_final`` judged the layout.
 - Shift-mode timing at a top. The Liberty models cover the functional mode only.
 - Power and antenna data in the views. The abstract carries no antenna values, and the kit has no antenna
   rules.

@@ -54,3 +54,6 @@ congestion_pairs,route,20.6,0.0,6.9,8,,17187.7
 congestion_final,route,14.1,0.0,7.5,2,0,16841.4
 congestion_final,eco,14.1,0.0,7.5,,0,16842.6
 congestion_final,finish,13.6,0.0,7.5,,,16842.6
+signoff_final,route,15.5,0.0,7.9,0,0,16803.1
+signoff_final,eco,15.5,0.0,7.9,,0,16803.4
+signoff_final,finish,15.3,0.0,7.9,,,16803.4

@@ -10,11 +10,27 @@ AXI4-Lite control.
 
 ![Routed layout](runs/layout.png)
 
-**The block is not signed off.** The last whole sign-off run, `signoff_third`, gave SIGNOFF OPEN:
-27 checks pass, and the one that fails, the throughput goal, is listed in `signoff/pending`. The
-microprogram takes about 2.5 times the cycles that the specification allows.
+**Release 1.0 is not signed off for throughput.** The whole sign-off run `signoff_final` gave SIGNOFF
+OPEN: 27 checks pass, and the one that fails, the throughput goal, is listed in `signoff/pending`. The
+microprogram takes about 2.5 times the cycles that the specification allows; three changes to the
+microarchitecture were tried on the model and none reached the quarter that an RTL change after freeze
+needs (`runs/model_cycles.rst`). The release run `signoff run --release` therefore fails
+(`runs/signoff_final.rst`).
 
 The block is flat, so the sign-off command's timing is the flat timing of the whole macro.
+
+## Release 1.0
+
+Release 1.0 is the layout of commit `3c85680`, built from a clean checkout by `make signoff` (run
+`signoff_final`). The commits after it change the equivalence step, CI and the records, and no input of
+the layout: the clean-checkout build of the final commit gave the same netlist and DEF, byte for byte.
+What is not signed off:
+
+- Throughput: a full-window iteration takes 910,433 cycles at 4 lanes against 360,000.
+- The project's RTL equivalence proof gives no verdict (listed in `signoff/pending`); the proof of the
+  routed netlist against the synthesized one passes. The sign-off command's own `equiv` and `rtl`
+  checks pass.
+- Every figure on an SRAM path is an estimate, because the kit's SRAM views are typical only.
 
 ## RTL freeze
 
@@ -24,62 +40,67 @@ report, a review or a failing test.
 
 ## Targets and results
 
-Layout and sign-off figures come from the run `signoff_third` (`runs/signoff_third.rst`) on the
-layout of commit `0b55857`, whose RTL is the frozen RTL. Bench and model figures come from the same
-commit. The SRAM views are typical only, so every figure on an SRAM path is an estimate.
+Layout and sign-off figures come from the run `signoff_final` (`runs/signoff_final.rst`) on the layout
+of commit `3c85680`, and the project's own figures from `make signoff` in the same clean checkout.
+Bench and model figures come from the same commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 0.9375 ns at SS, 0.63 V, 100 C | +23.4 ps setup WNS in sign-off, slack passing in both modes at every corner | `signoff_third` |
-| Hold at SS and FF | 0 ps or better | +7.9 ps in sign-off | `signoff_third` |
-| Full-window iteration | at most 1,440,000 / LANES cycles (360,000 at 4 lanes) | 910,433 cycles at 4 lanes (miss) | bench `workload`, `runs/model_cycles.rst` |
+| Core clock | 0.9375 ns at SS, 0.63 V, 100 C | +24.5 ps setup WNS in sign-off, slack passing in both modes at every corner | `signoff_final` |
+| Hold at SS and FF | 0 ps or better | +6.3 ps in sign-off | `signoff_final` |
+| Full-window iteration | at most 1,440,000 / LANES cycles (360,000 at 4 lanes) | 910,433 cycles at 4 lanes (miss) | bench `workload` of `signoff_final`, `runs/model_cycles.rst` |
 | Lane count | 4 to 10 | 4 | `runs/first_synthesis.rst` |
-| Cells | about 80,000 | 114,423 synthesized, 138,048 placed and routed (the larger microprogram ROM added about 21,500) | `signoff_third` |
-| Utilization and aspect | 62% at the floorplan, 1.6:1 | 62.0%, 307.962 x 192.240 um (1.602:1) | floorplan check |
-| SLVT share | at most 32% | 11.4% | `make check-vt` |
-| Register fanout | at most 24 | 24 | `make check-fanout` |
-| FMA stage balance | 70% to 100% of the setup budget | 81.6% to 98.3% in every stage of every lane | `make check-stage-balance` |
-| FMA latency | at most 8 cycles | 4 | `make check-stage-balance` |
-| Pivot path | at most 24 cycles | 12 from the SRAM read to the root at every lane | `make check-pivot` |
-| Clock insertion, lite_clk against clk | within 30 ps | -2.3 ps at SS, -2.0 ps at FF | `make check-clocks` |
-| Bit-exact results | every output beat | 10 of 10 bench runs on the RTL, and on both netlists from four starts each | `signoff_third` bench and gatesim |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 17 of 20 | `signoff_third` |
-| Static IR drop | 3% per rail | 1.47% on VDD, 1.42% on VSS at SS, 146.9 mW on the workload | `signoff_third`, `runs/power_ir.rst` |
+| Cells | about 80,000 | 114,423 synthesized, 133,501 placed and routed (the larger microprogram ROM added about 21,500) | `signoff_final` |
+| Die area | at most 59,203 um2 (frozen outline) | 59,203 um2, 307.962 x 192.240 um (1.602:1) | `signoff_final` |
+| Utilization | 62% at the floorplan | 62.0% at the floorplan | floorplan check |
+| SLVT share | at most 32% | 9.5% | `make handoff-reports` in `signoff_final` |
+| Register fanout | at most 24 | 24 | `make handoff-reports` in `signoff_final` |
+| FMA stage balance | 70% to 100% of the setup budget | 76.1% to 98.2% in every stage of every lane | `make handoff-reports` in `signoff_final` |
+| FMA latency | at most 8 cycles | 4 | `make handoff-reports` in `signoff_final` |
+| Pivot path | at most 24 cycles | 12 from the SRAM read to the root at every lane | `make handoff-reports` in `signoff_final` |
+| Clock insertion, lite_clk against clk | within 30 ps | -0.2 ps at SS, +0.6 ps at FF | `make handoff-reports` in `signoff_final` |
+| Global routing before detailed routing | no overflow | 0 overflowed edges, 0 router DRC violations | `signoff_final` flow, `runs/congestion.rst` |
+| Bit-exact results | every output beat | 10 of 10 bench runs on the RTL, and on both netlists | `signoff_final` bench and gatesim |
+| Coverage | 90% of lines and branches | 99.95% of lines, 99.94% of branches | `signoff_final` |
+| Mutants | 85% of all, 70% of control | 29 of 30 (96.7%) and 20 of 20 (100%); the design's own bench alone 96.7% and 85.0% | `signoff_final` |
+| Static IR drop | 3% per rail | 1.37% on VDD, 1.33% on VSS at SS, 145.7 mW on the workload | `signoff_final` |
+| Equivalence of the routed netlist | a verdict | routed against synthesized: equivalent; RTL against synthesized: no verdict in 900 s (listed) | `make equivalence`, `runs/equivalence.rst` |
 
 ## What is closed and what is open
 
 Closed at this commit:
 
-- The specification (`doc/`), the design review table (`doc/design_review.rst`), the reference model
+- The specification (`doc/`), the design review tables (`doc/design_review.rst`), the reference model
   and the test cases it writes (`tests/cases/`).
 - The full RTL at four lanes, with all 19 SRAMs, scan ports, clock gates and both reset trees, and
   RTL freeze.
 - The testbench passes all ten runs on the RTL and on both netlists, bit for bit against the model,
   and the lane-count run gives the same output at 4 and 8 lanes. Mutants run in CI.
-- The layout at full size through detailed routing and GDS, with 16 scan chains and the hand-off
-  views (`make views`).
-- Sign-off run `signoff_third`: 27 checks pass, among them slack, clocks, electrical, IR drop, DRC,
-  LVS, gate simulation, mutants and coverage (100% of lines, 99.9% of branches).
+- The layout at full size through detailed routing and GDS, with 16 scan chains, global routing that
+  ends with no overflow before detailed routing, and the hand-off views (`make views`), read back as
+  an integrator would (`runs/handoff_views.rst`, `doc/integration.rst`).
+- Sign-off run `signoff_final`: 27 checks pass, among them slack, clocks, electrical, IR drop, DRC,
+  LVS, gate simulation, mutants and coverage.
+- CI on a clean clone passes in about 25 to 30 minutes (`runs/signoff_final.rst`).
 
 Open:
 
 - Throughput (listed in `signoff/pending`). The microprogram takes 910,433 cycles per full-window
-  iteration at 4 lanes against 360,000. `runs/model_cycles.rst` gives the profile and what was tried.
-- The bench runs take about 55 s together against the 40 s that the sign-off command advises.
-- The equivalence check of the routed netlist gave no verdict in its budget (listed in
-  `signoff/pending`). The sign-off command's own equiv and rtl checks pass.
-- Global routing leaves 143 overflowed edges, most on M6, before detailed routing, which then
-  routes clean.
-- Four mutants survive that no port shows within the specification: three change only when a
-  lane's clock gate closes, and one drops a reset that the pipeline's reader covers with its own
+  iteration at 4 lanes against 360,000. `runs/model_cycles.rst` gives the floor, the profile and the
+  three attempts.
+- The RTL equivalence proof gives no verdict; it stalls where synthesis lowers word-level arithmetic
+  (listed in `signoff/pending`, `runs/equivalence.rst`).
+- The bench runs take about 53 s together against the 40 s that the sign-off command advises.
+- One mutant survives, the one that drops the crossbar's stream-select reset. No port shows it within
+  the specification, and the mutants check's own proof of it gave no verdict in its time limit
   (`doc/design_review.rst`, R14).
 
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model checks, the unit tests of the
-arithmetic, the control and the engine, the testbench, coverage and the mutants check through the sign-off command, the flow at full size
-through routing with the floorplan check, the early sign-off run and the equivalence check, and the
-project's own target checks. It ends with a line `N passed, N failed`. A failing step whose key
+arithmetic, the control and the engine, the testbench, coverage and the mutants check through the sign-off
+command, the flow at full size through routing with the floorplan check and the early sign-off run, the
+equivalence proofs, and the project's own target checks, in three groups side by side. It ends with a line `N passed, N failed`. A failing step whose key
 `signoff/pending` lists is counted as a listed miss.
 
 | Target | What it does |
@@ -91,7 +112,8 @@ project's own target checks. It ends with a line `N passed, N failed`. A failing
 | `make synth` to `make finish` | Synthesis, floorplan, placement, clock tree, routing, GDS |
 | `make eco`, `make views` | The ECO stage on the routed database, and the hand-off views |
 | `make flow-ci` | The flow as CI runs it, with its checks |
-| `make signoff` | The whole sign-off run |
+| `make equivalence-layout`, `make equivalence` | The equivalence proof of the routed netlist against the synthesized one, and then of the RTL |
+| `make signoff` | The whole sign-off run, the project's own checks, the views read back and the hand-off reports |
 
 The tools are the sign-off command `signoff`, Verilator, Yosys, OpenROAD, KLayout and the team's
 synthesis, place-and-route, simulation and equivalence tools. `tools/README.rst` names them with their
