@@ -82,3 +82,20 @@ of 0.75 on the routability density gave the same placement as before.
 The two edges that remain lie at the pin edges of banks 4 and 8, over the macro, where M6 alone carries
 horizontal wires and a gcell holds 7 tracks (8 are used). Both have free tracks, and detailed routing
 routes them without a violation. They stay open.
+
+Release layout
+--------------
+
+In the release 1.0 layout (run ``signoff_final``, commit ``3c85680``, which also hangs the SRAM clock pins
+on their leaves), the first global route left 6 edges over the adjusted capacity, all with free tracks.
+After timing repair the full global route of the route stage ran its extra iterations down to no
+overflow, and its final congestion report shows no overflowed edge on any layer before detailed routing:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+   M6             1155162        511127           44.25%             0 /  0 /  0
+   Total          6958436       2471410           35.52%             0 /  0 /  0
+
+Detailed routing and the ECO round ended with no violation, and the sign-off command's routing and DRC
+checks pass. The two edges listed above as open are closed in this layout.
