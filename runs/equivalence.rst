@@ -19,7 +19,17 @@ to full adders. Every gate-level step after that proves in seconds.
 Results on the final layout
 ---------------------------
 
-Added by the run that records them.
+CI's clean-checkout build of commit ``82ccd16``, whose layout is byte for byte the release 1.0 layout
+of ``signoff_final``, ran ``make equivalence-layout`` and ``make equivalence``:
+
+.. code-block:: text
+
+   layout: PASS, exit 0 (passes at 0) after 22 s: equivalent
+   bad:    PASS, exit 1 (passes at 1) after 25 s: not equivalent
+   rtl:    FAIL, exit 2 (passes at 0) after 889 s: no answer, budget spent
+
+The first two took 50 s with the reference, and CI counts the step ``equivalence-layout`` as passed. The
+RTL proof is the listed miss ``equivalence``.
 
 Open
 ----
