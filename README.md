@@ -81,7 +81,8 @@ Closed at this commit:
   an integrator would (`runs/handoff_views.rst`, `doc/integration.rst`).
 - Sign-off run `signoff_final`: 27 checks pass, among them slack, clocks, electrical, IR drop, DRC,
   LVS, gate simulation, mutants and coverage.
-- CI on a clean clone passes in about 25 to 30 minutes (`runs/signoff_final.rst`).
+- CI on a clean clone passes in 30.6 minutes, with one listed miss, the RTL equivalence proof
+  (`runs/signoff_final.rst`).
 
 Open:
 
