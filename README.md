@@ -14,8 +14,8 @@ AXI4-Lite control.
 OPEN: 27 checks pass, and the one that fails, the throughput goal, is listed in `signoff/pending`. The
 microprogram takes about 2.5 times the cycles that the specification allows; three changes to the
 microarchitecture were tried on the model and none reached the quarter that an RTL change after freeze
-needs (`runs/model_cycles.rst`). The release run `signoff run --release` therefore fails
-(`runs/signoff_final.rst`).
+needs (`runs/model_cycles.rst`). Under the release bars of `signoff run --release` an open item
+fails, so the release run cannot pass while throughput is open (`runs/signoff_final.rst`).
 
 The block is flat, so the sign-off command's timing is the flat timing of the whole macro.
 
@@ -23,7 +23,8 @@ The block is flat, so the sign-off command's timing is the flat timing of the wh
 
 Release 1.0 is the layout of commit `3c85680`, built from a clean checkout by `make signoff` (run
 `signoff_final`). The commits after it change the equivalence step, CI and the records, and no input of
-the layout: the clean-checkout build of the final commit gave the same netlist and DEF, byte for byte.
+the layout: CI's clean-checkout build of commit `82ccd16`, after which only records changed, gave the same
+netlist and DEF, byte for byte.
 What is not signed off:
 
 - Throughput: a full-window iteration takes 910,433 cycles at 4 lanes against 360,000.
