@@ -10,6 +10,10 @@ AXI4-Lite control.
 
 ![Routed layout](runs/layout.png)
 
+The release 1.0 layout (commit `3c85680`, the layout of run `signoff_final`), drawn by `make layout-png`:
+standard cells, the 19 SRAM macros, the VDD and VSS mesh, the monitor keep-out at the north-east corner
+and the signal pins on the south and west edges.
+
 **Release 1.0 is not signed off for throughput.** The whole sign-off run `signoff_final` gave SIGNOFF
 OPEN: 27 checks pass, and the one that fails, the throughput goal, is listed in `signoff/pending`. The
 microprogram takes about 2.5 times the cycles that the specification allows; three changes to the
