@@ -113,9 +113,55 @@ proved equal to the synthesized one, its bad netlist failed, and the RTL proof e
 Release verdict
 ---------------
 
-``signoff run --release -j 4 signoff/iue.toml --out build/signoff/release`` was started in the same
-checkout on the same build. It applies the release bars, where an open item fails, so it must fail while
-the throughput goal stays open. Its verdict is added here when it ends; until then it is not recorded.
+``signoff run --release -j 4 signoff/iue.toml --out build/signoff/release`` ran once in the same
+checkout on the same build, alone but for a CI dry run in its first half hour. It applies the release bars,
+where an open item fails:
+
+.. code-block:: text
+
+   signoff 1.6d: iue (block, asap7); logs in /var/cache/iue-release-build/signoff/release
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 51 s
+   PASS  placement    4 of 4 items passed, 58 s
+   PASS  design       14 of 14 items passed, 67 s
+   PASS  structure    7 of 7 items passed, 73 s
+   PASS  grid         7 of 7 items passed, 288 s
+   PASS  equiv        6 of 6 items passed, 334 s
+   PASS  lvs          7 of 7 items passed, 388 s
+   PASS  crossings    2 of 2 items passed, 693 s
+   PASS  coverage     3 of 3 items passed, 1835 s
+   PASS  electrical   19 of 19 items passed, 3130 s
+   PASS  parasitics   3 of 3 items passed, 3132 s
+   PASS  slack        36 of 36 items passed, 3134 s
+   PASS  corners      11 of 11 items passed, 3135 s
+   PASS  power        4 of 4 items passed, 3269 s
+   PASS  bench        14 of 14 items passed, 3306 s
+   PASS  rtl          7 of 7 items passed, 3749 s
+   PASS  exceptions   3 of 3 items passed, 3893 s
+   PASS  constrained  19 of 19 items passed, 3893 s
+   PASS  clocks       16 of 16 items passed, 3894 s
+   PASS  sdc          23 of 23 items passed, 3894 s
+   PASS  macros       19 of 19 items passed, 4852 s
+   PASS  ir           2 of 2 items passed, 5614 s
+   PASS  routing      6 of 6 items passed, 7875 s
+   PASS  gatesim      20 of 20 items passed, 9493 s
+   PASS  drc          3 of 3 items passed, 9726 s
+   PASS  mutants      2 of 2 items passed, 10304 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   FAIL  goals        1 of 2 items passed, 0 s
+           fail iteration_lane_cycles: 3.6417e+06 (at most 1.44e+06) [open: 3,641,732 against 1,440,000: 910,433 cycles per full-window iteration at 4 lanes; three microarchitecture changes tried on the model (lane-parallel spill, 32-entry lane register file, back solve in column groups) gave at best 721,574 cycles, short of the quarter that an RTL change after freeze needs; the needed lane FMAs alone take 326,316 cycles (90.6% of the budget) and the program executes 1,841,030 of them for 1,305,264 needed at 50.6% occupancy, held by padded Schur entries, one-lane spills and lane-0 chains (runs/model_cycles.rst)]
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_lanes=4 bench_iteration_cycles=9.1043e+05 synth_cells=1.1442e+05 die_area_um2=59203 core_area_um2=58127 cell_area_um2=16803 wire_length_um=1.4302e+06 power_mw=145.67 period_ns=0.9375 setup_slack_ns=0.024477 hold_slack_ns=0.006264 timed_endpoints=62282 exceptions=2 excepted_endpoints=0 iteration_lane_cycles=3.6417e+06
+   SIGNOFF FAIL iue (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+   exit 1 after 10350 s
+
+The release verdict is SIGNOFF FAIL after 10,350 s: 28 checks pass, among them mutants under the release
+bars (the design's own bench alone) and the record check against ``runs/signoff.csv``, and only the goals
+check fails, on the throughput goal that stays open.
 
 CI on a clean checkout
 ----------------------

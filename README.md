@@ -19,7 +19,8 @@ OPEN: 27 checks pass, and the one that fails, the throughput goal, is listed in 
 microprogram takes about 2.5 times the cycles that the specification allows; three changes to the
 microarchitecture were tried on the model and none reached the quarter that an RTL change after freeze
 needs (`runs/model_cycles.rst`). Under the release bars of `signoff run --release` an open item
-fails, so the release run cannot pass while throughput is open (`runs/signoff_final.rst`).
+fails: the release run gave SIGNOFF FAIL, with 28 checks passing and only the throughput goal failing
+(`runs/signoff_final.rst`).
 
 The block is flat, so the sign-off command's timing is the flat timing of the whole macro.
 
