@@ -25,10 +25,10 @@ tool-versions:
 # Equivalence of the routed netlist with the RTL, in two proofs that chain
 # 1. the synthesized netlist against the routed one, gate against gate;
 # 2. the RTL against the synthesized netlist, with the synthesis stages and a register map of array elements as hints.
-# Both start from the reset, hold scan_en at 0 and leave scan_out off. The target equivalence-layout runs the first
-# proof and the bad netlist alone. A third run gives the routed netlist with
+# Both start from the reset, hold scan_en at 0 and leave scan_out off. A third run gives the routed netlist with
 # its s_axil_rdata[0] port buffer made an inverter, and must end not equivalent (exit 1). Only exit 0 passes a
-# proof; the times and verdicts go into summary.txt.
+# proof; the times and verdicts go into summary.txt. The target equivalence-layout runs the first proof and the
+# bad netlist alone.
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real build folder with
 # the inputs one level down.
 EQ_DIR = $(realpath $(BUILD))/equivalence
@@ -73,5 +73,5 @@ $(BUILD)/equivalence/layout-pass: $(BUILD)/equivalence/inputs
 # The RTL proof, after the other two
 $(BUILD)/equivalence/pass: $(BUILD)/equivalence/layout-pass
 	$(call EQ_JOB,rtl,0)
-	! grep -q ": FAIL" $(EQ_DIR)/summary.txt
+	tail -n 1 $(EQ_DIR)/summary.txt | grep -q "^rtl: PASS"
 	touch $@
