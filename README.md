@@ -58,7 +58,7 @@ Bench and model figures come from the same commit.
 | Lane count | 4 to 10 | 4 | `runs/first_synthesis.rst` |
 | Cells | about 80,000 | 114,423 synthesized, 133,501 placed and routed (the larger microprogram ROM added about 21,500) | `signoff_final` |
 | Die area | at most 59,203 um2 (frozen outline) | 59,203 um2, 307.962 x 192.240 um (1.602:1) | `signoff_final` |
-| Utilization | 62% at the floorplan | 62.0% at the floorplan | floorplan check |
+| Utilization | 62% at the floorplan | 62.0% at the floorplan | `make check-floorplan` in `signoff_final` |
 | SLVT share | at most 32% | 9.5% | `make handoff-reports` in `signoff_final` |
 | Register fanout | at most 24 | 24 | `make handoff-reports` in `signoff_final` |
 | FMA stage balance | 70% to 100% of the setup budget | 76.1% to 98.2% in every stage of every lane | `make handoff-reports` in `signoff_final` |
@@ -70,7 +70,7 @@ Bench and model figures come from the same commit.
 | Coverage | 90% of lines and branches | 99.95% of lines, 99.94% of branches | `signoff_final` |
 | Mutants | 85% of all, 70% of control | 29 of 30 (96.7%) and 20 of 20 (100%); the design's own bench alone 96.7% and 85.0% | `signoff_final` |
 | Static IR drop | 3% per rail | 1.37% on VDD, 1.33% on VSS at SS, 145.7 mW on the workload | `signoff_final` |
-| Equivalence of the routed netlist | a verdict | routed against synthesized: equivalent; RTL against synthesized: no verdict in 900 s (listed) | `make equivalence`, `runs/equivalence.rst` |
+| Equivalence of the routed netlist | a verdict | routed against synthesized: equivalent; RTL against synthesized: no verdict in 900 s (listed) | `make equivalence` in CI's clean build of `82ccd16` (the same layout), `runs/equivalence.rst` |
 
 ## What is closed and what is open
 
