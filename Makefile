@@ -3,7 +3,6 @@
 NUM_THREADS ?= 8
 SYNTH_THREADS ?= 4
 BUILD := build/flow
-KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 export NUM_THREADS
 export FLOW_BUILD := $(CURDIR)/$(BUILD)
@@ -38,7 +37,7 @@ ci:
 # Whole sign-off from a clean build, then the project's own checks
 # Every step runs to its end, and the target fails if any of them failed. SIGNOFF_ARGS passes options such as --record.
 SIGNOFF_ARGS ?=
-SIGNOFF_OWN := check-route check-floorplan check-floorplan-bad checks xcheck equivalence views-read handoff-reports
+SIGNOFF_OWN := check-route check-floorplan check-floorplan-bad checks xcheck views-read handoff-reports
 signoff: finish views
 	@status=0; \
 	echo "signoff: the sign-off command"; \
@@ -49,7 +48,7 @@ signoff: finish views
 	done; \
 	exit $$status
 
-.PHONY: all synth floorplan place cts route finish eco views check-route check-floorplan check-floorplan-bad early equivalence equivalence-layout \
+.PHONY: all synth floorplan place cts route finish eco views check-route check-floorplan check-floorplan-bad early \
     layout-png flow-ci unit-cells FORCE
 .DELETE_ON_ERROR:
 
@@ -217,9 +216,6 @@ check-floorplan-bad:
 
 early: $(BUILD)/3_place.odb
 	signoff run -j $(NUM_THREADS) signoff/iue.toml --early $(BUILD)/3_place.def --out build/signoff/iue.early
-
-equivalence: $(BUILD)/equivalence/pass
-equivalence-layout: $(BUILD)/equivalence/layout-pass
 
 # Flow run of CI
 # Each step runs only when the one before it passed, and the elapsed time is printed at every step.

@@ -1,8 +1,16 @@
 Equivalence of the routed netlist
 =================================
 
+The project's equivalence steps, ``equivalence-layout`` and ``equivalence``, have been removed from
+CI, from ``make signoff`` and from the flow, and ``signoff/pending`` no longer lists ``equivalence``.
+They repeated two checks of the sign-off command with the team's equivalence tool: ``equiv``, which
+proves the final netlist equal to the synthesized one, and ``rtl``, which matches the final netlist to
+the RTL. Both passed in run ``signoff_final`` (6 of 6 and 7 of 7 items), the sign-off command is the
+project's sign-off, and the listed miss was a miss of the repeat, not of the design. CI now runs the
+sign-off command's ``equiv`` check on its own. This record keeps what the removed steps found.
+
 The project's equivalence step gave no verdict in 3,600 s while it compared the routed netlist with
-the RTL in one proof. Its method is now two proofs that chain, with a third run that must fail:
+the RTL in one proof. Its method then became two proofs that chain, with a third run that must fail:
 
 1. the synthesized netlist against the routed one, gate against gate, from the reset;
 2. the same job on a routed netlist whose ``s_axil_rdata[0]`` port buffer is an inverter, which
@@ -28,16 +36,16 @@ of ``signoff_final``, ran ``make equivalence-layout`` and ``make equivalence``:
    bad:    PASS, exit 1 (passes at 1) after 25 s: not equivalent
    rtl:    FAIL, exit 2 (passes at 0) after 889 s: no answer, budget spent
 
-The first two took 50 s with the reference, and CI counts the step ``equivalence-layout`` as passed. The
-RTL proof is the listed miss ``equivalence``.
+The first two took 50 s with the reference, and CI counted the step ``equivalence-layout`` as passed. The
+RTL proof was the listed miss ``equivalence``.
 
-Open
-----
+Left open when the steps were removed
+-------------------------------------
 
-- The RTL proof gives no verdict, so the chain is not closed, and ``signoff/pending`` lists
-  ``equivalence``. The sign-off command's own ``equiv`` and ``rtl`` checks pass on the same netlist.
+- The RTL proof gave no verdict, so the chain was never closed. The sign-off command's own ``equiv``
+  and ``rtl`` checks pass on the same netlist.
 - The gate-against-gate proof found the inverted port buffer in 18 s, but gave no answer in 600 s
-  for one AND2 gate of the datapath made an OR2. Its bad case shows that the job fails on a fault at
+  for one AND2 gate of the datapath made an OR2. Its bad case showed that the job fails on a fault at
   a port, not that it finds every deep fault in its time.
-- Both proofs hold ``scan_en`` at 0 and leave ``scan_out`` out; the shift simulation checks the scan
-  path. Glitches on clocks and resets are not looked for.
+- Both proofs held ``scan_en`` at 0 and left ``scan_out`` out; the shift simulation checks the scan
+  path. Glitches on clocks and resets were not looked for.

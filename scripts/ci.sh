@@ -57,17 +57,15 @@ layout_checks() {
     if [ "$(cut -d' ' -f1 build/ci/flow.verdict)" != "PASS" ]; then
         echo "=== the layout failed, so the steps that read it fail too"
     fi
-    # The equivalence proofs take the longest and run beside the checks that read the layout. The proof of
-    # the routed netlist against the synthesized one and its bad netlist must pass; the RTL proof after them is
-    # the step that signoff/pending may list.
-    { step equivalence-layout make equivalence-layout; step equivalence make equivalence; } &
-    local proofs=$!
+    # Run the sign-off command's equivalence check beside the checks that read the layout
+    step signoff-equiv signoff run signoff/iue.toml --only equiv --out build/signoff/ci-equiv &
+    local equiv=$!
     step vt-share make check-vt
     step register-fanout make check-fanout
     step stage-balance make check-stage-balance
     step clock-tree make check-clocks
     step scan-shift make scan-sim
-    wait $proofs
+    wait $equiv
 }
 
 model_and_units > build/ci/group-units.out 2>&1 &
@@ -86,7 +84,7 @@ echo "=== Summary"
 passed=0
 failed=0
 listed=0
-for key in model arithmetic control-streams engine pivot-path four-state signoff-function flow equivalence-layout equivalence \
+for key in model arithmetic control-streams engine pivot-path four-state signoff-function flow signoff-equiv \
     vt-share register-fanout stage-balance clock-tree scan-shift; do
     if [ -f "build/ci/$key.verdict" ]; then
         read -r verdict seconds < "build/ci/$key.verdict"

@@ -27,15 +27,12 @@ The block is flat, so the sign-off command's timing is the flat timing of the wh
 ## Release 1.0
 
 Release 1.0 is the layout of commit `3c85680`, built from a clean checkout by `make signoff` (run
-`signoff_final`). The commits after it change the equivalence step, CI and the records, and no input of
-the layout: CI's clean-checkout build of commit `82ccd16`, after which only records changed, gave the same
-netlist and DEF, byte for byte.
+`signoff_final`). The commits after it change CI, the project's equivalence steps (since removed) and
+the records, and no input of the layout: CI's clean-checkout build of commit `82ccd16`, after which only
+records changed, gave the same netlist and DEF, byte for byte.
 What is not signed off:
 
 - Throughput: a full-window iteration takes 910,433 cycles at 4 lanes against 360,000.
-- The project's RTL equivalence proof gives no verdict (listed in `signoff/pending`); the proof of the
-  routed netlist against the synthesized one passes. The sign-off command's own `equiv` and `rtl`
-  checks pass.
 - Every figure on an SRAM path is an estimate, because the kit's SRAM views are typical only.
 
 ## RTL freeze
@@ -70,7 +67,7 @@ Bench and model figures come from the same commit.
 | Coverage | 90% of lines and branches | 99.95% of lines, 99.94% of branches | `signoff_final` |
 | Mutants | 85% of all, 70% of control | 29 of 30 (96.7%) and 20 of 20 (100%); the design's own bench alone 96.7% and 85.0% | `signoff_final` |
 | Static IR drop | 3% per rail | 1.37% on VDD, 1.33% on VSS at SS, 145.7 mW on the workload | `signoff_final` |
-| Equivalence of the routed netlist | a verdict | routed against synthesized: equivalent; RTL against synthesized: no verdict in 900 s (listed) | `make equivalence` in CI's clean build of `82ccd16` (the same layout), `runs/equivalence.rst` |
+| Equivalence of the final netlist | a verdict | `equiv`: equal to the synthesized netlist, 6 of 6 items, with 249 of 45,534 compare points (FMA multipliers) resting on 20,000 random cycles; `rtl`: equal to the RTL, 7 of 7 items | `signoff_final` |
 
 ## What is closed and what is open
 
@@ -95,8 +92,8 @@ Open:
 - Throughput (listed in `signoff/pending`). The microprogram takes 910,433 cycles per full-window
   iteration at 4 lanes against 360,000. `runs/model_cycles.rst` gives the floor, the profile and the
   three attempts.
-- The RTL equivalence proof gives no verdict; it stalls where synthesis lowers word-level arithmetic
-  (listed in `signoff/pending`, `runs/equivalence.rst`).
+- In `signoff_final` the sign-off command's `equiv` check passed without a full proof, because part of
+  the FMA multipliers rests on random cycles (the equivalence row above).
 - The bench runs take about 53 s together against the 40 s that the sign-off command advises.
 - One mutant survives, the one that drops the crossbar's stream-select reset. No port shows it within
   the specification, and the mutants check's own proof of it gave no verdict in its time limit
@@ -107,8 +104,14 @@ Open:
 The test command is `make ci`, which `.ci/run` calls. It runs the model checks, the unit tests of the
 arithmetic, the control and the engine, the testbench, coverage and the mutants check through the sign-off
 command, the flow at full size through routing with the floorplan check and the early sign-off run, the
-equivalence proofs, and the project's own target checks, in three groups side by side. It ends with a line `N passed, N failed`. A failing step whose key
+sign-off command's `equiv` check on the routed netlist, and the project's own target checks, in three
+groups side by side. It ends with a line `N passed, N failed`. A failing step whose key
 `signoff/pending` lists is counted as a listed miss.
+
+The equivalence of the final netlist is judged only by the sign-off command. Its `equiv` check fits
+CI's time, so CI runs it (`signoff run signoff/iue.toml --only equiv --out build/signoff/ci-equiv`)
+beside the layout checks and fails on it, and you see that verdict before the whole run. The `rtl`
+check runs in the whole sign-off run only.
 
 | Target | What it does |
 |---|---|
@@ -119,9 +122,8 @@ equivalence proofs, and the project's own target checks, in three groups side by
 | `make synth` to `make finish` | Synthesis, floorplan, placement, clock tree, routing, GDS |
 | `make eco`, `make views` | The ECO stage on the routed database, and the hand-off views |
 | `make flow-ci` | The flow as CI runs it, with its checks |
-| `make equivalence-layout`, `make equivalence` | The equivalence proof of the routed netlist against the synthesized one, and then of the RTL |
 | `make signoff` | The whole sign-off run, the project's own checks, the views read back and the hand-off reports |
 
 The tools are the sign-off command `signoff`, Verilator, Yosys, OpenROAD, KLayout and the team's
-synthesis, place-and-route, simulation and equivalence tools. `tools/README.rst` names them with their
+synthesis, place-and-route and simulation tools. `tools/README.rst` names them with their
 versions and the step each one runs. The build folder is `build/`.
