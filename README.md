@@ -29,7 +29,8 @@ The block is flat, so the sign-off command's timing is the flat timing of the wh
 Release 1.0 is the layout of commit `3c85680`, built from a clean checkout by `make signoff` (run
 `signoff_final`). The commits after it change CI, the project's equivalence steps (since removed) and
 the records, and no input of the layout: CI's clean-checkout build of commit `82ccd16`, after which only
-records changed, gave the same netlist and DEF, byte for byte.
+records changed, gave the same netlist and DEF, byte for byte, and so did the build of CI's dry run
+of commit `64b7a0f`.
 What is not signed off:
 
 - Throughput: a full-window iteration takes 910,433 cycles at 4 lanes against 360,000.
@@ -84,8 +85,8 @@ Closed at this commit:
   an integrator would (`runs/handoff_views.rst`, `doc/integration.rst`).
 - Sign-off run `signoff_final`: 27 checks pass, among them slack, clocks, electrical, IR drop, DRC,
   LVS, gate simulation, mutants and coverage.
-- CI on a clean clone passes in 30.6 minutes, with one listed miss, the RTL equivalence proof
-  (`runs/signoff_final.rst`).
+- CI on a clean clone of commit `64b7a0f` passes in 28.8 minutes, with 14 steps passed, none failed
+  and no listed miss (`runs/signoff_final.rst`).
 
 Open:
 
@@ -93,7 +94,8 @@ Open:
   iteration at 4 lanes against 360,000. `runs/model_cycles.rst` gives the floor, the profile and the
   three attempts.
 - In `signoff_final` the sign-off command's `equiv` check passed without a full proof, because part of
-  the FMA multipliers rests on random cycles (the equivalence row above).
+  the FMA multipliers rests on random cycles (the equivalence row above). The same check in CI's dry
+  run of commit `64b7a0f` proved every compare point of the same layout.
 - The bench runs take about 53 s together against the 40 s that the sign-off command advises.
 - One mutant survives, the one that drops the crossbar's stream-select reset. No port shows it within
   the specification, and the mutants check's own proof of it gave no verdict in its time limit
@@ -109,9 +111,10 @@ groups side by side. It ends with a line `N passed, N failed`. A failing step wh
 `signoff/pending` lists is counted as a listed miss.
 
 The equivalence of the final netlist is judged only by the sign-off command. Its `equiv` check fits
-CI's time, so CI runs it (`signoff run signoff/iue.toml --only equiv --out build/signoff/ci-equiv`)
-beside the layout checks and fails on it, and you see that verdict before the whole run. The `rtl`
-check runs in the whole sign-off run only.
+CI's time (89 s in the dry run of commit `64b7a0f`), so CI runs it beside the layout checks with
+`signoff run signoff/iue.toml --only equiv --out build/signoff/ci-equiv` and fails if it fails. You
+therefore see that verdict before the whole run. The `rtl` check runs in the whole sign-off run
+only.
 
 | Target | What it does |
 |---|---|
