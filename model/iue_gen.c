@@ -167,7 +167,9 @@ static op_t *mem_op(int kind, int sel, int ar, int offset, int rf, int region)
         o->in.mem_lane_ar = (unsigned)mem_lane_default;
         add_read(o, RES_AR + mem_lane_default);
     }
-    if (kind == IUE_LOAD_LANES || kind == IUE_STORE_LANES) {
+    if (kind == IUE_LOAD_SPLIT || kind == IUE_STORE_SPLIT)
+        size = 1;
+    if (kind == IUE_LOAD_LANES || kind == IUE_STORE_LANES || kind == IUE_LOAD_SPLIT || kind == IUE_STORE_SPLIT) {
         o->in.lane_mode = (unsigned)lane_mode_default;
         o->in.pred_ar = (unsigned)pred_ar_default;
         lane_refs(o);
@@ -176,7 +178,7 @@ static op_t *mem_op(int kind, int sel, int ar, int offset, int rf, int region)
         o->in.mem_entry = (unsigned)rf;
         o->writes_bc = 1;
         o->bc_write_latency = IUE_CENTER_LOAD_BC;
-    } else if (kind == IUE_STORE_LANES || kind == IUE_STORE_ONE) {
+    } else if (kind == IUE_STORE_LANES || kind == IUE_STORE_ONE || kind == IUE_STORE_SPLIT) {
         o->mem_store = 1;
         for (r = 0; r < size; r++)
             add_read(o, RES_RF + rf + r);
@@ -495,11 +497,18 @@ static int bc_read_ok(sched_t *s, int view)
 
 static int lanes;
 
+/* Engine 1 is the release program; engine 2 keeps the triangle in blocks and streams the dense kernels */
+static int engine = 1;
+
+/* Development: the last phase generated */
+static int e2_stop = 9;
+
 /* Words that a memory operation reaches, relative to its address register as the op sees it */
 static mem_access_t mem_access(const sched_t *s, const op_t *o, int c)
 {
     mem_access_t a;
     int wide_access = o->in.mem_op == IUE_LOAD_LANES || o->in.mem_op == IUE_STORE_LANES;
+    int split_access = o->in.mem_op == IUE_LOAD_SPLIT || o->in.mem_op == IUE_STORE_SPLIT;
 
     a.cycle = c;
     a.store = o->mem_store;
@@ -507,7 +516,7 @@ static mem_access_t mem_access(const sched_t *s, const op_t *o, int c)
     a.ar = (int)o->in.mem_ar;
     a.version = s->ar_version[o->in.mem_ar];
     a.first = (int)o->in.mem_offset;
-    a.last = a.first + (wide_access ? lanes - 1 : 0);
+    a.last = a.first + (wide_access ? lanes - 1 : split_access ? (lanes - 1) / 4 : 0);
     return a;
 }
 
@@ -2112,6 +2121,15 @@ static void k_end(void)
 #define ROW_SUM 221
 #define ROW_PANEL 193
 
+/* Engine 2: triangle in blocks of 4 x 4, the gradient row after it, rows of U one word a row */
+#define E2_GRAD_BASE 1200
+#define E2_U_BASE UROW_BASE
+
+static int e2_group_start(int q)
+{
+    return 4 * (24 * q - q * (q - 1) / 2);
+}
+
 /* Address registers of the phases without a Schur update */
 enum { AR_A = 1, AR_B = 2, AR_C = 3, AR_D = 4, AR_E = 5, AR_F = 6, AR_Q0 = 1, AR_UQ = 5, AR_COUNT = 15 };
 
@@ -3100,14 +3118,61 @@ static void wide_clone_rows(void)
             for (lane = 0; lane < wide; lane++) {
                 int row = 6 * lane + i;
 
-                o->lane_offset[lane] = UROW_BASE + UROW_CLASS * (row % 4) + row / 4;
+                o->lane_offset[lane] = engine == 2 ? E2_U_BASE + row : UROW_BASE + UROW_CLASS * (row % 4) + row / 4;
             }
         }
         k_ctrl(IUE_AR_ADD, AR_CLONE, 0, wide);
-        k_ctrl(IUE_AR_ADD, AR_UROWS, 0, 6 * wide / 4);
+        k_ctrl(IUE_AR_ADD, AR_UROWS, 0, engine == 2 ? 6 * wide : 6 * wide / 4);
         k_ctrl(IUE_AR_ADD, AR_OBS, 0, wide);
     }
     k_end();
+}
+
+
+/*
+ * Schur update of a track in engine 2, in plain words until the streamer takes it: lane l of the first quad
+ * takes column 4q + l of each group, and the rows of U come one value at a time through bc
+ */
+static void e2_schur_track(void)
+{
+    int q, k, e;
+
+    ar_set(AR_LIMIT, 4);
+    limit_set(AR_LIMIT);
+    lane_mode_default = IUE_LANES_LIMIT;
+    ar_set(AR_COLUMN, 0);
+    ar_set(AR_COPY, E2_U_BASE);
+    ar_set(AR_SPARE5, 24);
+    ar_set(AR_SPARE6, 0);
+
+    /* The groups are straight code, since the track and member loops and the iteration hold three levels */
+    for (q = 0; q < 24; q++) {
+    load_lanes(AR_COPY, 0, 4, REGION_UROW);
+    ar_copy_add(AR_DELTA, AR_COPY, 0);
+    loop_begin(IUE_COUNT_AR, AR_SPARE5, 0);
+    load_lanes(AR_COLUMN, 0, 0, REGION_WORK);
+    for (k = 0; k < 3; k++)
+        for (e = 0; e < 4; e++) {
+            load_bc(IUE_SEL_HESS, AR_DELTA, e, k, REGION_UROW);
+            fnma(e, 4 + k, BC, e);
+        }
+    store_lanes(AR_COLUMN, 0, 0, REGION_WORK);
+    ar_add(AR_COLUMN, 4);
+    ar_add(AR_DELTA, 4);
+    loop_finish();
+
+    /* Row 96 */
+    mem_op(IUE_LOAD_SPLIT, IUE_SEL_HESS, AR_SPARE6, E2_GRAD_BASE, 8, REGION_WORK);
+    for (k = 0; k < 3; k++) {
+        load_bc(IUE_SEL_HESS, AR_ZERO, E2_U_BASE + 96, k, REGION_UROW);
+        fnma(8, 4 + k, BC, 8);
+    }
+    mem_op(IUE_STORE_SPLIT, IUE_SEL_HESS, AR_SPARE6, E2_GRAD_BASE, 8, REGION_WORK);
+    ar_add(AR_COPY, 4);
+    ar_add(AR_SPARE5, -1);
+    ar_add(AR_SPARE6, 1);
+    }
+    lane_mode_default = IUE_LANES_ALL;
 }
 
 /*
@@ -3145,18 +3210,22 @@ static void tracks(void)
 
     /* Row 96 of U is v */
     mem_op(IUE_LOAD_ONE, IUE_SEL_HESS, AR_MEMBER, WIDE_FACTOR_BASE + 2 * wide, 0, REGION_FACTOR);
-    mem_op(IUE_STORE_ONE, IUE_SEL_HESS, AR_ZERO, UROW_BASE + 24, 0, REGION_UROW);
+    mem_op(IUE_STORE_ONE, IUE_SEL_HESS, AR_ZERO, engine == 2 ? E2_U_BASE + 96 : UROW_BASE + 24, 0, REGION_UROW);
     fence();
     ctrl(IUE_NAN_CHECK, 0, 0, 3);
 
-    schur_rank = 3;
-    schur_unroll = 1;
-    schur_unroll_copy = 1;
-    schur_column_ar[2] = AR_CLONE;
-    schur_column_ar[3] = AR_PRED;
-    schur_track();
-    schur_unroll = 0;
-    schur_unroll_copy = 0;
+    if (engine == 2) {
+        e2_schur_track();
+    } else {
+        schur_rank = 3;
+        schur_unroll = 1;
+        schur_unroll_copy = 1;
+        schur_column_ar[2] = AR_CLONE;
+        schur_column_ar[3] = AR_PRED;
+        schur_track();
+        schur_unroll = 0;
+        schur_unroll_copy = 0;
+    }
     fence();
     ctrl(IUE_NAN_CHECK, 0, 0, 4);
     ar_add(AR_TROW, 4);
@@ -3231,6 +3300,565 @@ static void recovery(void)
     ctrl(IUE_NAN_CHECK, 0, 0, 8);
 }
 
+/* Engine 2 */
+
+/* Copy one triangle of the column layout at source into the block layout at target, lane 0 */
+static void e2_columns_to_blocks(int source, int target)
+{
+    int l, e;
+
+    /* AR_A to AR_D: column starts of the group, AR_E: block word, AR_WD: 24 - q, AR_QN: blocks below the diagonal */
+    ar_set(AR_A, 0);
+    ar_set(AR_E, 0);
+    ar_set(AR_F, 0);
+    ar_set(AR_WD, 24);
+    ar_set(AR_QN, 23);
+    loop_begin(IUE_COUNT_VALUE, 0, 24);
+    ar_copy_add(AR_B, AR_A, 1);
+    ctrl(IUE_AR_ADD_REG, AR_B, AR_WD, 0);
+    ar_copy_add(AR_C, AR_B, 0);
+    ctrl(IUE_AR_ADD_REG, AR_C, AR_WD, 0);
+    ar_copy_add(AR_D, AR_C, 0);
+    ctrl(IUE_AR_ADD_REG, AR_D, AR_WD, 0);
+
+    /* Diagonal block: column 4q + l holds rows 4q + l on from value 0 of its first word */
+    k_begin(AR_ZERO);
+    {
+        int word[4], out[4], zero = k_zero();
+
+        for (l = 0; l < 4; l++)
+            word[l] = k_load(IUE_SEL_HESS, AR_A + l, source, 4, REGION_PRIOR);
+        for (l = 0; l < 4; l++) {
+            for (e = 0; e < 4; e++)
+                out[e] = e < l ? zero : word[l] + e - l;
+            k_store4(IUE_SEL_HESS, AR_E, target + l, REGION_WORK, out[0], out[1], out[2], out[3]);
+        }
+        for (l = 0; l < 4; l++)
+            k_ctrl(IUE_AR_ADD, AR_A + l, 0, 1);
+        k_ctrl(IUE_AR_ADD, AR_E, 0, 4);
+    }
+    k_end();
+
+    /* Blocks below it: rows before 4b + l come from the word before */
+    loop_begin(IUE_COUNT_AR, AR_QN, 0);
+    k_begin(AR_ZERO);
+    {
+        int before[4], word[4], out[4];
+
+        for (l = 0; l < 4; l++) {
+            word[l] = k_load(IUE_SEL_HESS, AR_A + l, source, 4, REGION_PRIOR);
+            before[l] = l ? k_load(IUE_SEL_HESS, AR_A + l, source - 1, 4, REGION_PRIOR) : -1;
+        }
+        for (l = 0; l < 4; l++) {
+            for (e = 0; e < 4; e++)
+                out[e] = e < l ? before[l] + 4 - l + e : word[l] + e - l;
+            k_store4(IUE_SEL_HESS, AR_E, target + l, REGION_WORK, out[0], out[1], out[2], out[3]);
+        }
+        for (l = 0; l < 4; l++)
+            k_ctrl(IUE_AR_ADD, AR_A + l, 0, 1);
+        k_ctrl(IUE_AR_ADD, AR_E, 0, 4);
+    }
+    k_end();
+    loop_finish();
+
+    /* Row 96: value 0 of the last word of column 4q, value 4 - l of the last word of column 4q + l */
+    k_begin(AR_ZERO);
+    {
+        int out[4];
+
+        out[0] = k_load(IUE_SEL_HESS, AR_A, source, 4, REGION_PRIOR);
+        for (l = 1; l < 4; l++)
+            out[l] = k_load(IUE_SEL_HESS, AR_A + l, source - 1, 4, REGION_PRIOR) + 4 - l;
+        k_store4(IUE_SEL_HESS, AR_F, target + E2_GRAD_BASE, REGION_WORK, out[0], out[1], out[2], out[3]);
+        k_ctrl(IUE_AR_COPY_ADD, AR_A, AR_D, 0);
+        k_ctrl(IUE_AR_ADD, AR_F, 0, 1);
+    }
+    k_end();
+    ar_add(AR_WD, -1);
+    ar_add(AR_QN, -1);
+    loop_finish();
+    fence();
+}
+
+/* Copy the block layout at source into the column layout at target, with zero rows past row 96 */
+static void e2_blocks_to_columns(int source, int target)
+{
+    int l, p;
+
+    /* AR_A to AR_D: column starts of the group at target, AR_E: block word, AR_F: gradient word */
+    ar_set(AR_A, 0);
+    ar_set(AR_E, 0);
+    ar_set(AR_F, 0);
+    ar_set(AR_WD, 24);
+    ar_set(AR_QN, 23);
+    loop_begin(IUE_COUNT_VALUE, 0, 24);
+    ar_copy_add(AR_B, AR_A, 1);
+    ctrl(IUE_AR_ADD_REG, AR_B, AR_WD, 0);
+    ar_copy_add(AR_C, AR_B, 0);
+    ctrl(IUE_AR_ADD_REG, AR_C, AR_WD, 0);
+    ar_copy_add(AR_D, AR_C, 0);
+    ctrl(IUE_AR_ADD_REG, AR_D, AR_WD, 0);
+
+    /* Word j of column 4q + l: values from l on of block q + j, the rest from block q + j + 1 */
+    loop_begin(IUE_COUNT_AR, AR_QN, 0);
+    k_begin(AR_ZERO);
+    {
+        int word[4], next[4], out[4];
+
+        for (l = 0; l < 4; l++) {
+            word[l] = k_load(IUE_SEL_HESS, AR_E, source + l, 4, REGION_WORK);
+            next[l] = l ? k_load(IUE_SEL_HESS, AR_E, source + 4 + l, 4, REGION_WORK) : -1;
+        }
+        for (l = 0; l < 4; l++) {
+            for (p = 0; p < 4; p++)
+                out[p] = l + p < 4 ? word[l] + l + p : next[l] + l + p - 4;
+            k_store4(IUE_SEL_HESS, AR_A + l, target, REGION_PRIOR, out[0], out[1], out[2], out[3]);
+        }
+        for (l = 0; l < 4; l++)
+            k_ctrl(IUE_AR_ADD, AR_A + l, 0, 1);
+        k_ctrl(IUE_AR_ADD, AR_E, 0, 4);
+    }
+    k_end();
+    loop_finish();
+
+    /* Last block of the group, then row 96 from the gradient word */
+    k_begin(AR_ZERO);
+    {
+        int word[4], out[4], gradient, zero = k_zero();
+
+        gradient = k_load(IUE_SEL_HESS, AR_F, source + E2_GRAD_BASE, 4, REGION_WORK);
+        for (l = 0; l < 4; l++)
+            word[l] = k_load(IUE_SEL_HESS, AR_E, source + l, 4, REGION_WORK);
+        for (l = 0; l < 4; l++) {
+            for (p = 0; p < 4; p++)
+                out[p] = l + p < 4 ? word[l] + l + p : l + p == 4 ? gradient + l : zero;
+            k_store4(IUE_SEL_HESS, AR_A + l, target, REGION_PRIOR, out[0], out[1], out[2], out[3]);
+        }
+        k_store4(IUE_SEL_HESS, AR_A, target + 1, REGION_PRIOR, gradient, zero, zero, zero);
+        k_ctrl(IUE_AR_COPY_ADD, AR_A, AR_D, 1);
+        k_ctrl(IUE_AR_ADD, AR_E, 0, 4);
+        k_ctrl(IUE_AR_ADD, AR_F, 0, 1);
+    }
+    k_end();
+    ar_add(AR_WD, -1);
+    ar_add(AR_QN, -1);
+    loop_finish();
+    fence();
+}
+
+/* Copy count Hessian words from source to target, a word a lane */
+static void e2_copy_words(int source, int target, int count, int source_region, int target_region)
+{
+    int groups = count / lanes;
+    int rest = count % lanes;
+
+    ar_set(AR_A, 0);
+    loop_begin(IUE_COUNT_VALUE, 0, groups);
+    load_lanes(AR_A, source, 0, source_region);
+    store_lanes(AR_A, target, 0, target_region);
+    ar_add(AR_A, lanes);
+    loop_finish();
+    if (rest) {
+        ar_set(AR_LIMIT, rest);
+        limit_set(AR_LIMIT);
+        lane_mode_default = IUE_LANES_LIMIT;
+        load_lanes(AR_A, source, 0, source_region);
+        store_lanes(AR_A, target, 0, target_region);
+        lane_mode_default = IUE_LANES_ALL;
+    }
+    fence();
+}
+
+/* Phase 2: working triangle from the prior, gradient row -Lambda e, block by block in lane 0 */
+static void e2_prior(void)
+{
+    int i, l, e;
+
+    e2_copy_words(IUE_PRIOR_BASE, 0, IUE_TRIANGLE_WORDS, REGION_PRIOR, REGION_WORK);
+
+    /* Clear the sums */
+    k_begin(AR_ZERO);
+    {
+        int zero = k_zero();
+
+        for (i = 0; i < 96; i++)
+            k_store1(IUE_SEL_GRAD, AR_ZERO, G_BASE + i, REGION_G, zero);
+    }
+    k_end();
+
+    /* AR_E: block word, AR_C: first column of the group, AR_D: first row of the block */
+    ar_set(AR_E, 0);
+    ar_set(AR_C, 0);
+    ar_set(AR_QN, 23);
+    loop_begin(IUE_COUNT_VALUE, 0, 24);
+    k_begin(AR_ZERO);
+    {
+        int word[4], ec[4], gc[4];
+
+        for (l = 0; l < 4; l++) {
+            word[l] = k_load(IUE_SEL_HESS, AR_E, IUE_PRIOR_BASE + l, 4, REGION_PRIOR);
+            ec[l] = k_load1(IUE_SEL_GRAD, AR_C, E_BASE + l, REGION_E);
+            gc[l] = k_load1(IUE_SEL_GRAD, AR_C, G_BASE + l, REGION_G);
+        }
+        for (l = 0; l < 4; l++)
+            for (e = l; e < 4; e++) {
+                gc[l] = k_fma(word[l] + e, ec[e], gc[l]);
+                if (e > l)
+                    gc[e] = k_fma(word[l] + e, ec[l], gc[e]);
+            }
+        for (l = 0; l < 4; l++)
+            k_store1(IUE_SEL_GRAD, AR_C, G_BASE + l, REGION_G, gc[l]);
+        k_ctrl(IUE_AR_ADD, AR_E, 0, 4);
+        k_ctrl(IUE_AR_COPY_ADD, AR_D, AR_C, 4);
+    }
+    k_end();
+    loop_begin(IUE_COUNT_AR, AR_QN, 0);
+    k_begin(AR_ZERO);
+    {
+        int word[4], ec[4], gc[4], er[4], gr[4];
+
+        for (l = 0; l < 4; l++) {
+            word[l] = k_load(IUE_SEL_HESS, AR_E, IUE_PRIOR_BASE + l, 4, REGION_PRIOR);
+            ec[l] = k_load1(IUE_SEL_GRAD, AR_C, E_BASE + l, REGION_E);
+            gc[l] = k_load1(IUE_SEL_GRAD, AR_C, G_BASE + l, REGION_G);
+            er[l] = k_load1(IUE_SEL_GRAD, AR_D, E_BASE + l, REGION_E);
+            gr[l] = k_load1(IUE_SEL_GRAD, AR_D, G_BASE + l, REGION_G);
+        }
+        for (l = 0; l < 4; l++)
+            for (e = 0; e < 4; e++) {
+                gc[l] = k_fma(word[l] + e, er[e], gc[l]);
+                gr[e] = k_fma(word[l] + e, ec[l], gr[e]);
+            }
+        for (l = 0; l < 4; l++) {
+            k_store1(IUE_SEL_GRAD, AR_C, G_BASE + l, REGION_G, gc[l]);
+            k_store1(IUE_SEL_GRAD, AR_D, G_BASE + l, REGION_G, gr[l]);
+        }
+        k_ctrl(IUE_AR_ADD, AR_E, 0, 4);
+        k_ctrl(IUE_AR_ADD, AR_D, 0, 4);
+    }
+    k_end();
+    loop_finish();
+    ar_add(AR_C, 4);
+    ar_add(AR_QN, -1);
+    loop_finish();
+
+    /* Gradient row -G */
+    ar_set(AR_C, 0);
+    ar_set(AR_F, 0);
+    loop_begin(IUE_COUNT_VALUE, 0, 24);
+    k_begin(AR_ZERO);
+    {
+        int out[4];
+
+        for (l = 0; l < 4; l++)
+            out[l] = k_fma_op(0, -1, k_load1(IUE_SEL_GRAD, AR_C, G_BASE + l, REGION_G), V_ONE, V_ZERO, 1, 0, 0);
+        k_store4(IUE_SEL_HESS, AR_F, E2_GRAD_BASE, REGION_WORK, out[0], out[1], out[2], out[3]);
+        k_ctrl(IUE_AR_ADD, AR_C, 0, 4);
+        k_ctrl(IUE_AR_ADD, AR_F, 0, 1);
+    }
+    k_end();
+    loop_finish();
+    ctrl(IUE_NAN_CHECK, 0, 0, 2);
+}
+
+/* Index of entry (i, j), i >= j, of a clone's pose block in the order of the triangle columns */
+static int e2_block_index(int i, int j)
+{
+    int n = 0, c;
+
+    for (c = 0; c < j; c++)
+        n += 6 - c;
+    return n + i - j;
+}
+
+/* Phase 5 of engine 2: pose blocks and pose gradient of a clone pair, which fills three column groups */
+static void e2_pose_blocks(void)
+{
+    static const int group_ar[3] = { AR_A, AR_C, AR_D };
+    int dq, db, l, e;
+
+    /* AR_A, AR_C and AR_D: first words of the pair's three groups, AR_WD: 4 (24 - q0), AR_B: block word of the pair */
+    ar_set(AR_A, 0);
+    ar_set(AR_WD, 96);
+    ar_set(AR_B, 0);
+    ar_set(AR_F, 0);
+    loop_begin(IUE_COUNT_VALUE, 0, 8);
+    ar_copy_add(AR_C, AR_A, 0);
+    ctrl(IUE_AR_ADD_REG, AR_C, AR_WD, 0);
+    ar_copy_add(AR_D, AR_C, 0);
+    ctrl(IUE_AR_ADD_REG, AR_D, AR_WD, -4);
+    k_begin(AR_ZERO);
+    for (dq = 0; dq < 3; dq++)
+        for (db = dq; db < 3; db++)
+            for (l = 0; l < 4; l++) {
+                int column = 4 * dq + l, word = -1, out[4];
+
+                for (e = 0; e < 4; e++) {
+                    int row = 4 * db + e;
+
+                    out[e] = -1;
+                    if (row < column || row / 6 != column / 6)
+                        continue;
+                    if (word < 0)
+                        word = k_load(IUE_SEL_HESS, group_ar[dq], 4 * (db - dq) + l, 4, REGION_WORK);
+                    {
+                        int index = e2_block_index(row % 6, column % 6);
+                        int clone = row / 6;
+                        int block = k_load(IUE_SEL_HESS, AR_B, BLOCK_BASE + clone + 16 * (index / 4), 4, REGION_BLOCK);
+
+                        out[e] = k_fma_op(0, -1, block + index % 4, V_ONE, word + e, 0, 0, 0);
+                    }
+                }
+                if (word < 0)
+                    continue;
+                for (e = 0; e < 4; e++)
+                    if (out[e] < 0)
+                        out[e] = word + e;
+                k_store4(IUE_SEL_HESS, group_ar[dq], 4 * (db - dq) + l, REGION_WORK, out[0], out[1], out[2], out[3]);
+            }
+
+    /* Pose gradient in the gradient words of the three groups */
+    for (dq = 0; dq < 3; dq++) {
+        int word = k_load(IUE_SEL_HESS, AR_F, E2_GRAD_BASE + dq, 4, REGION_WORK);
+        int out[4];
+
+        for (e = 0; e < 4; e++) {
+            int state = 4 * dq + e;
+            int index = 21 + state % 6;
+            int block = k_load(IUE_SEL_HESS, AR_B, BLOCK_BASE + state / 6 + 16 * (index / 4), 4, REGION_BLOCK);
+
+            out[e] = k_fma_op(0, -1, block + index % 4, V_ONE, word + e, 0, 0, 0);
+        }
+        k_store4(IUE_SEL_HESS, AR_F, E2_GRAD_BASE + dq, REGION_WORK, out[0], out[1], out[2], out[3]);
+    }
+    k_ctrl(IUE_AR_COPY_ADD, AR_A, AR_D, 0);
+    k_ctrl(IUE_AR_ADD_REG, AR_A, AR_WD, -8);
+    k_ctrl(IUE_AR_ADD, AR_B, 0, 2);
+    k_ctrl(IUE_AR_ADD, AR_F, 0, 3);
+    k_end();
+    ar_add(AR_WD, -12);
+    loop_finish();
+    fence();
+    ctrl(IUE_NAN_CHECK, 0, 0, 5);
+}
+
+/* Engine 2 scratch: rows of the inverse of a diagonal block, and the pivot reciprocals a word a group */
+#define E2_M_BASE 1480
+#define E2_S_BASE 1484
+
+/* Address registers of the factor of engine 2 */
+enum {
+    E2_P = 1, E2_WP = 2, E2_F = 3, E2_GROUP = 5, E2_WQ = 6, E2_PANEL_WORD = 7, E2_GRADIENT = 10, E2_BLOCKS = 11,
+    E2_GROUPS = 12, E2_H = 13, E2_L = 14
+};
+
+/*
+ * Diagonal block of panel p in lane 0: its factor, the panel's entries of the gradient row, the pivot
+ * reciprocals, and the rows of M, the inverse of the block's factor, for the panel rows
+ */
+static void e2_panel_head(void)
+{
+    int w[4], s[4], L[4][4], M[4][4], out[4], g, y[4], zero;
+    int c, k, r;
+
+    k_begin(AR_ZERO);
+    for (c = 0; c < 4; c++)
+        w[c] = k_load(IUE_SEL_HESS, E2_P, c, 4, REGION_WORK);
+    for (c = 0; c < 4; c++) {
+        int d = w[c] + c;
+
+        for (k = 0; k < c; k++)
+            d = k_fma_op(0, d, L[c][k], L[c][k], d, 1, 0, 0);
+        k_ctrl(IUE_AR_COPY_ADD, AR_COUNT, AR_J, c);
+        s[c] = k_pivot(d, IUE_PIVOT_CHECK, AR_COUNT);
+        L[c][c] = k_fma_op(0, d, d, s[c], V_ZERO, 0, 0, 0);
+        for (r = c + 1; r < 4; r++) {
+            int a = w[c] + r;
+
+            for (k = 0; k < c; k++)
+                a = k_fma_op(0, a, L[r][k], L[c][k], a, 1, 0, 0);
+            L[r][c] = k_fma_op(0, a, a, s[c], V_ZERO, 0, 0, 0);
+        }
+    }
+    zero = k_zero();
+    for (c = 0; c < 4; c++) {
+        for (r = 0; r < 4; r++)
+            out[r] = r < c ? zero : L[r][c];
+        k_store4(IUE_SEL_HESS, E2_P, c, REGION_WORK, out[0], out[1], out[2], out[3]);
+    }
+
+    /* Gradient row: y_c = (g_c - sum over k < c of y_k L_ck) s_c */
+    g = k_load(IUE_SEL_HESS, E2_F, E2_GRAD_BASE, 4, REGION_WORK);
+    for (c = 0; c < 4; c++) {
+        int a = g + c;
+
+        for (k = 0; k < c; k++)
+            a = k_fma_op(0, a, y[k], L[c][k], a, 1, 0, 0);
+        y[c] = k_fma_op(0, a, a, s[c], V_ZERO, 0, 0, 0);
+    }
+    k_store4(IUE_SEL_HESS, E2_F, E2_GRAD_BASE, REGION_WORK, y[0], y[1], y[2], y[3]);
+    k_store4(IUE_SEL_HESS, E2_F, E2_S_BASE, REGION_SCALAR, s[0], s[1], s[2], s[3]);
+
+    /* M = L^-1: M_cc = s_c, M_rc = -s_r (sum over c <= k < r of L_rk M_kc) */
+    for (c = 0; c < 4; c++) {
+        M[c][c] = s[c];
+        for (r = c + 1; r < 4; r++) {
+            int a = k_mul(L[r][c], M[c][c]);
+
+            for (k = c + 1; k < r; k++)
+                a = k_fma(L[r][k], M[k][c], a);
+            M[r][c] = k_fma_op(0, -1, a, s[r], V_ZERO, 1, 0, 0);
+        }
+    }
+    for (r = 0; r < 4; r++) {
+        for (c = 0; c < 4; c++)
+            out[c] = c <= r ? M[r][c] : zero;
+        k_store4(IUE_SEL_HESS, AR_ZERO, E2_M_BASE + r, REGION_SCALAR, out[0], out[1], out[2], out[3]);
+    }
+    k_end();
+}
+
+/* Phase 6 of engine 2: panels of four columns, a column a lane */
+static void e2_factor(void)
+{
+    int k, e;
+
+    ar_set(AR_J, 0);
+    ar_set(E2_P, 0);
+    ar_set(E2_WP, 96);
+    ar_set(E2_F, 0);
+    ar_set(E2_GROUPS, 23);
+    loop_begin(IUE_COUNT_VALUE, 0, 24);
+    e2_panel_head();
+    drain();
+
+    /* Panel rows L_r = H_r M^T: lane c holds row c of M and sums H_rk M_ck over k */
+    ar_set(AR_LIMIT, 4);
+    limit_set(AR_LIMIT);
+    lane_mode_default = IUE_LANES_LIMIT;
+    load_lanes(AR_ZERO, E2_M_BASE, 4, REGION_SCALAR);
+    ar_copy_add(E2_H, E2_P, 4);
+    loop_begin(IUE_COUNT_AR, E2_GROUPS, 0);
+    for (k = 0; k < 4; k++)
+        for (e = 0; e < 4; e++) {
+            load_bc(IUE_SEL_HESS, E2_H, k, e, REGION_WORK);
+            fma_full(e, BC, 4 + k, k ? e : ZERO, 0, 0, 0);
+        }
+    store_lanes(E2_H, 0, 0, REGION_WORK);
+    ar_add(E2_H, 4);
+    loop_finish();
+
+    /* Trailing groups q > p, each from its diagonal block down */
+    ar_copy_add(E2_GROUP, E2_P, 0);
+    ctrl(IUE_AR_ADD_REG, E2_GROUP, E2_WP, 0);
+    ar_copy_add(E2_WQ, E2_WP, -4);
+    ar_copy_add(E2_PANEL_WORD, E2_P, 4);
+    ar_copy_add(E2_GRADIENT, E2_F, 1);
+    ar_copy_add(E2_BLOCKS, E2_GROUPS, 0);
+    loop_begin(IUE_COUNT_AR, E2_GROUPS, 0);
+    for (k = 0; k < 4; k++)
+        mem_op(IUE_LOAD_SPLIT, IUE_SEL_HESS, E2_PANEL_WORD, k, 4 + k, REGION_WORK);
+    ar_copy_add(E2_H, E2_GROUP, 0);
+    ar_copy_add(E2_L, E2_PANEL_WORD, 0);
+    loop_begin(IUE_COUNT_AR, E2_BLOCKS, 0);
+    load_lanes(E2_H, 0, 0, REGION_WORK);
+    for (k = 0; k < 4; k++)
+        for (e = 0; e < 4; e++) {
+            load_bc(IUE_SEL_HESS, E2_L, k, e, REGION_WORK);
+            fnma(e, 4 + k, BC, e);
+        }
+    store_lanes(E2_H, 0, 0, REGION_WORK);
+    ar_add(E2_H, 4);
+    ar_add(E2_L, 4);
+    loop_finish();
+
+    /* Gradient row of the group: g_c -= y_k L_ck */
+    mem_op(IUE_LOAD_SPLIT, IUE_SEL_HESS, E2_GRADIENT, E2_GRAD_BASE, 8, REGION_WORK);
+    for (k = 0; k < 4; k++) {
+        load_bc(IUE_SEL_HESS, E2_F, E2_GRAD_BASE, k, REGION_WORK);
+        fnma(8, 4 + k, BC, 8);
+    }
+    mem_op(IUE_STORE_SPLIT, IUE_SEL_HESS, E2_GRADIENT, E2_GRAD_BASE, 8, REGION_WORK);
+    ctrl(IUE_AR_ADD_REG, E2_GROUP, E2_WQ, 0);
+    ar_add(E2_WQ, -4);
+    ar_add(E2_PANEL_WORD, 4);
+    ar_add(E2_GRADIENT, 1);
+    ar_add(E2_BLOCKS, -1);
+    loop_finish();
+    lane_mode_default = IUE_LANES_ALL;
+    fence();
+
+    /* Next panel */
+    ar_add(AR_J, 4);
+    ctrl(IUE_AR_ADD_REG, E2_P, E2_WP, 0);
+    ar_add(E2_WP, -4);
+    ar_add(E2_F, 1);
+    ar_add(E2_GROUPS, -1);
+    loop_finish();
+    ctrl(IUE_NAN_CHECK, 0, 0, 6);
+}
+
+/*
+ * Phase 7 of engine 2: x_j = -(sum over i > j of L_ij x_i - y_j) s_j, a group at a time from the last, lane l
+ * on column 4q + l with four partial sums over the blocks below, then the diagonal block from its last column
+ */
+static void e2_back_solve(void)
+{
+    int e, l;
+
+    /* E2_GROUP: first word of group q, E2_WQ: -4 (25 - q) for the step back, E2_H: block word, E2_L: step row */
+    ar_set(E2_GROUP, e2_group_start(23));
+    ar_set(E2_WQ, -8);
+    ar_set(E2_GRADIENT, 23);
+    ar_set(E2_BLOCKS, 0);
+    ar_set(AR_J, STEP_BASE + 92);
+    ar_set(AR_LIMIT, 4);
+    limit_set(AR_LIMIT);
+    lane_mode_default = IUE_LANES_LIMIT;
+    loop_begin(IUE_COUNT_VALUE, 0, 24);
+    for (e = 0; e < 4; e++)
+        set_imm(e, 0);
+    ar_copy_add(E2_H, E2_GROUP, 4);
+    ar_copy_add(E2_L, AR_J, 4);
+    loop_begin(IUE_COUNT_AR, E2_BLOCKS, 0);
+    load_lanes(E2_H, 0, 8, REGION_WORK);
+    for (e = 0; e < 4; e++) {
+        load_bc(IUE_SEL_GRAD, E2_L, e, 0, REGION_STEP);
+        fma_full(e, 8 + e, BC, e, 0, 0, 0);
+    }
+    ar_add(E2_H, 4);
+    ar_add(E2_L, 4);
+    loop_finish();
+
+    /* Sum, gradient term, then the diagonal block: column 4q + l is final once the later ones are known */
+    fma_full(0, 0, ONE, 1, 0, 0, 0);
+    fma_full(2, 2, ONE, 3, 0, 0, 0);
+    fma_full(0, 0, ONE, 2, 0, 0, 0);
+    mem_op(IUE_LOAD_SPLIT, IUE_SEL_HESS, E2_GRADIENT, E2_GRAD_BASE, 4, REGION_WORK);
+    fnma(0, 4, ONE, 0);
+    mem_op(IUE_LOAD_SPLIT, IUE_SEL_HESS, E2_GRADIENT, E2_S_BASE, 5, REGION_SCALAR);
+    load_lanes(E2_GROUP, 0, 8, REGION_WORK);
+    for (l = 3; l >= 0; l--) {
+        fma_full(6, 0, 5, ZERO, 1, 0, 0);
+        ar_set(AR_CHECK, l);
+        xfer(IUE_BC_LANE, AR_CHECK, 6, 0);
+        mem_lane_default = AR_CHECK;
+        mem_op(IUE_STORE_ONE, IUE_SEL_GRAD, AR_J, l, 6, REGION_STEP);
+        mem_lane_default = 0;
+        if (l > 0)
+            fma_full(0, 8 + l, BC, 0, 0, 0, 0);
+    }
+    ctrl(IUE_AR_ADD_REG, E2_GROUP, E2_WQ, 0);
+    ar_add(E2_WQ, -4);
+    ar_add(E2_GRADIENT, -1);
+    ar_add(E2_BLOCKS, 1);
+    ar_add(AR_J, -4);
+    loop_finish();
+    lane_mode_default = IUE_LANES_ALL;
+    fence();
+    ctrl(IUE_NAN_CHECK, 0, 0, 7);
+}
+
 static void build_program(void)
 {
     seq_t top = { NULL, NULL };
@@ -3244,17 +3872,44 @@ static void build_program(void)
 
     ar_set(AR_ONE, 1);
     clear_scratch();
+    if (engine == 2) {
+        /* The prior arrives in the column layout of the interface */
+        e2_columns_to_blocks(IUE_PRIOR_BASE, 0);
+        e2_copy_words(0, IUE_PRIOR_BASE, IUE_TRIANGLE_WORDS, REGION_WORK, REGION_PRIOR);
+    }
     loop_begin(IUE_COUNT_ITERATIONS, 0, 0);
     ctrl(IUE_ITER_BEGIN, 0, 0, 0);
     clone_table();
-    prior();
-    tracks();
-    pose_blocks();
-    factor();
-    back_solve();
-    recovery();
+    if (engine == 2) {
+        e2_prior();
+        if (e2_stop > 2)
+            tracks();
+        if (e2_stop > 4)
+            e2_pose_blocks();
+        if (e2_stop > 5)
+            e2_factor();
+        if (e2_stop > 6)
+            e2_back_solve();
+    } else {
+        prior();
+        if (e2_stop > 2)
+            tracks();
+        if (e2_stop > 4)
+            pose_blocks();
+        if (e2_stop > 5)
+            factor();
+        if (e2_stop > 6)
+            back_solve();
+    }
+    if (e2_stop > 7)
+        recovery();
     ctrl(IUE_ITER_END, 0, 0, 0);
     loop_finish();
+    if (engine == 2) {
+        /* The output stream sends the factor in the column layout */
+        e2_blocks_to_columns(0, IUE_PRIOR_BASE);
+        e2_copy_words(IUE_PRIOR_BASE, 0, IUE_TRIANGLE_WORDS, REGION_PRIOR, REGION_WORK);
+    }
     ctrl(IUE_END, 0, 0, 0);
 
     body_length = 0;
@@ -3263,6 +3918,11 @@ static void build_program(void)
 
 int iue_generate(int lane_count, iue_program_t *program)
 {
+    const char *choice = getenv("IUE_ENGINE");
+    const char *stop = getenv("IUE_E2_STOP");
+
+    engine = choice && !strcmp(choice, "2") ? 2 : 1;
+    e2_stop = stop ? atoi(stop) : 9;
     memset(program, 0, sizeof(*program));
     lanes = lane_count;
     out = program;

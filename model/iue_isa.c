@@ -523,6 +523,28 @@ static void do_memory(sim_t *s, const iue_instr_t *in)
         }
         return;
     }
+    if (in->mem_op == IUE_LOAD_SPLIT || in->mem_op == IUE_STORE_SPLIT) {
+        /* Engine 2: lane l takes value l mod 4 of word address + l div 4 */
+        if (in->mem_sel != IUE_SEL_HESS)
+            reject(s, "split access to memory %u", in->mem_sel);
+        for (lane = 0; lane < s->lanes; lane++) {
+            uint32_t word = address + (uint32_t)(lane / 4);
+            int entry = lane % 4;
+            uint32_t *p;
+
+            if (!lane_enabled(s, in, lane))
+                continue;
+            p = word_pointer(s, IUE_SEL_HESS, word);
+            if (in->mem_op == IUE_LOAD_SPLIT) {
+                write_rf(s, lane, (int)in->mem_rf, p[entry], IUE_SEEN_LOAD, 0,
+                         load_origin(s, IUE_SEL_HESS, word, entry, p[entry]));
+            } else {
+                p[entry] = read_rf(s, lane, (int)in->mem_rf, IUE_STORE_READ);
+                note_store(s, IUE_SEL_HESS, word, entry);
+            }
+        }
+        return;
+    }
     if (in->mem_op > IUE_LOAD_BC)
         reject(s, "memory operation %u does not exist", in->mem_op);
     {

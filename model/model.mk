@@ -39,3 +39,14 @@ rom: $(MODEL_DIR)/iue_rom
 	  echo "rom: rtl/iue_ucode_rom.sv was out of date and has been rewritten"; \
 	  exit 1; \
 	fi
+
+# Engine 2 on the model: the cases against the reference at every lane count, and the cycle count
+.PHONY: model-engine2
+model-engine2: $(MODEL_DIR)/iue_model $(MODEL_DIR)/iue_e2check
+	IUE_ENGINE=2 $(MODEL_DIR)/iue_model cases $(MODEL_DIR)/engine2_cases
+	-IUE_ENGINE=2 $(MODEL_DIR)/iue_model cycles
+
+# Engine 2 against engine 1, phase by phase, for diagnosis
+$(MODEL_DIR)/iue_e2check: model/iue_e2check.c $(MODEL_CORE) $(MODEL_WINDOW) $(MODEL_HEADERS)
+	@mkdir -p $(MODEL_DIR)
+	$(MODEL_CC) $(MODEL_CFLAGS) -Imodel -o $@ model/iue_e2check.c $(MODEL_CORE) $(MODEL_WINDOW) -lm
