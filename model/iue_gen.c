@@ -2125,6 +2125,18 @@ static void k_end(void)
 #define E2_GRAD_BASE 1200
 #define E2_U_BASE UROW_BASE
 
+/* Engine 2 scratch: rows of the inverse of a diagonal block, and the pivot reciprocals a word a group */
+#define E2_M_BASE 1480
+#define E2_S_BASE 1484
+#define E2_MASK_WORD 1508
+
+/* Address registers of the factor of engine 2 */
+enum {
+    E2_P = 1, E2_WP = 2, E2_F = 3, E2_GROUP = 5, E2_WQ = 6, E2_PANEL_WORD = 7, E2_GRADIENT = 10, E2_BLOCKS = 11,
+    E2_GROUPS = 12, E2_H = 13, E2_L = 14
+};
+
+
 static int e2_group_start(int q)
 {
     return 4 * (24 * q - q * (q - 1) / 2);
@@ -3469,95 +3481,105 @@ static void e2_copy_words(int source, int target, int count, int source_region, 
     fence();
 }
 
-/* Phase 2: working triangle from the prior, gradient row -Lambda e, block by block in lane 0 */
+/* Lane l of the masks word allows clone bits 0 to l - 1, for the lanes past a column of a diagonal block */
+static void e2_masks(void)
+{
+    int out[4], l;
+
+    k_begin(AR_ZERO);
+    for (l = 0; l < 4; l++)
+        out[l] = k_fma_op(0, -1, V_IMM, V_ONE, V_ZERO, 0, 0, 0x3F800000u | ((1u << l) - 1));
+    k_store4(IUE_SEL_HESS, AR_ZERO, E2_MASK_WORD, REGION_SCALAR, out[0], out[1], out[2], out[3]);
+    k_end();
+}
+
+/* Phase 2: working triangle from the prior, gradient row -Lambda e, lane l on column 4q + l */
 static void e2_prior(void)
 {
-    int i, l, e;
+    int l, e;
 
     e2_copy_words(IUE_PRIOR_BASE, 0, IUE_TRIANGLE_WORDS, REGION_PRIOR, REGION_WORK);
 
-    /* Clear the sums */
-    k_begin(AR_ZERO);
-    {
-        int zero = k_zero();
+    /* Lane l may add row terms of the diagonal block from columns 4q + l' with l' < l only */
+    ar_set(AR_LIMIT, 4);
+    limit_set(AR_LIMIT);
+    lane_mode_default = IUE_LANES_LIMIT;
+    mem_op(IUE_LOAD_SPLIT, IUE_SEL_HESS, AR_ZERO, E2_MASK_WORD, 12, REGION_SCALAR);
+    xfer(IUE_MASK_LOAD, 0, 12, 0);
 
-        for (i = 0; i < 96; i++)
-            k_store1(IUE_SEL_GRAD, AR_ZERO, G_BASE + i, REGION_G, zero);
-    }
-    k_end();
-
-    /* AR_E: block word, AR_C: first column of the group, AR_D: first row of the block */
-    ar_set(AR_E, 0);
-    ar_set(AR_C, 0);
-    ar_set(AR_QN, 23);
+    /* E2_P: first word of group q, E2_WP: 4 (24 - q), E2_F: q, E2_BLOCKS: 24 - q, E2_GROUPS: q */
+    ar_set(E2_P, 0);
+    ar_set(E2_WP, 96);
+    ar_set(E2_F, 0);
+    ar_set(E2_BLOCKS, 24);
+    ar_set(E2_GROUPS, 0);
+    ar_set(AR_J, 0);
     loop_begin(IUE_COUNT_VALUE, 0, 24);
-    k_begin(AR_ZERO);
-    {
-        int word[4], ec[4], gc[4];
+    for (e = 0; e < 12; e++)
+        if (e < 4 || e >= 8)
+            set_imm(e, 0);
 
-        for (l = 0; l < 4; l++) {
-            word[l] = k_load(IUE_SEL_HESS, AR_E, IUE_PRIOR_BASE + l, 4, REGION_PRIOR);
-            ec[l] = k_load1(IUE_SEL_GRAD, AR_C, E_BASE + l, REGION_E);
-            gc[l] = k_load1(IUE_SEL_GRAD, AR_C, G_BASE + l, REGION_G);
-        }
-        for (l = 0; l < 4; l++)
-            for (e = l; e < 4; e++) {
-                gc[l] = k_fma(word[l] + e, ec[e], gc[l]);
-                if (e > l)
-                    gc[e] = k_fma(word[l] + e, ec[l], gc[e]);
-            }
-        for (l = 0; l < 4; l++)
-            k_store1(IUE_SEL_GRAD, AR_C, G_BASE + l, REGION_G, gc[l]);
-        k_ctrl(IUE_AR_ADD, AR_E, 0, 4);
-        k_ctrl(IUE_AR_COPY_ADD, AR_D, AR_C, 4);
+    /* Column sums over the blocks from the diagonal down, one sum a row of the block */
+    ar_copy_add(E2_H, E2_P, 0);
+    ar_copy_add(E2_L, AR_J, 0);
+    loop_begin(IUE_COUNT_AR, E2_BLOCKS, 0);
+    load_lanes(E2_H, IUE_PRIOR_BASE, 4, REGION_PRIOR);
+    for (e = 0; e < 4; e++) {
+        load_bc(IUE_SEL_GRAD, E2_L, E_BASE + e, 0, REGION_E);
+        fma_full(e, 4 + e, BC, e, 0, 0, 0);
     }
-    k_end();
-    loop_begin(IUE_COUNT_AR, AR_QN, 0);
-    k_begin(AR_ZERO);
-    {
-        int word[4], ec[4], gc[4], er[4], gr[4];
-
-        for (l = 0; l < 4; l++) {
-            word[l] = k_load(IUE_SEL_HESS, AR_E, IUE_PRIOR_BASE + l, 4, REGION_PRIOR);
-            ec[l] = k_load1(IUE_SEL_GRAD, AR_C, E_BASE + l, REGION_E);
-            gc[l] = k_load1(IUE_SEL_GRAD, AR_C, G_BASE + l, REGION_G);
-            er[l] = k_load1(IUE_SEL_GRAD, AR_D, E_BASE + l, REGION_E);
-            gr[l] = k_load1(IUE_SEL_GRAD, AR_D, G_BASE + l, REGION_G);
-        }
-        for (l = 0; l < 4; l++)
-            for (e = 0; e < 4; e++) {
-                gc[l] = k_fma(word[l] + e, er[e], gc[l]);
-                gr[e] = k_fma(word[l] + e, ec[l], gr[e]);
-            }
-        for (l = 0; l < 4; l++) {
-            k_store1(IUE_SEL_GRAD, AR_C, G_BASE + l, REGION_G, gc[l]);
-            k_store1(IUE_SEL_GRAD, AR_D, G_BASE + l, REGION_G, gr[l]);
-        }
-        k_ctrl(IUE_AR_ADD, AR_E, 0, 4);
-        k_ctrl(IUE_AR_ADD, AR_D, 0, 4);
-    }
-    k_end();
-    loop_finish();
-    ar_add(AR_C, 4);
-    ar_add(AR_QN, -1);
+    ar_add(E2_H, 4);
+    ar_add(E2_L, 4);
     loop_finish();
 
-    /* Gradient row -G */
-    ar_set(AR_C, 0);
-    ar_set(AR_F, 0);
-    loop_begin(IUE_COUNT_VALUE, 0, 24);
-    k_begin(AR_ZERO);
-    {
-        int out[4];
-
-        for (l = 0; l < 4; l++)
-            out[l] = k_fma_op(0, -1, k_load1(IUE_SEL_GRAD, AR_C, G_BASE + l, REGION_G), V_ONE, V_ZERO, 1, 0, 0);
-        k_store4(IUE_SEL_HESS, AR_F, E2_GRAD_BASE, REGION_WORK, out[0], out[1], out[2], out[3]);
-        k_ctrl(IUE_AR_ADD, AR_C, 0, 4);
-        k_ctrl(IUE_AR_ADD, AR_F, 0, 1);
+    /* Row sums over the groups before: value l of word (q', q, l') is row 4q + l of column 4q' + l' */
+    ar_copy_add(E2_H, AR_ZERO, 0);
+    ar_set(E2_L, 0);
+    ar_copy_add(E2_WQ, AR_J, 0);
+    ar_set(E2_GROUP, 92);
+    loop_begin(IUE_COUNT_AR, E2_GROUPS, 0);
+    for (l = 0; l < 4; l++) {
+        mem_op(IUE_LOAD_SPLIT, IUE_SEL_HESS, E2_WQ, IUE_PRIOR_BASE + l, 12 + l, REGION_PRIOR);
+        load_bc(IUE_SEL_GRAD, E2_L, E_BASE + l, 0, REGION_E);
+        fma_full(8 + l, 12 + l, BC, 8 + l, 0, 0, 0);
     }
-    k_end();
+    ctrl(IUE_AR_ADD_REG, E2_WQ, E2_GROUP, 0);
+    ar_add(E2_GROUP, -4);
+    ar_add(E2_L, 4);
     loop_finish();
+
+    /* Row terms of the diagonal block, in the lanes past the column */
+    ar_copy_add(E2_WQ, AR_J, 0);
+    for (l = 0; l < 3; l++) {
+        ar_set(AR_CHECK, l);
+        mem_op(IUE_LOAD_SPLIT, IUE_SEL_HESS, E2_P, IUE_PRIOR_BASE + l, 12 + l, REGION_PRIOR);
+        load_bc(IUE_SEL_GRAD, AR_J, E_BASE + l, 0, REGION_E);
+        pred_ar_default = AR_CHECK;
+        lane_mode_default = IUE_LANES_BOTH;
+        fma_full(8 + l, 12 + l, BC, 8 + l, 0, 0, 0);
+        lane_mode_default = IUE_LANES_LIMIT;
+        pred_ar_default = 0;
+    }
+
+    /* -G into the gradient word of the group */
+    fma_full(0, 0, ONE, 1, 0, 0, 0);
+    fma_full(2, 2, ONE, 3, 0, 0, 0);
+    fma_full(8, 8, ONE, 9, 0, 0, 0);
+    fma_full(10, 10, ONE, 11, 0, 0, 0);
+    fma_full(0, 0, ONE, 2, 0, 0, 0);
+    fma_full(8, 8, ONE, 10, 0, 0, 0);
+    fma_full(0, 0, ONE, 8, 0, 0, 0);
+    fma_full(0, 0, ONE, ZERO, 1, 0, 0);
+    mem_op(IUE_STORE_SPLIT, IUE_SEL_HESS, E2_F, E2_GRAD_BASE, 0, REGION_WORK);
+    ctrl(IUE_AR_ADD_REG, E2_P, E2_WP, 0);
+    ar_add(E2_WP, -4);
+    ar_add(E2_F, 1);
+    ar_add(E2_BLOCKS, -1);
+    ar_add(E2_GROUPS, 1);
+    ar_add(AR_J, 4);
+    loop_finish();
+    lane_mode_default = IUE_LANES_ALL;
+    fence();
     ctrl(IUE_NAN_CHECK, 0, 0, 2);
 }
 
@@ -3641,16 +3663,6 @@ static void e2_pose_blocks(void)
     fence();
     ctrl(IUE_NAN_CHECK, 0, 0, 5);
 }
-
-/* Engine 2 scratch: rows of the inverse of a diagonal block, and the pivot reciprocals a word a group */
-#define E2_M_BASE 1480
-#define E2_S_BASE 1484
-
-/* Address registers of the factor of engine 2 */
-enum {
-    E2_P = 1, E2_WP = 2, E2_F = 3, E2_GROUP = 5, E2_WQ = 6, E2_PANEL_WORD = 7, E2_GRADIENT = 10, E2_BLOCKS = 11,
-    E2_GROUPS = 12, E2_H = 13, E2_L = 14
-};
 
 /*
  * Diagonal block of panel p in lane 0: its factor, the panel's entries of the gradient row, the pivot
@@ -3874,6 +3886,7 @@ static void build_program(void)
     clear_scratch();
     if (engine == 2) {
         /* The prior arrives in the column layout of the interface */
+        e2_masks();
         e2_columns_to_blocks(IUE_PRIOR_BASE, 0);
         e2_copy_words(0, IUE_PRIOR_BASE, IUE_TRIANGLE_WORDS, REGION_WORK, REGION_PRIOR);
     }
