@@ -710,11 +710,17 @@ static void merge_instr(iue_instr_t *dst, const op_t *o)
     }
 }
 
+/* Memory operations under the lane enables */
+static int lane_access(int kind)
+{
+    return kind == IUE_LOAD_LANES || kind == IUE_STORE_LANES || kind == IUE_LOAD_SPLIT || kind == IUE_STORE_SPLIT;
+}
+
 /* Lane mode, predicate and immediate are shared by the slots of one instruction */
 static int compatible(sched_t *s, const op_t *o, int c)
 {
     int k;
-    int uses_lanes = o->slot == 0 || o->in.mem_op == IUE_LOAD_LANES || o->in.mem_op == IUE_STORE_LANES;
+    int uses_lanes = o->slot == 0 || lane_access((int)o->in.mem_op);
     int uses_imm = (o->slot == 0 && (o->in.fma_a == IMM || o->in.fma_b == IMM || o->in.fma_c == IMM)) ||
                    o->in.xfer_op == IUE_BC_IMM;
 
@@ -724,7 +730,7 @@ static int compatible(sched_t *s, const op_t *o, int c)
 
         if (!s->used[c][k] || k == o->slot)
             continue;
-        other_lanes = (k == 0) || (k == 1 && (x->mem_op == IUE_LOAD_LANES || x->mem_op == IUE_STORE_LANES));
+        other_lanes = (k == 0) || (k == 1 && lane_access((int)x->mem_op));
         other_imm = (k == 0 && (x->fma_a == IMM || x->fma_b == IMM || x->fma_c == IMM)) ||
                     (k == 2 && x->xfer_op == IUE_BC_IMM);
         if (uses_lanes && other_lanes && (x->lane_mode != o->in.lane_mode ||
@@ -739,7 +745,7 @@ static int compatible(sched_t *s, const op_t *o, int c)
 static void record(sched_t *s, const op_t *o, int c)
 {
     iue_instr_t *x = &s->instr[c];
-    int uses_lanes = o->slot == 0 || o->in.mem_op == IUE_LOAD_LANES || o->in.mem_op == IUE_STORE_LANES;
+    int uses_lanes = o->slot == 0 || lane_access((int)o->in.mem_op);
 
     merge_instr(x, o);
     if (uses_lanes) {

@@ -532,6 +532,11 @@ static void do_memory(sim_t *s, const iue_instr_t *in)
             int entry = lane % 4;
             uint32_t *p;
 
+            /* The Hessian macros write whole words, so a split store needs every lane of its quad */
+            if (in->mem_op == IUE_STORE_SPLIT && lane_enabled(s, in, lane) != lane_enabled(s, in, lane - entry))
+                reject(s, "split store from part of a quad");
+            if (in->mem_op == IUE_STORE_SPLIT && lane_enabled(s, in, lane) && lane - entry + 3 >= s->lanes)
+                reject(s, "split store from a quad that the lane count cuts");
             if (!lane_enabled(s, in, lane))
                 continue;
             p = word_pointer(s, IUE_SEL_HESS, word);
