@@ -211,6 +211,12 @@ typedef struct {
 } bc_write_t;
 
 typedef struct {
+    long land;
+    unsigned half;
+    uint32_t value[4];
+} bcw_write_t;
+
+typedef struct {
     const iue_program_t *program;
     iue_mem_t *mem;
     int lanes;
@@ -236,6 +242,19 @@ typedef struct {
     long bc_land;
     int bc_valid;
 
+    bcw_write_t bcw_writes[BC_WRITES];
+    int bcw_write_count;
+    uint32_t bcw_value[IUE_BCW_SIZE];
+    unsigned bcw_valid;
+    uint32_t bcw_center_value[BC_HISTORY][IUE_BCW_SIZE];
+    unsigned bcw_center_valid[BC_HISTORY];
+    int in_stream;
+    int stream_index;
+    int stream_requested;
+    iue_instr_t stream_word;
+    uint32_t stream_ar[IUE_AR_COUNT];
+    iue_micro_list_t stream;
+
     uint32_t ar[IUE_AR_COUNT];
     int limit;
     uint16_t mask[IUE_LANES_MAX];
@@ -256,11 +275,22 @@ typedef struct {
     trace_t *trace;
 } sim_t;
 
+static iue_streamer_t streamer;
+static iue_stream_count_t *stream_count;
+
+void iue_attach_streamer(iue_streamer_t expand, iue_stream_count_t *count)
+{
+    streamer = expand;
+    stream_count = count;
+}
+
 static void reject(sim_t *s, const char *format, ...)
 {
     va_list args;
 
     fprintf(stderr, "iue model: program rejected at cycle %ld, pc %d: ", s->cycle, s->pc);
+    if (s->in_stream)
+        fprintf(stderr, "stream micro-operation %d: ", s->stream_index);
     va_start(args, format);
     vfprintf(stderr, format, args);
     va_end(args);
@@ -412,6 +442,59 @@ static void write_bc(sim_t *s, uint32_t value, int delay)
     w->value = value;
 }
 
+/* The broadcast word buffer lands like bc, half by half, and reaches the lanes through the same tree */
+static void land_bcw(sim_t *s)
+{
+    int h = (int)(s->cycle % BC_HISTORY);
+    unsigned landed = 0;
+    int i, j = 0, r;
+
+    for (i = 0; i < s->bcw_write_count; i++) {
+        bcw_write_t *w = &s->bcw_writes[i];
+
+        if (w->land != s->cycle) {
+            s->bcw_writes[j++] = *w;
+            continue;
+        }
+        if (landed & (1u << w->half))
+            reject(s, "two writes land on bcw half %u in one cycle", w->half);
+        landed |= 1u << w->half;
+        for (r = 0; r < 4; r++)
+            s->bcw_value[4 * w->half + r] = w->value[r];
+        s->bcw_valid |= 1u << w->half;
+    }
+    s->bcw_write_count = j;
+    memcpy(s->bcw_center_value[h], s->bcw_value, sizeof(s->bcw_value));
+    s->bcw_center_valid[h] = s->bcw_valid;
+}
+
+static uint32_t read_bcw(sim_t *s, int entry)
+{
+    long view = s->cycle - IUE_BC_TREE;
+    int h;
+
+    if (view < 0)
+        reject(s, "FMA reads bcw[%d] before any write", entry);
+    h = (int)(view % BC_HISTORY);
+    if (!(s->bcw_center_valid[h] & (1u << (entry / 4))))
+        reject(s, "FMA reads bcw[%d] before any write", entry);
+    return s->bcw_center_value[h][entry];
+}
+
+static void write_bcw(sim_t *s, unsigned half, const uint32_t *value)
+{
+    bcw_write_t *w;
+
+    if (half > 1)
+        reject(s, "bcw half %u does not exist", half);
+    if (s->bcw_write_count >= BC_WRITES)
+        reject(s, "too many bcw writes in flight");
+    w = &s->bcw_writes[s->bcw_write_count++];
+    w->land = s->cycle + IUE_CENTER_LOAD_BC;
+    w->half = half;
+    memcpy(w->value, value, sizeof(w->value));
+}
+
 static int word_size(int sel)
 {
     switch (sel) {
@@ -482,7 +565,11 @@ static uint32_t operand(sim_t *s, const iue_instr_t *in, unsigned code, int lane
     case IUE_OPERAND_IMM: value = in->imm; break;
     case IUE_OPERAND_ZERO: value = 0; break;
     case IUE_OPERAND_ONE: value = 0x3F800000u; break;
-    default: reject(s, "FMA operand code %u does not exist", code);
+    default:
+        if (s->in_stream && code >= IUE_OPERAND_BCW && code < IUE_OPERAND_BCW + IUE_BCW_SIZE)
+            value = read_bcw(s, (int)(code - IUE_OPERAND_BCW));
+        else
+            reject(s, "FMA operand code %u does not exist", code);
     }
     s->read_origin = value;
     return value;
@@ -607,6 +694,182 @@ static void do_transfer(sim_t *s, const iue_instr_t *in)
     }
 }
 
+static int new_record(sim_t *s, const iue_instr_t *in, const uint64_t *origins);
+static void count_word(sim_t *s, const iue_instr_t *in, int enabled);
+
+/* Landings of one cycle, ahead of every issue */
+static void settle(sim_t *s)
+{
+    land_rf(s);
+    land_bc(s);
+    land_bcw(s);
+    if (s->mask_load_pending) {
+        memcpy(s->mask, s->mask_next, sizeof(s->mask));
+        s->mask_load_pending = 0;
+    }
+}
+
+static int is_broadcast(unsigned code)
+{
+    return code == IUE_OPERAND_BC || (code >= IUE_OPERAND_BCW && code < IUE_OPERAND_BCW + IUE_BCW_SIZE);
+}
+
+/* One value goes down the broadcast tree in a cycle, though an FMA may use it twice */
+static int two_broadcasts(const iue_instr_t *in)
+{
+    unsigned codes[3] = { in->fma_a, in->fma_b, in->fma_c };
+    unsigned first = 0;
+    int found = 0, i;
+
+    for (i = 0; i < 3; i++) {
+        if (!is_broadcast(codes[i]))
+            continue;
+        if (found && codes[i] != first)
+            return 1;
+        found = 1;
+        first = codes[i];
+    }
+    return 0;
+}
+
+/* Returns the number of lanes that issued the FMA */
+static int issue_fma(sim_t *s, const iue_instr_t *in, unsigned enable)
+{
+    int lane, enabled = 0;
+
+    if (!in->fma_en)
+        return 0;
+    if (in->fma_dst >= IUE_RF_SIZE)
+        reject(s, "FMA destination %u", in->fma_dst);
+
+    if (two_broadcasts(in))
+        reject(s, "FMA names two broadcast operands");
+
+    for (lane = 0; lane < s->lanes; lane++) {
+        uint32_t operands[3];
+        uint64_t origins[3], origin = 0;
+
+        if (!(enable & (1u << lane)))
+            continue;
+        enabled++;
+        operands[0] = operand(s, in, in->fma_a, lane);
+        origins[0] = s->read_origin;
+        operands[1] = operand(s, in, in->fma_b, lane);
+        origins[1] = s->read_origin;
+        operands[2] = operand(s, in, in->fma_c, lane);
+        origins[2] = s->read_origin;
+        if (s->trace)
+            origin = ORIGIN_FMA | (uint32_t)new_record(s, in, origins);
+        write_rf(s, lane, (int)in->fma_dst, iue_fma(operands[0], operands[1], operands[2],
+                 (int)in->fma_neg_product, (int)in->fma_neg_addend), IUE_SEEN_FMA_RESULT, 1, origin);
+    }
+    return enabled;
+}
+
+/* Lane accesses of a stream take their addresses from the micro-operation */
+static void do_stream_memory(sim_t *s, const iue_micro_t *m)
+{
+    uint32_t bank_word[12];
+    int bank_used[12] = { 0 };
+    int lane, r;
+
+    switch (m->mem_op) {
+    case IUE_MEM_NONE:
+        return;
+    case IUE_LOAD_BCW: {
+        uint32_t *p = word_pointer(s, IUE_SEL_HESS, m->address[0]);
+
+        write_bcw(s, m->half, p);
+        if (s->trace)
+            for (r = 0; r < 4; r++) {
+                s->read_origin = load_origin(s, IUE_SEL_HESS, m->address[0], r, p[r]);
+                mark_live(s);
+            }
+        return;
+    }
+    case IUE_LOAD_LANES:
+    case IUE_STORE_LANES:
+        if (m->mem_rf % 4 || m->mem_rf >= IUE_RF_SIZE)
+            reject(s, "lane access to unaligned rf entry %u", m->mem_rf);
+        break;
+    case IUE_LOAD_SPLIT:
+        if (m->mem_rf >= IUE_RF_SIZE)
+            reject(s, "LOAD_SPLIT to rf entry %u", m->mem_rf);
+        break;
+    default:
+        reject(s, "stream memory operation %u does not exist", m->mem_op);
+    }
+
+    /* The lanes of one access use distinct banks, and the lanes of a split share one word */
+    for (lane = 0; lane < s->lanes; lane++) {
+        uint32_t word = m->address[lane];
+        unsigned bank = word % 12;
+        uint32_t *p;
+
+        if (!(m->mem_lanes & (1u << lane)))
+            continue;
+        p = word_pointer(s, IUE_SEL_HESS, word);
+        if (bank_used[bank] && (m->mem_op != IUE_LOAD_SPLIT || bank_word[bank] != word))
+            reject(s, "two lanes of one access in Hessian bank %u", bank);
+        bank_used[bank] = 1;
+        bank_word[bank] = word;
+        if (m->mem_op == IUE_LOAD_SPLIT) {
+            write_rf(s, lane, (int)m->mem_rf, p[lane % 4], IUE_SEEN_LOAD, 0,
+                     load_origin(s, IUE_SEL_HESS, word, lane % 4, p[lane % 4]));
+            continue;
+        }
+        for (r = 0; r < 4; r++) {
+            if (m->mem_op == IUE_LOAD_LANES) {
+                write_rf(s, lane, (int)m->mem_rf + r, p[r], IUE_SEEN_LOAD, 0,
+                         load_origin(s, IUE_SEL_HESS, word, r, p[r]));
+            } else {
+                p[r] = read_rf(s, lane, (int)m->mem_rf + r, IUE_STORE_READ);
+                note_store(s, IUE_SEL_HESS, word, r);
+            }
+        }
+    }
+}
+
+/* The sequencer holds its fetch while the micro-operations of a STREAM issue, one a cycle */
+static void run_stream(sim_t *s)
+{
+    unsigned all = (1u << s->lanes) - 1;
+    long fma_words = 0, lane_fmas = 0;
+    int i;
+
+    s->stream_requested = 0;
+    if (streamer(&s->stream_word, s->stream_ar, s->lanes, &s->stream))
+        reject(s, "STREAM descriptor %u not expanded", s->stream_word.ctrl_value);
+    s->in_stream = 1;
+    for (i = 0; i < s->stream.length; i++) {
+        iue_micro_t *m = &s->stream.op[i];
+        int enabled;
+
+        s->stream_index = i;
+        if ((m->fma_lanes | m->mem_lanes) & ~all)
+            reject(s, "lanes %#x enabled of %d", m->fma_lanes | m->mem_lanes, s->lanes);
+        settle(s);
+        m->word.mem_op = m->mem_op;
+        enabled = issue_fma(s, &m->word, m->fma_lanes);
+        if (s->trace) {
+            count_word(s, &m->word, enabled);
+            s->profile->run_lane_fmas += enabled;
+        }
+        fma_words += enabled > 0;
+        lane_fmas += enabled;
+        do_stream_memory(s, m);
+        s->cycle++;
+    }
+    s->in_stream = 0;
+    if (stream_count) {
+        stream_count->streams++;
+        stream_count->cycles += 1 + s->stream.length;
+        stream_count->fma_words += fma_words;
+        stream_count->lane_fmas += lane_fmas;
+        stream_count->last_issue = s->cycle - 1 - s->stream.length;
+    }
+}
+
 static int positive(uint32_t x)
 {
     int nan = (x & 0x7F800000u) == 0x7F800000u && (x & 0x007FFFFFu);
@@ -711,6 +974,13 @@ static int do_control(sim_t *s, const iue_instr_t *in, uint32_t *ar_next, int *l
         if (s->loop_depth)
             reject(s, "END inside a loop");
         return 1;
+    case IUE_STREAM:
+        if (!streamer)
+            reject(s, "STREAM without a streamer");
+        s->stream_requested = 1;
+        s->stream_word = *in;
+        memcpy(s->stream_ar, s->ar, sizeof(s->stream_ar));
+        break;
     default:
         reject(s, "control operation %u does not exist", in->ctrl_op);
     }
@@ -1037,44 +1307,22 @@ int iue_execute_profiled(const iue_program_t *program, iue_mem_t *mem, int lanes
         uint32_t ar_next[IUE_AR_COUNT];
         int limit_next = s->limit;
         int jump = -1;
-        int enabled = 0;
+        unsigned enable = 0;
+        int enabled;
 
         if (s->pc < 0 || s->pc >= program->length)
             reject(s, "program counter outside the program");
         in = &program->code[s->pc];
-        land_rf(s);
-        land_bc(s);
-        if (s->mask_load_pending) {
-            memcpy(s->mask, s->mask_next, sizeof(s->mask));
-            s->mask_load_pending = 0;
-        }
+        settle(s);
         memcpy(ar_next, s->ar, sizeof(ar_next));
         if (s->trace)
             phase_boundary(s, in);
 
         /* Issue the FMA in every enabled lane */
-        if (in->fma_en) {
-            if (in->fma_dst >= IUE_RF_SIZE)
-                reject(s, "FMA destination %u", in->fma_dst);
-            for (lane = 0; lane < lanes; lane++) {
-                uint32_t operands[3];
-                uint64_t origins[3], origin = 0;
-
-                if (!lane_enabled(s, in, lane))
-                    continue;
-                enabled++;
-                operands[0] = operand(s, in, in->fma_a, lane);
-                origins[0] = s->read_origin;
-                operands[1] = operand(s, in, in->fma_b, lane);
-                origins[1] = s->read_origin;
-                operands[2] = operand(s, in, in->fma_c, lane);
-                origins[2] = s->read_origin;
-                if (s->trace)
-                    origin = ORIGIN_FMA | (uint32_t)new_record(s, in, origins);
-                write_rf(s, lane, (int)in->fma_dst, iue_fma(operands[0], operands[1], operands[2],
-                         (int)in->fma_neg_product, (int)in->fma_neg_addend), IUE_SEEN_FMA_RESULT, 1, origin);
-            }
-        }
+        for (lane = 0; lane < lanes; lane++)
+            if (lane_enabled(s, in, lane))
+                enable |= 1u << lane;
+        enabled = issue_fma(s, in, enable);
         if (s->trace) {
             count_word(s, in, enabled);
             s->profile->run_lane_fmas += enabled;
@@ -1104,6 +1352,8 @@ int iue_execute_profiled(const iue_program_t *program, iue_mem_t *mem, int lanes
             s->pc++;
         }
         s->cycle++;
+        if (s->stream_requested)
+            run_stream(s);
     }
     result->cycles_run = (uint32_t)s->cycle;
     if (s->trace) {
@@ -1116,6 +1366,7 @@ int iue_execute_profiled(const iue_program_t *program, iue_mem_t *mem, int lanes
         free(s->trace);
     }
     free(s->loop_match);
+    free(s->stream.op);
     free(s);
     return result->code;
 }

@@ -31,14 +31,15 @@
 #define IUE_FREE_BASE 2760
 #define IUE_HESS_WORDS 3072
 
-enum { IUE_OPERAND_BC = 16, IUE_OPERAND_IMM = 17, IUE_OPERAND_ZERO = 18, IUE_OPERAND_ONE = 19 };
+enum { IUE_OPERAND_BC = 16, IUE_OPERAND_IMM = 17, IUE_OPERAND_ZERO = 18, IUE_OPERAND_ONE = 19, IUE_OPERAND_BCW = 20 };
 enum { IUE_LANES_ALL = 0, IUE_LANES_PRED = 1, IUE_LANES_LIMIT = 2, IUE_LANES_BOTH = 3 };
-enum { IUE_MEM_NONE, IUE_LOAD_LANES, IUE_STORE_LANES, IUE_LOAD_ONE, IUE_STORE_ONE, IUE_LOAD_ALL, IUE_LOAD_BC };
+enum { IUE_MEM_NONE, IUE_LOAD_LANES, IUE_STORE_LANES, IUE_LOAD_ONE, IUE_STORE_ONE, IUE_LOAD_ALL, IUE_LOAD_BC,
+       IUE_LOAD_BCW = 7, IUE_LOAD_SPLIT = 8 };
 enum { IUE_SEL_HESS, IUE_SEL_TRACK, IUE_SEL_BEAR, IUE_SEL_POSE, IUE_SEL_GRAD };
 enum { IUE_XFER_NONE, IUE_BC_LANE, IUE_BC_IMM, IUE_RCP, IUE_RSQRT, IUE_MASK_LOAD };
 enum {
     IUE_CTRL_NONE, IUE_AR_SET, IUE_AR_ADD, IUE_AR_COPY_ADD, IUE_LIMIT_SET, IUE_LOOP, IUE_PIVOT_CHECK,
-    IUE_FEATURE_PIVOT_CHECK, IUE_NAN_CHECK, IUE_ITER_BEGIN, IUE_ITER_END, IUE_END, IUE_AR_ADD_REG
+    IUE_FEATURE_PIVOT_CHECK, IUE_NAN_CHECK, IUE_ITER_BEGIN, IUE_ITER_END, IUE_END, IUE_AR_ADD_REG, IUE_STREAM
 };
 enum { IUE_COUNT_VALUE, IUE_COUNT_AR, IUE_COUNT_ITERATIONS };
 
@@ -110,6 +111,44 @@ typedef struct {
 int iue_execute_profiled(const iue_program_t *program, iue_mem_t *mem, int lanes, int iterations,
                          iue_result_t *result, iue_profile_t *profile);
 int iue_run_profiled(iue_mem_t *mem, int lanes, int iterations, iue_result_t *result, iue_profile_t *profile);
+
+/* Streamer micro-operations */
+#define IUE_BCW_SIZE 8
+
+/*
+ * One cycle of a stream. The FMA fields of word apply to the lanes in fma_lanes. A lane access uses the
+ * lanes in mem_lanes, each at its own word address. LOAD_BCW reads address[0] into bcw half half, and
+ * LOAD_SPLIT puts value (lane mod 4) of its lane's word into rf entry mem_rf.
+ */
+typedef struct {
+    iue_instr_t word;
+    unsigned fma_lanes;
+    unsigned mem_lanes;
+    unsigned mem_op;
+    unsigned mem_rf;
+    unsigned half;
+    uint32_t address[IUE_LANES_MAX];
+} iue_micro_t;
+
+typedef struct {
+    iue_micro_t *op;
+    int length;
+    int capacity;
+} iue_micro_list_t;
+
+/* Expands the STREAM word with the address registers at its issue; returns 0 or prints why it failed */
+typedef int (*iue_streamer_t)(const iue_instr_t *word, const uint32_t *ar, int lanes, iue_micro_list_t *list);
+
+typedef struct {
+    long streams;
+    long cycles;        /* STREAM words and their micro-operations */
+    long fma_words;
+    long lane_fmas;
+    long last_issue;    /* cycle of the last STREAM word */
+} iue_stream_count_t;
+
+/* Without a streamer attached, STREAM is rejected */
+void iue_attach_streamer(iue_streamer_t expand, iue_stream_count_t *count);
 
 /* Memory map helpers shared by generator and test */
 int iue_column_start(int column);

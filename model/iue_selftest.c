@@ -8,6 +8,52 @@
 #include "iue_packet.h"
 #include "iue_scene.h"
 
+/* Micro-operations that the test streamer hands to every STREAM word */
+static iue_micro_t test_stream[24];
+static int test_stream_length;
+
+static int test_streamer(const iue_instr_t *word, const uint32_t *ar, int lanes, iue_micro_list_t *list)
+{
+    (void)word;
+    (void)ar;
+    (void)lanes;
+    if (list->capacity < test_stream_length) {
+        list->capacity = test_stream_length;
+        list->op = realloc(list->op, sizeof(iue_micro_t) * (size_t)list->capacity);
+    }
+    memcpy(list->op, test_stream, sizeof(iue_micro_t) * (size_t)test_stream_length);
+    list->length = test_stream_length;
+    return 0;
+}
+
+static void micro_copy(iue_micro_t *m, int dst, int source)
+{
+    m->word.fma_en = 1;
+    m->word.fma_dst = (unsigned)dst;
+    m->word.fma_a = (unsigned)source;
+    m->word.fma_b = IUE_OPERAND_ONE;
+    m->word.fma_c = IUE_OPERAND_ZERO;
+    m->fma_lanes = 0xF;
+}
+
+static void micro_lanes(iue_micro_t *m, unsigned op, int rf, uint32_t word, uint32_t step)
+{
+    int lane;
+
+    m->mem_op = op;
+    m->mem_rf = (unsigned)rf;
+    m->mem_lanes = 0xF;
+    for (lane = 0; lane < 4; lane++)
+        m->address[lane] = word + step * (uint32_t)lane;
+}
+
+static void micro_bcw(iue_micro_t *m, unsigned half, uint32_t word)
+{
+    m->mem_op = IUE_LOAD_BCW;
+    m->half = half;
+    m->address[0] = word;
+}
+
 /* Runs a hand-written program in a child and reports whether the model rejected it */
 static int rejected(const char *name, const iue_instr_t *code, int length)
 {
@@ -73,6 +119,28 @@ static int check_rejections(void)
     code[0].ctrl_value = 2;
     code[1].ctrl_op = IUE_END;
     failures += !rejected("unbalanced loop", code, 2);
+
+    /* Stream with no streamer attached */
+    memset(code, 0, sizeof(code));
+    code[0].ctrl_op = IUE_STREAM;
+    code[1].ctrl_op = IUE_END;
+    failures += !rejected("STREAM without a streamer", code, 2);
+
+    /* Send two bcw entries down the tree in one FMA */
+    iue_attach_streamer(test_streamer, NULL);
+    memset(test_stream, 0, sizeof(test_stream));
+    micro_bcw(&test_stream[0], 0, 0);
+    micro_copy(&test_stream[10], 0, IUE_OPERAND_BCW);
+    test_stream[10].word.fma_b = IUE_OPERAND_BCW + 1;
+    test_stream_length = 11;
+    failures += !rejected("two broadcast operands", code, 2);
+
+    /* Put two lanes of a stream access in one bank */
+    memset(test_stream, 0, sizeof(test_stream));
+    micro_lanes(&test_stream[0], IUE_LOAD_LANES, 0, 0, 12);
+    test_stream_length = 1;
+    failures += !rejected("stream access in one bank", code, 2);
+    iue_attach_streamer(NULL, NULL);
     return failures;
 }
 
@@ -136,6 +204,32 @@ static int check_read_cycles(void)
     iue_execute(&program, &mem, 4, 1, &status);
     failures += expect("bc one cycle before LOAD_BC lands", mem.hess[100][0], 0x40000000u);
     failures += expect("bc when LOAD_BC lands", mem.hess[100][1], 0x40400000u);
+
+    /* Stream: two LOAD_BCW into half 1, read at 9 and 10 cycles after the second, and a LOAD_SPLIT */
+    memset(code, 0, sizeof(code));
+    memset(&mem, 0, sizeof(mem));
+    memset(test_stream, 0, sizeof(test_stream));
+    mem.hess[0][1] = 0x40000000u;
+    mem.hess[0][2] = 0x40400000u;
+    mem.hess[1][1] = 0x40A00000u;
+    micro_bcw(&test_stream[0], 1, 1);
+    micro_bcw(&test_stream[2], 1, 0);
+    micro_lanes(&test_stream[3], IUE_LOAD_SPLIT, 4, 0, 0);
+    micro_lanes(&test_stream[8], IUE_STORE_LANES, 4, 120, 1);
+    micro_lanes(&test_stream[9], IUE_STORE_LANES, 4, 110, 1);
+    micro_copy(&test_stream[11], 0, IUE_OPERAND_BCW + 5);
+    micro_copy(&test_stream[12], 1, IUE_OPERAND_BCW + 5);
+    micro_lanes(&test_stream[18], IUE_STORE_LANES, 0, 100, 1);
+    test_stream_length = 19;
+    code[0].ctrl_op = IUE_STREAM;
+    code[1].ctrl_op = IUE_END;
+    iue_attach_streamer(test_streamer, NULL);
+    iue_execute(&program, &mem, 4, 1, &status);
+    iue_attach_streamer(NULL, NULL);
+    failures += expect("bcw one cycle before LOAD_BCW lands", mem.hess[100][0], 0x40A00000u);
+    failures += expect("bcw when LOAD_BCW lands", mem.hess[100][1], 0x40000000u);
+    failures += expect("store before LOAD_SPLIT lands", mem.hess[122][0], 0);
+    failures += expect("store when LOAD_SPLIT lands, lane 2", mem.hess[112][0], 0x40400000u);
     return failures;
 }
 
