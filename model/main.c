@@ -13,6 +13,7 @@
 #include "iue_packet.h"
 #include "iue_reference.h"
 #include "iue_scene.h"
+#include "iue_stream.h"
 
 #define LANES_MIN 4
 #define LANES_MAX 10
@@ -662,7 +663,7 @@ static int report_cycles(void)
 
 static int usage(void)
 {
-    fprintf(stderr, "usage: iue_model cases DIR | check DIR | cycles | count\n");
+    fprintf(stderr, "usage: iue_model cases DIR | check DIR | cycles | count | stream\n");
     return 2;
 }
 
@@ -677,5 +678,7 @@ int main(int argc, char **argv)
         return report_cycles();
     if (argc == 2 && !strcmp(argv[1], "count"))
         return report_count();
+    if (argc == 2 && !strcmp(argv[1], "stream"))
+        return iue_stream_report();
     return usage();
 }

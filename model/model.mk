@@ -5,9 +5,10 @@ MODEL_CC ?= gcc
 MODEL_CFLAGS ?= -O2 -std=c99 -Wall -Wextra -ffp-contract=off
 MODEL_CORE := model/iue_isa.c model/iue_gen.c model/iue_fp.c
 MODEL_HEADERS := $(wildcard model/*.h)
-MODEL_MAIN := model/main.c model/iue_count.c model/iue_scene.c model/iue_packet.c model/iue_reference.c
+MODEL_MAIN := model/main.c model/iue_count.c model/iue_scene.c model/iue_packet.c model/iue_reference.c \
+    model/iue_stream.c model/iue_stream_check.c
 
-.PHONY: model model-selftest rom
+.PHONY: model model-selftest model-stream rom
 
 model: $(MODEL_DIR)/iue_model $(MODEL_DIR)/iue_selftest
 
@@ -28,6 +29,16 @@ $(MODEL_DIR)/iue_rom: model/iue_rom.c $(MODEL_CORE) $(MODEL_HEADERS)
 # Run the self-test: rejected programs, and equal results of two windows at 4, 8 and 10 lanes
 model-selftest: $(MODEL_DIR)/iue_selftest
 	$(MODEL_DIR)/iue_selftest
+
+# Run the streamer on the Schur and factor updates, then again with one FMA dropped, which must fail
+model-stream: $(MODEL_DIR)/iue_model
+	$(MODEL_DIR)/iue_model stream
+	@echo "model-stream: fault, one FMA dropped"
+	@if IUE_STREAM_FAULT=1 $(MODEL_DIR)/iue_model stream > $(MODEL_DIR)/stream_fault.txt; then \
+	    echo "model-stream: FAIL: the comparison passed with an FMA dropped"; exit 1; \
+	fi
+	@grep -m 1 "FAIL" $(MODEL_DIR)/stream_fault.txt
+	@echo "model-stream: the dropped FMA fails the comparison"
 
 # Regenerate the ROM and fail when the committed one was out of date
 rom: $(MODEL_DIR)/iue_rom
