@@ -206,6 +206,24 @@ static int make_steps(const plan_t *p, step_t *step)
 }
 
 /*
+ * Offset of an access of the first body, which has no earlier body to keep clear of. The start state
+ * packs the loads that the first FMAs wait for into the last cycles before them. Only quad 0 has a
+ * block in the first step, because every further quad starts one group later.
+ */
+static long start_offset(int j, int kind, int k, long offset)
+{
+    if (j == 0 && kind == IUE_LOAD_LANES)
+        return -9;
+    if (j == 0 && kind == IUE_LOAD_BCW && k == 0)
+        return -10;
+    if (j == 1 && kind == IUE_LOAD_BCW && k == 0)
+        return -7;
+    if (j == 0 && kind == IUE_LOAD_SPLIT && k == 0)
+        return -8;
+    return offset;
+}
+
+/*
  * Two blocks a body, A then B, with the FMAs of term k of A at T + 8k + e and of B four cycles later, so
  * that dependent FMAs are 8 cycles apart. Block j keeps its words in word register j mod 3, and term k's
  * column operand in entry 12 + k. Every memory operation has its own offset in the body, and no two
@@ -238,7 +256,7 @@ static int block_part(plan_t *p, const step_t *step, int count)
         /* Load the broadcast rows, one half a block */
         for (k = 0; k < p->terms; k++) {
             set_bcw(&access, (unsigned)pos, row_word(p, k, s->b));
-            if (put_access(p, t + 8 * k - 11 + pos, &access))
+            if (put_access(p, start_offset(j, IUE_LOAD_BCW, k, t + 8 * k - 11 + pos), &access))
                 return -1;
         }
 
@@ -252,7 +270,7 @@ static int block_part(plan_t *p, const step_t *step, int count)
             for (l = 0; l < 4; l++)
                 access.address[4 * i + l] = block_word(p, s->group[i], s->b, l);
             access.mem_op = IUE_LOAD_LANES;
-            if (put_access(p, pos ? t - 6 + i : t - 15 - i, &access))
+            if (put_access(p, start_offset(j, IUE_LOAD_LANES, 0, pos ? t - 6 + i : t - 15 - i), &access))
                 return -1;
             access.mem_op = IUE_STORE_LANES;
             if (put_access(p, pos ? t + p->body + 3 + 4 * i : t + p->body - 1 + i, &access))
@@ -277,7 +295,7 @@ static int block_part(plan_t *p, const step_t *step, int count)
                     access.address[4 * i + l] = p->factor ? block_word(p, p->first, s->column[i], k)
                                                           : p->u + (uint32_t)(IUE_U_ROW_WORDS * k + s->column[i]);
             }
-            if (put_access(p, pos ? t + 8 * k - 4 : t + 8 * k - 12, &access))
+            if (put_access(p, start_offset(j, IUE_LOAD_SPLIT, k, pos ? t + 8 * k - 4 : t + 8 * k - 12), &access))
                 return -1;
         }
     }
