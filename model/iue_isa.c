@@ -866,7 +866,6 @@ static void run_stream(sim_t *s)
         stream_count->cycles += 1 + s->stream.length;
         stream_count->fma_words += fma_words;
         stream_count->lane_fmas += lane_fmas;
-        stream_count->last_issue = s->cycle - 1 - s->stream.length;
     }
 }
 

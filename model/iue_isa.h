@@ -144,7 +144,6 @@ typedef struct {
     long cycles;        /* STREAM words and their micro-operations */
     long fma_words;
     long lane_fmas;
-    long last_issue;    /* cycle of the last STREAM word */
 } iue_stream_count_t;
 
 /* Without a streamer attached, STREAM is rejected */

@@ -25,7 +25,6 @@ typedef struct {
     int terms;
     int body;
     int quads;
-    int lanes;
     uint32_t hess;
     uint32_t u;
 
@@ -44,8 +43,6 @@ typedef struct {
 /* Access of the gradient part, before it is placed */
 typedef struct {
     long cycle;
-    long window_low;
-    long window_high;
     iue_micro_t op;
 } access_t;
 
@@ -429,7 +426,7 @@ static void gradient_access(const plan_t *p, const gradient_t *g, const template
     int l;
 
     memset(a, 0, sizeof(*a));
-    a->window_low = a->window_high = a->cycle = o->offset;
+    a->cycle = o->offset;
     switch (o->kind) {
     case OP_GRADIENT_LOAD:
     case OP_GRADIENT_STORE:
@@ -607,7 +604,6 @@ int iue_stream_expand(const iue_instr_t *word, const uint32_t *ar, int lanes, iu
     p.terms = p.factor ? 4 : 3;
     p.body = 8 * p.terms;
     p.quads = lanes / 4 > QUADS_MAX ? QUADS_MAX : lanes / 4;
-    p.lanes = lanes;
     p.hess = ar[word->ctrl_ar];
     p.u = ar[word->ctrl_src];
     if (p.first >= IUE_GROUPS - p.factor) {
