@@ -7,6 +7,7 @@
 #include "iue_isa.h"
 #include "iue_packet.h"
 #include "iue_scene.h"
+#include "iue_stream.h"
 
 static const int order[5] = {
     IUE_PACKET_POSES, IUE_PACKET_PRIOR_MEAN, IUE_PACKET_PRIOR_INFO, IUE_PACKET_TRACKS, IUE_PACKET_BEARINGS
@@ -65,6 +66,7 @@ int main(int argc, char **argv)
     double worst = 0;
     int same = 0, count = 0, worst_r = -1, worst_c = -1, r, c;
 
+    iue_attach_streamer(iue_stream_expand, NULL);
     load_window(&window);
     run(1, phase, lanes, &one, &window);
     run(2, phase, lanes, &two, &window);

@@ -4,6 +4,7 @@
 #include <stddef.h>
 #include <string.h>
 #include "iue_isa.h"
+#include "iue_stream.h"
 
 /* Scheduler resources */
 enum { RES_RF = 0, RES_BC = 16, RES_AR = 17, RES_LIMIT = 33, RES_MASK = 34, RES_COUNT = 35 };
@@ -3148,49 +3149,49 @@ static void wide_clone_rows(void)
 
 
 /*
- * Schur update of a track in engine 2, in plain words until the streamer takes it: lane l of the first quad
- * takes column 4q + l of each group, and the rows of U come one value at a time through bc
+ * A stream of engine 2. The sequencer fetches no word while it runs, so the stream starts once every write
+ * in flight has landed, and the words after it see its last results 8 cycles on
  */
+static void e2_stream(int kind, int group, int hess_ar, int u_ar)
+{
+    op_t *o;
+    int r;
+
+    drain();
+    o = new_op(3);
+    o->in.ctrl_op = IUE_STREAM;
+    o->in.ctrl_ar = (unsigned)hess_ar;
+    o->in.ctrl_src = (unsigned)u_ar;
+    o->in.ctrl_value = IUE_STREAM_VALUE(kind, group);
+    o->barrier = 1;
+    add_read(o, RES_AR + hess_ar);
+    add_read(o, RES_AR + u_ar);
+    for (r = 0; r < IUE_RF_SIZE; r++)
+        add_write(o, RES_RF + r);
+    o->write_latency = IUE_SEEN_LOAD;
+    fence();
+}
+
+/* Rows of U by component for the streamer: word k of 25 holds rows 4b to 4b + 3 of component k */
+#define E2_UK_BASE (E2_U_BASE + 100)
+
 static void e2_schur_track(void)
 {
-    int q, k, e;
+    int b, k;
 
+    /* Lane e loads row 4b + e, and a split store gathers component k of the four rows */
     ar_set(AR_LIMIT, 4);
     limit_set(AR_LIMIT);
     lane_mode_default = IUE_LANES_LIMIT;
-    ar_set(AR_COLUMN, 0);
-    ar_set(AR_COPY, E2_U_BASE);
-    ar_set(AR_SPARE5, 24);
-    ar_set(AR_SPARE6, 0);
-
-    /* The groups are straight code, since the track and member loops and the iteration hold three levels */
-    for (q = 0; q < 24; q++) {
-    load_lanes(AR_COPY, 0, 4, REGION_UROW);
-    ar_copy_add(AR_DELTA, AR_COPY, 0);
-    loop_begin(IUE_COUNT_AR, AR_SPARE5, 0);
-    load_lanes(AR_COLUMN, 0, 0, REGION_WORK);
-    for (k = 0; k < 3; k++)
-        for (e = 0; e < 4; e++) {
-            load_bc(IUE_SEL_HESS, AR_DELTA, e, k, REGION_UROW);
-            fnma(e, 4 + k, BC, e);
-        }
-    store_lanes(AR_COLUMN, 0, 0, REGION_WORK);
-    ar_add(AR_COLUMN, 4);
-    ar_add(AR_DELTA, 4);
-    loop_finish();
-
-    /* Row 96 */
-    mem_op(IUE_LOAD_SPLIT, IUE_SEL_HESS, AR_SPARE6, E2_GRAD_BASE, 8, REGION_WORK);
-    for (k = 0; k < 3; k++) {
-        load_bc(IUE_SEL_HESS, AR_ZERO, E2_U_BASE + 96, k, REGION_UROW);
-        fnma(8, 4 + k, BC, 8);
-    }
-    mem_op(IUE_STORE_SPLIT, IUE_SEL_HESS, AR_SPARE6, E2_GRAD_BASE, 8, REGION_WORK);
-    ar_add(AR_COPY, 4);
-    ar_add(AR_SPARE5, -1);
-    ar_add(AR_SPARE6, 1);
+    for (b = 0; b < 25; b++) {
+        load_lanes(AR_ZERO, E2_U_BASE + 4 * b, 4 * (b % 3), REGION_UROW);
+        for (k = 0; k < 3; k++)
+            mem_op(IUE_STORE_SPLIT, IUE_SEL_HESS, AR_ZERO, E2_UK_BASE + IUE_U_ROW_WORDS * k + b, 4 * (b % 3) + k,
+                   REGION_COPY);
     }
     lane_mode_default = IUE_LANES_ALL;
+    ar_set(AR_COPY, E2_UK_BASE);
+    e2_stream(IUE_STREAM_SCHUR_GRAD, 0, AR_ZERO, AR_COPY);
 }
 
 /*
@@ -3746,7 +3747,7 @@ static void e2_factor(void)
     ar_set(E2_WP, 96);
     ar_set(E2_F, 0);
     ar_set(E2_GROUPS, 23);
-    loop_begin(IUE_COUNT_VALUE, 0, 24);
+    loop_begin(IUE_COUNT_VALUE, 0, 23);
     e2_panel_head();
     drain();
 
@@ -3766,45 +3767,10 @@ static void e2_factor(void)
     ar_add(E2_H, 4);
     loop_finish();
 
-    /* Trailing groups q > p, each from its diagonal block down */
-    ar_copy_add(E2_GROUP, E2_P, 0);
-    ctrl(IUE_AR_ADD_REG, E2_GROUP, E2_WP, 0);
-    ar_copy_add(E2_WQ, E2_WP, -4);
-    ar_copy_add(E2_PANEL_WORD, E2_P, 4);
-    ar_copy_add(E2_GRADIENT, E2_F, 1);
-    ar_copy_add(E2_BLOCKS, E2_GROUPS, 0);
-    loop_begin(IUE_COUNT_AR, E2_GROUPS, 0);
-    for (k = 0; k < 4; k++)
-        mem_op(IUE_LOAD_SPLIT, IUE_SEL_HESS, E2_PANEL_WORD, k, 4 + k, REGION_WORK);
-    ar_copy_add(E2_H, E2_GROUP, 0);
-    ar_copy_add(E2_L, E2_PANEL_WORD, 0);
-    loop_begin(IUE_COUNT_AR, E2_BLOCKS, 0);
-    load_lanes(E2_H, 0, 0, REGION_WORK);
-    for (k = 0; k < 4; k++)
-        for (e = 0; e < 4; e++) {
-            load_bc(IUE_SEL_HESS, E2_L, k, e, REGION_WORK);
-            fnma(e, 4 + k, BC, e);
-        }
-    store_lanes(E2_H, 0, 0, REGION_WORK);
-    ar_add(E2_H, 4);
-    ar_add(E2_L, 4);
-    loop_finish();
-
-    /* Gradient row of the group: g_c -= y_k L_ck */
-    mem_op(IUE_LOAD_SPLIT, IUE_SEL_HESS, E2_GRADIENT, E2_GRAD_BASE, 8, REGION_WORK);
-    for (k = 0; k < 4; k++) {
-        load_bc(IUE_SEL_HESS, E2_F, E2_GRAD_BASE, k, REGION_WORK);
-        fnma(8, 4 + k, BC, 8);
-    }
-    mem_op(IUE_STORE_SPLIT, IUE_SEL_HESS, E2_GRADIENT, E2_GRAD_BASE, 8, REGION_WORK);
-    ctrl(IUE_AR_ADD_REG, E2_GROUP, E2_WQ, 0);
-    ar_add(E2_WQ, -4);
-    ar_add(E2_PANEL_WORD, 4);
-    ar_add(E2_GRADIENT, 1);
-    ar_add(E2_BLOCKS, -1);
-    loop_finish();
     lane_mode_default = IUE_LANES_ALL;
-    fence();
+
+    /* Trailing groups q > p and their gradient entries, through the streamer */
+    e2_stream(IUE_STREAM_FACTOR_GRAD, 0, AR_ZERO, E2_F);
 
     /* Next panel */
     ar_add(AR_J, 4);
@@ -3813,6 +3779,10 @@ static void e2_factor(void)
     ar_add(E2_F, 1);
     ar_add(E2_GROUPS, -1);
     loop_finish();
+
+    /* The last panel has no rows below its diagonal block */
+    e2_panel_head();
+    drain();
     ctrl(IUE_NAN_CHECK, 0, 0, 6);
 }
 

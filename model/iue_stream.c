@@ -601,6 +601,10 @@ int iue_stream_expand(const iue_instr_t *word, const uint32_t *ar, int lanes, iu
     p.factor = kind == IUE_STREAM_FACTOR || kind == IUE_STREAM_FACTOR_GRAD;
     p.gradient = kind == IUE_STREAM_SCHUR_GRAD || kind == IUE_STREAM_FACTOR_GRAD;
     p.first = (int)(word->ctrl_value >> 2);
+
+    /* A factor update takes no rows of U, and its register adds to the panel, so that a loop can step it */
+    if (p.factor)
+        p.first += (int)ar[word->ctrl_src];
     p.terms = p.factor ? 4 : 3;
     p.body = 8 * p.terms;
     p.quads = lanes / 4 > QUADS_MAX ? QUADS_MAX : lanes / 4;

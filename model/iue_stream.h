@@ -9,7 +9,7 @@
 #define IUE_BLOCK_WORDS 1200
 #define IUE_U_ROW_WORDS 25
 
-/* STREAM ctrl_value: kind in bits 1:0, first group or panel in bits 6:2 */
+/* STREAM ctrl_value: kind in bits 1:0, first group or panel in bits 6:2; a factor update adds ar[ctrl_src] to its panel */
 enum { IUE_STREAM_SCHUR, IUE_STREAM_SCHUR_GRAD, IUE_STREAM_FACTOR, IUE_STREAM_FACTOR_GRAD };
 #define IUE_STREAM_VALUE(kind, group) ((unsigned)(kind) | (unsigned)(group) << 2)
 

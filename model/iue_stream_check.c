@@ -175,7 +175,7 @@ static void run_stream(iue_mem_t *mem, int lanes, unsigned value, int phase)
     code[n++].ctrl_value = HESS_BASE;
     code[n].ctrl_op = IUE_AR_SET;
     code[n].ctrl_ar = AR_U;
-    code[n++].ctrl_value = U_BASE;
+    code[n++].ctrl_value = (value & 3) >= IUE_STREAM_FACTOR ? 0 : U_BASE;
     code[n].ctrl_op = IUE_STREAM;
     code[n].ctrl_ar = AR_HESS;
     code[n].ctrl_src = AR_U;

@@ -670,6 +670,7 @@ static int usage(void)
 int main(int argc, char **argv)
 {
     setvbuf(stdout, NULL, _IOLBF, 0);
+    iue_attach_streamer(iue_stream_expand, NULL);
     if (argc == 3 && !strcmp(argv[1], "cases"))
         return generate_all(argv[2]);
     if (argc == 3 && !strcmp(argv[1], "check"))

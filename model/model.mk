@@ -60,4 +60,4 @@ model-engine2: $(MODEL_DIR)/iue_model $(MODEL_DIR)/iue_e2check
 # Engine 2 against engine 1, phase by phase, for diagnosis
 $(MODEL_DIR)/iue_e2check: model/iue_e2check.c $(MODEL_CORE) $(MODEL_WINDOW) $(MODEL_HEADERS)
 	@mkdir -p $(MODEL_DIR)
-	$(MODEL_CC) $(MODEL_CFLAGS) -Imodel -o $@ model/iue_e2check.c $(MODEL_CORE) $(MODEL_WINDOW) -lm
+	$(MODEL_CC) $(MODEL_CFLAGS) -Imodel -o $@ model/iue_e2check.c $(MODEL_CORE) model/iue_stream.c $(MODEL_WINDOW) -lm
