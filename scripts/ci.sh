@@ -37,7 +37,7 @@ step() {
 
 # Group 1: model, test cases, ROM, units and the short simulations
 model_and_units() {
-    step model make model model-selftest model-count check-cases rom
+    step model make model model-selftest model-count model-stream model-engine2 check-cases rom
     step arithmetic make unit
     step control-streams make io-tests
     step engine make engine-tests
