@@ -5,9 +5,10 @@ MODEL_CC ?= gcc
 MODEL_CFLAGS ?= -O2 -std=c99 -Wall -Wextra -ffp-contract=off
 MODEL_CORE := model/iue_isa.c model/iue_gen.c model/iue_fp.c
 MODEL_HEADERS := $(wildcard model/*.h)
-MODEL_MAIN := model/main.c model/iue_count.c model/iue_scene.c model/iue_packet.c model/iue_reference.c
+MODEL_MAIN := model/main.c model/iue_count.c model/iue_scene.c model/iue_packet.c model/iue_reference.c \
+    model/iue_stream.c model/iue_stream_check.c
 
-.PHONY: model model-selftest rom
+.PHONY: model model-selftest model-stream rom
 
 model: $(MODEL_DIR)/iue_model $(MODEL_DIR)/iue_selftest
 
@@ -29,6 +30,16 @@ $(MODEL_DIR)/iue_rom: model/iue_rom.c $(MODEL_CORE) $(MODEL_HEADERS)
 model-selftest: $(MODEL_DIR)/iue_selftest
 	$(MODEL_DIR)/iue_selftest
 
+# Run the streamer on the Schur and factor updates, then again with one FMA dropped, which must fail
+model-stream: $(MODEL_DIR)/iue_model
+	$(MODEL_DIR)/iue_model stream
+	@echo "model-stream: fault, one FMA dropped"
+	@if IUE_STREAM_FAULT=1 $(MODEL_DIR)/iue_model stream > $(MODEL_DIR)/stream_fault.txt; then \
+	    echo "model-stream: FAIL: the comparison passed with an FMA dropped"; exit 1; \
+	fi
+	@grep -m 1 "FAIL" $(MODEL_DIR)/stream_fault.txt
+	@echo "model-stream: the dropped FMA fails the comparison"
+
 # Regenerate the ROM and fail when the committed one was out of date
 rom: $(MODEL_DIR)/iue_rom
 	$(MODEL_DIR)/iue_rom $(MODEL_DIR)/iue_ucode_rom.sv
@@ -39,3 +50,14 @@ rom: $(MODEL_DIR)/iue_rom
 	  echo "rom: rtl/iue_ucode_rom.sv was out of date and has been rewritten"; \
 	  exit 1; \
 	fi
+
+# Engine 2 on the model: the cases against the reference at every lane count, and the cycle count
+.PHONY: model-engine2
+model-engine2: $(MODEL_DIR)/iue_model $(MODEL_DIR)/iue_e2check
+	IUE_ENGINE=2 $(MODEL_DIR)/iue_model cases $(MODEL_DIR)/engine2_cases
+	-IUE_ENGINE=2 $(MODEL_DIR)/iue_model cycles
+
+# Engine 2 against engine 1, phase by phase, for diagnosis
+$(MODEL_DIR)/iue_e2check: model/iue_e2check.c $(MODEL_CORE) $(MODEL_WINDOW) $(MODEL_HEADERS)
+	@mkdir -p $(MODEL_DIR)
+	$(MODEL_CC) $(MODEL_CFLAGS) -Imodel -o $@ model/iue_e2check.c $(MODEL_CORE) model/iue_stream.c $(MODEL_WINDOW) -lm
