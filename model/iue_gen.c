@@ -41,6 +41,9 @@ typedef struct {
 
 static seq_t *current;
 
+/* Kernel dump for offline scheduling, written only when IUE_KERNEL_DUMP names a file */
+static FILE *kernel_dump;
+
 static node_t *append_node(void)
 {
     node_t *n = calloc(1, sizeof(node_t));
@@ -241,6 +244,8 @@ static op_t *ctrl(int kind, int ar, int src, int value)
     case IUE_NAN_CHECK:
         o->fma_wait = 1;
         o->barrier = 1;
+        if (kernel_dump)
+            fprintf(kernel_dump, "check %d\n", value);
         break;
     case IUE_ITER_BEGIN:
     case IUE_ITER_END:
@@ -348,6 +353,7 @@ static void counted_finish(int count)
 typedef struct {
     seq_t *outer;
     node_t *node;
+    int runs;
 } loop_mark_t;
 
 static loop_mark_t loop_stack[8];
@@ -364,6 +370,7 @@ static void loop_begin(int mode, int src, int value)
     n->loop_head.ctrl_value = (unsigned)value;
     loop_stack[loop_level].outer = current;
     loop_stack[loop_level].node = n;
+    loop_stack[loop_level].runs = mode == IUE_COUNT_VALUE ? value : 1;
     loop_level++;
     current = calloc(1, sizeof(seq_t));
 }
@@ -1368,12 +1375,17 @@ static kernel_op_t *k_op(int kind)
     return o;
 }
 
-static void k_begin(int pred_ar)
+static const char *k_name;
+
+static void k_begin_named(int pred_ar, const char *name)
 {
     value_count = 0;
     op_count = 0;
     k_pred_ar = pred_ar;
+    k_name = name;
 }
+
+#define k_begin(pred_ar) k_begin_named(pred_ar, __func__)
 
 /* General FMA: pred selects the clone predicate, target names the value whose register is reused */
 static int k_fma_op(int pred, int target, int a, int b, int c, int neg_product, int neg_addend, uint32_t imm)
@@ -2020,9 +2032,71 @@ static void emit_ctrl(const kernel_op_t *o)
     ctrl(o->ctrl_kind, o->ctrl_ar, o->ctrl_src, o->ctrl_value);
 }
 
+/* Write the recorded operations of the kernel, before any register is chosen */
+static void dump_operand(int v)
+{
+    static const char *const names[] = { "", "bc", "imm", "zero", "one", "-" };
+
+    if (v >= 0)
+        fprintf(kernel_dump, " %d", v);
+    else
+        fprintf(kernel_dump, " %s", names[-v]);
+}
+
+static void dump_kernel(void)
+{
+    int i, j, runs = 1;
+
+    for (i = 0; i < loop_level; i++)
+        runs *= loop_stack[i].runs;
+    fprintf(kernel_dump, "kernel %s lanes %d wide %d runs %d values %d\n", k_name, lanes, wide, runs, value_count);
+    for (i = 0; i < value_count; i++)
+        if (values[i].raw)
+            fprintf(kernel_dump, "raw %d\n", i);
+    for (i = 0; i < op_count; i++) {
+        const kernel_op_t *o = &ops[i];
+
+        switch (o->kind) {
+        case KO_FMA:
+            fprintf(kernel_dump, "fma %d", o->dst);
+            for (j = 0; j < 3; j++)
+                dump_operand(o->src[j]);
+            fprintf(kernel_dump, " neg %d %d pred %d target %d limit %d imm %08x\n", o->neg_product, o->neg_addend,
+                    o->pred, o->target, o->limit_to, (unsigned)o->imm);
+            break;
+        case KO_LOAD:
+        case KO_STORE:
+            fprintf(kernel_dump, "%s %d size %d sel %d region %d access %d step %d ar %d offset %d vals",
+                    o->kind == KO_LOAD ? "load" : "store", o->dst, o->size, o->sel, o->region, o->access, o->step,
+                    o->ar, o->offset);
+            for (j = 0; j < o->size; j++)
+                dump_operand(o->kind == KO_LOAD ? o->dst + j : o->vals[j]);
+            fprintf(kernel_dump, "\n");
+            break;
+        case KO_BC_LANE:
+            fprintf(kernel_dump, "bc_lane %d lane %d\n", o->src[0], o->lane);
+            break;
+        case KO_XFER:
+            fprintf(kernel_dump, "xfer %d\n", o->xfer);
+            break;
+        case KO_CTRL:
+            fprintf(kernel_dump, "ctrl %d ar %d src %d value %d\n", o->ctrl_kind, o->ctrl_ar, o->ctrl_src,
+                    o->ctrl_value);
+            break;
+        case KO_MASK_LOAD:
+            fprintf(kernel_dump, "mask %d\n", o->src[0]);
+            break;
+        }
+    }
+    fprintf(kernel_dump, "end\n");
+}
+
 static void k_end(void)
 {
     int i, j, r;
+
+    if (kernel_dump)
+        dump_kernel();
 
     for (i = 0; i < op_count; i++) {
         const kernel_op_t *o = &ops[i];
@@ -3263,9 +3337,25 @@ static void build_program(void)
 
 int iue_generate(int lane_count, iue_program_t *program)
 {
+    const char *dump_path = getenv("IUE_KERNEL_DUMP");
+
     memset(program, 0, sizeof(*program));
     lanes = lane_count;
     out = program;
+    if (dump_path) {
+        char path[4096];
+
+        snprintf(path, sizeof path, "%s.%d", dump_path, lane_count);
+        kernel_dump = fopen(path, "w");
+        if (!kernel_dump) {
+            perror(path);
+            return 1;
+        }
+    }
     build_program();
+    if (kernel_dump) {
+        fclose(kernel_dump);
+        kernel_dump = NULL;
+    }
     return 0;
 }
