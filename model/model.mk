@@ -7,7 +7,7 @@ MODEL_CORE := model/iue_isa.c model/iue_gen.c model/iue_fp.c
 MODEL_HEADERS := $(wildcard model/*.h)
 MODEL_MAIN := model/main.c model/iue_count.c model/iue_scene.c model/iue_packet.c model/iue_reference.c
 
-.PHONY: model model-selftest rom
+.PHONY: model model-selftest rom relin-schedule
 
 model: $(MODEL_DIR)/iue_model $(MODEL_DIR)/iue_selftest
 
@@ -39,3 +39,9 @@ rom: $(MODEL_DIR)/iue_rom
 	  echo "rom: rtl/iue_ucode_rom.sv was out of date and has been rewritten"; \
 	  exit 1; \
 	fi
+
+# Dump the kernels and schedule the relinearization and recovery offline
+relin-schedule: $(MODEL_DIR)/iue_rom
+	@mkdir -p build/relin
+	IUE_KERNEL_DUMP=build/relin/kernels $(MODEL_DIR)/iue_rom build/relin/iue_ucode_rom.sv
+	python3 scripts/relin_schedule.py build/relin/kernels build/relin
