@@ -450,11 +450,11 @@ def spill(sched, registers, lane_rcp, limit):
     return best
 
 
-def stitch(parts, registers, lane_rcp=False, spills=40):
+def stitch(parts, registers, lane_rcp=False, spills=40, spacing=1.0):
     """One loop over several bodies: each keeps its own schedule, placed after the one before at its II.
 
     The joined body is list-scheduled again with every op released at its place, at an II of the sum of
-    the parts' IIs and a few cycles more when the joints do not fit.
+    the parts' IIs, stretched by spacing, and a few cycles more when the joints do not fit.
     """
     from relin_bodies import concat
     placed, release, offset = [], [], 0
@@ -463,7 +463,7 @@ def stitch(parts, registers, lane_rcp=False, spills=40):
         placed.append(sched)
         first = min(sched.times)
         release += [offset + t - first for t in sched.times]
-        offset += sched.ii
+        offset += int(sched.ii * spacing)
     whole = concat("joined", [p.body for p in placed])
     slots = expand(whole, lane_rcp)
     graph = edges(whole, slots)

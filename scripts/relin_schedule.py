@@ -97,12 +97,17 @@ def joined_job(args):
     """Smallest II of the joined body whose values fit the registers, over the register counts of its parts"""
     dump, variant, lanes, registers, lane_rcp = args
     best = None
-    for part_registers in range(16, registers + 1, 4):
-        sched = rm.stitch(joined_parts(dump, variant, lanes), part_registers, lane_rcp, spills=0)
-        if sched is None or sched.max_live > registers:
-            continue
-        if best is None or sched.ii < best[0]:
-            best = (sched.ii, sched.max_live, sched.span, part_registers)
+    # stretch the spacing of the parts only when none fits as they stand
+    for spacing in (1.0, 1.1, 1.2, 1.3):
+        for part_registers in range(16, registers + 1, 4):
+            sched = rm.stitch(joined_parts(dump, variant, lanes), part_registers, lane_rcp, spills=0,
+                              spacing=spacing)
+            if sched is None or sched.max_live > registers:
+                continue
+            if best is None or sched.ii < best[0]:
+                best = (sched.ii, sched.max_live, sched.span, part_registers)
+        if best is not None:
+            break
     return (lanes, variant, registers, lane_rcp), best
 
 
