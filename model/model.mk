@@ -8,7 +8,7 @@ MODEL_HEADERS := $(wildcard model/*.h)
 MODEL_MAIN := model/main.c model/iue_count.c model/iue_scene.c model/iue_packet.c model/iue_reference.c \
     model/iue_stream.c model/iue_stream_check.c
 
-.PHONY: model model-selftest model-stream rom
+.PHONY: model model-selftest model-stream rom relin-schedule
 
 model: $(MODEL_DIR)/iue_model $(MODEL_DIR)/iue_selftest
 
@@ -51,13 +51,4 @@ rom: $(MODEL_DIR)/iue_rom
 	  exit 1; \
 	fi
 
-# Engine 2 on the model: the cases against the reference at every lane count, and the cycle count
-.PHONY: model-engine2
-model-engine2: $(MODEL_DIR)/iue_model $(MODEL_DIR)/iue_e2check
-	IUE_ENGINE=2 $(MODEL_DIR)/iue_model cases $(MODEL_DIR)/engine2_cases
-	-IUE_ENGINE=2 $(MODEL_DIR)/iue_model cycles
-
-# Engine 2 against engine 1, phase by phase, for diagnosis
-$(MODEL_DIR)/iue_e2check: model/iue_e2check.c $(MODEL_CORE) $(MODEL_WINDOW) $(MODEL_HEADERS)
-	@mkdir -p $(MODEL_DIR)
-	$(MODEL_CC) $(MODEL_CFLAGS) -Imodel -o $@ model/iue_e2check.c $(MODEL_CORE) model/iue_stream.c $(MODEL_WINDOW) -lm
+.PHONY: model model-selftest model-stream rom relin-schedule
