@@ -3582,11 +3582,11 @@ static void e2_prior(void)
     e2_copy_words(IUE_PRIOR_BASE, 0, IUE_TRIANGLE_WORDS, REGION_PRIOR, REGION_WORK);
 
     /* Lane l may add row terms of the diagonal block from columns 4q + l' with l' < l only */
+    mem_op(IUE_LOAD_SPLIT, IUE_SEL_HESS, AR_ZERO, E2_MASK_WORD, 12, REGION_SCALAR);
+    xfer(IUE_MASK_LOAD, 0, 12, 0);
     ar_set(AR_LIMIT, 4);
     limit_set(AR_LIMIT);
     lane_mode_default = IUE_LANES_LIMIT;
-    mem_op(IUE_LOAD_SPLIT, IUE_SEL_HESS, AR_ZERO, E2_MASK_WORD, 12, REGION_SCALAR);
-    xfer(IUE_MASK_LOAD, 0, 12, 0);
 
     /* E2_P: first word of group q, E2_WP: 4 (24 - q), E2_F: q, E2_BLOCKS: 24 - q, E2_GROUPS: q */
     ar_set(E2_P, 0);

@@ -92,12 +92,21 @@ static uint64_t get_bits(iue_word_t w, int position, int bits)
     return value;
 }
 
+/* Engine 2 split accesses go into the ROM word as lane accesses to memory codes 5 and 6, which no memory has */
+#define SEL_SPLIT_LOAD 5
+#define SEL_SPLIT_STORE 6
+
 iue_word_t iue_encode(const iue_instr_t *instr)
 {
     iue_instr_t copy = *instr;
     iue_word_t w = { 0, 0, 0 };
     int position = 0;
     int f;
+
+    if (copy.mem_op == IUE_LOAD_SPLIT || copy.mem_op == IUE_STORE_SPLIT) {
+        copy.mem_sel = copy.mem_op == IUE_LOAD_SPLIT ? SEL_SPLIT_LOAD : SEL_SPLIT_STORE;
+        copy.mem_op = copy.mem_op == IUE_LOAD_SPLIT ? IUE_LOAD_LANES : IUE_STORE_LANES;
+    }
 
     for (f = 0; f < F_COUNT; f++) {
         uint64_t value = f == F_IMM ? copy.imm : *field_ref(&copy, f);
@@ -127,6 +136,11 @@ void iue_decode(iue_word_t word, iue_instr_t *instr)
         else
             *field_ref(instr, f) = (unsigned)value;
         position += field_bits[f];
+    }
+    if ((instr->mem_op == IUE_LOAD_LANES || instr->mem_op == IUE_STORE_LANES) &&
+        (instr->mem_sel == SEL_SPLIT_LOAD || instr->mem_sel == SEL_SPLIT_STORE)) {
+        instr->mem_op = instr->mem_sel == SEL_SPLIT_LOAD ? IUE_LOAD_SPLIT : IUE_STORE_SPLIT;
+        instr->mem_sel = IUE_SEL_HESS;
     }
 }
 
@@ -251,6 +265,7 @@ typedef struct {
     int in_stream;
     int stream_index;
     int stream_requested;
+    long nan_check_cycle;
     iue_instr_t stream_word;
     uint32_t stream_ar[IUE_AR_COUNT];
     iue_micro_list_t stream;
@@ -965,6 +980,7 @@ static int do_control(sim_t *s, const iue_instr_t *in, uint32_t *ar_next, int *l
 
         if (s->fma_pending)
             reject(s, "NAN_CHECK while an FMA is in flight");
+        s->nan_check_cycle = s->cycle;
         for (lane = 0; lane < s->lanes; lane++) {
             any |= s->sticky[lane];
             s->sticky[lane] = 0;
@@ -1003,6 +1019,10 @@ static int do_control(sim_t *s, const iue_instr_t *in, uint32_t *ar_next, int *l
     case IUE_STREAM:
         if (!streamer)
             reject(s, "STREAM without a streamer");
+        if (in->fma_en || in->mem_op || in->xfer_op || in->loop_end)
+            reject(s, "STREAM word with another operation");
+        if (s->cycle - s->nan_check_cycle <= 2)
+            reject(s, "STREAM within two words of a NAN_CHECK, before a failing check ends the run");
         s->stream_requested = 1;
         s->stream_word = *in;
         memcpy(s->stream_ar, s->ar, sizeof(s->stream_ar));
@@ -1300,6 +1320,8 @@ int iue_execute_profiled(const iue_program_t *program, iue_mem_t *mem, int lanes
     sim_t *s = calloc(1, sizeof(sim_t));
     int finished = 0;
     int lane, i;
+
+    s->nan_check_cycle = -1000;
 
     if (lanes < IUE_LANES_MIN || lanes > IUE_LANES_MAX) {
         fprintf(stderr, "iue model: %d lanes outside 4 to 10\n", lanes);

@@ -1,5 +1,6 @@
 /* Microprogram ROM writer */
 #include <stdio.h>
+#include <string.h>
 #include <stdlib.h>
 #include "iue_isa.h"
 
@@ -42,6 +43,14 @@ int main(int argc, char **argv)
         fprintf(out, "      always_comb begin\n        case (address)\n");
         for (pc = 0; pc < program.length; pc++) {
             iue_word_t w = iue_encode(&program.code[pc]);
+            iue_instr_t back;
+
+            /* Every word must decode to the instruction it came from */
+            iue_decode(w, &back);
+            if (memcmp(&back, &program.code[pc], sizeof back)) {
+                fprintf(stderr, "iue_rom: word %d at %d lanes does not decode to its instruction\n", pc, lanes);
+                return 1;
+            }
 
             fprintf(out, "          %d'd%d: word = %d'h%llx%016llx%016llx;\n", ADDRESS_BITS, pc, IUE_WORD_BITS,
                     (unsigned long long)w.top, (unsigned long long)w.high, (unsigned long long)w.low);

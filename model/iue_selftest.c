@@ -140,6 +140,26 @@ static int check_rejections(void)
     micro_lanes(&test_stream[0], IUE_LOAD_LANES, 0, 0, 12);
     test_stream_length = 1;
     failures += !rejected("stream access in one bank", code, 2);
+
+    /* A stream word that carries an FMA, and a stream right after a NAN_CHECK */
+    test_stream_length = 0;
+    memset(code, 0, sizeof(code));
+    code[0].ctrl_op = IUE_STREAM;
+    code[0].fma_en = 1;
+    code[0].fma_a = IUE_OPERAND_ONE;
+    code[0].fma_b = IUE_OPERAND_ONE;
+    code[0].fma_c = IUE_OPERAND_ZERO;
+    code[8].ctrl_op = IUE_END;
+    failures += !rejected("STREAM word with an FMA", code, 9);
+    memset(code, 0, sizeof(code));
+    code[0].ctrl_op = IUE_NAN_CHECK;
+    code[2].ctrl_op = IUE_STREAM;
+    code[3].ctrl_op = IUE_END;
+    failures += !rejected("STREAM two words after NAN_CHECK", code, 4);
+    code[2].ctrl_op = IUE_CTRL_NONE;
+    code[3].ctrl_op = IUE_STREAM;
+    code[4].ctrl_op = IUE_END;
+    failures += rejected("STREAM three words after NAN_CHECK", code, 5);
     iue_attach_streamer(NULL, NULL);
     return failures;
 }

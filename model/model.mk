@@ -51,4 +51,20 @@ rom: $(MODEL_DIR)/iue_rom
 	  exit 1; \
 	fi
 
-.PHONY: model model-selftest model-stream rom relin-schedule
+# Engine 2 on the model: the cases against the reference at every lane count, its ROM words, and the cycle count
+.PHONY: model-engine2
+model-engine2: $(MODEL_DIR)/iue_model $(MODEL_DIR)/iue_e2check $(MODEL_DIR)/iue_rom
+	IUE_ENGINE=2 $(MODEL_DIR)/iue_model cases $(MODEL_DIR)/engine2_cases
+	IUE_ENGINE=2 $(MODEL_DIR)/iue_rom $(MODEL_DIR)/engine2_rom.sv
+	-IUE_ENGINE=2 $(MODEL_DIR)/iue_model cycles
+
+# Engine 2 against engine 1, phase by phase, for diagnosis
+$(MODEL_DIR)/iue_e2check: model/iue_e2check.c $(MODEL_CORE) model/iue_stream.c $(MODEL_WINDOW) $(MODEL_HEADERS)
+	@mkdir -p $(MODEL_DIR)
+	$(MODEL_CC) $(MODEL_CFLAGS) -Imodel -o $@ model/iue_e2check.c $(MODEL_CORE) model/iue_stream.c $(MODEL_WINDOW) -lm
+
+# Dump the kernels and schedule the relinearization and recovery offline
+relin-schedule: $(MODEL_DIR)/iue_rom
+	@mkdir -p build/relin
+	IUE_KERNEL_DUMP=build/relin/kernels $(MODEL_DIR)/iue_rom build/relin/iue_ucode_rom.sv
+	python3 scripts/relin_schedule.py build/relin/kernels build/relin
