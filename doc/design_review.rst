@@ -255,6 +255,219 @@ today), the row of U as a chain of seven FMAs (42 cycles), the ROM of 2,613,858 
 utilization of about 66% in the frozen outline. The sequencer's paths through the larger ROM and the
 8-lane build were not checked.
 
+Review of engine 2
+------------------
+
+Engine 2 was reviewed against the requirements and the engine description (Engine, Microarchitecture,
+and the sections Engine 2, Streamer of engine 2 and Engine 2 in the generator of Model cycle counts of the
+complete microprogram) before any RTL was written for it. Cases were worked through the description and
+run on the model of the branch at commit d568a9f. Figures at 4 lanes unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - E1
+     - The budget gives the relinearization 56,000 cycles and the recovery 7,000 from the needed FMAs,
+       which leave out values computed a second time. The program recomputes 47,359 lane FMAs in the
+       relinearization (46 an observation when the rows of U are formed) and 66,303 in the recovery (61
+       an observation). The recovery cannot avoid this: the Jacobians of 1,024 observations (18 values
+       each) take 4,608 words, and the Hessian has 624 scratch words (1,224 to 1,535 and 2,760 to 3,071),
+       of which engine 2 uses 436 within the iterations. At full occupancy the recovery needs
+       (19,808 + 66,303) / 4 = 21,528 cycles and the relinearization (201,344 + 47,359) / 4 = 62,176.
+       With every other phase at its budget (294,300 cycles) the iteration cannot go below 378,004
+       cycles, or 371,828 without the relinearization's recomputation, against the aim of 360,000.
+     - Serious
+     - Budget the recovery from the work it must execute (at least 21,528 cycles) and state that the
+       aim of 360,000 is out of reach with this plan, so that the gate of 455,000 is the condition for
+       RTL. Done in the budget section of the record, which now also budgets the recovery from the
+       work it executes. The relinearization avoids its recomputation only by parking 72 words a track
+       (16 observations of 18 values). The 137 words above 2,934 hold that for one track in flight, but
+       not for the 4 or 8 tracks of today's first pass.
+     - ``IUE_ENGINE=2 build/model/iue_model count`` (run: repeated 47,359 and 66,303 lane FMAs in
+       phases 3 and 8, floor 326,316 cycles from the needed FMAs alone).
+   * - E2
+     - The gate of 455,000 rests on a relinearization and recovery that the description does not
+       design. Both are those of release 1.0 (237,169 and 88,320 cycles at 31.0% and 26.0%
+       occupancy), and the section that the budget cites for the interleaved kernel, its register file
+       and the load on the reciprocal unit ("Relinearization and recovery of engine 2") does not exist.
+       The other phases as built take 322,169 cycles, 27,869 over their budgets (Schur update 244,480
+       against 236,800, because the gather of U by component, 123 cycles a track, falls in phase 4;
+       factor 54,112 against 46,000; prior 12,994 against 5,000). The two phases must therefore fall
+       from 325,489 to 132,831 cycles together, which is their 386,144 executed lane FMAs at 72.7%
+       occupancy, or at 60.1% if every other phase reaches its budget.
+     - Serious
+     - Write the interleaved kernel with its register file size, interval and reciprocal-unit load,
+       build it in the generator, and show the model's iteration at or below 455,000 cycles before RTL.
+       After the review the offline schedule of the relinearization and recovery was recorded (section
+       "Relinearization and recovery of engine 2": 74,727 cycles for both at 4 lanes with 48 entries,
+       102,616 with 32 entries). It is not built in the generator, so the gate is still open.
+     - ``make model-engine2`` (run: 647,658 cycles at 4 lanes, 192,658 over the gate) and
+       ``IUE_ENGINE=2 build/model/iue_model count`` (run).
+   * - E3
+     - 86 words of the program (10 ``LOAD_SPLIT`` and 76 ``STORE_SPLIT``, at every lane count) carry
+       ``mem_op`` 8 and 9, which the 3-bit ``mem_op`` field of the Engine instruction table cannot hold.
+       The ROM writer stops with "iue_encode: field 8 value 8 does not fit 3 bits". The simulator runs
+       the program from decoded words, so no run so far had encoded it. All other fields of the 4,107
+       words fit.
+     - Serious
+     - Widen ``mem_op`` to 4 bits (a 133-bit word), or encode the split accesses as ``LOAD_LANES`` and
+       ``STORE_LANES`` with the unused ``mem_sel`` codes 5 and 6, which keeps 132 bits (with that
+       mapping every word of the 4 to 10 lane programs encodes). Update the instruction table and the
+       decoder to match. Done in the model with the memory codes 5 and 6, and the ROM writer now checks
+       that every word decodes back to its instruction.
+     - ``IUE_ENGINE=2 build/model/iue_rom OUT`` (run, exit 134). After the fix, ``make rom`` under
+       ``IUE_ENGINE=2`` must write the ROM, and the random programs of the engine tests must draw the
+       split accesses and ``STREAM``.
+   * - E4
+     - The description has counters form the micro-instructions, but the model's expansion chooses the
+       start of the gradient part and the roles of its four word registers by a search at expansion
+       time (up to 128 start cycles and 24 permutations). Over the factor panels 0 to 22 and the Schur
+       update the search gives 4 different gaps after the last block FMA (1, 3, 4 and 7 cycles) and 6
+       permutations at 4 lanes, and 5 gaps (up to 19) and 8 permutations at 8 lanes. Stream lengths
+       (4,536 micro-operations for panel 0 down to 70 for panel 22), landing cycles, the cycle count and
+       the results depend on them, so an RTL streamer built from the description cannot match the model.
+     - Serious
+     - Generate the gradient part's start, register roles and access offsets as a table per kind, panel
+       and lane count (24 entries of about 10 bits besides the fixed body template), written with the
+       ROM and the skip table, or give them in closed form. Check the RTL streamer micro-operation by
+       micro-operation against the model.
+     - Not run. Write an engine test that drives every ``STREAM`` word of the 4 and 8 lane programs
+       through the RTL streamer and compares each micro-operation (FMA fields, lane masks, memory
+       operation, per-lane addresses, ``bcw`` half) with the model's expansion.
+   * - E5
+     - Micro-operations are said to take the issue path of ROM words, but their lane enables are not
+       those of the four lane modes. At 8 lanes the Schur stream starts with ``limit`` at 4, left by the
+       gather of U, and its quad 1 accesses use lanes 4 to 7, which lane mode 2 would turn off. The
+       memory lane sets of the gradient part (0x3, 0xC, 0x4 and 0x7 at 4 lanes; 0x7, 0x38, 0xC0, 0x40
+       and 0x7F at 8 lanes) cannot be made from all, predicate, limit or both. Lanes 8 and 9 at 9 and 10
+       lanes, and 4 to 6 at 5 to 7 lanes, must stay off in a stream for FMAs and memory. The model gives
+       them no address (word 0), so enabled they would store to word 0 and meet in bank 0.
+     - Minor
+     - Give each micro-operation an FMA lane mask and a memory lane mask of ``LANES`` bits from the
+       streamer, carried by the lane control clones. State in the Engine specification that a stream
+       ignores ``lane_mode``, ``limit`` and ``mask`` and changes none of them.
+     - Not run. The test of E4 at 5, 6, 7, 9 and 10 lanes, with the register files of the idle lanes
+       preloaded with NaN, must leave every sticky bit clear and the memories equal to the model's.
+   * - E6
+     - The model's micro-operation gives every lane its own word address. The streams use four patterns:
+       base + l in each quad, with a base of its own for quad 1; base + 4l for the term loads of the
+       factor's gradient part (lanes 0 to 2 in banks r, r + 4 and r + 8); one word for the four lanes of
+       a quad in ``LOAD_SPLIT`` (quad 1 one word on in the Schur update, four in the factor); and one
+       word for ``LOAD_BCW``. The crossbar splits one index and serves lane (b - r) mod 12 at bank b,
+       which covers only the first. Neither the description nor its cell table has the rest.
+     - Minor
+     - Add a bank split for quad 1 (the existing split alone synthesizes to 86 cells), a stride-4 mode
+       in the bank-to-lane map and the shared word of a split load, and add their cells (estimated at
+       1,000 to 1,500 at 4 lanes, not synthesized) to the cell table.
+     - Not run. The test of E4 covers the patterns. The assertion of at most one access per macro and
+       cycle must hold through it.
+   * - E7
+     - Each layout conversion is put at about 1,500 cycles. The model takes 10,135 cycles before the
+       first ``ITER_BEGIN`` (89 in release 1.0) and 9,917 after the last ``ITER_END`` (1 in release 1.0),
+       and 9,064 and 8,846 at 8 lanes, because the copy between the layouts runs in lane 0. The
+       iteration count is unchanged, but a run's length and ``CYCLES_RUN`` grow by about 20,000 cycles
+       (1.5% of the two-iteration run of 1,315,459 cycles).
+     - Minor
+     - Correct the figures, or run the conversion a column a lane. State that a failing run skips the
+       final conversion, so the prior region keeps the block layout. That is harmless, because the
+       output packet of a failing run carries no factor and a start needs a new window (Interface,
+       Streams and runs).
+     - ``IUE_ENGINE=2 build/model/iue_model cycles`` with the issue cycles of ``ITER_BEGIN``,
+       ``ITER_END`` and ``END`` printed (instrumented copy of the simulator, not kept). The engine tests'
+       run-length comparison covers the figure once the RTL exists.
+   * - E8
+     - The only abort is a core reset (result code 4; the register map has no abort bit), and the reset
+       list of Microarchitecture, Clock gating and resets names no streamer state. If the streamer's
+       active bit is not reset, a reset inside a stream of up to 4,536 micro-operations leaves the fetch
+       held and micro-operations issuing into the next run. A failing ``NAN_CHECK`` lets two more words
+       issue, and a ``STREAM`` among them would start before the commit stage ends the run, so
+       ``engine_done`` would not rise 3 cycles after the check. The program keeps every ``STREAM`` at
+       least 121 words after a ``NAN_CHECK``, but the model does not require it. The model also executes
+       an FMA, memory operation, transfer or ``loop_end`` on a ``STREAM`` word, which the description
+       leaves undefined.
+     - Minor
+     - Put the streamer's active bit, its micro-operation valid bits and the ``LOAD_BCW`` landing valid
+       bits on the sequencer's reset leaf, and let a failing commit stop the streamer. Have the model
+       reject a ``STREAM`` within two words after a ``NAN_CHECK`` and a ``STREAM`` word that carries any
+       other operation or ``loop_end``. ``bcw`` itself needs no reset (see the cases that held). The two
+       rejections are in the model, with self-test cases for both and one that must be accepted; the reset
+       leaf is for the RTL.
+     - Not run. Bench runs with a core reset at the first micro-operation, in mid-body and at the last
+       store of a Schur and a factor stream, each followed by a new window and a run compared with the
+       model, and the four-state simulation from all-X.
+   * - E9
+     - ``bcw`` takes the operand codes 20 to 27. The relinearization plan sizes the register file from
+       its live values (E2), and a 32-entry file as in the earlier change (C1) uses codes 0 to 31 for
+       entries. 32 entries, ``bc``, the immediate, the two constants and 8 ``bcw`` entries need 44
+       codes, more than the 5-bit operand fields hold.
+     - Minor
+     - Decide the register file size first, then number the operands from the instruction set's
+       constants, as C4 asks. ROM words never name ``bcw``, so only the streamer's micro-operation needs
+       the wider code.
+     - Not run. The random-program change of C4.
+   * - E10
+     - At 8 and 10 lanes the ``MASK_LOAD`` of phase 2 (pc 273 at 8 lanes, pc 284 at 10) takes
+       ``rf[l][12]`` of lanes 4 to 9, which the ``LOAD_SPLIT`` before it never wrote because it runs under
+       ``limit`` 4. At 10 lanes a ``MASK_LOAD`` at pc 412 reads ``rf[8][11]`` and ``rf[9][11]``, as release
+       1.0 does at pc 815. No enable uses those masks before the next ``MASK_LOAD``, so no output
+       changes, but the written-entry check of C3 would reject the program, and a four-state simulation
+       carries X masks in those lanes.
+     - Minor
+     - Let ``MASK_LOAD`` take the lane enables, so that lanes at or above ``limit`` keep the masks
+       cleared at run start, then build the check of C3. The phase-2 masks are now loaded in every
+       lane, which removes the first case; the second is that of release 1.0 and stays.
+     - Shown with an instrumented copy of the simulator that flags every read of an unwritten entry and
+       every enable taken from such a mask (not kept). Test to write: the written-entry check of C3 in
+       the model.
+
+The review also worked these cases, which held. Inside a stream the simulator applies every landing and
+read rule of Engine, Timing to each micro-operation, and ``make model model-stream model-engine2`` passed
+on the work tree: the stream harness at 4 to 10 lanes (and it failed with one FMA dropped), and all ten
+cases against the reference with equal outputs at 4 to 10 lanes. Each stream starts after a drain of
+every write in flight and ends with a store 4 cycles after its last FMA, whose result lands one cycle
+after the next ROM word issues, and the generator's fence covers that. A stream store issued at t reaches
+its macro at t + 5 and a ROM load issued at t + 1 at t + 6, so later loads see it. The streamer copies
+``ar[ctrl_ar]`` and ``ar[ctrl_src]`` at issue. No ``STREAM`` word ends a loop, and streams run at loop
+depth 3 (Schur update) and 2 (factor) of the 4 levels. The simulator found no two lanes of an access in
+one bank in the full window at 4 to 10 lanes. The split words of two quads lie 1 or 4 words apart, and a
+Schur body at 8 lanes fits its 6 ``LOAD_BCW``, 4 loads, 4 stores and at most 3 split loads into 24
+cycles. All 76 ``STORE_SPLIT`` words run under ``limit`` 4, so no split store comes from a part of a quad
+or a quad that the lane count cuts. With the register files filled with random values, and again with
+NaN, at the start of every run, all ten cases gave the same output files at 4 to 10 lanes, so engine 2
+reads no register entry before writing it except those of E10, and a stream cut by a reset or scan shift
+leaves nothing that the next run reads. No ``bcw`` value lives across a stream: clearing ``bcw`` at every
+stream start left the cycle counts at 4, 8 and 10 lanes unchanged, and every stream first reads ``bcw``
+at micro-operation 10, after its own loads. For the broadcast the RTL must put the ``bcw`` select in front
+of stage 1, registered by t - 3 from a look-ahead of the streamer, with ``bc`` as the default for ROM
+words, and the first two micro-operations never need it. On the released layout of run ``signoff_final``
+at SS with its extracted parasitics, the path from ``bc`` into stage 1 has 468.8 ps of slack (arrival
+664.9 ps), stages 2 and 3 have 683.3 and 593.6 ps, and the ``LOAD_BC`` path into ``bc``, which
+``LOAD_BCW`` would share without the entry select, has 73.6 ps. A 9:1 select of about four gates (35 to
+80 ps each on these paths) fits. The budget's arithmetic holds: the occupancies, the sum of 357,300 and the
+81.5% needed by the phases other than the Schur update. The output packets of engine 2 have the beat
+counts, ``tlast`` positions and layout of release 1.0 in the workload, partial, iter4 and early_tlast
+cases, with zero padding rows in both, and the pivot_fail and nan cases give the same two beats. A trial
+synthesis of the ROM alone, in area mode without timing, gives 34,189 cells (3,387.4 um2) for the 4-lane
+program of release 1.0 and 6,474 cells (652.6 um2) for the 4,107 words of engine 2, a saving of about
+27,700 cells rather than 10,000 to 16,000. With the added logic as estimated (streamer up to 2,500, ``bcw``
+600, split selects 400, addressing of E6 about 1,500) the block comes to about 92,000 synthesized cells,
+and about 105,000 with a 32-entry register file (3,194 more cells a lane, C1), below the 110,000 at which
+sign-off fits this machine. The ROM's cell area falls by about 2,700 um2, so the frozen outline is not at
+risk from the ROM.
+
+Not checked: the sequencer's hold of the fetch during a stream on the paths from the instruction
+register through the ROM, the ROM synthesized with timing and inside the block, hold at the fast corner
+on new paths, utilization of the outline with the added logic, the load on the reciprocal unit of an
+interleaved relinearization, whether the padding FMAs of diagonal blocks can set a sticky bit that
+release 1.0 would not, scan shift itself (the random start state stands in for it), and the lane counts
+other than 4 against their own cycle goals.
+
 Cases that held
 ---------------
 

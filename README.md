@@ -36,6 +36,19 @@ What is not signed off:
 - Throughput: a full-window iteration takes 910,433 cycles at 4 lanes against 360,000.
 - Every figure on an SRAM path is an estimate, because the kit's SRAM views are typical only.
 
+## Engine 2 (model only)
+
+Engine 2 is the redesign of the engine for the throughput goal. It keeps the working triangle in 4x4
+blocks and runs the Schur update and the factor's trailing update through a streamer in the sequencer
+(`runs/model_cycles.rst`, sections Engine 2 to Engine 2: where the gate stands, and the review in
+`doc/design_review.rst`, rows E1 to E10). It exists only in the cycle-exact model and the generator,
+behind `IUE_ENGINE=2`; the default program, the ROM, the RTL and the test cases are those of release
+1.0. On the model a full-window iteration takes 647,656 cycles at 4 lanes (commit `fd99816`,
+`make model-engine2`). The RTL may change only below 455,000, and the relinearization and recovery,
+still those of release 1.0, take 325,489 of these cycles. Their offline schedule with a 32-entry
+register file would bring the iteration to about 424,783 cycles, which is not yet a model figure. The
+aim of 360,000 is out of reach with this plan.
+
 ## RTL freeze
 
 The RTL is frozen at commit `d3b45a4`: `LANES` = 4, 114,423 cells at synthesis, and an outline of
@@ -91,8 +104,9 @@ Closed at this commit:
 Open:
 
 - Throughput (listed in `signoff/pending`). The microprogram takes 910,433 cycles per full-window
-  iteration at 4 lanes against 360,000. `runs/model_cycles.rst` gives the floor, the profile and the
-  three attempts.
+  iteration at 4 lanes against 360,000. `runs/model_cycles.rst` gives the floor, the profile, the
+  three attempts and engine 2, which reaches 647,656 cycles on the model and still misses the
+  455,000 at which the RTL may change.
 - In `signoff_final` the sign-off command's `equiv` check passed without a full proof, because part of
   the FMA multipliers rests on random cycles (the equivalence row above). The same check in CI's dry
   run of commit `64b7a0f` proved every compare point of the same layout.
@@ -120,6 +134,9 @@ only.
 |---|---|
 | `make model`, `make cases`, `make check-cases` | Build the model, write the test cases, compare them with the committed ones |
 | `make rom` | Regenerate the microprogram ROM and fail if the committed one is stale |
+| `make model-stream` | Engine 2's streamer against a scalar evaluation at 4 to 10 lanes, then with one FMA dropped, which must fail |
+| `make model-engine2` | Engine 2's program: the ten cases against the reference at 4 to 10 lanes, its ROM words, and the cycle count |
+| `make relin-schedule` | The offline schedule of engine 2's relinearization and recovery (about 3 minutes) |
 | `make unit`, `make io-tests`, `make engine-tests` | Unit tests of the arithmetic, the control and streams, and the engine |
 | `make bench`, `make bench-lanes`, `make bench-fourstate` | The testbench in Verilator, at 4 and 8 lanes, and in the four-state simulator |
 | `make synth` to `make finish` | Synthesis, floorplan, placement, clock tree, routing, GDS |
