@@ -2210,10 +2210,14 @@ static void k_end(void)
 #define E2_M_BASE 1480
 #define E2_S_BASE 1484
 #define E2_MASK_WORD 1508
+#define E2_E_BASE 1510
+
+/* The back solve keeps its step values where the prior error was */
+#define E2_X_BASE E2_E_BASE
 
 /* Address registers of the factor of engine 2 */
 enum {
-    E2_P = 1, E2_WP = 2, E2_F = 3, E2_GROUP = 5, E2_WQ = 6, E2_PANEL_WORD = 7, E2_GRADIENT = 10, E2_BLOCKS = 11,
+    E2_E = 7, E2_P = 1, E2_WP = 2, E2_F = 3, E2_GROUP = 5, E2_WQ = 6, E2_GRADIENT = 10, E2_BLOCKS = 11,
     E2_GROUPS = 12, E2_H = 13, E2_L = 14
 };
 
@@ -3562,7 +3566,7 @@ static void e2_copy_words(int source, int target, int count, int source_region, 
     fence();
 }
 
-/* Lane l of the masks word allows clone bits 0 to l - 1, for the lanes past a column of a diagonal block */
+/* Lane l of the first masks word allows clone bits 0 to l - 1, for the lanes past a column of a diagonal block */
 static void e2_masks(void)
 {
     int out[4], l;
@@ -3571,6 +3575,11 @@ static void e2_masks(void)
     for (l = 0; l < 4; l++)
         out[l] = k_fma_op(0, -1, V_IMM, V_ONE, V_ZERO, 0, 0, 0x3F800000u | ((1u << l) - 1));
     k_store4(IUE_SEL_HESS, AR_ZERO, E2_MASK_WORD, REGION_SCALAR, out[0], out[1], out[2], out[3]);
+
+    /* The next word allows clone bit l alone, for a step value that only lane l may keep */
+    for (l = 0; l < 4; l++)
+        out[l] = k_fma_op(0, -1, V_IMM, V_ONE, V_ZERO, 0, 0, 0x3F800000u | (1u << l));
+    k_store4(IUE_SEL_HESS, AR_ZERO, E2_MASK_WORD + 1, REGION_SCALAR, out[0], out[1], out[2], out[3]);
     k_end();
 }
 
@@ -3580,6 +3589,19 @@ static void e2_prior(void)
     int l, e;
 
     e2_copy_words(IUE_PRIOR_BASE, 0, IUE_TRIANGLE_WORDS, REGION_PRIOR, REGION_WORK);
+
+    /* The prior error four values a Hessian word, so that one load gives every lane four rows */
+    k_begin(AR_ZERO);
+    {
+        int b, v[4];
+
+        for (b = 0; b < 24; b++) {
+            for (e = 0; e < 4; e++)
+                v[e] = k_load1(IUE_SEL_GRAD, AR_ZERO, E_BASE + 4 * b + e, REGION_E);
+            k_store4(IUE_SEL_HESS, AR_ZERO, E2_E_BASE + b, REGION_E, v[0], v[1], v[2], v[3]);
+        }
+    }
+    k_end();
 
     /* Lane l may add row terms of the diagonal block from columns 4q + l' with l' < l only */
     mem_op(IUE_LOAD_SPLIT, IUE_SEL_HESS, AR_ZERO, E2_MASK_WORD, 12, REGION_SCALAR);
@@ -3600,33 +3622,36 @@ static void e2_prior(void)
         if (e < 4 || e >= 8)
             set_imm(e, 0);
 
-    /* Column sums over the blocks from the diagonal down, one sum a row of the block */
+    /* Column sums over the blocks from the diagonal down, one sum a row of the block; each body loads the next */
     ar_copy_add(E2_H, E2_P, 0);
-    ar_copy_add(E2_L, AR_J, 0);
-    loop_begin(IUE_COUNT_AR, E2_BLOCKS, 0);
+    ar_copy_add(E2_E, E2_F, 0);
     load_lanes(E2_H, IUE_PRIOR_BASE, 4, REGION_PRIOR);
-    for (e = 0; e < 4; e++) {
-        load_bc(IUE_SEL_GRAD, E2_L, E_BASE + e, 0, REGION_E);
-        fma_full(e, 4 + e, BC, e, 0, 0, 0);
-    }
+    mem_op(IUE_LOAD_ALL, IUE_SEL_HESS, E2_E, E2_E_BASE, 12, REGION_E);
+    loop_begin(IUE_COUNT_AR, E2_BLOCKS, 0);
+    for (e = 0; e < 4; e++)
+        fma_full(e, 4 + e, 12 + e, e, 0, 0, 0);
+    load_lanes(E2_H, IUE_PRIOR_BASE + 4, 4, REGION_PRIOR);
+    mem_op(IUE_LOAD_ALL, IUE_SEL_HESS, E2_E, E2_E_BASE + 1, 12, REGION_E);
     ar_add(E2_H, 4);
-    ar_add(E2_L, 4);
+    ar_add(E2_E, 1);
     loop_finish();
 
     /* Row sums over the groups before: value l of word (q', q, l') is row 4q + l of column 4q' + l' */
-    ar_copy_add(E2_H, AR_ZERO, 0);
-    ar_set(E2_L, 0);
     ar_copy_add(E2_WQ, AR_J, 0);
     ar_set(E2_GROUP, 92);
-    loop_begin(IUE_COUNT_AR, E2_GROUPS, 0);
-    for (l = 0; l < 4; l++) {
+    ar_set(E2_E, 0);
+    for (l = 0; l < 4; l++)
         mem_op(IUE_LOAD_SPLIT, IUE_SEL_HESS, E2_WQ, IUE_PRIOR_BASE + l, 12 + l, REGION_PRIOR);
-        load_bc(IUE_SEL_GRAD, E2_L, E_BASE + l, 0, REGION_E);
-        fma_full(8 + l, 12 + l, BC, 8 + l, 0, 0, 0);
-    }
+    mem_op(IUE_LOAD_ALL, IUE_SEL_HESS, E2_E, E2_E_BASE, 4, REGION_E);
+    loop_begin(IUE_COUNT_AR, E2_GROUPS, 0);
+    for (l = 0; l < 4; l++)
+        fma_full(8 + l, 12 + l, 4 + l, 8 + l, 0, 0, 0);
     ctrl(IUE_AR_ADD_REG, E2_WQ, E2_GROUP, 0);
     ar_add(E2_GROUP, -4);
-    ar_add(E2_L, 4);
+    for (l = 0; l < 4; l++)
+        mem_op(IUE_LOAD_SPLIT, IUE_SEL_HESS, E2_WQ, IUE_PRIOR_BASE + l, 12 + l, REGION_PRIOR);
+    mem_op(IUE_LOAD_ALL, IUE_SEL_HESS, E2_E, E2_E_BASE + 1, 4, REGION_E);
+    ar_add(E2_E, 1);
     loop_finish();
 
     /* Row terms of the diagonal block, in the lanes past the column */
@@ -3868,12 +3893,14 @@ static void e2_back_solve(void)
 {
     int e, l;
 
-    /* E2_GROUP: first word of group q, E2_WQ: -4 (25 - q) for the step back, E2_H: block word, E2_L: step row */
+    /* E2_GROUP: first word of group q, E2_WQ: -4 (25 - q) for the step back, E2_H: block word, E2_L: step word */
     ar_set(E2_GROUP, e2_group_start(23));
     ar_set(E2_WQ, -8);
     ar_set(E2_GRADIENT, 23);
     ar_set(E2_BLOCKS, 0);
     ar_set(AR_J, STEP_BASE + 92);
+    mem_op(IUE_LOAD_SPLIT, IUE_SEL_HESS, AR_ZERO, E2_MASK_WORD + 1, 12, REGION_SCALAR);
+    xfer(IUE_MASK_LOAD, 0, 12, 0);
     ar_set(AR_LIMIT, 4);
     limit_set(AR_LIMIT);
     lane_mode_default = IUE_LANES_LIMIT;
@@ -3881,15 +3908,16 @@ static void e2_back_solve(void)
     for (e = 0; e < 4; e++)
         set_imm(e, 0);
     ar_copy_add(E2_H, E2_GROUP, 4);
-    ar_copy_add(E2_L, AR_J, 4);
-    loop_begin(IUE_COUNT_AR, E2_BLOCKS, 0);
+    ar_copy_add(E2_L, E2_GRADIENT, 1);
     load_lanes(E2_H, 0, 8, REGION_WORK);
-    for (e = 0; e < 4; e++) {
-        load_bc(IUE_SEL_GRAD, E2_L, e, 0, REGION_STEP);
-        fma_full(e, 8 + e, BC, e, 0, 0, 0);
-    }
+    mem_op(IUE_LOAD_ALL, IUE_SEL_HESS, E2_L, E2_X_BASE, 12, REGION_STEP);
+    loop_begin(IUE_COUNT_AR, E2_BLOCKS, 0);
+    for (e = 0; e < 4; e++)
+        fma_full(e, 8 + e, 12 + e, e, 0, 0, 0);
+    load_lanes(E2_H, 4, 8, REGION_WORK);
+    mem_op(IUE_LOAD_ALL, IUE_SEL_HESS, E2_L, E2_X_BASE + 1, 12, REGION_STEP);
     ar_add(E2_H, 4);
-    ar_add(E2_L, 4);
+    ar_add(E2_L, 1);
     loop_finish();
 
     /* Sum, gradient term, then the diagonal block: column 4q + l is final once the later ones are known */
@@ -3903,6 +3931,11 @@ static void e2_back_solve(void)
     for (l = 3; l >= 0; l--) {
         fma_full(6, 0, 5, ZERO, 1, 0, 0);
         ar_set(AR_CHECK, l);
+        pred_ar_default = AR_CHECK;
+        lane_mode_default = IUE_LANES_BOTH;
+        fma_full(7, 0, 5, ZERO, 1, 0, 0);
+        lane_mode_default = IUE_LANES_LIMIT;
+        pred_ar_default = 0;
         xfer(IUE_BC_LANE, AR_CHECK, 6, 0);
         mem_lane_default = AR_CHECK;
         mem_op(IUE_STORE_ONE, IUE_SEL_GRAD, AR_J, l, 6, REGION_STEP);
@@ -3910,6 +3943,9 @@ static void e2_back_solve(void)
         if (l > 0)
             fma_full(0, 8 + l, BC, 0, 0, 0, 0);
     }
+
+    /* The group's step values, four a Hessian word, for the groups before */
+    mem_op(IUE_STORE_SPLIT, IUE_SEL_HESS, E2_GRADIENT, E2_X_BASE, 7, REGION_STEP);
     ctrl(IUE_AR_ADD_REG, E2_GROUP, E2_WQ, 0);
     ar_add(E2_WQ, -4);
     ar_add(E2_GRADIENT, -1);
