@@ -240,7 +240,12 @@ longest at about 29 minutes:
 Unlike the whole run above, this run proved all 14,379 registers' next states and all 173 outputs,
 and left no compare point to random cycles. Why the whole run left 249 of them to random cycles was
 not looked into; there the check shared the machine with the other checks of the sign-off command.
-The ``rtl`` check is not part of CI and runs in the whole sign-off run only. ``make signoff`` was not
+The ``rtl`` check is not part of CI and runs in the whole sign-off run only.
+
+A second dry run, on a clean clone of commit ``d736723`` after engine 2 joined the model (its model
+step now also runs ``make model-stream`` and ``make model-engine2``), passed in 1,741 s (29.0 minutes)
+with 14 passed, 0 failed and no listed miss, while model work shared the machine. Its model step took
+74 s, and its build gave the same netlist and DEF again (``7b5274971af7...``, ``2e64be518964...``). ``make signoff`` was not
 run again on this commit, so no run has yet recorded it ending without the equivalence step.
 
 Unchecked

@@ -98,7 +98,7 @@ Closed at this commit:
   an integrator would (`runs/handoff_views.rst`, `doc/integration.rst`).
 - Sign-off run `signoff_final`: 27 checks pass, among them slack, clocks, electrical, IR drop, DRC,
   LVS, gate simulation, mutants and coverage.
-- CI on a clean clone of commit `64b7a0f` passes in 28.8 minutes, with 14 steps passed, none failed
+- CI on a clean clone of commit `d736723` passes in 29.0 minutes, with 14 steps passed, none failed
   and no listed miss (`runs/signoff_final.rst`).
 
 Open:
