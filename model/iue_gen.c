@@ -730,7 +730,7 @@ static int compatible(sched_t *s, const op_t *o, int c)
     int k;
     int uses_lanes = o->slot == 0 || lane_access((int)o->in.mem_op);
     int uses_imm = (o->slot == 0 && (o->in.fma_a == IMM || o->in.fma_b == IMM || o->in.fma_c == IMM)) ||
-                   o->in.xfer_op == IUE_BC_IMM;
+                   o->in.xfer_op == IUE_BC_IMM || (o->slot == 3 && o->in.ctrl_op == IUE_STREAM);
 
     for (k = 0; k < 4; k++) {
         const iue_instr_t *x = &s->instr[c];
@@ -740,7 +740,7 @@ static int compatible(sched_t *s, const op_t *o, int c)
             continue;
         other_lanes = (k == 0) || (k == 1 && lane_access((int)x->mem_op));
         other_imm = (k == 0 && (x->fma_a == IMM || x->fma_b == IMM || x->fma_c == IMM)) ||
-                    (k == 2 && x->xfer_op == IUE_BC_IMM);
+                    (k == 2 && x->xfer_op == IUE_BC_IMM) || (k == 3 && x->ctrl_op == IUE_STREAM);
         if (uses_lanes && other_lanes && (x->lane_mode != o->in.lane_mode ||
             ((o->in.lane_mode & 1) && x->pred_ar != o->in.pred_ar)))
             return 0;
@@ -761,7 +761,7 @@ static void record(sched_t *s, const op_t *o, int c)
         x->pred_ar = o->in.pred_ar;
     }
     if ((o->slot == 0 && (o->in.fma_a == IMM || o->in.fma_b == IMM || o->in.fma_c == IMM)) ||
-        o->in.xfer_op == IUE_BC_IMM)
+        o->in.xfer_op == IUE_BC_IMM || (o->slot == 3 && o->in.ctrl_op == IUE_STREAM))
         x->imm = o->in.imm;
 }
 
@@ -3230,7 +3230,7 @@ static void wide_clone_rows(void)
  * A stream of engine 2. The sequencer fetches no word while it runs, so the stream starts once every write
  * in flight has landed, and the words after it see its last results 8 cycles on
  */
-static void e2_stream(int kind, int group, int hess_ar, int u_ar)
+static void e2_stream(unsigned kind, int group, int hess_ar, int u_ar, uint32_t imm)
 {
     op_t *o;
     int r;
@@ -3241,6 +3241,7 @@ static void e2_stream(int kind, int group, int hess_ar, int u_ar)
     o->in.ctrl_ar = (unsigned)hess_ar;
     o->in.ctrl_src = (unsigned)u_ar;
     o->in.ctrl_value = IUE_STREAM_VALUE(kind, group);
+    o->in.imm = imm;
     o->barrier = 1;
     add_read(o, RES_AR + hess_ar);
     add_read(o, RES_AR + u_ar);
@@ -3269,7 +3270,7 @@ static void e2_schur_track(void)
     }
     lane_mode_default = IUE_LANES_ALL;
     ar_set(AR_COPY, E2_UK_BASE);
-    e2_stream(IUE_STREAM_SCHUR_GRAD, 0, AR_ZERO, AR_COPY);
+    e2_stream(IUE_STREAM_SCHUR_GRAD, 0, AR_ZERO, AR_COPY, 0);
 }
 
 /*
@@ -3772,7 +3773,7 @@ static void e2_pose_blocks(void)
 
 /*
  * Diagonal block of panel p in lane 0: its factor, the panel's entries of the gradient row, the pivot
- * reciprocals, and the rows of M, the inverse of the block's factor, for the panel rows
+ * reciprocals, and the columns of M, the inverse of the block's factor, for the panel rows
  */
 static void e2_panel_head(void)
 {
@@ -3828,10 +3829,10 @@ static void e2_panel_head(void)
             M[r][c] = k_fma_op(0, -1, a, s[r], V_ZERO, 1, 0, 0);
         }
     }
-    for (r = 0; r < 4; r++) {
-        for (c = 0; c < 4; c++)
-            out[c] = c <= r ? M[r][c] : zero;
-        k_store4(IUE_SEL_HESS, AR_ZERO, E2_M_BASE + r, REGION_SCALAR, out[0], out[1], out[2], out[3]);
+    for (c = 0; c < 4; c++) {
+        for (r = 0; r < 4; r++)
+            out[r] = c <= r ? M[r][c] : zero;
+        k_store4(IUE_SEL_HESS, AR_ZERO, E2_M_BASE + c, REGION_SCALAR, out[0], out[1], out[2], out[3]);
     }
     k_end();
 }
@@ -3839,8 +3840,6 @@ static void e2_panel_head(void)
 /* Phase 6 of engine 2: panels of four columns, a column a lane */
 static void e2_factor(void)
 {
-    int k, e;
-
     ar_set(AR_J, 0);
     ar_set(E2_P, 0);
     ar_set(E2_WP, 96);
@@ -3850,26 +3849,11 @@ static void e2_factor(void)
     e2_panel_head();
     drain();
 
-    /* Panel rows L_r = H_r M^T: lane c holds row c of M and sums H_rk M_ck over k */
-    ar_set(AR_LIMIT, 4);
-    limit_set(AR_LIMIT);
-    lane_mode_default = IUE_LANES_LIMIT;
-    load_lanes(AR_ZERO, E2_M_BASE, 4, REGION_SCALAR);
-    ar_copy_add(E2_H, E2_P, 4);
-    loop_begin(IUE_COUNT_AR, E2_GROUPS, 0);
-    for (k = 0; k < 4; k++)
-        for (e = 0; e < 4; e++) {
-            load_bc(IUE_SEL_HESS, E2_H, k, e, REGION_WORK);
-            fma_full(e, BC, 4 + k, k ? e : ZERO, 0, 0, 0);
-        }
-    store_lanes(E2_H, 0, 0, REGION_WORK);
-    ar_add(E2_H, 4);
-    loop_finish();
-
-    lane_mode_default = IUE_LANES_ALL;
+    /* Panel rows L_r = H_r M^T through the streamer: lane c takes column c of M and sums H_rk M_ck over k */
+    e2_stream(IUE_STREAM_FACTOR | IUE_STREAM_PANEL, 0, AR_ZERO, E2_F, E2_M_BASE);
 
     /* Trailing groups q > p and their gradient entries, through the streamer */
-    e2_stream(IUE_STREAM_FACTOR_GRAD, 0, AR_ZERO, E2_F);
+    e2_stream(IUE_STREAM_FACTOR_GRAD, 0, AR_ZERO, E2_F, 0);
 
     /* Next panel */
     ar_add(AR_J, 4);

@@ -20,6 +20,8 @@ typedef struct {
 
 typedef struct {
     int factor;
+    int panel;
+    int first_term;         /* the FMA being placed starts a panel row's sum from zero */
     int gradient;
     int first;              /* first group of a Schur update, panel of a factor update */
     int terms;
@@ -127,12 +129,13 @@ static int put_fma(plan_t *p, long cycle, unsigned dst, unsigned a, unsigned b, 
     m->word.fma_dst = dst;
     m->word.fma_a = a;
     m->word.fma_b = b;
-    m->word.fma_c = dst;
-    m->word.fma_neg_product = 1;
+    m->word.fma_c = p->panel && p->first_term ? IUE_OPERAND_ZERO : dst;
+    m->word.fma_neg_product = !p->panel;
     m->fma_lanes = lanes;
     note_read(p, a, cycle);
     note_read(p, b, cycle);
-    note_read(p, dst, cycle);
+    if (m->word.fma_c == dst)
+        note_read(p, dst, cycle);
     note_land(p, dst, cycle + IUE_SEEN_FMA_RESULT);
     if (cycle > p->last_fma)
         p->last_fma = cycle;
@@ -186,6 +189,17 @@ static int make_steps(const plan_t *p, step_t *step)
     int count = 0;
     int q, b, i;
 
+    if (p->panel) {
+        for (b = p->first + 1; b < IUE_GROUPS; b++) {
+            step_t *s = &step[count++];
+
+            s->b = b;
+            s->new_group = b == p->first + 1;
+            for (i = 0; i < QUADS_MAX; i++)
+                s->column[i] = s->group[i] = i == 0 ? p->first : -1;
+        }
+        return count;
+    }
     for (q = first; q < IUE_GROUPS; q += p->quads)
         for (b = q; b < IUE_GROUPS; b++) {
             step_t *s = &step[count++];
@@ -245,10 +259,13 @@ static int block_part(plan_t *p, const step_t *step, int count)
 
         /* Issue the FMAs, component-major */
         for (k = 0; k < p->terms; k++)
-            for (e = 0; e < 4; e++)
+            for (e = 0; e < 4; e++) {
+                p->first_term = k == 0;
                 if (put_fma(p, f + 8 * k + e, reg + (unsigned)e, IUE_OPERAND_BCW + 4u * (unsigned)pos + (unsigned)e,
                             12u + (unsigned)k, lanes))
                     return -1;
+            }
+        p->first_term = 0;
 
         /* Load the broadcast rows, one half a block */
         for (k = 0; k < p->terms; k++) {
@@ -267,7 +284,7 @@ static int block_part(plan_t *p, const step_t *step, int count)
             for (l = 0; l < 4; l++)
                 access.address[4 * i + l] = block_word(p, s->group[i], s->b, l);
             access.mem_op = IUE_LOAD_LANES;
-            if (put_access(p, start_offset(j, IUE_LOAD_LANES, 0, pos ? t - 6 + i : t - 15 - i), &access))
+            if (!p->panel && put_access(p, start_offset(j, IUE_LOAD_LANES, 0, pos ? t - 6 + i : t - 15 - i), &access))
                 return -1;
             access.mem_op = IUE_STORE_LANES;
             if (put_access(p, pos ? t + p->body + 3 + 4 * i : t + p->body - 1 + i, &access))
@@ -289,7 +306,8 @@ static int block_part(plan_t *p, const step_t *step, int count)
                     continue;
                 access.mem_lanes |= quad_lanes(i);
                 for (l = 0; l < 4; l++)
-                    access.address[4 * i + l] = p->factor ? block_word(p, p->first, s->column[i], k)
+                    access.address[4 * i + l] = p->panel ? p->u + (uint32_t)k
+                                              : p->factor ? block_word(p, p->first, s->column[i], k)
                                                           : p->u + (uint32_t)(IUE_U_ROW_WORDS * k + s->column[i]);
             }
             if (put_access(p, start_offset(j, IUE_LOAD_SPLIT, k, pos ? t + 8 * k - 4 : t + 8 * k - 12), &access))
@@ -599,8 +617,9 @@ int iue_stream_expand(const iue_instr_t *word, const uint32_t *ar, int lanes, iu
 
     memset(&p, 0, sizeof(p));
     p.factor = kind == IUE_STREAM_FACTOR || kind == IUE_STREAM_FACTOR_GRAD;
-    p.gradient = kind == IUE_STREAM_SCHUR_GRAD || kind == IUE_STREAM_FACTOR_GRAD;
-    p.first = (int)(word->ctrl_value >> 2);
+    p.panel = p.factor && (word->ctrl_value & IUE_STREAM_PANEL);
+    p.gradient = !p.panel && (kind == IUE_STREAM_SCHUR_GRAD || kind == IUE_STREAM_FACTOR_GRAD);
+    p.first = (int)(word->ctrl_value >> 2 & 31);
 
     /* A factor update takes no rows of U, and its register adds to the panel, so that a loop can step it */
     if (p.factor)
@@ -609,7 +628,7 @@ int iue_stream_expand(const iue_instr_t *word, const uint32_t *ar, int lanes, iu
     p.body = 8 * p.terms;
     p.quads = lanes / 4 > QUADS_MAX ? QUADS_MAX : lanes / 4;
     p.hess = ar[word->ctrl_ar];
-    p.u = ar[word->ctrl_src];
+    p.u = p.panel ? word->imm : ar[word->ctrl_src];
     if (p.first >= IUE_GROUPS - p.factor) {
         fprintf(stderr, "iue stream: first group %d leaves nothing to update\n", p.first);
         return -1;

@@ -13,6 +13,12 @@
 enum { IUE_STREAM_SCHUR, IUE_STREAM_SCHUR_GRAD, IUE_STREAM_FACTOR, IUE_STREAM_FACTOR_GRAD };
 #define IUE_STREAM_VALUE(kind, group) ((unsigned)(kind) | (unsigned)(group) << 2)
 
+/*
+ * With bit 7 set, a factor update is the panel's own rows instead: L = H M^T from the old panel words, with
+ * the columns of M in the four words at the immediate and nothing loaded into the result words
+ */
+#define IUE_STREAM_PANEL (1u << 7)
+
 /* First word of column group q in the block layout */
 int iue_group_start(int group);
 

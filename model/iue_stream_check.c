@@ -12,6 +12,7 @@
 #define DRAIN 8
 #define TRACKS 64
 #define PANELS 23
+#define M_BASE (IUE_SCRATCH_BASE + 200)
 
 typedef struct {
     long cycles;
@@ -162,6 +163,9 @@ static long needed(int first_column, int terms)
     return count * terms;
 }
 
+/* Immediate of the next STREAM word, the columns of M for a panel */
+static uint32_t stream_imm;
+
 static void run_stream(iue_mem_t *mem, int lanes, unsigned value, int phase)
 {
     iue_instr_t code[DRAIN + 6];
@@ -179,6 +183,7 @@ static void run_stream(iue_mem_t *mem, int lanes, unsigned value, int phase)
     code[n].ctrl_op = IUE_STREAM;
     code[n].ctrl_ar = AR_HESS;
     code[n].ctrl_src = AR_U;
+    code[n].imm = stream_imm;
     code[n++].ctrl_value = value;
 
     /* Drain the last FMAs before the check */
@@ -245,6 +250,56 @@ static void factor_case(const iue_mem_t *start, int lanes, outcome_t *out)
     free(reference);
 }
 
+/* Panel rows L = H M^T: terms in ascending k, the first from zero */
+static void panel_case(const iue_mem_t *start, int lanes, outcome_t *out)
+{
+    iue_mem_t *mem = malloc(sizeof(*mem));
+    iue_mem_t *reference = malloc(sizeof(*reference));
+    iue_stream_count_t count;
+    int panel, b, c, e, k;
+
+    memcpy(mem, start, sizeof(*mem));
+    memcpy(reference, start, sizeof(*reference));
+    memset(&count, 0, sizeof(count));
+    memset(out, 0, sizeof(*out));
+    iue_attach_streamer(iue_stream_expand, &count);
+    stream_imm = M_BASE;
+    for (panel = 0; panel < PANELS; panel++) {
+        fill_panel(mem, reference, panel);
+        for (k = 0; k < 4; k++)
+            for (c = 0; c < 4; c++) {
+                uint32_t value = c >= k ? random_value() : 0;
+
+                *entry(mem, M_BASE + (uint32_t)k, c) = value;
+                *entry(reference, M_BASE + (uint32_t)k, c) = value;
+            }
+        run_stream(mem, lanes, IUE_STREAM_VALUE(IUE_STREAM_FACTOR, panel) | IUE_STREAM_PANEL, 6);
+        for (b = panel + 1; b < IUE_GROUPS; b++)
+            for (e = 0; e < 4; e++) {
+                uint32_t h[4], sum[4];
+
+                for (k = 0; k < 4; k++)
+                    h[k] = *entry(reference, block_word(panel, b, k), e);
+                for (c = 0; c < 4; c++) {
+                    sum[c] = 0;
+                    for (k = 0; k < 4; k++)
+                        sum[c] = iue_fma(h[k], *entry(reference, M_BASE + (uint32_t)k, c), sum[c], 0, 0);
+                }
+                for (c = 0; c < 4; c++)
+                    *entry(reference, block_word(panel, b, c), e) = sum[c];
+            }
+        for (c = 4 * panel; c < 4 * panel + 4; c++)
+            out->needed += 4 * (95 - 4 * panel - 3) / 4 * (c - 4 * panel + 1);
+    }
+    stream_imm = 0;
+    out->cycles = count.cycles;
+    out->fma_words = count.fma_words;
+    out->lane_fmas = count.lane_fmas;
+    out->differences = compare(mem, reference);
+    free(mem);
+    free(reference);
+}
+
 static void print_outcome(const char *name, int lanes, const outcome_t *out)
 {
     printf("stream: %-6s %2d lanes %7ld cycles %7ld FMA words %8ld lane FMAs %8ld needed  occupancy %5.1f%%  %s",
@@ -297,6 +352,15 @@ int iue_stream_report(void)
         factor_case(start, lane_counts[i], &out);
         print_outcome("factor", lane_counts[i], &out);
         factor_cycles[lane_counts[i]] = out.cycles;
+        failed |= out.differences != 0;
+    }
+
+    /* Run the panel rows of panels 0 to 22 */
+    for (i = 0; i < IUE_LANES_MAX - IUE_LANES_MIN + 1; i++) {
+        outcome_t out;
+
+        panel_case(start, lane_counts[i], &out);
+        print_outcome("panel", lane_counts[i], &out);
         failed |= out.differences != 0;
     }
 
