@@ -7,7 +7,7 @@
 #include "iue_stream.h"
 
 /* Scheduler resources */
-enum { RES_RF = 0, RES_BC = 16, RES_AR = 17, RES_LIMIT = 33, RES_MASK = 34, RES_COUNT = 35 };
+enum { RES_RF = 0, RES_BC = IUE_RF_MAX, RES_AR, RES_LIMIT = RES_AR + IUE_AR_COUNT, RES_MASK, RES_COUNT };
 
 #define MAX_REFS 8
 
@@ -104,6 +104,8 @@ static void operand_ref(op_t *o, int code)
 {
     if (code < 16)
         add_read(o, RES_RF + code);
+    else if (code >= IUE_OPERAND_RF_HIGH)
+        add_read(o, RES_RF + code - 16);
     else if (code == BC) {
         o->reads_bc = 1;
         o->bc_read_view = -IUE_BC_TREE;
@@ -541,7 +543,7 @@ static int mem_overlap(const mem_access_t *p, const mem_access_t *a)
 /* A store reads its rf entries two cycles after issue, every other reader at issue */
 static int read_delay(const op_t *o, int r)
 {
-    return o->mem_store && r < RES_RF + IUE_RF_SIZE ? IUE_STORE_READ : 0;
+    return o->mem_store && r < RES_RF + IUE_RF_MAX ? IUE_STORE_READ : 0;
 }
 
 static int earliest(sched_t *s, const op_t *o)
@@ -560,7 +562,7 @@ static int earliest(sched_t *s, const op_t *o)
 
         /* An rf write lands after the last read of the old value and may issue before it. Other writes
            follow their readers. Writes land in program order. */
-        if (r < RES_RF + IUE_RF_SIZE) {
+        if (r < RES_RF + IUE_RF_MAX) {
             if (s->last_read[r] - o->write_latency + 1 > c)
                 c = s->last_read[r] - o->write_latency + 1;
         } else if (s->last_read[r] > c) {
@@ -1312,8 +1314,11 @@ static kernel_value_t values[VALUES_MAX];
 static kernel_op_t ops[OPS_MAX];
 static int value_count, op_count;
 static int k_pred_ar;
-static int reg_value[IUE_RF_SIZE];
-static int reg_touched[IUE_RF_SIZE];
+static int reg_value[IUE_RF_MAX];
+static int reg_touched[IUE_RF_MAX];
+
+/* Entries that the allocator uses: 16, or 32 for the relinearization and recovery of engine 2 */
+static int k_rf = IUE_RF_SIZE;
 static int touch_count;
 static int slot_used[SPILL_SLOTS];
 
@@ -1781,12 +1786,12 @@ static int free_reg(int position, unsigned locked)
     int r, best = -1, best_use = -1;
 
     /* Take the free register left longest ago, so that a new value does not wait for recent readers */
-    for (r = 0; r < IUE_RF_SIZE; r++)
+    for (r = 0; r < k_rf; r++)
         if (!(locked >> r & 1) && reg_value[r] < 0 && (best < 0 || reg_touched[r] < reg_touched[best]))
             best = r;
     if (best >= 0)
         return best;
-    for (r = 0; r < IUE_RF_SIZE; r++) {
+    for (r = 0; r < k_rf; r++) {
         int use;
 
         if (locked >> r & 1)
@@ -1867,7 +1872,7 @@ static int operand_code(int v, int position, unsigned *locked)
     default:
         r = ensure(v, position - 1, *locked, -1);
         *locked |= 1u << r;
-        return r;
+        return (int)IUE_OPERAND_RF(r);
     }
 }
 
@@ -1943,7 +1948,7 @@ static int pick_group(const kernel_op_t *o, int size, int position, unsigned loc
 {
     int base, best = -1, best_cost = 1 << 30;
 
-    for (base = 0; base < IUE_RF_SIZE; base += size) {
+    for (base = 0; base < k_rf; base += size) {
         int cost = 0, r;
 
         for (r = 0; r < size; r++) {
@@ -2033,7 +2038,7 @@ static void emit_store(const kernel_op_t *o, int i)
                 set_lanes(0);
             else
                 lane_mode_default = IUE_LANES_LIMIT;
-            copy_value(t, values[v].reg);
+            copy_value(t, (int)IUE_OPERAND_RF(values[v].reg));
             lane_mode_default = IUE_LANES_ALL;
         } else {
             ensure(v, i - 1, 0, t);
@@ -2142,7 +2147,7 @@ static void k_end(void)
             if (values[j].home >= 0 && (o->ar != AR_ZERO || o->offset == values[j].home))
                 values[j].home = -1;
     }
-    for (r = 0; r < IUE_RF_SIZE; r++) {
+    for (r = 0; r < IUE_RF_MAX; r++) {
         reg_value[r] = -1;
         reg_touched[r] = 0;
     }
@@ -2166,7 +2171,7 @@ static void k_end(void)
             break;
         case KO_BC_LANE: {
             unsigned locked = operands_in_place(o);
-            int rf = operand_code(o->src[0], i, &locked);
+            int rf = ensure(o->src[0], i - 1, locked, -1);
 
             xfer(IUE_BC_LANE, lane_ar(o->lane), rf, 0);
             free_dead(o, i);
@@ -2174,7 +2179,7 @@ static void k_end(void)
         }
         case KO_MASK_LOAD: {
             unsigned locked = operands_in_place(o);
-            int rf = operand_code(o->src[0], i, &locked);
+            int rf = ensure(o->src[0], i - 1, locked, -1);
 
             xfer(IUE_MASK_LOAD, 0, rf, 0);
             free_dead(o, i);
@@ -3986,6 +3991,7 @@ int iue_generate(int lane_count, iue_program_t *program)
     const char *dump_path = getenv("IUE_KERNEL_DUMP");
 
     engine = choice && !strcmp(choice, "2") ? 2 : 1;
+    iue_select_rf(engine == 2 ? IUE_RF_MAX : IUE_RF_SIZE);
     e2_stop = stop ? atoi(stop) : 9;
     memset(program, 0, sizeof(*program));
     lanes = lane_count;

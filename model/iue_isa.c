@@ -20,12 +20,54 @@ enum {
     F_COUNT
 };
 
-static const int field_bits[F_COUNT] = {
+static const int field_bits_rf16[F_COUNT] = {
     1, 4, 5, 5, 5, 1, 1, 2,
     3, 3, 4, 13, 4, 4, 2,
     3, 4, 4,
     4, 4, 4, 13, 2, 1, 4, 32
 };
+
+/* The 32-entry file widens the destination and entry fields by one bit and the operands by one */
+static const int field_bits_rf32[F_COUNT] = {
+    1, 5, 6, 6, 6, 1, 1, 2,
+    3, 3, 4, 13, 5, 4, 2,
+    3, 4, 5,
+    4, 4, 4, 13, 2, 1, 4, 32
+};
+
+static int rf_entries = IUE_RF_SIZE;
+static const int *field_bits = field_bits_rf16;
+
+void iue_select_rf(int entries)
+{
+    if (entries != IUE_RF_SIZE && entries != IUE_RF_MAX) {
+        fprintf(stderr, "iue model: no register file of %d entries\n", entries);
+        abort();
+    }
+    rf_entries = entries;
+    field_bits = entries == IUE_RF_MAX ? field_bits_rf32 : field_bits_rf16;
+}
+
+int iue_rf_entries(void)
+{
+    return rf_entries;
+}
+
+int iue_word_bits(void)
+{
+    return rf_entries == IUE_RF_MAX ? IUE_WORD_BITS_RF32 : IUE_WORD_BITS;
+}
+
+/*
+ * The 32-entry word numbers its operands 0 to 31 for rf, then bc, imm, zero, one and bcw from 32. The
+ * swap of codes 16 to 31 with 32 to 47 maps the model's codes onto it and back.
+ */
+static unsigned word_operand(unsigned code)
+{
+    if (rf_entries != IUE_RF_MAX || code < 16)
+        return code;
+    return code < 32 ? code + 16 : code - 16;
+}
 
 static unsigned *field_ref(iue_instr_t *in, int f)
 {
@@ -107,6 +149,9 @@ iue_word_t iue_encode(const iue_instr_t *instr)
         copy.mem_sel = copy.mem_op == IUE_LOAD_SPLIT ? SEL_SPLIT_LOAD : SEL_SPLIT_STORE;
         copy.mem_op = copy.mem_op == IUE_LOAD_SPLIT ? IUE_LOAD_LANES : IUE_STORE_LANES;
     }
+    copy.fma_a = word_operand(copy.fma_a);
+    copy.fma_b = word_operand(copy.fma_b);
+    copy.fma_c = word_operand(copy.fma_c);
 
     for (f = 0; f < F_COUNT; f++) {
         uint64_t value = f == F_IMM ? copy.imm : *field_ref(&copy, f);
@@ -142,6 +187,9 @@ void iue_decode(iue_word_t word, iue_instr_t *instr)
         instr->mem_op = instr->mem_sel == SEL_SPLIT_LOAD ? IUE_LOAD_SPLIT : IUE_STORE_SPLIT;
         instr->mem_sel = IUE_SEL_HESS;
     }
+    instr->fma_a = word_operand(instr->fma_a);
+    instr->fma_b = word_operand(instr->fma_b);
+    instr->fma_c = word_operand(instr->fma_c);
 }
 
 int iue_column_words(int column)
@@ -238,11 +286,11 @@ typedef struct {
     long cycle;
     int pc;
 
-    uint32_t rf[IUE_LANES_MAX][IUE_RF_SIZE];
-    uint64_t rf_origin[IUE_LANES_MAX][IUE_RF_SIZE];
+    uint32_t rf[IUE_LANES_MAX][IUE_RF_MAX];
+    uint64_t rf_origin[IUE_LANES_MAX][IUE_RF_MAX];
     uint64_t read_origin;
-    uint32_t pending_land[IUE_LANES_MAX][IUE_RF_SIZE];  /* bit (land mod RING) per pending write */
-    landing_t ring[RING][IUE_LANES_MAX * IUE_RF_SIZE * 2];
+    uint32_t pending_land[IUE_LANES_MAX][IUE_RF_MAX];  /* bit (land mod RING) per pending write */
+    landing_t ring[RING][IUE_LANES_MAX * IUE_RF_MAX * 2];
     int ring_count[RING];
     int fma_in_flight[RING];
     int fma_pending;
@@ -575,6 +623,8 @@ static uint32_t operand(sim_t *s, const iue_instr_t *in, unsigned code, int lane
 
     if (code < 16)
         return read_rf(s, lane, (int)code, 0);
+    if (code >= IUE_OPERAND_RF_HIGH && code < IUE_OPERAND_RF_HIGH + (unsigned)rf_entries - 16)
+        return read_rf(s, lane, (int)code - 16, 0);
     switch (code) {
     case IUE_OPERAND_BC: value = read_bc(s, 1, "FMA"); break;
     case IUE_OPERAND_IMM: value = in->imm; break;
@@ -660,7 +710,7 @@ static void do_memory(sim_t *s, const iue_instr_t *in)
 
         if (in->mem_op != IUE_LOAD_BC && in->mem_rf % size)
             reject(s, "rf entry %u not aligned to a word of %d", in->mem_rf, size);
-        if (in->mem_op != IUE_LOAD_BC && in->mem_rf + size > IUE_RF_SIZE)
+        if (in->mem_op != IUE_LOAD_BC && in->mem_rf + size > (unsigned)rf_entries)
             reject(s, "word overruns the register file");
         switch (in->mem_op) {
         case IUE_LOAD_ONE:
@@ -781,7 +831,7 @@ static int issue_fma(sim_t *s, const iue_instr_t *in, unsigned enable)
 
     if (!in->fma_en)
         return 0;
-    if (in->fma_dst >= IUE_RF_SIZE)
+    if (in->fma_dst >= (unsigned)rf_entries)
         reject(s, "FMA destination %u", in->fma_dst);
 
     if (two_broadcasts(in))

@@ -8,6 +8,7 @@
 #define IUE_LANES_MIN 4
 #define IUE_LANES_MAX 10
 #define IUE_RF_SIZE 16
+#define IUE_RF_MAX 32
 #define IUE_AR_COUNT 16
 #define IUE_LOOP_DEPTH 4
 
@@ -32,6 +33,10 @@
 #define IUE_HESS_WORDS 3072
 
 enum { IUE_OPERAND_BC = 16, IUE_OPERAND_IMM = 17, IUE_OPERAND_ZERO = 18, IUE_OPERAND_ONE = 19, IUE_OPERAND_BCW = 20 };
+
+/* Operand codes 32 to 47 name rf entries 16 to 31 of the 32-entry file */
+#define IUE_OPERAND_RF_HIGH 32
+#define IUE_OPERAND_RF(entry) ((entry) < IUE_RF_SIZE ? (unsigned)(entry) : (unsigned)(entry) + 16u)
 enum { IUE_LANES_ALL = 0, IUE_LANES_PRED = 1, IUE_LANES_LIMIT = 2, IUE_LANES_BOTH = 3 };
 enum {
     IUE_MEM_NONE, IUE_LOAD_LANES, IUE_STORE_LANES, IUE_LOAD_ONE, IUE_STORE_ONE, IUE_LOAD_ALL, IUE_LOAD_BC,
@@ -58,6 +63,7 @@ typedef struct {
 } iue_instr_t;
 
 #define IUE_WORD_BITS 132
+#define IUE_WORD_BITS_RF32 138
 
 /* ROM word, bits 63:0 in low, 127:64 in high and 131:128 in top */
 typedef struct {
@@ -68,6 +74,14 @@ typedef struct {
 
 iue_word_t iue_encode(const iue_instr_t *instr);
 void iue_decode(iue_word_t word, iue_instr_t *instr);
+
+/*
+ * Register file of the programs that the simulator runs and the encoder writes: 16 entries (engine 1,
+ * 132-bit words) or 32 (engine 2, 138-bit words). The generator selects the file of its engine.
+ */
+void iue_select_rf(int entries);
+int iue_rf_entries(void);
+int iue_word_bits(void);
 
 typedef struct {
     iue_instr_t *code;

@@ -52,7 +52,7 @@ int main(int argc, char **argv)
                 return 1;
             }
 
-            fprintf(out, "          %d'd%d: word = %d'h%llx%016llx%016llx;\n", ADDRESS_BITS, pc, IUE_WORD_BITS,
+            fprintf(out, "          %d'd%d: word = %d'h%llx%016llx%016llx;\n", ADDRESS_BITS, pc, iue_word_bits(),
                     (unsigned long long)w.top, (unsigned long long)w.high, (unsigned long long)w.low);
         }
         fprintf(out, "          default: word = '0;\n        endcase\n      end\n");
