@@ -1298,6 +1298,7 @@ typedef struct {
     int lane_offset[IUE_LANES_MAX];
     int lane;
     int limit_to;   /* runs in lanes below this count, 0 for the kernel's own lanes */
+    int pred_ar;
 } kernel_op_t;
 
 /*
@@ -1314,6 +1315,9 @@ static kernel_value_t values[VALUES_MAX];
 static kernel_op_t ops[OPS_MAX];
 static int value_count, op_count;
 static int k_pred_ar;
+
+/* Predicate register of the ops recorded next, so that one kernel can test several clone bits */
+static int k_pred_now;
 static int reg_value[IUE_RF_MAX];
 static int reg_touched[IUE_RF_MAX];
 
@@ -1393,6 +1397,7 @@ static kernel_op_t *k_op(int kind)
     o->vals[0] = o->vals[1] = o->vals[2] = o->vals[3] = V_NONE;
     o->access = k_access;
     o->step = k_step;
+    o->pred_ar = k_pred_now;
     return o;
 }
 
@@ -1403,6 +1408,7 @@ static void k_begin_named(int pred_ar, const char *name)
     value_count = 0;
     op_count = 0;
     k_pred_ar = pred_ar;
+    k_pred_now = pred_ar;
     k_name = name;
 }
 
@@ -1693,13 +1699,13 @@ static int next_use(int v, int after)
     return 1 << 30;
 }
 
-static void set_lanes(int pred)
+static void set_lanes(int pred, int pred_ar)
 {
     if (wide && wide == lanes)
         lane_mode_default = pred ? IUE_LANES_PRED : IUE_LANES_ALL;
     else
         lane_mode_default = pred ? IUE_LANES_BOTH : IUE_LANES_LIMIT;
-    pred_ar_default = k_pred_ar;
+    pred_ar_default = pred ? pred_ar : k_pred_ar;
 }
 
 /* One gradient row of every lane of the kernel, from row for lane 0 at step rows apart */
@@ -1789,6 +1795,25 @@ static int free_reg(int position, unsigned locked)
     for (r = 0; r < k_rf; r++)
         if (!(locked >> r & 1) && reg_value[r] < 0 && (best < 0 || reg_touched[r] < reg_touched[best]))
             best = r;
+
+    /* With 32 entries a value goes into the fullest word that has room, which leaves whole words for loads */
+    if (best >= 0 && k_rf > IUE_RF_SIZE) {
+        int best_fill = -1;
+
+        best = -1;
+        for (r = 0; r < k_rf; r++) {
+            int fill = 0, q;
+
+            if ((locked >> r & 1) || reg_value[r] >= 0)
+                continue;
+            for (q = r & ~3; q < (r & ~3) + 4; q++)
+                fill += reg_value[q] >= 0;
+            if (fill > best_fill || (fill == best_fill && reg_touched[r] < reg_touched[best])) {
+                best_fill = fill;
+                best = r;
+            }
+        }
+    }
     if (best >= 0)
         return best;
     for (r = 0; r < k_rf; r++) {
@@ -1931,7 +1956,7 @@ static void emit_fma(const kernel_op_t *o, int i)
         release(o->target);
     else
         d = free_reg(i, 0);
-    set_lanes(o->pred);
+    set_lanes(o->pred, o->pred_ar);
     if (o->limit_to) {
         limit_set(lane_ar(o->limit_to));
         lane_mode_default = o->pred ? IUE_LANES_BOTH : IUE_LANES_LIMIT;
@@ -1946,10 +1971,10 @@ static void emit_fma(const kernel_op_t *o, int i)
 /* The aligned group that needs the fewest moves and evictions */
 static int pick_group(const kernel_op_t *o, int size, int position, unsigned locked)
 {
-    int base, best = -1, best_cost = 1 << 30;
+    int base, best = -1, best_cost = 1 << 30, best_age = 0;
 
     for (base = 0; base < k_rf; base += size) {
-        int cost = 0, r;
+        int cost = 0, age = 0, r;
 
         for (r = 0; r < size; r++) {
             int holder = reg_value[base + r];
@@ -1963,9 +1988,14 @@ static int pick_group(const kernel_op_t *o, int size, int position, unsigned loc
                 cost += values[wanted].reg >= 0 ? 1000 : 0;
             else if (holder >= 0)
                 cost += next_use(holder, position) < (1 << 30) ? 3 : 1;
+            if (reg_touched[base + r] > age)
+                age = reg_touched[base + r];
         }
-        if (cost < best_cost) {
+
+        /* With 32 entries a tie goes to the group freed longest ago, so that its new word waits for no reader */
+        if (cost < best_cost || (cost == best_cost && k_rf > IUE_RF_SIZE && age < best_age)) {
             best_cost = cost;
+            best_age = age;
             best = base;
         }
     }
@@ -1986,7 +2016,7 @@ static void word_access(const kernel_op_t *o, int store, int base)
         mem_op(IUE_LOAD_ALL, o->sel, o->ar, o->offset, base, o->region);
         break;
     case ACCESS_LANES:
-        set_lanes(0);
+        set_lanes(0, 0);
         mem_op(store ? IUE_STORE_LANES : IUE_LOAD_LANES, IUE_SEL_HESS, o->ar, o->offset, base, o->region);
         lane_mode_default = IUE_LANES_ALL;
         break;
@@ -2035,7 +2065,7 @@ static void emit_store(const kernel_op_t *o, int i)
             if (values[v].raw)
                 k_fail("a raw value would pass through an FMA");
             if (wide)
-                set_lanes(0);
+                set_lanes(0, 0);
             else
                 lane_mode_default = IUE_LANES_LIMIT;
             copy_value(t, (int)IUE_OPERAND_RF(values[v].reg));
@@ -2905,102 +2935,124 @@ static void wide_setup(void)
 }
 
 /*
- * One observation by clone k = AR_OBS mod 16 in every lane: the feature sums, and in recovery with the
- * residual r - Jc dx_k
+ * Observation j of a kernel, by clone k + j with k = AR_OBS mod 16, in every lane: the feature sums, and
+ * in recovery with the residual r - Jc dx_k
  */
-static void wide_observation(int recovery)
+static void observation_sums(int recovery, int j)
 {
     signed_t jc[2][6];
-    int R[9], f[3], D[9], jw[2][3], jf[2][3], res[2], dx[6], word[3], sum[12], point[3];
-    int i, j, n;
+    int R[9], f[3], D[9], jw[2][3], jf[2][3], res[2], dx[6], point[3], word[3], sum[12];
+    int i, m, n;
+    int w0 = k_load_as(ACCESS_ALL, 0, IUE_SEL_HESS, AR_CLONE, CLONE_BASE + j, 4, REGION_CLONE);
+    int w1 = k_load_as(ACCESS_ALL, 0, IUE_SEL_HESS, AR_CLONE, CLONE_BASE + 16 + j, 4, REGION_CLONE);
+    int w2 = k_load_as(ACCESS_ALL, 0, IUE_SEL_HESS, AR_CLONE, CLONE_BASE + 32 + j, 4, REGION_CLONE);
+    int words[3] = { w0, w1, w2 };
+    int z, d[3], c[3], iz, hx, hy, a, b, cc;
+
+    /* Camera-frame point and bearing */
+    point[0] = wide_point_word(0);
+    for (i = 0; i < 3; i++) {
+        for (m = 0; m < 3; m++)
+            R[3 * i + m] = words[i] + m;
+        f[i] = point[0] + i;
+        d[i] = k_fma_op(1, -1, words[i] + 3, V_ONE, f[i], 1, 0, 0);
+    }
+    for (m = 0; m < 3; m++)
+        c[m] = pred_fma(R[6 + m], d[2], pred_fma(R[3 + m], d[1], pred_mul(R[m], d[0], 0), 0), 0);
+    iz = k_reciprocal(c[2], IUE_RCP, 1);
+    hx = pred_mul(c[0], iz, 0);
+    hy = pred_mul(c[1], iz, 0);
+    z = k_load_as(ACCESS_EACH, 16, IUE_SEL_BEAR, AR_OBS, j, 2, REGION_BEAR);
+    res[0] = k_fma_op(1, -1, hx, V_ONE, z, 1, 0, 0);
+    res[1] = k_fma_op(1, -1, hy, V_ONE, z + 1, 1, 0, 0);
+
+    /* Jacobians */
+    a = pred_mul(hx, hy, 0);
+    b = k_fma_op(1, -1, hx, hx, V_ONE, 0, 0, 0);
+    cc = k_fma_op(1, -1, hy, hy, V_ONE, 0, 0, 0);
+    for (m = 0; m < 3; m++) {
+        jw[0][m] = pred_mul(pred_fma(hx, R[3 * m + 2], R[3 * m], 1), iz, 0);
+        jw[1][m] = pred_mul(pred_fma(hy, R[3 * m + 2], R[3 * m + 1], 1), iz, 0);
+    }
+    point[1] = wide_point_word(1);
+    point[2] = wide_point_word(2);
+    for (i = 0; i < 9; i++)
+        D[i] = point[(3 + i) / 4] + (3 + i) % 4;
+    for (i = 0; i < 2; i++)
+        for (m = 0; m < 3; m++)
+            jf[i][m] = pred_fma(jw[i][2], D[6 + m], pred_fma(jw[i][1], D[3 + m], pred_mul(jw[i][0], D[m], 0), 0), 0);
+    jc[0][0] = (signed_t){ a, 0 };
+    jc[0][1] = (signed_t){ b, 1 };
+    jc[0][2] = (signed_t){ hy, 0 };
+    jc[1][0] = (signed_t){ cc, 0 };
+    jc[1][1] = (signed_t){ a, 1 };
+    jc[1][2] = (signed_t){ hx, 1 };
+    for (i = 0; i < 2; i++)
+        for (m = 0; m < 3; m++)
+            jc[i][3 + m] = (signed_t){ jw[i][m], 1 };
+
+    /* Residual after the clone step */
+    if (recovery) {
+        for (m = 0; m < 6; m++)
+            dx[m] = k_load_as(ACCESS_ALL, 0, IUE_SEL_GRAD, AR_DXK, STEP_BASE + 6 * j + m, 1, REGION_STEP);
+        for (i = 0; i < 2; i++)
+            for (m = 0; m < 6; m++)
+                res[i] = pred_fma(jc[i][m].v, dx[m], res[i], !jc[i][m].negative);
+    }
+
+    /* Feature sums: H_ff in entries 0 to 5, g_f in 6 to 8, the activity flag in 9 */
+    for (i = 0; i < 3; i++) {
+        word[i] = wide_sum_word(i);
+        for (m = 0; m < 4; m++) {
+            sum[4 * i + m] = word[i] + m;
+            raw(word[i] + m);
+        }
+    }
+    n = 0;
+    for (m = 0; m < 3; m++)
+        for (i = m; i < 3; i++) {
+            sum[n] = pred_acc(sum[n], jf[0][i], jf[0][m], 0);
+            sum[n] = pred_acc(sum[n], jf[1][i], jf[1][m], 0);
+            n++;
+        }
+    for (i = 0; i < 3; i++) {
+        sum[6 + i] = pred_acc(sum[6 + i], jf[0][i], res[0], 0);
+        sum[6 + i] = pred_acc(sum[6 + i], jf[1][i], res[1], 0);
+    }
+    sum[9] = k_fma_op(1, sum[9], V_ONE, V_ONE, V_ZERO, 0, 0, 0);
+    for (i = 0; i < 3; i++)
+        wide_store_sum_word(i, &sum[4 * i]);
+}
+
+/*
+ * Observations AR_OBS to AR_OBS + count - 1 in one kernel. Observation j tests its clone bit through
+ * register pred_ars[j mod pred_count], set to AR_OBS + j, so that the observations overlap as far as
+ * these registers allow. The sums go through memory from one observation to the next, because a lane
+ * holds too few entries to keep them and two observations' values.
+ */
+static void wide_observations(int recovery, int count, const int *pred_ars, int pred_count)
+{
+    int j;
 
     k_begin(AR_OBS);
-    {
-        int w0 = k_load_as(ACCESS_ALL, 0, IUE_SEL_HESS, AR_CLONE, CLONE_BASE, 4, REGION_CLONE);
-        int w1 = k_load_as(ACCESS_ALL, 0, IUE_SEL_HESS, AR_CLONE, CLONE_BASE + 16, 4, REGION_CLONE);
-        int w2 = k_load_as(ACCESS_ALL, 0, IUE_SEL_HESS, AR_CLONE, CLONE_BASE + 32, 4, REGION_CLONE);
-        int words[3] = { w0, w1, w2 };
-        int z, d[3], c[3], iz, hx, hy, a, b, cc;
-
-        /* Camera-frame point and bearing */
-        point[0] = wide_point_word(0);
-        for (i = 0; i < 3; i++) {
-            for (j = 0; j < 3; j++)
-                R[3 * i + j] = words[i] + j;
-            f[i] = point[0] + i;
-            d[i] = k_fma_op(1, -1, words[i] + 3, V_ONE, f[i], 1, 0, 0);
+    for (j = 0; j < count; j++) {
+        if (count > 1) {
+            k_pred_now = pred_ars[j % pred_count];
+            k_ctrl(IUE_AR_COPY_ADD, k_pred_now, AR_OBS, j);
         }
-        for (j = 0; j < 3; j++)
-            c[j] = pred_fma(R[6 + j], d[2], pred_fma(R[3 + j], d[1], pred_mul(R[j], d[0], 0), 0), 0);
-        iz = k_reciprocal(c[2], IUE_RCP, 1);
-        hx = pred_mul(c[0], iz, 0);
-        hy = pred_mul(c[1], iz, 0);
-        z = k_load_as(ACCESS_EACH, 16, IUE_SEL_BEAR, AR_OBS, 0, 2, REGION_BEAR);
-        res[0] = k_fma_op(1, -1, hx, V_ONE, z, 1, 0, 0);
-        res[1] = k_fma_op(1, -1, hy, V_ONE, z + 1, 1, 0, 0);
-
-        /* Jacobians */
-        a = pred_mul(hx, hy, 0);
-        b = k_fma_op(1, -1, hx, hx, V_ONE, 0, 0, 0);
-        cc = k_fma_op(1, -1, hy, hy, V_ONE, 0, 0, 0);
-        for (j = 0; j < 3; j++) {
-            jw[0][j] = pred_mul(pred_fma(hx, R[3 * j + 2], R[3 * j], 1), iz, 0);
-            jw[1][j] = pred_mul(pred_fma(hy, R[3 * j + 2], R[3 * j + 1], 1), iz, 0);
-        }
-        point[1] = wide_point_word(1);
-        point[2] = wide_point_word(2);
-        for (i = 0; i < 9; i++)
-            D[i] = point[(3 + i) / 4] + (3 + i) % 4;
-        for (i = 0; i < 2; i++)
-            for (j = 0; j < 3; j++)
-                jf[i][j] = pred_fma(jw[i][2], D[6 + j], pred_fma(jw[i][1], D[3 + j], pred_mul(jw[i][0], D[j], 0), 0), 0);
-        jc[0][0] = (signed_t){ a, 0 };
-        jc[0][1] = (signed_t){ b, 1 };
-        jc[0][2] = (signed_t){ hy, 0 };
-        jc[1][0] = (signed_t){ cc, 0 };
-        jc[1][1] = (signed_t){ a, 1 };
-        jc[1][2] = (signed_t){ hx, 1 };
-        for (i = 0; i < 2; i++)
-            for (j = 0; j < 3; j++)
-                jc[i][3 + j] = (signed_t){ jw[i][j], 1 };
-
-        /* Residual after the clone step */
-        if (recovery) {
-            for (j = 0; j < 6; j++)
-                dx[j] = k_load_as(ACCESS_ALL, 0, IUE_SEL_GRAD, AR_DXK, STEP_BASE + j, 1, REGION_STEP);
-            for (i = 0; i < 2; i++)
-                for (j = 0; j < 6; j++)
-                    res[i] = pred_fma(jc[i][j].v, dx[j], res[i], !jc[i][j].negative);
-        }
-
-        /* Feature sums: H_ff in entries 0 to 5, g_f in 6 to 8, the activity flag in 9 */
-        for (i = 0; i < 3; i++) {
-            word[i] = wide_sum_word(i);
-            for (j = 0; j < 4; j++) {
-                sum[4 * i + j] = word[i] + j;
-                raw(word[i] + j);
-            }
-        }
-        n = 0;
-        for (j = 0; j < 3; j++)
-            for (i = j; i < 3; i++) {
-                sum[n] = pred_acc(sum[n], jf[0][i], jf[0][j], 0);
-                sum[n] = pred_acc(sum[n], jf[1][i], jf[1][j], 0);
-                n++;
-            }
-        for (i = 0; i < 3; i++) {
-            sum[6 + i] = pred_acc(sum[6 + i], jf[0][i], res[0], 0);
-            sum[6 + i] = pred_acc(sum[6 + i], jf[1][i], res[1], 0);
-        }
-        sum[9] = k_fma_op(1, sum[9], V_ONE, V_ONE, V_ZERO, 0, 0, 0);
-        for (i = 0; i < 3; i++)
-            wide_store_sum_word(i, &sum[4 * i]);
-        if (recovery)
-            k_ctrl(IUE_AR_ADD, AR_DXK, 0, 6);
-        k_ctrl(IUE_AR_ADD, AR_CLONE, 0, 1);
-        k_ctrl(IUE_AR_ADD, AR_OBS, 0, 1);
+        observation_sums(recovery, j);
     }
+    k_pred_now = AR_OBS;
+    if (recovery)
+        k_ctrl(IUE_AR_ADD, AR_DXK, 0, 6 * count);
+    k_ctrl(IUE_AR_ADD, AR_CLONE, 0, count);
+    k_ctrl(IUE_AR_ADD, AR_OBS, 0, count);
     k_end();
+}
+
+static void wide_observation(int recovery)
+{
+    wide_observations(recovery, 1, NULL, 0);
 }
 
 /* dF = L_f^-T L_f^-1 (g_f - H_cf^T dx) in every lane, applied only to an observed track */
@@ -3273,6 +3325,9 @@ static void e2_schur_track(void)
     e2_stream(IUE_STREAM_SCHUR_GRAD, 0, AR_ZERO, AR_COPY);
 }
 
+/* Observations of a kernel in engine 2, whose sums stay in registers from one to the next */
+#define E2_OBSERVATIONS 8
+
 /*
  * Phases 3 and 4, a group of 4 or 8 tracks at a time. The first pass runs a track a lane for the feature
  * sums and L_f. Then each track in order gets its rows of U, a clone a lane, and its Schur update.
@@ -3280,6 +3335,7 @@ static void e2_schur_track(void)
 static void tracks(void)
 {
     wide = lanes >= 8 ? 8 : 4;
+    k_rf = engine == 2 ? IUE_RF_MAX : IUE_RF_SIZE;
     ar_set(AR_TRACK, 0);
     ar_set(AR_TROW, 0);
     ar_set(AR_OBS, 0);
@@ -3287,10 +3343,18 @@ static void tracks(void)
     set_lane_registers();
     wide_setup();
     drain();
-    loop_begin(IUE_COUNT_VALUE, 0, 8);
-    wide_observation(0);
-    wide_observation(0);
-    loop_finish();
+    if (engine == 2) {
+        static const int pred_ars[] = { AR_PRED, AR_MEMBER, AR_UROWS };
+
+        loop_begin(IUE_COUNT_VALUE, 0, 16 / E2_OBSERVATIONS);
+        wide_observations(0, E2_OBSERVATIONS, pred_ars, 3);
+        loop_finish();
+    } else {
+        loop_begin(IUE_COUNT_VALUE, 0, 8);
+        wide_observation(0);
+        wide_observation(0);
+        loop_finish();
+    }
     wide_factor_words();
     fence();
 
@@ -3332,6 +3396,7 @@ static void tracks(void)
     ar_add(AR_TRACK, wide);
     loop_finish();
     wide = 0;
+    k_rf = IUE_RF_SIZE;
 }
 
 /* Phase 8: feature recovery through a second pass, then the clone update */
@@ -3341,6 +3406,7 @@ static void recovery(void)
 
     /* Four or eight tracks at a time, so that every lane count runs the same groups */
     wide = lanes >= 8 ? 8 : 4;
+    k_rf = engine == 2 ? IUE_RF_MAX : IUE_RF_SIZE;
     set_lane_registers();
     ar_set(AR_TRACK, 0);
     ar_set(AR_TROW, 0);
@@ -3348,10 +3414,18 @@ static void recovery(void)
     loop_begin(IUE_COUNT_VALUE, 0, 64 / wide);
     wide_setup();
     drain();
-    loop_begin(IUE_COUNT_VALUE, 0, 8);
-    wide_observation(1);
-    wide_observation(1);
-    loop_finish();
+    if (engine == 2) {
+        static const int pred_ars[] = { AR_PRED, AR_MEMBER };
+
+        loop_begin(IUE_COUNT_VALUE, 0, 16 / E2_OBSERVATIONS);
+        wide_observations(1, E2_OBSERVATIONS, pred_ars, 2);
+        loop_finish();
+    } else {
+        loop_begin(IUE_COUNT_VALUE, 0, 8);
+        wide_observation(1);
+        wide_observation(1);
+        loop_finish();
+    }
     wide_feature_update();
     fence();
     ar_add(AR_TRACK, wide);
@@ -3395,6 +3469,7 @@ static void recovery(void)
     }
     k_end();
     loop_finish();
+    k_rf = IUE_RF_SIZE;
     ctrl(IUE_NAN_CHECK, 0, 0, 8);
 }
 
