@@ -1280,6 +1280,8 @@ typedef struct {
     int home_step;  /* row distance between the lanes of a wide kernel */
     int word_op;    /* wide kernel: load that brings the value back with its whole word, or -1 */
     int home_region;
+    int spill_word; /* wide kernel with 32 entries: spill word that holds the value, or -1 */
+    int spill_entry;
 } kernel_value_t;
 
 typedef struct {
@@ -1328,7 +1330,7 @@ static int slot_used[SPILL_SLOTS];
 
 enum {
     REGION_SPILL = 4, REGION_TRACK, REGION_POSE, REGION_BEAR, REGION_CLONE, REGION_BLOCK, REGION_SCALAR,
-    REGION_E, REGION_G, REGION_PRIOR, REGION_STEP, REGION_SUM, REGION_POINT, REGION_FACTOR
+    REGION_E, REGION_G, REGION_PRIOR, REGION_STEP, REGION_SUM, REGION_POINT, REGION_FACTOR, REGION_SPILL_WORD
 };
 
 /* Wide kernels: spill rows from 192, and Hessian words of each lane's sums, point and factor */
@@ -1379,6 +1381,7 @@ static int k_value(void)
     v->home = -1;
     v->home_step = 0;
     v->word_op = -1;
+    v->spill_word = -1;
     return value_count++;
 }
 
@@ -1741,6 +1744,24 @@ static int spill_slots(void)
     return slots < SPILL_SLOTS ? slots : SPILL_SLOTS;
 }
 
+/*
+ * A wide kernel with 32 entries spills a whole register word with one STORE_LANES into Hessian words from
+ * 2860, where lane l of spill word w uses word 2860 + lanes w + l. A spill by lane rows would take one
+ * memory slot a lane and a value. The words from 2860 to 2934 hold the rows of U by component only from
+ * the gather before a Schur stream to the stream's end, where no kernel runs.
+ */
+#define SPILL_WORD_BASE 2860
+#define SPILL_WORDS_MAX 64
+
+static int spill_word_refs[SPILL_WORDS_MAX];
+
+static int spill_word_count(void)
+{
+    int count = (IUE_HESS_WORDS - SPILL_WORD_BASE) / lanes;
+
+    return count < SPILL_WORDS_MAX ? count : SPILL_WORDS_MAX;
+}
+
 static int spill_slot(void)
 {
     int i;
@@ -1764,6 +1785,45 @@ static void release(int v)
     if (values[v].slot >= 0)
         slot_used[values[v].slot] = 0;
     values[v].slot = -1;
+    if (values[v].spill_word >= 0)
+        spill_word_refs[values[v].spill_word]--;
+    values[v].spill_word = -1;
+}
+
+static void word_access(const kernel_op_t *o, int store, int base);
+
+static int in_memory(int v)
+{
+    return values[v].home >= 0 || values[v].word_op >= 0 || values[v].slot >= 0 || values[v].spill_word >= 0;
+}
+
+/* Stores the register word of entry r, which holds v or held it until now, and notes where its values went */
+static void spill_group(int r, int v, int position)
+{
+    int base = r & ~3, slot, q;
+    kernel_op_t store;
+
+    for (slot = 0; slot < spill_word_count() && spill_word_refs[slot]; slot++)
+        ;
+    if (slot == spill_word_count())
+        k_fail("kernel needs more spill words");
+    memset(&store, 0, sizeof(store));
+    store.access = ACCESS_LANES;
+    store.sel = IUE_SEL_HESS;
+    store.ar = AR_ZERO;
+    store.offset = SPILL_WORD_BASE + lanes * slot;
+    store.size = 4;
+    store.region = REGION_SPILL_WORD;
+    word_access(&store, 1, base);
+    for (q = 0; q < 4; q++) {
+        int u = base + q == r ? v : reg_value[base + q];
+
+        if (u < 0 || in_memory(u) || values[u].raw || next_use(u, position) >= (1 << 30))
+            continue;
+        values[u].spill_word = slot;
+        values[u].spill_entry = q;
+        spill_word_refs[slot]++;
+    }
 }
 
 static void evict(int r, int position)
@@ -1780,6 +1840,11 @@ static void evict(int r, int position)
     }
     if (values[v].home >= 0 || values[v].word_op >= 0)
         return;
+    if (wide && k_rf > IUE_RF_SIZE && !values[v].raw) {
+        if (values[v].spill_word < 0)
+            spill_group(r, v, position);
+        return;
+    }
     if (values[v].slot < 0) {
         values[v].slot = spill_slot();
         lane_rows(IUE_STORE_ONE, spill_row(values[v].slot), 1, r, REGION_SPILL);
@@ -1824,8 +1889,7 @@ static int free_reg(int position, unsigned locked)
         use = next_use(reg_value[r], position);
 
         /* A wide kernel spills a value one lane at a time, so it would rather evict one it can reload */
-        if (wide && use < (1 << 30) && (values[reg_value[r]].home >= 0 || values[reg_value[r]].word_op >= 0 ||
-                                        values[reg_value[r]].slot >= 0))
+        if (wide && use < (1 << 30) && in_memory(reg_value[r]))
             use = position + (use - position) * 2;
         if (use > best_use) {
             best_use = use;
@@ -1861,6 +1925,30 @@ static int reload_word(int v, int position, unsigned locked)
     return values[v].reg;
 }
 
+/* Loads the spill word of v again, with every value of it that is still needed and not in a register */
+static int reload_spill_word(int v, int position, unsigned locked)
+{
+    int slot = values[v].spill_word;
+    int base = pick_group(NULL, 4, position, locked);
+    kernel_op_t load;
+    int q, u;
+
+    for (q = 0; q < 4; q++)
+        evict(base + q, position);
+    memset(&load, 0, sizeof(load));
+    load.access = ACCESS_LANES;
+    load.sel = IUE_SEL_HESS;
+    load.ar = AR_ZERO;
+    load.offset = SPILL_WORD_BASE + lanes * slot;
+    load.size = 4;
+    load.region = REGION_SPILL_WORD;
+    word_access(&load, 0, base);
+    for (u = 0; u < value_count; u++)
+        if (values[u].spill_word == slot && values[u].reg < 0 && (u == v || next_use(u, position) < (1 << 30)))
+            bind(u, base + values[u].spill_entry);
+    return values[v].reg;
+}
+
 /* Brings v into a register; a spilled value is reloaded into want when want >= 0 */
 static int ensure(int v, int position, unsigned locked, int want)
 {
@@ -1868,6 +1956,22 @@ static int ensure(int v, int position, unsigned locked, int want)
 
     if (values[v].reg >= 0)
         return values[v].reg;
+    if (values[v].spill_word >= 0) {
+        r = reload_spill_word(v, position, locked | (want >= 0 ? 1u << want : 0));
+        if (want >= 0 && r != want) {
+            if (values[v].raw)
+                k_fail("a raw value would pass through an FMA");
+            set_lanes(0, 0);
+            copy_value(want, (int)IUE_OPERAND_RF(r));
+            lane_mode_default = IUE_LANES_ALL;
+            reg_value[r] = -1;
+            reg_touched[r] = ++touch_count;
+            values[v].reg = want;
+            reg_value[want] = v;
+            r = want;
+        }
+        return r;
+    }
     if (values[v].word_op >= 0) {
         if (want >= 0)
             k_fail("a value of a word is wanted in a given register");
@@ -1936,6 +2040,48 @@ static void bind(int v, int r)
     reg_value[r] = v;
 }
 
+/*
+ * With 32 entries a result that ends in a word store goes straight to its place in a register word, in the
+ * word that already holds most of the store's values, so that the store needs no copies
+ */
+static int store_place(int v)
+{
+    const kernel_op_t *store;
+    int base, k, best = -1, best_score = -1;
+
+    if (k_rf <= IUE_RF_SIZE || values[v].last_use < 0)
+        return -1;
+    store = &ops[values[v].last_use];
+    if (store->kind != KO_STORE || store->size != 4)
+        return -1;
+    for (k = 0; k < 4 && store->vals[k] != v; k++)
+        ;
+    if (k == 4)
+        return -1;
+    for (base = 0; base < k_rf; base += 4) {
+        int score = 0, m, fits = reg_value[base + k] < 0;
+
+        for (m = 0; m < 4 && fits; m++) {
+            int holder = reg_value[base + m];
+
+            if (m == k || holder < 0)
+                continue;
+            if (holder == store->vals[m])
+                score += 64;
+            else
+                fits = 0;
+        }
+        if (!fits)
+            continue;
+        score += touch_count - reg_touched[base + k] < 63 ? touch_count - reg_touched[base + k] : 63;
+        if (score > best_score) {
+            best_score = score;
+            best = base + k;
+        }
+    }
+    return best;
+}
+
 static void emit_fma(const kernel_op_t *o, int i)
 {
     unsigned locked = operands_in_place(o);
@@ -1954,7 +2100,7 @@ static void emit_fma(const kernel_op_t *o, int i)
     free_dead(o, i);
     if (o->target >= 0)
         release(o->target);
-    else
+    else if ((d = store_place(o->dst)) < 0)
         d = free_reg(i, 0);
     set_lanes(o->pred, o->pred_ar);
     if (o->limit_to) {
@@ -2142,12 +2288,219 @@ static void dump_kernel(void)
     fprintf(kernel_dump, "end\n");
 }
 
+/*
+ * With 32 entries the ops of a wide kernel can be put in the order of a schedule that has registers
+ * enough, so that the allocator reuses a register in the order its readers will issue and the
+ * observations of a kernel overlap. No op goes ahead of the op k_window places before it in the recorded
+ * order, which bounds the values live at once. Every value, memory region, address register, bc and the
+ * mask keep their order of writes and reads. At 10 lanes the wide kernels run in LIMIT mode, which a
+ * reciprocal spread changes, so the recorded order stays there.
+ */
+#define ORDER_HORIZON 16384
+
+static int k_window = -1;
+
+static void k_order(void)
+{
+    static int ready[VALUES_MAX], value_read[VALUES_MAX], defined[VALUES_MAX], loaded_by[VALUES_MAX];
+    static int cycle[OPS_MAX], order[OPS_MAX], moved[OPS_MAX], late[OPS_MAX];
+    static unsigned char busy[ORDER_HORIZON][4];
+    static kernel_op_t copy[OPS_MAX];
+    int ar_write[IUE_AR_COUNT], ar_read[IUE_AR_COUNT], region_store[32], region_access[32];
+    int bc_ready = 0, bc_read = 0, mask_ready = 0, pred_read = 0;
+    int i, j, k;
+
+    if (k_rf <= IUE_RF_SIZE || !wide || wide != lanes || k_window < 0)
+        return;
+    memset(busy, 0, sizeof(busy));
+    for (i = 0; i < value_count; i++) {
+        ready[i] = value_read[i] = 0;
+        loaded_by[i] = -1;
+    }
+    for (i = 0; i < IUE_AR_COUNT; i++)
+        ar_write[i] = ar_read[i] = 0;
+    for (i = 0; i < 32; i++)
+        region_store[i] = region_access[i] = 0;
+
+    /* Place every op as early as its inputs and its slot allow */
+    for (i = 0; i < op_count; i++) {
+        const kernel_op_t *o = &ops[i];
+        int c = 0, slot, count = 1, reads_bc = 0;
+
+        for (j = 0; j < 3; j++) {
+            if (o->src[j] >= 0 && ready[o->src[j]] > c)
+                c = ready[o->src[j]];
+            reads_bc |= o->src[j] == V_BC;
+        }
+        if (o->kind == KO_FMA && o->target >= 0) {
+            if (value_read[o->target] > c)
+                c = value_read[o->target];
+            if (ready[o->target] > c)
+                c = ready[o->target];
+        }
+        if (o->kind == KO_FMA && o->pred) {
+            if (ar_write[o->pred_ar] > c)
+                c = ar_write[o->pred_ar];
+            if (mask_ready > c)
+                c = mask_ready;
+        }
+        if (o->kind == KO_STORE)
+            for (j = 0; j < o->size; j++)
+                if (o->vals[j] >= 0 && ready[o->vals[j]] - IUE_STORE_READ > c)
+                    c = ready[o->vals[j]] - IUE_STORE_READ;
+        if (o->kind == KO_LOAD || o->kind == KO_STORE) {
+            if (ar_write[o->ar] > c)
+                c = ar_write[o->ar];
+            if (region_store[o->region] > c)
+                c = region_store[o->region];
+            if (o->kind == KO_STORE && region_access[o->region] > c)
+                c = region_access[o->region];
+            if (o->access == ACCESS_EACH || o->access == ACCESS_TABLE)
+                count = wide;
+        }
+        if (o->kind == KO_CTRL) {
+            if (ar_read[o->ctrl_ar] > c)
+                c = ar_read[o->ctrl_ar];
+            if (ar_write[o->ctrl_ar] > c)
+                c = ar_write[o->ctrl_ar];
+            if (ar_write[o->ctrl_src] > c)
+                c = ar_write[o->ctrl_src];
+        }
+        if (o->kind == KO_BC_LANE && bc_read > c)
+            c = bc_read;
+        if ((o->kind == KO_XFER || reads_bc) && bc_ready > c)
+            c = bc_ready;
+        if (o->kind == KO_MASK_LOAD && pred_read > c)
+            c = pred_read;
+        if (i >= k_window && cycle[i - k_window] > c)
+            c = cycle[i - k_window];
+        slot = o->kind == KO_FMA ? 0 : o->kind == KO_LOAD || o->kind == KO_STORE ? 1 : o->kind == KO_CTRL ? 3 : 2;
+        for (k = 0; k < count; k++) {
+            while (c < ORDER_HORIZON - 1 && busy[c][slot])
+                c++;
+            busy[c][slot] = 1;
+        }
+        cycle[i] = c;
+
+        /* Results and the order they impose. A loaded value may be loaded again where it is read, so its
+           address register holds until its last reader. */
+        for (j = 0; j < 3 + (o->kind == KO_STORE ? o->size : 0) + 1; j++) {
+            int v = j < 3 ? o->src[j] : j < 3 + (o->kind == KO_STORE ? o->size : 0) ? o->vals[j - 3] :
+                    o->kind == KO_FMA ? o->target : -1;
+
+            if (v < 0)
+                continue;
+            if (c > value_read[v])
+                value_read[v] = c;
+            if (loaded_by[v] >= 0 && c > ar_read[loaded_by[v]])
+                ar_read[loaded_by[v]] = c;
+        }
+        if (o->kind == KO_FMA) {
+            ready[o->dst] = c + IUE_SEEN_FMA_RESULT;
+            defined[o->dst] = i;
+            if (o->pred && c > pred_read)
+                pred_read = c;
+            if (o->pred && c > ar_read[o->pred_ar])
+                ar_read[o->pred_ar] = c;
+        }
+        if (o->kind == KO_LOAD)
+            for (j = 0; j < o->size; j++) {
+                ready[o->dst + j] = c + IUE_SEEN_LOAD;
+                defined[o->dst + j] = i;
+                loaded_by[o->dst + j] = o->ar;
+            }
+        if (o->kind == KO_LOAD || o->kind == KO_STORE) {
+            if (c > ar_read[o->ar])
+                ar_read[o->ar] = c;
+            if (c + 1 > region_access[o->region])
+                region_access[o->region] = c + 1;
+            if (o->kind == KO_STORE)
+                region_store[o->region] = c + 1;
+        }
+        if (o->kind == KO_CTRL) {
+            ar_write[o->ctrl_ar] = c + 1;
+            if (c > ar_read[o->ctrl_src])
+                ar_read[o->ctrl_src] = c;
+        }
+        if (o->kind == KO_BC_LANE)
+            bc_ready = c + IUE_CENTER_BC_LANE;
+        if (o->kind == KO_XFER)
+            bc_ready = c + IUE_CENTER_RCP + IUE_BC_TREE;
+        if ((o->kind == KO_XFER || reads_bc) && c > bc_read)
+            bc_read = c;
+        if (o->kind == KO_MASK_LOAD)
+            mask_ready = c + 1;
+    }
+
+    /*
+     * Loads from regions that the kernel does not store, and constants, move as late as their first
+     * reader allows, so that they do not hold entries from the start. A load stays ahead of a later
+     * change of its address register.
+     */
+    for (i = 0; i < op_count; i++)
+        late[i] = ORDER_HORIZON;
+    for (i = 0; i < op_count; i++) {
+        const kernel_op_t *o = &ops[i];
+
+        for (j = 0; j < 3; j++)
+            if (o->src[j] >= 0 && cycle[i] - (ops[defined[o->src[j]]].kind == KO_LOAD ? IUE_SEEN_LOAD : IUE_SEEN_FMA_RESULT) <
+                late[defined[o->src[j]]])
+                late[defined[o->src[j]]] = cycle[i] - (ops[defined[o->src[j]]].kind == KO_LOAD ? IUE_SEEN_LOAD : IUE_SEEN_FMA_RESULT);
+        if (o->kind == KO_STORE)
+            for (j = 0; j < o->size; j++)
+                if (o->vals[j] >= 0 && cycle[i] - IUE_SEEN_LOAD < late[defined[o->vals[j]]])
+                    late[defined[o->vals[j]]] = cycle[i] - IUE_SEEN_LOAD;
+        if (o->kind == KO_FMA && o->target >= 0 && cycle[i] - IUE_SEEN_FMA_RESULT < late[defined[o->target]])
+            late[defined[o->target]] = cycle[i] - IUE_SEEN_FMA_RESULT;
+    }
+    for (i = 0; i < op_count; i++) {
+        const kernel_op_t *o = &ops[i];
+        int movable = 0;
+
+        if (o->kind == KO_LOAD) {
+            movable = 1;
+            for (j = 0; j < op_count; j++)
+                if ((ops[j].kind == KO_STORE && ops[j].region == o->region) ||
+                    (j > i && ops[j].kind == KO_CTRL && ops[j].ctrl_ar == o->ar && cycle[j] - 1 < late[i]))
+                    movable = ops[j].kind == KO_CTRL ? movable : 0;
+            for (j = i + 1; j < op_count; j++)
+                if (ops[j].kind == KO_CTRL && ops[j].ctrl_ar == o->ar && cycle[j] - 1 < late[i])
+                    late[i] = cycle[j] - 1;
+        }
+        if (o->kind == KO_FMA && !o->pred && o->target < 0 && !o->limit_to && o->src[0] < 0 && o->src[1] < 0 &&
+            o->src[2] < 0 && o->src[0] != V_BC && o->src[1] != V_BC && o->src[2] != V_BC)
+            movable = 1;
+        if (movable && late[i] < ORDER_HORIZON && late[i] > cycle[i])
+            cycle[i] = late[i];
+    }
+
+    /* Stable order by cycle, and the load of each reloadable word follows its op */
+    for (i = 0; i < op_count; i++)
+        order[i] = i;
+    for (i = 1; i < op_count; i++) {
+        int x = order[i];
+
+        for (j = i; j > 0 && cycle[order[j - 1]] > cycle[x]; j--)
+            order[j] = order[j - 1];
+        order[j] = x;
+    }
+    memcpy(copy, ops, sizeof(kernel_op_t) * (size_t)op_count);
+    for (i = 0; i < op_count; i++) {
+        ops[i] = copy[order[i]];
+        moved[order[i]] = i;
+    }
+    for (i = 0; i < value_count; i++)
+        if (values[i].word_op >= 0)
+            values[i].word_op = moved[values[i].word_op];
+}
+
 static void k_end(void)
 {
     int i, j, r;
 
     if (kernel_dump)
         dump_kernel();
+    k_order();
 
     for (i = 0; i < op_count; i++) {
         const kernel_op_t *o = &ops[i];
@@ -2183,6 +2536,7 @@ static void k_end(void)
     }
     touch_count = 0;
     memset(slot_used, 0, sizeof(slot_used));
+    memset(spill_word_refs, 0, sizeof(spill_word_refs));
 
     /* Lane 0 alone, or the lanes of a wide kernel */
     limit_set(wide ? lane_ar(wide) : AR_ONE);
@@ -3034,7 +3388,7 @@ static void wide_observations(int recovery, int count, const int *pred_ars, int 
 {
     int j;
 
-    k_begin(AR_OBS);
+    k_begin_named(AR_OBS, "wide_observation");
     for (j = 0; j < count; j++) {
         if (count > 1) {
             k_pred_now = pred_ars[j % pred_count];
@@ -3260,7 +3614,7 @@ static void wide_clone_rows(void)
             u[0] = k_mul(h[0], s[0]);
             u[1] = k_mul(k_fnma(l[0], u[0], h[1]), s[1]);
             u[2] = k_mul(k_fnma(l[2], u[1], k_fnma(l[1], u[0], h[2])), s[2]);
-            u[3] = zero;
+            u[3] = engine == 2 ? k_zero() : zero;
 
             /* Row 6 (k0 + lane) + i lies in word 25 (row mod 4) + row div 4, and k0 is a multiple of 4 */
             k_store_as(ACCESS_TABLE, 0, IUE_SEL_HESS, AR_UROWS, 0, 4, REGION_UROW, u);
@@ -3347,7 +3701,9 @@ static void tracks(void)
         static const int pred_ars[] = { AR_PRED, AR_MEMBER, AR_UROWS };
 
         loop_begin(IUE_COUNT_VALUE, 0, 16 / E2_OBSERVATIONS);
+        k_window = 25;
         wide_observations(0, E2_OBSERVATIONS, pred_ars, 3);
+        k_window = -1;
         loop_finish();
     } else {
         loop_begin(IUE_COUNT_VALUE, 0, 8);
@@ -3367,7 +3723,9 @@ static void tracks(void)
     ar_set(AR_UROWS, 0);
     drain();
     loop_begin(IUE_COUNT_VALUE, 0, 16 / wide);
+    k_window = engine == 2 ? 35 : -1;
     wide_clone_rows();
+    k_window = -1;
     loop_finish();
 
     /* Row 96 of U is v */
@@ -3418,7 +3776,9 @@ static void recovery(void)
         static const int pred_ars[] = { AR_PRED, AR_MEMBER };
 
         loop_begin(IUE_COUNT_VALUE, 0, 16 / E2_OBSERVATIONS);
+        k_window = 10;
         wide_observations(1, E2_OBSERVATIONS, pred_ars, 2);
+        k_window = -1;
         loop_finish();
     } else {
         loop_begin(IUE_COUNT_VALUE, 0, 8);
