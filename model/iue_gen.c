@@ -3695,7 +3695,9 @@ static void tracks(void)
     ar_set(AR_OBS, 0);
     loop_begin(IUE_COUNT_VALUE, 0, 64 / wide);
     set_lane_registers();
+    k_window = engine == 2 ? 10 : -1;
     wide_setup();
+    k_window = -1;
     drain();
     if (engine == 2) {
         static const int pred_ars[] = { AR_PRED, AR_MEMBER, AR_UROWS };
@@ -3770,13 +3772,15 @@ static void recovery(void)
     ar_set(AR_TROW, 0);
     ar_set(AR_OBS, 0);
     loop_begin(IUE_COUNT_VALUE, 0, 64 / wide);
+    k_window = engine == 2 ? 10 : -1;
     wide_setup();
+    k_window = -1;
     drain();
     if (engine == 2) {
         static const int pred_ars[] = { AR_PRED, AR_MEMBER };
 
         loop_begin(IUE_COUNT_VALUE, 0, 16 / E2_OBSERVATIONS);
-        k_window = 10;
+        k_window = 5;
         wide_observations(1, E2_OBSERVATIONS, pred_ars, 2);
         k_window = -1;
         loop_finish();
