@@ -1505,6 +1505,18 @@ static int pred_acc(int acc, int a, int b, int neg_product)
     return k_fma_op(1, acc, a, b, acc, neg_product, 0, 0);
 }
 
+/*
+ * a*b + c for the reciprocal spread, in a register set to 1.0 first. A lane without the observation then
+ * hands the unit 1.0, because its copy down the lane limit lands in the enabled lanes below it, and a stale
+ * zero there gives an infinity that sets their sticky bits. Engine 1 keeps its program.
+ */
+static int pred_depth(int a, int b, int c)
+{
+    if (k_rf <= IUE_RF_SIZE)
+        return pred_fma(a, b, c, 0);
+    return k_fma_op(1, k_const(1.0f), a, b, c, 0, 0, 0);
+}
+
 static int k_load(int sel, int ar, int offset, int size, int region)
 {
     kernel_op_t *o = k_op(KO_LOAD);
@@ -1642,6 +1654,9 @@ static int k_from_bc(int pred)
 static int k_spread(int x, int kind, int pred)
 {
     int lane, v = -1;
+
+    if (k_rf > IUE_RF_SIZE && x >= 0 && values[x].unsafe)
+        k_fail("a lane without the observation would hand the unit a stale register");
 
     for (lane = wide - 1; lane >= 0; lane--) {
         k_bc_lane_of(x, lane);
@@ -3312,7 +3327,8 @@ static void observation_sums(int recovery, int j)
         d[i] = k_fma_op(1, -1, words[i] + 3, V_ONE, f[i], 1, 0, 0);
     }
     for (m = 0; m < 3; m++)
-        c[m] = pred_fma(R[6 + m], d[2], pred_fma(R[3 + m], d[1], pred_mul(R[m], d[0], 0), 0), 0);
+        c[m] = m == 2 ? pred_depth(R[6 + m], d[2], pred_fma(R[3 + m], d[1], pred_mul(R[m], d[0], 0), 0))
+                      : pred_fma(R[6 + m], d[2], pred_fma(R[3 + m], d[1], pred_mul(R[m], d[0], 0), 0), 0);
     iz = k_reciprocal(c[2], IUE_RCP, 1);
     hx = pred_mul(c[0], iz, 0);
     hy = pred_mul(c[1], iz, 0);
@@ -3522,7 +3538,8 @@ static void wide_clone_rows(void)
             d[i] = k_fma_op(1, -1, words[i] + 3, V_ONE, f[i], 1, 0, 0);
         }
         for (j = 0; j < 3; j++)
-            c[j] = pred_fma(R[6 + j], d[2], pred_fma(R[3 + j], d[1], pred_mul(R[j], d[0], 0), 0), 0);
+            c[j] = j == 2 ? pred_depth(R[6 + j], d[2], pred_fma(R[3 + j], d[1], pred_mul(R[j], d[0], 0), 0))
+                          : pred_fma(R[6 + j], d[2], pred_fma(R[3 + j], d[1], pred_mul(R[j], d[0], 0), 0), 0);
         iz = k_reciprocal(c[2], IUE_RCP, 1);
         hx = pred_mul(c[0], iz, 0);
         hy = pred_mul(c[1], iz, 0);
