@@ -7,7 +7,7 @@
 #include "iue_stream.h"
 
 /* Scheduler resources */
-enum { RES_RF = 0, RES_BC = 16, RES_AR = 17, RES_LIMIT = 33, RES_MASK = 34, RES_COUNT = 35 };
+enum { RES_RF = 0, RES_BC = IUE_RF_MAX, RES_AR, RES_LIMIT = RES_AR + IUE_AR_COUNT, RES_MASK, RES_COUNT };
 
 #define MAX_REFS 8
 
@@ -104,6 +104,8 @@ static void operand_ref(op_t *o, int code)
 {
     if (code < 16)
         add_read(o, RES_RF + code);
+    else if (code >= IUE_OPERAND_RF_HIGH)
+        add_read(o, RES_RF + code - 16);
     else if (code == BC) {
         o->reads_bc = 1;
         o->bc_read_view = -IUE_BC_TREE;
@@ -541,7 +543,7 @@ static int mem_overlap(const mem_access_t *p, const mem_access_t *a)
 /* A store reads its rf entries two cycles after issue, every other reader at issue */
 static int read_delay(const op_t *o, int r)
 {
-    return o->mem_store && r < RES_RF + IUE_RF_SIZE ? IUE_STORE_READ : 0;
+    return o->mem_store && r < RES_RF + IUE_RF_MAX ? IUE_STORE_READ : 0;
 }
 
 static int earliest(sched_t *s, const op_t *o)
@@ -560,7 +562,7 @@ static int earliest(sched_t *s, const op_t *o)
 
         /* An rf write lands after the last read of the old value and may issue before it. Other writes
            follow their readers. Writes land in program order. */
-        if (r < RES_RF + IUE_RF_SIZE) {
+        if (r < RES_RF + IUE_RF_MAX) {
             if (s->last_read[r] - o->write_latency + 1 > c)
                 c = s->last_read[r] - o->write_latency + 1;
         } else if (s->last_read[r] > c) {
@@ -1278,6 +1280,8 @@ typedef struct {
     int home_step;  /* row distance between the lanes of a wide kernel */
     int word_op;    /* wide kernel: load that brings the value back with its whole word, or -1 */
     int home_region;
+    int spill_word; /* wide kernel with 32 entries: spill word that holds the value, or -1 */
+    int spill_entry;
 } kernel_value_t;
 
 typedef struct {
@@ -1296,6 +1300,7 @@ typedef struct {
     int lane_offset[IUE_LANES_MAX];
     int lane;
     int limit_to;   /* runs in lanes below this count, 0 for the kernel's own lanes */
+    int pred_ar;
 } kernel_op_t;
 
 /*
@@ -1312,14 +1317,20 @@ static kernel_value_t values[VALUES_MAX];
 static kernel_op_t ops[OPS_MAX];
 static int value_count, op_count;
 static int k_pred_ar;
-static int reg_value[IUE_RF_SIZE];
-static int reg_touched[IUE_RF_SIZE];
+
+/* Predicate register of the ops recorded next, so that one kernel can test several clone bits */
+static int k_pred_now;
+static int reg_value[IUE_RF_MAX];
+static int reg_touched[IUE_RF_MAX];
+
+/* Entries that the allocator uses: 16, or 32 for the relinearization and recovery of engine 2 */
+static int k_rf = IUE_RF_SIZE;
 static int touch_count;
 static int slot_used[SPILL_SLOTS];
 
 enum {
     REGION_SPILL = 4, REGION_TRACK, REGION_POSE, REGION_BEAR, REGION_CLONE, REGION_BLOCK, REGION_SCALAR,
-    REGION_E, REGION_G, REGION_PRIOR, REGION_STEP, REGION_SUM, REGION_POINT, REGION_FACTOR
+    REGION_E, REGION_G, REGION_PRIOR, REGION_STEP, REGION_SUM, REGION_POINT, REGION_FACTOR, REGION_SPILL_WORD
 };
 
 /* Wide kernels: spill rows from 192, and Hessian words of each lane's sums, point and factor */
@@ -1370,6 +1381,7 @@ static int k_value(void)
     v->home = -1;
     v->home_step = 0;
     v->word_op = -1;
+    v->spill_word = -1;
     return value_count++;
 }
 
@@ -1388,6 +1400,7 @@ static kernel_op_t *k_op(int kind)
     o->vals[0] = o->vals[1] = o->vals[2] = o->vals[3] = V_NONE;
     o->access = k_access;
     o->step = k_step;
+    o->pred_ar = k_pred_now;
     return o;
 }
 
@@ -1398,6 +1411,7 @@ static void k_begin_named(int pred_ar, const char *name)
     value_count = 0;
     op_count = 0;
     k_pred_ar = pred_ar;
+    k_pred_now = pred_ar;
     k_name = name;
 }
 
@@ -1489,6 +1503,18 @@ static int pred_mul(int a, int b, int neg_product)
 static int pred_acc(int acc, int a, int b, int neg_product)
 {
     return k_fma_op(1, acc, a, b, acc, neg_product, 0, 0);
+}
+
+/*
+ * a*b + c for the reciprocal spread, in a register set to 1.0 first. A lane without the observation then
+ * hands the unit 1.0, because its copy down the lane limit lands in the enabled lanes below it, and a stale
+ * zero there gives an infinity that sets their sticky bits. Engine 1 keeps its program.
+ */
+static int pred_depth(int a, int b, int c)
+{
+    if (k_rf <= IUE_RF_SIZE)
+        return pred_fma(a, b, c, 0);
+    return k_fma_op(1, k_const(1.0f), a, b, c, 0, 0, 0);
 }
 
 static int k_load(int sel, int ar, int offset, int size, int region)
@@ -1629,6 +1655,9 @@ static int k_spread(int x, int kind, int pred)
 {
     int lane, v = -1;
 
+    if (k_rf > IUE_RF_SIZE && x >= 0 && values[x].unsafe)
+        k_fail("a lane without the observation would hand the unit a stale register");
+
     for (lane = wide - 1; lane >= 0; lane--) {
         k_bc_lane_of(x, lane);
         k_xfer(kind);
@@ -1688,13 +1717,13 @@ static int next_use(int v, int after)
     return 1 << 30;
 }
 
-static void set_lanes(int pred)
+static void set_lanes(int pred, int pred_ar)
 {
     if (wide && wide == lanes)
         lane_mode_default = pred ? IUE_LANES_PRED : IUE_LANES_ALL;
     else
         lane_mode_default = pred ? IUE_LANES_BOTH : IUE_LANES_LIMIT;
-    pred_ar_default = k_pred_ar;
+    pred_ar_default = pred ? pred_ar : k_pred_ar;
 }
 
 /* One gradient row of every lane of the kernel, from row for lane 0 at step rows apart */
@@ -1730,6 +1759,24 @@ static int spill_slots(void)
     return slots < SPILL_SLOTS ? slots : SPILL_SLOTS;
 }
 
+/*
+ * A wide kernel with 32 entries spills a whole register word with one STORE_LANES into Hessian words from
+ * 2860, where lane l of spill word w uses word 2860 + lanes w + l. A spill by lane rows would take one
+ * memory slot a lane and a value. The words from 2860 to 2934 hold the rows of U by component only from
+ * the gather before a Schur stream to the stream's end, where no kernel runs.
+ */
+#define SPILL_WORD_BASE 2860
+#define SPILL_WORDS_MAX 64
+
+static int spill_word_refs[SPILL_WORDS_MAX];
+
+static int spill_word_count(void)
+{
+    int count = (IUE_HESS_WORDS - SPILL_WORD_BASE) / lanes;
+
+    return count < SPILL_WORDS_MAX ? count : SPILL_WORDS_MAX;
+}
+
 static int spill_slot(void)
 {
     int i;
@@ -1753,6 +1800,45 @@ static void release(int v)
     if (values[v].slot >= 0)
         slot_used[values[v].slot] = 0;
     values[v].slot = -1;
+    if (values[v].spill_word >= 0)
+        spill_word_refs[values[v].spill_word]--;
+    values[v].spill_word = -1;
+}
+
+static void word_access(const kernel_op_t *o, int store, int base);
+
+static int in_memory(int v)
+{
+    return values[v].home >= 0 || values[v].word_op >= 0 || values[v].slot >= 0 || values[v].spill_word >= 0;
+}
+
+/* Stores the register word of entry r, which holds v or held it until now, and notes where its values went */
+static void spill_group(int r, int v, int position)
+{
+    int base = r & ~3, slot, q;
+    kernel_op_t store;
+
+    for (slot = 0; slot < spill_word_count() && spill_word_refs[slot]; slot++)
+        ;
+    if (slot == spill_word_count())
+        k_fail("kernel needs more spill words");
+    memset(&store, 0, sizeof(store));
+    store.access = ACCESS_LANES;
+    store.sel = IUE_SEL_HESS;
+    store.ar = AR_ZERO;
+    store.offset = SPILL_WORD_BASE + lanes * slot;
+    store.size = 4;
+    store.region = REGION_SPILL_WORD;
+    word_access(&store, 1, base);
+    for (q = 0; q < 4; q++) {
+        int u = base + q == r ? v : reg_value[base + q];
+
+        if (u < 0 || in_memory(u) || values[u].raw || next_use(u, position) >= (1 << 30))
+            continue;
+        values[u].spill_word = slot;
+        values[u].spill_entry = q;
+        spill_word_refs[slot]++;
+    }
 }
 
 static void evict(int r, int position)
@@ -1769,6 +1855,11 @@ static void evict(int r, int position)
     }
     if (values[v].home >= 0 || values[v].word_op >= 0)
         return;
+    if (wide && k_rf > IUE_RF_SIZE && !values[v].raw) {
+        if (values[v].spill_word < 0)
+            spill_group(r, v, position);
+        return;
+    }
     if (values[v].slot < 0) {
         values[v].slot = spill_slot();
         lane_rows(IUE_STORE_ONE, spill_row(values[v].slot), 1, r, REGION_SPILL);
@@ -1781,12 +1872,31 @@ static int free_reg(int position, unsigned locked)
     int r, best = -1, best_use = -1;
 
     /* Take the free register left longest ago, so that a new value does not wait for recent readers */
-    for (r = 0; r < IUE_RF_SIZE; r++)
+    for (r = 0; r < k_rf; r++)
         if (!(locked >> r & 1) && reg_value[r] < 0 && (best < 0 || reg_touched[r] < reg_touched[best]))
             best = r;
+
+    /* With 32 entries a value goes into the fullest word that has room, which leaves whole words for loads */
+    if (best >= 0 && k_rf > IUE_RF_SIZE) {
+        int best_fill = -1;
+
+        best = -1;
+        for (r = 0; r < k_rf; r++) {
+            int fill = 0, q;
+
+            if ((locked >> r & 1) || reg_value[r] >= 0)
+                continue;
+            for (q = r & ~3; q < (r & ~3) + 4; q++)
+                fill += reg_value[q] >= 0;
+            if (fill > best_fill || (fill == best_fill && reg_touched[r] < reg_touched[best])) {
+                best_fill = fill;
+                best = r;
+            }
+        }
+    }
     if (best >= 0)
         return best;
-    for (r = 0; r < IUE_RF_SIZE; r++) {
+    for (r = 0; r < k_rf; r++) {
         int use;
 
         if (locked >> r & 1)
@@ -1794,8 +1904,7 @@ static int free_reg(int position, unsigned locked)
         use = next_use(reg_value[r], position);
 
         /* A wide kernel spills a value one lane at a time, so it would rather evict one it can reload */
-        if (wide && use < (1 << 30) && (values[reg_value[r]].home >= 0 || values[reg_value[r]].word_op >= 0 ||
-                                        values[reg_value[r]].slot >= 0))
+        if (wide && use < (1 << 30) && in_memory(reg_value[r]))
             use = position + (use - position) * 2;
         if (use > best_use) {
             best_use = use;
@@ -1831,6 +1940,30 @@ static int reload_word(int v, int position, unsigned locked)
     return values[v].reg;
 }
 
+/* Loads the spill word of v again, with every value of it that is still needed and not in a register */
+static int reload_spill_word(int v, int position, unsigned locked)
+{
+    int slot = values[v].spill_word;
+    int base = pick_group(NULL, 4, position, locked);
+    kernel_op_t load;
+    int q, u;
+
+    for (q = 0; q < 4; q++)
+        evict(base + q, position);
+    memset(&load, 0, sizeof(load));
+    load.access = ACCESS_LANES;
+    load.sel = IUE_SEL_HESS;
+    load.ar = AR_ZERO;
+    load.offset = SPILL_WORD_BASE + lanes * slot;
+    load.size = 4;
+    load.region = REGION_SPILL_WORD;
+    word_access(&load, 0, base);
+    for (u = 0; u < value_count; u++)
+        if (values[u].spill_word == slot && values[u].reg < 0 && (u == v || next_use(u, position) < (1 << 30)))
+            bind(u, base + values[u].spill_entry);
+    return values[v].reg;
+}
+
 /* Brings v into a register; a spilled value is reloaded into want when want >= 0 */
 static int ensure(int v, int position, unsigned locked, int want)
 {
@@ -1838,6 +1971,22 @@ static int ensure(int v, int position, unsigned locked, int want)
 
     if (values[v].reg >= 0)
         return values[v].reg;
+    if (values[v].spill_word >= 0) {
+        r = reload_spill_word(v, position, locked | (want >= 0 ? 1u << want : 0));
+        if (want >= 0 && r != want) {
+            if (values[v].raw)
+                k_fail("a raw value would pass through an FMA");
+            set_lanes(0, 0);
+            copy_value(want, (int)IUE_OPERAND_RF(r));
+            lane_mode_default = IUE_LANES_ALL;
+            reg_value[r] = -1;
+            reg_touched[r] = ++touch_count;
+            values[v].reg = want;
+            reg_value[want] = v;
+            r = want;
+        }
+        return r;
+    }
     if (values[v].word_op >= 0) {
         if (want >= 0)
             k_fail("a value of a word is wanted in a given register");
@@ -1867,7 +2016,7 @@ static int operand_code(int v, int position, unsigned *locked)
     default:
         r = ensure(v, position - 1, *locked, -1);
         *locked |= 1u << r;
-        return r;
+        return (int)IUE_OPERAND_RF(r);
     }
 }
 
@@ -1906,6 +2055,48 @@ static void bind(int v, int r)
     reg_value[r] = v;
 }
 
+/*
+ * With 32 entries a result that ends in a word store goes straight to its place in a register word, in the
+ * word that already holds most of the store's values, so that the store needs no copies
+ */
+static int store_place(int v)
+{
+    const kernel_op_t *store;
+    int base, k, best = -1, best_score = -1;
+
+    if (k_rf <= IUE_RF_SIZE || values[v].last_use < 0)
+        return -1;
+    store = &ops[values[v].last_use];
+    if (store->kind != KO_STORE || store->size != 4)
+        return -1;
+    for (k = 0; k < 4 && store->vals[k] != v; k++)
+        ;
+    if (k == 4)
+        return -1;
+    for (base = 0; base < k_rf; base += 4) {
+        int score = 0, m, fits = reg_value[base + k] < 0;
+
+        for (m = 0; m < 4 && fits; m++) {
+            int holder = reg_value[base + m];
+
+            if (m == k || holder < 0)
+                continue;
+            if (holder == store->vals[m])
+                score += 64;
+            else
+                fits = 0;
+        }
+        if (!fits)
+            continue;
+        score += touch_count - reg_touched[base + k] < 63 ? touch_count - reg_touched[base + k] : 63;
+        if (score > best_score) {
+            best_score = score;
+            best = base + k;
+        }
+    }
+    return best;
+}
+
 static void emit_fma(const kernel_op_t *o, int i)
 {
     unsigned locked = operands_in_place(o);
@@ -1924,9 +2115,9 @@ static void emit_fma(const kernel_op_t *o, int i)
     free_dead(o, i);
     if (o->target >= 0)
         release(o->target);
-    else
+    else if ((d = store_place(o->dst)) < 0)
         d = free_reg(i, 0);
-    set_lanes(o->pred);
+    set_lanes(o->pred, o->pred_ar);
     if (o->limit_to) {
         limit_set(lane_ar(o->limit_to));
         lane_mode_default = o->pred ? IUE_LANES_BOTH : IUE_LANES_LIMIT;
@@ -1941,10 +2132,10 @@ static void emit_fma(const kernel_op_t *o, int i)
 /* The aligned group that needs the fewest moves and evictions */
 static int pick_group(const kernel_op_t *o, int size, int position, unsigned locked)
 {
-    int base, best = -1, best_cost = 1 << 30;
+    int base, best = -1, best_cost = 1 << 30, best_age = 0;
 
-    for (base = 0; base < IUE_RF_SIZE; base += size) {
-        int cost = 0, r;
+    for (base = 0; base < k_rf; base += size) {
+        int cost = 0, age = 0, r;
 
         for (r = 0; r < size; r++) {
             int holder = reg_value[base + r];
@@ -1958,9 +2149,14 @@ static int pick_group(const kernel_op_t *o, int size, int position, unsigned loc
                 cost += values[wanted].reg >= 0 ? 1000 : 0;
             else if (holder >= 0)
                 cost += next_use(holder, position) < (1 << 30) ? 3 : 1;
+            if (reg_touched[base + r] > age)
+                age = reg_touched[base + r];
         }
-        if (cost < best_cost) {
+
+        /* With 32 entries a tie goes to the group freed longest ago, so that its new word waits for no reader */
+        if (cost < best_cost || (cost == best_cost && k_rf > IUE_RF_SIZE && age < best_age)) {
             best_cost = cost;
+            best_age = age;
             best = base;
         }
     }
@@ -1981,7 +2177,7 @@ static void word_access(const kernel_op_t *o, int store, int base)
         mem_op(IUE_LOAD_ALL, o->sel, o->ar, o->offset, base, o->region);
         break;
     case ACCESS_LANES:
-        set_lanes(0);
+        set_lanes(0, 0);
         mem_op(store ? IUE_STORE_LANES : IUE_LOAD_LANES, IUE_SEL_HESS, o->ar, o->offset, base, o->region);
         lane_mode_default = IUE_LANES_ALL;
         break;
@@ -2030,10 +2226,10 @@ static void emit_store(const kernel_op_t *o, int i)
             if (values[v].raw)
                 k_fail("a raw value would pass through an FMA");
             if (wide)
-                set_lanes(0);
+                set_lanes(0, 0);
             else
                 lane_mode_default = IUE_LANES_LIMIT;
-            copy_value(t, values[v].reg);
+            copy_value(t, (int)IUE_OPERAND_RF(values[v].reg));
             lane_mode_default = IUE_LANES_ALL;
         } else {
             ensure(v, i - 1, 0, t);
@@ -2107,12 +2303,219 @@ static void dump_kernel(void)
     fprintf(kernel_dump, "end\n");
 }
 
+/*
+ * With 32 entries the ops of a wide kernel can be put in the order of a schedule that has registers
+ * enough, so that the allocator reuses a register in the order its readers will issue and the
+ * observations of a kernel overlap. No op goes ahead of the op k_window places before it in the recorded
+ * order, which bounds the values live at once. Every value, memory region, address register, bc and the
+ * mask keep their order of writes and reads. At 10 lanes the wide kernels run in LIMIT mode, which a
+ * reciprocal spread changes, so the recorded order stays there.
+ */
+#define ORDER_HORIZON 16384
+
+static int k_window = -1;
+
+static void k_order(void)
+{
+    static int ready[VALUES_MAX], value_read[VALUES_MAX], defined[VALUES_MAX], loaded_by[VALUES_MAX];
+    static int cycle[OPS_MAX], order[OPS_MAX], moved[OPS_MAX], late[OPS_MAX];
+    static unsigned char busy[ORDER_HORIZON][4];
+    static kernel_op_t copy[OPS_MAX];
+    int ar_write[IUE_AR_COUNT], ar_read[IUE_AR_COUNT], region_store[32], region_access[32];
+    int bc_ready = 0, bc_read = 0, mask_ready = 0, pred_read = 0;
+    int i, j, k;
+
+    if (k_rf <= IUE_RF_SIZE || !wide || wide != lanes || k_window < 0)
+        return;
+    memset(busy, 0, sizeof(busy));
+    for (i = 0; i < value_count; i++) {
+        ready[i] = value_read[i] = 0;
+        loaded_by[i] = -1;
+    }
+    for (i = 0; i < IUE_AR_COUNT; i++)
+        ar_write[i] = ar_read[i] = 0;
+    for (i = 0; i < 32; i++)
+        region_store[i] = region_access[i] = 0;
+
+    /* Place every op as early as its inputs and its slot allow */
+    for (i = 0; i < op_count; i++) {
+        const kernel_op_t *o = &ops[i];
+        int c = 0, slot, count = 1, reads_bc = 0;
+
+        for (j = 0; j < 3; j++) {
+            if (o->src[j] >= 0 && ready[o->src[j]] > c)
+                c = ready[o->src[j]];
+            reads_bc |= o->src[j] == V_BC;
+        }
+        if (o->kind == KO_FMA && o->target >= 0) {
+            if (value_read[o->target] > c)
+                c = value_read[o->target];
+            if (ready[o->target] > c)
+                c = ready[o->target];
+        }
+        if (o->kind == KO_FMA && o->pred) {
+            if (ar_write[o->pred_ar] > c)
+                c = ar_write[o->pred_ar];
+            if (mask_ready > c)
+                c = mask_ready;
+        }
+        if (o->kind == KO_STORE)
+            for (j = 0; j < o->size; j++)
+                if (o->vals[j] >= 0 && ready[o->vals[j]] - IUE_STORE_READ > c)
+                    c = ready[o->vals[j]] - IUE_STORE_READ;
+        if (o->kind == KO_LOAD || o->kind == KO_STORE) {
+            if (ar_write[o->ar] > c)
+                c = ar_write[o->ar];
+            if (region_store[o->region] > c)
+                c = region_store[o->region];
+            if (o->kind == KO_STORE && region_access[o->region] > c)
+                c = region_access[o->region];
+            if (o->access == ACCESS_EACH || o->access == ACCESS_TABLE)
+                count = wide;
+        }
+        if (o->kind == KO_CTRL) {
+            if (ar_read[o->ctrl_ar] > c)
+                c = ar_read[o->ctrl_ar];
+            if (ar_write[o->ctrl_ar] > c)
+                c = ar_write[o->ctrl_ar];
+            if (ar_write[o->ctrl_src] > c)
+                c = ar_write[o->ctrl_src];
+        }
+        if (o->kind == KO_BC_LANE && bc_read > c)
+            c = bc_read;
+        if ((o->kind == KO_XFER || reads_bc) && bc_ready > c)
+            c = bc_ready;
+        if (o->kind == KO_MASK_LOAD && pred_read > c)
+            c = pred_read;
+        if (i >= k_window && cycle[i - k_window] > c)
+            c = cycle[i - k_window];
+        slot = o->kind == KO_FMA ? 0 : o->kind == KO_LOAD || o->kind == KO_STORE ? 1 : o->kind == KO_CTRL ? 3 : 2;
+        for (k = 0; k < count; k++) {
+            while (c < ORDER_HORIZON - 1 && busy[c][slot])
+                c++;
+            busy[c][slot] = 1;
+        }
+        cycle[i] = c;
+
+        /* Results and the order they impose. A loaded value may be loaded again where it is read, so its
+           address register holds until its last reader. */
+        for (j = 0; j < 3 + (o->kind == KO_STORE ? o->size : 0) + 1; j++) {
+            int v = j < 3 ? o->src[j] : j < 3 + (o->kind == KO_STORE ? o->size : 0) ? o->vals[j - 3] :
+                    o->kind == KO_FMA ? o->target : -1;
+
+            if (v < 0)
+                continue;
+            if (c > value_read[v])
+                value_read[v] = c;
+            if (loaded_by[v] >= 0 && c > ar_read[loaded_by[v]])
+                ar_read[loaded_by[v]] = c;
+        }
+        if (o->kind == KO_FMA) {
+            ready[o->dst] = c + IUE_SEEN_FMA_RESULT;
+            defined[o->dst] = i;
+            if (o->pred && c > pred_read)
+                pred_read = c;
+            if (o->pred && c > ar_read[o->pred_ar])
+                ar_read[o->pred_ar] = c;
+        }
+        if (o->kind == KO_LOAD)
+            for (j = 0; j < o->size; j++) {
+                ready[o->dst + j] = c + IUE_SEEN_LOAD;
+                defined[o->dst + j] = i;
+                loaded_by[o->dst + j] = o->ar;
+            }
+        if (o->kind == KO_LOAD || o->kind == KO_STORE) {
+            if (c > ar_read[o->ar])
+                ar_read[o->ar] = c;
+            if (c + 1 > region_access[o->region])
+                region_access[o->region] = c + 1;
+            if (o->kind == KO_STORE)
+                region_store[o->region] = c + 1;
+        }
+        if (o->kind == KO_CTRL) {
+            ar_write[o->ctrl_ar] = c + 1;
+            if (c > ar_read[o->ctrl_src])
+                ar_read[o->ctrl_src] = c;
+        }
+        if (o->kind == KO_BC_LANE)
+            bc_ready = c + IUE_CENTER_BC_LANE;
+        if (o->kind == KO_XFER)
+            bc_ready = c + IUE_CENTER_RCP + IUE_BC_TREE;
+        if ((o->kind == KO_XFER || reads_bc) && c > bc_read)
+            bc_read = c;
+        if (o->kind == KO_MASK_LOAD)
+            mask_ready = c + 1;
+    }
+
+    /*
+     * Loads from regions that the kernel does not store, and constants, move as late as their first
+     * reader allows, so that they do not hold entries from the start. A load stays ahead of a later
+     * change of its address register.
+     */
+    for (i = 0; i < op_count; i++)
+        late[i] = ORDER_HORIZON;
+    for (i = 0; i < op_count; i++) {
+        const kernel_op_t *o = &ops[i];
+
+        for (j = 0; j < 3; j++)
+            if (o->src[j] >= 0 && cycle[i] - (ops[defined[o->src[j]]].kind == KO_LOAD ? IUE_SEEN_LOAD : IUE_SEEN_FMA_RESULT) <
+                late[defined[o->src[j]]])
+                late[defined[o->src[j]]] = cycle[i] - (ops[defined[o->src[j]]].kind == KO_LOAD ? IUE_SEEN_LOAD : IUE_SEEN_FMA_RESULT);
+        if (o->kind == KO_STORE)
+            for (j = 0; j < o->size; j++)
+                if (o->vals[j] >= 0 && cycle[i] - IUE_SEEN_LOAD < late[defined[o->vals[j]]])
+                    late[defined[o->vals[j]]] = cycle[i] - IUE_SEEN_LOAD;
+        if (o->kind == KO_FMA && o->target >= 0 && cycle[i] - IUE_SEEN_FMA_RESULT < late[defined[o->target]])
+            late[defined[o->target]] = cycle[i] - IUE_SEEN_FMA_RESULT;
+    }
+    for (i = 0; i < op_count; i++) {
+        const kernel_op_t *o = &ops[i];
+        int movable = 0;
+
+        if (o->kind == KO_LOAD) {
+            movable = 1;
+            for (j = 0; j < op_count; j++)
+                if ((ops[j].kind == KO_STORE && ops[j].region == o->region) ||
+                    (j > i && ops[j].kind == KO_CTRL && ops[j].ctrl_ar == o->ar && cycle[j] - 1 < late[i]))
+                    movable = ops[j].kind == KO_CTRL ? movable : 0;
+            for (j = i + 1; j < op_count; j++)
+                if (ops[j].kind == KO_CTRL && ops[j].ctrl_ar == o->ar && cycle[j] - 1 < late[i])
+                    late[i] = cycle[j] - 1;
+        }
+        if (o->kind == KO_FMA && !o->pred && o->target < 0 && !o->limit_to && o->src[0] < 0 && o->src[1] < 0 &&
+            o->src[2] < 0 && o->src[0] != V_BC && o->src[1] != V_BC && o->src[2] != V_BC)
+            movable = 1;
+        if (movable && late[i] < ORDER_HORIZON && late[i] > cycle[i])
+            cycle[i] = late[i];
+    }
+
+    /* Stable order by cycle, and the load of each reloadable word follows its op */
+    for (i = 0; i < op_count; i++)
+        order[i] = i;
+    for (i = 1; i < op_count; i++) {
+        int x = order[i];
+
+        for (j = i; j > 0 && cycle[order[j - 1]] > cycle[x]; j--)
+            order[j] = order[j - 1];
+        order[j] = x;
+    }
+    memcpy(copy, ops, sizeof(kernel_op_t) * (size_t)op_count);
+    for (i = 0; i < op_count; i++) {
+        ops[i] = copy[order[i]];
+        moved[order[i]] = i;
+    }
+    for (i = 0; i < value_count; i++)
+        if (values[i].word_op >= 0)
+            values[i].word_op = moved[values[i].word_op];
+}
+
 static void k_end(void)
 {
     int i, j, r;
 
     if (kernel_dump)
         dump_kernel();
+    k_order();
 
     for (i = 0; i < op_count; i++) {
         const kernel_op_t *o = &ops[i];
@@ -2142,12 +2545,13 @@ static void k_end(void)
             if (values[j].home >= 0 && (o->ar != AR_ZERO || o->offset == values[j].home))
                 values[j].home = -1;
     }
-    for (r = 0; r < IUE_RF_SIZE; r++) {
+    for (r = 0; r < IUE_RF_MAX; r++) {
         reg_value[r] = -1;
         reg_touched[r] = 0;
     }
     touch_count = 0;
     memset(slot_used, 0, sizeof(slot_used));
+    memset(spill_word_refs, 0, sizeof(spill_word_refs));
 
     /* Lane 0 alone, or the lanes of a wide kernel */
     limit_set(wide ? lane_ar(wide) : AR_ONE);
@@ -2166,7 +2570,7 @@ static void k_end(void)
             break;
         case KO_BC_LANE: {
             unsigned locked = operands_in_place(o);
-            int rf = operand_code(o->src[0], i, &locked);
+            int rf = ensure(o->src[0], i - 1, locked, -1);
 
             xfer(IUE_BC_LANE, lane_ar(o->lane), rf, 0);
             free_dead(o, i);
@@ -2174,7 +2578,7 @@ static void k_end(void)
         }
         case KO_MASK_LOAD: {
             unsigned locked = operands_in_place(o);
-            int rf = operand_code(o->src[0], i, &locked);
+            int rf = ensure(o->src[0], i - 1, locked, -1);
 
             xfer(IUE_MASK_LOAD, 0, rf, 0);
             free_dead(o, i);
@@ -2904,102 +3308,125 @@ static void wide_setup(void)
 }
 
 /*
- * One observation by clone k = AR_OBS mod 16 in every lane: the feature sums, and in recovery with the
- * residual r - Jc dx_k
+ * Observation j of a kernel, by clone k + j with k = AR_OBS mod 16, in every lane: the feature sums, and
+ * in recovery with the residual r - Jc dx_k
  */
-static void wide_observation(int recovery)
+static void observation_sums(int recovery, int j)
 {
     signed_t jc[2][6];
-    int R[9], f[3], D[9], jw[2][3], jf[2][3], res[2], dx[6], word[3], sum[12], point[3];
-    int i, j, n;
+    int R[9], f[3], D[9], jw[2][3], jf[2][3], res[2], dx[6], point[3], word[3], sum[12];
+    int i, m, n;
+    int w0 = k_load_as(ACCESS_ALL, 0, IUE_SEL_HESS, AR_CLONE, CLONE_BASE + j, 4, REGION_CLONE);
+    int w1 = k_load_as(ACCESS_ALL, 0, IUE_SEL_HESS, AR_CLONE, CLONE_BASE + 16 + j, 4, REGION_CLONE);
+    int w2 = k_load_as(ACCESS_ALL, 0, IUE_SEL_HESS, AR_CLONE, CLONE_BASE + 32 + j, 4, REGION_CLONE);
+    int words[3] = { w0, w1, w2 };
+    int z, d[3], c[3], iz, hx, hy, a, b, cc;
 
-    k_begin(AR_OBS);
-    {
-        int w0 = k_load_as(ACCESS_ALL, 0, IUE_SEL_HESS, AR_CLONE, CLONE_BASE, 4, REGION_CLONE);
-        int w1 = k_load_as(ACCESS_ALL, 0, IUE_SEL_HESS, AR_CLONE, CLONE_BASE + 16, 4, REGION_CLONE);
-        int w2 = k_load_as(ACCESS_ALL, 0, IUE_SEL_HESS, AR_CLONE, CLONE_BASE + 32, 4, REGION_CLONE);
-        int words[3] = { w0, w1, w2 };
-        int z, d[3], c[3], iz, hx, hy, a, b, cc;
-
-        /* Camera-frame point and bearing */
-        point[0] = wide_point_word(0);
-        for (i = 0; i < 3; i++) {
-            for (j = 0; j < 3; j++)
-                R[3 * i + j] = words[i] + j;
-            f[i] = point[0] + i;
-            d[i] = k_fma_op(1, -1, words[i] + 3, V_ONE, f[i], 1, 0, 0);
-        }
-        for (j = 0; j < 3; j++)
-            c[j] = pred_fma(R[6 + j], d[2], pred_fma(R[3 + j], d[1], pred_mul(R[j], d[0], 0), 0), 0);
-        iz = k_reciprocal(c[2], IUE_RCP, 1);
-        hx = pred_mul(c[0], iz, 0);
-        hy = pred_mul(c[1], iz, 0);
-        z = k_load_as(ACCESS_EACH, 16, IUE_SEL_BEAR, AR_OBS, 0, 2, REGION_BEAR);
-        res[0] = k_fma_op(1, -1, hx, V_ONE, z, 1, 0, 0);
-        res[1] = k_fma_op(1, -1, hy, V_ONE, z + 1, 1, 0, 0);
-
-        /* Jacobians */
-        a = pred_mul(hx, hy, 0);
-        b = k_fma_op(1, -1, hx, hx, V_ONE, 0, 0, 0);
-        cc = k_fma_op(1, -1, hy, hy, V_ONE, 0, 0, 0);
-        for (j = 0; j < 3; j++) {
-            jw[0][j] = pred_mul(pred_fma(hx, R[3 * j + 2], R[3 * j], 1), iz, 0);
-            jw[1][j] = pred_mul(pred_fma(hy, R[3 * j + 2], R[3 * j + 1], 1), iz, 0);
-        }
-        point[1] = wide_point_word(1);
-        point[2] = wide_point_word(2);
-        for (i = 0; i < 9; i++)
-            D[i] = point[(3 + i) / 4] + (3 + i) % 4;
-        for (i = 0; i < 2; i++)
-            for (j = 0; j < 3; j++)
-                jf[i][j] = pred_fma(jw[i][2], D[6 + j], pred_fma(jw[i][1], D[3 + j], pred_mul(jw[i][0], D[j], 0), 0), 0);
-        jc[0][0] = (signed_t){ a, 0 };
-        jc[0][1] = (signed_t){ b, 1 };
-        jc[0][2] = (signed_t){ hy, 0 };
-        jc[1][0] = (signed_t){ cc, 0 };
-        jc[1][1] = (signed_t){ a, 1 };
-        jc[1][2] = (signed_t){ hx, 1 };
-        for (i = 0; i < 2; i++)
-            for (j = 0; j < 3; j++)
-                jc[i][3 + j] = (signed_t){ jw[i][j], 1 };
-
-        /* Residual after the clone step */
-        if (recovery) {
-            for (j = 0; j < 6; j++)
-                dx[j] = k_load_as(ACCESS_ALL, 0, IUE_SEL_GRAD, AR_DXK, STEP_BASE + j, 1, REGION_STEP);
-            for (i = 0; i < 2; i++)
-                for (j = 0; j < 6; j++)
-                    res[i] = pred_fma(jc[i][j].v, dx[j], res[i], !jc[i][j].negative);
-        }
-
-        /* Feature sums: H_ff in entries 0 to 5, g_f in 6 to 8, the activity flag in 9 */
-        for (i = 0; i < 3; i++) {
-            word[i] = wide_sum_word(i);
-            for (j = 0; j < 4; j++) {
-                sum[4 * i + j] = word[i] + j;
-                raw(word[i] + j);
-            }
-        }
-        n = 0;
-        for (j = 0; j < 3; j++)
-            for (i = j; i < 3; i++) {
-                sum[n] = pred_acc(sum[n], jf[0][i], jf[0][j], 0);
-                sum[n] = pred_acc(sum[n], jf[1][i], jf[1][j], 0);
-                n++;
-            }
-        for (i = 0; i < 3; i++) {
-            sum[6 + i] = pred_acc(sum[6 + i], jf[0][i], res[0], 0);
-            sum[6 + i] = pred_acc(sum[6 + i], jf[1][i], res[1], 0);
-        }
-        sum[9] = k_fma_op(1, sum[9], V_ONE, V_ONE, V_ZERO, 0, 0, 0);
-        for (i = 0; i < 3; i++)
-            wide_store_sum_word(i, &sum[4 * i]);
-        if (recovery)
-            k_ctrl(IUE_AR_ADD, AR_DXK, 0, 6);
-        k_ctrl(IUE_AR_ADD, AR_CLONE, 0, 1);
-        k_ctrl(IUE_AR_ADD, AR_OBS, 0, 1);
+    /* Camera-frame point and bearing */
+    point[0] = wide_point_word(0);
+    for (i = 0; i < 3; i++) {
+        for (m = 0; m < 3; m++)
+            R[3 * i + m] = words[i] + m;
+        f[i] = point[0] + i;
+        d[i] = k_fma_op(1, -1, words[i] + 3, V_ONE, f[i], 1, 0, 0);
     }
+    for (m = 0; m < 3; m++)
+        c[m] = m == 2 ? pred_depth(R[6 + m], d[2], pred_fma(R[3 + m], d[1], pred_mul(R[m], d[0], 0), 0))
+                      : pred_fma(R[6 + m], d[2], pred_fma(R[3 + m], d[1], pred_mul(R[m], d[0], 0), 0), 0);
+    iz = k_reciprocal(c[2], IUE_RCP, 1);
+    hx = pred_mul(c[0], iz, 0);
+    hy = pred_mul(c[1], iz, 0);
+    z = k_load_as(ACCESS_EACH, 16, IUE_SEL_BEAR, AR_OBS, j, 2, REGION_BEAR);
+    res[0] = k_fma_op(1, -1, hx, V_ONE, z, 1, 0, 0);
+    res[1] = k_fma_op(1, -1, hy, V_ONE, z + 1, 1, 0, 0);
+
+    /* Jacobians */
+    a = pred_mul(hx, hy, 0);
+    b = k_fma_op(1, -1, hx, hx, V_ONE, 0, 0, 0);
+    cc = k_fma_op(1, -1, hy, hy, V_ONE, 0, 0, 0);
+    for (m = 0; m < 3; m++) {
+        jw[0][m] = pred_mul(pred_fma(hx, R[3 * m + 2], R[3 * m], 1), iz, 0);
+        jw[1][m] = pred_mul(pred_fma(hy, R[3 * m + 2], R[3 * m + 1], 1), iz, 0);
+    }
+    point[1] = wide_point_word(1);
+    point[2] = wide_point_word(2);
+    for (i = 0; i < 9; i++)
+        D[i] = point[(3 + i) / 4] + (3 + i) % 4;
+    for (i = 0; i < 2; i++)
+        for (m = 0; m < 3; m++)
+            jf[i][m] = pred_fma(jw[i][2], D[6 + m], pred_fma(jw[i][1], D[3 + m], pred_mul(jw[i][0], D[m], 0), 0), 0);
+    jc[0][0] = (signed_t){ a, 0 };
+    jc[0][1] = (signed_t){ b, 1 };
+    jc[0][2] = (signed_t){ hy, 0 };
+    jc[1][0] = (signed_t){ cc, 0 };
+    jc[1][1] = (signed_t){ a, 1 };
+    jc[1][2] = (signed_t){ hx, 1 };
+    for (i = 0; i < 2; i++)
+        for (m = 0; m < 3; m++)
+            jc[i][3 + m] = (signed_t){ jw[i][m], 1 };
+
+    /* Residual after the clone step */
+    if (recovery) {
+        for (m = 0; m < 6; m++)
+            dx[m] = k_load_as(ACCESS_ALL, 0, IUE_SEL_GRAD, AR_DXK, STEP_BASE + 6 * j + m, 1, REGION_STEP);
+        for (i = 0; i < 2; i++)
+            for (m = 0; m < 6; m++)
+                res[i] = pred_fma(jc[i][m].v, dx[m], res[i], !jc[i][m].negative);
+    }
+
+    /* Feature sums: H_ff in entries 0 to 5, g_f in 6 to 8, the activity flag in 9 */
+    for (i = 0; i < 3; i++) {
+        word[i] = wide_sum_word(i);
+        for (m = 0; m < 4; m++) {
+            sum[4 * i + m] = word[i] + m;
+            raw(word[i] + m);
+        }
+    }
+    n = 0;
+    for (m = 0; m < 3; m++)
+        for (i = m; i < 3; i++) {
+            sum[n] = pred_acc(sum[n], jf[0][i], jf[0][m], 0);
+            sum[n] = pred_acc(sum[n], jf[1][i], jf[1][m], 0);
+            n++;
+        }
+    for (i = 0; i < 3; i++) {
+        sum[6 + i] = pred_acc(sum[6 + i], jf[0][i], res[0], 0);
+        sum[6 + i] = pred_acc(sum[6 + i], jf[1][i], res[1], 0);
+    }
+    sum[9] = k_fma_op(1, sum[9], V_ONE, V_ONE, V_ZERO, 0, 0, 0);
+    for (i = 0; i < 3; i++)
+        wide_store_sum_word(i, &sum[4 * i]);
+}
+
+/*
+ * Observations AR_OBS to AR_OBS + count - 1 in one kernel. Observation j tests its clone bit through
+ * register pred_ars[j mod pred_count], set to AR_OBS + j, so that the observations overlap as far as
+ * these registers allow. The sums go through memory from one observation to the next, because a lane
+ * holds too few entries to keep them and two observations' values.
+ */
+static void wide_observations(int recovery, int count, const int *pred_ars, int pred_count)
+{
+    int j;
+
+    k_begin_named(AR_OBS, "wide_observation");
+    for (j = 0; j < count; j++) {
+        if (count > 1) {
+            k_pred_now = pred_ars[j % pred_count];
+            k_ctrl(IUE_AR_COPY_ADD, k_pred_now, AR_OBS, j);
+        }
+        observation_sums(recovery, j);
+    }
+    k_pred_now = AR_OBS;
+    if (recovery)
+        k_ctrl(IUE_AR_ADD, AR_DXK, 0, 6 * count);
+    k_ctrl(IUE_AR_ADD, AR_CLONE, 0, count);
+    k_ctrl(IUE_AR_ADD, AR_OBS, 0, count);
     k_end();
+}
+
+static void wide_observation(int recovery)
+{
+    wide_observations(recovery, 1, NULL, 0);
 }
 
 /* dF = L_f^-T L_f^-1 (g_f - H_cf^T dx) in every lane, applied only to an observed track */
@@ -3115,7 +3542,8 @@ static void wide_clone_rows(void)
             d[i] = k_fma_op(1, -1, words[i] + 3, V_ONE, f[i], 1, 0, 0);
         }
         for (j = 0; j < 3; j++)
-            c[j] = pred_fma(R[6 + j], d[2], pred_fma(R[3 + j], d[1], pred_mul(R[j], d[0], 0), 0), 0);
+            c[j] = j == 2 ? pred_depth(R[6 + j], d[2], pred_fma(R[3 + j], d[1], pred_mul(R[j], d[0], 0), 0))
+                          : pred_fma(R[6 + j], d[2], pred_fma(R[3 + j], d[1], pred_mul(R[j], d[0], 0), 0), 0);
         iz = k_reciprocal(c[2], IUE_RCP, 1);
         hx = pred_mul(c[0], iz, 0);
         hy = pred_mul(c[1], iz, 0);
@@ -3207,7 +3635,7 @@ static void wide_clone_rows(void)
             u[0] = k_mul(h[0], s[0]);
             u[1] = k_mul(k_fnma(l[0], u[0], h[1]), s[1]);
             u[2] = k_mul(k_fnma(l[2], u[1], k_fnma(l[1], u[0], h[2])), s[2]);
-            u[3] = zero;
+            u[3] = engine == 2 ? k_zero() : zero;
 
             /* Row 6 (k0 + lane) + i lies in word 25 (row mod 4) + row div 4, and k0 is a multiple of 4 */
             k_store_as(ACCESS_TABLE, 0, IUE_SEL_HESS, AR_UROWS, 0, 4, REGION_UROW, u);
@@ -3273,6 +3701,9 @@ static void e2_schur_track(void)
     e2_stream(IUE_STREAM_SCHUR_GRAD, 0, AR_ZERO, AR_COPY, 0);
 }
 
+/* Observations of a kernel in engine 2, whose sums stay in registers from one to the next */
+#define E2_OBSERVATIONS 8
+
 /*
  * Phases 3 and 4, a group of 4 or 8 tracks at a time. The first pass runs a track a lane for the feature
  * sums and L_f. Then each track in order gets its rows of U, a clone a lane, and its Schur update.
@@ -3280,17 +3711,30 @@ static void e2_schur_track(void)
 static void tracks(void)
 {
     wide = lanes >= 8 ? 8 : 4;
+    k_rf = engine == 2 ? IUE_RF_MAX : IUE_RF_SIZE;
     ar_set(AR_TRACK, 0);
     ar_set(AR_TROW, 0);
     ar_set(AR_OBS, 0);
     loop_begin(IUE_COUNT_VALUE, 0, 64 / wide);
     set_lane_registers();
+    k_window = engine == 2 ? 10 : -1;
     wide_setup();
+    k_window = -1;
     drain();
-    loop_begin(IUE_COUNT_VALUE, 0, 8);
-    wide_observation(0);
-    wide_observation(0);
-    loop_finish();
+    if (engine == 2) {
+        static const int pred_ars[] = { AR_PRED, AR_MEMBER, AR_UROWS };
+
+        loop_begin(IUE_COUNT_VALUE, 0, 16 / E2_OBSERVATIONS);
+        k_window = 25;
+        wide_observations(0, E2_OBSERVATIONS, pred_ars, 3);
+        k_window = -1;
+        loop_finish();
+    } else {
+        loop_begin(IUE_COUNT_VALUE, 0, 8);
+        wide_observation(0);
+        wide_observation(0);
+        loop_finish();
+    }
     wide_factor_words();
     fence();
 
@@ -3303,7 +3747,9 @@ static void tracks(void)
     ar_set(AR_UROWS, 0);
     drain();
     loop_begin(IUE_COUNT_VALUE, 0, 16 / wide);
+    k_window = engine == 2 ? 35 : -1;
     wide_clone_rows();
+    k_window = -1;
     loop_finish();
 
     /* Row 96 of U is v */
@@ -3332,6 +3778,7 @@ static void tracks(void)
     ar_add(AR_TRACK, wide);
     loop_finish();
     wide = 0;
+    k_rf = IUE_RF_SIZE;
 }
 
 /* Phase 8: feature recovery through a second pass, then the clone update */
@@ -3341,17 +3788,30 @@ static void recovery(void)
 
     /* Four or eight tracks at a time, so that every lane count runs the same groups */
     wide = lanes >= 8 ? 8 : 4;
+    k_rf = engine == 2 ? IUE_RF_MAX : IUE_RF_SIZE;
     set_lane_registers();
     ar_set(AR_TRACK, 0);
     ar_set(AR_TROW, 0);
     ar_set(AR_OBS, 0);
     loop_begin(IUE_COUNT_VALUE, 0, 64 / wide);
+    k_window = engine == 2 ? 10 : -1;
     wide_setup();
+    k_window = -1;
     drain();
-    loop_begin(IUE_COUNT_VALUE, 0, 8);
-    wide_observation(1);
-    wide_observation(1);
-    loop_finish();
+    if (engine == 2) {
+        static const int pred_ars[] = { AR_PRED, AR_MEMBER };
+
+        loop_begin(IUE_COUNT_VALUE, 0, 16 / E2_OBSERVATIONS);
+        k_window = 5;
+        wide_observations(1, E2_OBSERVATIONS, pred_ars, 2);
+        k_window = -1;
+        loop_finish();
+    } else {
+        loop_begin(IUE_COUNT_VALUE, 0, 8);
+        wide_observation(1);
+        wide_observation(1);
+        loop_finish();
+    }
     wide_feature_update();
     fence();
     ar_add(AR_TRACK, wide);
@@ -3395,6 +3855,7 @@ static void recovery(void)
     }
     k_end();
     loop_finish();
+    k_rf = IUE_RF_SIZE;
     ctrl(IUE_NAN_CHECK, 0, 0, 8);
 }
 
@@ -4006,6 +4467,7 @@ int iue_generate(int lane_count, iue_program_t *program)
     const char *dump_path = getenv("IUE_KERNEL_DUMP");
 
     engine = choice && !strcmp(choice, "2") ? 2 : 1;
+    iue_select_rf(engine == 2 ? IUE_RF_MAX : IUE_RF_SIZE);
     e2_stop = stop ? atoi(stop) : 9;
     memset(program, 0, sizeof(*program));
     lanes = lane_count;
