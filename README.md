@@ -39,15 +39,15 @@ What is not signed off:
 ## Engine 2 (model only)
 
 Engine 2 is the redesign of the engine for the throughput goal. It keeps the working triangle in 4x4
-blocks and runs the Schur update and the factor's trailing update through a streamer in the sequencer
+blocks, runs the Schur update, the factor's trailing update and its panel rows through a streamer in the
+sequencer, and runs the relinearization and recovery with a 32-entry lane register file
 (`runs/model_cycles.rst`, sections Engine 2 to Engine 2: where the gate stands, and the review in
 `doc/design_review.rst`, rows E1 to E10). It exists only in the cycle-exact model and the generator,
 behind `IUE_ENGINE=2`; the default program, the ROM, the RTL and the test cases are those of release
-1.0. On the model a full-window iteration takes 647,656 cycles at 4 lanes (commit `fd99816`,
-`make model-engine2`). The RTL may change only below 455,000, and the relinearization and recovery,
-still those of release 1.0, take 325,489 of these cycles. Their offline schedule with a 32-entry
-register file would bring the iteration to about 424,783 cycles, which is not yet a model figure. The
-aim of 360,000 is out of reach with this plan.
+1.0. On the model a full-window iteration takes 487,974 cycles at 4 lanes (commit `afe3935`,
+`make model-engine2`), 46% fewer than release 1.0, and all ten cases agree with the reference at 4 to
+10 lanes. The RTL may change only below 455,000, which is missed by 32,974 cycles; the relinearization
+binds. The aim of 360,000 is out of reach with this plan.
 
 ## RTL freeze
 
@@ -105,7 +105,7 @@ Open:
 
 - Throughput (listed in `signoff/pending`). The microprogram takes 910,433 cycles per full-window
   iteration at 4 lanes against 360,000. `runs/model_cycles.rst` gives the floor, the profile, the
-  three attempts and engine 2, which reaches 647,656 cycles on the model and still misses the
+  three attempts and engine 2, which reaches 487,974 cycles on the model and still misses the
   455,000 at which the RTL may change.
 - In `signoff_final` the sign-off command's `equiv` check passed without a full proof, because part of
   the FMA multipliers rests on random cycles (the equivalence row above). The same check in CI's dry
