@@ -3778,7 +3778,7 @@ static void tracks(void)
     ar_add(AR_TRACK, wide);
     loop_finish();
     wide = 0;
-    k_rf = IUE_RF_SIZE;
+    k_rf = engine == 2 ? IUE_RF_MAX : IUE_RF_SIZE;
 }
 
 /* Phase 8: feature recovery through a second pass, then the clone update */
@@ -3855,7 +3855,7 @@ static void recovery(void)
     }
     k_end();
     loop_finish();
-    k_rf = IUE_RF_SIZE;
+    k_rf = engine == 2 ? IUE_RF_MAX : IUE_RF_SIZE;
     ctrl(IUE_NAN_CHECK, 0, 0, 8);
 }
 
@@ -4327,6 +4327,7 @@ static void e2_factor(void)
     /* The last panel has no rows below its diagonal block */
     e2_panel_head();
     drain();
+    k_rf = engine == 2 ? IUE_RF_MAX : IUE_RF_SIZE;
     ctrl(IUE_NAN_CHECK, 0, 0, 6);
 }
 
@@ -4414,6 +4415,7 @@ static void build_program(void)
     lane_mode_default = IUE_LANES_ALL;
 
     ar_set(AR_ONE, 1);
+    k_rf = engine == 2 ? IUE_RF_MAX : IUE_RF_SIZE;
     clear_scratch();
     if (engine == 2) {
         /* The prior arrives in the column layout of the interface */
