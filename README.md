@@ -44,9 +44,9 @@ sequencer, and runs the relinearization and recovery with a 32-entry lane regist
 (`runs/model_cycles.rst`, sections Engine 2 to Engine 2: where the gate stands, and the review in
 `doc/design_review.rst`, rows E1 to E10). It exists only in the cycle-exact model and the generator,
 behind `IUE_ENGINE=2`; the default program, the ROM, the RTL and the test cases are those of release
-1.0. On the model a full-window iteration takes 487,974 cycles at 4 lanes (commit `afe3935`,
-`make model-engine2`), 46% fewer than release 1.0, and all ten cases agree with the reference at 4 to
-10 lanes. The RTL may change only below 455,000, which is missed by 32,974 cycles; the relinearization
+1.0. On the model a full-window iteration takes 485,190 cycles at 4 lanes (commit `4fc5d11`,
+`make model-engine2`), 47% fewer than release 1.0, and all ten cases agree with the reference at 4 to
+10 lanes. The RTL may change only below 455,000, which is missed by 30,190 cycles; the relinearization
 binds. The aim of 360,000 is out of reach with this plan.
 
 ## RTL freeze
@@ -105,7 +105,7 @@ Open:
 
 - Throughput (listed in `signoff/pending`). The microprogram takes 910,433 cycles per full-window
   iteration at 4 lanes against 360,000. `runs/model_cycles.rst` gives the floor, the profile, the
-  three attempts and engine 2, which reaches 487,974 cycles on the model and still misses the
+  three attempts and engine 2, which reaches 485,190 cycles on the model and still misses the
   455,000 at which the RTL may change.
 - In `signoff_final` the sign-off command's `equiv` check passed without a full proof, because part of
   the FMA multipliers rests on random cycles (the equivalence row above). The same check in CI's dry
