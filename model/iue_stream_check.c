@@ -224,6 +224,17 @@ static void schur_case(const iue_mem_t *start, const iue_mem_t *reference, int l
     free(mem);
 }
 
+/* Counts and differences of a case, then its memories freed */
+static void finish_case(outcome_t *out, const iue_stream_count_t *count, iue_mem_t *mem, iue_mem_t *reference)
+{
+    out->cycles = count->cycles;
+    out->fma_words = count->fma_words;
+    out->lane_fmas = count->lane_fmas;
+    out->differences = compare(mem, reference);
+    free(mem);
+    free(reference);
+}
+
 static void factor_case(const iue_mem_t *start, int lanes, outcome_t *out)
 {
     iue_mem_t *mem = malloc(sizeof(*mem));
@@ -242,12 +253,7 @@ static void factor_case(const iue_mem_t *start, int lanes, outcome_t *out)
         factor_reference(reference, panel);
         out->needed += needed(4 * panel + 4, 4);
     }
-    out->cycles = count.cycles;
-    out->fma_words = count.fma_words;
-    out->lane_fmas = count.lane_fmas;
-    out->differences = compare(mem, reference);
-    free(mem);
-    free(reference);
+    finish_case(out, &count, mem, reference);
 }
 
 /* Panel rows L = H M^T: terms in ascending k, the first from zero */
@@ -288,16 +294,11 @@ static void panel_case(const iue_mem_t *start, int lanes, outcome_t *out)
                 for (c = 0; c < 4; c++)
                     *entry(reference, block_word(panel, b, c), e) = sum[c];
             }
-        for (c = 4 * panel; c < 4 * panel + 4; c++)
-            out->needed += 4 * (95 - 4 * panel - 3) / 4 * (c - 4 * panel + 1);
+        /* Column c of the panel needs c - 4p + 1 terms in each of the rows below the diagonal block */
+        out->needed += (1 + 2 + 3 + 4) * (92 - 4 * panel);
     }
     stream_imm = 0;
-    out->cycles = count.cycles;
-    out->fma_words = count.fma_words;
-    out->lane_fmas = count.lane_fmas;
-    out->differences = compare(mem, reference);
-    free(mem);
-    free(reference);
+    finish_case(out, &count, mem, reference);
 }
 
 static void print_outcome(const char *name, int lanes, const outcome_t *out)
