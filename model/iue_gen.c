@@ -24,6 +24,7 @@ typedef struct {
     int mem_region, mem_store;
     int fma_wait;      /* waits for every FMA in flight */
     int drain;         /* waits for every write in flight */
+    int slot_cycles;   /* consecutive cycles of its slot, when more than one */
     int cycle;
 } op_t;
 
@@ -284,6 +285,8 @@ static void limit_set(int src)
     ctrl(IUE_LIMIT_SET, 0, src, 0);
 }
 
+static int lanes;
+
 static op_t *xfer(int kind, int lane_ar, int rf, uint32_t imm)
 {
     op_t *o = new_op(2);
@@ -314,6 +317,13 @@ static op_t *xfer(int kind, int lane_ar, int rf, uint32_t imm)
         add_read(o, RES_RF + rf);
         add_write(o, RES_MASK);
         o->write_latency = 1;
+        break;
+    case IUE_RCP_LANES:
+    case IUE_RSQRT_LANES:
+        add_read(o, RES_RF + rf);
+        add_write(o, RES_RF + rf);
+        o->write_latency = IUE_SEEN_RCP_LANES(lanes);
+        o->slot_cycles = lanes;
         break;
     }
     return o;
@@ -605,8 +615,11 @@ static int earliest(sched_t *s, const op_t *o)
 
 static int fits(sched_t *s, const op_t *o, int c)
 {
-    if (s->used[c][o->slot])
-        return 0;
+    int k;
+
+    for (k = 0; k < (o->slot_cycles > 1 ? o->slot_cycles : 1); k++)
+        if (c + k >= HORIZON || s->used[c + k][o->slot])
+            return 0;
     if (o->reads_bc && !bc_read_ok(s, c + o->bc_read_view))
         return 0;
     if (o->writes_bc && !bc_write_ok(s, c, o->bc_write_latency))
@@ -619,7 +632,8 @@ static void place(sched_t *s, op_t *o, int c)
     int i;
 
     o->cycle = c;
-    s->used[c][o->slot] = 1;
+    for (i = 0; i < (o->slot_cycles > 1 ? o->slot_cycles : 1); i++)
+        s->used[c + i][o->slot] = 1;
     for (i = 0; i < o->read_count; i++)
         if (c + read_delay(o, o->reads[i]) > s->last_read[o->reads[i]])
             s->last_read[o->reads[i]] = c + read_delay(o, o->reads[i]);
@@ -1268,7 +1282,7 @@ static void schur_track(void)
 #define SPILL_SLOTS 32
 
 enum { V_BC = -1, V_IMM = -2, V_ZERO = -3, V_ONE = -4, V_NONE = -5 };
-enum { KO_FMA, KO_LOAD, KO_STORE, KO_BC_LANE, KO_XFER, KO_CTRL, KO_MASK_LOAD };
+enum { KO_FMA, KO_LOAD, KO_STORE, KO_BC_LANE, KO_XFER, KO_CTRL, KO_MASK_LOAD, KO_RCP_LANES };
 
 typedef struct {
     int reg;
@@ -1667,9 +1681,28 @@ static int k_spread(int x, int kind, int pred)
     return v;
 }
 
+/*
+ * Engine 2: 1/x or 1/sqrt(x) of every lane in place, one lane a cycle through the unit. A lane without the
+ * observation holds 1.0 there, so the unit never sees a stale entry.
+ */
+static int k_rcp_lanes(int x, int kind)
+{
+    kernel_op_t *o;
+
+    if (values[x].unsafe)
+        k_fail("a lane without the observation would hand the unit a stale register");
+    o = k_op(KO_RCP_LANES);
+    o->src[0] = x;
+    o->xfer = kind == IUE_RCP ? IUE_RCP_LANES : IUE_RSQRT_LANES;
+    o->dst = k_value();
+    return o->dst;
+}
+
 /* 1/x or 1/sqrt(x) through the unit at the centre */
 static int k_reciprocal(int x, int kind, int pred)
 {
+    if (wide && engine == 2)
+        return k_rcp_lanes(x, kind);
     if (wide)
         return k_spread(x, kind, pred);
     k_bc_lane(x);
@@ -1680,7 +1713,9 @@ static int k_reciprocal(int x, int kind, int pred)
 /* Pivot through the unit, checked before the root is taken */
 static int k_pivot(int d, int check, int check_ar)
 {
-    /* A wide kernel checks its pivots later, track by track */
+    /* A wide kernel checks its pivots later, track by track, so the lane root takes a copy of the pivot */
+    if (wide && engine == 2)
+        return k_rcp_lanes(k_fma_op(0, -1, d, V_ONE, V_ZERO, 0, 0, 0), IUE_RSQRT);
     if (wide)
         return k_spread(d, IUE_RSQRT, 0);
     k_bc_lane(d);
@@ -2298,6 +2333,9 @@ static void dump_kernel(void)
         case KO_MASK_LOAD:
             fprintf(kernel_dump, "mask %d\n", o->src[0]);
             break;
+        case KO_RCP_LANES:
+            fprintf(kernel_dump, "rcp_lanes %d %d kind %d\n", o->dst, o->src[0], o->xfer);
+            break;
         }
     }
     fprintf(kernel_dump, "end\n");
@@ -2353,6 +2391,8 @@ static void k_order(void)
             if (ready[o->target] > c)
                 c = ready[o->target];
         }
+        if (o->kind == KO_RCP_LANES && value_read[o->src[0]] > c)
+            c = value_read[o->src[0]];
         if (o->kind == KO_FMA && o->pred) {
             if (ar_write[o->pred_ar] > c)
                 c = ar_write[o->pred_ar];
@@ -2390,6 +2430,8 @@ static void k_order(void)
         if (i >= k_window && cycle[i - k_window] > c)
             c = cycle[i - k_window];
         slot = o->kind == KO_FMA ? 0 : o->kind == KO_LOAD || o->kind == KO_STORE ? 1 : o->kind == KO_CTRL ? 3 : 2;
+        if (o->kind == KO_RCP_LANES)
+            count = lanes;
         for (k = 0; k < count; k++) {
             while (c < ORDER_HORIZON - 1 && busy[c][slot])
                 c++;
@@ -2409,6 +2451,10 @@ static void k_order(void)
                 value_read[v] = c;
             if (loaded_by[v] >= 0 && c > ar_read[loaded_by[v]])
                 ar_read[loaded_by[v]] = c;
+        }
+        if (o->kind == KO_RCP_LANES) {
+            ready[o->dst] = c + IUE_SEEN_RCP_LANES(lanes);
+            defined[o->dst] = i;
         }
         if (o->kind == KO_FMA) {
             ready[o->dst] = c + IUE_SEEN_FMA_RESULT;
@@ -2587,6 +2633,16 @@ static void k_end(void)
         case KO_XFER:
             xfer(o->xfer, 0, 0, o->imm);
             break;
+        case KO_RCP_LANES: {
+            int rf = ensure(o->src[0], i - 1, 0, -1);
+
+            if (values[o->src[0]].last_use != i)
+                k_fail("a lane reciprocal overwrites a value read later");
+            free_dead(o, i);
+            bind(o->dst, rf);
+            xfer(o->xfer, 0, rf, 0);
+            break;
+        }
         case KO_CTRL:
             emit_ctrl(o);
             break;

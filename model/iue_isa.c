@@ -323,6 +323,7 @@ typedef struct {
     uint16_t mask[IUE_LANES_MAX];
     uint16_t mask_next[IUE_LANES_MAX];
     int mask_load_pending;
+    long unit_busy_until;
     int sticky[IUE_LANES_MAX];
 
     int loop_depth;
@@ -751,6 +752,9 @@ static void do_transfer(sim_t *s, const iue_instr_t *in)
 {
     int lane;
 
+    if (in->xfer_op != IUE_XFER_NONE && s->cycle < s->unit_busy_until)
+        reject(s, "transfer while the unit reads the lanes");
+
     switch (in->xfer_op) {
     case IUE_XFER_NONE:
         break;
@@ -781,6 +785,17 @@ static void do_transfer(sim_t *s, const iue_instr_t *in)
         }
         s->mask_load_pending = 1;
         break;
+    case IUE_RCP_LANES:
+    case IUE_RSQRT_LANES:
+        if (iue_rf_entries() != IUE_RF_MAX)
+            reject(s, "lane reciprocals need the 32-entry file");
+        for (lane = 0; lane < s->lanes; lane++) {
+            uint32_t x = read_rf(s, lane, (int)in->xfer_rf, lane);
+
+            write_rf(s, lane, (int)in->xfer_rf, in->xfer_op == IUE_RCP_LANES ? iue_rcp(x) : iue_rsqrt(x), lane + 9, 0, 0);
+        }
+        s->unit_busy_until = s->cycle + s->lanes;
+        return;
     default:
         reject(s, "transfer operation %u does not exist", in->xfer_op);
     }
