@@ -76,7 +76,7 @@ static void lane_refs(op_t *o)
 {
     if (o->in.lane_mode & 1) {
         add_read(o, RES_MASK);
-        add_read(o, RES_AR + (int)o->in.pred_ar);
+        add_read(o, RES_AR + (int)(o->in.pred_ar & 15));
     }
     if (o->in.lane_mode & 2)
         add_read(o, RES_LIMIT);
@@ -2394,8 +2394,8 @@ static void k_order(void)
         if (o->kind == KO_RCP_LANES && value_read[o->src[0]] > c)
             c = value_read[o->src[0]];
         if (o->kind == KO_FMA && o->pred) {
-            if (ar_write[o->pred_ar] > c)
-                c = ar_write[o->pred_ar];
+            if (ar_write[o->pred_ar & 15] > c)
+                c = ar_write[o->pred_ar & 15];
             if (mask_ready > c)
                 c = mask_ready;
         }
@@ -2461,8 +2461,8 @@ static void k_order(void)
             defined[o->dst] = i;
             if (o->pred && c > pred_read)
                 pred_read = c;
-            if (o->pred && c > ar_read[o->pred_ar])
-                ar_read[o->pred_ar] = c;
+            if (o->pred && c > ar_read[o->pred_ar & 15])
+                ar_read[o->pred_ar & 15] = c;
         }
         if (o->kind == KO_LOAD)
             for (j = 0; j < o->size; j++) {
@@ -3574,17 +3574,24 @@ static void wide_clone_rows(void)
         int track, flag = -1, zero, z, d[3], c[3], iz, hx, hy, a, b, cc, words[3];
         int products[28][2];
 
-        /* Observation flag of each lane's clone: all clone bits when the track has it, else none */
+        /*
+         * Observation flag of each lane's clone: all clone bits when the track has it, else none. Engine 2
+         * tests bit AR_CLONE + l of the track's own mask in lane l instead.
+         */
         track = k_load_as(ACCESS_ALL, 0, IUE_SEL_TRACK, AR_TROW, 2, 4, REGION_TRACK);
         k_mask_load(track + 3);
-        for (i = wide - 1; i >= 0; i--) {
-            k_ctrl(IUE_AR_COPY_ADD, AR_PRED, AR_CLONE, i);
-            flag = k_fma_op(0, flag, V_ZERO, V_ONE, V_ZERO, 0, 0, 0);
-            ops[op_count - 1].limit_to = i + 1;
-            flag = k_fma_op(1, flag, V_IMM, V_ONE, V_ZERO, 0, 0, 0x3F80FFFFu);
-            ops[op_count - 1].limit_to = i + 1;
+        if (engine == 2) {
+            k_pred_now = AR_CLONE | (int)IUE_PRED_SKEW;
+        } else {
+            for (i = wide - 1; i >= 0; i--) {
+                k_ctrl(IUE_AR_COPY_ADD, AR_PRED, AR_CLONE, i);
+                flag = k_fma_op(0, flag, V_ZERO, V_ONE, V_ZERO, 0, 0, 0);
+                ops[op_count - 1].limit_to = i + 1;
+                flag = k_fma_op(1, flag, V_IMM, V_ONE, V_ZERO, 0, 0, 0x3F80FFFFu);
+                ops[op_count - 1].limit_to = i + 1;
+            }
+            k_mask_load(flag);
         }
-        k_mask_load(flag);
 
         /* Camera-frame point and bearing */
         for (i = 0; i < 3; i++) {
@@ -3702,6 +3709,7 @@ static void wide_clone_rows(void)
                 o->lane_offset[lane] = engine == 2 ? E2_U_BASE + row : UROW_BASE + UROW_CLASS * (row % 4) + row / 4;
             }
         }
+        k_pred_now = AR_PRED;
         k_ctrl(IUE_AR_ADD, AR_CLONE, 0, wide);
         k_ctrl(IUE_AR_ADD, AR_UROWS, 0, engine == 2 ? 6 * wide : 6 * wide / 4);
         k_ctrl(IUE_AR_ADD, AR_OBS, 0, wide);

@@ -27,12 +27,15 @@ static const int field_bits_rf16[F_COUNT] = {
     4, 4, 4, 13, 2, 1, 4, 32
 };
 
-/* The 32-entry file widens the destination and entry fields by one bit and the operands by one */
+/*
+ * The 32-entry file widens the destination and entry fields by one bit and the operands by one, and pred_ar
+ * carries the skew bit
+ */
 static const int field_bits_rf32[F_COUNT] = {
     1, 5, 6, 6, 6, 1, 1, 2,
     3, 3, 4, 13, 5, 4, 2,
     3, 4, 5,
-    4, 4, 4, 13, 2, 1, 4, 32
+    4, 4, 4, 13, 2, 1, 5, 32
 };
 
 static int rf_entries = IUE_RF_SIZE;
@@ -364,7 +367,8 @@ static void reject(sim_t *s, const char *format, ...)
 
 static int lane_enabled(sim_t *s, const iue_instr_t *in, int lane)
 {
-    int predicate = (s->mask[lane] >> (s->ar[in->pred_ar] & 15)) & 1;
+    int skew = in->pred_ar & IUE_PRED_SKEW ? lane : 0;
+    int predicate = (s->mask[lane] >> ((s->ar[in->pred_ar & 15] + (uint32_t)skew) & 15)) & 1;
     int below = lane < s->limit;
 
     switch (in->lane_mode) {

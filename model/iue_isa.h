@@ -45,6 +45,9 @@ enum {
 enum { IUE_SEL_HESS, IUE_SEL_TRACK, IUE_SEL_BEAR, IUE_SEL_POSE, IUE_SEL_GRAD };
 enum { IUE_XFER_NONE, IUE_BC_LANE, IUE_BC_IMM, IUE_RCP, IUE_RSQRT, IUE_MASK_LOAD, IUE_RCP_LANES, IUE_RSQRT_LANES };
 
+/* Engine 2: with this bit of pred_ar, lane l tests mask bit ar + l mod 16 */
+#define IUE_PRED_SKEW 16u
+
 /* Engine 2: the unit takes lane l's entry l cycles after issue and writes its result back into it */
 #define IUE_SEEN_RCP_LANES(lanes) ((lanes) + 8)
 enum {
@@ -66,7 +69,7 @@ typedef struct {
 } iue_instr_t;
 
 #define IUE_WORD_BITS 132
-#define IUE_WORD_BITS_RF32 138
+#define IUE_WORD_BITS_RF32 139
 
 /* ROM word, bits 63:0 in low, 127:64 in high and 131:128 in top */
 typedef struct {
@@ -80,7 +83,7 @@ void iue_decode(iue_word_t word, iue_instr_t *instr);
 
 /*
  * Register file of the programs that the simulator runs and the encoder writes: 16 entries (engine 1,
- * 132-bit words) or 32 (engine 2, 138-bit words). The generator selects the file of its engine.
+ * 132-bit words) or 32 (engine 2, 139-bit words). The generator selects the file of its engine.
  */
 void iue_select_rf(int entries);
 int iue_rf_entries(void);
