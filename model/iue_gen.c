@@ -3748,17 +3748,31 @@ static void e2_stream(unsigned kind, int group, int hess_ar, int u_ar, uint32_t 
 
 static void e2_schur_track(void)
 {
-    int b, k;
+    int rows = lanes >= 8 ? 8 : 4;
+    int loads = ceil_div(4 * IUE_U_ROW_WORDS, rows);
+    int ahead = 32 / 4 - 1;
+    int j, k;
 
-    /* Lane e loads row 4b + e, and a split store gathers component k of the four rows */
-    ar_set(AR_LIMIT, 4);
+    /*
+     * Lane e loads row rows j + e, and a split store gathers component k of those rows, four rows a word.
+     * Each load takes the next of eight register words, so that it issues well ahead of the stores.
+     */
+    ar_set(AR_LIMIT, rows);
     limit_set(AR_LIMIT);
     lane_mode_default = IUE_LANES_LIMIT;
-    for (b = 0; b < 25; b++) {
-        load_lanes(AR_ZERO, E2_U_BASE + 4 * b, 4 * (b % 3), REGION_UROW);
-        for (k = 0; k < 3; k++)
-            mem_op(IUE_STORE_SPLIT, IUE_SEL_HESS, AR_ZERO, E2_UK_BASE + IUE_U_ROW_WORDS * k + b, 4 * (b % 3) + k,
-                   REGION_COPY);
+    for (j = 0; j < loads + ahead; j++) {
+        if (j < loads)
+            load_lanes(AR_ZERO, E2_U_BASE + rows * j, 4 * (j % 8), REGION_UROW);
+
+        /* The last word of each component has no word after it */
+        if (j - ahead == loads - 1 && rows * loads > 4 * IUE_U_ROW_WORDS) {
+            ar_set(AR_LIMIT, 4);
+            limit_set(AR_LIMIT);
+        }
+        if (j >= ahead)
+            for (k = 0; k < 3; k++)
+                mem_op(IUE_STORE_SPLIT, IUE_SEL_HESS, AR_ZERO, E2_UK_BASE + IUE_U_ROW_WORDS * k + rows / 4 * (j - ahead),
+                       4 * ((j - ahead) % 8) + k, REGION_COPY);
     }
     lane_mode_default = IUE_LANES_ALL;
     ar_set(AR_COPY, E2_UK_BASE);
