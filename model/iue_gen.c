@@ -4316,63 +4316,74 @@ static void e2_pose_blocks(void)
  */
 static void e2_panel_head(void)
 {
-    int w[4], s[4], L[4][4], M[4][4], out[4], g, y[4], zero;
+    int w[4], s[4], L[4][4], M[4][4], out[4], g, y[4], zero, partial[4][4];
     int c, k, r;
 
     k_begin(AR_ZERO);
     for (c = 0; c < 4; c++)
         w[c] = k_load(IUE_SEL_HESS, E2_P, c, 4, REGION_WORK);
+    g = k_load(IUE_SEL_HESS, E2_F, E2_GRAD_BASE, 4, REGION_WORK);
+
+    /*
+     * Each value is recorded as soon as its inputs are known, so that the allocator keeps the chain of
+     * pivots free: the column's other rows are reduced before its pivot, and the pivot's root is read from
+     * bc by the FMAs of the column. s_c is the same root copied into a register for the later terms.
+     */
     for (c = 0; c < 4; c++) {
-        int d = w[c] + c;
+        int d = w[c] + c, a[4];
 
         for (k = 0; k < c; k++)
             d = k_fma_op(0, d, L[c][k], L[c][k], d, 1, 0, 0);
-        k_ctrl(IUE_AR_COPY_ADD, AR_COUNT, AR_J, c);
-        s[c] = k_pivot(d, IUE_PIVOT_CHECK, AR_COUNT);
-        L[c][c] = k_fma_op(0, d, d, s[c], V_ZERO, 0, 0, 0);
         for (r = c + 1; r < 4; r++) {
-            int a = w[c] + r;
+            a[r] = w[c] + r;
+            for (k = 0; k < c; k++)
+                a[r] = k_fma_op(0, a[r], L[r][k], L[c][k], a[r], 1, 0, 0);
+        }
+
+        /* Row c of M up to its last product, which waits for s_c */
+        for (k = 0; k < c; k++) {
+            partial[c][k] = k_mul(L[c][k], M[k][k]);
+            for (r = k + 1; r < c; r++)
+                partial[c][k] = k_fma(L[c][r], M[r][k], partial[c][k]);
+        }
+
+        k_ctrl(IUE_AR_COPY_ADD, AR_COUNT, AR_J, c);
+        k_bc_lane(d);
+        k_ctrl(IUE_PIVOT_CHECK, AR_COUNT, 0, 0);
+        k_xfer(IUE_RSQRT);
+        L[c][c] = k_fma_op(0, d, d, V_BC, V_ZERO, 0, 0, 0);
+        for (r = c + 1; r < 4; r++)
+            L[r][c] = k_fma_op(0, a[r], a[r], V_BC, V_ZERO, 0, 0, 0);
+        s[c] = k_from_bc(0);
+
+        /* M = L^-1: M_cc = s_c, M_ck = -s_c (sum over k <= j < c of L_cj M_jk) */
+        M[c][c] = s[c];
+        for (k = 0; k < c; k++)
+            M[c][k] = k_fma_op(0, -1, partial[c][k], s[c], V_ZERO, 1, 0, 0);
+
+        /* Gradient row: y_c = (g_c - sum over k < c of y_k L_ck) s_c */
+        {
+            int sum = g + c;
 
             for (k = 0; k < c; k++)
-                a = k_fma_op(0, a, L[r][k], L[c][k], a, 1, 0, 0);
-            L[r][c] = k_fma_op(0, a, a, s[c], V_ZERO, 0, 0, 0);
+                sum = k_fma_op(0, sum, y[k], L[c][k], sum, 1, 0, 0);
+            y[c] = k_fma_op(0, sum, sum, s[c], V_ZERO, 0, 0, 0);
         }
     }
+
     zero = k_zero();
-    for (c = 0; c < 4; c++) {
-        for (r = 0; r < 4; r++)
-            out[r] = r < c ? zero : L[r][c];
-        k_store4(IUE_SEL_HESS, E2_P, c, REGION_WORK, out[0], out[1], out[2], out[3]);
-    }
-
-    /* Gradient row: y_c = (g_c - sum over k < c of y_k L_ck) s_c */
-    g = k_load(IUE_SEL_HESS, E2_F, E2_GRAD_BASE, 4, REGION_WORK);
-    for (c = 0; c < 4; c++) {
-        int a = g + c;
-
-        for (k = 0; k < c; k++)
-            a = k_fma_op(0, a, y[k], L[c][k], a, 1, 0, 0);
-        y[c] = k_fma_op(0, a, a, s[c], V_ZERO, 0, 0, 0);
-    }
-    k_store4(IUE_SEL_HESS, E2_F, E2_GRAD_BASE, REGION_WORK, y[0], y[1], y[2], y[3]);
-    k_store4(IUE_SEL_HESS, E2_F, E2_S_BASE, REGION_SCALAR, s[0], s[1], s[2], s[3]);
-
-    /* M = L^-1: M_cc = s_c, M_rc = -s_r (sum over c <= k < r of L_rk M_kc) */
-    for (c = 0; c < 4; c++) {
-        M[c][c] = s[c];
-        for (r = c + 1; r < 4; r++) {
-            int a = k_mul(L[r][c], M[c][c]);
-
-            for (k = c + 1; k < r; k++)
-                a = k_fma(L[r][k], M[k][c], a);
-            M[r][c] = k_fma_op(0, -1, a, s[r], V_ZERO, 1, 0, 0);
-        }
-    }
     for (c = 0; c < 4; c++) {
         for (r = 0; r < 4; r++)
             out[r] = c <= r ? M[r][c] : zero;
         k_store4(IUE_SEL_HESS, AR_ZERO, E2_M_BASE + c, REGION_SCALAR, out[0], out[1], out[2], out[3]);
     }
+    for (c = 0; c < 4; c++) {
+        for (r = 0; r < 4; r++)
+            out[r] = r < c ? zero : L[r][c];
+        k_store4(IUE_SEL_HESS, E2_P, c, REGION_WORK, out[0], out[1], out[2], out[3]);
+    }
+    k_store4(IUE_SEL_HESS, E2_F, E2_GRAD_BASE, REGION_WORK, y[0], y[1], y[2], y[3]);
+    k_store4(IUE_SEL_HESS, E2_F, E2_S_BASE, REGION_SCALAR, s[0], s[1], s[2], s[3]);
     k_end();
 }
 
