@@ -4243,7 +4243,7 @@ static int e2_block_index(int i, int j)
 static void e2_pose_blocks(void)
 {
     static const int group_ar[3] = { AR_A, AR_C, AR_D };
-    int dq, db, l, e;
+    int dq, db, l, e, block_word[2][7];
 
     /* AR_A, AR_C and AR_D: first words of the pair's three groups, AR_WD: 4 (24 - q0), AR_B: block word of the pair */
     ar_set(AR_A, 0);
@@ -4256,6 +4256,11 @@ static void e2_pose_blocks(void)
     ar_copy_add(AR_D, AR_C, 0);
     ctrl(IUE_AR_ADD_REG, AR_D, AR_WD, -4);
     k_begin(AR_ZERO);
+
+    /* Each word of the pair's pose blocks is loaded once, where it is first read */
+    for (l = 0; l < 2; l++)
+        for (e = 0; e < 7; e++)
+            block_word[l][e] = -1;
     for (dq = 0; dq < 3; dq++)
         for (db = dq; db < 3; db++)
             for (l = 0; l < 4; l++) {
@@ -4272,9 +4277,10 @@ static void e2_pose_blocks(void)
                     {
                         int index = e2_block_index(row % 6, column % 6);
                         int clone = row / 6;
-                        int block = k_load(IUE_SEL_HESS, AR_B, BLOCK_BASE + clone + 16 * (index / 4), 4, REGION_BLOCK);
-
-                        out[e] = k_fma_op(0, -1, block + index % 4, V_ONE, word + e, 0, 0, 0);
+                        if (block_word[clone][index / 4] < 0)
+                            block_word[clone][index / 4] =
+                                k_load(IUE_SEL_HESS, AR_B, BLOCK_BASE + clone + 16 * (index / 4), 4, REGION_BLOCK);
+                        out[e] = k_fma_op(0, -1, block_word[clone][index / 4] + index % 4, V_ONE, word + e, 0, 0, 0);
                     }
                 }
                 if (word < 0)
@@ -4293,9 +4299,10 @@ static void e2_pose_blocks(void)
         for (e = 0; e < 4; e++) {
             int state = 4 * dq + e;
             int index = 21 + state % 6;
-            int block = k_load(IUE_SEL_HESS, AR_B, BLOCK_BASE + state / 6 + 16 * (index / 4), 4, REGION_BLOCK);
-
-            out[e] = k_fma_op(0, -1, block + index % 4, V_ONE, word + e, 0, 0, 0);
+            if (block_word[state / 6][index / 4] < 0)
+                block_word[state / 6][index / 4] =
+                    k_load(IUE_SEL_HESS, AR_B, BLOCK_BASE + state / 6 + 16 * (index / 4), 4, REGION_BLOCK);
+            out[e] = k_fma_op(0, -1, block_word[state / 6][index / 4] + index % 4, V_ONE, word + e, 0, 0, 0);
         }
         k_store4(IUE_SEL_HESS, AR_F, E2_GRAD_BASE + dq, REGION_WORK, out[0], out[1], out[2], out[3]);
     }
