@@ -307,9 +307,12 @@ run on the model of the branch at commit d568a9f. Figures at 4 lanes unless stat
        After the review the offline schedule of the relinearization and recovery was recorded (section
        "Relinearization and recovery of engine 2": 74,727 cycles for both at 4 lanes with 48 entries,
        102,616 with 32 entries). The generator then rebuilt both phases with 32 entries, which gives
-       176,289 cycles for them, and with the other changes the iteration comes to 485,190, so the gate is still missed by 30,190.
+       176,289 cycles for them, and with the other changes the iteration came to 485,190, which missed the
+       gate by 30,190. The lane reciprocal, the skewed predicate and three program changes then took it to
+       452,606 at commit ``cbb4ce5``, under the gate (section "Engine 2 at the gate").
      - ``make model-engine2`` (run: 647,658 cycles at 4 lanes, 192,658 over the gate; at commit
-       ``4fc5d11`` 485,190) and ``IUE_ENGINE=2 build/model/iue_model count`` (run).
+       ``4fc5d11`` 485,190; at commit ``cbb4ce5`` 452,606) and ``IUE_ENGINE=2 build/model/iue_model count``
+       (run).
    * - E3
      - 86 words of the program (10 ``LOAD_SPLIT`` and 76 ``STORE_SPLIT``, at every lane count) carry
        ``mem_op`` 8 and 9, which the 3-bit ``mem_op`` field of the Engine instruction table cannot hold.

@@ -40,14 +40,16 @@ What is not signed off:
 
 Engine 2 is the redesign of the engine for the throughput goal. It keeps the working triangle in 4x4
 blocks, runs the Schur update, the factor's trailing update and its panel rows through a streamer in the
-sequencer, and runs the relinearization and recovery with a 32-entry lane register file
-(`runs/model_cycles.rst`, sections Engine 2 to Engine 2: where the gate stands, and the review in
-`doc/design_review.rst`, rows E1 to E10). It exists only in the cycle-exact model and the generator,
+sequencer, and runs the relinearization and recovery with a 32-entry lane register file, a lane
+reciprocal that serves every lane from the unit at the centre, and a predicate skewed by lane
+(`runs/model_cycles.rst`, sections Engine 2 to Engine 2 at the gate, and the review in
+`doc/design_review.rst`, rows E1 onwards). It exists only in the cycle-exact model and the generator,
 behind `IUE_ENGINE=2`; the default program, the ROM, the RTL and the test cases are those of release
-1.0. On the model a full-window iteration takes 485,190 cycles at 4 lanes (commit `4fc5d11`,
-`make model-engine2`), 47% fewer than release 1.0, and all ten cases agree with the reference at 4 to
-10 lanes. The RTL may change only below 455,000, which is missed by 30,190 cycles; the relinearization
-binds. The aim of 360,000 is out of reach with this plan.
+1.0. On the model a full-window iteration takes 452,606 cycles at 4 lanes (commit `cbb4ce5`,
+`make model-engine2`), 50.3% fewer than release 1.0, and all ten cases agree with the reference at 4 to
+10 lanes. That is under the 455,000 at which the RTL may change, so the RTL of engine 2 is the next step;
+until it is built, laid out and signed off, release 1.0 stays the current release. The aim of 360,000 is
+out of reach with this plan.
 
 ## RTL freeze
 
