@@ -289,3 +289,109 @@ Every memory operation reaches its macro the same number of cycles after issue, 
 issued in different cycles never meet at a macro. FMA latency is ``FMA_LATENCY`` = 4 cycles from the
 operand register to the result register. The operand register is loaded at the end of cycle t + 1, and
 the result is written into ``rf`` one cycle after it reaches the result register, at the end of t + 6.
+
+Engine 2
+--------
+
+Engine 2 is the engine of the throughput redesign. It exists in the model and the generator
+(``IUE_ENGINE=2``) and is the specification for its RTL. It keeps every rule above and adds the state,
+fields and operations below. The model selects the wider word and register file with the program.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Size
+     - Function
+   * - ``rf[l][0:31]``
+     - 32 x FP32 per lane
+     - Entries 4k to 4k+3 form word register k, as before
+   * - ``bcw[0:7]``
+     - 8 x FP32
+     - Broadcast word buffer at the centre, written by ``LOAD_BCW`` a half (four entries) at a time and read
+       by stream FMAs through the broadcast tree
+   * - Streamer
+     - Counters and a table
+     - Issues the micro-operations of a ``STREAM`` word while the fetch is held
+
+The ROM word keeps the field order of the Instruction section and grows to 139 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Change
+   * - ``fma_dst``, ``mem_rf``, ``xfer_rf``
+     - 5 each
+     - Entries 0 to 31
+   * - ``fma_a``, ``fma_b``, ``fma_c``
+     - 6 each
+     - 0 to 31 ``rf`` entry, 32 ``bc``, 33 the immediate, 34 +0.0, 35 +1.0, 36 to 43 ``bcw`` entry (stream
+       micro-operations only)
+   * - ``mem_sel``
+     - 3
+     - 5 with ``LOAD_LANES`` is ``LOAD_SPLIT``, 6 with ``STORE_LANES`` is ``STORE_SPLIT``
+   * - ``xfer_op``
+     - 3
+     - 6 ``RCP_LANES``, 7 ``RSQRT_LANES``
+   * - ``ctrl_op``
+     - 4
+     - 13 ``STREAM``
+   * - ``pred_ar``
+     - 5
+     - Bit 4 skews the predicate by lane
+
+Operations
+~~~~~~~~~~
+
+``LOAD_SPLIT``: each enabled lane l reads Hessian word ``ar[mem_ar] + mem_offset + l div 4`` and puts value
+``l mod 4`` of it into ``rf[l][mem_rf]``. ``STORE_SPLIT`` writes ``rf[l][mem_rf]`` of each enabled lane into
+value ``l mod 4`` of that word. The Hessian macros write whole words, so the four lanes of a quad must be
+enabled together and the quad must lie below ``LANES``. The model rejects a split store that breaks either
+rule.
+
+``RCP_LANES`` and ``RSQRT_LANES``: the unit at the centre takes ``rf[l][xfer_rf]`` of lane l in cycle t + l,
+for every lane from 0 to ``LANES`` - 1, and writes ``rcp`` or ``rsqrt`` of it back into the same entry of
+lane l. Lane enables do not apply, so a program must hold a harmless value (1.0) in the lanes that have
+nothing to compute. The unit serves no other transfer in cycles t to t + ``LANES`` - 1, and the model rejects
+a transfer there.
+
+With bit 4 of ``pred_ar`` set, the lane predicate is ``mask[l][(ar[pred_ar mod 16] + l) mod 16]``, so that
+lanes holding consecutive clones of one track test their own clone bits in the track's mask.
+
+``STREAM``: the sequencer copies ``ar[ctrl_ar]`` (H) and ``ar[ctrl_src]`` at issue, holds its fetch and lets
+the streamer issue one micro-operation a cycle, then fetches the next ROM word. ``ctrl_value`` bits 1:0
+select the kernel (0 Schur update, 1 Schur update with the gradient row, 2 factor update, 3 factor update
+with the gradient), bits 6:2 the first column group of a Schur update or the panel of a factor update, to
+which a factor update adds ``ar[ctrl_src]``, and bit 7 makes a factor update the panel's own rows, with the
+columns of M in the four words at ``imm``. A Schur update reads the rows of U from ``ar[ctrl_src]``. The
+``STREAM`` word carries no other operation and no ``loop_end``, and it must not issue within two words
+after a ``NAN_CHECK``. A stream ignores ``lane_mode``, ``limit`` and ``mask`` and changes none of them.
+
+A micro-operation has the FMA fields of a ROM word and an FMA lane mask, and one memory operation with a
+lane mask and a word address for each lane: ``LOAD_LANES`` and ``STORE_LANES`` at the streamer's addresses,
+``LOAD_SPLIT`` with one word for the four lanes of a quad, and ``LOAD_BCW``, which reads one Hessian word
+into half h of ``bcw``. The schedule of the micro-operations, their address patterns and their table are
+given in Model cycle counts of the complete microprogram, section Streamer of engine 2, and the model's
+expansion is the reference for them.
+
+Timing
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Writer, issued at t
+     - Seen by an FMA at
+   * - ``LOAD_SPLIT`` into ``rf``
+     - t + 8
+   * - ``RCP_LANES``, ``RSQRT_LANES`` into ``rf``
+     - t + ``LANES`` + 8 in every lane (lane l lands at t + l + 9)
+   * - ``LOAD_BCW`` into ``bcw``
+     - t + 10, as ``LOAD_BC``
+
+``STORE_SPLIT`` reads its entry at t + 2, as the other stores. A ``bcw`` operand is seen through the
+broadcast tree as it stood at t - 2, as ``bc``, and an FMA names at most one of ``bc`` and the ``bcw``
+entries. The first ROM word after a stream issues one cycle after its last micro-operation, and a stream
+starts only once every write in flight has landed.
