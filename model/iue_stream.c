@@ -661,3 +661,89 @@ int iue_stream_expand(const iue_instr_t *word, const uint32_t *ar, int lanes, iu
         drop_one_fma(list);
     return 0;
 }
+
+/*
+ * What the expansion of a gradient kind chooses for its gradient part, found as iue_stream_expand finds
+ * it, for the streamer's table
+ */
+int iue_stream_choice(const iue_instr_t *word, const uint32_t *ar, int lanes, iue_stream_choice_t *choice)
+{
+    static const int permutations[24][ROLES] = {
+        { 0, 1, 2, 3 }, { 0, 1, 3, 2 }, { 0, 2, 1, 3 }, { 0, 2, 3, 1 }, { 0, 3, 1, 2 }, { 0, 3, 2, 1 },
+        { 1, 0, 2, 3 }, { 1, 0, 3, 2 }, { 1, 2, 0, 3 }, { 1, 2, 3, 0 }, { 1, 3, 0, 2 }, { 1, 3, 2, 0 },
+        { 2, 0, 1, 3 }, { 2, 0, 3, 1 }, { 2, 1, 0, 3 }, { 2, 1, 3, 0 }, { 2, 3, 0, 1 }, { 2, 3, 1, 0 },
+        { 3, 0, 1, 2 }, { 3, 0, 2, 1 }, { 3, 1, 0, 2 }, { 3, 1, 2, 0 }, { 3, 2, 0, 1 }, { 3, 2, 1, 0 }
+    };
+    plan_t p;
+    step_t step[400];
+    gradient_t g;
+    access_t *a;
+    int kind = (int)(word->ctrl_value & 3);
+    int steps, found = -1, i, r;
+    long start = 0;
+
+    memset(choice, 0, sizeof(*choice));
+    memset(&p, 0, sizeof(p));
+    p.factor = kind == IUE_STREAM_FACTOR || kind == IUE_STREAM_FACTOR_GRAD;
+    p.panel = p.factor && (word->ctrl_value & IUE_STREAM_PANEL);
+    p.gradient = !p.panel && (kind == IUE_STREAM_SCHUR_GRAD || kind == IUE_STREAM_FACTOR_GRAD);
+    p.first = (int)(word->ctrl_value >> 2 & 31);
+    if (p.factor)
+        p.first += (int)ar[word->ctrl_src];
+    p.terms = p.factor ? 4 : 3;
+    p.body = 8 * p.terms;
+    p.quads = lanes / 4 > QUADS_MAX ? QUADS_MAX : lanes / 4;
+    p.hess = ar[word->ctrl_ar];
+    p.u = p.panel ? word->imm : ar[word->ctrl_src];
+    if (!p.gradient || p.first >= IUE_GROUPS - p.factor)
+        return -1;
+
+    /* Place the blocks as the expansion does */
+    steps = make_steps(&p, step);
+    p.slots = LEAD + (long)p.body * (steps / 2 + 2) + 16L * (8 * p.terms + 2) + 2 * TRANSITION_SEARCH;
+    p.slot = calloc((size_t)p.slots, sizeof(iue_micro_t));
+    p.first_used = p.slots;
+    p.last_used = -LEAD;
+    p.last_fma = -LEAD;
+    for (i = 0; i < IUE_RF_SIZE; i++)
+        p.last_read[i] = p.last_land[i] = -LEAD;
+    p.last_center_read[0] = p.last_center_read[1] = -LEAD;
+    g.words = 4 * p.quads;
+    g.first_word = p.factor ? p.first + 1 : p.first;
+    g.blocks = (IUE_GROUPS - g.first_word + g.words - 1) / g.words;
+    g.bodies = (g.blocks + 1) / 2;
+    g.parts = p.factor ? (g.words + 2) / 3 : 1;
+    if (block_part(&p, step, steps) || gradient_template(&p, &g) || g.ops > IUE_STREAM_TEMPLATE_OPS) {
+        free(p.slot);
+        return -1;
+    }
+
+    /* Repeat the search of gradient_part */
+    a = malloc(sizeof(access_t) * (size_t)(g.ops * g.bodies + 1));
+    for (start = p.last_fma + 1; start <= p.last_fma + TRANSITION_SEARCH && found < 0; start++)
+        for (r = 0; r < 24 && found < 0; r++) {
+            found = gradient_accesses(&p, &g, permutations[r], start, a);
+            if (found >= 0)
+                memcpy(choice->role, permutations[r], sizeof(choice->role));
+        }
+    start--;
+    if (found >= 0) {
+        choice->steps = steps;
+        choice->first_used = p.first_used;
+        choice->last_fma = p.last_fma;
+        choice->start = start;
+        choice->broadcast = a[found - 1].cycle;
+        choice->period = g.period;
+        choice->ops = g.ops;
+        for (i = 0; i < g.ops; i++) {
+            choice->op[i].kind = g.op[i].kind;
+            choice->op[i].block = g.op[i].block;
+            choice->op[i].k = g.op[i].k;
+            choice->op[i].part = g.op[i].part;
+            choice->op[i].offset = g.op[i].offset;
+        }
+    }
+    free(a);
+    free(p.slot);
+    return found >= 0 ? 0 : -1;
+}

@@ -24,6 +24,32 @@ int iue_group_start(int group);
 
 int iue_stream_expand(const iue_instr_t *word, const uint32_t *ar, int lanes, iue_micro_list_t *list);
 
+/* Gradient accesses of a body, in the order of the expansion's own kinds */
+enum { IUE_GRADIENT_LOAD, IUE_GRADIENT_STORE, IUE_GRADIENT_TERM_LOAD, IUE_GRADIENT_BROADCAST };
+#define IUE_STREAM_TEMPLATE_OPS 64
+
+/*
+ * Choices of the gradient part in the cycles of the expansion, in which the first block body starts at 0.
+ * The roles name the word registers of gradient block A, gradient block B, term block A and term block B.
+ */
+typedef struct {
+    int steps;
+    long first_used;
+    long last_fma;
+    long start;
+    int role[4];
+    long broadcast;     /* the bcw load that stays for the whole part */
+    int period;
+    int ops;
+    struct {
+        int kind, block, k, part;
+        long offset;
+    } op[IUE_STREAM_TEMPLATE_OPS];
+} iue_stream_choice_t;
+
+/* Repeats the search of a gradient kind's expansion; returns 0, or -1 for another kind or no fit */
+int iue_stream_choice(const iue_instr_t *word, const uint32_t *ar, int lanes, iue_stream_choice_t *choice);
+
 /* Test hook: when set, every expansion loses one FMA */
 extern int iue_stream_drop_fma;
 
