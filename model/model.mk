@@ -8,7 +8,7 @@ MODEL_HEADERS := $(wildcard model/*.h)
 MODEL_MAIN := model/main.c model/iue_count.c model/iue_scene.c model/iue_packet.c model/iue_reference.c \
     model/iue_stream.c model/iue_stream_check.c
 
-.PHONY: model model-selftest model-stream rom relin-schedule
+.PHONY: model model-selftest model-stream rom stream-table relin-schedule
 
 model: $(MODEL_DIR)/iue_model $(MODEL_DIR)/iue_selftest
 
@@ -48,6 +48,21 @@ rom: $(MODEL_DIR)/iue_rom
 	else \
 	  cp $(MODEL_DIR)/iue_ucode_rom.sv rtl/iue_ucode_rom.sv; \
 	  echo "rom: rtl/iue_ucode_rom.sv was out of date and has been rewritten"; \
+	  exit 1; \
+	fi
+
+$(MODEL_DIR)/iue_stream_table: model/iue_stream_table.c $(MODEL_CORE) model/iue_stream.c $(MODEL_HEADERS)
+	@mkdir -p $(MODEL_DIR)
+	$(MODEL_CC) $(MODEL_CFLAGS) -Imodel -o $@ model/iue_stream_table.c $(MODEL_CORE) model/iue_stream.c -lm
+
+# Regenerate the streamer's gradient table and fail when the committed one was out of date
+stream-table: $(MODEL_DIR)/iue_stream_table
+	$(MODEL_DIR)/iue_stream_table $(MODEL_DIR)/iue_stream_table.sv
+	@if cmp -s $(MODEL_DIR)/iue_stream_table.sv rtl/engine2/iue_stream_table.sv; then \
+	  echo "stream-table: rtl/engine2/iue_stream_table.sv is up to date"; \
+	else \
+	  cp $(MODEL_DIR)/iue_stream_table.sv rtl/engine2/iue_stream_table.sv; \
+	  echo "stream-table: rtl/engine2/iue_stream_table.sv was out of date and has been rewritten"; \
 	  exit 1; \
 	fi
 
