@@ -20,3 +20,15 @@ SIM_RANDOM_START = $(SIM_TOOL) sim --timescale 1ns/1ps --threads 1 --two-state=r
 # Tool versions for the records
 tool-versions:
 	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL); do $$tool --version; done
+
+# Trial synthesis of the engine-2 streamer alone at STREAMER_LANES lanes
+STREAMER_LANES ?= 4
+STREAMER_SYNTH := build/synth_streamer/lanes-$(STREAMER_LANES)
+
+.PHONY: synth-streamer
+synth-streamer:
+	@mkdir -p $(STREAMER_SYNTH)
+	$(SYNTH_TOOL) tools/synth_streamer.tcl $(STREAMER_SYNTH) $(STREAMER_LANES) $(SYNTH_THREADS) > $(STREAMER_SYNTH)/log.txt 2>&1
+	@grep -h "FLOW-040" $(STREAMER_SYNTH)/log.txt
+	@grep -h "^cells\|^registers\|^area\|^worst" $(STREAMER_SYNTH)/results.txt
+	@grep -h -m 1 "^Endpoint" $(STREAMER_SYNTH)/paths_internal.txt
