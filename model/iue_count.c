@@ -203,6 +203,13 @@ static int count_lanes(const iue_mem_t *window, const long *needed, int lanes, i
             printf("count: FAIL: %s lane-cycles do not add up\n", phase_names[p]);
             failures++;
         }
+
+        /* A column below zero means the accounting lost track of a value */
+        if (c->unused < 0 || c->moves < 0 || c->repeats < 0 || c->lane_fmas - needed[p] - c->unused - c->moves -
+            c->repeats < 0) {
+            printf("count: FAIL: %s has a gap column below zero\n", phase_names[p]);
+            failures++;
+        }
     }
     if (sum.cycles != (long)result.cycles_iter[COUNTED_ITERATION - 1]) {
         printf("count: FAIL: the phases add up to %ld cycles, the iteration takes %u\n", sum.cycles,

@@ -25,6 +25,7 @@ typedef struct {
     int fma_wait;      /* waits for every FMA in flight */
     int drain;         /* waits for every write in flight */
     int slot_cycles;   /* consecutive cycles of its slot, when more than one */
+    int port_lanes;    /* lane reciprocal: lanes whose results land through the load port */
     int cycle;
 } op_t;
 
@@ -323,7 +324,8 @@ static op_t *xfer(int kind, int lane_ar, int rf, uint32_t imm)
         add_read(o, RES_RF + rf);
         add_write(o, RES_RF + rf);
         o->write_latency = IUE_SEEN_RCP_LANES(lanes);
-        o->slot_cycles = lanes;
+        o->slot_cycles = IUE_RCP_LANES_UNIT(lanes);
+        o->port_lanes = lanes;
         break;
     }
     return o;
@@ -445,6 +447,7 @@ typedef struct {
     int barrier_floor;
     int last_cycle;
     unsigned char used[HORIZON][4];
+    unsigned char port[HORIZON + 32];  /* 1 a load lands, 2 a lane reciprocal lands */
     iue_instr_t instr[HORIZON];
 } sched_t;
 
@@ -457,6 +460,7 @@ static void sched_init(sched_t *s, const carry_t *carry)
 
     memset(s, 0, offsetof(sched_t, used));
     memset(s->used, 0, sizeof(s->used[0]) * (size_t)dirty);
+    memset(s->port, 0, sizeof(s->port[0]) * (size_t)(dirty + 32 < HORIZON + 32 ? dirty + 32 : HORIZON + 32));
     memset(s->instr, 0, sizeof(s->instr[0]) * (size_t)dirty);
     for (r = 0; r < RES_COUNT; r++) {
         s->last_write_issue[r] = -1000;
@@ -613,12 +617,25 @@ static int earliest(sched_t *s, const op_t *o)
     return c;
 }
 
+/* Memory operations whose data land in rf through a lane's load port */
+static int rf_load(const op_t *o)
+{
+    return o->slot == 1 && !o->mem_store &&
+           (o->in.mem_op == IUE_LOAD_LANES || o->in.mem_op == IUE_LOAD_ONE || o->in.mem_op == IUE_LOAD_ALL ||
+            o->in.mem_op == IUE_LOAD_SPLIT);
+}
+
 static int fits(sched_t *s, const op_t *o, int c)
 {
     int k;
 
     for (k = 0; k < (o->slot_cycles > 1 ? o->slot_cycles : 1); k++)
         if (c + k >= HORIZON || s->used[c + k][o->slot])
+            return 0;
+    if (rf_load(o) && (s->port[c + IUE_SEEN_LOAD] & 2))
+        return 0;
+    for (k = 0; k < o->port_lanes; k++)
+        if (s->port[c + IUE_RCP_LANE_LAND + k] & 1)
             return 0;
     if (o->reads_bc && !bc_read_ok(s, c + o->bc_read_view))
         return 0;
@@ -634,6 +651,10 @@ static void place(sched_t *s, op_t *o, int c)
     o->cycle = c;
     for (i = 0; i < (o->slot_cycles > 1 ? o->slot_cycles : 1); i++)
         s->used[c + i][o->slot] = 1;
+    if (rf_load(o))
+        s->port[c + IUE_SEEN_LOAD] |= 1;
+    for (i = 0; i < o->port_lanes; i++)
+        s->port[c + IUE_RCP_LANE_LAND + i] |= 2;
     for (i = 0; i < o->read_count; i++)
         if (c + read_delay(o, o->reads[i]) > s->last_read[o->reads[i]])
             s->last_read[o->reads[i]] = c + read_delay(o, o->reads[i]);
@@ -2346,8 +2367,8 @@ static void dump_kernel(void)
  * enough, so that the allocator reuses a register in the order its readers will issue and the
  * observations of a kernel overlap. No op goes ahead of the op k_window places before it in the recorded
  * order, which bounds the values live at once. Every value, memory region, address register, bc and the
- * mask keep their order of writes and reads. At 10 lanes the wide kernels run in LIMIT mode, which a
- * reciprocal spread changes, so the recorded order stays there.
+ * mask keep their order of writes and reads. Where engine 1 runs a wide kernel below LANES it uses LIMIT
+ * mode, which a reciprocal spread changes, so the recorded order stays there.
  */
 #define ORDER_HORIZON 16384
 
@@ -2363,7 +2384,7 @@ static void k_order(void)
     int bc_ready = 0, bc_read = 0, mask_ready = 0, pred_read = 0;
     int i, j, k;
 
-    if (k_rf <= IUE_RF_SIZE || !wide || wide != lanes || k_window < 0)
+    if (k_rf <= IUE_RF_SIZE || !wide || (engine == 1 && wide != lanes) || k_window < 0)
         return;
     memset(busy, 0, sizeof(busy));
     for (i = 0; i < value_count; i++) {
@@ -2431,7 +2452,7 @@ static void k_order(void)
             c = cycle[i - k_window];
         slot = o->kind == KO_FMA ? 0 : o->kind == KO_LOAD || o->kind == KO_STORE ? 1 : o->kind == KO_CTRL ? 3 : 2;
         if (o->kind == KO_RCP_LANES)
-            count = lanes;
+            count = IUE_RCP_LANES_UNIT(wide);
         for (k = 0; k < count; k++) {
             while (c < ORDER_HORIZON - 1 && busy[c][slot])
                 c++;
@@ -2453,7 +2474,7 @@ static void k_order(void)
                 ar_read[loaded_by[v]] = c;
         }
         if (o->kind == KO_RCP_LANES) {
-            ready[o->dst] = c + IUE_SEEN_RCP_LANES(lanes);
+            ready[o->dst] = c + IUE_SEEN_RCP_LANES(wide);
             defined[o->dst] = i;
         }
         if (o->kind == KO_FMA) {
@@ -2635,12 +2656,18 @@ static void k_end(void)
             break;
         case KO_RCP_LANES: {
             int rf = ensure(o->src[0], i - 1, 0, -1);
+            op_t *x;
 
             if (values[o->src[0]].last_use != i)
                 k_fail("a lane reciprocal overwrites a value read later");
             free_dead(o, i);
             bind(o->dst, rf);
-            xfer(o->xfer, 0, rf, 0);
+
+            /* A wide kernel's lane reciprocal serves the lanes below its limit */
+            x = xfer(o->xfer, 0, rf, 0);
+            x->write_latency = IUE_SEEN_RCP_LANES(wide);
+            x->slot_cycles = IUE_RCP_LANES_UNIT(wide);
+            x->port_lanes = wide;
             break;
         }
         case KO_CTRL:

@@ -327,6 +327,8 @@ typedef struct {
     uint16_t mask_next[IUE_LANES_MAX];
     int mask_load_pending;
     long unit_busy_until;
+    long rcp_busy_until;
+    uint32_t rcp_land[IUE_LANES_MAX];   /* bit (land mod RING) per lane reciprocal in flight */
     int sticky[IUE_LANES_MAX];
 
     int loop_depth;
@@ -418,6 +420,8 @@ static void write_rf(sim_t *s, int lane, int entry, uint32_t value, int delay, i
 
     if (s->pending_land[lane][entry] & bit)
         reject(s, "two writes land on rf[%d][%d] in cycle %ld", lane, entry, land);
+    if (!is_fma && delay == IUE_SEEN_LOAD && (s->rcp_land[lane] & bit))
+        reject(s, "a load and a lane reciprocal land through the load port of lane %d in cycle %ld", lane, land);
     s->pending_land[lane][entry] |= bit;
     l = &s->ring[slot][s->ring_count[slot]++];
     l->lane = (unsigned char)lane;
@@ -444,6 +448,7 @@ static void land_rf(sim_t *s)
         s->rf[l->lane][l->entry] = v;
         s->rf_origin[l->lane][l->entry] = l->origin;
         s->pending_land[l->lane][l->entry] &= ~(1u << slot);
+        s->rcp_land[l->lane] &= ~(1u << slot);
         if (l->is_fma && (v & 0x7F800000u) == 0x7F800000u)
             s->sticky[l->lane] = 1;
         if (l->is_fma && s->profile) {
@@ -758,6 +763,9 @@ static void do_transfer(sim_t *s, const iue_instr_t *in)
 
     if (in->xfer_op != IUE_XFER_NONE && s->cycle < s->unit_busy_until)
         reject(s, "transfer while the unit reads the lanes");
+    if ((in->xfer_op == IUE_RCP || in->xfer_op == IUE_RSQRT || in->xfer_op == IUE_RCP_LANES ||
+         in->xfer_op == IUE_RSQRT_LANES) && s->cycle < s->rcp_busy_until)
+        reject(s, "the unit's input is still taken by a lane reciprocal");
 
     switch (in->xfer_op) {
     case IUE_XFER_NONE:
@@ -793,12 +801,22 @@ static void do_transfer(sim_t *s, const iue_instr_t *in)
     case IUE_RSQRT_LANES:
         if (iue_rf_entries() != IUE_RF_MAX)
             reject(s, "lane reciprocals need the 32-entry file");
-        for (lane = 0; lane < s->lanes; lane++) {
-            uint32_t x = read_rf(s, lane, (int)in->xfer_rf, lane);
+        for (lane = 0; lane < s->limit; lane++) {
+            uint32_t x = read_rf(s, lane, (int)in->xfer_rf, 0);
+            uint32_t y = in->xfer_op == IUE_RCP_LANES ? iue_rcp(x) : iue_rsqrt(x);
+            long land = s->cycle + lane + IUE_RCP_LANE_LAND;
+            int slot = (int)(land % RING), i;
 
-            write_rf(s, lane, (int)in->xfer_rf, in->xfer_op == IUE_RCP_LANES ? iue_rcp(x) : iue_rsqrt(x), lane + 9, 0, 0);
+            mark_live(s);
+            for (i = 0; i < s->ring_count[slot]; i++)
+                if (s->ring[slot][i].lane == lane && !s->ring[slot][i].is_fma)
+                    reject(s, "a load and a lane reciprocal land through the load port of lane %d in cycle %ld", lane,
+                           land);
+            write_rf(s, lane, (int)in->xfer_rf, y, lane + IUE_RCP_LANE_LAND, 0, y);
+            s->rcp_land[lane] |= 1u << slot;
         }
-        s->unit_busy_until = s->cycle + s->lanes;
+        s->unit_busy_until = s->cycle + s->limit;
+        s->rcp_busy_until = s->cycle + IUE_RCP_LANES_UNIT(s->limit);
         return;
     default:
         reject(s, "transfer operation %u does not exist", in->xfer_op);

@@ -48,8 +48,14 @@ enum { IUE_XFER_NONE, IUE_BC_LANE, IUE_BC_IMM, IUE_RCP, IUE_RSQRT, IUE_MASK_LOAD
 /* Engine 2: with this bit of pred_ar, lane l tests mask bit ar + l mod 16 */
 #define IUE_PRED_SKEW 16u
 
-/* Engine 2: the unit takes lane l's entry l cycles after issue and writes its result back into it */
-#define IUE_SEEN_RCP_LANES(lanes) ((lanes) + 8)
+/*
+ * Engine 2: every lane below limit copies the entry at issue, the unit takes lane l's copy l cycles later,
+ * and its result lands back in the entry at issue + l + 12 through the lane's load port. The unit's input
+ * stays busy until issue + lanes + 2.
+ */
+#define IUE_RCP_LANE_LAND 12
+#define IUE_SEEN_RCP_LANES(lanes) ((lanes) + IUE_RCP_LANE_LAND - 1)
+#define IUE_RCP_LANES_UNIT(lanes) ((lanes) + 3)
 enum {
     IUE_CTRL_NONE, IUE_AR_SET, IUE_AR_ADD, IUE_AR_COPY_ADD, IUE_LIMIT_SET, IUE_LOOP, IUE_PIVOT_CHECK,
     IUE_FEATURE_PIVOT_CHECK, IUE_NAN_CHECK, IUE_ITER_BEGIN, IUE_ITER_END, IUE_END, IUE_AR_ADD_REG, IUE_STREAM

@@ -253,6 +253,96 @@ static int check_read_cycles(void)
     return failures;
 }
 
+/* Engine 2: lane reciprocals, their busy window and load port, and the skewed predicate */
+static int check_engine2(void)
+{
+    static iue_mem_t mem;
+    iue_instr_t code[40];
+    iue_program_t program = { code, 40, 40 };
+    iue_result_t status;
+    int failures = 0;
+
+    iue_select_rf(IUE_RF_MAX);
+
+    /* A lane reciprocal at 2 holds the transfers to 6 and the unit's input to 9 at 4 lanes */
+    memset(code, 0, sizeof(code));
+    code[0].xfer_op = IUE_BC_IMM;
+    code[0].imm = 0x40000000u;
+    code[2].xfer_op = IUE_RCP_LANES;
+    code[5].xfer_op = IUE_BC_IMM;
+    code[20].ctrl_op = IUE_END;
+    failures += !rejected("transfer 3 cycles after RCP_LANES", code, 21);
+    code[5].xfer_op = IUE_XFER_NONE;
+    code[6].xfer_op = IUE_BC_IMM;
+    failures += rejected("transfer 4 cycles after RCP_LANES", code, 21);
+    code[6].xfer_op = IUE_XFER_NONE;
+    code[8].xfer_op = IUE_RCP;
+    failures += !rejected("RCP 6 cycles after RCP_LANES", code, 21);
+    code[8].xfer_op = IUE_XFER_NONE;
+    code[9].xfer_op = IUE_RCP;
+    failures += rejected("RCP 7 cycles after RCP_LANES", code, 21);
+
+    /* Lane 0's result lands at 14 through the load port, so a load landing there is refused */
+    code[9].xfer_op = IUE_XFER_NONE;
+    code[6].mem_op = IUE_LOAD_ALL;
+    code[6].mem_rf = 4;
+    failures += !rejected("load landing with a lane reciprocal", code, 21);
+    code[6].mem_op = IUE_MEM_NONE;
+    code[5].mem_op = IUE_LOAD_ALL;
+    code[5].mem_rf = 4;
+    failures += rejected("load landing a cycle earlier", code, 21);
+
+    /* Lane l's reciprocal lands at issue + l + 12 */
+    memset(code, 0, sizeof(code));
+    memset(&mem, 0, sizeof(mem));
+    mem.hess[10][0] = 0x40000000u;
+    mem.hess[11][0] = 0x40800000u;
+    mem.hess[12][0] = 0x3F000000u;
+    mem.hess[13][0] = 0x41000000u;
+    code[0].mem_op = IUE_LOAD_LANES;
+    code[0].mem_offset = 10;
+    code[8].xfer_op = IUE_RCP_LANES;
+    fma_copy(&code[22], 8, 0);
+    fma_copy(&code[23], 12, 0);
+    store_word(&code[30], 100);
+    code[31].mem_op = IUE_STORE_LANES;
+    code[31].mem_offset = 110;
+    code[31].mem_rf = 8;
+    code[32].mem_op = IUE_STORE_LANES;
+    code[32].mem_offset = 120;
+    code[32].mem_rf = 12;
+    code[33].ctrl_op = IUE_END;
+    iue_execute(&program, &mem, 4, 1, &status);
+    failures += expect("lane reciprocal, lane 0", mem.hess[100][0], 0x3F000000u);
+    failures += expect("lane reciprocal, lane 2", mem.hess[102][0], 0x40000000u);
+    failures += expect("read a cycle before lane 3 lands", mem.hess[113][0], 0x41000000u);
+    failures += expect("read when lane 3 lands", mem.hess[123][0], 0x3E000000u);
+
+    /* With the skew bit, lane l tests mask bit ar + l mod 16: ar 14 and mask 0x3 enable lanes 2 and 3 */
+    memset(code, 0, sizeof(code));
+    memset(&mem, 0, sizeof(mem));
+    mem.hess[0][0] = 0x3F800003u;
+    code[0].mem_op = IUE_LOAD_ALL;
+    code[0].ctrl_op = IUE_AR_SET;
+    code[0].ctrl_ar = 1;
+    code[0].ctrl_value = 14;
+    code[8].xfer_op = IUE_MASK_LOAD;
+    fma_copy(&code[10], 4, IUE_OPERAND_ONE);
+    code[10].lane_mode = IUE_LANES_PRED;
+    code[10].pred_ar = 1 | IUE_PRED_SKEW;
+    code[16].mem_op = IUE_STORE_LANES;
+    code[16].mem_offset = 100;
+    code[16].mem_rf = 4;
+    code[17].ctrl_op = IUE_END;
+    iue_execute(&program, &mem, 4, 1, &status);
+    failures += expect("skewed predicate, lane 1", mem.hess[101][0], 0);
+    failures += expect("skewed predicate, lane 2", mem.hess[102][0], 0x3F800000u);
+    failures += expect("skewed predicate, lane 3", mem.hess[103][0], 0x3F800000u);
+
+    iue_select_rf(IUE_RF_SIZE);
+    return failures;
+}
+
 /* Loads one window of the synthetic scene through the input stream */
 static void load_window(iue_mem_t *mem, uint64_t seed, iue_scene_kind_t kind)
 {
@@ -302,7 +392,7 @@ int main(void)
         iue_scene_kind_t kind;
     } windows[2] = { { "full", 1, IUE_SCENE_FULL }, { "partial", 3, IUE_SCENE_PARTIAL } };
     iue_result_t status[3];
-    int failures = check_rejections() + check_read_cycles();
+    int failures = check_rejections() + check_read_cycles() + check_engine2();
     int i, k, differ;
 
     for (i = 0; i < 3; i++) {
