@@ -2791,6 +2791,77 @@ static void clone_table(void)
     ctrl(IUE_NAN_CHECK, 0, 0, 1);
 }
 
+/* Phase 1 of engine 2: clone table two clones a pass, prior error packed four values a Hessian word */
+static void e2_clone_table(void)
+{
+    int R[9], e[2][6], i, c;
+
+    /* Clear the pose blocks a word a lane */
+    for (i = 0; i < 4; i++)
+        set_imm(i, 0);
+    ar_set(AR_A, 0);
+
+    /* Let the zeros land first. A body is scheduled for the writes in flight at its entry and would wait for them
+       on every pass. */
+    drain();
+    loop_begin(IUE_COUNT_VALUE, 0, 7 * 16 / lanes);
+    store_lanes(AR_A, BLOCK_BASE, 0, REGION_BLOCK);
+    ar_add(AR_A, lanes);
+    loop_finish();
+    if (7 * 16 % lanes) {
+        ar_set(AR_LIMIT, 7 * 16 % lanes);
+        limit_set(AR_LIMIT);
+        lane_mode_default = IUE_LANES_LIMIT;
+        store_lanes(AR_A, BLOCK_BASE, 0, REGION_BLOCK);
+        lane_mode_default = IUE_LANES_ALL;
+    }
+
+    ar_set(AR_A, 0);
+    ar_set(AR_B, 0);
+    ar_set(AR_C, 0);
+    loop_begin(IUE_COUNT_VALUE, 0, 8);
+    k_begin(AR_ZERO);
+    for (c = 0; c < 2; c++) {
+        int q01 = k_load(IUE_SEL_POSE, AR_A, 4 * c + 0, 2, REGION_POSE);
+        int q23 = k_load(IUE_SEL_POSE, AR_A, 4 * c + 1, 2, REGION_POSE);
+        int p01 = k_load(IUE_SEL_POSE, AR_A, 4 * c + 2, 2, REGION_POSE);
+        int p2 = k_load(IUE_SEL_POSE, AR_A, 4 * c + 3, 2, REGION_POSE);
+        int a01 = k_load(IUE_SEL_POSE, AR_A, 4 * c + 64, 2, REGION_POSE);
+        int a23 = k_load(IUE_SEL_POSE, AR_A, 4 * c + 65, 2, REGION_POSE);
+        int b01 = k_load(IUE_SEL_POSE, AR_A, 4 * c + 66, 2, REGION_POSE);
+        int b2 = k_load(IUE_SEL_POSE, AR_A, 4 * c + 67, 2, REGION_POSE);
+        int q[4] = { q01, q01 + 1, q23, q23 + 1 };
+        int a[4] = { a01, a01 + 1, a23, a23 + 1 };
+        int p[3] = { p01, p01 + 1, p2 };
+        int pp[3] = { b01, b01 + 1, b2 };
+
+        rotation(q[0], q[1], q[2], q[3], R);
+        for (i = 0; i < 3; i++)
+            k_store4(IUE_SEL_HESS, AR_B, CLONE_BASE + 16 * i + c, REGION_CLONE, R[3 * i], R[3 * i + 1],
+                     R[3 * i + 2], p[i]);
+
+        /* 2 vec(prior^-1 (x) q) */
+        e[c][0] = k_fma(a[3], q[2], k_fnma(a[2], q[3], k_fnma(a[1], q[0], k_mul(a[0], q[1]))));
+        e[c][1] = k_fnma(a[3], q[1], k_fnma(a[2], q[0], k_fma(a[1], q[3], k_mul(a[0], q[2]))));
+        e[c][2] = k_fnma(a[3], q[0], k_fma(a[2], q[1], k_fnma(a[1], q[2], k_mul(a[0], q[3]))));
+        for (i = 0; i < 3; i++) {
+            e[c][i] = k_scale(e[c][i], 2.0f);
+            e[c][3 + i] = k_sub(p[i], pp[i]);
+        }
+    }
+
+    /* Twelve values of the two clones fill three words of the prior error */
+    k_store4(IUE_SEL_HESS, AR_C, E2_E_BASE, REGION_E, e[0][0], e[0][1], e[0][2], e[0][3]);
+    k_store4(IUE_SEL_HESS, AR_C, E2_E_BASE + 1, REGION_E, e[0][4], e[0][5], e[1][0], e[1][1]);
+    k_store4(IUE_SEL_HESS, AR_C, E2_E_BASE + 2, REGION_E, e[1][2], e[1][3], e[1][4], e[1][5]);
+    k_ctrl(IUE_AR_ADD, AR_A, 0, 8);
+    k_ctrl(IUE_AR_ADD, AR_B, 0, 2);
+    k_ctrl(IUE_AR_ADD, AR_C, 0, 3);
+    k_end();
+    loop_finish();
+    ctrl(IUE_NAN_CHECK, 0, 0, 1);
+}
+
 /* Start and word pointer of the second column of a pair in the prior */
 enum { AR_CS2 = 2, AR_E2 = 13 };
 
@@ -4130,19 +4201,6 @@ static void e2_prior(void)
 
     e2_copy_words(IUE_PRIOR_BASE, 0, IUE_TRIANGLE_WORDS, REGION_PRIOR, REGION_WORK);
 
-    /* The prior error four values a Hessian word, so that one load gives every lane four rows */
-    k_begin(AR_ZERO);
-    {
-        int b, v[4];
-
-        for (b = 0; b < 24; b++) {
-            for (e = 0; e < 4; e++)
-                v[e] = k_load1(IUE_SEL_GRAD, AR_ZERO, E_BASE + 4 * b + e, REGION_E);
-            k_store4(IUE_SEL_HESS, AR_ZERO, E2_E_BASE + b, REGION_E, v[0], v[1], v[2], v[3]);
-        }
-    }
-    k_end();
-
     /* Lane l may add row terms of the diagonal block from columns 4q + l' with l' < l only */
     mem_op(IUE_LOAD_SPLIT, IUE_SEL_HESS, AR_ZERO, E2_MASK_WORD, 12, REGION_SCALAR);
     xfer(IUE_MASK_LOAD, 0, 12, 0);
@@ -4199,7 +4257,7 @@ static void e2_prior(void)
     for (l = 0; l < 3; l++) {
         ar_set(AR_CHECK, l);
         mem_op(IUE_LOAD_SPLIT, IUE_SEL_HESS, E2_P, IUE_PRIOR_BASE + l, 12 + l, REGION_PRIOR);
-        load_bc(IUE_SEL_GRAD, AR_J, E_BASE + l, 0, REGION_E);
+        load_bc(IUE_SEL_HESS, E2_F, E2_E_BASE, l, REGION_E);
         pred_ar_default = AR_CHECK;
         lane_mode_default = IUE_LANES_BOTH;
         fma_full(8 + l, 12 + l, BC, 8 + l, 0, 0, 0);
@@ -4521,8 +4579,8 @@ static void build_program(void)
     }
     loop_begin(IUE_COUNT_ITERATIONS, 0, 0);
     ctrl(IUE_ITER_BEGIN, 0, 0, 0);
-    clone_table();
     if (engine == 2) {
+        e2_clone_table();
         e2_prior();
         if (e2_stop > 2)
             tracks();
@@ -4533,6 +4591,7 @@ static void build_program(void)
         if (e2_stop > 6)
             e2_back_solve();
     } else {
+        clone_table();
         prior();
         if (e2_stop > 2)
             tracks();
