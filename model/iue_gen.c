@@ -4194,93 +4194,172 @@ static void e2_masks(void)
     k_end();
 }
 
-/* Phase 2: working triangle from the prior, gradient row -Lambda e, lane l on column 4q + l */
-static void e2_prior(void)
+/* Registers of the prior: sums of the two loops, then the loaded block, its errors, the split row words and theirs */
+enum {
+    PRIOR_COLUMN_A = 0, PRIOR_ROW_A = 4, PRIOR_COLUMN_B = 8, PRIOR_ROW_B = 12, PRIOR_BLOCK = 16, PRIOR_COLUMN_E = 20,
+    PRIOR_SPLIT = 24, PRIOR_ROW_E = 28
+};
+
+/* Address registers of the prior: the walks of a loop, then q, 23 - q, 4q, -4q and the first words of both groups */
+enum {
+    PRIOR_WORD = 1, PRIOR_COLUMN_INDEX = 2, PRIOR_ROW_WORD = 3, PRIOR_STRIDE = 5, PRIOR_ROW_INDEX = 6, PRIOR_Q = 7,
+    PRIOR_P = 9, PRIOR_Q4 = 11, PRIOR_MINUS_Q4 = 12, PRIOR_START_Q = 13, PRIOR_START_P = 14
+};
+
+static int rf_operand(int entry)
+{
+    return (int)IUE_OPERAND_RF(entry);
+}
+
+/* Point the walks at a column from block word start_ar on, and at the row words from word row_ar + offset */
+static void e2_prior_walks(int start_ar, int index_ar, int row_ar, int offset)
+{
+    ar_copy_add(PRIOR_WORD, start_ar, 0);
+    ar_copy_add(PRIOR_COLUMN_INDEX, index_ar, 0);
+    ar_copy_add(PRIOR_ROW_WORD, row_ar, offset);
+    ar_set(PRIOR_STRIDE, 92);
+    ar_set(PRIOR_ROW_INDEX, 0);
+}
+
+/*
+ * Load the first blocks of a loop and clear its sums, after a drain. The body is scheduled once for all
+ * passes from what is in flight at its entry, so these issue in the order and at the distance from the loop
+ * end at which a pass issues its own loads and sums.
+ */
+static void e2_prior_first(int column, int row)
 {
     int l, e;
 
-    e2_copy_words(IUE_PRIOR_BASE, 0, IUE_TRIANGLE_WORDS, REGION_PRIOR, REGION_WORK);
+    drain();
+    mem_op(IUE_LOAD_ALL, IUE_SEL_HESS, PRIOR_COLUMN_INDEX, E2_E_BASE, PRIOR_COLUMN_E, REGION_E);
+    load_lanes(PRIOR_WORD, IUE_PRIOR_BASE, PRIOR_BLOCK, REGION_PRIOR);
+    mem_op(IUE_LOAD_ALL, IUE_SEL_HESS, PRIOR_ROW_INDEX, E2_E_BASE, PRIOR_ROW_E, REGION_E);
+    for (l = 0; l < 4; l++)
+        mem_op(IUE_LOAD_SPLIT, IUE_SEL_HESS, PRIOR_ROW_WORD, IUE_PRIOR_BASE + l, PRIOR_SPLIT + l, REGION_PRIOR);
+    for (e = 0; e < 4; e++)
+        set_imm(column + e, 0);
+    for (e = 0; e < 4; e++)
+        set_imm(row + e, 0);
+}
 
+/* One block of a column sum, copied into the working triangle */
+static void e2_prior_column_step(int sum)
+{
+    int e;
+
+    for (e = 0; e < 4; e++)
+        fma_full(sum + e, rf_operand(PRIOR_BLOCK + e), rf_operand(PRIOR_COLUMN_E + e), rf_operand(sum + e), 0, 0, 0);
+    store_lanes(PRIOR_WORD, 0, PRIOR_BLOCK, REGION_WORK);
+}
+
+/* One block of each sum, then the loads of the next: value l of word (q', q, l') is row 4q + l of column 4q' + l' */
+static void e2_prior_pass(int column, int row)
+{
+    int l;
+
+    e2_prior_column_step(column);
+    for (l = 0; l < 4; l++)
+        fma_full(row + l, rf_operand(PRIOR_SPLIT + l), rf_operand(PRIOR_ROW_E + l), rf_operand(row + l), 0, 0, 0);
+    mem_op(IUE_LOAD_ALL, IUE_SEL_HESS, PRIOR_COLUMN_INDEX, E2_E_BASE + 1, PRIOR_COLUMN_E, REGION_E);
+    load_lanes(PRIOR_WORD, IUE_PRIOR_BASE + 4, PRIOR_BLOCK, REGION_PRIOR);
+    mem_op(IUE_LOAD_ALL, IUE_SEL_HESS, PRIOR_ROW_INDEX, E2_E_BASE + 1, PRIOR_ROW_E, REGION_E);
+    ctrl(IUE_AR_ADD_REG, PRIOR_ROW_WORD, PRIOR_STRIDE, 0);
+    for (l = 0; l < 4; l++)
+        mem_op(IUE_LOAD_SPLIT, IUE_SEL_HESS, PRIOR_ROW_WORD, IUE_PRIOR_BASE + l, PRIOR_SPLIT + l, REGION_PRIOR);
+    ar_add(PRIOR_WORD, 4);
+    ar_add(PRIOR_COLUMN_INDEX, 1);
+    ar_add(PRIOR_STRIDE, -4);
+    ar_add(PRIOR_ROW_INDEX, 1);
+}
+
+/* Row terms of the diagonal block, in the lanes past the column; AR_CHECK holds 2 */
+static void e2_prior_diagonal(int sum)
+{
+    int l;
+
+    lane_mode_default = IUE_LANES_BOTH;
+    for (l = 0; l < 3; l++) {
+        pred_ar_default = l == 0 ? AR_ZERO : l == 1 ? AR_ONE : AR_CHECK;
+        fma_full(sum + l, rf_operand(PRIOR_SPLIT + l), rf_operand(PRIOR_ROW_E + l), rf_operand(sum + l), 0, 0, 0);
+    }
+    pred_ar_default = 0;
+    lane_mode_default = IUE_LANES_LIMIT;
+}
+
+/* -G of a group into its gradient word */
+static void e2_prior_gradient(int column, int row, int group_ar)
+{
+    fma_full(column, rf_operand(column), ONE, rf_operand(column + 1), 0, 0, 0);
+    fma_full(column + 2, rf_operand(column + 2), ONE, rf_operand(column + 3), 0, 0, 0);
+    fma_full(row, rf_operand(row), ONE, rf_operand(row + 1), 0, 0, 0);
+    fma_full(row + 2, rf_operand(row + 2), ONE, rf_operand(row + 3), 0, 0, 0);
+    fma_full(column, rf_operand(column), ONE, rf_operand(column + 2), 0, 0, 0);
+    fma_full(row, rf_operand(row), ONE, rf_operand(row + 2), 0, 0, 0);
+    fma_full(column, rf_operand(column), ONE, rf_operand(row), 0, 0, 0);
+    fma_full(column, rf_operand(column), ONE, ZERO, 1, 0, 0);
+    mem_op(IUE_STORE_SPLIT, IUE_SEL_HESS, group_ar, E2_GRAD_BASE, column, REGION_WORK);
+}
+
+/*
+ * Phase 2: working triangle from the prior, gradient row -Lambda e, lane l on column 4q + l. Groups q and
+ * p = 23 - q go together: the first loop runs the column sum of q beside the row sum of p, 23 - q blocks
+ * each, the second the column sum of p beside the row sum of q, q blocks each, so that every loop body
+ * holds eight independent sums.
+ */
+static void e2_prior(void)
+{
     /* Lane l may add row terms of the diagonal block from columns 4q + l' with l' < l only */
-    mem_op(IUE_LOAD_SPLIT, IUE_SEL_HESS, AR_ZERO, E2_MASK_WORD, 12, REGION_SCALAR);
-    xfer(IUE_MASK_LOAD, 0, 12, 0);
+    mem_op(IUE_LOAD_SPLIT, IUE_SEL_HESS, AR_ZERO, E2_MASK_WORD, PRIOR_SPLIT, REGION_SCALAR);
+    xfer(IUE_MASK_LOAD, 0, PRIOR_SPLIT, 0);
+    ar_set(AR_CHECK, 2);
     ar_set(AR_LIMIT, 4);
     limit_set(AR_LIMIT);
     lane_mode_default = IUE_LANES_LIMIT;
 
-    /* E2_P: first word of group q, E2_WP: 4 (24 - q), E2_F: q, E2_BLOCKS: 24 - q, E2_GROUPS: q */
-    ar_set(E2_P, 0);
-    ar_set(E2_WP, 96);
-    ar_set(E2_F, 0);
-    ar_set(E2_BLOCKS, 24);
-    ar_set(E2_GROUPS, 0);
-    ar_set(AR_J, 0);
-    loop_begin(IUE_COUNT_VALUE, 0, 24);
-    for (e = 0; e < 12; e++)
-        if (e < 4 || e >= 8)
-            set_imm(e, 0);
+    ar_set(PRIOR_Q, 0);
+    ar_set(PRIOR_P, 23);
+    ar_set(PRIOR_Q4, 0);
+    ar_set(PRIOR_MINUS_Q4, 0);
+    ar_set(PRIOR_START_Q, 0);
+    ar_set(PRIOR_START_P, e2_group_start(23));
+    loop_begin(IUE_COUNT_VALUE, 0, 12);
 
-    /* Column sums over the blocks from the diagonal down, one sum a row of the block; each body loads the next */
-    ar_copy_add(E2_H, E2_P, 0);
-    ar_copy_add(E2_E, E2_F, 0);
-    load_lanes(E2_H, IUE_PRIOR_BASE, 4, REGION_PRIOR);
-    mem_op(IUE_LOAD_ALL, IUE_SEL_HESS, E2_E, E2_E_BASE, 12, REGION_E);
-    loop_begin(IUE_COUNT_AR, E2_BLOCKS, 0);
-    for (e = 0; e < 4; e++)
-        fma_full(e, 4 + e, 12 + e, e, 0, 0, 0);
-    load_lanes(E2_H, IUE_PRIOR_BASE + 4, 4, REGION_PRIOR);
-    mem_op(IUE_LOAD_ALL, IUE_SEL_HESS, E2_E, E2_E_BASE + 1, 12, REGION_E);
-    ar_add(E2_H, 4);
-    ar_add(E2_E, 1);
+    /* Column of q from its diagonal block, row of p from group 0 */
+    e2_prior_walks(PRIOR_START_Q, PRIOR_Q, PRIOR_MINUS_Q4, 92);
+    e2_prior_first(PRIOR_COLUMN_A, PRIOR_ROW_A);
+    loop_begin(IUE_COUNT_AR, PRIOR_P, 0);
+    e2_prior_pass(PRIOR_COLUMN_A, PRIOR_ROW_A);
     loop_finish();
 
-    /* Row sums over the groups before: value l of word (q', q, l') is row 4q + l of column 4q' + l' */
-    ar_copy_add(E2_WQ, AR_J, 0);
-    ar_set(E2_GROUP, 92);
-    ar_set(E2_E, 0);
-    for (l = 0; l < 4; l++)
-        mem_op(IUE_LOAD_SPLIT, IUE_SEL_HESS, E2_WQ, IUE_PRIOR_BASE + l, 12 + l, REGION_PRIOR);
-    mem_op(IUE_LOAD_ALL, IUE_SEL_HESS, E2_E, E2_E_BASE, 4, REGION_E);
-    loop_begin(IUE_COUNT_AR, E2_GROUPS, 0);
-    for (l = 0; l < 4; l++)
-        fma_full(8 + l, 12 + l, 4 + l, 8 + l, 0, 0, 0);
-    ctrl(IUE_AR_ADD_REG, E2_WQ, E2_GROUP, 0);
-    ar_add(E2_GROUP, -4);
-    for (l = 0; l < 4; l++)
-        mem_op(IUE_LOAD_SPLIT, IUE_SEL_HESS, E2_WQ, IUE_PRIOR_BASE + l, 12 + l, REGION_PRIOR);
-    mem_op(IUE_LOAD_ALL, IUE_SEL_HESS, E2_E, E2_E_BASE + 1, 4, REGION_E);
-    ar_add(E2_E, 1);
+    /* Last block of q, diagonal block of p */
+    e2_prior_column_step(PRIOR_COLUMN_A);
+    e2_prior_diagonal(PRIOR_ROW_A);
+
+    /*
+     * Column of p, row of q. For q = 0 the loop runs no pass; the first loads and clears then stand where a
+     * pass leaves its own, so the code after the loop finds the same registers either way.
+     */
+    e2_prior_walks(PRIOR_START_P, PRIOR_P, PRIOR_Q4, 0);
+    e2_prior_first(PRIOR_COLUMN_B, PRIOR_ROW_B);
+    loop_begin(IUE_COUNT_AR, PRIOR_Q, 0);
+    e2_prior_pass(PRIOR_COLUMN_B, PRIOR_ROW_B);
     loop_finish();
 
-    /* Row terms of the diagonal block, in the lanes past the column */
-    ar_copy_add(E2_WQ, AR_J, 0);
-    for (l = 0; l < 3; l++) {
-        ar_set(AR_CHECK, l);
-        mem_op(IUE_LOAD_SPLIT, IUE_SEL_HESS, E2_P, IUE_PRIOR_BASE + l, 12 + l, REGION_PRIOR);
-        load_bc(IUE_SEL_HESS, E2_F, E2_E_BASE, l, REGION_E);
-        pred_ar_default = AR_CHECK;
-        lane_mode_default = IUE_LANES_BOTH;
-        fma_full(8 + l, 12 + l, BC, 8 + l, 0, 0, 0);
-        lane_mode_default = IUE_LANES_LIMIT;
-        pred_ar_default = 0;
-    }
+    /* Last block of p, diagonal block of q */
+    e2_prior_column_step(PRIOR_COLUMN_B);
+    e2_prior_diagonal(PRIOR_ROW_B);
+    e2_prior_gradient(PRIOR_COLUMN_A, PRIOR_ROW_B, PRIOR_Q);
+    e2_prior_gradient(PRIOR_COLUMN_B, PRIOR_ROW_A, PRIOR_P);
 
-    /* -G into the gradient word of the group */
-    fma_full(0, 0, ONE, 1, 0, 0, 0);
-    fma_full(2, 2, ONE, 3, 0, 0, 0);
-    fma_full(8, 8, ONE, 9, 0, 0, 0);
-    fma_full(10, 10, ONE, 11, 0, 0, 0);
-    fma_full(0, 0, ONE, 2, 0, 0, 0);
-    fma_full(8, 8, ONE, 10, 0, 0, 0);
-    fma_full(0, 0, ONE, 8, 0, 0, 0);
-    fma_full(0, 0, ONE, ZERO, 1, 0, 0);
-    mem_op(IUE_STORE_SPLIT, IUE_SEL_HESS, E2_F, E2_GRAD_BASE, 0, REGION_WORK);
-    ctrl(IUE_AR_ADD_REG, E2_P, E2_WP, 0);
-    ar_add(E2_WP, -4);
-    ar_add(E2_F, 1);
-    ar_add(E2_BLOCKS, -1);
-    ar_add(E2_GROUPS, 1);
-    ar_add(AR_J, 4);
+    /* Next pair: the first words move by 4 (24 - q) and -4 (q + 2) */
+    ar_copy_add(PRIOR_WORD, PRIOR_MINUS_Q4, 96);
+    ctrl(IUE_AR_ADD_REG, PRIOR_START_Q, PRIOR_WORD, 0);
+    ar_copy_add(PRIOR_COLUMN_INDEX, PRIOR_MINUS_Q4, -8);
+    ctrl(IUE_AR_ADD_REG, PRIOR_START_P, PRIOR_COLUMN_INDEX, 0);
+    ar_add(PRIOR_Q, 1);
+    ar_add(PRIOR_P, -1);
+    ar_add(PRIOR_Q4, 4);
+    ar_add(PRIOR_MINUS_Q4, -4);
     loop_finish();
     lane_mode_default = IUE_LANES_ALL;
     fence();
