@@ -4222,7 +4222,7 @@ static void e2_prior_walks(int start_ar, int index_ar, int row_ar, int offset)
 }
 
 /*
- * Load the first blocks of a loop and clear its sums, after a drain. The body is scheduled once for all
+ * Load the first blocks of a loop and clear its sums, after a fence. The body is scheduled once for all
  * passes from what is in flight at its entry, so these issue in the order and at the distance from the loop
  * end at which a pass issues its own loads and sums.
  */
@@ -4230,7 +4230,7 @@ static void e2_prior_first(int column, int row)
 {
     int l, e;
 
-    drain();
+    fence();
     mem_op(IUE_LOAD_ALL, IUE_SEL_HESS, PRIOR_COLUMN_INDEX, E2_E_BASE, PRIOR_COLUMN_E, REGION_E);
     load_lanes(PRIOR_WORD, IUE_PRIOR_BASE, PRIOR_BLOCK, REGION_PRIOR);
     mem_op(IUE_LOAD_ALL, IUE_SEL_HESS, PRIOR_ROW_INDEX, E2_E_BASE, PRIOR_ROW_E, REGION_E);
@@ -4322,10 +4322,10 @@ static void e2_prior(void)
     ar_set(PRIOR_MINUS_Q4, 0);
     ar_set(PRIOR_START_Q, 0);
     ar_set(PRIOR_START_P, e2_group_start(23));
+    e2_prior_walks(PRIOR_START_Q, PRIOR_Q, PRIOR_MINUS_Q4, 92);
     loop_begin(IUE_COUNT_VALUE, 0, 12);
 
     /* Column of q from its diagonal block, row of p from group 0 */
-    e2_prior_walks(PRIOR_START_Q, PRIOR_Q, PRIOR_MINUS_Q4, 92);
     e2_prior_first(PRIOR_COLUMN_A, PRIOR_ROW_A);
     loop_begin(IUE_COUNT_AR, PRIOR_P, 0);
     e2_prior_pass(PRIOR_COLUMN_A, PRIOR_ROW_A);
@@ -4337,7 +4337,8 @@ static void e2_prior(void)
 
     /*
      * Column of p, row of q. For q = 0 the loop runs no pass; the first loads and clears then stand where a
-     * pass leaves its own, so the code after the loop finds the same registers either way.
+     * pass leaves its own, so the code after the loop finds the same registers either way, and they take
+     * longer than an FMA, so the sums of q and p above have landed too.
      */
     e2_prior_walks(PRIOR_START_P, PRIOR_P, PRIOR_Q4, 0);
     e2_prior_first(PRIOR_COLUMN_B, PRIOR_ROW_B);
@@ -4352,14 +4353,15 @@ static void e2_prior(void)
     e2_prior_gradient(PRIOR_COLUMN_B, PRIOR_ROW_A, PRIOR_P);
 
     /* Next pair: the first words move by 4 (24 - q) and -4 (q + 2) */
-    ar_copy_add(PRIOR_WORD, PRIOR_MINUS_Q4, 96);
-    ctrl(IUE_AR_ADD_REG, PRIOR_START_Q, PRIOR_WORD, 0);
-    ar_copy_add(PRIOR_COLUMN_INDEX, PRIOR_MINUS_Q4, -8);
-    ctrl(IUE_AR_ADD_REG, PRIOR_START_P, PRIOR_COLUMN_INDEX, 0);
+    ar_copy_add(PRIOR_STRIDE, PRIOR_MINUS_Q4, 96);
+    ctrl(IUE_AR_ADD_REG, PRIOR_START_Q, PRIOR_STRIDE, 0);
+    ar_copy_add(PRIOR_ROW_INDEX, PRIOR_MINUS_Q4, -8);
+    ctrl(IUE_AR_ADD_REG, PRIOR_START_P, PRIOR_ROW_INDEX, 0);
     ar_add(PRIOR_Q, 1);
     ar_add(PRIOR_P, -1);
     ar_add(PRIOR_Q4, 4);
     ar_add(PRIOR_MINUS_Q4, -4);
+    e2_prior_walks(PRIOR_START_Q, PRIOR_Q, PRIOR_MINUS_Q4, 92);
     loop_finish();
     lane_mode_default = IUE_LANES_ALL;
     fence();
