@@ -4222,15 +4222,14 @@ static void e2_prior_walks(int start_ar, int index_ar, int row_ar, int offset)
 }
 
 /*
- * Load the first blocks of a loop and clear its sums, after a fence. The body is scheduled once for all
- * passes from what is in flight at its entry, so these issue in the order and at the distance from the loop
- * end at which a pass issues its own loads and sums.
+ * Load the first blocks of a loop and clear its sums, at the start of a segment. The body is scheduled once
+ * for all passes from what is in flight at its entry, so these issue in the order and at the distance from
+ * the loop end at which a pass issues its own loads and sums.
  */
 static void e2_prior_first(int column, int row)
 {
     int l, e;
 
-    fence();
     mem_op(IUE_LOAD_ALL, IUE_SEL_HESS, PRIOR_COLUMN_INDEX, E2_E_BASE, PRIOR_COLUMN_E, REGION_E);
     load_lanes(PRIOR_WORD, IUE_PRIOR_BASE, PRIOR_BLOCK, REGION_PRIOR);
     mem_op(IUE_LOAD_ALL, IUE_SEL_HESS, PRIOR_ROW_INDEX, E2_E_BASE, PRIOR_ROW_E, REGION_E);
@@ -4341,6 +4340,7 @@ static void e2_prior(void)
      * longer than an FMA, so the sums of q and p above have landed too.
      */
     e2_prior_walks(PRIOR_START_P, PRIOR_P, PRIOR_Q4, 0);
+    fence();
     e2_prior_first(PRIOR_COLUMN_B, PRIOR_ROW_B);
     loop_begin(IUE_COUNT_AR, PRIOR_Q, 0);
     e2_prior_pass(PRIOR_COLUMN_B, PRIOR_ROW_B);
