@@ -2818,6 +2818,77 @@ static void clone_table(void)
     ctrl(IUE_NAN_CHECK, 0, 0, 1);
 }
 
+/* Phase 1 of engine 2: clone table two clones a pass, prior error packed four values a Hessian word */
+static void e2_clone_table(void)
+{
+    int R[9], e[2][6], i, c;
+
+    /* Clear the pose blocks a word a lane */
+    for (i = 0; i < 4; i++)
+        set_imm(i, 0);
+    ar_set(AR_A, 0);
+
+    /* Let the zeros land first. A body is scheduled for the writes in flight at its entry and would wait for them
+       on every pass. */
+    drain();
+    loop_begin(IUE_COUNT_VALUE, 0, 7 * 16 / lanes);
+    store_lanes(AR_A, BLOCK_BASE, 0, REGION_BLOCK);
+    ar_add(AR_A, lanes);
+    loop_finish();
+    if (7 * 16 % lanes) {
+        ar_set(AR_LIMIT, 7 * 16 % lanes);
+        limit_set(AR_LIMIT);
+        lane_mode_default = IUE_LANES_LIMIT;
+        store_lanes(AR_A, BLOCK_BASE, 0, REGION_BLOCK);
+        lane_mode_default = IUE_LANES_ALL;
+    }
+
+    ar_set(AR_A, 0);
+    ar_set(AR_B, 0);
+    ar_set(AR_C, 0);
+    loop_begin(IUE_COUNT_VALUE, 0, 8);
+    k_begin(AR_ZERO);
+    for (c = 0; c < 2; c++) {
+        int q01 = k_load(IUE_SEL_POSE, AR_A, 4 * c + 0, 2, REGION_POSE);
+        int q23 = k_load(IUE_SEL_POSE, AR_A, 4 * c + 1, 2, REGION_POSE);
+        int p01 = k_load(IUE_SEL_POSE, AR_A, 4 * c + 2, 2, REGION_POSE);
+        int p2 = k_load(IUE_SEL_POSE, AR_A, 4 * c + 3, 2, REGION_POSE);
+        int a01 = k_load(IUE_SEL_POSE, AR_A, 4 * c + 64, 2, REGION_POSE);
+        int a23 = k_load(IUE_SEL_POSE, AR_A, 4 * c + 65, 2, REGION_POSE);
+        int b01 = k_load(IUE_SEL_POSE, AR_A, 4 * c + 66, 2, REGION_POSE);
+        int b2 = k_load(IUE_SEL_POSE, AR_A, 4 * c + 67, 2, REGION_POSE);
+        int q[4] = { q01, q01 + 1, q23, q23 + 1 };
+        int a[4] = { a01, a01 + 1, a23, a23 + 1 };
+        int p[3] = { p01, p01 + 1, p2 };
+        int pp[3] = { b01, b01 + 1, b2 };
+
+        rotation(q[0], q[1], q[2], q[3], R);
+        for (i = 0; i < 3; i++)
+            k_store4(IUE_SEL_HESS, AR_B, CLONE_BASE + 16 * i + c, REGION_CLONE, R[3 * i], R[3 * i + 1],
+                     R[3 * i + 2], p[i]);
+
+        /* 2 vec(prior^-1 (x) q) */
+        e[c][0] = k_fma(a[3], q[2], k_fnma(a[2], q[3], k_fnma(a[1], q[0], k_mul(a[0], q[1]))));
+        e[c][1] = k_fnma(a[3], q[1], k_fnma(a[2], q[0], k_fma(a[1], q[3], k_mul(a[0], q[2]))));
+        e[c][2] = k_fnma(a[3], q[0], k_fma(a[2], q[1], k_fnma(a[1], q[2], k_mul(a[0], q[3]))));
+        for (i = 0; i < 3; i++) {
+            e[c][i] = k_scale(e[c][i], 2.0f);
+            e[c][3 + i] = k_sub(p[i], pp[i]);
+        }
+    }
+
+    /* Twelve values of the two clones fill three words of the prior error */
+    k_store4(IUE_SEL_HESS, AR_C, E2_E_BASE, REGION_E, e[0][0], e[0][1], e[0][2], e[0][3]);
+    k_store4(IUE_SEL_HESS, AR_C, E2_E_BASE + 1, REGION_E, e[0][4], e[0][5], e[1][0], e[1][1]);
+    k_store4(IUE_SEL_HESS, AR_C, E2_E_BASE + 2, REGION_E, e[1][2], e[1][3], e[1][4], e[1][5]);
+    k_ctrl(IUE_AR_ADD, AR_A, 0, 8);
+    k_ctrl(IUE_AR_ADD, AR_B, 0, 2);
+    k_ctrl(IUE_AR_ADD, AR_C, 0, 3);
+    k_end();
+    loop_finish();
+    ctrl(IUE_NAN_CHECK, 0, 0, 1);
+}
+
 /* Start and word pointer of the second column of a pair in the prior */
 enum { AR_CS2 = 2, AR_E2 = 13 };
 
@@ -4150,106 +4221,174 @@ static void e2_masks(void)
     k_end();
 }
 
-/* Phase 2: working triangle from the prior, gradient row -Lambda e, lane l on column 4q + l */
-static void e2_prior(void)
+/* Registers of the prior: sums of the two loops, then the loaded block, its errors, the split row words and theirs */
+enum {
+    PRIOR_COLUMN_A = 0, PRIOR_ROW_A = 4, PRIOR_COLUMN_B = 8, PRIOR_ROW_B = 12, PRIOR_BLOCK = 16, PRIOR_COLUMN_E = 20,
+    PRIOR_SPLIT = 24, PRIOR_ROW_E = 28
+};
+
+/* Address registers of the prior: the walks of a loop, then q, 23 - q, 4q, -4q and the first words of both groups */
+enum {
+    PRIOR_WORD = 1, PRIOR_COLUMN_INDEX = 2, PRIOR_ROW_WORD = 3, PRIOR_STRIDE = 5, PRIOR_ROW_INDEX = 6, PRIOR_Q = 7,
+    PRIOR_P = 9, PRIOR_Q4 = 11, PRIOR_MINUS_Q4 = 12, PRIOR_START_Q = 13, PRIOR_START_P = 14
+};
+
+static int rf_operand(int entry)
+{
+    return (int)IUE_OPERAND_RF(entry);
+}
+
+/* Point the walks at a column from block word start_ar on, and at the row words from word row_ar + offset */
+static void e2_prior_walks(int start_ar, int index_ar, int row_ar, int offset)
+{
+    ar_copy_add(PRIOR_WORD, start_ar, 0);
+    ar_copy_add(PRIOR_COLUMN_INDEX, index_ar, 0);
+    ar_copy_add(PRIOR_ROW_WORD, row_ar, offset);
+    ar_set(PRIOR_STRIDE, 92);
+    ar_set(PRIOR_ROW_INDEX, 0);
+}
+
+/*
+ * Load the first blocks of a loop and clear its sums, at the start of a segment. The body is scheduled once
+ * for all passes from what is in flight at its entry, so these issue in the order and at the distance from
+ * the loop end at which a pass issues its own loads and sums.
+ */
+static void e2_prior_first(int column, int row)
 {
     int l, e;
 
-    e2_copy_words(IUE_PRIOR_BASE, 0, IUE_TRIANGLE_WORDS, REGION_PRIOR, REGION_WORK);
+    mem_op(IUE_LOAD_ALL, IUE_SEL_HESS, PRIOR_COLUMN_INDEX, E2_E_BASE, PRIOR_COLUMN_E, REGION_E);
+    load_lanes(PRIOR_WORD, IUE_PRIOR_BASE, PRIOR_BLOCK, REGION_PRIOR);
+    mem_op(IUE_LOAD_ALL, IUE_SEL_HESS, PRIOR_ROW_INDEX, E2_E_BASE, PRIOR_ROW_E, REGION_E);
+    for (l = 0; l < 4; l++)
+        mem_op(IUE_LOAD_SPLIT, IUE_SEL_HESS, PRIOR_ROW_WORD, IUE_PRIOR_BASE + l, PRIOR_SPLIT + l, REGION_PRIOR);
+    for (e = 0; e < 4; e++)
+        set_imm(column + e, 0);
+    for (e = 0; e < 4; e++)
+        set_imm(row + e, 0);
+}
 
-    /* The prior error four values a Hessian word, so that one load gives every lane four rows */
-    k_begin(AR_ZERO);
-    {
-        int b, v[4];
+/* One block of a column sum, copied into the working triangle */
+static void e2_prior_column_step(int sum)
+{
+    int e;
 
-        for (b = 0; b < 24; b++) {
-            for (e = 0; e < 4; e++)
-                v[e] = k_load1(IUE_SEL_GRAD, AR_ZERO, E_BASE + 4 * b + e, REGION_E);
-            k_store4(IUE_SEL_HESS, AR_ZERO, E2_E_BASE + b, REGION_E, v[0], v[1], v[2], v[3]);
-        }
+    for (e = 0; e < 4; e++)
+        fma_full(sum + e, rf_operand(PRIOR_BLOCK + e), rf_operand(PRIOR_COLUMN_E + e), rf_operand(sum + e), 0, 0, 0);
+    store_lanes(PRIOR_WORD, 0, PRIOR_BLOCK, REGION_WORK);
+}
+
+/* One block of each sum, then the loads of the next: value l of word (q', q, l') is row 4q + l of column 4q' + l' */
+static void e2_prior_pass(int column, int row)
+{
+    int l;
+
+    e2_prior_column_step(column);
+    for (l = 0; l < 4; l++)
+        fma_full(row + l, rf_operand(PRIOR_SPLIT + l), rf_operand(PRIOR_ROW_E + l), rf_operand(row + l), 0, 0, 0);
+    mem_op(IUE_LOAD_ALL, IUE_SEL_HESS, PRIOR_COLUMN_INDEX, E2_E_BASE + 1, PRIOR_COLUMN_E, REGION_E);
+    load_lanes(PRIOR_WORD, IUE_PRIOR_BASE + 4, PRIOR_BLOCK, REGION_PRIOR);
+    mem_op(IUE_LOAD_ALL, IUE_SEL_HESS, PRIOR_ROW_INDEX, E2_E_BASE + 1, PRIOR_ROW_E, REGION_E);
+    ctrl(IUE_AR_ADD_REG, PRIOR_ROW_WORD, PRIOR_STRIDE, 0);
+    for (l = 0; l < 4; l++)
+        mem_op(IUE_LOAD_SPLIT, IUE_SEL_HESS, PRIOR_ROW_WORD, IUE_PRIOR_BASE + l, PRIOR_SPLIT + l, REGION_PRIOR);
+    ar_add(PRIOR_WORD, 4);
+    ar_add(PRIOR_COLUMN_INDEX, 1);
+    ar_add(PRIOR_STRIDE, -4);
+    ar_add(PRIOR_ROW_INDEX, 1);
+}
+
+/* Row terms of the diagonal block, in the lanes past the column; AR_CHECK holds 2 */
+static void e2_prior_diagonal(int sum)
+{
+    int l;
+
+    lane_mode_default = IUE_LANES_BOTH;
+    for (l = 0; l < 3; l++) {
+        pred_ar_default = l == 0 ? AR_ZERO : l == 1 ? AR_ONE : AR_CHECK;
+        fma_full(sum + l, rf_operand(PRIOR_SPLIT + l), rf_operand(PRIOR_ROW_E + l), rf_operand(sum + l), 0, 0, 0);
     }
-    k_end();
+    pred_ar_default = 0;
+    lane_mode_default = IUE_LANES_LIMIT;
+}
 
+/* -G of a group into its gradient word */
+static void e2_prior_gradient(int column, int row, int group_ar)
+{
+    fma_full(column, rf_operand(column), ONE, rf_operand(column + 1), 0, 0, 0);
+    fma_full(column + 2, rf_operand(column + 2), ONE, rf_operand(column + 3), 0, 0, 0);
+    fma_full(row, rf_operand(row), ONE, rf_operand(row + 1), 0, 0, 0);
+    fma_full(row + 2, rf_operand(row + 2), ONE, rf_operand(row + 3), 0, 0, 0);
+    fma_full(column, rf_operand(column), ONE, rf_operand(column + 2), 0, 0, 0);
+    fma_full(row, rf_operand(row), ONE, rf_operand(row + 2), 0, 0, 0);
+    fma_full(column, rf_operand(column), ONE, rf_operand(row), 0, 0, 0);
+    fma_full(column, rf_operand(column), ONE, ZERO, 1, 0, 0);
+    mem_op(IUE_STORE_SPLIT, IUE_SEL_HESS, group_ar, E2_GRAD_BASE, column, REGION_WORK);
+}
+
+/*
+ * Phase 2: working triangle from the prior, gradient row -Lambda e, lane l on column 4q + l. Groups q and
+ * p = 23 - q go together: the first loop runs the column sum of q beside the row sum of p, 23 - q blocks
+ * each, the second the column sum of p beside the row sum of q, q blocks each, so that every loop body
+ * holds eight independent sums.
+ */
+static void e2_prior(void)
+{
     /* Lane l may add row terms of the diagonal block from columns 4q + l' with l' < l only */
-    mem_op(IUE_LOAD_SPLIT, IUE_SEL_HESS, AR_ZERO, E2_MASK_WORD, 12, REGION_SCALAR);
-    xfer(IUE_MASK_LOAD, 0, 12, 0);
+    mem_op(IUE_LOAD_SPLIT, IUE_SEL_HESS, AR_ZERO, E2_MASK_WORD, PRIOR_SPLIT, REGION_SCALAR);
+    xfer(IUE_MASK_LOAD, 0, PRIOR_SPLIT, 0);
+    ar_set(AR_CHECK, 2);
     ar_set(AR_LIMIT, 4);
     limit_set(AR_LIMIT);
     lane_mode_default = IUE_LANES_LIMIT;
 
-    /* E2_P: first word of group q, E2_WP: 4 (24 - q), E2_F: q, E2_BLOCKS: 24 - q, E2_GROUPS: q */
-    ar_set(E2_P, 0);
-    ar_set(E2_WP, 96);
-    ar_set(E2_F, 0);
-    ar_set(E2_BLOCKS, 24);
-    ar_set(E2_GROUPS, 0);
-    ar_set(AR_J, 0);
-    loop_begin(IUE_COUNT_VALUE, 0, 24);
-    for (e = 0; e < 12; e++)
-        if (e < 4 || e >= 8)
-            set_imm(e, 0);
+    ar_set(PRIOR_Q, 0);
+    ar_set(PRIOR_P, 23);
+    ar_set(PRIOR_Q4, 0);
+    ar_set(PRIOR_MINUS_Q4, 0);
+    ar_set(PRIOR_START_Q, 0);
+    ar_set(PRIOR_START_P, e2_group_start(23));
+    e2_prior_walks(PRIOR_START_Q, PRIOR_Q, PRIOR_MINUS_Q4, 92);
+    loop_begin(IUE_COUNT_VALUE, 0, 12);
 
-    /* Column sums over the blocks from the diagonal down, one sum a row of the block; each body loads the next */
-    ar_copy_add(E2_H, E2_P, 0);
-    ar_copy_add(E2_E, E2_F, 0);
-    load_lanes(E2_H, IUE_PRIOR_BASE, 4, REGION_PRIOR);
-    mem_op(IUE_LOAD_ALL, IUE_SEL_HESS, E2_E, E2_E_BASE, 12, REGION_E);
-    loop_begin(IUE_COUNT_AR, E2_BLOCKS, 0);
-    for (e = 0; e < 4; e++)
-        fma_full(e, 4 + e, 12 + e, e, 0, 0, 0);
-    load_lanes(E2_H, IUE_PRIOR_BASE + 4, 4, REGION_PRIOR);
-    mem_op(IUE_LOAD_ALL, IUE_SEL_HESS, E2_E, E2_E_BASE + 1, 12, REGION_E);
-    ar_add(E2_H, 4);
-    ar_add(E2_E, 1);
+    /* Column of q from its diagonal block, row of p from group 0 */
+    e2_prior_first(PRIOR_COLUMN_A, PRIOR_ROW_A);
+    loop_begin(IUE_COUNT_AR, PRIOR_P, 0);
+    e2_prior_pass(PRIOR_COLUMN_A, PRIOR_ROW_A);
     loop_finish();
 
-    /* Row sums over the groups before: value l of word (q', q, l') is row 4q + l of column 4q' + l' */
-    ar_copy_add(E2_WQ, AR_J, 0);
-    ar_set(E2_GROUP, 92);
-    ar_set(E2_E, 0);
-    for (l = 0; l < 4; l++)
-        mem_op(IUE_LOAD_SPLIT, IUE_SEL_HESS, E2_WQ, IUE_PRIOR_BASE + l, 12 + l, REGION_PRIOR);
-    mem_op(IUE_LOAD_ALL, IUE_SEL_HESS, E2_E, E2_E_BASE, 4, REGION_E);
-    loop_begin(IUE_COUNT_AR, E2_GROUPS, 0);
-    for (l = 0; l < 4; l++)
-        fma_full(8 + l, 12 + l, 4 + l, 8 + l, 0, 0, 0);
-    ctrl(IUE_AR_ADD_REG, E2_WQ, E2_GROUP, 0);
-    ar_add(E2_GROUP, -4);
-    for (l = 0; l < 4; l++)
-        mem_op(IUE_LOAD_SPLIT, IUE_SEL_HESS, E2_WQ, IUE_PRIOR_BASE + l, 12 + l, REGION_PRIOR);
-    mem_op(IUE_LOAD_ALL, IUE_SEL_HESS, E2_E, E2_E_BASE + 1, 4, REGION_E);
-    ar_add(E2_E, 1);
+    /* Last block of q, diagonal block of p */
+    e2_prior_column_step(PRIOR_COLUMN_A);
+    e2_prior_diagonal(PRIOR_ROW_A);
+
+    /*
+     * Column of p, row of q. For q = 0 the loop runs no pass; the first loads and clears then stand where a
+     * pass leaves its own, so the code after the loop finds the same registers either way, and they take
+     * longer than an FMA, so the sums of q and p above have landed too.
+     */
+    e2_prior_walks(PRIOR_START_P, PRIOR_P, PRIOR_Q4, 0);
+    fence();
+    e2_prior_first(PRIOR_COLUMN_B, PRIOR_ROW_B);
+    loop_begin(IUE_COUNT_AR, PRIOR_Q, 0);
+    e2_prior_pass(PRIOR_COLUMN_B, PRIOR_ROW_B);
     loop_finish();
 
-    /* Row terms of the diagonal block, in the lanes past the column */
-    ar_copy_add(E2_WQ, AR_J, 0);
-    for (l = 0; l < 3; l++) {
-        ar_set(AR_CHECK, l);
-        mem_op(IUE_LOAD_SPLIT, IUE_SEL_HESS, E2_P, IUE_PRIOR_BASE + l, 12 + l, REGION_PRIOR);
-        load_bc(IUE_SEL_GRAD, AR_J, E_BASE + l, 0, REGION_E);
-        pred_ar_default = AR_CHECK;
-        lane_mode_default = IUE_LANES_BOTH;
-        fma_full(8 + l, 12 + l, BC, 8 + l, 0, 0, 0);
-        lane_mode_default = IUE_LANES_LIMIT;
-        pred_ar_default = 0;
-    }
+    /* Last block of p, diagonal block of q */
+    e2_prior_column_step(PRIOR_COLUMN_B);
+    e2_prior_diagonal(PRIOR_ROW_B);
+    e2_prior_gradient(PRIOR_COLUMN_A, PRIOR_ROW_B, PRIOR_Q);
+    e2_prior_gradient(PRIOR_COLUMN_B, PRIOR_ROW_A, PRIOR_P);
 
-    /* -G into the gradient word of the group */
-    fma_full(0, 0, ONE, 1, 0, 0, 0);
-    fma_full(2, 2, ONE, 3, 0, 0, 0);
-    fma_full(8, 8, ONE, 9, 0, 0, 0);
-    fma_full(10, 10, ONE, 11, 0, 0, 0);
-    fma_full(0, 0, ONE, 2, 0, 0, 0);
-    fma_full(8, 8, ONE, 10, 0, 0, 0);
-    fma_full(0, 0, ONE, 8, 0, 0, 0);
-    fma_full(0, 0, ONE, ZERO, 1, 0, 0);
-    mem_op(IUE_STORE_SPLIT, IUE_SEL_HESS, E2_F, E2_GRAD_BASE, 0, REGION_WORK);
-    ctrl(IUE_AR_ADD_REG, E2_P, E2_WP, 0);
-    ar_add(E2_WP, -4);
-    ar_add(E2_F, 1);
-    ar_add(E2_BLOCKS, -1);
-    ar_add(E2_GROUPS, 1);
-    ar_add(AR_J, 4);
+    /* Next pair: the first words move by 4 (24 - q) and -4 (q + 2) */
+    ar_copy_add(PRIOR_STRIDE, PRIOR_MINUS_Q4, 96);
+    ctrl(IUE_AR_ADD_REG, PRIOR_START_Q, PRIOR_STRIDE, 0);
+    ar_copy_add(PRIOR_ROW_INDEX, PRIOR_MINUS_Q4, -8);
+    ctrl(IUE_AR_ADD_REG, PRIOR_START_P, PRIOR_ROW_INDEX, 0);
+    ar_add(PRIOR_Q, 1);
+    ar_add(PRIOR_P, -1);
+    ar_add(PRIOR_Q4, 4);
+    ar_add(PRIOR_MINUS_Q4, -4);
+    e2_prior_walks(PRIOR_START_Q, PRIOR_Q, PRIOR_MINUS_Q4, 92);
     loop_finish();
     lane_mode_default = IUE_LANES_ALL;
     fence();
@@ -4548,8 +4687,8 @@ static void build_program(void)
     }
     loop_begin(IUE_COUNT_ITERATIONS, 0, 0);
     ctrl(IUE_ITER_BEGIN, 0, 0, 0);
-    clone_table();
     if (engine == 2) {
+        e2_clone_table();
         e2_prior();
         if (e2_stop > 2)
             tracks();
@@ -4560,6 +4699,7 @@ static void build_program(void)
         if (e2_stop > 6)
             e2_back_solve();
     } else {
+        clone_table();
         prior();
         if (e2_stop > 2)
             tracks();
