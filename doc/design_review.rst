@@ -261,7 +261,8 @@ Review of engine 2
 Engine 2 was reviewed against the requirements and the engine description (Engine, Microarchitecture,
 and the sections Engine 2, Streamer of engine 2 and Engine 2 in the generator of Model cycle counts of the
 complete microprogram) before any RTL was written for it. Cases were worked through the description and
-run on the model of the branch at commit d568a9f. Figures at 4 lanes unless stated.
+run on the model of the branch at commit d568a9f. Rows E11 to E18 come from a second review of the lane
+reciprocal and the skewed predicate, on the model of commit ``c425457``. Figures at 4 lanes unless stated.
 
 .. list-table::
    :header-rows: 1
@@ -309,9 +310,10 @@ run on the model of the branch at commit d568a9f. Figures at 4 lanes unless stat
        102,616 with 32 entries). The generator then rebuilt both phases with 32 entries, which gives
        176,289 cycles for them, and with the other changes the iteration came to 485,190, which missed the
        gate by 30,190. The lane reciprocal, the skewed predicate and three program changes then took it to
-       452,606 at commit ``cbb4ce5``, under the gate (section "Engine 2 at the gate").
+       452,606 at commit ``cbb4ce5``, and after the fixes of rows E11 to E18 and the loop form of the prior to
+       449,627 at commit ``74f7fae``, under the gate (section "Engine 2 at the gate").
      - ``make model-engine2`` (run: 647,658 cycles at 4 lanes, 192,658 over the gate; at commit
-       ``4fc5d11`` 485,190; at commit ``cbb4ce5`` 452,606) and ``IUE_ENGINE=2 build/model/iue_model count``
+       ``4fc5d11`` 485,190; at commit ``74f7fae`` 449,627) and ``IUE_ENGINE=2 build/model/iue_model count``
        (run).
    * - E3
      - 86 words of the program (10 ``LOAD_SPLIT`` and 76 ``STORE_SPLIT``, at every lane count) carry
@@ -430,6 +432,82 @@ run on the model of the branch at commit d568a9f. Figures at 4 lanes unless stat
        every enable taken from such a mask (not kept). Test to write: the written-entry check of C3 in
        the model.
 
+   * - E11
+     - The model landed a lane reciprocal in lane l at t + l + 9 and gave no path for it. Lane l's value
+       reaches the collected-value register at the end of t + l + 2, as for ``BC_LANE``, the unit loads its
+       result 5 cycles after its input, and the result needs three tree stages and the ``rf`` write, so lane
+       l lands at t + l + 12 at the earliest. With a landing one cycle later in the simulator alone the 4-
+       and 8-lane runs failed and the workload case ended with a feature pivot failure. The unit's input is
+       also in use to t + ``LANES`` + 2, but the model accepted a plain ``RCP`` at t + ``LANES``.
+     - Serious
+     - Land lane l at t + l + 12 and keep ``RCP``, ``RSQRT`` and the lane reciprocals off the unit's input to
+       t + ``LANES`` + 2. Done in the model and the generator. The landing costs 848 cycles at 4 lanes for each
+       cycle, so the iteration went from 452,606 to 455,422 with E15 and E16, and with the loop form of the
+       prior to 449,627.
+     - Self-test cases for the landing of lanes 0, 2 and 3 and for ``RCP`` 6 and 7 cycles after a lane
+       reciprocal (``make model-selftest``, run), and ``make model-engine2`` (run, 449,627 cycles at 4 lanes).
+   * - E12
+     - A lane's clock gate closes 8 cycles after its last lane instruction, but a lane reciprocal writes lane l
+       up to ``LANES`` + 11 cycles after issue. At 4 lanes the ``RCP_LANES`` of the first observation of phase 3
+       is followed by eleven empty words, so lanes 1 to 3 would lose the result (816 of the 896 lane
+       reciprocals of iteration 2 at 4 lanes have a lane with no lane instruction in time).
+     - Moderate
+     - Keep a lane's gate open while a reciprocal result is on its way to it, from the valid bit of the return
+       path, and put those valid bits and the unit's lane counter on the crossbar's reset leaf.
+     - Not run. A gate probe run with a lane-reciprocal program once the RTL of engine 2 exists.
+   * - E13
+     - The unit was said to take lane l's entry at issue + l, but the simulator read every lane at issue. A
+       program whose FMA lands in lane 7's entry at t + 7 gave 0.25 in the model where a read at t + 7 gives
+       0.0625. The generated programs never write the entry in that window.
+     - Minor
+     - Every lane copies its entry at issue, and the unit collects one lane a cycle from the copies. The
+       simulator now reads every lane at issue, and Engine, section Engine 2 states it.
+     - Self-test case "read a cycle before lane 3 lands" (run).
+   * - E14
+     - The lane register file has an FMA port and a load port, but the model accepted a lane reciprocal, an
+       FMA and a load landing on three entries of one lane in one cycle. The program lands a reciprocal with an
+       FMA result 128 times an iteration. A third write port costs 1,128 to 1,188 cells a lane in trial
+       synthesis.
+     - Moderate
+     - The reciprocal shares the load port. The simulator rejects a load that lands in a lane with that lane's
+       reciprocal, and the generator's scheduler keeps loads off those cycles.
+     - Self-test cases "load landing with a lane reciprocal" (rejected) and "load landing a cycle earlier"
+       (accepted) (run).
+   * - E15
+     - A lane reciprocal took every lane, including lanes 8 and 9 at 10 lanes and 4 to 6 at 5 to 7 lanes,
+       which the wide kernels leave idle. At 10 lanes the first one reads entries of lanes 8 and 9 that the run
+       has not written, and 145 more write +inf there. Nothing reads them, but a four-state simulation carries
+       X through the unit.
+     - Minor
+     - Take only the lanes below ``limit`` and derive the busy window and landing from ``limit``. Done.
+     - ``make model-engine2`` (run, equal outputs at 4 to 10 lanes).
+   * - E16
+     - The generator kept the recorded order of a wide kernel whenever the kernel was narrower than
+       ``LANES``, for a reason that held only while a reciprocal spread changed the lane limit. The iteration
+       at 10 lanes stayed above that at 8 lanes, and 5 to 7 lanes were slower than 4.
+     - Minor
+     - Apply the order at every lane count in engine 2. Done. At commit ``74f7fae`` 10 lanes take 246,490
+       cycles against 246,459 at 8.
+     - ``IUE_ENGINE=2 build/model/iue_model cycles`` (run).
+   * - E17
+     - The lane reciprocal wrote its results with origin 0, the origin of the constant +0.0, and did not mark
+       its operand live, so the count's extra column went to -2,879 lane FMAs in phase 3 and the count still
+       passed.
+     - Minor
+     - Give each result its own origin and mark the operand live. The count now fails on a gap column below
+       zero.
+     - ``IUE_ENGINE=2 build/model/iue_model count`` (run, PASS), and FAIL with the old origins (run once on a
+       copy).
+   * - E18
+     - Neither addition was described. Engine listed the transfers only up to ``MASK_LOAD`` with a 4-bit
+       ``pred_ar``, Timing had no writer that lands lane by lane, and the record still gave engine 2 a
+       138-bit word and 485,190 cycles.
+     - Minor
+     - Engine, section Engine 2 now gives the state, the 139-bit word, the operations with their lanes, read
+       and landing cycles and busy window, and the skew with its wrap. Model cycle counts of the complete
+       microprogram, section Engine 2 at the gate, gives the figures.
+     - Self-test case for a skewed predicate that wraps (run).
+
 The review also worked these cases, which held. Inside a stream the simulator applies every landing and
 read rule of Engine, Timing to each micro-operation, and ``make model model-stream model-engine2`` passed
 on the work tree: the stream harness at 4 to 10 lanes (and it failed with one FMA dropped), and all ten
@@ -471,6 +549,25 @@ on new paths, utilization of the outline with the added logic, the load on the r
 interleaved relinearization, whether the padding FMAs of diagonal blocks can set a sticky bit that
 release 1.0 would not, scan shift itself (the random start state stands in for it), and the lane counts
 other than 4 against their own cycle goals.
+
+The second review worked these cases, which held. The simulator rejected ``BC_LANE``, ``RCP``, ``MASK_LOAD``
+and a second lane reciprocal inside the busy window and accepted them after it, at 4 and 10 lanes, and no
+program at 4 to 10 lanes has fewer than ``LANES`` words from a lane reciprocal to another transfer, through
+loop back edges and zero-count skips. In the full window at 4 to 10 lanes no program read the entry between
+issue and the last landing, wrote into the read window, or read ``bc`` in the window of a lane reciprocal.
+With NaN or random register files at run start the outputs were the same, so a sequence cut by a core reset
+or scan shift leaves nothing that a later run reads. The copy FMA in front of a pivot's ``RSQRT_LANES`` ends a
+NaN, infinite, zero or subnormal pivot with the result code of before. A skewed predicate with ``ar`` at 14
+and mask 0x3 enables lanes 2 and 3, the wrap occurs in the programs only in lanes at or above ``limit``,
+operations whose ``pred_ar`` differ never share a word, and the track mask tested at bit ``AR_CLONE`` + l
+gives the enables of the flags it replaced, bit for bit. Every 139-bit word decodes back to its instruction,
+and engine 1's ROM and cases are unchanged. In trial synthesis the select and a 10-bit tag add 51 cells to
+the reciprocal unit (5,476 against 5,425), whose worst path stays in its Newton step, and a skew adder in the
+lane moves the arrival of ``memory_enable`` from 335.6 to 343.0 ps (565 ps of slack). The lane counter and a
+return tree come to about 250 cells at 4 lanes (estimate). Not checked in the second review: layout slack
+and hold of the return tree and of the select in front of the unit, any RTL (none existed), the block's
+synthesis with the 139-bit ROM, the pivot path limit against the feature pivots of the wide kernels, and the
+changes of the prior and the gather of U.
 
 Cases that held
 ---------------

@@ -45,8 +45,8 @@ reciprocal that serves every lane from the unit at the centre, and a predicate s
 (`runs/model_cycles.rst`, sections Engine 2 to Engine 2 at the gate, and the review in
 `doc/design_review.rst`, rows E1 onwards). It exists only in the cycle-exact model and the generator,
 behind `IUE_ENGINE=2`; the default program, the ROM, the RTL and the test cases are those of release
-1.0. On the model a full-window iteration takes 452,606 cycles at 4 lanes (commit `cbb4ce5`,
-`make model-engine2`), 50.3% fewer than release 1.0, and all ten cases agree with the reference at 4 to
+1.0. On the model a full-window iteration takes 449,627 cycles at 4 lanes (commit `74f7fae`,
+`make model-engine2`), 50.6% fewer than release 1.0, and all ten cases agree with the reference at 4 to
 10 lanes. That is under the 455,000 at which the RTL may change, so the RTL of engine 2 is the next step;
 until it is built, laid out and signed off, release 1.0 stays the current release. The aim of 360,000 is
 out of reach with this plan.
