@@ -13,6 +13,7 @@ include model/cases.mk
 include tests/unit/unit.mk
 include tests/io/io.mk
 include tests/engine/engine.mk
+include tests/engine2/engine2.mk
 include tb/bench.mk
 include scripts/checks.mk
 -include tests/xcheck/xcheck.mk
