@@ -1,11 +1,52 @@
 # Engine 2 tests
 
 ENGINE2_BUILD ?= build/engine2
+ENGINE2_JOBS ?= 4
+ENGINE2_ROM_LANES ?= 4 8
+ENGINE2_RANDOM_LANES ?= 4 8 10
+ENGINE2_RANDOM_SEEDS ?= 100
+ENGINE2_SCENES ?= full:2 partial:1 pivot_fail:3 nan:2 feature_pivot_fail:1
 ENGINE2_ROM := rtl/engine2/iue2_ucode_rom.sv
 ENGINE2_SKIP := rtl/engine2/iue2_ucode_skip.sv
-ENGINE2_MODEL_HEADERS := $(wildcard model/*.h)
+ENGINE2_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 
-.PHONY: engine2-rom
+ENGINE2_MODEL_SOURCES := model/iue_isa.c model/iue_gen.c model/iue_fp.c model/iue_scene.c model/iue_packet.c \
+	model/iue_stream.c
+ENGINE2_MODEL_HEADERS := $(wildcard model/*.h)
+ENGINE2_RTL := rtl/iue_pkg.sv rtl/iue_engine_pkg.sv rtl/engine2/iue2_engine_pkg.sv rtl/iue_bank_split.sv \
+	rtl/engine2/iue2_lane.sv rtl/engine2/iue2_xbar.sv rtl/iue_frontend.sv rtl/engine2/iue2_seq.sv \
+	rtl/engine2/iue2_engine.sv rtl/engine2/iue2_stream_stub.sv rtl/iue_fma.sv rtl/iue_rcp.sv rtl/iue_rcp_table.sv \
+	rtl/iue_clock_gate.sv $(wildcard rtl/iue_sram_*.sv)
+ENGINE2_CELLS := $(wildcard tb/macros/fakeram*.v) $(firstword $(wildcard tb/macros/ICGx1_ASAP7_75t_R.v) \
+	tests/engine/models/ICGx1_ASAP7_75t_R.v)
+ENGINE2_HARNESS := tests/engine2/iue2_engine_harness.sv tests/engine2/engine2_test.cpp \
+	tests/engine2/random_program2.cpp tests/engine2/random_program2.h
+ENGINE2_VERILATOR := verilator --cc --exe --build -j $(ENGINE2_JOBS) -O2 --assert --x-assign unique --x-initial unique \
+	-Wno-fatal -Wno-lint -Wno-style --top-module iue2_engine_harness
+
+ENGINE2_TESTS := generated $(foreach lanes,$(ENGINE2_RANDOM_LANES),random-$(lanes)) \
+	spoilt-memory spoilt-skew spoilt-rcp spoilt-rom spoilt-bcw \
+	$(foreach lanes,$(ENGINE2_ROM_LANES),$(foreach scene,$(ENGINE2_SCENES),rom-$(lanes)-$(subst :,-,$(scene)))) \
+	rom-10-full-1
+
+.PHONY: engine2-tests engine2-test-% engine2-rom
+.SECONDARY: $(foreach lanes,4 5 6 7 8 9 10,$(ENGINE2_BUILD)/program-$(lanes)/engine2_test $(ENGINE2_BUILD)/rom-$(lanes)/engine2_test)
+
+# Run every test, count the outcomes and fail if any test failed or could not run
+engine2-tests:
+	@passed=0; failed=0; \
+	for test in $(ENGINE2_TESTS); do \
+	  echo "engine2: $$test"; \
+	  if $(MAKE) --no-print-directory -f $(ENGINE2_MAKEFILE) engine2-test-$$test; then \
+	    passed=$$((passed + 1)); \
+	    echo "engine2: $$test passed"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "engine2: $$test FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Regenerate the ROM and skip table of engine 2 and fail when the committed ones were out of date
 engine2-rom: $(ENGINE2_BUILD)/iue_rom $(ENGINE2_BUILD)/gen_ucode_skip
@@ -31,6 +72,62 @@ engine2-test-generated: $(ENGINE2_BUILD)/iue_rom $(ENGINE2_BUILD)/gen_ucode_skip
 	cmp $(ENGINE2_BUILD)/check_skip.sv $(ENGINE2_SKIP)
 	@grep -c "word = 139'h" $(ENGINE2_ROM) | sed 's/^/engine2: 139-bit words in the ROM: /'
 
+# Random programs against the model: random-LANES
+engine2-test-random-%: $(ENGINE2_BUILD)/program-%/engine2_test
+	@failed=0; \
+	rm -f $(ENGINE2_BUILD)/program-$*/seed_*.log; \
+	for seed in $$(seq 1 $(ENGINE2_RANDOM_SEEDS)); do \
+	  if ! $(ENGINE2_BUILD)/program-$*/engine2_test --random --seed $$seed --iterations $$((seed % 4 + 1)) \
+	      --folder $(ENGINE2_BUILD)/programs > $(ENGINE2_BUILD)/program-$*/seed_$$seed.log 2>&1; then \
+	    failed=$$((failed + 1)); \
+	    echo "engine2: random program $$seed on $* lanes failed, see $(ENGINE2_BUILD)/program-$*/seed_$$seed.log"; \
+	  fi; \
+	  if [ $$((seed % 25)) -eq 0 ]; then echo "engine2: $$seed random programs on $* lanes run"; fi; \
+	done; \
+	echo "engine2: $(ENGINE2_RANDOM_SEEDS) random programs on $* lanes, $$failed failed"; \
+	cat $(ENGINE2_BUILD)/program-$*/seed_*.log | awk '/features:/ { for (i = 1; i <= 5; i++) total[i] += $$(3 * i) } \
+	  END { printf "engine2: features on $* lanes: %d upper entries, %d skewed predicates, %d lane reciprocals, ", \
+	  total[1], total[2], total[3]; printf "%d split loads, %d split stores\n", total[4], total[5]; \
+	  for (i = 1; i <= 5; i++) if (total[i] == 0) { print "engine2: a feature was never drawn"; exit 1 } }' && \
+	test $$failed -eq 0
+
+# A model that runs another program, or a spoilt memory, must be reported
+ENGINE2_SPOIL_SEED ?= 5
+engine2-test-spoilt-%: $(ENGINE2_BUILD)/program-4/engine2_test
+	@if $(ENGINE2_BUILD)/program-4/engine2_test --random --seed $(ENGINE2_SPOIL_SEED) --iterations 2 --spoil $* \
+	    --folder $(ENGINE2_BUILD)/programs > $(ENGINE2_BUILD)/spoilt_$*.log 2>&1; then \
+	  echo "engine2: a model spoilt in $* was not noticed"; \
+	  exit 1; \
+	fi; \
+	grep -m 3 "model .*RTL" $(ENGINE2_BUILD)/spoilt_$*.log
+
+# The generated program on a scene against a model whose memory is spoilt
+engine2-test-spoilt-rom: $(ENGINE2_BUILD)/rom-4/engine2_test
+	@if $(ENGINE2_BUILD)/rom-4/engine2_test --scene full --iterations 1 --break-model \
+	    > $(ENGINE2_BUILD)/spoilt_rom.log 2>&1; then \
+	  echo "engine2: a spoilt model memory was not noticed"; \
+	  exit 1; \
+	fi; \
+	grep "Hessian word 0 value 0" $(ENGINE2_BUILD)/spoilt_rom.log
+
+# The generated program with a wrong bcw entry named ahead of each stream FMA
+engine2-test-spoilt-bcw: $(ENGINE2_BUILD)/rom-4/engine2_test
+	@if $(ENGINE2_BUILD)/rom-4/engine2_test --scene full --iterations 1 --spoil bcw \
+	    > $(ENGINE2_BUILD)/spoilt_bcw.log 2>&1; then \
+	  echo "engine2: a wrong bcw entry was not noticed"; \
+	  exit 1; \
+	fi; \
+	grep -m 3 "model .*RTL" $(ENGINE2_BUILD)/spoilt_bcw.log
+
+# Generated program on a scene: rom-LANES-SCENE-ITERATIONS
+engine2-test-rom-%:
+	@set -e; \
+	set -- $(subst -, ,$*); \
+	$(MAKE) --no-print-directory -f $(ENGINE2_MAKEFILE) $(ENGINE2_BUILD)/rom-$$1/engine2_test; \
+	$(ENGINE2_BUILD)/rom-$$1/engine2_test --scene $$2 --iterations $$3 > $(ENGINE2_BUILD)/rom-$*.log 2>&1 \
+	  || { tail -n 20 $(ENGINE2_BUILD)/rom-$*.log; exit 1; }; \
+	grep "model code\|RTL code\|stream accesses\|differences" $(ENGINE2_BUILD)/rom-$*.log
+
 $(ENGINE2_BUILD)/iue_rom: model/iue_rom.c model/iue_isa.c model/iue_gen.c model/iue_fp.c $(ENGINE2_MODEL_HEADERS)
 	@mkdir -p $(dir $@)
 	gcc -O2 -std=c99 -Wall -Wextra -ffp-contract=off -Imodel -o $@ model/iue_rom.c model/iue_isa.c model/iue_gen.c \
@@ -40,3 +137,32 @@ $(ENGINE2_BUILD)/gen_ucode_skip: scripts/gen_ucode_skip.c model/iue_isa.c model/
 		$(ENGINE2_MODEL_HEADERS)
 	@mkdir -p $(dir $@)
 	gcc -std=c99 -O2 -Imodel scripts/gen_ucode_skip.c model/iue_isa.c model/iue_gen.c model/iue_fp.c -lm -o $@
+
+$(ENGINE2_BUILD)/model/libiue_model.a: $(ENGINE2_MODEL_SOURCES) $(ENGINE2_MODEL_HEADERS)
+	@mkdir -p $(dir $@)
+	for source in $(ENGINE2_MODEL_SOURCES); do \
+	  gcc -std=c99 -O2 -ffp-contract=off -Imodel -c $$source -o $(dir $@)$$(basename $$source .c).o || exit 1; \
+	done
+	ar rcs $@ $(addprefix $(dir $@),$(notdir $(ENGINE2_MODEL_SOURCES:.c=.o)))
+
+# Harness with the generated microprogram
+$(ENGINE2_BUILD)/rom-%/engine2_test: $(ENGINE2_RTL) $(ENGINE2_ROM) $(ENGINE2_SKIP) $(ENGINE2_CELLS) \
+		$(ENGINE2_HARNESS) $(ENGINE2_BUILD)/model/libiue_model.a
+	mkdir -p $(dir $@)obj
+	$(ENGINE2_VERILATOR) -GLANES=$* -CFLAGS "-O1 -DLANES=$* -I$(abspath model) -I$(abspath tests/engine2)" \
+	  -LDFLAGS "$(abspath $(ENGINE2_BUILD)/model/libiue_model.a)" -Mdir $(ENGINE2_BUILD)/rom-$*/obj -o engine2_test \
+	  $(ENGINE2_RTL) $(ENGINE2_ROM) $(ENGINE2_SKIP) $(ENGINE2_CELLS) $(filter-out %.h,$(ENGINE2_HARNESS)) \
+	  > $(ENGINE2_BUILD)/rom-$*/build.log 2>&1 || { tail -n 30 $(ENGINE2_BUILD)/rom-$*/build.log; exit 1; }
+	cp $(ENGINE2_BUILD)/rom-$*/obj/engine2_test $@
+
+# Harness with a microprogram read from a file
+$(ENGINE2_BUILD)/program-%/engine2_test: $(ENGINE2_RTL) tests/engine2/program/iue2_ucode_rom.sv \
+		tests/engine2/program/iue2_ucode_skip.sv $(ENGINE2_CELLS) $(ENGINE2_HARNESS) \
+		$(ENGINE2_BUILD)/model/libiue_model.a
+	mkdir -p $(dir $@)obj
+	$(ENGINE2_VERILATOR) -GLANES=$* -CFLAGS "-O1 -DLANES=$* -I$(abspath model) -I$(abspath tests/engine2)" \
+	  -LDFLAGS "$(abspath $(ENGINE2_BUILD)/model/libiue_model.a)" -Mdir $(ENGINE2_BUILD)/program-$*/obj \
+	  -o engine2_test $(ENGINE2_RTL) tests/engine2/program/iue2_ucode_rom.sv tests/engine2/program/iue2_ucode_skip.sv \
+	  $(ENGINE2_CELLS) $(filter-out %.h,$(ENGINE2_HARNESS)) \
+	  > $(ENGINE2_BUILD)/program-$*/build.log 2>&1 || { tail -n 30 $(ENGINE2_BUILD)/program-$*/build.log; exit 1; }
+	cp $(ENGINE2_BUILD)/program-$*/obj/engine2_test $@

@@ -1,0 +1,658 @@
+// Engine 2 test against the model
+
+#include <cstdint>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <deque>
+#include <memory>
+#include <string>
+#include <sys/stat.h>
+#include <sys/wait.h>
+#include <unistd.h>
+#include <vector>
+
+#include "Viue2_engine_harness.h"
+#include "random_program2.h"
+#include "verilated.h"
+
+extern "C" {
+#include "iue_isa.h"
+#include "iue_packet.h"
+#include "iue_scene.h"
+#include "iue_stream.h"
+}
+
+namespace {
+
+// Cycles from the start pulse to the done pulse beyond the model's run length
+constexpr int DONE_OFFSET = 4;
+constexpr int READ_LATENCY = 5;
+
+enum Select { HESSIAN = 0, TRACK = 1, BEARING = 2, POSE = 3, GRADIENT = 4 };
+
+struct Options {
+    std::string scene = "full";
+    uint64_t seed = 1;
+    int iterations = 2;
+    bool random_fill = true;
+    bool break_model = false;
+    bool random = false;
+    bool stream_during_run = false;
+    std::string spoil;
+    std::string folder = "build/engine2/programs";
+};
+
+// Micro-operation as the stream port of the engine takes it
+struct Micro {
+    bool fma_en = false;
+    unsigned fma_dst = 0, fma_a = 0, fma_b = 0, fma_c = 0;
+    bool neg_product = false, neg_addend = false;
+    unsigned fma_lanes = 0, mem_op = 0, mem_rf = 0, mem_lanes = 0, half = 0, spread = 0;
+    unsigned address = 0, address_quad = 0;
+    int bcw = -1;
+};
+
+enum Spread { SPREAD_QUADS = 2, SPREAD_QUAD_SPLIT = 3, SPREAD_QUAD_STRIDE = 4 };
+
+// The 139-bit word numbers entries 16 to 31 as 16 to 31, and bc, the constants and bcw from 32
+unsigned word_operand(unsigned code)
+{
+    if (code < 16)
+        return code;
+    return code < 32 ? code + 16 : code - 16;
+}
+
+bool is_bcw(unsigned code)
+{
+    return code >= IUE_OPERAND_BCW && code < IUE_OPERAND_BCW + IUE_BCW_SIZE;
+}
+
+// Give each quad one base, lane l of quad q then taking base + step (l mod 4)
+bool quad_bases(const iue_micro_t &m, int lanes, unsigned step, unsigned *base)
+{
+    bool found[2] = { false, false };
+    for (int lane = 0; lane < lanes; lane++) {
+        if (!(m.mem_lanes & (1u << lane)))
+            continue;
+        int quad = lane / 4;
+        if (quad > 1)
+            return false;
+        unsigned own = (m.address[lane] - step * (unsigned)(lane % 4)) & 0x1FFF;
+        if (!found[quad]) {
+            found[quad] = true;
+            base[quad] = own;
+        } else if (base[quad] != own) {
+            return false;
+        }
+    }
+    return true;
+}
+
+bool convert_micro(const iue_micro_t &m, int lanes, Micro &out, std::string &why)
+{
+    out = Micro();
+    if (m.word.fma_en) {
+        out.fma_en = true;
+        out.fma_dst = m.word.fma_dst;
+        out.fma_a = word_operand(m.word.fma_a);
+        out.fma_b = word_operand(m.word.fma_b);
+        out.fma_c = word_operand(m.word.fma_c);
+        out.neg_product = m.word.fma_neg_product;
+        out.neg_addend = m.word.fma_neg_addend;
+        out.fma_lanes = m.fma_lanes;
+        for (unsigned code : { m.word.fma_a, m.word.fma_b, m.word.fma_c })
+            if (is_bcw(code))
+                out.bcw = (int)(code - IUE_OPERAND_BCW);
+    }
+    out.mem_op = m.mem_op;
+    out.mem_rf = m.mem_rf;
+    out.mem_lanes = m.mem_lanes;
+    out.half = m.half;
+    unsigned base[2] = { 0, 0 };
+    switch (m.mem_op) {
+    case IUE_MEM_NONE:
+        break;
+    case IUE_LOAD_BCW:
+        out.address = m.address[0];
+        break;
+    case IUE_LOAD_SPLIT:
+        if (!quad_bases(m, lanes, 0, base)) {
+            why = "split load whose quads do not share a word";
+            return false;
+        }
+        out.spread = SPREAD_QUAD_SPLIT;
+        break;
+    case IUE_LOAD_LANES:
+    case IUE_STORE_LANES:
+        if (quad_bases(m, lanes, 1, base)) {
+            out.spread = SPREAD_QUADS;
+        } else if (quad_bases(m, lanes, 4, base)) {
+            out.spread = SPREAD_QUAD_STRIDE;
+        } else {
+            why = "lane access outside the spreads of the crossbar";
+            return false;
+        }
+        break;
+    default:
+        why = "memory operation " + std::to_string(m.mem_op);
+        return false;
+    }
+    if (m.mem_op != IUE_LOAD_BCW && m.mem_op != IUE_MEM_NONE) {
+        out.address = base[0];
+        out.address_quad = base[1];
+    }
+    return true;
+}
+
+class Bench {
+public:
+    explicit Bench(VerilatedContext *context) : top(new Viue2_engine_harness(context)) {}
+
+    // Play the streamer: expand a STREAM word with the model and present one micro-operation a cycle
+    bool drive_stream()
+    {
+        if (top->micro_stop)
+            stream.clear();
+        if (top->micro_start) {
+            if (!stream.empty()) {
+                std::printf("engine2_test: STREAM while a stream runs\n");
+                return false;
+            }
+            iue_instr_t word;
+            std::memset(&word, 0, sizeof(word));
+            word.ctrl_op = IUE_STREAM;
+            word.ctrl_ar = 0;
+            word.ctrl_src = 1;
+            word.ctrl_value = top->micro_start_value;
+            word.imm = top->micro_start_imm;
+            uint32_t ar[IUE_AR_COUNT] = { 0 };
+            ar[0] = top->micro_start_base;
+            ar[1] = top->micro_start_source;
+            iue_micro_list_t list = { nullptr, 0, 0 };
+            if (iue_stream_expand(&word, ar, LANES, &list)) {
+                std::printf("engine2_test: the model does not expand STREAM %u\n", word.ctrl_value);
+                return false;
+            }
+            for (int i = 0; i < list.length; i++) {
+                Micro micro;
+                std::string why;
+                if (!convert_micro(list.op[i], LANES, micro, why)) {
+                    std::printf("engine2_test: micro-operation %d of STREAM %u: %s\n", i, word.ctrl_value,
+                                why.c_str());
+                    free(list.op);
+                    return false;
+                }
+                if (i < 2 && micro.bcw >= 0) {
+                    std::printf("engine2_test: micro-operation %d reads bcw before the tree can select it\n", i);
+                    free(list.op);
+                    return false;
+                }
+                if (spoil_bcw && micro.bcw >= 0)
+                    micro.bcw ^= 1;
+                stream.push_back(micro);
+                census[micro.mem_op == IUE_LOAD_BCW ? 0 : micro.mem_op == IUE_LOAD_SPLIT ? 1
+                       : micro.spread == SPREAD_QUAD_STRIDE ? 3 : micro.mem_lanes & 0xF0 ? 2 : 4] +=
+                    micro.mem_op != IUE_MEM_NONE;
+            }
+            free(list.op);
+            stream_first = cycle + 1;
+            streams++;
+        }
+        long index = (long)(cycle - stream_first);
+        bool issuing = !stream.empty() && index >= 0 && index < (long)stream.size();
+        const Micro idle;
+        const Micro &micro = issuing ? stream[index] : idle;
+        long ahead = index + 2;
+        bool ahead_valid = !stream.empty() && ahead >= 0 && ahead < (long)stream.size() && stream[ahead].bcw >= 0;
+        top->micro_valid = issuing;
+        top->micro_last = issuing && index == (long)stream.size() - 1;
+        top->micro_fma_en = micro.fma_en;
+        top->micro_fma_dst = micro.fma_dst;
+        top->micro_fma_a = micro.fma_a;
+        top->micro_fma_b = micro.fma_b;
+        top->micro_fma_c = micro.fma_c;
+        top->micro_fma_neg_product = micro.neg_product;
+        top->micro_fma_neg_addend = micro.neg_addend;
+        top->micro_fma_lanes = micro.fma_lanes;
+        top->micro_mem_op = micro.mem_op;
+        top->micro_mem_rf = micro.mem_rf;
+        top->micro_mem_lanes = micro.mem_lanes;
+        top->micro_half = micro.half;
+        top->micro_spread = micro.spread;
+        top->micro_address = micro.address;
+        top->micro_address_quad = micro.address_quad;
+        top->micro_bcw_ahead_valid = ahead_valid;
+        top->micro_bcw_ahead = ahead_valid ? stream[ahead].bcw : 0;
+        if (issuing && index == (long)stream.size() - 1)
+            stream.clear();
+        return true;
+    }
+
+    void tick()
+    {
+        top->clk = 0;
+        top->eval();
+        top->clk = 1;
+        top->eval();
+        cycle++;
+    }
+
+    void reset()
+    {
+        top->rst_n = 0;
+        idle_inputs();
+        for (int i = 0; i < 8; i++)
+            tick();
+        top->rst_n = 1;
+        tick();
+    }
+
+    void idle_inputs()
+    {
+        top->engine_start = 0;
+        top->stream_write_valid = 0;
+        top->stream_read_valid = 0;
+        top->micro_valid = 0;
+        top->micro_bcw_ahead_valid = 0;
+    }
+
+    void write_word(int select, int address, const uint32_t *values, int count)
+    {
+        top->stream_write_valid = 1;
+        top->stream_write_select = select;
+        top->stream_write_address = address;
+        for (int i = 0; i < 4; i++)
+            top->stream_write_data[i] = i < count ? values[i] : 0;
+        tick();
+        top->stream_write_valid = 0;
+    }
+
+    void load(const iue_mem_t &mem)
+    {
+        for (int w = 0; w < 3072; w++)
+            write_word(HESSIAN, w, mem.hess[w], 4);
+        for (int r = 0; r < 256; r++)
+            write_word(TRACK, r, mem.track[r], 4);
+        for (int n = 0; n < 1024; n++)
+            write_word(BEARING, n, mem.bear[n], 2);
+        for (int r = 0; r < 128; r++)
+            write_word(POSE, r, mem.pose[r], 2);
+        for (int r = 0; r < 256; r++)
+            write_word(GRADIENT, r, &mem.grad[r], 1);
+        for (int i = 0; i < 4; i++)
+            tick();
+    }
+
+    // Read every word back through the stream read port, one request a cycle
+    void unload(iue_mem_t &mem)
+    {
+        struct Request {
+            int select;
+            int address;
+            uint64_t due;
+        };
+        std::deque<Request> pending;
+        auto retire = [&]() {
+            while (!pending.empty() && pending.front().due == cycle) {
+                Request request = pending.front();
+                pending.pop_front();
+                uint32_t value[4];
+                for (int i = 0; i < 4; i++)
+                    value[i] = top->stream_read_data[i];
+                switch (request.select) {
+                case HESSIAN: std::memcpy(mem.hess[request.address], value, 16); break;
+                case TRACK: std::memcpy(mem.track[request.address], value, 16); break;
+                case BEARING: std::memcpy(mem.bear[request.address], value, 8); break;
+                case POSE: std::memcpy(mem.pose[request.address], value, 8); break;
+                default: mem.grad[request.address] = value[0]; break;
+                }
+            }
+        };
+        auto issue = [&](int select, int address) {
+            retire();
+            top->stream_read_valid = 1;
+            top->stream_read_select = select;
+            top->stream_read_address = address;
+            pending.push_back({select, address, cycle + READ_LATENCY});
+            tick();
+            top->stream_read_valid = 0;
+        };
+        for (int w = 0; w < 3072; w++)
+            issue(HESSIAN, w);
+        for (int r = 0; r < 256; r++)
+            issue(TRACK, r);
+        for (int n = 0; n < 1024; n++)
+            issue(BEARING, n);
+        for (int r = 0; r < 128; r++)
+            issue(POSE, r);
+        for (int r = 0; r < 256; r++)
+            issue(GRADIENT, r);
+        while (!pending.empty()) {
+            retire();
+            tick();
+        }
+    }
+
+    // Start the engine and return the cycles from the start pulse to the done pulse
+    long run(int iterations, long limit, bool stream_during_run = false)
+    {
+        top->engine_iterations = iterations;
+        top->engine_start = 1;
+        uint64_t start = cycle;
+        tick();
+        top->engine_start = 0;
+        while (!top->engine_done) {
+            if ((long)(cycle - start) > limit)
+                return -1;
+            if ((cycle - start) % 200000 == 0)
+                std::printf("engine2_test: cycle %llu of the run\n", (unsigned long long)(cycle - start));
+            // Break the rule that streams stay off the memories during a run
+            long offset = (long)(cycle - start) - 1000;
+            top->stream_write_valid = stream_during_run && offset >= 0 && offset < 3072;
+            top->stream_write_select = 0;
+            top->stream_write_address = offset & 0xFFF;
+            if (!drive_stream())
+                return -2;
+            tick();
+        }
+        return (long)(cycle - start);
+    }
+
+    std::unique_ptr<Viue2_engine_harness> top;
+    uint64_t cycle = 0;
+    std::vector<Micro> stream;
+    uint64_t stream_first = 0;
+    long streams = 0;
+    bool spoil_bcw = false;
+    long census[5] = { 0, 0, 0, 0, 0 };
+};
+
+uint64_t random_state;
+
+uint32_t next_random()
+{
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return (uint32_t)(random_state >> 16);
+}
+
+// Fill with finite values, so that a region the program reads before it writes shows up as a difference
+void fill(iue_mem_t &mem, bool random_fill)
+{
+    uint32_t *words = reinterpret_cast<uint32_t *>(&mem);
+    size_t count = sizeof(mem) / 4;
+    for (size_t i = 0; i < count; i++)
+        words[i] = random_fill ? (next_random() & 0xBFFFFFFFu) : 0;
+}
+
+bool scene_kind(const std::string &name, iue_scene_kind_t &kind)
+{
+    if (name == "full")
+        kind = IUE_SCENE_FULL;
+    else if (name == "partial")
+        kind = IUE_SCENE_PARTIAL;
+    else if (name == "pivot_fail")
+        kind = IUE_SCENE_PIVOT_FAIL;
+    else if (name == "nan")
+        kind = IUE_SCENE_NAN;
+    else if (name == "feature_pivot_fail")
+        kind = IUE_SCENE_FEATURE_DEGENERATE;
+    else
+        return false;
+    return true;
+}
+
+int compare_region(const char *name, const uint32_t *model, const uint32_t *rtl, int words, int per_word)
+{
+    int differences = 0;
+    for (int w = 0; w < words; w++) {
+        for (int r = 0; r < per_word; r++) {
+            uint32_t expected = model[w * per_word + r];
+            uint32_t seen = rtl[w * per_word + r];
+            if (expected != seen) {
+                if (differences < 8)
+                    std::printf("engine2_test: %s word %d value %d: model %08x, RTL %08x\n", name, w, r, expected, seen);
+                differences++;
+            }
+        }
+    }
+    return differences;
+}
+
+// Write the program and its loop skip table where the file ROM reads them
+bool write_program(const std::vector<iue_instr_t> &code, const std::string &parent, const std::string &folder)
+{
+    mkdir(parent.c_str(), 0755);
+    mkdir(folder.c_str(), 0755);
+    FILE *rom = std::fopen((folder + "/rom.hex").c_str(), "w");
+    FILE *skip = std::fopen((folder + "/skip.hex").c_str(), "w");
+    if (!rom || !skip)
+        return false;
+    std::vector<int> target(code.size(), 0);
+    std::vector<int> open;
+    for (size_t pc = 0; pc < code.size(); pc++) {
+        if (code[pc].loop_end) {
+            target[open.back()] = (int)pc + 1;
+            open.pop_back();
+        }
+        if (code[pc].ctrl_op == IUE_LOOP)
+            open.push_back((int)pc);
+    }
+    for (size_t pc = 0; pc < code.size(); pc++) {
+        iue_word_t word = iue_encode(&code[pc]);
+        std::fprintf(rom, "%03llx%016llx%016llx\n", (unsigned long long)word.top, (unsigned long long)word.high,
+                     (unsigned long long)word.low);
+        std::fprintf(skip, "%04x\n", target[pc]);
+    }
+    std::fclose(rom);
+    std::fclose(skip);
+    return true;
+}
+
+// The model aborts on a program that breaks a timing rule, so try it in a child first
+bool model_accepts(iue_program_t *program, const iue_mem_t &image, int iterations)
+{
+    std::fflush(stdout);
+    pid_t child = fork();
+    if (child == 0) {
+        static iue_mem_t scratch;
+        iue_result_t result;
+        scratch = image;
+        iue_execute(program, &scratch, LANES, iterations, &result);
+        _exit(0);
+    }
+    int status = 0;
+    waitpid(child, &status, 0);
+    return WIFEXITED(status) && WEXITSTATUS(status) == 0;
+}
+
+}  // namespace
+
+int main(int argc, char **argv)
+{
+    Options options;
+    auto context = std::make_unique<VerilatedContext>();
+
+    // Engine 2 in the generator, the simulator and the encoder, with the model's streamer
+    setenv("IUE_ENGINE", "2", 1);
+    iue_select_rf(IUE_RF_MAX);
+    iue_attach_streamer(iue_stream_expand, nullptr);
+
+    for (int i = 1; i < argc; i++) {
+        std::string arg = argv[i];
+        if (arg == "--scene" && i + 1 < argc)
+            options.scene = argv[++i];
+        else if (arg == "--seed" && i + 1 < argc)
+            options.seed = std::strtoull(argv[++i], nullptr, 0);
+        else if (arg == "--iterations" && i + 1 < argc)
+            options.iterations = std::atoi(argv[++i]);
+        else if (arg == "--zero-fill")
+            options.random_fill = false;
+        else if (arg == "--break-model")
+            options.break_model = true;
+        else if (arg == "--stream-during-run")
+            options.stream_during_run = true;
+        else if (arg == "--spoil" && i + 1 < argc)
+            options.spoil = argv[++i];
+        else if (arg == "--random")
+            options.random = true;
+        else if (arg == "--folder" && i + 1 < argc)
+            options.folder = argv[++i];
+    }
+
+    iue_scene_kind_t kind;
+    if (!scene_kind(options.scene, kind)) {
+        std::printf("engine2_test: unknown scene %s\nFAIL\n", options.scene.c_str());
+        return 1;
+    }
+    if (!options.spoil.empty() && options.spoil != "memory" && options.spoil != "skew" && options.spoil != "rcp" &&
+        options.spoil != "bcw") {
+        std::printf("engine2_test: unknown spoil %s\nFAIL\n", options.spoil.c_str());
+        return 1;
+    }
+    std::printf("engine2_test: %d lanes, scene %s, seed %llu, %d iterations\n", LANES, options.scene.c_str(),
+                (unsigned long long)options.seed, options.iterations);
+
+    // Build the memory image as the input stream leaves it
+    static iue_scene_t scene;
+    static iue_mem_t image, expected, seen;
+    random_state = options.seed * 0x9E3779B97F4A7C15ull + 1;
+    fill(image, options.random_fill);
+    iue_scene_make(&scene, options.seed, kind);
+    iue_stream_t stream;
+    iue_stream_init(&stream);
+    static const int order[5] = { IUE_PACKET_POSES, IUE_PACKET_PRIOR_MEAN, IUE_PACKET_PRIOR_INFO, IUE_PACKET_TRACKS,
+                                  IUE_PACKET_BEARINGS };
+    iue_packet_window(&stream, &scene, order);
+    iue_stream_in_t unit;
+    iue_stream_in_reset(&unit);
+    for (int b = 0; b < stream.count; b++)
+        iue_stream_in_beat(&unit, &image, &stream.beat[b]);
+    iue_stream_free(&stream);
+
+    // Run the model on the generated program or on a random one
+    std::vector<iue_instr_t> code;
+    iue_program_t program;
+    expected = image;
+    iue_result_t result;
+    if (options.random) {
+        code = random_program2(options.seed, LANES);
+        program.code = code.data();
+        program.length = (int)code.size();
+        program.capacity = (int)code.size();
+        std::string folder = options.folder + "/" + std::to_string(LANES) + "_" + std::to_string(options.seed);
+        std::printf("engine2_test: random program of %d words in %s\n", program.length, folder.c_str());
+        int upper = 0, skewed = 0, reciprocals = 0, split_loads = 0, split_stores = 0;
+        for (const auto &in : code) {
+            bool high = in.fma_en && (in.fma_dst >= 16 || in.fma_a >= IUE_OPERAND_RF_HIGH ||
+                                      in.fma_b >= IUE_OPERAND_RF_HIGH || in.fma_c >= IUE_OPERAND_RF_HIGH);
+            upper += high || (in.mem_op != IUE_MEM_NONE && in.mem_rf >= 16) || (in.xfer_op && in.xfer_rf >= 16);
+            skewed += (in.pred_ar & IUE_PRED_SKEW) && (in.lane_mode == IUE_LANES_PRED || in.lane_mode == IUE_LANES_BOTH);
+            reciprocals += in.xfer_op == IUE_RCP_LANES || in.xfer_op == IUE_RSQRT_LANES;
+            split_loads += in.mem_op == IUE_LOAD_SPLIT;
+            split_stores += in.mem_op == IUE_STORE_SPLIT;
+        }
+        std::printf("engine2_test: features: %d upper entries, %d skewed predicates, %d lane reciprocals, "
+                    "%d split loads, %d split stores\n", upper, skewed, reciprocals, split_loads, split_stores);
+        if (!model_accepts(&program, image, options.iterations)) {
+            std::printf("engine2_test: the model rejects the random program\nFAIL\n");
+            return 1;
+        }
+        if (!write_program(code, options.folder, folder)) {
+            std::printf("engine2_test: cannot write %s\nFAIL\n", folder.c_str());
+            return 1;
+        }
+        std::vector<std::string> words;
+        for (int i = 0; i < argc; i++)
+            words.push_back(argv[i]);
+        words.push_back("+program=" + folder);
+        std::vector<const char *> pointers;
+        for (auto &word : words)
+            pointers.push_back(word.c_str());
+        context->commandArgs((int)pointers.size(), pointers.data());
+        // A spoilt model runs another program than the RTL, so the comparison must fail
+        std::vector<iue_instr_t> spoilt = code;
+        int changed = 0;
+        for (auto &in : spoilt) {
+            if (options.spoil == "skew" && (in.pred_ar & IUE_PRED_SKEW)) {
+                in.pred_ar &= ~IUE_PRED_SKEW;
+                changed++;
+            }
+            if (options.spoil == "rcp" && (in.xfer_op == IUE_RCP_LANES || in.xfer_op == IUE_RSQRT_LANES)) {
+                in.xfer_op = in.xfer_op == IUE_RCP_LANES ? IUE_RSQRT_LANES : IUE_RCP_LANES;
+                changed++;
+            }
+        }
+        if (!options.spoil.empty() && options.spoil != "memory")
+            std::printf("engine2_test: model spoilt in %d words (%s)\n", changed, options.spoil.c_str());
+        program.code = spoilt.data();
+        iue_execute(&program, &expected, LANES, options.iterations, &result);
+        program.code = code.data();
+    } else {
+        context->commandArgs(argc, argv);
+        iue_run(&expected, LANES, options.iterations, &result);
+    }
+    if (options.break_model || options.spoil == "memory")
+        expected.hess[0][0] ^= 1u;
+    std::printf("engine2_test: model code %d index %d, %d iterations, longest %u, last %u, run %u cycles\n",
+                result.code, result.index, result.iterations_done, result.cycles_max, result.cycles_last,
+                result.cycles_run);
+
+    // Run the RTL
+    Bench bench(context.get());
+    bench.spoil_bcw = options.spoil == "bcw";
+    bench.reset();
+    std::printf("engine2_test: loading memories\n");
+    bench.load(image);
+    std::printf("engine2_test: running\n");
+    long cycles = bench.run(options.iterations, (long)result.cycles_run + 1000, options.stream_during_run);
+    if (cycles == -2) {
+        std::printf("engine2_test: the stream port could not be driven\nFAIL\n");
+        return 1;
+    }
+    if (cycles < 0) {
+        std::printf("engine2_test: no done within %u cycles\nFAIL\n", result.cycles_run + 1000);
+        return 1;
+    }
+
+    int failures = 0;
+    auto check = [&](const char *what, long model, long rtl) {
+        if (model != rtl) {
+            std::printf("engine2_test: %s: model %ld, RTL %ld\n", what, model, rtl);
+            failures++;
+        }
+    };
+    check("result code", result.code, bench.top->engine_result_code);
+    check("result index", result.index & 0xFF, bench.top->engine_result_index);
+    check("iterations done", result.iterations_done, bench.top->engine_iterations_done);
+    check("longest iteration", result.cycles_max, bench.top->engine_cycles_max);
+    check("last iteration", result.cycles_last, bench.top->engine_cycles_last);
+    check("run cycles", (long)result.cycles_run + DONE_OFFSET, cycles);
+    std::printf("engine2_test: RTL code %d index %d, %d iterations, longest %u, last %u, done after %ld cycles, "
+                "%ld streams\n", bench.top->engine_result_code, bench.top->engine_result_index,
+                bench.top->engine_iterations_done, bench.top->engine_cycles_max, bench.top->engine_cycles_last, cycles,
+                bench.streams);
+    if (bench.streams)
+        std::printf("engine2_test: stream accesses: %ld LOAD_BCW, %ld LOAD_SPLIT, %ld with quad 1, %ld at stride 4, "
+                    "%ld others\n", bench.census[0], bench.census[1], bench.census[2], bench.census[3],
+                    bench.census[4]);
+
+    // Compare every memory word after a complete run
+    if (result.code == 0) {
+        std::printf("engine2_test: reading memories\n");
+        for (int i = 0; i < 16; i++)
+            bench.tick();
+        bench.unload(seen);
+        failures += compare_region("Hessian", &expected.hess[0][0], &seen.hess[0][0], 3072, 4);
+        failures += compare_region("track", &expected.track[0][0], &seen.track[0][0], 256, 4);
+        failures += compare_region("bearing", &expected.bear[0][0], &seen.bear[0][0], 1024, 2);
+        failures += compare_region("pose", &expected.pose[0][0], &seen.pose[0][0], 128, 2);
+        failures += compare_region("gradient", &expected.grad[0], &seen.grad[0], 256, 1);
+    }
+
+    bench.top->final();
+    std::printf("engine2_test: %d differences\n%s\n", failures, failures ? "FAIL" : "PASS");
+    return failures ? 1 : 0;
+}

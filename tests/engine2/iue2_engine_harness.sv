@@ -1,0 +1,220 @@
+// Engine 2 test harness
+
+module iue2_engine_harness
+  import iue2_engine_pkg::*;
+#(
+  parameter int LANES = 8
+) (
+  input  logic          clk,
+  input  logic          rst_n,
+
+  input  logic          engine_start,
+  input  logic [2:0]    engine_iterations,
+  output logic          engine_done,
+  output logic [3:0]    engine_result_code,
+  output logic [7:0]    engine_result_index,
+  output logic [2:0]    engine_iterations_done,
+  output logic [31:0]   engine_cycles_last,
+  output logic [31:0]   engine_cycles_max,
+
+  input  logic          stream_write_valid,
+  input  logic [2:0]    stream_write_select,
+  input  logic [11:0]   stream_write_address,
+  input  logic [127:0]  stream_write_data,
+  input  logic          stream_read_valid,
+  input  logic [2:0]    stream_read_select,
+  input  logic [11:0]   stream_read_address,
+  output logic [127:0]  stream_read_data,
+
+  output logic          micro_start,
+  output logic [12:0]   micro_start_value,
+  output logic [12:0]   micro_start_base,
+  output logic [12:0]   micro_start_source,
+  output logic [31:0]   micro_start_imm,
+  output logic          micro_stop,
+  input  logic          micro_valid,
+  input  logic          micro_last,
+  input  logic          micro_fma_en,
+  input  logic [4:0]    micro_fma_dst,
+  input  logic [5:0]    micro_fma_a,
+  input  logic [5:0]    micro_fma_b,
+  input  logic [5:0]    micro_fma_c,
+  input  logic          micro_fma_neg_product,
+  input  logic          micro_fma_neg_addend,
+  input  logic [9:0]    micro_fma_lanes,
+  input  logic [3:0]    micro_mem_op,
+  input  logic [4:0]    micro_mem_rf,
+  input  logic [9:0]    micro_mem_lanes,
+  input  logic          micro_half,
+  input  logic [2:0]    micro_spread,
+  input  logic [12:0]   micro_address,
+  input  logic [12:0]   micro_address_quad,
+  input  logic          micro_bcw_ahead_valid,
+  input  logic [2:0]    micro_bcw_ahead
+);
+
+  stream_start_t            start;
+  micro_t                   micro;
+
+  // Pass the stream port to the test, which plays the streamer
+  assign micro_start = start.start;
+  assign micro_start_value = start.value;
+  assign micro_start_base = start.base;
+  assign micro_start_source = start.source;
+  assign micro_start_imm = start.imm;
+
+  always_comb begin
+    micro = '0;
+    micro.valid = micro_valid;
+    micro.last = micro_last;
+    micro.fma_en = micro_fma_en;
+    micro.fma_dst = micro_fma_dst;
+    micro.fma_a = micro_fma_a;
+    micro.fma_b = micro_fma_b;
+    micro.fma_c = micro_fma_c;
+    micro.fma_neg_product = micro_fma_neg_product;
+    micro.fma_neg_addend = micro_fma_neg_addend;
+    micro.fma_lanes = micro_fma_lanes;
+    micro.mem_op = micro_mem_op;
+    micro.mem_rf = micro_mem_rf;
+    micro.mem_lanes = micro_mem_lanes;
+    micro.half = micro_half;
+    micro.spread = micro_spread;
+    micro.address = micro_address;
+    micro.address_quad = micro_address_quad;
+    micro.bcw_ahead_valid = micro_bcw_ahead_valid;
+    micro.bcw_ahead = micro_bcw_ahead;
+  end
+
+  logic [BANKS-1:0]         bank_enable;
+  logic [BANKS-1:0]         bank_write;
+  logic [BANKS-1:0][7:0]    bank_address;
+  logic [BANKS-1:0][127:0]  bank_write_data;
+  logic [BANKS-1:0][127:0]  bank_read_data;
+  logic                     track_enable;
+  logic                     track_write;
+  logic [7:0]               track_address;
+  logic [127:0]             track_write_data;
+  logic [127:0]             track_read_data;
+  logic [3:0]               bearing_enable;
+  logic [3:0]               bearing_write;
+  logic [3:0][7:0]          bearing_address;
+  logic [3:0][63:0]         bearing_write_data;
+  logic [3:0][63:0]         bearing_read_data;
+  logic                     pose_enable;
+  logic                     pose_write;
+  logic [6:0]               pose_address;
+  logic [63:0]              pose_write_data;
+  logic [63:0]              pose_read_data;
+  logic                     gradient_enable;
+  logic                     gradient_write;
+  logic [7:0]               gradient_address;
+  logic [31:0]              gradient_write_data;
+  logic [31:0]              gradient_read_data;
+
+  iue2_engine #(
+    .LANES             (LANES),
+    .EXTERNAL_STREAMER (1'b1)
+  ) u_engine (
+    .clk                    (clk),
+    .sequencer_reset_n      (rst_n),
+    .xbar_reset_n           (rst_n),
+    .frontend_reset_n       (rst_n),
+    .lane_reset_n           ({LANES{rst_n}}),
+    .scan_en                (1'b0),
+    .stream_start           (start),
+    .stream_stop            (micro_stop),
+    .stream_micro           (micro),
+    .engine_start           (engine_start),
+    .engine_iterations      (engine_iterations),
+    .engine_done            (engine_done),
+    .engine_result_code     (engine_result_code),
+    .engine_result_index    (engine_result_index),
+    .engine_iterations_done (engine_iterations_done),
+    .engine_cycles_last     (engine_cycles_last),
+    .engine_cycles_max      (engine_cycles_max),
+    .stream_write_valid     (stream_write_valid),
+    .stream_write_select    (stream_write_select),
+    .stream_write_address   (stream_write_address),
+    .stream_write_data      (stream_write_data),
+    .stream_read_valid      (stream_read_valid),
+    .stream_read_select     (stream_read_select),
+    .stream_read_address    (stream_read_address),
+    .stream_read_data       (stream_read_data),
+    .bank_enable            (bank_enable),
+    .bank_write             (bank_write),
+    .bank_address           (bank_address),
+    .bank_write_data        (bank_write_data),
+    .bank_read_data         (bank_read_data),
+    .track_enable           (track_enable),
+    .track_write            (track_write),
+    .track_address          (track_address),
+    .track_write_data       (track_write_data),
+    .track_read_data        (track_read_data),
+    .bearing_enable         (bearing_enable),
+    .bearing_write          (bearing_write),
+    .bearing_address        (bearing_address),
+    .bearing_write_data     (bearing_write_data),
+    .bearing_read_data      (bearing_read_data),
+    .pose_enable            (pose_enable),
+    .pose_write             (pose_write),
+    .pose_address           (pose_address),
+    .pose_write_data        (pose_write_data),
+    .pose_read_data         (pose_read_data),
+    .gradient_enable        (gradient_enable),
+    .gradient_write         (gradient_write),
+    .gradient_address       (gradient_address),
+    .gradient_write_data    (gradient_write_data),
+    .gradient_read_data     (gradient_read_data)
+  );
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : u_hbank
+    iue_sram_256x128 u_sram (
+      .clk        (clk),
+      .enable     (bank_enable[bank]),
+      .write      (bank_write[bank]),
+      .address    (bank_address[bank]),
+      .write_data (bank_write_data[bank]),
+      .read_data  (bank_read_data[bank])
+    );
+  end
+
+  iue_sram_256x128 u_track (
+    .clk        (clk),
+    .enable     (track_enable),
+    .write      (track_write),
+    .address    (track_address),
+    .write_data (track_write_data),
+    .read_data  (track_read_data)
+  );
+
+  for (genvar bank = 0; bank < 4; bank++) begin : u_bearing
+    iue_sram_256x64 u_sram (
+      .clk        (clk),
+      .enable     (bearing_enable[bank]),
+      .write      (bearing_write[bank]),
+      .address    (bearing_address[bank]),
+      .write_data (bearing_write_data[bank]),
+      .read_data  (bearing_read_data[bank])
+    );
+  end
+
+  iue_sram_128x64 u_pose (
+    .clk        (clk),
+    .enable     (pose_enable),
+    .write      (pose_write),
+    .address    (pose_address),
+    .write_data (pose_write_data),
+    .read_data  (pose_read_data)
+  );
+
+  iue_sram_256x32 u_gradient (
+    .clk        (clk),
+    .enable     (gradient_enable),
+    .write      (gradient_write),
+    .address    (gradient_address),
+    .write_data (gradient_write_data),
+    .read_data  (gradient_read_data)
+  );
+
+endmodule
