@@ -65,6 +65,7 @@ module iue2_seq
 
   instruction_t    ir;
   logic            ir_valid;
+  logic            ir_valid_next;
   logic            issue;
   ucode_address_t  ir_address;
   ucode_address_t  ir_skip;
@@ -73,6 +74,7 @@ module iue2_seq
   logic            fetched_count_zero;
 
   logic            streaming;
+  logic            streaming_next;
   logic            micro_issue;
 
   logic [12:0]     ar [AR_COUNT];
@@ -115,8 +117,8 @@ module iue2_seq
 
   // Issue the instruction register only while no stream holds it
   // The word after a STREAM is fetched in the STREAM's issue cycle and waits in the instruction register until the
-  // last micro-operation has issued, so the hold is a register and never meets the path through the ROM.
-  assign issue = ir_valid && !streaming;
+  // last micro-operation has issued. The issue flag is a register of its own, so the hold adds no gate to the path
+  // from the instruction register through the ROM.
   assign micro_issue = streaming && micro.valid;
 
   // Evaluate the count of a loop at issue
@@ -217,14 +219,19 @@ module iue2_seq
   end
 
   // Load the instruction register
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ir_valid <= 1'b0;
-    end else if (engine_start) begin
-      ir_valid <= 1'b0;
-    end else if (!streaming) begin
-      ir_valid <= fetching && !stop_issue;
+  always_comb begin
+    if (!rst_n || engine_start) begin
+      ir_valid_next = 1'b0;
+    end else if (streaming) begin
+      ir_valid_next = ir_valid;
+    end else begin
+      ir_valid_next = fetching && !stop_issue;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    ir_valid <= ir_valid_next;
+    issue <= ir_valid_next && !streaming_next;
   end
 
   always_comb begin
@@ -279,14 +286,20 @@ module iue2_seq
   assign stream_start.source = ar[ir.ctrl_src];
   assign stream_start.imm = ir.imm;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (!rst_n || stream_stop) begin
-      streaming <= 1'b0;
+      streaming_next = 1'b0;
     end else if (stream_start.start) begin
-      streaming <= 1'b1;
+      streaming_next = 1'b1;
     end else if (micro_issue && micro.last) begin
-      streaming <= 1'b0;
+      streaming_next = 1'b0;
+    end else begin
+      streaming_next = streaming;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    streaming <= streaming_next;
   end
 
   // Update address registers and the lane limit

@@ -56,11 +56,10 @@ module iue2_xbar
   localparam int BC_LANE_STAGES = 3;
   localparam int RCP_LANES_STAGES = 2;
 
-  // Each base of a Hessian access split into bank and row, with the bank one-hot and the next row ready
+  // Each base of a Hessian access split into bank and row
   typedef struct packed {
-    logic [BANKS-1:0] bank;
-    logic [7:0]       row;
-    logic [7:0]       row_next;
+    logic [3:0] bank;
+    logic [7:0] row;
   } base_split_t;
 
   typedef struct packed {
@@ -113,7 +112,8 @@ module iue2_xbar
   logic [9:0]                    request_row [2];
   split_request_t                split;
   base_split_t                   base [2];
-  logic [3:0]                    base_bank [2];
+  logic [BANKS-1:0]              base_bank [2];
+  logic [7:0]                    base_row_next [2];
   logic [LANES-1:0]              lane_enable;
 
   bank_request_t [BANKS-1:0]     bank_next;
@@ -191,29 +191,34 @@ module iue2_xbar
     split.spread <= request.spread;
     split.lane <= request.lane;
     for (int index = 0; index < 2; index++) begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        base[index].bank[bank] <= int'(request_bank[index]) == bank;
-      end
+      base[index].bank <= request_bank[index];
       base[index].row <= request_row[index][7:0];
-      base[index].row_next <= request_row[index][7:0] + 8'd1;
-      base_bank[index] <= request_bank[index];
     end
   end
 
   assign lane_enable = lane_memory_enable;
 
+  // Decode the bank and take the next row after the split's register, which ends the split's longest path
+  always_comb begin
+    for (int index = 0; index < 2; index++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        base_bank[index][bank] = int'(base[index].bank) == bank;
+      end
+      base_row_next[index] = base[index].row + 8'd1;
+    end
+  end
+
   // Map lanes to banks
   // Lane l of a lane access adds an offset to one of the two bases, so bank b serves lane l when the base lies at
   // bank (b - offset) mod 12, and takes the base's next row when the offset carries past bank 11. Every offset
-  // is a constant of the spread, so each test is one bit of the one-hot bank.
+  // is a constant of the spread, so each test is one bit of the decoded bank, and the row is one of four
+  // candidates chosen by those bits.
   always_comb begin
-    logic [7:0] row;
-    logic hit;
+    logic [3:0] row_select;
     int source;
     int offset;
     int origin;
-    row = '0;
-    hit = 1'b0;
+    row_select = '0;
     source = 0;
     offset = 0;
     origin = 0;
@@ -221,26 +226,24 @@ module iue2_xbar
       bank_next[bank] = '0;
       bank_next[bank].write = split.store;
       if (split.lanes) begin
+        row_select = '0;
         for (int lane = 0; lane < LANES; lane++) begin
-          hit = 1'b0;
-          row = '0;
           for (int spread = 0; spread <= int'(SPREAD_QUAD_STRIDE); spread++) begin
             source = spread_base(3'(spread), lane);
             offset = spread_offset(3'(spread), lane);
             origin = (bank + 2 * BANKS - offset) % BANKS;
-            if (split.spread == 3'(spread) && spread_reaches(3'(spread), lane) && base[source].bank[origin]) begin
-              hit = 1'b1;
-              row = origin + offset >= BANKS ? base[source].row_next : base[source].row;
+            if (split.spread == 3'(spread) && spread_reaches(3'(spread), lane) && base_bank[source][origin]
+                && lane_enable[lane]) begin
+              bank_next[bank].enable = split.valid;
+              bank_next[bank].lane[lane] = split.store;
+              row_select[2 * source + (origin + offset >= BANKS ? 1 : 0)] = 1'b1;
             end
           end
-          if (hit && lane_enable[lane]) begin
-            bank_next[bank].enable = split.valid;
-            bank_next[bank].lane[lane] = split.store;
-            bank_next[bank].row = bank_next[bank].row | row;
-          end
         end
+        bank_next[bank].row = (base[0].row & {8{row_select[0]}}) | (base_row_next[0] & {8{row_select[1]}})
+                            | (base[1].row & {8{row_select[2]}}) | (base_row_next[1] & {8{row_select[3]}});
       end else begin
-        bank_next[bank].enable = split.valid && base[0].bank[bank];
+        bank_next[bank].enable = split.valid && base_bank[0][bank];
         bank_next[bank].row = base[0].row;
         for (int lane = 0; lane < LANES; lane++) begin
           bank_next[bank].lane[lane] = split.store && int'(split.lane) == lane;
@@ -338,8 +341,8 @@ module iue2_xbar
       read_pipe[0].frontend <= split.frontend_load;
       read_pipe[0].lanes <= split.lanes;
       read_pipe[0].spread <= split.spread;
-      read_pipe[0].bank <= base_bank[0];
-      read_pipe[0].bank_quad <= base_bank[1];
+      read_pipe[0].bank <= base[0].bank;
+      read_pipe[0].bank_quad <= base[1].bank;
       for (int stage = 1; stage < SELECT_STAGES; stage++) begin
         read_pipe[stage] <= read_pipe[stage-1];
       end
