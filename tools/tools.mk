@@ -20,3 +20,17 @@ SIM_RANDOM_START = $(SIM_TOOL) sim --timescale 1ns/1ps --threads 1 --two-state=r
 # Tool versions for the records
 tool-versions:
 	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL); do $$tool --version; done
+
+# Trial synthesis of one engine alone, engine 1 or 2, at ENGINE_SYNTH_LANES lanes
+ENGINE_SYNTH ?= 2
+ENGINE_SYNTH_LANES ?= 4
+ENGINE_SYNTH_DIR := build/synth_engine/engine$(ENGINE_SYNTH)-lanes-$(ENGINE_SYNTH_LANES)
+
+.PHONY: synth-engine
+synth-engine:
+	@mkdir -p $(ENGINE_SYNTH_DIR)
+	$(SYNTH_TOOL) tools/synth_engine.tcl $(ENGINE_SYNTH_DIR) $(ENGINE_SYNTH) $(ENGINE_SYNTH_LANES) $(SYNTH_THREADS) \
+	  > $(ENGINE_SYNTH_DIR)/log.txt 2>&1
+	@grep -h "FLOW-040" $(ENGINE_SYNTH_DIR)/log.txt
+	@grep -h "^cells\|^registers\|^area\|^worst\|^total" $(ENGINE_SYNTH_DIR)/results.txt
+	@grep -h -m 1 "^Endpoint" $(ENGINE_SYNTH_DIR)/endpoints.txt
