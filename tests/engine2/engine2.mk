@@ -27,7 +27,7 @@ ENGINE2_VERILATOR := verilator --cc --exe --build -j $(ENGINE2_JOBS) -O2 --asser
 ENGINE2_TESTS := generated $(foreach lanes,$(ENGINE2_RANDOM_LANES),random-$(lanes)) \
 	spoilt-memory spoilt-skew spoilt-rcp spoilt-rom spoilt-bcw \
 	$(foreach lanes,$(ENGINE2_ROM_LANES),$(foreach scene,$(ENGINE2_SCENES),rom-$(lanes)-$(subst :,-,$(scene)))) \
-	rom-10-full-1
+	rom-10-full-1 reset-4-1-0 reset-4-3-37 reset-4-66-500 reset-8-64-1937 stream-overlap
 
 .PHONY: engine2-tests engine2-test-% engine2-rom
 .SECONDARY: $(foreach lanes,4 5 6 7 8 9 10,$(ENGINE2_BUILD)/program-$(lanes)/engine2_test $(ENGINE2_BUILD)/rom-$(lanes)/engine2_test)
@@ -118,6 +118,25 @@ engine2-test-spoilt-bcw: $(ENGINE2_BUILD)/rom-4/engine2_test
 	  exit 1; \
 	fi; \
 	grep -m 3 "model .*RTL" $(ENGINE2_BUILD)/spoilt_bcw.log
+
+# A core reset inside a stream, then the window again: reset-LANES-STREAM-MICRO, with the reset in the cycle of
+# micro-operation MICRO of stream STREAM
+engine2-test-reset-%:
+	@set -e; \
+	set -- $(subst -, ,$*); \
+	$(MAKE) --no-print-directory -f $(ENGINE2_MAKEFILE) $(ENGINE2_BUILD)/rom-$$1/engine2_test; \
+	$(ENGINE2_BUILD)/rom-$$1/engine2_test --scene full --iterations 1 --reset-in-stream $$2 $$3 \
+	  > $(ENGINE2_BUILD)/reset-$*.log 2>&1 || { tail -n 20 $(ENGINE2_BUILD)/reset-$*.log; exit 1; }; \
+	grep "stream $$2,\|core reset\|RTL code\|differences" $(ENGINE2_BUILD)/reset-$*.log
+
+# Stream writes during a run must trip the memory port assertions
+engine2-test-stream-overlap: $(ENGINE2_BUILD)/rom-4/engine2_test
+	@if $(ENGINE2_BUILD)/rom-4/engine2_test --scene full --iterations 1 --stream-during-run \
+	    > $(ENGINE2_BUILD)/overlap.log 2>&1; then \
+	  echo "engine2: stream writes during a run were not noticed"; \
+	  exit 1; \
+	fi; \
+	grep -m 1 "Assertion failed" $(ENGINE2_BUILD)/overlap.log
 
 # Generated program on a scene: rom-LANES-SCENE-ITERATIONS
 engine2-test-rom-%:

@@ -40,6 +40,8 @@ struct Options {
     bool random = false;
     bool stream_during_run = false;
     std::string spoil;
+    int reset_stream = 0;
+    int reset_offset = 40;
     std::string folder = "build/engine2/programs";
 };
 
@@ -198,6 +200,8 @@ public:
             free(list.op);
             stream_first = cycle + 1;
             streams++;
+            std::printf("engine2_test: stream %ld, STREAM %u, %zu micro-operations\n", streams, word.ctrl_value,
+                        stream.size());
         }
         long index = (long)(cycle - stream_first);
         bool issuing = !stream.empty() && index >= 0 && index < (long)stream.size();
@@ -240,6 +244,7 @@ public:
 
     void reset()
     {
+        stream.clear();
         top->rst_n = 0;
         idle_inputs();
         for (int i = 0; i < 8; i++)
@@ -335,7 +340,9 @@ public:
     }
 
     // Start the engine and return the cycles from the start pulse to the done pulse
-    long run(int iterations, long limit, bool stream_during_run = false)
+    // A run ends with the cycles to the done pulse, -1 without one, -2 when the stream port failed and -3 when it
+    // stopped for a core reset inside micro-operation reset_offset of stream reset_stream
+    long run(int iterations, long limit, bool stream_during_run = false, int reset_stream = 0, int reset_offset = 0)
     {
         top->engine_iterations = iterations;
         top->engine_start = 1;
@@ -352,6 +359,9 @@ public:
             top->stream_write_valid = stream_during_run && offset >= 0 && offset < 3072;
             top->stream_write_select = 0;
             top->stream_write_address = offset & 0xFFF;
+            if (reset_stream && streams == reset_stream && !stream.empty() &&
+                cycle == stream_first + (uint64_t)reset_offset)
+                return -3;
             if (!drive_stream())
                 return -2;
             tick();
@@ -494,7 +504,10 @@ int main(int argc, char **argv)
             options.break_model = true;
         else if (arg == "--stream-during-run")
             options.stream_during_run = true;
-        else if (arg == "--spoil" && i + 1 < argc)
+        else if (arg == "--reset-in-stream" && i + 2 < argc) {
+            options.reset_stream = std::atoi(argv[++i]);
+            options.reset_offset = std::atoi(argv[++i]);
+        } else if (arg == "--spoil" && i + 1 < argc)
             options.spoil = argv[++i];
         else if (arg == "--random")
             options.random = true;
@@ -607,7 +620,21 @@ int main(int argc, char **argv)
     std::printf("engine2_test: loading memories\n");
     bench.load(image);
     std::printf("engine2_test: running\n");
-    long cycles = bench.run(options.iterations, (long)result.cycles_run + 1000, options.stream_during_run);
+    long cycles = bench.run(options.iterations, (long)result.cycles_run + 1000, options.stream_during_run,
+                            options.reset_stream, options.reset_offset);
+    if (cycles == -3) {
+        // Reset the core inside the stream, then load the window again and run it through
+        std::printf("engine2_test: core reset at micro-operation %d of stream %d\n", options.reset_offset,
+                    options.reset_stream);
+        bench.reset();
+        bench.streams = 0;
+        bench.load(image);
+        std::printf("engine2_test: running again\n");
+        cycles = bench.run(options.iterations, (long)result.cycles_run + 1000);
+    } else if (options.reset_stream) {
+        std::printf("engine2_test: the run ended before stream %d\nFAIL\n", options.reset_stream);
+        return 1;
+    }
     if (cycles == -2) {
         std::printf("engine2_test: the stream port could not be driven\nFAIL\n");
         return 1;
