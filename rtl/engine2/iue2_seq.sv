@@ -64,9 +64,8 @@ module iue2_seq
   ucode_address_t  fetched_skip;
 
   instruction_t    ir;
-  logic            ir_valid;
-  logic            ir_valid_next;
   logic            issue;
+  logic            ir_stream;
   ucode_address_t  ir_address;
   ucode_address_t  ir_skip;
   logic            ir_empty_loop;
@@ -74,8 +73,8 @@ module iue2_seq
   logic            fetched_count_zero;
 
   logic            streaming;
-  logic            streaming_next;
   logic            micro_issue;
+  logic            fetch_held;
 
   logic [12:0]     ar [AR_COUNT];
   logic [12:0]     ar_next [AR_COUNT];
@@ -115,11 +114,12 @@ module iue2_seq
   logic [31:0]     iteration_begin;
   logic [31:0]     iteration_cycles;
 
-  // Issue the instruction register only while no stream holds it
-  // The word after a STREAM is fetched in the STREAM's issue cycle and waits in the instruction register until the
-  // last micro-operation has issued. The issue flag is a register of its own, so the hold adds no gate to the path
-  // from the instruction register through the ROM.
+  // Hold the fetch from the STREAM's issue to the last micro-operation
+  // The word after the STREAM is fetched again in the cycle of the last micro-operation, with its loop end and
+  // empty-loop flag, so the instruction register needs no hold. The hold comes from registers alone and meets
+  // the path through the ROM only where the fetch enables a loop end.
   assign micro_issue = streaming && micro.valid;
+  assign fetch_held = (issue && ir_stream) || (streaming && !(micro.valid && micro.last));
 
   // Evaluate the count of a loop at issue
   assign is_loop = issue && ir.ctrl_op == CTRL_LOOP;
@@ -163,7 +163,7 @@ module iue2_seq
   );
 
   assign fetched = instruction_t'(rom_word);
-  assign fetched_end = fetching && !streaming && fetched.loop_end;
+  assign fetched_end = fetching && !fetch_held && fetched.loop_end;
 
   // Push the issuing loop, then close or repeat the innermost loop at a fetched end
   // Each level keeps a flag for a remaining count above one, so the fetch decision needs no compare.
@@ -213,25 +213,18 @@ module iue2_seq
       pc <= '0;
     end else if (engine_start) begin
       pc <= '0;
-    end else if (fetching && !streaming) begin
+    end else if (fetching && !fetch_held) begin
       pc <= pc_next;
     end
   end
 
   // Load the instruction register
-  always_comb begin
-    if (!rst_n || engine_start) begin
-      ir_valid_next = 1'b0;
-    end else if (streaming) begin
-      ir_valid_next = ir_valid;
-    end else begin
-      ir_valid_next = fetching && !stop_issue;
-    end
-  end
-
   always_ff @(posedge clk) begin
-    ir_valid <= ir_valid_next;
-    issue <= ir_valid_next && !streaming_next;
+    if (!rst_n || engine_start) begin
+      issue <= 1'b0;
+    end else begin
+      issue <= fetching && !fetch_held && !stop_issue;
+    end
   end
 
   always_comb begin
@@ -243,13 +236,12 @@ module iue2_seq
   end
 
   always_ff @(posedge clk) begin
-    if (!streaming) begin
-      ir <= fetched;
-      ir_address <= fetch_address;
-      ir_skip <= fetched_skip;
-      ir_empty_loop <= fetched.ctrl_op == CTRL_LOOP && fetched_count_zero;
-      ir_value_above_one <= fetched.ctrl_value > 13'd1;
-    end
+    ir <= fetched;
+    ir_stream <= fetched.ctrl_op == CTRL_STREAM;
+    ir_address <= fetch_address;
+    ir_skip <= fetched_skip;
+    ir_empty_loop <= fetched.ctrl_op == CTRL_LOOP && fetched_count_zero;
+    ir_value_above_one <= fetched.ctrl_value > 13'd1;
   end
 
   // Run and fetch state
@@ -280,26 +272,20 @@ module iue2_seq
   // Hold the fetch while the streamer issues
   // The active bit sits on the sequencer's reset leaf, and a finishing run or a new start stops the streamer.
   assign stream_stop = engine_start || finishing;
-  assign stream_start.start = issue && ir.ctrl_op == CTRL_STREAM;
+  assign stream_start.start = issue && ir_stream;
   assign stream_start.value = ir.ctrl_value;
   assign stream_start.base = ar[ir.ctrl_ar];
   assign stream_start.source = ar[ir.ctrl_src];
   assign stream_start.imm = ir.imm;
 
-  always_comb begin
-    if (!rst_n || stream_stop) begin
-      streaming_next = 1'b0;
-    end else if (stream_start.start) begin
-      streaming_next = 1'b1;
-    end else if (micro_issue && micro.last) begin
-      streaming_next = 1'b0;
-    end else begin
-      streaming_next = streaming;
-    end
-  end
-
   always_ff @(posedge clk) begin
-    streaming <= streaming_next;
+    if (!rst_n || stream_stop) begin
+      streaming <= 1'b0;
+    end else if (stream_start.start) begin
+      streaming <= 1'b1;
+    end else if (micro_issue && micro.last) begin
+      streaming <= 1'b0;
+    end
   end
 
   // Update address registers and the lane limit
