@@ -41,6 +41,7 @@ model_and_units() {
     step arithmetic make unit
     step control-streams make io-tests
     step engine make engine-tests
+    step engine2 make engine2-tests
     step pivot-path make check-pivot CHECK_JOBS=2
     step four-state make xcheck
 }

@@ -36,18 +36,18 @@ What is not signed off:
 - Throughput: a full-window iteration takes 910,433 cycles at 4 lanes against 360,000.
 - Every figure on an SRAM path is an estimate, because the kit's SRAM views are typical only.
 
-## Engine 2 (model only)
+## Engine 2
 
 Engine 2 is the redesign of the engine for the throughput goal. It keeps the working triangle in 4x4
 blocks, runs the Schur update, the factor's trailing update and its panel rows through a streamer in the
 sequencer, and runs the relinearization and recovery with a 32-entry lane register file
 (`runs/model_cycles.rst`, sections Engine 2 to Engine 2: where the gate stands, and the review in
-`doc/design_review.rst`, rows E1 to E10). It exists only in the cycle-exact model and the generator,
-behind `IUE_ENGINE=2`; the default program, the ROM, the RTL and the test cases are those of release
-1.0. On the model a full-window iteration takes 485,190 cycles at 4 lanes (commit `4fc5d11`,
-`make model-engine2`), 47% fewer than release 1.0, and all ten cases agree with the reference at 4 to
-10 lanes. The RTL may change only below 455,000, which is missed by 30,190 cycles; the relinearization
-binds. The aim of 360,000 is out of reach with this plan.
+`doc/design_review.rst`, rows E1 to E10). It exists in the cycle-exact model and the generator, behind
+`IUE_ENGINE=2`, and as RTL in `rtl/engine2` (guide "Engine 2 RTL"), which the flow does not lay out and
+which has no streamer yet. The default program, the ROM, the RTL under `rtl/` and the test cases are
+those of release 1.0. At commit `c425457` a full-window iteration takes 455,030 cycles at 4 lanes, on the
+model and on the engine-2 RTL alike, which is 30 cycles above the gate of 455,000. The aim of 360,000 is
+out of reach with this plan.
 
 ## RTL freeze
 
@@ -138,6 +138,7 @@ only.
 | `make model-engine2` | Engine 2's program: the ten cases against the reference at 4 to 10 lanes, its ROM words, and the cycle count |
 | `make relin-schedule` | The offline schedule of engine 2's relinearization and recovery (about 3 minutes) |
 | `make unit`, `make io-tests`, `make engine-tests` | Unit tests of the arithmetic, the control and streams, and the engine |
+| `make engine2-tests`, `make engine2-rom` | Engine 2's RTL in `rtl/engine2` beside the model (guide "Engine 2 RTL"), and its ROM and skip table regenerated |
 | `make bench`, `make bench-lanes`, `make bench-fourstate` | The testbench in Verilator, at 4 and 8 lanes, and in the four-state simulator |
 | `make synth` to `make finish` | Synthesis, floorplan, placement, clock tree, routing, GDS |
 | `make eco`, `make views` | The ECO stage on the routed database, and the hand-off views |
