@@ -114,8 +114,9 @@ The ``bcw`` select enters the broadcast tree in front of stage 1, straight from 
 because an FMA sees the tree's input of two cycles earlier. Micro-operations 0 and 1 of a stream
 therefore cannot read ``bcw``, and the model's streams first read it at micro-operation 10.
 
-The model gives every lane its own word address. The port takes the address patterns of row E6 in the design review, section Review of engine 2,
-as a spread and two bases, so the crossbar needs one more bank split and no address a lane.
+The model gives every lane its own word address. The port takes the address patterns of row E6 in the
+design review (section Review of engine 2) as a spread and two bases, so the crossbar needs one more bank
+split and no address a lane.
 
 .. list-table::
    :header-rows: 1
@@ -235,6 +236,6 @@ Unchecked
 
 The streamer itself is not built, so every stream in these tests comes from the model's expansion, and
 the port format is checked against the model's micro-operations only. No test preloads the register
-files of idle lanes with NaN (row E5 of the same review), and the engine-2 program has run only at 4, 8 and 10
-lanes. Nothing of engine 2 has been laid out, and the trial synthesis has no layout, clock tree or
-hold check.
+files of idle lanes with NaN (row E5 of the review of engine 2), and the engine-2 program has run only
+at 4, 8 and 10 lanes. Nothing of engine 2 has been laid out, and the trial synthesis has no layout,
+clock tree or hold check.
