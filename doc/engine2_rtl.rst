@@ -75,7 +75,8 @@ sequencer holds its fetch, and it fetches the next word in the cycle of the last
 the word issues right after it. The hold comes from registers alone, and the instruction register has no
 hold of its own, so the paths through the ROM keep the shape they have in the released engine. A
 micro-operation issues in the cycle in which the streamer presents it and takes the same issue path as a
-ROM word from there on. A core reset, a new start and the end of a run clear the hold and stop the
+ROM word from there on. The streamer must present one in every cycle from the one after the ``STREAM``
+word, as the model issues them, because a cycle without one still counts. A core reset, a new start and the end of a run clear the hold and stop the
 streamer.
 
 .. list-table::

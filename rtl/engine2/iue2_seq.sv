@@ -269,7 +269,7 @@ module iue2_seq
     end
   end
 
-  // Hold the fetch while the streamer issues
+  // Start and stop the streamer
   // The active bit sits on the sequencer's reset leaf, and a finishing run or a new start stops the streamer.
   assign stream_stop = engine_start || finishing;
   assign stream_start.start = issue && ir_stream;
