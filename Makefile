@@ -14,6 +14,7 @@ include tests/unit/unit.mk
 include tests/io/io.mk
 include tests/engine/engine.mk
 include tests/engine2/engine2.mk
+include tests/engine2/stream.mk
 include tb/bench.mk
 include scripts/checks.mk
 -include tests/xcheck/xcheck.mk
