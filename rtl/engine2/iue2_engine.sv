@@ -72,10 +72,13 @@ module iue2_engine
   lane_control_t [PAIRS-1:0]  lane_control;
   logic [LANES-1:0]           lane_stream_fma;
   logic [LANES-1:0]           lane_stream_memory;
-  logic [LANES-1:0]           rcp_read;
-  logic [4:0]                 rcp_entry;
+  logic                       rcp_lanes_valid;
   logic                       rcp_lanes_rsqrt;
-  rcp_write_t                 rcp_write;
+  logic [4:0]                 rcp_lanes_entry;
+  logic [3:0]                 rcp_lanes_limit;
+  logic [LANES-1:0]           rcp_read;
+  rcp_write_t [PAIRS-1:0]     rcp_write;
+  logic [LANES-1:0]           rcp_returning;
   memory_request_t            request;
   iue_engine_pkg::memory_request_t frontend_request;
   logic                       bc_imm_valid;
@@ -118,9 +121,10 @@ module iue2_engine
     .lane_control           (lane_control),
     .lane_stream_fma        (lane_stream_fma),
     .lane_stream_memory     (lane_stream_memory),
-    .rcp_read               (rcp_read),
-    .rcp_entry              (rcp_entry),
+    .rcp_lanes_valid        (rcp_lanes_valid),
     .rcp_lanes_rsqrt        (rcp_lanes_rsqrt),
+    .rcp_lanes_entry        (rcp_lanes_entry),
+    .rcp_lanes_limit        (rcp_lanes_limit),
     .request                (request),
     .bc_imm_valid           (bc_imm_valid),
     .bc_imm                 (bc_imm),
@@ -160,8 +164,8 @@ module iue2_engine
       .stream_fma_enable    (lane_stream_fma[lane]),
       .stream_memory_enable (lane_stream_memory[lane]),
       .rcp_read             (rcp_read[lane]),
-      .rcp_entry            (rcp_entry),
-      .rcp_write            (rcp_write),
+      .rcp_write            (rcp_write[lane / 2]),
+      .rcp_returning        (rcp_returning[lane]),
       .bc                   (lane_bc[lane]),
       .load_word            (lane_load_word[lane]),
       .memory_enable        (lane_memory_enable[lane]),
@@ -184,11 +188,14 @@ module iue2_engine
     .bc_lane_valid        (bc_lane_valid),
     .bcw_select_valid     (bcw_select_valid),
     .bcw_select           (bcw_select),
-    .rcp_read             (rcp_read),
-    .rcp_entry            (rcp_entry),
+    .rcp_lanes_valid      (rcp_lanes_valid),
     .rcp_lanes_rsqrt      (rcp_lanes_rsqrt),
+    .rcp_lanes_entry      (rcp_lanes_entry),
+    .rcp_lanes_limit      (rcp_lanes_limit),
     .bc                   (bc),
+    .rcp_read             (rcp_read),
     .rcp_write            (rcp_write),
+    .rcp_returning        (rcp_returning),
     .lane_memory_enable   (lane_memory_enable),
     .lane_store_word      (lane_store_word),
     .lane_xfer_value      (lane_xfer_value),

@@ -168,6 +168,7 @@ package iue2_engine_pkg;
     logic [3:0]  mem_lane;
     logic        bc_lane;
     logic        mask_load;
+    logic        rcp_copy;
     logic [4:0]  xfer_rf;
     logic [3:0]  xfer_lane;
     logic        nan_check;

@@ -14,8 +14,8 @@ module iue2_lane
   input  logic          stream_fma_enable,
   input  logic          stream_memory_enable,
   input  logic          rcp_read,
-  input  logic [4:0]    rcp_entry,
   input  rcp_write_t    rcp_write,
+  input  logic          rcp_returning,
   input  fp32_t         bc,
   input  logic [127:0]  load_word,
 
@@ -79,12 +79,16 @@ module iue2_lane
   load_stage_t   load_land;
   logic [RF_ENTRIES-1:0] load_entries;
   logic          rcp_hit;
+  logic [RF_ENTRIES-1:0] port_entries;
+  fp32_t         port_value [4];
+  fp32_t         rcp_copy;
 
   store_stage_t  store_pipe [2];
 
   // Keep the clock running while an operation of this lane is in flight
-  // A lane reciprocal read counts as an arrival, so the gate stays open until its result lands 8 cycles later.
-  assign lane_busy = control.active || rcp_read;
+  // A lane reciprocal's walk counts as an arrival, which covers the cycles up to the unit's output, and the return
+  // flag holds the gate open from there to the write.
+  assign lane_busy = control.active || rcp_read || rcp_returning;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -218,18 +222,28 @@ module iue2_lane
     end
   end
 
+  // Share the load port with the lane reciprocal result, which never lands with a load
+  // Narrow words arrive replicated, so entry e takes value e mod 4, and a split load takes this lane's own value.
   assign rcp_hit = rcp_write.valid && rcp_write.lane == LANE;
 
+  always_comb begin
+    port_entries = rcp_hit ? 32'h0000_0001 << rcp_write.entry : load_entries;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (rcp_hit) begin
+        port_value[slot] = rcp_write.value;
+      end else begin
+        port_value[slot] = load_land.split ? load_word[32*SLOT +: 32] : load_word[32*slot +: 32];
+      end
+    end
+  end
+
   // Write the register file
-  // Narrow words arrive replicated, so entry e takes value e mod 4, and a split load takes this lane's own value.
   always_ff @(posedge gated_clk) begin
     for (int entry = 0; entry < RF_ENTRIES; entry++) begin
       if (result_valid && result_tag == 5'(entry)) begin
         rf[entry] <= result;
-      end else if (load_entries[entry]) begin
-        rf[entry] <= load_land.split ? load_word[32*SLOT +: 32] : load_word[32*(entry%4) +: 32];
-      end else if (rcp_hit && rcp_write.entry == 5'(entry)) begin
-        rf[entry] <= rcp_write.value;
+      end else if (port_entries[entry]) begin
+        rf[entry] <= port_value[entry % 4];
       end
     end
   end
@@ -266,13 +280,23 @@ module iue2_lane
     end
   end
 
-  // Send one entry to the broadcast register or the reciprocal unit
-  assign xfer_index = rcp_read ? rcp_entry : control.xfer_rf;
+  // Copy the entry of a lane reciprocal at issue
+  // Lane 0 hands its entry in during the issue cycle of the lanes and needs no copy.
+  assign xfer_index = control.xfer_rf;
   assign xfer_read = rf[xfer_index];
 
   always_ff @(posedge gated_clk) begin
-    if ((control.bc_lane && control.xfer_lane == LANE) || rcp_read) begin
+    if (control.rcp_copy) begin
+      rcp_copy <= xfer_read;
+    end
+  end
+
+  // Send one entry to the broadcast register or the reciprocal unit
+  always_ff @(posedge gated_clk) begin
+    if (control.bc_lane && control.xfer_lane == LANE) begin
       xfer_value <= xfer_read;
+    end else if (rcp_read) begin
+      xfer_value <= INDEX == 0 ? xfer_read : rcp_copy;
     end else begin
       xfer_value <= '0;
     end
@@ -286,6 +310,10 @@ module iue2_lane
       mask <= xfer_read[15:0];
     end
   end
+
+  // Check that a load and a reciprocal result never meet at the load port
+  load_port_shared : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(load_land.valid && rcp_hit))
+    else $error("load and lane reciprocal result at the load port of lane %0d", INDEX);
 
   // Collect NaN and infinity results until the next check
   always_ff @(posedge gated_clk) begin

@@ -25,9 +25,10 @@ module iue2_seq
   output lane_control_t [(LANES+1)/2-1:0] lane_control,
   output logic [LANES-1:0]         lane_stream_fma,
   output logic [LANES-1:0]         lane_stream_memory,
-  output logic [LANES-1:0]         rcp_read,
-  output logic [4:0]               rcp_entry,
+  output logic                     rcp_lanes_valid,
   output logic                     rcp_lanes_rsqrt,
+  output logic [4:0]               rcp_lanes_entry,
+  output logic [3:0]               rcp_lanes_limit,
   output memory_request_t          request,
   output logic                     bc_imm_valid,
   output fp32_t                    bc_imm,
@@ -101,7 +102,6 @@ module iue2_seq
 
   logic            split_access;
   logic [3:0]      access;
-  logic            rcp_lanes_issue;
 
   logic            bc_positive;
   logic            pivot_failed;
@@ -414,12 +414,14 @@ module iue2_seq
       control_next.mem_lane = ar[ir.mem_lane_ar][3:0];
       control_next.bc_lane = issue && ir.xfer_op == XFER_BC_LANE;
       control_next.mask_load = issue && ir.xfer_op == XFER_MASK_LOAD;
+      control_next.rcp_copy = rcp_lanes_valid;
       control_next.xfer_rf = ir.xfer_rf;
       control_next.xfer_lane = ar[ir.xfer_lane_ar][3:0];
       control_next.nan_check = issue && ir.ctrl_op == CTRL_NAN_CHECK;
       control_next.active = engine_start
                          || (issue && (ir.fma_en || ir.mem_op != MEM_NONE || ir.xfer_op == XFER_BC_LANE
-                                    || ir.xfer_op == XFER_MASK_LOAD || ir.ctrl_op == CTRL_NAN_CHECK));
+                                    || ir.xfer_op == XFER_MASK_LOAD || ir.ctrl_op == CTRL_NAN_CHECK))
+                         || rcp_lanes_valid;
     end
   end
 
@@ -449,24 +451,12 @@ module iue2_seq
     end
   end
 
-  // Walk a lane reciprocal down the lanes, lane l reading its entry l cycles after the lane issue
-  // No transfer may issue while the walk lasts, so the entry and the kind hold until the last lane has read.
-  assign rcp_lanes_issue = issue && (ir.xfer_op == XFER_RCP_LANES || ir.xfer_op == XFER_RSQRT_LANES);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rcp_read <= '0;
-    end else begin
-      rcp_read <= {rcp_read[LANES-2:0], rcp_lanes_issue};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rcp_lanes_issue) begin
-      rcp_entry <= ir.xfer_rf;
-      rcp_lanes_rsqrt <= ir.xfer_op == XFER_RSQRT_LANES;
-    end
-  end
+  // Start a lane reciprocal
+  // Every lane copies its entry with the lane fields of the issue, and the crossbar collects the copies.
+  assign rcp_lanes_valid = issue && (ir.xfer_op == XFER_RCP_LANES || ir.xfer_op == XFER_RSQRT_LANES);
+  assign rcp_lanes_rsqrt = ir.xfer_op == XFER_RSQRT_LANES;
+  assign rcp_lanes_entry = ir.xfer_rf;
+  assign rcp_lanes_limit = limit;
 
   // Drive the broadcast register
   assign bc_imm_valid = issue && ir.xfer_op == XFER_BC_IMM;

@@ -17,11 +17,14 @@ module iue2_xbar
   input  logic                           bc_lane_valid,
   input  logic                           bcw_select_valid,
   input  logic [2:0]                     bcw_select,
-  input  logic [LANES-1:0]               rcp_read,
-  input  logic [4:0]                     rcp_entry,
+  input  logic                           rcp_lanes_valid,
   input  logic                           rcp_lanes_rsqrt,
+  input  logic [4:0]                     rcp_lanes_entry,
+  input  logic [3:0]                     rcp_lanes_limit,
   output fp32_t                          bc,
-  output rcp_write_t                     rcp_write,
+  output logic [LANES-1:0]               rcp_read,
+  output rcp_write_t [(LANES+1)/2-1:0]   rcp_write,
+  output logic [LANES-1:0]               rcp_returning,
 
   input  logic [LANES-1:0]               lane_memory_enable,
   input  logic [LANES-1:0][127:0]        lane_store_word,
@@ -141,6 +144,9 @@ module iue2_xbar
   load_bc_t                      load_bc_pipe [LOAD_BC_STAGES];
   load_bc_t                      load_bc_land;
   logic [BC_LANE_STAGES-1:0]     bc_lane_pipe;
+  logic [LANES-1:0]              walk_lanes;
+  logic [4:0]                    walk_entry;
+  logic                          walk_rsqrt;
   rcp_lanes_t                    rcp_lanes_pipe [RCP_LANES_STAGES];
   rcp_lanes_t                    rcp_lanes_in;
   fp32_t                         bc_collected;
@@ -150,6 +156,9 @@ module iue2_xbar
   logic                          rcp_out_valid;
   rcp_tag_t                      rcp_out_tag;
   fp32_t                         rcp_result;
+  rcp_write_t                    return_stage_1 [2];
+  rcp_write_t                    return_stage_2 [QUADS];
+  rcp_write_t                    return_stage_3 [PAIRS];
 
   fp32_t                         bcw [BCW_ENTRIES];
   fp32_t                         tree_input;
@@ -423,8 +432,8 @@ module iue2_xbar
       end
       bc_lane_pipe <= {bc_lane_pipe[BC_LANE_STAGES-2:0], bc_lane_valid};
       rcp_lanes_pipe[0].valid <= rcp_read != '0;
-      rcp_lanes_pipe[0].rsqrt <= rcp_lanes_rsqrt;
-      rcp_lanes_pipe[0].entry <= rcp_entry;
+      rcp_lanes_pipe[0].rsqrt <= walk_rsqrt;
+      rcp_lanes_pipe[0].entry <= walk_entry;
       rcp_lanes_pipe[0].lane <= '0;
       for (int lane = 0; lane < LANES; lane++) begin
         if (rcp_read[lane]) begin
@@ -438,6 +447,29 @@ module iue2_xbar
   end
 
   assign load_bc_land = load_bc_pipe[LOAD_BC_STAGES-1];
+
+  // Walk a lane reciprocal down the lanes below the limit, lane l handing in its copy l cycles after the lane issue
+  // The walk is the unit's lane counter, one bit a lane, and sits on this reset leaf with the return valid bits.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rcp_read <= '0;
+    end else begin
+      rcp_read[0] <= rcp_lanes_valid && rcp_lanes_limit != 4'd0;
+      for (int lane = 1; lane < LANES; lane++) begin
+        rcp_read[lane] <= rcp_read[lane-1] && walk_lanes[lane];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rcp_lanes_valid) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        walk_lanes[lane] <= 4'(lane) < rcp_lanes_limit;
+      end
+      walk_entry <= rcp_lanes_entry;
+      walk_rsqrt <= rcp_lanes_rsqrt;
+    end
+  end
 
   always_ff @(posedge clk) begin
     fp32_t value;
@@ -471,11 +503,69 @@ module iue2_xbar
     .out_result (rcp_result)
   );
 
-  // Send a lane result back to its lane, where it is written in the next cycle
-  assign rcp_write.valid = rcp_out_valid && rcp_out_tag.lanes;
-  assign rcp_write.lane = rcp_out_tag.lane;
-  assign rcp_write.entry = rcp_out_tag.entry;
-  assign rcp_write.value = rcp_result;
+  // Return a lane result through a tree like the broadcast tree, and the lane writes it through its load port
+  // Lane l's result leaves the unit at issue + l + 9 and is written at the end of issue + l + 12.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int clone = 0; clone < 2; clone++) begin
+        return_stage_1[clone].valid <= 1'b0;
+      end
+      for (int quad = 0; quad < QUADS; quad++) begin
+        return_stage_2[quad].valid <= 1'b0;
+      end
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        return_stage_3[pair].valid <= 1'b0;
+      end
+    end else begin
+      for (int clone = 0; clone < 2; clone++) begin
+        return_stage_1[clone].valid <= rcp_out_valid && rcp_out_tag.lanes;
+      end
+      for (int quad = 0; quad < QUADS; quad++) begin
+        return_stage_2[quad].valid <= return_stage_1[(2 * quad) / QUADS].valid;
+      end
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        return_stage_3[pair].valid <= return_stage_2[pair / 2].valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int clone = 0; clone < 2; clone++) begin
+      return_stage_1[clone].lane <= rcp_out_tag.lane;
+      return_stage_1[clone].entry <= rcp_out_tag.entry;
+      return_stage_1[clone].value <= rcp_result;
+    end
+    for (int quad = 0; quad < QUADS; quad++) begin
+      {return_stage_2[quad].lane, return_stage_2[quad].entry, return_stage_2[quad].value}
+        <= {return_stage_1[(2 * quad) / QUADS].lane, return_stage_1[(2 * quad) / QUADS].entry,
+            return_stage_1[(2 * quad) / QUADS].value};
+    end
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      {return_stage_3[pair].lane, return_stage_3[pair].entry, return_stage_3[pair].value}
+        <= {return_stage_2[pair / 2].lane, return_stage_2[pair / 2].entry, return_stage_2[pair / 2].value};
+    end
+  end
+
+  always_comb begin
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      rcp_write[pair] = return_stage_3[pair];
+    end
+  end
+
+  // Flag each lane whose result is in the return tree, to keep its clock running until the write
+  // The lane's own idle count covers the cycles up to the unit's output, because the walk counts as an arrival.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rcp_returning <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        rcp_returning[lane] <= (rcp_out_valid && rcp_out_tag.lanes && int'(rcp_out_tag.lane) == lane)
+                            || (return_stage_1[(2 * (lane / 4)) / QUADS].valid
+                                && int'(return_stage_1[(2 * (lane / 4)) / QUADS].lane) == lane)
+                            || (return_stage_2[lane / 4].valid && int'(return_stage_2[lane / 4].lane) == lane);
+      end
+    end
+  end
 
   // The schedule never lands two writers in one cycle
   // A loaded value comes straight from the selected word of lane 0, one cycle before that word reaches the lane.
@@ -522,8 +612,6 @@ module iue2_xbar
   end
 
   // Check that no RCP or RSQRT meets a lane entry at the unit
-  // The model lets one issue LANES cycles after a lane reciprocal, while the last lane enters the unit two cycles
-  // later, so such a program cannot run here.
   unit_shared : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       $past(rst_n, 3) === 1'b1 |-> !(rcp_valid && rcp_lanes_in.valid))
     else $error("RCP or RSQRT issued while a lane reciprocal uses the unit");

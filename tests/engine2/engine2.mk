@@ -25,12 +25,13 @@ ENGINE2_VERILATOR := verilator --cc --exe --build -j $(ENGINE2_JOBS) -O2 --asser
 	-Wno-fatal -Wno-lint -Wno-style --top-module iue2_engine_harness
 
 ENGINE2_TESTS := generated $(foreach lanes,$(ENGINE2_RANDOM_LANES),random-$(lanes)) \
-	spoilt-memory spoilt-skew spoilt-rcp spoilt-rom spoilt-bcw \
+	spoilt-memory spoilt-skew spoilt-rcp spoilt-rom spoilt-bcw spoilt-gate \
 	$(foreach lanes,$(ENGINE2_ROM_LANES),$(foreach scene,$(ENGINE2_SCENES),rom-$(lanes)-$(subst :,-,$(scene)))) \
 	rom-10-full-1 reset-4-1-0 reset-4-3-37 reset-4-66-500 reset-8-64-1937 stream-overlap
 
 .PHONY: engine2-tests engine2-test-% engine2-rom
-.SECONDARY: $(foreach lanes,4 5 6 7 8 9 10,$(ENGINE2_BUILD)/program-$(lanes)/engine2_test $(ENGINE2_BUILD)/rom-$(lanes)/engine2_test)
+.SECONDARY: $(foreach lanes,4 5 6 7 8 9 10,$(ENGINE2_BUILD)/program-$(lanes)/engine2_test $(ENGINE2_BUILD)/rom-$(lanes)/engine2_test \
+	$(ENGINE2_BUILD)/gate-$(lanes)/engine2_test)
 
 # Run every test, count the outcomes and fail if any test failed or could not run
 engine2-tests:
@@ -119,6 +120,14 @@ engine2-test-spoilt-bcw: $(ENGINE2_BUILD)/rom-4/engine2_test
 	fi; \
 	grep -m 3 "model .*RTL" $(ENGINE2_BUILD)/spoilt_bcw.log
 
+# The generated program with lanes whose clock gate does not wait for their reciprocal results
+engine2-test-spoilt-gate: $(ENGINE2_BUILD)/gate-4/engine2_test
+	@if $(ENGINE2_BUILD)/gate-4/engine2_test --scene full --iterations 1 > $(ENGINE2_BUILD)/spoilt_gate.log 2>&1; then \
+	  echo "engine2: lanes that lose their reciprocal results were not noticed"; \
+	  exit 1; \
+	fi; \
+	grep -m 3 "model .*RTL\|differences" $(ENGINE2_BUILD)/spoilt_gate.log
+
 # A core reset inside a stream, then the window again: reset-LANES-STREAM-MICRO, with the reset in the cycle of
 # micro-operation MICRO of stream STREAM
 engine2-test-reset-%:
@@ -185,3 +194,19 @@ $(ENGINE2_BUILD)/program-%/engine2_test: $(ENGINE2_RTL) tests/engine2/program/iu
 	  $(ENGINE2_CELLS) $(filter-out %.h,$(ENGINE2_HARNESS)) \
 	  > $(ENGINE2_BUILD)/program-$*/build.log 2>&1 || { tail -n 30 $(ENGINE2_BUILD)/program-$*/build.log; exit 1; }
 	cp $(ENGINE2_BUILD)/program-$*/obj/engine2_test $@
+
+# Harness whose lanes ignore the return flag of the lane reciprocal
+$(ENGINE2_BUILD)/gate/iue2_lane.sv: rtl/engine2/iue2_lane.sv
+	@mkdir -p $(dir $@)
+	sed 's/ || rcp_returning;$$/;/' $< > $@
+	@if cmp -s $< $@; then echo "engine2: the gate hold could not be removed"; exit 1; fi
+
+$(ENGINE2_BUILD)/gate-%/engine2_test: $(ENGINE2_RTL) $(ENGINE2_BUILD)/gate/iue2_lane.sv $(ENGINE2_ROM) $(ENGINE2_SKIP) \
+		$(ENGINE2_CELLS) $(ENGINE2_HARNESS) $(ENGINE2_BUILD)/model/libiue_model.a
+	mkdir -p $(dir $@)obj
+	$(ENGINE2_VERILATOR) -GLANES=$* -CFLAGS "-O1 -DLANES=$* -I$(abspath model) -I$(abspath tests/engine2)" \
+	  -LDFLAGS "$(abspath $(ENGINE2_BUILD)/model/libiue_model.a)" -Mdir $(ENGINE2_BUILD)/gate-$*/obj -o engine2_test \
+	  $(filter-out rtl/engine2/iue2_lane.sv,$(ENGINE2_RTL)) $(ENGINE2_BUILD)/gate/iue2_lane.sv $(ENGINE2_ROM) \
+	  $(ENGINE2_SKIP) $(ENGINE2_CELLS) $(filter-out %.h,$(ENGINE2_HARNESS)) \
+	  > $(ENGINE2_BUILD)/gate-$*/build.log 2>&1 || { tail -n 30 $(ENGINE2_BUILD)/gate-$*/build.log; exit 1; }
+	cp $(ENGINE2_BUILD)/gate-$*/obj/engine2_test $@

@@ -26,10 +26,9 @@ constexpr int HESSIAN_WORDS = 3072;
 constexpr int FRONT_LIMIT = 128;
 constexpr int MAX_DEPTH = 4;
 constexpr int ENTRIES = 32;
-constexpr int RCP_LANES_SEEN = 9;
+constexpr int RCP_LANES_SEEN = IUE_RCP_LANE_LAND;
 
-// The last lane of a lane reciprocal enters the unit LANES + 2 cycles after issue, so the RTL cannot take an
-// RCP or RSQRT before LANES + 3, though the model allows one from LANES on
+// The generator does not follow the lane limit, so a lane reciprocal is taken to walk every lane
 constexpr int UNIT_WALK = 3;
 
 class Generator {
@@ -125,6 +124,9 @@ private:
     bool readable(int entry) const { return pending_until[entry] <= t; }
 
     bool can_land(int entry, int cycle) const { return landings[entry].count(cycle) == 0; }
+
+    // A load and a lane reciprocal result share each lane's load port
+    bool port_free(int cycle) const { return rcp_port.count(cycle) == 0; }
 
     void land(int entry, int cycle)
     {
@@ -304,6 +306,10 @@ private:
                 return;
             }
         }
+        if (load && op != IUE_LOAD_BC && !port_free(t + LOAD_SEEN)) {
+            in.mem_op = 0;
+            return;
+        }
         if (op == IUE_LOAD_BC) {
             if (!bc_can_land(t + LOAD_SEEN)) {
                 in.mem_op = 0;
@@ -312,9 +318,11 @@ private:
             bc_land(t + LOAD_SEEN);
             return;
         }
-        if (load)
+        if (load) {
             for (int r = 0; r < entries; r++)
                 land(rf + r, t + LOAD_SEEN);
+            load_port.insert(t + LOAD_SEEN);
+        }
         in.lane_mode = in.fma_en ? in.lane_mode : next() % 4;
         if (!in.fma_en)
             in.pred_ar = predicate_register();
@@ -377,18 +385,17 @@ private:
             break;
         case IUE_RCP_LANES:
         case IUE_RSQRT_LANES:
-            // Lane l reads at t + l and its result lands at t + l + 9
-            // The model reads every lane at issue, so lane l sees no write issued later that lands by t + l, where
-            // the RTL would. No write may land on the entry while the lanes read it.
-            if (!readable(entry))
+            // Every lane reads at issue and lane l's result lands at t + l + 12 through the load port
+            // Writes may land on the entry while the walk lasts, which the copy at issue must not see.
+            if (t < unit_free || !readable(entry))
                 return;
-            for (int cycle = t + 1; cycle < t + RCP_LANES_SEEN + lanes; cycle++)
-                if (!can_land(entry, cycle))
-                    return;
-            for (int cycle = t + 1; cycle < t + lanes; cycle++)
-                land(entry, cycle);
             for (int lane = 0; lane < lanes; lane++)
+                if (!can_land(entry, t + RCP_LANES_SEEN + lane) || load_port.count(t + RCP_LANES_SEEN + lane))
+                    return;
+            for (int lane = 0; lane < lanes; lane++) {
                 land(entry, t + RCP_LANES_SEEN + lane);
+                rcp_port.insert(t + RCP_LANES_SEEN + lane);
+            }
             in.xfer_rf = entry;
             busy_until = t + lanes;
             unit_free = t + lanes + UNIT_WALK;
@@ -471,6 +478,8 @@ private:
     std::vector<int> repeat;
     int pending_until[ENTRIES];
     std::set<int> landings[ENTRIES];
+    std::set<int> load_port;
+    std::set<int> rcp_port;
     int busy_until = 0;
     int unit_free = 0;
     bool bc_valid = false;
