@@ -4,8 +4,7 @@ module iue2_engine
   import iue_pkg::*;
   import iue2_engine_pkg::*;
 #(
-  parameter int LANES = iue_pkg::LANES,
-  parameter bit EXTERNAL_STREAMER = 1'b0
+  parameter int LANES = iue_pkg::LANES
 ) (
   input  logic                     clk,
   input  logic                     sequencer_reset_n,
@@ -13,10 +12,6 @@ module iue2_engine
   input  logic                     frontend_reset_n,
   input  logic [LANES-1:0]         lane_reset_n,
   input  logic                     scan_en,
-
-  output stream_start_t            stream_start,
-  output logic                     stream_stop,
-  input  micro_t                   stream_micro,
 
   input  logic                     engine_start,
   input  logic [2:0]               engine_iterations,
@@ -93,6 +88,25 @@ module iue2_engine
   stream_start_t              start_descriptor;
   logic                       stop;
   micro_t                     micro;
+  logic                       streamer_busy;
+  logic                       streamer_last;
+  logic                       streamer_fma_en;
+  logic [4:0]                 streamer_fma_dst;
+  logic [5:0]                 streamer_fma_a;
+  logic [5:0]                 streamer_fma_b;
+  logic [5:0]                 streamer_fma_c;
+  logic                       streamer_fma_neg_product;
+  logic                       streamer_fma_neg_addend;
+  logic [LANES-1:0]           streamer_fma_lanes;
+  logic [LANES-1:0]           streamer_mem_lanes;
+  logic [3:0]                 streamer_mem_op;
+  logic [4:0]                 streamer_mem_rf;
+  logic                       streamer_half;
+  logic [2:0]                 streamer_spread;
+  logic [12:0]                streamer_address;
+  logic [12:0]                streamer_address_quad;
+  logic                       streamer_bcw_ahead_valid;
+  logic [2:0]                 streamer_bcw_ahead;
 
   logic [LANES-1:0]           lane_memory_enable;
   logic [LANES-1:0][127:0]    lane_store_word;
@@ -137,20 +151,60 @@ module iue2_engine
     .lane_nan_report        (lane_nan_report)
   );
 
-  // Streamer, or the micro-operations of a testbench
-  assign stream_start = start_descriptor;
-  assign stream_stop = stop;
+  // Streamer, on the sequencer's reset leaf
+  iue_streamer #(
+    .LANES (LANES)
+  ) u_streamer (
+    .clk             (clk),
+    .rst_n           (sequencer_reset_n),
+    .stop            (stop),
+    .start           (start_descriptor.start),
+    .ctrl_value      (start_descriptor.value),
+    .imm             (start_descriptor.imm),
+    .ar_base         (start_descriptor.base),
+    .ar_source       (start_descriptor.source),
+    .busy            (streamer_busy),
+    .last            (streamer_last),
+    .fma_en          (streamer_fma_en),
+    .fma_dst         (streamer_fma_dst),
+    .fma_a           (streamer_fma_a),
+    .fma_b           (streamer_fma_b),
+    .fma_c           (streamer_fma_c),
+    .fma_neg_product (streamer_fma_neg_product),
+    .fma_neg_addend  (streamer_fma_neg_addend),
+    .fma_lanes       (streamer_fma_lanes),
+    .mem_lanes       (streamer_mem_lanes),
+    .mem_op          (streamer_mem_op),
+    .mem_rf          (streamer_mem_rf),
+    .bcw_half        (streamer_half),
+    .spread          (streamer_spread),
+    .address         (streamer_address),
+    .address_quad    (streamer_address_quad),
+    .bcw_ahead_valid (streamer_bcw_ahead_valid),
+    .bcw_ahead       (streamer_bcw_ahead)
+  );
 
-  if (EXTERNAL_STREAMER) begin : g_external_streamer
-    assign micro = stream_micro;
-  end else begin : g_streamer
-    iue2_stream_stub u_streamer (
-      .clk   (clk),
-      .rst_n (sequencer_reset_n),
-      .start (start_descriptor),
-      .stop  (stop),
-      .micro (micro)
-    );
+  always_comb begin
+    micro = '0;
+    micro.valid = streamer_busy;
+    micro.last = streamer_last;
+    micro.fma_en = streamer_fma_en;
+    micro.fma_dst = streamer_fma_dst;
+    micro.fma_a = streamer_fma_a;
+    micro.fma_b = streamer_fma_b;
+    micro.fma_c = streamer_fma_c;
+    micro.fma_neg_product = streamer_fma_neg_product;
+    micro.fma_neg_addend = streamer_fma_neg_addend;
+    micro.fma_lanes[LANES-1:0] = streamer_fma_lanes;
+    micro.mem_op = streamer_mem_op;
+    micro.mem_rf = streamer_mem_rf;
+    micro.mem_lanes[LANES-1:0] = streamer_mem_lanes;
+    micro.half = streamer_half;
+    micro.spread = streamer_spread;
+    micro.address = streamer_address;
+    micro.address_quad = streamer_address_quad;
+    micro.bcw_ahead_valid = streamer_bcw_ahead_valid;
+    micro.bcw_ahead = streamer_bcw_ahead;
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane

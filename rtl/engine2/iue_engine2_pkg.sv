@@ -13,6 +13,12 @@ package iue_engine2_pkg;
   localparam logic [3:0] MICRO_LOAD_BCW = 4'd7;
   localparam logic [3:0] MICRO_LOAD_SPLIT = 4'd8;
 
+  // Address spreads, as the crossbar numbers them: lane l of quad q takes the base of q plus j = l mod 4 (quads),
+  // the base alone (quad split) or plus 4 j (quad stride)
+  localparam logic [2:0] SPREAD_QUADS = 3'd2;
+  localparam logic [2:0] SPREAD_QUAD_SPLIT = 3'd3;
+  localparam logic [2:0] SPREAD_QUAD_STRIDE = 3'd4;
+
   // STREAM control value
   localparam int STREAM_PANEL_BIT = 7;
 

@@ -29,7 +29,11 @@ module iue_streamer
   output logic [3:0]             mem_op,
   output logic [4:0]             mem_rf,
   output logic                   bcw_half,
-  output logic [LANES-1:0][12:0] address
+  output logic [2:0]             spread,
+  output logic [12:0]            address,
+  output logic [12:0]            address_quad,
+  output logic                   bcw_ahead_valid,
+  output logic [2:0]             bcw_ahead
 );
 
   localparam int QUADS = LANES >= 8 ? 2 : 1;
@@ -210,7 +214,14 @@ module iue_streamer
   fma_t             fma_next;
   access_t          access_next;
   logic             final_op;
-  logic [LANES-1:0][12:0] address_next;
+  logic [2:0]       spread_next;
+  logic [12:0]      address_next;
+  logic [12:0]      address_quad_next;
+
+  logic             block_ahead_valid;
+  logic [2:0]       block_ahead;
+  logic             gradient_ahead_valid;
+  logic [2:0]       gradient_ahead;
 
   // Decode the STREAM word
   assign start_factor = ctrl_value[1];
@@ -732,18 +743,60 @@ module iue_streamer
   assign access_next = block_access | gradient_access;
   assign final_op = gradient ? gradient_access.final_op : block_access.final_op;
 
-  // Give each lane its word
+  // Give the base of each quad and the spread that steps from it to each lane
   always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [6:0] offset;
-      offset = access_next.extra + 7'(access_next.lane_stride) * 7'(lane % 4)
-             + 7'(access_next.quad_stride) * 7'(lane / 4);
-      if (lane < 4 * QUADS) begin
-        address_next[lane] = (lane >= 4 ? access_next.base1 : access_next.base0) + {6'd0, offset};
+    logic [6:0] quad_offset;
+    quad_offset = access_next.extra + 7'(access_next.quad_stride);
+    address_next = access_next.base0 + {6'd0, access_next.extra};
+    address_quad_next = QUADS == 2 ? access_next.base1 + {6'd0, quad_offset} : 13'd0;
+    if (access_next.op == MICRO_LOAD_SPLIT) begin
+      spread_next = SPREAD_QUAD_SPLIT;
+    end else if (access_next.lane_stride == 3'd4) begin
+      spread_next = SPREAD_QUAD_STRIDE;
+    end else begin
+      spread_next = SPREAD_QUADS;
+    end
+  end
+
+  // Name the bcw entry of the block FMA two cycles on
+  // The broadcast tree needs the entry two cycles before the FMA issues. A block FMA at residue r reads entry r mod 8,
+  // and a body that ends within the two cycles hands over to the step in the next body's first slot.
+  always_comb begin
+    logic [4:0] residue_on;
+    step_t      step_on;
+    residue_on = residue + 5'd2;
+    step_on = residue_on[2] ? window[CURRENT_B] : window[CURRENT_A];
+    block_ahead = residue_on[2:0];
+    if (prologue) begin
+      step_on = window[NEXT_A];
+      block_ahead = countdown == 4'd1 ? 3'd1 : 3'd0;
+    end else if (residue >= period_last - 5'd1) begin
+      step_on = window[NEXT_A];
+      block_ahead = residue == period_last ? 3'd1 : 3'd0;
+    end
+    block_ahead_valid = active && (!prologue || countdown <= 4'd2) && step_on.valid;
+  end
+
+  // Name the bcw entry of the gradient FMA two cycles on, from the gradient counters stepped twice
+  // No gradient FMA follows the trigger within two cycles, because every table start lies a body or more ahead.
+  always_comb begin
+    logic signed [2:0] body_on;
+    logic [5:0]        residue_on;
+    logic [1:0]        k;
+    body_on = gradient_body;
+    residue_on = gradient_residue;
+    for (int step = 0; step < 2; step++) begin
+      if (residue_on == (factor ? 6'd33 : 6'd25)) begin
+        residue_on = '0;
+        body_on = body_on + 3'sd1;
       end else begin
-        address_next[lane] = '0;
+        residue_on = residue_on + 6'd1;
       end
     end
+    k = residue_on[4:3];
+    gradient_ahead = factor ? {1'b0, k} : k == 2'd1 ? 3'd4 : 3'd0;
+    gradient_ahead_valid = gradient_active && !body_on[2] && {1'b0, body_on[1:0]} < gradient_bodies
+                        && residue_on < (factor ? 6'd32 : 6'd24) && {body_on[1:0], residue_on[2]} < gradient_blocks;
   end
 
   // Register the micro-operation
@@ -770,8 +823,11 @@ module iue_streamer
       mem_op <= MICRO_LOAD_BCW;
       mem_rf <= '0;
       bcw_half <= 1'b0;
-      address <= '0;
-      address[0] <= first_step.row;
+      spread <= SPREAD_QUADS;
+      address <= first_step.row;
+      address_quad <= '0;
+      bcw_ahead_valid <= 1'b0;
+      bcw_ahead <= '0;
     end else begin
       fma_en <= fma_next.en;
       fma_dst <= fma_next.dst;
@@ -784,7 +840,11 @@ module iue_streamer
       mem_op <= access_next.op;
       mem_rf <= access_next.rf;
       bcw_half <= access_next.half;
+      spread <= spread_next;
       address <= address_next;
+      address_quad <= address_quad_next;
+      bcw_ahead_valid <= block_ahead_valid || gradient_ahead_valid;
+      bcw_ahead <= block_ahead_valid ? block_ahead : gradient_ahead;
     end
   end
 

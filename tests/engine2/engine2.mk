@@ -15,8 +15,9 @@ ENGINE2_MODEL_SOURCES := model/iue_isa.c model/iue_gen.c model/iue_fp.c model/iu
 ENGINE2_MODEL_HEADERS := $(wildcard model/*.h)
 ENGINE2_RTL := rtl/iue_pkg.sv rtl/iue_engine_pkg.sv rtl/engine2/iue2_engine_pkg.sv rtl/iue_bank_split.sv \
 	rtl/engine2/iue2_lane.sv rtl/engine2/iue2_xbar.sv rtl/iue_frontend.sv rtl/engine2/iue2_seq.sv \
-	rtl/engine2/iue2_engine.sv rtl/engine2/iue2_stream_stub.sv rtl/iue_fma.sv rtl/iue_rcp.sv rtl/iue_rcp_table.sv \
-	rtl/iue_clock_gate.sv $(wildcard rtl/iue_sram_*.sv)
+	rtl/engine2/iue2_engine.sv rtl/engine2/iue_engine2_pkg.sv rtl/engine2/iue_stream_table.sv \
+	rtl/engine2/iue_streamer.sv rtl/iue_fma.sv rtl/iue_rcp.sv rtl/iue_rcp_table.sv rtl/iue_clock_gate.sv \
+	$(wildcard rtl/iue_sram_*.sv)
 ENGINE2_CELLS := $(wildcard tb/macros/fakeram*.v) $(firstword $(wildcard tb/macros/ICGx1_ASAP7_75t_R.v) \
 	tests/engine/models/ICGx1_ASAP7_75t_R.v)
 ENGINE2_HARNESS := tests/engine2/iue2_engine_harness.sv tests/engine2/engine2_test.cpp \
@@ -31,7 +32,7 @@ ENGINE2_TESTS := generated $(foreach lanes,$(ENGINE2_RANDOM_LANES),random-$(lane
 
 .PHONY: engine2-tests engine2-test-% engine2-rom
 .SECONDARY: $(foreach lanes,4 5 6 7 8 9 10,$(ENGINE2_BUILD)/program-$(lanes)/engine2_test $(ENGINE2_BUILD)/rom-$(lanes)/engine2_test \
-	$(ENGINE2_BUILD)/gate-$(lanes)/engine2_test)
+	$(ENGINE2_BUILD)/gate-$(lanes)/engine2_test $(ENGINE2_BUILD)/bcw-$(lanes)/engine2_test)
 
 # Run every test, count the outcomes and fail if any test failed or could not run
 engine2-tests:
@@ -111,14 +112,14 @@ engine2-test-spoilt-rom: $(ENGINE2_BUILD)/rom-4/engine2_test
 	fi; \
 	grep "Hessian word 0 value 0" $(ENGINE2_BUILD)/spoilt_rom.log
 
-# The generated program with a wrong bcw entry named ahead of each stream FMA
-engine2-test-spoilt-bcw: $(ENGINE2_BUILD)/rom-4/engine2_test
-	@if $(ENGINE2_BUILD)/rom-4/engine2_test --scene full --iterations 1 --spoil bcw \
-	    > $(ENGINE2_BUILD)/spoilt_bcw.log 2>&1; then \
+# The generated program with a streamer that names a wrong bcw entry ahead of each gradient FMA
+engine2-test-spoilt-bcw: $(ENGINE2_BUILD)/bcw-4/engine2_test
+	@if $(ENGINE2_BUILD)/bcw-4/engine2_test --scene full --iterations 1 > $(ENGINE2_BUILD)/spoilt_bcw.log 2>&1; then \
 	  echo "engine2: a wrong bcw entry was not noticed"; \
 	  exit 1; \
 	fi; \
-	grep -m 3 "model .*RTL" $(ENGINE2_BUILD)/spoilt_bcw.log
+	grep -m 3 "model .*RTL" $(ENGINE2_BUILD)/spoilt_bcw.log; \
+	grep "unlike the model\|differences" $(ENGINE2_BUILD)/spoilt_bcw.log
 
 # The generated program with lanes whose clock gate does not wait for their reciprocal results
 engine2-test-spoilt-gate: $(ENGINE2_BUILD)/gate-4/engine2_test
@@ -126,7 +127,8 @@ engine2-test-spoilt-gate: $(ENGINE2_BUILD)/gate-4/engine2_test
 	  echo "engine2: lanes that lose their reciprocal results were not noticed"; \
 	  exit 1; \
 	fi; \
-	grep -m 3 "model .*RTL\|differences" $(ENGINE2_BUILD)/spoilt_gate.log
+	grep -m 3 "model .*RTL" $(ENGINE2_BUILD)/spoilt_gate.log; \
+	grep "differences" $(ENGINE2_BUILD)/spoilt_gate.log
 
 # A core reset inside a stream, then the window again: reset-LANES-STREAM-MICRO, with the reset in the cycle of
 # micro-operation MICRO of stream STREAM
@@ -136,7 +138,7 @@ engine2-test-reset-%:
 	$(MAKE) --no-print-directory -f $(ENGINE2_MAKEFILE) $(ENGINE2_BUILD)/rom-$$1/engine2_test; \
 	$(ENGINE2_BUILD)/rom-$$1/engine2_test --scene full --iterations 1 --reset-in-stream $$2 $$3 \
 	  > $(ENGINE2_BUILD)/reset-$*.log 2>&1 || { tail -n 20 $(ENGINE2_BUILD)/reset-$*.log; exit 1; }; \
-	grep "stream $$2,\|core reset\|RTL code\|differences" $(ENGINE2_BUILD)/reset-$*.log
+	grep "stream $$2,\|core reset\|RTL code\|of the streamer\|differences" $(ENGINE2_BUILD)/reset-$*.log
 
 # Stream writes during a run must trip the memory port assertions
 engine2-test-stream-overlap: $(ENGINE2_BUILD)/rom-4/engine2_test
@@ -154,7 +156,7 @@ engine2-test-rom-%:
 	$(MAKE) --no-print-directory -f $(ENGINE2_MAKEFILE) $(ENGINE2_BUILD)/rom-$$1/engine2_test; \
 	$(ENGINE2_BUILD)/rom-$$1/engine2_test --scene $$2 --iterations $$3 > $(ENGINE2_BUILD)/rom-$*.log 2>&1 \
 	  || { tail -n 20 $(ENGINE2_BUILD)/rom-$*.log; exit 1; }; \
-	grep "model code\|RTL code\|stream accesses\|differences" $(ENGINE2_BUILD)/rom-$*.log
+	grep "model code\|RTL code\|stream accesses\|of the streamer\|differences" $(ENGINE2_BUILD)/rom-$*.log
 
 $(ENGINE2_BUILD)/iue_rom: model/iue_rom.c model/iue_isa.c model/iue_gen.c model/iue_fp.c $(ENGINE2_MODEL_HEADERS)
 	@mkdir -p $(dir $@)
@@ -173,27 +175,27 @@ $(ENGINE2_BUILD)/model/libiue_model.a: $(ENGINE2_MODEL_SOURCES) $(ENGINE2_MODEL_
 	done
 	ar rcs $@ $(addprefix $(dir $@),$(notdir $(ENGINE2_MODEL_SOURCES:.c=.o)))
 
+# Build a harness: folder, lanes, RTL files
+define engine2_harness
+	mkdir -p $(ENGINE2_BUILD)/$(1)/obj
+	$(ENGINE2_VERILATOR) -GLANES=$(2) -CFLAGS "-O1 -DLANES=$(2) -I$(abspath model) -I$(abspath tests/engine2)" \
+	  -LDFLAGS "$(abspath $(ENGINE2_BUILD)/model/libiue_model.a)" -Mdir $(ENGINE2_BUILD)/$(1)/obj -o engine2_test \
+	  $(3) $(ENGINE2_CELLS) $(filter-out %.h,$(ENGINE2_HARNESS)) \
+	  > $(ENGINE2_BUILD)/$(1)/build.log 2>&1 || { tail -n 30 $(ENGINE2_BUILD)/$(1)/build.log; exit 1; }
+	cp $(ENGINE2_BUILD)/$(1)/obj/engine2_test $(ENGINE2_BUILD)/$(1)/engine2_test
+endef
+
 # Harness with the generated microprogram
 $(ENGINE2_BUILD)/rom-%/engine2_test: $(ENGINE2_RTL) $(ENGINE2_ROM) $(ENGINE2_SKIP) $(ENGINE2_CELLS) \
 		$(ENGINE2_HARNESS) $(ENGINE2_BUILD)/model/libiue_model.a
-	mkdir -p $(dir $@)obj
-	$(ENGINE2_VERILATOR) -GLANES=$* -CFLAGS "-O1 -DLANES=$* -I$(abspath model) -I$(abspath tests/engine2)" \
-	  -LDFLAGS "$(abspath $(ENGINE2_BUILD)/model/libiue_model.a)" -Mdir $(ENGINE2_BUILD)/rom-$*/obj -o engine2_test \
-	  $(ENGINE2_RTL) $(ENGINE2_ROM) $(ENGINE2_SKIP) $(ENGINE2_CELLS) $(filter-out %.h,$(ENGINE2_HARNESS)) \
-	  > $(ENGINE2_BUILD)/rom-$*/build.log 2>&1 || { tail -n 30 $(ENGINE2_BUILD)/rom-$*/build.log; exit 1; }
-	cp $(ENGINE2_BUILD)/rom-$*/obj/engine2_test $@
+	$(call engine2_harness,rom-$*,$*,$(ENGINE2_RTL) $(ENGINE2_ROM) $(ENGINE2_SKIP))
 
 # Harness with a microprogram read from a file
 $(ENGINE2_BUILD)/program-%/engine2_test: $(ENGINE2_RTL) tests/engine2/program/iue2_ucode_rom.sv \
 		tests/engine2/program/iue2_ucode_skip.sv $(ENGINE2_CELLS) $(ENGINE2_HARNESS) \
 		$(ENGINE2_BUILD)/model/libiue_model.a
-	mkdir -p $(dir $@)obj
-	$(ENGINE2_VERILATOR) -GLANES=$* -CFLAGS "-O1 -DLANES=$* -I$(abspath model) -I$(abspath tests/engine2)" \
-	  -LDFLAGS "$(abspath $(ENGINE2_BUILD)/model/libiue_model.a)" -Mdir $(ENGINE2_BUILD)/program-$*/obj \
-	  -o engine2_test $(ENGINE2_RTL) tests/engine2/program/iue2_ucode_rom.sv tests/engine2/program/iue2_ucode_skip.sv \
-	  $(ENGINE2_CELLS) $(filter-out %.h,$(ENGINE2_HARNESS)) \
-	  > $(ENGINE2_BUILD)/program-$*/build.log 2>&1 || { tail -n 30 $(ENGINE2_BUILD)/program-$*/build.log; exit 1; }
-	cp $(ENGINE2_BUILD)/program-$*/obj/engine2_test $@
+	$(call engine2_harness,program-$*,$*,$(ENGINE2_RTL) tests/engine2/program/iue2_ucode_rom.sv \
+	  tests/engine2/program/iue2_ucode_skip.sv)
 
 # Harness whose lanes ignore the return flag of the lane reciprocal
 $(ENGINE2_BUILD)/gate/iue2_lane.sv: rtl/engine2/iue2_lane.sv
@@ -203,10 +205,16 @@ $(ENGINE2_BUILD)/gate/iue2_lane.sv: rtl/engine2/iue2_lane.sv
 
 $(ENGINE2_BUILD)/gate-%/engine2_test: $(ENGINE2_RTL) $(ENGINE2_BUILD)/gate/iue2_lane.sv $(ENGINE2_ROM) $(ENGINE2_SKIP) \
 		$(ENGINE2_CELLS) $(ENGINE2_HARNESS) $(ENGINE2_BUILD)/model/libiue_model.a
-	mkdir -p $(dir $@)obj
-	$(ENGINE2_VERILATOR) -GLANES=$* -CFLAGS "-O1 -DLANES=$* -I$(abspath model) -I$(abspath tests/engine2)" \
-	  -LDFLAGS "$(abspath $(ENGINE2_BUILD)/model/libiue_model.a)" -Mdir $(ENGINE2_BUILD)/gate-$*/obj -o engine2_test \
-	  $(filter-out rtl/engine2/iue2_lane.sv,$(ENGINE2_RTL)) $(ENGINE2_BUILD)/gate/iue2_lane.sv $(ENGINE2_ROM) \
-	  $(ENGINE2_SKIP) $(ENGINE2_CELLS) $(filter-out %.h,$(ENGINE2_HARNESS)) \
-	  > $(ENGINE2_BUILD)/gate-$*/build.log 2>&1 || { tail -n 30 $(ENGINE2_BUILD)/gate-$*/build.log; exit 1; }
-	cp $(ENGINE2_BUILD)/gate-$*/obj/engine2_test $@
+	$(call engine2_harness,gate-$*,$*,$(filter-out rtl/engine2/iue2_lane.sv,$(ENGINE2_RTL)) \
+	  $(ENGINE2_BUILD)/gate/iue2_lane.sv $(ENGINE2_ROM) $(ENGINE2_SKIP))
+
+# Harness whose streamer names entry 1 of bcw for entry 0 ahead of a gradient FMA, and the other way round
+$(ENGINE2_BUILD)/bcw/iue_streamer.sv: rtl/engine2/iue_streamer.sv
+	@mkdir -p $(dir $@)
+	sed 's/: gradient_ahead;$$/: gradient_ahead ^ 3'"'"'d1;/' $< > $@
+	@if cmp -s $< $@; then echo "engine2: the bcw entry could not be spoilt"; exit 1; fi
+
+$(ENGINE2_BUILD)/bcw-%/engine2_test: $(ENGINE2_RTL) $(ENGINE2_BUILD)/bcw/iue_streamer.sv $(ENGINE2_ROM) $(ENGINE2_SKIP) \
+		$(ENGINE2_CELLS) $(ENGINE2_HARNESS) $(ENGINE2_BUILD)/model/libiue_model.a
+	$(call engine2_harness,bcw-$*,$*,$(filter-out rtl/engine2/iue_streamer.sv,$(ENGINE2_RTL)) \
+	  $(ENGINE2_BUILD)/bcw/iue_streamer.sv $(ENGINE2_ROM) $(ENGINE2_SKIP))

@@ -52,10 +52,16 @@ struct Micro {
     bool neg_product = false, neg_addend = false;
     unsigned fma_lanes = 0, mem_op = 0, mem_rf = 0, mem_lanes = 0, half = 0, spread = 0;
     unsigned address = 0, address_quad = 0;
+    unsigned lane_address[IUE_LANES_MAX] = { 0 };
     int bcw = -1;
 };
 
 enum Spread { SPREAD_QUADS = 2, SPREAD_QUAD_SPLIT = 3, SPREAD_QUAD_STRIDE = 4 };
+
+const char *const lane_name[IUE_LANES_MAX] = { "address of lane 0", "address of lane 1", "address of lane 2",
+                                               "address of lane 3", "address of lane 4", "address of lane 5",
+                                               "address of lane 6", "address of lane 7", "address of lane 8",
+                                               "address of lane 9" };
 
 // The 139-bit word numbers entries 16 to 31 as 16 to 31, and bc, the constants and bcw from 32
 unsigned word_operand(unsigned code)
@@ -108,6 +114,8 @@ bool convert_micro(const iue_micro_t &m, int lanes, Micro &out, std::string &why
                 out.bcw = (int)(code - IUE_OPERAND_BCW);
     }
     out.mem_op = m.mem_op;
+    for (int lane = 0; lane < lanes; lane++)
+        out.lane_address[lane] = m.address[lane];
     out.mem_rf = m.mem_rf;
     out.mem_lanes = m.mem_lanes;
     out.half = m.half;
@@ -151,8 +159,8 @@ class Bench {
 public:
     explicit Bench(VerilatedContext *context) : top(new Viue2_engine_harness(context)) {}
 
-    // Play the streamer: expand a STREAM word with the model and present one micro-operation a cycle
-    bool drive_stream()
+    // Follow the streamer: expand each STREAM word with the model and compare every micro-operation as it issues
+    bool monitor_stream()
     {
         if (top->micro_stop)
             stream.clear();
@@ -190,8 +198,6 @@ public:
                     free(list.op);
                     return false;
                 }
-                if (spoil_bcw && micro.bcw >= 0)
-                    micro.bcw ^= 1;
                 stream.push_back(micro);
                 census[micro.mem_op == IUE_LOAD_BCW ? 0 : micro.mem_op == IUE_LOAD_SPLIT ? 1
                        : micro.spread == SPREAD_QUAD_STRIDE ? 3 : micro.mem_lanes & 0xF0 ? 2 : 4] +=
@@ -200,37 +206,65 @@ public:
             free(list.op);
             stream_first = cycle + 1;
             streams++;
+            micro_operations += (long)stream.size();
             std::printf("engine2_test: stream %ld, STREAM %u, %zu micro-operations\n", streams, word.ctrl_value,
                         stream.size());
         }
         long index = (long)(cycle - stream_first);
         bool issuing = !stream.empty() && index >= 0 && index < (long)stream.size();
-        const Micro idle;
-        const Micro &micro = issuing ? stream[index] : idle;
-        long ahead = index + 2;
-        bool ahead_valid = !stream.empty() && ahead >= 0 && ahead < (long)stream.size() && stream[ahead].bcw >= 0;
-        top->micro_valid = issuing;
-        top->micro_last = issuing && index == (long)stream.size() - 1;
-        top->micro_fma_en = micro.fma_en;
-        top->micro_fma_dst = micro.fma_dst;
-        top->micro_fma_a = micro.fma_a;
-        top->micro_fma_b = micro.fma_b;
-        top->micro_fma_c = micro.fma_c;
-        top->micro_fma_neg_product = micro.neg_product;
-        top->micro_fma_neg_addend = micro.neg_addend;
-        top->micro_fma_lanes = micro.fma_lanes;
-        top->micro_mem_op = micro.mem_op;
-        top->micro_mem_rf = micro.mem_rf;
-        top->micro_mem_lanes = micro.mem_lanes;
-        top->micro_half = micro.half;
-        top->micro_spread = micro.spread;
-        top->micro_address = micro.address;
-        top->micro_address_quad = micro.address_quad;
-        top->micro_bcw_ahead_valid = ahead_valid;
-        top->micro_bcw_ahead = ahead_valid ? stream[ahead].bcw : 0;
-        if (issuing && index == (long)stream.size() - 1)
-            stream.clear();
+        check_micro("valid", issuing, top->micro_valid, index);
+        if (issuing) {
+            const Micro &micro = stream[index];
+            long ahead = index + 2;
+            int bcw = ahead < (long)stream.size() ? stream[ahead].bcw : -1;
+            check_micro("last", index == (long)stream.size() - 1, top->micro_last, index);
+            check_micro("fma_en", micro.fma_en, top->micro_fma_en, index);
+            if (micro.fma_en) {
+                check_micro("fma_dst", micro.fma_dst, top->micro_fma_dst, index);
+                check_micro("fma_a", micro.fma_a, top->micro_fma_a, index);
+                check_micro("fma_b", micro.fma_b, top->micro_fma_b, index);
+                check_micro("fma_c", micro.fma_c, top->micro_fma_c, index);
+                check_micro("fma_neg_product", micro.neg_product, top->micro_fma_neg_product, index);
+                check_micro("fma_neg_addend", micro.neg_addend, top->micro_fma_neg_addend, index);
+                check_micro("fma_lanes", micro.fma_lanes, top->micro_fma_lanes, index);
+            }
+            check_micro("mem_op", micro.mem_op, top->micro_mem_op, index);
+            if (micro.mem_op == IUE_LOAD_BCW) {
+                check_micro("half", micro.half, top->micro_half, index);
+                check_micro("address", micro.address, top->micro_address, index);
+            } else if (micro.mem_op != IUE_MEM_NONE) {
+                check_micro("mem_rf", micro.mem_rf, top->micro_mem_rf, index);
+                check_micro("mem_lanes", micro.mem_lanes, top->micro_mem_lanes, index);
+                // A lane that the access leaves out has no address, so one lane may fit two spreads
+                for (int lane = 0; lane < LANES; lane++) {
+                    if (!(micro.mem_lanes >> lane & 1))
+                        continue;
+                    unsigned base = lane < 4 ? top->micro_address : top->micro_address_quad;
+                    unsigned step = top->micro_spread == SPREAD_QUADS ? 1 : top->micro_spread == SPREAD_QUAD_STRIDE ? 4 : 0;
+                    bool reached = lane < 8 && (top->micro_spread == SPREAD_QUADS ||
+                                                top->micro_spread == SPREAD_QUAD_SPLIT ||
+                                                top->micro_spread == SPREAD_QUAD_STRIDE);
+                    unsigned address = reached ? (base + step * (unsigned)(lane % 4)) & 0x1FFF : 0x2000;
+                    check_micro(lane_name[lane], micro.lane_address[lane], address, index);
+                }
+            }
+            check_micro("bcw_ahead_valid", bcw >= 0, top->micro_bcw_ahead_valid, index);
+            if (bcw >= 0)
+                check_micro("bcw_ahead", (unsigned)bcw, top->micro_bcw_ahead, index);
+            if (index == (long)stream.size() - 1)
+                stream.clear();
+        }
         return true;
+    }
+
+    void check_micro(const char *field, unsigned model, unsigned rtl, long index)
+    {
+        if (model == rtl)
+            return;
+        if (micro_differences < 20)
+            std::printf("engine2_test: stream %ld micro-operation %ld %s: model %#x, RTL %#x\n", streams, index, field,
+                        model, rtl);
+        micro_differences++;
     }
 
     void tick()
@@ -258,8 +292,6 @@ public:
         top->engine_start = 0;
         top->stream_write_valid = 0;
         top->stream_read_valid = 0;
-        top->micro_valid = 0;
-        top->micro_bcw_ahead_valid = 0;
     }
 
     void write_word(int select, int address, const uint32_t *values, int count)
@@ -340,7 +372,7 @@ public:
     }
 
     // Start the engine and return the cycles from the start pulse to the done pulse
-    // A run ends with the cycles to the done pulse, -1 without one, -2 when the stream port failed and -3 when it
+    // A run ends with the cycles to the done pulse, -1 without one, -2 when a stream could not be followed and -3 when it
     // stopped for a core reset inside micro-operation reset_offset of stream reset_stream
     long run(int iterations, long limit, bool stream_during_run = false, int reset_stream = 0, int reset_offset = 0)
     {
@@ -362,7 +394,8 @@ public:
             if (reset_stream && streams == reset_stream && !stream.empty() &&
                 cycle == stream_first + (uint64_t)reset_offset)
                 return -3;
-            if (!drive_stream())
+            top->eval();
+            if (!monitor_stream())
                 return -2;
             tick();
         }
@@ -374,7 +407,8 @@ public:
     std::vector<Micro> stream;
     uint64_t stream_first = 0;
     long streams = 0;
-    bool spoil_bcw = false;
+    long micro_operations = 0;
+    long micro_differences = 0;
     long census[5] = { 0, 0, 0, 0, 0 };
 };
 
@@ -520,8 +554,7 @@ int main(int argc, char **argv)
         std::printf("engine2_test: unknown scene %s\nFAIL\n", options.scene.c_str());
         return 1;
     }
-    if (!options.spoil.empty() && options.spoil != "memory" && options.spoil != "skew" && options.spoil != "rcp" &&
-        options.spoil != "bcw") {
+    if (!options.spoil.empty() && options.spoil != "memory" && options.spoil != "skew" && options.spoil != "rcp") {
         std::printf("engine2_test: unknown spoil %s\nFAIL\n", options.spoil.c_str());
         return 1;
     }
@@ -615,7 +648,6 @@ int main(int argc, char **argv)
 
     // Run the RTL
     Bench bench(context.get());
-    bench.spoil_bcw = options.spoil == "bcw";
     bench.reset();
     std::printf("engine2_test: loading memories\n");
     bench.load(image);
@@ -636,7 +668,7 @@ int main(int argc, char **argv)
         return 1;
     }
     if (cycles == -2) {
-        std::printf("engine2_test: the stream port could not be driven\nFAIL\n");
+        std::printf("engine2_test: a stream could not be followed\nFAIL\n");
         return 1;
     }
     if (cycles < 0) {
@@ -661,6 +693,10 @@ int main(int argc, char **argv)
                 "%ld streams\n", bench.top->engine_result_code, bench.top->engine_result_index,
                 bench.top->engine_iterations_done, bench.top->engine_cycles_max, bench.top->engine_cycles_last, cycles,
                 bench.streams);
+    check("micro-operations unlike the model's", 0, bench.micro_differences);
+    if (bench.streams)
+        std::printf("engine2_test: %ld micro-operations of the streamer compared, %ld unlike the model's\n",
+                    bench.micro_operations, bench.micro_differences);
     if (bench.streams)
         std::printf("engine2_test: stream accesses: %ld LOAD_BCW, %ld LOAD_SPLIT, %ld with quad 1, %ld at stride 4, "
                     "%ld others\n", bench.census[0], bench.census[1], bench.census[2], bench.census[3],

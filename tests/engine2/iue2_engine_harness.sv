@@ -32,59 +32,58 @@ module iue2_engine_harness
   output logic [12:0]   micro_start_source,
   output logic [31:0]   micro_start_imm,
   output logic          micro_stop,
-  input  logic          micro_valid,
-  input  logic          micro_last,
-  input  logic          micro_fma_en,
-  input  logic [4:0]    micro_fma_dst,
-  input  logic [5:0]    micro_fma_a,
-  input  logic [5:0]    micro_fma_b,
-  input  logic [5:0]    micro_fma_c,
-  input  logic          micro_fma_neg_product,
-  input  logic          micro_fma_neg_addend,
-  input  logic [9:0]    micro_fma_lanes,
-  input  logic [3:0]    micro_mem_op,
-  input  logic [4:0]    micro_mem_rf,
-  input  logic [9:0]    micro_mem_lanes,
-  input  logic          micro_half,
-  input  logic [2:0]    micro_spread,
-  input  logic [12:0]   micro_address,
-  input  logic [12:0]   micro_address_quad,
-  input  logic          micro_bcw_ahead_valid,
-  input  logic [2:0]    micro_bcw_ahead
+  output logic          micro_valid,
+  output logic          micro_last,
+  output logic          micro_fma_en,
+  output logic [4:0]    micro_fma_dst,
+  output logic [5:0]    micro_fma_a,
+  output logic [5:0]    micro_fma_b,
+  output logic [5:0]    micro_fma_c,
+  output logic          micro_fma_neg_product,
+  output logic          micro_fma_neg_addend,
+  output logic [9:0]    micro_fma_lanes,
+  output logic [3:0]    micro_mem_op,
+  output logic [4:0]    micro_mem_rf,
+  output logic [9:0]    micro_mem_lanes,
+  output logic          micro_half,
+  output logic [2:0]    micro_spread,
+  output logic [12:0]   micro_address,
+  output logic [12:0]   micro_address_quad,
+  output logic          micro_bcw_ahead_valid,
+  output logic [2:0]    micro_bcw_ahead
 );
 
   stream_start_t            start;
   micro_t                   micro;
 
-  // Pass the stream port to the test, which plays the streamer
+  // Show the test the streamer's descriptor and each micro-operation as the sequencer takes it
+  assign start = u_engine.start_descriptor;
+  assign micro = u_engine.micro;
   assign micro_start = start.start;
   assign micro_start_value = start.value;
   assign micro_start_base = start.base;
   assign micro_start_source = start.source;
   assign micro_start_imm = start.imm;
-
-  always_comb begin
-    micro = '0;
-    micro.valid = micro_valid;
-    micro.last = micro_last;
-    micro.fma_en = micro_fma_en;
-    micro.fma_dst = micro_fma_dst;
-    micro.fma_a = micro_fma_a;
-    micro.fma_b = micro_fma_b;
-    micro.fma_c = micro_fma_c;
-    micro.fma_neg_product = micro_fma_neg_product;
-    micro.fma_neg_addend = micro_fma_neg_addend;
-    micro.fma_lanes = micro_fma_lanes;
-    micro.mem_op = micro_mem_op;
-    micro.mem_rf = micro_mem_rf;
-    micro.mem_lanes = micro_mem_lanes;
-    micro.half = micro_half;
-    micro.spread = micro_spread;
-    micro.address = micro_address;
-    micro.address_quad = micro_address_quad;
-    micro.bcw_ahead_valid = micro_bcw_ahead_valid;
-    micro.bcw_ahead = micro_bcw_ahead;
-  end
+  assign micro_stop = u_engine.stop;
+  assign micro_valid = micro.valid;
+  assign micro_last = micro.last;
+  assign micro_fma_en = micro.fma_en;
+  assign micro_fma_dst = micro.fma_dst;
+  assign micro_fma_a = micro.fma_a;
+  assign micro_fma_b = micro.fma_b;
+  assign micro_fma_c = micro.fma_c;
+  assign micro_fma_neg_product = micro.fma_neg_product;
+  assign micro_fma_neg_addend = micro.fma_neg_addend;
+  assign micro_fma_lanes = micro.fma_lanes;
+  assign micro_mem_op = micro.mem_op;
+  assign micro_mem_rf = micro.mem_rf;
+  assign micro_mem_lanes = micro.mem_lanes;
+  assign micro_half = micro.half;
+  assign micro_spread = micro.spread;
+  assign micro_address = micro.address;
+  assign micro_address_quad = micro.address_quad;
+  assign micro_bcw_ahead_valid = micro.bcw_ahead_valid;
+  assign micro_bcw_ahead = micro.bcw_ahead;
 
   logic [BANKS-1:0]         bank_enable;
   logic [BANKS-1:0]         bank_write;
@@ -113,8 +112,7 @@ module iue2_engine_harness
   logic [31:0]              gradient_read_data;
 
   iue2_engine #(
-    .LANES             (LANES),
-    .EXTERNAL_STREAMER (1'b1)
+    .LANES (LANES)
   ) u_engine (
     .clk                    (clk),
     .sequencer_reset_n      (rst_n),
@@ -122,9 +120,6 @@ module iue2_engine_harness
     .frontend_reset_n       (rst_n),
     .lane_reset_n           ({LANES{rst_n}}),
     .scan_en                (1'b0),
-    .stream_start           (start),
-    .stream_stop            (micro_stop),
-    .stream_micro           (micro),
     .engine_start           (engine_start),
     .engine_iterations      (engine_iterations),
     .engine_done            (engine_done),

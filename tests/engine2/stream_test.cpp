@@ -23,6 +23,8 @@ namespace {
 constexpr int ADDRESS_BITS = 13;
 constexpr int MISMATCHES_SHOWN = 20;
 
+enum Spread { SPREAD_QUADS = 2, SPREAD_QUAD_SPLIT = 3, SPREAD_QUAD_STRIDE = 4 };
+
 struct Stream {
     iue_instr_t word;
     uint32_t ar[IUE_AR_COUNT];
@@ -50,20 +52,16 @@ unsigned word_operand(unsigned code)
     return code < 32 ? code + 16 : code - 16;
 }
 
-uint32_t field(uint64_t value, int low, int bits)
+// The bcw entry that micro-operation index names, or -1
+int bcw_entry(const iue_micro_list_t &list, int index)
 {
-    return (uint32_t)((value >> low) & ((1ull << bits) - 1));
-}
-
-template <std::size_t N>
-uint32_t field(const VlWide<N> &value, int low, int bits)
-{
-    uint32_t result = 0;
-    for (int i = 0; i < bits; i++) {
-        int bit = low + i;
-        result |= ((value[bit / 32] >> (bit % 32)) & 1u) << i;
-    }
-    return result;
+    if (index >= list.length || !list.op[index].word.fma_en)
+        return -1;
+    const iue_instr_t &word = list.op[index].word;
+    for (unsigned code : { word.fma_a, word.fma_b, word.fma_c })
+        if (code >= IUE_OPERAND_BCW && code < IUE_OPERAND_BCW + IUE_BCW_SIZE)
+            return (int)(code - IUE_OPERAND_BCW);
+    return -1;
 }
 
 class Bench {
@@ -120,16 +118,25 @@ public:
         check("mem_rf", m.mem_rf, top->mem_rf);
         check("bcw_half", m.half, top->bcw_half);
 
-        // Addresses of the lanes that take part, and of the bcw word
+        // Addresses of the lanes that take part, from the quad bases and the spread, and of the bcw word
         for (int lane = 0; lane < lanes; lane++) {
             bool used = m.mem_op == IUE_LOAD_BCW ? lane == 0 : (m.mem_lanes >> lane) & 1;
             if (!used)
                 continue;
             char name[32];
             std::snprintf(name, sizeof(name), "address[%d]", lane);
-            uint32_t actual = field(top->address, ADDRESS_BITS * lane, ADDRESS_BITS);
-            check(name, m.address[lane], actual);
+            uint32_t base = lane < 4 ? top->address : top->address_quad;
+            uint32_t step = m.mem_op == IUE_LOAD_BCW || top->spread == SPREAD_QUAD_SPLIT ? 0
+                            : top->spread == SPREAD_QUAD_STRIDE ? 4 : top->spread == SPREAD_QUADS ? 1 : 99;
+            uint32_t actual = (base + step * (uint32_t)(lane % 4)) & ((1u << ADDRESS_BITS) - 1);
+            check(name, m.address[lane], step == 99 ? 1u << ADDRESS_BITS : actual);
         }
+
+        // The bcw entry of the FMA two micro-operations on
+        int ahead = bcw_entry(list, index + 2);
+        check("bcw_ahead_valid", ahead >= 0, top->bcw_ahead_valid);
+        if (ahead >= 0)
+            check("bcw_ahead", (uint64_t)ahead, top->bcw_ahead);
         if (m.mem_op == IUE_MEM_NONE && m.mem_lanes)
             check("lanes without an access", 0, m.mem_lanes);
         return differences;
