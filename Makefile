@@ -12,7 +12,6 @@ include model/model.mk
 include model/cases.mk
 include tests/unit/unit.mk
 include tests/io/io.mk
-include tests/engine/engine.mk
 include tests/engine2/engine2.mk
 include tests/engine2/stream.mk
 include tb/bench.mk

@@ -22,6 +22,8 @@
     "rtl/iue_sram_256x64.sv",
     "rtl/iue_stream_in.sv",
     "rtl/iue_stream_out.sv",
+    "rtl/iue_stream_table.sv",
+    "rtl/iue_streamer.sv",
     "rtl/iue_ucode_rom.sv",
     "rtl/iue_ucode_skip.sv",
     "rtl/iue_xbar.sv"

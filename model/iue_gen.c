@@ -4731,7 +4731,7 @@ int iue_generate(int lane_count, iue_program_t *program)
     const char *stop = getenv("IUE_E2_STOP");
     const char *dump_path = getenv("IUE_KERNEL_DUMP");
 
-    engine = choice && !strcmp(choice, "2") ? 2 : 1;
+    engine = choice && !strcmp(choice, "1") ? 1 : 2;
     iue_select_rf(engine == 2 ? IUE_RF_MAX : IUE_RF_SIZE);
     e2_stop = stop ? atoi(stop) : 9;
     memset(program, 0, sizeof(*program));

@@ -7,6 +7,7 @@
 #include "iue_isa.h"
 #include "iue_packet.h"
 #include "iue_scene.h"
+#include "iue_stream.h"
 
 /* Micro-operations that the test streamer hands to every STREAM word */
 static iue_micro_t test_stream[24];
@@ -395,6 +396,8 @@ int main(void)
     int failures = check_rejections() + check_read_cycles() + check_engine2();
     int i, k, differ;
 
+    /* Expand the STREAM words of the generated program as the model does */
+    iue_attach_streamer(iue_stream_expand, NULL);
     for (i = 0; i < 3; i++) {
         iue_program_t program;
 

@@ -18,9 +18,9 @@ $(MODEL_DIR)/iue_model: $(MODEL_CORE) $(MODEL_MAIN) $(MODEL_HEADERS)
 
 MODEL_WINDOW := model/iue_scene.c model/iue_packet.c
 
-$(MODEL_DIR)/iue_selftest: model/iue_selftest.c $(MODEL_CORE) $(MODEL_WINDOW) $(MODEL_HEADERS)
+$(MODEL_DIR)/iue_selftest: model/iue_selftest.c $(MODEL_CORE) $(MODEL_WINDOW) model/iue_stream.c $(MODEL_HEADERS)
 	@mkdir -p $(MODEL_DIR)
-	$(MODEL_CC) $(MODEL_CFLAGS) -Imodel -o $@ model/iue_selftest.c $(MODEL_CORE) $(MODEL_WINDOW) -lm
+	$(MODEL_CC) $(MODEL_CFLAGS) -Imodel -o $@ model/iue_selftest.c $(MODEL_CORE) $(MODEL_WINDOW) model/iue_stream.c -lm
 
 $(MODEL_DIR)/iue_rom: model/iue_rom.c $(MODEL_CORE) $(MODEL_HEADERS)
 	@mkdir -p $(MODEL_DIR)
@@ -40,16 +40,25 @@ model-stream: $(MODEL_DIR)/iue_model
 	@grep -m 1 "FAIL" $(MODEL_DIR)/stream_fault.txt
 	@echo "model-stream: the dropped FMA fails the comparison"
 
-# Regenerate the ROM and fail when the committed one was out of date
-rom: $(MODEL_DIR)/iue_rom
+$(MODEL_DIR)/gen_ucode_skip: scripts/gen_ucode_skip.c $(MODEL_CORE) $(MODEL_HEADERS)
+	@mkdir -p $(MODEL_DIR)
+	$(MODEL_CC) $(MODEL_CFLAGS) -Imodel -o $@ scripts/gen_ucode_skip.c $(MODEL_CORE) -lm
+
+# Regenerate the ROM and its loop skip table, and fail when a committed one was out of date
+rom: $(MODEL_DIR)/iue_rom $(MODEL_DIR)/gen_ucode_skip
 	$(MODEL_DIR)/iue_rom $(MODEL_DIR)/iue_ucode_rom.sv
-	@if cmp -s $(MODEL_DIR)/iue_ucode_rom.sv rtl/iue_ucode_rom.sv; then \
-	  echo "rom: rtl/iue_ucode_rom.sv is up to date"; \
-	else \
-	  cp $(MODEL_DIR)/iue_ucode_rom.sv rtl/iue_ucode_rom.sv; \
-	  echo "rom: rtl/iue_ucode_rom.sv was out of date and has been rewritten"; \
-	  exit 1; \
-	fi
+	$(MODEL_DIR)/gen_ucode_skip $(MODEL_DIR)/iue_ucode_skip.sv
+	@status=0; \
+	for file in iue_ucode_rom.sv iue_ucode_skip.sv; do \
+	  if cmp -s $(MODEL_DIR)/$$file rtl/$$file; then \
+	    echo "rom: rtl/$$file is up to date"; \
+	  else \
+	    cp $(MODEL_DIR)/$$file rtl/$$file; \
+	    echo "rom: rtl/$$file was out of date and has been rewritten"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 $(MODEL_DIR)/iue_stream_table: model/iue_stream_table.c $(MODEL_CORE) model/iue_stream.c $(MODEL_HEADERS)
 	@mkdir -p $(MODEL_DIR)
@@ -58,11 +67,11 @@ $(MODEL_DIR)/iue_stream_table: model/iue_stream_table.c $(MODEL_CORE) model/iue_
 # Regenerate the streamer's gradient table and fail when the committed one was out of date
 stream-table: $(MODEL_DIR)/iue_stream_table
 	$(MODEL_DIR)/iue_stream_table $(MODEL_DIR)/iue_stream_table.sv
-	@if cmp -s $(MODEL_DIR)/iue_stream_table.sv rtl/engine2/iue_stream_table.sv; then \
-	  echo "stream-table: rtl/engine2/iue_stream_table.sv is up to date"; \
+	@if cmp -s $(MODEL_DIR)/iue_stream_table.sv rtl/iue_stream_table.sv; then \
+	  echo "stream-table: rtl/iue_stream_table.sv is up to date"; \
 	else \
-	  cp $(MODEL_DIR)/iue_stream_table.sv rtl/engine2/iue_stream_table.sv; \
-	  echo "stream-table: rtl/engine2/iue_stream_table.sv was out of date and has been rewritten"; \
+	  cp $(MODEL_DIR)/iue_stream_table.sv rtl/iue_stream_table.sv; \
+	  echo "stream-table: rtl/iue_stream_table.sv was out of date and has been rewritten"; \
 	  exit 1; \
 	fi
 

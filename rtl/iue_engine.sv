@@ -1,4 +1,4 @@
-// Engine: sequencer, lanes, crossbar and front end
+// Engine: sequencer, streamer, lanes, crossbar and front end
 
 module iue_engine
   import iue_pkg::*;
@@ -65,13 +65,48 @@ module iue_engine
   localparam int PAIRS = (LANES + 1) / 2;
 
   lane_control_t [PAIRS-1:0]  lane_control;
+  logic [LANES-1:0]           lane_stream_fma;
+  logic [LANES-1:0]           lane_stream_memory;
+  logic                       rcp_lanes_valid;
+  logic                       rcp_lanes_rsqrt;
+  logic [4:0]                 rcp_lanes_entry;
+  logic [3:0]                 rcp_lanes_limit;
+  logic [LANES-1:0]           rcp_read;
+  rcp_write_t [PAIRS-1:0]     rcp_write;
+  logic [LANES-1:0]           rcp_returning;
   memory_request_t            request;
+  frontend_request_t          frontend_request;
   logic                       bc_imm_valid;
   fp32_t                      bc_imm;
   logic                       rcp_valid;
   logic                       rcp_rsqrt;
   logic                       bc_lane_valid;
+  logic                       bcw_select_valid;
+  logic [2:0]                 bcw_select;
   fp32_t                      bc;
+
+  stream_start_t              start_descriptor;
+  logic                       stop;
+  micro_t                     micro;
+  logic                       streamer_busy;
+  logic                       streamer_last;
+  logic                       streamer_fma_en;
+  logic [4:0]                 streamer_fma_dst;
+  logic [5:0]                 streamer_fma_a;
+  logic [5:0]                 streamer_fma_b;
+  logic [5:0]                 streamer_fma_c;
+  logic                       streamer_fma_neg_product;
+  logic                       streamer_fma_neg_addend;
+  logic [LANES-1:0]           streamer_fma_lanes;
+  logic [LANES-1:0]           streamer_mem_lanes;
+  logic [3:0]                 streamer_mem_op;
+  logic [4:0]                 streamer_mem_rf;
+  logic                       streamer_half;
+  logic [2:0]                 streamer_spread;
+  logic [12:0]                streamer_address;
+  logic [12:0]                streamer_address_quad;
+  logic                       streamer_bcw_ahead_valid;
+  logic [2:0]                 streamer_bcw_ahead;
 
   logic [LANES-1:0]           lane_memory_enable;
   logic [LANES-1:0][127:0]    lane_store_word;
@@ -94,31 +129,103 @@ module iue_engine
     .engine_iterations_done (engine_iterations_done),
     .engine_cycles_last     (engine_cycles_last),
     .engine_cycles_max      (engine_cycles_max),
+    .stream_start           (start_descriptor),
+    .stream_stop            (stop),
+    .micro                  (micro),
     .lane_control           (lane_control),
+    .lane_stream_fma        (lane_stream_fma),
+    .lane_stream_memory     (lane_stream_memory),
+    .rcp_lanes_valid        (rcp_lanes_valid),
+    .rcp_lanes_rsqrt        (rcp_lanes_rsqrt),
+    .rcp_lanes_entry        (rcp_lanes_entry),
+    .rcp_lanes_limit        (rcp_lanes_limit),
     .request                (request),
     .bc_imm_valid           (bc_imm_valid),
     .bc_imm                 (bc_imm),
     .rcp_valid              (rcp_valid),
     .rcp_rsqrt              (rcp_rsqrt),
     .bc_lane_valid          (bc_lane_valid),
+    .bcw_select_valid       (bcw_select_valid),
+    .bcw_select             (bcw_select),
     .bc                     (bc),
     .lane_nan_report        (lane_nan_report)
   );
+
+  // Streamer, on the sequencer's reset leaf
+  iue_streamer #(
+    .LANES (LANES)
+  ) u_streamer (
+    .clk             (clk),
+    .rst_n           (sequencer_reset_n),
+    .stop            (stop),
+    .start           (start_descriptor.start),
+    .ctrl_value      (start_descriptor.value),
+    .imm             (start_descriptor.imm),
+    .ar_base         (start_descriptor.base),
+    .ar_source       (start_descriptor.source),
+    .busy            (streamer_busy),
+    .last            (streamer_last),
+    .fma_en          (streamer_fma_en),
+    .fma_dst         (streamer_fma_dst),
+    .fma_a           (streamer_fma_a),
+    .fma_b           (streamer_fma_b),
+    .fma_c           (streamer_fma_c),
+    .fma_neg_product (streamer_fma_neg_product),
+    .fma_neg_addend  (streamer_fma_neg_addend),
+    .fma_lanes       (streamer_fma_lanes),
+    .mem_lanes       (streamer_mem_lanes),
+    .mem_op          (streamer_mem_op),
+    .mem_rf          (streamer_mem_rf),
+    .bcw_half        (streamer_half),
+    .spread          (streamer_spread),
+    .address         (streamer_address),
+    .address_quad    (streamer_address_quad),
+    .bcw_ahead_valid (streamer_bcw_ahead_valid),
+    .bcw_ahead       (streamer_bcw_ahead)
+  );
+
+  always_comb begin
+    micro = '0;
+    micro.valid = streamer_busy;
+    micro.last = streamer_last;
+    micro.fma_en = streamer_fma_en;
+    micro.fma_dst = streamer_fma_dst;
+    micro.fma_a = streamer_fma_a;
+    micro.fma_b = streamer_fma_b;
+    micro.fma_c = streamer_fma_c;
+    micro.fma_neg_product = streamer_fma_neg_product;
+    micro.fma_neg_addend = streamer_fma_neg_addend;
+    micro.fma_lanes[LANES-1:0] = streamer_fma_lanes;
+    micro.mem_op = streamer_mem_op;
+    micro.mem_rf = streamer_mem_rf;
+    micro.mem_lanes[LANES-1:0] = streamer_mem_lanes;
+    micro.half = streamer_half;
+    micro.spread = streamer_spread;
+    micro.address = streamer_address;
+    micro.address_quad = streamer_address_quad;
+    micro.bcw_ahead_valid = streamer_bcw_ahead_valid;
+    micro.bcw_ahead = streamer_bcw_ahead;
+  end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     iue_lane #(
       .INDEX (lane)
     ) u_lane (
-      .clk           (clk),
-      .rst_n         (lane_reset_n[lane]),
-      .scan_en       (scan_en),
-      .control       (lane_control[lane / 2]),
-      .bc            (lane_bc[lane]),
-      .load_word     (lane_load_word[lane]),
-      .memory_enable (lane_memory_enable[lane]),
-      .store_word    (lane_store_word[lane]),
-      .xfer_value    (lane_xfer_value[lane]),
-      .nan_report    (lane_nan_report[lane])
+      .clk                  (clk),
+      .rst_n                (lane_reset_n[lane]),
+      .scan_en              (scan_en),
+      .control              (lane_control[lane / 2]),
+      .stream_fma_enable    (lane_stream_fma[lane]),
+      .stream_memory_enable (lane_stream_memory[lane]),
+      .rcp_read             (rcp_read[lane]),
+      .rcp_write            (rcp_write[lane / 2]),
+      .rcp_returning        (rcp_returning[lane]),
+      .bc                   (lane_bc[lane]),
+      .load_word            (lane_load_word[lane]),
+      .memory_enable        (lane_memory_enable[lane]),
+      .store_word           (lane_store_word[lane]),
+      .xfer_value           (lane_xfer_value[lane]),
+      .nan_report           (lane_nan_report[lane])
     );
   end
 
@@ -133,7 +240,16 @@ module iue_engine
     .rcp_valid            (rcp_valid),
     .rcp_rsqrt            (rcp_rsqrt),
     .bc_lane_valid        (bc_lane_valid),
+    .bcw_select_valid     (bcw_select_valid),
+    .bcw_select           (bcw_select),
+    .rcp_lanes_valid      (rcp_lanes_valid),
+    .rcp_lanes_rsqrt      (rcp_lanes_rsqrt),
+    .rcp_lanes_entry      (rcp_lanes_entry),
+    .rcp_lanes_limit      (rcp_lanes_limit),
     .bc                   (bc),
+    .rcp_read             (rcp_read),
+    .rcp_write            (rcp_write),
+    .rcp_returning        (rcp_returning),
     .lane_memory_enable   (lane_memory_enable),
     .lane_store_word      (lane_store_word),
     .lane_xfer_value      (lane_xfer_value),
@@ -155,12 +271,24 @@ module iue_engine
     .bank_read_data       (bank_read_data)
   );
 
+  // Narrow the request for the front end
+  // Split accesses and broadcast word loads are Hessian accesses, which the front end ignores.
+  always_comb begin
+    frontend_request.valid = request.valid && request.op <= ACCESS_LOAD_BC;
+    frontend_request.op = request.op[2:0];
+    frontend_request.select = request.select;
+    frontend_request.address = request.address;
+    frontend_request.rf = request.rf[3:0];
+    frontend_request.entry = request.entry;
+    frontend_request.lane = request.lane;
+  end
+
   iue_frontend #(
     .LANES (LANES)
   ) u_frontend (
     .clk                  (clk),
     .rst_n                (frontend_reset_n),
-    .request              (request),
+    .request              (frontend_request),
     .lane_store_word      (lane_store_word),
     .frontend_word        (frontend_word),
     .stream_write_valid   (stream_write_valid),

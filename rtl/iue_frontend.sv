@@ -9,7 +9,7 @@ module iue_frontend
   input  logic                     clk,
   input  logic                     rst_n,
 
-  input  memory_request_t          request,
+  input  frontend_request_t        request,
   input  logic [LANES-1:0][127:0]  lane_store_word,
   output logic [127:0]             frontend_word,
 

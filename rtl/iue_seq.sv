@@ -1,4 +1,4 @@
-// Phase sequencer
+// Sequencer
 
 module iue_seq
   import iue_pkg::*;
@@ -18,13 +18,25 @@ module iue_seq
   output logic [31:0]              engine_cycles_last,
   output logic [31:0]              engine_cycles_max,
 
+  output stream_start_t            stream_start,
+  output logic                     stream_stop,
+  input  micro_t                   micro,
+
   output lane_control_t [(LANES+1)/2-1:0] lane_control,
+  output logic [LANES-1:0]         lane_stream_fma,
+  output logic [LANES-1:0]         lane_stream_memory,
+  output logic                     rcp_lanes_valid,
+  output logic                     rcp_lanes_rsqrt,
+  output logic [4:0]               rcp_lanes_entry,
+  output logic [3:0]               rcp_lanes_limit,
   output memory_request_t          request,
   output logic                     bc_imm_valid,
   output fp32_t                    bc_imm,
   output logic                     rcp_valid,
   output logic                     rcp_rsqrt,
   output logic                     bc_lane_valid,
+  output logic                     bcw_select_valid,
+  output logic [2:0]               bcw_select,
   input  fp32_t                    bc,
   input  logic [LANES-1:0]         lane_nan_report
 );
@@ -53,12 +65,17 @@ module iue_seq
   ucode_address_t  fetched_skip;
 
   instruction_t    ir;
-  logic            ir_valid;
+  logic            issue;
+  logic            ir_stream;
   ucode_address_t  ir_address;
   ucode_address_t  ir_skip;
   logic            ir_empty_loop;
   logic            ir_value_above_one;
   logic            fetched_count_zero;
+
+  logic            streaming;
+  logic            micro_issue;
+  logic            fetch_held;
 
   logic [12:0]     ar [AR_COUNT];
   logic [12:0]     ar_next [AR_COUNT];
@@ -83,6 +100,9 @@ module iue_seq
   logic            push;
   logic            fetched_end;
 
+  logic            split_access;
+  logic [3:0]      access;
+
   logic            bc_positive;
   logic            pivot_failed;
   logic            stop_issue;
@@ -94,8 +114,15 @@ module iue_seq
   logic [31:0]     iteration_begin;
   logic [31:0]     iteration_cycles;
 
+  // Hold the fetch from the STREAM's issue to the last micro-operation
+  // The word after the STREAM is fetched again in the cycle of the last micro-operation, with its loop end and
+  // empty-loop flag, so the instruction register needs no hold. The hold comes from registers alone and meets
+  // the path through the ROM only where the fetch enables a loop end.
+  assign micro_issue = streaming && micro.valid;
+  assign fetch_held = (issue && ir_stream) || (streaming && !(micro.valid && micro.last));
+
   // Evaluate the count of a loop at issue
-  assign is_loop = ir_valid && ir.ctrl_op == CTRL_LOOP;
+  assign is_loop = issue && ir.ctrl_op == CTRL_LOOP;
 
   always_comb begin
     case (ir.loop_count_mode)
@@ -117,7 +144,7 @@ module iue_seq
   // Fetch the skip target in the same cycle as the loop issues, so an empty loop costs no cycle
   // Whether the count is zero is found at fetch from the address registers as they will be at issue, which keeps the
   // compare out of the loop from the instruction register through the ROM.
-  assign skip = ir_valid && ir_empty_loop;
+  assign skip = issue && ir_empty_loop;
   assign push = is_loop && !ir_empty_loop;
   assign fetch_address = skip ? ir_skip : pc;
 
@@ -136,7 +163,7 @@ module iue_seq
   );
 
   assign fetched = instruction_t'(rom_word);
-  assign fetched_end = fetching && fetched.loop_end;
+  assign fetched_end = fetching && !fetch_held && fetched.loop_end;
 
   // Push the issuing loop, then close or repeat the innermost loop at a fetched end
   // Each level keeps a flag for a remaining count above one, so the fetch decision needs no compare.
@@ -186,17 +213,17 @@ module iue_seq
       pc <= '0;
     end else if (engine_start) begin
       pc <= '0;
-    end else if (fetching) begin
+    end else if (fetching && !fetch_held) begin
       pc <= pc_next;
     end
   end
 
   // Load the instruction register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ir_valid <= 1'b0;
+    if (!rst_n || engine_start) begin
+      issue <= 1'b0;
     end else begin
-      ir_valid <= fetching && !stop_issue && !engine_start;
+      issue <= fetching && !fetch_held && !stop_issue;
     end
   end
 
@@ -210,6 +237,7 @@ module iue_seq
 
   always_ff @(posedge clk) begin
     ir <= fetched;
+    ir_stream <= fetched.ctrl_op == CTRL_STREAM;
     ir_address <= fetch_address;
     ir_skip <= fetched_skip;
     ir_empty_loop <= fetched.ctrl_op == CTRL_LOOP && fetched_count_zero;
@@ -241,11 +269,30 @@ module iue_seq
     end
   end
 
+  // Start and stop the streamer
+  // The active bit sits on the sequencer's reset leaf, and a finishing run or a new start stops the streamer.
+  assign stream_stop = engine_start || finishing;
+  assign stream_start.start = issue && ir_stream;
+  assign stream_start.value = ir.ctrl_value;
+  assign stream_start.base = ar[ir.ctrl_ar];
+  assign stream_start.source = ar[ir.ctrl_src];
+  assign stream_start.imm = ir.imm;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || stream_stop) begin
+      streaming <= 1'b0;
+    end else if (stream_start.start) begin
+      streaming <= 1'b1;
+    end else if (micro_issue && micro.last) begin
+      streaming <= 1'b0;
+    end
+  end
+
   // Update address registers and the lane limit
   always_comb begin
     ar_next = ar;
     limit_next = limit;
-    if (ir_valid) begin
+    if (issue) begin
       case (ir.ctrl_op)
         CTRL_AR_SET: ar_next[ir.ctrl_ar] = ir.ctrl_value;
         CTRL_AR_ADD: ar_next[ir.ctrl_ar] = ar[ir.ctrl_ar] + ir.ctrl_value;
@@ -279,20 +326,47 @@ module iue_seq
     end
   end
 
-  // Issue memory requests
+  // Decode the memory operation of the word, split accesses from their memory codes
+  assign split_access = (ir.mem_op == MEM_LOAD_LANES || ir.mem_op == MEM_STORE_LANES)
+                     && (ir.mem_sel == SELECT_SPLIT_LOAD || ir.mem_sel == SELECT_SPLIT_STORE);
+
+  always_comb begin
+    if (split_access) begin
+      access = ir.mem_sel == SELECT_SPLIT_LOAD ? ACCESS_LOAD_SPLIT : ACCESS_STORE_SPLIT;
+    end else begin
+      access = {1'b0, ir.mem_op};
+    end
+  end
+
+  // Issue memory requests, from the word or from the micro-operation
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request.valid <= 1'b0;
+    end else if (streaming) begin
+      request.valid <= micro_issue && micro.mem_op != ACCESS_NONE;
     end else begin
-      request.valid <= ir_valid && ir.mem_op != MEM_NONE;
+      request.valid <= issue && ir.mem_op != MEM_NONE;
     end
   end
 
   always_ff @(posedge clk) begin
-    request.op <= ir.mem_op;
-    request.select <= ir.mem_sel;
-    request.address <= ar[ir.mem_ar] + ir.mem_offset;
-    request.rf <= ir.mem_rf;
+    if (streaming) begin
+      request.op <= micro.mem_op;
+      request.select <= SELECT_HESSIAN;
+      request.spread <= micro.spread;
+      request.address <= micro.address;
+      request.address_quad <= micro.address_quad;
+      request.rf <= micro.mem_rf;
+      request.half <= micro.half;
+    end else begin
+      request.op <= access;
+      request.select <= split_access ? SELECT_HESSIAN : ir.mem_sel;
+      request.spread <= split_access ? SPREAD_SPLIT : SPREAD_LANES;
+      request.address <= ar[ir.mem_ar] + ir.mem_offset;
+      request.address_quad <= '0;
+      request.rf <= ir.mem_rf;
+      request.half <= 1'b0;
+    end
     request.entry <= ir.mem_entry;
     request.lane <= ar[ir.mem_lane_ar][3:0];
   end
@@ -303,31 +377,52 @@ module iue_seq
   always_comb begin
     control_next = '0;
     control_next.clear = engine_start;
-    control_next.fma_en = ir_valid && ir.fma_en;
-    control_next.fma_dst = ir.fma_dst;
-    control_next.fma_a = ir.fma_a;
-    control_next.fma_b = ir.fma_b;
-    control_next.fma_c = ir.fma_c;
-    control_next.fma_neg_product = ir.fma_neg_product;
-    control_next.fma_neg_addend = ir.fma_neg_addend;
-    control_next.lane_mode = ir.lane_mode;
-    control_next.predicate_index = ar[ir.pred_ar][3:0];
-    control_next.limit = limit;
-    control_next.imm = ir.imm;
-    control_next.load_lanes = ir_valid && ir.mem_op == MEM_LOAD_LANES;
-    control_next.load_one = ir_valid && ir.mem_op == MEM_LOAD_ONE;
-    control_next.load_all = ir_valid && ir.mem_op == MEM_LOAD_ALL;
-    control_next.mem_rf = ir.mem_rf;
-    control_next.mem_size = word_size(ir.mem_sel);
-    control_next.mem_lane = ar[ir.mem_lane_ar][3:0];
-    control_next.bc_lane = ir_valid && ir.xfer_op == XFER_BC_LANE;
-    control_next.mask_load = ir_valid && ir.xfer_op == XFER_MASK_LOAD;
-    control_next.xfer_rf = ir.xfer_rf;
-    control_next.xfer_lane = ar[ir.xfer_lane_ar][3:0];
-    control_next.nan_check = ir_valid && ir.ctrl_op == CTRL_NAN_CHECK;
-    control_next.active = engine_start
-                       || (ir_valid && (ir.fma_en || ir.mem_op != MEM_NONE || ir.xfer_op == XFER_BC_LANE
-                                     || ir.xfer_op == XFER_MASK_LOAD || ir.ctrl_op == CTRL_NAN_CHECK));
+    if (streaming) begin
+      control_next.stream = 1'b1;
+      control_next.fma_en = micro_issue && micro.fma_en;
+      control_next.fma_dst = micro.fma_dst;
+      control_next.fma_a = micro.fma_a;
+      control_next.fma_b = micro.fma_b;
+      control_next.fma_c = micro.fma_c;
+      control_next.fma_neg_product = micro.fma_neg_product;
+      control_next.fma_neg_addend = micro.fma_neg_addend;
+      control_next.load_lanes = micro_issue && micro.mem_op == ACCESS_LOAD_LANES;
+      control_next.load_split = micro_issue && micro.mem_op == ACCESS_LOAD_SPLIT;
+      control_next.mem_rf = micro.mem_rf;
+      control_next.mem_size = SIZE_FOUR;
+      control_next.active = micro_issue && (micro.fma_en || micro.mem_op != ACCESS_NONE);
+    end else begin
+      control_next.fma_en = issue && ir.fma_en;
+      control_next.fma_dst = ir.fma_dst;
+      control_next.fma_a = ir.fma_a;
+      control_next.fma_b = ir.fma_b;
+      control_next.fma_c = ir.fma_c;
+      control_next.fma_neg_product = ir.fma_neg_product;
+      control_next.fma_neg_addend = ir.fma_neg_addend;
+      control_next.lane_mode = ir.lane_mode;
+      control_next.predicate_index = ar[ir.pred_ar[3:0]][3:0];
+      control_next.predicate_skew = ir.pred_ar[PRED_SKEW_BIT];
+      control_next.limit = limit;
+      control_next.imm = ir.imm;
+      control_next.load_lanes = issue && access == ACCESS_LOAD_LANES;
+      control_next.load_split = issue && access == ACCESS_LOAD_SPLIT;
+      control_next.load_one = issue && access == ACCESS_LOAD_ONE;
+      control_next.load_all = issue && access == ACCESS_LOAD_ALL;
+      control_next.store_split = access == ACCESS_STORE_SPLIT;
+      control_next.mem_rf = ir.mem_rf;
+      control_next.mem_size = word_size(ir.mem_sel);
+      control_next.mem_lane = ar[ir.mem_lane_ar][3:0];
+      control_next.bc_lane = issue && ir.xfer_op == XFER_BC_LANE;
+      control_next.mask_load = issue && ir.xfer_op == XFER_MASK_LOAD;
+      control_next.rcp_copy = rcp_lanes_valid;
+      control_next.xfer_rf = ir.xfer_rf;
+      control_next.xfer_lane = ar[ir.xfer_lane_ar][3:0];
+      control_next.nan_check = issue && ir.ctrl_op == CTRL_NAN_CHECK;
+      control_next.active = engine_start
+                         || (issue && (ir.fma_en || ir.mem_op != MEM_NONE || ir.xfer_op == XFER_BC_LANE
+                                    || ir.xfer_op == XFER_MASK_LOAD || ir.ctrl_op == CTRL_NAN_CHECK))
+                         || rcp_lanes_valid;
+    end
   end
 
   // The clones are equal by construction and must stay separate registers.
@@ -345,17 +440,39 @@ module iue_seq
 
   assign lane_control = control_clone;
 
+  // Send each lane its stream enables, a register of its own
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_stream_fma <= '0;
+      lane_stream_memory <= '0;
+    end else begin
+      lane_stream_fma <= micro_issue ? micro.fma_lanes[LANES-1:0] : '0;
+      lane_stream_memory <= micro_issue ? micro.mem_lanes[LANES-1:0] : '0;
+    end
+  end
+
+  // Start a lane reciprocal
+  // Every lane copies its entry with the lane fields of the issue, and the crossbar collects the copies.
+  assign rcp_lanes_valid = issue && (ir.xfer_op == XFER_RCP_LANES || ir.xfer_op == XFER_RSQRT_LANES);
+  assign rcp_lanes_rsqrt = ir.xfer_op == XFER_RSQRT_LANES;
+  assign rcp_lanes_entry = ir.xfer_rf;
+  assign rcp_lanes_limit = limit;
+
   // Drive the broadcast register
-  assign bc_imm_valid = ir_valid && ir.xfer_op == XFER_BC_IMM;
+  assign bc_imm_valid = issue && ir.xfer_op == XFER_BC_IMM;
   assign bc_imm = ir.imm;
-  assign rcp_valid = ir_valid && (ir.xfer_op == XFER_RCP || ir.xfer_op == XFER_RSQRT);
+  assign rcp_valid = issue && (ir.xfer_op == XFER_RCP || ir.xfer_op == XFER_RSQRT);
   assign rcp_rsqrt = ir.xfer_op == XFER_RSQRT;
-  assign bc_lane_valid = ir_valid && ir.xfer_op == XFER_BC_LANE;
+  assign bc_lane_valid = issue && ir.xfer_op == XFER_BC_LANE;
+
+  // Select the bcw entry of the FMA two cycles on, straight from the streamer's register
+  assign bcw_select_valid = micro_issue && micro.bcw_ahead_valid;
+  assign bcw_select = micro.bcw_ahead;
 
   // Check pivots at issue
   // A NaN and every value that is not above zero fail, a positive subnormal passes.
   assign bc_positive = !bc[31] && bc[30:0] != 31'd0 && !(bc[30:23] == 8'hff && bc[22:0] != 23'd0);
-  assign pivot_failed = ir_valid && (ir.ctrl_op == CTRL_PIVOT_CHECK || ir.ctrl_op == CTRL_FEATURE_PIVOT_CHECK)
+  assign pivot_failed = issue && (ir.ctrl_op == CTRL_PIVOT_CHECK || ir.ctrl_op == CTRL_FEATURE_PIVOT_CHECK)
                      && !bc_positive;
 
   // Commit control effects two cycles after issue, when the lanes have answered a NaN check
@@ -367,7 +484,7 @@ module iue_seq
         commit_pipe[stage] <= '0;
       end
     end else begin
-      commit_pipe[0].valid <= ir_valid;
+      commit_pipe[0].valid <= issue;
       commit_pipe[0].op <= ir.ctrl_op;
       commit_pipe[0].pivot_failed <= pivot_failed;
       commit_pipe[0].index <= ir.ctrl_op == CTRL_NAN_CHECK ? ir.ctrl_value[7:0] : ar[ir.ctrl_ar][7:0];
@@ -379,7 +496,7 @@ module iue_seq
 
   assign commit = commit_pipe[COMMIT_STAGES-1];
   assign nan_failed = running && commit.valid && commit.op == CTRL_NAN_CHECK && lane_nan_report != '0;
-  assign stop_issue = nan_failed || (ir_valid && (ir.ctrl_op == CTRL_END || pivot_failed));
+  assign stop_issue = nan_failed || (issue && (ir.ctrl_op == CTRL_END || pivot_failed));
 
   assign finishing = running && commit.valid && (commit.op == CTRL_END || commit.pivot_failed || nan_failed);
 

@@ -42,7 +42,6 @@ model_and_units() {
     step control-streams make io-tests
     step engine make engine-tests
     step streamer make stream-tests
-    step engine2 make engine2-tests
     step pivot-path make check-pivot CHECK_JOBS=2
     step four-state make xcheck
 }
@@ -86,7 +85,7 @@ echo "=== Summary"
 passed=0
 failed=0
 listed=0
-for key in model arithmetic control-streams engine pivot-path four-state signoff-function flow signoff-equiv \
+for key in model arithmetic control-streams engine streamer pivot-path four-state signoff-function flow signoff-equiv \
     vt-share register-fanout stage-balance clock-tree scan-shift; do
     if [ -f "build/ci/$key.verdict" ]; then
         read -r verdict seconds < "build/ci/$key.verdict"

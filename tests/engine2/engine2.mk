@@ -1,4 +1,4 @@
-# Engine 2 tests
+# Engine tests
 
 ENGINE2_BUILD ?= build/engine2
 ENGINE2_JOBS ?= 4
@@ -6,125 +6,107 @@ ENGINE2_ROM_LANES ?= 4 8
 ENGINE2_RANDOM_LANES ?= 4 8 10
 ENGINE2_RANDOM_SEEDS ?= 100
 ENGINE2_SCENES ?= full:2 partial:1 pivot_fail:3 nan:2 feature_pivot_fail:1
-ENGINE2_ROM := rtl/engine2/iue2_ucode_rom.sv
-ENGINE2_SKIP := rtl/engine2/iue2_ucode_skip.sv
+ENGINE2_ROM := rtl/iue_ucode_rom.sv
+ENGINE2_SKIP := rtl/iue_ucode_skip.sv
 ENGINE2_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 
 ENGINE2_MODEL_SOURCES := model/iue_isa.c model/iue_gen.c model/iue_fp.c model/iue_scene.c model/iue_packet.c \
 	model/iue_stream.c
 ENGINE2_MODEL_HEADERS := $(wildcard model/*.h)
-ENGINE2_RTL := rtl/iue_pkg.sv rtl/iue_engine_pkg.sv rtl/engine2/iue2_engine_pkg.sv rtl/iue_bank_split.sv \
-	rtl/engine2/iue2_lane.sv rtl/engine2/iue2_xbar.sv rtl/iue_frontend.sv rtl/engine2/iue2_seq.sv \
-	rtl/engine2/iue2_engine.sv rtl/engine2/iue_engine2_pkg.sv rtl/engine2/iue_stream_table.sv \
-	rtl/engine2/iue_streamer.sv rtl/iue_fma.sv rtl/iue_rcp.sv rtl/iue_rcp_table.sv rtl/iue_clock_gate.sv \
+ENGINE2_RTL := rtl/iue_pkg.sv rtl/iue_engine_pkg.sv rtl/iue_bank_split.sv rtl/iue_lane.sv rtl/iue_xbar.sv \
+	rtl/iue_frontend.sv rtl/iue_seq.sv rtl/iue_engine.sv rtl/iue_stream_table.sv rtl/iue_streamer.sv rtl/iue_fma.sv rtl/iue_rcp.sv rtl/iue_rcp_table.sv rtl/iue_clock_gate.sv \
 	$(wildcard rtl/iue_sram_*.sv)
 ENGINE2_CELLS := $(wildcard tb/macros/fakeram*.v) $(firstword $(wildcard tb/macros/ICGx1_ASAP7_75t_R.v) \
 	tests/engine/models/ICGx1_ASAP7_75t_R.v)
-ENGINE2_HARNESS := tests/engine2/iue2_engine_harness.sv tests/engine2/engine2_test.cpp \
+ENGINE2_HARNESS := tests/engine2/iue_engine_harness.sv tests/engine2/engine2_test.cpp \
 	tests/engine2/random_program2.cpp tests/engine2/random_program2.h
 ENGINE2_VERILATOR := verilator --cc --exe --build -j $(ENGINE2_JOBS) -O2 --assert --x-assign unique --x-initial unique \
-	-Wno-fatal -Wno-lint -Wno-style --top-module iue2_engine_harness
+	-Wno-fatal -Wno-lint -Wno-style --top-module iue_engine_harness
 
 ENGINE2_TESTS := generated $(foreach lanes,$(ENGINE2_RANDOM_LANES),random-$(lanes)) \
 	spoilt-memory spoilt-skew spoilt-rcp spoilt-rom spoilt-bcw spoilt-gate \
 	$(foreach lanes,$(ENGINE2_ROM_LANES),$(foreach scene,$(ENGINE2_SCENES),rom-$(lanes)-$(subst :,-,$(scene)))) \
 	rom-10-full-1 reset-4-1-0 reset-4-3-37 reset-4-66-500 reset-8-64-1937 stream-overlap
 
-.PHONY: engine2-tests engine2-test-% engine2-rom
+.PHONY: engine-tests engine-test-%
 .SECONDARY: $(foreach lanes,4 5 6 7 8 9 10,$(ENGINE2_BUILD)/program-$(lanes)/engine2_test $(ENGINE2_BUILD)/rom-$(lanes)/engine2_test \
 	$(ENGINE2_BUILD)/gate-$(lanes)/engine2_test $(ENGINE2_BUILD)/bcw-$(lanes)/engine2_test)
 
 # Run every test, count the outcomes and fail if any test failed or could not run
-engine2-tests:
+engine-tests:
 	@passed=0; failed=0; \
 	for test in $(ENGINE2_TESTS); do \
-	  echo "engine2: $$test"; \
-	  if $(MAKE) --no-print-directory -f $(ENGINE2_MAKEFILE) engine2-test-$$test; then \
+	  echo "engine: $$test"; \
+	  if $(MAKE) --no-print-directory -f $(ENGINE2_MAKEFILE) engine-test-$$test; then \
 	    passed=$$((passed + 1)); \
-	    echo "engine2: $$test passed"; \
+	    echo "engine: $$test passed"; \
 	  else \
 	    failed=$$((failed + 1)); \
-	    echo "engine2: $$test FAILED"; \
+	    echo "engine: $$test FAILED"; \
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Regenerate the ROM and skip table of engine 2 and fail when the committed ones were out of date
-engine2-rom: $(ENGINE2_BUILD)/iue_rom $(ENGINE2_BUILD)/gen_ucode_skip
-	@status=0; \
-	IUE_ENGINE=2 $(ENGINE2_BUILD)/iue_rom $(ENGINE2_BUILD)/iue2_ucode_rom.sv > $(ENGINE2_BUILD)/rom.log || exit 1; \
-	IUE_ENGINE=2 $(ENGINE2_BUILD)/gen_ucode_skip $(ENGINE2_BUILD)/iue2_ucode_skip.sv || exit 1; \
-	for file in iue2_ucode_rom.sv iue2_ucode_skip.sv; do \
-	  if cmp -s $(ENGINE2_BUILD)/$$file rtl/engine2/$$file; then \
-	    echo "engine2-rom: rtl/engine2/$$file is up to date"; \
-	  else \
-	    cp $(ENGINE2_BUILD)/$$file rtl/engine2/$$file; \
-	    echo "engine2-rom: rtl/engine2/$$file was out of date and has been rewritten"; \
-	    status=1; \
-	  fi; \
-	done; \
-	exit $$status
-
 # The committed ROM and skip table must be what the generator writes now
-engine2-test-generated: $(ENGINE2_BUILD)/iue_rom $(ENGINE2_BUILD)/gen_ucode_skip
-	IUE_ENGINE=2 $(ENGINE2_BUILD)/iue_rom $(ENGINE2_BUILD)/check_rom.sv > $(ENGINE2_BUILD)/check_rom.log
-	IUE_ENGINE=2 $(ENGINE2_BUILD)/gen_ucode_skip $(ENGINE2_BUILD)/check_skip.sv
+engine-test-generated: $(ENGINE2_BUILD)/iue_rom $(ENGINE2_BUILD)/gen_ucode_skip
+	$(ENGINE2_BUILD)/iue_rom $(ENGINE2_BUILD)/check_rom.sv > $(ENGINE2_BUILD)/check_rom.log
+	$(ENGINE2_BUILD)/gen_ucode_skip $(ENGINE2_BUILD)/check_skip.sv
 	cmp $(ENGINE2_BUILD)/check_rom.sv $(ENGINE2_ROM)
 	cmp $(ENGINE2_BUILD)/check_skip.sv $(ENGINE2_SKIP)
-	@grep -c "word = 139'h" $(ENGINE2_ROM) | sed 's/^/engine2: 139-bit words in the ROM: /'
+	@grep -c "word = 139'h" $(ENGINE2_ROM) | sed 's/^/engine: 139-bit words in the ROM: /'
 
 # Random programs against the model: random-LANES
-engine2-test-random-%: $(ENGINE2_BUILD)/program-%/engine2_test
+engine-test-random-%: $(ENGINE2_BUILD)/program-%/engine2_test
 	@failed=0; \
 	rm -f $(ENGINE2_BUILD)/program-$*/seed_*.log; \
 	for seed in $$(seq 1 $(ENGINE2_RANDOM_SEEDS)); do \
 	  if ! $(ENGINE2_BUILD)/program-$*/engine2_test --random --seed $$seed --iterations $$((seed % 4 + 1)) \
 	      --folder $(ENGINE2_BUILD)/programs > $(ENGINE2_BUILD)/program-$*/seed_$$seed.log 2>&1; then \
 	    failed=$$((failed + 1)); \
-	    echo "engine2: random program $$seed on $* lanes failed, see $(ENGINE2_BUILD)/program-$*/seed_$$seed.log"; \
+	    echo "engine: random program $$seed on $* lanes failed, see $(ENGINE2_BUILD)/program-$*/seed_$$seed.log"; \
 	  fi; \
-	  if [ $$((seed % 25)) -eq 0 ]; then echo "engine2: $$seed random programs on $* lanes run"; fi; \
+	  if [ $$((seed % 25)) -eq 0 ]; then echo "engine: $$seed random programs on $* lanes run"; fi; \
 	done; \
-	echo "engine2: $(ENGINE2_RANDOM_SEEDS) random programs on $* lanes, $$failed failed"; \
+	echo "engine: $(ENGINE2_RANDOM_SEEDS) random programs on $* lanes, $$failed failed"; \
 	cat $(ENGINE2_BUILD)/program-$*/seed_*.log | awk '/features:/ { for (i = 1; i <= 5; i++) total[i] += $$(3 * i) } \
-	  END { printf "engine2: features on $* lanes: %d upper entries, %d skewed predicates, %d lane reciprocals, ", \
+	  END { printf "engine: features on $* lanes: %d upper entries, %d skewed predicates, %d lane reciprocals, ", \
 	  total[1], total[2], total[3]; printf "%d split loads, %d split stores\n", total[4], total[5]; \
-	  for (i = 1; i <= 5; i++) if (total[i] == 0) { print "engine2: a feature was never drawn"; exit 1 } }' && \
+	  for (i = 1; i <= 5; i++) if (total[i] == 0) { print "engine: a feature was never drawn"; exit 1 } }' && \
 	test $$failed -eq 0
 
 # A model that runs another program, or a spoilt memory, must be reported
 ENGINE2_SPOIL_SEED ?= 5
-engine2-test-spoilt-%: $(ENGINE2_BUILD)/program-4/engine2_test
+engine-test-spoilt-%: $(ENGINE2_BUILD)/program-4/engine2_test
 	@if $(ENGINE2_BUILD)/program-4/engine2_test --random --seed $(ENGINE2_SPOIL_SEED) --iterations 2 --spoil $* \
 	    --folder $(ENGINE2_BUILD)/programs > $(ENGINE2_BUILD)/spoilt_$*.log 2>&1; then \
-	  echo "engine2: a model spoilt in $* was not noticed"; \
+	  echo "engine: a model spoilt in $* was not noticed"; \
 	  exit 1; \
 	fi; \
 	grep -m 3 "model .*RTL" $(ENGINE2_BUILD)/spoilt_$*.log
 
 # The generated program on a scene against a model whose memory is spoilt
-engine2-test-spoilt-rom: $(ENGINE2_BUILD)/rom-4/engine2_test
+engine-test-spoilt-rom: $(ENGINE2_BUILD)/rom-4/engine2_test
 	@if $(ENGINE2_BUILD)/rom-4/engine2_test --scene full --iterations 1 --break-model \
 	    > $(ENGINE2_BUILD)/spoilt_rom.log 2>&1; then \
-	  echo "engine2: a spoilt model memory was not noticed"; \
+	  echo "engine: a spoilt model memory was not noticed"; \
 	  exit 1; \
 	fi; \
 	grep "Hessian word 0 value 0" $(ENGINE2_BUILD)/spoilt_rom.log
 
 # The generated program with a streamer that names a wrong bcw entry ahead of each gradient FMA
-engine2-test-spoilt-bcw: $(ENGINE2_BUILD)/bcw-4/engine2_test
+engine-test-spoilt-bcw: $(ENGINE2_BUILD)/bcw-4/engine2_test
 	@if $(ENGINE2_BUILD)/bcw-4/engine2_test --scene full --iterations 1 > $(ENGINE2_BUILD)/spoilt_bcw.log 2>&1; then \
-	  echo "engine2: a wrong bcw entry was not noticed"; \
+	  echo "engine: a wrong bcw entry was not noticed"; \
 	  exit 1; \
 	fi; \
 	grep -m 3 "model .*RTL" $(ENGINE2_BUILD)/spoilt_bcw.log; \
 	grep "unlike the model\|differences" $(ENGINE2_BUILD)/spoilt_bcw.log
 
 # The generated program with lanes whose clock gate does not wait for their reciprocal results
-engine2-test-spoilt-gate: $(ENGINE2_BUILD)/gate-4/engine2_test
+engine-test-spoilt-gate: $(ENGINE2_BUILD)/gate-4/engine2_test
 	@if $(ENGINE2_BUILD)/gate-4/engine2_test --scene full --iterations 1 > $(ENGINE2_BUILD)/spoilt_gate.log 2>&1; then \
-	  echo "engine2: lanes that lose their reciprocal results were not noticed"; \
+	  echo "engine: lanes that lose their reciprocal results were not noticed"; \
 	  exit 1; \
 	fi; \
 	grep -m 3 "model .*RTL" $(ENGINE2_BUILD)/spoilt_gate.log; \
@@ -132,7 +114,7 @@ engine2-test-spoilt-gate: $(ENGINE2_BUILD)/gate-4/engine2_test
 
 # A core reset inside a stream, then the window again: reset-LANES-STREAM-MICRO, with the reset in the cycle of
 # micro-operation MICRO of stream STREAM
-engine2-test-reset-%:
+engine-test-reset-%:
 	@set -e; \
 	set -- $(subst -, ,$*); \
 	$(MAKE) --no-print-directory -f $(ENGINE2_MAKEFILE) $(ENGINE2_BUILD)/rom-$$1/engine2_test; \
@@ -141,16 +123,16 @@ engine2-test-reset-%:
 	grep "stream $$2,\|core reset\|RTL code\|of the streamer\|differences" $(ENGINE2_BUILD)/reset-$*.log
 
 # Stream writes during a run must trip the memory port assertions
-engine2-test-stream-overlap: $(ENGINE2_BUILD)/rom-4/engine2_test
+engine-test-stream-overlap: $(ENGINE2_BUILD)/rom-4/engine2_test
 	@if $(ENGINE2_BUILD)/rom-4/engine2_test --scene full --iterations 1 --stream-during-run \
 	    > $(ENGINE2_BUILD)/overlap.log 2>&1; then \
-	  echo "engine2: stream writes during a run were not noticed"; \
+	  echo "engine: stream writes during a run were not noticed"; \
 	  exit 1; \
 	fi; \
 	grep -m 1 "Assertion failed" $(ENGINE2_BUILD)/overlap.log
 
 # Generated program on a scene: rom-LANES-SCENE-ITERATIONS
-engine2-test-rom-%:
+engine-test-rom-%:
 	@set -e; \
 	set -- $(subst -, ,$*); \
 	$(MAKE) --no-print-directory -f $(ENGINE2_MAKEFILE) $(ENGINE2_BUILD)/rom-$$1/engine2_test; \
@@ -191,30 +173,30 @@ $(ENGINE2_BUILD)/rom-%/engine2_test: $(ENGINE2_RTL) $(ENGINE2_ROM) $(ENGINE2_SKI
 	$(call engine2_harness,rom-$*,$*,$(ENGINE2_RTL) $(ENGINE2_ROM) $(ENGINE2_SKIP))
 
 # Harness with a microprogram read from a file
-$(ENGINE2_BUILD)/program-%/engine2_test: $(ENGINE2_RTL) tests/engine2/program/iue2_ucode_rom.sv \
-		tests/engine2/program/iue2_ucode_skip.sv $(ENGINE2_CELLS) $(ENGINE2_HARNESS) \
+$(ENGINE2_BUILD)/program-%/engine2_test: $(ENGINE2_RTL) tests/engine2/program/iue_ucode_rom.sv \
+		tests/engine2/program/iue_ucode_skip.sv $(ENGINE2_CELLS) $(ENGINE2_HARNESS) \
 		$(ENGINE2_BUILD)/model/libiue_model.a
-	$(call engine2_harness,program-$*,$*,$(ENGINE2_RTL) tests/engine2/program/iue2_ucode_rom.sv \
-	  tests/engine2/program/iue2_ucode_skip.sv)
+	$(call engine2_harness,program-$*,$*,$(ENGINE2_RTL) tests/engine2/program/iue_ucode_rom.sv \
+	  tests/engine2/program/iue_ucode_skip.sv)
 
 # Harness whose lanes ignore the return flag of the lane reciprocal
-$(ENGINE2_BUILD)/gate/iue2_lane.sv: rtl/engine2/iue2_lane.sv
+$(ENGINE2_BUILD)/gate/iue_lane.sv: rtl/iue_lane.sv
 	@mkdir -p $(dir $@)
 	sed 's/ || rcp_returning;$$/;/' $< > $@
-	@if cmp -s $< $@; then echo "engine2: the gate hold could not be removed"; exit 1; fi
+	@if cmp -s $< $@; then echo "engine: the gate hold could not be removed"; exit 1; fi
 
-$(ENGINE2_BUILD)/gate-%/engine2_test: $(ENGINE2_RTL) $(ENGINE2_BUILD)/gate/iue2_lane.sv $(ENGINE2_ROM) $(ENGINE2_SKIP) \
+$(ENGINE2_BUILD)/gate-%/engine2_test: $(ENGINE2_RTL) $(ENGINE2_BUILD)/gate/iue_lane.sv $(ENGINE2_ROM) $(ENGINE2_SKIP) \
 		$(ENGINE2_CELLS) $(ENGINE2_HARNESS) $(ENGINE2_BUILD)/model/libiue_model.a
-	$(call engine2_harness,gate-$*,$*,$(filter-out rtl/engine2/iue2_lane.sv,$(ENGINE2_RTL)) \
-	  $(ENGINE2_BUILD)/gate/iue2_lane.sv $(ENGINE2_ROM) $(ENGINE2_SKIP))
+	$(call engine2_harness,gate-$*,$*,$(filter-out rtl/iue_lane.sv,$(ENGINE2_RTL)) \
+	  $(ENGINE2_BUILD)/gate/iue_lane.sv $(ENGINE2_ROM) $(ENGINE2_SKIP))
 
 # Harness whose streamer names entry 1 of bcw for entry 0 ahead of a gradient FMA, and the other way round
-$(ENGINE2_BUILD)/bcw/iue_streamer.sv: rtl/engine2/iue_streamer.sv
+$(ENGINE2_BUILD)/bcw/iue_streamer.sv: rtl/iue_streamer.sv
 	@mkdir -p $(dir $@)
 	sed 's/: gradient_ahead;$$/: gradient_ahead ^ 3'"'"'d1;/' $< > $@
-	@if cmp -s $< $@; then echo "engine2: the bcw entry could not be spoilt"; exit 1; fi
+	@if cmp -s $< $@; then echo "engine: the bcw entry could not be spoilt"; exit 1; fi
 
 $(ENGINE2_BUILD)/bcw-%/engine2_test: $(ENGINE2_RTL) $(ENGINE2_BUILD)/bcw/iue_streamer.sv $(ENGINE2_ROM) $(ENGINE2_SKIP) \
 		$(ENGINE2_CELLS) $(ENGINE2_HARNESS) $(ENGINE2_BUILD)/model/libiue_model.a
-	$(call engine2_harness,bcw-$*,$*,$(filter-out rtl/engine2/iue_streamer.sv,$(ENGINE2_RTL)) \
+	$(call engine2_harness,bcw-$*,$*,$(filter-out rtl/iue_streamer.sv,$(ENGINE2_RTL)) \
 	  $(ENGINE2_BUILD)/bcw/iue_streamer.sv $(ENGINE2_ROM) $(ENGINE2_SKIP))

@@ -12,7 +12,7 @@
 #include <unistd.h>
 #include <vector>
 
-#include "Viue2_engine_harness.h"
+#include "Viue_engine_harness.h"
 #include "random_program2.h"
 #include "verilated.h"
 
@@ -157,7 +157,7 @@ bool convert_micro(const iue_micro_t &m, int lanes, Micro &out, std::string &why
 
 class Bench {
 public:
-    explicit Bench(VerilatedContext *context) : top(new Viue2_engine_harness(context)) {}
+    explicit Bench(VerilatedContext *context) : top(new Viue_engine_harness(context)) {}
 
     // Follow the streamer: expand each STREAM word with the model and compare every micro-operation as it issues
     bool monitor_stream()
@@ -402,7 +402,7 @@ public:
         return (long)(cycle - start);
     }
 
-    std::unique_ptr<Viue2_engine_harness> top;
+    std::unique_ptr<Viue_engine_harness> top;
     uint64_t cycle = 0;
     std::vector<Micro> stream;
     uint64_t stream_first = 0;

@@ -2,7 +2,7 @@
 // Gradient part of the engine-2 streams, as the expansion places it
 
 module iue_stream_table
-  import iue_engine2_pkg::*;
+  import iue_engine_pkg::*;
 #(
   parameter int LANES = 4
 ) (

@@ -24,8 +24,66 @@ module iue_engine_harness
   input  logic          stream_read_valid,
   input  logic [2:0]    stream_read_select,
   input  logic [11:0]   stream_read_address,
-  output logic [127:0]  stream_read_data
+  output logic [127:0]  stream_read_data,
+
+  output logic          micro_start,
+  output logic [12:0]   micro_start_value,
+  output logic [12:0]   micro_start_base,
+  output logic [12:0]   micro_start_source,
+  output logic [31:0]   micro_start_imm,
+  output logic          micro_stop,
+  output logic          micro_valid,
+  output logic          micro_last,
+  output logic          micro_fma_en,
+  output logic [4:0]    micro_fma_dst,
+  output logic [5:0]    micro_fma_a,
+  output logic [5:0]    micro_fma_b,
+  output logic [5:0]    micro_fma_c,
+  output logic          micro_fma_neg_product,
+  output logic          micro_fma_neg_addend,
+  output logic [9:0]    micro_fma_lanes,
+  output logic [3:0]    micro_mem_op,
+  output logic [4:0]    micro_mem_rf,
+  output logic [9:0]    micro_mem_lanes,
+  output logic          micro_half,
+  output logic [2:0]    micro_spread,
+  output logic [12:0]   micro_address,
+  output logic [12:0]   micro_address_quad,
+  output logic          micro_bcw_ahead_valid,
+  output logic [2:0]    micro_bcw_ahead
 );
+
+  stream_start_t            start;
+  micro_t                   micro;
+
+  // Show the test the streamer's descriptor and each micro-operation as the sequencer takes it
+  assign start = u_engine.start_descriptor;
+  assign micro = u_engine.micro;
+  assign micro_start = start.start;
+  assign micro_start_value = start.value;
+  assign micro_start_base = start.base;
+  assign micro_start_source = start.source;
+  assign micro_start_imm = start.imm;
+  assign micro_stop = u_engine.stop;
+  assign micro_valid = micro.valid;
+  assign micro_last = micro.last;
+  assign micro_fma_en = micro.fma_en;
+  assign micro_fma_dst = micro.fma_dst;
+  assign micro_fma_a = micro.fma_a;
+  assign micro_fma_b = micro.fma_b;
+  assign micro_fma_c = micro.fma_c;
+  assign micro_fma_neg_product = micro.fma_neg_product;
+  assign micro_fma_neg_addend = micro.fma_neg_addend;
+  assign micro_fma_lanes = micro.fma_lanes;
+  assign micro_mem_op = micro.mem_op;
+  assign micro_mem_rf = micro.mem_rf;
+  assign micro_mem_lanes = micro.mem_lanes;
+  assign micro_half = micro.half;
+  assign micro_spread = micro.spread;
+  assign micro_address = micro.address;
+  assign micro_address_quad = micro.address_quad;
+  assign micro_bcw_ahead_valid = micro.bcw_ahead_valid;
+  assign micro_bcw_ahead = micro.bcw_ahead;
 
   logic [BANKS-1:0]         bank_enable;
   logic [BANKS-1:0]         bank_write;

@@ -1,7 +1,7 @@
-// Streamer of engine 2
+// Streamer
 
 module iue_streamer
-  import iue_engine2_pkg::*;
+  import iue_engine_pkg::*;
 #(
   parameter int LANES = 4
 ) (
@@ -439,7 +439,7 @@ module iue_streamer
                                                input logic is_factor);
     access_t access;
     access = '0;
-    access.op = MICRO_LOAD_BCW;
+    access.op = ACCESS_LOAD_BCW;
     access.half = half;
     access.base0 = step.row;
     access.base1 = step.row;
@@ -451,7 +451,7 @@ module iue_streamer
                                            input logic is_panel, input logic [12:0] panel_columns);
     access_t access;
     access = '0;
-    access.op = MICRO_LOAD_SPLIT;
+    access.op = ACCESS_LOAD_SPLIT;
     access.rf = 5'(12 + k);
     access.lanes = quad_lanes(0);
     if (QUADS == 2 && !is_panel && step.group != 5'd23) begin
@@ -469,14 +469,14 @@ module iue_streamer
     if (active && prologue) begin
       // Start state: the first body's loads packed into the cycles before its first FMA
       case (countdown)
-        4'd9: if (!panel) block_access = lane_access(MICRO_LOAD_LANES, window[NEXT_A], 0, register_of(phase, NEXT_A));
+        4'd9: if (!panel) block_access = lane_access(ACCESS_LOAD_LANES, window[NEXT_A], 0, register_of(phase, NEXT_A));
         4'd8: block_access = split_access(window[NEXT_A], 0, factor, panel, source);
         4'd7: if (window[NEXT_B].valid) block_access = broadcast_access(window[NEXT_B], 0, 1'b1, factor);
         4'd6: if (!panel && window[NEXT_B].valid) begin
-          block_access = lane_access(MICRO_LOAD_LANES, window[NEXT_B], 0, register_of(phase, NEXT_B));
+          block_access = lane_access(ACCESS_LOAD_LANES, window[NEXT_B], 0, register_of(phase, NEXT_B));
         end
         4'd5: if (QUADS == 2 && !panel && window[NEXT_B].valid && window[NEXT_B].upper) begin
-          block_access = lane_access(MICRO_LOAD_LANES, window[NEXT_B], 1, register_of(phase, NEXT_B));
+          block_access = lane_access(ACCESS_LOAD_LANES, window[NEXT_B], 1, register_of(phase, NEXT_B));
         end
         4'd4: block_access = split_access(window[NEXT_A], 1, factor, panel, source);
         4'd3: block_access = broadcast_access(window[NEXT_A], 1, 1'b0, factor);
@@ -522,24 +522,24 @@ module iue_streamer
         // Block words in, one access a quad
         if (!panel && hits.load_a[quad] && window[NEXT_A].valid
             && (quad == 0 || window[NEXT_A].upper)) begin
-          block_access = lane_access(MICRO_LOAD_LANES, window[NEXT_A], quad, register_of(phase, NEXT_A));
+          block_access = lane_access(ACCESS_LOAD_LANES, window[NEXT_A], quad, register_of(phase, NEXT_A));
         end
         if (!panel && hits.load_b[quad] && window[NEXT_B].valid
             && (quad == 0 || window[NEXT_B].upper)) begin
-          block_access = lane_access(MICRO_LOAD_LANES, window[NEXT_B], quad, register_of(phase, NEXT_B));
+          block_access = lane_access(ACCESS_LOAD_LANES, window[NEXT_B], quad, register_of(phase, NEXT_B));
         end
 
         // Block words out, the last of them ending the stream
         if (quad == 0 && hits.store_a[0] && window[CURRENT_A].valid) begin
-          block_access = lane_access(MICRO_STORE_LANES, window[CURRENT_A], 0, register_of(phase, CURRENT_A));
+          block_access = lane_access(ACCESS_STORE_LANES, window[CURRENT_A], 0, register_of(phase, CURRENT_A));
           block_access.final_op = !window[CURRENT_B].valid && !window[CURRENT_A].upper;
         end
         if (quad == 1 && hits.store_a[1] && window[STORE_A].valid && window[STORE_A].upper) begin
-          block_access = lane_access(MICRO_STORE_LANES, window[STORE_A], 1, register_of(phase, STORE_A));
+          block_access = lane_access(ACCESS_STORE_LANES, window[STORE_A], 1, register_of(phase, STORE_A));
           block_access.final_op = !window[STORE_B].valid;
         end
         if (hits.store_b[quad] && window[STORE_B].valid && (quad == 0 || window[STORE_B].upper)) begin
-          block_access = lane_access(MICRO_STORE_LANES, window[STORE_B], quad, register_of(phase, STORE_B));
+          block_access = lane_access(ACCESS_STORE_LANES, window[STORE_B], quad, register_of(phase, STORE_B));
           block_access.final_op = !window[CURRENT_A].valid && (quad == 1 || !window[STORE_B].upper);
         end
       end
@@ -663,7 +663,7 @@ module iue_streamer
     if (gradient_active && slot.present && exists) begin
       case (slot.kind)
         GRADIENT_LOAD, GRADIENT_STORE: begin
-          gradient_access.op = slot.kind == GRADIENT_LOAD ? MICRO_LOAD_LANES : MICRO_STORE_LANES;
+          gradient_access.op = slot.kind == GRADIENT_LOAD ? ACCESS_LOAD_LANES : ACCESS_STORE_LANES;
           gradient_access.rf = {1'b0, gradient_role[slot.block], 2'b00};
           gradient_access.lanes = lanes;
           gradient_access.base0 = gradient_base;
@@ -674,7 +674,7 @@ module iue_streamer
                                   && (slot.block || {owner[1:0], 1'b1} >= gradient_blocks);
         end
         TERM_LOAD: begin
-          gradient_access.op = MICRO_LOAD_LANES;
+          gradient_access.op = ACCESS_LOAD_LANES;
           gradient_access.rf = {1'b0, gradient_role[2 + slot.block], 2'b00};
           gradient_access.lanes = lanes & part_lanes(slot.part, factor);
           gradient_access.base0 = term_base;
@@ -692,7 +692,7 @@ module iue_streamer
           end
         end
         default: begin
-          gradient_access.op = MICRO_LOAD_BCW;
+          gradient_access.op = ACCESS_LOAD_BCW;
           gradient_access.base0 = source;
           gradient_access.extra = 7'(slot.k) * 7'(U_ROW_WORDS) + 7'd24;
         end
@@ -703,7 +703,7 @@ module iue_streamer
     // The bcw half that stays for the whole part
     if (gradient_active && gradient_body == stay_body && gradient_residue == stay_residue) begin
       gradient_access = '0;
-      gradient_access.op = MICRO_LOAD_BCW;
+      gradient_access.op = ACCESS_LOAD_BCW;
       gradient_access.half = !factor;
       gradient_access.base0 = stay_address;
       gradient_access.base1 = stay_address;
@@ -749,7 +749,7 @@ module iue_streamer
     quad_offset = access_next.extra + 7'(access_next.quad_stride);
     address_next = access_next.base0 + {6'd0, access_next.extra};
     address_quad_next = QUADS == 2 ? access_next.base1 + {6'd0, quad_offset} : 13'd0;
-    if (access_next.op == MICRO_LOAD_SPLIT) begin
+    if (access_next.op == ACCESS_LOAD_SPLIT) begin
       spread_next = SPREAD_QUAD_SPLIT;
     end else if (access_next.lane_stride == 3'd4) begin
       spread_next = SPREAD_QUAD_STRIDE;
@@ -820,7 +820,7 @@ module iue_streamer
       fma_neg_product <= 1'b0;
       fma_lanes <= '0;
       mem_lanes <= '0;
-      mem_op <= MICRO_LOAD_BCW;
+      mem_op <= ACCESS_LOAD_BCW;
       mem_rf <= '0;
       bcw_half <= 1'b0;
       spread <= SPREAD_QUADS;
@@ -855,7 +855,7 @@ module iue_streamer
   always_ff @(posedge clk) begin
     if (rst_n && active && !start) begin
       assert (!(block_fma.en && gradient_fma.en)) else $error("streamer: block and gradient FMAs in one cycle");
-      assert (block_access.op == MICRO_NONE || gradient_access.op == MICRO_NONE)
+      assert (block_access.op == ACCESS_NONE || gradient_access.op == ACCESS_NONE)
         else $error("streamer: block and gradient accesses in one cycle");
     end
   end
