@@ -43,7 +43,16 @@ module pivot_probe
     .rcp_valid            (rcp_valid),
     .rcp_rsqrt            (1'b1),
     .bc_lane_valid        (1'b0),
+    .bcw_select_valid     (1'b0),
+    .bcw_select           ('0),
+    .rcp_lanes_valid      (1'b0),
+    .rcp_lanes_rsqrt      (1'b0),
+    .rcp_lanes_entry      ('0),
+    .rcp_lanes_limit      ('0),
     .bc                   (bc),
+    .rcp_read             (),
+    .rcp_write            (),
+    .rcp_returning        (),
     .lane_memory_enable   ('0),
     .lane_store_word      ('0),
     .lane_xfer_value      ('0),
@@ -121,8 +130,9 @@ module pivot_probe
     #0.1 issue_cycle = cycle;
     @(posedge clk);
     #0.1 request.valid = 1'b1;
-    request.op = MEM_LOAD_BC;
+    request.op = ACCESS_LOAD_BC;
     request.select = SELECT_HESSIAN;
+    request.spread = SPREAD_LANES;
     request.address = WORD;
     request.entry = ENTRY;
     @(posedge clk);
