@@ -21,6 +21,7 @@ UNITS = [
     ("lanes 4 and up", r"^u_engine\.g_lane\[\d+\]\."),
     ("crossbar and reciprocal unit", r"^u_engine\.u_(xbar|rcp)"),
     ("sequencer", r"^u_engine\.u_seq\."),
+    ("streamer and its table", r"^u_engine\.u_streamer\."),
     ("engine, other", r"^u_engine\."),
     ("SRAM wrappers", r"^u_(hbank|bearing|track|pose|gradient)"),
     ("input stream and front end", r"^u_(stream_in|frontend)"),
