@@ -1,4 +1,4 @@
-# Trial synthesis of the engine-2 streamer
+# Trial synthesis of the streamer
 
 lassign $argv out_dir lanes threads
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -24,8 +24,7 @@ set_design_rules -same_polarity
 set_thread_count $threads
 
 # Read the streamer with its table
-read_rtl -top iue_streamer -parameter LANES=$lanes rtl/engine2/iue_engine2_pkg.sv rtl/engine2/iue_stream_table.sv \
-    rtl/engine2/iue_streamer.sv
+read_rtl -top iue_streamer -parameter LANES=$lanes rtl/iue_engine_pkg.sv rtl/iue_stream_table.sv rtl/iue_streamer.sv
 read_sdc constraints/iue_streamer.sdc
 
 # Build and report
