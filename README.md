@@ -27,10 +27,11 @@ The block is flat, so the sign-off command's timing is the flat timing of the wh
 ## Release 1.0
 
 Release 1.0 is the layout of commit `3c85680`, built from a clean checkout by `make signoff` (run
-`signoff_final`). The commits after it change CI, the project's equivalence steps (since removed) and
-the records, and no input of the layout: CI's clean-checkout build of commit `82ccd16`, after which only
-records changed, gave the same netlist and DEF, byte for byte, and so did the build of CI's dry run
-of commit `64b7a0f`.
+`signoff_final`). The RTL under `rtl/` is now engine 2, so you rebuild release 1.0 from commit
+`3c85680`. Up to the switch to engine 2, the commits after it changed CI, the project's equivalence
+steps (since removed) and the records, and no input of the layout: CI's clean-checkout build of commit
+`82ccd16`, after which only records changed, gave the same netlist and DEF, byte for byte, and so did
+the build of CI's dry run of commit `64b7a0f`.
 What is not signed off:
 
 - Throughput: a full-window iteration takes 910,433 cycles at 4 lanes against 360,000.
@@ -38,25 +39,23 @@ What is not signed off:
 
 ## Engine 2
 
-Engine 2 is the redesign of the engine for the throughput goal. It keeps the working triangle in 4x4
-blocks, runs the Schur update, the factor's trailing update and its panel rows through a streamer in the
-sequencer, and runs the relinearization and recovery with a 32-entry lane register file, a lane
-reciprocal that serves every lane from the unit at the centre, and a predicate skewed by lane
-(`runs/model_cycles.rst`, sections Engine 2 to Engine 2 at the gate, and the review in
-`doc/design_review.rst`, rows E1 onwards). It exists in the cycle-exact model and the generator, behind
-`IUE_ENGINE=2`, and as RTL in `rtl/engine2` (guide "Engine 2 RTL"), which the flow does not lay out yet.
-The default program, the ROM, the RTL under `rtl/` and the test cases are those of release 1.0. On the
-model a full-window iteration takes 449,627 cycles at 4 lanes (commit `74f7fae`, `make model-engine2`),
-50.6% fewer than release 1.0, and all ten cases agree with the reference at 4 to 10 lanes. That is under
-the 455,000 at which the RTL may change; until engine 2 is laid out and signed off, release 1.0 stays the
-current release. The aim of 360,000 is
-out of reach with this plan.
+Engine 2 is the redesign of the engine for the throughput goal, and it is the design under `rtl/`. It
+keeps the working triangle in 4x4 blocks, runs the Schur update, the factor's trailing update and its
+panel rows through a streamer in the sequencer, and runs the relinearization and recovery with a 32-entry
+lane register file, a lane reciprocal that serves every lane from the unit at the centre, and a
+predicate skewed by lane (`runs/model_cycles.rst`, sections Engine 2 to Engine 2 at the gate, and the
+review in `doc/design_review.rst`, rows E1 onwards). The generator's default program, the ROM and the
+test cases are engine 2's, and `IUE_ENGINE=1` still gives release 1.0's program on the model. A
+full-window iteration takes 449,627 cycles at 4 lanes on the model and on the RTL, 50.6% fewer than
+release 1.0 and under the 455,000 at which the RTL may change. Engine 2 has not been laid out or signed
+off, so release 1.0 stays the current release. The aim of 360,000 is out of reach with this plan.
 
 ## RTL freeze
 
 The RTL is frozen at commit `d3b45a4`: `LANES` = 4, 114,423 cells at synthesis, and an outline of
 307.962 x 192.240 um (59,203 um2 of die). From this commit on, an RTL change needs a reason from a
-report, a review or a failing test.
+report, a review or a failing test. Engine 2 replaced the engine under this rule, because it brings the
+iteration under 455,000 cycles at 4 lanes. It gives 108,088 cells at synthesis.
 
 ## Targets and results
 
@@ -88,7 +87,7 @@ Bench and model figures come from the same commit.
 
 ## What is closed and what is open
 
-Closed at this commit:
+Closed in release 1.0 (commit `3c85680`):
 
 - The specification (`doc/`), the design review tables (`doc/design_review.rst`), the reference model
   and the test cases it writes (`tests/cases/`).
@@ -108,8 +107,8 @@ Open:
 
 - Throughput (listed in `signoff/pending`). The microprogram takes 910,433 cycles per full-window
   iteration at 4 lanes against 360,000. `runs/model_cycles.rst` gives the floor, the profile, the
-  three attempts and engine 2, which reaches 485,190 cycles on the model and still misses the
-  455,000 at which the RTL may change.
+  three attempts and engine 2, whose RTL under `rtl/` takes 449,627 cycles and has not been laid
+  out.
 - In `signoff_final` the sign-off command's `equiv` check passed without a full proof, because part of
   the FMA multipliers rests on random cycles (the equivalence row above). The same check in CI's dry
   run of commit `64b7a0f` proved every compare point of the same layout.
@@ -136,13 +135,13 @@ only.
 | Target | What it does |
 |---|---|
 | `make model`, `make cases`, `make check-cases` | Build the model, write the test cases, compare them with the committed ones |
-| `make rom` | Regenerate the microprogram ROM and fail if the committed one is stale |
+| `make rom` | Regenerate the microprogram ROM and its loop skip table and fail if a committed one is stale |
 | `make model-stream` | Engine 2's streamer against a scalar evaluation at 4 to 10 lanes, then with one FMA dropped, which must fail |
-| `make model-engine2` | Engine 2's program: the ten cases against the reference at 4 to 10 lanes, its ROM words, and the cycle count |
+| `make model-engine2` | The program, with `IUE_ENGINE=2` given: the ten cases against the reference at 4 to 10 lanes, its ROM words, and the cycle count |
 | `make relin-schedule` | The offline schedule of engine 2's relinearization and recovery (about 3 minutes) |
-| `make unit`, `make io-tests`, `make engine-tests` | Unit tests of the arithmetic, the control and streams, and the engine |
-| `make engine2-tests`, `make engine2-rom` | Engine 2's RTL in `rtl/engine2` beside the model (guide "Engine 2 RTL"), and its ROM and skip table regenerated |
-| `make stream-tests` | Engine 2's RTL streamer against the model's expansion, micro-operation by micro-operation, at 4, 8 and 10 lanes, then with a spoilt table, which must fail |
+| `make unit`, `make io-tests` | Unit tests of the arithmetic, and of the control and streams |
+| `make engine-tests` | The engine's RTL beside the model, cycle by cycle, with random programs, the generated program on five scenes, resets inside streams and runs that must fail |
+| `make stream-tests` | The RTL streamer against the model's expansion, micro-operation by micro-operation, at 4, 8 and 10 lanes, then with a spoilt table, which must fail |
 | `make bench`, `make bench-lanes`, `make bench-fourstate` | The testbench in Verilator, at 4 and 8 lanes, and in the four-state simulator |
 | `make synth` to `make finish` | Synthesis, floorplan, placement, clock tree, routing, GDS |
 | `make eco`, `make views` | The ECO stage on the routed database, and the hand-off views |
