@@ -182,8 +182,8 @@ compare.
 A loop whose count is zero skips its body without a lost cycle. The ROM holds no end address, so a
 generated table (``iue_ucode_skip``) gives the address after the matching end for each loop address.
 When a loop with a count of zero issues, the sequencer fetches from that address in the same cycle
-instead of the program counter. The table is generated from the same program as the ROM, and you must
-regenerate it whenever the ROM changes (``make -f tests/engine/engine.mk engine-skip``).
+instead of the program counter. The table is generated from the same program as the ROM, and ``make rom``
+regenerates both.
 
 Address registers, the limit and the loop stack are cleared when a run starts, the limit to ``LANES``.
 The masks and sticky bits in the lanes are cleared with them. Register files and memories keep their
