@@ -221,11 +221,18 @@ package iue2_engine_pkg;
     logic [2:0]           bcw_ahead;
   } micro_t;
 
-  // Lane reciprocal result on its way back into a register file
+  // Lane reciprocal result in the return tree
   typedef struct packed {
     logic        valid;
     logic [3:0]  lane;
     logic [4:0]  entry;
+    logic [31:0] value;
+  } rcp_return_t;
+
+  // Lane reciprocal result at a pair of lanes, decoded for the load ports
+  typedef struct packed {
+    logic [1:0]  lanes;
+    logic [31:0] entries;
     logic [31:0] value;
   } rcp_write_t;
 

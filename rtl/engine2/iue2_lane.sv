@@ -224,10 +224,10 @@ module iue2_lane
 
   // Share the load port with the lane reciprocal result, which never lands with a load
   // Narrow words arrive replicated, so entry e takes value e mod 4, and a split load takes this lane's own value.
-  assign rcp_hit = rcp_write.valid && rcp_write.lane == LANE;
+  assign rcp_hit = rcp_write.lanes[INDEX % 2];
 
   always_comb begin
-    port_entries = rcp_hit ? 32'h0000_0001 << rcp_write.entry : load_entries;
+    port_entries = rcp_hit ? rcp_write.entries : load_entries;
     for (int slot = 0; slot < 4; slot++) begin
       if (rcp_hit) begin
         port_value[slot] = rcp_write.value;

@@ -156,8 +156,8 @@ module iue2_xbar
   logic                          rcp_out_valid;
   rcp_tag_t                      rcp_out_tag;
   fp32_t                         rcp_result;
-  rcp_write_t                    return_stage_1 [2];
-  rcp_write_t                    return_stage_2 [QUADS];
+  rcp_return_t                   return_stage_1 [2];
+  rcp_return_t                   return_stage_2 [QUADS];
   rcp_write_t                    return_stage_3 [PAIRS];
 
   fp32_t                         bcw [BCW_ENTRIES];
@@ -504,7 +504,8 @@ module iue2_xbar
   );
 
   // Return a lane result through a tree like the broadcast tree, and the lane writes it through its load port
-  // Lane l's result leaves the unit at issue + l + 9 and is written at the end of issue + l + 12.
+  // Lane l's result leaves the unit at issue + l + 9 and is written at the end of issue + l + 12. The last stage
+  // holds the lane and the entry decoded, which keeps the compares off the register file's write enables.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int clone = 0; clone < 2; clone++) begin
@@ -514,7 +515,7 @@ module iue2_xbar
         return_stage_2[quad].valid <= 1'b0;
       end
       for (int pair = 0; pair < PAIRS; pair++) begin
-        return_stage_3[pair].valid <= 1'b0;
+        return_stage_3[pair].lanes <= '0;
       end
     end else begin
       for (int clone = 0; clone < 2; clone++) begin
@@ -524,7 +525,10 @@ module iue2_xbar
         return_stage_2[quad].valid <= return_stage_1[(2 * quad) / QUADS].valid;
       end
       for (int pair = 0; pair < PAIRS; pair++) begin
-        return_stage_3[pair].valid <= return_stage_2[pair / 2].valid;
+        for (int side = 0; side < 2; side++) begin
+          return_stage_3[pair].lanes[side] <= return_stage_2[pair / 2].valid
+                                           && int'(return_stage_2[pair / 2].lane) == 2 * pair + side;
+        end
       end
     end
   end
@@ -541,8 +545,8 @@ module iue2_xbar
             return_stage_1[(2 * quad) / QUADS].value};
     end
     for (int pair = 0; pair < PAIRS; pair++) begin
-      {return_stage_3[pair].lane, return_stage_3[pair].entry, return_stage_3[pair].value}
-        <= {return_stage_2[pair / 2].lane, return_stage_2[pair / 2].entry, return_stage_2[pair / 2].value};
+      return_stage_3[pair].entries <= 32'h0000_0001 << return_stage_2[pair / 2].entry;
+      return_stage_3[pair].value <= return_stage_2[pair / 2].value;
     end
   end
 

@@ -784,14 +784,13 @@ module iue_streamer
     logic [5:0]        residue_on;
     logic [1:0]        k;
     body_on = gradient_body;
-    residue_on = gradient_residue;
-    for (int step = 0; step < 2; step++) begin
-      if (residue_on == (factor ? 6'd33 : 6'd25)) begin
-        residue_on = '0;
-        body_on = body_on + 3'sd1;
-      end else begin
-        residue_on = residue_on + 6'd1;
-      end
+    residue_on = gradient_residue + 6'd2;
+    if (gradient_residue == (factor ? 6'd33 : 6'd25)) begin
+      residue_on = 6'd1;
+      body_on = gradient_body + 3'sd1;
+    end else if (gradient_residue == (factor ? 6'd32 : 6'd24)) begin
+      residue_on = 6'd0;
+      body_on = gradient_body + 3'sd1;
     end
     k = residue_on[4:3];
     gradient_ahead = factor ? {1'b0, k} : k == 2'd1 ? 3'd4 : 3'd0;
