@@ -23,7 +23,7 @@ set_design_rules -same_polarity
 set_thread_count $threads
 
 # Time the core clock alone, with the block's uncertainty
-# The memory ports and the streamer port leave the engine here, so only register-to-register paths are timed.
+# The memory ports leave the engine here, so only register-to-register paths are timed.
 set sdc [file join $out_dir engine2.sdc]
 set handle [open $sdc w]
 puts $handle "create_clock -name clk -period 937.5 \[get_ports clk\]"
@@ -42,7 +42,8 @@ if {$engine == 2} {
     set rtl {
         rtl/iue_pkg.sv rtl/iue_engine_pkg.sv rtl/engine2/iue2_engine_pkg.sv
         rtl/engine2/iue2_engine.sv rtl/engine2/iue2_seq.sv rtl/engine2/iue2_lane.sv rtl/engine2/iue2_xbar.sv
-        rtl/engine2/iue2_stream_stub.sv rtl/engine2/iue2_ucode_rom.sv rtl/engine2/iue2_ucode_skip.sv
+        rtl/engine2/iue_engine2_pkg.sv rtl/engine2/iue_stream_table.sv rtl/engine2/iue_streamer.sv
+        rtl/engine2/iue2_ucode_rom.sv rtl/engine2/iue2_ucode_skip.sv
     }
 } else {
     set top iue_engine
