@@ -16,20 +16,20 @@ Modules
    * - Module
      - Contents
    * - ``iue2_engine``
-     - Sequencer, lanes, crossbar and front end, and the streamer or the port that stands in for it
+     - Sequencer, streamer, lanes, crossbar and front end
    * - ``iue2_engine_pkg``
      - The 139-bit word, operand and operation codes, lane control, memory request, stream port types
    * - ``iue2_seq``
-     - Fetch, issue, hold of the fetch during a stream, micro-operation issue, lane reciprocal walk
+     - Fetch, issue, hold of the fetch during a stream, micro-operation issue
    * - ``iue2_lane``
-     - 32-entry register file, operand selects, skewed predicate, split loads and stores
+     - 32-entry register file, operand selects, skewed predicate, split loads and stores, reciprocal copy
    * - ``iue2_xbar``
-     - Bank mapping by spread, broadcast register, ``bcw`` and its select, reciprocal unit for both uses
+     - Bank mapping by spread, broadcast register, ``bcw`` and its select, reciprocal unit for both uses,
+       lane reciprocal walk and return tree
+   * - ``iue_streamer``, ``iue_stream_table``, ``iue_engine2_pkg``
+     - The streamer, described in the record Streamer of engine 2 in RTL
    * - ``iue2_ucode_rom``, ``iue2_ucode_skip``
      - Generated with ``IUE_ENGINE=2`` by the ROM writer and the skip generator
-   * - ``iue2_stream_stub``
-     - Ends every stream after one empty micro-operation and flags the ``STREAM`` word, until the streamer
-       is added
 
 You regenerate the ROM and the skip table with ``make engine2-rom``, which fails when the committed files
 were out of date.
@@ -48,24 +48,36 @@ A split load writes value ``l mod 4`` of its word into one entry. A split store 
 ``l mod 4`` of an otherwise zero word, and the crossbar joins the four lanes of a quad into one bank
 write.
 
-A lane reciprocal walks down the lanes one a cycle. For an issue in cycle t the table gives where lane l
-is.
+A lane reciprocal takes the lanes below ``limit`` at its issue. The crossbar walks them one a cycle with a
+one-hot lane counter and returns each result through a tree of three stages, like the broadcast tree.
+The result enters the register file through the lane's load port, which the model keeps free of loads in
+that cycle. For an issue in cycle t the table gives where lane l is.
 
 .. list-table::
    :header-rows: 1
 
    * - Cycle
      - Lane l
+   * - t + 1
+     - Copies its entry with the lane fields of the issue (lane 0 puts it straight into its transfer register)
    * - t + l + 1
-     - Reads its entry into the transfer register, which counts as an arrival for the clock gate
+     - Puts the copy into its transfer register, which counts as an arrival for the clock gate
    * - t + l + 2
      - The centre collects the value
    * - t + l + 3
      - The reciprocal unit takes it, tagged with the lane and entry
    * - t + l + 8
      - The unit's result register is loaded at the end of the cycle
-   * - t + l + 9
-     - The lane writes the result into its entry, which the model gives as the landing cycle
+   * - t + l + 9 to t + l + 11
+     - Return tree stages 1 to 3 are loaded, the last with the lane of its pair and the entry decoded
+   * - t + l + 12
+     - The lane writes the result through its load port, which the model gives as the landing cycle
+
+The lane's clock gate closes 8 cycles after its last arrival, so the walk keeps it open to t + l + 9. A
+return flag a lane, set while the result is in the unit's output register or return stages 1 and 2,
+keeps it open from t + l + 10 to the write (row E12 in the design review, section Review of engine 2). The
+lane counter, the return valid bits and the flags are on the crossbar's reset leaf. The assertion
+``load_port_shared`` in ``iue2_lane`` fails when a load and a result meet at a load port.
 
 Streams
 -------
@@ -75,49 +87,48 @@ sequencer holds its fetch, and it fetches the next word in the cycle of the last
 the word issues right after it. The hold comes from registers alone, and the instruction register has no
 hold of its own, so the paths through the ROM keep the shape they have in the released engine. A
 micro-operation issues in the cycle in which the streamer presents it and takes the same issue path as a
-ROM word from there on. The streamer must present one in every cycle from the one after the ``STREAM``
-word, as the model issues them, because a cycle without one still counts. A core reset, a new start and the end of a run clear the hold and stop the
-streamer.
+ROM word from there on. The streamer presents one in every cycle from the one after the ``STREAM`` word,
+as the model issues them, because a cycle without one still counts. A core reset, a new start and the end
+of a run clear the hold and stop the streamer, which sits on the sequencer's reset leaf.
+
+The streamer's outputs are registered, and ``iue2_engine`` joins them into the sequencer's
+micro-operation port.
 
 .. list-table::
    :header-rows: 1
 
-   * - Port
-     - Direction
+   * - Field
+     - Streamer output
      - Meaning
-   * - ``stream_start``
-     - out
-     - ``start`` in the issue cycle of a ``STREAM`` word, with ``ctrl_value``, ``ar[ctrl_ar]``,
-       ``ar[ctrl_src]`` and the immediate
-   * - ``stream_stop``
-     - out
-     - The run ends or restarts, and the streamer must drop what it holds
-   * - ``stream_micro.valid``, ``.last``
-     - in
+   * - ``valid``, ``last``
+     - ``busy``, ``last``
      - A micro-operation issues in this cycle, and the last one releases the fetch
-   * - ``.fma_en`` to ``.fma_neg_addend``
-     - in
+   * - ``fma_en`` to ``fma_neg_addend``
+     - Same names
      - FMA fields with the 6-bit operand codes of the 139-bit word
-   * - ``.fma_lanes``, ``.mem_lanes``
-     - in
+   * - ``fma_lanes``, ``mem_lanes``
+     - Same names
      - One bit a lane, which replace the lane mode, the limit and the masks
-   * - ``.mem_op``, ``.mem_rf``, ``.half``
-     - in
+   * - ``mem_op``, ``mem_rf``, ``half``
+     - ``mem_op``, ``mem_rf``, ``bcw_half``
      - ``LOAD_LANES``, ``STORE_LANES``, ``LOAD_BCW`` (7) or ``LOAD_SPLIT`` (8), the entry, the ``bcw`` half
-   * - ``.spread``, ``.address``, ``.address_quad``
-     - in
-     - Word addresses of the lanes, as in the spread table below, or the word of ``LOAD_BCW``
-   * - ``.bcw_ahead_valid``, ``.bcw_ahead``
-     - in
+   * - ``spread``, ``address``, ``address_quad``
+     - Same names
+     - Spread and the bases of quads 0 and 1, as in the spread table below, or the word of ``LOAD_BCW``
+   * - ``bcw_ahead_valid``, ``bcw_ahead``
+     - Same names
      - The ``bcw`` entry that the FMA issued two cycles later reads
 
 The ``bcw`` select enters the broadcast tree in front of stage 1, straight from the streamer's register,
-because an FMA sees the tree's input of two cycles earlier. Micro-operations 0 and 1 of a stream
-therefore cannot read ``bcw``, and the model's streams first read it at micro-operation 10.
+because an FMA sees the tree's input of two cycles earlier. The streamer derives the entry from its own
+counters: a block FMA at residue r of its body reads entry r mod 8, and a gradient FMA reads the entry of
+its term. The look-ahead is invalid where no FMA follows two cycles on, so a ROM word after a stream sees
+``bc``. Micro-operations 0 and 1 of a stream cannot read ``bcw``, and the model's streams first read it at
+micro-operation 10.
 
-The model gives every lane its own word address. The port takes the address patterns of row E6 in the
-design review (section Review of engine 2) as a spread and two bases, so the crossbar needs one more bank
-split and no address a lane.
+The model gives every lane its own word address. The streamer gives the address patterns of row E6 in
+the design review (section Review of engine 2) as a spread and two bases, so the crossbar needs one more
+bank split and no address a lane.
 
 .. list-table::
    :header-rows: 1
@@ -144,29 +155,15 @@ split and no address a lane.
 Quad 0 takes ``address`` and quad 1 ``address_quad``. Lanes 8 and 9 have no base in the quad spreads,
 which is what the streams need, because they leave those lanes idle.
 
-Rules beyond the model
-----------------------
-
-Two rules of the model cannot be built as written, so the RTL needs programs to keep two more.
-
-* An ``RCP`` or ``RSQRT`` must issue at least ``LANES`` + 3 cycles after a lane reciprocal. The model
-  allows one from ``LANES`` cycles on, but the last lane enters the unit ``LANES`` + 2 cycles after the
-  issue, and the unit takes one operand a cycle. The assertion ``unit_shared`` in ``iue2_xbar`` fails
-  on such a program.
-* No write may land on the entry of a lane reciprocal between its issue and ``LANES`` - 1 cycles later.
-  The model reads every lane at issue, so lane l sees only the writes already in flight that land by
-  t + l. The RTL reads lane l in cycle t + l + 1 and also sees a write issued after t. The two differ
-  from 8 lanes on, where an FMA issued at t + 1 lands at t + 7.
-
-The engine-2 programs at 4 to 10 lanes keep both rules. No unit transfer follows a lane reciprocal within
-``LANES`` + 2 words, and the program runs in the engine tests give results equal to the model's.
-
 Verification
 ------------
 
 ``make engine2-tests`` runs the tests below in Verilator beside the model and ends with a count of passed
-and failed tests. The testbench plays the streamer. It expands each ``STREAM`` word with the model's
-streamer, turns each micro-operation into the port's fields, and fails when one does not fit a spread.
+and failed tests. In the program runs the testbench follows the streamer. It expands each ``STREAM`` word
+with the model's streamer when the sequencer starts it and compares every micro-operation in the cycle
+the sequencer takes it: ``valid`` and ``last``, the FMA fields and lanes, the memory operation, lanes,
+entry and half, the address of every lane that takes part, worked out from the spread and the bases,
+and the ``bcw`` look-ahead. It also fails when a micro-operation of the model fits no spread.
 
 .. list-table::
    :header-rows: 1
@@ -180,63 +177,103 @@ streamer, turns each micro-operation into the port's fields, and fails when one 
        reciprocals and split loads and stores. The test fails when a feature was never drawn.
    * - ``rom-LANES-SCENE-ITERATIONS``
      - The engine-2 program on five scenes at 4 and 8 lanes and the full window at 10, with result,
-       cycle counts, run length and every memory word equal to the model's
+       cycle counts, run length, every micro-operation and every memory word equal to the model's
    * - ``reset-LANES-STREAM-MICRO``
      - A core reset in the cycle of one micro-operation of a Schur or factor stream, then the window again
-   * - ``spoilt-memory``, ``spoilt-skew``, ``spoilt-rcp``, ``spoilt-rom``, ``spoilt-bcw``
+   * - ``spoilt-memory``, ``spoilt-skew``, ``spoilt-rcp``, ``spoilt-rom``
      - Negative runs that must fail: a model memory word flipped, the model run without the skew bits or
-       with the two lane reciprocals swapped, and a wrong ``bcw`` entry given to the RTL
+       with the two lane reciprocals swapped
+   * - ``spoilt-bcw``
+     - Must fail: a streamer that names entry 1 for entry 0 of ``bcw`` ahead of a gradient FMA, and the other
+       way round
+   * - ``spoilt-gate``
+     - Must fail: lanes whose clock gate ignores the return flag
    * - ``stream-overlap``
      - Stream writes during a run must trip the port assertion
 
-The random programs keep the two rules of the section above. The skew and reciprocal spoils use seed 5,
-on which both change the outputs.
+The random programs do not follow the lane limit, so they take a lane reciprocal to walk every lane. They
+keep loads off the cycles in which a reciprocal result lands, keep every ``RCP``, ``RSQRT`` and lane
+reciprocal ``LANES`` + 3 cycles after a lane reciprocal, and let writes land on its entry during the
+walk, which the copy at issue must not see. The skew and reciprocal spoils use seed 5, on which both
+change the outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Micro-operations compared
+     - Outcome
+   * - ``rom-4-full-2``
+     - 560,416
+     - 449,627 cycles an iteration, as the model
+   * - ``rom-8-full-2``
+     - 299,900
+     - 246,459 cycles an iteration, as the model
+   * - ``rom-10-full-1``
+     - 149,950
+     - 246,490 cycles an iteration, as the model
+   * - ``spoilt-bcw``
+     - 280,208, of which 5,856 unlike the model's
+     - 707 differences, memory words among them
+   * - ``spoilt-gate``
+     - None
+     - The run ends after 16,242 cycles with a feature pivot failure, before the first stream
 
 Trial synthesis
 ---------------
 
-A trial synthesis of ``iue2_engine`` alone at 4 lanes, at the slow corner with ideal clocks, wires
-estimated from fan-out and no repair, gives 90,787 cells and 10,859 registers (11,748 um2). The released
-engine through the same script gives 95,946 cells and 8,197 registers (11,383 um2). The ROM has fallen
-from 18,749 to 4,016 words, and the register files have doubled. The worst slack is -86.0 ps in the
-unchanged reciprocal unit, against -87.2 ps in the unchanged FMA of the released engine, and the total
-negative slack is -10.2 ns against -14.8 ns. With the synthesis's estimate of the layout, engine 2 meets
-the clock by 2 ps where the released engine misses it by 2 ps. The new paths have these slacks, which
-move by up to 50 ps from one synthesis to the next as the netlist changes elsewhere.
+A trial synthesis of ``iue2_engine`` with the streamer at 4 lanes (``make synth-engine ENGINE_SYNTH=2``),
+at the slow corner with ideal clocks, wires estimated from fan-out and no repair, gives 89,672 cells and
+11,582 registers (11,813 um2). The same script on the engine with the stand-in for the streamer and the
+earlier reciprocal gave 90,787 cells and 10,859 registers (11,748 um2). The streamer, the copies and the
+return path add registers, while the program of the current generator has 3,905 words at 4 lanes
+against 4,016 before. The worst slack
+is -84.2 ps in the unchanged FMA, and the total negative slack is -17.7 ns, of which -14.0 ns lies in the
+FMAs, against -10.2 ns before. With the synthesis's estimate of the layout, engine 2 meets the clock by
+1 ps. The slacks move by up to 50 ps from one synthesis to the next as the netlist changes elsewhere. The
+paths below are those of the new logic and of the paths it joins.
 
 .. list-table::
    :header-rows: 1
 
    * - Path
      - Worst slack (ps)
-   * - Operand registers after the 32:1 selects
-     - +119.8
-   * - Register file entries, all writers
-     - +100.2
-   * - Register file entries from the lane reciprocal result
-     - +181.0
-   * - Lane enables after the skewed predicate (FMA valid, memory enable)
-     - +215.4
-   * - Transfer register after the reciprocal entry select
-     - +91.8
+   * - Streamer's first step from the instruction register, through the address register select
+     - -53.1
+   * - Streamer's address register
+     - -35.1
+   * - Streamer's gradient set-up registers (bases, stay address, template slot)
+     - -26.5
+   * - Streamer's panel base from the instruction register
+     - -22.3
+   * - ``bcw`` look-ahead in the streamer
+     - +127.3
+   * - Sequencer and crossbar after the streamer's outputs
+     - No endpoint has its worst path from the streamer
    * - Broadcast stage 1 after the ``bcw`` select
-     - +151.4
-   * - Bank requests after the spread map
-     - +99.5
-   * - Lane load selects
-     - +104.8
-   * - Bank split of the bases
-     - -9.8
+     - +164.0
+   * - Register file entries from the return tree
+     - +52.3
+   * - Register file entries, all writers (the FMA's tag, through unbuffered fan-out)
+     - -22.2
+   * - Reciprocal copy and transfer registers
+     - +140.3
+   * - Return tree, return flags and the lane counter
+     - +507.7
    * - Empty-loop flag through the ROM, as in the released engine
-     - -26.2, against -0.7 there
-   * - Instruction register through the ROM
-     - -8.3, against -72.7 there
+     - -28.9
+   * - Bank split of the bases
+     - -22.3
+
+The paths into the streamer's first step hold the select of ``ar[ctrl_ar]`` and ``ar[ctrl_src]``, an add
+of the panel, a table lookup and a 13-bit add. They end in the window of steps and the address register,
+which the micro-operation in the cycle after the ``STREAM`` word needs.
 
 Unchecked
 ---------
 
-The streamer itself is not built, so every stream in these tests comes from the model's expansion, and
-the port format is checked against the model's micro-operations only. No test preloads the register
-files of idle lanes with NaN (row E5 of the review of engine 2), and the engine-2 program has run only
-at 4, 8 and 10 lanes. Nothing of engine 2 has been laid out, and the trial synthesis has no layout,
-clock tree or hold check.
+No test preloads the register files of idle lanes with NaN (row E5 of the review of engine 2), and the
+engine-2 program has run only at 4, 8 and 10 lanes. The gate hold is checked by its effect on the results
+at 4 lanes, not by a probe of the gated clocks. The micro-operations are compared in two-state simulation
+only. Nothing of engine 2 has been laid out, and the trial synthesis has no layout, clock tree or hold
+check.

@@ -2,8 +2,9 @@ Streamer of engine 2 in RTL
 ===========================
 
 The streamer ``iue_streamer`` in ``rtl/engine2`` issues the micro-operations of a ``STREAM`` word, one a
-cycle, exactly as the model's expansion in ``model/iue_stream.c`` places them. It is not yet part of
-the built design, which takes ``rtl/*.sv`` alone and is still engine 1.
+cycle, exactly as the model's expansion in ``model/iue_stream.c`` places them. It drives the sequencer
+of engine 2 in ``iue2_engine``, which the Engine 2 RTL guide describes. It is not part of the built
+design, which takes ``rtl/*.sv`` alone and is still engine 1.
 
 Design
 ------
@@ -25,8 +26,13 @@ for the generator. You regenerate the table with ``make -f model/model.mk stream
 when the committed table was out of date.
 
 Every address is a base from the window or the descriptor plus a small offset that the decode forms
-alongside, so one 13-bit add a lane stands before the output registers. The residue compares of the
+alongside. The streamer gives the base of quad 0, the base of quad 1 and the spread that steps from a
+base to each lane, so two 13-bit adds stand before the output registers. The residue compares of the
 block part and the template lookup of the gradient part are made a cycle ahead.
+
+The broadcast tree needs the ``bcw`` entry of an FMA two cycles before the FMA issues. The streamer
+steps its block residue and its gradient counters two cycles on and gives the entry that the FMA there
+reads, or no entry where no FMA follows.
 
 Ports
 -----
@@ -86,10 +92,18 @@ Ports
      - 5, 1
      - out
      - Register entry of a lane access, half of a ``LOAD_BCW``
-   * - ``address``
-     - LANES x 13
+   * - ``spread``
+     - 3
      - out
-     - Word address of each lane, lane 0 for ``LOAD_BCW``
+     - 2 quads (base plus j), 3 quad split (base alone), 4 quad stride (base plus 4 j), for lane j of a quad
+   * - ``address``, ``address_quad``
+     - 13, 13
+     - out
+     - Bases of quads 0 and 1, or the word of ``LOAD_BCW`` in ``address``
+   * - ``bcw_ahead_valid``, ``bcw_ahead``
+     - 1, 3
+     - out
+     - The ``bcw`` entry that the FMA two micro-operations on reads
 
 Every output is registered. The first micro-operation leaves in the cycle after ``start``, as in the
 model, so the inputs feed the start state through one lookup and one add. A reset or ``stop`` clears
@@ -106,11 +120,12 @@ program at its lane count, runs one iteration of the full window in the model an
 ``STREAM`` word with the address registers at its issue. It then adds every kind from every first
 group and panel, with and without the panel flag, at three pairs of base addresses. It drives each
 stream through the streamer and compares every cycle with the model's expansion: ``busy``, ``last`` at
-the last micro-operation, the FMA fields and lanes, the memory operation, lanes, entry and half, and the
-address of every lane that takes part. Finally it cuts three streams by reset or ``stop`` and requires
+the last micro-operation, the FMA fields and lanes, the memory operation, lanes, entry and half, the
+address of every lane that takes part, worked out from the spread and the bases, and the ``bcw`` entry
+of the FMA two micro-operations on. Finally it cuts three streams by reset or ``stop`` and requires
 the streamer idle after the cut and the next stream exact.
 
-The table below comes from ``make stream-tests ENGINE2_LANES="4 5 6 7 8 9 10"``, which covers every
+The table below comes from ``make stream-tests STREAM2_LANES="4 5 6 7 8 9 10"``, which covers every
 lane count.
 
 .. list-table::
@@ -132,7 +147,9 @@ lane count.
      - 406,438
      - 0
 
-With the roles swapped the test reports 576 differences at 4 lanes and fails.
+With the roles swapped the test reports 576 differences at 4 lanes and fails. A streamer that gives a wrong
+entry ahead of the gradient FMAs failed the test at 8 lanes in its first stream. That run is not part of
+the target, because ``spoilt-bcw`` of ``make engine2-tests`` builds the same fault into the engine.
 
 Trial synthesis
 ---------------
@@ -150,26 +167,26 @@ the cycle.
      - Slack by the layout estimate
      - Worst register-to-register slack, ideal clocks
    * - 4
-     - 3,504
-     - 500
-     - 12 ps
-     - 6 ps
+     - 3,291
+     - 481
+     - 8 ps
+     - 1.6 ps
    * - 8
-     - 4,045
-     - 693
-     - 12 ps
-     - -8 ps
+     - 3,614
+     - 622
+     - 2 ps
+     - -12.9 ps
 
-Under ideal clocks before any repair, the paths from the inputs into the first step miss by 95 ps at 4
-lanes, because the kind bit drives many loads that repair would buffer. The estimate of 1,500 to 2,500
-cells in section "Engine 2" of "Model cycle counts of the complete microprogram" was low. The window of
-steps takes 229 of the 500 registers and the registered addresses 52.
+The addresses a lane gave 3,504 and 4,045 cells and 500 and 693 registers. Under ideal clocks before any
+repair, the paths from the inputs into the first step miss by 90 ps at 4 lanes and 109 ps at 8, because
+the kind bit drives many loads that repair would buffer. In the engine the inputs come from the
+instruction register through the select of the address registers, and the worst of these paths misses by
+53 ps at 4 lanes. The estimate of 1,500 to 2,500 cells in section "Engine 2" of "Model cycle counts of
+the complete microprogram" was low. The window of steps takes 229 registers.
 
 Unchecked
 ---------
 
-* The streamer is not connected. The sequencer's fetch hold, the ``bcw`` buffer, ``LOAD_SPLIT`` in the
-  lanes and the per-lane addresses in the crossbar (review row E6) do not exist in RTL.
 * The test compares addresses only for lanes that take part. The model gives addresses to some lanes
   that do not, and the streamer does not reproduce them.
 * The lockstep test ran in two-state simulation. No four-state run, gate-level simulation or
