@@ -351,11 +351,12 @@ value ``l mod 4`` of that word. The Hessian macros write whole words, so the fou
 enabled together and the quad must lie below ``LANES``. The model rejects a split store that breaks either
 rule.
 
-``RCP_LANES`` and ``RSQRT_LANES``: the unit at the centre takes ``rf[l][xfer_rf]`` of lane l in cycle t + l,
-for every lane from 0 to ``LANES`` - 1, and writes ``rcp`` or ``rsqrt`` of it back into the same entry of
-lane l. Lane enables do not apply, so a program must hold a harmless value (1.0) in the lanes that have
-nothing to compute. The unit serves no other transfer in cycles t to t + ``LANES`` - 1, and the model rejects
-a transfer there.
+``RCP_LANES`` and ``RSQRT_LANES``: every lane below ``limit`` copies ``rf[l][xfer_rf]`` at issue t, the unit at
+the centre takes lane l's copy at t + l + 3, and ``rcp`` or ``rsqrt`` of it returns into the same entry of
+lane l through the lane's load port. Lane modes and the mask do not apply, so a program must hold a harmless
+value (1.0) in the lanes below ``limit`` that have nothing to compute. No transfer may issue in cycles t + 1 to
+t + ``limit`` - 1, no ``RCP``, ``RSQRT`` or lane reciprocal before t + ``limit`` + 3, and no load may land in a
+lane in the cycle of that lane's result. The model rejects each of these.
 
 With bit 4 of ``pred_ar`` set, the lane predicate is ``mask[l][(ar[pred_ar mod 16] + l) mod 16]``, so that
 lanes holding consecutive clones of one track test their own clone bits in the track's mask.
@@ -387,7 +388,7 @@ Timing
    * - ``LOAD_SPLIT`` into ``rf``
      - t + 8
    * - ``RCP_LANES``, ``RSQRT_LANES`` into ``rf``
-     - t + ``LANES`` + 8 in every lane (lane l lands at t + l + 9)
+     - t + ``limit`` + 11 in every lane taking part (lane l lands at t + l + 12)
    * - ``LOAD_BCW`` into ``bcw``
      - t + 10, as ``LOAD_BC``
 
