@@ -30,7 +30,7 @@ def timing_rows(path):
     """Rows of the engine timing table as {writer: [columns]}"""
     with open(path) as handle:
         text = handle.read()
-    section = re.search(r"^Timing\n-+\n(.*?)(?:^\S.*\n[-=~]+\n|\Z)", text, re.S | re.M)
+    section = re.search(r"^Timing\n-+\n(.*?)(?:^\S[^\n]*\n[-=~]+\n|\Z)", text, re.S | re.M)
     if not section:
         raise CheckError(f"{path} has no Timing section")
     rows = {}
