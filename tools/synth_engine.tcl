@@ -1,6 +1,6 @@
-# Trial synthesis of an engine alone
+# Trial synthesis of the engine alone
 
-lassign $argv out_dir engine lanes threads
+lassign $argv out_dir lanes threads
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # Read the slow corner in three Vt flavours, as the block does
@@ -32,27 +32,14 @@ puts $handle "set_case_analysis 0 \[get_ports scan_en\]"
 puts $handle "set_max_fanout 24 \[current_design\]"
 close $handle
 
-# Engine 1 is the released one, which gives the figures of the unchanged units to compare with
-set shared {
-    rtl/iue_frontend.sv rtl/iue_bank_split.sv rtl/iue_fma.sv rtl/iue_rcp.sv rtl/iue_rcp_table.sv
-    rtl/iue_clock_gate.sv
+# Read the engine
+set top iue_engine
+set rtl {
+    rtl/iue_pkg.sv rtl/iue_engine_pkg.sv rtl/iue_engine.sv rtl/iue_seq.sv rtl/iue_lane.sv rtl/iue_xbar.sv
+    rtl/iue_stream_table.sv rtl/iue_streamer.sv rtl/iue_ucode_rom.sv rtl/iue_ucode_skip.sv rtl/iue_frontend.sv
+    rtl/iue_bank_split.sv rtl/iue_fma.sv rtl/iue_rcp.sv rtl/iue_rcp_table.sv rtl/iue_clock_gate.sv
 }
-if {$engine == 2} {
-    set top iue2_engine
-    set rtl {
-        rtl/iue_pkg.sv rtl/iue_engine_pkg.sv rtl/engine2/iue2_engine_pkg.sv
-        rtl/engine2/iue2_engine.sv rtl/engine2/iue2_seq.sv rtl/engine2/iue2_lane.sv rtl/engine2/iue2_xbar.sv
-        rtl/engine2/iue_engine2_pkg.sv rtl/engine2/iue_stream_table.sv rtl/engine2/iue_streamer.sv
-        rtl/engine2/iue2_ucode_rom.sv rtl/engine2/iue2_ucode_skip.sv
-    }
-} else {
-    set top iue_engine
-    set rtl {
-        rtl/iue_pkg.sv rtl/iue_engine_pkg.sv rtl/iue_engine.sv rtl/iue_seq.sv rtl/iue_lane.sv rtl/iue_xbar.sv
-        rtl/iue_ucode_rom.sv rtl/iue_ucode_skip.sv
-    }
-}
-read_rtl -top $top -parameter LANES=$lanes -ignore_assertions {*}$rtl {*}$shared
+read_rtl -top $top -parameter LANES=$lanes -ignore_assertions {*}$rtl
 read_sdc $sdc
 
 synthesize -stages $out_dir/stages

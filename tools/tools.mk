@@ -33,15 +33,14 @@ synth-streamer:
 	@grep -h "^cells\|^registers\|^area\|^worst" $(STREAMER_SYNTH)/results.txt
 	@grep -h -m 1 "^Endpoint" $(STREAMER_SYNTH)/paths_internal.txt
 
-# Trial synthesis of one engine alone, engine 1 or 2, at ENGINE_SYNTH_LANES lanes
-ENGINE_SYNTH ?= 2
+# Trial synthesis of the engine alone at ENGINE_SYNTH_LANES lanes
 ENGINE_SYNTH_LANES ?= 4
-ENGINE_SYNTH_DIR := build/synth_engine/engine$(ENGINE_SYNTH)-lanes-$(ENGINE_SYNTH_LANES)
+ENGINE_SYNTH_DIR := build/synth_engine/lanes-$(ENGINE_SYNTH_LANES)
 
 .PHONY: synth-engine
 synth-engine:
 	@mkdir -p $(ENGINE_SYNTH_DIR)
-	$(SYNTH_TOOL) tools/synth_engine.tcl $(ENGINE_SYNTH_DIR) $(ENGINE_SYNTH) $(ENGINE_SYNTH_LANES) $(SYNTH_THREADS) \
+	$(SYNTH_TOOL) tools/synth_engine.tcl $(ENGINE_SYNTH_DIR) $(ENGINE_SYNTH_LANES) $(SYNTH_THREADS) \
 	  > $(ENGINE_SYNTH_DIR)/log.txt 2>&1
 	@grep -h "FLOW-040" $(ENGINE_SYNTH_DIR)/log.txt
 	@grep -h "^cells\|^registers\|^area\|^worst\|^total" $(ENGINE_SYNTH_DIR)/results.txt
