@@ -293,9 +293,10 @@ the result is written into ``rf`` one cycle after it reaches the result register
 Engine 2
 --------
 
-Engine 2 is the engine of the throughput redesign. It exists in the model and the generator
-(``IUE_ENGINE=2``) and is the specification for its RTL. It keeps every rule above and adds the state,
-fields and operations below. The model selects the wider word and register file with the program.
+Engine 2 is the engine of the throughput redesign and of the RTL under ``rtl/``. The sections above give
+release 1.0's engine, and engine 2 keeps every rule there and adds the state, fields and operations below.
+The model runs engine 2 by default and release 1.0's program with ``IUE_ENGINE=1``, and it selects the
+wider word and register file with the program.
 
 .. list-table::
    :header-rows: 1

@@ -4,7 +4,8 @@ Microarchitecture
 The engine executes the microprogram of the Engine specification in the order and at the cycles that
 the specification fixes, so the RTL and the model agree bit for bit and cycle for cycle. This page
 shows how the pipelines are built to land every result at its stated cycle, and how the operands
-reach the lanes across the SRAM field.
+reach the lanes across the SRAM field. It describes release 1.0's engine. Engine 2, the engine under
+``rtl/`` now, keeps these pipelines and adds what the Engine 2 RTL guide describes.
 
 Modules
 -------
@@ -314,8 +315,9 @@ table of their own.
 Verification
 ------------
 
-``make -f tests/engine/engine.mk engine-tests`` runs the engine tests in Verilator with the SRAM wrappers
-and the macro models, and ends with a count of passed and failed tests.
+Release 1.0's engine tests ran in Verilator with the SRAM wrappers and the macro models and ended with a
+count of passed and failed tests. They are listed below. Engine 2's tests, which ``make engine-tests`` runs
+now, are listed in the Engine 2 RTL guide.
 
 .. list-table::
    :header-rows: 1

@@ -1,10 +1,9 @@
 Streamer of engine 2 in RTL
 ===========================
 
-The streamer ``iue_streamer`` in ``rtl/engine2`` issues the micro-operations of a ``STREAM`` word, one a
-cycle, exactly as the model's expansion in ``model/iue_stream.c`` places them. It drives the sequencer
-of engine 2 in ``iue2_engine``, which the Engine 2 RTL guide describes. It is not part of the built
-design, which takes ``rtl/*.sv`` alone and is still engine 1.
+The streamer ``iue_streamer`` issues the micro-operations of a ``STREAM`` word, one a cycle, exactly as
+the model's expansion in ``model/iue_stream.c`` places them. It drives the sequencer in ``iue_engine``,
+which the Engine 2 RTL guide describes.
 
 Design
 ------
@@ -17,7 +16,7 @@ next once a body, its counters in one cycle and its addresses in the next, so th
 table lookup and one add. The first ten micro-operations, before the first FMA, carry the start state
 of the first body, whose loads are packed closer than those of every later body.
 
-The gradient part comes from the generated table ``rtl/engine2/iue_stream_table.sv``, as row E4 of
+The gradient part comes from the generated table ``rtl/iue_stream_table.sv``, as row E4 of
 section "Review of engine 2" in the design review asks. For each Schur first group and each factor
 panel the table gives the gradient body and residue in the cycle after the last block body starts, the
 cycle of the ``bcw`` load that stays for the whole part, and the four register roles. For each kind it gives the body template by residue. The
@@ -149,7 +148,7 @@ lane count.
 
 With the roles swapped the test reports 576 differences at 4 lanes and fails. A streamer that gives a wrong
 entry ahead of the gradient FMAs failed the test at 8 lanes in its first stream. That run is not part of
-the target, because ``spoilt-bcw`` of ``make engine2-tests`` builds the same fault into the engine.
+the target, because ``spoilt-bcw`` of ``make engine-tests`` builds the same fault into the engine.
 
 Trial synthesis
 ---------------
