@@ -343,9 +343,11 @@ reciprocal and the skewed predicate, on the model of commit ``c425457``. Figures
        and lane count (24 entries of about 10 bits besides the fixed body template), written with the
        ROM and the skip table, or give them in closed form. Check the RTL streamer micro-operation by
        micro-operation against the model.
-     - Not run. Write an engine test that drives every ``STREAM`` word of the 4 and 8 lane programs
-       through the RTL streamer and compares each micro-operation (FMA fields, lane masks, memory
-       operation, per-lane addresses, ``bcw`` half) with the model's expansion.
+     - ``make stream-tests`` (run): the table is generated (``make -f model/model.mk stream-table``), and
+       every ``STREAM`` issue of the program and every kind and first group at 4, 8 and 10 lanes go through
+       the RTL streamer, compared micro-operation by micro-operation with the model's expansion (731,162
+       and 406,438 micro-operations, none different), and a spoilt table fails. ``make engine-tests``
+       compares every micro-operation again as the sequencer takes it.
    * - E5
      - Micro-operations are said to take the issue path of ROM words, but their lane enables are not
        those of the four lane modes. At 8 lanes the Schur stream starts with ``limit`` at 4, left by the
@@ -358,8 +360,9 @@ reciprocal and the skewed predicate, on the model of commit ``c425457``. Figures
      - Give each micro-operation an FMA lane mask and a memory lane mask of ``LANES`` bits from the
        streamer, carried by the lane control clones. State in the Engine specification that a stream
        ignores ``lane_mode``, ``limit`` and ``mask`` and changes none of them.
-     - Not run. The test of E4 at 5, 6, 7, 9 and 10 lanes, with the register files of the idle lanes
-       preloaded with NaN, must leave every sticky bit clear and the memories equal to the model's.
+     - Partly run: the streamer test at 4 to 10 lanes compares the lane masks, and ``make engine-tests``
+       runs the program at 10 lanes equal to the model. Not run: register files of the idle lanes
+       preloaded with NaN.
    * - E6
      - The model's micro-operation gives every lane its own word address. The streams use four patterns:
        base + l in each quad, with a base of its own for quad 1; base + 4l for the term loads of the
@@ -371,8 +374,8 @@ reciprocal and the skewed predicate, on the model of commit ``c425457``. Figures
      - Add a bank split for quad 1 (the existing split alone synthesizes to 86 cells), a stride-4 mode
        in the bank-to-lane map and the shared word of a split load, and add their cells (estimated at
        1,000 to 1,500 at 4 lanes, not synthesized) to the cell table.
-     - Not run. The test of E4 covers the patterns. The assertion of at most one access per macro and
-       cycle must hold through it.
+     - ``make engine-tests`` (run): the program at 4, 8 and 10 lanes with every stream, with the assertion
+       of at most one access per macro and cycle, equal to the model.
    * - E7
      - Each layout conversion is put at about 1,500 cycles. The model takes 10,135 cycles before the
        first ``ITER_BEGIN`` (89 in release 1.0) and 9,917 after the last ``ITER_END`` (1 in release 1.0),
@@ -404,9 +407,9 @@ reciprocal and the skewed predicate, on the model of commit ``c425457``. Figures
        other operation or ``loop_end``. ``bcw`` itself needs no reset (see the cases that held). The two
        rejections are in the model, with self-test cases for both and one that must be accepted; the reset
        leaf is for the RTL.
-     - Not run. Bench runs with a core reset at the first micro-operation, in mid-body and at the last
-       store of a Schur and a factor stream, each followed by a new window and a run compared with the
-       model, and the four-state simulation from all-X.
+     - ``make engine-tests`` (run): core resets at the first micro-operation of a Schur stream, in
+       mid-body, inside a factor stream and at the last store, each followed by the window again and a run
+       equal to the model's. Not run: the four-state simulation from all-X inside a stream.
    * - E9
      - ``bcw`` takes the operand codes 20 to 27. The relinearization plan sizes the register file from
        its live values (E2), and a 32-entry file as in the earlier change (C1) uses codes 0 to 31 for
