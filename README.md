@@ -105,10 +105,11 @@ Closed in release 1.0 (commit `3c85680`):
 
 Open:
 
-- Throughput (listed in `signoff/pending`). The microprogram takes 910,433 cycles per full-window
-  iteration at 4 lanes against 360,000. `runs/model_cycles.rst` gives the floor, the profile, the
-  three attempts and engine 2, whose RTL under `rtl/` takes 449,627 cycles and has not been laid
-  out.
+- Throughput (listed in `signoff/pending`). Engine 2, the design under `rtl/`, takes 449,627 cycles per
+  full-window iteration at 4 lanes against 360,000 (910,433 in release 1.0). `runs/model_cycles.rst`
+  gives the floor, the profile, the attempts and engine 2.
+- Engine 2 is laid out by the flow (`runs/engine2_layout.rst`) but not yet signed off, so release 1.0
+  stays the current release.
 - In `signoff_final` the sign-off command's `equiv` check passed without a full proof, because part of
   the FMA multipliers rests on random cycles (the equivalence row above). The same check in CI's dry
   run of commit `64b7a0f` proved every compare point of the same layout.
