@@ -109,7 +109,9 @@ Open:
   full-window iteration at 4 lanes against 360,000 (910,433 in release 1.0). `runs/model_cycles.rst`
   gives the floor, the profile, the attempts and engine 2.
 - Engine 2 is laid out by the flow (`runs/engine2_layout.rst`) but not yet signed off, so release 1.0
-  stays the current release.
+  stays the current release. Its first sign-off run (`runs/engine2_signoff.rst`, commit `8ace464`)
+  passed all 25 checks that reported, slack, DRC, LVS, IR drop, gate simulation, coverage and mutants
+  among them, but was stopped before `rtl`, `antenna`, `goals` and the record.
 - In `signoff_final` the sign-off command's `equiv` check passed without a full proof, because part of
   the FMA multipliers rests on random cycles (the equivalence row above). The same check in CI's dry
   run of commit `64b7a0f` proved every compare point of the same layout.
