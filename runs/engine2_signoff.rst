@@ -3,7 +3,9 @@ Engine 2, first sign-off run
 
 ``make signoff NUM_THREADS=8 SIGNOFF_ARGS="-j 4 --record"`` ran in a clean checkout of commit ``8ace464``
 (engine 2 under ``rtl/``, the same layout inputs as every later commit of this record) with an empty build
-folder. The build reached GDS in about 9 minutes and the sign-off command then ran its checks. The run
+folder. The build reached GDS in about 9 minutes with the figures of the first layout again (+16.1 ps
+setup at SS, +6.9 ps hold at FF, 42 global-route overflow edges, 133,290 cells), and the sign-off command
+then ran its checks. The run
 was stopped after about 3 hours 30 minutes, before it finished, because the working session ended, so it gave no
 verdict and wrote no record. The project's own checks that ``make signoff`` runs after the command did
 not run. Every check that had reported by then passed.
