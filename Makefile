@@ -18,6 +18,28 @@ include tb/bench.mk
 include scripts/checks.mk
 -include tests/xcheck/xcheck.mk
 
+# Clock gate probe over the runs whose program has lane reciprocals
+# A lane's gate is held open while a reciprocal result is on its way back, so these runs show that every gate
+# still closes once the engine is idle. The copy with the gate enable tied high must fail the probe.
+GATE_PROBE_RUNS := workload iterations failures
+GATE_PROBE_BAD := build/gate-probe-bad
+.PHONY: gate-probe gate-probe-bad
+gate-probe:
+	$(MAKE) --no-print-directory bench-gates BENCH_GATE_RUNS="$(GATE_PROBE_RUNS)"
+
+$(GATE_PROBE_BAD)/iue_lane.sv: rtl/iue_lane.sv
+	@mkdir -p $(dir $@)
+	sed 's/^    \.enable      (.*),$$/    .enable      (1'"'"'b1),/' $< > $@
+	@grep -q "enable      (1'b1)" $@ || { echo "gate-probe-bad: the gate enable was not found"; exit 1; }
+
+gate-probe-bad: $(GATE_PROBE_BAD)/iue_lane.sv
+	@if $(MAKE) --no-print-directory bench-gates BENCH_GATE_RUNS=registers BENCH_BUILD=$(GATE_PROBE_BAD)/bench \
+	    BENCH_RTL="$(filter-out rtl/iue_lane.sv,$(BENCH_RTL)) $<" > $(GATE_PROBE_BAD)/run.log 2>&1; then \
+	  echo "gate-probe-bad: lane gates tied open passed the probe"; exit 1; \
+	fi; \
+	grep -m 2 "idle cycles" $(GATE_PROBE_BAD)/bench/logs-gates/registers.log; \
+	echo "gate-probe-bad: the probe failed lane gates tied open, as it must"
+
 # Lane FMAs by phase of the full window, then the same report with each fault, which must fail
 .PHONY: model-count
 model-count: $(MODEL_DIR)/iue_model

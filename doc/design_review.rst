@@ -458,8 +458,10 @@ reciprocal and the skewed predicate, on the model of commit ``c425457``. Figures
      - Keep a lane's gate open while a reciprocal result is on its way to it, from the valid bit of the return
        path, and put those valid bits and the unit's lane counter on the crossbar's reset leaf.
      - ``make engine-tests`` (run): the program runs equal to the model with the hold, and ``spoilt-gate``,
-       built without it, ends in a feature pivot failure. Not run: the gate probe of the testbench with a
-       lane-reciprocal program.
+       built without it, ends in a feature pivot failure. ``make gate-probe`` (run): the testbench's clock
+       gate probe over the workload, iterations and failures runs, whose program has lane reciprocals,
+       passes on all 4 gates, so the hold releases once the engine is idle, and ``make gate-probe-bad``
+       with the gates tied open fails the probe.
    * - E13
      - The unit was said to take lane l's entry at issue + l, but the simulator read every lane at issue. A
        program whose FMA lands in lane 7's entry at t + 7 gave 0.25 in the model where a read at t + 7 gives

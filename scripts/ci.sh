@@ -44,6 +44,7 @@ model_and_units() {
     step streamer make stream-tests
     step pivot-path make check-pivot CHECK_JOBS=2
     step four-state make xcheck
+    step gate-probe make gate-probe gate-probe-bad
 }
 
 # Group 2: testbench, coverage and mutants on the RTL, through the sign-off command
