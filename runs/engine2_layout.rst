@@ -59,6 +59,23 @@ command's full run was not part of this record.
 The engine has more registers (the 32-entry register files, the streamer's window and the return tree)
 but a much smaller ROM, so the cell count is about the same and the cell area 8% larger. The global
 router left 42 overflowing edges where release 1.0 left one, and the detailed router cleared them all.
-Where they lie was not examined. Not run on this layout: the sign-off command's extracted timing at every
+The clean build of the second sign-off run (commit ``3ce6632``) gave the same layout figures, and its
+global-route log shows what the 42 edges are. Each exceeds the adjusted capacity by one track, and
+every one still has free tracks, so the overflow lies inside the reserve that the layer adjustments
+keep for the detailed router:
+
+.. code-block:: text
+
+   GRT-9010 42 gcell edges exceed the adjusted capacity by 42 tracks; all have free tracks.
+   Layer  Usage   Max H / Max V / Total
+   M2     33.15%  1 / 0 / 1
+   M4     46.63%  1 / 0 / 6
+   M6     49.13%  1 / 0 / 35
+   GRT-9011 Tightest area (68.4, 180.1) (70.7, 182.4) um: 115% of what detailed routing can fill
+
+The congestion report is written after the first of the flow's two global routes, which ended with 30
+such edges. It lists 41 horizontal entries, 40 of them one track over and one two, and 21 of them lie
+between x = 200 and 260 um and y = 100 and 180 um. Which logic crowds that area was not examined.
+Not run on this layout: the sign-off command's extracted timing at every
 corner, power grid and IR drop, DRC and LVS, equivalence of the routed netlist, and the bench on the
 netlist.
