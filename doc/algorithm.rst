@@ -53,7 +53,7 @@ ends with ``NAN_CHECK``, whose phase number is the one in the table, so a run th
 
 Work that is not a sweep over Hessian words runs as kernels. The generator records each piece of it as a
 sequence of operations on values, and then gives each value a register, spilling it to gradient rows when
-the 16 entries run out. A value loaded from a gradient row that the kernel does not write is reloaded
+the entries run out (16 in release 1.0's engine, 32 in engine 2). A value loaded from a gradient row that the kernel does not write is reloaded
 from that row instead of being spilled. The scheduler then places every instruction as early as its
 operands allow. A write to an ``rf`` entry may issue before the last read of the old value, provided it
 lands after that read, and two memory operations keep their order only when one of them is a store and

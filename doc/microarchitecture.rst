@@ -368,6 +368,50 @@ smaller than release 1.0's, so the cell count stays close to release 1.0's and t
 record Engine 2, first sign-off run, gives the checks that passed on this layout before that run was
 stopped without a verdict.
 
+``make unit-cells`` splits the synthesized netlist by instance name. On the netlist of the clean build of
+commit ``3ce6632`` (the second sign-off run of engine 2), which reads 107,094 standard cells and the 19
+macros, it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+   * - Crossbar and reciprocal unit
+     - 25,650
+     - 2,388
+   * - Lanes 0 to 3
+     - 12,162 to 12,808 each, 49,913 together
+     - 1,861 to 1,893 each
+   * - Microprogram ROM and skip table
+     - 11,001
+     - 0
+   * - SRAM wrappers
+     - 6,445
+     - 4,240
+   * - Sequencer
+     - 4,234
+     - 955
+   * - Output stream
+     - 3,726
+     - 1,297
+   * - Streamer and its table
+     - 3,509
+     - 468
+   * - Control registers and run control
+     - 976
+     - 238
+   * - Input stream
+     - 853
+     - 389
+   * - Observation front end
+     - 695
+     - 231
+   * - Reset trees, port drivers and the rest of the top
+     - 92
+     - 18
+
 The crossbar grows with ``LANES``. Its store side selects among ``LANES`` lanes for each of the 12 banks,
 and its load side one of 13 sources for each lane, both 128 bits wide.
 

@@ -25,6 +25,8 @@ the detail.
      - FP32 semantics, the FMA pipeline and the reciprocal unit
    * - ``microarchitecture.rst``
      - How the RTL realizes the engine, cycle by cycle
+   * - ``engine2_rtl.rst``
+     - The engine's streamer, lane reciprocal, skewed predicate and split accesses in detail, and their tests
    * - ``integration.rst``
      - What an SoC integrator needs: clocks, resets, interrupt, stream usage
    * - ``design_review.rst``
@@ -41,7 +43,7 @@ Units
      - Function
    * - FMA lanes
      - ``iue_lane``, ``iue_fma``
-     - ``LANES`` FP32 fused multiply-add pipelines, each with a 16-entry register file, operand
+     - ``LANES`` FP32 fused multiply-add pipelines, each with a 32-entry register file, operand
        registers and a result register. ``FMA_LATENCY`` is 4 cycles.
    * - Reciprocal unit
      - ``iue_rcp``
