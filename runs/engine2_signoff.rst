@@ -1,5 +1,142 @@
-Engine 2, first sign-off run
-============================
+Engine 2 sign-off runs
+======================
+
+Second run: the verdict
+-----------------------
+
+``make signoff NUM_THREADS=8 SIGNOFF_ARGS="-j 4 --record"`` ran in a clean checkout of commit ``3ce6632``
+with an empty build folder, beside the locked files, so that the ``lock`` check compared them. The build
+reached GDS in about 5 minutes with the figures of the first layout again (+16.1 ps setup at SS, +6.9 ps
+hold at FF, 42 global-route overflow edges, 133,290 cells, 0 router DRC), and the sign-off command ran to
+its end in 12,230 s. The verdict is OPEN: 27 checks pass and the only open item is the throughput goal,
+which ``signoff/pending`` lists.
+
+.. code-block:: text
+
+   signoff 1.6d: iue (block, asap7)
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 62 s
+   PASS  structure    7 of 7 items passed, 86 s
+   PASS  design       14 of 14 items passed, 87 s
+   PASS  placement    4 of 4 items passed, 114 s
+   PASS  grid         7 of 7 items passed, 235 s
+   PASS  crossings    2 of 2 items passed, 373 s
+   PASS  lvs          7 of 7 items passed, 461 s
+   PASS  equiv        6 of 6 items passed, 1561 s
+   PASS  coverage     3 of 3 items passed, 2105 s
+   PASS  electrical   19 of 19 items passed, 2515 s
+   PASS  parasitics   3 of 3 items passed, 2522 s
+   PASS  slack        36 of 36 items passed, 2525 s
+   PASS  corners      11 of 11 items passed, 2526 s
+   PASS  bench        14 of 14 items passed, 3243 s
+           note: the runs took 49 s in all; over 40 s makes gatesim and mutants slow
+   PASS  macros       19 of 19 items passed, 5381 s
+   PASS  exceptions   3 of 3 items passed, 5951 s
+   PASS  constrained  19 of 19 items passed, 5952 s
+   PASS  clocks       16 of 16 items passed, 5952 s
+   PASS  sdc          23 of 23 items passed, 5952 s
+   PASS  power        4 of 4 items passed, 6873 s
+   PASS  ir           2 of 2 items passed, 7696 s
+   PASS  gatesim      20 of 20 items passed, 7762 s
+   PASS  routing      6 of 6 items passed, 8158 s
+   PASS  drc          3 of 3 items passed, 8233 s
+   PASS  mutants      2 of 2 items passed, 8697 s
+           note: survivor 0 (all): rtl/iue_ucode_skip.sv:23: the case match for '15'd340: skip_address = 15'd350;' stuck at 0
+           note: survivor 97 (control): rtl/iue_seq.sv:166: '!fetch_held' stuck at 1 in 'fetching && !fetch_held'
+   PASS  rtl          7 of 7 items passed, 12230 s
+           note: not a full proof: 396 of 55727 compare points rest on 20000 random cycles (u_engine.g_lane[0].u_lane.u_fma.mul_product[10], ...)
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        1 of 2 items passed, 0 s
+           fail iteration_lane_cycles: 1.7985e+06 (at most 1.44e+06) [open: 1,798,508 against 1,440,000: 449,627 cycles ...]
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN iue (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The figures against release 1.0's run ``signoff_final``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (``signoff_final``, ``3c85680``)
+     - Engine 2 (this run, ``3ce6632``)
+   * - Setup WNS at SS
+     - +24.5 ps
+     - +26.2 ps
+   * - Hold WNS, worst corner
+     - +6.3 ps
+     - +7.7 ps
+   * - Full-window iteration at 4 lanes (bench)
+     - 910,433 cycles
+     - 449,627 cycles
+   * - Synthesized standard cells
+     - 114,423
+     - 107,094
+   * - Cell area
+     - 16,803.4 um2
+     - 18,157.7 um2
+   * - Wire length
+     - 1,430,180 um
+     - 1,533,510 um
+   * - Power on the workload at the sign-off command's corner
+     - 145.7 mW
+     - 148.3 mW
+   * - Static IR drop, VDD and VSS
+     - 1.37% and 1.33%
+     - 1.67% and 1.43%
+   * - Coverage, lines and branches
+     - 99.95% and 99.94%
+     - 99.36% and 99.26% (99.3% and 99.1% by the design's own bench alone)
+   * - Mutants caught, all and control
+     - 29 of 30 and 20 of 20
+     - 29 of 30 and 19 of 20
+   * - Timed endpoints
+     - 62,282
+     - 75,806
+
+``runs/signoff.csv`` now holds this run's figures, written by ``--record``, so the ``record`` check of a
+later run compares with engine 2. Release 1.0's figures stay in that file at commit ``3c85680``. The
+synthesized cell count in it is the standard cells of the netlist (107,094), where the synthesis report
+counts 108,088.
+
+Two mutants survive. The first takes the loop skip table's entry for the loop that starts at ROM word
+340, which only matters when that loop runs zero times. The second lets a fetched loop end act while the
+fetch is held for a stream. Neither the testbench nor ``make engine-tests`` catches them: copies of the RTL
+with each mutant ran the generated program on the five scenes at 4 lanes (the skip entry) and the full and
+partial scenes, the stream overlap and a reset inside a stream (the fetch hold) equal to the model. Both
+are listed as open below until a test catches them.
+
+The ``rtl`` check took 12,230 s, four times release 1.0's 3,035 s, and decided all but 396 compare
+points, the FMA multipliers' product bits, which rest on random cycles as in release 1.0. The bench runs
+took 49 s against the 40 s that the command advises.
+
+The project's own checks that ``make signoff`` runs after the command all passed, and ``make signoff``
+ended with exit 0 after 239 minutes:
+
+.. code-block:: text
+
+   check-route          placement legal, 0 unrouted nets, grid connected, 0 router DRC,
+                        setup +16.1 ps at SS, hold +22.6 ps at SS and +6.9 ps at FF: PASS
+   check-floorplan      15 passed, 0 failed
+   check-floorplan-bad  3 passed, 12 failed on the bad floorplan, as it must
+   checks               SLVT 10.3%, register fanout 23, stage share 85.5% to 97.7%, FMA latency 4,
+                        lite_clk offset 3.7 ps SS and 2.2 ps FF, pivot path 12 cycles,
+                        scan shift through 16 chains of 17,764 flops: 6 passed, 0 failed
+   xcheck               no control output unknown in 416 cycles after the resets acted: 1 passed
+   views-read           LEF and GDS in KLayout, the LEF in the router, both timing models against
+                        flat timing (1.17 ps at SS, 0.27 ps at FF): PASS
+   handoff-reports      6 passed, 0 failed
+
+``runs/layout.png`` is now this run's layout, drawn by ``flow/picture.py`` from its final DEF.
+
+Not run: the release run (``signoff run --release``), which needs another run of about four hours. Under
+its bars an open item fails, so its verdict would be FAIL on the throughput goal, as release 1.0's was.
+
+First run: stopped
+------------------
 
 ``make signoff NUM_THREADS=8 SIGNOFF_ARGS="-j 4 --record"`` ran in a clean checkout of commit ``8ace464``
 (engine 2 under ``rtl/``, the same layout inputs as every later commit of this record) with an empty build

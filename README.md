@@ -10,19 +10,28 @@ AXI4-Lite control.
 
 ![Routed layout](runs/layout.png)
 
-The release 1.0 layout (commit `3c85680`, the layout of run `signoff_final`), drawn by `make layout-png`:
+The release 2.0 layout (engine 2, commit `3ce6632`, run `engine2_signoff`), drawn by `make layout-png`:
 standard cells, the 19 SRAM macros, the VDD and VSS mesh, the monitor keep-out at the north-east corner
 and the signal pins on the south and west edges.
 
-**Release 1.0 is not signed off for throughput.** The whole sign-off run `signoff_final` gave SIGNOFF
-OPEN: 27 checks pass, and the one that fails, the throughput goal, is listed in `signoff/pending`. The
-microprogram takes about 2.5 times the cycles that the specification allows; three changes to the
-microarchitecture were tried on the model and none reached the quarter that an RTL change after freeze
-needs (`runs/model_cycles.rst`). Under the release bars of `signoff run --release` an open item
-fails: the release run gave SIGNOFF FAIL, with 28 checks passing and only the throughput goal failing
-(`runs/signoff_final.rst`).
+**Release 2.0 is not signed off for throughput.** The whole sign-off run `engine2_signoff` gave SIGNOFF
+OPEN: 27 checks pass, and the one that fails, the throughput goal, is listed in `signoff/pending`. Engine 2
+takes 449,627 cycles per full-window iteration at 4 lanes, half of release 1.0's 910,433, against the
+360,000 that the specification allows (`runs/model_cycles.rst`, `runs/engine2_signoff.rst`). Under the
+release bars of `signoff run --release` an open item fails. That run was made for release 1.0 (SIGNOFF
+FAIL, only the throughput goal failing) and has not been made for release 2.0.
 
 The block is flat, so the sign-off command's timing is the flat timing of the whole macro.
+
+## Release 2.0
+
+Release 2.0 is engine 2 (below) in the layout of commit `3ce6632`, built from a clean checkout by
+`make signoff` (run `engine2_signoff`, `runs/engine2_signoff.rst`). The commits after it change tests,
+documents and records, and no input of the layout.
+What is not signed off:
+
+- Throughput: a full-window iteration takes 449,627 cycles at 4 lanes against 360,000.
+- Every figure on an SRAM path is an estimate, because the kit's SRAM views are typical only.
 
 ## Release 1.0
 
@@ -47,8 +56,8 @@ predicate skewed by lane (`runs/model_cycles.rst`, sections Engine 2 to Engine 2
 review in `doc/design_review.rst`, rows E1 onwards). The generator's default program, the ROM and the
 test cases are engine 2's, and `IUE_ENGINE=1` still gives release 1.0's program on the model. A
 full-window iteration takes 449,627 cycles at 4 lanes on the model and on the RTL, 50.6% fewer than
-release 1.0 and under the 455,000 at which the RTL may change. Engine 2 has not been laid out or signed
-off, so release 1.0 stays the current release. The aim of 360,000 is out of reach with this plan.
+release 1.0 and under the 455,000 at which the RTL may change. It is release 2.0. The aim of 360,000 is
+out of reach with this plan.
 
 ## RTL freeze
 
@@ -59,66 +68,67 @@ iteration under 455,000 cycles at 4 lanes. It gives 108,088 cells at synthesis.
 
 ## Targets and results
 
-Layout and sign-off figures come from the run `signoff_final` (`runs/signoff_final.rst`) on the layout
-of commit `3c85680`, and the project's own figures from `make signoff` in the same clean checkout.
-Bench and model figures come from the same commit.
+Layout and sign-off figures come from the run `engine2_signoff` (`runs/engine2_signoff.rst`) on the
+layout of commit `3ce6632` (release 2.0), and the project's own figures from `make signoff` in the same
+clean checkout. Bench and model figures come from the same commit. Release 1.0's figures are in
+`runs/signoff_final.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 0.9375 ns at SS, 0.63 V, 100 C | +24.5 ps setup WNS in sign-off, slack passing in both modes at every corner | `signoff_final` |
-| Hold at SS and FF | 0 ps or better | +6.3 ps in sign-off | `signoff_final` |
-| Full-window iteration | at most 1,440,000 / LANES cycles (360,000 at 4 lanes) | 910,433 cycles at 4 lanes (miss) | bench `workload` of `signoff_final`, `runs/model_cycles.rst` |
+| Core clock | 0.9375 ns at SS, 0.63 V, 100 C | +26.2 ps setup WNS in sign-off, slack passing in both modes at every corner | `engine2_signoff` |
+| Hold at SS and FF | 0 ps or better | +7.7 ps in sign-off | `engine2_signoff` |
+| Full-window iteration | at most 1,440,000 / LANES cycles (360,000 at 4 lanes) | 449,627 cycles at 4 lanes (miss; 910,433 in release 1.0) | bench `workload` of `engine2_signoff`, `runs/model_cycles.rst` |
 | Lane count | 4 to 10 | 4 | `runs/first_synthesis.rst` |
-| Cells | about 80,000 | 114,423 synthesized, 133,501 placed and routed (the larger microprogram ROM added about 21,500) | `signoff_final` |
-| Die area | at most 59,203 um2 (frozen outline) | 59,203 um2, 307.962 x 192.240 um (1.602:1) | `signoff_final` |
-| Utilization | 62% at the floorplan | 62.0% at the floorplan | `make check-floorplan` in `signoff_final` |
-| SLVT share | at most 32% | 9.5% | `make handoff-reports` in `signoff_final` |
-| Register fanout | at most 24 | 24 | `make handoff-reports` in `signoff_final` |
-| FMA stage balance | 70% to 100% of the setup budget | 76.1% to 98.2% in every stage of every lane | `make handoff-reports` in `signoff_final` |
-| FMA latency | at most 8 cycles | 4 | `make handoff-reports` in `signoff_final` |
-| Pivot path | at most 24 cycles | 12 from the SRAM read to the root at every lane | `make handoff-reports` in `signoff_final` |
-| Clock insertion, lite_clk against clk | within 30 ps | -0.2 ps at SS, +0.6 ps at FF | `make handoff-reports` in `signoff_final` |
-| Global routing before detailed routing | no overflow | 0 overflowed edges, 0 router DRC violations | `signoff_final` flow, `runs/congestion.rst` |
-| Bit-exact results | every output beat | 10 of 10 bench runs on the RTL, and on both netlists | `signoff_final` bench and gatesim |
-| Coverage | 90% of lines and branches | 99.95% of lines, 99.94% of branches | `signoff_final` |
-| Mutants | 85% of all, 70% of control | 29 of 30 (96.7%) and 20 of 20 (100%); the design's own bench alone 96.7% and 85.0% | `signoff_final` |
-| Static IR drop | 3% per rail | 1.37% on VDD, 1.33% on VSS at SS, 145.7 mW on the workload | `signoff_final` |
-| Equivalence of the final netlist | a verdict | `equiv`: equal to the synthesized netlist, 6 of 6 items, with 249 of 45,534 compare points (FMA multipliers) resting on 20,000 random cycles; `rtl`: equal to the RTL, 7 of 7 items | `signoff_final` |
+| Cells | about 80,000 | 107,094 standard cells in the synthesized netlist (108,088 in the synthesis report), 133,290 placed and routed | `engine2_signoff` |
+| Die area | at most 59,203 um2 (frozen outline) | 59,203 um2, 307.962 x 192.240 um (1.602:1) | `engine2_signoff` |
+| Utilization | 62% at the floorplan | 62.69% at the floorplan | `make check-floorplan` in `engine2_signoff` |
+| SLVT share | at most 32% | 10.3% | `make handoff-reports` in `engine2_signoff` |
+| Register fanout | at most 24 | 23 | `make handoff-reports` in `engine2_signoff` |
+| FMA stage balance | 70% to 100% of the setup budget | 85.5% to 97.7% in every stage of every lane | `make handoff-reports` in `engine2_signoff` |
+| FMA latency | at most 8 cycles | 4 | `make handoff-reports` in `engine2_signoff` |
+| Pivot path | at most 24 cycles | 12 from the SRAM read to the root at every lane | `make handoff-reports` in `engine2_signoff` |
+| Clock insertion, lite_clk against clk | within 30 ps | 3.7 ps at SS, 2.2 ps at FF | `make handoff-reports` in `engine2_signoff` |
+| Global routing before detailed routing | no overflow | 42 edges one track over the adjusted capacity, all with free tracks (miss); 0 router DRC violations | `engine2_signoff` flow, `runs/engine2_layout.rst` |
+| Bit-exact results | every output beat | 10 of 10 bench runs on the RTL, and on both netlists | `engine2_signoff` bench and gatesim |
+| Coverage | 90% of lines and branches | 99.36% of lines, 99.26% of branches | `engine2_signoff` |
+| Mutants | 85% of all, 70% of control | 29 of 30 (96.7%) and 19 of 20 (95%); the design's own bench alone 96.7% and 90.0% | `engine2_signoff` |
+| Static IR drop | 3% per rail | 1.67% on VDD, 1.43% on VSS, 148.3 mW on the workload | `engine2_signoff` |
+| Equivalence of the final netlist | a verdict | `equiv`: equal to the synthesized netlist, 6 of 6 items; `rtl`: equal to the RTL, 7 of 7 items, with 396 of 55,727 compare points (FMA multipliers) resting on 20,000 random cycles | `engine2_signoff` |
 
 ## What is closed and what is open
 
-Closed in release 1.0 (commit `3c85680`):
+Closed in release 2.0 (commit `3ce6632`):
 
-- The specification (`doc/`), the design review tables (`doc/design_review.rst`), the reference model
-  and the test cases it writes (`tests/cases/`).
-- The full RTL at four lanes, with all 19 SRAMs, scan ports, clock gates and both reset trees, and
-  RTL freeze.
-- The testbench passes all ten runs on the RTL and on both netlists, bit for bit against the model,
-  and the lane-count run gives the same output at 4 and 8 lanes. Mutants run in CI.
-- The layout at full size through detailed routing and GDS, with 16 scan chains, global routing that
-  ends with no overflow before detailed routing, and the hand-off views (`make views`), read back as
-  an integrator would (`runs/handoff_views.rst`, `doc/integration.rst`).
-- Sign-off run `signoff_final`: 27 checks pass, among them slack, clocks, electrical, IR drop, DRC,
-  LVS, gate simulation, mutants and coverage.
-- CI on a clean clone of commit `d736723` passes in 29.0 minutes, with 14 steps passed, none failed
-  and no listed miss (`runs/signoff_final.rst`).
+- Engine 2 in the model, reviewed (`doc/design_review.rst`, rows E1 to E18), and in the RTL, run cycle by
+  cycle beside the model (`make engine-tests`, `make stream-tests`), at 449,627 cycles per iteration.
+- The testbench passes all ten runs on the RTL and on both netlists, bit for bit against the model.
+- The layout in the frozen outline through detailed routing and GDS, with 16 scan chains and the
+  hand-off views read back.
+- Sign-off run `engine2_signoff`: 27 checks pass, among them lock, slack, clocks, electrical, IR drop,
+  DRC, LVS, equiv, rtl, gate simulation, mutants and coverage, and every own check of `make signoff`.
+
+Closed in release 1.0 (commit `3c85680`): the specification, the reference model, the RTL with all 19
+SRAMs, scan and clock gates, the testbench, the layout and the sign-off run `signoff_final` with 27
+checks passing (`runs/signoff_final.rst`).
 
 Open:
 
-- Throughput (listed in `signoff/pending`). Engine 2, the design under `rtl/`, takes 449,627 cycles per
-  full-window iteration at 4 lanes against 360,000 (910,433 in release 1.0). `runs/model_cycles.rst`
-  gives the floor, the profile, the attempts and engine 2.
-- Engine 2 is laid out by the flow (`runs/engine2_layout.rst`) but not yet signed off, so release 1.0
-  stays the current release. Its first sign-off run (`runs/engine2_signoff.rst`, commit `8ace464`)
-  passed all 25 checks that reported, slack, DRC, LVS, IR drop, gate simulation, coverage and mutants
-  among them, but was stopped before `rtl`, `antenna`, `goals` and the record.
-- In `signoff_final` the sign-off command's `equiv` check passed without a full proof, because part of
-  the FMA multipliers rests on random cycles (the equivalence row above). The same check in CI's dry
-  run of commit `64b7a0f` proved every compare point of the same layout.
-- The bench runs take about 53 s together against the 40 s that the sign-off command advises.
-- One mutant survives, the one that drops the crossbar's stream-select reset. No port shows it within
-  the specification, and the mutants check's own proof of it gave no verdict in its time limit
-  (`doc/design_review.rst`, R14).
+- Throughput (listed in `signoff/pending`): 449,627 cycles per full-window iteration at 4 lanes against
+  360,000 (910,433 in release 1.0). `runs/model_cycles.rst` gives the floor, the profile, the attempts
+  and engine 2, whose relinearization and recovery bind.
+- The release run (`signoff run --release`) of release 2.0 was not made. Under its bars the open
+  throughput goal fails.
+- Two mutants survive the testbench and the engine tests: the loop skip table's entry for the loop at
+  ROM word 340, and the fetch hold in the sequencer's loop-end decision (`runs/engine2_signoff.rst`).
+- The `rtl` check rests 396 compare points of the FMA multipliers on random cycles, not on a proof.
+- The bench runs take 49 s together against the 40 s that the sign-off command advises.
+- Global routing leaves 42 edges one track over the adjusted capacity, all with free tracks, which the
+  detailed router clears.
+- The crossbar's `return_stage_1` to `return_stage_3` are written from two `always_ff` blocks, a reset
+  one for the valid bits and one without reset for the data. The four-state simulator warns, and the
+  sign-off command's checks pass.
+- Review rows E5 and E8 are only partly run (NaN in idle lanes, a four-state run from unknown state
+  inside a stream).
 
 ## Using the repository
 
