@@ -178,5 +178,4 @@ not run. Every check that had reported by then passed.
 Not reported when the run was stopped: ``lock``, ``rtl``, ``antenna``, ``frozen``, ``rebuilt``,
 ``levels``, ``goals``, ``faults`` and ``record``. The ``goals`` check is expected to fail on the
 throughput goal, which ``signoff/pending`` lists (449,627 cycles an iteration at 4 lanes against
-360,000). Release 1.0 therefore stays the current release, and the next sign-off run of engine 2 must
-run to its end, followed by the release run.
+360,000). Release 1.0 therefore stayed the current release until the second run above ran to its end.
