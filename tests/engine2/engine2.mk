@@ -23,14 +23,15 @@ ENGINE2_HARNESS := tests/engine2/iue_engine_harness.sv tests/engine2/engine2_tes
 ENGINE2_VERILATOR := verilator --cc --exe --build -j $(ENGINE2_JOBS) -O2 --assert --x-assign unique --x-initial unique \
 	-Wno-fatal -Wno-lint -Wno-style --top-module iue_engine_harness
 
-ENGINE2_TESTS := generated $(foreach lanes,$(ENGINE2_RANDOM_LANES),random-$(lanes)) \
-	spoilt-memory spoilt-skew spoilt-rcp spoilt-rom spoilt-bcw spoilt-gate \
+ENGINE2_TESTS := generated $(foreach lanes,$(ENGINE2_RANDOM_LANES),random-$(lanes) stream-loop-$(lanes)) \
+	spoilt-memory spoilt-skew spoilt-rcp spoilt-rom spoilt-bcw spoilt-gate spoilt-fetch-hold spoilt-skip-340 \
 	$(foreach lanes,$(ENGINE2_ROM_LANES),$(foreach scene,$(ENGINE2_SCENES),rom-$(lanes)-$(subst :,-,$(scene)))) \
 	rom-10-full-1 reset-4-1-0 reset-4-3-37 reset-4-66-500 reset-8-64-1937 stream-overlap
 
 .PHONY: engine-tests engine-test-%
 .SECONDARY: $(foreach lanes,4 5 6 7 8 9 10,$(ENGINE2_BUILD)/program-$(lanes)/engine2_test $(ENGINE2_BUILD)/rom-$(lanes)/engine2_test \
-	$(ENGINE2_BUILD)/gate-$(lanes)/engine2_test $(ENGINE2_BUILD)/bcw-$(lanes)/engine2_test)
+	$(ENGINE2_BUILD)/gate-$(lanes)/engine2_test $(ENGINE2_BUILD)/bcw-$(lanes)/engine2_test \
+	$(ENGINE2_BUILD)/hold-$(lanes)/engine2_test $(ENGINE2_BUILD)/skip-$(lanes)/engine2_test)
 
 # Run every test, count the outcomes and fail if any test failed or could not run
 engine-tests:
@@ -75,6 +76,23 @@ engine-test-random-%: $(ENGINE2_BUILD)/program-%/engine2_test
 	  for (i = 1; i <= 5; i++) if (total[i] == 0) { print "engine: a feature was never drawn"; exit 1 } }' && \
 	test $$failed -eq 0
 
+# Random programs with a loop end fetched under the hold of a STREAM word: stream-loop-LANES
+ENGINE2_STREAM_LOOP_SEEDS ?= 12
+engine-test-stream-loop-%: $(ENGINE2_BUILD)/program-%/engine2_test
+	@failed=0; \
+	for seed in $$(seq 1 $(ENGINE2_STREAM_LOOP_SEEDS)); do \
+	  log=$(ENGINE2_BUILD)/program-$*/stream_loop_$$seed.log; \
+	  if ! $(ENGINE2_BUILD)/program-$*/engine2_test --random --stream-loop --seed $$seed --iterations $$((seed % 4 + 1)) \
+	      --folder $(ENGINE2_BUILD)/stream_programs > $$log 2>&1; then \
+	    failed=$$((failed + 1)); \
+	    echo "engine: stream loop program $$seed on $* lanes failed, see $$log"; \
+	  fi; \
+	done; \
+	grep -h "loop ends straight after\|loop issues" $(ENGINE2_BUILD)/program-$*/stream_loop_1.log; \
+	reached=$$(grep -l "^engine2_test: stream 1," $(ENGINE2_BUILD)/program-$*/stream_loop_*.log | wc -l); \
+	echo "engine: $(ENGINE2_STREAM_LOOP_SEEDS) stream loop programs on $* lanes, $$failed failed, $$reached reached a STREAM"; \
+	test $$failed -eq 0 && test $$reached -gt 0
+
 # A model that runs another program, or a spoilt memory, must be reported
 ENGINE2_SPOIL_SEED ?= 5
 engine-test-spoilt-%: $(ENGINE2_BUILD)/program-4/engine2_test
@@ -112,6 +130,23 @@ engine-test-spoilt-gate: $(ENGINE2_BUILD)/gate-4/engine2_test
 	grep -m 3 "model .*RTL" $(ENGINE2_BUILD)/spoilt_gate.log; \
 	grep "differences" $(ENGINE2_BUILD)/spoilt_gate.log
 
+# Random programs on a sequencer that takes a loop end while the fetch is held
+engine-test-spoilt-fetch-hold: $(ENGINE2_BUILD)/hold-4/engine2_test
+	@if $(ENGINE2_BUILD)/hold-4/engine2_test --random --stream-loop --seed $(ENGINE2_SPOIL_SEED) --iterations 2 \
+	    --folder $(ENGINE2_BUILD)/stream_programs > $(ENGINE2_BUILD)/spoilt_fetch_hold.log 2>&1; then \
+	  echo "engine: a loop end taken under the fetch hold was not noticed"; \
+	  exit 1; \
+	fi; \
+	grep -m 3 "model .*RTL\|no done\|could not be followed" $(ENGINE2_BUILD)/spoilt_fetch_hold.log
+
+# The generated program with no skip address for the loop at word 340, whose count is never zero
+engine-test-spoilt-skip-340: $(ENGINE2_BUILD)/skip-4/engine2_test
+	@if $(ENGINE2_BUILD)/skip-4/engine2_test --scene full --iterations 1 > $(ENGINE2_BUILD)/spoilt_skip_340.log 2>&1; then \
+	  echo "engine: a missing skip address was not noticed"; \
+	  exit 1; \
+	fi; \
+	grep -m 3 "skip address" $(ENGINE2_BUILD)/spoilt_skip_340.log
+
 # A core reset inside a stream, then the window again: reset-LANES-STREAM-MICRO, with the reset in the cycle of
 # micro-operation MICRO of stream STREAM
 engine-test-reset-%:
@@ -138,7 +173,7 @@ engine-test-rom-%:
 	$(MAKE) --no-print-directory -f $(ENGINE2_MAKEFILE) $(ENGINE2_BUILD)/rom-$$1/engine2_test; \
 	$(ENGINE2_BUILD)/rom-$$1/engine2_test --scene $$2 --iterations $$3 > $(ENGINE2_BUILD)/rom-$*.log 2>&1 \
 	  || { tail -n 20 $(ENGINE2_BUILD)/rom-$*.log; exit 1; }; \
-	grep "model code\|RTL code\|stream accesses\|of the streamer\|differences" $(ENGINE2_BUILD)/rom-$*.log
+	grep "model code\|RTL code\|stream accesses\|of the streamer\|loop issues\|differences" $(ENGINE2_BUILD)/rom-$*.log
 
 $(ENGINE2_BUILD)/iue_rom: model/iue_rom.c model/iue_isa.c model/iue_gen.c model/iue_fp.c $(ENGINE2_MODEL_HEADERS)
 	@mkdir -p $(dir $@)
@@ -200,3 +235,26 @@ $(ENGINE2_BUILD)/bcw-%/engine2_test: $(ENGINE2_RTL) $(ENGINE2_BUILD)/bcw/iue_str
 		$(ENGINE2_CELLS) $(ENGINE2_HARNESS) $(ENGINE2_BUILD)/model/libiue_model.a
 	$(call engine2_harness,bcw-$*,$*,$(filter-out rtl/iue_streamer.sv,$(ENGINE2_RTL)) \
 	  $(ENGINE2_BUILD)/bcw/iue_streamer.sv $(ENGINE2_ROM) $(ENGINE2_SKIP))
+
+# Harness whose sequencer closes or repeats a loop at an end fetched under the hold
+$(ENGINE2_BUILD)/hold/iue_seq.sv: rtl/iue_seq.sv
+	@mkdir -p $(dir $@)
+	sed 's/^  assign fetched_end = fetching && !fetch_held && fetched.loop_end;$$/  assign fetched_end = fetching \&\& fetched.loop_end;/' \
+	  $< > $@
+	@if cmp -s $< $@; then echo "engine: the fetch hold could not be removed"; exit 1; fi
+
+$(ENGINE2_BUILD)/hold-%/engine2_test: $(ENGINE2_RTL) $(ENGINE2_BUILD)/hold/iue_seq.sv tests/engine2/program/iue_ucode_rom.sv \
+		tests/engine2/program/iue_ucode_skip.sv $(ENGINE2_CELLS) $(ENGINE2_HARNESS) \
+		$(ENGINE2_BUILD)/model/libiue_model.a
+	$(call engine2_harness,hold-$*,$*,$(filter-out rtl/iue_seq.sv,$(ENGINE2_RTL)) $(ENGINE2_BUILD)/hold/iue_seq.sv \
+	  tests/engine2/program/iue_ucode_rom.sv tests/engine2/program/iue_ucode_skip.sv)
+
+# Harness whose skip table has no entry for the loop at word 340 of the 4-lane program
+$(ENGINE2_BUILD)/skip/iue_ucode_skip.sv: $(ENGINE2_SKIP)
+	@mkdir -p $(dir $@)
+	sed '/^        15.d340: skip_address = 15.d350;$$/d' $< > $@
+	@if cmp -s $< $@; then echo "engine: the skip address could not be removed"; exit 1; fi
+
+$(ENGINE2_BUILD)/skip-%/engine2_test: $(ENGINE2_RTL) $(ENGINE2_ROM) $(ENGINE2_BUILD)/skip/iue_ucode_skip.sv \
+		$(ENGINE2_CELLS) $(ENGINE2_HARNESS) $(ENGINE2_BUILD)/model/libiue_model.a
+	$(call engine2_harness,skip-$*,$*,$(ENGINE2_RTL) $(ENGINE2_ROM) $(ENGINE2_BUILD)/skip/iue_ucode_skip.sv)

@@ -39,6 +39,7 @@ struct Options {
     bool break_model = false;
     bool random = false;
     bool stream_during_run = false;
+    bool stream_loop = false;
     std::string spoil;
     int reset_stream = 0;
     int reset_offset = 40;
@@ -257,6 +258,23 @@ public:
         return true;
     }
 
+    // Compare the skip address of every issuing loop with the address after its end
+    void check_loop()
+    {
+        if (!top->loop_issue)
+            return;
+        loops++;
+        empty_loops += top->loop_empty;
+        unsigned address = top->loop_address;
+        unsigned expected = address < skip_target.size() ? (unsigned)skip_target[address] : 0;
+        if (top->loop_skip == expected)
+            return;
+        if (skip_differences < 8)
+            std::printf("engine2_test: loop at word %u: skip address model %u, RTL %u\n", address, expected,
+                        (unsigned)top->loop_skip);
+        skip_differences++;
+    }
+
     void check_micro(const char *field, unsigned model, unsigned rtl, long index)
     {
         if (model == rtl)
@@ -395,6 +413,7 @@ public:
                 cycle == stream_first + (uint64_t)reset_offset)
                 return -3;
             top->eval();
+            check_loop();
             if (!monitor_stream())
                 return -2;
             tick();
@@ -410,6 +429,10 @@ public:
     long micro_operations = 0;
     long micro_differences = 0;
     long census[5] = { 0, 0, 0, 0, 0 };
+    std::vector<int> skip_target;
+    long loops = 0;
+    long empty_loops = 0;
+    long skip_differences = 0;
 };
 
 uint64_t random_state;
@@ -465,6 +488,22 @@ int compare_region(const char *name, const uint32_t *model, const uint32_t *rtl,
     return differences;
 }
 
+// Address after the end of the loop that starts at each word, 0 elsewhere
+std::vector<int> loop_targets(const iue_instr_t *code, size_t length)
+{
+    std::vector<int> target(length, 0);
+    std::vector<int> open;
+    for (size_t pc = 0; pc < length; pc++) {
+        if (code[pc].loop_end && !open.empty()) {
+            target[open.back()] = (int)pc + 1;
+            open.pop_back();
+        }
+        if (code[pc].ctrl_op == IUE_LOOP)
+            open.push_back((int)pc);
+    }
+    return target;
+}
+
 // Write the program and its loop skip table where the file ROM reads them
 bool write_program(const std::vector<iue_instr_t> &code, const std::string &parent, const std::string &folder)
 {
@@ -474,16 +513,7 @@ bool write_program(const std::vector<iue_instr_t> &code, const std::string &pare
     FILE *skip = std::fopen((folder + "/skip.hex").c_str(), "w");
     if (!rom || !skip)
         return false;
-    std::vector<int> target(code.size(), 0);
-    std::vector<int> open;
-    for (size_t pc = 0; pc < code.size(); pc++) {
-        if (code[pc].loop_end) {
-            target[open.back()] = (int)pc + 1;
-            open.pop_back();
-        }
-        if (code[pc].ctrl_op == IUE_LOOP)
-            open.push_back((int)pc);
-    }
+    std::vector<int> target = loop_targets(code.data(), code.size());
     for (size_t pc = 0; pc < code.size(); pc++) {
         iue_word_t word = iue_encode(&code[pc]);
         std::fprintf(rom, "%03llx%016llx%016llx\n", (unsigned long long)word.top, (unsigned long long)word.high,
@@ -545,6 +575,8 @@ int main(int argc, char **argv)
             options.spoil = argv[++i];
         else if (arg == "--random")
             options.random = true;
+        else if (arg == "--stream-loop")
+            options.stream_loop = true;
         else if (arg == "--folder" && i + 1 < argc)
             options.folder = argv[++i];
     }
@@ -580,11 +612,12 @@ int main(int argc, char **argv)
 
     // Run the model on the generated program or on a random one
     std::vector<iue_instr_t> code;
+    std::vector<int> skip_target;
     iue_program_t program;
     expected = image;
     iue_result_t result;
     if (options.random) {
-        code = random_program2(options.seed, LANES);
+        code = random_program2(options.seed, LANES, false, options.stream_loop);
         program.code = code.data();
         program.length = (int)code.size();
         program.capacity = (int)code.size();
@@ -602,6 +635,12 @@ int main(int argc, char **argv)
         }
         std::printf("engine2_test: features: %d upper entries, %d skewed predicates, %d lane reciprocals, "
                     "%d split loads, %d split stores\n", upper, skewed, reciprocals, split_loads, split_stores);
+        int held_ends = 0;
+        for (size_t pc = 1; pc < code.size(); pc++)
+            held_ends += code[pc].loop_end && code[pc - 1].ctrl_op == IUE_STREAM;
+        if (options.stream_loop)
+            std::printf("engine2_test: %d loop ends straight after a STREAM word\n", held_ends);
+        skip_target = loop_targets(code.data(), code.size());
         if (!model_accepts(&program, image, options.iterations)) {
             std::printf("engine2_test: the model rejects the random program\nFAIL\n");
             return 1;
@@ -638,6 +677,13 @@ int main(int argc, char **argv)
         program.code = code.data();
     } else {
         context->commandArgs(argc, argv);
+        iue_program_t generated = { nullptr, 0, 0 };
+        if (iue_generate(LANES, &generated)) {
+            std::printf("engine2_test: the generator fails at %d lanes\nFAIL\n", LANES);
+            return 1;
+        }
+        skip_target = loop_targets(generated.code, (size_t)generated.length);
+        iue_program_free(&generated);
         iue_run(&expected, LANES, options.iterations, &result);
     }
     if (options.break_model || options.spoil == "memory")
@@ -648,6 +694,7 @@ int main(int argc, char **argv)
 
     // Run the RTL
     Bench bench(context.get());
+    bench.skip_target = skip_target;
     bench.reset();
     std::printf("engine2_test: loading memories\n");
     bench.load(image);
@@ -694,6 +741,9 @@ int main(int argc, char **argv)
                 bench.top->engine_iterations_done, bench.top->engine_cycles_max, bench.top->engine_cycles_last, cycles,
                 bench.streams);
     check("micro-operations unlike the model's", 0, bench.micro_differences);
+    std::printf("engine2_test: %ld loop issues, %ld of them empty, %ld skip addresses unlike the model's\n",
+                bench.loops, bench.empty_loops, bench.skip_differences);
+    check("skip addresses unlike the model's", 0, bench.skip_differences);
     if (bench.streams)
         std::printf("engine2_test: %ld micro-operations of the streamer compared, %ld unlike the model's\n",
                     bench.micro_operations, bench.micro_differences);

@@ -50,7 +50,12 @@ module iue_engine_harness
   output logic [12:0]   micro_address,
   output logic [12:0]   micro_address_quad,
   output logic          micro_bcw_ahead_valid,
-  output logic [2:0]    micro_bcw_ahead
+  output logic [2:0]    micro_bcw_ahead,
+
+  output logic          loop_issue,
+  output logic          loop_empty,
+  output logic [14:0]   loop_address,
+  output logic [14:0]   loop_skip
 );
 
   stream_start_t            start;
@@ -84,6 +89,13 @@ module iue_engine_harness
   assign micro_address_quad = micro.address_quad;
   assign micro_bcw_ahead_valid = micro.bcw_ahead_valid;
   assign micro_bcw_ahead = micro.bcw_ahead;
+
+  // Show each loop as it issues, with the skip address fetched beside it
+  // A wrong skip address only shows in a run when the loop's count is zero, so the test compares it at every issue.
+  assign loop_issue = u_engine.u_seq.is_loop;
+  assign loop_empty = u_engine.u_seq.ir_empty_loop;
+  assign loop_address = u_engine.u_seq.ir_address;
+  assign loop_skip = u_engine.u_seq.ir_skip;
 
   logic [BANKS-1:0]         bank_enable;
   logic [BANKS-1:0]         bank_write;

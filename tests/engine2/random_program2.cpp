@@ -7,6 +7,10 @@
 #include <set>
 #include <vector>
 
+extern "C" {
+#include "iue_stream.h"
+}
+
 namespace {
 
 // Address registers have fixed roles, so that every address stays inside its memory
@@ -19,6 +23,8 @@ constexpr int AR_COUNT = 5;
 constexpr int AR_LANE_0 = 6;
 constexpr int AR_LANE_1 = 7;
 constexpr int AR_SPLIT_LIMIT = 8;
+constexpr int AR_STREAM_BASE = 9;
+constexpr int AR_STREAM_ROWS = 10;
 
 constexpr int FMA_SEEN = 6;
 constexpr int LOAD_SEEN = 8;
@@ -33,8 +39,9 @@ constexpr int UNIT_WALK = 3;
 
 class Generator {
 public:
-    Generator(uint64_t seed, int lanes, bool loaded_only)
-        : state(seed * 0x9E3779B97F4A7C15ull + 0x1234567ull), lanes(lanes), loaded_only(loaded_only)
+    Generator(uint64_t seed, int lanes, bool loaded_only, bool stream_loop)
+        : state(seed * 0x9E3779B97F4A7C15ull + 0x1234567ull), lanes(lanes), loaded_only(loaded_only),
+          stream_loop(stream_loop)
     {
         // Through the streams only the prior rows of the Hessian are loaded
         if (loaded_only) {
@@ -81,6 +88,8 @@ public:
         begin.ctrl_op = IUE_ITER_BEGIN;
         emit(begin);
         block(1, 20 + (int)(next() % 140));
+        if (stream_loop)
+            held_loop_end();
         drain();
         iue_instr_t end_iteration = nop();
         end_iteration.ctrl_op = IUE_ITER_END;
@@ -203,6 +212,46 @@ private:
             emit(nop());
         program.back().loop_end = 1;
         repeat.pop_back();
+    }
+
+    // A loop whose end word comes straight after a STREAM word, so that its end is fetched while the fetch is held
+    // The stream's writes are not in the scoreboard, so quiet cycles stand before each STREAM and after the loop.
+    void held_loop_end()
+    {
+        drain();
+        iue_instr_t head = nop();
+        head.ctrl_op = IUE_LOOP;
+        head.loop_count_mode = IUE_COUNT_VALUE;
+        head.ctrl_value = 2 + next() % 2;
+        emit(head);
+        repeat.push_back(3);
+
+        iue_instr_t base = nop();
+        base.ctrl_op = IUE_AR_SET;
+        base.ctrl_ar = AR_STREAM_BASE;
+        base.ctrl_value = 0;
+        emit(base);
+        iue_instr_t rows = nop();
+        rows.ctrl_op = IUE_AR_SET;
+        rows.ctrl_ar = AR_STREAM_ROWS;
+        rows.ctrl_value = 1400;
+        emit(rows);
+        for (int i = 0; i < 12; i++)
+            emit(nop());
+
+        iue_instr_t stream = nop();
+        stream.ctrl_op = IUE_STREAM;
+        stream.ctrl_ar = AR_STREAM_BASE;
+        stream.ctrl_src = AR_STREAM_ROWS;
+        stream.ctrl_value = IUE_STREAM_VALUE(IUE_STREAM_SCHUR, 18 + next() % 6);
+        emit(stream);
+        iue_instr_t end = nop();
+        end.loop_end = 1;
+        emit(end);
+        repeat.pop_back();
+
+        for (int i = 0; i < 16; i++)
+            emit(nop());
     }
 
     iue_instr_t random_instruction()
@@ -470,6 +519,7 @@ private:
     uint64_t state;
     int lanes;
     bool loaded_only;
+    bool stream_loop;
     int hessian_base = 0;
     int hessian_limit = HESSIAN_WORDS;
     int cap[3] = { 2400, 2400, 100 };
@@ -492,8 +542,8 @@ private:
 
 }  // namespace
 
-std::vector<iue_instr_t> random_program2(uint64_t seed, int lanes, bool loaded_only)
+std::vector<iue_instr_t> random_program2(uint64_t seed, int lanes, bool loaded_only, bool stream_loop)
 {
-    Generator generator(seed, lanes, loaded_only);
+    Generator generator(seed, lanes, loaded_only, stream_loop);
     return generator.build();
 }
