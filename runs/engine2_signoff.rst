@@ -106,8 +106,17 @@ Two mutants survive. The first takes the loop skip table's entry for the loop th
 340, which only matters when that loop runs zero times. The second lets a fetched loop end act while the
 fetch is held for a stream. Neither the testbench nor ``make engine-tests`` catches them: copies of the RTL
 with each mutant ran the generated program on the five scenes at 4 lanes (the skip entry) and the full and
-partial scenes, the stream overlap and a reset inside a stream (the fetch hold) equal to the model. Both
-are listed as open below until a test catches them.
+partial scenes, the stream overlap and a reset inside a stream (the fetch hold) equal to the model.
+
+The engine tests were then extended, and both mutants now fail them. The loop at word 340 is counted by
+address register 9, which word 322 sets to 23 and the enclosing loop lowers to 12, so its count is never
+zero and no window can show a wrong skip address in the results. The harness therefore compares the
+skip address that the sequencer fetches with the model's at every loop issue (``spoilt-skip-340`` reports
+the loop at word 340 twelve times). The generated program has three ``STREAM`` words, none followed by a
+loop end, and the random programs drew none. Random programs with ``--stream-loop`` put a loop end on
+the word after a Schur ``STREAM`` (``stream-loop-4``, ``-8`` and ``-10``), and the mutant then ends its
+iterations early (``spoilt-fetch-hold``). The sign-off command's mutants check runs the testbench only,
+so it still counts both as survivors.
 
 The ``rtl`` check took 12,230 s, four times release 1.0's 3,035 s, and decided all but 396 compare
 points, the FMA multipliers' product bits, which rest on random cycles as in release 1.0. The bench runs

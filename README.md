@@ -118,8 +118,11 @@ Open:
   and engine 2, whose relinearization and recovery bind.
 - The release run (`signoff run --release`) of release 2.0 was not made. Under its bars the open
   throughput goal fails.
-- Two mutants survive the testbench and the engine tests: the loop skip table's entry for the loop at
-  ROM word 340, and the fetch hold in the sequencer's loop-end decision (`runs/engine2_signoff.rst`).
+- Two mutants survive the testbench in the sign-off command's mutants check: the loop skip table's entry
+  for the loop at ROM word 340, and the fetch hold in the sequencer's loop-end decision. `make
+  engine-tests` now catches both (`spoilt-skip-340`, `spoilt-fetch-hold`), but the sign-off command's
+  mutants check does not run the engine tests, so its figures still count them as survivors
+  (`runs/engine2_signoff.rst`).
 - The `rtl` check rests 396 compare points of the FMA multipliers on random cycles, not on a proof.
 - The bench runs take 49 s together against the 40 s that the sign-off command advises.
 - Global routing leaves 42 edges one track over the adjusted capacity, all with free tracks, which the
