@@ -360,9 +360,20 @@ reciprocal and the skewed predicate, on the model of commit ``c425457``. Figures
      - Give each micro-operation an FMA lane mask and a memory lane mask of ``LANES`` bits from the
        streamer, carried by the lane control clones. State in the Engine specification that a stream
        ignores ``lane_mode``, ``limit`` and ``mask`` and changes none of them.
-     - Partly run: the streamer test at 4 to 10 lanes compares the lane masks, and ``make engine-tests``
-       runs the program at 10 lanes equal to the model. Not run: register files of the idle lanes
-       preloaded with NaN.
+     - ``make stream-tests`` (run) compares the lane masks at 4 to 10 lanes. ``make engine-tests`` (run)
+       has ``nan-LANES-idle`` at 5, 6, 7, 9 and 10 lanes, which fills every entry of the lanes that
+       streams leave off with NaN before the start (quiet 0x7FC05A5A in even entries, signalling
+       0x7F80A5A5 in odd ones), and ``nan-LANES-all`` at 4 to 10 lanes, which fills every lane. Each runs
+       the window for two iterations in 4 to 6 s, with the result, the cycle counts, every
+       micro-operation (560,416 at 4 to 7 lanes, 299,900 at 8 to 10) and every memory word equal to the
+       model's. One read of an unwritten entry remains. In the first iteration a ``MASK_LOAD`` (pc 433,
+       410, 412, 403 and 409 at 5, 6, 7, 9 and 10 lanes) takes entry 7 of every lane above the last
+       whole quad, which still holds the preload. The model reads the same unwritten entry. This is the
+       second case of row E10, which gives pc 412 and entry 11 of an earlier program at 10 lanes, and it
+       occurs at 5, 6, 7 and 9 lanes as well. No enable uses those masks before the next ``MASK_LOAD``,
+       so no output changes. ``spoilt-nan`` must fail and does: NaN written over every entry of lane 0
+       at micro-operation 40 of the first stream at 10 lanes ends the run with result code 3 and 11,523
+       differences. Not run: the preload on the other scenes.
    * - E6
      - The model's micro-operation gives every lane its own word address. The streams use four patterns:
        base + l in each quad, with a base of its own for quad 1; base + 4l for the term loads of the
@@ -409,7 +420,21 @@ reciprocal and the skewed predicate, on the model of commit ``c425457``. Figures
        leaf is for the RTL.
      - ``make engine-tests`` (run): core resets at the first micro-operation of a Schur stream, in
        mid-body, inside a factor stream and at the last store, each followed by the window again and a run
-       equal to the model's. Not run: the four-state simulation from all-X inside a stream.
+       equal to the model's. ``make engine-fourstate`` (run, five simulations of 0.3 to 2.1 s) runs the
+       engine in the four-state simulator with every register unknown at the start. After a first reset
+       the window is loaded and run, a core reset comes inside a stream, and the window is loaded again
+       and run through. The runs are the generated program on the full window at 4, 8 and 10 lanes (reset
+       at micro-operation 37 of stream 3, 1,937 of stream 64 and 500 of stream 66) and a program of 41
+       words at 4 lanes, read from a file, with the Schur update with the gradient row from group 20 and
+       the factor update with the gradient of panel 22 (reset at micro-operation 78 of 157). In both runs
+       of each no X reached the run status, the stream controls, the fields of a micro-operation in use or
+       a memory write, and the micro-operation count of every stream, the result, the cycle counts and all
+       4,736 words read back equal the model's. At 10 lanes the first run loads the masks of lanes 8 and 9
+       from entries holding X (the ``MASK_LOAD`` at pc 409 of row E5), and nothing checked sees it. Each
+       case runs first in two-state simulation with every micro-operation compared. The short program with
+       the streamer forced out of the reset must fail and does: 148 micro-operations issue outside a run,
+       and the port assertion reports them meeting the reload at the Hessian banks. Not run: two
+       iterations and the other scenes in four states.
    * - E9
      - ``bcw`` takes the operand codes 20 to 27. The relinearization plan sizes the register file from
        its live values (E2), and a 32-entry file as in the earlier change (C1) uses codes 0 to 31 for

@@ -6,6 +6,8 @@ ENGINE2_ROM_LANES ?= 4 8
 ENGINE2_RANDOM_LANES ?= 4 8 10
 ENGINE2_RANDOM_SEEDS ?= 100
 ENGINE2_SCENES ?= full:2 partial:1 pivot_fail:3 nan:2 feature_pivot_fail:1
+ENGINE2_NAN_IDLE_LANES ?= 5 6 7 9 10
+ENGINE2_NAN_ALL_LANES ?= 4 5 6 7 8 9 10
 ENGINE2_ROM := rtl/iue_ucode_rom.sv
 ENGINE2_SKIP := rtl/iue_ucode_skip.sv
 ENGINE2_MAKEFILE := $(lastword $(MAKEFILE_LIST))
@@ -26,7 +28,9 @@ ENGINE2_VERILATOR := verilator --cc --exe --build -j $(ENGINE2_JOBS) -O2 --asser
 ENGINE2_TESTS := generated $(foreach lanes,$(ENGINE2_RANDOM_LANES),random-$(lanes)) \
 	spoilt-memory spoilt-skew spoilt-rcp spoilt-rom spoilt-bcw spoilt-gate \
 	$(foreach lanes,$(ENGINE2_ROM_LANES),$(foreach scene,$(ENGINE2_SCENES),rom-$(lanes)-$(subst :,-,$(scene)))) \
-	rom-10-full-1 reset-4-1-0 reset-4-3-37 reset-4-66-500 reset-8-64-1937 stream-overlap
+	rom-10-full-1 reset-4-1-0 reset-4-3-37 reset-4-66-500 reset-8-64-1937 stream-overlap \
+	$(foreach lanes,$(ENGINE2_NAN_IDLE_LANES),nan-$(lanes)-idle) $(foreach lanes,$(ENGINE2_NAN_ALL_LANES),nan-$(lanes)-all) \
+	spoilt-nan
 
 .PHONY: engine-tests engine-test-%
 .SECONDARY: $(foreach lanes,4 5 6 7 8 9 10,$(ENGINE2_BUILD)/program-$(lanes)/engine2_test $(ENGINE2_BUILD)/rom-$(lanes)/engine2_test \
@@ -130,6 +134,91 @@ engine-test-stream-overlap: $(ENGINE2_BUILD)/rom-4/engine2_test
 	  exit 1; \
 	fi; \
 	grep -m 1 "Assertion failed" $(ENGINE2_BUILD)/overlap.log
+
+# The window over two iterations with NaN in the register files at the start: nan-LANES-idle for the lanes that
+# streams leave off, nan-LANES-all for every lane
+engine-test-nan-%:
+	@set -e; \
+	set -- $(subst -, ,$*); \
+	$(MAKE) --no-print-directory -f $(ENGINE2_MAKEFILE) $(ENGINE2_BUILD)/rom-$$1/engine2_test; \
+	$(ENGINE2_BUILD)/rom-$$1/engine2_test --scene full --iterations 2 --nan-lanes $$2 > $(ENGINE2_BUILD)/nan-$*.log 2>&1 \
+	  || { tail -n 20 $(ENGINE2_BUILD)/nan-$*.log; exit 1; }; \
+	grep "NaN in\|loads its mask\|masks taken\|RTL code\|of the streamer\|differences" $(ENGINE2_BUILD)/nan-$*.log
+
+# NaN over every entry of lane 0 inside the first stream, where the stream still reads them, must be noticed
+engine-test-spoilt-nan: $(ENGINE2_BUILD)/rom-10/engine2_test
+	@if $(ENGINE2_BUILD)/rom-10/engine2_test --scene full --iterations 1 --nan-lanes idle --poison 1 40 \
+	    > $(ENGINE2_BUILD)/spoilt_nan.log 2>&1; then \
+	  echo "engine: NaN over entries that a stream reads was not noticed"; \
+	  exit 1; \
+	fi; \
+	grep "NaN into\|result code\|differences" $(ENGINE2_BUILD)/spoilt_nan.log
+
+# Four-state runs from every register unknown, each with a core reset inside a stream and the window again: a
+# short program with two streams at 4 lanes, the same with the streamer kept out of the reset, which must fail, and
+# the generated program on the full window at 4, 8 and 10 lanes. A run that ends without its verdict line counts as
+# failed.
+ENGINE2_FOURSTATE := $(ENGINE2_BUILD)/fourstate
+ENGINE2_FOURSTATE_WINDOW_LANES ?= 4 8 10
+ENGINE2_FOURSTATE_RUNS ?= short keep-streamer $(foreach lanes,$(ENGINE2_FOURSTATE_WINDOW_LANES),window-$(lanes))
+ENGINE2_FOURSTATE_SHORT_RESET ?= 1 78
+ENGINE2_FOURSTATE_RESET_4 ?= 3 37
+ENGINE2_FOURSTATE_RESET_8 ?= 64 1937
+ENGINE2_FOURSTATE_RESET_10 ?= 66 500
+ENGINE2_FOURSTATE_BENCH := $(ENGINE2_CELLS) tests/engine2/iue_engine_harness.sv tests/engine2/iue_engine_fourstate.sv
+ENGINE2_FOURSTATE_SHORT_FILES := $(ENGINE2_RTL) tests/engine2/program/iue_ucode_rom.sv \
+	tests/engine2/program/iue_ucode_skip.sv $(ENGINE2_FOURSTATE_BENCH)
+ENGINE2_FOURSTATE_WINDOW_FILES := $(ENGINE2_RTL) $(ENGINE2_ROM) $(ENGINE2_SKIP) $(ENGINE2_FOURSTATE_BENCH)
+
+.PHONY: engine-fourstate
+engine-fourstate: $(ENGINE2_BUILD)/program-4/engine2_test \
+		$(foreach lanes,$(ENGINE2_FOURSTATE_WINDOW_LANES),$(ENGINE2_BUILD)/rom-$(lanes)/engine2_test)
+	@test -n "$(SIM_FOURSTATE)" || { echo "engine-fourstate: SIM_FOURSTATE is not set"; exit 1; }
+	@mkdir -p $(ENGINE2_FOURSTATE)
+	@echo "engine-fourstate: the cases in two-state simulation"
+	@$(ENGINE2_BUILD)/program-4/engine2_test --stream-case --iterations 1 \
+	  --reset-in-stream $(ENGINE2_FOURSTATE_SHORT_RESET) --folder $(ENGINE2_FOURSTATE) \
+	  --case $(ENGINE2_FOURSTATE)/stream_4 > $(ENGINE2_FOURSTATE)/short_case.log 2>&1 \
+	  || { tail -n 20 $(ENGINE2_FOURSTATE)/short_case.log; exit 1; }
+	@grep "of the program\|model code\|core reset\|RTL code\|of the streamer\|differences" \
+	  $(ENGINE2_FOURSTATE)/short_case.log
+	@$(foreach lanes,$(ENGINE2_FOURSTATE_WINDOW_LANES), \
+	  $(ENGINE2_BUILD)/rom-$(lanes)/engine2_test --scene full --iterations 1 \
+	    --reset-in-stream $(ENGINE2_FOURSTATE_RESET_$(lanes)) --case $(ENGINE2_FOURSTATE)/window_$(lanes) \
+	    > $(ENGINE2_FOURSTATE)/window_$(lanes)_case.log 2>&1 \
+	    || { tail -n 20 $(ENGINE2_FOURSTATE)/window_$(lanes)_case.log; exit 1; }; \
+	  grep "model code\|core reset\|RTL code\|of the streamer\|differences" \
+	    $(ENGINE2_FOURSTATE)/window_$(lanes)_case.log;)
+	@passed=0; failed=0; \
+	for run in $(ENGINE2_FOURSTATE_RUNS); do \
+	  log=$(ENGINE2_FOURSTATE)/$$run.log; \
+	  case $$run in \
+	    short) expected=pass; files="$(ENGINE2_FOURSTATE_SHORT_FILES)"; \
+	      plusargs="+program=$(ENGINE2_FOURSTATE)/stream_4 +case=$(ENGINE2_FOURSTATE)/stream_4";; \
+	    keep-streamer) expected=fail; files="$(ENGINE2_FOURSTATE_SHORT_FILES)"; \
+	      plusargs="+program=$(ENGINE2_FOURSTATE)/stream_4 +case=$(ENGINE2_FOURSTATE)/stream_4 +keep_streamer";; \
+	    window-*) expected=pass; files="+define+IUE_LANES=$${run#window-} $(ENGINE2_FOURSTATE_WINDOW_FILES)"; \
+	      plusargs="+case=$(ENGINE2_FOURSTATE)/window_$${run#window-}";; \
+	    *) echo "engine-fourstate: unknown run $$run"; failed=$$((failed + 1)); continue;; \
+	  esac; \
+	  echo "engine-fourstate: $$run in the four-state simulator"; \
+	  start=$$(date +%s); \
+	  $(SIM_FOURSTATE) iue_engine_fourstate $$files $$plusargs > $$log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  grep "^engine four-state" $$log; \
+	  grep -m 5 "^ERROR" $$log; \
+	  if ! grep -q '^FOURSTATE \(PASS\|FAIL\)$$' $$log; then outcome="no verdict (exit $$status)"; \
+	  elif [ $$status -eq 0 ] && grep -q '^FOURSTATE PASS$$' $$log; then outcome=pass; \
+	  else outcome=fail; fi; \
+	  if [ "$$outcome" = $$expected ]; then \
+	    passed=$$((passed + 1)); echo "engine-fourstate: $$run gave $$outcome as it must ($$seconds s)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "engine-fourstate: $$run gave $$outcome, not $$expected ($$seconds s), see $$log"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Generated program on a scene: rom-LANES-SCENE-ITERATIONS
 engine-test-rom-%:

@@ -29,6 +29,10 @@ namespace {
 constexpr int DONE_OFFSET = 4;
 constexpr int READ_LATENCY = 5;
 
+// NaN patterns for the register files, with low halves that no MASK_LOAD of a written entry is expected to give
+constexpr uint32_t QUIET_NAN = 0x7FC05A5Au;
+constexpr uint32_t SIGNALLING_NAN = 0x7F80A5A5u;
+
 enum Select { HESSIAN = 0, TRACK = 1, BEARING = 2, POSE = 3, GRADIENT = 4 };
 
 struct Options {
@@ -38,10 +42,15 @@ struct Options {
     bool random_fill = true;
     bool break_model = false;
     bool random = false;
+    bool stream_case = false;
+    std::string case_folder;
     bool stream_during_run = false;
     std::string spoil;
     int reset_stream = 0;
     int reset_offset = 40;
+    std::string nan_lanes;
+    int poison_stream = 0;
+    int poison_offset = 0;
     std::string folder = "build/engine2/programs";
 };
 
@@ -206,6 +215,7 @@ public:
             free(list.op);
             stream_first = cycle + 1;
             streams++;
+            lengths.push_back((long)stream.size());
             micro_operations += (long)stream.size();
             std::printf("engine2_test: stream %ld, STREAM %u, %zu micro-operations\n", streams, word.ctrl_value,
                         stream.size());
@@ -371,6 +381,65 @@ public:
         }
     }
 
+    // Write a value into the chosen entries of the chosen lanes, taking one cycle
+    void preload(unsigned lanes, uint32_t entries, uint32_t value)
+    {
+        top->preload_valid = 1;
+        top->preload_lanes = lanes;
+        top->preload_entries = entries;
+        top->preload_value = value;
+        tick();
+        top->preload_valid = 0;
+    }
+
+    uint32_t probe(int lane, int entry)
+    {
+        top->probe_lane = lane;
+        top->probe_entry = entry;
+        top->eval();
+        return top->probe_value;
+    }
+
+    // Fill every entry of the lanes with NaN, quiet in even entries and signalling in odd ones, and read them back
+    bool preload_nan(unsigned lanes)
+    {
+        preload(lanes, 0x55555555u, QUIET_NAN);
+        preload(lanes, 0xAAAAAAAAu, SIGNALLING_NAN);
+        for (int lane = 0; lane < LANES; lane++) {
+            if (!(lanes >> lane & 1))
+                continue;
+            for (int entry = 0; entry < IUE_RF_MAX; entry++) {
+                uint32_t value = probe(lane, entry);
+                if (value != (entry % 2 ? SIGNALLING_NAN : QUIET_NAN)) {
+                    std::printf("engine2_test: rf[%d][%d] reads %08x after the preload\n", lane, entry, value);
+                    return false;
+                }
+            }
+        }
+        return true;
+    }
+
+    // Report every lane that loads its mask from an entry still holding a NaN pattern of the preload
+    void trace_masks(uint64_t run_cycle)
+    {
+        if (top->issue_mask_load) {
+            mask_load_pc = top->issue_address;
+            mask_load_entry = top->issue_xfer_rf;
+        }
+        for (int lane = 0; lane < LANES; lane++) {
+            if (!(nan_lanes >> lane & 1) || !(top->lane_mask_loads >> lane & 1))
+                continue;
+            uint32_t source = top->lane_mask_sources[lane];
+            if (source != QUIET_NAN && source != SIGNALLING_NAN)
+                continue;
+            if (mask_reads < 20)
+                std::printf("engine2_test: lane %d loads its mask from rf[%d][%u] (%08x) after MASK_LOAD at pc %u, "
+                            "cycle %llu of the run\n", lane, lane, mask_load_entry, source, mask_load_pc,
+                            (unsigned long long)run_cycle);
+            mask_reads++;
+        }
+    }
+
     // Start the engine and return the cycles from the start pulse to the done pulse
     // A run ends with the cycles to the done pulse, -1 without one, -2 when a stream could not be followed and -3 when it
     // stopped for a core reset inside micro-operation reset_offset of stream reset_stream
@@ -394,11 +463,24 @@ public:
             if (reset_stream && streams == reset_stream && !stream.empty() &&
                 cycle == stream_first + (uint64_t)reset_offset)
                 return -3;
+            // Put NaN into every entry of lane 0 in the cycle of one micro-operation, over values still to be read
+            bool poison = poison_stream && streams == poison_stream && !stream.empty() &&
+                          cycle == stream_first + (uint64_t)poison_offset;
+            top->preload_valid = poison;
+            top->preload_lanes = 1;
+            top->preload_entries = 0xFFFFFFFFu;
+            top->preload_value = QUIET_NAN;
+            poisoned = poisoned || poison;
+            if (poison)
+                std::printf("engine2_test: NaN into every entry of lane 0 at micro-operation %d of stream %d\n",
+                            poison_offset, poison_stream);
             top->eval();
             if (!monitor_stream())
                 return -2;
+            trace_masks(cycle - start);
             tick();
         }
+        top->preload_valid = 0;
         return (long)(cycle - start);
     }
 
@@ -410,6 +492,14 @@ public:
     long micro_operations = 0;
     long micro_differences = 0;
     long census[5] = { 0, 0, 0, 0, 0 };
+    std::vector<long> lengths;
+    int poison_stream = 0;
+    int poison_offset = 0;
+    bool poisoned = false;
+    unsigned nan_lanes = 0;
+    unsigned mask_load_pc = 0;
+    unsigned mask_load_entry = 0;
+    long mask_reads = 0;
 };
 
 uint64_t random_state;
@@ -495,6 +585,79 @@ bool write_program(const std::vector<iue_instr_t> &code, const std::string &pare
     return true;
 }
 
+// A short program around two streams: the Schur update with the gradient row from column group 20, then the factor
+// update with the gradient of panel 22, the second taking 21 of its panel from its address register
+std::vector<iue_instr_t> stream_program(std::vector<int> &lengths)
+{
+    std::vector<iue_instr_t> code;
+    uint32_t ar[IUE_AR_COUNT] = { 0 };
+    auto word = [&]() -> iue_instr_t & {
+        code.emplace_back();
+        std::memset(&code.back(), 0, sizeof(iue_instr_t));
+        return code.back();
+    };
+    auto set = [&](unsigned reg, unsigned value) {
+        iue_instr_t &in = word();
+        in.ctrl_op = IUE_AR_SET;
+        in.ctrl_ar = reg;
+        in.ctrl_value = value;
+        ar[reg] = value;
+    };
+    auto stream = [&](unsigned value) {
+        for (int i = 0; i < 4; i++)
+            word();
+        iue_instr_t &in = word();
+        in.ctrl_op = IUE_STREAM;
+        in.ctrl_ar = 3;
+        in.ctrl_src = 7;
+        in.ctrl_value = value;
+        iue_micro_list_t list = { nullptr, 0, 0 };
+        lengths.push_back(iue_stream_expand(&in, ar, LANES, &list) ? -1 : list.length);
+        free(list.op);
+        for (int i = 0; i < 12; i++)
+            word();
+    };
+
+    iue_instr_t &loop = word();
+    loop.ctrl_op = IUE_LOOP;
+    loop.loop_count_mode = IUE_COUNT_ITERATIONS;
+    word().ctrl_op = IUE_ITER_BEGIN;
+    set(3, 0);
+    set(7, 1400);
+    stream(IUE_STREAM_VALUE(IUE_STREAM_SCHUR_GRAD, 20));
+    set(7, 21);
+    stream(IUE_STREAM_VALUE(IUE_STREAM_FACTOR_GRAD, 1));
+    iue_instr_t &end_iteration = word();
+    end_iteration.ctrl_op = IUE_ITER_END;
+    end_iteration.loop_end = 1;
+    word().ctrl_op = IUE_END;
+    return code;
+}
+
+// Write a memory as the words of the stream port, Hessian, track, bearing, pose and gradient in turn
+bool write_memory(const std::string &path, const iue_mem_t &mem)
+{
+    FILE *file = std::fopen(path.c_str(), "w");
+    if (!file)
+        return false;
+    auto put = [&](const uint32_t *values, int count) {
+        uint32_t word[4] = { 0, 0, 0, 0 };
+        std::memcpy(word, values, 4 * (size_t)count);
+        std::fprintf(file, "%08x%08x%08x%08x\n", word[3], word[2], word[1], word[0]);
+    };
+    for (int w = 0; w < 3072; w++)
+        put(mem.hess[w], 4);
+    for (int r = 0; r < 256; r++)
+        put(mem.track[r], 4);
+    for (int n = 0; n < 1024; n++)
+        put(mem.bear[n], 2);
+    for (int r = 0; r < 128; r++)
+        put(mem.pose[r], 2);
+    for (int r = 0; r < 256; r++)
+        put(&mem.grad[r], 1);
+    return std::fclose(file) == 0;
+}
+
 // The model aborts on a program that breaks a timing rule, so try it in a child first
 bool model_accepts(iue_program_t *program, const iue_mem_t &image, int iterations)
 {
@@ -541,10 +704,19 @@ int main(int argc, char **argv)
         else if (arg == "--reset-in-stream" && i + 2 < argc) {
             options.reset_stream = std::atoi(argv[++i]);
             options.reset_offset = std::atoi(argv[++i]);
+        } else if (arg == "--nan-lanes" && i + 1 < argc)
+            options.nan_lanes = argv[++i];
+        else if (arg == "--poison" && i + 2 < argc) {
+            options.poison_stream = std::atoi(argv[++i]);
+            options.poison_offset = std::atoi(argv[++i]);
         } else if (arg == "--spoil" && i + 1 < argc)
             options.spoil = argv[++i];
         else if (arg == "--random")
             options.random = true;
+        else if (arg == "--stream-case")
+            options.stream_case = true;
+        else if (arg == "--case" && i + 1 < argc)
+            options.case_folder = argv[++i];
         else if (arg == "--folder" && i + 1 < argc)
             options.folder = argv[++i];
     }
@@ -560,6 +732,22 @@ int main(int argc, char **argv)
     }
     std::printf("engine2_test: %d lanes, scene %s, seed %llu, %d iterations\n", LANES, options.scene.c_str(),
                 (unsigned long long)options.seed, options.iterations);
+
+    // Lanes whose register files start the run with NaN: those that streams leave off, or every lane
+    unsigned nan_lanes = 0;
+    if (options.nan_lanes == "idle") {
+        for (int lane = LANES / 4 * 4; lane < LANES; lane++)
+            nan_lanes |= 1u << lane;
+        if (!nan_lanes) {
+            std::printf("engine2_test: no lane is left off in a stream at %d lanes\nFAIL\n", LANES);
+            return 1;
+        }
+    } else if (options.nan_lanes == "all") {
+        nan_lanes = (1u << LANES) - 1;
+    } else if (!options.nan_lanes.empty()) {
+        std::printf("engine2_test: unknown lane set %s\nFAIL\n", options.nan_lanes.c_str());
+        return 1;
+    }
 
     // Build the memory image as the input stream leaves it
     static iue_scene_t scene;
@@ -583,13 +771,28 @@ int main(int argc, char **argv)
     iue_program_t program;
     expected = image;
     iue_result_t result;
-    if (options.random) {
+    std::vector<int> stream_lengths;
+    std::string folder = options.folder + "/" + std::to_string(LANES) + "_" + std::to_string(options.seed);
+    if (options.stream_case) {
+        code = stream_program(stream_lengths);
+        folder = options.folder + "/stream_" + std::to_string(LANES);
+        std::printf("engine2_test: program of %zu words with %zu streams in %s\n", code.size(), stream_lengths.size(),
+                    folder.c_str());
+        for (size_t i = 0; i < stream_lengths.size(); i++) {
+            if (stream_lengths[i] < 0) {
+                std::printf("engine2_test: the model does not expand stream %zu\nFAIL\n", i + 1);
+                return 1;
+            }
+            std::printf("engine2_test: stream %zu of the program, %d micro-operations\n", i + 1, stream_lengths[i]);
+        }
+    } else if (options.random) {
         code = random_program2(options.seed, LANES);
+        std::printf("engine2_test: random program of %zu words in %s\n", code.size(), folder.c_str());
+    }
+    if (!code.empty()) {
         program.code = code.data();
         program.length = (int)code.size();
         program.capacity = (int)code.size();
-        std::string folder = options.folder + "/" + std::to_string(LANES) + "_" + std::to_string(options.seed);
-        std::printf("engine2_test: random program of %d words in %s\n", program.length, folder.c_str());
         int upper = 0, skewed = 0, reciprocals = 0, split_loads = 0, split_stores = 0;
         for (const auto &in : code) {
             bool high = in.fma_en && (in.fma_dst >= 16 || in.fma_a >= IUE_OPERAND_RF_HIGH ||
@@ -603,7 +806,7 @@ int main(int argc, char **argv)
         std::printf("engine2_test: features: %d upper entries, %d skewed predicates, %d lane reciprocals, "
                     "%d split loads, %d split stores\n", upper, skewed, reciprocals, split_loads, split_stores);
         if (!model_accepts(&program, image, options.iterations)) {
-            std::printf("engine2_test: the model rejects the random program\nFAIL\n");
+            std::printf("engine2_test: the model rejects the program\nFAIL\n");
             return 1;
         }
         if (!write_program(code, options.folder, folder)) {
@@ -651,6 +854,20 @@ int main(int argc, char **argv)
     bench.reset();
     std::printf("engine2_test: loading memories\n");
     bench.load(image);
+    if (nan_lanes) {
+        int first = __builtin_ctz(nan_lanes), last = 31 - __builtin_clz(nan_lanes);
+        std::string lanes = first == last ? "lane " + std::to_string(first)
+                                          : "lanes " + std::to_string(first) + " to " + std::to_string(last);
+        std::printf("engine2_test: NaN in every entry of %s (%08x in even entries, %08x in odd)\n", lanes.c_str(),
+                    QUIET_NAN, SIGNALLING_NAN);
+        if (!bench.preload_nan(nan_lanes)) {
+            std::printf("engine2_test: the register files could not be preloaded\nFAIL\n");
+            return 1;
+        }
+    }
+    bench.nan_lanes = nan_lanes;
+    bench.poison_stream = options.poison_stream;
+    bench.poison_offset = options.poison_offset;
     std::printf("engine2_test: running\n");
     long cycles = bench.run(options.iterations, (long)result.cycles_run + 1000, options.stream_during_run,
                             options.reset_stream, options.reset_offset);
@@ -660,11 +877,17 @@ int main(int argc, char **argv)
                     options.reset_stream);
         bench.reset();
         bench.streams = 0;
+        bench.lengths.clear();
         bench.load(image);
         std::printf("engine2_test: running again\n");
         cycles = bench.run(options.iterations, (long)result.cycles_run + 1000);
     } else if (options.reset_stream) {
         std::printf("engine2_test: the run ended before stream %d\nFAIL\n", options.reset_stream);
+        return 1;
+    }
+    if (options.poison_stream && !bench.poisoned) {
+        std::printf("engine2_test: the run ended before micro-operation %d of stream %d\nFAIL\n",
+                    options.poison_offset, options.poison_stream);
         return 1;
     }
     if (cycles == -2) {
@@ -697,6 +920,8 @@ int main(int argc, char **argv)
     if (bench.streams)
         std::printf("engine2_test: %ld micro-operations of the streamer compared, %ld unlike the model's\n",
                     bench.micro_operations, bench.micro_differences);
+    if (nan_lanes)
+        std::printf("engine2_test: %ld masks taken from preloaded entries\n", bench.mask_reads);
     if (bench.streams)
         std::printf("engine2_test: stream accesses: %ld LOAD_BCW, %ld LOAD_SPLIT, %ld with quad 1, %ld at stride 4, "
                     "%ld others\n", bench.census[0], bench.census[1], bench.census[2], bench.census[3],
@@ -713,6 +938,31 @@ int main(int argc, char **argv)
         failures += compare_region("bearing", &expected.bear[0][0], &seen.bear[0][0], 1024, 2);
         failures += compare_region("pose", &expected.pose[0][0], &seen.pose[0][0], 128, 2);
         failures += compare_region("gradient", &expected.grad[0], &seen.grad[0], 256, 1);
+    }
+
+    // Leave the window, the model's memories and results, the reset point and the model's stream lengths of the
+    // complete run for the four-state simulation
+    if (!options.case_folder.empty()) {
+        mkdir(options.case_folder.c_str(), 0755);
+        FILE *file = std::fopen((options.case_folder + "/case.txt").c_str(), "w");
+        bool written = file && write_memory(options.case_folder + "/image.hex", image) &&
+                       write_memory(options.case_folder + "/expected.hex", expected);
+        if (file) {
+            std::fprintf(file, "iterations %d\ncode %d\nindex %d\niterations_done %d\ncycles_max %u\n",
+                         options.iterations, result.code, result.index & 0xFF, result.iterations_done,
+                         result.cycles_max);
+            std::fprintf(file, "cycles_last %u\nrun_cycles %u\nreset_stream %d\nreset_micro %d\n", result.cycles_last,
+                         result.cycles_run + DONE_OFFSET, options.reset_stream, options.reset_offset);
+            for (long length : bench.lengths)
+                std::fprintf(file, "stream_length %ld\n", length);
+            written = std::fclose(file) == 0 && written;
+        }
+        if (!written) {
+            std::printf("engine2_test: cannot write the case into %s\n", options.case_folder.c_str());
+            failures++;
+        } else {
+            std::printf("engine2_test: case for the four-state run in %s\n", options.case_folder.c_str());
+        }
     }
 
     bench.top->final();

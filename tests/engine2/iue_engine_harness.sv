@@ -50,7 +50,20 @@ module iue_engine_harness
   output logic [12:0]   micro_address,
   output logic [12:0]   micro_address_quad,
   output logic          micro_bcw_ahead_valid,
-  output logic [2:0]    micro_bcw_ahead
+  output logic [2:0]    micro_bcw_ahead,
+
+  input  logic          preload_valid,
+  input  logic [9:0]    preload_lanes,
+  input  logic [31:0]   preload_entries,
+  input  logic [31:0]   preload_value,
+  input  logic [3:0]    probe_lane,
+  input  logic [4:0]    probe_entry,
+  output logic [31:0]   probe_value,
+  output logic          issue_mask_load,
+  output logic [14:0]   issue_address,
+  output logic [4:0]    issue_xfer_rf,
+  output logic [9:0]    lane_mask_loads,
+  output logic [9:0][31:0] lane_mask_sources
 );
 
   stream_start_t            start;
@@ -162,6 +175,46 @@ module iue_engine_harness
     .gradient_write_data    (gradient_write_data),
     .gradient_read_data     (gradient_read_data)
   );
+
+  // Write register file entries for the test, and read one back
+  // The write uses the free-running clock, which reaches a lane whose clock gate is closed. A lane that writes the same
+  // entry in the same cycle may win or lose against it.
+  logic [31:0]              probe_values [LANES];
+  logic                     lane_mask_load [LANES];
+  logic [31:0]              lane_mask_source [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_preload
+    always @(posedge clk) begin
+      if (preload_valid && preload_lanes[lane]) begin
+        for (int entry = 0; entry < RF_ENTRIES; entry++) begin
+          if (preload_entries[entry]) begin
+            u_engine.g_lane[lane].u_lane.rf[entry] <= preload_value;
+          end
+        end
+      end
+    end
+
+    assign probe_values[lane] = u_engine.g_lane[lane].u_lane.rf[probe_entry];
+    assign lane_mask_load[lane] = u_engine.g_lane[lane].u_lane.control.mask_load &&
+                                  !u_engine.g_lane[lane].u_lane.control.clear;
+    assign lane_mask_source[lane] = u_engine.g_lane[lane].u_lane.xfer_read;
+  end
+
+  assign probe_value = probe_lane < LANES ? probe_values[probe_lane] : '0;
+
+  // Show MASK_LOAD words as they issue and the entries that the lanes load masks from
+  assign issue_mask_load = u_engine.u_seq.issue && u_engine.u_seq.ir.xfer_op == XFER_MASK_LOAD;
+  assign issue_address = u_engine.u_seq.ir_address;
+  assign issue_xfer_rf = u_engine.u_seq.ir.xfer_rf;
+
+  always_comb begin
+    lane_mask_loads = '0;
+    lane_mask_sources = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_mask_loads[lane] = lane_mask_load[lane];
+      lane_mask_sources[lane] = lane_mask_source[lane];
+    end
+  end
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : u_hbank
     iue_sram_256x128 u_sram (
