@@ -160,6 +160,18 @@ and the ``bcw`` look-ahead. It also fails when a micro-operation of the model fi
      - Must fail: lanes whose clock gate ignores the return flag
    * - ``stream-overlap``
      - Stream writes during a run must trip the port assertion
+   * - ``stream-loop-LANES``
+     - 12 random programs at 4, 8 and 10 lanes with a loop whose end lies on the word after a Schur
+       ``STREAM``, so that the loop end is fetched while the fetch is held
+   * - ``spoilt-fetch-hold``, ``spoilt-skip-340``
+     - Must fail: a loop end taken under the fetch hold, and a wrong skip address for the loop at ROM
+       word 340. Every run compares the fetched skip address with the model's at each loop issue, because
+       a skip address only changes the results when a loop runs zero times.
+   * - ``nan-LANES-idle``, ``nan-LANES-all``
+     - The window for two iterations with the register files of the lanes that streams leave off (5, 6, 7,
+       9 and 10 lanes), or of every lane (4 to 10 lanes), filled with quiet and signalling NaN at the start
+   * - ``spoilt-nan``
+     - Must fail: NaN written over every entry of lane 0 inside the first stream at 10 lanes
 
 The random programs do not follow the lane limit, so they take a lane reciprocal to walk every lane. They
 keep loads off the cycles in which a reciprocal result lands, keep every ``RCP``, ``RSQRT`` and lane
@@ -242,8 +254,11 @@ which the micro-operation in the cycle after the ``STREAM`` word needs.
 Unchecked
 ---------
 
-No test preloads the register files of idle lanes with NaN (row E5 of the review of engine 2), and the
-engine-2 program has run only at 4, 8 and 10 lanes. The gate hold is checked by its effect on the results
-at 4 lanes, not by a probe of the gated clocks. The micro-operations are compared in two-state simulation
-only. The trial synthesis has no layout, clock tree or hold check. The layout of engine 2 is given in
-the record Engine 2, first layout, and its first sign-off run stopped before a verdict.
+``make engine-fourstate`` runs the engine in the four-state simulator with every register unknown at
+the start, a core reset inside a stream and the window run again, at 4, 8 and 10 lanes, and a short
+program with two streams (review of engine 2, row E8). ``make gate-probe`` runs the testbench's clock
+gate probe over the runs whose program has lane reciprocals.
+
+The NaN preload runs on the full window only, and the four-state runs cover one iteration after the
+reset. The trial synthesis has no layout, clock tree or hold check. The layout and sign-off of engine 2
+are given in the records Engine 2, first layout, and Engine 2 sign-off runs.

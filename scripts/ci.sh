@@ -44,6 +44,7 @@ model_and_units() {
     step streamer make stream-tests
     step pivot-path make check-pivot CHECK_JOBS=2
     step four-state make xcheck
+    step engine-four-state make engine-fourstate
     step gate-probe make gate-probe gate-probe-bad
 }
 
@@ -86,7 +87,8 @@ echo "=== Summary"
 passed=0
 failed=0
 listed=0
-for key in model arithmetic control-streams engine streamer pivot-path four-state signoff-function flow signoff-equiv \
+for key in model arithmetic control-streams engine streamer pivot-path four-state engine-four-state gate-probe \
+    signoff-function flow signoff-equiv \
     vt-share register-fanout stage-balance clock-tree scan-shift; do
     if [ -f "build/ci/$key.verdict" ]; then
         read -r verdict seconds < "build/ci/$key.verdict"

@@ -130,8 +130,9 @@ Open:
 - The crossbar's `return_stage_1` to `return_stage_3` are written from two `always_ff` blocks, a reset
   one for the valid bits and one without reset for the data. The four-state simulator warns, and the
   sign-off command's checks pass.
-- Review rows E5 and E8 are only partly run (NaN in idle lanes, a four-state run from unknown state
-  inside a stream).
+- A `MASK_LOAD` of the first iteration reads an unwritten register entry in the lanes above the last
+  whole quad at 5, 6, 7, 9 and 10 lanes, as the model does. No enable uses those masks before the next
+  load, so no output changes (`doc/design_review.rst`, rows E5 and E10).
 
 ## Using the repository
 
@@ -159,6 +160,7 @@ only.
 | `make engine-tests` | The engine's RTL beside the model, cycle by cycle, with random programs, the generated program on five scenes, resets inside streams and runs that must fail |
 | `make stream-tests` | The RTL streamer against the model's expansion, micro-operation by micro-operation, at 4, 8 and 10 lanes, then with a spoilt table, which must fail |
 | `make bench`, `make bench-lanes`, `make bench-fourstate` | The testbench in Verilator, at 4 and 8 lanes, and in the four-state simulator |
+| `make engine-fourstate` | The engine in the four-state simulator from unknown state, with a core reset inside a stream, then with the streamer kept out of the reset, which must fail |
 | `make gate-probe`, `make gate-probe-bad` | The testbench's clock gate probe over the workload, iterations and failures runs, whose program has lane reciprocals, then with the lane gates tied open, which must fail |
 | `make synth` to `make finish` | Synthesis, floorplan, placement, clock tree, routing, GDS |
 | `make eco`, `make views` | The ECO stage on the routed database, and the hand-off views |
