@@ -137,7 +137,7 @@ Open:
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model checks, the unit tests of the
-arithmetic, the control and the engine, the testbench, coverage and the mutants check through the sign-off
+arithmetic, the control and the engine, the engine's four-state run, the testbench's clock gate probe, coverage and the mutants check through the sign-off
 command, the flow at full size through routing with the floorplan check and the early sign-off run, the
 sign-off command's `equiv` check on the routed netlist, and the project's own target checks, in three
 groups side by side. It ends with a line `N passed, N failed`. A failing step whose key
