@@ -26,7 +26,7 @@ The block is flat, so the sign-off command's timing is the flat timing of the wh
 ## Release 2.0
 
 Release 2.0 is engine 2 (below) in the layout of commit `3ce6632`, built from a clean checkout by
-`make signoff` (run `engine2_signoff`, `runs/engine2_signoff.rst`). The commits after it change tests,
+`make signoff` (run `engine2_signoff`, `runs/engine2_signoff.rst`). The commits after it change tests, CI,
 documents and records, and no input of the layout.
 What is not signed off:
 
