@@ -27,7 +27,8 @@ The block is flat, so the sign-off command's timing is the flat timing of the wh
 
 Release 2.0 is engine 2 (below) in the layout of commit `3ce6632`, built from a clean checkout by
 `make signoff` (run `engine2_signoff`, `runs/engine2_signoff.rst`). The commits after it change tests, CI,
-documents and records, and no input of the layout.
+documents and records, and no input of the layout: the build of CI's dry run of commit `908e4f4` gave
+the same final netlist and DEF, byte for byte.
 What is not signed off:
 
 - Throughput: a full-window iteration takes 449,627 cycles at 4 lanes against 360,000.
@@ -106,6 +107,8 @@ Closed in release 2.0 (commit `3ce6632`):
   hand-off views read back.
 - Sign-off run `engine2_signoff`: 27 checks pass, among them lock, slack, clocks, electrical, IR drop,
   DRC, LVS, equiv, rtl, gate simulation, mutants and coverage, and every own check of `make signoff`.
+- CI on a clean clone of commit `908e4f4` with an empty HOME passes in 31.3 minutes, with 17 steps
+  passed, none failed and no listed miss.
 
 Closed in release 1.0 (commit `3c85680`): the specification, the reference model, the RTL with all 19
 SRAMs, scan and clock gates, the testbench, the layout and the sign-off run `signoff_final` with 27
