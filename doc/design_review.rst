@@ -459,8 +459,10 @@ reciprocal and the skewed predicate, on the model of commit ``c425457``. Figures
        cleared at run start, then build the check of C3. The phase-2 masks are now loaded in every
        lane, which removes the first case; the second is that of release 1.0 and stays.
      - Shown with an instrumented copy of the simulator that flags every read of an unwritten entry and
-       every enable taken from such a mask (not kept). Test to write: the written-entry check of C3 in
-       the model.
+       every enable taken from such a mask (not kept). In the released program the second case is the
+       ``MASK_LOAD`` at pc 433, 410, 412, 403 and 409 at 5, 6, 7, 9 and 10 lanes, which reads entry 7 of
+       the lanes above the last whole quad; the NaN preload runs of row E5 (run) show it with no output
+       changed. Test to write: the written-entry check of C3 in the model.
 
    * - E11
      - The model landed a lane reciprocal in lane l at t + l + 9 and gave no path for it. Lane l's value
