@@ -141,8 +141,74 @@ ended with exit 0 after 239 minutes:
 
 ``runs/layout.png`` is now this run's layout, drawn by ``flow/picture.py`` from its final DEF.
 
-Not run: the release run (``signoff run --release``), which needs another run of about four hours. Under
-its bars an open item fails, so its verdict would be FAIL on the throughput goal, as release 1.0's was.
+Release verdict
+---------------
+
+``signoff run --release -j 4 signoff/iue.toml --out build/signoff/release`` ran once, alone on the
+machine, in the same checkout and build, moved on to commit ``3f4a814`` (tests, CI, documents and
+records after ``3ce6632``; no input of the layout changed, so no stage was rebuilt). It applies the release
+bars, under which an open item fails and the mutants check counts the design's own bench alone:
+
+.. code-block:: text
+
+   signoff 1.6d: iue (block, asap7)
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 62 s
+   PASS  placement    4 of 4 items passed, 70 s
+   PASS  structure    7 of 7 items passed, 96 s
+   PASS  design       14 of 14 items passed, 97 s
+   PASS  grid         7 of 7 items passed, 141 s
+   PASS  crossings    2 of 2 items passed, 218 s
+   PASS  lvs          7 of 7 items passed, 671 s
+   PASS  coverage     3 of 3 items passed, 1096 s
+   PASS  equiv        6 of 6 items passed, 1576 s
+   PASS  parasitics   3 of 3 items passed, 1644 s
+   PASS  electrical   19 of 19 items passed, 1644 s
+   PASS  slack        36 of 36 items passed, 1650 s
+   PASS  corners      11 of 11 items passed, 1651 s
+   PASS  bench        14 of 14 items passed, 2890 s
+           note: the runs took 58 s in all; over 40 s makes gatesim and mutants slow
+   PASS  power        4 of 4 items passed, 7077 s
+   PASS  exceptions   3 of 3 items passed, 7983 s
+   PASS  constrained  19 of 19 items passed, 7984 s
+   PASS  clocks       16 of 16 items passed, 7985 s
+   PASS  sdc          23 of 23 items passed, 7985 s
+   PASS  gatesim      20 of 20 items passed, 8304 s
+   PASS  macros       19 of 19 items passed, 8404 s
+   PASS  ir           2 of 2 items passed, 8472 s
+   PASS  routing      6 of 6 items passed, 9121 s
+   PASS  drc          3 of 3 items passed, 9391 s
+   PASS  mutants      2 of 2 items passed, 9825 s
+           note: survivor 0 (all): rtl/iue_ucode_skip.sv:23: the case match for '15'd340: skip_address = 15'd350;' stuck at 0, ...
+           note: survivor 94 (control): rtl/iue_lane.sv:99: bit 0 of a constant inverted in 'idle_count - 4'd1', ...
+           note: survivor 97 (control): rtl/iue_seq.sv:166: '!fetch_held' stuck at 1 in 'fetching && !fetch_held', ...
+   PASS  rtl          7 of 7 items passed, 14112 s
+           note: not a full proof: 396 of 55727 compare points rest on 20000 random cycles (...)
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   FAIL  goals        1 of 2 items passed, 0 s
+           fail iteration_lane_cycles: 1.7985e+06 (at most 1.44e+06) [open: 1,798,508 against 1,440,000: ...]
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_lanes=4 bench_iteration_cycles=4.4963e+05 synth_cells=1.0709e+05 die_area_um2=59203 core_area_um2=58127 cell_area_um2=18158 wire_length_um=1.5335e+06 power_mw=148.32 period_ns=0.9375 setup_slack_ns=0.026164 hold_slack_ns=0.007718 timed_endpoints=75806 exceptions=2 excepted_endpoints=0 iteration_lane_cycles=1.7985e+06
+   SIGNOFF FAIL iue (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release verdict is SIGNOFF FAIL after 14,112 s (3 h 57 min wall clock for the command, largest
+resident set 43.5 GB of the machine's 47): 28 checks pass, among them the record check, whose 17 figures
+lie within their bars of ``runs/signoff.csv``, and only the goals check fails, on the throughput goal that
+``signoff/pending`` lists. Release 1.0's release run ended the same way.
+
+The mutants check under the release bars gives 96.7% of all mutants (29 of 30) and 90.0% of the control
+mutants (18 of 20), the figures of the design's own bench alone in the run above. Its third survivor,
+94, takes the decrement out of a lane's idle counter, which then never lets the lane's clock gate close.
+The gate probe bench (``tb/iue_gate_probe.sv``, an extra bench of the configuration) catches it: in the
+run above, where the extra benches count, it is not among the survivors. Survivors 0 and 97 are caught by
+``make engine-tests`` (``spoilt-skip-340``, ``spoilt-fetch-hold``), which the mutants check does not run.
+
+The bench runs took 58 s here against 49 s in the run above, both with four checks at a time (``-j 4``);
+the cause of the difference was not looked into.
 
 First run: stopped
 ------------------

@@ -18,8 +18,8 @@ and the signal pins on the south and west edges.
 OPEN: 27 checks pass, and the one that fails, the throughput goal, is listed in `signoff/pending`. Engine 2
 takes 449,627 cycles per full-window iteration at 4 lanes, half of release 1.0's 910,433, against the
 360,000 that the specification allows (`runs/model_cycles.rst`, `runs/engine2_signoff.rst`). Under the
-release bars of `signoff run --release` an open item fails. That run was made for release 1.0 (SIGNOFF
-FAIL, only the throughput goal failing) and has not been made for release 2.0.
+release bars of `signoff run --release` an open item fails: its run on the release 2.0 layout gave
+SIGNOFF FAIL, 28 checks passing and only the throughput goal failing, as release 1.0's did.
 
 The block is flat, so the sign-off command's timing is the flat timing of the whole macro.
 
@@ -28,7 +28,9 @@ The block is flat, so the sign-off command's timing is the flat timing of the wh
 Release 2.0 is engine 2 (below) in the layout of commit `3ce6632`, built from a clean checkout by
 `make signoff` (run `engine2_signoff`, `runs/engine2_signoff.rst`). The commits after it change tests, CI,
 documents and records, and no input of the layout: the build of CI's dry run of commit `908e4f4` gave
-the same final netlist and DEF, byte for byte.
+the same final netlist and DEF, byte for byte. The release run (`signoff run --release`) on this build,
+in a checkout moved on to commit `3f4a814`, gave SIGNOFF FAIL after 14,112 s: 28 checks pass, among them
+the record check against `runs/signoff.csv`, and the throughput goal fails.
 What is not signed off:
 
 - Throughput: a full-window iteration takes 449,627 cycles at 4 lanes against 360,000.
@@ -119,13 +121,14 @@ Open:
 - Throughput (listed in `signoff/pending`): 449,627 cycles per full-window iteration at 4 lanes against
   360,000 (910,433 in release 1.0). `runs/model_cycles.rst` gives the floor, the profile, the attempts
   and engine 2, whose relinearization and recovery bind.
-- The release run (`signoff run --release`) of release 2.0 was not made. Under its bars the open
-  throughput goal fails.
+- The release run (`signoff run --release`) of release 2.0 gives SIGNOFF FAIL, because under its bars
+  the open throughput goal fails; its other 28 checks pass (`runs/engine2_signoff.rst`, Release verdict).
 - Two mutants survive the testbench in the sign-off command's mutants check: the loop skip table's entry
   for the loop at ROM word 340, and the fetch hold in the sequencer's loop-end decision. `make
   engine-tests` now catches both (`spoilt-skip-340`, `spoilt-fetch-hold`), but the sign-off command's
   mutants check does not run the engine tests, so its figures still count them as survivors
-  (`runs/engine2_signoff.rst`).
+  (`runs/engine2_signoff.rst`). Under the release bars, which count the design's own bench alone, a
+  third survives (a lane's idle counter that never counts down); the gate probe bench catches it.
 - The `rtl` check rests 396 compare points of the FMA multipliers on random cycles, not on a proof.
 - The bench runs take 49 s together against the 40 s that the sign-off command advises.
 - Global routing leaves 42 edges one track over the adjusted capacity, all with free tracks, which the
