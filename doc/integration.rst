@@ -11,9 +11,11 @@ The block is an ASAP7 macro of 307.962 x 192.240 um. It uses M1 to M7 for signal
 supply mesh, whose straps are its supply pins. A 40 x 40 um keep-out at its north-east corner is left for
 your process and voltage monitor.
 
-Figures marked ``handoff_views`` come from reading the hand-off views of the release 1.0 layout back at a
-small top, and figures marked ``signoff_final`` from the whole sign-off run of that layout. Both ran in
-one clean checkout of commit ``3c85680`` with ``make signoff``.
+These notes describe release 2.0, the layout of commit ``3ce6632``. Figures marked ``handoff_views`` come
+from reading its hand-off views back at a small top, and figures marked ``engine2_signoff`` from the whole
+sign-off run of that layout. Both ran in one clean checkout of that commit with ``make signoff``. Release
+1.0 (commit ``3c85680``) has the same outline, pins, grid and port budgets; its clock figures differ and
+are given in the record of the read-back.
 
 Hand-off views
 --------------
@@ -41,7 +43,7 @@ Hand-off views
 Each timing model was written in a session with its corner alone loaded, from the functional constraints
 without their driving cell, so your own drivers are timed at your top. Its delay arcs carry no on-chip
 variation. Apply your derate to the instance as to any cell. Read that way under a top, both models
-matched the flat netlist with its SPEF within 1.07 ps at SS and 0.41 ps at FF on every port group
+matched the flat netlist with its SPEF within 1.17 ps at SS and 0.27 ps at FF on every port group
 (``handoff_views``).
 
 Both SDC files source the sign-off command's helper for ``at_mean_arrival``, which times the ports from the
@@ -126,7 +128,7 @@ Clock arrival
 The port budgets below count from the block's mean clock arrival at its registers, not from the clock pin.
 Clock the registers of your side that face the block so that their clock arrives within the window below
 after the edge at the block's ``clk`` pin. The window holds every port budget at that corner with your
-side using its budget in full. Inside the block, ``lite_clk`` reaches its flip-flops within 3 ps of ``clk``,
+side using its budget in full. Inside the block, ``lite_clk`` reaches its flip-flops within 4 ps of ``clk``,
 so the phase that you deliver at the two pins is the phase at the registers.
 
 .. list-table::
@@ -138,20 +140,20 @@ so the phase that you deliver at the two pins is the phase at the registers.
      - ``lite_clk`` offset at the flip-flops
      - Latency window of your port registers
    * - SS
-     - 278.8 ps
-     - 278.5 ps
-     - -0.2 ps
-     - 231.1 to 351.4 ps
+     - 293.0 ps
+     - 296.7 ps
+     - 3.7 ps
+     - 247.7 to 395.0 ps
    * - FF
-     - 161.3 ps
-     - 161.9 ps
-     - 0.6 ps
-     - 145.9 to 201.6 ps
+     - 170.3 ps
+     - 172.5 ps
+     - 2.2 ps
+     - 154.7 to 212.9 ps
 
-All figures are from ``handoff_views`` (the offset from ``make handoff-reports``). At FF the window is 56 ps
+All figures are from ``handoff_views`` (the offset from ``make handoff-reports``). At FF the window is 58 ps
 wide. The narrowest limits are the hold of the AXI4-Lite inputs at the early end and the hold of the stream
 outputs at the late end. A top that clocks its port registers with no latency misses input hold by up to
-232 ps at SS, and the stream outputs miss setup by 102 ps.
+249 ps at SS, and the interrupt and stream outputs miss setup by 67 and 59 ps.
 
 Port budgets
 ------------
@@ -343,9 +345,9 @@ rail over its M9 straps alone.
      - y 4.28 um
      - x 1.08 to 306.882 um
 
-The block's own static drop at SS is 1.37% on ``VDD`` and 1.33% on ``VSS`` (8.63 and 8.39 mV of 0.63 V),
-with ideal supplies on the M9 straps and 145.7 mW on the workload (``signoff_final``). The drop of your grid
-up to the straps adds to it, so your grid can take at most 1.63% on ``VDD`` and 1.67% on ``VSS`` to stay
+The block's own static drop at SS is 1.67% on ``VDD`` and 1.43% on ``VSS`` (10.53 and 8.99 mV of 0.63 V),
+with ideal supplies on the M9 straps and 148.3 mW on the workload (``engine2_signoff``). The drop of your grid
+up to the straps adds to it, so your grid can take at most 1.32% on ``VDD`` and 1.57% on ``VSS`` to stay
 within 3% per rail. ``make handoff-reports`` writes these figures from the sign-off run's report.
 
 Routing over the block
@@ -396,8 +398,9 @@ timing models passes through an SRAM.
 Throughput
 ----------
 
-The block is not signed off for throughput. A full-window iteration takes 910,433 cycles at 4 lanes
-(853.5 us at 1.0667 GHz), against the specification's 360,000 (the bench run ``workload`` of
-``signoff_final``). The microprogram sets this figure. Three changes to the microarchitecture were tried
-on the model, and the best of them, 721,574 cycles, was not taken into release 1.0, because it fell short
-of the quarter that an RTL change after freeze needs.
+The block is not signed off for throughput. A full-window iteration takes 449,627 cycles at 4 lanes
+(421.5 us at 1.0667 GHz), against the specification's 360,000 (the bench run ``workload`` of
+``engine2_signoff``, equal to the cycle-exact model). Release 1.0 took 910,433 cycles (853.5 us). The
+engine and its microprogram set this figure: the relinearization and the recovery bind, and the
+specification's figure is out of reach with this engine's plan, because the recovery recomputes each
+observation.

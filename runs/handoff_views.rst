@@ -1,12 +1,12 @@
 Hand-off views read back
 ========================
 
-The run ``handoff_views`` wrote the hand-off views from the release 1.0 layout (commit ``3c85680``,
-133,501 placed cells, the layout that ``signoff_final`` judged) and read each of them once as an
-integrator would. ``make signoff`` ran ``make views``, ``make views-read`` and ``make handoff-reports``
-in the same clean checkout, the last on the ir folder of the sign-off run. An earlier run of these
-targets on a snapshot of the layout of ``signoff_third`` gave the first figures; the ones below replace
-them.
+The hand-off views below are those of the release 2.0 layout (commit ``3ce6632``, 133,290 placed cells,
+the layout that ``engine2_signoff`` judged), each read once as an integrator would. ``make signoff`` ran
+``make views``, ``make views-read`` and ``make handoff-reports`` in the clean checkout of that run, the last
+on the ir folder of the sign-off run. The same targets gave release 1.0's figures in the run
+``handoff_views`` (commit ``3c85680``, 133,501 placed cells, judged by ``signoff_final``); where they
+differ, both are given.
 
 Abstract
 --------
@@ -53,6 +53,7 @@ delivered views. The check compares the abstract with the DEF pin by pin and rea
    check_views: VSS USE GROUND, 42 shapes on M8 M9
    check_views: OBS M1: 2 rects, block covered, keep-out open PASS
    check_views: iue_ss.lib cell iue at 0.63 V, 412 pins, 210 setup, 210 hold and 378 clock-to-output arcs, SRAM caveat present
+   check_views: iue_ff.lib cell iue at 0.77 V, 412 pins, 210 setup, 210 hold and 378 clock-to-output arcs, SRAM caveat present
 
 What was read
 -------------
@@ -69,11 +70,11 @@ two monitor cells in the keep-out and buffers outside it, and routed its nets:
 
    net          segments layers             keep-out_layers over_block  verdict
    block_clk           9 M1,M2,M3,M4,M5     -                       0  PASS
-   block_irq           7 M1,M2,M3,M4        -                       0  PASS
+   block_irq           6 M1,M2,M3,M4        -                       0  PASS
    monitor_in         13 M1,M2,M3,M4,M5     M1,M2,M3                0  PASS
    monitor_mid         7 M1,M2,M3           M1,M2,M3                0  PASS
    monitor_out         7 M1,M2,M3,M4        M1,M2                   0  PASS
-   across_mid         27 M1,M2,M3,M4,M5,M6  -                       0  PASS
+   across_mid         34 M1,M2,M3,M4,M5,M6  -                       0  PASS
    placement legal, routing violations 0
 
 ``check_placement`` reports both monitor cells as overlapping the block (DPL-0005), because the abstract's
@@ -83,71 +84,85 @@ overlaps itself and allows them only for cells wholly inside the keep-out.
 In OpenSTA, each Liberty model was read under a top that instantiates ``iue`` with the same ports, and
 the block's netlist with its SPEF was timed alone, both under one top constraint file that times the
 ports from the clock at the pins. The worst setup and hold slack of each port group agreed within
-1.07 ps at SS and 0.41 ps at FF:
+1.17 ps at SS and 0.27 ps at FF (1.07 and 0.41 ps in release 1.0). The SS comparison:
 
 .. code-block:: text
 
    group              model_ps    flat_ps  diff_ps  verdict
-   stream_in max        350.34     351.41    -1.07  PASS
-   stream_in min       -207.72    -207.76     0.04  PASS
-   stream_out max      -101.58    -101.09    -0.49  PASS
-   stream_out min       373.41     373.35     0.06  PASS
-   lite_in max         1073.72    1074.11    -0.39  PASS
-   lite_in min         -231.73    -231.09    -0.64  PASS
-   soc_port_latency_ps SS from 231.1 to 351.4
-   views_timing_diff_ps SS 1.07 limit 2.0 PASS
-   soc_port_latency_ps FF from 145.9 to 201.6
-   views_timing_diff_ps FF 0.41 limit 2.0 PASS
+   stream_in max        397.16     398.33    -1.17  PASS
+   stream_in min       -225.85    -225.91     0.06  PASS
+   stream_out max       -58.95     -58.57    -0.38  PASS
+   stream_out min       395.06     394.99     0.07  PASS
+   lite_in max         1024.40    1025.04    -0.64  PASS
+   lite_in min         -248.67    -247.65    -1.02  PASS
+   lite_out max         453.81     454.25    -0.44  PASS
+   lite_out min         404.51     404.43     0.08  PASS
+   irq max              -66.68     -66.10    -0.58  PASS
+   irq min              428.10     428.05     0.05  PASS
+   rst_n max            661.36     661.42    -0.06  PASS
+   rst_n min           -214.16    -214.18     0.02  PASS
+   lite_rst_n max      1236.69    1236.71    -0.02  PASS
+   lite_rst_n min      -225.67    -225.61    -0.06  PASS
+   soc_port_latency_ps SS from 247.7 to 395.0
+   views_timing_diff_ps SS 1.17 limit 2.0 PASS
+   soc_port_latency_ps FF from 154.7 to 212.9
+   views_timing_diff_ps FF 0.27 limit 2.0 PASS
 
-The worst model path at SS ends at a stream output:
+The worst model path at SS ends at the interrupt output:
 
 .. code-block:: text
 
-                        -591.08   data arrival time
-                        -101.58   slack (VIOLATED)
+   Endpoint: irq (output port clocked by clk)
+                         506.18   data arrival time
+                         -66.68   slack (VIOLATED)
 
 The slack is negative because the top gives its port registers no clock latency, while the block counts
-its budgets from its mean clock arrival (278.8 ps at SS). The comparison derives the latency window that
-holds every budget: 231.1 to 351.4 ps at SS and 145.9 to 201.6 ps at FF. The integration notes give it.
+its budgets from its mean clock arrival (293.0 ps at SS). The comparison derives the latency window that
+holds every budget: 247.7 to 395.0 ps at SS and 154.7 to 212.9 ps at FF (231.1 to 351.4 and 145.9 to
+201.6 ps in release 1.0). The integration notes give it.
 
 The models' delay arcs carry no derate. With the top's 5% derate kept off the instance, the output
 arcs came out 20 to 29 ps optimistic against flat timing, so the derate now applies to the instance.
 
-The SPEF against the netlist left 19 drivers unannotated at each corner, all of them outputs of full adders
-and one adder's sum that drive no load (``_119084_/CON``, ``_212261_/SN``). No net with a load lacks
-parasitics, and no driver is partly annotated.
+The SPEF against the netlist left 33 drivers unannotated at each corner (19 in release 1.0), the same
+33 at SS and FF: 31 carry outputs and 2 sum outputs of full adders, each on a net that nothing else in
+the delivered netlist names, so none drives a load (for example ``_122154_/CON``, ``_132536_/SN``). No
+net with a load lacks parasitics, and no driver is partly annotated.
 
 Hand-off reports
 ----------------
 
 ``make handoff-reports`` wrote its reports into ``build/handoff``, with the drop read from the ir folder of
-``signoff_final``.
+``engine2_signoff``.
 
 .. code-block:: text
 
-   clk           SS      14261     260.4     278.8     339.3      78.8
-   clk SRAM      SS         19     243.9     271.2     298.8      54.9
-   lite_clk      SS        118     277.0     278.5     280.8       3.8
-   lite_clk_offset_ps SS -0.2 limit 30 PASS
-   clk           FF      14261     152.0     161.3     194.3      42.3
-   clk SRAM      FF         19     142.9     162.0     184.8      41.8
-   lite_clk      FF        118     160.4     161.9     164.0       3.7
-   lite_clk_offset_ps FF 0.6 limit 30 PASS
-   register_fanout_max 24 limit 24 PASS
-   source: sign-off ir folder /work/release/build/signoff/iue/ir
-   ir_drop_pct VDD 1.370 limit 3 PASS
-   ir_drop_pct VSS 1.331 limit 3 PASS
+   clk           SS      17646     274.5     293.0     386.8     112.3
+   clk SRAM      SS         19     264.1     295.4     341.7      77.6
+   lite_clk      SS        118     295.4     296.7     299.2       3.8
+   lite_clk_offset_ps SS 3.7 limit 30 PASS
+   clk           FF      17646     159.8     170.3     249.0      89.2
+   clk SRAM      FF         19     155.1     183.8     231.7      76.6
+   lite_clk      FF        118     170.8     172.5     175.1       4.2
+   lite_clk_offset_ps FF 2.2 limit 30 PASS
+   register_fanout_max 23 limit 24 PASS
+   source: sign-off ir folder /work/so-e2/build/signoff/iue/ir
+   ir_drop_pct VDD 1.671 limit 3 PASS
+   ir_drop_pct VSS 1.427 limit 3 PASS
    pivot_path_cycles 12 limit 24 PASS
-   stage_share_pct min 76.1 max 98.2 limits 70 to 100 (wires read from SPEF) PASS
+   stage_share_pct min 85.5 max 97.7 limits 70 to 100 (wires read from SPEF) PASS
    fma_latency_cycles 4 (every lane: 4, RTL FMA_LATENCY 4) limit 8 PASS
-   slvt_share_pct 9.5 limit 32 PASS
+   slvt_share_pct 10.3 limit 32 PASS
 
-The full fanout list holds 16,395 register outputs.
+The full fanout list holds 19,780 register outputs (16,395 in release 1.0). The clock of engine 2 reaches
+17,646 sinks against 14,261, and its spread at SS is 112.3 ps against 78.8 ps.
 
 Checks seen to fail
 -------------------
 
-Each new check was run once on a bad input and failed: the views check on the closed and on the default
+Each new check was run once on a bad input and failed, on release 1.0's views; these bad-input runs were
+not repeated on release 2.0's, apart from the closed abstract, which ``make views`` gives the views check
+on every run: the views check on the closed and on the default
 abstract, the KLayout and router read-backs on the closed abstract (no open region on M1), the timing
 comparison with the FF model against flat timing at SS (295.91 ps apart), the SPEF count on a SPEF without
 the net of ``u_csr.s_axil_rresp[0]``, and the drop report on a missing folder and on a file without
@@ -156,7 +171,7 @@ figures.
 Not checked
 -----------
 
-- DRC and LVS of the GDS at a top. Only the sign-off checks of ``signoff_final`` judged the layout.
+- DRC and LVS of the GDS at a top. Only the sign-off checks of ``engine2_signoff`` judged the layout.
 - Shift-mode timing at a top. The Liberty models cover the functional mode only.
 - Power and antenna data in the views. The abstract carries no antenna values, and the kit has no antenna
   rules.

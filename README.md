@@ -106,7 +106,8 @@ Closed in release 2.0 (commit `3ce6632`):
   cycle beside the model (`make engine-tests`, `make stream-tests`), at 449,627 cycles per iteration.
 - The testbench passes all ten runs on the RTL and on both netlists, bit for bit against the model.
 - The layout in the frozen outline through detailed routing and GDS, with 16 scan chains and the
-  hand-off views read back.
+  hand-off views read back; `doc/integration.rst` and `runs/handoff_views.rst` give release 2.0's
+  figures (port latency window, drop, clock arrivals, the models within 1.17 ps of flat timing at SS).
 - Sign-off run `engine2_signoff`: 27 checks pass, among them lock, slack, clocks, electrical, IR drop,
   DRC, LVS, equiv, rtl, gate simulation, mutants and coverage, and every own check of `make signoff`.
 - CI on a clean clone of commit `908e4f4` with an empty HOME passes in 31.3 minutes, with 17 steps
