@@ -27,7 +27,7 @@ The block is flat, so the sign-off command's timing is the flat timing of the wh
 
 Release 2.0 is engine 2 (below) in the layout of commit `3ce6632`, built from a clean checkout by
 `make signoff` (run `engine2_signoff`, `runs/engine2_signoff.rst`). The commits after it change tests, CI,
-documents and records, and no input of the layout: the build of CI's dry run of commit `908e4f4` gave
+documents and records, and no input of the layout: the build of CI's dry run of commits `908e4f4` and `d74f07a` gave
 the same final netlist and DEF, byte for byte. The release run (`signoff run --release`) on this build,
 in a checkout moved on to commit `3f4a814`, gave SIGNOFF FAIL after 14,112 s: 28 checks pass, among them
 the record check against `runs/signoff.csv`, and the throughput goal fails.
@@ -110,7 +110,7 @@ Closed in release 2.0 (commit `3ce6632`):
   figures (port latency window, drop, clock arrivals, the models within 1.17 ps of flat timing at SS).
 - Sign-off run `engine2_signoff`: 27 checks pass, among them lock, slack, clocks, electrical, IR drop,
   DRC, LVS, equiv, rtl, gate simulation, mutants and coverage, and every own check of `make signoff`.
-- CI on a clean clone of commit `908e4f4` with an empty HOME passes in 31.3 minutes, with 17 steps
+- CI on a clean clone of commit `d74f07a` with an empty HOME passes in 31.7 minutes, with 17 steps
   passed, none failed and no listed miss.
 
 Closed in release 1.0 (commit `3c85680`): the specification, the reference model, the RTL with all 19
