@@ -11,11 +11,11 @@ The block is an ASAP7 macro of 307.962 x 192.240 um. It uses M1 to M7 for signal
 supply mesh, whose straps are its supply pins. A 40 x 40 um keep-out at its north-east corner is left for
 your process and voltage monitor.
 
-These notes describe release 2.0, the layout of commit ``3ce6632``. Figures marked ``handoff_views`` come
-from reading its hand-off views back at a small top, and figures marked ``engine2_signoff`` from the whole
-sign-off run of that layout. Both ran in one clean checkout of that commit with ``make signoff``. Release
-1.0 (commit ``3c85680``) has the same outline, pins, grid and port budgets; its clock figures differ and
-are given in the record of the read-back.
+These notes describe release 2.0, the layout of commit ``3ce6632``. Figures marked ``engine2_signoff``
+come from that run: ``make signoff`` in one clean checkout of that commit, which ran the whole sign-off
+command on the layout and then read the hand-off views back at a small top (``runs/handoff_views.rst``).
+Release 1.0 (commit ``3c85680``) has the same outline, pins, grid and port budgets; its clock figures
+differ, and the record of the read-back gives them beside release 2.0's.
 
 Hand-off views
 --------------
@@ -44,7 +44,7 @@ Each timing model was written in a session with its corner alone loaded, from th
 without their driving cell, so your own drivers are timed at your top. Its delay arcs carry no on-chip
 variation. Apply your derate to the instance as to any cell. Read that way under a top, both models
 matched the flat netlist with its SPEF within 1.17 ps at SS and 0.27 ps at FF on every port group
-(``handoff_views``).
+(``engine2_signoff``).
 
 Both SDC files source the sign-off command's helper for ``at_mean_arrival``, which times the ports from the
 block's mean clock arrival. Outside this flow, time the ports from the Liberty models instead.
@@ -150,7 +150,7 @@ so the phase that you deliver at the two pins is the phase at the registers.
      - 2.2 ps
      - 154.7 to 212.9 ps
 
-All figures are from ``handoff_views`` (the offset from ``make handoff-reports``). At FF the window is 58 ps
+All figures are from ``engine2_signoff`` (the offset from ``make handoff-reports``). At FF the window is 58 ps
 wide. The narrowest limits are the hold of the AXI4-Lite inputs at the early end and the hold of the stream
 outputs at the late end. A top that clocks its port registers with no latency misses input hold by up to
 249 ps at SS, and the interrupt and stream outputs miss setup by 67 and 59 ps.
@@ -372,7 +372,7 @@ overlapping the block. Accept that report only for instances that lie wholly in 
 Bring the monitor's supplies and signals on M1 to M4 across the north or east edge of the block. You
 cannot drop vias from the block's M8 and M9 straps to the monitor, because M5 to M7 belong to the block
 there. In the read-back top, two cells were placed in the keep-out, fed from the north edge and read out
-at the east edge, and routed on M1 to M3 inside it with no violation (``handoff_views``).
+at the east edge, and routed on M1 to M3 inside it with no violation (``engine2_signoff``).
 
 Scan and shift mode
 -------------------
