@@ -198,13 +198,15 @@ bars, under which an open item fails and the mutants check counts the design's o
 The release verdict is SIGNOFF FAIL after 14,112 s (3 h 57 min wall clock for the command, largest
 resident set 43.5 GB of the machine's 47): 28 checks pass, among them the record check, whose 17 figures
 lie within their bars of ``runs/signoff.csv``, and only the goals check fails, on the throughput goal that
-``signoff/pending`` lists. Release 1.0's release run ended the same way.
+``signoff/pending`` lists. Release 1.0's release run ended the same way. The run table's row
+``engine2_release`` repeats the build's figures, because the run rebuilt nothing.
 
 The mutants check under the release bars gives 96.7% of all mutants (29 of 30) and 90.0% of the control
 mutants (18 of 20), the figures of the design's own bench alone in the run above. Its third survivor,
 94, takes the decrement out of a lane's idle counter, which then never lets the lane's clock gate close.
-The gate probe bench (``tb/iue_gate_probe.sv``, an extra bench of the configuration) catches it: in the
-run above, where the extra benches count, it is not among the survivors. Survivors 0 and 97 are caught by
+The gate probe bench (``tb/iue_gate_probe.sv``, an extra bench of the configuration) catches it: the
+run above, where the extra benches count, lists it in its ``mutants.csv`` as caught by a ``registers``
+run, and the gate probe build is the only extra bench that runs that test. Survivors 0 and 97 are caught by
 ``make engine-tests`` (``spoilt-skip-340``, ``spoilt-fetch-hold``), which the mutants check does not run.
 
 The bench runs took 58 s here against 49 s in the run above, both with four checks at a time (``-j 4``);

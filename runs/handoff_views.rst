@@ -122,7 +122,8 @@ holds every budget: 247.7 to 395.0 ps at SS and 154.7 to 212.9 ps at FF (231.1 t
 201.6 ps in release 1.0). The integration notes give it.
 
 The models' delay arcs carry no derate. With the top's 5% derate kept off the instance, the output
-arcs came out 20 to 29 ps optimistic against flat timing, so the derate now applies to the instance.
+arcs of release 1.0's models came out 20 to 29 ps optimistic against flat timing, so the derate now
+applies to the instance. That comparison was not repeated on release 2.0's models.
 
 The SPEF against the netlist left 33 drivers unannotated at each corner (19 in release 1.0), the same
 33 at SS and FF: 31 carry outputs and 2 sum outputs of full adders, each on a net that nothing else in
@@ -160,13 +161,12 @@ The full fanout list holds 19,780 register outputs (16,395 in release 1.0). The 
 Checks seen to fail
 -------------------
 
-Each new check was run once on a bad input and failed, on release 1.0's views; these bad-input runs were
-not repeated on release 2.0's, apart from the closed abstract, which ``make views`` gives the views check
-on every run: the views check on the closed and on the default
+Each new check was run once on a bad input and failed: the views check on the closed and on the default
 abstract, the KLayout and router read-backs on the closed abstract (no open region on M1), the timing
 comparison with the FF model against flat timing at SS (295.91 ps apart), the SPEF count on a SPEF without
 the net of ``u_csr.s_axil_rresp[0]``, and the drop report on a missing folder and on a file without
-figures.
+figures. These runs were made on release 1.0's views and not repeated on release 2.0's, except the views
+check on the closed abstract, which ``make views`` runs every time.
 
 Not checked
 -----------

@@ -62,3 +62,4 @@ engine2_first_layout,route,16.3,0.0,6.9,42,0,18157.5
 engine2_first_layout,finish,16.1,0.0,6.9,,,18157.7
 engine2_first_signoff,finish,16.1,0.0,6.9,42,0,18157.7
 engine2_signoff,finish,16.1,0.0,6.9,42,0,18157.7
+engine2_release,finish,16.1,0.0,6.9,42,0,18157.7

@@ -27,8 +27,8 @@ The block is flat, so the sign-off command's timing is the flat timing of the wh
 
 Release 2.0 is engine 2 (below) in the layout of commit `3ce6632`, built from a clean checkout by
 `make signoff` (run `engine2_signoff`, `runs/engine2_signoff.rst`). The commits after it change tests, CI,
-documents and records, and no input of the layout: the build of CI's dry run of commits `908e4f4` and `d74f07a` gave
-the same final netlist and DEF, byte for byte. The release run (`signoff run --release`) on this build,
+documents and records, and no input of the layout: the builds of CI's dry runs of commits `908e4f4`
+and `d74f07a` gave the same final netlist and DEF, byte for byte. The release run (`signoff run --release`) on this build,
 in a checkout moved on to commit `3f4a814`, gave SIGNOFF FAIL after 14,112 s: 28 checks pass, among them
 the record check against `runs/signoff.csv`, and the throughput goal fails.
 What is not signed off:
