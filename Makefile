@@ -99,7 +99,7 @@ $(BUILD)/stamps/synth: $(RTL_SOURCES) tools/synth.tcl constraints/iue_func.sdc F
 	$(call stamp)
 $(BUILD)/stamps/floorplan: $(BUILD)/synth/iue.v $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl FORCE
 	$(call stamp)
-$(BUILD)/stamps/place: $(BUILD)/2_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan.tcl FORCE
+$(BUILD)/stamps/place: $(BUILD)/2_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan.tcl flow/spares.tcl FORCE
 	$(call stamp)
 $(BUILD)/stamps/cts: $(BUILD)/3_place.odb $(FLOW_COMMON) flow/cts.tcl FORCE
 	$(call stamp)

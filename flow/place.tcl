@@ -2,7 +2,10 @@
 
 source [file dirname [info script]]/setup.tcl
 source $design_root/flow/scan.tcl
+source $design_root/flow/spares.tcl
 load_stage 2_floorplan
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Scan flops in place of plain ones
 scan_replace_flops
@@ -12,9 +15,13 @@ global_connect
 # The density is the least that the padded cells allow, since the placer raises any lower figure to it.
 global_placement -timing_driven -routability_driven -density 0.58 -pad_left 1 -pad_right 1
 
+# Spare groups beside the logic of each unit, held in place through the second pass
+place_spare_groups
+
 # Chains by location, then a second pass with the new nets
 scan_stitch_chains
 global_placement -timing_driven -routability_driven -density uniform -pad_left 1 -pad_right 1 -incremental
+release_spare_groups
 
 # Buffer the ports beside their pins
 buffer_ports
