@@ -65,8 +65,10 @@ if {$best > 0} {
 }
 
 # Repair timing
+# Hold is repaired to 8 ps here, on the extracted wires, so that the block keeps the 7.7 ps of hold that release
+# 2.0 signed off. A margin of 3 ps left the lite_clk port registers at 5.0 ps.
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 3
+repair_timing -hold -hold_margin 8
 detailed_placement
 global_route -end_incremental
 

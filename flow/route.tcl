@@ -6,7 +6,10 @@ load_stage 4_cts
 
 # Global route with congestion report
 # A smaller adjustment than the kit default of 0.25 lets the global router see the tracks that detailed routing was seen to fill.
-set_global_routing_layer_adjustment M2-M7 0.15
+# Over the SRAMs only M5 to M7 are free, and the wires that cross the Hessian row there overflowed M6 at 0.15 while
+# the detailed router found the tracks. M6 and M7 carry few wires besides these, so they keep a smaller reserve.
+set_global_routing_layer_adjustment M2-M5 0.15
+set_global_routing_layer_adjustment M6-M7 0.05
 global_route -congestion_iterations 100 -congestion_report_file $build/route_congestion.rpt -verbose
 
 # Repair against global-route parasitics

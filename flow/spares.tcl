@@ -121,7 +121,7 @@ proc spare_tie_inputs {prefix cells x y} {
         if {$net eq "" || $count == $::spare_tie_loads} {
             set tie [spare_cell ${prefix}_tie[llength $ties] $::spare_tie $x $y]
             lappend ties $tie
-            set net [odb::dbNet_create $block ${prefix}_tie[expr {[llength $ties] - 1}]]
+            set net [odb::dbNet_create $block ${prefix}_tie[expr {[llength $ties] - 1}]_low]
             [$tie findITerm L] connect $net
             set count 0
         }
