@@ -16,6 +16,7 @@ include tests/engine2/engine2.mk
 include tests/engine2/stream.mk
 include tb/bench.mk
 include scripts/checks.mk
+include eco/eco.mk
 -include tests/xcheck/xcheck.mk
 
 # Clock gate probe over the runs whose program has lane reciprocals

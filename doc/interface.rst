@@ -308,17 +308,17 @@ ignored on writes and read as 0.
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - Bit 0 done, bit 1 failure
+     - Bit 0 done, bit 1 failure, bit 2 iteration
    * - 0x014
      - ``IRQ_STATUS``
      - RW1C
      - 0
-     - Bit 0 done, bit 1 failure; ``irq`` is high while any bit set here is also enabled
+     - Bit 0 done, bit 1 failure, bit 2 iteration; ``irq`` is high while any bit set here is also enabled
    * - 0x018
      - ``CYCLES_LAST``
      - RO
      - 0
-     - ``clk`` cycles of the last iteration completed
+     - ``clk`` cycles of the last iteration completed, taken at the end of each iteration; a run that completes no iteration leaves it as it was, so it can exceed ``CYCLES_MAX``
    * - 0x01C
      - ``CYCLES_MAX``
      - RO
@@ -343,8 +343,18 @@ OKAY arrives, and a core reset before the take turns the response into SLVERR. A
 ``STATUS`` hold the last run's values until the next run ends.
 
 ``IRQ_STATUS`` bit 0 is set at the end of every run, when ``STATUS`` done rises, and bit 1 is set at the
-same time when the result code is not 0. A bit that is set and cleared in the same ``lite_clk`` cycle
-stays set. ``irq`` follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` within three ``clk`` cycles.
+same time when the result code is not 0. Bit 2 is set at the end of every iteration that completes, in
+the ``lite_clk`` cycle in which ``CYCLES_LAST`` first shows that iteration's count, so a read of
+``CYCLES_LAST`` made after bit 2 is seen set returns the count of the iteration that set it or of a
+later one. A bit that is set and cleared in the same ``lite_clk`` cycle stays set. ``irq`` follows
+``IRQ_STATUS`` and ``IRQ_ENABLE`` within three ``clk`` cycles.
+
+The last iteration of a run sets bit 2 like every other, and bit 0 is set later, when ``STATUS`` done
+rises after the run's output packet. A run of N iterations therefore sets bit 2 N times and bit 0 once,
+with the last bit 2 ahead of bit 0. An iteration that stops on a pivot or NaN failure does not
+complete, so it sets no bit 2, and the run ends with bits 0 and 1. Software that takes the iteration
+interrupt and then reads ``CYCLES_LAST`` sees every count, provided that it reads before the next
+iteration ends (about 450,000 ``clk`` cycles at 4 lanes).
 ``CYCLES_RUN`` counts from the cycle the run starts (window complete and the engine started) to the
 cycle its status beat is accepted, and saturates at 0xFFFFFFFF.
 
@@ -396,3 +406,9 @@ During a core reset the control registers see the core in reset (``STATUS`` bit 
 then gets SLVERR. After the reset, ``STATUS`` shows the core idle with done clear. ``STATUS`` and the
 ``CYCLES_LAST``, ``CYCLES_MAX``, ``CYCLES_RUN`` and ``ITER_DONE`` registers show the state of the core,
 so a core reset clears them and a control reset alone leaves them as they are.
+
+The interrupt bits follow one rule in both resets, bit 2 as bits 0 and 1. A core reset alone leaves
+``IRQ_ENABLE`` and ``IRQ_STATUS`` as they are. It aborts the iteration in progress, which then sets no
+bit 2, and clearing ``CYCLES_LAST`` sets none either. A control reset alone clears both registers and
+``irq``. An event that falls while ``lite_rst_n`` acts is lost: a run that ends, or an iteration that
+completes, in that time sets no bit, and the iterations that complete after the reset set bit 2 again.

@@ -1,0 +1,83 @@
+# ECO 1: iteration interrupt
+
+ECO_NAME := iteration_irq
+ECO_DIR := eco/$(ECO_NAME)
+ECO_BUILD := build/eco
+ECO_SOURCES := $(ECO_BUILD)/src
+ECO_RTL_PATCH := $(ECO_DIR)/rtl.patch
+ECO_TB_PATCH := $(ECO_DIR)/tb.patch
+
+# Runs that the test patch adds
+ECO_NEW_RUNS := iteration_irq irq_set_clear irq_mask irq_core_reset irq_lite_reset
+ECO_BENCH_RUNS := $(BENCH_RUNS) $(ECO_NEW_RUNS)
+
+ECO_RTL := $(addprefix $(ECO_SOURCES)/,$(BENCH_RTL))
+ECO_TB := $(addprefix $(ECO_SOURCES)/,$(BENCH_SOURCES))
+
+.PHONY: eco-sources eco-bench eco-bench-base
+
+# Copy rtl/ and tb/ and apply both patches to the copy
+$(ECO_SOURCES)/applied: $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_MACROS) $(ECO_RTL_PATCH) $(ECO_TB_PATCH)
+	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb $(ECO_SOURCES)/
+	patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch -s < $(ECO_RTL_PATCH)
+	patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch -s < $(ECO_TB_PATCH)
+	@echo "eco: $(ECO_NAME) applied to a copy in $(ECO_SOURCES)"
+	@touch $@
+
+eco-sources: $(ECO_SOURCES)/applied
+
+# Bench on the patched RTL, every run
+eco-bench: $(ECO_SOURCES)/applied
+	$(MAKE) --no-print-directory bench BENCH_BUILD=$(ECO_BUILD)/bench BENCH_RTL="$(ECO_RTL)" \
+	    BENCH_SOURCES="$(ECO_TB)" BENCH_RUNS="$(ECO_BENCH_RUNS)"
+
+# New runs on the unpatched RTL, each of which must fail
+eco-bench-base: $(ECO_SOURCES)/applied
+	@failed=0; for run in $(ECO_NEW_RUNS); do \
+	  if $(MAKE) --no-print-directory bench BENCH_BUILD=$(ECO_BUILD)/bench-base BENCH_SOURCES="$(ECO_TB)" \
+	      BENCH_RUNS=$$run > $(ECO_BUILD)/bench-base-$$run.log 2>&1; then \
+	    echo "eco-bench-base: $$run passed on the unpatched RTL"; failed=1; \
+	  else \
+	    echo "eco-bench-base: $$run fails on the unpatched RTL, as it must"; \
+	  fi; \
+	done; exit $$failed
+
+# Synthesis of the patched RTL
+# Sign-off compares the ECO's netlist with this one, since no tool computes the patch that the layout takes.
+ECO_SYNTH := $(ECO_BUILD)/synth
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH)/iue.v
+$(ECO_SYNTH)/iue.v: $(ECO_SOURCES)/applied tools/synth.tcl constraints/iue_func.sdc
+	@mkdir -p $(ECO_SYNTH)
+	@printf "%s\n" $(addprefix $(ECO_SOURCES)/,$(RTL_SOURCES)) > $(ECO_SYNTH)/files.f
+	@echo "eco: synthesis of the patched RTL with $(SYNTH_THREADS) threads"
+	rm -rf $(ECO_SYNTH)/stages
+	$(SYNTH_RUN) $(ECO_SYNTH) $(ECO_SYNTH)/files.f constraints/iue_func.sdc $(SYNTH_THREADS) > $(ECO_SYNTH)/log.txt 2>&1
+	@grep -h "^cells\|^area\|^registers" $(ECO_SYNTH)/results.txt
+
+# Design description of the patched copy for sign-off
+ECO_DESIGN := $(ECO_BUILD)/design.json
+.PHONY: eco-design
+eco-design: $(ECO_DESIGN)
+$(ECO_DESIGN): design.json scripts/eco_design.py $(ECO_SOURCES)/applied eco/eco.mk
+	python3 scripts/eco_design.py --design design.json --sources $(ECO_SOURCES) --runs "$(ECO_NEW_RUNS)" --out $@
+
+# Metal-only change on the base's finished database
+# The script edits spare cells and wires only, and writes its database, DEF, netlist and SPEF to the ECO's folder.
+# It touches 72 nets, and the router redraws a few neighbours with them (8 in the first run, the lite_clk trunk
+# among them), so at most 80 nets may differ from the base. Sign-off's frozen figure has the same limit.
+ECO_LAYOUT := $(ECO_BUILD)/final
+ECO_REROUTED_MAX := 80
+.PHONY: eco-layout
+eco-layout: $(ECO_LAYOUT)/iue.gds
+$(ECO_LAYOUT)/iue.gds: $(BUILD)/final/iue.gds $(FLOW_COMMON) $(ECO_DIR)/layout.tcl flow/merge_gds.py scripts/eco_rerouted.py
+	@mkdir -p $(ECO_LAYOUT)
+	ECO_OUT=$(abspath $(ECO_LAYOUT)) $(PNR_RUN) $(ECO_DIR)/layout.tcl > $(ECO_BUILD)/layout.log 2>&1 \
+	    || { tail -n 20 $(ECO_BUILD)/layout.log; exit 1; }
+	@grep "^eco:" $(ECO_BUILD)/layout.log
+	python3 scripts/eco_rerouted.py --start $(BUILD)/final/iue.def --final $(ECO_LAYOUT)/iue.def \
+	    --max $(ECO_REROUTED_MAX) > $(ECO_BUILD)/rerouted.txt || { tail -n 3 $(ECO_BUILD)/rerouted.txt; exit 1; }
+	@grep -v "^eco_rerouted: [^ ]*$$" $(ECO_BUILD)/rerouted.txt
+	klayout -zz -r flow/merge_gds.py -rd def_file=$(ECO_LAYOUT)/iue.def -rd gds_file=$@ > $(ECO_BUILD)/merge_gds.log 2>&1
+$(ECO_LAYOUT)/iue.odb $(ECO_LAYOUT)/iue.v $(ECO_LAYOUT)/iue.def: $(ECO_LAYOUT)/iue.gds
