@@ -58,17 +58,26 @@ model-count: $(MODEL_DIR)/iue_model
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off from a clean build, then the project's own checks
-# Every step runs to its end, and the target fails if any of them failed. SIGNOFF_ARGS passes options such as --record.
+# Whole sign-off of the current release from a clean build, then the project's own checks
+# Release 2.1 is the base layout with ECO 1 applied, so the command judges the ECO's configuration, and the own
+# checks read the ECO's layout, views and patched RTL. Every step runs to its end, and the target fails if any of
+# them failed. SIGNOFF_ARGS passes options such as --record.
 SIGNOFF_ARGS ?=
-SIGNOFF_OWN := check-route check-floorplan check-floorplan-bad checks xcheck views-read handoff-reports
-signoff: finish views
+SIGNOFF_CONFIG ?= signoff/iue_iteration_irq.toml
+SIGNOFF_OUT ?= build/signoff/iue-iteration-irq
+SIGNOFF_OWN_ECO := CHECK_FLOW=$(abspath $(ECO_BUILD)) SCAN_DEF=$(abspath $(ECO_LAYOUT))/iue.def \
+    CHECKS_BUILD=$(abspath build/checks-eco) SCAN_BUILD=$(abspath build/checks-eco/scan) VIEW_FLOW=$(ECO_BUILD) \
+    XCHECK_RTL="$(ECO_RTL)" XCHECK_BUILD=$(ECO_BUILD)/xcheck HANDOFF=$(ECO_BUILD)/handoff
+SIGNOFF_OWN := check-route check-floorplan check-floorplan-bad eco-bench-base checks xcheck views-read handoff-reports
+signoff: finish eco-layout eco-synth eco-design
+	@$(MAKE) --no-print-directory views VIEW_FLOW=$(ECO_BUILD)
 	@status=0; \
-	echo "signoff: the sign-off command"; \
-	signoff run $(SIGNOFF_ARGS) signoff/iue.toml --out build/signoff/iue || status=1; \
+	echo "signoff: the sign-off command on $(SIGNOFF_CONFIG)"; \
+	signoff run $(SIGNOFF_ARGS) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
 	for step in $(SIGNOFF_OWN); do \
 	  echo "signoff: $$step"; \
-	  $(MAKE) --no-print-directory $$step HANDOFF_IR_DIR=build/signoff/iue/ir || { status=1; echo "signoff: $$step FAILED"; }; \
+	  $(MAKE) --no-print-directory $$step $(SIGNOFF_OWN_ECO) HANDOFF_IR_DIR=$(SIGNOFF_OUT)/ir \
+	    || { status=1; echo "signoff: $$step FAILED"; }; \
 	done; \
 	exit $$status
 
@@ -110,8 +119,8 @@ $(BUILD)/stamps/eco: $(BUILD)/5_route.odb $(FLOW_COMMON) flow/eco.tcl FORCE
 	$(call stamp)
 $(BUILD)/stamps/finish: $(BUILD)/$(FINISH_FROM).odb $(FLOW_COMMON) flow/finish.tcl flow/merge_gds.py FORCE
 	$(call stamp)
-$(BUILD)/stamps/views: $(BUILD)/final/iue.odb $(BUILD)/final/iue.gds $(FLOW_COMMON) flow/views.tcl $(SDC_FILES) \
-    scripts/check_views.py FORCE
+$(VIEW_FLOW)/stamps/views: $(VIEW_FLOW)/final/iue.odb $(VIEW_FLOW)/final/iue.gds $(FLOW_COMMON) flow/views.tcl \
+    $(SDC_FILES) scripts/check_views.py FORCE
 	$(call stamp)
 
 # Synthesis
@@ -152,21 +161,25 @@ $(BUILD)/7_eco.odb: $(BUILD)/stamps/eco
 # Hand-off views
 # The abstract that the router writes closes every layer over the keep-out, so the views check must refuse it
 # before it passes the edited one.
-VIEWS := $(BUILD)/views
-VIEWS_RAW := $(BUILD)/views_raw
+# VIEW_FLOW names the folder whose final/ the views come from: build/eco for the current release.
+VIEW_FLOW ?= $(BUILD)
+VIEWS := $(VIEW_FLOW)/views
+VIEWS_RAW := $(VIEW_FLOW)/views_raw
+VIEW_RUN = FLOW_BUILD=$(abspath $(VIEW_FLOW)) $(PNR_RUN)
 views: $(VIEWS)/done
-$(VIEWS)/done: $(BUILD)/stamps/views
+$(VIEWS)/done: $(VIEW_FLOW)/stamps/views
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS) $(VIEWS_RAW)
-	@echo "views: SS timing model and abstract"
-	VIEW_CORNER=ss $(PNR_RUN) flow/views.tcl > $(VIEWS_RAW)/ss.log 2>&1
+	@echo "views: SS timing model and abstract of $(VIEW_FLOW)/final"
+	VIEW_CORNER=ss $(VIEW_RUN) flow/views.tcl > $(VIEWS_RAW)/ss.log 2>&1
 	@echo "views: FF timing model"
-	VIEW_CORNER=ff $(PNR_RUN) flow/views.tcl > $(VIEWS_RAW)/ff.log 2>&1
-	cp $(BUILD)/final/iue.gds $(BUILD)/final/iue.v $(BUILD)/final/iue_ss.spef $(BUILD)/final/iue_ff.spef $(SDC_FILES) $(VIEWS)/
+	VIEW_CORNER=ff $(VIEW_RUN) flow/views.tcl > $(VIEWS_RAW)/ff.log 2>&1
+	cp $(VIEW_FLOW)/final/iue.gds $(VIEW_FLOW)/final/iue.v $(VIEW_FLOW)/final/iue_ss.spef $(VIEW_FLOW)/final/iue_ff.spef \
+	    $(SDC_FILES) $(VIEWS)/
 	@echo "views: the closed abstract must fail"
-	! python3 scripts/check_views.py --views $(VIEWS) --def $(BUILD)/final/iue.def --lef $(VIEWS_RAW)/iue_closed.lef \
+	! python3 scripts/check_views.py --views $(VIEWS) --def $(VIEW_FLOW)/final/iue.def --lef $(VIEWS_RAW)/iue_closed.lef \
 	    > $(VIEWS_RAW)/check_closed.log
 	@grep "OBS M1" $(VIEWS_RAW)/check_closed.log
-	python3 scripts/check_views.py --views $(VIEWS) --def $(BUILD)/final/iue.def > $(VIEWS_RAW)/check.log; \
+	python3 scripts/check_views.py --views $(VIEWS) --def $(VIEW_FLOW)/final/iue.def > $(VIEWS_RAW)/check.log; \
 	    status=$$?; cat $(VIEWS_RAW)/check.log; exit $$status
 	@ls $(VIEWS)
 	@touch $@
@@ -174,7 +187,7 @@ $(VIEWS)/done: $(BUILD)/stamps/views
 # Read the views back as the SoC will
 # KLayout compares LEF and GDS, the router places and routes a small top around the abstract, and the timer
 # compares the Liberty view under a top with the flat netlist and its SPEF at each corner.
-VIEWS_READ := $(BUILD)/views_read
+VIEWS_READ := $(VIEW_FLOW)/views_read
 VIEWS_READ_ENV = VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_READ=$(abspath $(VIEWS_READ))
 .PHONY: views-read
 views-read: $(VIEWS)/done

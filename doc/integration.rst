@@ -255,9 +255,19 @@ Interrupt
 
 ``irq`` is a level, active high, driven from a ``clk`` register. It is high while a bit set in
 ``IRQ_STATUS`` is also enabled in ``IRQ_ENABLE``. Bit 0 is set when a run ends, and bit 1 is also set
-when the run failed. Clear a bit by writing 1 to it. ``irq`` falls within three ``clk`` cycles after the
-write completes, so your handler can read ``IRQ_STATUS`` again before it returns. Because ``irq`` is a
-level in the ``clk`` domain, the interrupt controller must synchronize it if it runs on another clock.
+when the run failed. From release 2.1, bit 2 is set at the end of every iteration, in the ``lite_clk``
+cycle in which ``CYCLES_LAST`` first shows that iteration's count. Clear a bit by writing 1 to it.
+``irq`` falls within three ``clk`` cycles after the write completes, so your handler can read
+``IRQ_STATUS`` again before it returns. Because ``irq`` is a level in the ``clk`` domain, the interrupt
+controller must synchronize it if it runs on another clock.
+
+To budget the filter's time per iteration, enable bit 2 alone, and in the handler read ``CYCLES_LAST``
+and then write 4 to ``IRQ_STATUS``. A run of N iterations raises bit 2 N times, the last of them before
+bit 0, so a handler that also enables bit 0 sees the last iteration's interrupt first. You have about
+450,000 ``clk`` cycles (0.42 ms) at 4 lanes to read ``CYCLES_LAST`` before the next iteration replaces
+it. An iteration that stops on a failure raises no bit 2. A run that completes no iteration leaves
+``CYCLES_LAST`` as it was, so it can then exceed ``CYCLES_MAX``. Software written for release 2.0 that
+writes only bits 0 and 1 of ``IRQ_ENABLE`` sees no new interrupt, because bit 2 is disabled at reset.
 
 Streams
 -------

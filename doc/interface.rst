@@ -344,9 +344,10 @@ OKAY arrives, and a core reset before the take turns the response into SLVERR. A
 
 ``IRQ_STATUS`` bit 0 is set at the end of every run, when ``STATUS`` done rises, and bit 1 is set at the
 same time when the result code is not 0. Bit 2 is set at the end of every iteration that completes, in
-the ``lite_clk`` cycle in which ``CYCLES_LAST`` first shows that iteration's count, so a read of
+the ``lite_clk`` cycle in which ``CYCLES_LAST`` first shows that iteration's count. An iteration is
+complete at the ``lite_clk`` edge that first samples its count in ``CYCLES_LAST``. A read of
 ``CYCLES_LAST`` made after bit 2 is seen set returns the count of the iteration that set it or of a
-later one. A bit that is set and cleared in the same ``lite_clk`` cycle stays set. ``irq`` follows
+later one, unless a core reset has cleared ``CYCLES_LAST`` in between. A bit that is set and cleared in the same ``lite_clk`` cycle stays set. ``irq`` follows
 ``IRQ_STATUS`` and ``IRQ_ENABLE`` within three ``clk`` cycles.
 
 The last iteration of a run sets bit 2 like every other, and bit 0 is set later, when ``STATUS`` done
@@ -379,8 +380,9 @@ so it acts a fixed number of cycles after its pin.
      - 3 ``clk`` cycles
      - 8 ``clk`` cycles
      - Aborts a run, empties the pipelines, clears the loaded bits and the stream error, holds
-       ``s_axis_tready`` and ``m_axis_tvalid`` low, and sends the in-reset level to the control registers
-       for at least two ``clk`` cycles
+       ``s_axis_tready`` and ``m_axis_tvalid`` low, sends the in-reset level to the control registers
+       for at least two ``clk`` cycles, and holds ``irq`` low while it acts (``irq`` follows
+       ``IRQ_STATUS`` again within three ``clk`` cycles after it)
    * - ``lite_rst_n`` alone
      - 2 ``lite_clk`` cycles
      - 4 ``lite_clk`` cycles

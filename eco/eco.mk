@@ -6,6 +6,7 @@ ECO_BUILD := build/eco
 ECO_SOURCES := $(ECO_BUILD)/src
 ECO_RTL_PATCH := $(ECO_DIR)/rtl.patch
 ECO_TB_PATCH := $(ECO_DIR)/tb.patch
+ECO_IO_PATCH := $(ECO_DIR)/io.patch
 
 # Runs that the test patch adds
 ECO_NEW_RUNS := iteration_irq irq_set_clear irq_mask irq_core_reset irq_lite_reset
@@ -16,12 +17,15 @@ ECO_TB := $(addprefix $(ECO_SOURCES)/,$(BENCH_SOURCES))
 
 .PHONY: eco-sources eco-bench eco-bench-base
 
-# Copy rtl/ and tb/ and apply both patches to the copy
-$(ECO_SOURCES)/applied: $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_MACROS) $(ECO_RTL_PATCH) $(ECO_TB_PATCH)
-	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
+# Copy rtl/, tb/ and the control unit tests, and apply the patches to the copy
+$(ECO_SOURCES)/applied: $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_MACROS) $(wildcard tests/io/*) $(ECO_RTL_PATCH) \
+    $(ECO_TB_PATCH) $(ECO_IO_PATCH)
+	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)/tests
 	cp -r rtl tb $(ECO_SOURCES)/
+	cp -r tests/io $(ECO_SOURCES)/tests/
 	patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch -s < $(ECO_RTL_PATCH)
 	patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch -s < $(ECO_TB_PATCH)
+	patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch -s < $(ECO_IO_PATCH)
 	@echo "eco: $(ECO_NAME) applied to a copy in $(ECO_SOURCES)"
 	@touch $@
 
@@ -31,6 +35,12 @@ eco-sources: $(ECO_SOURCES)/applied
 eco-bench: $(ECO_SOURCES)/applied
 	$(MAKE) --no-print-directory bench BENCH_BUILD=$(ECO_BUILD)/bench BENCH_RTL="$(ECO_RTL)" \
 	    BENCH_SOURCES="$(ECO_TB)" BENCH_RUNS="$(ECO_BENCH_RUNS)"
+
+# Control unit tests on the patched RTL
+.PHONY: eco-io-tests
+eco-io-tests: $(ECO_SOURCES)/applied
+	$(MAKE) --no-print-directory io-tests IO_DIR=$(abspath $(ECO_SOURCES))/tests/io IO_BUILD=$(abspath $(ECO_BUILD))/io \
+	    IO_RTL="$(addprefix $(abspath $(ECO_SOURCES))/rtl/,iue_reset_tree.sv iue_csr.sv iue_run_control.sv iue_stream_in.sv iue_stream_out.sv)"
 
 # New runs on the unpatched RTL, each of which must fail
 eco-bench-base: $(ECO_SOURCES)/applied

@@ -19,11 +19,15 @@ for path in lef_files:
     for name, x, y in re.findall(r"^MACRO (\S+)\n.*?^\s*SIZE ([\d.]+) BY ([\d.]+) ;", text, re.S | re.M):
         sizes[name] = (float(x), float(y))
 
-# Read the die, the instances, the pins and the keep-out from the DEF
+# Read the die, the instances, the pins, the keep-out and the nets of an ECO from the DEF
+# Spare cells are drawn on their own, and those on a net named eco_* are the ones that an ECO took.
 print("Reading", def_file)
 die = None
 cells = []
 macros = []
+spares = {}
+used = set()
+net_name = None
 pins = []
 straps = {"VDD": [], "VSS": []}
 keepout = None
@@ -40,11 +44,11 @@ with open(def_file) as handle:
             units = float(fields[3])
         elif fields[0] == "DIEAREA":
             die = [float(value) / units for value in re.findall(r"-?\d+", line)][:4]
-        elif fields[0] in ("COMPONENTS", "PINS", "BLOCKAGES"):
+        elif fields[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS"):
             section = fields[0]
         elif fields[0] == "END" and fields[1:2] == [section]:
             section = None
-            if fields[1] == "BLOCKAGES":
+            if fields[1] == "NETS":
                 break
         elif section == "COMPONENTS" and fields[0] == "-":
             master = fields[2]
@@ -57,7 +61,10 @@ with open(def_file) as handle:
             w, h = sizes[master]
             if place.group(3) in ("E", "W", "FE", "FW"):
                 w, h = h, w
-            (macros if master.startswith("fakeram") else cells).append((x, y, x + w, y + h))
+            if fields[1].startswith("spare_"):
+                spares[fields[1]] = (x, y, x + w, y + h)
+            else:
+                (macros if master.startswith("fakeram") else cells).append((x, y, x + w, y + h))
         elif section == "PINS":
             if fields[0] == "-":
                 pin_name = fields[1]
@@ -74,10 +81,26 @@ with open(def_file) as handle:
                         pins.append(box)
         elif section == "BLOCKAGES" and "PLACEMENT" in fields:
             keepout = [float(value) / units for value in re.findall(r"-?\d+", line)][-4:]
+        elif section == "NETS":
+            if fields[0] == "-":
+                net_name = fields[1]
+            elif fields[0] == "+":
+                net_name = None
+            if net_name is not None and net_name.startswith("eco_"):
+                used.update(re.findall(r"\( (spare_\S+) \S+ \)", line))
 if die is None or not macros or not cells or keepout is None:
     raise SystemExit("The DEF lacks a die, macros, cells or the keep-out")
-print("Read %d cells, %d macros, %d pins, %d mesh straps" % (len(cells), len(macros), len(pins),
-                                                            len(straps["VDD"]) + len(straps["VSS"])))
+print("Read %d cells, %d macros, %d pins, %d mesh straps, %d spare cells of which %d used" % (
+    len(cells), len(macros), len(pins), len(straps["VDD"]) + len(straps["VSS"]), len(spares), len(used)))
+
+
+# Mark each spare cell with a square 2 um wide, since a cell is too small to be seen at this scale
+def markers(names):
+    boxes = []
+    for name in names:
+        x1, y1, x2, y2 = spares[name]
+        boxes.append(((x1 + x2) / 2 - 1.0, (y1 + y2) / 2 - 1.0, (x1 + x2) / 2 + 1.0, (y1 + y2) / 2 + 1.0))
+    return boxes
 
 # Draw each mesh strap as a line 0.5 um wide along its middle
 # Drawn at their 1.6 um width, the straps hide the cells under them.
@@ -103,8 +126,10 @@ groups = [
     ("SRAM macros", 0x4a7fc1, 0x1d3f70, 0, macros),
     ("VDD mesh", 0xe08e0b, 0xe08e0b, 0, centre_lines(straps["VDD"])),
     ("VSS mesh", 0x8e44ad, 0x8e44ad, 0, centre_lines(straps["VSS"])),
-    ("Monitor keep-out", 0xd62728, 0xd62728, 5, [keepout]),
-    ("Signal pins", 0x111111, 0x111111, 0, [((x1 + x2) / 2 - 0.8, (y1 + y2) / 2 - 0.8, (x1 + x2) / 2 + 0.8, (y1 + y2) / 2 + 0.8)
+    ("Keep-out", 0xd62728, 0xd62728, 5, [keepout]),
+    ("Spare cells", 0xf1c40f, 0x9a7d0a, 0, markers(sorted(set(spares) - used))),
+    ("Used spares", 0xff1493, 0x8b0a50, 0, markers(sorted(used))),
+    ("Pins", 0x111111, 0x111111, 0, [((x1 + x2) / 2 - 0.8, (y1 + y2) / 2 - 0.8, (x1 + x2) / 2 + 0.8, (y1 + y2) / 2 + 0.8)
                                            for x1, y1, x2, y2 in pins]),
 ]
 outline = layout.layer(100, 0)

@@ -46,6 +46,7 @@ model_and_units() {
     step four-state make xcheck
     step engine-four-state make engine-fourstate
     step gate-probe make gate-probe gate-probe-bad
+    step eco-tests make eco-bench eco-bench-base
 }
 
 # Group 2: testbench, coverage and mutants on the RTL, through the sign-off command
@@ -63,13 +64,21 @@ layout_checks() {
     # Run the sign-off command's equivalence check beside the checks that read the layout
     step signoff-equiv signoff run signoff/iue.toml --only equiv --out build/signoff/ci-equiv &
     local equiv=$!
+
+    # Apply ECO 1 to the routed base, then judge its frozen layers and its equivalence with the patched RTL
+    step eco make eco-layout eco-synth eco-design
+    step signoff-eco signoff run signoff/iue_iteration_irq.toml --only frozen,equiv --out build/signoff/ci-eco &
+    local eco=$!
     step vt-share make check-vt
     step register-fanout make check-fanout
     step stage-balance make check-stage-balance
     step clock-tree make check-clocks
     step scan-shift make scan-sim
-    wait $equiv
+    wait $equiv $eco
 }
+
+# Patched copies of the RTL and bench for ECO 1, which two groups read
+step eco-sources make eco-sources
 
 model_and_units > build/ci/group-units.out 2>&1 &
 units=$!
@@ -88,7 +97,7 @@ passed=0
 failed=0
 listed=0
 for key in model arithmetic control-streams engine streamer pivot-path four-state engine-four-state gate-probe \
-    signoff-function flow signoff-equiv \
+    eco-sources eco-tests signoff-function flow signoff-equiv eco signoff-eco \
     vt-share register-fanout stage-balance clock-tree scan-shift; do
     if [ -f "build/ci/$key.verdict" ]; then
         read -r verdict seconds < "build/ci/$key.verdict"
