@@ -62,16 +62,10 @@ router left 42 overflowing edges where release 1.0 left one, and the detailed ro
 The clean build of the second sign-off run (commit ``3ce6632``) gave the same layout figures, and its
 global-route log shows what the 42 edges are. Each exceeds the adjusted capacity by one track, and
 every one still has free tracks, so the overflow lies inside the reserve that the layer adjustments
-keep for the detailed router:
-
-.. code-block:: text
-
-   GRT-9010 42 gcell edges exceed the adjusted capacity by 42 tracks; all have free tracks.
-   Layer  Usage   Max H / Max V / Total
-   M2     33.15%  1 / 0 / 1
-   M4     46.63%  1 / 0 / 6
-   M6     49.13%  1 / 0 / 35
-   GRT-9011 Tightest area (68.4, 180.1) (70.7, 182.4) um: 115% of what detailed routing can fill
+keep for the detailed router. The log puts 1 of them on M2, 6 on M4 and 35 on M6 (usage 33.2%, 46.6%
+and 49.1% of those layers), and names the tightest area at (68.4, 180.1) to (70.7, 182.4) um, filled to
+115% of what detailed routing can fill. The log lines are kept with the router's other excerpts in
+tools/.
 
 The congestion report is written after the first of the flow's two global routes, which ended with 30
 such edges. It lists 41 horizontal entries, 40 of them one track over and one two, and 21 of them lie

@@ -9,10 +9,11 @@ The functional constraints now set a fanout limit of 24, and placement buffers e
 the electrical repair. Run ``flow_final`` is ``make flow-ci`` in a clean clone of the commit that
 adds this record.
 
+The port buffering put 211 buffers (BUFx3) on the inputs and 189 on the outputs, and the project's
+fanout check then read:
+
 .. code-block:: text
 
-   [INFO RSZ-0027] Inserted 211 BUFx3_ASAP7_75t_SL input buffers.
-   [INFO RSZ-0028] Inserted 189 BUFx3_ASAP7_75t_SL output buffers.
    register_fanout_max 24 limit 24 PASS
 
 .. list-table::
