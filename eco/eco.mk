@@ -9,7 +9,7 @@ ECO_TB_PATCH := $(ECO_DIR)/tb.patch
 ECO_IO_PATCH := $(ECO_DIR)/io.patch
 
 # Runs that the test patch adds
-ECO_NEW_RUNS := iteration_irq irq_set_clear irq_mask irq_core_reset irq_lite_reset
+ECO_NEW_RUNS := irq irq_resets
 ECO_BENCH_RUNS := $(BENCH_RUNS) $(ECO_NEW_RUNS)
 
 ECO_RTL := $(addprefix $(ECO_SOURCES)/,$(BENCH_RTL))
@@ -36,10 +36,12 @@ eco-bench: $(ECO_SOURCES)/applied
 	$(MAKE) --no-print-directory bench BENCH_BUILD=$(ECO_BUILD)/bench BENCH_RTL="$(ECO_RTL)" \
 	    BENCH_SOURCES="$(ECO_TB)" BENCH_RUNS="$(ECO_BENCH_RUNS)"
 
-# Control unit tests on the patched RTL
+# Control unit tests on the patched RTL, with the tests that the control test patch adds
+ECO_IO_NEW_TESTS := iteration_irq irq_set_clear irq_core_reset irq_control_reset
 .PHONY: eco-io-tests
 eco-io-tests: $(ECO_SOURCES)/applied
 	$(MAKE) --no-print-directory io-tests IO_DIR=$(abspath $(ECO_SOURCES))/tests/io IO_BUILD=$(abspath $(ECO_BUILD))/io \
+	    IO_TESTS="$(IO_TESTS) $(ECO_IO_NEW_TESTS)" \
 	    IO_RTL="$(addprefix $(abspath $(ECO_SOURCES))/rtl/,iue_reset_tree.sv iue_csr.sv iue_run_control.sv iue_stream_in.sv iue_stream_out.sv)"
 
 # New runs on the unpatched RTL, each of which must fail

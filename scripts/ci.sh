@@ -46,7 +46,7 @@ model_and_units() {
     step four-state make xcheck
     step engine-four-state make engine-fourstate
     step gate-probe make gate-probe gate-probe-bad
-    step eco-tests make eco-bench eco-bench-base
+    step eco-tests make eco-io-tests eco-bench eco-bench-base
 }
 
 # Group 2: testbench, coverage and mutants on the RTL, through the sign-off command

@@ -1,3 +1,4 @@
+diff -ru a/tb/iue_tb.sv b/tb/iue_tb.sv
 --- a/tb/iue_tb.sv
 +++ b/tb/iue_tb.sv
 @@ -27,6 +27,11 @@
@@ -27,22 +28,25 @@
    // Check the registers after a run ended
    task automatic check_run_registers(input int window, input logic [31:0] status_cycles,
                                       input logic [31:0] status_iterations, input longint unsigned start_cycle,
-@@ -784,7 +797,13 @@
+@@ -784,7 +797,16 @@
      read_register(ADDRESS_CYCLES_RUN, cycles_run);
      read_register(ADDRESS_ITER_DONE, iter_done);
      check(cycles_max == status_cycles, $sformatf("CYCLES_MAX %0d, status beat gives %0d", cycles_max, status_cycles));
 -    check(cycles_last <= cycles_max, $sformatf("CYCLES_LAST %0d above CYCLES_MAX %0d", cycles_last, cycles_max));
 +
-+    // A run that fails completes no iteration, so CYCLES_LAST keeps the count of an earlier run
-+    if (window_code[window] == 0)
-+      check(cycles_last <= cycles_max, $sformatf("CYCLES_LAST %0d above CYCLES_MAX %0d", cycles_last, cycles_max));
++    // CYCLES_LAST takes the count of every completed iteration, so a run that fails before its first iteration
++    // ends keeps the count of an earlier run, and one that fails later shows the count of its last iteration
++    if (window_code[window] == 0 || status_iterations != 0)
++      check(cycles_last != 0 && cycles_last <= cycles_max,
++            $sformatf("CYCLES_LAST %0d after %0d iterations, CYCLES_MAX %0d", cycles_last, status_iterations,
++                      cycles_max));
 +    else if (cycles_last_known)
 +      check(cycles_last == cycles_last_before, $sformatf("CYCLES_LAST %0d after a failed run, %0d before it",
 +                                                         cycles_last, cycles_last_before));
      check(iter_done == status_iterations, $sformatf("ITER_DONE %0d, status beat gives %0d", iter_done, status_iterations));
      if (window_code[window] == 0)
        check(iter_done == window_iterations[window],
-@@ -818,6 +837,8 @@
+@@ -818,6 +840,8 @@
    endtask
  
    task automatic prepare_window(input int window);
@@ -51,7 +55,7 @@
      expect_write(ADDRESS_ITERATIONS, window_iterations[window], OKAY);
      window_packet_base = sink_packets;
      window_beat_base = sink_beats.size();
-@@ -1120,14 +1141,16 @@
+@@ -1120,14 +1144,16 @@
  
      note("IRQ_ENABLE and IRQ_STATUS, unlisted bits ignored and read as 0");
      expect_write(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFFF, OKAY);
@@ -70,7 +74,32 @@
      expect_read(ADDRESS_IRQ_STATUS, 0, OKAY);
      check(!irq, "irq high with nothing pending");
      expect_write(ADDRESS_IRQ_ENABLE, 0, OKAY);
-@@ -2029,6 +2052,562 @@
+@@ -1570,6 +1596,7 @@
+   task automatic test_failures();
+     string names [3];
+     logic [31:0] value;
++    logic [31:0] iterations;
+     logic [31:0] previous_status;
+ 
+     names = '{"pivot_fail", "feature_pivot_fail", "nan"};
+@@ -1590,11 +1617,14 @@
+       read_register(ADDRESS_STATUS, previous_status);
+       check(sink_beats.size() - window_beat_base == 2, $sformatf("%s: %0d output beats, expected 2", names[i],
+                                                               sink_beats.size() - window_beat_base));
++      read_register(ADDRESS_ITER_DONE, iterations);
+       read_register(ADDRESS_IRQ_STATUS, value);
+-      check(value[1], $sformatf("%s: IRQ_STATUS 0x%08x, failure clear", names[i], value));
++      check(value == (IRQ_DONE | IRQ_FAILURE | (iterations != 0 ? IRQ_ITERATION : 0)),
++            $sformatf("%s: IRQ_STATUS 0x%08x after a failure with %0d iterations done", names[i], value,
++                      iterations));
+       wait_clk(8);
+       check(irq, $sformatf("%s: irq low after a failure", names[i]));
+-      expect_write(ADDRESS_IRQ_STATUS, 3, OKAY);
++      expect_write(ADDRESS_IRQ_STATUS, IRQ_ALL, OKAY);
+       wait_clk(8);
+       check(!irq, $sformatf("%s: irq high after IRQ_STATUS was cleared", names[i]));
+       expect_write(ADDRESS_IRQ_ENABLE, 0, OKAY);
+@@ -2029,6 +2059,664 @@
      compare_packet(0, window_beat_base, status_cycles, status_iterations, expected_cycles);
    endtask
  
@@ -122,16 +151,18 @@
 +                                input string label);
 +    int edges;
 +    longint unsigned edge_index;
++    string kind;
 +
 +    wait_until_cycle(changed + IRQ_FOLLOW + 2);
 +    edges = rise ? irq_rises : irq_falls;
 +    edge_index = rise ? irq_rise_edge : irq_fall_edge;
++    kind = rise ? "rising" : "falling";
 +    if (edges != edges_before + 1)
-+      error($sformatf("%s: irq made %0d %s edges, expected 1", label, edges - edges_before, rise ? "rising" : "falling"));
++      error($sformatf("%s: irq made %0d %s edges, expected 1", label, edges - edges_before, kind));
 +    else
 +      check(edge_index >= changed && edge_index <= changed + IRQ_FOLLOW,
-+            $sformatf("%s: irq %s at clk edge %0d, the register changed at %0d", label, rise ? "rose" : "fell",
-+                      edge_index, changed));
++            $sformatf("%s: irq %s edge at clk edge %0d, the register changed at %0d", label, kind, edge_index,
++                      changed));
 +    check(irq == rise, $sformatf("%s: irq %0b after the change", label, irq));
 +  endtask
 +
@@ -304,15 +335,16 @@
 +
 +  // Wait for the first iteration's interrupt, check that it came at the same offset from START as in the first
 +  // run, and clear it
-+  task automatic finish_probe_run(input longint unsigned start_edge, input int rises_before, input longint unsigned limit,
-+                                  inout longint unsigned rise_offset, input string label);
++  task automatic finish_probe_run(input longint unsigned start_edge, input int rises_before,
++                                  input longint unsigned limit, inout longint unsigned rise_offset,
++                                  input string label);
 +    wait_irq_rise(rises_before, limit, label);
 +    if (rise_offset == 0)
 +      rise_offset = irq_rise_edge - start_edge;
 +    else
 +      check(irq_rise_edge - start_edge == rise_offset,
 +            $sformatf("%s: irq rose %0d clk cycles after START, in the first run %0d", label,
-+                      irq_rise_edge - start_edge, rise_offset));
++                      longint'(irq_rise_edge) - longint'(start_edge), rise_offset));
 +    wait_clk(16);
 +    expect_read(ADDRESS_IRQ_STATUS, IRQ_ITERATION, OKAY);
 +    clear_irq(IRQ_ITERATION, label);
@@ -336,7 +368,9 @@
 +    int falls_before;
 +    int count;
 +    int probes;
++    int beats_before;
 +
++    beats_before = sink_beats.size();
 +    load_case("partial");
 +    count = iteration_count(0);
 +    if (count <= 0)
@@ -416,8 +450,8 @@
 +    expect_read(ADDRESS_IRQ_STATUS, IRQ_ITERATION, OKAY);
 +    check(irq_falls == falls_before && irq, "irq fell after a set and a clear in one cycle");
 +    check(irq_rise_edge - start_edge == rise_offset,
-+          $sformatf("irq rose %0d clk cycles after START, in the first run %0d", irq_rise_edge - start_edge,
-+                    rise_offset));
++          $sformatf("irq rose %0d clk cycles after START, in the first run %0d",
++                    longint'(irq_rise_edge) - longint'(start_edge), rise_offset));
 +    note($sformatf("read and write at clk edge %0d: read 0x%08x, bit 2 stays set", set_edge, value));
 +    clear_irq(IRQ_ITERATION, "set and clear in one cycle");
 +
@@ -442,7 +476,7 @@
 +    core_reset();
 +    settle_after_reset();
 +    expect_idle_status("core reset in the second iteration");
-+    check(sink_beats.size() == 0, "output beats from runs stopped in their second iteration");
++    check(sink_beats.size() == beats_before, "output beats from runs stopped in their second iteration");
 +    expect_read(ADDRESS_IRQ_STATUS, 0, OKAY);
 +    expect_write(ADDRESS_IRQ_ENABLE, 0, OKAY);
 +  endtask
@@ -503,6 +537,8 @@
 +
 +  task automatic test_irq_core_reset();
 +    longint unsigned limit;
++    longint unsigned reset_edge;
++    longint unsigned release_edge;
 +    int rises_before;
 +    int falls_before;
 +    int beats_before;
@@ -551,14 +587,31 @@
 +    wait_clk(1000);
 +    falls_before = irq_falls;
 +    rises_before = irq_rises;
-+    core_reset();
++
++    // Place the reset by hand to know the edges at which it starts and stops acting
++    wait_clk(1);
++    rst_n = 0;
++    reset_edge = clk_count;
++    wait_clk(CORE_RESET_MIN);
++    rst_n = 1;
++    release_edge = clk_count;
 +    settle_after_reset();
++    check(irq_falls == falls_before + 1 && irq_rises == rises_before + 1,
++          $sformatf("irq fell %0d and rose %0d times over the core reset", irq_falls - falls_before,
++                    irq_rises - rises_before));
++    check(irq_fall_edge >= reset_edge && irq_fall_edge <= reset_edge + CORE_RESET_DELAY,
++          $sformatf("irq fell at clk edge %0d, the core reset acts from %0d", irq_fall_edge,
++                    reset_edge + CORE_RESET_DELAY));
++    check(irq_rise_edge >= release_edge + CORE_RESET_DELAY
++          && irq_rise_edge <= release_edge + CORE_RESET_DELAY + IRQ_FOLLOW,
++          $sformatf("irq rose at clk edge %0d, the core reset acts until %0d", irq_rise_edge,
++                    release_edge + CORE_RESET_DELAY));
++    note($sformatf("irq low from clk edge %0d to %0d, the core reset acting from %0d to %0d", irq_fall_edge,
++                   irq_rise_edge, reset_edge + CORE_RESET_DELAY, release_edge + CORE_RESET_DELAY));
 +    expect_read(ADDRESS_IRQ_ENABLE, IRQ_ITERATION, OKAY);
 +    expect_read(ADDRESS_IRQ_STATUS, IRQ_ALL, OKAY);
 +    expect_read(ADDRESS_CYCLES_LAST, 0, OKAY);
 +    check(irq, "irq low after a core reset with bit 2 set and enabled");
-+    if (irq_falls != falls_before)
-+      note($sformatf("irq low from clk edge %0d to %0d during the core reset", irq_fall_edge, irq_rise_edge));
 +    expect_idle_status("core reset with bit 2 set");
 +    clear_irq(IRQ_ALL, "bits kept over the core reset");
 +    expect_write(ADDRESS_IRQ_ENABLE, 0, OKAY);
@@ -630,18 +683,107 @@
 +    expect_write(ADDRESS_IRQ_ENABLE, 0, OKAY);
 +  endtask
 +
++  // A START written before its window waits for the window, and the run launches in a fixed clk cycle after the
++  // window's last packet, so that packet sets the clk cycle of every iteration end. Within a packet of two-beat
++  // words the input takes a beat every second cycle, so the whole last packet is held back: it follows the others
++  // after 8 and then 9 idle clk cycles. The two runs end their first iteration at the two phases of lite_clk, so
++  // one of them sets bit 2 in the first and the other in the second cycle of the iteration event. The irq edge
++  // then moves by one clk cycle against the run start between the two runs, which shows both phases were taken.
++  task automatic test_irq_phase();
++    logic [31:0] value;
++    longint unsigned limit;
++    longint unsigned offsets [2];
++    int accepted_before;
++    int rises_before;
++    int count;
++    int last;
++    int split;
++
++    load_case("partial");
++    count = iteration_count(0);
++    if (count <= 0)
++      fail($sformatf("the case gives no iteration count at %0d lanes", lanes));
++    limit = 2 * count + 100000;
++    last = window_last[0];
++    split = last;
++    while (split > window_first[0] && !input_beats[split - 1][128])
++      split--;
++    note($sformatf("the last packet has %0d of the window's %0d beats", last - split + 1,
++                   last - window_first[0] + 1));
++    expect_write(ADDRESS_IRQ_ENABLE, IRQ_ITERATION, OKAY);
++
++    for (int delay = 0; delay < 2; delay++) begin
++      string label;
++      label = $sformatf("last packet after %0d idle clk cycles", 8 + delay);
++      core_reset();
++      settle_after_reset();
++      rises_before = irq_rises;
++      prepare_window(0);
++      start_run(label);
++      for (int i = window_first[0]; i < split; i++)
++        source_queue.push_back(input_beats[i]);
++      wait_source_drained();
++      wait_clk(4 + delay);
++      accepted_before = input_accepted;
++      for (int i = split; i <= last; i++)
++        source_queue.push_back(input_beats[i]);
++      wait_input_accepted(accepted_before + last - split + 1);
++      wait_irq_rise(rises_before, limit, label);
++      offsets[delay] = irq_rise_edge - run_start_cycle;
++      read_register(ADDRESS_IRQ_STATUS, value);
++      check(value == IRQ_ITERATION, $sformatf("%s: IRQ_STATUS 0x%08x, expected bit 2 alone", label, value));
++      read_register(ADDRESS_CYCLES_LAST, value);
++      check(value == count, $sformatf("%s: CYCLES_LAST %0d, the model gives %0d", label, value, count));
++      clear_irq(IRQ_ITERATION, label);
++      note($sformatf("%s: run start at clk edge %0d, irq %0d clk cycles later", label, run_start_cycle,
++                     offsets[delay]));
++    end
++    check(offsets[1] == offsets[0] + 1 || offsets[0] == offsets[1] + 1,
++          $sformatf("irq %0d and %0d clk cycles after the run start, not one cycle apart", offsets[0], offsets[1]));
++
++    core_reset();
++    settle_after_reset();
++    expect_read(ADDRESS_IRQ_STATUS, 0, OKAY);
++    expect_write(ADDRESS_IRQ_ENABLE, 0, OKAY);
++  endtask
++
++  // Between the parts of a run: a core reset, which also clears CYCLES_LAST, no case loaded, and no interrupt
++  // bit set or enabled
++  task automatic irq_next_part(input string name);
++    core_reset();
++    settle_after_reset();
++    clear_cases();
++    expect_write(ADDRESS_IRQ_STATUS, IRQ_ALL, OKAY);
++    expect_write(ADDRESS_IRQ_ENABLE, 0, OKAY);
++    expect_read(ADDRESS_IRQ_STATUS, 0, OKAY);
++    wait_clk(16);
++    check(!irq, $sformatf("irq high before %s", name));
++    note($sformatf("part: %s", name));
++  endtask
++
    // Main sequence
    initial begin
      void'($value$plusargs("test=%s", test_name));
-@@ -2067,6 +2646,11 @@
+@@ -2067,6 +2755,22 @@
        "lite_reset": test_lite_reset();
        "reset_min": test_reset_min();
        "stream_reset": test_stream_reset();
-+      "iteration_irq": test_iteration_irq();
-+      "irq_set_clear": test_irq_set_clear();
-+      "irq_mask": test_irq_mask();
-+      "irq_core_reset": test_irq_core_reset();
-+      "irq_lite_reset": test_irq_lite_reset();
++      "irq": begin
++        irq_next_part("set and clear");
++        test_irq_set_clear();
++        irq_next_part("both lite_clk phases");
++        test_irq_phase();
++        irq_next_part("bit 2 disabled");
++        test_irq_mask();
++        irq_next_part("four iterations");
++        test_iteration_irq();
++      end
++      "irq_resets": begin
++        irq_next_part("core reset");
++        test_irq_core_reset();
++        irq_next_part("control reset");
++        test_irq_lite_reset();
++      end
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  `ifdef IUE_GATE_PROBE
