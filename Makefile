@@ -269,9 +269,11 @@ unit-cells: $(BUILD)/synth/iue.v
 
 # Layout picture of the finished block
 # KLayout draws the groups of the DEF on layers of its own, so each group gets a colour that reads at README size.
+# The picture is of the current release, the base with ECO 1, unless PICTURE_FLOW names another build
+PICTURE_FLOW ?= $(ECO_BUILD)
 layout-png: runs/layout.png
-runs/layout.png: $(BUILD)/final/iue.def flow/picture.py
-	klayout -zz -r flow/picture.py -rd def_file=$< -rd picture_png=$@ -rd picture_width=1100 > $(BUILD)/picture.log 2>&1
-	@tail -1 $(BUILD)/picture.log
+runs/layout.png: $(PICTURE_FLOW)/final/iue.def flow/picture.py
+	klayout -zz -r flow/picture.py -rd def_file=$< -rd picture_png=$@ -rd picture_width=1100 > $(PICTURE_FLOW)/picture.log 2>&1
+	@tail -1 $(PICTURE_FLOW)/picture.log
 
 FORCE:

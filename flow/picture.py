@@ -138,13 +138,18 @@ top.shapes(outline).insert(pya.DBox(*die))
 # Put a legend under the die
 die_width = die[2] - die[0]
 legend_y = die[1] - 14.0
-step = die_width / len(groups)
+# Each entry is as wide as its label (about 2.5 um a letter at this text size), and the space left over is
+# shared out between the entries
+entry_widths = [8.5 + 2.5 * len(group[0]) for group in groups]
+gap = max(2.0, (die_width - sum(entry_widths)) / len(groups))
 labels = layout.layer(101, 0)
+x = die[0]
 for index, (label, fill, frame, pattern, boxes) in enumerate(groups):
     layer = layout.layer(index + 1, 0)
     for box in boxes:
         top.shapes(layer).insert(pya.DBox(*box))
-    x = die[0] + index * step
+    if index > 0:
+        x += entry_widths[index - 1] + gap
     top.shapes(layer).insert(pya.DBox(x, legend_y, x + 6.0, legend_y + 6.0))
     text = pya.TextGenerator.default_generator().text(label, layout.dbu, 4.0)
     top.shapes(labels).insert(text.moved(int(round((x + 8.5) / layout.dbu)), int(round((legend_y + 0.5) / layout.dbu))))
