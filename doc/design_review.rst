@@ -605,6 +605,93 @@ and hold of the return tree and of the select in front of the unit, any RTL (non
 synthesis with the 139-bit ROM, the pivot path limit against the feature pivots of the wide kernels, and the
 changes of the prior and the gather of U.
 
+Review of ECO 1
+---------------
+
+ECO 1 (the iteration interrupt, ``eco/iteration_irq``) was reviewed against its description in
+``doc/interface.rst`` (Registers, Interrupts, Resets) by working cases through the patched RTL, the test
+patches and the layout script, without a part in writing them. Rows I1 to I7 are its findings; the
+cases that held are listed after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - I1
+     - The control unit tests (``tests/io``) failed 3 of 17 on the patched RTL: their harness left the
+       new ports of the register block and run control unconnected, and expected ``IRQ_ENABLE`` to read
+       back 0x3 after a write of all ones.
+     - Serious
+     - A third patch (``io.patch``) connects the ports, expects bit 2, and adds four unit tests of bit 2:
+       four iterations at both ``lite_clk`` phases, a clear one cycle before, in and after the set, and
+       a core reset and a control reset placed from one cycle before to six after an iteration end.
+     - ``make eco-io-tests`` (21 of 21 pass on the patched RTL), CI step ``eco-tests``.
+   * - I2
+     - Every iteration end in the bench runs fell at the same phase of ``lite_clk``, so bit 2 was always
+       taken in the first cycle of the two-cycle iteration event. A mutant with a one-cycle event
+       (``iteration_event = iteration_flag``) passed all five new runs.
+     - Minor
+     - The bench's run ``irq`` has a part that writes ``START`` ahead of the window and holds back the
+       last input beat by 0 and then 1 ``clk`` cycle, so the two runs end their first iteration at the
+       two phases; it checks that the interrupt moves by one cycle against the run start. The unit test
+       ``iteration_irq`` checks both phases too.
+     - Bench run ``irq`` (part "both lite_clk phases") passes on the patched RTL, with the interrupt
+       459,747 and 459,746 cycles after the run start; on a copy with the mutant it fails, since the
+       interrupt never comes in the run whose last packet follows 8 idle cycles. ``make eco-io-tests``.
+   * - I3
+     - No bench run places a reset in the cycles around an iteration end, where the event, the count
+       and the reset meet.
+     - Minor
+     - The unit tests do, where the cycle can be placed exactly: a core reset acting from one cycle
+       before to six after the end, and a control reset whose first or last acting edge falls there.
+     - ``make eco-io-tests`` (``irq_core_reset``, ``irq_control_reset``).
+   * - I4
+     - The bench's check of the run registers expected ``CYCLES_LAST`` unchanged after any failed run.
+       With the patch a run that fails after its first iteration shows the count of its last completed
+       iteration, so the check would fail a correct design. The committed failure cases all fail in
+       their first iteration, so no run showed it.
+     - Minor
+     - The patched bench expects the earlier count only when the run completed no iteration
+       (``ITER_DONE`` 0), and otherwise a count that is not 0 and not above ``CYCLES_MAX``.
+     - Bench runs ``failures``, ``irq`` and ``irq_resets`` on the patched RTL.
+   * - I5
+     - The description did not say that bit 2 of the last iteration comes before bit 0, nor that a core
+       reset clears ``CYCLES_LAST`` without setting bit 2.
+     - Minor
+     - ``doc/interface.rst`` gives the completion rule once (Interrupts) and the reset rule (Resets).
+     - Document change.
+   * - I6
+     - ``irq`` is low while a core reset acts, even with bit 2 set and enabled, because the interrupt
+       level is taken from the core's side. The description said nothing of it, and the bench only
+       noted it.
+     - Minor
+     - ``doc/interface.rst`` and ``doc/integration.rst`` say so. The bench's part "core reset" of run
+       ``irq_resets`` checks that ``irq`` falls once, no earlier than the reset acts, and rises within
+       three cycles after it stops acting.
+     - Bench run ``irq_resets``.
+   * - I7
+     - After a failed run the bench checked only ``IRQ_STATUS`` bit 1 and cleared bits 0 and 1, so a
+       stray bit 2 would pass and stay set.
+     - Minor
+     - The patched bench expects exactly bits 0 and 1, and bit 2 as well when ``ITER_DONE`` is not 0,
+       and clears all three bits.
+     - Bench run ``failures`` on the patched RTL.
+
+The review worked these cases, which held. The last iteration of a run sets bit 2 before the output
+packet ends and bit 0 after it. A set and a clear of bit 2 in one ``lite_clk`` cycle leave it set. A
+read of ``IRQ_STATUS`` in the cycle that sets bit 2 returns the value before the set, and one cycle later
+the new value. A failure in the first iteration sets no bit 2. ``irq`` follows ``IRQ_STATUS`` and
+``IRQ_ENABLE`` within three ``clk`` cycles. A core reset alone keeps ``IRQ_ENABLE`` and
+``IRQ_STATUS`` and clears ``CYCLES_LAST`` without setting bit 2, and a control reset alone clears both
+registers. The equations that the layout script builds from spare cells were read against the patched
+RTL, and the sign-off command's ``equiv`` check compares the ECO's netlist with the patched RTL's
+synthesis.
+
 Cases that held
 ---------------
 

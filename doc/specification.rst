@@ -197,3 +197,56 @@ has placement and M1 to M4 routing blockages. Signals route on M1 to M7.
 
 The sizes that synthesis gave, and the outline that follows from them, are in the run records under
 ``runs/``.
+
+Size
+----
+
+The block is planned at about 108,000 synthesized standard cells at 4 lanes. The requirements estimate
+about 80,000 cells at 8 lanes, which is about 47,000 at 4, for a leaner engine. Engine 2 keeps the
+function and spends its cells on throughput: register files of 32 entries in every lane, a reciprocal
+unit that serves the lanes one a cycle, a streamer, and a microprogram of 4,105 words held as logic.
+The table gives the units of release 2.0's synthesized netlist (107,094 cells, ``make unit-cells``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+     - Reason for its size
+   * - Lanes 0 to 3
+     - 49,913
+     - 7,540
+     - Each lane holds a 32-entry register file of FP32 words, its FMA pipeline and its skew logic
+       (12,162 to 12,808 cells a lane)
+   * - Crossbar and reciprocal unit
+     - 25,650
+     - 2,388
+     - Selects between 12 Hessian banks and the lanes, broadcast registers, and the shared reciprocal
+       with its return tree
+   * - Microprogram ROM and skip table
+     - 11,001
+     - 0
+     - 4,105 words of 139 bits synthesized as logic
+   * - SRAM wrappers
+     - 6,445
+     - 4,240
+     - Address, data and read registers beside each of the 19 macros
+   * - Sequencer
+     - 4,234
+     - 955
+     - Fetch, loops, address registers and the commit pipeline
+   * - Output stream
+     - 3,726
+     - 1,297
+     - Result packing and its buffer
+   * - Streamer and its table
+     - 3,509
+     - 468
+     - The stream expansion of the Schur and factor updates
+   * - Control registers, input stream, front end, resets, ports
+     - 2,616
+     - 876
+     - Control and the input side
+
+The locked sign-off limits give 160,000 cells, above this plan, and the size check passes.

@@ -63,3 +63,11 @@ engine2_first_layout,finish,16.1,0.0,6.9,,,18157.7
 engine2_first_signoff,finish,16.1,0.0,6.9,42,0,18157.7
 engine2_signoff,finish,16.1,0.0,6.9,42,0,18157.7
 engine2_release,finish,16.1,0.0,6.9,42,0,18157.7
+spare_first,finish,18.0,0.0,5.6,33,0,18033.5
+spare_fence,route,,,,540,,
+spare_base,place,15.4,0.0,-5.5,,,17151.4
+spare_base,cts,7.3,0.0,5.1,,,17933.4
+spare_base,route,16.1,0.0,5.0,2,0,18015.6
+spare_base,finish,15.4,0.0,10.0,2,0,18049.8
+spare_base_signoff,timing_layout,22.1,0.0,9.8,2,0,18049.8
+eco1_layout,finish,15.4,0.0,10.0,2,0,18049.8
