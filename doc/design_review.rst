@@ -642,7 +642,8 @@ cases that held are listed after the table.
        ``iteration_irq`` checks both phases too.
      - Bench run ``irq`` (part "both lite_clk phases") passes on the patched RTL, with the interrupt
        459,747 and 459,746 cycles after the run start; on a copy with the mutant it fails, since the
-       interrupt never comes in the run whose last packet follows 8 idle cycles. ``make eco-io-tests``.
+       interrupt never comes in the run whose last packet follows 8 idle cycles. ``make eco-io-tests``
+       and ``make eco-mutants`` (mutant ``run_event_flag_only``).
    * - I3
      - No bench run places a reset in the cycles around an iteration end, where the event, the count
        and the reset meet.

@@ -44,6 +44,13 @@ eco-io-tests: $(ECO_SOURCES)/applied
 	    IO_TESTS="$(IO_TESTS) $(ECO_IO_NEW_TESTS)" \
 	    IO_RTL="$(addprefix $(abspath $(ECO_SOURCES))/rtl/,iue_reset_tree.sv iue_csr.sv iue_run_control.sv iue_stream_in.sv iue_stream_out.sv)"
 
+# Run the control unit tests on each mutant of the ECO's new lines in mutants.txt, each of which a test must catch
+.PHONY: eco-mutants
+eco-mutants: $(ECO_SOURCES)/applied
+	bash scripts/eco_mutants.sh --list $(ECO_DIR)/mutants.txt --patch $(ECO_RTL_PATCH) \
+	    --sources $(ECO_SOURCES) --out $(ECO_BUILD)/mutants --tests "$(IO_TESTS) $(ECO_IO_NEW_TESTS)" \
+	    --rtl "$(notdir $(IO_RTL))"
+
 # New runs on the unpatched RTL, each of which must fail
 eco-bench-base: $(ECO_SOURCES)/applied
 	@failed=0; for run in $(ECO_NEW_RUNS); do \

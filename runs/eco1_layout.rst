@@ -118,6 +118,16 @@ tests of bit 2. Results at commit ``8544929`` on this machine:
      - 21 of 21 pass (17 of before and 4 new)
    * - Run ``irq`` on a copy with a one-cycle iteration event (``iteration_event = iteration_flag``)
      - fails: no interrupt in the run whose last input packet follows 8 idle cycles
+   * - ``make eco-mutants``: 14 mutants of the new lines in the register block and run control
+       (``eco/iteration_irq/mutants.txt``) against the control unit tests
+     - 14 caught, 0 survived, in 510 s; a list whose expressions change no line, two lines or an old
+       line gives 3 not applied and fails
+
+The first run of ``make eco-mutants`` left one survivor: a control reset that clears only bits 0 and 1
+of ``IRQ_ENABLE``. No test had set bit 2 before a control reset, so the unit test ``control_reset`` now
+enables all three bits first, and catches it. The mutants of the sequencer's new register are not in the
+list, because the control unit tests do not hold the sequencer; the bench runs ``irq`` and
+``irq_resets`` read every iteration's interrupt through it.
 
 In run ``irq`` the interrupt came 459,747 and 459,746 ``clk`` cycles after the run start in the two
 runs of part "both lite_clk phases", so the two runs took bit 2 at the two phases of ``lite_clk``; in

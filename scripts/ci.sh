@@ -49,10 +49,11 @@ model_and_units() {
     step eco-tests make eco-io-tests eco-bench eco-bench-base
 }
 
-# Group 2: testbench, coverage and mutants on the RTL, through the sign-off command
+# Group 2: testbench, coverage and mutants on the RTL through the sign-off command, then the mutants of ECO 1
 function_checks() {
     step signoff-function signoff run -j 6 signoff/iue.toml --only lock,design,bench,coverage,mutants \
         --out build/signoff/ci-function
+    step eco-mutants make eco-mutants
 }
 
 # Group 3: layout at full size, its floorplan check, early sign-off, then what reads the layout
@@ -97,7 +98,7 @@ passed=0
 failed=0
 listed=0
 for key in model arithmetic control-streams engine streamer pivot-path four-state engine-four-state gate-probe \
-    eco-sources eco-tests signoff-function flow signoff-equiv eco signoff-eco \
+    eco-sources eco-tests signoff-function eco-mutants flow signoff-equiv eco signoff-eco \
     vt-share register-fanout stage-balance clock-tree scan-shift; do
     if [ -f "build/ci/$key.verdict" ]; then
         read -r verdict seconds < "build/ci/$key.verdict"

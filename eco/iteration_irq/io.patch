@@ -307,7 +307,18 @@ diff -u a/tests/io/tb_io.sv b/tests/io/tb_io.sv
    task automatic test_start_first();
      int first;
      fill_factor();
-@@ -1140,7 +1302,9 @@
+@@ -1115,7 +1277,9 @@
+     fill_factor();
+     expected_cycles_max = 32'd11;
+     write_expect(ADDRESS_ITERATIONS, 32'd4, OKAY);
+-    write_expect(ADDRESS_IRQ_ENABLE, 32'd1, OKAY);
++
++    // Enable every interrupt bit, which the control reset must clear
++    write_expect(ADDRESS_IRQ_ENABLE, 32'h7, OKAY);
+     send_window(1);
+     first = received.size();
+     start_run();
+@@ -1140,7 +1304,9 @@
      wait_for_done();
      check(engine_iterations_seen == 3'd4, "run lost its iteration count");
      check_output_packet(first, 1, 4'd0, 8'd0, 3'd4);
@@ -318,7 +329,7 @@ diff -u a/tests/io/tb_io.sv b/tests/io/tb_io.sv
      check(!irq, "interrupt high while disabled");
    endtask
  
-@@ -1261,6 +1425,269 @@
+@@ -1261,6 +1427,269 @@
      check_memory(TYPE_POSES, 6, "packet sent from the first cycle after reset");
    endtask
  
@@ -588,7 +599,7 @@ diff -u a/tests/io/tb_io.sv b/tests/io/tb_io.sv
    // Watchdog
    initial begin
      #(64'd400_000_000);
-@@ -1281,8 +1708,8 @@
+@@ -1281,8 +1710,8 @@
        "registers": test_registers();
        "errors": test_errors();
        "same_cycle": test_same_cycle();
@@ -599,7 +610,7 @@ diff -u a/tests/io/tb_io.sv b/tests/io/tb_io.sv
        "start_first": test_start_first();
        "back_to_back": test_back_to_back();
        "output_backpressure": test_output_backpressure();
-@@ -1294,6 +1721,10 @@
+@@ -1294,6 +1723,10 @@
        "start_race": test_start_race();
        "first_cycle": test_first_cycle();
        "in_reset_level": test_in_reset_level();
