@@ -84,10 +84,10 @@ $(ECO_DESIGN): design.json scripts/eco_design.py $(ECO_SOURCES)/applied eco/eco.
 
 # Metal-only change on the base's finished database
 # The script edits spare cells and wires only, and writes its database, DEF, netlist and SPEF to the ECO's folder.
-# It touches 72 nets, and the router redraws a few neighbours with them (8 in the first run, the lite_clk trunk
-# among them), so at most 80 nets may differ from the base. Sign-off's frozen figure has the same limit.
+# It touches 74 nets, and the router redraws neighbours with them (21, the lite_clk trunk among them), so at
+# most 95 nets may differ from the base. Sign-off's frozen figure has the same limit.
 ECO_LAYOUT := $(ECO_BUILD)/final
-ECO_REROUTED_MAX := 80
+ECO_REROUTED_MAX := 95
 .PHONY: eco-layout
 eco-layout: $(ECO_LAYOUT)/iue.gds
 $(ECO_LAYOUT)/iue.gds: $(BUILD)/final/iue.gds $(FLOW_COMMON) $(ECO_DIR)/layout.tcl flow/merge_gds.py scripts/eco_rerouted.py

@@ -4,7 +4,7 @@ ECO 1: the iteration interrupt in metal
 ECO 1 adds ``IRQ_ENABLE`` and ``IRQ_STATUS`` bit 2, set at the end of every iteration, and makes
 ``CYCLES_LAST`` take each iteration's count (Interface specification, Control registers). It is made on
 the base layout of release 2.1 (record ``runs/spare_base.rst``) with spare cells and wires alone. Run
-``eco1_layout`` is ``make eco-layout`` on the base of run ``spare_base``, at commit ``9d49d3d``.
+``eco1_layout`` is ``make eco-layout`` on the base of run ``spare_base``.
 
 The change
 ----------
@@ -56,21 +56,40 @@ wires of every net whose pins changed, and lets the router redraw them inside an
    * - Sequencer 0
      - 1 INVx2, 3 NOR2, 2 NAND2, 1 AO22, 1 SDFHx1
    * - Run control 0
-     - 1 INVx2, 2 NOR2, 3 NAND2, 2 AO22, 2 SDFHx1
+     - 2 INVx2, 2 NOR2, 3 NAND2, 2 AO22, 2 SDFHx1
    * - Register block 0 and 1
-     - 1 INVx2, 5 NOR2, 2 AOI21, 2 AOI22, 4 AO22, 2 SDFHx1 on ``lite_clk``
+     - 2 INVx2, 5 NOR2, 2 AOI21, 2 AOI22, 4 AO22, 2 SDFHx1 on ``lite_clk``
 
-In all 34 spare cells (29 gates, 5 flops), no cell added, moved, resized or removed, and fill
+In all 36 spare cells (31 gates, 5 flops), no cell added, moved, resized or removed, and fill
 unchanged. The 32 bits of ``CYCLES_LAST`` get a new load and hold term from two copies of each gate, 16
 loads apiece, so no new net passes the fanout limit of 24. Two of the 32 bits were synthesized as an OA33
 behind an inverter rather than an AO32, and the script handles both forms.
 
-The script touches 72 nets. ``scripts/eco_rerouted.py`` compares the routing of every net in the DEF
-with the base and finds 80 rerouted, 29 of them new. The other 8 are neighbours that the detailed
+The script touches 74 nets. ``scripts/eco_rerouted.py`` compares the routing of every net in the DEF
+with the base and finds 95 rerouted, 31 of them new. The other 21 are neighbours that the detailed
 router redrew, among them the ``lite_clk`` trunk ``clknet_0_lite_clk``, whose sinks did not change. The
-check fails when it is given a limit of 70. The detailed router left no violation, and the flow's
-timing on the extracted wires is that of the base: +15.4 ps setup at SS and +10.0 ps hold at FF. The
-new paths have 427.9 ps (``clk``) and 207.5 ps (``lite_clk``) of setup slack at SS.
+check fails when it is given a limit below the count (70 and 80 were tried). The detailed router left
+no violation, and the flow's timing on the extracted wires is that of the base: +15.4 ps setup at SS and
++10.0 ps hold at FF. The new paths have 424.4 ps (``clk``) and 218.3 ps (``lite_clk``) of setup slack
+at SS.
+
+Slew of the iteration event
+---------------------------
+
+The first version of the script (34 spare cells, 72 nets touched, 80 rerouted) drove the iteration
+event from a NAND2xp5 in the run control's group straight to the AO22 of ``IRQ_STATUS`` bit 2 in the
+register block's group, 80.1 um away. The whole sign-off run ``eco1_signoff`` found that pin at
+379.5 ps of slew at SS in both modes against the limit of 320 ps (``electrical``, 17 of 19 items), and
+the flow's own timer read 409.8 ps. The flow had not checked slew after the ECO. The script now puts an
+INVx2 at each end of that wire and checks the slew limit at both corners after extraction. On the
+first version's database the check reports the one pin and fails:
+
+.. code-block:: text
+
+   Pin                                    Limit    Slew   Slack
+   spare_register_block_0_gate_14/B2     320.00  409.81  -89.81 (VIOLATED)
+
+With the two inverters no pin is over the limit, and the other figures above are of this version.
 
 Sign-off of the change
 ----------------------

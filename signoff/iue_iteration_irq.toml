@@ -91,7 +91,7 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The ECO script touches 72 nets, and the router redraws up to 8 neighbours with them
+# The ECO script touches 74 nets, and the router redraws 21 neighbours with them
 [[goal]]
 figure = "nets_rerouted"
-max = 80
+max = 95

@@ -203,7 +203,13 @@ set iteration_hold [spare run_control_\[0-9\]+ SDFHx1_ASAP7_75t_R flop_clk]
 rewire $iteration_hold D $iteration_hold_d
 set iteration_hold_n [pin_net $iteration_hold QN]
 lappend touched $iteration_hold_n
-set iteration_event [gate run_control_\[0-9\]+ NAND2xp5_ASAP7_75t_R iteration_event A $iteration_flag_n B $iteration_hold_n]
+set iteration_event_near [gate run_control_\[0-9\]+ NAND2xp5_ASAP7_75t_R iteration_event_near A $iteration_flag_n B $iteration_hold_n]
+
+# Carry the event to the register block
+# The register block's group lies about 80 um away, and the NAND2 alone reached 410 ps of slew there at SS
+# against 320, so an INVx2 in each group drives the wire and restores the polarity.
+set iteration_event_n [gate run_control_\[0-9\]+ INVx2_ASAP7_75t_R iteration_event_n A $iteration_event_near]
+set iteration_event [gate register_block_\[0-9\]+ INVx2_ASAP7_75t_R iteration_event A $iteration_event_n]
 
 # Load CYCLES_LAST at every iteration end, and no longer at the run end
 # The hold term becomes the reset released and no iteration end. Two copies of each term keep every new net within
@@ -285,3 +291,20 @@ report_checks -path_delay max -corner ss -through [get_nets eco_*] -format end >
 report_checks -path_delay max -corner ss -group_path_count 5 -format end >> $eco_out/paths.txt
 report_checks -path_delay min -corner ff -group_path_count 5 -format end >> $eco_out/paths.txt
 puts [format "eco: setup %.1f ps at SS, hold %.1f ps at FF" [sta::worst_slack -max -corner ss] [sta::worst_slack -min -corner ff]]
+
+# Check the slew limit on the new wires
+# The base meets it everywhere, so any pin over the limit at either corner comes from the change.
+set slew_report $eco_out/slew.txt
+file delete -force $slew_report
+foreach corner $corners {
+    report_check_types -max_slew -corner $corner -violators >> $slew_report
+}
+set handle [open $slew_report]
+set slew_text [read $handle]
+close $handle
+set slew_over [regexp -all {VIOLATED} $slew_text]
+if {$slew_over > 0} {
+    puts $slew_text
+    error "eco: $slew_over pins over the slew limit"
+}
+puts "eco: no pin over the slew limit at [join $corners { or }]"
