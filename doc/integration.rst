@@ -11,11 +11,12 @@ The block is an ASAP7 macro of 307.962 x 192.240 um. It uses M1 to M7 for signal
 supply mesh, whose straps are its supply pins. A 40 x 40 um keep-out at its north-east corner is left for
 your process and voltage monitor.
 
-These notes describe release 2.0, the layout of commit ``3ce6632``. Figures marked ``engine2_signoff``
-come from that run: ``make signoff`` in one clean checkout of that commit, which ran the whole sign-off
-command on the layout and then read the hand-off views back at a small top (``runs/handoff_views.rst``).
-Release 1.0 (commit ``3c85680``) has the same outline, pins, grid and port budgets; its clock figures
-differ, and the record of the read-back gives them beside release 2.0's.
+These notes describe release 2.1: release 2.0's design with spare cells in its layout and the iteration
+interrupt (``IRQ_STATUS`` bit 2) added in metal, at commit ``9a8eac2``. It keeps release 2.0's outline,
+pins, grid, supplies and port budgets. Figures marked ``eco1_views`` come from the hand-off views of
+release 2.1, written by ``make views VIEW_FLOW=build/eco`` and read back at a small top as for release 2.0
+(``runs/handoff_views.rst``). Figures marked ``engine2_signoff`` are release 2.0's. Release 2.1 has not
+had a whole sign-off run yet (``runs/eco1_signoff.rst``).
 
 Hand-off views
 --------------
@@ -43,8 +44,8 @@ Hand-off views
 Each timing model was written in a session with its corner alone loaded, from the functional constraints
 without their driving cell, so your own drivers are timed at your top. Its delay arcs carry no on-chip
 variation. Apply your derate to the instance as to any cell. Read that way under a top, both models
-matched the flat netlist with its SPEF within 1.17 ps at SS and 0.27 ps at FF on every port group
-(``engine2_signoff``).
+matched the flat netlist with its SPEF within 0.46 ps at SS and 0.26 ps at FF on every port group
+(``eco1_views``).
 
 Both SDC files source the sign-off command's helper for ``at_mean_arrival``, which times the ports from the
 block's mean clock arrival. Outside this flow, time the ports from the Liberty models instead.
@@ -128,7 +129,7 @@ Clock arrival
 The port budgets below count from the block's mean clock arrival at its registers, not from the clock pin.
 Clock the registers of your side that face the block so that their clock arrives within the window below
 after the edge at the block's ``clk`` pin. The window holds every port budget at that corner with your
-side using its budget in full. Inside the block, ``lite_clk`` reaches its flip-flops within 4 ps of ``clk``,
+side using its budget in full. Inside the block, ``lite_clk`` reaches its flip-flops within 5 ps of ``clk``,
 so the phase that you deliver at the two pins is the phase at the registers.
 
 .. list-table::
@@ -140,20 +141,20 @@ so the phase that you deliver at the two pins is the phase at the registers.
      - ``lite_clk`` offset at the flip-flops
      - Latency window of your port registers
    * - SS
-     - 293.0 ps
-     - 296.7 ps
-     - 3.7 ps
-     - 247.7 to 395.0 ps
+     - 301.7 ps
+     - 306.7 ps
+     - 5.0 ps
+     - 239.9 to 353.9 ps
    * - FF
-     - 170.3 ps
-     - 172.5 ps
-     - 2.2 ps
-     - 154.7 to 212.9 ps
+     - 175.7 ps
+     - 178.1 ps
+     - 2.4 ps
+     - 153.1 to 217.5 ps
 
-All figures are from ``engine2_signoff`` (the offset from ``make handoff-reports``). At FF the window is 58 ps
+All figures are from ``eco1_views`` (the arrivals and the offset from ``make handoff-reports``). At FF the window is 64 ps
 wide. The narrowest limits are the hold of the AXI4-Lite inputs at the early end and the hold of the stream
 outputs at the late end. A top that clocks its port registers with no latency misses input hold by up to
-249 ps at SS, and the interrupt and stream outputs miss setup by 67 and 59 ps.
+240 ps at SS, and the interrupt and stream outputs miss setup by 45 and 61 ps.
 
 Port budgets
 ------------
@@ -355,10 +356,11 @@ rail over its M9 straps alone.
      - y 4.28 um
      - x 1.08 to 306.882 um
 
-The block's own static drop at SS is 1.67% on ``VDD`` and 1.43% on ``VSS`` (10.53 and 8.99 mV of 0.63 V),
-with ideal supplies on the M9 straps and 148.3 mW on the workload (``engine2_signoff``). The drop of your grid
-up to the straps adds to it, so your grid can take at most 1.32% on ``VDD`` and 1.57% on ``VSS`` to stay
-within 3% per rail. ``make handoff-reports`` writes these figures from the sign-off run's report.
+The block's own static drop at SS is 1.37% on ``VDD`` and 1.33% on ``VSS`` (8.65 and 8.40 mV of 0.63 V),
+with ideal supplies on the M9 straps and the workload's activity (the sign-off run of release 2.1's first
+ECO version, whose cells and supplies are those of release 2.1). The drop of your grid up to the straps
+adds to it, so your grid can take at most 1.62% on ``VDD`` and 1.66% on ``VSS`` to stay within 3% per
+rail. ``make handoff-reports`` writes these figures from the sign-off run's report.
 
 Routing over the block
 ----------------------
@@ -382,7 +384,7 @@ overlapping the block. Accept that report only for instances that lie wholly in 
 Bring the monitor's supplies and signals on M1 to M4 across the north or east edge of the block. You
 cannot drop vias from the block's M8 and M9 straps to the monitor, because M5 to M7 belong to the block
 there. In the read-back top, two cells were placed in the keep-out, fed from the north edge and read out
-at the east edge, and routed on M1 to M3 inside it with no violation (``engine2_signoff``).
+at the east edge, and routed on M1 to M3 inside it with no violation (``eco1_views``).
 
 Scan and shift mode
 -------------------

@@ -177,3 +177,35 @@ Not checked
   rules.
 - A real monitor. The read-back placed two standard cells in the keep-out and did not route their supplies.
 - Every figure on an SRAM path, which rests on typical-only SRAM views and is an estimate.
+
+Release 2.1
+-----------
+
+Run ``eco1_views`` rebuilt the views from release 2.1's layout (the spare-cell base with the second version
+of ECO 1, commit ``9a8eac2``, 131,864 placed cells) in the working checkout: ``make views VIEW_FLOW=build/eco``,
+then ``make views-read`` and ``make handoff-reports`` with the variables that ``make signoff`` passes for the
+ECO. The drop came from the ir folder of the whole run ``eco1_signoff``, whose layout differs from this one
+only by the two inverters of the iteration event and their wires. Every step passed.
+
+.. code-block:: text
+
+   check_views: 9 views expected in build/eco/views, 0 missing
+   soc_port_latency_ps SS from 239.9 to 353.9
+   views_timing_diff_ps SS 0.46 limit 2.0 PASS
+   soc_port_latency_ps FF from 153.1 to 217.5
+   views_timing_diff_ps FF 0.26 limit 2.0 PASS
+   lite_clk_offset_ps SS 5.0 limit 30 PASS
+   lite_clk_offset_ps FF 2.4 limit 30 PASS
+   register_fanout_max 24 limit 24 PASS
+   ir_drop_pct VDD 1.372 limit 3 PASS
+   ir_drop_pct VSS 1.333 limit 3 PASS
+   pivot_path_cycles 12 limit 24 PASS
+   stage_share_pct min 82.2 max 97.3 limits 70 to 100 (wires read from SPEF) PASS
+   fma_latency_cycles 4 (every lane: 4, RTL FMA_LATENCY 4) limit 8 PASS
+   slvt_share_pct 11.0 limit 32 PASS
+
+The read-back top placed and routed the abstract with no violation, the monitor cells in the keep-out
+included. The port latency window moved by up to 41 ps against release 2.0's, because the base was placed
+anew and its clock tree is about 9 ps later at SS, so a top balanced to release 2.0 must be balanced again. The
+register fanout of 24, at its limit, is on lane operand registers (``g_lane[2]`` ``operand_b[3]`` and
+``g_lane[3]`` ``mul_subtract``) of the new placement, not on a net of the ECO.
