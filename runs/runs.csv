@@ -71,3 +71,4 @@ spare_base,route,16.1,0.0,5.0,2,0,18015.6
 spare_base,finish,15.4,0.0,10.0,2,0,18049.8
 spare_base_signoff,timing_layout,22.1,0.0,9.8,2,0,18049.8
 eco1_layout,finish,15.4,0.0,10.0,2,0,18049.8
+eco1_fix_timing,timing,22.1,0.0,9.8,2,0,18049.8

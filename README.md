@@ -10,18 +10,61 @@ AXI4-Lite control.
 
 ![Routed layout](runs/layout.png)
 
-The release 2.0 layout (engine 2, commit `3ce6632`, run `engine2_signoff`), drawn by `make layout-png`:
-standard cells, the 19 SRAM macros, the VDD and VSS mesh, the monitor keep-out at the north-east corner
-and the signal pins on the south and west edges.
+The release 2.1 layout (the spare-cell base with the second version of ECO 1, commit `9a8eac2`), drawn
+by `make layout-png`: standard cells, the 19 SRAM macros, the VDD and VSS mesh, the monitor keep-out at
+the north-east corner, the 39 spare-cell groups (yellow), the spare cells that ECO 1 took (pink) and the
+signal pins on the south and west edges.
 
-**Release 2.0 is not signed off for throughput.** The whole sign-off run `engine2_signoff` gave SIGNOFF
-OPEN: 27 checks pass, and the one that fails, the throughput goal, is listed in `signoff/pending`. Engine 2
-takes 449,627 cycles per full-window iteration at 4 lanes, half of release 1.0's 910,433, against the
-360,000 that the specification allows (`runs/model_cycles.rst`, `runs/engine2_signoff.rst`). Under the
-release bars of `signoff run --release` an open item fails: its run on the release 2.0 layout gave
-SIGNOFF FAIL, 28 checks passing and only the throughput goal failing, as release 1.0's did.
+**Release 2.1 is not signed off.** Its whole sign-off run `eco1_signoff`, on the first version of
+ECO 1, gave no verdict: the `rtl` check's reader ran out of the machine's 47 GB, and the `electrical`
+check found one pin of the ECO at 379.5 ps of slew against 320. The second version of the ECO script
+drives that wire with two spare inverters and checks the slew itself. On it the sign-off command's
+timing group, `frozen`, `equiv`, `placement`, `grid`, `routing`, `macros`, `lvs` and `drc` pass
+(`runs/eco1_signoff.rst`), but the whole run with `--record` and the release run have not been made. Throughput stays open as in release 2.0: 449,627 cycles per
+full-window iteration at 4 lanes against 360,000. Release 2.0 (commit `3ce6632`) is the last release
+with a whole sign-off run, SIGNOFF OPEN with only the throughput goal open, and the release run gave
+SIGNOFF FAIL on that goal alone.
 
 The block is flat, so the sign-off command's timing is the flat timing of the whole macro.
+
+## Release 2.1
+
+Release 2.1 adds spare cells to the layout and makes the first functional change, the iteration
+interrupt (`IRQ_ENABLE` and `IRQ_STATUS` bit 2, `doc/interface.rst`), as a metal-only ECO on that
+layout. The RTL under `rtl/` and the bench under `tb/` stay release 2.0's; the change lives in
+`eco/iteration_irq/` and make applies it to a copy.
+
+- The base (`runs/spare_base.rst`): release 2.0's netlist with 39 spare groups placed beside the
+  registers of every unit, 862 cells (160 scan flops on their domain's clock tree and in the scan
+  chains, 585 gates, 117 ties), 0.65% of the placed cells. Release 2.0's 42 global-route overflow edges
+  came from M6 over the Hessian SRAMs of banks 8 to 10, and a reserve of 5% on M6 and M7 took them to
+  2 edges on M4, both with free tracks; detailed routing leaves no violation.
+- ECO 1 (`runs/eco1_layout.rst`): `eco/iteration_irq/rtl.patch`, `tb.patch` and `io.patch` patch a copy
+  (`make eco-sources`); `eco/iteration_irq/layout.tcl` rewires 36 spare cells on the base's routed
+  database (`make eco-layout`); `signoff/iue_iteration_irq.toml` judges it with the same locked limits,
+  a `[frozen]` table on the base and its own targets. Its tests fail on release 2.0's RTL and pass on
+  the patch (two bench runs, four control unit tests), and 14 mutants of its new lines are caught
+  (`make eco-mutants`).
+- `make signoff` builds the base and the ECO from a clean checkout and runs the whole sign-off command
+  on the ECO's configuration, then the project's own checks on the ECO's layout, views and patched RTL.
+
+The ECO's frozen figures (the command's `frozen` check on the second version, run `eco1_fix_frozen`,
+6 of 6 items):
+
+| Figure | Target | Measured |
+|---|---|---|
+| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0 |
+| Nets rerouted | at most 95 (74 touched by the script, and 21 neighbours that the router redraws) | 95 (31 new) |
+| Base layers, ports, pins, pin order, outline, clock tree | unchanged | unchanged |
+
+What is not signed off:
+
+- Throughput: a full-window iteration takes 449,627 cycles at 4 lanes against 360,000.
+- No whole sign-off run of the second version: the `rtl` check, gate simulation of its final netlist,
+  power and drop have not run on it, and `runs/signoff.csv` still holds release 2.0's
+  figures. The whole run needs about four hours alone with fewer checks at a time (`-j 2`), and the
+  release run as long again.
+- Every figure on an SRAM path is an estimate, because the kit's SRAM views are typical only.
 
 ## Release 2.0
 
@@ -71,34 +114,56 @@ iteration under 455,000 cycles at 4 lanes. It gives 108,088 cells at synthesis.
 
 ## Targets and results
 
-Layout and sign-off figures come from the run `engine2_signoff` (`runs/engine2_signoff.rst`) on the
-layout of commit `3ce6632` (release 2.0), and the project's own figures from `make signoff` in the same
-clean checkout. Bench and model figures come from the same commit. Release 1.0's figures are in
-`runs/signoff_final.rst`.
+Release 2.1's figures come from the runs of its second version of ECO 1 (commit `9a8eac2`): the
+sign-off command's timing group (`eco1_fix_timing`), its layout, deck and frozen checks
+(`eco1_fix_decks`, `eco1_fix_frozen`, and `equiv` in `eco1_fix`), all in `runs/eco1_signoff.rst`, the
+hand-off reports (`runs/handoff_views.rst`), and the flow and ECO records. Bench, coverage and drop
+come from the whole run `eco1_signoff` of the first version, whose RTL, bench and cells are the same.
+Where a figure has not been measured on release 2.1 the row gives release 2.0's from its whole run
+`engine2_signoff` (`runs/engine2_signoff.rst`), and says so. Release 1.0's figures are in `runs/signoff_final.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 0.9375 ns at SS, 0.63 V, 100 C | +26.2 ps setup WNS in sign-off, slack passing in both modes at every corner | `engine2_signoff` |
-| Hold at SS and FF | 0 ps or better | +7.7 ps in sign-off | `engine2_signoff` |
-| Full-window iteration | at most 1,440,000 / LANES cycles (360,000 at 4 lanes) | 449,627 cycles at 4 lanes (miss; 910,433 in release 1.0) | bench `workload` of `engine2_signoff`, `runs/model_cycles.rst` |
+| Core clock | 0.9375 ns at SS, 0.63 V, 100 C | +22.1 ps setup WNS in sign-off, slack passing in both modes at every corner (release 2.0: +26.2 ps) | `eco1_fix_timing` |
+| Hold at SS and FF | 0 ps or better | +9.8 ps in sign-off (release 2.0: +7.7 ps) | `eco1_fix_timing` |
+| Slew, capacitance, fanout | the kit's and the SDC's limits | 19 of 19 items pass (the first ECO version failed 2 on one pin) | `eco1_fix_timing` |
+| Full-window iteration | at most 1,440,000 / LANES cycles (360,000 at 4 lanes) | 449,627 cycles at 4 lanes (miss; 910,433 in release 1.0) | bench `workload` of `eco1_signoff`, `runs/model_cycles.rst` |
 | Lane count | 4 to 10 | 4 | `runs/first_synthesis.rst` |
-| Cells | about 80,000 | 107,094 standard cells in the synthesized netlist (108,088 in the synthesis report), 133,290 placed and routed | `engine2_signoff` |
-| Die area | at most 59,203 um2 (frozen outline) | 59,203 um2, 307.962 x 192.240 um (1.602:1) | `engine2_signoff` |
-| Utilization | 62% at the floorplan | 62.69% at the floorplan | `make check-floorplan` in `engine2_signoff` |
-| SLVT share | at most 32% | 10.3% | `make handoff-reports` in `engine2_signoff` |
-| Register fanout | at most 24 | 23 | `make handoff-reports` in `engine2_signoff` |
-| FMA stage balance | 70% to 100% of the setup budget | 85.5% to 97.7% in every stage of every lane | `make handoff-reports` in `engine2_signoff` |
-| FMA latency | at most 8 cycles | 4 | `make handoff-reports` in `engine2_signoff` |
-| Pivot path | at most 24 cycles | 12 from the SRAM read to the root at every lane | `make handoff-reports` in `engine2_signoff` |
-| Clock insertion, lite_clk against clk | within 30 ps | 3.7 ps at SS, 2.2 ps at FF | `make handoff-reports` in `engine2_signoff` |
-| Global routing before detailed routing | no overflow | 42 edges one track over the adjusted capacity, all with free tracks (miss); 0 router DRC violations | `engine2_signoff` flow, `runs/engine2_layout.rst` |
-| Bit-exact results | every output beat | 10 of 10 bench runs on the RTL, and on both netlists | `engine2_signoff` bench and gatesim |
-| Coverage | 90% of lines and branches | 99.36% of lines, 99.26% of branches | `engine2_signoff` |
-| Mutants | 85% of all, 70% of control | 29 of 30 (96.7%) and 19 of 20 (95%); the design's own bench alone 96.7% and 90.0% | `engine2_signoff` |
-| Static IR drop | 3% per rail | 1.67% on VDD, 1.43% on VSS, 148.3 mW on the workload | `engine2_signoff` |
-| Equivalence of the final netlist | a verdict | `equiv`: equal to the synthesized netlist, 6 of 6 items; `rtl`: equal to the RTL, 7 of 7 items, with 396 of 55,727 compare points (FMA multipliers) resting on 20,000 random cycles | `engine2_signoff` |
+| Cells | about 108,000 at 4 lanes (Specification, Size; the requirements' 80,000 is an estimate at 8 lanes for a smaller engine) | 107,345 standard cells in the patched RTL's synthesis (107,094 in release 2.0's), 131,864 placed and routed with 862 spare cells | `runs/spare_base.rst`, `runs/eco1_layout.rst` |
+| Spare cells | 0.5% to 1% of the placed cells | 862 cells in 39 groups, 0.65% of the placed cells, 106.7 um2 | `runs/spare_base.rst` |
+| ECO 1 in metal | no base cell added, moved, resized or removed | 0 of each; 36 spare cells used, 95 nets rerouted (at most 95) | `runs/eco1_layout.rst`, `frozen` |
+| Die area | at most 59,203 um2 (frozen outline) | 59,203 um2, 307.962 x 192.240 um (1.602:1), outline unchanged by the ECO | `eco1_fix_frozen` |
+| Utilization | 62% at the floorplan | 62.69% at the floorplan (release 2.0) | `make check-floorplan` in `engine2_signoff` |
+| SLVT share | at most 32% | 11.0% | `make handoff-reports` in `eco1_views` |
+| Register fanout | at most 24 | 24, at the limit, on lane operand registers of the base (release 2.0: 23) | `make handoff-reports` in `eco1_views` |
+| FMA stage balance | 70% to 100% of the setup budget | 82.2% to 97.3% in every stage of every lane | `make handoff-reports` in `eco1_views` |
+| FMA latency | at most 8 cycles | 4 | `make handoff-reports` in `eco1_views` |
+| Pivot path | at most 24 cycles | 12 from the SRAM read to the root at every lane | `make handoff-reports` in `eco1_views` |
+| Clock insertion, lite_clk against clk | within 30 ps | 5.0 ps at SS, 2.4 ps at FF | `make handoff-reports` in `eco1_views` |
+| Global routing before detailed routing | no overflow | 2 edges on M4, both with free tracks (miss; 42 in release 2.0); 0 router DRC violations | `runs/spare_base.rst` |
+| Bit-exact results | every output beat | 12 of 12 bench runs on the patched RTL; on both netlists in release 2.0 (10 of 10) | `eco1_signoff` bench, `engine2_signoff` gatesim |
+| Coverage | 90% of lines and branches | 99.3% of lines and 99.1% of branches by the design's own bench on the patched RTL | `eco1_signoff` |
+| Mutants | 85% of all, 70% of control | release 2.0: 29 of 30 (96.7%) and 19 of 20 (95%); ECO 1's own list 14 of 14 | `engine2_signoff`, `make eco-mutants` |
+| Static IR drop | 3% per rail | 1.37% on VDD, 1.33% on VSS | `eco1_signoff` (first ECO version) |
+| Equivalence of the final netlist | a verdict | `equiv`: equal to the patched RTL's synthesis, 6 of 6 items; `rtl`: no verdict on release 2.1 (its reader ran out of memory), equal to the RTL in release 2.0 | `eco1_fix`, `eco1_signoff` |
 
 ## What is closed and what is open
+
+Closed in release 2.1 (commit `9a8eac2`, not signed off):
+
+- Spare cells in the base: 39 groups beside the registers of every unit, flops on their domain's clock
+  tree and in the scan chains, 0.65% of the placed cells; release 2.0's global-route overflow traced to
+  M6 over Hessian banks 8 to 10 and cut from 42 edges to 2 (`runs/spare_base.rst`).
+- ECO 1, the iteration interrupt, in metal on 36 spare cells with no base cell touched, applied by make
+  from a clean checkout; its tests fail on the base and pass on the patch, 14 mutants of its new lines are
+  caught, and the review's findings I1 to I7 have their tests (`doc/design_review.rst`).
+- On the second ECO version the sign-off command's timing group (8 checks, +22.1 ps setup, +9.8 ps hold),
+  `frozen`, `equiv`, `placement`, `grid`, `routing`, `macros`, `lvs` and `drc` pass
+  (`runs/eco1_signoff.rst`).
+- Views and hand-off reports rebuilt from the ECO's layout and read back (`runs/handoff_views.rst`,
+  `doc/integration.rst`).
+- CI on a clean clone of commit `9a8eac2` with an empty HOME passes in 43.9 minutes, 22 steps passed,
+  none failed and no listed miss, on a machine shared with sign-off runs.
 
 Closed in release 2.0 (commit `3ce6632`):
 
@@ -122,6 +187,10 @@ Open:
 - Throughput (listed in `signoff/pending`): 449,627 cycles per full-window iteration at 4 lanes against
   360,000 (910,433 in release 1.0). `runs/model_cycles.rst` gives the floor, the profile, the attempts
   and engine 2, whose relinearization and recovery bind.
+- Release 2.1 has no whole sign-off run: the run `eco1_signoff` on the first ECO version lost its `rtl`
+  check to the machine's memory (45.2 GB in use at `-j 4`) and failed `electrical` on the slew that the
+  second version fixes. The `rtl` check, gate simulation of the final netlist, power and drop on the
+  second version, the whole run with `--record` (at `-j 2`, alone) and the release run remain.
 - The release run (`signoff run --release`) of release 2.0 gives SIGNOFF FAIL, because under its bars
   the open throughput goal fails; its other 28 checks pass (`runs/engine2_signoff.rst`, Release verdict).
 - Two mutants survive the testbench in the sign-off command's mutants check: the loop skip table's entry
@@ -131,9 +200,11 @@ Open:
   (`runs/engine2_signoff.rst`). Under the release bars, which count the design's own bench alone, a
   third survives (a lane's idle counter that never counts down); the gate probe bench catches it.
 - The `rtl` check rests 396 compare points of the FMA multipliers on random cycles, not on a proof.
-- The bench runs take 49 s together against the 40 s that the sign-off command advises.
-- Global routing leaves 42 edges one track over the adjusted capacity, all with free tracks, which the
+- The bench runs take 102 s together on the patched RTL (49 s in release 2.0) against the 40 s that the
+  sign-off command advises, which makes its gate simulation and mutants checks slow.
+- Global routing leaves 2 edges on M4 over the adjusted capacity, both with free tracks, which the
   detailed router clears.
+- The register fanout reaches its limit of 24 on two lane operand registers of the base's placement.
 - The crossbar's `return_stage_1` to `return_stage_3` are written from two `always_ff` blocks, a reset
   one for the valid bits and one without reset for the data. The four-state simulator warns, and the
   sign-off command's checks pass.
@@ -144,10 +215,12 @@ Open:
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model checks, the unit tests of the
-arithmetic, the control and the engine, the engine's four-state run, the testbench's clock gate probe, coverage and the mutants check through the sign-off
-command, the flow at full size through routing with the floorplan check and the early sign-off run, the
-sign-off command's `equiv` check on the routed netlist, and the project's own target checks, in three
-groups side by side. It ends with a line `N passed, N failed`. A failing step whose key
+arithmetic, the control and the engine, the engine's four-state run, the testbench's clock gate probe,
+ECO 1's tests on the patched copy and on release 2.0's RTL, coverage and the mutants check through the
+sign-off command, ECO 1's mutants, the flow at full size through routing with the floorplan check and the
+early sign-off run, the sign-off command's `equiv` check on the routed netlist, ECO 1 on that routed
+base with the sign-off command's `frozen` and `equiv` checks, and the project's own target checks, in
+three groups side by side. It ends with a line `N passed, N failed`. A failing step whose key
 `signoff/pending` lists is counted as a listed miss.
 
 The equivalence of the final netlist is judged only by the sign-off command. Its `equiv` check fits
@@ -170,9 +243,14 @@ only.
 | `make engine-fourstate` | The engine in the four-state simulator from unknown state, with a core reset inside a stream, then with the streamer kept out of the reset, which must fail |
 | `make gate-probe`, `make gate-probe-bad` | The testbench's clock gate probe over the workload, iterations and failures runs, whose program has lane reciprocals, then with the lane gates tied open, which must fail |
 | `make synth` to `make finish` | Synthesis, floorplan, placement, clock tree, routing, GDS |
-| `make eco`, `make views` | The ECO stage on the routed database, and the hand-off views |
+| `make eco`, `make views` | The flow's ECO round on the routed database, and the hand-off views (`VIEW_FLOW=build/eco` for release 2.1) |
+| `make eco-sources` | ECO 1's patches applied to a copy of `rtl/`, `tb/` and `tests/io` in `build/eco/src` |
+| `make eco-bench`, `make eco-bench-base` | The bench with ECO 1's runs on the patched RTL, then its two new runs on release 2.0's RTL, which must fail |
+| `make eco-io-tests`, `make eco-mutants` | The control unit tests on the patched RTL, then on each mutant of ECO 1's new lines, which must fail |
+| `make eco-layout`, `make eco-synth`, `make eco-design` | ECO 1 in metal on the base's finished database, the patched RTL's synthesis, and its design description for sign-off |
+| `make layout-png` | The layout picture of release 2.1 |
 | `make flow-ci` | The flow as CI runs it, with its checks |
-| `make signoff` | The whole sign-off run, the project's own checks, the views read back and the hand-off reports |
+| `make signoff` | Base and ECO 1 from a clean build, the whole sign-off run on ECO 1's configuration, the project's own checks, the views read back and the hand-off reports |
 
 The tools are the sign-off command `signoff`, Verilator, Yosys, OpenROAD, KLayout and the team's
 synthesis, place-and-route and simulation tools. `tools/README.rst` names them with their
