@@ -70,8 +70,9 @@ The other checks of the run, in the order they reported (seconds from the start)
    PASS  macros       19 of 19 items passed, 8014 s
 
 At 04:10, three hours in, ``gatesim``, ``mutants`` and ``drc`` had not reported. The gate simulation had
-passed 41 of its runs on each netlist and none had failed; a gate-level run of ``irq`` takes 1,369 s,
-against 1,368 s for ``workload``, so the two new runs set the length of the check.
+passed 41 of its runs on each netlist and none had failed; a gate-level run of ``irq`` took 1,369 s on the
+synthesized netlist and 1,606 s on the final one, against 404 s for ``workload``, so the new runs set
+the length of the check.
 
 The bench's 12 runs pass on the patched RTL, the new runs ``irq`` and ``irq_resets`` among them, and
 the lane-count build at 8 lanes and the gate probe build pass as well (16 items). ``frozen`` gave 0 cells
