@@ -5,7 +5,8 @@ Release 2.1 is the spare-cell base with ECO 1 (``runs/spare_base.rst``, ``runs/e
 judged by the sign-off command on ``signoff/iue_iteration_irq.toml``. This record covers the whole run
 ``eco1_signoff`` on the first version of the ECO script and the checks that were repeated on the
 second version, which fixes the slew that the whole run found. The release is not signed off: the
-whole run did not finish with a verdict, and no whole run has been made on the second version.
+whole run gave SIGNOFF FAIL, on the ``rtl`` check, which ran out of memory, and on the slew, and no
+whole run has been made on the second version.
 
 Whole run on the first version
 ------------------------------
@@ -69,16 +70,30 @@ The other checks of the run, in the order they reported (seconds from the start)
    PASS  ir           2 of 2 items passed, 6428 s
    PASS  macros       19 of 19 items passed, 8014 s
 
-At 04:10, three hours in, ``gatesim``, ``mutants`` and ``drc`` had not reported. The gate simulation had
-passed 41 of its runs on each netlist and none had failed; a gate-level run of ``irq`` took 1,369 s on the
+   PASS  gatesim      24 of 24 items passed, 12954 s
+   PASS  drc          3 of 3 items passed, 13272 s
+   PASS  mutants      2 of 2 items passed, 13949 s
+           note: all: 96.7% by the design's own bench alone, which is what binds at a release
+           note: control: 85.0% by the design's own bench alone, which is what binds at a release
+   OPEN  goals        6 of 7 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL iue-iteration-irq (not signed off): 25 passed; failed: rtl, electrical; open: goals;
+   not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The command ended after 13,949 s (3 h 52 min). Its figures: setup slack +22.1 ps at SS, hold +9.8 ps
+at FF, 148.7 mW on the workload, drop 1.37%, 131,864 placed cells, 0 router and deck violations,
+coverage 99.36% of lines and 99.26% of branches, mutants 96.7% of all and 95.0% of control (85.0% by the
+design's own bench alone), and the throughput goal open as listed. The two survivors are those of
+release 2.0: the skip table's entry for the loop at ROM word 340 and the fetch hold in the sequencer's
+loop-end decision, which ``make engine-tests`` catches. A gate-level run of ``irq`` took 1,369 s on the
 synthesized netlist and 1,606 s on the final one, against 404 s for ``workload``, so the new runs set
-the length of the check.
+the length of the gate simulation (24 items, 12 runs on each netlist from four starts).
 
 The bench's 12 runs pass on the patched RTL, the new runs ``irq`` and ``irq_resets`` among them, and
 the lane-count build at 8 lanes and the gate probe build pass as well (16 items). ``frozen`` gave 0 cells
 added, removed, moved or resized and 80 nets rerouted against the limit of 80 of that version.
-``runs/signoff.csv`` was not changed, since the run gave no verdict, and still holds release 2.0's
-figures.
+The command wrote its figures into ``runs/signoff.csv`` of that checkout; the file was not taken into
+the repository, because the run failed, so it still holds release 2.0's figures.
 
 Checks on the second version
 ----------------------------
@@ -124,8 +139,10 @@ at commit ``9a8eac2``, each with a folder of its own:
    figures: period_ns=0.9375 setup_slack_ns=0.022078 hold_slack_ns=0.009809 timed_endpoints=76136
 
 Setup slack is +22.1 ps at SS and hold slack +9.8 ps at FF, those of the base (``runs/spare_base.rst``):
-the new paths have over 200 ps of setup slack. Not run on the second version: ``rtl``, ``gatesim`` on
-its final netlist, ``power``, ``ir``, ``goals`` and ``record``. Its RTL, bench and synthesized netlist
-are those of the first version, so ``design``, ``bench``, ``coverage``, ``mutants`` and the gate
-simulation of the synthesized netlist in the whole run above stand for it too; its final netlist
+the new paths have over 200 ps of setup slack. A fifth run, ``eco1_fix_gatesim`` (``-j 6 --only gatesim``), started at 04:07; at 05:37 it had passed
+88 of its 96 runs (46 of 48 on the synthesized netlist and 42 of 48 on the final one) with none failing,
+and the ``irq`` runs on the final netlist were still going. Not run on the second version: ``rtl``,
+``power``, ``ir``, ``goals`` and ``record``. Its RTL, bench and synthesized netlist
+are those of the first version, so ``design``, ``bench``, ``coverage`` and ``mutants`` in the whole run
+above stand for it too; its final netlist
 differs by the two inverters, which ``equiv`` compared.

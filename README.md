@@ -16,8 +16,8 @@ the north-east corner, the 39 spare-cell groups (yellow), the spare cells that E
 signal pins on the south and west edges.
 
 **Release 2.1 is not signed off.** Its whole sign-off run `eco1_signoff`, on the first version of
-ECO 1, gave no verdict: the `rtl` check's reader ran out of the machine's 47 GB, and the `electrical`
-check found one pin of the ECO at 379.5 ps of slew against 320. The second version of the ECO script
+ECO 1, gave SIGNOFF FAIL with 25 checks passing: the `rtl` check's reader ran out of the machine's
+47 GB, and the `electrical` check found one pin of the ECO at 379.5 ps of slew against 320. The second version of the ECO script
 drives that wire with two spare inverters and checks the slew itself. On it the sign-off command's
 timing group, `frozen`, `equiv`, `placement`, `grid`, `routing`, `macros`, `lvs` and `drc` pass
 (`runs/eco1_signoff.rst`), but the whole run with `--record` and the release run have not been made. Throughput stays open as in release 2.0: 449,627 cycles per
@@ -141,10 +141,10 @@ Where a figure has not been measured on release 2.1 the row gives release 2.0's 
 | Pivot path | at most 24 cycles | 12 from the SRAM read to the root at every lane | `make handoff-reports` in `eco1_views` |
 | Clock insertion, lite_clk against clk | within 30 ps | 5.0 ps at SS, 2.4 ps at FF | `make handoff-reports` in `eco1_views` |
 | Global routing before detailed routing | no overflow | 2 edges on M4, both with free tracks (miss; 42 in release 2.0); 0 router DRC violations | `runs/spare_base.rst` |
-| Bit-exact results | every output beat | 12 of 12 bench runs on the patched RTL; on both netlists in release 2.0 (10 of 10) | `eco1_signoff` bench, `engine2_signoff` gatesim |
-| Coverage | 90% of lines and branches | 99.3% of lines and 99.1% of branches by the design's own bench on the patched RTL | `eco1_signoff` |
-| Mutants | 85% of all, 70% of control | release 2.0: 29 of 30 (96.7%) and 19 of 20 (95%); ECO 1's own list 14 of 14 | `engine2_signoff`, `make eco-mutants` |
-| Static IR drop | 3% per rail | 1.37% on VDD, 1.33% on VSS | `eco1_signoff` (first ECO version) |
+| Bit-exact results | every output beat | 12 of 12 bench runs on the patched RTL, and on both netlists of the first ECO version (24 of 24 items); the second version's gate simulation had passed 88 of 96 runs, none failing, when this was written | `eco1_signoff`, `eco1_fix_gatesim` |
+| Coverage | 90% of lines and branches | 99.36% of lines, 99.26% of branches on the patched RTL (99.3% and 99.1% by the design's own bench alone) | `eco1_signoff` |
+| Mutants | 85% of all, 70% of control | 96.7% of all and 95.0% of control (85.0% by the design's own bench alone); ECO 1's own list 14 of 14 | `eco1_signoff`, `make eco-mutants` |
+| Static IR drop | 3% per rail | 1.37% on VDD, 1.33% on VSS, 148.7 mW on the workload | `eco1_signoff` (first ECO version) |
 | Equivalence of the final netlist | a verdict | `equiv`: equal to the patched RTL's synthesis, 6 of 6 items; `rtl`: no verdict on release 2.1 (its reader ran out of memory), equal to the RTL in release 2.0 | `eco1_fix`, `eco1_signoff` |
 
 ## What is closed and what is open
