@@ -99,7 +99,7 @@ Checks on the second version
 ----------------------------
 
 The second version's layout was judged by the sign-off command on the same configuration, with its
-``nets_rerouted`` goal raised to the 95 that the script now gives, in four runs of the working checkout
+``nets_rerouted`` goal raised to the 95 that the script now gives, in five runs of the working checkout
 at commit ``9a8eac2``, each with a folder of its own:
 
 .. list-table::
@@ -139,10 +139,9 @@ at commit ``9a8eac2``, each with a folder of its own:
    figures: period_ns=0.9375 setup_slack_ns=0.022078 hold_slack_ns=0.009809 timed_endpoints=76136
 
 Setup slack is +22.1 ps at SS and hold slack +9.8 ps at FF, those of the base (``runs/spare_base.rst``):
-the new paths have over 200 ps of setup slack. A fifth run, ``eco1_fix_gatesim`` (``-j 6 --only gatesim``), started at 04:07; at 05:37 it had passed
-88 of its 96 runs (46 of 48 on the synthesized netlist and 42 of 48 on the final one) with none failing,
-and the ``irq`` runs on the final netlist were still going. Not run on the second version: ``rtl``,
-``power``, ``ir``, ``goals`` and ``record``. Its RTL, bench and synthesized netlist
+the new paths have over 200 ps of setup slack. A fifth run, ``eco1_fix_gatesim`` (``-j 6 --only gatesim``), gave ``gatesim`` 24 of 24 items in
+6,086 s: every bench run passes on the synthesized and on the final netlist from three random starts and
+from all ones. Not run on the second version: ``rtl``, ``power``, ``ir``, ``goals`` and ``record``. Its RTL, bench and synthesized netlist
 are those of the first version, so ``design``, ``bench``, ``coverage`` and ``mutants`` in the whole run
 above stand for it too; its final netlist
 differs by the two inverters, which ``equiv`` compared.

@@ -19,8 +19,8 @@ signal pins on the south and west edges.
 ECO 1, gave SIGNOFF FAIL with 25 checks passing: the `rtl` check's reader ran out of the machine's
 47 GB, and the `electrical` check found one pin of the ECO at 379.5 ps of slew against 320. The second version of the ECO script
 drives that wire with two spare inverters and checks the slew itself. On it the sign-off command's
-timing group, `frozen`, `equiv`, `placement`, `grid`, `routing`, `macros`, `lvs` and `drc` pass
-(`runs/eco1_signoff.rst`), but the whole run with `--record` and the release run have not been made. Throughput stays open as in release 2.0: 449,627 cycles per
+timing group, `frozen`, `equiv`, `placement`, `grid`, `routing`, `macros`, `lvs`, `drc` and `gatesim`
+pass (`runs/eco1_signoff.rst`), but the whole run with `--record` and the release run have not been made. Throughput stays open as in release 2.0: 449,627 cycles per
 full-window iteration at 4 lanes against 360,000. Release 2.0 (commit `3ce6632`) is the last release
 with a whole sign-off run, SIGNOFF OPEN with only the throughput goal open, and the release run gave
 SIGNOFF FAIL on that goal alone.
@@ -60,8 +60,7 @@ The ECO's frozen figures (the command's `frozen` check on the second version, ru
 What is not signed off:
 
 - Throughput: a full-window iteration takes 449,627 cycles at 4 lanes against 360,000.
-- No whole sign-off run of the second version: the `rtl` check, gate simulation of its final netlist,
-  power and drop have not run on it, and `runs/signoff.csv` still holds release 2.0's
+- No whole sign-off run of the second version: the `rtl` check, power and drop have not run on it, and `runs/signoff.csv` still holds release 2.0's
   figures. The whole run needs about four hours alone with fewer checks at a time (`-j 2`), and the
   release run as long again.
 - Every figure on an SRAM path is an estimate, because the kit's SRAM views are typical only.
@@ -141,7 +140,7 @@ Where a figure has not been measured on release 2.1 the row gives release 2.0's 
 | Pivot path | at most 24 cycles | 12 from the SRAM read to the root at every lane | `make handoff-reports` in `eco1_views` |
 | Clock insertion, lite_clk against clk | within 30 ps | 5.0 ps at SS, 2.4 ps at FF | `make handoff-reports` in `eco1_views` |
 | Global routing before detailed routing | no overflow | 2 edges on M4, both with free tracks (miss; 42 in release 2.0); 0 router DRC violations | `runs/spare_base.rst` |
-| Bit-exact results | every output beat | 12 of 12 bench runs on the patched RTL, and on both netlists of the first ECO version (24 of 24 items); the second version's gate simulation had passed 88 of 96 runs, none failing, when this was written | `eco1_signoff`, `eco1_fix_gatesim` |
+| Bit-exact results | every output beat | 12 of 12 bench runs on the patched RTL, and on both netlists of the first ECO version (24 of 24 items); and on both netlists of the second version (24 of 24) | `eco1_signoff`, `eco1_fix_gatesim` |
 | Coverage | 90% of lines and branches | 99.36% of lines, 99.26% of branches on the patched RTL (99.3% and 99.1% by the design's own bench alone) | `eco1_signoff` |
 | Mutants | 85% of all, 70% of control | 96.7% of all and 95.0% of control (85.0% by the design's own bench alone); ECO 1's own list 14 of 14 | `eco1_signoff`, `make eco-mutants` |
 | Static IR drop | 3% per rail | 1.37% on VDD, 1.33% on VSS, 148.7 mW on the workload | `eco1_signoff` (first ECO version) |
@@ -158,7 +157,7 @@ Closed in release 2.1 (commit `9a8eac2`, not signed off):
   from a clean checkout; its tests fail on the base and pass on the patch, 14 mutants of its new lines are
   caught, and the review's findings I1 to I7 have their tests (`doc/design_review.rst`).
 - On the second ECO version the sign-off command's timing group (8 checks, +22.1 ps setup, +9.8 ps hold),
-  `frozen`, `equiv`, `placement`, `grid`, `routing`, `macros`, `lvs` and `drc` pass
+  `frozen`, `equiv`, `placement`, `grid`, `routing`, `macros`, `lvs`, `drc` and `gatesim` pass
   (`runs/eco1_signoff.rst`).
 - Views and hand-off reports rebuilt from the ECO's layout and read back (`runs/handoff_views.rst`,
   `doc/integration.rst`).
@@ -189,8 +188,7 @@ Open:
   and engine 2, whose relinearization and recovery bind.
 - Release 2.1 has no whole sign-off run: the run `eco1_signoff` on the first ECO version lost its `rtl`
   check to the machine's memory (45.2 GB in use at `-j 4`) and failed `electrical` on the slew that the
-  second version fixes. The `rtl` check, gate simulation of the final netlist, power and drop on the
-  second version, the whole run with `--record` (at `-j 2`, alone) and the release run remain.
+  second version fixes. The `rtl` check, power and drop on the second version, the whole run with `--record` (at `-j 2`, alone) and the release run remain.
 - The release run (`signoff run --release`) of release 2.0 gives SIGNOFF FAIL, because under its bars
   the open throughput goal fails; its other 28 checks pass (`runs/engine2_signoff.rst`, Release verdict).
 - Two mutants survive the testbench in the sign-off command's mutants check: the loop skip table's entry
