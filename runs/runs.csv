@@ -72,3 +72,8 @@ spare_base,finish,15.4,0.0,10.0,2,0,18049.8
 spare_base_signoff,timing_layout,22.1,0.0,9.8,2,0,18049.8
 eco1_layout,finish,15.4,0.0,10.0,2,0,18049.8
 eco1_fix_timing,timing,22.1,0.0,9.8,2,0,18049.8
+eco1_signoff,signoff_whole,22.1,0.0,9.8,2,0,18049.8
+eco1_fix,frozen_equiv,,,,,,
+eco1_fix_decks,routing_macros_lvs_drc,,,,,0,
+eco1_fix_frozen,frozen,,,,,,
+eco1_fix_gatesim,gatesim,,,,,,

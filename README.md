@@ -117,7 +117,8 @@ Release 2.1's figures come from the runs of its second version of ECO 1 (commit 
 sign-off command's timing group (`eco1_fix_timing`), its layout, deck and frozen checks
 (`eco1_fix_decks`, `eco1_fix_frozen`, and `equiv` in `eco1_fix`), all in `runs/eco1_signoff.rst`, the
 hand-off reports (`runs/handoff_views.rst`), and the flow and ECO records. Bench, coverage and drop
-come from the whole run `eco1_signoff` of the first version, whose RTL, bench and cells are the same.
+come from the whole run `eco1_signoff` of the first version (clean checkout of commit `78598ee`), whose
+RTL, bench and cells are the same.
 Where a figure has not been measured on release 2.1 the row gives release 2.0's from its whole run
 `engine2_signoff` (`runs/engine2_signoff.rst`), and says so. Release 1.0's figures are in `runs/signoff_final.rst`.
 
