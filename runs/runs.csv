@@ -77,3 +77,4 @@ eco1_fix,frozen_equiv,,,,,,
 eco1_fix_decks,routing_macros_lvs_drc,,,,,0,
 eco1_fix_frozen,frozen,,,,,,
 eco1_fix_gatesim,gatesim,,,,,,
+eco1_views,views_handoff,,,,,,
