@@ -86,7 +86,7 @@ module iue_frontend
                                            input logic [12:0] address);
     port_request_t decoded;
     decoded = '0;
-    decoded.write = write;
+    decoded.write = valid && write;
     decoded.row = address[7:0];
     case (select)
       SELECT_TRACK: decoded.enable[TRACK] = valid;
@@ -111,7 +111,7 @@ module iue_frontend
       engine_decoded.port <= decode(request.valid && request.op != MEM_LOAD_LANES && request.op != MEM_STORE_LANES,
                                     request.op == MEM_STORE_ONE, request.select, request.address);
       for (int lane = 0; lane < LANES; lane++) begin
-        engine_decoded.lane[lane] <= request.op == MEM_STORE_ONE && int'(request.lane) == lane;
+        engine_decoded.lane[lane] <= request.valid && request.op == MEM_STORE_ONE && int'(request.lane) == lane;
       end
       engine_decoded.position <= request.rf[1:0];
       engine_issue <= engine_decoded;

@@ -233,7 +233,6 @@ module iue_xbar
     origin = 0;
     for (int bank = 0; bank < BANKS; bank++) begin
       bank_next[bank] = '0;
-      bank_next[bank].write = split.store;
       if (split.lanes) begin
         row_select = '0;
         for (int lane = 0; lane < LANES; lane++) begin
@@ -244,7 +243,7 @@ module iue_xbar
             if (split.spread == 3'(spread) && spread_reaches(3'(spread), lane) && base_bank[source][origin]
                 && lane_enable[lane]) begin
               bank_next[bank].enable = split.valid;
-              bank_next[bank].lane[lane] = split.store;
+              bank_next[bank].lane[lane] = split.valid && split.store;
               row_select[2 * source + (origin + offset >= BANKS ? 1 : 0)] = 1'b1;
             end
           end
@@ -255,9 +254,12 @@ module iue_xbar
         bank_next[bank].enable = split.valid && base_bank[0][bank];
         bank_next[bank].row = base[0].row;
         for (int lane = 0; lane < LANES; lane++) begin
-          bank_next[bank].lane[lane] = split.store && int'(split.lane) == lane;
+          bank_next[bank].lane[lane] = split.valid && base_bank[0][bank] && split.store && int'(split.lane) == lane;
         end
       end
+
+      // Write only with an issued request, since the split follows the instruction register while nothing issues
+      bank_next[bank].write = bank_next[bank].enable && split.store;
     end
   end
 
