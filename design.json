@@ -75,7 +75,9 @@
       "+test=core_reset",
       "+test=lite_reset",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=stream_reset"
+      "+test=stream_reset",
+      "+test=irq",
+      "+test=irq_resets"
     ]
   },
   "spec": "doc/specification.rst",

@@ -73,6 +73,7 @@ module iue
   logic [2:0]               start_iterations;
   logic                     start_acknowledge;
   logic                     irq_level;
+  logic                     iteration_event;
   logic                     core_in_reset;
   logic                     busy;
   logic                     waiting;
@@ -101,6 +102,7 @@ module iue
   logic [2:0]               engine_iterations_done;
   logic [31:0]              engine_cycles_last;
   logic [31:0]              engine_cycles_max;
+  logic                     engine_iteration_end;
 
   logic                     mem_write_valid;
   logic [2:0]               mem_write_select;
@@ -183,6 +185,7 @@ module iue
     .iterations        (start_iterations),
     .start_acknowledge (start_acknowledge),
     .irq_level         (irq_level),
+    .iteration_event   (iteration_event),
     .core_in_reset     (core_in_reset),
     .busy              (busy),
     .waiting           (waiting),
@@ -229,6 +232,8 @@ module iue
     .engine_iterations_done (engine_iterations_done),
     .engine_cycles_last     (engine_cycles_last),
     .engine_cycles_max      (engine_cycles_max),
+    .engine_iteration_end   (engine_iteration_end),
+    .iteration_event        (iteration_event),
     .output_start           (output_start),
     .output_done            (output_done),
     .result_code            (result_code),
@@ -299,6 +304,7 @@ module iue
     .engine_iterations_done (engine_iterations_done),
     .engine_cycles_last     (engine_cycles_last),
     .engine_cycles_max      (engine_cycles_max),
+    .engine_iteration_end   (engine_iteration_end),
     .stream_write_valid     (mem_write_valid),
     .stream_write_select    (mem_write_select),
     .stream_write_address   (mem_write_address),

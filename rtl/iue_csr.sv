@@ -28,6 +28,7 @@ module iue_csr #(
   output logic [2:0]  iterations,
   input  logic        start_acknowledge,
   output logic        irq_level,
+  input  logic        iteration_event,
 
   input  logic        core_in_reset,
   input  logic        busy,
@@ -76,10 +77,10 @@ module iue_csr #(
   logic        commit_start;
   logic        commit_store;
   logic [2:0]  iterations_register;
-  logic [1:0]  irq_enable;
-  logic [1:0]  irq_status;
-  logic [1:0]  irq_set;
-  logic [1:0]  irq_clear;
+  logic [2:0]  irq_enable;
+  logic [2:0]  irq_status;
+  logic [2:0]  irq_set;
+  logic [2:0]  irq_clear;
   logic        done_seen;
   logic [31:0] status_value;
   logic [31:0] read_value;
@@ -204,10 +205,11 @@ module iue_csr #(
     end
   end
 
-  // Set interrupt bits on the rising done level
+  // Set interrupt bits on the rising done level and on the iteration event
   assign irq_set[0] = done && !done_seen;
   assign irq_set[1] = done && !done_seen && result_code != 4'd0;
-  assign irq_clear = commit_store && write_word == WORD_IRQ_STATUS ? write_data[1:0] : 2'b00;
+  assign irq_set[2] = iteration_event;
+  assign irq_clear = commit_store && write_word == WORD_IRQ_STATUS ? write_data[2:0] : 3'b000;
 
   always_ff @(posedge clk) begin
     done_seen <= done;
@@ -217,15 +219,15 @@ module iue_csr #(
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       iterations_register <= 3'd1;
-      irq_enable <= 2'b00;
-      irq_status <= 2'b00;
+      irq_enable <= 3'b000;
+      irq_status <= 3'b000;
       irq_level <= 1'b0;
     end else begin
       if (commit_store && write_word == WORD_ITERATIONS) begin
         iterations_register <= write_data[2:0];
       end
       if (commit_store && write_word == WORD_IRQ_ENABLE) begin
-        irq_enable <= write_data[1:0];
+        irq_enable <= write_data[2:0];
       end
       irq_status <= (irq_status & ~irq_clear) | irq_set;
       irq_level <= |(irq_status & irq_enable);
@@ -243,8 +245,8 @@ module iue_csr #(
       WORD_CONTROL: read_value = 32'd0;
       WORD_ITERATIONS: read_value = {29'd0, iterations_register};
       WORD_STATUS: read_value = status_value;
-      WORD_IRQ_ENABLE: read_value = {30'd0, irq_enable};
-      WORD_IRQ_STATUS: read_value = {30'd0, irq_status};
+      WORD_IRQ_ENABLE: read_value = {29'd0, irq_enable};
+      WORD_IRQ_STATUS: read_value = {29'd0, irq_status};
       WORD_CYCLES_LAST: read_value = cycles_last;
       WORD_CYCLES_MAX: read_value = cycles_max;
       WORD_CYCLES_RUN: read_value = cycles_run;

@@ -21,6 +21,7 @@ module iue_engine
   output logic [2:0]               engine_iterations_done,
   output logic [31:0]              engine_cycles_last,
   output logic [31:0]              engine_cycles_max,
+  output logic                     engine_iteration_end,
 
   input  logic                     stream_write_valid,
   input  logic [2:0]               stream_write_select,
@@ -129,6 +130,7 @@ module iue_engine
     .engine_iterations_done (engine_iterations_done),
     .engine_cycles_last     (engine_cycles_last),
     .engine_cycles_max      (engine_cycles_max),
+    .engine_iteration_end   (engine_iteration_end),
     .stream_start           (start_descriptor),
     .stream_stop            (stop),
     .micro                  (micro),

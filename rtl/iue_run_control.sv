@@ -25,6 +25,8 @@ module iue_run_control (
   input  logic [2:0]  engine_iterations_done,
   input  logic [31:0] engine_cycles_last,
   input  logic [31:0] engine_cycles_max,
+  input  logic        engine_iteration_end,
+  output logic        iteration_event,
 
   output logic        output_start,
   input  logic        output_done,
@@ -41,6 +43,8 @@ module iue_run_control (
   logic take;
   logic launch;
   logic engine_running;
+  logic iteration_flag;
+  logic iteration_hold;
 
   // Stretch the in-reset level by one cycle so that the control side always sees it.
   always_ff @(posedge clk) begin
@@ -116,9 +120,15 @@ module iue_run_control (
         result_code <= engine_result_code;
         result_index <= engine_result_index;
         iter_done <= engine_iterations_done;
-        cycles_last <= engine_cycles_last;
         cycles_max <= engine_cycles_max;
       end
+
+      // Load the count one cycle after the engine took it. The run end does not load it, so a run that completes
+      // no iteration leaves the count of an earlier one.
+      if (engine_iteration_end) begin
+        cycles_last <= engine_cycles_last;
+      end
+
       if (launch) begin
         cycles_run <= 32'd1;
       end else if (run_active && !(&cycles_run)) begin
@@ -126,5 +136,22 @@ module iue_run_control (
       end
     end
   end
+
+  // Raise the iteration event for the two cycles after the count is loaded
+  // lite_clk rises with every second clk edge, so exactly one of its edges samples the event, and it is the first
+  // edge that samples the new count. A load on a lite_clk edge is seen by the next one, and a load between two is
+  // seen by the following one. A core reset clears the count and the event together, so the bit is never set for a
+  // count that CYCLES_LAST does not show.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      iteration_flag <= 1'b0;
+      iteration_hold <= 1'b0;
+    end else begin
+      iteration_flag <= engine_iteration_end;
+      iteration_hold <= iteration_flag;
+    end
+  end
+
+  assign iteration_event = iteration_flag || iteration_hold;
 
 endmodule

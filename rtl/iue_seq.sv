@@ -17,6 +17,7 @@ module iue_seq
   output logic [2:0]               engine_iterations_done,
   output logic [31:0]              engine_cycles_last,
   output logic [31:0]              engine_cycles_max,
+  output logic                     engine_iteration_end,
 
   output stream_start_t            stream_start,
   output logic                     stream_stop,
@@ -110,6 +111,7 @@ module iue_seq
   commit_t         commit;
   logic            nan_failed;
   logic            finishing;
+  logic            iteration_ending;
   logic [31:0]     cycle;
   logic [31:0]     iteration_begin;
   logic [31:0]     iteration_cycles;
@@ -499,6 +501,7 @@ module iue_seq
   assign stop_issue = nan_failed || (issue && (ir.ctrl_op == CTRL_END || pivot_failed));
 
   assign finishing = running && commit.valid && (commit.op == CTRL_END || commit.pivot_failed || nan_failed);
+  assign iteration_ending = running && commit.valid && commit.op == CTRL_ITER_END;
 
   // Count cycles and frame iterations
   assign iteration_cycles = cycle - iteration_begin;
@@ -534,7 +537,7 @@ module iue_seq
       engine_cycles_max <= '0;
     end else begin
       engine_done <= finishing;
-      if (running && commit.valid && commit.op == CTRL_ITER_END) begin
+      if (iteration_ending) begin
         engine_iterations_done <= engine_iterations_done + 3'd1;
         engine_cycles_last <= iteration_cycles;
         if (iteration_cycles > engine_cycles_max) begin
@@ -549,6 +552,15 @@ module iue_seq
         engine_result_code <= RESULT_NAN;
         engine_result_index <= commit.index;
       end
+    end
+  end
+
+  // Flag the cycle after the engine took an iteration's count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engine_iteration_end <= 1'b0;
+    end else begin
+      engine_iteration_end <= iteration_ending;
     end
   end
 

@@ -10,7 +10,8 @@ IO_TIMEOUT ?= 900
 IO_RTL := $(addprefix $(IO_ROOT)/rtl/,iue_reset_tree.sv iue_csr.sv iue_run_control.sv iue_stream_in.sv iue_stream_out.sv)
 
 IO_TESTS := registers errors same_cycle run failure start_first back_to_back output_backpressure malformed \
-	reset_input reset_output both_resets control_reset start_race first_cycle in_reset_level
+	reset_input reset_output both_resets control_reset start_race first_cycle in_reset_level iteration_irq \
+	irq_set_clear irq_core_reset irq_control_reset
 
 IO_VERILATOR := verilator --binary --timing --assert -j $(IO_JOBS) --x-initial unique --x-assign unique -Wno-fatal -Wno-TIMESCALEMOD -Wno-INITIALDLY
 
