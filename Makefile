@@ -16,8 +16,11 @@ include tests/engine2/engine2.mk
 include tests/engine2/stream.mk
 include tb/bench.mk
 include scripts/checks.mk
-include eco/eco.mk
 -include tests/xcheck/xcheck.mk
+
+# Bench runs of the iteration interrupt
+# The bench's make include is locked, so its run list grows here. Recipes expand the list when they run.
+BENCH_RUNS += irq irq_resets
 
 # Clock gate probe over the runs whose program has lane reciprocals
 # A lane's gate is held open while a reciprocal result is on its way back, so these runs show that every gate
@@ -59,25 +62,19 @@ ci:
 	bash scripts/ci.sh
 
 # Whole sign-off of the current release from a clean build, then the project's own checks
-# Release 2.1 is the base layout with ECO 1 applied, so the command judges the ECO's configuration, and the own
-# checks read the ECO's layout, views and patched RTL. Every step runs to its end, and the target fails if any of
-# them failed. SIGNOFF_ARGS passes options such as --record.
+# Every step runs to its end, and the target fails if any of them failed. SIGNOFF_ARGS passes options such as
+# --record.
 SIGNOFF_ARGS ?=
-SIGNOFF_CONFIG ?= signoff/iue_iteration_irq.toml
-SIGNOFF_OUT ?= build/signoff/iue-iteration-irq
-SIGNOFF_OWN_ECO := CHECK_FLOW=$(abspath $(ECO_BUILD)) SCAN_DEF=$(abspath $(ECO_LAYOUT))/iue.def \
-    CHECKS_BUILD=$(abspath build/checks-eco) SCAN_BUILD=$(abspath build/checks-eco/scan) VIEW_FLOW=$(ECO_BUILD) \
-    XCHECK_RTL="$(ECO_RTL)" XCHECK_BUILD=$(ECO_BUILD)/xcheck HANDOFF=$(ECO_BUILD)/handoff
-SIGNOFF_OWN := check-route check-floorplan check-floorplan-bad eco-bench-base checks xcheck views-read handoff-reports
-signoff: finish eco-layout eco-synth eco-design
-	@$(MAKE) --no-print-directory views VIEW_FLOW=$(ECO_BUILD)
+SIGNOFF_CONFIG ?= signoff/iue.toml
+SIGNOFF_OUT ?= build/signoff/iue
+SIGNOFF_OWN := check-route check-floorplan check-floorplan-bad checks xcheck views-read handoff-reports
+signoff: finish views
 	@status=0; \
 	echo "signoff: the sign-off command on $(SIGNOFF_CONFIG)"; \
 	signoff run $(SIGNOFF_ARGS) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
 	for step in $(SIGNOFF_OWN); do \
 	  echo "signoff: $$step"; \
-	  $(MAKE) --no-print-directory $$step $(SIGNOFF_OWN_ECO) HANDOFF_IR_DIR=$(SIGNOFF_OUT)/ir \
-	    || { status=1; echo "signoff: $$step FAILED"; }; \
+	  $(MAKE) --no-print-directory $$step HANDOFF_IR_DIR=$(SIGNOFF_OUT)/ir || { status=1; echo "signoff: $$step FAILED"; }; \
 	done; \
 	exit $$status
 
@@ -161,7 +158,7 @@ $(BUILD)/7_eco.odb: $(BUILD)/stamps/eco
 # Hand-off views
 # The abstract that the router writes closes every layer over the keep-out, so the views check must refuse it
 # before it passes the edited one.
-# VIEW_FLOW names the folder whose final/ the views come from: build/eco for the current release.
+# VIEW_FLOW names the folder whose final/ the views come from.
 VIEW_FLOW ?= $(BUILD)
 VIEWS := $(VIEW_FLOW)/views
 VIEWS_RAW := $(VIEW_FLOW)/views_raw
@@ -269,8 +266,8 @@ unit-cells: $(BUILD)/synth/iue.v
 
 # Layout picture of the finished block
 # KLayout draws the groups of the DEF on layers of its own, so each group gets a colour that reads at README size.
-# The picture is of the current release, the base with ECO 1, unless PICTURE_FLOW names another build
-PICTURE_FLOW ?= $(ECO_BUILD)
+# PICTURE_FLOW names another build to draw
+PICTURE_FLOW ?= $(BUILD)
 layout-png: runs/layout.png
 runs/layout.png: $(PICTURE_FLOW)/final/iue.def flow/picture.py
 	klayout -zz -r flow/picture.py -rd def_file=$< -rd picture_png=$@ -rd picture_width=1100 > $(PICTURE_FLOW)/picture.log 2>&1

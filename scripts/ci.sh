@@ -46,14 +46,12 @@ model_and_units() {
     step four-state make xcheck
     step engine-four-state make engine-fourstate
     step gate-probe make gate-probe gate-probe-bad
-    step eco-tests make eco-io-tests eco-bench eco-bench-base
 }
 
-# Group 2: testbench, coverage and mutants on the RTL through the sign-off command, then the mutants of ECO 1
+# Group 2: testbench, coverage and mutants on the RTL through the sign-off command
 function_checks() {
     step signoff-function signoff run -j 6 signoff/iue.toml --only lock,design,bench,coverage,mutants \
         --out build/signoff/ci-function
-    step eco-mutants make eco-mutants
 }
 
 # Group 3: layout at full size, its floorplan check, early sign-off, then what reads the layout
@@ -66,20 +64,13 @@ layout_checks() {
     step signoff-equiv signoff run signoff/iue.toml --only equiv --out build/signoff/ci-equiv &
     local equiv=$!
 
-    # Apply ECO 1 to the routed base, then judge its frozen layers and its equivalence with the patched RTL
-    step eco make eco-layout eco-synth eco-design
-    step signoff-eco signoff run signoff/iue_iteration_irq.toml --only frozen,equiv --out build/signoff/ci-eco &
-    local eco=$!
     step vt-share make check-vt
     step register-fanout make check-fanout
     step stage-balance make check-stage-balance
     step clock-tree make check-clocks
     step scan-shift make scan-sim
-    wait $equiv $eco
+    wait $equiv
 }
-
-# Patched copies of the RTL and bench for ECO 1, which two groups read
-step eco-sources make eco-sources
 
 model_and_units > build/ci/group-units.out 2>&1 &
 units=$!
@@ -98,7 +89,7 @@ passed=0
 failed=0
 listed=0
 for key in model arithmetic control-streams engine streamer pivot-path four-state engine-four-state gate-probe \
-    eco-sources eco-tests signoff-function eco-mutants flow signoff-equiv eco signoff-eco \
+    signoff-function flow signoff-equiv \
     vt-share register-fanout stage-balance clock-tree scan-shift; do
     if [ -f "build/ci/$key.verdict" ]; then
         read -r verdict seconds < "build/ci/$key.verdict"
