@@ -3,8 +3,8 @@ Algorithm and microprogram
 
 The engine runs one Gauss-Newton iteration of the camera update as a fixed microprogram. The generator
 (``model/iue_gen.c``) writes the program for each lane count from 4 to 10, and the model executes it cycle
-by cycle. This page gives the order of operations that the generator fixes, the memory that each phase
-uses and the cycle counts. The instruction set and its timing are given in the engine section of the
+by cycle. This page gives the order of operations that the generator fixes for engine 2, the memory that
+each phase uses and the cycle counts. The instruction set and its timing are given in the engine section of the
 specification.
 
 The program computes the complete update: relinearization, feature elimination, prior, factor, solve,
@@ -30,30 +30,37 @@ ends with ``NAN_CHECK``, whose phase number is the one in the table, so a run th
      - lane 0
    * - 2 Prior
      - Working triangle from the prior triangle, gradient row -Lambda e
-     - Hessian words (copy), lane 0 (gradient)
+     - lanes 0 to 3, lane l on the columns 4q + l
    * - 3 Relinearization
      - First pass over a group: feature sums, L_f and v. Then for each track of the group: pose blocks and
        rows of U
      - a track a lane (first pass), a clone a lane (rows of U)
    * - 4 Schur update
      - Rank-3 update of the working triangle with U of one track
-     - Hessian words
+     - a stream, a column group a quad of lanes
    * - 5 Pose blocks
      - Sum of the pose blocks and pose gradients into the working triangle
      - lane 0
    * - 6 Factor
      - Cholesky factor with the gradient as a 97th row, in panels of four columns
-     - lane 0 (panel), Hessian words (trailing update)
+     - lane 0 (diagonal block), streams (rows below it, trailing update)
    * - 7 Back solve
-     - Step in gradient rows 96 to 191
-     - lane 0
+     - Step dx from the factor and the solved gradient row
+     - lanes 0 to 3, lane l on the columns 4q + l
    * - 8 Recovery and update
      - Second relinearization pass, feature corrections, clone update
      - a track a lane (recovery), lane 0 (clone update)
 
+Quaternions are Hamilton quaternions (w, x, y, z), and R(q) turns the camera frame into the world frame.
+Clone k has states 6k to 6k + 5: the rotation error dtheta, with R = R^ Exp(dtheta) in the camera frame,
+then the position in the world. The prior error of a clone is (dtheta, p - p_m), with dtheta the rotation
+from the prior mean to the estimate, whatever the signs of the two quaternions. Phase 8 updates each clone
+as q <- (q (x) (1, dtheta/2)) / |q (x) (1, dtheta/2)| and p <- p + dp, and each active track as
+(alpha, beta, rho) <- (alpha, beta, rho) + dF.
+
 Work that is not a sweep over Hessian words runs as kernels. The generator records each piece of it as a
-sequence of operations on values, and then gives each value a register, spilling it to gradient rows when
-the entries run out (16 in release 1.0's engine, 32 in engine 2). A value loaded from a gradient row that the kernel does not write is reloaded
+sequence of operations on values, and then gives each value a register, spilling it when the 32 entries
+run out. A value loaded from a gradient row that the kernel does not write is reloaded
 from that row instead of being spilled. The scheduler then places every instruction as early as its
 operands allow. A write to an ``rf`` entry may issue before the last read of the old value, provided it
 lands after that read, and two memory operations keep their order only when one of them is a store and
@@ -68,15 +75,15 @@ The kernel reaches its data in three ways:
   built) comes with ``LOAD_ALL``,
 * a word of the lane's own track comes with ``LOAD_LANES`` from per-lane Hessian words, or with one
   ``LOAD_ONE`` or ``STORE_ONE`` per lane through the address registers that hold the lane numbers,
-* a spilled value goes to one gradient row per lane, with one ``STORE_ONE`` per lane.
+* a spilled value goes with its whole register word to a spill word of each lane, with one
+  ``STORE_LANES``, and a value that passes from a load to a store without an FMA goes to one gradient row
+  per lane, with one ``STORE_ONE`` per lane.
 
 A value of a word that the kernel does not write is reloaded with its whole word instead of being
-spilled. Because a spill takes one ``STORE_ONE`` a lane, a wide kernel that must free a register
-weighs the next use of a value it can reload twice as far away as that of one it would have to spill.
-Lanes G and above stay idle, so G, and with it every result, is the same at 4 to 7 lanes and at 8 to 10
-lanes. The reciprocal unit serves one lane at a time. A result is copied from ``bc`` into the
-lanes below l + 1 for l = G - 1 down to 0, each step with its own ``LIMIT_SET``, so that lane l keeps its
-own result.
+spilled. A wide kernel that must free a register weighs the next use of a value it can reload twice as
+far away as that of one it would have to spill. Lanes G and above stay idle, so G, and with it every
+result, is the same at 4 to 7 lanes and at 8 to 10 lanes. A wide kernel takes its reciprocals and roots
+with ``RCP_LANES`` and ``RSQRT_LANES``, so that every lane gets its own.
 
 Order of operations
 -------------------
@@ -87,16 +94,21 @@ working triangle the order is as follows:
 1. the prior value,
 2. the update of each track in track order 0 to 63 (three FMAs, below),
 3. the pose block of its clone, summed separately over the tracks in track order,
-4. the update of each earlier panel of the factor (four FMAs) and then the updates inside its own panel.
+4. the update of each earlier panel of the factor in panel order (four FMAs, below), and then the step of
+   its own panel.
 
-A panel updates only the columns after its own, because the entries of the other columns meet zero rows
-of U and would keep their values.
+In the step of panel p, lane 0 factors the diagonal block (Factor and back solve). Column j = 4p + l is
+numbered l within the panel, and M, the inverse of the diagonal block's factor, has M_jj = s_j,
+M_jk = -(sum over m = k to j - 1 of L_jm M_mk, in m order) s_j for k < j, and +0 above its diagonal. Each
+row r below the block gets L_rj = a_r0 M_j0 + a_r1 M_j1 + a_r2 M_j2 + a_r3 M_j3, four FMAs from +0 in
+that order, where a_rk is entry (r, 4p + k) after the earlier panels.
 
-The gradient row (row 96) starts with -(Lambda e), whose sum runs over the columns of the prior triangle
-in order 0 to 95, with the diagonal term of column j first among the terms of column j. Lane 0 forms the
-sums of two columns c and c + 1 at a time, with the rows of column c + 1 one loop body behind those of
-column c, so that every sum still takes its terms in column order. Rows 97 to 99 are
-padding, zero in the prior, and stay zero.
+The gradient row (row 96) starts with -(Lambda e). For entry j = 4q + l, lane l forms eight sums from +0.
+The four column sums C0 to C3 run over the blocks of column j from its diagonal block to block 23, in block
+order, and C_e takes row 4b + e of block b (the diagonal block holds +0 above the diagonal). The four row
+sums R0 to R3 run over row j, first in the groups before q in group order and then in its diagonal block,
+where they take the columns 4q to j - 1, and R_e takes column 4q' + e of group q'. Lane l then adds them
+as -(((C0 + C1) + (C2 + C3)) + ((R0 + R1) + (R2 + R3))).
 
 The update of track t on entry (i, k), where row 96 is the gradient row, is three dependent FMAs::
 
@@ -105,7 +117,8 @@ The update of track t on entry (i, k), where row 96 is the gradient row, is thre
     a = a - U[i][2] U[k][2]
 
 Here U is the 97 x 3 matrix H_cf L_f^-T of the track, and its row 96 is v = L_f^-1 g_f, so the same three
-FMAs give the reduced gradient.
+FMAs give the reduced gradient. The update of a factor panel p on entry (i, k) is the same with the four
+columns of the panel, a = a - L_i,4p+m L_k,4p+m for m = 0 to 3.
 
 The feature sums H_ff and g_f of a track are summed over its clones in order 0 to 15, and each pose block
 over the tracks in order 0 to 63. The three feature pivots of a group are checked track by track, each
@@ -131,13 +144,12 @@ unchanged. After the clones each lane factors H_ff and computes v = L_f^-1 g_f, 
 are checked.
 
 Then each track of the group in order gets its pose blocks and rows of U, a clone a lane, in 16 / G
-rounds. Every lane starts by turning the track mask into its own clone's observation flag (all clone
-bits or none) and loads that flag as its mask. It computes the observation again, adds Jc^T Jc and
-Jc^T r to the pose block of its clone, and forms the six rows of H_cf, which start at zero so that an
-unobserved clone gives zero rows. The forward substitution with L_f turns each row into a row of U, which
-goes straight into the row table with one ``STORE_ONE`` per lane. Row 96 receives v, and the Schur
-update of the track follows. The pose blocks are summed in track order because the tracks of a group
-take their turns in order.
+rounds. Every lane loads the track mask as its mask and tests its own clone's bit with the predicate
+skewed by lane. It computes the observation again, adds Jc^T Jc and Jc^T r to the pose block of its
+clone, and forms the six rows of H_cf, which start at zero so that an unobserved clone gives zero rows.
+The forward substitution with L_f turns each row into a row of U, and one store writes the rows of all
+lanes into the row table. Row 96 receives v, and the Schur update of the track follows. The pose blocks
+are summed in track order because the tracks of a group take their turns in order.
 
 A track with a zero mask has H_ff = 0. To avoid a failing check, the generator adds 1 - a to each
 diagonal entry, where a is an activity flag set to 1.0 by any observing clone. The factor is then the
@@ -152,46 +164,39 @@ operations, so its values are identical.
 Factor and back solve
 ---------------------
 
-Phase 6 factors four columns j0 = 4p at a time. Lane 0 factors the 4 x 4 diagonal block, with
-``PIVOT_CHECK`` on each pivot, and then scales the rows below it in groups of four. Row r of a group lies
-in word q or q + 1 of each panel column at a position that does not depend on p, so one loop body serves
-every panel. The diagonal entry receives d s_j, the square root of the pivot, and s_j goes to gradient row
-j. The four columns are written into the row table as four components of U, rows above the panel are
-cleared, and the Schur update with rank 4 applies the trailing update.
+Phase 6 factors the panels of four columns j0 = 4p, panels 0 to 22 in a loop and panel 23 after it.
+Lane 0 factors the diagonal block, with ``PIVOT_CHECK`` on each pivot d. It writes L_jj = d s_j,
+where s_j is the reciprocal square root of the pivot, and +0 above the diagonal, and it solves the
+panel's four entries of the gradient row as y_j = (g_j - sum over k = j0 to j - 1 of y_k L_jk, in k order)
+s_j. A stream then forms the rows below the block with M (Order of operations), lane l on column j0 + l,
+and a second stream applies the trailing update of rank 4 to the groups p + 1 to 23 and to their gradient
+entries. The last panel has no rows below its diagonal block and runs without the streams.
 
-The panels run in three loops, panels 0 to 7, 8 to 15 and 16 to 23. The Schur update of each loop starts
-after the columns of its first panel (columns 4, 36 and 68), so a later loop skips the columns that the
-earlier ones have finished. In these updates the groups of a column run in a loop, not one after the
-other, which keeps the program within the ROM, and each loop body holds a group of four columns.
-
-Phase 7 computes dx_j for j = 95 down to 0 as one dependent chain over the rows of column j, rows j + 1 to
-96. Gradient row 192 holds -1.0 for row 96, so the chain ends with the term -y_j, and
-dx_j = -(sum) s_j.
+Phase 7 runs the column groups q = 23 down to 0, with lane l on column j = 4q + l. Lane l forms four
+partial sums P0 to P3 from +0 over the blocks below the diagonal block, in block order, where P_e takes
+L_ij dx_i for row i = 4b + e of block b. It adds them as (P0 + P1) + (P2 + P3), subtracts y_j, adds the
+diagonal block's terms L_ij dx_i of rows i = 4q + 3 down to j + 1, and takes dx_j = -(sum) s_j.
 
 Schur update
 ------------
 
-Lanes work on consecutive words of one column, because ``LOAD_LANES`` gives lane l the word at
-``ar + offset + l``. A group is up to ``LANES`` such words, and each column takes ceil(W / ``LANES``)
-groups for its W words. ``bc`` carries U[k][m] for the column, read by ``LOAD_BC``, and each lane takes
-U[i][m] for the rows of its word from an aligned copy of U.
+The Schur update of a track and the trailing update of a factor panel run as streams (operation
+``STREAM`` in the engine section of the specification). Before the stream of a track, lanes 0 to G - 1
+load the rows of U from the row table and gather each component with split stores into the component
+copy, in which word 25 k + b holds rows 4b to 4b + 3 of component k and value 0 of word 25 k + 24 holds
+row 96.
 
-Column k starts at row k, so the rows of its words start at k mod 4 within a word of four. The generator
-keeps U as a row table (rows with equal remainder mod 4 stored together) and, before the columns of class
-s = k mod 4 are updated, copies it into the aligned copy of class s, in which word j of component m holds
-rows s + 4j to s + 4j + 3.
-
-The columns are visited by class: column 0, then columns 4, 8 to 92, then classes 1, 2 and 3. Column k
-of class 0 has 25 - k/4 words, and column k of class s > 0 has 24 - (k - s)/4 words.
-Columns with the same number of groups share one loop, and two columns are interleaved by component.
-For the tracks, a loop body holds two such pairs and the copy of each class runs without a loop, so
-that the loads of one part overlap the FMAs of the part before. A loop that would run once is written
-out as straight code, so that it overlaps the code around it. The last group of a column stores through the ``limit`` register. Lanes past the end of a
-column still run their FMAs on the next column's words and on zero padding, so they never see anything
-but finite values, and their results are not stored.
+A stream works on the working triangle in 4 x 4 blocks. Each quad of four lanes takes one column group,
+with lane l on column 4q + l, and walks the blocks of the group from its diagonal block to block 23. The
+quads take the groups in turn, one quad at 4 to 7 lanes and two from 8 lanes on, so lanes 8 and 9 do no
+work in a stream. The rows of U or of the panel reach the lanes through ``bcw``, and the column operands
+through split loads. The same stream also updates the gradient row. The micro-operations and their
+schedule are given in Model cycle counts of the complete microprogram, section Streamer of engine 2.
 
 Memory use
 ----------
+
+A column group q holds the 24 - q blocks of columns 4q to 4q + 3, from the diagonal block to block 23.
 
 .. list-table::
    :header-rows: 1
@@ -200,11 +205,12 @@ Memory use
      - Hessian words
      - Contents
    * - Working triangle
-     - 0 to 1223
-     - Reduced Hessian with the gradient row, overwritten by the factor
-   * - Guard
-     - 1224 to 1237
-     - Zero, read by lanes past the end of the last columns
+     - 0 to 1199
+     - Reduced Hessian in 4 x 4 blocks, overwritten by the factor. Word G(q) + 4 (b - q) + l holds rows 4b
+       to 4b + 3 of column 4q + l, with G(q) = 96 q - 2 q (q - 1).
+   * - Gradient row
+     - 1200 to 1223
+     - Word 1200 + q: entries 4q to 4q + 3 of row 96, overwritten by the solved gradient row y
    * - Pose blocks
      - 1238 to 1349
      - Word m of clone k at 1238 + 16 m + k, m = 0 to 6: the 21 entries of the block by columns, then the
@@ -221,19 +227,35 @@ Memory use
    * - Feature factor of a group
      - 1452 to 1452 + 3G - 1
      - Word j of lane l at 1452 + G j + l: (s_0, s_1, s_2, l_0), (l_1, l_2, 0, 0) and (v, 0)
-   * - Row table of U
-     - 2760 to 2859
-     - Row r in word 2760 + 25 (r mod 4) + r div 4, components in values 0 to 3
-   * - Aligned copy of U
-     - 2860 to 2860 + 4 (25 + ``LANES``) - 1
-     - Component m at 2860 + m (25 + ``LANES``), 25 words and ``LANES`` words of zero padding
+   * - Inverse of a diagonal block
+     - 1480 to 1483
+     - Word 1480 + k: column k of M, M_jk in value j
+   * - Pivot reciprocals
+     - 1484 to 1507
+     - Word 1484 + q: s_4q to s_4q+3
+   * - Lane masks
+     - 1508 and 1509
+     - Value l: clone bits 0 to l - 1 (word 1508, phase 2) and clone bit l alone (word 1509, phase 7)
+   * - Prior error, then step
+     - 1510 to 1533
+     - Word 1510 + q: e_4q to e_4q+3 (phases 1 and 2), then dx_4q to dx_4q+3 (phase 7)
    * - Prior triangle
      - 1536 to 2759
-     - Prior information, never written
+     - Prior information in the block layout, copied from the packed layout before the first iteration.
+       After the last iteration the factor is packed here and copied to words 0 to 1223 for the output.
+   * - Row table of U
+     - 2760 to 2856
+     - Row r in word 2760 + r, components in values 0 to 2 and +0 in value 3
+   * - Component copy of U
+     - 2860 to 2934
+     - Word 2860 + 25 k + b, from the gather to the end of the track's stream
+   * - Spill words
+     - 2860 to 3071
+     - Spill word w of lane l at 2860 + ``LANES`` w + l, used by wide kernels, which never run during a
+       stream
 
-The pose blocks are kept in the scratch rows because the row table and the aligned copy for the rank-4
-update leave too few words in the free rows. The clone table and the pose blocks are stored by clone, so
-that one ``LOAD_LANES`` gives lane l the word of clone k + l.
+The clone table and the pose blocks are stored by clone, so that one ``LOAD_LANES`` gives lane l the word
+of clone k + l.
 
 .. list-table::
    :header-rows: 1
@@ -241,26 +263,22 @@ that one ``LOAD_LANES`` gives lane l the word of clone k + l.
    * - Gradient rows
      - Contents
    * - 0 to 95
-     - Prior error e (phases 1 and 2), spill rows of wide kernels (phase 3), the pivot reciprocals s_j
-       (phases 6 and 7), spill rows of wide kernels (phase 8)
+     - Spill rows of wide kernels (phases 3 and 8)
    * - 96 to 191
-     - Sums of Lambda e (phase 2), then the step dx (phases 7 and 8)
-   * - 192
-     - -1.0 for the back solve, written at the start of phase 7
+     - The step dx (phases 7 and 8)
    * - 192 to 255
      - Spill rows of wide kernels (phases 3 and 8). Slot s of lane l is row G s + l of rows 0 to 95, and
        the later slots follow in the same way in rows 192 to 255.
-   * - 193 to 202
-     - Factor of one panel (phase 6)
    * - 224 to 255
      - Spill rows of lane-0 kernels
 
 Cycles and ROM size
 -------------------
 
-The counts are for the second iteration of the first workload window (``iue_model cycles``), measured by
-the model. A phase figure is the number of cycles up to the issue of the ``NAN_CHECK`` that ends the
-phase, and the figures of phases 3 and 4 add up the tracks, as the two phases alternate track by track.
+The counts are for the second iteration of the first workload window, measured by the model
+(``make model-count``). A phase figure is the number of cycles from the end of the phase before up to the
+issue of the ``NAN_CHECK`` that ends the phase, and the figures of phases 3 and 4 add up the tracks, as
+the two phases alternate track by track. The iteration ends one cycle later with ``ITER_END``.
 
 .. list-table::
    :header-rows: 1
@@ -270,45 +288,42 @@ phase, and the figures of phases 3 and 4 add up the tracks, as the two phases al
      - 8 lanes
      - 10 lanes
    * - 1 Clone table
-     - 1,734
-     - 1,734
-     - 1,734
+     - 1,037
+     - 1,023
+     - 1,022
    * - 2 Prior
-     - 38,972
-     - 37,901
-     - 37,693
+     - 3,257
+     - 3,257
+     - 3,257
    * - 3 Relinearization
-     - 237,169
-     - 171,849
-     - 172,617
+     - 110,417
+     - 58,225
+     - 58,233
    * - 4 Schur update
-     - 339,840
-     - 217,024
-     - 194,304
+     - 243,392
+     - 127,808
+     - 127,808
    * - 5 Pose blocks
-     - 2,960
-     - 2,960
-     - 2,960
-   * - 6 Factor (panels and rank-4 update)
-     - 160,197
-     - 109,765
-     - 100,885
+     - 1,002
+     - 1,002
+     - 1,002
+   * - 6 Factor
+     - 47,110
+     - 29,364
+     - 29,364
    * - 7 Back solve
-     - 41,240
-     - 41,240
-     - 41,240
+     - 4,883
+     - 4,883
+     - 4,883
    * - 8 Recovery and update
-     - 88,320
-     - 66,368
-     - 66,872
+     - 38,528
+     - 20,896
+     - 20,920
    * - Iteration
-     - 910,433
-     - 648,842
-     - 618,306
-   * - Target
-     - 360,000
-     - 180,000
-     - 144,000
+     - 449,627
+     - 246,459
+     - 246,490
 
-The programs take 18,749, 17,755, 16,873, 16,643, 13,879, 14,545 and 14,136 words at 4 to 10 lanes. The
-run record of the model's cycle counts explains the gap to the target.
+The programs take 3,905, 3,919, 3,887, 3,898, 3,942, 3,946 and 3,961 words at 4 to 10 lanes
+(``make model-engine2``). The Integration notes, section Throughput, compare the iteration with its
+target.
