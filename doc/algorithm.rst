@@ -4,8 +4,8 @@ Algorithm and microprogram
 The engine runs one Gauss-Newton iteration of the camera update as a fixed microprogram. The generator
 (``model/iue_gen.c``) writes the program for each lane count from 4 to 10, and the model executes it cycle
 by cycle. This page gives the order of operations that the generator fixes for engine 2, the memory that
-each phase uses and the cycle counts. The instruction set and its timing are given in the engine section of the
-specification.
+each phase uses and the cycle counts. The instruction set and its timing are given in the engine section
+of the specification.
 
 The program computes the complete update: relinearization, feature elimination, prior, factor, solve,
 feature recovery and the state update. Its results are equal bit for bit at every lane count, and they
@@ -55,7 +55,7 @@ Quaternions are Hamilton quaternions (w, x, y, z), and R(q) turns the camera fra
 Clone k has states 6k to 6k + 5: the rotation error dtheta, with R = R^ Exp(dtheta) in the camera frame,
 then the position in the world. The prior error of a clone is (dtheta, p - p_m), with dtheta the rotation
 from the prior mean to the estimate, whatever the signs of the two quaternions. Phase 8 updates each clone
-as q <- (q (x) (1, dtheta/2)) / |q (x) (1, dtheta/2)| and p <- p + dp, and each active track as
+as q <- (q (x) (1, dtheta/2)) / \|q (x) (1, dtheta/2)\| and p <- p + dp, and each active track as
 (alpha, beta, rho) <- (alpha, beta, rho) + dF.
 
 Work that is not a sweep over Hessian words runs as kernels. The generator records each piece of it as a
