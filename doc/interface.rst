@@ -167,6 +167,10 @@ Observation n belongs to track n div 16 and clone n mod 16. A bearing is the nor
 (x/z, y/z) of the feature in the clone's camera frame. A clone that did not observe the track has its bit
 clear in the track's mask, and its bearing is ignored.
 
+While the block does not hold the stream for a run, the input takes one beat a ``clk`` cycle for
+``PRIOR_INFO`` and ``TRACKS`` and one beat every two cycles for the other types. ``s_axis_tready`` can
+also be low for one cycle before the last beat of the packet that completes the window.
+
 A packet is malformed when its type is unknown, when its length differs from the table, or when
 ``s_axis_tlast`` comes early or late. A malformed packet sets the stream error bit in ``STATUS``, clears the
 loaded bit of its type, and is dropped up to and including its ``s_axis_tlast`` beat. Payload beats within
@@ -238,7 +242,8 @@ only.
      - Contents
    * - Header
      - 1
-     - Value 0: type 0x81 in bits 7:0, payload length in bits 31:16 (1320, or 0 after a failure)
+     - Value 0: type 0x81 in bits 7:0, payload length in bits 31:16 (1320, or 0 after a failure), all
+       other bits 0
    * - Clones
      - 32
      - Corrected clone poses, the ``POSES`` layout
@@ -247,10 +252,11 @@ only.
      - Track 0 to 63: (alpha, beta, rho, mask)
    * - Factor
      - 1224
-     - The Cholesky factor L of the last iteration with the solved gradient row, in the packed layout
+     - The Cholesky factor L of the last iteration with the solved gradient row, in the packed layout. A
+       zero in a column that is not a multiple of four is sent as +0.
    * - Status
      - 1
-     - Value 0: 0x5EA10000 + result code, value 1: column or track, value 2: iterations done, value 3: cycles of the longest iteration
+     - Value 0: 0x5EA10000 + result code, value 1: column or track, value 2: iterations done, value 3: cycles of the longest iteration, 0 when the run completed no iteration
 
 Result codes: 0 complete, 1 non-positive pivot of the reduced Hessian (value 1 gives the column), 2
 non-positive pivot of a feature block (value 1 gives the track), 3 NaN or infinity in a phase (value 1
@@ -298,12 +304,13 @@ ignored on writes and read as 0.
      - ``ITERATIONS``
      - RW
      - 1
-     - Bits 2:0 the iteration count, 1 to 4; a write of any other value gets SLVERR and changes nothing
+     - Bits 2:0 the iteration count, 1 to 4, which a run takes from here when its ``START`` is taken. A
+       write of any other value gets SLVERR and changes nothing.
    * - 0x00C
      - ``STATUS``
      - RO
      - 0x4
-     - Bit 0 busy, bit 1 waiting for the window, bit 2 core in reset, bit 3 done, bits 7:4 result code, bits 15:8 column, track or phase, bits 20:16 loaded bits of packet types 1 to 5, bit 24 stream error
+     - Bit 0 busy, bit 1 waiting (from the take of ``START`` until the run starts), bit 2 core in reset, bit 3 done, bits 7:4 result code, bits 15:8 column, track or phase, bits 20:16 loaded bits of packet types 1 to 5, bit 24 stream error
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
@@ -323,7 +330,7 @@ ignored on writes and read as 0.
      - ``CYCLES_MAX``
      - RO
      - 0
-     - ``clk`` cycles of the longest iteration of the last run
+     - ``clk`` cycles of the longest iteration of the last run, 0 when the run completed no iteration
    * - 0x020
      - ``CYCLES_RUN``
      - RO
@@ -340,15 +347,24 @@ Otherwise the write response waits until the core has taken the start, so ``STAT
 OKAY arrives, and a core reset before the take turns the response into SLVERR. A write of 0 to
 ``CONTROL`` gets OKAY and does nothing. ``ITERATIONS`` takes only the whole 32-bit values 1 to 4.
 ``STATUS`` done is cleared by the next ``START``. The result code and the column, track or phase in
-``STATUS`` hold the last run's values until the next run ends.
+``STATUS`` change when the engine finishes, before the output packet's header, and hold until the next
+run's engine finishes or a core reset.
 
-``IRQ_STATUS`` bit 0 is set at the end of every run, when ``STATUS`` done rises, and bit 1 is set at the
-same time when the result code is not 0. Bit 2 is set at the end of every iteration that completes, in
-the ``lite_clk`` cycle in which ``CYCLES_LAST`` first shows that iteration's count. An iteration is
-complete at the ``lite_clk`` edge that first samples its count in ``CYCLES_LAST``. A read of
-``CYCLES_LAST`` made after bit 2 is seen set returns the count of the iteration that set it or of a
-later one, unless a core reset has cleared ``CYCLES_LAST`` in between. A bit that is set and cleared in the same ``lite_clk`` cycle stays set. ``irq`` follows
-``IRQ_STATUS`` and ``IRQ_ENABLE`` within three ``clk`` cycles.
+While a run is in progress, ``CYCLES_MAX`` and ``ITER_DONE`` keep the last run's values until the engine
+finishes, and ``CYCLES_RUN`` counts up from the cycle the run starts (window complete and the engine
+started) to the cycle its status beat is accepted, and saturates at 0xFFFFFFFF.
+
+``IRQ_STATUS`` bit 0 is set at the end of every run, and bit 1 is set with it when the result code is
+nonzero. ``STATUS`` done and ``IRQ_STATUS`` bits 0 and 1 are set at the first ``lite_clk`` edge that is
+two or more ``clk`` cycles after the ``clk`` edge that accepts the status beat. Bit 2 is set at the end
+of every iteration that completes, in the ``lite_clk`` cycle in which ``CYCLES_LAST`` first shows that
+iteration's count. An iteration is complete at the ``lite_clk`` edge that first samples its count in
+``CYCLES_LAST``. A read of ``CYCLES_LAST`` made after bit 2 is seen set returns the count of the
+iteration that set it or of a later one, unless a core reset has cleared ``CYCLES_LAST`` in between. A
+write takes effect at the ``lite_clk`` edge after both its handshakes have completed, which for every
+register but ``CONTROL`` is the edge that raises its write response. A bit that is set and cleared in the
+same ``lite_clk`` cycle stays set. ``irq`` follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` within three ``clk``
+cycles.
 
 The last iteration of a run sets bit 2 like every other, and bit 0 is set later, when ``STATUS`` done
 rises after the run's output packet. A run of N iterations therefore sets bit 2 N times and bit 0 once,
@@ -356,8 +372,6 @@ with the last bit 2 ahead of bit 0. An iteration that stops on a pivot or NaN fa
 complete, so it sets no bit 2, and the run ends with bits 0 and 1. Software that takes the iteration
 interrupt and then reads ``CYCLES_LAST`` sees every count, provided that it reads before the next
 iteration ends (about 450,000 ``clk`` cycles at 4 lanes).
-``CYCLES_RUN`` counts from the cycle the run starts (window complete and the engine started) to the
-cycle its status beat is accepted, and saturates at 0xFFFFFFFF.
 
 A read and a write that reach one register in the same ``lite_clk`` cycle are both answered, and the read
 returns the value before the write. Writes are taken in the order their address and data handshakes
@@ -387,12 +401,15 @@ so it acts a fixed number of cycles after its pin.
      - 2 ``lite_clk`` cycles
      - 4 ``lite_clk`` cycles
      - Returns ``ITERATIONS``, ``IRQ_ENABLE``, ``IRQ_STATUS`` and ``irq`` to their reset values, drops a
-       write or read in progress and holds the AXI4-Lite ready and valid outputs low; a run in progress
-       completes with the iteration count it latched at its start
+       write or read in progress and holds the AXI4-Lite ready and valid outputs low. A run in progress
+       completes with the iteration count that its ``START`` took. A ``START`` that the core has taken
+       before the control reset acts starts its run, and its write response is lost. Read ``STATUS`` to
+       tell.
    * - both
      - as above
      - 8 ``clk`` cycles
-     - Both effects, and the packet-open flags of both streams are cleared
+     - Both effects. The packet-open flags of both streams are cleared in every ``clk`` cycle in which
+       both resets act, each from the cycle that Acts after gives.
 
 Each stream keeps a packet-open flag that is set by an accepted beat without ``tlast`` and cleared by an
 accepted beat with ``tlast``. A reset of one domain alone leaves the flags as they are. After a core reset
