@@ -246,7 +246,7 @@ and never joins two packets.
 A control reset (``lite_rst_n`` alone) returns ``ITERATIONS``, ``IRQ_ENABLE``, ``IRQ_STATUS`` and
 ``irq`` to their reset values and drops an AXI4-Lite transfer in progress. The ready and valid outputs
 of the AXI4-Lite port stay low until it ends. A run in progress is not disturbed and completes with the
-iteration count that it latched at its start.
+iteration count that its ``START`` took.
 
 Both resets together do both of the above and also clear the packet-open flags, so both streams restart
 at a packet boundary. Use this when the DMA engines on both sides are reset too.
@@ -410,9 +410,27 @@ timing models passes through an SRAM.
 Throughput
 ----------
 
-The block is not signed off for throughput. A full-window iteration takes 449,627 cycles at 4 lanes
-(421.5 us at 1.0667 GHz), against the specification's 360,000 (the bench run ``workload`` of
-``engine2_signoff``, equal to the cycle-exact model). Release 1.0 took 910,433 cycles (853.5 us). The
-engine and its microprogram set this figure: the relinearization and the recovery bind, and the
-specification's figure is out of reach with this engine's plan, because the recovery recomputes each
-observation.
+The block is not signed off for throughput. A full-window iteration takes the cycles below, against the
+specification's 180,000 x 8 / ``LANES``. The count at 4 lanes is that of the bench run ``workload`` of
+``engine2_signoff``, equal to the cycle-exact model, and the others are the model's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - Cycles
+     - Target
+   * - 4
+     - 449,627
+     - 360,000
+   * - 8
+     - 246,459
+     - 180,000
+   * - 10
+     - 246,490
+     - 144,000
+
+Lanes past 8 give no speed, because the wide kernels and the streams of the microprogram use at most
+eight lanes. The engine and its microprogram set these figures: the relinearization and the recovery
+bind, and the specification's figure is out of reach with this engine's plan, because the recovery
+recomputes each observation.

@@ -294,7 +294,8 @@ ignored on writes and read as 0.
      - ``ID``
      - RO
      - 0x49554500 + LANES
-     - Bits 31:8 ASCII "IUE", bits 7:0 the lane count
+     - Bits 31:8 ASCII "IUE", bits 7:0 the lane count, 4 to 10 (Integration notes, section Throughput,
+       gives the speed of each)
    * - 0x004
      - ``CONTROL``
      - WO
