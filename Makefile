@@ -16,11 +16,8 @@ include tests/engine2/engine2.mk
 include tests/engine2/stream.mk
 include tb/bench.mk
 include scripts/checks.mk
+include tests/irq/irq.mk
 -include tests/xcheck/xcheck.mk
-
-# Bench runs of the iteration interrupt
-# The bench's make include is locked, so its run list grows here. Recipes expand the list when they run.
-BENCH_RUNS += irq irq_resets
 
 # Clock gate probe over the runs whose program has lane reciprocals
 # A lane's gate is held open while a reciprocal result is on its way back, so these runs show that every gate

@@ -75,9 +75,7 @@
       "+test=core_reset",
       "+test=lite_reset",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=stream_reset",
-      "+test=irq",
-      "+test=irq_resets"
+      "+test=stream_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -5,7 +5,7 @@ ECO_DIR := eco/$(ECO_NAME)
 ECO_BUILD := build/eco
 ECO_SOURCES := $(ECO_BUILD)/src
 ECO_RTL_PATCH := $(ECO_DIR)/rtl.patch
-ECO_TB_PATCH := $(ECO_DIR)/tb.patch
+ECO_TB_PATCH := tests/irq/bench.patch
 ECO_IO_PATCH := $(ECO_DIR)/io.patch
 
 # Runs that the test patch adds

@@ -54,6 +54,24 @@ check-pivot:
 	$(call check_run,check-pivot,$(CHECK_PYTHON) $(CHECKS_DIR)/check_pivot_path.py --build $(CHECKS_BUILD)/pivot \
 	  --jobs $(CHECK_JOBS))
 
+# Slack between the two clock domains at each corner, which bounds the skew that the clock pins may have
+# SKEW_SPEF_DIR names a folder of CORNER.spef files, such as a sign-off run's parasitics, which adds TT.
+SKEW_CORNERS ?= ss ff
+SKEW_SPEF_DIR ?=
+CHECK_NETLIST ?= $(CHECK_FLOW)/final/iue.v
+.PHONY: cross-domain-slack
+cross-domain-slack:
+	@status=0; \
+	for corner in $(SKEW_CORNERS); do \
+	  spef=$(if $(SKEW_SPEF_DIR),$(SKEW_SPEF_DIR)/$$corner.spef,$(CHECK_FLOW)/final/iue_$$corner.spef); \
+	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) cross-domain-slack-$$corner SKEW_SPEF=$$spef || status=1; \
+	done; \
+	exit $$status
+
+cross-domain-slack-%:
+	$(call check_run,cross-domain-slack-$*,env SKEW_CORNER=$* SKEW_NETLIST=$(CHECK_NETLIST) SKEW_SPEF=$(SKEW_SPEF) \
+	  sta -no_init -no_splash -exit $(CHECKS_DIR)/cross_domain_slack.tcl)
+
 # Run every check and count the outcomes
 CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 CHECKS := check-vt check-fanout check-stage-balance check-clocks check-pivot scan-sim

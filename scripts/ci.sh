@@ -46,6 +46,7 @@ model_and_units() {
     step four-state make xcheck
     step engine-four-state make engine-fourstate
     step gate-probe make gate-probe gate-probe-bad
+    step irq-bench make irq-bench
 }
 
 # Group 2: testbench, coverage and mutants on the RTL through the sign-off command
@@ -89,7 +90,7 @@ passed=0
 failed=0
 listed=0
 for key in model arithmetic control-streams engine streamer pivot-path four-state engine-four-state gate-probe \
-    signoff-function flow signoff-equiv \
+    irq-bench signoff-function flow signoff-equiv \
     vt-share register-fanout stage-balance clock-tree scan-shift; do
     if [ -f "build/ci/$key.verdict" ]; then
         read -r verdict seconds < "build/ci/$key.verdict"
