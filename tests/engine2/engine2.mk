@@ -8,6 +8,7 @@ ENGINE2_RANDOM_SEEDS ?= 100
 ENGINE2_SCENES ?= full:2 partial:1 pivot_fail:3 nan:2 feature_pivot_fail:1
 ENGINE2_NAN_IDLE_LANES ?= 5 6 7 9 10
 ENGINE2_NAN_ALL_LANES ?= 4 5 6 7 8 9 10
+ENGINE2_AFTER_STOP_LANES ?= 4 8 10
 ENGINE2_ROM := rtl/iue_ucode_rom.sv
 ENGINE2_SKIP := rtl/iue_ucode_skip.sv
 ENGINE2_MAKEFILE := $(lastword $(MAKEFILE_LIST))
@@ -30,7 +31,7 @@ ENGINE2_TESTS := generated $(foreach lanes,$(ENGINE2_RANDOM_LANES),random-$(lane
 	$(foreach lanes,$(ENGINE2_ROM_LANES),$(foreach scene,$(ENGINE2_SCENES),rom-$(lanes)-$(subst :,-,$(scene)))) \
 	rom-10-full-1 reset-4-1-0 reset-4-3-37 reset-4-66-500 reset-8-64-1937 stream-overlap \
 	$(foreach lanes,$(ENGINE2_NAN_IDLE_LANES),nan-$(lanes)-idle) $(foreach lanes,$(ENGINE2_NAN_ALL_LANES),nan-$(lanes)-all) \
-	spoilt-nan
+	spoilt-nan $(foreach lanes,$(ENGINE2_AFTER_STOP_LANES),after-stop-$(lanes))
 
 .PHONY: engine-tests engine-test-%
 .SECONDARY: $(foreach lanes,4 5 6 7 8 9 10,$(ENGINE2_BUILD)/program-$(lanes)/engine2_test $(ENGINE2_BUILD)/rom-$(lanes)/engine2_test \
@@ -188,6 +189,15 @@ engine-test-spoilt-nan: $(ENGINE2_BUILD)/rom-10/engine2_test
 	  exit 1; \
 	fi; \
 	grep "NaN into\|result code\|differences" $(ENGINE2_BUILD)/spoilt_nan.log
+
+# Windows stopped by a failed feature pivot until one leaves a store in the instruction register, then the full
+# window without a core reset, which must complete as in the model: after-stop-LANES
+engine-test-after-stop-%: $(ENGINE2_BUILD)/rom-%/engine2_test
+	@$(ENGINE2_BUILD)/rom-$*/engine2_test --after-stop --iterations 1 > $(ENGINE2_BUILD)/after-stop-$*.log 2>&1 \
+	  || { grep -v "^engine2_test: stream [0-9]\| word [0-9]* value " $(ENGINE2_BUILD)/after-stop-$*.log | tail -n 20; \
+	       exit 1; }
+	@grep "in the instruction register\|stopped runs\|RTL code\|of the streamer\|differences" \
+	  $(ENGINE2_BUILD)/after-stop-$*.log
 
 # Four-state runs from every register unknown, each with a core reset inside a stream and the window again: a
 # short program with two streams at 4 lanes, the same with the streamer kept out of the reset, which must fail, and

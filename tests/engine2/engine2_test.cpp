@@ -46,6 +46,7 @@ struct Options {
     std::string case_folder;
     bool stream_during_run = false;
     bool stream_loop = false;
+    bool after_stop = false;
     std::string spoil;
     int reset_stream = 0;
     int reset_offset = 40;
@@ -561,6 +562,48 @@ bool scene_kind(const std::string &name, iue_scene_kind_t &kind)
     return true;
 }
 
+// Fill the memories, then write a window through the model of the input stream, with one track broken so that it
+// fails the chosen feature pivot
+// Anchor py at +infinity makes H_ff NaN from pivot 0 on. The anchor quaternion (0, 0.5, 0, 0.5) is not a unit one,
+// and its rotation has a zero column 1, so row 1 of H_ff is zero. With the anchor at the point and rho = 2^40,
+// every term of row 2 has a factor below 2^-80 and flushes to zero, while rows 0 and 1 stay normal.
+void make_window(iue_mem_t &image, uint64_t seed, iue_scene_kind_t kind, bool random_fill, int broken_track = -1,
+                 int pivot = 0)
+{
+    static iue_scene_t scene;
+    random_state = seed * 0x9E3779B97F4A7C15ull + 1;
+    fill(image, random_fill);
+    iue_scene_make(&scene, seed, kind);
+    if (broken_track >= 0) {
+        float *position = scene.anchor_p[broken_track];
+        float *rotation = scene.anchor_q[broken_track];
+        float *feature = scene.feature[broken_track];
+        if (pivot == 0) {
+            uint32_t infinity = 0x7F800000u;
+            std::memcpy(&position[1], &infinity, 4);
+        } else if (pivot == 1) {
+            rotation[0] = 0.0f;
+            rotation[1] = 0.5f;
+            rotation[2] = 0.0f;
+            rotation[3] = 0.5f;
+        } else {
+            for (int i = 0; i < 3; i++)
+                position[i] = (float)scene.true_point[broken_track][i];
+            feature[2] = 1099511627776.0f;
+        }
+    }
+    iue_stream_t stream;
+    iue_stream_init(&stream);
+    static const int order[5] = { IUE_PACKET_POSES, IUE_PACKET_PRIOR_MEAN, IUE_PACKET_PRIOR_INFO, IUE_PACKET_TRACKS,
+                                  IUE_PACKET_BEARINGS };
+    iue_packet_window(&stream, &scene, order);
+    iue_stream_in_t unit;
+    iue_stream_in_reset(&unit);
+    for (int b = 0; b < stream.count; b++)
+        iue_stream_in_beat(&unit, &image, &stream.beat[b]);
+    iue_stream_free(&stream);
+}
+
 int compare_region(const char *name, const uint32_t *model, const uint32_t *rtl, int words, int per_word)
 {
     int differences = 0;
@@ -705,6 +748,76 @@ bool model_accepts(iue_program_t *program, const iue_mem_t &image, int iteration
     return WIFEXITED(status) && WEXITSTATUS(status) == 0;
 }
 
+const char *memory_name(unsigned select)
+{
+    static const char *const name[5] = { "Hessian", "track", "bearing", "pose", "gradient" };
+    return select < 5 ? name[select] : "split";
+}
+
+const char *store_name(unsigned op)
+{
+    switch (op) {
+    case IUE_STORE_ONE: return "STORE_ONE";
+    case IUE_STORE_LANES: return "STORE_LANES";
+    case IUE_STORE_SPLIT: return "STORE_SPLIT";
+    default: return nullptr;
+    }
+}
+
+// Run windows that fail a feature pivot, track after track and pivot after pivot, until a failed check stops a run
+// with a store in the instruction register
+// The instruction register goes on loading words after the stop, so the word is read from the RTL rather than
+// predicted from the place of the check in the program.
+bool stop_on_store(Bench &bench, const Options &options, const std::vector<iue_instr_t> &code)
+{
+    static const char *const fault[3] = { "anchor py at infinity", "rotation column 1 at zero", "rho at 2^40" };
+    static iue_mem_t image, expected;
+    long stops = 0;
+    for (int candidate = 0; candidate < 3 * IUE_TRACKS; candidate++) {
+        int track = candidate / 3, pivot = candidate % 3;
+        make_window(image, options.seed + 1, IUE_SCENE_FULL, options.random_fill, track, pivot);
+        expected = image;
+        iue_result_t result;
+        iue_run(&expected, LANES, 1, &result);
+        if (result.code == 0)
+            continue;
+        stops++;
+
+        // Run it and find the word left in the instruction register
+        bench.load(image);
+        long cycles = bench.run(1, (long)result.cycles_run + 1000);
+        if (cycles < 0) {
+            std::printf("engine2_test: track %d with %s: no done\n", track, fault[pivot]);
+            return false;
+        }
+        unsigned address = bench.top->issue_address;
+        if (address >= code.size()) {
+            std::printf("engine2_test: the instruction register holds word %u, past the program\n", address);
+            return false;
+        }
+        const iue_instr_t &word = code[address];
+        const char *store = store_name(word.mem_op);
+        std::printf("engine2_test: track %d with %s: model code %d index %d, RTL code %d index %d after %ld cycles, "
+                    "word %u in the instruction register (%s%s%s)\n", track, fault[pivot], result.code,
+                    result.index & 0xFF, bench.top->engine_result_code, bench.top->engine_result_index, cycles,
+                    address, store ? store : "no store", store ? " of the " : "",
+                    store ? memory_name(word.mem_sel) : "");
+
+        // Compare the stopped run with the model
+        if (result.code != bench.top->engine_result_code || (result.index & 0xFF) != bench.top->engine_result_index ||
+            (long)result.cycles_run + DONE_OFFSET != cycles || bench.micro_differences || bench.skip_differences) {
+            std::printf("engine2_test: the stopped run differs from the model\n");
+            return false;
+        }
+        if (store) {
+            std::printf("engine2_test: %ld stopped runs, the last one leaves a store, no core reset follows\n", stops);
+            return true;
+        }
+    }
+    std::printf("engine2_test: none of %ld stopped runs left a store in the instruction register\n", stops);
+    return false;
+}
+
 }  // namespace
 
 int main(int argc, char **argv)
@@ -745,6 +858,8 @@ int main(int argc, char **argv)
             options.random = true;
         else if (arg == "--stream-loop")
             options.stream_loop = true;
+        else if (arg == "--after-stop")
+            options.after_stop = true;
         else if (arg == "--stream-case")
             options.stream_case = true;
         else if (arg == "--case" && i + 1 < argc)
@@ -756,6 +871,10 @@ int main(int argc, char **argv)
     iue_scene_kind_t kind;
     if (!scene_kind(options.scene, kind)) {
         std::printf("engine2_test: unknown scene %s\nFAIL\n", options.scene.c_str());
+        return 1;
+    }
+    if (options.after_stop && (options.random || options.stream_case || kind != IUE_SCENE_FULL)) {
+        std::printf("engine2_test: --after-stop runs the generated program on the full window\nFAIL\n");
         return 1;
     }
     if (!options.spoil.empty() && options.spoil != "memory" && options.spoil != "skew" && options.spoil != "rcp") {
@@ -782,24 +901,12 @@ int main(int argc, char **argv)
     }
 
     // Build the memory image as the input stream leaves it
-    static iue_scene_t scene;
     static iue_mem_t image, expected, seen;
-    random_state = options.seed * 0x9E3779B97F4A7C15ull + 1;
-    fill(image, options.random_fill);
-    iue_scene_make(&scene, options.seed, kind);
-    iue_stream_t stream;
-    iue_stream_init(&stream);
-    static const int order[5] = { IUE_PACKET_POSES, IUE_PACKET_PRIOR_MEAN, IUE_PACKET_PRIOR_INFO, IUE_PACKET_TRACKS,
-                                  IUE_PACKET_BEARINGS };
-    iue_packet_window(&stream, &scene, order);
-    iue_stream_in_t unit;
-    iue_stream_in_reset(&unit);
-    for (int b = 0; b < stream.count; b++)
-        iue_stream_in_beat(&unit, &image, &stream.beat[b]);
-    iue_stream_free(&stream);
+    make_window(image, options.seed, kind, options.random_fill);
 
     // Run the model on the generated program or on a random one
     std::vector<iue_instr_t> code;
+    std::vector<iue_instr_t> rom_words;
     std::vector<int> skip_target;
     iue_program_t program;
     expected = image;
@@ -886,6 +993,7 @@ int main(int argc, char **argv)
             return 1;
         }
         skip_target = loop_targets(generated.code, (size_t)generated.length);
+        rom_words.assign(generated.code, generated.code + generated.length);
         iue_program_free(&generated);
         iue_run(&expected, LANES, options.iterations, &result);
     }
@@ -899,6 +1007,21 @@ int main(int argc, char **argv)
     Bench bench(context.get());
     bench.skip_target = skip_target;
     bench.reset();
+    if (options.after_stop) {
+        std::printf("engine2_test: windows that stop on a failed check\n");
+        if (!stop_on_store(bench, options, rom_words)) {
+            std::printf("FAIL\n");
+            return 1;
+        }
+
+        // Count the streams and loops of the full window alone
+        bench.streams = 0;
+        bench.lengths.clear();
+        bench.micro_operations = 0;
+        bench.loops = 0;
+        bench.empty_loops = 0;
+        std::memset(bench.census, 0, sizeof(bench.census));
+    }
     std::printf("engine2_test: loading memories\n");
     bench.load(image);
     if (nan_lanes) {
