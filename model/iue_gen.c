@@ -3434,16 +3434,50 @@ static void wide_setup(void)
         int pa = wide_track_word(0);
         int qa = wide_track_word(1);
         int feature = wide_track_word(2);
-        int inverse, zero, zeros[4], point[12];
+        int inverse, zero, zeros[4], point[12], p[3], q[4], f[3];
 
         k_mask_load(feature + 3);
-        inverse = k_reciprocal(feature + 2, IUE_RCP, 0);
-        rotation(qa, qa + 1, qa + 2, qa + 3, R);
         for (i = 0; i < 3; i++) {
-            int ray = k_fma(R[3 * i], feature, k_fma(R[3 * i + 1], feature + 1, R[3 * i + 2]));
+            p[i] = pa + i;
+            f[i] = feature + i;
+        }
+        for (i = 0; i < 4; i++)
+            q[i] = qa + i;
+
+        /*
+         * An inactive track may hold any values, a zero depth or a NaN among them, and an FMA on them would set a
+         * sticky bit. Engine 2 therefore loads a mask that is all ones for a track that no clone observes, puts
+         * (0, 0, 0), (1, 0, 0, 0) and (0, 0, 1) in place of its row, and then loads the real mask again for the
+         * observations.
+         */
+        if (engine == 2) {
+            int inactive = k_fma_op(0, -1, V_IMM, V_ONE, V_ZERO, 0, 0, 0x3F80FFFFu);
+
+            for (i = 0; i < 16; i++) {
+                k_ctrl(IUE_AR_SET, AR_PRED, 0, i);
+                k_pred_now = AR_PRED;
+                inactive = k_fma_op(1, inactive, V_ZERO, V_ONE, V_ZERO, 0, 0, 0);
+            }
+            k_pred_now = AR_ZERO;
+            k_mask_load(inactive);
+
+            /* Replace the depth first, for the reciprocal */
+            for (i = 2; i >= 0; i--)
+                f[i] = k_fma_op(1, f[i], i < 2 ? V_ZERO : V_ONE, V_ONE, V_ZERO, 0, 0, 0);
+            for (i = 0; i < 4; i++)
+                q[i] = k_fma_op(1, q[i], i ? V_ZERO : V_ONE, V_ONE, V_ZERO, 0, 0, 0);
+            for (i = 0; i < 3; i++)
+                p[i] = k_fma_op(1, p[i], V_ZERO, V_ONE, V_ZERO, 0, 0, 0);
+            k_mask_load(feature + 3);
+        }
+
+        inverse = k_reciprocal(f[2], IUE_RCP, 0);
+        rotation(q[0], q[1], q[2], q[3], R);
+        for (i = 0; i < 3; i++) {
+            int ray = k_fma(R[3 * i], f[0], k_fma(R[3 * i + 1], f[1], R[3 * i + 2]));
             int scaled = k_mul(ray, inverse);
 
-            point[i] = k_add(scaled, pa + i);
+            point[i] = k_add(scaled, p[i]);
             point[3 + 3 * i] = k_mul(R[3 * i], inverse);
             point[3 + 3 * i + 1] = k_mul(R[3 * i + 1], inverse);
             point[3 + 3 * i + 2] = k_fma_op(0, -1, scaled, inverse, V_ZERO, 1, 0, 0);

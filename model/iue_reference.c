@@ -388,7 +388,13 @@ int iue_reference_iterate(iue_reference_t *ref, int *index)
     }
     free(block);
 
-    if (!finite_all(ref->step, IUE_STATES) || !finite_all(&ref->feature[0][0], 3 * IUE_TRACKS)) {
+    /* an inactive track keeps whatever it was sent */
+    for (t = 0; t < IUE_TRACKS; t++)
+        if (ref->mask[t] && !finite_all(ref->feature[t], 3)) {
+            *index = -1;
+            return 3;
+        }
+    if (!finite_all(ref->step, IUE_STATES)) {
         *index = -1;
         return 3;
     }
