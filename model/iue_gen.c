@@ -2861,18 +2861,30 @@ static void e2_clone_table(void)
         int a[4] = { a01, a01 + 1, a23, a23 + 1 };
         int p[3] = { p01, p01 + 1, p2 };
         int pp[3] = { b01, b01 + 1, b2 };
+        int w, rounded, twice;
 
         rotation(q[0], q[1], q[2], q[3], R);
         for (i = 0; i < 3; i++)
             k_store4(IUE_SEL_HESS, AR_B, CLONE_BASE + 16 * i + c, REGION_CLONE, R[3 * i], R[3 * i + 1],
                      R[3 * i + 2], p[i]);
 
-        /* 2 vec(prior^-1 (x) q) */
+        /*
+         * Take 2 sgn(w), w the scalar part of prior^-1 (x) q, so that either sign of q or of the prior gives one
+         * error. The ISA has no sign operation: w / sqrt(w^2 + 2^-120) lies within a few ulps of -1, 0 or 1,
+         * adding 1.5 * 2^23 rounds it to that integer, and 2 rounded - 3 * 2^23 is then exactly -2, 0 or 2.
+         */
+        w = k_add(k_fma(a[1], q[1], k_mul(a[0], q[0])), k_fma(a[3], q[3], k_mul(a[2], q[2])));
+        k_bc_lane(k_fma_op(0, -1, w, w, V_IMM, 0, 0, 0x03800000u));
+        k_xfer(IUE_RSQRT);
+        rounded = k_fma_op(0, -1, w, V_BC, V_IMM, 0, 0, bits_of(12582912.0f));
+        twice = k_fma_op(0, -1, rounded, V_IMM, k_const(25165824.0f), 0, 1, bits_of(2.0f));
+
+        /* 2 sgn(w) vec(prior^-1 (x) q) */
         e[c][0] = k_fma(a[3], q[2], k_fnma(a[2], q[3], k_fnma(a[1], q[0], k_mul(a[0], q[1]))));
         e[c][1] = k_fnma(a[3], q[1], k_fnma(a[2], q[0], k_fma(a[1], q[3], k_mul(a[0], q[2]))));
         e[c][2] = k_fnma(a[3], q[0], k_fma(a[2], q[1], k_fnma(a[1], q[2], k_mul(a[0], q[3]))));
         for (i = 0; i < 3; i++) {
-            e[c][i] = k_scale(e[c][i], 2.0f);
+            e[c][i] = k_mul(e[c][i], twice);
             e[c][3 + i] = k_sub(p[i], pp[i]);
         }
     }

@@ -186,12 +186,17 @@ static void error_state(const iue_reference_t *ref, int k, double e[6])
 {
     const double *a = ref->prior_q[k];
     const double *b = ref->q[k];
+    double w = a[0] * b[0] + a[1] * b[1] + a[2] * b[2] + a[3] * b[3];
+    double twice = w > 0.0 ? 2.0 : w < 0.0 ? -2.0 : 0.0;
     int i;
 
-    /* 2 vec(q_prior^-1 (x) q) with the conjugate as the inverse */
-    e[0] = 2.0 * (a[0] * b[1] - a[1] * b[0] - a[2] * b[3] + a[3] * b[2]);
-    e[1] = 2.0 * (a[0] * b[2] + a[1] * b[3] - a[2] * b[0] - a[3] * b[1]);
-    e[2] = 2.0 * (a[0] * b[3] - a[1] * b[2] + a[2] * b[1] - a[3] * b[0]);
+    /*
+     * 2 sgn(w) vec(q_prior^-1 (x) q) with the conjugate as the inverse, w the scalar part, so that either sign
+     * of each quaternion gives the same error
+     */
+    e[0] = twice * (a[0] * b[1] - a[1] * b[0] - a[2] * b[3] + a[3] * b[2]);
+    e[1] = twice * (a[0] * b[2] + a[1] * b[3] - a[2] * b[0] - a[3] * b[1]);
+    e[2] = twice * (a[0] * b[3] - a[1] * b[2] + a[2] * b[1] - a[3] * b[0]);
     for (i = 0; i < 3; i++)
         e[3 + i] = ref->p[k][i] - ref->prior_p[k][i];
 }
