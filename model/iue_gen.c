@@ -4091,7 +4091,6 @@ static void e2_columns_to_blocks(int source, int target)
     /* AR_A to AR_D: column starts of the group, AR_E: block word, AR_WD: 24 - q, AR_QN: blocks below the diagonal */
     ar_set(AR_A, 0);
     ar_set(AR_E, 0);
-    ar_set(AR_F, 0);
     ar_set(AR_WD, 24);
     ar_set(AR_QN, 23);
     loop_begin(IUE_COUNT_VALUE, 0, 24);
@@ -4142,19 +4141,11 @@ static void e2_columns_to_blocks(int source, int target)
     k_end();
     loop_finish();
 
-    /* Row 96: value 0 of the last word of column 4q, value 4 - l of the last word of column 4q + l */
-    k_begin(AR_ZERO);
-    {
-        int out[4];
-
-        out[0] = k_load(IUE_SEL_HESS, AR_A, source, 4, REGION_PRIOR);
-        for (l = 1; l < 4; l++)
-            out[l] = k_load(IUE_SEL_HESS, AR_A + l, source - 1, 4, REGION_PRIOR) + 4 - l;
-        k_store4(IUE_SEL_HESS, AR_F, target + E2_GRAD_BASE, REGION_WORK, out[0], out[1], out[2], out[3]);
-        k_ctrl(IUE_AR_COPY_ADD, AR_A, AR_D, 0);
-        k_ctrl(IUE_AR_ADD, AR_F, 0, 1);
-    }
-    k_end();
+    /*
+     * Row 96 of the prior is ignored on input, so it is neither moved nor read. Phase 2 writes every gradient
+     * word of the working triangle, and no phase reads those of the prior.
+     */
+    ar_copy_add(AR_A, AR_D, 0);
     ar_add(AR_WD, -1);
     ar_add(AR_QN, -1);
     loop_finish();
@@ -4729,6 +4720,9 @@ static void build_program(void)
         /* The prior arrives in the column layout of the interface */
         e2_masks();
         e2_columns_to_blocks(IUE_PRIOR_BASE, 0);
+
+        /* The layout change moves values through FMAs, so a NaN of the prior is reported with phase 2 */
+        ctrl(IUE_NAN_CHECK, 0, 0, 2);
         e2_copy_words(0, IUE_PRIOR_BASE, IUE_TRIANGLE_WORDS, REGION_WORK, REGION_PRIOR);
     }
     loop_begin(IUE_COUNT_ITERATIONS, 0, 0);
