@@ -2,6 +2,7 @@
 #define _POSIX_C_SOURCE 200809L
 
 #include <errno.h>
+#include <math.h>
 #include <stdio.h>
 #include <stdlib.h>
 #include <string.h>
@@ -20,11 +21,27 @@
 #define LANES_EXPECTED 8
 #define AGREEMENT_LIMIT 1e-4
 #define COST_SETTLED 1e-6
+#define ROTATION_LIMIT 1e-6
 
+/* Track and clone that the twin cases change */
+#define INACTIVE_TRACK 63
+#define NEGATED_CLONE 5
+#define FEATURE_BEAT(t) (1 + 2 * IUE_CLONES + (t))
+
+typedef int (*agree_t)(const iue_stream_t *output, const iue_stream_t *twin_output);
+
+/*
+ * A case may name the result code and index it must end with (-1 for any), and a twin input whose output
+ * must agree with its own
+ */
 typedef struct {
     const char *name;
     int iterations;
     void (*build)(iue_stream_t *input);
+    int code;
+    int index;
+    void (*twin)(iue_stream_t *input);
+    agree_t agree;
 } case_t;
 
 typedef struct {
@@ -87,6 +104,83 @@ static void build_feature_pivot_fail(iue_stream_t *input)
 static void build_nan(iue_stream_t *input)
 {
     write_window(input, 7, IUE_SCENE_NAN, type_order);
+}
+
+static void build_inactive_track(iue_stream_t *input)
+{
+    iue_scene_t *scene = scene_for(12, IUE_SCENE_FULL);
+    int t = INACTIVE_TRACK;
+
+    /* zero-filled slot: four zero beats */
+    memset(scene->anchor_p[t], 0, sizeof scene->anchor_p[t]);
+    memset(scene->anchor_q[t], 0, sizeof scene->anchor_q[t]);
+    memset(scene->feature[t], 0, sizeof scene->feature[t]);
+    scene->mask[t] = 0;
+    iue_packet_window(input, scene, type_order);
+}
+
+static void build_inactive_track_twin(iue_stream_t *input)
+{
+    iue_scene_t *scene = scene_for(12, IUE_SCENE_FULL);
+    const float nan = iue_float(0x7FC00000u), infinity = iue_float(0x7F800000u);
+    int t = INACTIVE_TRACK;
+
+    /* the same slot full of NaN, infinities and a zero depth */
+    scene->anchor_p[t][0] = nan;
+    scene->anchor_p[t][1] = infinity;
+    scene->anchor_p[t][2] = -infinity;
+    scene->anchor_q[t][0] = nan;
+    scene->anchor_q[t][1] = -infinity;
+    scene->anchor_q[t][2] = 3.0e38f;
+    scene->anchor_q[t][3] = nan;
+    scene->feature[t][0] = infinity;
+    scene->feature[t][1] = nan;
+    scene->feature[t][2] = 0.0f;
+    scene->mask[t] = 0;
+    iue_packet_window(input, scene, type_order);
+}
+
+static void build_negated_clone(iue_stream_t *input)
+{
+    iue_scene_t *scene = scene_for(13, IUE_SCENE_FULL);
+    int i;
+
+    for (i = 0; i < 4; i++)
+        scene->q[NEGATED_CLONE][i] = -scene->q[NEGATED_CLONE][i];
+    iue_packet_window(input, scene, type_order);
+}
+
+static void build_negated_clone_twin(iue_stream_t *input)
+{
+    write_window(input, 13, IUE_SCENE_FULL, type_order);
+}
+
+static void build_prior_nan(iue_stream_t *input)
+{
+    iue_scene_t *scene = scene_for(14, IUE_SCENE_FULL);
+
+    scene->prior_info[1][1] = iue_float(0x7FC00000u);
+    iue_packet_window(input, scene, type_order);
+}
+
+static void build_prior_row96(iue_stream_t *input)
+{
+    static const uint32_t bits[3] = { 0x7FC00000u, 0x7F800000u, 0xFF800000u };
+    iue_scene_t *scene = scene_for(15, IUE_SCENE_FULL);
+    int c;
+
+    /* NaN, +infinity and -infinity in turn along the ignored row */
+    for (c = 0; c < IUE_STATES; c++)
+        scene->prior_gradient_row[c] = iue_float(bits[c % 3]);
+    iue_packet_window(input, scene, type_order);
+}
+
+static void build_prior_row96_twin(iue_stream_t *input)
+{
+    iue_scene_t *scene = scene_for(15, IUE_SCENE_FULL);
+
+    memset(scene->prior_gradient_row, 0, sizeof scene->prior_gradient_row);
+    iue_packet_window(input, scene, type_order);
 }
 
 static void build_malformed_type(iue_stream_t *input)
@@ -188,17 +282,103 @@ static void build_late_tlast(iue_stream_t *input)
     iue_packet_write(input, scene, IUE_PACKET_TRACKS);
 }
 
+/* Twin agreement */
+
+static int beats_equal(const iue_beat_t *a, const iue_beat_t *b)
+{
+    return a->last == b->last && !memcmp(a->value, b->value, sizeof a->value);
+}
+
+/* Every beat equal but the inactive track's feature beat, which returns as it was sent */
+static int agree_inactive(const iue_stream_t *output, const iue_stream_t *twin_output)
+{
+    static const uint32_t zero[4];
+    int skip = FEATURE_BEAT(INACTIVE_TRACK);
+    int i, differ = 0;
+
+    if (output->count != twin_output->count || output->count <= skip) {
+        printf("  FAIL: the output has %d beats and the twin's %d\n", output->count, twin_output->count);
+        return 1;
+    }
+    if (memcmp(output->beat[skip].value, zero, sizeof zero)) {
+        printf("  FAIL: the zero-filled track %d returns a feature beat that is not zero\n", INACTIVE_TRACK);
+        differ = 1;
+    }
+    for (i = 0; i < output->count; i++)
+        if (i != skip && !beats_equal(&output->beat[i], &twin_output->beat[i])) {
+            printf("  FAIL: output beat %d differs from the twin's\n", i);
+            differ = 1;
+            break;
+        }
+    if (!differ)
+        printf("  twin: every output beat but the feature of track %d equal\n", INACTIVE_TRACK);
+    return differ;
+}
+
+/* The corrected rotation of every clone equal up to the sign of the quaternion */
+static int agree_rotation(const iue_stream_t *output, const iue_stream_t *twin_output)
+{
+    double largest = 0.0;
+    int k, i, sign;
+
+    if (output->count != twin_output->count || output->count < 2 + 2 * IUE_CLONES) {
+        printf("  FAIL: the output has %d beats and the twin's %d\n", output->count, twin_output->count);
+        return 1;
+    }
+    for (k = 0; k < IUE_CLONES; k++) {
+        const uint32_t *a = output->beat[1 + 2 * k].value;
+        const uint32_t *b = twin_output->beat[1 + 2 * k].value;
+        double apart[2] = { 0.0, 0.0 };
+
+        for (sign = 0; sign < 2; sign++)
+            for (i = 0; i < 4; i++) {
+                double d = fabs((double)iue_float(a[i]) - (sign ? -1.0 : 1.0) * (double)iue_float(b[i]));
+
+                apart[sign] = d > apart[sign] ? d : apart[sign];
+            }
+        if (apart[1] < apart[0])
+            apart[0] = apart[1];
+        if (!(apart[0] <= ROTATION_LIMIT))
+            printf("  FAIL: the rotation of clone %d differs from the twin's by %.3e\n", k, apart[0]);
+        if (!(apart[0] <= largest))
+            largest = apart[0];
+    }
+    printf("  twin: rotations agree up to sign within %.2e (limit %.0e)\n", largest, ROTATION_LIMIT);
+    return !(largest <= ROTATION_LIMIT);
+}
+
+static int agree_exactly(const iue_stream_t *output, const iue_stream_t *twin_output)
+{
+    int i;
+
+    if (output->count != twin_output->count) {
+        printf("  FAIL: the output has %d beats and the twin's %d\n", output->count, twin_output->count);
+        return 1;
+    }
+    for (i = 0; i < output->count; i++)
+        if (!beats_equal(&output->beat[i], &twin_output->beat[i])) {
+            printf("  FAIL: output beat %d differs from the twin's\n", i);
+            return 1;
+        }
+    printf("  twin: every output beat equal\n");
+    return 0;
+}
+
 static const case_t cases[] = {
-    { "workload", 2, build_workload },
-    { "partial", 2, build_partial },
-    { "iter4", 4, build_iter4 },
-    { "pivot_fail", 1, build_pivot_fail },
-    { "feature_pivot_fail", 1, build_feature_pivot_fail },
-    { "nan", 1, build_nan },
-    { "malformed_type", 1, build_malformed_type },
-    { "malformed_length", 1, build_malformed_length },
-    { "early_tlast", 1, build_early_tlast },
-    { "late_tlast", 1, build_late_tlast },
+    { "workload", 2, build_workload, -1, -1, NULL, NULL },
+    { "partial", 2, build_partial, -1, -1, NULL, NULL },
+    { "iter4", 4, build_iter4, -1, -1, NULL, NULL },
+    { "pivot_fail", 1, build_pivot_fail, -1, -1, NULL, NULL },
+    { "feature_pivot_fail", 1, build_feature_pivot_fail, -1, -1, NULL, NULL },
+    { "nan", 1, build_nan, -1, -1, NULL, NULL },
+    { "malformed_type", 1, build_malformed_type, -1, -1, NULL, NULL },
+    { "malformed_length", 1, build_malformed_length, -1, -1, NULL, NULL },
+    { "early_tlast", 1, build_early_tlast, -1, -1, NULL, NULL },
+    { "late_tlast", 1, build_late_tlast, -1, -1, NULL, NULL },
+    { "inactive_track", 1, build_inactive_track, 0, 0, build_inactive_track_twin, agree_inactive },
+    { "negated_clone", 2, build_negated_clone, 0, 0, build_negated_clone_twin, agree_rotation },
+    { "prior_nan", 1, build_prior_nan, 3, 2, NULL, NULL },
+    { "prior_row96", 1, build_prior_row96, 0, 0, build_prior_row96_twin, agree_exactly },
 };
 
 #define CASE_COUNT ((int)(sizeof cases / sizeof cases[0]))
@@ -459,11 +639,54 @@ static int make_directory(const char *path)
     return 1;
 }
 
+/* Feeds the input stream unit and runs each complete window */
+static void run_input(const iue_stream_t *input, int iterations, outcome_t *outcome)
+{
+    iue_stream_in_t unit;
+    iue_mem_t *mem = calloc(1, sizeof *mem);
+    int i;
+
+    iue_stream_in_reset(&unit);
+    for (i = 0; i < input->count; i++) {
+        if (iue_stream_in_beat(&unit, mem, &input->beat[i])) {
+            printf("  window %d complete at input beat %d\n", outcome->windows + 1, i + 1);
+            run_window(mem, iterations, outcome);
+        }
+    }
+    if (unit.open || unit.dropping) {
+        printf("  FAIL: the input ends inside a packet\n");
+        outcome->failed = 1;
+    }
+    if (outcome->windows == 0) {
+        printf("  FAIL: no window completed\n");
+        outcome->failed = 1;
+    }
+    free(mem);
+}
+
+/* Runs the twin input and compares its output with the case's */
+static int check_twin(const case_t *spec, const outcome_t *outcome)
+{
+    iue_stream_t input;
+    outcome_t twin;
+    int failed;
+
+    printf("  twin of %s\n", spec->name);
+    memset(&twin, 0, sizeof twin);
+    iue_stream_init(&twin.expected);
+    iue_stream_init(&input);
+    spec->twin(&input);
+    run_input(&input, spec->iterations, &twin);
+    failed = twin.failed | spec->agree(&outcome->expected, &twin.expected);
+
+    iue_stream_free(&input);
+    iue_stream_free(&twin.expected);
+    return failed;
+}
+
 static int generate_case(const case_t *spec, const char *directory)
 {
     iue_stream_t input;
-    iue_stream_in_t unit;
-    iue_mem_t *mem = calloc(1, sizeof *mem);
     outcome_t outcome;
     uint32_t words[12];
     char path[4096], title[256];
@@ -474,23 +697,17 @@ static int generate_case(const case_t *spec, const char *directory)
     iue_stream_init(&outcome.expected);
     iue_stream_init(&input);
     spec->build(&input);
+    run_input(&input, spec->iterations, &outcome);
 
-    /* feed the input stream unit and run each complete window */
-    iue_stream_in_reset(&unit);
-    for (i = 0; i < input.count; i++) {
-        if (iue_stream_in_beat(&unit, mem, &input.beat[i])) {
-            printf("  window %d complete at input beat %d\n", outcome.windows + 1, i + 1);
-            run_window(mem, spec->iterations, &outcome);
-        }
-    }
-    if (unit.open || unit.dropping) {
-        printf("  FAIL: the input ends inside a packet\n");
+    /* check the planned ending and the twin */
+    if (spec->code >= 0 && (outcome.result.code != spec->code || outcome.result.index != spec->index)) {
+        printf("  FAIL: the run ends %s (%d) with index %d, the case expects %s (%d) with index %d\n",
+               code_name(outcome.result.code), outcome.result.code, outcome.result.index, code_name(spec->code),
+               spec->code, spec->index);
         outcome.failed = 1;
     }
-    if (outcome.windows == 0) {
-        printf("  FAIL: no window completed\n");
+    if (spec->twin && check_twin(spec, &outcome))
         outcome.failed = 1;
-    }
 
     /* write the files */
     words[0] = (uint32_t)spec->iterations;
@@ -517,7 +734,6 @@ static int generate_case(const case_t *spec, const char *directory)
 
     iue_stream_free(&input);
     iue_stream_free(&outcome.expected);
-    free(mem);
     return failed | outcome.failed;
 }
 
