@@ -13,29 +13,29 @@ module iue_ucode_skip
   if (LANES == 4) begin : g_lanes_4
     always_comb begin
       case (address)
-        15'd97: skip_address = 15'd163;
+        15'd97: skip_address = 15'd150;
         15'd121: skip_address = 15'd147;
-        15'd165: skip_address = 15'd173;
-        15'd174: skip_address = 15'd3832;
-        15'd186: skip_address = 15'd188;
-        15'd191: skip_address = 15'd316;
-        15'd332: skip_address = 15'd414;
-        15'd340: skip_address = 15'd350;
-        15'd366: skip_address = 15'd376;
-        15'd419: skip_address = 15'd1911;
-        15'd501: skip_address = 15'd1348;
-        15'd1473: skip_address = 15'd1910;
-        15'd1484: skip_address = 15'd1792;
-        15'd1915: skip_address = 15'd2040;
-        15'd2047: skip_address = 15'd2192;
-        15'd2328: skip_address = 15'd2427;
-        15'd2332: skip_address = 15'd2343;
-        15'd2439: skip_address = 15'd3719;
-        15'd2521: skip_address = 15'd3543;
-        15'd3721: skip_address = 15'd3829;
-        15'd3837: skip_address = 15'd3893;
-        15'd3844: skip_address = 15'd3870;
-        15'd3895: skip_address = 15'd3903;
+        15'd153: skip_address = 15'd161;
+        15'd162: skip_address = 15'd3946;
+        15'd174: skip_address = 15'd176;
+        15'd179: skip_address = 15'd376;
+        15'd392: skip_address = 15'd474;
+        15'd400: skip_address = 15'd410;
+        15'd426: skip_address = 15'd436;
+        15'd479: skip_address = 15'd1998;
+        15'd588: skip_address = 15'd1435;
+        15'd1560: skip_address = 15'd1997;
+        15'd1571: skip_address = 15'd1879;
+        15'd2002: skip_address = 15'd2127;
+        15'd2134: skip_address = 15'd2279;
+        15'd2415: skip_address = 15'd2514;
+        15'd2419: skip_address = 15'd2430;
+        15'd2526: skip_address = 15'd3833;
+        15'd2635: skip_address = 15'd3657;
+        15'd3835: skip_address = 15'd3943;
+        15'd3951: skip_address = 15'd4007;
+        15'd3958: skip_address = 15'd3984;
+        15'd4009: skip_address = 15'd4017;
         default: skip_address = '0;
       endcase
     end
@@ -43,29 +43,29 @@ module iue_ucode_skip
   else if (LANES == 5) begin : g_lanes_5
     always_comb begin
       case (address)
-        15'd84: skip_address = 15'd150;
+        15'd84: skip_address = 15'd137;
         15'd108: skip_address = 15'd134;
-        15'd152: skip_address = 15'd160;
-        15'd170: skip_address = 15'd3837;
-        15'd182: skip_address = 15'd184;
-        15'd189: skip_address = 15'd314;
-        15'd330: skip_address = 15'd412;
-        15'd338: skip_address = 15'd348;
-        15'd364: skip_address = 15'd374;
-        15'd417: skip_address = 15'd1913;
-        15'd500: skip_address = 15'd1347;
-        15'd1475: skip_address = 15'd1912;
-        15'd1486: skip_address = 15'd1794;
-        15'd1917: skip_address = 15'd2042;
-        15'd2049: skip_address = 15'd2194;
-        15'd2330: skip_address = 15'd2429;
-        15'd2334: skip_address = 15'd2345;
-        15'd2441: skip_address = 15'd3724;
-        15'd2524: skip_address = 15'd3547;
-        15'd3726: skip_address = 15'd3834;
-        15'd3842: skip_address = 15'd3898;
-        15'd3849: skip_address = 15'd3875;
-        15'd3900: skip_address = 15'd3908;
+        15'd140: skip_address = 15'd148;
+        15'd158: skip_address = 15'd3949;
+        15'd170: skip_address = 15'd172;
+        15'd177: skip_address = 15'd374;
+        15'd390: skip_address = 15'd472;
+        15'd398: skip_address = 15'd408;
+        15'd424: skip_address = 15'd434;
+        15'd477: skip_address = 15'd1999;
+        15'd586: skip_address = 15'd1433;
+        15'd1561: skip_address = 15'd1998;
+        15'd1572: skip_address = 15'd1880;
+        15'd2003: skip_address = 15'd2128;
+        15'd2135: skip_address = 15'd2280;
+        15'd2416: skip_address = 15'd2515;
+        15'd2420: skip_address = 15'd2431;
+        15'd2527: skip_address = 15'd3836;
+        15'd2636: skip_address = 15'd3659;
+        15'd3838: skip_address = 15'd3946;
+        15'd3954: skip_address = 15'd4010;
+        15'd3961: skip_address = 15'd3987;
+        15'd4012: skip_address = 15'd4020;
         default: skip_address = '0;
       endcase
     end
@@ -73,29 +73,29 @@ module iue_ucode_skip
   else if (LANES == 6) begin : g_lanes_6
     always_comb begin
       case (address)
-        15'd70: skip_address = 15'd136;
+        15'd70: skip_address = 15'd123;
         15'd94: skip_address = 15'd120;
-        15'd138: skip_address = 15'd146;
-        15'd147: skip_address = 15'd3814;
-        15'd159: skip_address = 15'd161;
-        15'd166: skip_address = 15'd291;
-        15'd307: skip_address = 15'd389;
-        15'd315: skip_address = 15'd325;
-        15'd341: skip_address = 15'd351;
-        15'd394: skip_address = 15'd1890;
-        15'd477: skip_address = 15'd1324;
-        15'd1452: skip_address = 15'd1889;
-        15'd1463: skip_address = 15'd1771;
-        15'd1894: skip_address = 15'd2019;
-        15'd2026: skip_address = 15'd2171;
-        15'd2307: skip_address = 15'd2406;
-        15'd2311: skip_address = 15'd2322;
-        15'd2418: skip_address = 15'd3701;
-        15'd2501: skip_address = 15'd3524;
-        15'd3703: skip_address = 15'd3811;
-        15'd3819: skip_address = 15'd3875;
-        15'd3826: skip_address = 15'd3852;
-        15'd3877: skip_address = 15'd3885;
+        15'd126: skip_address = 15'd134;
+        15'd135: skip_address = 15'd3926;
+        15'd147: skip_address = 15'd149;
+        15'd154: skip_address = 15'd351;
+        15'd367: skip_address = 15'd449;
+        15'd375: skip_address = 15'd385;
+        15'd401: skip_address = 15'd411;
+        15'd454: skip_address = 15'd1976;
+        15'd563: skip_address = 15'd1410;
+        15'd1538: skip_address = 15'd1975;
+        15'd1549: skip_address = 15'd1857;
+        15'd1980: skip_address = 15'd2105;
+        15'd2112: skip_address = 15'd2257;
+        15'd2393: skip_address = 15'd2492;
+        15'd2397: skip_address = 15'd2408;
+        15'd2504: skip_address = 15'd3813;
+        15'd2613: skip_address = 15'd3636;
+        15'd3815: skip_address = 15'd3923;
+        15'd3931: skip_address = 15'd3987;
+        15'd3938: skip_address = 15'd3964;
+        15'd3989: skip_address = 15'd3997;
         default: skip_address = '0;
       endcase
     end
@@ -103,29 +103,29 @@ module iue_ucode_skip
   else if (LANES == 7) begin : g_lanes_7
     always_comb begin
       case (address)
-        15'd65: skip_address = 15'd131;
+        15'd65: skip_address = 15'd118;
         15'd89: skip_address = 15'd115;
-        15'd133: skip_address = 15'd141;
-        15'd151: skip_address = 15'd3816;
-        15'd163: skip_address = 15'd165;
-        15'd168: skip_address = 15'd293;
-        15'd309: skip_address = 15'd391;
-        15'd317: skip_address = 15'd327;
-        15'd343: skip_address = 15'd353;
-        15'd396: skip_address = 15'd1892;
-        15'd479: skip_address = 15'd1326;
-        15'd1454: skip_address = 15'd1891;
-        15'd1465: skip_address = 15'd1773;
-        15'd1896: skip_address = 15'd2021;
-        15'd2028: skip_address = 15'd2173;
-        15'd2309: skip_address = 15'd2408;
-        15'd2313: skip_address = 15'd2324;
-        15'd2420: skip_address = 15'd3703;
-        15'd2503: skip_address = 15'd3526;
-        15'd3705: skip_address = 15'd3813;
-        15'd3821: skip_address = 15'd3877;
-        15'd3828: skip_address = 15'd3854;
-        15'd3879: skip_address = 15'd3887;
+        15'd121: skip_address = 15'd129;
+        15'd139: skip_address = 15'd3928;
+        15'd151: skip_address = 15'd153;
+        15'd156: skip_address = 15'd353;
+        15'd369: skip_address = 15'd451;
+        15'd377: skip_address = 15'd387;
+        15'd403: skip_address = 15'd413;
+        15'd456: skip_address = 15'd1978;
+        15'd565: skip_address = 15'd1412;
+        15'd1540: skip_address = 15'd1977;
+        15'd1551: skip_address = 15'd1859;
+        15'd1982: skip_address = 15'd2107;
+        15'd2114: skip_address = 15'd2259;
+        15'd2395: skip_address = 15'd2494;
+        15'd2399: skip_address = 15'd2410;
+        15'd2506: skip_address = 15'd3815;
+        15'd2615: skip_address = 15'd3638;
+        15'd3817: skip_address = 15'd3925;
+        15'd3933: skip_address = 15'd3989;
+        15'd3940: skip_address = 15'd3966;
+        15'd3991: skip_address = 15'd3999;
         default: skip_address = '0;
       endcase
     end
@@ -133,29 +133,29 @@ module iue_ucode_skip
   else if (LANES == 8) begin : g_lanes_8
     always_comb begin
       case (address)
-        15'd56: skip_address = 15'd122;
+        15'd56: skip_address = 15'd109;
         15'd80: skip_address = 15'd106;
-        15'd124: skip_address = 15'd132;
-        15'd133: skip_address = 15'd3869;
-        15'd145: skip_address = 15'd147;
-        15'd150: skip_address = 15'd275;
-        15'd291: skip_address = 15'd373;
-        15'd299: skip_address = 15'd309;
-        15'd325: skip_address = 15'd335;
-        15'd378: skip_address = 15'd1884;
-        15'd460: skip_address = 15'd1339;
-        15'd1481: skip_address = 15'd1883;
-        15'd1492: skip_address = 15'd1813;
-        15'd1888: skip_address = 15'd2013;
-        15'd2020: skip_address = 15'd2165;
-        15'd2301: skip_address = 15'd2400;
-        15'd2305: skip_address = 15'd2316;
-        15'd2412: skip_address = 15'd3756;
-        15'd2494: skip_address = 15'd3548;
-        15'd3758: skip_address = 15'd3866;
-        15'd3874: skip_address = 15'd3930;
-        15'd3881: skip_address = 15'd3907;
-        15'd3932: skip_address = 15'd3940;
+        15'd112: skip_address = 15'd120;
+        15'd121: skip_address = 15'd3989;
+        15'd133: skip_address = 15'd135;
+        15'd138: skip_address = 15'd335;
+        15'd351: skip_address = 15'd433;
+        15'd359: skip_address = 15'd369;
+        15'd385: skip_address = 15'd395;
+        15'd438: skip_address = 15'd1974;
+        15'd550: skip_address = 15'd1429;
+        15'd1571: skip_address = 15'd1973;
+        15'd1582: skip_address = 15'd1903;
+        15'd1978: skip_address = 15'd2103;
+        15'd2110: skip_address = 15'd2255;
+        15'd2391: skip_address = 15'd2490;
+        15'd2395: skip_address = 15'd2406;
+        15'd2502: skip_address = 15'd3876;
+        15'd2614: skip_address = 15'd3668;
+        15'd3878: skip_address = 15'd3986;
+        15'd3994: skip_address = 15'd4050;
+        15'd4001: skip_address = 15'd4027;
+        15'd4052: skip_address = 15'd4060;
         default: skip_address = '0;
       endcase
     end
@@ -163,29 +163,29 @@ module iue_ucode_skip
   else if (LANES == 9) begin : g_lanes_9
     always_comb begin
       case (address)
-        15'd55: skip_address = 15'd121;
+        15'd55: skip_address = 15'd108;
         15'd79: skip_address = 15'd105;
-        15'd123: skip_address = 15'd131;
-        15'd132: skip_address = 15'd3873;
-        15'd144: skip_address = 15'd146;
-        15'd151: skip_address = 15'd276;
-        15'd292: skip_address = 15'd374;
-        15'd300: skip_address = 15'd310;
-        15'd326: skip_address = 15'd336;
-        15'd379: skip_address = 15'd1886;
-        15'd461: skip_address = 15'd1340;
-        15'd1483: skip_address = 15'd1885;
-        15'd1494: skip_address = 15'd1815;
-        15'd1890: skip_address = 15'd2015;
-        15'd2022: skip_address = 15'd2167;
-        15'd2303: skip_address = 15'd2402;
-        15'd2307: skip_address = 15'd2318;
-        15'd2414: skip_address = 15'd3760;
-        15'd2496: skip_address = 15'd3551;
-        15'd3762: skip_address = 15'd3870;
-        15'd3878: skip_address = 15'd3934;
-        15'd3885: skip_address = 15'd3911;
-        15'd3936: skip_address = 15'd3944;
+        15'd111: skip_address = 15'd119;
+        15'd120: skip_address = 15'd3993;
+        15'd132: skip_address = 15'd134;
+        15'd139: skip_address = 15'd336;
+        15'd352: skip_address = 15'd434;
+        15'd360: skip_address = 15'd370;
+        15'd386: skip_address = 15'd396;
+        15'd439: skip_address = 15'd1976;
+        15'd551: skip_address = 15'd1430;
+        15'd1573: skip_address = 15'd1975;
+        15'd1584: skip_address = 15'd1905;
+        15'd1980: skip_address = 15'd2105;
+        15'd2112: skip_address = 15'd2257;
+        15'd2393: skip_address = 15'd2492;
+        15'd2397: skip_address = 15'd2408;
+        15'd2504: skip_address = 15'd3880;
+        15'd2616: skip_address = 15'd3671;
+        15'd3882: skip_address = 15'd3990;
+        15'd3998: skip_address = 15'd4054;
+        15'd4005: skip_address = 15'd4031;
+        15'd4056: skip_address = 15'd4064;
         default: skip_address = '0;
       endcase
     end
@@ -193,29 +193,29 @@ module iue_ucode_skip
   else if (LANES == 10) begin : g_lanes_10
     always_comb begin
       case (address)
-        15'd52: skip_address = 15'd118;
+        15'd52: skip_address = 15'd105;
         15'd76: skip_address = 15'd102;
-        15'd120: skip_address = 15'd128;
-        15'd138: skip_address = 15'd3879;
-        15'd150: skip_address = 15'd152;
-        15'd157: skip_address = 15'd282;
-        15'd298: skip_address = 15'd380;
-        15'd306: skip_address = 15'd316;
-        15'd332: skip_address = 15'd342;
-        15'd385: skip_address = 15'd1892;
-        15'd467: skip_address = 15'd1346;
-        15'd1489: skip_address = 15'd1891;
-        15'd1500: skip_address = 15'd1821;
-        15'd1896: skip_address = 15'd2021;
-        15'd2028: skip_address = 15'd2173;
-        15'd2309: skip_address = 15'd2408;
-        15'd2313: skip_address = 15'd2324;
-        15'd2420: skip_address = 15'd3766;
-        15'd2502: skip_address = 15'd3557;
-        15'd3768: skip_address = 15'd3876;
-        15'd3884: skip_address = 15'd3940;
-        15'd3891: skip_address = 15'd3917;
-        15'd3942: skip_address = 15'd3950;
+        15'd108: skip_address = 15'd116;
+        15'd126: skip_address = 15'd3999;
+        15'd138: skip_address = 15'd140;
+        15'd145: skip_address = 15'd342;
+        15'd358: skip_address = 15'd440;
+        15'd366: skip_address = 15'd376;
+        15'd392: skip_address = 15'd402;
+        15'd445: skip_address = 15'd1982;
+        15'd557: skip_address = 15'd1436;
+        15'd1579: skip_address = 15'd1981;
+        15'd1590: skip_address = 15'd1911;
+        15'd1986: skip_address = 15'd2111;
+        15'd2118: skip_address = 15'd2263;
+        15'd2399: skip_address = 15'd2498;
+        15'd2403: skip_address = 15'd2414;
+        15'd2510: skip_address = 15'd3886;
+        15'd2622: skip_address = 15'd3677;
+        15'd3888: skip_address = 15'd3996;
+        15'd4004: skip_address = 15'd4060;
+        15'd4011: skip_address = 15'd4037;
+        15'd4062: skip_address = 15'd4070;
         default: skip_address = '0;
       endcase
     end
