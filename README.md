@@ -194,7 +194,7 @@ Open:
   the open throughput goal fails; its other 28 checks pass (`runs/engine2_signoff.rst`, Release verdict).
 - Two mutants survive the testbench in the sign-off command's mutants check: the loop skip table's entry
   for the loop at ROM word 340, and the fetch hold in the sequencer's loop-end decision. `make
-  engine-tests` now catches both (`spoilt-skip-340`, `spoilt-fetch-hold`), but the sign-off command's
+  engine-tests` now catches both (`spoilt-skip-400`, `spoilt-fetch-hold`), but the sign-off command's
   mutants check does not run the engine tests, so its figures still count them as survivors
   (`runs/engine2_signoff.rst`). Under the release bars, which count the design's own bench alone, a
   third survives (a lane's idle counter that never counts down); the gate probe bench catches it.
