@@ -2861,18 +2861,30 @@ static void e2_clone_table(void)
         int a[4] = { a01, a01 + 1, a23, a23 + 1 };
         int p[3] = { p01, p01 + 1, p2 };
         int pp[3] = { b01, b01 + 1, b2 };
+        int w, rounded, twice;
 
         rotation(q[0], q[1], q[2], q[3], R);
         for (i = 0; i < 3; i++)
             k_store4(IUE_SEL_HESS, AR_B, CLONE_BASE + 16 * i + c, REGION_CLONE, R[3 * i], R[3 * i + 1],
                      R[3 * i + 2], p[i]);
 
-        /* 2 vec(prior^-1 (x) q) */
+        /*
+         * Take 2 sgn(w), w the scalar part of prior^-1 (x) q, so that either sign of q or of the prior gives one
+         * error. The ISA has no sign operation: w / sqrt(w^2 + 2^-120) lies within a few ulps of -1, 0 or 1,
+         * adding 1.5 * 2^23 rounds it to that integer, and 2 rounded - 3 * 2^23 is then exactly -2, 0 or 2.
+         */
+        w = k_add(k_fma(a[1], q[1], k_mul(a[0], q[0])), k_fma(a[3], q[3], k_mul(a[2], q[2])));
+        k_bc_lane(k_fma_op(0, -1, w, w, V_IMM, 0, 0, 0x03800000u));
+        k_xfer(IUE_RSQRT);
+        rounded = k_fma_op(0, -1, w, V_BC, V_IMM, 0, 0, bits_of(12582912.0f));
+        twice = k_fma_op(0, -1, rounded, V_IMM, k_const(25165824.0f), 0, 1, bits_of(2.0f));
+
+        /* 2 sgn(w) vec(prior^-1 (x) q) */
         e[c][0] = k_fma(a[3], q[2], k_fnma(a[2], q[3], k_fnma(a[1], q[0], k_mul(a[0], q[1]))));
         e[c][1] = k_fnma(a[3], q[1], k_fnma(a[2], q[0], k_fma(a[1], q[3], k_mul(a[0], q[2]))));
         e[c][2] = k_fnma(a[3], q[0], k_fma(a[2], q[1], k_fnma(a[1], q[2], k_mul(a[0], q[3]))));
         for (i = 0; i < 3; i++) {
-            e[c][i] = k_scale(e[c][i], 2.0f);
+            e[c][i] = k_mul(e[c][i], twice);
             e[c][3 + i] = k_sub(p[i], pp[i]);
         }
     }
@@ -3434,16 +3446,50 @@ static void wide_setup(void)
         int pa = wide_track_word(0);
         int qa = wide_track_word(1);
         int feature = wide_track_word(2);
-        int inverse, zero, zeros[4], point[12];
+        int inverse, zero, zeros[4], point[12], p[3], q[4], f[3];
 
         k_mask_load(feature + 3);
-        inverse = k_reciprocal(feature + 2, IUE_RCP, 0);
-        rotation(qa, qa + 1, qa + 2, qa + 3, R);
         for (i = 0; i < 3; i++) {
-            int ray = k_fma(R[3 * i], feature, k_fma(R[3 * i + 1], feature + 1, R[3 * i + 2]));
+            p[i] = pa + i;
+            f[i] = feature + i;
+        }
+        for (i = 0; i < 4; i++)
+            q[i] = qa + i;
+
+        /*
+         * An inactive track may hold any values, a zero depth or a NaN among them, and an FMA on them would set a
+         * sticky bit. Engine 2 therefore loads a mask that is all ones for a track that no clone observes, puts
+         * (0, 0, 0), (1, 0, 0, 0) and (0, 0, 1) in place of its row, and then loads the real mask again for the
+         * observations.
+         */
+        if (engine == 2) {
+            int inactive = k_fma_op(0, -1, V_IMM, V_ONE, V_ZERO, 0, 0, 0x3F80FFFFu);
+
+            for (i = 0; i < 16; i++) {
+                k_ctrl(IUE_AR_SET, AR_PRED, 0, i);
+                k_pred_now = AR_PRED;
+                inactive = k_fma_op(1, inactive, V_ZERO, V_ONE, V_ZERO, 0, 0, 0);
+            }
+            k_pred_now = AR_ZERO;
+            k_mask_load(inactive);
+
+            /* Replace the depth first, for the reciprocal */
+            for (i = 2; i >= 0; i--)
+                f[i] = k_fma_op(1, f[i], i < 2 ? V_ZERO : V_ONE, V_ONE, V_ZERO, 0, 0, 0);
+            for (i = 0; i < 4; i++)
+                q[i] = k_fma_op(1, q[i], i ? V_ZERO : V_ONE, V_ONE, V_ZERO, 0, 0, 0);
+            for (i = 0; i < 3; i++)
+                p[i] = k_fma_op(1, p[i], V_ZERO, V_ONE, V_ZERO, 0, 0, 0);
+            k_mask_load(feature + 3);
+        }
+
+        inverse = k_reciprocal(f[2], IUE_RCP, 0);
+        rotation(q[0], q[1], q[2], q[3], R);
+        for (i = 0; i < 3; i++) {
+            int ray = k_fma(R[3 * i], f[0], k_fma(R[3 * i + 1], f[1], R[3 * i + 2]));
             int scaled = k_mul(ray, inverse);
 
-            point[i] = k_add(scaled, pa + i);
+            point[i] = k_add(scaled, p[i]);
             point[3 + 3 * i] = k_mul(R[3 * i], inverse);
             point[3 + 3 * i + 1] = k_mul(R[3 * i + 1], inverse);
             point[3 + 3 * i + 2] = k_fma_op(0, -1, scaled, inverse, V_ZERO, 1, 0, 0);
@@ -4045,7 +4091,6 @@ static void e2_columns_to_blocks(int source, int target)
     /* AR_A to AR_D: column starts of the group, AR_E: block word, AR_WD: 24 - q, AR_QN: blocks below the diagonal */
     ar_set(AR_A, 0);
     ar_set(AR_E, 0);
-    ar_set(AR_F, 0);
     ar_set(AR_WD, 24);
     ar_set(AR_QN, 23);
     loop_begin(IUE_COUNT_VALUE, 0, 24);
@@ -4096,19 +4141,11 @@ static void e2_columns_to_blocks(int source, int target)
     k_end();
     loop_finish();
 
-    /* Row 96: value 0 of the last word of column 4q, value 4 - l of the last word of column 4q + l */
-    k_begin(AR_ZERO);
-    {
-        int out[4];
-
-        out[0] = k_load(IUE_SEL_HESS, AR_A, source, 4, REGION_PRIOR);
-        for (l = 1; l < 4; l++)
-            out[l] = k_load(IUE_SEL_HESS, AR_A + l, source - 1, 4, REGION_PRIOR) + 4 - l;
-        k_store4(IUE_SEL_HESS, AR_F, target + E2_GRAD_BASE, REGION_WORK, out[0], out[1], out[2], out[3]);
-        k_ctrl(IUE_AR_COPY_ADD, AR_A, AR_D, 0);
-        k_ctrl(IUE_AR_ADD, AR_F, 0, 1);
-    }
-    k_end();
+    /*
+     * Row 96 of the prior is ignored on input, so it is neither moved nor read. Phase 2 writes every gradient
+     * word of the working triangle, and no phase reads those of the prior.
+     */
+    ar_copy_add(AR_A, AR_D, 0);
     ar_add(AR_WD, -1);
     ar_add(AR_QN, -1);
     loop_finish();
@@ -4683,6 +4720,9 @@ static void build_program(void)
         /* The prior arrives in the column layout of the interface */
         e2_masks();
         e2_columns_to_blocks(IUE_PRIOR_BASE, 0);
+
+        /* The layout change moves values through FMAs, so a NaN of the prior is reported with phase 2 */
+        ctrl(IUE_NAN_CHECK, 0, 0, 2);
         e2_copy_words(0, IUE_PRIOR_BASE, IUE_TRIANGLE_WORDS, REGION_WORK, REGION_PRIOR);
     }
     loop_begin(IUE_COUNT_ITERATIONS, 0, 0);
