@@ -19,6 +19,10 @@ and 4 run the tracks in groups of G tracks, where G is 4 below 8 lanes and 8 fro
 ends with ``NAN_CHECK``, whose phase number is the one in the table, so a run that fails with result code
 3 reports it.
 
+Before the first iteration the program copies the prior from the packed column layout into the block layout
+(Memory use). Row 96 of the prior is neither moved nor read, and a ``NAN_CHECK`` with phase number 2
+follows the copy, so a NaN or infinity in the prior fails the run in phase 2 whatever its column.
+
 .. list-table::
    :header-rows: 1
 
@@ -54,7 +58,11 @@ ends with ``NAN_CHECK``, whose phase number is the one in the table, so a run th
 Quaternions are Hamilton quaternions (w, x, y, z), and R(q) turns the camera frame into the world frame.
 Clone k has states 6k to 6k + 5: the rotation error dtheta, with R = R^ Exp(dtheta) in the camera frame,
 then the position in the world. The prior error of a clone is (dtheta, p - p_m), with dtheta the rotation
-from the prior mean to the estimate, whatever the signs of the two quaternions. Phase 8 updates each clone
+from the prior mean to the estimate, whatever the signs of the two quaternions. Phase 1 takes it as
+dtheta = 2 sgn(w) vec(q_m^-1 (x) q), where w = (a0 q0 + a1 q1) + (a2 q2 + a3 q3) is the scalar part of
+q_m^-1 (x) q for q_m = a. The sign comes from r = w c + 1.5 x 2^23, where c is the centre's reciprocal square
+root of w w + 2^-120, and the factor 2r - 3 x 2^23 is exactly -2, 0 or 2. It is 0 only where |w| is below
+about 2^-60.8, and it takes the place of the factor 2 on each component. Phase 8 updates each clone
 as q <- (q (x) (1, dtheta/2)) / \|q (x) (1, dtheta/2)\| and p <- p + dp, and each active track as
 (alpha, beta, rho) <- (alpha, beta, rho) + dF.
 
@@ -150,6 +158,12 @@ clone, and forms the six rows of H_cf, which start at zero so that an unobserved
 The forward substitution with L_f turns each row into a row of U, and one store writes the rows of all
 lanes into the row table. Row 96 receives v, and the Schur update of the track follows. The pose blocks
 are summed in track order because the tracks of a group take their turns in order.
+
+The first pass of phases 3 and 8 keeps an inactive track's values out of every FMA. After the track mask,
+each lane loads an inactive-track mask, made from the FP32 value with bits ``0x3F80FFFF`` by writing +0 into
+it predicated on each clone bit 0 to 15 in turn. Predicated on that mask, FMAs then write rho = 1,
+beta = alpha = 0, q_a = (1, 0, 0, 0) and p_a = 0 in that order, and the track mask is loaded again before
+1 / rho, f and D are formed. An inactive track can therefore hold any values, zero and NaN among them.
 
 A track with a zero mask has H_ff = 0. To avoid a failing check, the generator adds 1 - a to each
 diagonal entry, where a is an activity flag set to 1.0 by any observing clone. The factor is then the
@@ -288,17 +302,17 @@ the two phases alternate track by track. The iteration ends one cycle later with
      - 8 lanes
      - 10 lanes
    * - 1 Clone table
-     - 1,037
-     - 1,023
-     - 1,022
+     - 1,613
+     - 1,599
+     - 1,598
    * - 2 Prior
      - 3,257
      - 3,257
      - 3,257
    * - 3 Relinearization
-     - 110,417
-     - 58,225
-     - 58,233
+     - 110,849
+     - 58,465
+     - 58,473
    * - 4 Schur update
      - 243,392
      - 127,808
@@ -316,14 +330,14 @@ the two phases alternate track by track. The iteration ends one cycle later with
      - 4,883
      - 4,883
    * - 8 Recovery and update
-     - 38,528
-     - 20,896
-     - 20,920
+     - 38,960
+     - 21,136
+     - 21,160
    * - Iteration
-     - 449,627
-     - 246,459
-     - 246,490
+     - 451,067
+     - 247,515
+     - 247,546
 
-The programs take 3,905, 3,919, 3,887, 3,898, 3,942, 3,946 and 3,961 words at 4 to 10 lanes
+The programs take 4,019, 4,031, 3,999, 4,010, 4,062, 4,066 and 4,081 words at 4 to 10 lanes
 (``make model-engine2``). The Integration notes, section Throughput, compare the iteration with its
 target.

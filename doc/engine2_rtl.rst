@@ -150,6 +150,10 @@ and the ``bcw`` look-ahead. It also fails when a micro-operation of the model fi
        cycle counts, run length, every micro-operation and every memory word equal to the model's
    * - ``reset-LANES-STREAM-MICRO``
      - A core reset in the cycle of one micro-operation of a Schur or factor stream, then the window again
+   * - ``after-stop-LANES``
+     - At 4, 8 and 10 lanes, windows that fail a feature pivot, one after another without a reset, until one
+       stops with a store in the instruction register, then a clean window, which must complete with every
+       memory word equal to the model's
    * - ``spoilt-memory``, ``spoilt-skew``, ``spoilt-rcp``, ``spoilt-rom``
      - Negative runs that must fail: a model memory word flipped, the model run without the skew bits or
        with the two lane reciprocals swapped
@@ -163,9 +167,9 @@ and the ``bcw`` look-ahead. It also fails when a micro-operation of the model fi
    * - ``stream-loop-LANES``
      - 12 random programs at 4, 8 and 10 lanes with a loop whose end lies on the word after a Schur
        ``STREAM``, so that the loop end is fetched while the fetch is held
-   * - ``spoilt-fetch-hold``, ``spoilt-skip-340``
+   * - ``spoilt-fetch-hold``, ``spoilt-skip-400``
      - Must fail: a loop end taken under the fetch hold, and a wrong skip address for the loop at ROM
-       word 340. Every run compares the fetched skip address with the model's at each loop issue, because
+       word 400. Every run compares the fetched skip address with the model's at each loop issue, because
        a skip address only changes the results when a loop runs zero times.
    * - ``nan-LANES-idle``, ``nan-LANES-all``
      - The window for two iterations with the register files of the lanes that streams leave off (5, 6, 7,

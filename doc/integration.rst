@@ -421,13 +421,13 @@ specification's 180,000 x 8 / ``LANES``. The count at 4 lanes is that of the ben
      - Cycles
      - Target
    * - 4
-     - 449,627
+     - 451,067
      - 360,000
    * - 8
-     - 246,459
+     - 247,515
      - 180,000
    * - 10
-     - 246,490
+     - 247,546
      - 144,000
 
 Lanes past 8 give no speed, because the wide kernels and the streams of the microprogram use at most
