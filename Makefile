@@ -17,6 +17,7 @@ include tests/engine2/stream.mk
 include tb/bench.mk
 include scripts/checks.mk
 include tests/irq/irq.mk
+include tests/bench_cases/bench_cases.mk
 -include tests/xcheck/xcheck.mk
 
 # Clock gate probe over the runs whose program has lane reciprocals
