@@ -174,7 +174,7 @@ $(VIEWS)/done: $(VIEW_FLOW)/stamps/views
 	@echo "views: FF timing model"
 	VIEW_CORNER=ff $(VIEW_RUN) flow/views.tcl > $(VIEWS_RAW)/ff.log 2>&1
 	cp $(VIEW_FLOW)/final/iue.gds $(VIEW_FLOW)/final/iue.v $(VIEW_FLOW)/final/iue_ss.spef $(VIEW_FLOW)/final/iue_ff.spef \
-	    $(SDC_FILES) $(VIEWS)/
+	    $(VIEWS)/
 	@echo "views: the closed abstract must fail"
 	! python3 scripts/check_views.py --views $(VIEWS) --def $(VIEW_FLOW)/final/iue.def --lef $(VIEWS_RAW)/iue_closed.lef \
 	    > $(VIEWS_RAW)/check_closed.log

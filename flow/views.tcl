@@ -25,12 +25,18 @@ puts "views: $corner constraints and parasitics read"
 # Write the timing model of this corner
 write_timing_model -corner $corner -library_name iue_$corner $build/views_raw/iue_$corner.lib
 
+# Mean clock arrival of each clock at this corner, in ps to one decimal
+set arrivals {}
+foreach clock {clk lite_clk} {
+    dict set arrivals $clock [format %.1f [mean_clock_arrival $clock]]
+}
+
 # Put the caveat into the Liberty header
 set tag [string toupper $corner]
 set caveat [format "Timing model of iue at %s from the routed block with extracted parasitics, functional mode\
     (scan_en at 0). The SRAM macros have typical views only, so every figure on an SRAM path is an estimate. The\
-    block's port budgets count from its mean clock arrival, %.1f ps after the clk pin and %.1f ps after the\
-    lite_clk pin at this corner." $tag [mean_clock_arrival clk] [mean_clock_arrival lite_clk]]
+    block's port budgets count from its mean clock arrival, %s ps after the clk pin and %s ps after the\
+    lite_clk pin at this corner." $tag [dict get $arrivals clk] [dict get $arrivals lite_clk]]
 set handle [open $build/views_raw/iue_$corner.lib]
 set text [read $handle]
 close $handle
@@ -42,6 +48,57 @@ puts $handle "/*\n * $caveat\n */"
 puts -nonewline $handle $text
 close $handle
 puts "views: wrote $views/iue_$corner.lib"
+
+# Write the constraints of both modes at this corner
+# The sign-off constraints source the sign-off command's SDC procedures and take each port's clock from the
+# register nearest the mean arrival of the session they run in, which at an SoC top would be the SoC's own mean.
+# Each copy therefore counts its port delays from this corner's mean arrivals, given as numbers, and sources
+# nothing. The copies also leave out the driving cell, because the arrivals were measured without it and a driver
+# on the clock pins would add its own delay to every register's clock.
+foreach mode {func shift} {
+    set handle [open $design_root/constraints/iue_$mode.sdc]
+    set text [read $handle]
+    close $handle
+
+    # Name the corner in the title and drop the source line and the driving cell
+    regsub {^(# [^\n]*)} $text "\\1 at $tag" text
+    regsub -all -line {^source .*\n\n?} $text {} text
+    regsub {# Drivers and loads\n} $text "# Loads\n" text
+    regsub -all -line {^set_driving_cell .*\n} $text {} text
+
+    # Propagate the built tree's clocks unconditionally
+    regsub {# Propagate clocks once the tree is built\nif \{[^\n]*\} \{\n\s*(set_propagated_clock [^\n]*)\n\}} \
+        $text "# Propagated clocks of the built tree\n\\1" text
+
+    # Replace each measured arrival by its number
+    # The SoC's port registers are clocked that late, so an input delay adds the arrival to its budget and an
+    # output delay takes it off.
+    foreach {line variable clock} [regexp -all -inline -line {^set (\w+) \[at_mean_arrival (\w+)\]$} $text] {
+        if {![dict exists $arrivals $clock]} {
+            error "views: iue_$mode.sdc measures the arrival of $clock, which has no figure"
+        }
+        set text [string map [list $line "set ${clock}_arrival [dict get $arrivals $clock]"] $text]
+        regsub -all [format {(set_input_delay )\{\*\}\$%s -(max|min) (\S+)} $variable] $text \
+            [format {\1-clock %s -\2 [expr {\3 + $%s_arrival}]} $clock $clock] text
+        regsub -all [format {(set_output_delay )\{\*\}\$%s -(max|min) (\S+)} $variable] $text \
+            [format {\1-clock %s -\2 [expr {\3 - $%s_arrival}]} $clock $clock] text
+    }
+    regsub {# Port budgets count from the mean clock arrival at the registers} $text \
+        "# Mean clock arrival at the registers, ps after the clock pin at $tag\n# The port budgets count from it,\
+        so each input delay adds it and each output delay takes it off." text
+
+    # Refuse a copy that still needs the sign-off procedures
+    foreach pattern {{^\s*source\s} at_mean_arrival mean_clock_arrival clock_tree_built {\{\*\}} set_driving_cell} {
+        if {[regexp -line $pattern $text]} {
+            error "views: the $mode constraints at $tag still match '$pattern'"
+        }
+    }
+    set handle [open $views/iue_${mode}_$corner.sdc w]
+    puts -nonewline $handle $text
+    close $handle
+    puts "views: wrote $views/iue_${mode}_$corner.sdc with clk at [dict get $arrivals clk] ps and lite_clk at\
+        [dict get $arrivals lite_clk] ps"
+}
 
 # Write the abstract in the slow session only
 if {$corner ne "ss"} {

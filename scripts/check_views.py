@@ -12,7 +12,7 @@ OPEN_LAYERS = ("M1", "M2", "M3", "M4")
 CLOSED_LAYERS = ("M5", "M6", "M7", "M8", "M9")
 SUPPLY_LAYERS = {"M8", "M9"}
 FILES = ("iue.gds", "iue.lef", "iue_ss.lib", "iue_ff.lib", "iue.v", "iue_ss.spef", "iue_ff.spef",
-         "iue_func.sdc", "iue_shift.sdc")
+         "iue_func_ss.sdc", "iue_func_ff.sdc", "iue_shift_ss.sdc", "iue_shift_ff.sdc")
 CORNER_VOLTS = {"ss": 0.63, "ff": 0.77}
 
 # Pin edges of the floorplan: streams, clk and rst_n south, control, interrupt and scan west
