@@ -186,7 +186,9 @@ $(VIEWS)/done: $(VIEW_FLOW)/stamps/views
 
 # Read the views back as the SoC will
 # KLayout compares LEF and GDS, the router places and routes a small top around the abstract, and the timer
-# compares the Liberty view under a top with the flat netlist and its SPEF at each corner.
+# compares the Liberty view under a top with the flat netlist and its SPEF at each corner. The timer then reads
+# each constraint view on the netlist with nothing of the sign-off command loaded, where the sign-off functional
+# constraints must fail.
 VIEWS_READ := $(VIEW_FLOW)/views_read
 VIEWS_READ_ENV = VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_READ=$(abspath $(VIEWS_READ))
 .PHONY: views-read
@@ -207,6 +209,22 @@ views-read: $(VIEWS)/done
 	    tail -1 $(VIEWS_READ)/timing_$${mode}_$$corner.log; \
 	  done; \
 	  tclsh scripts/compare_views_timing.tcl $(VIEWS_READ) $$corner || status=1; \
+	done; \
+	echo "views-read: the sign-off functional constraints must fail alone"; \
+	if $(VIEWS_READ_ENV) VIEWS_SDC_MODE=func VIEWS_CORNER=ss VIEWS_SDC=$(abspath constraints/iue_func.sdc) \
+	    sta -no_init -no_splash -exit scripts/read_views_sdc.tcl > $(VIEWS_READ)/sdc_signoff_func.log 2>&1; then \
+	  echo "views-read: the sign-off constraints passed alone"; status=1; \
+	else \
+	  grep "calls outside\|sources" $(VIEWS_READ)/sdc_signoff_func.log \
+	    || { echo "views-read: the sign-off constraints failed for another reason"; status=1; }; \
+	fi; \
+	for corner in ss ff; do \
+	  for mode in func shift; do \
+	    echo "views-read: constraint view iue_$${mode}_$$corner.sdc alone"; \
+	    $(VIEWS_READ_ENV) VIEWS_SDC_MODE=$$mode VIEWS_CORNER=$$corner sta -no_init -no_splash -exit \
+	      scripts/read_views_sdc.tcl > $(VIEWS_READ)/sdc_$${mode}_$$corner.log 2>&1 || status=1; \
+	    tail -2 $(VIEWS_READ)/sdc_$${mode}_$$corner.log; \
+	  done; \
 	done; \
 	exit $$status
 
