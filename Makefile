@@ -88,6 +88,9 @@ RTL_SOURCES := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rt
 SDC_FILES := constraints/iue_func.sdc constraints/iue_shift.sdc
 FLOW_COMMON := flow/setup.tcl constraints/iue_func.sdc
 
+# Folder whose final/ the hand-off views come from
+VIEW_FLOW ?= $(BUILD)
+
 # Finishing starts from the ECO round while the flow has one
 FINISH_FROM := $(if $(wildcard flow/eco.tcl),7_eco,5_route)
 export FINISH_FROM
@@ -156,8 +159,6 @@ $(BUILD)/7_eco.odb: $(BUILD)/stamps/eco
 # Hand-off views
 # The abstract that the router writes closes every layer over the keep-out, so the views check must refuse it
 # before it passes the edited one.
-# VIEW_FLOW names the folder whose final/ the views come from.
-VIEW_FLOW ?= $(BUILD)
 VIEWS := $(VIEW_FLOW)/views
 VIEWS_RAW := $(VIEW_FLOW)/views_raw
 VIEW_RUN = FLOW_BUILD=$(abspath $(VIEW_FLOW)) $(PNR_RUN)
