@@ -49,10 +49,12 @@ model_and_units() {
     step irq-bench make irq-bench
 }
 
-# Group 2: testbench, coverage and mutants on the RTL through the sign-off command
+# Group 2: testbench, coverage and mutants on the RTL through the sign-off command, then the bench on the cases
+# that no bench run loads by name
 function_checks() {
     step signoff-function signoff run -j 6 signoff/iue.toml --only lock,design,bench,coverage,mutants \
         --out build/signoff/ci-function
+    step bench-cases make bench-cases
 }
 
 # Group 3: layout at full size, its floorplan check, early sign-off, then what reads the layout
@@ -90,7 +92,7 @@ passed=0
 failed=0
 listed=0
 for key in model arithmetic control-streams engine streamer pivot-path four-state engine-four-state gate-probe \
-    irq-bench signoff-function flow signoff-equiv \
+    irq-bench signoff-function bench-cases flow signoff-equiv \
     vt-share register-fanout stage-balance clock-tree scan-shift; do
     if [ -f "build/ci/$key.verdict" ]; then
         read -r verdict seconds < "build/ci/$key.verdict"
