@@ -66,7 +66,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_CONFIG ?= signoff/iue.toml
 SIGNOFF_OUT ?= build/signoff/iue
 SIGNOFF_OWN := check-route check-floorplan check-floorplan-bad checks xcheck views-read handoff-reports
-signoff: finish views
+signoff: finish views bench-patch
 	@status=0; \
 	echo "signoff: the sign-off command on $(SIGNOFF_CONFIG)"; \
 	signoff run $(SIGNOFF_ARGS) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \

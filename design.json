@@ -58,7 +58,7 @@
     "files": [
       "tb/iue_input_monitor.sv",
       "tb/iue_output_monitor.sv",
-      "tb/iue_tb.sv"
+      "build/irq-bench/src/tb/iue_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -75,7 +75,9 @@
       "+test=core_reset",
       "+test=lite_reset",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=stream_reset"
+      "+test=stream_reset",
+      "+test=irq",
+      "+test=irq_resets"
     ]
   },
   "spec": "doc/specification.rst",

@@ -75,6 +75,9 @@ layout_checks() {
     wait $equiv
 }
 
+# Patched copy of the testbench, which two groups read
+step bench-patch make bench-patch
+
 model_and_units > build/ci/group-units.out 2>&1 &
 units=$!
 function_checks > build/ci/group-function.out 2>&1 &
@@ -92,7 +95,7 @@ passed=0
 failed=0
 listed=0
 for key in model arithmetic control-streams engine streamer pivot-path four-state engine-four-state gate-probe \
-    irq-bench signoff-function bench-cases flow signoff-equiv \
+    bench-patch irq-bench signoff-function bench-cases flow signoff-equiv \
     vt-share register-fanout stage-balance clock-tree scan-shift; do
     if [ -f "build/ci/$key.verdict" ]; then
         read -r verdict seconds < "build/ci/$key.verdict"
