@@ -11,12 +11,11 @@ The block is an ASAP7 macro of 307.962 x 192.240 um. It uses M1 to M7 for signal
 supply mesh, whose straps are its supply pins. A 40 x 40 um keep-out at its north-east corner is left for
 your process and voltage monitor.
 
-These notes describe release 2.1: release 2.0's design with spare cells in its layout and the iteration
-interrupt (``IRQ_STATUS`` bit 2) added in metal, at commit ``9a8eac2``. It keeps release 2.0's outline,
-pins, grid, supplies and port budgets. Figures marked ``eco1_views`` come from the hand-off views of
-release 2.1, written by ``make views VIEW_FLOW=build/eco`` and read back at a small top as for release 2.0
-(``runs/handoff_views.rst``). Figures marked ``engine2_signoff`` are release 2.0's. Release 2.1 has not
-had a whole sign-off run yet (``runs/eco1_signoff.rst``).
+These notes describe release 2.2, the layout of commit ``890e2c6``. It keeps release 2.0's outline, pins,
+grid, supplies and port budgets, and adds the iteration interrupt (``IRQ_STATUS`` bit 2) in its own cells.
+Figures marked ``release22_views`` come from its hand-off views, written by ``make views`` and read back at
+a small top (``runs/handoff_views.rst``), and figures marked ``release22_signoff`` from its sign-off run
+(``runs/release22_signoff.rst``).
 
 Hand-off views
 --------------
@@ -38,17 +37,22 @@ Hand-off views
      - Final netlist, without taps, fillers and decaps
    * - ``iue_ss.spef``, ``iue_ff.spef``
      - Extracted parasitics. The kit has one set of extraction rules, so both files are the same.
-   * - ``iue_func.sdc``, ``iue_shift.sdc``
-     - Block constraints of the functional and the scan shift mode
+   * - ``iue_func_ss.sdc``, ``iue_func_ff.sdc``, ``iue_shift_ss.sdc``, ``iue_shift_ff.sdc``
+     - Block constraints of the functional and the scan shift mode at SS and FF, which stand alone
 
 Each timing model was written in a session with its corner alone loaded, from the functional constraints
 without their driving cell, so your own drivers are timed at your top. Its delay arcs carry no on-chip
-variation. Apply your derate to the instance as to any cell. Read that way under a top, both models
-matched the flat netlist with its SPEF within 0.46 ps at SS and 0.26 ps at FF on every port group
-(``eco1_views``).
+variation. Apply your derate to the instance as to any cell. Read that way under a top, the FF model
+matched the flat netlist with its SPEF within 0.39 ps on every port group. The SS model matched within
+1.13 ps on every port group but one. Its setup arc of ``m_axis_tready``, whose path runs through the output
+FIFO's count, gives 11.79 ps less slack than flat timing, so time that input from the netlist and SPEF
+where its slack is short (``release22_views``).
 
-Both SDC files source the sign-off command's helper for ``at_mean_arrival``, which times the ports from the
-block's mean clock arrival. Outside this flow, time the ports from the Liberty models instead.
+Each constraint file stands alone and sources nothing. It gives the block's mean clock arrival at its
+corner as the numbers ``clk_arrival`` and ``lite_clk_arrival``, in ps after the clock pin, which are the
+figures in the header of that corner's timing model. Every input delay is its budget plus that arrival and
+every output delay its budget less it, both counted from the clock edge at the block's pins. Like the
+timing models, the files leave out the driving cell, so your own drivers are timed at your top.
 
 Placement and pins
 ------------------
@@ -129,8 +133,8 @@ Clock arrival
 The port budgets below count from the block's mean clock arrival at its registers, not from the clock pin.
 Clock the registers of your side that face the block so that their clock arrives within the window below
 after the edge at the block's ``clk`` pin. The window holds every port budget at that corner with your
-side using its budget in full. Inside the block, ``lite_clk`` reaches its flip-flops within 5 ps of ``clk``,
-so the phase that you deliver at the two pins is the phase at the registers.
+side using its budget in full. Inside the block, ``lite_clk`` reaches its flip-flops within 11 ps of
+``clk``, so the phase that you deliver at the two pins is the phase at the registers.
 
 .. list-table::
    :header-rows: 1
@@ -141,20 +145,23 @@ so the phase that you deliver at the two pins is the phase at the registers.
      - ``lite_clk`` offset at the flip-flops
      - Latency window of your port registers
    * - SS
-     - 301.7 ps
-     - 306.7 ps
-     - 5.0 ps
-     - 239.9 to 353.9 ps
+     - 305.4 ps
+     - 315.6 ps
+     - 10.2 ps
+     - 256.6 to 354.2 ps
    * - FF
-     - 175.7 ps
-     - 178.1 ps
-     - 2.4 ps
-     - 153.1 to 217.5 ps
+     - 177.9 ps
+     - 183.1 ps
+     - 5.2 ps
+     - 160.8 to 213.9 ps
 
-All figures are from ``eco1_views`` (the arrivals and the offset from ``make handoff-reports``). At FF the window is 64 ps
-wide. The narrowest limits are the hold of the AXI4-Lite inputs at the early end and the hold of the stream
-outputs at the late end. A top that clocks its port registers with no latency misses input hold by up to
-240 ps at SS, and the interrupt and stream outputs miss setup by 45 and 61 ps.
+All figures are from ``release22_views`` (the arrivals and the offset from ``make handoff-reports``). The
+arrivals of the table are timed with the constraints' driving cell on the clock pins, so they lie above the
+numbers in the constraint views (296.2 and 309.6 ps at SS, 173.7 and 180.3 ps at FF) by that cell's delay.
+At FF the window is 53 ps wide. At SS its ends are set by the hold of the AXI4-Lite inputs and the setup of
+``m_axis_tready``, and at FF by the setup and the hold of the stream outputs. A top that clocks its port
+registers with no latency misses input hold by up to 258 ps at SS, and the interrupt and stream outputs miss
+setup by 62 and 109 ps.
 
 Port budgets
 ------------
@@ -162,7 +169,7 @@ Port budgets
 Every input and output delay counts from the mean clock arrival above, with a minimum delay of 0 ps. The
 stream, AXI4-Lite and interrupt budgets are those of the specification, and the resets and scan ports take
 40% of their clock's period. In the constraints every input is driven by a BUFx2_ASAP7_75t_R and every
-output drives 5 fF.
+output drives 5 fF. The constraint files of the views keep the 5 fF load and leave out the driving cell.
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +263,7 @@ Interrupt
 
 ``irq`` is a level, active high, driven from a ``clk`` register. It is high while a bit set in
 ``IRQ_STATUS`` is also enabled in ``IRQ_ENABLE``. Bit 0 is set when a run ends, and bit 1 is also set
-when the run failed. From release 2.1, bit 2 is set at the end of every iteration, in the ``lite_clk``
+when the run failed. Bit 2 is set at the end of every iteration, in the ``lite_clk``
 cycle in which ``CYCLES_LAST`` first shows that iteration's count. Clear a bit by writing 1 to it.
 ``irq`` falls within three ``clk`` cycles after the write completes, so your handler can read
 ``IRQ_STATUS`` again before it returns. Because ``irq`` is a level in the ``clk`` domain, the interrupt
@@ -384,7 +391,7 @@ overlapping the block. Accept that report only for instances that lie wholly in 
 Bring the monitor's supplies and signals on M1 to M4 across the north or east edge of the block. You
 cannot drop vias from the block's M8 and M9 straps to the monitor, because M5 to M7 belong to the block
 there. In the read-back top, two cells were placed in the keep-out, fed from the north edge and read out
-at the east edge, and routed on M1 to M3 inside it with no violation (``eco1_views``).
+at the east edge, and routed on M1 to M3 inside it with no violation (``release22_views``).
 
 Scan and shift mode
 -------------------
@@ -395,7 +402,8 @@ its pin and is never registered. Drive it from your test controller and hold it 
 
 In shift mode the tester drives both clock pins in phase at 200 MHz (5 ns) with ``scan_en`` at 1. The shift
 constraints give every port 2,000 ps of input and output delay. The Liberty models cover the functional
-mode only, so time shift mode at your top from the netlist, the SPEF and the shift constraints.
+mode only, so time shift mode at your top from the netlist, the SPEF and ``iue_shift_ss.sdc`` or
+``iue_shift_ff.sdc``.
 
 SRAM models
 -----------
@@ -412,7 +420,7 @@ Throughput
 
 The block is not signed off for throughput. A full-window iteration takes the cycles below, against the
 specification's 180,000 x 8 / ``LANES``. The count at 4 lanes is that of the bench run ``workload`` of
-``engine2_signoff``, equal to the cycle-exact model, and the others are the model's.
+``release22_signoff``, equal to the cycle-exact model, and the others are the model's.
 
 .. list-table::
    :header-rows: 1
