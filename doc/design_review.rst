@@ -630,7 +630,7 @@ cases that held are listed after the table.
      - A third patch (``io.patch``) connects the ports, expects bit 2, and adds four unit tests of bit 2:
        four iterations at both ``lite_clk`` phases, a clear one cycle before, in and after the set, and
        a core reset and a control reset placed from one cycle before to six after an iteration end.
-     - ``make eco-io-tests`` (21 of 21 pass on the patched RTL), CI step ``eco-tests``.
+     - ``make io-tests`` (21 of 21 pass on ``rtl/``), CI step ``control-streams``.
    * - I2
      - Every iteration end in the bench runs fell at the same phase of ``lite_clk``, so bit 2 was always
        taken in the first cycle of the two-cycle iteration event. A mutant with a one-cycle event
@@ -642,15 +642,15 @@ cases that held are listed after the table.
        ``iteration_irq`` checks both phases too.
      - Bench run ``irq`` (part "both lite_clk phases") passes on the patched RTL, with the interrupt
        459,747 and 459,746 cycles after the run start; on a copy with the mutant it fails, since the
-       interrupt never comes in the run whose last packet follows 8 idle cycles. ``make eco-io-tests``
-       and ``make eco-mutants`` (mutant ``run_event_flag_only``).
+       interrupt never comes in the run whose last packet follows 8 idle cycles. ``make io-tests``, and
+       ``make eco-mutants`` at commit ``8d49d3a`` (mutant ``run_event_flag_only``).
    * - I3
      - No bench run places a reset in the cycles around an iteration end, where the event, the count
        and the reset meet.
      - Minor
      - The unit tests do, where the cycle can be placed exactly: a core reset acting from one cycle
        before to six after the end, and a control reset whose first or last acting edge falls there.
-     - ``make eco-io-tests`` (``irq_core_reset``, ``irq_control_reset``).
+     - ``make io-tests`` (``irq_core_reset``, ``irq_control_reset``).
    * - I4
      - The bench's check of the run registers expected ``CYCLES_LAST`` unchanged after any failed run.
        With the patch a run that fails after its first iteration shows the count of its last completed

@@ -78,3 +78,9 @@ eco1_fix_decks,routing_macros_lvs_drc,,,,,0,
 eco1_fix_frozen,frozen,,,,,,
 eco1_fix_gatesim,gatesim,,,,,,
 eco1_views,views_handoff,,,,,,
+release22_layout,floorplan,-55.8,-621.6,-16.0,,,14697.4
+release22_layout,place,9.8,0.0,-5.8,,,17125.3
+release22_layout,cts,17.0,0.0,5.0,,,17986.9
+release22_layout,route,14.1,0.0,7.2,8,0,18156.2
+release22_layout,finish,13.7,0.0,10.2,8,0,18194.3
+release22_views,views_handoff,,,,,,
