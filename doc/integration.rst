@@ -125,6 +125,28 @@ domains is a single-cycle synchronous path. Requests between the domains are lev
 other side acknowledges them, so either phase relation of a ``clk`` edge to the ``lite_clk`` edge is
 safe. A ``lite_clk`` from a separate PLL, or one that drifts against ``clk``, is not supported.
 
+The block tolerates the skew below between the rising edges at its two clock pins. Each figure is the worst
+slack of the paths between the domains that the skew takes from: the hold of ``clk`` to ``lite_clk``
+paths and the setup of ``lite_clk`` to ``clk`` paths when ``lite_clk`` comes late, and the other two
+when it comes early (``make cross-domain-slack`` on the parasitics and constraints of
+``release22_signoff``, one corner a session).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``lite_clk`` after ``clk``
+     - ``lite_clk`` before ``clk``
+   * - SS
+     - 85.7 ps
+     - 162.6 ps
+   * - TT
+     - 49.3 ps
+     - 101.8 ps
+   * - FF
+     - 32.2 ps
+     - 65.0 ps
+
 Both clocks must run while either reset is asserted, because the resets are synchronous.
 
 Clock arrival

@@ -55,7 +55,7 @@ check-pivot:
 	  --jobs $(CHECK_JOBS))
 
 # Slack between the two clock domains at each corner, which bounds the skew that the clock pins may have
-# SKEW_SPEF_DIR names a folder of CORNER.spef files, such as a sign-off run's parasitics, which adds TT.
+# SKEW_SPEF_DIR names a folder of SS.spef, TT.spef and FF.spef, such as a sign-off run's parasitics.
 SKEW_CORNERS ?= ss ff
 SKEW_SPEF_DIR ?=
 CHECK_NETLIST ?= $(CHECK_FLOW)/final/iue.v
@@ -63,7 +63,7 @@ CHECK_NETLIST ?= $(CHECK_FLOW)/final/iue.v
 cross-domain-slack:
 	@status=0; \
 	for corner in $(SKEW_CORNERS); do \
-	  spef=$(if $(SKEW_SPEF_DIR),$(SKEW_SPEF_DIR)/$$corner.spef,$(CHECK_FLOW)/final/iue_$$corner.spef); \
+	  spef=$(if $(SKEW_SPEF_DIR),$(SKEW_SPEF_DIR)/$$(echo $$corner | tr a-z A-Z).spef,$(CHECK_FLOW)/final/iue_$$corner.spef); \
 	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) cross-domain-slack-$$corner SKEW_SPEF=$$spef || status=1; \
 	done; \
 	exit $$status

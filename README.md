@@ -10,60 +10,56 @@ AXI4-Lite control.
 
 ![Routed layout](runs/layout.png)
 
-The release 2.1 layout (the spare-cell base with the second version of ECO 1, commit `9a8eac2`), drawn
-by `make layout-png`: standard cells, the 19 SRAM macros, the VDD and VSS mesh, the monitor keep-out at
-the north-east corner, the 39 spare-cell groups (yellow), the spare cells that ECO 1 took (pink) and the
-signal pins on the south and west edges.
+The release 2.2 layout (commit `3964122`), drawn by `make layout-png`: standard cells, the 19 SRAM
+macros, the VDD and VSS mesh, the monitor keep-out at the north-east corner, the 39 spare-cell groups
+(yellow) and the signal pins on the south and west edges.
 
-**Release 2.1 is not signed off.** Its whole sign-off run `eco1_signoff`, on the first version of
-ECO 1, gave SIGNOFF FAIL with 25 checks passing: the `rtl` check's reader ran out of the machine's
-47 GB, and the `electrical` check found one pin of the ECO at 379.5 ps of slew against 320. The second version of the ECO script
-drives that wire with two spare inverters and checks the slew itself. On it the sign-off command's
-timing group, `frozen`, `equiv`, `placement`, `grid`, `routing`, `macros`, `lvs`, `drc` and `gatesim`
-pass (`runs/eco1_signoff.rst`), but the whole run with `--record` and the release run have not been made. Throughput stays open as in release 2.0: 449,627 cycles per
-full-window iteration at 4 lanes against 360,000. Release 2.0 (commit `3ce6632`) is the last release
-with a whole sign-off run, SIGNOFF OPEN with only the throughput goal open, and the release run gave
-SIGNOFF FAIL on that goal alone.
+@@VERDICT@@
 
 The block is flat, so the sign-off command's timing is the flat timing of the whole macro.
 
-## Release 2.1
+## Release 2.2
 
-Release 2.1 adds spare cells to the layout and makes the first functional change, the iteration
-interrupt (`IRQ_ENABLE` and `IRQ_STATUS` bit 2, `doc/interface.rst`), as a metal-only ECO on that
-layout. The RTL under `rtl/` and the bench under `tb/` stay release 2.0's; the change lives in
-`eco/iteration_irq/` and make applies it to a copy.
+Release 2.2 is a new layout of `rtl/`, which now holds the iteration interrupt (`IRQ_ENABLE` and
+`IRQ_STATUS` bit 2, `doc/interface.rst`) that release 2.1 carried as ECO 1 in metal, and four repairs
+(`runs/release22_layout.rst`):
 
-- The base (`runs/spare_base.rst`): release 2.0's netlist with 39 spare groups placed beside the
-  registers of every unit, 862 cells (160 scan flops on their domain's clock tree and in the scan
-  chains, 585 gates, 117 ties), 0.65% of the placed cells. Release 2.0's 42 global-route overflow edges
-  came from M6 over the Hessian SRAMs of banks 8 to 10, and a reserve of 5% on M6 and M7 took them to
-  2 edges on M4, both with free tracks; detailed routing leaves no violation.
-- ECO 1 (`runs/eco1_layout.rst`): `eco/iteration_irq/rtl.patch`, `tb.patch` and `io.patch` patch a copy
-  (`make eco-sources`); `eco/iteration_irq/layout.tcl` rewires 36 spare cells on the base's routed
-  database (`make eco-layout`); `signoff/iue_iteration_irq.toml` judges it with the same locked limits,
-  a `[frozen]` table on the base and its own targets. Its tests fail on release 2.0's RTL and pass on
-  the patch (two bench runs, four control unit tests), and 14 mutants of its new lines are caught
-  (`make eco-mutants`).
-- `make signoff` builds the base and the ECO from a clean checkout and runs the whole sign-off command
-  on the ECO's configuration, then the project's own checks on the ECO's layout, views and patched RTL.
+- A run that stopped on a failed check left a store in the instruction register, and the crossbar took
+  its lanes as write sources of every later input-stream write, so the next window arrived corrupted. The
+  crossbar and the front end now issue a write only with a valid request.
+- An inactive track with rho = 0, or with a NaN or infinity anywhere in its row, failed the run in
+  phase 3. The microprogram now keeps an inactive track's values out of every FMA.
+- The prior error of a clone changed sign with the sign of the clone's quaternion. Phase 1 now takes it
+  with the sign of the scalar part of the relative quaternion, in the program and in the reference.
+- A NaN of the prior in a column that is not a multiple of four was reported in phase 1, and a NaN or
+  infinity in its ignored row 96 failed the run. The prior's layout change now leaves row 96 alone and is
+  followed by a check of phase 2.
 
-The ECO's frozen figures (the command's `frozen` check on the second version, run `eco1_fix_frozen`,
-6 of 6 items):
+Each repair has a test that fails on release 2.1 and passes now: the engine test `after-stop-LANES`,
+the model cases `inactive_track`, `negated_clone`, `prior_nan` and `prior_row96` (`make check-cases`),
+and the bench on those four cases (`make bench-cases`). The hand-off views carry constraint files that
+stand alone, with the block's mean clock arrival as a number (`doc/integration.rst`, Hand-off views).
+The repairs add 1,440 cycles to a full-window iteration at 4 lanes, which takes 451,067.
 
-| Figure | Target | Measured |
-|---|---|---|
-| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0 |
-| Nets rerouted | at most 95 (74 touched by the script, and 21 neighbours that the router redraws) | 95 (31 new) |
-| Base layers, ports, pins, pin order, outline, clock tree | unchanged | unchanged |
+ECO 1's scripts and patches stay in `eco/iteration_irq` and run at commit `8d49d3a`. Neither the build
+nor CI reads them. The testbench is locked at release 2.0's interface, so the interrupt's checks and its
+two runs live in `tests/irq/bench.patch`, which make applies to a copy, and the sign-off command runs that
+copy (`design.json`). The locked copy fails its `registers` and `backpressure` runs on `rtl/`, because
+it expects `IRQ_ENABLE` to read back two bits and `CYCLES_LAST` never to pass `CYCLES_MAX` during a run.
 
 What is not signed off:
 
-- Throughput: a full-window iteration takes 449,627 cycles at 4 lanes against 360,000.
-- No whole sign-off run of the second version: the `rtl` check, power and drop have not run on it, and `runs/signoff.csv` still holds release 2.0's
-  figures. The whole run needs about four hours alone with fewer checks at a time (`-j 2`), and the
-  release run as long again.
-- Every figure on an SRAM path is an estimate, because the kit's SRAM views are typical only.
+@@NOTSIGNED@@
+
+## Release 2.1
+
+Release 2.1 is release 2.0's RTL on a base layout with spare cells, with ECO 1 (the iteration interrupt)
+made in metal on it at commit `9a8eac2` (`runs/spare_base.rst`, `runs/eco1_layout.rst`). Its whole
+sign-off run `eco1_signoff`, on the first version of the ECO, gave SIGNOFF FAIL with 25 checks passing:
+the `rtl` check's reader ran out of the machine's memory, and one pin of the ECO had 379.5 ps of slew
+against 320. On the second version the timing group, `frozen`, `equiv`, `placement`, `grid`,
+`routing`, `macros`, `lvs`, `drc` and `gatesim` passed (`runs/eco1_signoff.rst`). No whole run of the
+second version was made, and release 2.2 replaces it.
 
 ## Release 2.0
 
@@ -100,16 +96,17 @@ lane register file, a lane reciprocal that serves every lane from the unit at th
 predicate skewed by lane (`runs/model_cycles.rst`, sections Engine 2 to Engine 2 at the gate, and the
 review in `doc/design_review.rst`, rows E1 onwards). The generator's default program, the ROM and the
 test cases are engine 2's, and `IUE_ENGINE=1` still gives release 1.0's program on the model. A
-full-window iteration takes 449,627 cycles at 4 lanes on the model and on the RTL, 50.6% fewer than
-release 1.0 and under the 455,000 at which the RTL may change. It is release 2.0. The aim of 360,000 is
-out of reach with this plan.
+full-window iteration took 449,627 cycles at 4 lanes in release 2.0, 50.6% fewer than release 1.0 and
+under the 455,000 at which the RTL may change, and takes 451,067 with the repairs of release 2.2. The aim
+of 360,000 is out of reach with this plan.
 
 ## RTL freeze
 
 The RTL is frozen at commit `d3b45a4`: `LANES` = 4, 114,423 cells at synthesis, and an outline of
 307.962 x 192.240 um (59,203 um2 of die). From this commit on, an RTL change needs a reason from a
 report, a review or a failing test. Engine 2 replaced the engine under this rule, because it brings the
-iteration under 455,000 cycles at 4 lanes. It gives 108,088 cells at synthesis.
+iteration under 455,000 cycles at 4 lanes. It gives 108,088 cells at synthesis. The iteration interrupt
+and the repairs of release 2.2 were made under the same rule, each with a failing test.
 
 ## Targets and results
 
@@ -215,11 +212,11 @@ Open:
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model checks, the unit tests of the
 arithmetic, the control and the engine, the engine's four-state run, the testbench's clock gate probe,
-ECO 1's tests on the patched copy and on release 2.0's RTL, coverage and the mutants check through the
-sign-off command, ECO 1's mutants, the flow at full size through routing with the floorplan check and the
-early sign-off run, the sign-off command's `equiv` check on the routed netlist, ECO 1 on that routed
-base with the sign-off command's `frozen` and `equiv` checks, and the project's own target checks, in
-three groups side by side. It ends with a line `N passed, N failed`. A failing step whose key
+the interrupt's bench runs, the bench, coverage and the mutants check through the sign-off command, the
+bench on the new model cases, the flow at full size through routing with the route check (router
+violations and slack that `signoff/pending` does not list fail it), the floorplan check and the early
+sign-off run, the sign-off command's `equiv` check on the routed netlist, and the project's own target
+checks on the layout that is released, in three groups side by side. It ends with a line `N passed, N failed`. A failing step whose key
 `signoff/pending` lists is counted as a listed miss.
 
 The equivalence of the final netlist is judged only by the sign-off command. Its `equiv` check fits
@@ -238,18 +235,19 @@ only.
 | `make unit`, `make io-tests` | Unit tests of the arithmetic, and of the control and streams |
 | `make engine-tests` | The engine's RTL beside the model, cycle by cycle, with random programs, the generated program on five scenes, resets inside streams and runs that must fail |
 | `make stream-tests` | The RTL streamer against the model's expansion, micro-operation by micro-operation, at 4, 8 and 10 lanes, then with a spoilt table, which must fail |
-| `make bench`, `make bench-lanes`, `make bench-fourstate` | The testbench in Verilator, at 4 and 8 lanes, and in the four-state simulator |
+| `make bench`, `make bench-lanes`, `make bench-fourstate` | The locked testbench in Verilator, at 4 and 8 lanes, and in the four-state simulator |
+| `make bench-patch`, `make irq-bench` | The testbench with the interrupt's patch, which the sign-off command runs, and its two runs of the interrupt |
+| `make bench-cases` | The locked testbench on the model cases `inactive_track`, `negated_clone`, `prior_row96` and `prior_nan` |
 | `make engine-fourstate` | The engine in the four-state simulator from unknown state, with a core reset inside a stream, then with the streamer kept out of the reset, which must fail |
 | `make gate-probe`, `make gate-probe-bad` | The testbench's clock gate probe over the workload, iterations and failures runs, whose program has lane reciprocals, then with the lane gates tied open, which must fail |
 | `make synth` to `make finish` | Synthesis, floorplan, placement, clock tree, routing, GDS |
-| `make eco`, `make views` | The flow's ECO round on the routed database, and the hand-off views (`VIEW_FLOW=build/eco` for release 2.1) |
-| `make eco-sources` | ECO 1's patches applied to a copy of `rtl/`, `tb/` and `tests/io` in `build/eco/src` |
-| `make eco-bench`, `make eco-bench-base` | The bench with ECO 1's runs on the patched RTL, then its two new runs on release 2.0's RTL, which must fail |
-| `make eco-io-tests`, `make eco-mutants` | The control unit tests on the patched RTL, then on each mutant of ECO 1's new lines, which must fail |
-| `make eco-layout`, `make eco-synth`, `make eco-design` | ECO 1 in metal on the base's finished database, the patched RTL's synthesis, and its design description for sign-off |
-| `make layout-png` | The layout picture of release 2.1 |
+| `make eco`, `make views`, `make views-read` | The flow's ECO round on the routed database, the hand-off views, and the views read back at a small top |
+| `make handoff-reports`, `make cross-domain-slack` | The hand-off figures of the finished block, and the worst slack between `clk` and `lite_clk` at each corner |
+| `make layout-png` | The layout picture |
 | `make flow-ci` | The flow as CI runs it, with its checks |
-| `make signoff` | Base and ECO 1 from a clean build, the whole sign-off run on ECO 1's configuration, the project's own checks, the views read back and the hand-off reports |
+| `make signoff` | The layout from a clean build, the whole sign-off run, the project's own checks, the views read back and the hand-off reports |
+
+ECO 1's targets (`eco/eco.mk`) run at commit `8d49d3a`, where the Makefile includes them.
 
 The tools are the sign-off command `signoff`, Verilator, Yosys, OpenROAD, KLayout and the team's
 synthesis, place-and-route and simulation tools. `tools/README.rst` names them with their
