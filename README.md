@@ -14,7 +14,8 @@ The release 2.2 layout (commit `3964122`), drawn by `make layout-png`: standard 
 macros, the VDD and VSS mesh, the monitor keep-out at the north-east corner, the 39 spare-cell groups
 (yellow) and the signal pins on the south and west edges.
 
-@@VERDICT@@
+**Release 2.2 is not signed off.** Its whole sign-off run `release22_signoff` has not finished, and
+throughput stays open: a full-window iteration takes 451,067 cycles at 4 lanes against 360,000.
 
 The block is flat, so the sign-off command's timing is the flat timing of the whole macro.
 
@@ -49,7 +50,9 @@ it expects `IRQ_ENABLE` to read back two bits and `CYCLES_LAST` never to pass `C
 
 What is not signed off:
 
-@@NOTSIGNED@@
+- Throughput: a full-window iteration takes 451,067 cycles at 4 lanes against 360,000.
+- The whole sign-off run has not finished.
+- Every figure on an SRAM path is an estimate, because the kit's SRAM views are typical only.
 
 ## Release 2.1
 
