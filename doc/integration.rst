@@ -11,11 +11,11 @@ The block is an ASAP7 macro of 307.962 x 192.240 um. It uses M1 to M7 for signal
 supply mesh, whose straps are its supply pins. A 40 x 40 um keep-out at its north-east corner is left for
 your process and voltage monitor.
 
-These notes describe release 2.2, the layout of commit ``890e2c6``. It keeps release 2.0's outline, pins,
+These notes describe release 2.2, the layout of commit ``3964122``. It keeps release 2.0's outline, pins,
 grid, supplies and port budgets, and adds the iteration interrupt (``IRQ_STATUS`` bit 2) in its own cells.
-Figures marked ``release22_views`` come from its hand-off views, written by ``make views`` and read back at
-a small top (``runs/handoff_views.rst``), and figures marked ``release22_signoff`` from its sign-off run
-(``runs/release22_signoff.rst``).
+Figures marked ``release22_views`` come from its hand-off views, written by ``make views`` and read back
+at a small top (``runs/release22_layout.rst``, section Hand-off views), and figures marked
+``release22_signoff`` from its sign-off run (``runs/release22_signoff.rst``).
 
 Hand-off views
 --------------
