@@ -14,8 +14,11 @@ The release 2.2 layout (commit `3964122`), drawn by `make layout-png`: standard 
 macros, the VDD and VSS mesh, the monitor keep-out at the north-east corner, the 39 spare-cell groups
 (yellow) and the signal pins on the south and west edges.
 
-**Release 2.2 is not signed off.** Its whole sign-off run `release22_signoff` has not finished, and
-throughput stays open: a full-window iteration takes 451,067 cycles at 4 lanes against 360,000.
+**Release 2.2 is not signed off.** Its whole sign-off run `release22_signoff` passed 21 checks, among
+them slack (+23.9 ps setup, +9.8 ps hold), electrical, lvs, equiv, rtl, power and ir, but it had not
+finished when the session ended: gate simulation, DRC, routing and the goals have no verdict, and no
+record was written (`runs/release22_signoff.rst`). Throughput stays open: a full-window iteration takes
+451,067 cycles at 4 lanes against 360,000.
 
 The block is flat, so the sign-off command's timing is the flat timing of the whole macro.
 
@@ -51,7 +54,9 @@ it expects `IRQ_ENABLE` to read back two bits and `CYCLES_LAST` never to pass `C
 What is not signed off:
 
 - Throughput: a full-window iteration takes 451,067 cycles at 4 lanes against 360,000.
-- The whole sign-off run has not finished.
+- The whole sign-off run did not finish, so gate simulation, DRC, routing, the goals and the record have
+  no verdict, and the release run has not been made.
+- The SS timing model misses the views read-back on `m_axis_tready` by 11.79 ps (limit 2.0 ps).
 - Every figure on an SRAM path is an estimate, because the kit's SRAM views are typical only.
 
 ## Release 2.1
@@ -113,70 +118,57 @@ and the repairs of release 2.2 were made under the same rule, each with a failin
 
 ## Targets and results
 
-Release 2.1's figures come from the runs of its second version of ECO 1 (commit `9a8eac2`): the
-sign-off command's timing group (`eco1_fix_timing`), its layout, deck and frozen checks
-(`eco1_fix_decks`, `eco1_fix_frozen`, and `equiv` in `eco1_fix`), all in `runs/eco1_signoff.rst`, the
-hand-off reports (`runs/handoff_views.rst`), and the flow and ECO records. Bench, coverage and drop
-come from the whole run `eco1_signoff` of the first version (clean checkout of commit `78598ee`), whose
-RTL, bench and cells are the same.
-Where a figure has not been measured on release 2.1 the row gives release 2.0's from its whole run
-`engine2_signoff` (`runs/engine2_signoff.rst`), and says so. Release 1.0's figures are in `runs/signoff_final.rst`.
+Release 2.2's figures come from its whole sign-off run `release22_signoff` (clean clone of commit
+`3964122`), from `release22_function` for the bench, coverage and mutants on the corrected configuration
+of commit `eded5e1`, and from the layout and views records (`runs/release22_signoff.rst`,
+`runs/release22_layout.rst`). Release 2.1's are in `runs/eco1_signoff.rst`, release 2.0's in
+`runs/engine2_signoff.rst` and release 1.0's in `runs/signoff_final.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 0.9375 ns at SS, 0.63 V, 100 C | +22.1 ps setup WNS in sign-off, slack passing in both modes at every corner (release 2.0: +26.2 ps) | `eco1_fix_timing` |
-| Hold at SS and FF | 0 ps or better | +9.8 ps in sign-off (release 2.0: +7.7 ps) | `eco1_fix_timing` |
-| Slew, capacitance, fanout | the kit's and the SDC's limits | 19 of 19 items pass (the first ECO version failed 2 on one pin) | `eco1_fix_timing` |
-| Full-window iteration | at most 1,440,000 / LANES cycles (360,000 at 4 lanes) | 449,627 cycles at 4 lanes (miss; 910,433 in release 1.0) | bench `workload` of `eco1_signoff`, `runs/model_cycles.rst` |
+| Core clock | 0.9375 ns at SS, 0.63 V, 100 C | +23.9 ps setup WNS in sign-off, slack passing in both modes at every corner (release 2.1: +22.1 ps) | `release22_signoff` |
+| Hold at SS and FF | 0 ps or better | +9.8 ps in sign-off at FF (release 2.1: +9.8 ps) | `release22_signoff` |
+| Slew, capacitance, fanout | the kit's and the SDC's limits | 19 of 19 items pass | `release22_signoff` |
+| Full-window iteration | at most 1,440,000 / LANES cycles (360,000 at 4 lanes, 180,000 at 8, 144,000 at 10) | 451,067 cycles at 4 lanes, 247,515 at 8 and 247,546 at 10 (miss; lanes past 8 give no speed) | bench `workload` of `release22_function`, model for 8 and 10 lanes |
 | Lane count | 4 to 10 | 4 | `runs/first_synthesis.rst` |
-| Cells | about 108,000 at 4 lanes (Specification, Size; the requirements' 80,000 is an estimate at 8 lanes for a smaller engine) | 107,345 standard cells in the patched RTL's synthesis (107,094 in release 2.0's), 131,864 placed and routed with 862 spare cells | `runs/spare_base.rst`, `runs/eco1_layout.rst` |
-| Spare cells | 0.5% to 1% of the placed cells | 862 cells in 39 groups, 0.65% of the placed cells, 106.7 um2 | `runs/spare_base.rst` |
-| ECO 1 in metal | no base cell added, moved, resized or removed | 0 of each; 36 spare cells used, 95 nets rerouted (at most 95) | `runs/eco1_layout.rst`, `frozen` |
-| Die area | at most 59,203 um2 (frozen outline) | 59,203 um2, 307.962 x 192.240 um (1.602:1), outline unchanged by the ECO | `eco1_fix_frozen` |
-| Utilization | 62% at the floorplan | 62.69% at the floorplan (release 2.0) | `make check-floorplan` in `engine2_signoff` |
-| SLVT share | at most 32% | 11.0% | `make handoff-reports` in `eco1_views` |
-| Register fanout | at most 24 | 24, at the limit, on lane operand registers of the base (release 2.0: 23) | `make handoff-reports` in `eco1_views` |
-| FMA stage balance | 70% to 100% of the setup budget | 82.2% to 97.3% in every stage of every lane | `make handoff-reports` in `eco1_views` |
-| FMA latency | at most 8 cycles | 4 | `make handoff-reports` in `eco1_views` |
-| Pivot path | at most 24 cycles | 12 from the SRAM read to the root at every lane | `make handoff-reports` in `eco1_views` |
-| Clock insertion, lite_clk against clk | within 30 ps | 5.0 ps at SS, 2.4 ps at FF | `make handoff-reports` in `eco1_views` |
-| Global routing before detailed routing | no overflow | 2 edges on M4, both with free tracks (miss; 42 in release 2.0); 0 router DRC violations | `runs/spare_base.rst` |
-| Bit-exact results | every output beat | 12 of 12 bench runs on the patched RTL, and on both netlists of the first ECO version (24 of 24 items); and on both netlists of the second version (24 of 24) | `eco1_signoff`, `eco1_fix_gatesim` |
-| Coverage | 90% of lines and branches | 99.36% of lines, 99.26% of branches on the patched RTL (99.3% and 99.1% by the design's own bench alone) | `eco1_signoff` |
-| Mutants | 85% of all, 70% of control | 96.7% of all and 95.0% of control (85.0% by the design's own bench alone); ECO 1's own list 14 of 14 | `eco1_signoff`, `make eco-mutants` |
-| Static IR drop | 3% per rail | 1.37% on VDD, 1.33% on VSS, 148.7 mW on the workload | `eco1_signoff` (first ECO version) |
-| Equivalence of the final netlist | a verdict | `equiv`: equal to the patched RTL's synthesis, 6 of 6 items; `rtl`: no verdict on release 2.1 (its reader ran out of memory), equal to the RTL in release 2.0 | `eco1_fix`, `eco1_signoff` |
+| Cells | about 108,000 at 4 lanes (Specification, Size; the requirements' 80,000 is an estimate at 8 lanes for a smaller engine) | 107,515 standard cells at synthesis, 133,250 placed and routed with 862 spare cells | `release22_layout` |
+| Spare cells | 0.5% to 1% of the placed cells | 862 cells in 39 groups, 0.65% of the placed cells | `release22_layout` |
+| Die area | at most 59,203 um2 (frozen outline) | 59,203 um2, 307.962 x 192.240 um (1.602:1) | `make check-floorplan` in `release22_layout` |
+| Utilization | 62% at the floorplan | 62.75% at the floorplan | `make check-floorplan` in `release22_layout` |
+| SLVT share | at most 32% | 11.8% | `make handoff-reports` in `release22_views` |
+| Register fanout | at most 24 | 24, at the limit | `make handoff-reports` in `release22_views` |
+| FMA stage balance | 70% to 100% of the setup budget | 73.8% to 97.9% in every stage of every lane | `make handoff-reports` in `release22_views` |
+| FMA latency | at most 8 cycles | 4 | `make handoff-reports` in `release22_views` |
+| Pivot path | at most 24 cycles | 12 from the SRAM read to the root at every lane | `make handoff-reports` in `release22_views` |
+| Clock insertion, lite_clk against clk | within 30 ps | 10.2 ps at SS, 5.2 ps at FF | `make handoff-reports` in `release22_views` |
+| Global routing before detailed routing | no overflow | 8 edges (1 on M2, 6 on M4, 1 on M6), none short of tracks (miss; 2 in release 2.1); 0 router violations | `release22_layout` |
+| Timing models against flat timing | within 2.0 ps | 0.39 ps at FF; 11.79 ps at SS on `m_axis_tready` (miss), 1.13 ps on every other port group | `make views-read` in `release22_views` |
+| Bit-exact results | every output beat | 12 of 12 bench runs on the RTL and the four new cases (`make bench-cases`); gate simulation of both netlists not finished in the whole run | `release22_function`, `release22_signoff` |
+| Coverage | 90% of lines and branches | 99.38% of lines, 99.27% of branches (99.3% and 99.2% by the design's own bench alone) | `release22_function` |
+| Mutants | 85% of all, 70% of control | 100.0% of all and 95.0% of control (100.0% and 85.0% by the design's own bench alone) | `release22_function` |
+| Static IR drop | 3% per rail | 1.37% on VDD, 1.33% on VSS | `release22_signoff` |
+| Equivalence of the final netlist | a verdict | `equiv`: equal to the RTL's synthesis, 6 of 6 items; `rtl`: equal to the RTL, 7 of 7 items, with 253 of 55,845 compare points of the FMA multipliers on 20,000 random cycles | `release22_signoff` |
 
 ## What is closed and what is open
 
-Closed in release 2.1 (commit `9a8eac2`, not signed off):
+Closed in release 2.2 (commit `3964122`, not signed off):
 
-- Spare cells in the base: 39 groups beside the registers of every unit, flops on their domain's clock
-  tree and in the scan chains, 0.65% of the placed cells; release 2.0's global-route overflow traced to
-  M6 over Hessian banks 8 to 10 and cut from 42 edges to 2 (`runs/spare_base.rst`).
-- ECO 1, the iteration interrupt, in metal on 36 spare cells with no base cell touched, applied by make
-  from a clean checkout; its tests fail on the base and pass on the patch, 14 mutants of its new lines are
-  caught, and the review's findings I1 to I7 have their tests (`doc/design_review.rst`).
-- On the second ECO version the sign-off command's timing group (8 checks, +22.1 ps setup, +9.8 ps hold),
-  `frozen`, `equiv`, `placement`, `grid`, `routing`, `macros`, `lvs`, `drc` and `gatesim` pass
-  (`runs/eco1_signoff.rst`).
-- Views and hand-off reports rebuilt from the ECO's layout and read back (`runs/handoff_views.rst`,
-  `doc/integration.rst`).
-- CI on a clean clone of commit `9a8eac2` with an empty HOME passes in 43.9 minutes, 22 steps passed,
-  none failed and no listed miss, on a machine shared with sign-off runs.
+- The four repairs, each with a test that fails on release 2.1 and passes now (engine test
+  `after-stop-LANES`, model cases and `make bench-cases`), and the iteration interrupt moved from ECO 1
+  into `rtl/` with its unit tests and bench runs (`runs/release22_layout.rst`).
+- The layout through detailed routing with no router violation, setup +23.9 ps and hold +9.8 ps in
+  sign-off, and the sign-off command's size, structure, design, grid, placement, crossings, lvs, equiv, rtl, electrical, parasitics, slack, corners, bench, power, exceptions, constrained, clocks, sdc, macros and ir checks passing in `release22_signoff`, with lock, coverage and mutants in `release22_function` (`runs/release22_signoff.rst`).
+- Hand-off views whose constraint files stand alone, read in the timer with nothing of the sign-off
+  command loaded (`make views-read`), and the clock skew that the block tolerates between its two clock
+  pins (`doc/integration.rst`, Clocks).
+- CI checks route, floorplan, scan and the target checks on the layout that is released, and fails on a
+  router violation or negative slack that `signoff/pending` does not list. A dry run of commit `eded5e1` with an empty HOME, beside the sign-off run, passed 17 steps and lost 3 to the machine's memory; those 3 pass when run alone (`runs/release22_signoff.rst`).
 
-Closed in release 2.0 (commit `3ce6632`):
+Closed in release 2.1 (commit `9a8eac2`): spare cells in the base, ECO 1 in metal on 36 spare cells with
+its tests and mutants, and the checks of `runs/eco1_signoff.rst`.
 
-- Engine 2 in the model, reviewed (`doc/design_review.rst`, rows E1 to E18), and in the RTL, run cycle by
-  cycle beside the model (`make engine-tests`, `make stream-tests`), at 449,627 cycles per iteration.
-- The testbench passes all ten runs on the RTL and on both netlists, bit for bit against the model.
-- The layout in the frozen outline through detailed routing and GDS, with 16 scan chains and the
-  hand-off views read back; `doc/integration.rst` and `runs/handoff_views.rst` give release 2.0's
-  figures (port latency window, drop, clock arrivals, the models within 1.17 ps of flat timing at SS).
-- Sign-off run `engine2_signoff`: 27 checks pass, among them lock, slack, clocks, electrical, IR drop,
-  DRC, LVS, equiv, rtl, gate simulation, mutants and coverage, and every own check of `make signoff`.
-- CI on a clean clone of commit `d74f07a` with an empty HOME passes in 31.7 minutes, with 17 steps
-  passed, none failed and no listed miss.
+Closed in release 2.0 (commit `3ce6632`): engine 2 in the model and the RTL, and sign-off run
+`engine2_signoff` with 27 checks passing (`runs/engine2_signoff.rst`).
 
 Closed in release 1.0 (commit `3c85680`): the specification, the reference model, the RTL with all 19
 SRAMs, scan and clock gates, the testbench, the layout and the sign-off run `signoff_final` with 27
@@ -184,32 +176,38 @@ checks passing (`runs/signoff_final.rst`).
 
 Open:
 
-- Throughput (listed in `signoff/pending`): 449,627 cycles per full-window iteration at 4 lanes against
-  360,000 (910,433 in release 1.0). `runs/model_cycles.rst` gives the floor, the profile, the attempts
-  and engine 2, whose relinearization and recovery bind.
-- Release 2.1 has no whole sign-off run: the run `eco1_signoff` on the first ECO version lost its `rtl`
-  check to the machine's memory (45.2 GB in use at `-j 4`) and failed `electrical` on the slew that the
-  second version fixes. The `rtl` check, power and drop on the second version, the whole run with `--record` (at `-j 2`, alone) and the release run remain.
-- The release run (`signoff run --release`) of release 2.0 gives SIGNOFF FAIL, because under its bars
-  the open throughput goal fails; its other 28 checks pass (`runs/engine2_signoff.rst`, Release verdict).
-- Two mutants survive the testbench in the sign-off command's mutants check: the loop skip table's entry
-  for the loop at ROM word 340, and the fetch hold in the sequencer's loop-end decision. `make
-  engine-tests` now catches both (`spoilt-skip-400`, `spoilt-fetch-hold`), but the sign-off command's
-  mutants check does not run the engine tests, so its figures still count them as survivors
-  (`runs/engine2_signoff.rst`). Under the release bars, which count the design's own bench alone, a
-  third survives (a lane's idle counter that never counts down); the gate probe bench catches it.
-- The `rtl` check rests 396 compare points of the FMA multipliers on random cycles, not on a proof.
-- The bench runs take 102 s together on the patched RTL (49 s in release 2.0) against the 40 s that the
-  sign-off command advises, which makes its gate simulation and mutants checks slow.
-- Global routing leaves 2 edges on M4 over the adjusted capacity, both with free tracks, which the
-  detailed router clears.
-- The register fanout reaches its limit of 24 on two lane operand registers of the base's placement.
+- Throughput (listed in `signoff/pending`): 451,067 cycles per full-window iteration at 4 lanes against
+  360,000, 247,515 at 8 lanes against 180,000 and 247,546 at 10 against 144,000. `runs/model_cycles.rst`
+  gives the floor, the profile, the attempts and engine 2, whose relinearization and recovery bind.
+- The whole sign-off run `release22_signoff` did not finish in the session: `gatesim`, `drc`, `routing`,
+  `levels`, `goals`, `faults` and `record` have no verdict, and `runs/signoff.csv` still holds release
+  2.0's figures. Its `coverage` and `mutants` stopped on the locked gate-probe bench, which a later commit
+  replaced, and `release22_function` passes them. The release run has not been made.
+- The locked testbench predates the iteration interrupt: it expects `IRQ_ENABLE` to read back two bits
+  and `CYCLES_LAST` never to pass `CYCLES_MAX`, so its `registers` and `backpressure` runs fail on `rtl/`.
+  The sign-off command runs it with the interrupt's patch applied (`tests/irq/bench.patch`), as release
+  2.1 did.
+- The SS timing model gives `m_axis_tready` 11.79 ps less setup slack than flat timing (limit 2.0 ps), so
+  `make views-read`, and with it `make signoff`, fails. The cause was not found
+  (`runs/release22_layout.rst`, Hand-off views).
+- One mutant survives the design's own bench: the fetch hold in the sequencer's loop-end decision
+  (survivor 96), which `make engine-tests` catches (`spoilt-fetch-hold`). The sign-off command's mutants
+  check does not run the engine tests.
+- The `rtl` check rests compare points of the FMA multipliers on random cycles, not on a proof.
+- The bench runs take 65 s together against the 40 s that the sign-off command advises, which makes its
+  gate simulation and mutants checks slow.
+- Global routing leaves 8 edges over the adjusted capacity, none short of tracks, which the detailed
+  router clears.
+- The register fanout reaches its limit of 24.
 - The crossbar's `return_stage_1` to `return_stage_3` are written from two `always_ff` blocks, a reset
   one for the valid bits and one without reset for the data. The four-state simulator warns, and the
   sign-off command's checks pass.
 - A `MASK_LOAD` of the first iteration reads an unwritten register entry in the lanes above the last
   whole quad at 5, 6, 7, 9 and 10 lanes, as the model does. No enable uses those masks before the next
   load, so no output changes (`doc/design_review.rst`, rows E5 and E10).
+- The engine test of a run after a failed check reaches the crossbar's repair only. No check of the
+  program can leave a store to a front-end memory in the instruction register, so the front end's
+  repair has no test that fails without it.
 
 ## Using the repository
 
