@@ -385,11 +385,10 @@ rail over its M9 straps alone.
      - y 4.28 um
      - x 1.08 to 306.882 um
 
-The block's own static drop at SS is 1.37% on ``VDD`` and 1.33% on ``VSS`` (8.65 and 8.40 mV of 0.63 V),
-with ideal supplies on the M9 straps and the workload's activity (the sign-off run of release 2.1's first
-ECO version, whose cells and supplies are those of release 2.1). The drop of your grid up to the straps
-adds to it, so your grid can take at most 1.62% on ``VDD`` and 1.66% on ``VSS`` to stay within 3% per
-rail. ``make handoff-reports`` writes these figures from the sign-off run's report.
+The block's own static drop at SS is 1.37% on ``VDD`` and 1.33% on ``VSS`` (8.60 and 8.35 mV of 0.63 V),
+with ideal supplies on the M9 straps and the workload's activity (``release22_signoff``). The drop of your
+grid up to the straps adds to it, so your grid can take at most 1.63% on ``VDD`` and 1.67% on ``VSS`` to
+stay within 3% per rail. ``make handoff-reports`` writes these figures from the sign-off run's report.
 
 Routing over the block
 ----------------------

@@ -120,9 +120,29 @@ The ``ir`` check passes with a static drop of 1.37% on VDD and 1.33% on VSS (8.6
    PASS  ir           2 of 2 items passed, 14391 s
            note: static, with ideal supplies: VDD over its 25 pin shapes on M9; VSS over its 26 pin shapes on M9
 
-Not finished: at 23:10, after 4 h 16 min, ``gatesim`` (on its last runs, ``irq_resets`` on both
-netlists), ``drc``, ``routing``, ``levels``, ``goals``, ``faults`` and ``record``
-had no verdict, and the run was stopped at the end of the session. The command therefore gave no overall
-verdict, ``runs/signoff.csv`` was not rewritten, and the project's own checks of ``make signoff`` did not
-run in the clone. Gate-level runs of ``irq`` took about 25 minutes each. The throughput goal, which
-``signoff/pending`` lists, was among the checks not judged.
+The run ended at 23:13, after 4 h 19 min, with SIGNOFF FAIL: 24 checks pass, ``coverage`` and
+``mutants`` fail on the locked gate-probe bench as above, and the throughput goal is open, as
+``signoff/pending`` lists. ``--record`` wrote its 15 figures to ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 14391 s
+   PASS  gatesim      24 of 24 items passed, 15028 s
+   PASS  routing      6 of 6 items passed, 15086 s
+   PASS  drc          3 of 3 items passed, 15360 s
+           note: the deck ran on 124 of the die's 620 windows; --seed draws others
+   OPEN  goals        1 of 2 items passed, 0 s
+           fail iteration_lane_cycles: 1.8043e+06 (at most 1.44e+06) [open: 1,804,268 against 1,440,000: ...]
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_lanes=4 bench_iteration_cycles=4.5107e+05 synth_cells=1.075e+05 die_area_um2=59203
+   core_area_um2=58127 cell_area_um2=18194 wire_length_um=1.5282e+06 power_mw=148.75 period_ns=0.9375
+   setup_slack_ns=0.02387 hold_slack_ns=0.009846 timed_endpoints=76150 exceptions=2 excepted_endpoints=0
+   iteration_lane_cycles=1.8043e+06
+   SIGNOFF FAIL iue (not signed off): 24 passed; failed: coverage, mutants; open: goals; not applicable: lock,
+   frozen, antenna, rebuilt, levels, faults, record
+
+Gate-level runs of ``irq`` took about 25 minutes each. The project's own checks that ``make signoff`` runs
+after the command were stopped at the end of the session and have no verdict from this clone. On the
+working build of the same layout, ``make check-route``, ``make check-floorplan``, the target checks and
+the scan simulation pass, and ``make views-read`` fails on the SS model (``runs/release22_layout.rst``).
+The release run (``signoff run --release``) has not been made.

@@ -14,11 +14,12 @@ The release 2.2 layout (commit `3964122`), drawn by `make layout-png`: standard 
 macros, the VDD and VSS mesh, the monitor keep-out at the north-east corner, the 39 spare-cell groups
 (yellow) and the signal pins on the south and west edges.
 
-**Release 2.2 is not signed off.** Its whole sign-off run `release22_signoff` passed 21 checks, among
-them slack (+23.9 ps setup, +9.8 ps hold), electrical, lvs, equiv, rtl, power and ir, but it had not
-finished when the session ended: gate simulation, DRC, routing and the goals have no verdict, and no
-record was written (`runs/release22_signoff.rst`). Throughput stays open: a full-window iteration takes
-451,067 cycles at 4 lanes against 360,000.
+**Release 2.2 is not signed off.** Its whole sign-off run `release22_signoff` gave SIGNOFF FAIL with 24
+checks passing, among them slack (+23.9 ps setup, +9.8 ps hold), electrical, gatesim (24 of 24), drc,
+lvs, equiv, rtl, power (148.75 mW) and ir, and recorded its figures in `runs/signoff.csv`. Its
+`coverage` and `mutants` failed on a bench entry of the configuration that a later commit corrected, and
+`release22_function` passes them on the corrected one. Throughput stays open: a full-window iteration
+takes 451,067 cycles at 4 lanes against 360,000 (`runs/release22_signoff.rst`).
 
 The block is flat, so the sign-off command's timing is the flat timing of the whole macro.
 
@@ -54,8 +55,8 @@ it expects `IRQ_ENABLE` to read back two bits and `CYCLES_LAST` never to pass `C
 What is not signed off:
 
 - Throughput: a full-window iteration takes 451,067 cycles at 4 lanes against 360,000.
-- The whole sign-off run did not finish, so gate simulation, DRC, routing, the goals and the record have
-  no verdict, and the release run has not been made.
+- No single whole run passes everything but throughput: coverage and mutants pass in `release22_function`
+  beside the whole run, and the release run has not been made.
 - The SS timing model misses the views read-back on `m_axis_tready` by 11.79 ps (limit 2.0 ps).
 - Every figure on an SRAM path is an estimate, because the kit's SRAM views are typical only.
 
@@ -143,10 +144,10 @@ of commit `eded5e1`, and from the layout and views records (`runs/release22_sign
 | Clock insertion, lite_clk against clk | within 30 ps | 10.2 ps at SS, 5.2 ps at FF | `make handoff-reports` in `release22_views` |
 | Global routing before detailed routing | no overflow | 8 edges (1 on M2, 6 on M4, 1 on M6), none short of tracks (miss; 2 in release 2.1); 0 router violations | `release22_layout` |
 | Timing models against flat timing | within 2.0 ps | 0.39 ps at FF; 11.79 ps at SS on `m_axis_tready` (miss), 1.13 ps on every other port group | `make views-read` in `release22_views` |
-| Bit-exact results | every output beat | 12 of 12 bench runs on the RTL and the four new cases (`make bench-cases`); gate simulation of both netlists not finished in the whole run | `release22_function`, `release22_signoff` |
+| Bit-exact results | every output beat | 12 of 12 bench runs on the RTL and on both netlists (24 of 24 items), and the four new cases (`make bench-cases`) | `release22_function`, `release22_signoff` |
 | Coverage | 90% of lines and branches | 99.38% of lines, 99.27% of branches (99.3% and 99.2% by the design's own bench alone) | `release22_function` |
 | Mutants | 85% of all, 70% of control | 100.0% of all and 95.0% of control (100.0% and 85.0% by the design's own bench alone) | `release22_function` |
-| Static IR drop | 3% per rail | 1.37% on VDD, 1.33% on VSS | `release22_signoff` |
+| Static IR drop | 3% per rail | 1.37% on VDD, 1.33% on VSS, 148.75 mW on the workload | `release22_signoff` |
 | Equivalence of the final netlist | a verdict | `equiv`: equal to the RTL's synthesis, 6 of 6 items; `rtl`: equal to the RTL, 7 of 7 items, with 253 of 55,845 compare points of the FMA multipliers on 20,000 random cycles | `release22_signoff` |
 
 ## What is closed and what is open
@@ -179,10 +180,9 @@ Open:
 - Throughput (listed in `signoff/pending`): 451,067 cycles per full-window iteration at 4 lanes against
   360,000, 247,515 at 8 lanes against 180,000 and 247,546 at 10 against 144,000. `runs/model_cycles.rst`
   gives the floor, the profile, the attempts and engine 2, whose relinearization and recovery bind.
-- The whole sign-off run `release22_signoff` did not finish in the session: `gatesim`, `drc`, `routing`,
-  `levels`, `goals`, `faults` and `record` have no verdict, and `runs/signoff.csv` still holds release
-  2.0's figures. Its `coverage` and `mutants` stopped on the locked gate-probe bench, which a later commit
-  replaced, and `release22_function` passes them. The release run has not been made.
+- Release 2.2 has no whole run in which every check but throughput passes: in `release22_signoff`
+  `coverage` and `mutants` stopped on the locked gate-probe bench of the configuration, which a later
+  commit replaced, and `release22_function` passes them. The release run has not been made.
 - The locked testbench predates the iteration interrupt: it expects `IRQ_ENABLE` to read back two bits
   and `CYCLES_LAST` never to pass `CYCLES_MAX`, so its `registers` and `backpressure` runs fail on `rtl/`.
   The sign-off command runs it with the interrupt's patch applied (`tests/irq/bench.patch`), as release
