@@ -9,7 +9,7 @@ Whole run
 
 Run ``release22_signoff`` is ``make signoff NUM_THREADS=8 SIGNOFF_ARGS="-j 3 --record"`` in a clean clone
 of commit ``3964122`` with an empty build folder, started at 18:54. Its layout is the working build's,
-byte for byte (netlist and DEF). A first start, at commit ``890e2c6``, was stopped after 30 minutes,
+byte for byte (netlist and DEF). A first start (``release22_signoff_first``), at commit ``890e2c6``, was stopped after 30 minutes,
 because its bench was still the locked testbench, whose ``registers`` and ``backpressure`` runs fail on
 the interrupt's registers. The clone of ``3964122`` runs the patched copy of ``design.json``, but its
 extra benches (8 lanes, gate probe) were still the locked copy, which commit ``eded5e1`` changed. Its

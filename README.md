@@ -46,8 +46,8 @@ and the bench on those four cases (`make bench-cases`). The hand-off views carry
 stand alone, with the block's mean clock arrival as a number (`doc/integration.rst`, Hand-off views).
 The repairs add 1,440 cycles to a full-window iteration at 4 lanes, which takes 451,067.
 
-ECO 1's scripts and patches stay in `eco/iteration_irq` and run at commit `8d49d3a`. Neither the build
-nor CI reads them. The testbench is locked at release 2.0's interface, so the interrupt's checks and its
+ECO 1's layout script, RTL and unit-test patches and mutant list stay in `eco/iteration_irq` and run at
+commit `8d49d3a`. Neither the build nor CI reads them. The testbench is locked at release 2.0's interface, so the interrupt's checks and its
 two runs live in `tests/irq/bench.patch`, which make applies to a copy, and the sign-off command runs that
 copy (`design.json`). The locked copy fails its `registers` and `backpressure` runs on `rtl/`, because
 it expects `IRQ_ENABLE` to read back two bits and `CYCLES_LAST` never to pass `CYCLES_MAX` during a run.
@@ -154,16 +154,21 @@ of commit `eded5e1`, and from the layout and views records (`runs/release22_sign
 
 Closed in release 2.2 (commit `3964122`, not signed off):
 
-- The four repairs, each with a test that fails on release 2.1 and passes now (engine test
+- The four repairs, each with a test that fails on release 2.1 and passes now, the front end's part of
+  the first excepted (engine test
   `after-stop-LANES`, model cases and `make bench-cases`), and the iteration interrupt moved from ECO 1
   into `rtl/` with its unit tests and bench runs (`runs/release22_layout.rst`).
 - The layout through detailed routing with no router violation, setup +23.9 ps and hold +9.8 ps in
-  sign-off, and the sign-off command's size, structure, design, grid, placement, crossings, lvs, equiv, rtl, electrical, parasitics, slack, corners, bench, power, exceptions, constrained, clocks, sdc, macros and ir checks passing in `release22_signoff`, with lock, coverage and mutants in `release22_function` (`runs/release22_signoff.rst`).
+  sign-off. In `release22_signoff` 24 checks of the sign-off command pass, gatesim, drc, routing, rtl
+  and ir among them, and lock, coverage and mutants pass in `release22_function`
+  (`runs/release22_signoff.rst`).
 - Hand-off views whose constraint files stand alone, read in the timer with nothing of the sign-off
   command loaded (`make views-read`), and the clock skew that the block tolerates between its two clock
   pins (`doc/integration.rst`, Clocks).
 - CI checks route, floorplan, scan and the target checks on the layout that is released, and fails on a
-  router violation or negative slack that `signoff/pending` does not list. A dry run of commit `eded5e1` with an empty HOME, beside the sign-off run, passed 17 steps and lost 3 to the machine's memory; those 3 pass when run alone (`runs/release22_signoff.rst`).
+  router violation or negative slack that `signoff/pending` does not list. A dry run of commit `eded5e1`
+  with an empty HOME, beside the sign-off run, passed 17 steps and lost 3 to the machine's memory. Those
+  3 pass when run alone (`runs/release22_signoff.rst`).
 
 Closed in release 2.1 (commit `9a8eac2`): spare cells in the base, ECO 1 in metal on 36 spare cells with
 its tests and mutants, and the checks of `runs/eco1_signoff.rst`.
