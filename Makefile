@@ -16,7 +16,6 @@ include tests/engine2/engine2.mk
 include tests/engine2/stream.mk
 include tb/bench.mk
 include scripts/checks.mk
-include tests/irq/irq.mk
 include tests/bench_cases/bench_cases.mk
 -include tests/xcheck/xcheck.mk
 
@@ -66,7 +65,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_CONFIG ?= signoff/iue.toml
 SIGNOFF_OUT ?= build/signoff/iue
 SIGNOFF_OWN := check-route check-floorplan check-floorplan-bad checks xcheck views-read handoff-reports
-signoff: finish views bench-patch
+signoff: finish views
 	@status=0; \
 	echo "signoff: the sign-off command on $(SIGNOFF_CONFIG)"; \
 	signoff run $(SIGNOFF_ARGS) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \

@@ -58,7 +58,7 @@
     "files": [
       "tb/iue_input_monitor.sv",
       "tb/iue_output_monitor.sv",
-      "build/irq-bench/src/tb/iue_tb.sv"
+      "tb/iue_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -46,7 +46,6 @@ model_and_units() {
     step four-state make xcheck
     step engine-four-state make engine-fourstate
     step gate-probe make gate-probe gate-probe-bad
-    step irq-bench make irq-bench
 }
 
 # Group 2: testbench, coverage and mutants on the RTL through the sign-off command, then the bench on the cases
@@ -75,9 +74,6 @@ layout_checks() {
     wait $equiv
 }
 
-# Patched copy of the testbench, which two groups read
-step bench-patch make bench-patch
-
 model_and_units > build/ci/group-units.out 2>&1 &
 units=$!
 function_checks > build/ci/group-function.out 2>&1 &
@@ -95,7 +91,7 @@ passed=0
 failed=0
 listed=0
 for key in model arithmetic control-streams engine streamer pivot-path four-state engine-four-state gate-probe \
-    bench-patch irq-bench signoff-function bench-cases flow signoff-equiv \
+    signoff-function bench-cases flow signoff-equiv \
     vt-share register-fanout stage-balance clock-tree scan-shift; do
     if [ -f "build/ci/$key.verdict" ]; then
         read -r verdict seconds < "build/ci/$key.verdict"

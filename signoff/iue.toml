@@ -44,10 +44,9 @@ stage = "layout"
 reason = "the scan chains are stitched by location after global placement"
 
 # Lane-count independence
-# Every bench of the command is the testbench with the interrupt's patch (tests/irq/irq.mk).
 [[extra_bench]]
 top = "iue_tb"
-files = ["tb/iue_input_monitor.sv", "tb/iue_output_monitor.sv", "build/irq-bench/src/tb/iue_tb.sv"]
+files = ["tb/iue_input_monitor.sv", "tb/iue_output_monitor.sv", "tb/iue_tb.sv"]
 defines = ["IUE_LANES=8"]
 plusargs = ["+test=workload"]
 
@@ -55,7 +54,7 @@ plusargs = ["+test=workload"]
 # The design's bench may not reach inside the design, so the probe of the gate cells runs only in this build.
 [[extra_bench]]
 top = "iue_tb"
-files = ["tb/iue_gate_probe.sv", "tb/iue_input_monitor.sv", "tb/iue_output_monitor.sv", "build/irq-bench/src/tb/iue_tb.sv"]
+files = ["tb/iue_gate_probe.sv", "tb/iue_input_monitor.sv", "tb/iue_output_monitor.sv", "tb/iue_tb.sv"]
 defines = ["IUE_GATE_PROBE"]
 plusargs = ["+test=registers", "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7"]
 

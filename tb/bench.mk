@@ -15,7 +15,7 @@ BENCH_CELLS := tests/engine/models/ICGx1_ASAP7_75t_R.v
 BENCH_FILES := $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_CELLS) $(BENCH_SOURCES)
 
 # Runs, one plusargs entry each
-BENCH_RUNS := workload registers backpressure malformed iterations failures core_reset lite_reset reset_min stream_reset
+BENCH_RUNS := workload registers backpressure malformed iterations failures core_reset lite_reset reset_min stream_reset irq irq_resets
 BENCH_ARGS_backpressure := +test=backpressure +seed=3
 BENCH_ARGS_reset_min := +test=reset_min +verilator+rand+reset+2 +verilator+seed+7
 bench_args = $(or $(BENCH_ARGS_$(1)),+test=$(1))

@@ -47,10 +47,7 @@ stand alone, with the block's mean clock arrival as a number (`doc/integration.r
 The repairs add 1,440 cycles to a full-window iteration at 4 lanes, which takes 451,067.
 
 ECO 1's layout script, RTL and unit-test patches and mutant list stay in `eco/iteration_irq` and run at
-commit `8d49d3a`. Neither the build nor CI reads them. The testbench is locked at release 2.0's interface, so the interrupt's checks and its
-two runs live in `tests/irq/bench.patch`, which make applies to a copy, and the sign-off command runs that
-copy (`design.json`). The locked copy fails its `registers` and `backpressure` runs on `rtl/`, because
-it expects `IRQ_ENABLE` to read back two bits and `CYCLES_LAST` never to pass `CYCLES_MAX` during a run.
+commit `8d49d3a`. Neither the build nor CI reads them.
 
 What is not signed off:
 
@@ -188,10 +185,6 @@ Open:
 - Release 2.2 has no whole run in which every check but throughput passes: in `release22_signoff`
   `coverage` and `mutants` stopped on the locked gate-probe bench of the configuration, which a later
   commit replaced, and `release22_function` passes them. The release run has not been made.
-- The locked testbench predates the iteration interrupt: it expects `IRQ_ENABLE` to read back two bits
-  and `CYCLES_LAST` never to pass `CYCLES_MAX`, so its `registers` and `backpressure` runs fail on `rtl/`.
-  The sign-off command runs it with the interrupt's patch applied (`tests/irq/bench.patch`), as release
-  2.1 did.
 - The SS timing model gives `m_axis_tready` 11.79 ps less setup slack than flat timing (limit 2.0 ps), so
   `make views-read`, and with it `make signoff`, fails. The cause was not found
   (`runs/release22_layout.rst`, Hand-off views).
@@ -242,7 +235,6 @@ only.
 | `make engine-tests` | The engine's RTL beside the model, cycle by cycle, with random programs, the generated program on five scenes, resets inside streams and runs that must fail |
 | `make stream-tests` | The RTL streamer against the model's expansion, micro-operation by micro-operation, at 4, 8 and 10 lanes, then with a spoilt table, which must fail |
 | `make bench`, `make bench-lanes`, `make bench-fourstate` | The locked testbench in Verilator, at 4 and 8 lanes, and in the four-state simulator |
-| `make bench-patch`, `make irq-bench` | The testbench with the interrupt's patch, which the sign-off command runs, and its two runs of the interrupt |
 | `make bench-cases` | The locked testbench on the model cases `inactive_track`, `negated_clone`, `prior_row96` and `prior_nan` |
 | `make engine-fourstate` | The engine in the four-state simulator from unknown state, with a core reset inside a stream, then with the streamer kept out of the reset, which must fail |
 | `make gate-probe`, `make gate-probe-bad` | The testbench's clock gate probe over the workload, iterations and failures runs, whose program has lane reciprocals, then with the lane gates tied open, which must fail |
