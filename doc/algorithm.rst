@@ -21,7 +21,10 @@ ends with ``NAN_CHECK``, whose phase number is the one in the table, so a run th
 
 Before the first iteration the program copies the prior from the packed column layout into the block layout
 (Memory use). Row 96 of the prior is neither moved nor read, and a ``NAN_CHECK`` with phase number 2
-follows the copy, so a NaN or infinity in the prior fails the run in phase 2 whatever its column.
+follows the copy, so a NaN or infinity in the prior fails the run in phase 2 whatever its column. The
+program then writes the activity word of every track (Relinearization). Both steps run once a run, ahead of
+``ITER_BEGIN``, so the iteration counts below leave them out. The activity words take 624 cycles at 4 to 7
+lanes and 408 at 8 to 10.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +34,7 @@ follows the copy, so a NaN or infinity in the prior fails the run in phase 2 wha
      - Lanes work on
    * - 1 Clone table
      - Rotation and position of each clone, prior error e, cleared pose blocks
-     - lane 0
+     - lanes 0 to G - 1, lane l on clones 2l and 2l + 1 of each pass
    * - 2 Prior
      - Working triangle from the prior triangle, gradient row -Lambda e
      - lanes 0 to 3, lane l on the columns 4q + l
@@ -60,7 +63,7 @@ Clone k has states 6k to 6k + 5: the rotation error dtheta, with R = R^ Exp(dthe
 then the position in the world. The prior error of a clone is (dtheta, p - p_m), with dtheta the rotation
 from the prior mean to the estimate, whatever the signs of the two quaternions. Phase 1 takes it as
 dtheta = 2 sgn(w) vec(q_m^-1 (x) q), where w = (a0 q0 + a1 q1) + (a2 q2 + a3 q3) is the scalar part of
-q_m^-1 (x) q for q_m = a. The sign comes from r = w c + 1.5 x 2^23, where c is the centre's reciprocal square
+q_m^-1 (x) q for q_m = a. The sign comes from r = w c + 1.5 x 2^23, where c is the lane's reciprocal square
 root of w w + 2^-120, and the factor 2r - 3 x 2^23 is exactly -2, 0 or 2. It is 0 only where |w| is below
 about 2^-60.8, and it takes the place of the factor 2 on each component. Phase 8 updates each clone
 as q <- (q (x) (1, dtheta/2)) / \|q (x) (1, dtheta/2)\| and p <- p + dp, and each active track as
@@ -159,11 +162,14 @@ The forward substitution with L_f turns each row into a row of U, and one store 
 lanes into the row table. Row 96 receives v, and the Schur update of the track follows. The pose blocks
 are summed in track order because the tracks of a group take their turns in order.
 
-The first pass of phases 3 and 8 keeps an inactive track's values out of every FMA. After the track mask,
-each lane loads an inactive-track mask, made from the FP32 value with bits ``0x3F80FFFF`` by writing +0 into
-it predicated on each clone bit 0 to 15 in turn. Predicated on that mask, FMAs then write rho = 1,
-beta = alpha = 0, q_a = (1, 0, 0, 0) and p_a = 0 in that order, and the track mask is loaded again before
-1 / rho, f and D are formed. An inactive track can therefore hold any values, zero and NaN among them.
+The first pass of phases 3 and 8 keeps an inactive track's values out of every FMA. Before the first
+iteration each lane loads the mask of a track and writes 1.0 with all clone bits set (``0x3F80FFFF``) into a
+register that starts at +0, predicated on each clone bit 0 to 15 in turn. The result goes to value 3 of the
+track's first row, which the interface leaves zero, and is the track's activity word. The first pass loads it
+with the track row and runs every FMA of 1 / rho, f and D predicated on it, then loads the track mask for the
+observations. An inactive track can therefore hold any values, zero and NaN among them, and its point words
+hold stale values that only FMAs predicated on its clone bits read. The activity word never leaves the block,
+because the output carries only the third row of each track.
 
 A track with a zero mask has H_ff = 0. To avoid a failing check, the generator adds 1 - a to each
 diagonal entry, where a is an activity flag set to 1.0 by any observing clone. The factor is then the
@@ -302,17 +308,17 @@ the two phases alternate track by track. The iteration ends one cycle later with
      - 8 lanes
      - 10 lanes
    * - 1 Clone table
-     - 1,613
-     - 1,599
-     - 1,598
+     - 499
+     - 332
+     - 331
    * - 2 Prior
      - 3,257
      - 3,257
      - 3,257
    * - 3 Relinearization
-     - 110,849
-     - 58,465
-     - 58,473
+     - 110,449
+     - 58,329
+     - 58,345
    * - 4 Schur update
      - 243,392
      - 127,808
@@ -330,14 +336,17 @@ the two phases alternate track by track. The iteration ends one cycle later with
      - 4,883
      - 4,883
    * - 8 Recovery and update
-     - 38,960
-     - 21,136
-     - 21,160
+     - 38,560
+     - 21,000
+     - 21,032
    * - Iteration
-     - 451,067
-     - 247,515
-     - 247,546
+     - 449,153
+     - 245,976
+     - 246,023
 
-The programs take 4,019, 4,031, 3,999, 4,010, 4,062, 4,066 and 4,081 words at 4 to 10 lanes
+The programs take 4,051, 4,063, 4,031, 4,042, 4,193, 4,199 and 4,214 words at 4 to 10 lanes
 (``make model-engine2``). The Integration notes, section Throughput, compare the iteration with its
-target.
+target. ``make check-cycles`` runs the generated programs, the programs of ``rtl/iue_ucode_rom.sv`` and any
+bench workload logs that you name, and fails where an iteration takes more than 449,627 cycles at 4 lanes,
+246,459 at 8 or 246,490 at 10, the figures that release 2.1 stated. ``make check-cycles-bad`` shows that
+release 2.2's ROM and its bench log fail it.

@@ -167,9 +167,9 @@ and the ``bcw`` look-ahead. It also fails when a micro-operation of the model fi
    * - ``stream-loop-LANES``
      - 12 random programs at 4, 8 and 10 lanes with a loop whose end lies on the word after a Schur
        ``STREAM``, so that the loop end is fetched while the fetch is held
-   * - ``spoilt-fetch-hold``, ``spoilt-skip-400``
+   * - ``spoilt-fetch-hold``, ``spoilt-skip-482``
      - Must fail: a loop end taken under the fetch hold, and a wrong skip address for the loop at ROM
-       word 400. Every run compares the fetched skip address with the model's at each loop issue, because
+       word 482. Every run compares the fetched skip address with the model's at each loop issue, because
        a skip address only changes the results when a loop runs zero times.
    * - ``nan-LANES-idle``, ``nan-LANES-all``
      - The window for two iterations with the register files of the lanes that streams leave off (5, 6, 7,

@@ -1313,6 +1313,7 @@ typedef struct {
     int raw;        /* must reach memory bit for bit, never through an FMA */
     int home;       /* gradient row it was loaded from and can be reloaded from, or -1 */
     int home_step;  /* row distance between the lanes of a wide kernel */
+    int pred_copy;  /* predicate register of the value's copies, or -1 for unpredicated copies */
     int word_op;    /* wide kernel: load that brings the value back with its whole word, or -1 */
     int home_region;
     int spill_word; /* wide kernel with 32 entries: spill word that holds the value, or -1 */
@@ -1355,6 +1356,9 @@ static int k_pred_ar;
 
 /* Predicate register of the ops recorded next, so that one kernel can test several clone bits */
 static int k_pred_now;
+
+/* Every FMA recorded next is predicated, and its results may be stored (a track's setup) */
+static int k_pred_all;
 static int reg_value[IUE_RF_MAX];
 static int reg_touched[IUE_RF_MAX];
 
@@ -1417,6 +1421,7 @@ static int k_value(void)
     v->home_step = 0;
     v->word_op = -1;
     v->spill_word = -1;
+    v->pred_copy = -1;
     return value_count++;
 }
 
@@ -1464,6 +1469,8 @@ static int k_fma_op(int pred, int target, int a, int b, int c, int neg_product, 
     o->neg_product = neg_product;
     o->neg_addend = neg_addend;
     o->imm = imm;
+    if (k_pred_all)
+        pred = 1;
     o->pred = pred;
     o->target = target;
     for (i = 0; i < 3; i++)
@@ -1473,6 +1480,8 @@ static int k_fma_op(int pred, int target, int a, int b, int c, int neg_product, 
             unsafe = 1;
         }
     o->dst = k_value();
+    if (k_pred_all)
+        values[o->dst].pred_copy = k_pred_now;
     if (pred && target < 0)
         values[o->dst].unsafe = 1;
     else if (target >= 0)
@@ -1588,7 +1597,7 @@ static void k_store(int sel, int ar, int offset, int size, int region, const int
     o->region = region;
     for (i = 0; i < size; i++) {
         o->vals[i] = vals[i];
-        if (vals[i] >= 0 && values[vals[i]].unsafe)
+        if (vals[i] >= 0 && values[vals[i]].unsafe && !k_pred_all)
             k_fail("a predicated value is stored");
     }
 }
@@ -2032,7 +2041,7 @@ static int ensure(int v, int position, unsigned locked, int want)
         if (want >= 0 && r != want) {
             if (values[v].raw)
                 k_fail("a raw value would pass through an FMA");
-            set_lanes(0, 0);
+            set_lanes(values[v].pred_copy >= 0, values[v].pred_copy);
             copy_value(want, (int)IUE_OPERAND_RF(r));
             lane_mode_default = IUE_LANES_ALL;
             reg_value[r] = -1;
@@ -2282,7 +2291,7 @@ static void emit_store(const kernel_op_t *o, int i)
             if (values[v].raw)
                 k_fail("a raw value would pass through an FMA");
             if (wide)
-                set_lanes(0, 0);
+                set_lanes(values[v].pred_copy >= 0, values[v].pred_copy);
             else
                 lane_mode_default = IUE_LANES_LIMIT;
             copy_value(t, (int)IUE_OPERAND_RF(values[v].reg));
@@ -2491,6 +2500,15 @@ static void k_order(void)
                 defined[o->dst + j] = i;
                 loaded_by[o->dst + j] = o->ar;
             }
+        if (o->kind == KO_STORE)
+            for (j = 0; j < o->size; j++)
+                if (o->vals[j] >= 0 && values[o->vals[j]].pred_copy >= 0) {
+                    /* The value's copy into the stored word is predicated too */
+                    if (c > pred_read)
+                        pred_read = c;
+                    if (c > ar_read[values[o->vals[j]].pred_copy & 15])
+                        ar_read[values[o->vals[j]].pred_copy & 15] = c;
+                }
         if (o->kind == KO_LOAD || o->kind == KO_STORE) {
             if (c > ar_read[o->ar])
                 ar_read[o->ar] = c;
@@ -2818,7 +2836,10 @@ static void clone_table(void)
     ctrl(IUE_NAN_CHECK, 0, 0, 1);
 }
 
-/* Phase 1 of engine 2: clone table two clones a pass, prior error packed four values a Hessian word */
+/* Address registers of phase 1 in engine 2, clear of the lane numbers */
+enum { AR_POSE_ROW = 9, AR_CLONE_ROW = 10, AR_E_WORD = 11 };
+
+/* Phase 1 of engine 2: clone table two clones a lane, prior error packed four values a Hessian word */
 static void e2_clone_table(void)
 {
     int R[9], e[2][6], i, c;
@@ -2843,30 +2864,38 @@ static void e2_clone_table(void)
         lane_mode_default = IUE_LANES_ALL;
     }
 
-    ar_set(AR_A, 0);
-    ar_set(AR_B, 0);
-    ar_set(AR_C, 0);
-    loop_begin(IUE_COUNT_VALUE, 0, 8);
+    /* Two clones a lane, lane l on clones 2l and 2l + 1 of each pass */
+    wide = lanes >= 8 ? 8 : 4;
+    k_rf = IUE_RF_MAX;
+    set_lane_registers();
+    ar_set(AR_POSE_ROW, 0);
+    ar_set(AR_CLONE_ROW, 0);
+    ar_set(AR_E_WORD, 0);
+    loop_begin(IUE_COUNT_VALUE, 0, 8 / wide);
     k_begin(AR_ZERO);
     for (c = 0; c < 2; c++) {
-        int q01 = k_load(IUE_SEL_POSE, AR_A, 4 * c + 0, 2, REGION_POSE);
-        int q23 = k_load(IUE_SEL_POSE, AR_A, 4 * c + 1, 2, REGION_POSE);
-        int p01 = k_load(IUE_SEL_POSE, AR_A, 4 * c + 2, 2, REGION_POSE);
-        int p2 = k_load(IUE_SEL_POSE, AR_A, 4 * c + 3, 2, REGION_POSE);
-        int a01 = k_load(IUE_SEL_POSE, AR_A, 4 * c + 64, 2, REGION_POSE);
-        int a23 = k_load(IUE_SEL_POSE, AR_A, 4 * c + 65, 2, REGION_POSE);
-        int b01 = k_load(IUE_SEL_POSE, AR_A, 4 * c + 66, 2, REGION_POSE);
-        int b2 = k_load(IUE_SEL_POSE, AR_A, 4 * c + 67, 2, REGION_POSE);
+        int q01 = k_load_as(ACCESS_EACH, 8, IUE_SEL_POSE, AR_POSE_ROW, 4 * c + 0, 2, REGION_POSE);
+        int q23 = k_load_as(ACCESS_EACH, 8, IUE_SEL_POSE, AR_POSE_ROW, 4 * c + 1, 2, REGION_POSE);
+        int p01 = k_load_as(ACCESS_EACH, 8, IUE_SEL_POSE, AR_POSE_ROW, 4 * c + 2, 2, REGION_POSE);
+        int p2 = k_load_as(ACCESS_EACH, 8, IUE_SEL_POSE, AR_POSE_ROW, 4 * c + 3, 2, REGION_POSE);
+        int a01 = k_load_as(ACCESS_EACH, 8, IUE_SEL_POSE, AR_POSE_ROW, 4 * c + 64, 2, REGION_POSE);
+        int a23 = k_load_as(ACCESS_EACH, 8, IUE_SEL_POSE, AR_POSE_ROW, 4 * c + 65, 2, REGION_POSE);
+        int b01 = k_load_as(ACCESS_EACH, 8, IUE_SEL_POSE, AR_POSE_ROW, 4 * c + 66, 2, REGION_POSE);
+        int b2 = k_load_as(ACCESS_EACH, 8, IUE_SEL_POSE, AR_POSE_ROW, 4 * c + 67, 2, REGION_POSE);
         int q[4] = { q01, q01 + 1, q23, q23 + 1 };
         int a[4] = { a01, a01 + 1, a23, a23 + 1 };
         int p[3] = { p01, p01 + 1, p2 };
         int pp[3] = { b01, b01 + 1, b2 };
-        int w, rounded, twice;
+        int w, root, rounded, twice, row[4];
 
         rotation(q[0], q[1], q[2], q[3], R);
-        for (i = 0; i < 3; i++)
-            k_store4(IUE_SEL_HESS, AR_B, CLONE_BASE + 16 * i + c, REGION_CLONE, R[3 * i], R[3 * i + 1],
-                     R[3 * i + 2], p[i]);
+        for (i = 0; i < 3; i++) {
+            row[0] = R[3 * i];
+            row[1] = R[3 * i + 1];
+            row[2] = R[3 * i + 2];
+            row[3] = p[i];
+            k_store_as(ACCESS_EACH, 2, IUE_SEL_HESS, AR_CLONE_ROW, CLONE_BASE + 16 * i + c, 4, REGION_CLONE, row);
+        }
 
         /*
          * Take 2 sgn(w), w the scalar part of prior^-1 (x) q, so that either sign of q or of the prior gives one
@@ -2874,9 +2903,8 @@ static void e2_clone_table(void)
          * adding 1.5 * 2^23 rounds it to that integer, and 2 rounded - 3 * 2^23 is then exactly -2, 0 or 2.
          */
         w = k_add(k_fma(a[1], q[1], k_mul(a[0], q[0])), k_fma(a[3], q[3], k_mul(a[2], q[2])));
-        k_bc_lane(k_fma_op(0, -1, w, w, V_IMM, 0, 0, 0x03800000u));
-        k_xfer(IUE_RSQRT);
-        rounded = k_fma_op(0, -1, w, V_BC, V_IMM, 0, 0, bits_of(12582912.0f));
+        root = k_reciprocal(k_fma_op(0, -1, w, w, V_IMM, 0, 0, 0x03800000u), IUE_RSQRT, 0);
+        rounded = k_fma_op(0, -1, w, root, V_IMM, 0, 0, bits_of(12582912.0f));
         twice = k_fma_op(0, -1, rounded, V_IMM, k_const(25165824.0f), 0, 1, bits_of(2.0f));
 
         /* 2 sgn(w) vec(prior^-1 (x) q) */
@@ -2890,14 +2918,19 @@ static void e2_clone_table(void)
     }
 
     /* Twelve values of the two clones fill three words of the prior error */
-    k_store4(IUE_SEL_HESS, AR_C, E2_E_BASE, REGION_E, e[0][0], e[0][1], e[0][2], e[0][3]);
-    k_store4(IUE_SEL_HESS, AR_C, E2_E_BASE + 1, REGION_E, e[0][4], e[0][5], e[1][0], e[1][1]);
-    k_store4(IUE_SEL_HESS, AR_C, E2_E_BASE + 2, REGION_E, e[1][2], e[1][3], e[1][4], e[1][5]);
-    k_ctrl(IUE_AR_ADD, AR_A, 0, 8);
-    k_ctrl(IUE_AR_ADD, AR_B, 0, 2);
-    k_ctrl(IUE_AR_ADD, AR_C, 0, 3);
+    for (i = 0; i < 3; i++) {
+        int word[4];
+
+        for (c = 0; c < 4; c++)
+            word[c] = e[(4 * i + c) / 6][(4 * i + c) % 6];
+        k_store_as(ACCESS_EACH, 3, IUE_SEL_HESS, AR_E_WORD, E2_E_BASE + i, 4, REGION_E, word);
+    }
     k_end();
+    ar_add(AR_POSE_ROW, 8 * wide);
+    ar_add(AR_CLONE_ROW, 2 * wide);
+    ar_add(AR_E_WORD, 3 * wide);
     loop_finish();
+    wide = 0;
     ctrl(IUE_NAN_CHECK, 0, 0, 1);
 }
 
@@ -3437,6 +3470,47 @@ static int wide_track_word(int word)
     return k_load_as(ACCESS_EACH, 4, IUE_SEL_TRACK, AR_TROW, word, 4, REGION_TRACK);
 }
 
+/*
+ * Activity word of every track, once a run: value 3 of the track's first row, which the interface leaves zero, gets
+ * 1.0 with all clone bits set (0x3F80FFFF) when any clone observes the track and +0 when none does. The first pass
+ * of phases 3 and 8 loads it as the mask of its track's setup, so an inactive track's row never reaches an FMA.
+ */
+static void e2_activity_words(void)
+{
+    int i;
+
+    wide = lanes >= 8 ? 8 : 4;
+    k_rf = IUE_RF_MAX;
+    set_lane_registers();
+    ar_set(AR_TROW, 0);
+    loop_begin(IUE_COUNT_VALUE, 0, 64 / wide);
+    k_begin(AR_ZERO);
+    {
+        int pa = wide_track_word(0);
+        int feature = wide_track_word(2);
+        int active = k_zero();
+        int out[4];
+
+        k_mask_load(feature + 3);
+        for (i = 0; i < 16; i++) {
+            k_ctrl(IUE_AR_SET, AR_PRED, 0, i);
+            k_pred_now = AR_PRED;
+            active = k_fma_op(1, active, V_IMM, V_ONE, V_ZERO, 0, 0, 0x3F80FFFFu);
+        }
+        k_pred_now = AR_ZERO;
+        for (i = 0; i < 3; i++) {
+            raw(pa + i);
+            out[i] = pa + i;
+        }
+        out[3] = active;
+        k_store_as(ACCESS_EACH, 4, IUE_SEL_TRACK, AR_TROW, 0, 4, REGION_TRACK, out);
+    }
+    k_end();
+    ar_add(AR_TROW, 4 * wide);
+    loop_finish();
+    wide = 0;
+}
+
 static void wide_setup(void)
 {
     int R[9], i;
@@ -3448,40 +3522,24 @@ static void wide_setup(void)
         int feature = wide_track_word(2);
         int inverse, zero, zeros[4], point[12], p[3], q[4], f[3];
 
-        k_mask_load(feature + 3);
+        /*
+         * An inactive track may hold any values, a zero depth or a NaN among them, and an FMA on them would set a
+         * sticky bit. Engine 2 therefore runs the setup under the track's activity word and loads the clone mask
+         * after it. The point words of an inactive track then hold stale values, which only FMAs predicated on
+         * its clone bits read.
+         */
+        if (engine == 2) {
+            k_mask_load(pa + 3);
+            k_pred_all = 1;
+        } else {
+            k_mask_load(feature + 3);
+        }
         for (i = 0; i < 3; i++) {
             p[i] = pa + i;
             f[i] = feature + i;
         }
         for (i = 0; i < 4; i++)
             q[i] = qa + i;
-
-        /*
-         * An inactive track may hold any values, a zero depth or a NaN among them, and an FMA on them would set a
-         * sticky bit. Engine 2 therefore loads a mask that is all ones for a track that no clone observes, puts
-         * (0, 0, 0), (1, 0, 0, 0) and (0, 0, 1) in place of its row, and then loads the real mask again for the
-         * observations.
-         */
-        if (engine == 2) {
-            int inactive = k_fma_op(0, -1, V_IMM, V_ONE, V_ZERO, 0, 0, 0x3F80FFFFu);
-
-            for (i = 0; i < 16; i++) {
-                k_ctrl(IUE_AR_SET, AR_PRED, 0, i);
-                k_pred_now = AR_PRED;
-                inactive = k_fma_op(1, inactive, V_ZERO, V_ONE, V_ZERO, 0, 0, 0);
-            }
-            k_pred_now = AR_ZERO;
-            k_mask_load(inactive);
-
-            /* Replace the depth first, for the reciprocal */
-            for (i = 2; i >= 0; i--)
-                f[i] = k_fma_op(1, f[i], i < 2 ? V_ZERO : V_ONE, V_ONE, V_ZERO, 0, 0, 0);
-            for (i = 0; i < 4; i++)
-                q[i] = k_fma_op(1, q[i], i ? V_ZERO : V_ONE, V_ONE, V_ZERO, 0, 0, 0);
-            for (i = 0; i < 3; i++)
-                p[i] = k_fma_op(1, p[i], V_ZERO, V_ONE, V_ZERO, 0, 0, 0);
-            k_mask_load(feature + 3);
-        }
 
         inverse = k_reciprocal(f[2], IUE_RCP, 0);
         rotation(q[0], q[1], q[2], q[3], R);
@@ -3496,6 +3554,9 @@ static void wide_setup(void)
         }
         for (i = 0; i < 3; i++)
             wide_store_point_word(i, &point[4 * i]);
+        k_pred_all = 0;
+        if (engine == 2)
+            k_mask_load(feature + 3);
         zero = k_zero();
         for (i = 0; i < 4; i++)
             zeros[i] = zero;
@@ -4724,6 +4785,7 @@ static void build_program(void)
         /* The layout change moves values through FMAs, so a NaN of the prior is reported with phase 2 */
         ctrl(IUE_NAN_CHECK, 0, 0, 2);
         e2_copy_words(0, IUE_PRIOR_BASE, IUE_TRIANGLE_WORDS, REGION_WORK, REGION_PRIOR);
+        e2_activity_words();
     }
     loop_begin(IUE_COUNT_ITERATIONS, 0, 0);
     ctrl(IUE_ITER_BEGIN, 0, 0, 0);

@@ -10,6 +10,7 @@
 #include <unistd.h>
 
 #include "iue_count.h"
+#include "iue_isa.h"
 #include "iue_model.h"
 #include "iue_packet.h"
 #include "iue_reference.h"
@@ -877,9 +878,99 @@ static int report_cycles(void)
     return missed;
 }
 
+/* Words of one lane count's program in a ROM file written by iue_rom */
+static int read_rom_program(const char *path, int lanes, iue_program_t *program)
+{
+    char line[512], header[64];
+    FILE *in = fopen(path, "r");
+    int inside = 0;
+
+    if (!in) {
+        perror(path);
+        return 1;
+    }
+    memset(program, 0, sizeof *program);
+    snprintf(header, sizeof header, "if (LANES == %d) begin", lanes);
+    while (fgets(line, sizeof line, in)) {
+        unsigned address, bits;
+        char digits[64];
+        size_t count;
+        iue_word_t word = { 0, 0, 0 };
+
+        if (strstr(line, "if (LANES == ")) {
+            inside = strstr(line, header) != NULL;
+            continue;
+        }
+        if (!inside || sscanf(line, " 15'd%u: word = %u'h%63[0-9a-fA-F];", &address, &bits, digits) != 3)
+            continue;
+        count = strlen(digits);
+        if (bits != (unsigned)iue_word_bits() || count > 35 || (int)address != program->length) {
+            fprintf(stderr, "%s: word %u at %d lanes does not fit the %d-bit program\n", path, address, lanes,
+                    iue_word_bits());
+            fclose(in);
+            return 1;
+        }
+        word.low = strtoull(digits + (count > 16 ? count - 16 : 0), NULL, 16);
+        digits[count > 16 ? count - 16 : 0] = 0;
+        if (count > 16) {
+            word.high = strtoull(digits + (count > 32 ? count - 32 : 0), NULL, 16);
+            digits[count > 32 ? count - 32 : 0] = 0;
+            if (count > 32)
+                word.top = strtoull(digits, NULL, 16);
+        }
+        if (program->length == program->capacity) {
+            program->capacity = program->capacity ? 2 * program->capacity : 4096;
+            program->code = realloc(program->code, (size_t)program->capacity * sizeof *program->code);
+        }
+        iue_decode(word, &program->code[program->length++]);
+    }
+    fclose(in);
+    if (program->length == 0) {
+        fprintf(stderr, "%s: no program for %d lanes\n", path, lanes);
+        return 1;
+    }
+    return 0;
+}
+
+/* Iteration 2 of the full window with the programs of a ROM file */
+static int report_rom_cycles(const char *path)
+{
+    static const int lane_counts[3] = { 4, 8, 10 };
+    iue_mem_t *window = first_window();
+    iue_mem_t *mem = malloc(sizeof *mem);
+    int failed = 0;
+    int i;
+
+    iue_select_rf(IUE_RF_MAX);
+    printf("full window, iteration 2, programs of %s\n", path);
+    printf("%-6s %-10s %-8s\n", "LANES", "cycles", "words");
+    for (i = 0; i < 3; i++) {
+        iue_program_t program;
+        iue_result_t result;
+        long cycles;
+
+        if (read_rom_program(path, lane_counts[i], &program)) {
+            failed = 1;
+            continue;
+        }
+        memcpy(mem, window, sizeof *mem);
+        memset(&result, 0, sizeof result);
+        if (iue_execute(&program, mem, lane_counts[i], 2, &result) < 0 || result.code || result.iterations_done != 2)
+            cycles = -1;
+        else
+            cycles = (long)result.cycles_iter[1];
+        printf("%-6d %-10ld %-8d%s\n", lane_counts[i], cycles, program.length, cycles < 0 ? "  (run failed)" : "");
+        failed |= cycles < 0;
+        iue_program_free(&program);
+    }
+    free(window);
+    free(mem);
+    return failed;
+}
+
 static int usage(void)
 {
-    fprintf(stderr, "usage: iue_model cases DIR | check DIR | cycles | count | stream\n");
+    fprintf(stderr, "usage: iue_model cases DIR | check DIR | cycles | cycles-rom FILE | count | stream\n");
     return 2;
 }
 
@@ -893,6 +984,8 @@ int main(int argc, char **argv)
         return check_all(argv[2]);
     if (argc == 2 && !strcmp(argv[1], "cycles"))
         return report_cycles();
+    if (argc == 3 && !strcmp(argv[1], "cycles-rom"))
+        return report_rom_cycles(argv[2]);
     if (argc == 2 && !strcmp(argv[1], "count"))
         return report_count();
     if (argc == 2 && !strcmp(argv[1], "stream"))

@@ -92,3 +92,23 @@ relin-schedule: $(MODEL_DIR)/iue_rom
 	@mkdir -p build/relin
 	IUE_KERNEL_DUMP=build/relin/kernels $(MODEL_DIR)/iue_rom build/relin/iue_ucode_rom.sv
 	python3 scripts/relin_schedule.py build/relin/kernels build/relin
+
+# Iteration cycles of the generated programs, the ROM and the bench logs in CYCLES_BENCH_LOGS against the stated
+# figures, then release 2.2's ROM and its bench log, which must fail. tests/cycles holds that ROM as committed at
+# 25c7d88 (gzip -9n) and the workload log of the sign-off command's bench on it.
+CYCLES_BENCH_LOGS ?=
+.PHONY: check-cycles check-cycles-bad
+check-cycles: $(MODEL_DIR)/iue_model
+	python3 scripts/check_cycles.py --model $(MODEL_DIR)/iue_model --rom rtl/iue_ucode_rom.sv \
+	    $(if $(CYCLES_BENCH_LOGS),--bench $(CYCLES_BENCH_LOGS))
+
+check-cycles-bad: $(MODEL_DIR)/iue_model
+	gzip -dc tests/cycles/release22_rom.sv.gz > $(MODEL_DIR)/release22_rom.sv
+	@if python3 scripts/check_cycles.py --model $(MODEL_DIR)/iue_model --rom $(MODEL_DIR)/release22_rom.sv \
+	    --bench tests/cycles/release22_workload.log > $(MODEL_DIR)/check_cycles_bad.log; then \
+	  cat $(MODEL_DIR)/check_cycles_bad.log; echo "check-cycles-bad: release 2.2 passed the cycle check"; exit 1; \
+	fi
+	@grep "FAIL" $(MODEL_DIR)/check_cycles_bad.log
+	@test $$(grep -c "^check_cycles: \(ROM\|bench\).* FAIL$$" $(MODEL_DIR)/check_cycles_bad.log) -eq 4 \
+	    || { echo "check-cycles-bad: release 2.2's ROM and bench log did not fail at every lane count"; exit 1; }
+	@echo "check-cycles-bad: release 2.2's ROM and bench log fail the cycle check, as they must"

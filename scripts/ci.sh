@@ -37,7 +37,7 @@ step() {
 
 # Group 1: model, test cases, ROM, units and the short simulations
 model_and_units() {
-    step model make model model-selftest model-count model-stream model-engine2 check-cases rom
+    step model make model model-selftest model-count model-stream model-engine2 check-cases rom check-cycles-bad
     step arithmetic make unit
     step control-streams make io-tests
     step engine make engine-tests
@@ -53,6 +53,7 @@ model_and_units() {
 function_checks() {
     step signoff-function signoff run -j 6 signoff/iue.toml --only lock,design,bench,coverage,mutants \
         --out build/signoff/ci-function
+    step cycles make check-cycles CYCLES_BENCH_LOGS=build/signoff/ci-function/bench/run.test=workload.log
     step bench-cases make bench-cases
 }
 
@@ -91,7 +92,7 @@ passed=0
 failed=0
 listed=0
 for key in model arithmetic control-streams engine streamer pivot-path four-state engine-four-state gate-probe \
-    signoff-function bench-cases flow signoff-equiv \
+    signoff-function cycles bench-cases flow signoff-equiv \
     vt-share register-fanout stage-balance clock-tree scan-shift; do
     if [ -f "build/ci/$key.verdict" ]; then
         read -r verdict seconds < "build/ci/$key.verdict"

@@ -27,7 +27,7 @@ ENGINE2_VERILATOR := verilator --cc --exe --build -j $(ENGINE2_JOBS) -O2 --asser
 	-Wno-fatal -Wno-lint -Wno-style --top-module iue_engine_harness
 
 ENGINE2_TESTS := generated $(foreach lanes,$(ENGINE2_RANDOM_LANES),random-$(lanes) stream-loop-$(lanes)) \
-	spoilt-memory spoilt-skew spoilt-rcp spoilt-rom spoilt-bcw spoilt-gate spoilt-fetch-hold spoilt-skip-400 \
+	spoilt-memory spoilt-skew spoilt-rcp spoilt-rom spoilt-bcw spoilt-gate spoilt-fetch-hold spoilt-skip-482 \
 	$(foreach lanes,$(ENGINE2_ROM_LANES),$(foreach scene,$(ENGINE2_SCENES),rom-$(lanes)-$(subst :,-,$(scene)))) \
 	rom-10-full-1 reset-4-1-0 reset-4-3-37 reset-4-66-500 reset-8-64-1937 stream-overlap \
 	$(foreach lanes,$(ENGINE2_NAN_IDLE_LANES),nan-$(lanes)-idle) $(foreach lanes,$(ENGINE2_NAN_ALL_LANES),nan-$(lanes)-all) \
@@ -144,13 +144,13 @@ engine-test-spoilt-fetch-hold: $(ENGINE2_BUILD)/hold-4/engine2_test
 	fi; \
 	grep -m 3 "model .*RTL\|no done\|could not be followed" $(ENGINE2_BUILD)/spoilt_fetch_hold.log
 
-# The generated program with no skip address for the loop at word 400, whose count is never zero
-engine-test-spoilt-skip-400: $(ENGINE2_BUILD)/skip-4/engine2_test
-	@if $(ENGINE2_BUILD)/skip-4/engine2_test --scene full --iterations 1 > $(ENGINE2_BUILD)/spoilt_skip_400.log 2>&1; then \
+# The generated program with no skip address for the loop at word 482, whose count is never zero
+engine-test-spoilt-skip-482: $(ENGINE2_BUILD)/skip-4/engine2_test
+	@if $(ENGINE2_BUILD)/skip-4/engine2_test --scene full --iterations 1 > $(ENGINE2_BUILD)/spoilt_skip_482.log 2>&1; then \
 	  echo "engine: a missing skip address was not noticed"; \
 	  exit 1; \
 	fi; \
-	grep -m 3 "skip address" $(ENGINE2_BUILD)/spoilt_skip_400.log
+	grep -m 3 "skip address" $(ENGINE2_BUILD)/spoilt_skip_482.log
 
 # A core reset inside a stream, then the window again: reset-LANES-STREAM-MICRO, with the reset in the cycle of
 # micro-operation MICRO of stream STREAM
@@ -348,10 +348,10 @@ $(ENGINE2_BUILD)/hold-%/engine2_test: $(ENGINE2_RTL) $(ENGINE2_BUILD)/hold/iue_s
 	$(call engine2_harness,hold-$*,$*,$(filter-out rtl/iue_seq.sv,$(ENGINE2_RTL)) $(ENGINE2_BUILD)/hold/iue_seq.sv \
 	  tests/engine2/program/iue_ucode_rom.sv tests/engine2/program/iue_ucode_skip.sv)
 
-# Harness whose skip table has no entry for the loop at word 400 of the 4-lane program
+# Harness whose skip table has no entry for the loop at word 482 of the 4-lane program
 $(ENGINE2_BUILD)/skip/iue_ucode_skip.sv: $(ENGINE2_SKIP)
 	@mkdir -p $(dir $@)
-	sed '/^        15.d400: skip_address = 15.d410;$$/d' $< > $@
+	sed '/^        15.d482: skip_address = 15.d492;$$/d' $< > $@
 	@if cmp -s $< $@; then echo "engine: the skip address could not be removed"; exit 1; fi
 
 $(ENGINE2_BUILD)/skip-%/engine2_test: $(ENGINE2_RTL) $(ENGINE2_ROM) $(ENGINE2_BUILD)/skip/iue_ucode_skip.sv \
