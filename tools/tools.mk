@@ -10,6 +10,9 @@ SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
 # Place and route: one Tcl script a stage
 PNR_RUN = $(PNR_TOOL) -exit -no_splash -threads $(NUM_THREADS)
 
+# Timer settings that flow/views.tcl sources before it writes the models
+PNR_VIEW_SETTINGS := tools/views_timing.tcl
+
 # Simulation
 SIM_RUN = $(SIM_TOOL) sim
 
