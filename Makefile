@@ -117,7 +117,7 @@ $(BUILD)/stamps/eco: $(BUILD)/5_route.odb $(FLOW_COMMON) flow/eco.tcl FORCE
 $(BUILD)/stamps/finish: $(BUILD)/$(FINISH_FROM).odb $(FLOW_COMMON) flow/finish.tcl flow/merge_gds.py FORCE
 	$(call stamp)
 $(VIEW_FLOW)/stamps/views: $(VIEW_FLOW)/final/iue.odb $(VIEW_FLOW)/final/iue.gds $(FLOW_COMMON) flow/views.tcl \
-    $(SDC_FILES) scripts/check_views.py FORCE
+    $(PNR_VIEW_SETTINGS) $(SDC_FILES) scripts/check_views.py FORCE
 	$(call stamp)
 
 # Synthesis
@@ -160,7 +160,7 @@ $(BUILD)/7_eco.odb: $(BUILD)/stamps/eco
 # before it passes the edited one.
 VIEWS := $(VIEW_FLOW)/views
 VIEWS_RAW := $(VIEW_FLOW)/views_raw
-VIEW_RUN = FLOW_BUILD=$(abspath $(VIEW_FLOW)) $(PNR_RUN)
+VIEW_RUN = FLOW_BUILD=$(abspath $(VIEW_FLOW)) VIEW_TIMER_SETTINGS=$(abspath $(PNR_VIEW_SETTINGS)) $(PNR_RUN)
 views: $(VIEWS)/done
 $(VIEWS)/done: $(VIEW_FLOW)/stamps/views
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS) $(VIEWS_RAW)

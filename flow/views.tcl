@@ -9,6 +9,11 @@ read_db $build/final/iue.odb
 design_settings
 set block [ord::get_db_block]
 
+# Time the block as the SoC's timer will
+# The router's own timing terms that the SoC's timer lacks are switched off by the settings that make passes
+# in, so that the models match the flat netlist with its SPEF.
+source $::env(VIEW_TIMER_SETTINGS)
+
 # Constraints without the slow driving cell
 # write_timing_model counts the driving cell into every arc, so the views are written without one and the SoC's own
 # drivers are timed at the top.
