@@ -42,11 +42,10 @@ Hand-off views
 
 Each timing model was written in a session with its corner alone loaded, from the functional constraints
 without their driving cell, so your own drivers are timed at your top. Its delay arcs carry no on-chip
-variation. Apply your derate to the instance as to any cell. Read that way under a top, the FF model
-matched the flat netlist with its SPEF within 0.39 ps on every port group. The SS model matched within
-1.13 ps on every port group but one. Its setup arc of ``m_axis_tready``, whose path runs through the output
-FIFO's count, gives 11.79 ps less slack than flat timing, so time that input from the netlist and SPEF
-where its slack is short (``release22_views``).
+variation. Apply your derate to the instance as to any cell. Read that way under a top, the models
+matched the flat netlist with its SPEF within 0.55 ps at SS and 0.36 ps at FF on every port group
+(``release22_views_timing``). Like flat timing in OpenSTA, the models time the inputs of a gate that are
+tied to one net one by one, with no delay for their switching together.
 
 Each constraint file stands alone and sources nothing. It gives the block's mean clock arrival at its
 corner as the numbers ``clk_arrival`` and ``lite_clk_arrival``, in ps after the clock pin, which are the

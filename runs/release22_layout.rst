@@ -100,7 +100,8 @@ In the flat netlist that input reaches the output FIFO's count through ten cells
 four full adders, and its worst endpoint is ``u_stream_out.fifo_count[3]``. Counted from the ``clk`` pin,
 the model's setup arc for it is 144.5 ps at the read-back's slews, and the flat path gives 132.7 ps. The
 cause was not found in this run. The model is therefore pessimistic on that port, and the integration
-notes tell you to time it flat where its slack is short.
+notes tell you to time it flat where its slack is short. The cause and the repaired models are in
+``runs/release22_views_timing.rst``.
 
 .. list-table::
    :header-rows: 1

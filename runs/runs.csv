@@ -84,6 +84,7 @@ release22_layout,cts,17.0,0.0,5.0,,,17986.9
 release22_layout,route,14.1,0.0,7.2,8,0,18156.2
 release22_layout,finish,13.7,0.0,10.2,8,0,18194.3
 release22_views,views_handoff,,,,,,
+release22_views_timing,views_read,,,,,,
 release22_signoff_first,stopped_locked_bench,,,,,,
 release22_function,function_checks,,,,,,
 release22_signoff,signoff_whole,23.9,0.0,9.8,8,,18194.3

@@ -54,7 +54,6 @@ What is not signed off:
 - Throughput: a full-window iteration takes 451,067 cycles at 4 lanes against 360,000.
 - No single whole run passes everything but throughput: coverage and mutants pass in `release22_function`
   beside the whole run, and the release run has not been made.
-- The SS timing model misses the views read-back on `m_axis_tready` by 11.79 ps (limit 2.0 ps).
 - Every figure on an SRAM path is an estimate, because the kit's SRAM views are typical only.
 
 ## Release 2.1
@@ -119,8 +118,9 @@ and the repairs of release 2.2 were made under the same rule, each with a failin
 Release 2.2's figures come from its whole sign-off run `release22_signoff` (clean clone of commit
 `3964122`), from `release22_function` for the bench, coverage and mutants on the corrected configuration
 of commit `eded5e1`, and from the layout and views records (`runs/release22_signoff.rst`,
-`runs/release22_layout.rst`). Release 2.1's are in `runs/eco1_signoff.rst`, release 2.0's in
-`runs/engine2_signoff.rst` and release 1.0's in `runs/signoff_final.rst`.
+`runs/release22_layout.rst`, `runs/release22_views_timing.rst`). Release 2.1's are in
+`runs/eco1_signoff.rst`, release 2.0's in `runs/engine2_signoff.rst` and release 1.0's in
+`runs/signoff_final.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -140,7 +140,7 @@ of commit `eded5e1`, and from the layout and views records (`runs/release22_sign
 | Pivot path | at most 24 cycles | 12 from the SRAM read to the root at every lane | `make handoff-reports` in `release22_views` |
 | Clock insertion, lite_clk against clk | within 30 ps | 10.2 ps at SS, 5.2 ps at FF | `make handoff-reports` in `release22_views` |
 | Global routing before detailed routing | no overflow | 8 edges (1 on M2, 6 on M4, 1 on M6), none short of tracks (miss; 2 in release 2.1); 0 router violations | `release22_layout` |
-| Timing models against flat timing | within 2.0 ps | 0.39 ps at FF; 11.79 ps at SS on `m_axis_tready` (miss), 1.13 ps on every other port group | `make views-read` in `release22_views` |
+| Timing models against flat timing | within 2.0 ps | 0.55 ps at SS, 0.36 ps at FF | `make views-read` in `release22_views_timing` |
 | Bit-exact results | every output beat | 12 of 12 bench runs on the RTL and on both netlists (24 of 24 items), and the four new cases (`make bench-cases`) | `release22_function`, `release22_signoff` |
 | Coverage | 90% of lines and branches | 99.38% of lines, 99.27% of branches (99.3% and 99.2% by the design's own bench alone) | `release22_function` |
 | Mutants | 85% of all, 70% of control | 100.0% of all and 95.0% of control (100.0% and 85.0% by the design's own bench alone) | `release22_function` |
@@ -161,7 +161,9 @@ Closed in release 2.2 (commit `3964122`, not signed off):
   (`runs/release22_signoff.rst`).
 - Hand-off views whose constraint files stand alone, read in the timer with nothing of the sign-off
   command loaded (`make views-read`), and the clock skew that the block tolerates between its two clock
-  pins (`doc/integration.rst`, Clocks).
+  pins (`doc/integration.rst`, Clocks). Since a later commit the views step times the inputs of a gate
+  that are tied to one net one by one, as the SoC's timer does, and the timing models match flat timing
+  within 0.55 ps at SS and 0.36 ps at FF (`runs/release22_views_timing.rst`).
 - CI checks route, floorplan, scan and the target checks on the layout that is released, and fails on a
   router violation or negative slack that `signoff/pending` does not list. A dry run of commit `eded5e1`
   with an empty HOME, beside the sign-off run, passed 17 steps and lost 3 to the machine's memory. Those
@@ -185,9 +187,6 @@ Open:
 - Release 2.2 has no whole run in which every check but throughput passes: in `release22_signoff`
   `coverage` and `mutants` stopped on the locked gate-probe bench of the configuration, which a later
   commit replaced, and `release22_function` passes them. The release run has not been made.
-- The SS timing model gives `m_axis_tready` 11.79 ps less setup slack than flat timing (limit 2.0 ps), so
-  `make views-read`, and with it `make signoff`, fails. The cause was not found
-  (`runs/release22_layout.rst`, Hand-off views).
 - One mutant survives the design's own bench: the fetch hold in the sequencer's loop-end decision
   (survivor 96), which `make engine-tests` catches (`spoilt-fetch-hold`). The sign-off command's mutants
   check does not run the engine tests.
