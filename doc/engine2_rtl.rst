@@ -191,13 +191,13 @@ change the outputs.
      - Outcome
    * - ``rom-4-full-2``
      - 560,416
-     - 451,067 cycles an iteration, as the model
+     - 449,153 cycles an iteration, as the model
    * - ``rom-8-full-2``
      - 299,900
-     - 247,515 cycles an iteration, as the model
+     - 245,976 cycles an iteration, as the model
    * - ``rom-10-full-1``
      - 149,950
-     - 247,546 cycles an iteration, as the model
+     - 246,023 cycles an iteration, as the model
    * - ``spoilt-bcw``
      - 280,208, of which 5,856 unlike the model's
      - 707 differences, memory words among them

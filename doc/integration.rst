@@ -11,11 +11,11 @@ The block is an ASAP7 macro of 307.962 x 192.240 um. It uses M1 to M7 for signal
 supply mesh, whose straps are its supply pins. A 40 x 40 um keep-out at its north-east corner is left for
 your process and voltage monitor.
 
-These notes describe release 2.2, the layout of commit ``3964122``. It keeps release 2.0's outline, pins,
+These notes describe release 2.3, the layout of commit ``df4a06b``. It keeps release 2.0's outline, pins,
 grid, supplies and port budgets, and adds the iteration interrupt (``IRQ_STATUS`` bit 2) in its own cells.
-Figures marked ``release22_views`` come from its hand-off views, written by ``make views`` and read back
-at a small top (``runs/release22_layout.rst``, section Hand-off views), and figures marked
-``release22_signoff`` from its sign-off run (``runs/release22_signoff.rst``).
+Figures marked ``release23_views`` come from its hand-off views, written by ``make views`` and read back
+at a small top (``runs/release23_layout.rst``, section Hand-off views), and figures marked
+``release23_signoff`` from its sign-off run (``runs/release23_signoff.rst``).
 
 Hand-off views
 --------------
@@ -43,8 +43,8 @@ Hand-off views
 Each timing model was written in a session with its corner alone loaded, from the functional constraints
 without their driving cell, so your own drivers are timed at your top. Its delay arcs carry no on-chip
 variation. Apply your derate to the instance as to any cell. Read that way under a top, the models
-matched the flat netlist with its SPEF within 0.55 ps at SS and 0.36 ps at FF on every port group
-(``release22_views_timing``). Like flat timing in OpenSTA, the models time the inputs of a gate that are
+matched the flat netlist with its SPEF within 0.76 ps at SS and 0.33 ps at FF on every port group
+(``release23_views``). Like flat timing in OpenSTA, the models time the inputs of a gate that are
 tied to one net one by one, with no delay for their switching together.
 
 Each constraint file stands alone and sources nothing. It gives the block's mean clock arrival at its
@@ -166,23 +166,23 @@ side using its budget in full. Inside the block, ``lite_clk`` reaches its flip-f
      - ``lite_clk`` offset at the flip-flops
      - Latency window of your port registers
    * - SS
-     - 305.4 ps
-     - 315.6 ps
-     - 10.2 ps
-     - 256.6 to 354.2 ps
+     - 298.8 ps
+     - 299.9 ps
+     - 1.1 ps
+     - 242.1 to 354.0 ps
    * - FF
-     - 177.9 ps
-     - 183.1 ps
-     - 5.2 ps
-     - 160.8 to 213.9 ps
+     - 173.6 ps
+     - 176.8 ps
+     - 3.1 ps
+     - 157.2 to 221.3 ps
 
-All figures are from ``release22_views`` (the arrivals and the offset from ``make handoff-reports``). The
+All figures are from ``release23_views`` (the arrivals and the offset from ``make handoff-reports``). The
 arrivals of the table are timed with the constraints' driving cell on the clock pins, so they lie above the
-numbers in the constraint views (296.2 and 309.6 ps at SS, 173.7 and 180.3 ps at FF) by that cell's delay.
-At FF the window is 53 ps wide. At SS its ends are set by the hold of the AXI4-Lite inputs and the setup of
-``m_axis_tready``, and at FF by the setup and the hold of the stream outputs. A top that clocks its port
-registers with no latency misses input hold by up to 258 ps at SS, and the interrupt and stream outputs miss
-setup by 62 and 109 ps.
+numbers in the constraint views (290.5 and 294.1 ps at SS, 169.8 and 174.1 ps at FF) by that cell's delay.
+At FF the window is 64 ps wide. At SS its ends are set by the hold of the AXI4-Lite inputs and the setup of
+``m_axis_tready``, and at FF by the hold of the AXI4-Lite inputs and of the AXI4-Lite outputs. A top that
+clocks its port registers with no latency misses input hold by up to 242 ps at SS, and the interrupt and
+stream outputs miss setup by 131 and 182 ps.
 
 Port budgets
 ------------
@@ -411,7 +411,7 @@ overlapping the block. Accept that report only for instances that lie wholly in 
 Bring the monitor's supplies and signals on M1 to M4 across the north or east edge of the block. You
 cannot drop vias from the block's M8 and M9 straps to the monitor, because M5 to M7 belong to the block
 there. In the read-back top, two cells were placed in the keep-out, fed from the north edge and read out
-at the east edge, and routed on M1 to M3 inside it with no violation (``release22_views``).
+at the east edge, and routed on M1 to M3 inside it with no violation (``release23_views``).
 
 Scan and shift mode
 -------------------
@@ -440,7 +440,7 @@ Throughput
 
 The block is not signed off for throughput. A full-window iteration takes the cycles below, against the
 specification's 180,000 x 8 / ``LANES``. The count at 4 lanes is that of the bench run ``workload`` of
-``release22_signoff``, equal to the cycle-exact model, and the others are the model's.
+``release23_signoff``, equal to the cycle-exact model, and the others are the model's.
 
 .. list-table::
    :header-rows: 1
@@ -449,13 +449,13 @@ specification's 180,000 x 8 / ``LANES``. The count at 4 lanes is that of the ben
      - Cycles
      - Target
    * - 4
-     - 451,067
+     - 449,153
      - 360,000
    * - 8
-     - 247,515
+     - 245,976
      - 180,000
    * - 10
-     - 247,546
+     - 246,023
      - 144,000
 
 Lanes past 8 give no speed, because the wide kernels and the streams of the microprogram use at most

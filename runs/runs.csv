@@ -88,3 +88,9 @@ release22_views_timing,views_read,,,,,,
 release22_signoff_first,stopped_locked_bench,,,,,,
 release22_function,function_checks,,,,,,
 release22_signoff,signoff_whole,23.9,0.0,9.8,8,,18194.3
+release23_layout,floorplan,-61.9,-207.8,-16.0,,,14740.6
+release23_layout,place,14.5,0.0,-5.6,,,17185.1
+release23_layout,cts,23.6,0.0,5.4,,,17967.7
+release23_layout,route,12.9,0.0,7.8,32,0,18089.2
+release23_layout,finish,12.8,0.0,10.1,32,0,18120.7
+release23_views,views_handoff,,,,,,
