@@ -128,7 +128,7 @@ The block tolerates the skew below between the rising edges at its two clock pin
 slack of the paths between the domains that the skew takes from: the hold of ``clk`` to ``lite_clk``
 paths and the setup of ``lite_clk`` to ``clk`` paths when ``lite_clk`` comes late, and the other two
 when it comes early (``make cross-domain-slack`` on the parasitics and constraints of
-``release22_signoff``, one corner a session).
+``release22_signoff``, one corner a session). The table was not measured again on release 2.3.
 
 .. list-table::
    :header-rows: 1
@@ -384,8 +384,8 @@ rail over its M9 straps alone.
      - y 4.28 um
      - x 1.08 to 306.882 um
 
-The block's own static drop at SS is 1.37% on ``VDD`` and 1.33% on ``VSS`` (8.60 and 8.35 mV of 0.63 V),
-with ideal supplies on the M9 straps and the workload's activity (``release22_signoff``). The drop of your
+The block's own static drop at SS is 1.37% on ``VDD`` and 1.33% on ``VSS`` (8.65 and 8.40 mV of 0.63 V),
+with ideal supplies on the M9 straps and the workload's activity (``release23_signoff``). The drop of your
 grid up to the straps adds to it, so your grid can take at most 1.63% on ``VDD`` and 1.67% on ``VSS`` to
 stay within 3% per rail. ``make handoff-reports`` writes these figures from the sign-off run's report.
 

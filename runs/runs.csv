@@ -94,3 +94,5 @@ release23_layout,cts,23.6,0.0,5.4,,,17967.7
 release23_layout,route,12.9,0.0,7.8,32,0,18089.2
 release23_layout,finish,12.8,0.0,10.1,32,0,18120.7
 release23_views,views_handoff,,,,,,
+release23_signoff_first,stopped_no_lock,,,,,,
+release23_signoff,signoff_whole,21.9,0.0,8.1,32,,18120.7

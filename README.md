@@ -10,51 +10,54 @@ AXI4-Lite control.
 
 ![Routed layout](runs/layout.png)
 
-The release 2.2 layout (commit `3964122`), drawn by `make layout-png`: standard cells, the 19 SRAM
+The release 2.3 layout (commit `df4a06b`), drawn by `make layout-png`: standard cells, the 19 SRAM
 macros, the VDD and VSS mesh, the monitor keep-out at the north-east corner, the 39 spare-cell groups
 (yellow) and the signal pins on the south and west edges.
 
-**Release 2.2 is not signed off.** Its whole sign-off run `release22_signoff` gave SIGNOFF FAIL with 24
-checks passing, among them slack (+23.9 ps setup, +9.8 ps hold), electrical, gatesim (24 of 24), drc,
-lvs, equiv, rtl, power (148.75 mW) and ir, and recorded its figures in `runs/signoff.csv`. Its
-`coverage` and `mutants` failed on a bench entry of the configuration that a later commit corrected, and
-`release22_function` passes them on the corrected one. Throughput stays open: a full-window iteration
-takes 451,067 cycles at 4 lanes against 360,000 (`runs/release22_signoff.rst`).
+**Release 2.3 is not signed off**, because the throughput goal is open. Its whole sign-off run
+`release23_signoff` (a clean clone of commit `df4a06b`) gave SIGNOFF OPEN: 27 checks pass, among them lock, bench (the locked testbench's 12 runs),
+coverage, mutants, slack (+21.9 ps setup, +8.1 ps hold), gatesim (24 of 24), rtl, drc and ir, and the
+throughput goal is the one open item, as `signoff/pending` lists. A full-window iteration takes
+449,153 cycles at 4 lanes against 360,000 (`runs/release23_signoff.rst`).
 
 The block is flat, so the sign-off command's timing is the flat timing of the whole macro.
 
-## Release 2.2
+## Release 2.3
 
-Release 2.2 is a new layout of `rtl/`, which now holds the iteration interrupt (`IRQ_ENABLE` and
-`IRQ_STATUS` bit 2, `doc/interface.rst`) that release 2.1 carried as ECO 1 in metal, and four repairs
-(`runs/release22_layout.rst`):
+Release 2.3 is a new layout of `rtl/` (commit `df4a06b`, `runs/release23_layout.rst`). It holds:
 
-- A run that stopped on a failed check left a store in the instruction register, and the crossbar took
-  its lanes as write sources of every later input-stream write, so the next window arrived corrupted. The
-  crossbar and the front end now issue a write only with a valid request.
-- An inactive track with rho = 0, or with a NaN or infinity anywhere in its row, failed the run in
-  phase 3. The microprogram now keeps an inactive track's values out of every FMA.
-- The prior error of a clone changed sign with the sign of the clone's quaternion. Phase 1 now takes it
-  with the sign of the scalar part of the relative quaternion, in the program and in the reference.
-- A NaN of the prior in a column that is not a multiple of four was reported in phase 1, and a NaN or
-  infinity in its ignored row 96 failed the run. The prior's layout change now leaves row 96 alone and is
-  followed by a check of phase 2.
+- The iteration interrupt (`IRQ_ENABLE` and `IRQ_STATUS` bit 2, `doc/interface.rst`).
+- A crossbar and front end that issue a write only with a valid request.
+- A microprogram that keeps an inactive track's values out of every FMA, takes the prior error of a clone
+  with the sign of the scalar part of the relative quaternion, and reports a NaN of the prior in phase 2
+  without reading its ignored row 96. Phase 1 runs two clones a lane, and each track's activity word is
+  written once a run, so a full-window iteration takes 449,153 cycles at 4 lanes, 245,976 at 8 and
+  246,023 at 10 (`doc/algorithm.rst`). `make check-cycles` fails above 449,627, 246,459 and 246,490,
+  the figures that release 2.1 stated.
+- Hand-off views whose timing models time the inputs of a gate that are tied to one net one by one, as
+  the SoC's timer does, and whose constraint files stand alone (`doc/integration.rst`, Hand-off views).
+- The locked testbench with its 12 runs, the interrupt's `irq` and `irq_resets` among them, as the
+  sign-off command's bench.
 
-Each repair has a test that fails on release 2.1 and passes now: the engine test `after-stop-LANES`,
-the model cases `inactive_track`, `negated_clone`, `prior_nan` and `prior_row96` (`make check-cases`),
-and the bench on those four cases (`make bench-cases`). The hand-off views carry constraint files that
-stand alone, with the block's mean clock arrival as a number (`doc/integration.rst`, Hand-off views).
-The repairs add 1,440 cycles to a full-window iteration at 4 lanes, which takes 451,067.
+The tests of these parts are the engine test `after-stop-LANES`, the model cases `inactive_track`,
+`negated_clone`, `prior_nan` and `prior_row96` (`make check-cases`, `make bench-cases`), the bench runs
+`irq` and `irq_resets`, `make check-cycles` with `make check-cycles-bad`, and `make views-read`.
 
 ECO 1's layout script, RTL and unit-test patches and mutant list stay in `eco/iteration_irq` and run at
 commit `8d49d3a`. Neither the build nor CI reads them.
 
 What is not signed off:
 
-- Throughput: a full-window iteration takes 451,067 cycles at 4 lanes against 360,000.
-- No single whole run passes everything but throughput: coverage and mutants pass in `release22_function`
-  beside the whole run, and the release run has not been made.
+- Throughput: a full-window iteration takes 449,153 cycles at 4 lanes against 360,000.
+- The release run (`signoff run --release`) has not been made.
 - Every figure on an SRAM path is an estimate, because the kit's SRAM views are typical only.
+
+## Release 2.2
+
+Release 2.2 (commit `3964122`) was the first layout of `rtl/` with the interrupt and the repairs above,
+at 451,067 cycles a full-window iteration at 4 lanes. Its whole run `release22_signoff` gave SIGNOFF FAIL
+with 24 checks passing, and its SS timing model missed the views read-back by 11.79 ps
+(`runs/release22_signoff.rst`, `runs/release22_views_timing.rst`). Release 2.3 replaces it.
 
 ## Release 2.1
 
@@ -102,7 +105,7 @@ predicate skewed by lane (`runs/model_cycles.rst`, sections Engine 2 to Engine 2
 review in `doc/design_review.rst`, rows E1 onwards). The generator's default program, the ROM and the
 test cases are engine 2's, and `IUE_ENGINE=1` still gives release 1.0's program on the model. A
 full-window iteration took 449,627 cycles at 4 lanes in release 2.0, 50.6% fewer than release 1.0 and
-under the 455,000 at which the RTL may change, and takes 451,067 with the repairs of release 2.2. The aim
+under the 455,000 at which the RTL may change, and takes 449,153 in release 2.3. The aim
 of 360,000 is out of reach with this plan.
 
 ## RTL freeze
@@ -115,59 +118,58 @@ and the repairs of release 2.2 were made under the same rule, each with a failin
 
 ## Targets and results
 
-Release 2.2's figures come from its whole sign-off run `release22_signoff` (clean clone of commit
-`3964122`), from `release22_function` for the bench, coverage and mutants on the corrected configuration
-of commit `eded5e1`, and from the layout and views records (`runs/release22_signoff.rst`,
-`runs/release22_layout.rst`, `runs/release22_views_timing.rst`). Release 2.1's are in
+Release 2.3's figures come from its whole sign-off run `release23_signoff` (clean clone of commit
+`df4a06b`) and from the layout and views records (`runs/release23_signoff.rst`,
+`runs/release23_layout.rst`). Release 2.2's are in `runs/release22_signoff.rst`, release 2.1's in
 `runs/eco1_signoff.rst`, release 2.0's in `runs/engine2_signoff.rst` and release 1.0's in
 `runs/signoff_final.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 0.9375 ns at SS, 0.63 V, 100 C | +23.9 ps setup WNS in sign-off, slack passing in both modes at every corner (release 2.1: +22.1 ps) | `release22_signoff` |
-| Hold at SS and FF | 0 ps or better | +9.8 ps in sign-off at FF (release 2.1: +9.8 ps) | `release22_signoff` |
-| Slew, capacitance, fanout | the kit's and the SDC's limits | 19 of 19 items pass | `release22_signoff` |
-| Full-window iteration | at most 1,440,000 / LANES cycles (360,000 at 4 lanes, 180,000 at 8, 144,000 at 10) | 451,067 cycles at 4 lanes, 247,515 at 8 and 247,546 at 10 (miss; lanes past 8 give no speed) | bench `workload` of `release22_function`, model for 8 and 10 lanes |
+| Core clock | 0.9375 ns at SS, 0.63 V, 100 C | +21.9 ps setup WNS in sign-off, slack passing in both modes at every corner (release 2.2: +23.9 ps) | `release23_signoff` |
+| Hold at SS and FF | 0 ps or better | +8.1 ps in sign-off at FF (release 2.2: +9.8 ps) | `release23_signoff` |
+| Slew, capacitance, fanout | the kit's and the SDC's limits | 19 of 19 items pass | `release23_signoff` |
+| Full-window iteration | at most 1,440,000 / LANES cycles (360,000 at 4 lanes, 180,000 at 8, 144,000 at 10) | 449,153 cycles at 4 lanes, 245,976 at 8 and 246,023 at 10 (miss; lanes past 8 give no speed), within the 449,627, 246,459 and 246,490 that release 2.1 stated | bench `workload` of `release23_signoff`, model for 8 and 10 lanes, `make check-cycles` |
 | Lane count | 4 to 10 | 4 | `runs/first_synthesis.rst` |
-| Cells | about 108,000 at 4 lanes (Specification, Size; the requirements' 80,000 is an estimate at 8 lanes for a smaller engine) | 107,515 standard cells at synthesis, 133,250 placed and routed with 862 spare cells | `release22_layout` |
-| Spare cells | 0.5% to 1% of the placed cells | 862 cells in 39 groups, 0.65% of the placed cells | `release22_layout` |
-| Die area | at most 59,203 um2 (frozen outline) | 59,203 um2, 307.962 x 192.240 um (1.602:1) | `make check-floorplan` in `release22_layout` |
-| Utilization | 62% at the floorplan | 62.75% at the floorplan | `make check-floorplan` in `release22_layout` |
-| SLVT share | at most 32% | 11.8% | `make handoff-reports` in `release22_views` |
-| Register fanout | at most 24 | 24, at the limit | `make handoff-reports` in `release22_views` |
-| FMA stage balance | 70% to 100% of the setup budget | 73.8% to 97.9% in every stage of every lane | `make handoff-reports` in `release22_views` |
-| FMA latency | at most 8 cycles | 4 | `make handoff-reports` in `release22_views` |
-| Pivot path | at most 24 cycles | 12 from the SRAM read to the root at every lane | `make handoff-reports` in `release22_views` |
-| Clock insertion, lite_clk against clk | within 30 ps | 10.2 ps at SS, 5.2 ps at FF | `make handoff-reports` in `release22_views` |
-| Global routing before detailed routing | no overflow | 8 edges (1 on M2, 6 on M4, 1 on M6), none short of tracks (miss; 2 in release 2.1); 0 router violations | `release22_layout` |
-| Timing models against flat timing | within 2.0 ps | 0.55 ps at SS, 0.36 ps at FF | `make views-read` in `release22_views_timing` |
-| Bit-exact results | every output beat | 12 of 12 bench runs on the RTL and on both netlists (24 of 24 items), and the four new cases (`make bench-cases`) | `release22_function`, `release22_signoff` |
-| Coverage | 90% of lines and branches | 99.38% of lines, 99.27% of branches (99.3% and 99.2% by the design's own bench alone) | `release22_function` |
-| Mutants | 85% of all, 70% of control | 100.0% of all and 95.0% of control (100.0% and 85.0% by the design's own bench alone) | `release22_function` |
-| Static IR drop | 3% per rail | 1.37% on VDD, 1.33% on VSS, 148.75 mW on the workload | `release22_signoff` |
-| Equivalence of the final netlist | a verdict | `equiv`: equal to the RTL's synthesis, 6 of 6 items; `rtl`: equal to the RTL, 7 of 7 items, with 253 of 55,845 compare points of the FMA multipliers on 20,000 random cycles | `release22_signoff` |
+| Cells | about 108,000 at 4 lanes (Specification, Size; the requirements' 80,000 is an estimate at 8 lanes for a smaller engine) | 107,806 standard cells at synthesis, 132,195 placed and routed with 862 spare cells | `release23_layout` |
+| Spare cells | 0.5% to 1% of the placed cells | 862 cells in 39 groups, 0.65% of the placed cells | `release23_layout` |
+| Die area | at most 59,203 um2 (frozen outline) | 59,203 um2, 307.962 x 192.240 um (1.602:1) | `make check-floorplan` in `release23_signoff` |
+| Utilization | 62% at the floorplan | 62.8% at the floorplan | `release23_layout` |
+| SLVT share | at most 32% | 10.8% | `make handoff-reports` in `release23_views` |
+| Register fanout | at most 24 | 22 | `make handoff-reports` in `release23_views` |
+| FMA stage balance | 70% to 100% of the setup budget | 82.5% to 98.1% in every stage of every lane | `make handoff-reports` in `release23_views` |
+| FMA latency | at most 8 cycles | 4 | `make handoff-reports` in `release23_views` |
+| Pivot path | at most 24 cycles | 12 from the SRAM read to the root at every lane | `make handoff-reports` in `release23_views` |
+| Clock insertion, lite_clk against clk | within 30 ps | 1.1 ps at SS, 3.1 ps at FF | `make handoff-reports` in `release23_views` |
+| Global routing before detailed routing | no overflow | 32 edges (7 on M2, 6 on M4, 19 on M6), none short of tracks (miss; 8 in release 2.2); 0 router violations | `release23_layout` |
+| Timing models against flat timing | within 2.0 ps | 0.76 ps at SS, 0.33 ps at FF | `make views-read` in `release23_views` |
+| Bit-exact results | every output beat | 12 of 12 bench runs of the locked testbench on the RTL and on both netlists (GATESIM items), and the four new cases (`make bench-cases`) | `release23_signoff` |
+| Coverage | 90% of lines and branches | 99.3% of lines and 99.2% of branches by the design's own bench alone, which binds at a release | `release23_signoff` |
+| Mutants | 85% of all, 70% of control | 100.0% of all and 85.0% of control by the design's own bench alone, which binds at a release | `release23_signoff` |
+| Static IR drop | 3% per rail | 1.37% on VDD, 1.33% on VSS, 149.26 mW on the workload | `release23_signoff` |
+| Equivalence of the final netlist | a verdict | `equiv`: equal to the RTL's synthesis, 6 of 6 items; `rtl`: equal to the RTL, 7 of 7 items, with 252 of 55,856 compare points of the FMA multipliers on 20,000 random cycles | `release23_signoff` |
 
 ## What is closed and what is open
 
-Closed in release 2.2 (commit `3964122`, not signed off):
+Closed in release 2.3 (commit `df4a06b`, not signed off):
 
-- The four repairs, each with a test that fails on release 2.1 and passes now, the front end's part of
-  the first excepted (engine test
-  `after-stop-LANES`, model cases and `make bench-cases`), and the iteration interrupt moved from ECO 1
-  into `rtl/` with its unit tests and bench runs (`runs/release22_layout.rst`).
-- The layout through detailed routing with no router violation, setup +23.9 ps and hold +9.8 ps in
-  sign-off. In `release22_signoff` 24 checks of the sign-off command pass, gatesim, drc, routing, rtl
-  and ir among them, and lock, coverage and mutants pass in `release22_function`
-  (`runs/release22_signoff.rst`).
-- Hand-off views whose constraint files stand alone, read in the timer with nothing of the sign-off
-  command loaded (`make views-read`), and the clock skew that the block tolerates between its two clock
-  pins (`doc/integration.rst`, Clocks). Since a later commit the views step times the inputs of a gate
-  that are tied to one net one by one, as the SoC's timer does, and the timing models match flat timing
-  within 0.55 ps at SS and 0.36 ps at FF (`runs/release22_views_timing.rst`).
+- The iteration interrupt in `rtl/` and release 2.2's four repairs, each with its test (engine test
+  `after-stop-LANES`, model cases, `make bench-cases`), at no cost in iteration cycles: 449,153 at 4
+  lanes, 245,976 at 8 and 246,023 at 10, within the stated figures, and `make check-cycles` fails on
+  release 2.2's ROM and bench log (`runs/release23_layout.rst`).
+- The locked testbench as it stands, with its 12 runs, is the bench of the sign-off command and of CI.
+- One whole sign-off run, `release23_signoff`, in which every check but throughput passes: 27 pass and
+  the goal is open (`runs/release23_signoff.rst`).
+- Hand-off views whose timing models match flat timing within 0.76 ps at SS and 0.33 ps at FF, with the
+  views step timing the inputs of a gate that are tied to one net one by one (`make views-read`,
+  `runs/release22_views_timing.rst` for the cause), and constraint files that stand alone.
 - CI checks route, floorplan, scan and the target checks on the layout that is released, and fails on a
-  router violation or negative slack that `signoff/pending` does not list. A dry run of commit `eded5e1`
-  with an empty HOME, beside the sign-off run, passed 17 steps and lost 3 to the machine's memory. Those
-  3 pass when run alone (`runs/release22_signoff.rst`).
+  router violation or negative slack that `signoff/pending` does not list. A dry run of commit `9a38a9c` with an empty HOME passed
+  every step, the layout group's steps run again after the memory killer stopped them beside the sign-off
+  run (`runs/release23_signoff.rst`).
+
+Closed in release 2.2 (commit `3964122`): the first layout of the interrupt and the repairs, with 24
+checks of `release22_signoff` passing (`runs/release22_signoff.rst`).
 
 Closed in release 2.1 (commit `9a8eac2`): spare cells in the base, ECO 1 in metal on 36 spare cells with
 its tests and mutants, and the checks of `runs/eco1_signoff.rst`.
@@ -181,21 +183,21 @@ checks passing (`runs/signoff_final.rst`).
 
 Open:
 
-- Throughput (listed in `signoff/pending`): 451,067 cycles per full-window iteration at 4 lanes against
-  360,000, 247,515 at 8 lanes against 180,000 and 247,546 at 10 against 144,000. `runs/model_cycles.rst`
+- Throughput (listed in `signoff/pending`): 449,153 cycles per full-window iteration at 4 lanes against
+  360,000, 245,976 at 8 lanes against 180,000 and 246,023 at 10 against 144,000. `runs/model_cycles.rst`
   gives the floor, the profile, the attempts and engine 2, whose relinearization and recovery bind.
-- Release 2.2 has no whole run in which every check but throughput passes: in `release22_signoff`
-  `coverage` and `mutants` stopped on the locked gate-probe bench of the configuration, which a later
-  commit replaced, and `release22_function` passes them. The release run has not been made.
+- The release run (`signoff run --release`) has not been made.
 - One mutant survives the design's own bench: the fetch hold in the sequencer's loop-end decision
   (survivor 96), which `make engine-tests` catches (`spoilt-fetch-hold`). The sign-off command's mutants
   check does not run the engine tests.
 - The `rtl` check rests compare points of the FMA multipliers on random cycles, not on a proof.
-- The bench runs take 65 s together against the 40 s that the sign-off command advises, which makes its
+- The bench runs take 72 s together against the 40 s that the sign-off command advises, which makes its
   gate simulation and mutants checks slow.
-- Global routing leaves 8 edges over the adjusted capacity, none short of tracks, which the detailed
-  router clears.
-- The register fanout reaches its limit of 24.
+- Global routing leaves 32 edges over the adjusted capacity, 19 of them on M6, none short of tracks,
+  which the detailed router clears.
+- With no latency at the SoC's port registers, the stream outputs and the interrupt have about 70 ps less
+  setup slack in the views read-back than in release 2.2. The cause was not traced, and the latency window
+  of the integration notes holds every budget (`runs/release23_layout.rst`).
 - The crossbar's `return_stage_1` to `return_stage_3` are written from two `always_ff` blocks, a reset
   one for the valid bits and one without reset for the data. The four-state simulator warns, and the
   sign-off command's checks pass.
@@ -210,8 +212,8 @@ Open:
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model checks, the unit tests of the
 arithmetic, the control and the engine, the engine's four-state run, the testbench's clock gate probe,
-the interrupt's bench runs, the bench, coverage and the mutants check through the sign-off command, the
-bench on the new model cases, the flow at full size through routing with the route check (router
+the bench, coverage and the mutants check through the sign-off command, the cycle check on the model,
+the ROM and the bench's workload run, the bench on the new model cases, the flow at full size through routing with the route check (router
 violations and slack that `signoff/pending` does not list fail it), the floorplan check and the early
 sign-off run, the sign-off command's `equiv` check on the routed netlist, and the project's own target
 checks on the layout that is released, in three groups side by side. It ends with a line `N passed, N failed`. A failing step whose key
@@ -229,6 +231,7 @@ only.
 | `make rom` | Regenerate the microprogram ROM and its loop skip table and fail if a committed one is stale |
 | `make model-stream` | Engine 2's streamer against a scalar evaluation at 4 to 10 lanes, then with one FMA dropped, which must fail |
 | `make model-engine2` | The program, with `IUE_ENGINE=2` given: the ten cases against the reference at 4 to 10 lanes, its ROM words, and the cycle count |
+| `make check-cycles`, `make check-cycles-bad` | The full-window iteration of the generated programs, the ROM and named bench logs against 449,627, 246,459 and 246,490 cycles at 4, 8 and 10 lanes, then release 2.2's ROM and bench log, which must fail |
 | `make relin-schedule` | The offline schedule of engine 2's relinearization and recovery (about 3 minutes) |
 | `make unit`, `make io-tests` | Unit tests of the arithmetic, and of the control and streams |
 | `make engine-tests` | The engine's RTL beside the model, cycle by cycle, with random programs, the generated program on five scenes, resets inside streams and runs that must fail |
