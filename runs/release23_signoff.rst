@@ -110,8 +110,12 @@ Release 2.2 had +23.9 ps of setup at SS and +9.8 ps of hold at FF.
 The ``ir`` check passes with a static drop of 1.37% on VDD and 1.33% on VSS (8.65 and 8.40 mV of 0.63 V,
 worst at ``u_gradient.u_macro``), from ``scripts/report_ir.py`` on the run's ``ir`` folder.
 
-The bench's ``workload`` run gives 449,153 cycles a full-window iteration at 4 lanes, equal to the model,
-and ``make check-cycles`` on its log passes (CI's dry run below).
+The bench's ``workload`` run gives 449,153 cycles a full-window iteration at 4 lanes, equal to the model.
+``make check-cycles`` with that log (``CYCLES_BENCH_LOGS``), run after the sign-off, passes:
+
+.. code-block:: text
+
+   check_cycles: bench build/signoff/iue/bench/run.test=workload.log, 4 lanes: 449,153 cycles, at most 449,627 PASS
 
 CI dry run
 ----------
@@ -120,6 +124,6 @@ A dry run of ``.ci/run`` on a clean clone of commit ``9a38a9c`` with an empty HO
 run and with its own processes first in line for the kernel's memory killer, passed the model, unit,
 engine, streamer, four-state, gate probe, function (lock not applicable there, design, bench, coverage,
 mutants), ``cycles`` and ``bench-cases`` steps. The layout group lost the flow's ECO round to the memory
-killer while the ``rtl`` check held 39 GB. Run again alone on the same clone, ``make flow-ci``, the
-``equiv`` check and the fanout, stage, Vt and clock checks passed. The scan simulation, stopped by the memory killer as well, passed
-when run again once the ``rtl`` check had ended (662 s).
+killer while the ``rtl`` check held about 40 GB. Run again alone on the same clone, ``make flow-ci``, the
+``equiv`` check and the fanout, stage, Vt and clock checks passed. The scan simulation, stopped by the
+memory killer as well, passed when run again once the ``rtl`` check had ended (662 s).

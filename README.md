@@ -15,8 +15,8 @@ macros, the VDD and VSS mesh, the monitor keep-out at the north-east corner, the
 (yellow) and the signal pins on the south and west edges.
 
 **Release 2.3 is not signed off**, because the throughput goal is open. Its whole sign-off run
-`release23_signoff` (a clean clone of commit `df4a06b`) gave SIGNOFF OPEN: 27 checks pass, among them lock, bench (the locked testbench's 12 runs),
-coverage, mutants, slack (+21.9 ps setup, +8.1 ps hold), gatesim (24 of 24), rtl, drc and ir, and the
+`release23_signoff` (a clean clone of commit `df4a06b`) gave SIGNOFF OPEN: 27 checks pass, among them
+lock, bench (the locked testbench's 12 runs), coverage, mutants, slack (+21.9 ps setup, +8.1 ps hold), gatesim (24 of 24), rtl, drc and ir, and the
 throughput goal is the one open item, as `signoff/pending` lists. A full-window iteration takes
 449,153 cycles at 4 lanes against 360,000 (`runs/release23_signoff.rst`).
 
@@ -120,7 +120,8 @@ and the repairs of release 2.2 were made under the same rule, each with a failin
 
 Release 2.3's figures come from its whole sign-off run `release23_signoff` (clean clone of commit
 `df4a06b`) and from the layout and views records (`runs/release23_signoff.rst`,
-`runs/release23_layout.rst`). Release 2.2's are in `runs/release22_signoff.rst`, release 2.1's in
+`runs/release23_layout.rst`). `release23_layout` and `release23_views` ran in the working checkout on a
+netlist and DEF identical, byte for byte, to those of that clone. Release 2.2's are in `runs/release22_signoff.rst`, release 2.1's in
 `runs/eco1_signoff.rst`, release 2.0's in `runs/engine2_signoff.rst` and release 1.0's in
 `runs/signoff_final.rst`.
 
@@ -143,7 +144,7 @@ Release 2.3's figures come from its whole sign-off run `release23_signoff` (clea
 | Clock insertion, lite_clk against clk | within 30 ps | 1.1 ps at SS, 3.1 ps at FF | `make handoff-reports` in `release23_views` |
 | Global routing before detailed routing | no overflow | 32 edges (7 on M2, 6 on M4, 19 on M6), none short of tracks (miss; 8 in release 2.2); 0 router violations | `release23_layout` |
 | Timing models against flat timing | within 2.0 ps | 0.76 ps at SS, 0.33 ps at FF | `make views-read` in `release23_views` |
-| Bit-exact results | every output beat | 12 of 12 bench runs of the locked testbench on the RTL and on both netlists (GATESIM items), and the four new cases (`make bench-cases`) | `release23_signoff` |
+| Bit-exact results | every output beat | 12 of 12 bench runs of the locked testbench on the RTL and on both netlists (gatesim, 24 of 24 items), and the four new cases (`make bench-cases`) | `release23_signoff` |
 | Coverage | 90% of lines and branches | 99.3% of lines and 99.2% of branches by the design's own bench alone, which binds at a release | `release23_signoff` |
 | Mutants | 85% of all, 70% of control | 100.0% of all and 85.0% of control by the design's own bench alone, which binds at a release | `release23_signoff` |
 | Static IR drop | 3% per rail | 1.37% on VDD, 1.33% on VSS, 149.26 mW on the workload | `release23_signoff` |
@@ -164,9 +165,10 @@ Closed in release 2.3 (commit `df4a06b`, not signed off):
   views step timing the inputs of a gate that are tied to one net one by one (`make views-read`,
   `runs/release22_views_timing.rst` for the cause), and constraint files that stand alone.
 - CI checks route, floorplan, scan and the target checks on the layout that is released, and fails on a
-  router violation or negative slack that `signoff/pending` does not list. A dry run of commit `9a38a9c` with an empty HOME passed
-  every step, the layout group's steps run again after the memory killer stopped them beside the sign-off
-  run (`runs/release23_signoff.rst`).
+  router violation or negative slack that `signoff/pending` does not list. A dry run of commit `9a38a9c`
+  with an empty HOME passed every step. The layout group's steps and the scan simulation passed when run
+  again alone, after the memory killer had stopped them beside the sign-off run
+  (`runs/release23_signoff.rst`).
 
 Closed in release 2.2 (commit `3964122`): the first layout of the interrupt and the repairs, with 24
 checks of `release22_signoff` passing (`runs/release22_signoff.rst`).
@@ -213,7 +215,8 @@ Open:
 The test command is `make ci`, which `.ci/run` calls. It runs the model checks, the unit tests of the
 arithmetic, the control and the engine, the engine's four-state run, the testbench's clock gate probe,
 the bench, coverage and the mutants check through the sign-off command, the cycle check on the model,
-the ROM and the bench's workload run, the bench on the new model cases, the flow at full size through routing with the route check (router
+the ROM and the bench's workload run, the bench on the new model cases, the flow at full size through
+routing with the route check (router
 violations and slack that `signoff/pending` does not list fail it), the floorplan check and the early
 sign-off run, the sign-off command's `equiv` check on the routed netlist, and the project's own target
 checks on the layout that is released, in three groups side by side. It ends with a line `N passed, N failed`. A failing step whose key
