@@ -12,7 +12,9 @@ Run ``release23_signoff`` is ``make signoff NUM_THREADS=8 SIGNOFF_ARGS="-j 3 --r
 of commit ``df4a06b`` beside the project's locked files, with an empty build folder, started at 02:06.
 Its layout is the working build's of ``release23_layout``, byte for byte (netlist and DEF). A first start
 at 02:00 in a clone without the locked files beside it was stopped after five minutes, because its
-``lock`` check could compare nothing.
+``lock`` check could compare nothing. Before the new layout, run ``release23_locked_bench``
+(``signoff run -j 4 signoff/iue.toml --only lock,design,bench`` on commit ``83becf1``, release 2.2's RTL)
+passed lock 3 of 3, design 14 of 14 and bench 16 of 16 items with the locked testbench as it stands.
 
 .. code-block:: text
 
