@@ -128,7 +128,7 @@ The block tolerates the skew below between the rising edges at its two clock pin
 slack of the paths between the domains that the skew takes from: the hold of ``clk`` to ``lite_clk``
 paths and the setup of ``lite_clk`` to ``clk`` paths when ``lite_clk`` comes late, and the other two
 when it comes early (``make cross-domain-slack`` on the parasitics and constraints of
-``release22_signoff``, one corner a session). The table was not measured again on release 2.3.
+``release23_signoff``, one corner a session; record ``runs/release23_skew.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -137,14 +137,14 @@ when it comes early (``make cross-domain-slack`` on the parasitics and constrain
      - ``lite_clk`` after ``clk``
      - ``lite_clk`` before ``clk``
    * - SS
-     - 85.7 ps
-     - 162.6 ps
+     - 86.0 ps
+     - 104.0 ps
    * - TT
-     - 49.3 ps
-     - 101.8 ps
+     - 52.9 ps
+     - 65.1 ps
    * - FF
-     - 32.2 ps
-     - 65.0 ps
+     - 33.1 ps
+     - 39.6 ps
 
 Both clocks must run while either reset is asserted, because the resets are synchronous.
 
@@ -154,7 +154,7 @@ Clock arrival
 The port budgets below count from the block's mean clock arrival at its registers, not from the clock pin.
 Clock the registers of your side that face the block so that their clock arrives within the window below
 after the edge at the block's ``clk`` pin. The window holds every port budget at that corner with your
-side using its budget in full. Inside the block, ``lite_clk`` reaches its flip-flops within 11 ps of
+side using its budget in full. Inside the block, ``lite_clk`` reaches its flip-flops within 4 ps of
 ``clk``, so the phase that you deliver at the two pins is the phase at the registers.
 
 .. list-table::

@@ -97,3 +97,4 @@ release23_views,views_handoff,,,,,,
 release23_signoff_first,stopped_no_lock,,,,,,
 release23_signoff,signoff_whole,21.9,0.0,8.1,32,,18120.7
 release23_locked_bench,lock_design_bench,,,,,,
+release23_skew,cross_domain_slack,,,,,,
