@@ -9,7 +9,7 @@ working tree at commit ``6b2c2d9``:
 
    make -f scripts/checks.mk cross-domain-slack SKEW_CORNERS="ss tt ff" \
      SKEW_SPEF_DIR=<release23_signoff build>/signoff/iue/parasitics \
-     CHECK_NETLIST=<release23_signoff build>/flow/final/iue.v
+     CHECK_NETLIST=<release23_signoff build>/flow/final/iue.v CHECKS_BUILD=<own log folder>
 
 Inputs
 ------

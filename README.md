@@ -166,8 +166,8 @@ Closed in release 2.3 (commit `df4a06b`, not signed off):
   `runs/release22_views_timing.rst` for the cause), and constraint files that stand alone.
 - The skew that the block tolerates between its `clk` and `lite_clk` pins, measured on the parasitics of
   `release23_signoff`: 86.0, 52.9 and 33.1 ps with `lite_clk` late and 104.0, 65.1 and 39.6 ps with it
-  early at SS, TT and FF (`make cross-domain-slack`, `runs/release23_skew.rst`, the integration notes'
-  Clocks section).
+  early at SS, TT and FF (run `release23_skew`, `make cross-domain-slack` at commit `6b2c2d9`,
+  `runs/release23_skew.rst`, the integration notes' Clocks section).
 - CI checks route, floorplan, scan and the target checks on the layout that is released, and fails on a
   router violation or negative slack that `signoff/pending` does not list. A dry run of commit `9a38a9c`
   with an empty HOME passed every step. The layout group's steps and the scan simulation passed when run
