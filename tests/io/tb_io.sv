@@ -391,6 +391,8 @@ module tb_io;
 
   // Iteration k takes its count k * engine_iteration_cycles cycles into the run and flags its end one cycle
   // later, as the sequencer does. Every count is a new value, so each change of CYCLES_LAST names its iteration.
+  // Clear the result figures at the start and at a core reset, as the sequencer does, so that a register that
+  // followed them during a run would read differently from the last run's figure.
   always @(posedge clk) begin
     engine_done <= 1'b0;
     engine_count_taken <= 1'b0;
@@ -400,14 +402,20 @@ module tb_io;
     end
     if (!core_leaf[3]) begin
       engine_busy <= 1'b0;
+      engine_result_code <= '0;
+      engine_result_index <= '0;
       engine_iterations_done <= '0;
       engine_cycles_last <= '0;
+      engine_cycles_max <= '0;
     end else if (checks_enabled && engine_start) begin
       engine_starts++;
       engine_start_edge = edge_now();
       engine_iterations_seen <= engine_iterations;
+      engine_result_code <= '0;
+      engine_result_index <= '0;
       engine_iterations_done <= '0;
       engine_cycles_last <= '0;
+      engine_cycles_max <= '0;
       engine_busy <= 1'b1;
       engine_count <= 0;
     end else if (engine_busy) begin
@@ -932,6 +940,30 @@ module tb_io;
     check(!data[0], "IRQ_STATUS bit 0 set ahead of an iteration's bit 2");
   endtask
 
+  // Figures of the last run, which STATUS, ITER_DONE and CYCLES_MAX keep until the next run's engine finishes
+  logic [3:0]  last_code = '0;
+  logic [7:0]  last_index = '0;
+  logic [31:0] last_iter_done = '0;
+  logic [31:0] last_cycles_max = '0;
+
+  task automatic check_last_run_figures(input string moment);
+    check(engine_busy, $sformatf("engine idle before the registers were read %s", moment));
+    read_expect(ADDRESS_STATUS, {16'd0, last_index, last_code, 4'd0}, OKAY, 32'h0000_FFF0);
+    read_expect(ADDRESS_ITER_DONE, last_iter_done);
+    read_expect(ADDRESS_CYCLES_MAX, last_cycles_max);
+    check(engine_busy, $sformatf("engine finished while the registers were read %s", moment));
+    $display("[%0t] %s: STATUS code %0d and index %0d, ITER_DONE %0d and CYCLES_MAX %0d kept from the last run",
+             $time, moment, last_code, last_index, last_iter_done, last_cycles_max);
+  endtask
+
+  task automatic keep_run_figures(input logic [3:0] code, input logic [7:0] index, input int completed,
+                                  input logic [31:0] cycles_max);
+    last_code = code;
+    last_index = index;
+    last_iter_done = completed;
+    last_cycles_max = cycles_max;
+  endtask
+
   task automatic test_run(input int iterations_setting, input logic [3:0] code, input logic [7:0] index, input int completed);
     int    first;
     int    counts_before;
@@ -946,13 +978,14 @@ module tb_io;
     write_expect(ADDRESS_ITERATIONS, iterations_setting, OKAY);
     write_expect(ADDRESS_IRQ_ENABLE, 32'h3, OKAY);
     send_window(7);
-    read_expect(ADDRESS_STATUS, 32'h001F_0000);
+    read_expect(ADDRESS_STATUS, {16'h001F, last_index, last_code, 4'd0});
     first = received.size();
     counts_before = counts_taken.size();
     start_run();
     while (!engine_busy) begin
       clk_edge();
     end
+    check_last_run_figures("at the engine start");
     check(engine_iterations_seen == 3'(iterations_setting), "iteration count at the engine");
     check_window_memory(7);
     fork
@@ -963,6 +996,7 @@ module tb_io;
           wait_iteration_bit();
           check(!irq, "interrupt high for a disabled iteration bit");
           read_expect(ADDRESS_CYCLES_LAST, counts_taken[counts_before + iteration]);
+          check_last_run_figures($sformatf("after iteration %0d", iteration + 1));
           write_expect(ADDRESS_IRQ_STATUS, 32'h4, OKAY);
           $display("[%0t] iteration %0d of %0d: CYCLES_LAST %0d", $time, iteration + 1, completed,
                    counts_taken[counts_before + iteration]);
@@ -980,6 +1014,7 @@ module tb_io;
     read_expect(ADDRESS_ITER_DONE, completed);
     read_expect(ADDRESS_CYCLES_LAST, counts_taken[$]);
     read_expect(ADDRESS_CYCLES_MAX, expected_cycles_max);
+    keep_run_figures(code, index, completed, expected_cycles_max);
     read_value(ADDRESS_CYCLES_RUN, value);
     check(value > 32'(engine_latency) && value < 32'(engine_latency + 4 * OUTPUT_BEATS), $sformatf("run cycles %0d", value));
     read_expect(ADDRESS_IRQ_STATUS, code == 4'd0 ? 32'h1 : 32'h3);
@@ -1002,6 +1037,10 @@ module tb_io;
     send_window(11);
     first = received.size();
     start_run();
+    while (!engine_busy) begin
+      clk_edge();
+    end
+    check_last_run_figures("in a run after a failed one");
     wait_for_done();
     check_output_packet(first, 11, 4'd3, 8'd2, 3'd0);
     read_expect(ADDRESS_ITER_DONE, 32'd0);
