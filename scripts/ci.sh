@@ -39,7 +39,7 @@ step() {
 model_and_units() {
     step model make model model-selftest model-count model-stream model-engine2 check-cases rom check-cycles-bad
     step arithmetic make unit
-    step control-streams make io-tests
+    step control-streams make io-tests io-faults
     step engine make engine-tests
     step streamer make stream-tests
     step pivot-path make check-pivot CHECK_JOBS=2

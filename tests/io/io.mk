@@ -47,3 +47,10 @@ io-tests: io-build
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Faults of faults.txt, each in a copy of the control RTL, which the tests must catch
+IO_FAULTS ?= $(IO_DIR)/faults.txt
+
+.PHONY: io-faults
+io-faults:
+	bash $(IO_DIR)/faults.sh $(IO_FAULTS) "$(IO_RTL)" "$(IO_TESTS)" $(IO_BUILD)/faults $(IO_JOBS)

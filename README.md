@@ -210,6 +210,12 @@ Open:
 - A `MASK_LOAD` of the first iteration reads an unwritten register entry in the lanes above the last
   whole quad at 5, 6, 7, 9 and 10 lanes, as the model does. No enable uses those masks before the next
   load, so no output changes (`doc/design_review.rst`, rows E5 and E10).
+- That `STATUS`'s result fields, `ITER_DONE` and `CYCLES_MAX` keep the last run's figures while the engine
+  runs is checked by the control unit tests only (`run` and `failure`), whose engine is a model that
+  clears its figures at the start as the sequencer does. The locked testbench reads `STATUS` once during
+  a run, right after the window's last input beat, and reads the other two after runs only, so fault
+  `run_figures_inverted` of `tests/io/faults.txt` passes it. `make io-faults` shows that the unit tests
+  catch it.
 - The engine test of a run after a failed check reaches the crossbar's repair only. No check of the
   program can leave a store to a front-end memory in the instruction register, so the front end's
   repair has no test that fails without it.
@@ -240,7 +246,7 @@ only.
 | `make model-engine2` | The program, with `IUE_ENGINE=2` given: the ten cases against the reference at 4 to 10 lanes, its ROM words, and the cycle count |
 | `make check-cycles`, `make check-cycles-bad` | The full-window iteration of the generated programs, the ROM and named bench logs against 449,627, 246,459 and 246,490 cycles at 4, 8 and 10 lanes, then release 2.2's ROM and bench log, which must fail |
 | `make relin-schedule` | The offline schedule of engine 2's relinearization and recovery (about 3 minutes) |
-| `make unit`, `make io-tests` | Unit tests of the arithmetic, and of the control and streams |
+| `make unit`, `make io-tests`, `make io-faults` | Unit tests of the arithmetic, and of the control and streams, then each one-line fault of `tests/io/faults.txt` in a copy of the control RTL, which the tests must catch |
 | `make engine-tests` | The engine's RTL beside the model, cycle by cycle, with random programs, the generated program on five scenes, resets inside streams and runs that must fail |
 | `make stream-tests` | The RTL streamer against the model's expansion, micro-operation by micro-operation, at 4, 8 and 10 lanes, then with a spoilt table, which must fail |
 | `make bench`, `make bench-lanes`, `make bench-fourstate` | The locked testbench in Verilator, at 4 and 8 lanes, and in the four-state simulator |
