@@ -169,8 +169,8 @@ Closed in release 2.3 (commit `df4a06b`, not signed off):
   early at SS, TT and FF (run `release23_skew`, `make cross-domain-slack` at commit `6b2c2d9`,
   `runs/release23_skew.rst`, the integration notes' Clocks section).
 - CI checks route, floorplan, scan and the target checks on the layout that is released, and fails on a
-  router violation or negative slack that `signoff/pending` does not list. A dry run of commit `9a38a9c`
-  with an empty HOME passed every step. The layout group's steps and the scan simulation passed when run
+  router violation or negative slack that `signoff/pending` does not list. A dry run of commit `d6d166b`
+  with an empty HOME passed every step, in 27 min 25 s. The layout group's steps and the scan simulation passed when run
   again alone, after the memory killer had stopped them beside the sign-off run
   (`runs/release23_signoff.rst`).
 
@@ -212,10 +212,10 @@ Open:
   load, so no output changes (`doc/design_review.rst`, rows E5 and E10).
 - That `STATUS`'s result fields, `ITER_DONE` and `CYCLES_MAX` keep the last run's figures while the engine
   runs is checked by the control unit tests only (`run` and `failure`), whose engine is a model that
-  clears its figures at the start as the sequencer does. The locked testbench reads `STATUS` once during
-  a run, right after the window's last input beat, and reads the other two after runs only, so fault
-  `run_figures_inverted` of `tests/io/faults.txt` passes it. `make io-faults` shows that the unit tests
-  catch it.
+  clears its figures at the start as the sequencer does. The locked testbench compares `STATUS`'s result
+  fields with the last run's once during a run, right after the window's last input beat, and reads the
+  other two after runs only, so fault `run_figures_inverted` of `tests/io/faults.txt` passes it.
+  `make io-faults` shows that the unit tests catch it.
 - The engine test of a run after a failed check reaches the crossbar's repair only. No check of the
   program can leave a store to a front-end memory in the instruction register, so the front end's
   repair has no test that fails without it.
