@@ -170,8 +170,8 @@ Closed in release 2.3 (commit `df4a06b`, not signed off):
   `runs/release23_skew.rst`, the integration notes' Clocks section).
 - CI checks route, floorplan, scan and the target checks on the layout that is released, and fails on a
   router violation or negative slack that `signoff/pending` does not list. A dry run of commit `d6d166b`
-  with an empty HOME passed every step, in 27 min 25 s. The layout group's steps and the scan simulation passed when run
-  again alone, after the memory killer had stopped them beside the sign-off run
+  with an empty HOME passed every step, in 27 min 25 s. The layout group's steps and the scan simulation
+  passed when run again alone, after the memory killer had stopped them beside the sign-off run
   (`runs/release23_signoff.rst`).
 
 Closed in release 2.2 (commit `3964122`): the first layout of the interrupt and the repairs, with 24
