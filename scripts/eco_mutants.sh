@@ -1,5 +1,5 @@
 #!/bin/bash
-# Mutants of ECO 1's new lines
+# Mutants of the control RTL against the control unit tests
 set -uo pipefail
 
 PARALLEL=2
@@ -7,7 +7,7 @@ BUILD_THREADS=2
 UNMUTATED=unmutated
 
 usage() {
-    echo "usage: $0 --list FILE --patch RTL_PATCH --sources DIR --out DIR --tests \"TESTS\" --rtl \"FILES\"" >&2
+    echo "usage: $0 --list FILE [--patch RTL_PATCH] --sources DIR --out DIR --tests \"TESTS\" --rtl \"FILES\"" >&2
     exit 2
 }
 
@@ -30,11 +30,16 @@ while [ $# -gt 0 ]; do
     esac
     shift 2
 done
-[ -n "$list" ] && [ -n "$patch_file" ] && [ -n "$sources" ] && [ -n "$out" ] && [ -n "$tests" ] \
+[ -n "$list" ] && [ -n "$sources" ] && [ -n "$out" ] && [ -n "$tests" ] \
     && [ -n "$rtl_files" ] || usage
 
-for input in "$list" "$patch_file" "$sources/applied"; do
-    if [ ! -f "$input" ]; then
+# With an RTL patch, the sources are a copy with the patch applied, and each mutant must change a line it adds
+inputs=("$list" "$sources/rtl")
+if [ -n "$patch_file" ]; then
+    inputs+=("$patch_file" "$sources/applied")
+fi
+for input in "${inputs[@]}"; do
+    if [ ! -e "$input" ]; then
         echo "eco_mutants: $input is missing" >&2
         exit 2
     fi
@@ -137,7 +142,8 @@ judge() {
 }
 
 # Apply one mutant to a copy of its own, then test it
-# The expression must change exactly one line, and one that the RTL patch adds, or the mutant is not applied.
+# The expression must change exactly one line, and one that the RTL patch adds if there is one, or the mutant is
+# not applied.
 mutant() {
     local index="$1"
     local id="${ids[$index]}"
@@ -169,7 +175,7 @@ mutant() {
         return
     fi
     line=$(head -n 1 "$dir/mutant.diff" | cut -dc -f1)
-    if ! added_lines "$file" | grep -qx "$line"; then
+    if [ -n "$patch_file" ] && ! added_lines "$file" | grep -qx "$line"; then
         verdict "$id" "NOT APPLIED" "line $line of $file is not a line that the RTL patch adds"
         return
     fi

@@ -50,7 +50,12 @@ io-tests: io-build
 
 # Faults of faults.txt, each in a copy of the control RTL, which the tests must catch
 IO_FAULTS ?= $(IO_DIR)/faults.txt
+IO_FAULTS_SOURCES := $(IO_BUILD)/faults/src
 
 .PHONY: io-faults
 io-faults:
-	bash $(IO_DIR)/faults.sh $(IO_FAULTS) "$(IO_RTL)" "$(IO_TESTS)" $(IO_BUILD)/faults $(IO_JOBS)
+	rm -rf $(IO_FAULTS_SOURCES) && mkdir -p $(IO_FAULTS_SOURCES)/rtl $(IO_FAULTS_SOURCES)/tests/io
+	cp $(IO_RTL) $(IO_FAULTS_SOURCES)/rtl/
+	cp $(IO_DIR)/* $(IO_FAULTS_SOURCES)/tests/io/
+	bash $(IO_ROOT)/scripts/eco_mutants.sh --list $(IO_FAULTS) --sources $(IO_FAULTS_SOURCES) \
+	    --out $(IO_BUILD)/faults/run --tests "$(IO_TESTS)" --rtl "$(notdir $(IO_RTL))"
